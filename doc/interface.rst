@@ -1,0 +1,212 @@
+Interface specification
+=======================
+
+``qrd_engine`` takes least-squares problems on a 128-bit AXI4-Stream ingress
+and returns one result packet per problem on a 128-bit AXI4-Stream egress.
+Everything runs on one clock, ``clk_core``. This note gives what is seen at
+the ports, enough to verify the block from. The arithmetic is fixed in
+"Arithmetic and algorithm".
+
+Ports
+-----
+
+=================  ===  =====  ===========================================
+port               dir  width  function
+=================  ===  =====  ===========================================
+``clk_core``       in   1      core clock, 909 ps (5 ns in scan shift)
+``rst_n``          in   1      reset, asynchronous, active low
+``s_axis_tdata``   in   128    ingress data
+``s_axis_tvalid``  in   1      ingress valid
+``s_axis_tlast``   in   1      last beat of an ingress packet
+``s_axis_tready``  out  1      ingress ready
+``m_axis_tdata``   out  128    egress data
+``m_axis_tvalid``  out  1      egress valid
+``m_axis_tlast``   out  1      last beat of a result packet
+``m_axis_tready``  in   1      egress ready
+``sb_done``        out  1      one-cycle pulse, a result packet was taken
+``sb_error``       out  1      one-cycle pulse, an ingress packet was dropped
+``scan_en``        in   1      scan shift enable, 0 in functional mode
+``scan_in``        in   16     scan chain inputs
+``scan_out``       out  16     scan chain outputs
+=================  ===  =====  ===========================================
+
+Every input and output is registered at the boundary. A beat is transferred
+in a cycle in which both ``tvalid`` and ``tready`` are high at the rising
+edge of ``clk_core``. ``m_axis_tvalid``, ``m_axis_tdata`` and
+``m_axis_tlast`` never change while ``m_axis_tvalid`` is high and
+``m_axis_tready`` is low. Either stream may be idle or stalled for any number
+of cycles.
+
+Packets
+-------
+
+Every ingress packet starts with a header beat. A header has its type in
+bits [127:120], the signature 0xA73D51 in bits [119:96], and zeros in every
+bit that its format marks reserved. A beat with any other contents is not a
+header, so a stray data beat is never taken for one.
+
+====  ==============  ==============================================
+type  packet          length
+====  ==============  ==============================================
+0x01  configuration   one beat, ``s_axis_tlast`` high
+0x02  problem         the header and ``m * ceil(n / 4)`` data beats
+0x81  result          egress only, see below
+====  ==============  ==============================================
+
+Configuration
+~~~~~~~~~~~~~
+
+==========  ====================================================
+bits        field
+==========  ====================================================
+[31:0]      ``rho``, the rank tolerance (FP32, finite, sign bit 0)
+[39:32]     ``m``, rows, 1 to 128
+[47:40]     ``n``, columns including right-hand sides, 1 to 64
+[55:48]     ``nrhs``, right-hand-side columns, 0 to ``n - 1``
+[95:56]     reserved
+==========  ====================================================
+
+A configuration holds until the next valid one or a reset. After reset the
+configuration is ``m = 64``, ``n = 32``, ``nrhs = 1`` and ``rho = +0``.
+A configuration that arrives after a problem applies to the problems that
+follow it, never to the one before it.
+
+Problem
+~~~~~~~
+
+The header has bits [95:0] reserved. The data beats follow in row-major
+order with ``ceil(n / 4)`` beats for each row. Beat ``b`` of row ``i``
+carries columns ``4b`` to ``4b + 3``, column ``4b + e`` in bits
+[32e + 31 : 32e]. In the last beat of a row the words for columns at or past
+``n`` are ignored. The last data beat, and only that one, has
+``s_axis_tlast`` high. Physical column ``j`` is input column ``j``. The first
+``p = n - nrhs`` columns are pivoted and the rest are right-hand sides.
+
+Result
+~~~~~~
+
+Each accepted problem gives one result packet: a header beat, then four
+sections. Each section is a list of 32-bit words packed four to a beat, word
+``w`` in bits [32(w mod 4) + 31 : 32(w mod 4)] of the section's beat
+``floor(w / 4)``, and the last beat of a list is padded with zero words.
+
+==========  ==================================================================================
+bits        header field
+==========  ==================================================================================
+[7:0]       ``rank``
+[8]         overflow flag ("Arithmetic and algorithm")
+[15:9]      zero
+[23:16]     lane count (8 or 4)
+[31:24]     zero
+[39:32]     ``m``
+[47:40]     ``n``
+[55:48]     ``nrhs``
+[71:56]     sequence number: results sent before this one since reset, modulo 2^16 (0 for the first)
+[95:72]     zero
+[119:96]    signature 0xA73D51
+[127:120]   type 0x81
+==========  ==================================================================================
+
+=====  ===================================  ============================
+order  section                              beats
+=====  ===================================  ============================
+1      ``tau`` for steps 0 to rank-1        ``ceil(rank / 4)``
+2      permutation, ``p`` entries           ``ceil(p / 16)``
+3      ``R``, ``p`` columns                 ``p * ceil(rank / 4)``
+4      ``Q^T b``, ``nrhs`` columns          ``nrhs * ceil(m / 4)``
+=====  ===================================  ============================
+
+* The permutation entry for logical column ``j`` is the physical column
+  index in bits [8(j mod 16) + 7 : 8(j mod 16)] of beat ``floor(j / 16)``.
+  Entries 0 to rank-1 are the pivots in step order, and the rest are the
+  columns never chosen, in increasing physical order.
+* ``R`` is sent by logical column ``j = 0 .. p-1``, each column as its own
+  list of ``rank`` words, rows 0 to rank-1. Word ``i`` of column ``j`` is
+  ``R(i, j)`` of physical column ``perm[j]``: 0 for ``i > j``, ``beta`` of
+  step ``j`` for ``i = j``, and the stored element for ``i < j``.
+* ``Q^T b`` is sent by right-hand side, each as its own list of ``m`` words,
+  rows 0 to ``m - 1`` of the transformed column. Rows ``rank`` and above
+  hold the residual.
+* With rank 0 the ``tau`` and ``R`` sections are empty.
+
+``m_axis_tlast`` is high on the last beat of the packet. ``sb_done`` pulses
+once for each result packet, in the cycle after its last beat is transferred.
+
+Flow control
+------------
+
+The engine holds one problem at a time. ``s_axis_tready`` is low while a
+problem is factorized and its result sent, that is from the transfer of a
+problem's last data beat to the transfer of its result's last beat.
+Configuration packets are taken only while no problem is held, so a
+configuration that follows a problem waits for that problem's result.
+
+During a load the ingress takes up to one beat a cycle. For ``n`` of 12 or
+less a row has at most three beats, and beat ``b`` of a row is taken no
+earlier than four cycles after beat ``b`` of the row before. The engine
+enforces this spacing with ``s_axis_tready``, because the initial norm of a
+column is one FMA chain of four cycles.
+
+Errors
+------
+
+Each error raises ``sb_error`` for one cycle, within 8 cycles of the transfer
+of the beat that shows it and before the result of any later problem. No
+error changes the configuration or gives a result.
+
+==============================================  ===============================
+case                                            outcome
+==============================================  ===============================
+a beat that is not a header where one is due    dropped with every beat up to
+                                                and including the next with
+                                                ``s_axis_tlast``
+configuration out of range or with              not applied, dropped up to its
+``s_axis_tlast`` low                            last beat
+problem header with ``s_axis_tlast`` high       dropped
+``s_axis_tlast`` before the last data beat      the problem is dropped, and the
+                                                next beat is a header
+no ``s_axis_tlast`` on the last data beat       the problem is dropped up to the
+                                                next beat with ``s_axis_tlast``
+an infinity or NaN in a used data word          the problem is dropped up to its
+                                                last beat
+==============================================  ===============================
+
+A packet raises at most one error. A subnormal data word is not an error and
+is read as a zero of its sign.
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low. It passes a two-stage synchronizer
+and a registered reset tree, and every flop resets synchronously. It must be
+held low for at least 64 cycles of a running ``clk_core``.
+
+* From the fourth rising edge after ``rst_n`` falls until the internal reset
+  ends, ``s_axis_tready``, ``m_axis_tvalid``, ``sb_done`` and ``sb_error``
+  are low.
+* The internal reset ends at most 6 cycles after ``rst_n`` rises, and the
+  ingress is ready for a header from then on. A beat offered in the first
+  cycle after reset is taken as soon as ``s_axis_tready`` rises.
+* A reset discards the held problem, the result being sent and the
+  configuration. A result packet that was cut short is never resumed.
+* After a reset the ingress drops every beat until a valid header, and
+  raises ``sb_error`` once if it dropped any. The NoC's ends of both streams
+  should take the engine's reset with it (see the integration notes).
+* SRAM contents are undefined after reset, and no result depends on them.
+
+Scan
+----
+
+With ``scan_en`` high the flops form 16 chains from ``scan_in[c]`` to
+``scan_out[c]``, shifted at up to 200 MHz with ``rst_n`` held high. Every
+clock gate is enabled while ``scan_en`` is high. In functional mode
+``scan_en`` must be 0.
+
+Performance
+-----------
+
+A 64 by 32 problem with one right-hand side (31 pivoted columns) takes at
+most 15,000 cycles from the start of one problem to the start of the next,
+with problems sent back to back and the egress always ready, at eight lanes
+(22,000 at four). A full 128 by 64 problem takes about 80,000 cycles at
+eight lanes.
