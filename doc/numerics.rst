@@ -124,6 +124,6 @@ Input data
 
 A problem whose data holds an infinity or a NaN (exponent field 255) in any
 of its ``m * n`` elements is rejected (see the interface specification, section Errors). Subnormal
-input elements are read as zero of the same sign, and are stored and
-returned as such. The configured tolerance ``rho`` must be finite and not
+input elements are read as zero of the same sign, and that zero is what is
+stored and returned. The configured tolerance ``rho`` must be finite and not
 negative.

@@ -239,6 +239,8 @@ def factorize(problem):
         else:
             root = arith.sqrt(s)
             beta = (root & MAGNITUDE) | (~alpha & SIGN)
+            if fp32.is_nonfinite(root) and root & 0x007FFFFF:
+                beta = fp32.QNAN
             tau = arith.div(arith.sub(beta, alpha), beta)
             rinv = arith.div(ONE, arith.sub(alpha, beta))
             for i in range(k + 1, m):
