@@ -1,0 +1,161 @@
+Floorplan
+=========
+
+The engine is one flat block, ``qrd_engine``, with a 1.5 to 1 outline whose wide side
+faces south toward the NoC. The layout follows the data flow: a central spine holds the
+shared units from the stream unit at the pin field up to the norm and pivot unit, and
+the eight lanes stand in four mirrored pairs, two on each side of the spine, with their
+panel memories at the north end.
+
+Outline
+-------
+
+The outline is sized from the measured area of each synthesis by ``flow/floorplan.py``,
+at a starting utilization of 63% (standard cells, taps and macros over the core):
+
+.. math::
+
+   A_{core} = \frac{A_{cells} + A_{taps} + A_{macros}}{0.63}, \qquad
+   W = \sqrt{1.5\,A_{core}}, \qquad H = W / 1.5
+
+The macros add up to 11,878 um² (16 panel memories of 16.72 x 42 um, the v store of
+16.72 x 21.6 um and the norm store of 8.36 x 33.6 um). Taps are estimated at one
+tap cell every 25 um of each row. At the plan's estimate of about 12,000 um² of
+standard cells this gives a core of about 238 x 158 um. The core is snapped to the
+site (0.054 um) and the row (0.27 um), and the die adds a margin of 1.35 um (five rows)
+on every side. The outline is frozen at RTL freeze from the figures of that synthesis.
+
+The flow stops before the floorplan when synthesis gives more than 110,000 cells,
+because sign-off cannot fit a larger netlist on one machine.
+
+Spine and pairs
+---------------
+
+A pair is 50 um wide: two macro columns of 16.72 um and a channel of 16.56 um between
+them. Four pairs take 200 um, and the spine takes the rest of the core width (about
+38 um at the estimate). The west pairs are laid from the core's west edge and the east
+pairs from its east edge, so that snapping to the site grid never pushes a macro out of
+the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+     - Placement
+   * - Pair 0, pair 1 (west)
+     - lanes 0 to 3
+     - two panel memories per lane, stacked from the core's top edge
+   * - Spine, south
+     - ``u_stream``
+     - over the pin field
+   * - Spine, above it
+     - ``u_sequencer``, the clock gates, ``u_reset_sync``
+     - near the clock pin
+   * - Spine, mid-height
+     - ``u_reflector`` and its v store
+     - v store against the spine's east edge, pins facing west
+   * - Spine, north
+     - ``u_normpivot`` and its norm store
+     - norm store at the top of the spine's west edge, pins facing east
+   * - Pair 2, pair 3 (east)
+     - lanes 4 to 7
+     - as the west pairs
+
+Each panel memory has all its pins on one 42 um side (M4). The even lane of a pair is
+mirrored (MY) and the odd lane is unturned (R0), so both columns face the shared
+channel. The channel holds the memory interface, the hold buffers and taps, and the
+pair's two datapaths lie below the memories. Macro origins are placed on the site grid
+across and on the M4 track pitch (0.048 um) upward, so that every macro pin meets a
+track.
+
+Halos and channels
+------------------
+
+Rows are cut back 1.08 um (four rows) from every macro. A pair channel of 16.56 um then
+keeps rows of 14.4 um, and a row needs 14 um or more to receive a tap. Adjacent pairs
+meet back to back at their memories' pinless edges, so no row falls between them. The
+taps stand every 25 um of each row, which keeps every cell within 12.5 um of a tap.
+
+Pins
+----
+
+All ports are on the south edge, on M5, at a pitch of 0.096 um (two M5 tracks). The pin
+field is centred under the spine with ``clk_core`` in the middle, 149 pins on each side.
+The order below is the NoC pin order, from west to east, and ``flow/pin_order.txt``
+holds it for the flow and its check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position
+     - Ports
+   * - 0 to 15
+     - ``scan_in[15]`` to ``scan_in[0]``
+   * - 16
+     - ``scan_en``
+   * - 17 to 144
+     - ``s_axis_tdata[127]`` to ``s_axis_tdata[0]``
+   * - 145 to 147
+     - ``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready``
+   * - 148
+     - ``rst_n``
+   * - 149
+     - ``clk_core``
+   * - 150, 151
+     - ``sb_error``, ``sb_done``
+   * - 152 to 154
+     - ``m_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``
+   * - 155 to 282
+     - ``m_axis_tdata[0]`` to ``m_axis_tdata[127]``
+   * - 283 to 298
+     - ``scan_out[0]`` to ``scan_out[15]``
+
+The pin field is about 29 um wide, so it fits under the spine at its estimated width.
+
+Power grid
+----------
+
+Signals route on M2 to M7 (the clock on M4 to M7). The grid uses the layers around
+them:
+
+* M1 and M2 rails under every row (0.018 um, following the cell pins).
+* M5 straps across the core, a VDD and VSS pair every 10.8 um (0.12 um wide), which
+  pick up the rails.
+* M5 straps over each memory, a pair every 2.16 um, joined to the memory's horizontal
+  M4 supply pins.
+* An M8 and M9 mesh of 1.6 um straps, a pair every 21.6 um in each direction. The M9
+  straps are the block's VDD and VSS pins.
+
+The M5 straps join M8 through stacked vias. The via arrays between M5 and M8 use a cut
+pitch of 0.34 by 0.08 um, and those between M8 and M9 a pitch of 0.114 um, because
+the default arrays break the kit's cut spacing. The kit's RC tables give M8 and M9 no
+resistance, so the flow sets 8.4e-3 and 8.9e-3 kilohm per um for them, which the drop
+analysis needs.
+
+Scan
+----
+
+Flops are swapped for scan flops after the floorplan, under their own names. After the
+first global placement they are dealt by x into 16 vertical strips of equal count (the
+lengths differ by at most one). Each chain climbs the west half of its strip and comes
+back down the east half, so that it starts and ends near the pin field. The reset
+synchronizer's two stages open chain 0 back to back, so that its first stage never ends
+a chain. ``scan_en`` reaches every scan flop and clock gate through a buffer tree.
+
+Checks
+------
+
+``flow/check_floorplan.py`` holds the placed DEF and the flow's settings to this plan:
+
+* utilization between 60% and 70% (the outline is sized at 63%; scan flops and repair
+  add area afterwards),
+* the 18 macros inside the core, in their orientations, with pair channels of at least
+  16 um and no row or cell inside a halo,
+* every port on the south edge, on M5, in the written order, under the spine, with
+  ``clk_core`` in the middle, and the supply pins on M9,
+* signal and clock routing layers up to M7,
+* 16 chains traced from ``scan_in`` to ``scan_out`` through every scan flop, with
+  lengths within one and no chain ending on the synchronizer's first stage.
+
+It exits non-zero on any miss or on a missing input.

@@ -1,0 +1,327 @@
+#!/usr/bin/env python3
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+from floorplan import expand_pins, macro_sizes
+
+ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
+PASS_THROUGH = re.compile(r"^(BUF|HB\d|INV)")
+TAP = re.compile(r"^TAPCELL")
+FILL = re.compile(r"^(FILLER|DECAP)")
+PANEL = re.compile(r"g_lane\\?\[(\d+)\\?\]\.u_lane\.g_bank\\?\[(\d+)\\?\]\.u_panel\.u_macro$")
+UTILIZATION_BELOW = 0.03  # the flow never removes area
+UTILIZATION_ABOVE = 0.07  # scan flops and repair buffers come after the outline is sized
+CHANNEL_LEAST = 14.0 + 2 * 1.0
+
+
+class Report:
+    def __init__(self):
+        self.failures = []
+        self.passes = 0
+
+    def check(self, ok, what):
+        if ok:
+            self.passes += 1
+        else:
+            self.failures.append(what)
+        return ok
+
+
+def section(text, name):
+    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+    if not match:
+        raise SystemExit(f"DEF has no {name} section")
+    return match.group(1)
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+
+    components = {}
+    for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", section(text, "COMPONENTS"), re.S | re.M):
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        if not place:
+            raise SystemExit(f"component {name} is not placed")
+        components[name] = {
+            "master": master,
+            "x": int(place[2]) / units,
+            "y": int(place[3]) / units,
+            "orient": place[4],
+        }
+
+    pins = {}
+    for match in re.finditer(r"^\s*- (\S+) \+ NET (\S+)(.*?);", section(text, "PINS"), re.S | re.M):
+        name, _, rest = match.groups()
+        layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", rest)
+        place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        use = re.search(r"\+ USE (\S+)", rest)
+        pins[name] = {
+            "layer": layer[1] if layer else None,
+            "x": int(place[2]) / units if place else None,
+            "y": (int(place[3]) + int(layer[3])) / units if place and layer else None,
+            "use": use[1] if use else "SIGNAL",
+        }
+
+    nets = {}
+    for match in re.finditer(r"^\s*- (\S+)(.*?);", section(text, "NETS"), re.S | re.M):
+        name, rest = match.groups()
+        nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest)
+
+    rows = []
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count_x, count_y, step_x, step_y = map(int, match.groups())
+        rows.append((x / units, y / units, (x + max(count_x - 1, 0) * step_x) / units, (y + max(count_y - 1, 0) * step_y) / units))
+    routed_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", section(text, "NETS")))
+    return {"die": die, "components": components, "pins": pins, "nets": nets, "rows": rows, "routed_layers": routed_layers}
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        sizes.update(macro_sizes([path]))
+    return sizes
+
+
+def check_utilization(report, design, plan, sizes, target):
+    core = plan["core"]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = 0.0
+    for name, component in design["components"].items():
+        master = component["master"]
+        if FILL.match(master):
+            continue
+        if master not in sizes:
+            report.check(False, f"no LEF size for {master} ({name})")
+            return
+        width, height = sizes[master]
+        used += width * height
+    utilization = used / core_area
+    print(f"utilization {utilization:.3f} (target {target}, cells, taps and macros over the core)")
+    report.check(target - UTILIZATION_BELOW <= utilization <= target + UTILIZATION_ABOVE,
+                 f"utilization {utilization:.3f} is not within {target - UTILIZATION_BELOW:.2f} to {target + UTILIZATION_ABOVE:.2f}")
+
+
+def macro_boxes(design, sizes):
+    boxes = {}
+    for name, component in design["components"].items():
+        master = component["master"]
+        if not (master.startswith("fakeram") or master.startswith("fakeregfile")):
+            continue
+        width, height = sizes[master]
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        boxes[name] = (component["x"], component["y"], component["x"] + width, component["y"] + height)
+    return boxes
+
+
+def overlaps(a, b):
+    return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+def check_macros(report, design, plan, boxes):
+    core = plan["core"]
+    spine = plan["spine"]
+    halo = plan["macro_halo"]
+    report.check(len(boxes) == 18, f"{len(boxes)} macros placed, 18 expected")
+    columns = {}
+    for name, box in boxes.items():
+        orient = ORIENTATIONS.get(design["components"][name]["orient"], design["components"][name]["orient"])
+        report.check(core[0] - 1e-6 <= box[0] and box[2] <= core[2] + 1e-6 and core[1] - 1e-6 <= box[1] and box[3] <= core[3] + 1e-6,
+                     f"{name} lies outside the core")
+        panel = PANEL.search(name)
+        if panel:
+            lane = int(panel[1])
+            want = "MY" if lane % 2 == 0 else "R0"
+            report.check(orient == want, f"{name} is {orient}; lane {lane} needs {want} to face the pair channel")
+            columns.setdefault(lane, []).append(box)
+        elif name.endswith("u_vstore.u_macro"):
+            report.check(orient == "R0" and abs(box[2] - spine[1]) < 0.1, f"{name} must be R0 against the spine's east edge")
+        elif name.endswith("u_normstore.u_macro"):
+            report.check(orient == "MY" and abs(box[0] - spine[0]) < 0.1 and abs(box[3] - core[3]) < 0.5,
+                         f"{name} must be MY at the top of the spine's west edge")
+        else:
+            report.check(False, f"{name} is not a macro of the floorplan")
+
+    # each pair's two columns face a channel of at least 14 um of rows plus the halos
+    for lane in range(0, 8, 2):
+        if lane not in columns or lane + 1 not in columns:
+            report.check(False, f"lanes {lane} and {lane + 1} lack macros")
+            continue
+        west = max(box[2] for box in columns[lane])
+        east = min(box[0] for box in columns[lane + 1])
+        channel = east - west
+        report.check(channel >= CHANNEL_LEAST and channel <= plan["pair_width"] - 2 * 16.72 + 0.2,
+                     f"channel of lanes {lane} and {lane + 1} is {channel:.2f} um")
+        for box in columns[lane] + columns[lane + 1]:
+            report.check(abs(box[3] - core[3]) < 0.5 or any(abs(box[3] - other[1]) < 0.5 for other in columns[lane] + columns[lane + 1]),
+                         f"a macro of lanes {lane} and {lane + 1} is not stacked from the core's top edge")
+
+    # halos: no row and no cell but the taps inside a macro's halo
+    for name, box in boxes.items():
+        keep_out = (box[0] - halo + 0.01, box[1] - halo + 0.01, box[2] + halo - 0.01, box[3] + halo - 0.01)
+        for row in design["rows"]:
+            row_box = (row[0], row[1], row[2] + 0.054, row[3] + 0.27)
+            if overlaps(row_box, keep_out):
+                report.check(False, f"a row at ({row[0]:.2f}, {row[1]:.2f}) enters the halo of {name}")
+                break
+
+
+def check_cells_outside_halos(report, design, boxes, sizes, halo):
+    for cell, component in design["components"].items():
+        if cell in boxes:
+            continue
+        width, height = sizes.get(component["master"], (0.0, 0.0))
+        box = (component["x"], component["y"], component["x"] + width, component["y"] + height)
+        for name, macro in boxes.items():
+            keep_out = (macro[0] - halo + 0.01, macro[1] - halo + 0.01, macro[2] + halo - 0.01, macro[3] + halo - 0.01)
+            if overlaps(box, keep_out):
+                report.check(False, f"{cell} lies in the halo of {name}")
+                return
+    report.check(True, "cells outside halos")
+
+
+def check_pins(report, design, plan, order_file, pin_layer):
+    order = expand_pins(order_file)
+    signal_pins = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    report.check(set(order) == set(signal_pins), f"pin list and DEF ports differ: {sorted(set(order) ^ set(signal_pins))[:8]}")
+    placed = [name for name in order if name in signal_pins]
+    for name in placed:
+        pin = signal_pins[name]
+        report.check(pin["layer"] == pin_layer, f"{name} is on {pin['layer']}, not {pin_layer}")
+        report.check(pin["y"] is not None and abs(pin["y"] - plan["die"][1]) < 0.01, f"{name} is not on the south edge")
+    xs = [signal_pins[name]["x"] for name in placed]
+    report.check(all(a < b for a, b in zip(xs, xs[1:])), "ports are not in the written order from west to east")
+    middle = order.index("clk_core")
+    report.check(middle in (len(order) // 2, (len(order) - 1) // 2), "clk_core is not in the middle of the pin field")
+    spine = plan["spine"]
+    if xs:
+        report.check(spine[0] <= xs[0] and xs[-1] <= spine[1], "the pin field is not under the spine")
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            report.check(pin["layer"] == "M9", f"supply pin {name} is on {pin['layer']}, not M9")
+
+
+def check_layers(report, design, settings, max_layer):
+    text = Path(settings).read_text()
+    match = re.search(r"set_routing_layers -signal M(\d+)-M(\d+)", text)
+    if not report.check(match is not None, f"{settings} sets no signal layers"):
+        return
+    top = int(max_layer[1:])
+    report.check(int(match[2]) <= top, f"signals may route up to M{match[2]}, above {max_layer}")
+    clock = re.search(r"-clock M(\d+)-M(\d+)", text)
+    report.check(clock is None or int(clock[2]) <= top, f"the clock may route above {max_layer}")
+    high = sorted(layer for layer in design["routed_layers"] if int(layer[1:]) > top)
+    report.check(not high, f"signal wires on {high}")
+    for name, pin in design["pins"].items():
+        if pin["use"] not in ("POWER", "GROUND") and pin["layer"]:
+            report.check(int(pin["layer"][1:]) <= top, f"port {name} is on {pin['layer']}")
+
+
+def check_chains(report, design, chains):
+    components = design["components"]
+    readers = {}
+    driven = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            readers.setdefault(net, []).append((instance, pin))
+            if instance != "PIN" and pin in ("Y", "QN"):
+                driven[(instance, pin)] = net
+    pin_net = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            pin_net[(instance, pin)] = net
+
+    def next_stops(net, seen):
+        stops = []
+        for instance, pin in readers.get(net, []):
+            if instance == "PIN":
+                if pin.startswith("scan_out["):
+                    stops.append(("PIN", pin))
+                continue
+            master = components[instance]["master"]
+            if pin == "SI" and master.startswith("SDFH"):
+                stops.append((instance, "SI"))
+            elif PASS_THROUGH.match(master) and pin == "A" and (instance, "Y") in driven and instance not in seen:
+                seen.add(instance)
+                stops += next_stops(driven[(instance, "Y")], seen)
+        return stops
+
+    scan_flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
+    lengths = []
+    visited = set()
+    for chain in range(chains):
+        start = pin_net.get(("PIN", f"scan_in[{chain}]"))
+        if not report.check(start is not None, f"scan_in[{chain}] is not connected"):
+            continue
+        length = 0
+        net = start
+        last = None
+        while True:
+            stops = next_stops(net, set())
+            if not report.check(len(stops) == 1, f"chain {chain} branches or breaks after {last or 'scan_in'} ({len(stops)} next stops)"):
+                break
+            instance, pin = stops[0]
+            if instance == "PIN":
+                report.check(pin == f"scan_out[{chain}]", f"chain {chain} ends on {pin}")
+                break
+            if not report.check(instance not in visited, f"chain {chain} meets {instance} a second time"):
+                break
+            visited.add(instance)
+            length += 1
+            last = instance
+            net = driven.get((instance, "QN"))
+            if not report.check(net is not None, f"{instance} drives no net from QN"):
+                break
+        report.check(last is None or "u_reset_sync.stage1" not in last, f"chain {chain} ends on the synchronizer's first stage")
+        lengths.append(length)
+    print(f"scan chains {len(lengths)}, lengths {min(lengths, default=0)} to {max(lengths, default=0)}, {len(visited)} of {len(scan_flops)} scan flops")
+    report.check(len(lengths) == chains, f"{len(lengths)} chains traced, {chains} expected")
+    report.check(lengths and max(lengths) - min(lengths) <= 1, f"chain lengths differ by more than one: {min(lengths)} to {max(lengths)}")
+    report.check(visited == scan_flops, f"{len(scan_flops - visited)} scan flops are on no chain")
+    plain = [name for name, component in components.items() if re.match(r"^(DFF|DHL|DLL)", component["master"])]
+    report.check(not plain, f"{len(plain)} flops are not scan flops, e.g. {plain[:3]}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--plan", required=True, help="plan.json of the floorplan step")
+    parser.add_argument("--pin-order", required=True)
+    parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
+    parser.add_argument("--utilization", type=float, required=True)
+    parser.add_argument("--chains", type=int, required=True)
+    parser.add_argument("--routing-settings", required=True, help="the flow file that sets the routing layers")
+    parser.add_argument("--max-layer", required=True)
+    args = parser.parse_args()
+
+    for path in [args.def_file, args.plan, args.pin_order, args.routing_settings, *args.lef]:
+        if not Path(path).is_file():
+            sys.exit(f"missing input: {path}")
+    plan = json.loads(Path(args.plan).read_text())
+    design = read_def(args.def_file)
+    sizes = lef_sizes(args.lef)
+    report = Report()
+
+    boxes = macro_boxes(design, sizes)
+    check_utilization(report, design, plan, sizes, args.utilization)
+    check_macros(report, design, plan, boxes)
+    check_cells_outside_halos(report, design, boxes, sizes, plan["macro_halo"])
+    check_pins(report, design, plan, args.pin_order, plan["pin_layer"])
+    check_layers(report, design, args.routing_settings, args.max_layer)
+    check_chains(report, design, args.chains)
+
+    for failure in report.failures:
+        print(f"FAIL {failure}")
+    print(f"floorplan check: {report.passes} passed, {len(report.failures)} failed")
+    sys.exit(1 if report.failures else 0)
+
+
+if __name__ == "__main__":
+    main()

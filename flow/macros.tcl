@@ -1,0 +1,67 @@
+source $::env(FLOW_DIR)/load.tcl
+load_stage floorplan
+source $::env(BUILD_DIR)/floorplan/plan.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+lassign $core_area core_x0 core_y0 core_x1 core_y1
+lassign $spine spine_x0 spine_x1
+
+# Macro origins go on the site grid across and on the M4 track pitch upward, so that
+# their M4 pins meet tracks.
+proc on_grid {value pitch} {
+  return [expr {floor($value / $pitch + 1e-6) * $pitch}]
+}
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDefUnits]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
+# PANEL MACROS
+# Lane L is column L of the pairs, west to east. The even lane of a pair is flipped (MY) so that
+# both columns turn their pin edge to the channel between them. Bank 0 is at the core's top edge.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![$inst isBlock]} continue
+  # netlist names keep the escaped brackets of the generate blocks
+  if {![regexp {g_lane\\?\[(\d+)\\?\]\.u_lane\.g_bank\\?\[(\d+)\\?\]\.u_panel\.u_macro$} $name -> lane bank]} continue
+  lassign [macro_size $inst] width height
+  set pair [expr {$lane / 2}]
+  set x0 [lindex $pair_x $pair]
+  if {$lane % 2 == 0} {
+    set x $x0
+    set orientation MY
+  } else {
+    set x [expr {$x0 + $pair_width - $width}]
+    set orientation R0
+  }
+  set y [expr {$core_y1 - ($bank + 1) * $height}]
+  place_macro -macro_name $name -location [list [on_grid $x 0.054] [on_grid $y 0.048]] -orientation $orientation
+}
+
+# SPINE MACROS
+# The v store sits at mid-height against the spine's east edge, the norm store at the top against
+# its west edge. Both turn their pins toward the middle of the spine.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![$inst isBlock]} continue
+  lassign [macro_size $inst] width height
+  if {[regexp {u_reflector\.u_vstore\.u_macro$} $name]} {
+    set x [expr {$spine_x1 - $width}]
+    set y [expr {($core_y0 + $core_y1 - $height) / 2}]
+    place_macro -macro_name $name -location [list [on_grid $x 0.054] [on_grid $y 0.048]] -orientation R0
+  } elseif {[regexp {u_normpivot\.u_normstore\.u_macro$} $name]} {
+    set y [expr {$core_y1 - $height}]
+    place_macro -macro_name $name -location [list [on_grid $spine_x0 0.054] [on_grid $y 0.048]] -orientation MY
+  }
+}
+
+# Every macro must have found its place
+foreach inst [$block getInsts] {
+  if {[$inst isBlock] && [$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+    error "macro [$inst getName] ([[$inst getMaster] getName]) has no place in the floorplan"
+  }
+}
+save_stage macros

@@ -1,0 +1,50 @@
+source $::env(FLOW_DIR)/load.tcl
+load_stage pdn
+
+# SCAN FLOP SWAP
+# Each DFFHQNx<n> becomes SDFHx<n> of the same flavour, under the same name, with SE on scan_en.
+# Scan inputs stay open until the chains are stitched after global placement.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> size flavour]} continue
+  set scan_master [$db findMaster SDFHx${size}_ASAP7_75t_${flavour}]
+  if {$scan_master eq "NULL"} {
+    error "no scan twin for [$master getName]"
+  }
+  set name [$inst getName]
+  set nets {}
+  foreach pin {CLK D QN} {
+    set iterm [$inst findITerm $pin]
+    dict set nets $pin [$iterm getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan_flop [odb::dbInst_create $block $scan_master $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$scan_flop findITerm $pin] connect $net
+    }
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+  incr swapped
+}
+
+set left 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[$inst isBlock] || [string match "TAPCELL*" $master]} continue
+  if {[[$inst getMaster] isSequential] && ![string match "SDFH*" $master] && ![string match "ICG*" $master]} {
+    puts "not swapped: [$inst getName] ($master)"
+    incr left
+  }
+}
+puts "scan flops: $swapped swapped, $left flops without a scan twin"
+if {$left > 0} {
+  error "$left flops have no scan twin"
+}
+global_connect
+save_stage scan_swap
