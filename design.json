@@ -8,6 +8,9 @@
     "rtl/sram_1r1w_128x64.sv",
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
+    "rtl/qrd_egress_fifo.sv",
+    "rtl/qrd_stream_ingress.sv",
+    "rtl/qrd_stream_egress.sv",
     "rtl/qrd_stream.sv",
     "rtl/qrd_sequencer.sv",
     "rtl/qrd_lane.sv",
@@ -16,21 +19,52 @@
     "rtl/qrd_engine.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk_core", "period_ns": 0.909, "target_ns": 0.909}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "qrd_tb",
-    "files": ["tb/qrd_tb.sv"],
+    "files": [
+      "tb/qrd_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/qrd_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_128x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/qrd_engine.func.sdc"]},
-  "goal": {"figure": "problem_cycles_over_target", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/qrd_engine.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "problem_cycles_over_target",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,168 @@
+Stream unit
+===========
+
+``qrd_stream`` terminates both AXI4-Stream ports of the engine. The ingress
+half parses packets, holds the configuration and hands checked data beats to
+the lanes. The egress half reads the result out of the core and packs it into
+one result packet. Both halves run on the ungated ``clk_core`` and take the
+unit's own copy of the reset tree. The packet formats, the error table and the
+reset rules are those of the interface specification, and the internal signals
+are those of the stream-to-core interface.
+
+Port registers
+--------------
+
+Every port is a flop. The ingress inputs are captured every cycle without an
+enable, so the register next to the pin has no logic in front of it.
+
+==================================  =======================================
+register                            contents
+==================================  =======================================
+``in_data``, ``in_last``            ``s_axis_tdata``, ``s_axis_tlast``
+``in_valid``                        ``s_axis_tvalid``
+``ready_seen``                      ``s_axis_tready`` as the source saw it
+``s_axis_tready``                   predicted ready (see the throttle)
+``m_axis_tdata/tvalid/tlast``       head of the beat queue
+``sb_done``                         last beat of a result transferred
+``sb_error``                        one pulse per dropped packet
+==================================  =======================================
+
+A beat was transferred when ``in_valid`` and ``ready_seen`` are both set.
+That test uses two flops and nothing else.
+
+``m_axis_tready`` is the one input that reaches logic before a register. It
+drives the load enable of the egress port registers, the queue pop and the
+``sb_done`` register. A registered copy would tell the egress one cycle late
+whether the beat on the pins was taken, and a master can then only send every
+other cycle without repeating or losing a beat. The path is a mux select and
+a short pointer increment behind the 410 ps input budget.
+
+Ingress
+-------
+
+The ingress is a fixed three-stage pipeline that never stalls:
+
+1. Port registers.
+2. Check registers. The header compare (type, signature, reserved bits), the
+   configuration range check, ``m * ceil(n/4)`` of a configuration beat, and
+   the per-word non-finite and subnormal flags are registered here.
+3. The packet state machine and the load outputs. The used-word mask, the
+   non-finite test on used words, the subnormal flush and the zeroing of
+   words past ``n`` are applied on the way into ``load_data``.
+
+A data beat reaches ``load_valid`` three cycles after its transfer, and an
+error reaches ``sb_error`` in the same time.
+
+========  ===============================================================
+state     beats taken
+========  ===============================================================
+``HUNT``  after reset; non-header beats are dropped, the first raises
+          ``sb_error`` once, a valid header is handled as in ``IDLE``
+``IDLE``  a header is due; a configuration is applied or a problem opened
+``DATA``  data beats of the open problem, counted by row and beat
+``DROP``  beats are dropped without error up to the next ``s_axis_tlast``
+``HOLD``  the problem is loaded; ready stays low until ``result_taken``
+========  ===============================================================
+
+Errors are detected in stage 3, one per packet:
+
+* ``IDLE``: a beat that is not a header, a configuration with
+  ``s_axis_tlast`` low or out of range, a problem header with
+  ``s_axis_tlast`` high.
+* ``DATA``: a non-finite used word, ``s_axis_tlast`` on a beat that is not
+  the last, or no ``s_axis_tlast`` on the last. The beat that shows the error
+  gives ``load_abort`` in place of ``load_valid``.
+
+After an error the state is ``IDLE`` if the erroneous beat had
+``s_axis_tlast`` and ``DROP`` otherwise. A good last beat gives ``load_valid``
+and one cycle later ``load_done``.
+
+Ready prediction and the row throttle
+-------------------------------------
+
+Because ``s_axis_tready`` is a flop and the inputs are registered, a ready
+decision made now reaches the pins next cycle, while one beat may sit in the
+port register and another may be taken at the pins this cycle, neither yet
+seen by the state machine. No skid storage is used. Instead, ready is raised
+only when the beat it would admit is allowed whatever happened to those two
+beats. The decision starts from the next state of the state machine, steps
+over the beat in the port register, and checks both the beat that follows it
+and, if ready is high now, the one after that:
+
+* In ``DATA`` a beat past the last data beat is never admitted, so the pins
+  take exactly ``m * ceil(n/4)`` beats and ready falls with the last one.
+* For ``n`` of 12 or less, the first beat of a row is admitted no earlier
+  than ``5 - ceil(n/4)`` cycles after the last beat of the row before. With
+  consecutive beats inside a row this gives beat ``b`` of a row at least four
+  cycles after beat ``b`` of the row before, one row every four cycles when
+  the source is never idle. A counter ``row_age`` keeps the age of the last
+  row end once the state machine has seen it.
+* In ``IDLE`` and ``HUNT`` the unparsed beat in the port register may be a
+  problem header. With ``ceil(n/4) = 1`` ready is dropped for a cycle after a
+  beat in flight, because the beat after the header's first data beat would
+  already start row 1.
+* ``DROP`` is always ready and ``HOLD`` never is.
+
+For ``n`` above 12 the prediction leaves no gap, so a 64 by 32 problem is
+taken at one beat a cycle.
+
+Egress packing order
+--------------------
+
+The unload starts when a loaded problem's ``result_valid`` is seen. A
+scheduler walks the packet in order and issues one operation a cycle. Each
+operation is a read of the core or an empty slot, and is tagged with where
+its data goes in the beat and whether it ends the beat or the packet.
+
+=========  ===========================  ===================================
+section    operation                    per beat
+=========  ===========================  ===================================
+header     built from registers         1
+tau        read tau of step ``s``       4 (fewer in the last beat)
+perm       read entry ``j``             16 (fewer in the last beat)
+R          panel row pair, or beta      1 or 2 per row pair with data,
+                                        1 for a beat below the diagonal
+Q^T b      panel row pair               2
+=========  ===========================  ===================================
+
+For column ``j`` of R, a row pair ``(2r, 2r+1)`` above the diagonal is one
+panel read of physical column ``perm[j]``. The pair that holds the diagonal
+is a panel read for its lower row followed by a beta read, or a beta read
+alone when the diagonal is the lower row. Once the lower row of a pair is
+below the diagonal, the rest of the beat is zero and one empty operation
+closes it. Words past ``rank`` (R) or ``m`` (Q^T b) are never written. The
+panel column for R comes from a 64-entry copy of the permutation that is
+filled as the permutation section is read, and a panel read for column ``j``
+waits until entry ``j`` has arrived.
+
+The core returns 64 bits a cycle, so the packet rate is set by the reads. A
+64 by 32 result of rank 31 (275 beats) takes 494 cycles with the sink always
+ready, and a rank 0 result 64 cycles.
+
+Unload scheduling and the beat queue
+------------------------------------
+
+Requests leave through a register. Each operation travels a delay line of
+``UNLOAD_LATENCY + 2`` stages, so that it meets its response after the
+response register. The assembler ORs each contribution into a cleared beat
+and pushes the beat into the queue on the operation that ends it.
+
+The queue never refuses a push, because an operation that ends a beat is
+issued only while ``reserved`` is below the queue depth. ``reserved`` counts
+beats from issue until one cycle after they leave the queue. A beat is
+counted for ``UNLOAD_LATENCY + 4`` cycles when the sink is always ready, so
+the depth is ``UNLOAD_LATENCY + 5`` (9 at the default latency). One entry
+less stalls the scheduler on long runs of single-operation beats.
+
+``sb_done`` is set in the cycle after the last beat is transferred, and
+``result_taken`` follows one cycle later. The sequence number counts
+``result_taken`` since reset.
+
+Reset
+-----
+
+Every control flop resets synchronously. ``s_axis_tready``,
+``m_axis_tvalid``, ``sb_done`` and ``sb_error`` are low from the first edge
+that sees reset. The configuration returns to ``m = 64``, ``n = 32``,
+``nrhs = 1``, ``rho = +0``, the ingress starts in ``HUNT`` and a partly sent
+result is abandoned.
