@@ -42,8 +42,20 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=full",
+      "+test=shapes",
+      "+test=shapes +seed=3 +ready=40 +gaps=30",
+      "+test=narrow",
+      "+test=narrow +seed=5 +gaps=40",
+      "+test=rank",
+      "+test=recompute",
+      "+test=special",
+      "+test=errors",
+      "+test=reset",
+      "+test=reset +seed=9 +ready=50 +gaps=20"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/qrd_model.py",

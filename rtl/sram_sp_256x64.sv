@@ -17,8 +17,9 @@ module sram_sp_256x64 (
     .rd_out  (read_data)
   );
 
-  // A read and a write in one cycle means the schedule lost a slot
-  no_collision: assert property (@(posedge clk) !(read_enable && write_enable))
+  // A read and a write in one cycle means the schedule lost a slot. Unknown
+  // enables before the reset has acted are not a collision.
+  no_collision: assert property (@(posedge clk) !(read_enable === 1'b1 && write_enable === 1'b1))
     else $error("sram_sp_256x64: read and write in the same cycle");
 
 endmodule
