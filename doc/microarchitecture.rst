@@ -1,0 +1,259 @@
+Microarchitecture of the compute core
+=====================================
+
+The core is the sequencer, the lanes, the reflector unit and the norm and
+pivot unit inside ``qrd_engine``. The sequencer is the only unit with a step
+schedule. Every cycle it registers one command (which row or which gap
+operation, which slot, which phase), and every other unit acts on that
+command at a fixed delay. The lanes see the command one cycle after the
+sequencer, through their own input registers. The reflector and the norm
+unit sit in the spine and take the sequencer's register directly, one cycle
+earlier, so they can start SRAM reads and the v stream ahead of the lanes.
+
+Every FMA takes its operands straight from flops, because the first stage of
+``fp32_fma`` is deep. Only the feedback of a running sum reaches the addend
+input through one AND-OR gate, with one select flop per bit. The lane
+pipeline is therefore: command (stage 0, SRAM read), read data (stage 1),
+operand formation (stage 2), operand registers (stage 3), four FMA stages.
+
+Step schedule
+-------------
+
+In the cycle counts below, ``N`` is the number of rows summed in the phase,
+``W`` the number of panel words from row ``k`` to row ``m - 1``, ``c`` the
+largest number of columns that one lane works on in the phase, and ``L`` the
+lane count.
+
+=========  ==========================================  =======================================
+phase      work                                         cycles
+=========  ==========================================  =======================================
+load       beats into the panel, initial norm chains    one a beat, never stalled
+norms      initial norms to the norm store, argmax      9 per group of ``L`` columns, then the
+                                                        threshold (12)
+pivot      pivot column to the reflector, no update     ``2W`` (step 0 and after a recompute)
+lead       reflector starts the first slot's v          8, overlapping the tail of U
+D          dot products, ``s_j``, ``R(k, j)``           ``c (max(N, 4) + 5) + 9 + 2 (L + 1)``
+S          last downdates, argmax                       about 16, no commands issued
+U          rank-one update, next pivot to reflector     ``c 2W``, then 9 or more before D
+recompute  flagged norms from the updated columns       ``c (max(N, 4) + 5) + 9``
+=========  ==========================================  =======================================
+
+A D slot issues its column's rows ``k`` to ``m - 1``, one FMA a cycle, into
+four partial sums. Because the FMA has four stages and the rows go out on
+consecutive cycles, the FMA output in the cycle before row ``i`` is issued is
+exactly the partial sum of row ``i - 4``. The partial sums need no registers
+until the last four rows come out. The five gap cycles at the end of slot
+``s`` issue, in order:
+
+======  =========================================  ==========================
+gap     operation                                  column
+======  =========================================  ==========================
+1       ``w_j = add(add(P0, P1), add(P2, P3))``    slot ``s - 1``
+2       ``s_j = mul(tau, w_j)``                    slot ``s - 2``
+3       ``R(k, j) = fma(neg(s_j), 1, a(k, j))``    slot ``s - 3``
+4       the pair sum whose partial sums settled    slot ``s``
+5       the other pair sum                         slot ``s``
+======  =========================================  ==========================
+
+The pair sums are ordered so that the partial sum of the last row is read in
+gap 5, in the cycle it leaves the FMA (a bypass). Three drain slots after
+the last column finish the chain, the first of 9 cycles and the others of
+``L + 1``. A column slot is never shorter than 9 cycles, so the final add of
+slot ``s - 1`` finds both pair sums and the norm unit has read the ``L``
+lanes' ``R(k, j)`` before the next slot replaces them. ``a(k, j)`` is kept from the first row of each slot for three slots.
+The first ``s_j`` of a step waits for ``tau`` (the sequencer holds its
+counters at gap 2), which happens only in the short steps at the end.
+
+A U slot reads ``W`` words of the column, one every second cycle, and updates
+both rows of every word. Rows outside ``k`` to ``m - 1`` take
+``fma(-0, +0, a)``, which returns ``a`` unchanged, so every word is written
+whole. Reads fall on odd edges of the slot and writes on even edges (the
+updated word leaves a write register nine cycles after its odd row was
+commanded), and a slot is always even. The last write of U lands nine cycles
+after a lane sees the last U command, and the first read of D one cycle
+after that.
+
+After the last downdate the argmax holds the next pivot. The owner lane takes
+that column first in U, and the reflector applies the step's update to it
+with its own FMA while it accumulates the new squared norm. The update scale
+of the pivot travels with its ``R(k, j)`` to the norm unit, which keeps it
+next to the running argmax. When any downdate falls below the recompute
+threshold, U runs without the pivot, the flagged norms are recomputed from
+rows ``k + 1`` on, and the pivot column is then streamed without an update.
+
+The reflector needs 85 cycles from the last pivot element to ``v`` being
+ready: the last square (5), the combine (11), the square root (28), both
+differences (6), the reciprocal (28) and the hand-offs. The divide for
+``tau`` runs during D. With one column left per lane the reflector is exposed
+for about 85 cycles a step.
+
+Measured cycles
+~~~~~~~~~~~~~~~
+
+These figures come from simulations of the RTL with the project's macro
+models, 64 by 32 problems with one right-hand side and Gaussian data, sent
+back to back with the egress always ready.
+
+=====  ==========================  ================================
+lanes  cycles per problem          goal
+=====  ==========================  ================================
+8      13,344, 13,987, 14,371      15,000
+4      20,330, 22,411, 22,288      22,000
+=====  ==========================  ================================
+
+A 128 by 64 problem with two right-hand sides takes about 80,300 cycles at
+eight lanes. The unload of a 64 by 32 result takes about 505 cycles, because
+two 64-bit panel words make one 128-bit beat.
+
+Memories
+--------
+
+====================  =============  ================================================
+store                 macro          word and address
+====================  =============  ================================================
+panel, lane ``l``     16/L ×         local column ``lc = j / L`` of column ``j``
+                      256x64         (``j mod L = l``) sits in macro ``lc / 4`` at
+                                     addresses ``64 (lc mod 4) + r``. Word ``r`` holds
+                                     row ``2r`` in bits [31:0] and ``2r + 1`` in
+                                     [63:32]. Rows past ``m - 1`` hold +0.
+v store               128x64         words 0 to 63: ``v`` by row pair, same packing.
+                                     Words 64 to 127: the next pivot column, updated.
+norm store            128x64 1R1W    word ``j``: {``r_j``, ``n_j``}. Word ``64 + k``:
+                                     {``beta_k``, ``tau_k``}.
+====================  =============  ================================================
+
+During the load a lane keeps the even row of each column in its scale
+register of that column and writes the word when the odd row arrives (or at
+once for the last row of an odd ``m``). The load never reads a panel macro.
+
+The v store is single-ported. In U it serves one broadcast read every second
+cycle and, in the first slot, one staging write of the pivot column on the
+other parity. In the first D slot it serves the pivot-column reads for the
+``v`` multiplies and the ``v`` writes, again on opposite parities, and the
+first slot's ``v`` goes to the lanes straight from the FMA. Later slots read
+``v`` back. The norm store takes one downdate or norm write a cycle, and the
+per-step {``beta``, ``tau``} word waits for a free write cycle.
+
+Pivot turnaround
+----------------
+
+The path from the last norm of a step to the reflector is six cycles, two
+inside the limit of 8:
+
+=====  ================================================================
+cycle  event
+=====  ================================================================
+0      the last downdated (or recomputed) norm at the norm FMA output
+1      argmax and ``pivot_valid`` registered
+2      the first U (or pivot stream) command, with the pivot column,
+       in the sequencer's command register
+3      the owner lane's input register, SRAM read enabled
+4      SRAM read data through the gather AND-OR
+5      the gather register at the spine edge
+6      the reflector's input register
+=====  ================================================================
+
+The assertion ``pivot_turnaround`` in ``qrd_engine`` checks the bound on
+every step that continues. Step 0 has no downdate and is not counted.
+
+Broadcast and gather
+--------------------
+
+=====================  =========================================  ============
+signal                 path                                       registers
+=====================  =========================================  ============
+command, step, masks   sequencer register, lane input register    2
+``v``                  reflector ``v_out``, lane input register   2
+``tau``                reflector register, lane input register    2
+load word              stream output, lane input register         2
+gather                 lane SRAM data, AND-OR, spine register     1
+norm results           lane register, 8:1 scan, norm unit entry   2
+unload response        spine register, response register          2
+=====================  =========================================  ============
+
+A lane drives its gather word only as owner, so the lanes are combined with
+an AND-OR. The norm unit reads the lanes' results in the cycles after each
+result slot, lowest lane first, skipping lanes without a result. The unload
+latency is 4 cycles (``UNLOAD_LATENCY``).
+
+Enables and clock gates
+-----------------------
+
+Each lane, the reflector and the norm unit have a clock gate in
+``qrd_engine``. The enable is ``busy`` from the sequencer, ORed with the
+internal reset, and the test enable is ``scan_en``. ``busy`` rises in the
+cycle after ``load_start`` and falls in the cycle after ``result_taken``, so
+every gate is off while no problem is held. Both terms are flop outputs, so
+the enable settles early in the cycle and reaches the gate's latch before the
+low phase. A load beat offered in the first cycle after ``load_start`` is
+caught at the next gated edge. Inside a lane, the registered copy of ``busy``
+enables the FMA and the SRAMs. The load and the unload are never stalled,
+because the stream unit paces both.
+
+Reset
+-----
+
+``rst_n`` passes ``u_reset_sync`` and one level of registers, one copy per
+unit (the stream unit, the sequencer, each lane, the reflector, the norm
+unit, the clock gates and the top's own flops). The internal reset is
+asserted at the third rising edge after ``rst_n`` falls and released at the
+third after it rises.
+
+The minimum reset length for the core is five cycles: two for the
+synchronizer, one for the reset tree, one for the forced gate enable to pass
+the gate's latch, and one gated edge that resets every flop. Work in flight
+needs no time to drain. Every valid bit, tag and state register is reset, so
+the FMA pipelines and the divider's iteration are discarded rather than
+waited for. The 64-cycle minimum of the interface covers this with room to
+spare. Datapath registers that are always written before use (operands,
+partial sums, the per-column arrays) have no reset.
+
+Registers and state
+-------------------
+
+======================  ===========  ===============================================
+register                unit         use
+======================  ===========  ===============================================
+``state``               sequencer    phase (16 states)
+``slot``, ``cycle``     sequencer    slot index and row offset in the phase
+``remaining``           sequencer    cycles left in the slot, for the gap positions
+``step``                sequencer    ``k``
+``cmd_*``               sequencer    the command of the cycle
+``todo``                lane         columns still to come in the phase
+``history_*``           lane         columns of the last four slots
+``scale``               lane         ``s_j`` per column (even rows during the load)
+``norm_sum``            lane         initial norm chain per column
+``first_element``       lane         ``a(k, j)`` of the last four slots
+``partial``             lane         the four partial sums of the slot
+``tag_*``               lane         what each FMA result is and where it goes
+``state``               reflector    stream, combine, root, differences, divides
+``alpha``, ``beta``     reflector    of the step being prepared
+``reciprocal``, ``tau`` reflector    ``rinv`` and ``tau``
+``best_*``              norm unit    running argmax (value, column, update scale)
+``flagged``, ``chosen`` norm unit    recompute flags, chosen pivots (64 each)
+``permutation``         norm unit    64 physical indices
+``threshold``           norm unit    ``t``, computed once per problem
+======================  ===========  ===============================================
+
+What was checked
+----------------
+
+The RTL was run in simulation against the reference model, bit for bit, at
+eight and four lanes: 40 random shapes and kinds of data, shapes from 1 by 1
+to 128 by 64, odd and even ``m``, narrow problems, ``m`` below ``p``, rank
+deficiency, recomputes at step 0 and later steps, a zero column, and overflow
+to infinity and NaN. The project testbench's runs pass at eight lanes. The
+SRAM wrappers' collision assertions and the turnaround assertion were active
+in every run. The turnaround assertion was seen to fire on a copy of the
+reflector with its input delayed by three cycles, and to hold with a delay
+of two. The four-state simulator gives the same results from an unknown
+start. From a random start state the results are also the same, but the SRAM
+wrappers' collision assertions can fire at the first clock edge, before the
+internal reset reaches the flops that drive the enables.
+
+Synthesis at eight lanes gives about 116,000 cells before placement. Its
+failing paths are inside the FMA and divider stages. With those units
+replaced by thin registers, the worst paths of the core's own logic are the
+sequencer's reset and decode fan-outs, at about -100 ps before any buffering.
+Timing after placement and the cell count against the sign-off ceiling of
+110,000 are open.
