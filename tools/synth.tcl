@@ -34,7 +34,8 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 read_sdc -read_dir /opt/signoff $env(SDC_FUNC)
 
 # BUILD
-synthesize
+# The stages guide the equivalence check and leave the netlist as it is
+synthesize -stages $out/stages
 report_results
 report_cell_usage > $out/cells.rpt
 report_design_area > $out/area.rpt
