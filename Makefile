@@ -12,14 +12,19 @@ PLACED_DEF := $(BUILD_DIR)/detail_place/placed.def
 
 export TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACROS MACRO_LEFS MACRO_LIBS
 export SYNTH_VT SYNTH_CORNER PNR_VT PNR_CORNER RTL_FILES SDC_FUNC SYNTH_DIR NETLIST
-export BUILD_DIR FLOW_DIR TAP_DISTANCE PLACE_DENSITY SCAN_CHAINS SCAN_EN_FANOUT
+export BUILD_DIR FLOW_DIR TAP_DISTANCE PLACE_DENSITY SCAN_CHAINS SCAN_EN_FANOUT LANES
+export HOLD_CORNER CLOCK_GATE_RISE CTS_BUFFER_SIZES CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_MEMORY_BUFFER HOLD_MARGIN
+export ROUTE_ADJUST_LOW ROUTE_ADJUST_HIGH
 
-.PHONY: synth floorplan place check-floorplan early clean FORCE
+.PHONY: synth floorplan place cts route final gds handoff images eqcheck check-floorplan early clean FORCE
 FORCE:
 
 synth: $(NETLIST)
 floorplan: $(BUILD_DIR)/pdn/$(TOP).odb
 place: $(PLACED_DEF)
+cts: $(BUILD_DIR)/cts/$(TOP).odb
+route: $(BUILD_DIR)/detail_route/$(TOP).odb
+final: $(BUILD_DIR)/final/$(TOP).odb
 
 # RERUN ON CONTENT
 # A stage's stamp holds the checksums of its inputs and its settings, and is rewritten only when
@@ -32,7 +37,8 @@ endef
 
 define run_logged
 @echo "$(1) > $(2)"
-@$(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+@start=$$(date +%s); $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }; \
+  echo "$(2): $$(( $$(date +%s) - start )) s" | tee $(basename $(2)).time
 endef
 
 # SYNTHESIS
@@ -45,13 +51,14 @@ $(NETLIST): $(SYNTH_DIR)/inputs.md5
 
 # FLOORPLAN
 # floorplan.py stops the flow when synthesis gave more than MAX_CELLS cells
-FLOORPLAN_SETTINGS := $(UTILIZATION) $(ASPECT) $(CORE_MARGIN) $(PAIR_WIDTH) $(MACRO_HALO) $(TAP_DISTANCE) $(PIN_LAYER) $(PIN_PITCH) $(MAX_CELLS)
+FLOORPLAN_SETTINGS := $(LANES) $(UTILIZATION) $(ASPECT) $(CORE_MARGIN) $(PAIR_WIDTH) $(MACRO_HALO) $(TAP_DISTANCE) $(PIN_LAYER) $(PIN_PITCH) $(MAX_CELLS)
 
 $(BUILD_DIR)/floorplan/inputs.md5: $(NETLIST) flow/floorplan.py flow/pin_order.txt flow/floorplan.tcl flow/load.tcl flow/rc.tcl $(SDC_FUNC) FORCE
 	$(call stamp,$(FLOORPLAN_SETTINGS) $(PNR_VT) $(PNR_CORNER))
 
 $(BUILD_DIR)/floorplan/$(TOP).odb: $(BUILD_DIR)/floorplan/inputs.md5
 	python3 flow/floorplan.py --cells $(SYNTH_DIR)/cells.rpt --max-cells $(MAX_CELLS) --macro-lef $(MACRO_LEFS) \
+	  --netlist $(NETLIST) --lanes $(LANES) \
 	  --pin-order flow/pin_order.txt --utilization $(UTILIZATION) --aspect $(ASPECT) --core-margin $(CORE_MARGIN) \
 	  --pair-width $(PAIR_WIDTH) --macro-halo $(MACRO_HALO) --tap-distance $(TAP_DISTANCE) \
 	  --pin-layer $(PIN_LAYER) --pin-pitch $(PIN_PITCH) --out $(BUILD_DIR)/floorplan
@@ -60,9 +67,10 @@ $(BUILD_DIR)/floorplan/$(TOP).odb: $(BUILD_DIR)/floorplan/inputs.md5
 $(BUILD_DIR)/floorplan/plan.tcl $(BUILD_DIR)/floorplan/plan.json: $(BUILD_DIR)/floorplan/$(TOP).odb ;
 
 # LAYOUT STAGES
-# Each stage reads the database of the stage before it and writes its own .odb and .def.
+# Each stage reads the database of the stage before it and writes its own .odb and .def. The
+# third argument holds the stage's settings, the fourth any further input file.
 define layout_stage
-$(BUILD_DIR)/$(1)/inputs.md5: flow/$(1).tcl flow/load.tcl flow/rc.tcl $(SDC_FUNC) $(BUILD_DIR)/floorplan/plan.tcl $(BUILD_DIR)/$(2)/$(TOP).odb FORCE
+$(BUILD_DIR)/$(1)/inputs.md5: flow/$(1).tcl flow/load.tcl flow/rc.tcl $(SDC_FUNC) $(BUILD_DIR)/floorplan/plan.tcl $(BUILD_DIR)/$(2)/$(TOP).odb $(4) FORCE
 	$$(call stamp,$(3) $(PNR_VT) $(PNR_CORNER) $(THREADS))
 
 $(BUILD_DIR)/$(1)/$(TOP).odb: $(BUILD_DIR)/$(1)/inputs.md5
@@ -79,8 +87,80 @@ $(eval $(call layout_stage,scan_stitch,global_place,$(SCAN_CHAINS) $(SCAN_EN_FAN
 $(eval $(call layout_stage,resize,scan_stitch,))
 $(eval $(call layout_stage,detail_place,resize,))
 
+$(eval $(call layout_stage,cts,detail_place,$(HOLD_CORNER) $(CLOCK_GATE_RISE) $(CTS_BUFFER_SIZES) $(CTS_MAX_SKEW) $(CTS_CLUSTER_SIZE) $(CTS_MEMORY_BUFFER) $(HOLD_MARGIN),$(CLOCK_TREE_TCL)))
+$(eval $(call layout_stage,global_route,cts,$(HOLD_CORNER) $(ROUTE_ADJUST_LOW) $(ROUTE_ADJUST_HIGH) $(HOLD_MARGIN)))
+$(eval $(call layout_stage,detail_route,global_route,$(HOLD_CORNER)))
+$(eval $(call layout_stage,final,detail_route,$(HOLD_CORNER)))
+
 $(PLACED_DEF): $(BUILD_DIR)/detail_place/$(TOP).odb
 	@grep -E 'worst slack|tns|Design area' $(BUILD_DIR)/detail_place/summary.rpt
+
+# GDS
+# KLayout merges the routed DEF with the cells' layouts. The memories have no layout and stay
+# black boxes, so cells named fake* may be empty.
+GDS := $(BUILD_DIR)/final/$(TOP).gds
+CELL_GDS := $(foreach vt,$(sort $(SYNTH_VT) $(PNR_VT)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(GDS)
+
+$(GDS): $(BUILD_DIR)/final/$(TOP).odb flow/klayout_tech.py
+	python3 flow/klayout_tech.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --out $(BUILD_DIR)/final/klayout.lyt
+	$(call run_logged,env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD_DIR)/final/$(TOP).def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/final/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,$(BUILD_DIR)/final/gds.log)
+
+# PICTURES
+# The supply mesh is left out of the picture's copy of the DEF, because it would cover the cells
+IMAGE_WIDTH := 900
+
+images: $(BUILD_DIR)/placed.png $(BUILD_DIR)/routed.png
+
+define picture
+sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(1) > $(@:.png=.picture.def)
+QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER IMAGE_DEF=$(@:.png=.picture.def) IMAGE_PNG=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) \
+  openroad -no_init -exit flow/image.tcl > $(@:.png=.log) 2>&1
+@rm -f $(@:.png=.picture.def)
+@test -s $@ || { tail -n 20 $(@:.png=.log); echo "no picture written: $@"; exit 1; }
+endef
+
+$(BUILD_DIR)/placed.png: $(PLACED_DEF) flow/image.tcl
+	$(call picture,$(PLACED_DEF))
+
+$(BUILD_DIR)/routed.png: $(BUILD_DIR)/final/$(TOP).odb flow/image.tcl
+	$(call picture,$(BUILD_DIR)/final/$(TOP).def)
+
+# HAND-OFF VIEWS
+# Each Liberty corner is written in a session of its own, from constraints without the driving
+# cells, which would otherwise be counted into every arc of the model.
+HANDOFF_DIR := build/handoff
+VIEWS_SDC := $(HANDOFF_DIR)/$(TOP).views.sdc
+
+handoff: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_ss.lib $(HANDOFF_DIR)/$(TOP)_ff.lib \
+  $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/$(TOP).sdc $(HANDOFF_DIR)/$(TOP).gds
+
+$(VIEWS_SDC): $(SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+	@! grep -q 'set_driving_cell' $@
+
+$(HANDOFF_DIR)/$(TOP)_ss.lib: $(BUILD_DIR)/final/$(TOP).odb $(VIEWS_SDC) flow/handoff.tcl
+	$(call run_logged,env PNR_CORNER=$(PNR_CORNER) HANDOFF_ABSTRACT=1 VIEWS_SDC=$(VIEWS_SDC) HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/handoff.tcl,$(HANDOFF_DIR)/ss.log)
+
+$(HANDOFF_DIR)/$(TOP)_ff.lib: $(BUILD_DIR)/final/$(TOP).odb $(VIEWS_SDC) flow/handoff.tcl
+	$(call run_logged,env PNR_CORNER=$(HOLD_CORNER) HANDOFF_ABSTRACT=0 VIEWS_SDC=$(VIEWS_SDC) HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/handoff.tcl,$(HANDOFF_DIR)/ff.log)
+
+$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).sdc: $(HANDOFF_DIR)/$(TOP)_ss.lib ;
+
+$(BUILD_DIR)/final/$(TOP).v $(BUILD_DIR)/final/$(TOP).spef: $(BUILD_DIR)/final/$(TOP).odb ;
+
+$(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_DIR)/%: $(BUILD_DIR)/final/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# EQUIVALENCE
+eqcheck: $(BUILD_DIR)/final/$(TOP).v
+	$(EQCHECK_RUN) $<
 
 # CHECKS
 check-floorplan: $(PLACED_DEF)
@@ -92,4 +172,4 @@ early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
 
 clean:
-	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(foreach s,macros pins tapcell pdn scan_swap global_place scan_stitch resize detail_place,$(BUILD_DIR)/$(s))
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/eqcheck $(HANDOFF_DIR) $(BUILD_DIR)/*.png $(foreach s,macros pins tapcell pdn scan_swap global_place scan_stitch resize detail_place cts global_route detail_route final,$(BUILD_DIR)/$(s))

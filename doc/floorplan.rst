@@ -4,8 +4,9 @@ Floorplan
 The engine is one flat block, ``qrd_engine``, with a 1.5 to 1 outline whose wide side
 faces south toward the NoC. The layout follows the data flow: a central spine holds the
 shared units from the stream unit at the pin field up to the norm and pivot unit, and
-the eight lanes stand in four mirrored pairs, two on each side of the spine, with their
-panel memories at the north end.
+the lanes stand in four mirrored pairs, two on each side of the spine, with their panel
+memories at the north end. The floorplan takes either lane count that the RTL allows
+(``LANES`` of 8 or 4).
 
 Outline
 -------
@@ -25,17 +26,48 @@ standard cells this gives a core of about 238 x 158 um. The core is snapped to t
 site (0.054 um) and the row (0.27 um), and the die adds a margin of 1.35 um (five rows)
 on every side. The outline is frozen at RTL freeze from the figures of that synthesis.
 
+The pin field (298 gaps of 0.096 um, about 28.6 um) must fit under the spine with 1 um to
+spare on each side. When the area alone would leave a narrower spine, the core is widened
+to 200 um plus that least spine width, at the same aspect, and the utilization falls below
+63%. Only a netlist far below the plan's size (under about 9,500 um² of cells) does so.
+
 The flow stops before the floorplan when synthesis gives more than 110,000 cells,
-because sign-off cannot fit a larger netlist on one machine.
+because sign-off cannot fit a larger netlist on one machine. It also stops when the lane
+and bank numbers of the panel memories in the netlist do not match ``LANES`` in
+``flow/config.mk``.
 
 Spine and pairs
 ---------------
 
-A pair is 50 um wide: two macro columns of 16.72 um and a channel of 16.56 um between
+A pair is 50 um wide: two macro columns of 16.72 um and a channel of about 16.5 um between
 them. Four pairs take 200 um, and the spine takes the rest of the core width (about
 38 um at the estimate). The west pairs are laid from the core's west edge and the east
 pairs from its east edge, so that snapping to the site grid never pushes a macro out of
 the core.
+
+The pairs do not depend on the lane count. With eight lanes, each lane is one macro column
+of a pair, with its two panel memories stacked from the core's top edge. With four lanes,
+each lane fills a whole pair: its four panel memories stand two in each column, banks 0
+and 1 at the top, banks 2 and 3 below them. ``flow/floorplan.py`` gives every panel memory
+its pair, column and level, and ``flow/macros.tcl`` places it there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Eight lanes
+     - Four lanes
+   * - Pair 0, pair 1 (west)
+     - lanes 0 to 3, one column each
+     - lanes 0 and 1, one pair each
+   * - Pair 2, pair 3 (east)
+     - lanes 4 to 7, one column each
+     - lanes 2 and 3, one pair each
+   * - Panel memory of lane L, bank B
+     - pair L / 2, column L mod 2, level B
+     - pair L, column B mod 2, level B / 2
+
+The spine is the same for both lane counts:
 
 .. list-table::
    :header-rows: 1
@@ -43,37 +75,35 @@ the core.
    * - Region
      - Contents
      - Placement
-   * - Pair 0, pair 1 (west)
-     - lanes 0 to 3
-     - two panel memories per lane, stacked from the core's top edge
    * - Spine, south
      - ``u_stream``
      - over the pin field
    * - Spine, above it
      - ``u_sequencer``, the clock gates, ``u_reset_sync``
-     - near the clock pin
+     - near the clock pin; the clock gates in one row 12 um north of it
    * - Spine, mid-height
      - ``u_reflector`` and its v store
      - v store against the spine's east edge, pins facing west
    * - Spine, north
      - ``u_normpivot`` and its norm store
      - norm store at the top of the spine's west edge, pins facing east
-   * - Pair 2, pair 3 (east)
-     - lanes 4 to 7
-     - as the west pairs
 
-Each panel memory has all its pins on one 42 um side (M4). The even lane of a pair is
-mirrored (MY) and the odd lane is unturned (R0), so both columns face the shared
-channel. The channel holds the memory interface, the hold buffers and taps, and the
-pair's two datapaths lie below the memories. Macro origins are placed on the site grid
-across and on the M4 track pitch (0.048 um) upward, so that every macro pin meets a
-track.
+Each panel memory has all its pins on one 42 um side (M4). Column 0 of a pair is
+mirrored (MY) and column 1 is unturned (R0), so both columns face the shared channel. The
+channel holds the memory interface, the hold buffers and taps, and the pair's datapaths
+lie below the memories. Macro origins are placed on the site grid across and on the M4
+track pitch (0.048 um) upward, so that every macro pin meets a track.
+
+Memories never meet edge to edge. Where site snapping left two of them 0.02 um apart, the
+M4 obstructions broke the spacing rule, and the pins next to an abutted corner could not be
+reached. Column 1 of each pair, and the v store, therefore stand one site (0.054 um) further
+west, and the memories of a stacked column keep 0.48 um (ten M4 tracks) between them.
 
 Halos and channels
 ------------------
 
-Rows are cut back 1.08 um (four rows) from every macro. A pair channel of 16.56 um then
-keeps rows of 14.4 um, and a row needs 14 um or more to receive a tap. Adjacent pairs
+Rows are cut back 1.08 um (four rows) from every macro. A pair channel of about 16.5 um
+then keeps rows of 14.3 um, and a row needs 14 um or more to receive a tap. Adjacent pairs
 meet back to back at their memories' pinless edges, so no row falls between them. The
 taps stand every 25 um of each row, which keeps every cell within 12.5 um of a tap.
 
@@ -150,8 +180,9 @@ Checks
 
 * utilization between 60% and 70% (the outline is sized at 63%; scan flops and repair
   add area afterwards),
-* the 18 macros inside the core, in their orientations, with pair channels of at least
-  16 um and no row or cell inside a halo,
+* the 18 macros inside the core, each panel memory in the orientation of its slot in the
+  plan, every pair with both columns, channels of at least 16 um and no row or cell
+  inside a halo,
 * every port on the south edge, on M5, in the written order, under the spine, with
   ``clk_core`` in the middle, and the supply pins on M9,
 * signal and clock routing layers up to M7,

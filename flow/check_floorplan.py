@@ -130,6 +130,7 @@ def check_macros(report, design, plan, boxes):
     spine = plan["spine"]
     halo = plan["macro_halo"]
     report.check(len(boxes) == 18, f"{len(boxes)} macros placed, 18 expected")
+    slots = {(slot["lane"], slot["bank"]): slot for slot in plan["panels"]}
     columns = {}
     for name, box in boxes.items():
         orient = ORIENTATIONS.get(design["components"][name]["orient"], design["components"][name]["orient"])
@@ -137,12 +138,13 @@ def check_macros(report, design, plan, boxes):
                      f"{name} lies outside the core")
         panel = PANEL.search(name)
         if panel:
-            lane = int(panel[1])
-            want = "MY" if lane % 2 == 0 else "R0"
-            report.check(orient == want, f"{name} is {orient}; lane {lane} needs {want} to face the pair channel")
-            columns.setdefault(lane, []).append(box)
+            slot = slots.get((int(panel[1]), int(panel[2])))
+            if not report.check(slot is not None, f"{name} has no slot in the plan of {plan['lanes']} lanes"):
+                continue
+            report.check(orient == slot["orient"], f"{name} is {orient}; column {slot['column']} of pair {slot['pair']} needs {slot['orient']} to face the channel")
+            columns.setdefault((slot["pair"], slot["column"]), []).append(box)
         elif name.endswith("u_vstore.u_macro"):
-            report.check(orient == "R0" and abs(box[2] - spine[1]) < 0.1, f"{name} must be R0 against the spine's east edge")
+            report.check(orient == "R0" and abs(box[2] - spine[1]) < 0.2, f"{name} must be R0 against the spine's east edge")
         elif name.endswith("u_normstore.u_macro"):
             report.check(orient == "MY" and abs(box[0] - spine[0]) < 0.1 and abs(box[3] - core[3]) < 0.5,
                          f"{name} must be MY at the top of the spine's west edge")
@@ -150,18 +152,19 @@ def check_macros(report, design, plan, boxes):
             report.check(False, f"{name} is not a macro of the floorplan")
 
     # each pair's two columns face a channel of at least 14 um of rows plus the halos
-    for lane in range(0, 8, 2):
-        if lane not in columns or lane + 1 not in columns:
-            report.check(False, f"lanes {lane} and {lane + 1} lack macros")
+    for pair in range(len(plan["pair_x"])):
+        if (pair, 0) not in columns or (pair, 1) not in columns:
+            report.check(False, f"pair {pair} lacks a macro column")
             continue
-        west = max(box[2] for box in columns[lane])
-        east = min(box[0] for box in columns[lane + 1])
+        west = max(box[2] for box in columns[(pair, 0)])
+        east = min(box[0] for box in columns[(pair, 1)])
         channel = east - west
         report.check(channel >= CHANNEL_LEAST and channel <= plan["pair_width"] - 2 * 16.72 + 0.2,
-                     f"channel of lanes {lane} and {lane + 1} is {channel:.2f} um")
-        for box in columns[lane] + columns[lane + 1]:
-            report.check(abs(box[3] - core[3]) < 0.5 or any(abs(box[3] - other[1]) < 0.5 for other in columns[lane] + columns[lane + 1]),
-                         f"a macro of lanes {lane} and {lane + 1} is not stacked from the core's top edge")
+                     f"channel of pair {pair} is {channel:.2f} um")
+        stack = columns[(pair, 0)] + columns[(pair, 1)]
+        for box in stack:
+            report.check(abs(box[3] - core[3]) < 0.5 or any(abs(box[3] - other[1]) < 0.6 for other in stack),
+                         f"a macro of pair {pair} is not stacked from the core's top edge")
 
     # halos: no row and no cell but the taps inside a macro's halo
     for name, box in boxes.items():

@@ -1,6 +1,6 @@
 # DESIGN
 TOP          := qrd_engine
-LANES        := 8
+LANES        := 4
 THREADS      := 8
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -34,3 +34,17 @@ PIN_PITCH    := 0.096
 PLACE_DENSITY := 0.70
 SCAN_CHAINS   := 16
 SCAN_EN_FANOUT := 32
+
+# CLOCK TREE
+# From the tree on, hold is repaired at FF beside setup at SS
+HOLD_CORNER      := FF
+CLOCK_GATE_RISE  := 12.0
+CTS_BUFFER_SIZES := 4 8 12
+CTS_MAX_SKEW     := 40
+CTS_CLUSTER_SIZE := 24
+CTS_MEMORY_BUFFER := 8
+HOLD_MARGIN      := 5
+
+# ROUTING
+ROUTE_ADJUST_LOW  := 0.30
+ROUTE_ADJUST_HIGH := 0.15

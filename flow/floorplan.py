@@ -14,6 +14,9 @@ M5_PITCH = 0.048
 M5_OFFSET = 0.012
 TAP_AREA = 0.054 * ROW_HEIGHT
 PAIRS = 4
+PANELS = 16
+SPINE_SIDE = 1.0
+PANEL = re.compile(r"g_lane\\?\[(\d+)\\?\]\.u_lane\.g_bank\\?\[(\d+)\\?\]\.u_panel\.u_macro\b")
 
 
 def snap(value, grid):
@@ -57,6 +60,45 @@ def cell_areas(report, macros):
     return cells, area, macro_count
 
 
+def netlist_panels(netlist):
+    """(lane, bank) of every panel memory that synthesis instantiated."""
+    found = set()
+    for line in Path(netlist).read_text().splitlines():
+        words = line.split()
+        if len(words) >= 2 and words[0] == "fakeram_256x64":
+            match = PANEL.search(words[1])
+            if not match:
+                sys.exit(f"panel memory {words[1]} does not follow the lane and bank naming")
+            found.add((int(match[1]), int(match[2])))
+    return found
+
+
+def panel_slots(lanes, found):
+    """Pair, column (0 west, 1 east) and level (0 at the core's top edge) of each panel memory."""
+    if lanes not in (4, 8):
+        sys.exit(f"LANES = {lanes}: the floorplan has slots for 4 or 8 lanes")
+    banks = PANELS // lanes
+    expected = {(lane, bank) for lane in range(lanes) for bank in range(banks)}
+    if found != expected:
+        lanes_seen = sorted({lane for lane, _ in found})
+        sys.exit(f"the netlist has {len(found)} panel memories in lanes {lanes_seen}, "
+                 f"but LANES = {lanes} needs {banks} in each of lanes 0 to {lanes - 1}")
+    lanes_per_pair = lanes // PAIRS
+    columns_per_lane = 2 // lanes_per_pair
+    slots = []
+    for lane, bank in sorted(found):
+        column = (lane % lanes_per_pair) * columns_per_lane + bank % columns_per_lane
+        slots.append({
+            "lane": lane,
+            "bank": bank,
+            "pair": lane // lanes_per_pair,
+            "column": column,
+            "level": bank // columns_per_lane,
+            "orient": "MY" if column == 0 else "R0",
+        })
+    return slots
+
+
 def expand_pins(order_file):
     pins = []
     for line in Path(order_file).read_text().splitlines():
@@ -74,6 +116,7 @@ def expand_pins(order_file):
 
 
 def plan(args):
+    slots = panel_slots(args.lanes, netlist_panels(args.netlist))
     sizes = macro_sizes(args.macro_lef)
     cells, cell_area, macro_count = cell_areas(args.cells, sizes)
     macro_area = sum(sizes[name][0] * sizes[name][1] * count for name, count in macro_count.items())
@@ -86,6 +129,16 @@ def plan(args):
         core_height = core_width / args.aspect
         rows = core_height / ROW_HEIGHT
         tap_area = rows * (math.ceil(core_width / args.tap_distance) + 2) * TAP_AREA
+
+    # The pin field must fit under the spine. A small netlist leaves a spine narrower than that,
+    # and the core then grows at the same aspect, below the starting utilization.
+    pins = expand_pins(args.pin_order)
+    least_spine = (len(pins) - 1) * args.pin_pitch + 2 * SPINE_SIDE
+    least_width = PAIRS * args.pair_width + least_spine
+    if core_width < least_width:
+        print(f"core widened from {core_width:.1f} to {least_width:.1f} um to fit the pin field under the spine")
+        core_width = least_width
+        core_height = core_width / args.aspect
 
     core_width = snap(core_width, SITE_WIDTH)
     core_height = snap(core_height, ROW_HEIGHT)
@@ -101,7 +154,6 @@ def plan(args):
     spine_x = snap_up(margin + PAIRS // 2 * args.pair_width, SITE_WIDTH)
     spine_width = round(pair_x[PAIRS // 2] - spine_x, 4)
 
-    pins = expand_pins(args.pin_order)
     middle = pins.index("clk_core")
     centre = spine_x + spine_width / 2
     centre_track = M5_OFFSET + round((centre - M5_OFFSET) / M5_PITCH) * M5_PITCH
@@ -120,6 +172,8 @@ def plan(args):
         "spine": [spine_x, round(spine_x + spine_width, 4)],
         "pair_x": pair_x,
         "pair_width": args.pair_width,
+        "lanes": args.lanes,
+        "panels": slots,
         "macro_halo": args.macro_halo,
         "pin_layer": args.pin_layer,
         "pins": [[name, pin_x[name]] for name in pins],
@@ -133,6 +187,10 @@ def write_tcl(result, path):
         f"set spine {{{' '.join(map(str, result['spine']))}}}",
         f"set pair_x {{{' '.join(map(str, result['pair_x']))}}}",
         f"set pair_width {result['pair_width']}",
+        f"set lanes {result['lanes']}",
+        "set panels {",
+        *[f"  {{{slot['lane']} {slot['bank']}}} {{{slot['pair']} {slot['column']} {slot['level']} {slot['orient']}}}" for slot in result["panels"]],
+        "}",
         f"set macro_halo {result['macro_halo']}",
         f"set pin_layer {result['pin_layer']}",
         "set pins {",
@@ -145,6 +203,8 @@ def write_tcl(result, path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cells", required=True, help="cell report of synthesis")
+    parser.add_argument("--netlist", required=True, help="synthesized netlist")
+    parser.add_argument("--lanes", type=int, required=True, help="LANES of the flow settings")
     parser.add_argument("--max-cells", type=int, required=True, help="most synthesized cells that sign-off can take")
     parser.add_argument("--macro-lef", nargs="+", required=True)
     parser.add_argument("--pin-order", required=True)

@@ -6,15 +6,26 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-set corner $::env(PNR_CORNER)
-foreach vt $::env(PNR_VT) {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib.gz] 0]
-  }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+
+# Placement times the slow corner alone. From the clock tree on, a stage sets both_corners before
+# it sources this file, and times the slow and fast corners together with the macros in both.
+if {[info exists both_corners]} {
+  define_corners slow fast
+  set corners [list slow $::env(PNR_CORNER) fast $::env(HOLD_CORNER)]
+} else {
+  set corners [list {} $::env(PNR_CORNER)]
 }
-foreach lib $::env(MACRO_LIBS) {
-  read_liberty $lib
+foreach {name corner} $corners {
+  set scene [expr {$name eq "" ? {} : [list -corner $name]}]
+  foreach vt $::env(PNR_VT) {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty {*}$scene [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib.gz]] 0]
+    }
+    read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+  }
+  foreach lib $::env(MACRO_LIBS) {
+    read_liberty {*}$scene $lib
+  }
 }
 
 # CELL CHOICE
@@ -36,3 +47,20 @@ proc save_stage {stage} {
   write_db [stage_dir $stage]/$::env(TOP).odb
   write_def [stage_dir $stage]/$::env(TOP).def
 }
+
+# Slack, skew and insertion delay at each corner, for the stages that time both
+proc report_corners {reports} {
+  foreach corner {slow fast} {
+    report_checks -path_delay max -corner $corner -format end -group_path_count 1 > $reports/setup_$corner.rpt
+    report_checks -path_delay min -corner $corner -format end -group_path_count 1 > $reports/hold_$corner.rpt
+    report_checks -path_delay max -corner $corner -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} >> $reports/setup_$corner.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 10 -format full_clock_expanded >> $reports/hold_$corner.rpt
+    report_clock_skew -corner $corner > $reports/skew_$corner.rpt
+    report_clock_latency -corner $corner > $reports/latency_$corner.rpt
+  }
+  report_tns -max > $reports/summary.rpt
+  report_tns -min >> $reports/summary.rpt
+  report_design_area >> $reports/summary.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+}
+

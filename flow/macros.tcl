@@ -13,6 +13,12 @@ proc on_grid {value pitch} {
   return [expr {floor($value / $pitch + 1e-6) * $pitch}]
 }
 
+# Memories never meet edge to edge. Obstructions a snapping step apart (0.02 um) break the M4
+# spacing rule, and pins near an abutted corner lose their access, so columns that meet back to
+# back keep one site between them and a stacked column keeps a gap between its memories.
+set site 0.054
+set stack_gap 0.48
+
 proc macro_size {inst} {
   set master [$inst getMaster]
   set dbu [[ord::get_db_block] getDefUnits]
@@ -20,24 +26,27 @@ proc macro_size {inst} {
 }
 
 # PANEL MACROS
-# Lane L is column L of the pairs, west to east. The even lane of a pair is flipped (MY) so that
-# both columns turn their pin edge to the channel between them. Bank 0 is at the core's top edge.
+# The floorplan step gives each panel memory its pair, column and level. Column 0 is flipped (MY)
+# so that both columns of a pair turn their pin edge to the channel between them, and level 0
+# is at the core's top edge. With eight lanes each lane is one column of a pair, with four each
+# lane fills a pair and stacks two memories in each column.
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![$inst isBlock]} continue
   # netlist names keep the escaped brackets of the generate blocks
   if {![regexp {g_lane\\?\[(\d+)\\?\]\.u_lane\.g_bank\\?\[(\d+)\\?\]\.u_panel\.u_macro$} $name -> lane bank]} continue
-  lassign [macro_size $inst] width height
-  set pair [expr {$lane / 2}]
-  set x0 [lindex $pair_x $pair]
-  if {$lane % 2 == 0} {
-    set x $x0
-    set orientation MY
-  } else {
-    set x [expr {$x0 + $pair_width - $width}]
-    set orientation R0
+  if {![dict exists $panels [list $lane $bank]]} {
+    error "$name has no slot in the floorplan of $lanes lanes"
   }
-  set y [expr {$core_y1 - ($bank + 1) * $height}]
+  lassign [dict get $panels [list $lane $bank]] pair column level orientation
+  lassign [macro_size $inst] width height
+  set x0 [lindex $pair_x $pair]
+  if {$column == 0} {
+    set x $x0
+  } else {
+    set x [expr {$x0 + $pair_width - $width - $site}]
+  }
+  set y [expr {$core_y1 - ($level + 1) * $height - $level * $stack_gap}]
   place_macro -macro_name $name -location [list [on_grid $x 0.054] [on_grid $y 0.048]] -orientation $orientation
 }
 
@@ -49,7 +58,7 @@ foreach inst [$block getInsts] {
   if {![$inst isBlock]} continue
   lassign [macro_size $inst] width height
   if {[regexp {u_reflector\.u_vstore\.u_macro$} $name]} {
-    set x [expr {$spine_x1 - $width}]
+    set x [expr {$spine_x1 - $width - $site}]
     set y [expr {($core_y0 + $core_y1 - $height) / 2}]
     place_macro -macro_name $name -location [list [on_grid $x 0.054] [on_grid $y 0.048]] -orientation R0
   } elseif {[regexp {u_normpivot\.u_normstore\.u_macro$} $name]} {

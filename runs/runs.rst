@@ -1,8 +1,10 @@
 Runs
 ====
 
-One row per run of the flow on the full RTL. Slacks are in ps at the slow corner (SS,
-5% OCV, 10% on the memories, 27/8 ps uncertainty), at placement with ideal clocks.
+One row per run of the flow on the full RTL. Slacks are in ps with 5% OCV, 10% on the
+memories and 27/8 ps uncertainty: setup at SS and hold at FF, on extracted parasitics for
+a routed run. Overflow is in tracks over the global router's adjusted capacity, and DRC
+is the router's count. Area is standard cells and macros.
 
 .. list-table::
    :header-rows: 1
@@ -17,3 +19,24 @@ One row per run of the flow on the full RTL. Slacks are in ps at the slow corner
      - Area (um²)
      - Cells
      - Commit
+
+   * - `First full RTL <first-full-rtl.rst>`_, 8 lanes
+     - synthesis (over 110,000 cells)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 28,827
+     - 123,833
+     - uncommitted RTL
+   * - `First full RTL <first-full-rtl.rst>`_, 4 lanes (trial parameter)
+     - GDS
+     - +6.4
+     - 0
+     - +7.3
+     - 10 (M6)
+     - 0
+     - 27,222
+     - 90,363
+     - uncommitted RTL

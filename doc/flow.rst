@@ -1,0 +1,145 @@
+Flow
+====
+
+The engine is built from RTL to GDS by ``make``, one stage at a time. Each stage reads the
+database of the stage before it and writes its own ``.odb`` and ``.def`` under
+``build/flow/<stage>/``. A stage keeps a stamp of the checksums of its inputs and settings,
+so it reruns when their content changes rather than their dates. The tools that run each
+stage are listed in ``tools/README.rst``.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Target
+     - What it does
+   * - ``synth``
+     - ``make synth``
+     - Maps the RTL at the slow corner to LVT and RVT cells, keeps every register by name.
+   * - ``floorplan``
+     - ``make floorplan``
+     - Sizes the outline from the cell area, checks the lane count against the netlist and
+       stops when synthesis gave more than 110,000 cells.
+   * - ``macros``, ``pins``, ``tapcell``, ``pdn``
+     - ``make floorplan``
+     - Places the memories in their pair slots, the pins on the south edge, the taps and the
+       power grid (``doc/floorplan.rst``).
+   * - ``scan_swap`` to ``detail_place``
+     - ``make place``
+     - Swaps flops for scan flops, places, stitches 16 chains by location and repairs at the
+       slow corner with ideal clocks.
+   * - ``cts``
+     - ``make cts``
+     - Builds the clock tree, then repairs setup at SS and hold at FF with propagated clocks.
+   * - ``global_route``
+     - ``make route``
+     - Routes globally on M2 to M7, repairs again on the routes and checks antennas.
+   * - ``detail_route``
+     - ``make route``
+     - Routes in detail and reports the router's violations.
+   * - ``final``
+     - ``make final``
+     - Fills every row, writes the final DEF, database and netlist, extracts parasitics and
+       reports timing at both corners.
+   * - GDS
+     - ``make gds``
+     - Merges the final DEF with the cells' layouts in KLayout, with the platform's layer
+       map.
+   * - hand-off views
+     - ``make handoff``
+     - Writes LEF, Liberty at SS and FF, netlist, SPEF, SDC and GDS to ``build/handoff/``.
+   * - pictures
+     - ``make images``
+     - Draws the placed and the routed layout to ``build/flow/placed.png`` and
+       ``routed.png``.
+   * - equivalence
+     - ``make eqcheck``
+     - Proves the final netlist equal to the RTL in functional mode.
+
+At four lanes (about 90,000 cells) the flow takes about four minutes from RTL to GDS at
+8 threads, global routing being the longest stage at about one minute. Each stage writes
+its time to ``<stage>.time`` beside its log, and the run records give them.
+
+Clock tree
+----------
+
+The clock enters at the ``clk_core`` pin in the middle of the south edge. Before the tree is
+built, the clock gates of the lanes, the reflector and the norm unit are moved into one row
+12 um north of the pin, in the spine, so that every gated branch starts near the root. This
+is what the enables of the gates are timed against.
+
+The memories' clock pins are taken off their nets before the tree is built. Left on, the
+tree builder would give them a tree of their own, and a shared leaf would have to drive the
+memory's 25 fF clock pin from up to 40 um away, because the pin sits at the top corner of the
+memory. Either way the memory ends up clocked tens of picoseconds apart from its registers.
+After the tree is built, each memory clock pin gets a ``BUFx8`` of its own beside the pin,
+fed from the net above the nearest register leaf. The buffer stands in for a leaf buffer,
+so the memory sees about the insertion delay of the registers around it.
+
+Clock wires are estimated with M5's resistance and capacitance, which is where the tree is
+routed, rather than the platform's average for clock wires. The tree uses LVT buffers only
+and no inverters, and its skew is bounded at 40 ps. The constraints are read again once the
+tree is built (``set ::clock_tree_built 1``), because the port budgets count from the mean
+clock arrival at the registers.
+
+Corners and repair
+------------------
+
+Placement repairs setup at SS alone. From the clock tree on, every stage loads SS and FF
+together, with the memories' typical views in both, and repairs setup and hold at once. Hold
+is repaired to a margin of 5 ps. The memories need 50 ps of hold on every input at every
+corner, which takes most of the hold buffers.
+
+Routing
+-------
+
+Signals route on M2 to M7 and the clock on M4 to M7. M8 and M9 carry only the power grid.
+Global routing reserves 30% of M2 and M3 for pin access and the rails and 15% of M4 to M7.
+Global routing must end without overflow, and detailed routing starts only then. The
+technology LEF has no antenna rules, so the antenna check runs and reports zero.
+
+Settings by stage
+-----------------
+
+All settings are in ``flow/config.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setting
+     - Value
+   * - synthesis
+     - ``SYNTH_VT``, ``SYNTH_CORNER``, ``MAX_CELLS``
+     - L R, SS, 110000
+   * - floorplan
+     - ``LANES``, ``UTILIZATION``, ``ASPECT``, ``PAIR_WIDTH``, ``MACRO_HALO``
+     - 8, 0.63, 1.5, 50 um, 1.08 um
+   * - placement
+     - ``PLACE_DENSITY``, ``SCAN_CHAINS``, ``SCAN_EN_FANOUT``
+     - 0.70, 16, 32
+   * - clock tree
+     - ``CLOCK_GATE_RISE``, ``CTS_BUFFER_SIZES``, ``CTS_MAX_SKEW``, ``CTS_CLUSTER_SIZE``,
+       ``CTS_MEMORY_BUFFER``
+     - 12 um, 4 8 12, 40 ps, 24, 8
+   * - clock tree, routing
+     - ``HOLD_CORNER``, ``HOLD_MARGIN``
+     - FF, 5 ps
+   * - global route
+     - ``ROUTE_ADJUST_LOW`` (M2, M3), ``ROUTE_ADJUST_HIGH`` (M4 to M7)
+     - 0.30, 0.15
+
+``LANES`` must equal the RTL's ``LANES`` parameter. The floorplan stage reads the lane and
+bank of every panel memory in the netlist and stops when they do not match the setting.
+
+Hand-off views
+--------------
+
+The Liberty views are written in one session per corner, each with only that corner's
+libraries loaded, from a copy of the functional constraints without ``set_driving_cell``.
+With several corners loaded, the fast view takes the slow clock-to-output delay, and a
+driving cell on the clock port would be counted into every arc of the model. The abstract
+LEF and the SDC come from the SS session.

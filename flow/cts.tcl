@@ -1,0 +1,144 @@
+set both_corners 1
+source $::env(FLOW_DIR)/load.tcl
+load_stage detail_place
+source $::env(BUILD_DIR)/floorplan/plan.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# CLOCK GATES
+# The gates of the lanes, the reflector and the norm unit stand in a row in the spine just north
+# of the clock pin, so that the trunk to them is short and every gated branch starts near the root.
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+lassign $core_area core_x0 core_y0 core_x1 core_y1
+set gate_y [expr {round(($core_y0 + $::env(CLOCK_GATE_RISE)) * $dbu)}]
+set gates [lsort [lmap inst [$block getInsts] {
+  if {![string match "ICG*" [[$inst getMaster] getName]]} continue
+  set inst
+}]]
+if {[llength $gates] == 0} {
+  error "no clock gate found"
+}
+set gate_width [[[lindex $gates 0] getMaster] getWidth]
+set x [expr {$root_x - [llength $gates] * $gate_width / 2}]
+foreach gate $gates {
+  $gate setLocation $x $gate_y
+  $gate setPlacementStatus PLACED
+  incr x $gate_width
+}
+detailed_placement
+puts "clock gates: [llength $gates] placed north of the clock pin"
+
+# MEMORY CLOCK PINS
+# The memories' clock pins leave the nets before the tree is built and join the register tree
+# after it. Left on, the tree builder would put them on a macro tree of their own, clocked apart
+# from the registers that drive and read them.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend memory_clocks $iterm $net
+    $iterm disconnect
+  }
+}
+puts "memory clock pins taken off the tree: [expr {[llength $memory_clocks] / 2}]"
+
+# TREE
+set_wire_rc -clock -layer M5
+set buffers [lmap size $::env(CTS_BUFFER_SIZES) { string cat BUFx${size}_ASAP7_75t_L }]
+# The tree builder's call, with its bound on skew, comes from the tool include
+source $::env(CLOCK_TREE_TCL)
+
+# Each memory clock pin gets a buffer of its own beside the pin, fed from the net above the
+# nearest register leaf, so that the buffer stands in for a leaf buffer and the memory sees
+# the insertion delay of the registers around it. The pin's 25 fF on a shared leaf, far from
+# its driver, would clock the memory about 70 ps late and cost hold buffers at every input.
+proc leaf_nets {net} {
+  set leaves {}
+  set has_register 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match "BUF*" $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend leaves {*}[leaf_nets [$output getNet]]
+        }
+      }
+    } elseif {![string match "ICG*" $master] && [[$inst getMaster] isSequential]} {
+      set has_register 1
+    }
+  }
+  if {$has_register} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+set db [ord::get_db]
+set memory_buffer [$db findMaster BUFx$::env(CTS_MEMORY_BUFFER)_ASAP7_75t_L]
+set count 0
+foreach {iterm net} $memory_clocks {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best NULL
+  set best_distance {}
+  foreach leaf [leaf_nets $net] {
+    set leaf_driver [driver $leaf]
+    if {$leaf_driver eq "NULL" || ![string match "BUF*" [[$leaf_driver getMaster] getName]]} continue
+    lassign [$leaf_driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $leaf_driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "no register leaf buffer found under [$net getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set parent [[$best findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$count]
+  set leaf_net [odb::dbNet_create $block clknet_memory_$count]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $leaf_net
+  $iterm connect $leaf_net
+  $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  incr count
+}
+global_connect
+detailed_placement
+puts "memory clock pins on buffers of their own: $count"
+
+# TIMING REPAIR
+# The port budgets count from the built tree, so the constraints are read again now.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+
+# REPORTS
+set reports [stage_dir cts]
+file mkdir $reports
+estimate_parasitics -placement
+report_corners $reports
+save_stage cts
