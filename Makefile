@@ -16,7 +16,7 @@ export BUILD_DIR FLOW_DIR TAP_DISTANCE PLACE_DENSITY SCAN_CHAINS SCAN_EN_FANOUT 
 export HOLD_CORNER CLOCK_GATE_RISE CTS_BUFFER_SIZES CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_MEMORY_BUFFER HOLD_MARGIN
 export ROUTE_ADJUST_LOW ROUTE_ADJUST_HIGH
 
-.PHONY: synth floorplan place cts route final gds handoff images eqcheck check-floorplan early clean FORCE
+.PHONY: synth floorplan place cts route final gds handoff images eqcheck check-floorplan early clean results ci FORCE
 FORCE:
 
 synth: $(NETLIST)
@@ -158,6 +158,17 @@ $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/$(TOP).gds: $(
 	@mkdir -p $(@D)
 	cp $< $@
 
+# FLOW RESULTS
+# The final database is held to its constraints, placement, supplies, routing and slack, and a
+# miss fails unless signoff/pending lists it.
+results: $(BUILD_DIR)/results/results.rpt
+	python3 flow/check_results.py --results $< --check-setup $(BUILD_DIR)/results/check_setup.rpt \
+	  --log $(BUILD_DIR)/results/results.log --drc $(BUILD_DIR)/detail_route/drc.rpt --pending signoff/pending
+
+$(BUILD_DIR)/results/results.rpt: $(BUILD_DIR)/final/$(TOP).odb flow/results.tcl
+	@mkdir -p $(@D)
+	$(call run_logged,$(PNR_RUN) flow/results.tcl,$(BUILD_DIR)/results/results.log)
+
 # EQUIVALENCE
 eqcheck: $(BUILD_DIR)/final/$(TOP).v
 	$(EQCHECK_RUN) $<
@@ -173,3 +184,13 @@ early: $(PLACED_DEF)
 
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/eqcheck $(HANDOFF_DIR) $(BUILD_DIR)/*.png $(foreach s,macros pins tapcell pdn scan_swap global_place scan_stitch resize detail_place cts global_route detail_route final,$(BUILD_DIR)/$(s))
+
+# CONTINUOUS INTEGRATION
+# Sign-off's function checks, the model and unit benches, then the flow at full size to the routed
+# database, held to the floorplan plan, early sign-off and the flow results.
+ci:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
+	python3 -m pytest -q model/tests
+	tests/unit/run.sh
+	$(MAKE) final gds check-floorplan results
+	signoff run signoff/$(TOP).toml --early $(BUILD_DIR)/final/$(TOP).def
