@@ -387,12 +387,28 @@ module qrd_stream_egress #(
     contribution = 128'd0;
     case (arrival.place)
       PLACE_HEADER: contribution = header_beat;
-      PLACE_WORD:   contribution[32*arrival.slot[1:0] +: 32] = arrival_data[31:0];
-      PLACE_PAIR: begin
-        contribution[64*arrival.slot[0] +: 32]      = arrival.low_enable ? arrival_data[31:0] : 32'd0;
-        contribution[64*arrival.slot[0] + 32 +: 32] = arrival.high_enable ? arrival_data[63:32] : 32'd0;
+      // Each position is a constant part-select. A write at a variable offset becomes a shift
+      // with a negative start in the netlist, which one simulator reads back as zeros.
+      PLACE_WORD: begin
+        for (int word = 0; word < 4; word++) begin
+          if (arrival.slot[1:0] == word)
+            contribution[32*word +: 32] = arrival_data[31:0];
+        end
       end
-      PLACE_BYTE:   contribution[8*arrival.slot[3:0] +: 8] = {2'b00, arrival_data[5:0]};
+      PLACE_PAIR: begin
+        for (int half = 0; half < 2; half++) begin
+          if (arrival.slot[0] == half) begin
+            contribution[64*half +: 32]      = arrival.low_enable ? arrival_data[31:0] : 32'd0;
+            contribution[64*half + 32 +: 32] = arrival.high_enable ? arrival_data[63:32] : 32'd0;
+          end
+        end
+      end
+      PLACE_BYTE: begin
+        for (int entry = 0; entry < 16; entry++) begin
+          if (arrival.slot[3:0] == entry)
+            contribution[8*entry +: 8] = {2'b00, arrival_data[5:0]};
+        end
+      end
       default: begin
       end
     endcase
