@@ -40,3 +40,13 @@ is the router's count. Area is standard cells and macros.
      - 27,222
      - 90,363
      - uncommitted RTL
+   * - `First whole sign-off <signoff-1.rst>`_, 4 lanes
+     - GDS and sign-off
+     - +32.1
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 25,749
+     - 84,391
+     - e410c5c
