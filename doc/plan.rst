@@ -36,9 +36,11 @@ wrappers ``sram_sp_256x64``, ``sram_sp_128x64`` and ``sram_1r1w_128x64``,
 ``clock_gate`` and ``sync_2ff``.
 
 ``LANES`` is 8 or 4, because only those divide the sixteen panel SRAMs
-evenly. The first synthesis at eight lanes decides it: whichever of the two
-comes nearer 85,000 cells is kept. The result header reports the lane
-count.
+evenly. The first synthesis at eight lanes decided it, by keeping whichever
+of the two comes nearer 85,000 cells. Eight lanes gave 123,833 cells, above
+the 110,000 that sign-off fits on one machine, and four gave 90,363, so
+``LANES`` is 4 (84,391 cells at RTL freeze). The result header reports the
+lane count.
 
 Memories
 --------
@@ -93,7 +95,11 @@ during D, which needs tau only at the end of its first column.
 The cycle model (see the model note) gives 12,835 cycles on average for the
 throughput case (64 x 32, one right-hand side, Gaussian data) at eight
 lanes, with a 99th percentile of 14,112, against the goal of 15,000. At four
-lanes it gives 20,142 on average against 22,000. A full 128 x 64 problem
+lanes it gives 20,142 on average against 22,000. The RTL runs 2 to 3% above
+the model at four lanes, because each step spends about 52 cycles on fixed
+overhead where the model counts 37, and the unload takes two panel reads a
+beat. The throughput run measures 21,159 cycles on average over seven
+back-to-back problems (worst single interval 22,410). A full 128 x 64 problem
 takes about 79,600 cycles at eight lanes. The work is set by the FMA count,
 the sum over k of 2 c_k (m - k), and pivoting leaves the lanes unevenly
 loaded by 10 to 20%.
@@ -154,6 +160,19 @@ Floorplan
 
 The floorplan note gives the outline, the spine and lane-pair widths, the
 pin order and the power grid, derived from the measured cell area.
+
+The outline was fixed at RTL freeze from the synthesis of that RTL at four
+lanes (84,391 cells, 11,865 um² of standard cells and 11,878 um² of macros),
+at the starting utilization of 63%:
+
+=============  =========================
+item           size
+=============  =========================
+die            240.948 x 161.460 um
+core           238.248 x 158.760 um
+aspect         1.49 to 1, wide side south
+die area       38,903 um²
+=============  =========================
 
 * A central spine about 40 um wide holds the shared units. The stream unit
   sits at its south end over the pin field, with the sequencer and the clock
