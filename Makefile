@@ -14,9 +14,9 @@ export TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACROS MACRO_LEFS MACRO_LIBS
 export SYNTH_VT SYNTH_CORNER PNR_VT PNR_CORNER RTL_FILES SDC_FUNC SYNTH_DIR NETLIST
 export BUILD_DIR FLOW_DIR TAP_DISTANCE PLACE_DENSITY SCAN_CHAINS SCAN_EN_FANOUT LANES
 export HOLD_CORNER CLOCK_GATE_RISE CTS_BUFFER_SIZES CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_MEMORY_BUFFER HOLD_MARGIN
-export ROUTE_ADJUST_LOW ROUTE_ADJUST_HIGH
+export ROUTE_ADJUST_LOW ROUTE_ADJUST_HIGH PORT_BUFFER SCAN_EN_BUFFER SCAN_EN_SLEW_MARGIN
 
-.PHONY: synth floorplan place cts route final gds handoff images eqcheck check-floorplan early clean results ci FORCE
+.PHONY: synth floorplan place cts route final gds handoff images eqcheck eqcheck-synth check-floorplan early clean results ci FORCE
 FORCE:
 
 synth: $(NETLIST)
@@ -84,7 +84,7 @@ $(eval $(call layout_stage,pdn,tapcell,))
 $(eval $(call layout_stage,scan_swap,pdn,))
 $(eval $(call layout_stage,global_place,scan_swap,$(PLACE_DENSITY)))
 $(eval $(call layout_stage,scan_stitch,global_place,$(SCAN_CHAINS) $(SCAN_EN_FANOUT)))
-$(eval $(call layout_stage,resize,scan_stitch,))
+$(eval $(call layout_stage,resize,scan_stitch,$(PORT_BUFFER) $(SCAN_EN_BUFFER) $(SCAN_EN_SLEW_MARGIN)))
 $(eval $(call layout_stage,detail_place,resize,))
 
 $(eval $(call layout_stage,cts,detail_place,$(HOLD_CORNER) $(CLOCK_GATE_RISE) $(CTS_BUFFER_SIZES) $(CTS_MAX_SKEW) $(CTS_CLUSTER_SIZE) $(CTS_MEMORY_BUFFER) $(HOLD_MARGIN),$(CLOCK_TREE_TCL)))
@@ -111,23 +111,21 @@ $(GDS): $(BUILD_DIR)/final/$(TOP).odb flow/klayout_tech.py
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,$(BUILD_DIR)/final/gds.log)
 
 # PICTURES
-# The supply mesh is left out of the picture's copy of the DEF, because it would cover the cells
+# KLayout draws each picture from a DEF: registers in the colour of their unit, other cells in
+# grey, the memories dark and the pins red. The supply mesh and the wires are left out, because
+# they would cover the cells.
 IMAGE_WIDTH := 900
 
 images: $(BUILD_DIR)/placed.png $(BUILD_DIR)/routed.png
 
 define picture
-sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(1) > $(@:.png=.picture.def)
-QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER IMAGE_DEF=$(@:.png=.picture.def) IMAGE_PNG=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) \
-  openroad -no_init -exit flow/image.tcl > $(@:.png=.log) 2>&1
-@rm -f $(@:.png=.picture.def)
-@test -s $@ || { tail -n 20 $(@:.png=.log); echo "no picture written: $@"; exit 1; }
+python3 flow/image.py --def $(1) --lef $(CELL_LEFS) $(MACRO_LEFS) --width $(IMAGE_WIDTH) --out $@
 endef
 
-$(BUILD_DIR)/placed.png: $(PLACED_DEF) flow/image.tcl
+$(BUILD_DIR)/placed.png: $(PLACED_DEF) flow/image.py
 	$(call picture,$(PLACED_DEF))
 
-$(BUILD_DIR)/routed.png: $(BUILD_DIR)/final/$(TOP).odb flow/image.tcl
+$(BUILD_DIR)/routed.png: $(BUILD_DIR)/final/$(TOP).odb flow/image.py
 	$(call picture,$(BUILD_DIR)/final/$(TOP).def)
 
 # HAND-OFF VIEWS
@@ -170,6 +168,11 @@ $(BUILD_DIR)/results/results.rpt: $(BUILD_DIR)/final/$(TOP).odb flow/results.tcl
 	$(call run_logged,$(PNR_RUN) flow/results.tcl,$(BUILD_DIR)/results/results.log)
 
 # EQUIVALENCE
+# The synthesized netlist is proved first, since a miss there is far quicker to read than one
+# in the final netlist.
+eqcheck-synth: $(NETLIST)
+	$(EQCHECK_RUN) $<
+
 eqcheck: $(BUILD_DIR)/final/$(TOP).v
 	$(EQCHECK_RUN) $<
 
@@ -194,3 +197,11 @@ ci:
 	tests/unit/run.sh
 	$(MAKE) final gds check-floorplan results
 	signoff run signoff/$(TOP).toml --early $(BUILD_DIR)/final/$(TOP).def
+
+# SIGN-OFF
+# Rebuilds the layout from the committed sources, runs the whole sign-off and the project's own
+# checks, and fails when any of them fails.
+signoff:
+	$(MAKE) final gds images handoff
+	signoff run signoff/$(TOP).toml
+	$(MAKE) checks
