@@ -216,8 +216,10 @@ class Run:
         self.script.append(OP_BLOCK << OP_SHIFT)
         self.note('egress blocked until the next reset')
 
-    def measure(self):
-        self.script.append(OP_MEASURE << OP_SHIFT)
+    def measure(self, tolerance=0, figures=False):
+        """Intervals between results checked against the cycle model (0: the bench's 10%)."""
+        word = (OP_MEASURE << OP_SHIFT) | (tolerance << ARG0_SHIFT) | (int(figures) << ARG1_SHIFT)
+        self.script.append(word)
         self.measured = True
 
     # Output
@@ -282,7 +284,7 @@ def grouped_norm(column, first, origin):
 def run_workload():
     run = Run('workload', '64 x 32 problems with one right-hand side, back to back')
     run.configure(64, 32, 1)
-    run.measure()
+    run.measure(figures=True)
     for seed in range(8):
         rng = np.random.default_rng(1000 + seed)
         run.problem(gaussian(rng, 64, 32), 'Gaussian, seed %d' % (1000 + seed))
@@ -446,6 +448,10 @@ def run_recompute():
     run = Run('recompute', 'norm recompute path')
     rng = np.random.default_rng(6000)
 
+    # Intervals bound the cost of the serial path. The cycle model is coarser there, 6 to 14%
+    # off, so the bound is 20%.
+    run.measure(tolerance=20)
+
     def recompute_at(first_step):
         def check(problem, result):
             steps = recompute_steps(result)
@@ -559,6 +565,20 @@ def run_special():
     a = [[bits(3.0), fp32.NEG_ZERO, fp32.NEG_ZERO, bits(1.0)]] + \
         [[0, fp32.NEG_ZERO, bits(2.0), fp32.NEG_ZERO] for _ in range(4)]
     run.problem(a, 'negative zeros, tau = 0')
+
+    # The largest finite squared norm goes to the square root
+    run.configure(4, 3, 1)
+    pivot = [F(1.5 * 2.0 ** 63), pow2(63), pow2(62), 0]
+    other = [bits(x) for x in (1.0, -2.0, 3.0, 0.5)]
+    rhs = [bits(x) for x in (0.25, 1.0, -1.0, 2.0)]
+
+    def largest_norm(problem, result):
+        norm = grouped_norm(pivot, 0, 0)
+        require(norm == F(1.75 * 2.0 ** 127), 'squared norm 0x%08x' % norm)
+        require(result.perm[0] == 0 and not result.overflow, 'pivot or overflow flag')
+
+    run.problem(from_columns([pivot, other, rhs]), 'squared norm 1.75 * 2^127 to the square root',
+                check=largest_norm)
     return run
 
 
@@ -655,6 +675,12 @@ def run_errors():
     run.raw([(header(0x03), True)], 0, 0, 'unknown type, second of three in a row')
     run.bad_config(0, 5, 1, 0, 'm = 0, third of three in a row')
     run.problem(gaussian(rng, 6, 5), 'header right behind three errors')
+
+    # Non-finite words in the unused places of a row's last beat, for each n mod 4
+    run.configure(5, 7, 2)
+    run.problem(gaussian(rng, 5, 7), 'NaN in the unused word, n = 7', gap=gap, padding=QNAN)
+    run.configure(4, 6, 1)
+    run.problem(gaussian(rng, 4, 6), '-inf in the unused words, n = 6', gap=gap, padding=NEG_INF)
     return run
 
 

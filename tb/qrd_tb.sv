@@ -12,7 +12,7 @@ module qrd_tb;
   localparam int DRAIN_CYCLES = 64;
   localparam int MESSAGE_LIMIT = 20;
   localparam int MAX_PACKETS = 256;
-  localparam real TOLERANCE = 0.10;        // measured against predicted problem cycles
+  localparam int TOLERANCE = 10;           // percent of the predicted problem cycles
   localparam real STROBE_NS = 0.001;
 
   localparam logic [3:0] OP_END = 4'd0;
@@ -128,6 +128,8 @@ module qrd_tb;
 
   // MEASUREMENT
   bit     measure;
+  int     tolerance;
+  bit     figures;
   longint done_edge [MAX_PACKETS];
   int     predicted [MAX_PACKETS];
 
@@ -234,6 +236,8 @@ module qrd_tb;
     errors_expected = 0;
     errors_seen = 0;
     measure = 1'b0;
+    tolerance = TOLERANCE;
+    figures = 1'b0;
     failures = 0;
     mismatches = 0;
     drain = -1;
@@ -334,6 +338,9 @@ module qrd_tb;
         end
         OP_MEASURE: begin
           measure = 1'b1;
+          if (word[159:144] != 0)
+            tolerance = int'(word[159:144]);
+          figures = word[160];
           script_index++;
         end
         OP_BEAT: begin
@@ -652,9 +659,9 @@ module qrd_tb;
         error_ratio = (real'(interval) - real'(predicted[i])) / real'(predicted[i]);
         $display("problem %0d: %0d cycles, model %0d (%0.1f%%)", i, interval, predicted[i],
                  100.0 * error_ratio);
-        if (error_ratio > TOLERANCE || error_ratio < -TOLERANCE)
-          fail($sformatf("problem %0d took %0d cycles, more than %0.0f%% from the model's %0d",
-                         i, interval, 100.0 * TOLERANCE, predicted[i]));
+        if (100.0 * error_ratio > real'(tolerance) || 100.0 * error_ratio < -real'(tolerance))
+          fail($sformatf("problem %0d took %0d cycles, more than %0d%% from the model's %0d",
+                         i, interval, tolerance, predicted[i]));
         worst = interval > worst ? interval : worst;
         total += interval;
         count++;
@@ -662,10 +669,12 @@ module qrd_tb;
       if (count == 0) begin
         fail("no interval between two results to measure");
       end else begin
+        $display("worst interval %0d cycles, mean %0d", worst, total / longint'(count));
         // The goal is a sustained rate, so the figure is the mean interval of the back-to-back run
-        $display("worst interval %0d cycles", worst);
-        $display("FIGURE problem_cycles %0d", total / longint'(count));
-        $display("FIGURE lanes %0d", lanes);
+        if (figures) begin
+          $display("FIGURE problem_cycles %0d", total / longint'(count));
+          $display("FIGURE lanes %0d", lanes);
+        end
       end
     end
 
