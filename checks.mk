@@ -1,0 +1,118 @@
+# PROJECT CHECKS
+# Inputs default to the final layout. Point them elsewhere on make's command line, for example
+# CHECK_FINAL=build/flow/real4/run/final CHECK_PLACED_DEF=build/flow/real4/run/detail_place/placed.def
+CHECK_DIR        := build/checks
+CHECK_FINAL      ?= $(BUILD_DIR)/final
+CHECK_NETLIST    ?= $(CHECK_FINAL)/$(TOP).v
+CHECK_ODB        ?= $(CHECK_FINAL)/$(TOP).odb
+CHECK_SPEF       ?= $(CHECK_FINAL)/$(TOP).spef
+CHECK_PLACED_DEF ?= $(PLACED_DEF)
+CHECK_PLAN       ?= $(dir $(CHECK_PLACED_DEF))../floorplan/plan.json
+CHECK_MODELS     := $(CHECK_DIR)/cells.sv
+CHECK_MACRO_MODELS := $(foreach m,$(MACROS),tb/macros/$(m).sv)
+CHECK_SIM        := tools/check_sim.sh
+
+CHECK_TARGETS := check-scan-shift check-reset-x check-clock-tree check-utilization check-slvt-share \
+  check-idle-power check-turnaround
+
+.PHONY: checks checks-bad-inputs $(CHECK_TARGETS) $(CHECK_TARGETS:=-bad)
+
+# Every check runs, and the target fails when any of them failed
+checks:
+	@failed=""; for target in $(CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# Checks that time or place run with at most four threads
+$(CHECK_TARGETS) $(CHECK_TARGETS:=-bad): THREADS := 4
+
+# CELL MODELS
+# Zero-delay models of every kit cell, written from the typical Liberty of each flavour
+CHECK_LIBERTY = $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SIMPLE,$(firstword $(sort $(wildcard \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_2*.lib.gz)))) \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_TT_nldm_220123.lib)
+
+$(CHECK_MODELS): checks/cell_models.py
+	@mkdir -p $(@D)
+	python3 checks/cell_models.py --liberty $(CHECK_LIBERTY) --empty TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R --out $@
+
+# SCAN SHIFT
+check-scan-shift: $(CHECK_MODELS)
+	python3 checks/scan_shift.py --netlist $(CHECK_NETLIST) --cells $(CHECK_MODELS) --macros $(CHECK_MACRO_MODELS) \
+	  --simulator $(CHECK_SIM) --build $(CHECK_DIR)/scan_shift
+
+# The first scan flop's enable is tied low in a copy, so that flop takes its data input
+check-scan-shift-bad: $(CHECK_MODELS)
+	@mkdir -p $(CHECK_DIR)/scan_shift_bad
+	sed "0,/\.SE(net[0-9]*)/s//.SE(1'b0)/" $(CHECK_NETLIST) > $(CHECK_DIR)/scan_shift_bad/$(TOP).v
+	! python3 checks/scan_shift.py --netlist $(CHECK_DIR)/scan_shift_bad/$(TOP).v --cells $(CHECK_MODELS) \
+	  --macros $(CHECK_MACRO_MODELS) --simulator $(CHECK_SIM) --build $(CHECK_DIR)/scan_shift_bad
+
+# UNKNOWN OUTPUTS AFTER RESET
+check-reset-x: $(CHECK_MODELS)
+	python3 checks/reset_x.py --netlist $(CHECK_NETLIST) --cells $(CHECK_MODELS) --simulator $(CHECK_SIM) \
+	  --build $(CHECK_DIR)/reset_x
+
+# A reset of one cycle cannot clear the synchronizer and the reset tree
+check-reset-x-bad: $(CHECK_MODELS)
+	! python3 checks/reset_x.py --netlist $(CHECK_NETLIST) --cells $(CHECK_MODELS) --simulator $(CHECK_SIM) \
+	  --build $(CHECK_DIR)/reset_x_bad --reset-cycles 1
+
+# CLOCK TREE
+check-clock-tree:
+	python3 checks/clock_tree.py --odb $(CHECK_ODB) --spef $(CHECK_SPEF) --sdc-dir constraints \
+	  --pnr "$(PNR_RUN)" --build $(CHECK_DIR)/clock_tree
+
+check-clock-tree-bad:
+	! python3 checks/clock_tree.py --odb $(CHECK_ODB) --spef $(CHECK_SPEF) --sdc-dir constraints \
+	  --pnr "$(PNR_RUN)" --build $(CHECK_DIR)/clock_tree_bad --skew-limit 30
+
+# UTILIZATION
+CHECK_LEFS = $(CELL_LEFS) $(MACRO_LEFS)
+
+check-utilization:
+	python3 checks/utilization.py --def $(CHECK_PLACED_DEF) --plan $(CHECK_PLAN) --lef $(CHECK_LEFS) \
+	  --utilization $(UTILIZATION)
+
+# The floorplan's record is copied with its core 5 um narrower
+check-utilization-bad:
+	@mkdir -p $(CHECK_DIR)/utilization_bad
+	python3 -c "import json, sys; plan = json.load(open(sys.argv[1])); plan['core'][2] -= 5; \
+	  json.dump(plan, open(sys.argv[2], 'w'))" $(CHECK_PLAN) $(CHECK_DIR)/utilization_bad/plan.json
+	! python3 checks/utilization.py --def $(CHECK_PLACED_DEF) --plan $(CHECK_DIR)/utilization_bad/plan.json \
+	  --lef $(CHECK_LEFS) --utilization $(UTILIZATION)
+
+# SLVT SHARE
+check-slvt-share:
+	python3 checks/slvt_share.py --netlist $(CHECK_NETLIST) --macros $(MACROS)
+
+# Every LVT cell of a copy is renamed to its SLVT twin
+check-slvt-share-bad:
+	@mkdir -p $(CHECK_DIR)/slvt_share_bad
+	sed 's/^\( *[A-Z][A-Za-z0-9]*\)_ASAP7_75t_L /\1_ASAP7_75t_SL /' $(CHECK_NETLIST) > $(CHECK_DIR)/slvt_share_bad/$(TOP).v
+	! python3 checks/slvt_share.py --netlist $(CHECK_DIR)/slvt_share_bad/$(TOP).v --macros $(MACROS)
+
+# IDLE POWER
+CHECK_POWER = python3 checks/idle_power.py --netlist $(CHECK_NETLIST) --cells $(CHECK_MODELS) \
+  --macros $(CHECK_MACRO_MODELS) --odb $(CHECK_ODB) --spef $(CHECK_SPEF) --sdc $(SDC_FUNC) \
+  --simulator $(CHECK_SIM) --pnr "$(PNR_RUN)"
+
+check-idle-power: $(CHECK_MODELS)
+	$(CHECK_POWER) --build $(CHECK_DIR)/idle_power
+
+# The activity of the last run is judged against a limit of 1%
+check-idle-power-bad:
+	! $(CHECK_POWER) --build $(CHECK_DIR)/idle_power --reuse --limit 0.01
+
+# PIVOT TURNAROUND
+check-turnaround:
+	python3 checks/turnaround.py --simulator $(CHECK_SIM) --build $(CHECK_DIR)/turnaround
+
+check-turnaround-bad:
+	! python3 checks/turnaround.py --simulator $(CHECK_SIM) --build $(CHECK_DIR)/turnaround_bad --limit 5
+
+# Each check once on its bad input, which it must fail
+checks-bad-inputs:
+	@failed=""; for target in $(CHECK_TARGETS:=-bad); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "passed a bad input:$$failed"; exit 1; fi

@@ -1,0 +1,108 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+CORNERS = ["SS", "FF", "TT"]
+MODES = ["func", "shift"]
+RESULT = re.compile(r"^CLOCK (\w+) (\w+) (registers|gates|macros) count (\d+) missing (\d+) earliest ([-\d.]+) latest ([-\d.]+)$", re.M)
+SLEW = re.compile(r"^CLOCK (\w+) (\w+) slew pins (\d+) worst ([-\d.]+) at (\S+)$", re.M)
+OTHER = re.compile(r"^CLOCK (\w+) (\w+) other (.*)$", re.M)
+
+
+def clock_slew_limit(sdc_files):
+    """The SDC's set_max_transition on clock paths, in ps, or None where it sets none."""
+    limits = []
+    for path in sdc_files:
+        for line in open(path):
+            if line.lstrip().startswith("set_max_transition") and "-clock_path" in line:
+                numbers = re.findall(r"(?<![\w.-])(\d+(?:\.\d+)?)(?![\w.])", line)
+                if not numbers:
+                    raise SystemExit(f"clock_tree: cannot read the limit in {path}: {line.strip()}")
+                limits.append(float(numbers[0]))
+    return min(limits) if limits else None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--spef", required=True)
+    parser.add_argument("--sdc-dir", required=True, help="folder of the constraints, one file a mode")
+    parser.add_argument("--pnr", required=True, help="command line of the layout tool")
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--skew-limit", type=float, default=60.0)
+    parser.add_argument("--insertion-limit", type=float, default=380.0)
+    args = parser.parse_args()
+    os.makedirs(args.build, exist_ok=True)
+
+    sdc = {mode: os.path.join(args.sdc_dir, f"qrd_engine.{mode}.sdc") for mode in MODES}
+    slew_limit = clock_slew_limit(sdc.values())
+    faults = []
+    rows = []
+    worst_skew = 0.0
+    worst_insertion = 0.0
+    worst_slew = 0.0
+    for mode in MODES:
+        for corner in CORNERS:
+            log = os.path.join(args.build, f"{mode}_{corner}.log")
+            environment = dict(os.environ, CHECK_CORNER=corner, CHECK_MODE=mode, CHECK_ODB=args.odb,
+                               CHECK_SDC=sdc[mode], CHECK_SPEF=args.spef)
+            with open(log, "w") as out:
+                status = subprocess.run(shlex.split(args.pnr) + ["checks/clock_tree.tcl"], env=environment,
+                                        stdout=out, stderr=subprocess.STDOUT, timeout=900).returncode
+            text = open(log).read()
+            results = {match[2]: match for match in RESULT.findall(text)}
+            slew = SLEW.search(text)
+            if status != 0 or set(results) != {"registers", "gates", "macros"} or not slew:
+                faults.append(f"{mode} {corner}: the timer gave no figures (exit {status}), see {log}")
+                continue
+            for other in OTHER.findall(text):
+                faults.append(f"{mode} {corner}: the clock reaches a pin that is not a clock pin: {other[2]}")
+            for kind, match in results.items():
+                count, missing, earliest, latest = int(match[3]), int(match[4]), float(match[5]), float(match[6])
+                if missing or count == 0:
+                    faults.append(f"{mode} {corner}: {missing} of {count + missing} {kind} clock pins have no arrival")
+                rows.append((mode, corner, kind, count, latest - earliest, earliest, latest))
+                if kind == "registers":
+                    worst_skew = max(worst_skew, latest - earliest)
+                    worst_insertion = max(worst_insertion, latest)
+                    if latest - earliest > args.skew_limit:
+                        faults.append(f"{mode} {corner}: register skew {latest - earliest:.1f} ps")
+                    if latest > args.insertion_limit:
+                        faults.append(f"{mode} {corner}: insertion delay {latest:.1f} ps")
+            pins, slew_ps, where = int(slew.group(3)), float(slew.group(4)), slew.group(5)
+            worst_slew = max(worst_slew, slew_ps)
+            rows.append((mode, corner, "slew", pins, slew_ps, None, where))
+            if slew_limit is not None and slew_ps > slew_limit:
+                faults.append(f"{mode} {corner}: clock slew {slew_ps:.1f} ps at {where}")
+
+    # REPORT
+    print(f"{'mode':6s} {'corner':6s} {'pins':10s} {'count':>6s} {'spread':>8s} {'earliest':>9s} {'latest':>9s}")
+    for mode, corner, kind, count, spread, earliest, latest in rows:
+        if kind == "slew":
+            print(f"{mode:6s} {corner:6s} {'tree slew':10s} {count:6d} {spread:8.1f} {'':>9s} at {latest}")
+        else:
+            print(f"{mode:6s} {corner:6s} {kind:10s} {count:6d} {spread:8.1f} {earliest:9.1f} {latest:9.1f}")
+    print("the macros' clock pins are timed on typical-only models, so their figures are estimates")
+    if slew_limit is None:
+        print(f"the constraints set no set_max_transition -clock_path, so the worst clock slew ({worst_slew:.1f} ps) is reported only")
+    for fault in faults:
+        print(fault)
+    verdict = "FAIL" if faults else "PASS"
+        # skew and insertion delay, in ps, each over its limit
+    print(f"CHECK clock_tree {verdict} {worst_skew:.1f}/{worst_insertion:.1f} {args.skew_limit:g}/{args.insertion_limit:g}")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    # An input that cannot be read fails the check like a miss
+    try:
+        status = main()
+    except (Exception, SystemExit) as error:
+        print(error)
+        print("CHECK clock_tree FAIL unread 60/380")
+        status = 1
+    sys.exit(status)

@@ -1,0 +1,122 @@
+set platform $::env(PLATFORM_DIR)
+set corner $::env(CHECK_CORNER)
+set mode $::env(CHECK_MODE)
+set_thread_count $::env(THREADS)
+
+# LIBRARIES
+# Every flavour is read, so that a netlist with SLVT cells loads too. The memories have a
+# typical view alone, which serves every corner.
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+foreach vt {L R SL} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*.lib.gz]] 0]
+  }
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+}
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty $lib
+}
+
+# DESIGN AND PARASITICS
+read_db $::env(CHECK_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+read_spef $::env(CHECK_SPEF)
+
+# The figures are the tree's own, so the 5% derates of the timing checks are taken off
+unset_timing_derate
+
+# CLOCK NETWORK
+# The walk starts at the clock port and passes buffers, inverters and clock gates. Every pin
+# that it meets is a pin of the tree.
+set block [ord::get_db_block]
+set port [$block findBTerm clk_core]
+set nets [list [$port getNet]]
+set tree_pins {}
+set registers {}
+set gates {}
+set macros {}
+set others {}
+set visited {}
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  if {[dict exists $visited [$net getName]]} continue
+  dict set visited [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    lappend tree_pins $name
+    if {[$iterm isOutputSignal]} continue
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set output [$inst findITerm Y]
+    } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+      lappend gates $name
+      set output [$inst findITerm GCLK]
+    } elseif {[regexp {^(SDF|DFF)} $master] && $pin eq "CLK"} {
+      lappend registers $name
+      continue
+    } elseif {[[$inst getMaster] isBlock] && [regexp {^[rw]?clk$} $pin]} {
+      lappend macros $name
+      continue
+    } else {
+      lappend others "$name ($master)"
+      continue
+    }
+    lappend tree_pins "[$inst getName]/[[$output getMTerm] getName]"
+    if {[$output getNet] ne "NULL"} {
+      lappend nets [$output getNet]
+    }
+  }
+}
+
+# FIGURES
+proc arrivals {pins} {
+  set late {}
+  set early {}
+  set missing 0
+  foreach name $pins {
+    set pin [get_pins $name]
+    set max [get_property $pin arrival_max_rise]
+    set min [get_property $pin arrival_min_rise]
+    if {$max eq "" || $min eq "" || abs($max) > 1e9 || abs($min) > 1e9} {
+      incr missing
+      continue
+    }
+    lappend late $max
+    lappend early $min
+  }
+  if {[llength $late] == 0} {
+    return [list 0 0 0 $missing]
+  }
+  return [list [llength $late] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] $missing]
+}
+
+set source [get_property [get_ports clk_core] arrival_max_rise]
+if {$source eq ""} {
+  set source 0
+}
+foreach {kind pins} [list registers $registers gates $gates macros $macros] {
+  lassign [arrivals $pins] count earliest latest missing
+  puts [format "CLOCK %s %s %s count %d missing %d earliest %.2f latest %.2f" $mode $corner $kind \
+    $count $missing [expr {$earliest - $source}] [expr {$latest - $source}]]
+}
+
+set worst_slew 0
+set worst_pin ""
+foreach name [lsort -unique $tree_pins] {
+  set slew [get_property [get_pins $name] slew_max]
+  if {$slew ne "" && $slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin $name
+  }
+}
+puts [format "CLOCK %s %s slew pins %d worst %.2f at %s" $mode $corner [llength [lsort -unique $tree_pins]] $worst_slew $worst_pin]
+foreach other $others {
+  puts "CLOCK $mode $corner other $other"
+}
