@@ -16,7 +16,7 @@ export BUILD_DIR FLOW_DIR TAP_DISTANCE PLACE_DENSITY SCAN_CHAINS SCAN_EN_FANOUT 
 export HOLD_CORNER CLOCK_GATE_RISE CTS_BUFFER_SIZES CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_MEMORY_BUFFER HOLD_MARGIN
 export ROUTE_ADJUST_LOW ROUTE_ADJUST_HIGH PORT_BUFFER SCAN_EN_BUFFER SCAN_EN_SLEW_MARGIN
 
-.PHONY: synth floorplan place cts route final gds handoff images eqcheck eqcheck-synth check-floorplan early clean results ci FORCE
+.PHONY: synth floorplan place cts route final gds handoff images eqcheck eqcheck-synth check-floorplan early clean results ci signoff FORCE
 FORCE:
 
 synth: $(NETLIST)
@@ -84,10 +84,10 @@ $(eval $(call layout_stage,pdn,tapcell,))
 $(eval $(call layout_stage,scan_swap,pdn,))
 $(eval $(call layout_stage,global_place,scan_swap,$(PLACE_DENSITY)))
 $(eval $(call layout_stage,scan_stitch,global_place,$(SCAN_CHAINS) $(SCAN_EN_FANOUT)))
-$(eval $(call layout_stage,resize,scan_stitch,$(PORT_BUFFER) $(SCAN_EN_BUFFER) $(SCAN_EN_SLEW_MARGIN)))
+$(eval $(call layout_stage,resize,scan_stitch,$(CLOCK_GATE_RISE) $(PORT_BUFFER) $(SCAN_EN_BUFFER) $(SCAN_EN_SLEW_MARGIN)))
 $(eval $(call layout_stage,detail_place,resize,))
 
-$(eval $(call layout_stage,cts,detail_place,$(HOLD_CORNER) $(CLOCK_GATE_RISE) $(CTS_BUFFER_SIZES) $(CTS_MAX_SKEW) $(CTS_CLUSTER_SIZE) $(CTS_MEMORY_BUFFER) $(HOLD_MARGIN),$(CLOCK_TREE_TCL)))
+$(eval $(call layout_stage,cts,detail_place,$(HOLD_CORNER) $(CTS_BUFFER_SIZES) $(CTS_MAX_SKEW) $(CTS_CLUSTER_SIZE) $(CTS_MEMORY_BUFFER) $(HOLD_MARGIN),$(CLOCK_TREE_TCL)))
 $(eval $(call layout_stage,global_route,cts,$(HOLD_CORNER) $(ROUTE_ADJUST_LOW) $(ROUTE_ADJUST_HIGH) $(HOLD_MARGIN)))
 $(eval $(call layout_stage,detail_route,global_route,$(HOLD_CORNER)))
 $(eval $(call layout_stage,final,detail_route,$(HOLD_CORNER)))
@@ -205,3 +205,5 @@ signoff:
 	$(MAKE) final gds images handoff
 	signoff run signoff/$(TOP).toml
 	$(MAKE) checks
+
+include checks.mk

@@ -109,25 +109,28 @@ Pivot turnaround
 
 The turnaround runs from the last downdated norm leaving the norm FMA to
 the first pivot-column element at the reflector input register. It must be
-at most 8 cycles, because every step waits on it.
+at most 8 cycles, because every step waits on it. The RTL takes 6:
 
-=====  ==============================================
+=====  ==================================================================
 cycle  event
-=====  ==============================================
-0      the last downdated norm leaves the norm FMA
-1      the argmax register settles
-2      the pivot select register reaches the owner lane
-3      SRAM read data
-4      the gather register at the spine edge
-5      the reflector input register
-=====  ==============================================
+=====  ==================================================================
+0      the last downdated (or recomputed) norm at the norm FMA output
+1      the argmax and the pivot register settle
+2      the sequencer's command register selects the pivot column
+3      the owner lane's input register, SRAM read enabled
+4      SRAM read data through the gather AND-OR
+5      the gather register at the spine edge
+6      the reflector input register
+=====  ==================================================================
 
 When a downdate crosses the recompute threshold, the step takes the serial
 path. The running argmax keeps the unflagged columns, U updates every
 remaining column, the owners recompute the flagged norms, and each
 recomputed norm is folded into the argmax as it is written. A recomputed
 norm is the last norm that such a step writes, so the count starts there and
-is 5 cycles on both paths. An assertion in the RTL holds the bound.
+is 6 cycles on both paths. An assertion in the RTL holds the bound, and the
+project's turnaround check measures it over the throughput and recompute
+runs.
 
 Clocks, reset and modes
 -----------------------
