@@ -3,7 +3,7 @@ set -euo pipefail
 
 netlist=$1
 build=$(realpath "$BUILD_DIR")
-work=$build/eqcheck
+work=$build/equivalence
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -47,6 +47,11 @@ open(sys.argv[2], "w").write(text)
 PY
 
 # JOB
+# Datapath registers have no reset in either design, so the job lets each of them start from a
+# value chosen after the reset (unset_registers: chosen_after_reset). Without it the search
+# pairs no registers and ends without an answer. The reference reads past the end of the
+# nine-entry egress queue with an x (its findings name it), which golden_x: dont_care lets
+# stand for any value, as in synthesis.
 quoted=$(printf "'%s', " "${libraries[@]}")
 sed -e "s|@TOP@|$TOP|g" -e "s|@LIBRARIES@|${quoted%, }|" -e "s|@BUDGET@|$EQCHECK_BUDGET|" \
   -e "s|@THREADS@|$THREADS|" tools/eqcheck.yaml > "$work/job.yaml"
@@ -56,7 +61,7 @@ sed -e "s|@TOP@|$TOP|g" -e "s|@LIBRARIES@|${quoted%, }|" -e "s|@BUDGET@|$EQCHECK
 # folder and reads its inputs one level down. Only exit 0 is a proof.
 cd "$build"
 status=0
-eqcheck --config eqcheck/job.yaml || status=$?
+eqcheck --config equivalence/job.yaml || status=$?
 case $status in
   0) echo "equivalence: proved" ;;
   1) echo "equivalence: NOT EQUIVALENT (eqcheck exit 1)" ;;

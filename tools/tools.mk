@@ -9,6 +9,6 @@ CLOCK_TREE_TCL := tools/clock_tree.tcl
 export CLOCK_TREE_TCL
 
 # Equivalence: gatesyn writes the reference from the RTL, eqcheck proves the final netlist against it
-EQCHECK_RUN    = tools/eqcheck.sh
-EQCHECK_BUDGET := 3600
+EQUIVALENCE_RUN = tools/eqcheck.sh
+EQCHECK_BUDGET := 900
 export EQCHECK_BUDGET
