@@ -16,7 +16,7 @@ export BUILD_DIR FLOW_DIR TAP_DISTANCE PLACE_DENSITY SCAN_CHAINS SCAN_EN_FANOUT 
 export HOLD_CORNER CLOCK_GATE_RISE CTS_BUFFER_SIZES CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_MEMORY_BUFFER HOLD_MARGIN
 export ROUTE_ADJUST_LOW ROUTE_ADJUST_HIGH PORT_BUFFER SCAN_EN_BUFFER SCAN_EN_SLEW_MARGIN
 
-.PHONY: synth floorplan place cts route final gds handoff images eqcheck eqcheck-synth check-floorplan early clean results ci signoff FORCE
+.PHONY: synth floorplan place cts route final gds handoff images equivalence equivalence-synth check-floorplan early clean results ci signoff FORCE
 FORCE:
 
 synth: $(NETLIST)
@@ -170,11 +170,11 @@ $(BUILD_DIR)/results/results.rpt: $(BUILD_DIR)/final/$(TOP).odb flow/results.tcl
 # EQUIVALENCE
 # The synthesized netlist is proved first, since a miss there is far quicker to read than one
 # in the final netlist.
-eqcheck-synth: $(NETLIST)
-	$(EQCHECK_RUN) $<
+equivalence-synth: $(NETLIST)
+	$(EQUIVALENCE_RUN) $<
 
-eqcheck: $(BUILD_DIR)/final/$(TOP).v
-	$(EQCHECK_RUN) $<
+equivalence: $(BUILD_DIR)/final/$(TOP).v
+	$(EQUIVALENCE_RUN) $<
 
 # CHECKS
 check-floorplan: $(PLACED_DEF)
@@ -186,7 +186,7 @@ early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
 
 clean:
-	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/eqcheck $(HANDOFF_DIR) $(BUILD_DIR)/*.png $(foreach s,macros pins tapcell pdn scan_swap global_place scan_stitch resize detail_place cts global_route detail_route final,$(BUILD_DIR)/$(s))
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/equivalence $(HANDOFF_DIR) $(BUILD_DIR)/*.png $(foreach s,macros pins tapcell pdn scan_swap global_place scan_stitch resize detail_place cts global_route detail_route final,$(BUILD_DIR)/$(s))
 
 # CONTINUOUS INTEGRATION
 # Sign-off's function checks, the model and unit benches, then the flow at full size to the routed

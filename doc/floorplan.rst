@@ -150,18 +150,28 @@ Signals route on M2 to M7 (the clock on M4 to M7). The grid uses the layers arou
 them:
 
 * M1 and M2 rails under every row (0.018 um, following the cell pins).
-* M5 straps across the core, a VDD and VSS pair every 10.8 um (0.12 um wide), which
+* M5 straps across the core, a VDD and VSS pair every 5.4 um (0.12 um wide), which
   pick up the rails.
 * M5 straps over each memory, a pair every 2.16 um, joined to the memory's horizontal
   M4 supply pins.
-* An M8 and M9 mesh of 1.6 um straps, a pair every 21.6 um in each direction. The M9
-  straps are the block's VDD and VSS pins.
+* An M8 and M9 mesh, VDD and VSS alternating every 5.4 um, so each net has a strap
+  every 10.8 um on both layers. The M8 straps are 0.544 um wide and the M9 straps 1.6 um.
+  The M9 straps are the block's VDD and VSS pins.
 
-The M5 straps join M8 through stacked vias. The via arrays between M5 and M8 use a cut
-pitch of 0.34 by 0.08 um, and those between M8 and M9 a pitch of 0.114 um, because
-the default arrays break the kit's cut spacing. The kit's RC tables give M8 and M9 no
-resistance, so the flow sets 8.4e-3 and 8.9e-3 kilohm per um for them, which the drop
-analysis needs.
+The drop is set by the path below M8, because the M9 pins are the supply's entry points.
+At TT on the throughput run the block draws about 158 mW, 113 mW of it in the memories,
+so about 225 mA on each rail, and 3% of 0.7 V is 21 mV. With M5 straps every 10.8 um
+and M8 feeds every 21.6 um, the first grid dropped 23.5 mV in the spine's dense logic.
+Most of that was along the 0.12 um M5 straps (about 3.9 ohm/um), whose drop grows with
+the current each strap collects and the square of the run between feeds. Halving both
+pitches cuts that part by about eight.
+
+M8 is no wider than 0.544 um, because the via stack from M5 to M8 lands on an M6 pad as
+tall as the M8 strap is wide, and M6 may be at most 0.64 um tall (M6.W.2). The via arrays
+between M5 and M8 use a cut pitch of 0.34 by 0.08 um, and those between M8 and M9 a pitch
+of 0.114 um, because the default arrays break the kit's cut spacing. The kit's RC tables
+give M8 and M9 no resistance, so the flow sets 8.4e-3 and 8.9e-3 kilohm per um for them,
+which the drop analysis needs.
 
 Scan
 ----
@@ -171,7 +181,12 @@ first global placement they are dealt by x into 16 vertical strips of equal coun
 lengths differ by at most one). Each chain climbs the west half of its strip and comes
 back down the east half, so that it starts and ends near the pin field. The reset
 synchronizer's two stages open chain 0 back to back, so that its first stage never ends
-a chain. ``scan_en`` reaches every scan flop and clock gate through a buffer tree.
+a chain. ``scan_en`` reaches every scan flop and clock gate through a buffer tree from one
+``BUFx16f`` beside its pin. The enable is constant in both modes, so timing repair never
+sees its slew. The flow lifts its case analysis for the round of ``repair_design`` after
+the stitch, which builds the tree to 20% under the slew limit, and again for the round on
+the global routes. The clock gates' test enables hang on a buffer of their own beside the
+gate row, and every buffer of the tree is kept at its size once it is built.
 
 Checks
 ------

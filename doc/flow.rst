@@ -29,8 +29,8 @@ Stages
        power grid (``doc/floorplan.rst``).
    * - ``scan_swap`` to ``detail_place``
      - ``make place``
-     - Swaps flops for scan flops, places, stitches 16 chains by location and repairs at the
-       slow corner with ideal clocks.
+     - Swaps flops for scan flops, places, stitches 16 chains by location, buffers every
+       port and the scan enable, and repairs at the slow corner with ideal clocks.
    * - ``cts``
      - ``make cts``
      - Builds the clock tree, then repairs setup at SS and hold at FF with propagated clocks.
@@ -54,10 +54,11 @@ Stages
    * - pictures
      - ``make images``
      - Draws the placed and the routed layout to ``build/flow/placed.png`` and
-       ``routed.png``.
+       ``routed.png`` in KLayout, 900 px wide, with registers coloured by unit.
    * - equivalence
-     - ``make eqcheck``
-     - Proves the final netlist equal to the RTL in functional mode.
+     - ``make equivalence``
+     - Proves the final netlist equal to the RTL in functional mode
+       (``make equivalence-synth`` proves the synthesized netlist).
 
 At four lanes (about 90,000 cells) the flow takes about four minutes from RTL to GDS at
 8 threads, global routing being the longest stage at about one minute. Each stage writes
@@ -66,10 +67,12 @@ its time to ``<stage>.time`` beside its log, and the run records give them.
 Clock tree
 ----------
 
-The clock enters at the ``clk_core`` pin in the middle of the south edge. Before the tree is
-built, the clock gates of the lanes, the reflector and the norm unit are moved into one row
-12 um north of the pin, in the spine, so that every gated branch starts near the root. This
-is what the enables of the gates are timed against.
+The clock enters at the ``clk_core`` pin in the middle of the south edge. After the scan
+stitch, ahead of the first repair, the clock gates of the lanes, the reflector and the norm
+unit are moved into one row 12 um north of the pin, in the spine, so that every gated branch
+starts near the root. Their enables and the scan enable tree are repaired to reach them
+there. When they moved only at the tree, the scan enable branch that reached them was left
+from placement and its slew at their test enables rose to 332 ps at SS.
 
 The memories' clock pins are taken off their nets before the tree is built. Left on, the
 tree builder would give them a tree of their own, and a shared leaf would have to drive the
@@ -92,6 +95,16 @@ Placement repairs setup at SS alone. From the clock tree on, every stage loads S
 together, with the memories' typical views in both, and repairs setup and hold at once. Hold
 is repaired to a margin of 5 ps. The memories need 50 ps of hold on every input at every
 corner, which takes most of the hold buffers.
+
+Port buffers
+------------
+
+Every port meets the logic through one ``BUFx4`` beside its pin, placed after the scan
+stitch so that the scan outputs get theirs too. ``buffer_ports`` passes over inputs held by
+case analysis, so ``scan_en`` gets its root buffer (``BUFx16f``) from ``insert_buffer``.
+The buffers and the nets from their pins are marked don't-touch, so the later repairs
+neither remove nor resize them nor buffer in front of them. The stage stops when a port
+net holds anything but its pin and one buffer.
 
 Routing
 -------
@@ -121,10 +134,12 @@ All settings are in ``flow/config.mk``.
    * - placement
      - ``PLACE_DENSITY``, ``SCAN_CHAINS``, ``SCAN_EN_FANOUT``
      - 0.70, 16, 32
+   * - repair after the stitch
+     - ``CLOCK_GATE_RISE``, ``PORT_BUFFER``, ``SCAN_EN_BUFFER``, ``SCAN_EN_SLEW_MARGIN``
+     - 12 um, ``BUFx4_ASAP7_75t_L``, ``BUFx16f_ASAP7_75t_L``, 20%
    * - clock tree
-     - ``CLOCK_GATE_RISE``, ``CTS_BUFFER_SIZES``, ``CTS_MAX_SKEW``, ``CTS_CLUSTER_SIZE``,
-       ``CTS_MEMORY_BUFFER``
-     - 12 um, 4 8 12, 40 ps, 24, 8
+     - ``CTS_BUFFER_SIZES``, ``CTS_MAX_SKEW``, ``CTS_CLUSTER_SIZE``, ``CTS_MEMORY_BUFFER``
+     - 4 8 12, 40 ps, 24, 8
    * - clock tree, routing
      - ``HOLD_CORNER``, ``HOLD_MARGIN``
      - FF, 5 ps

@@ -35,10 +35,18 @@ PLACE_DENSITY := 0.70
 SCAN_CHAINS   := 16
 SCAN_EN_FANOUT := 32
 
+# REPAIR AFTER THE STITCH
+# The clock gates move to a row this far north of the core's bottom edge. Every port meets the
+# logic through one buffer. scan_en gets a stronger one at the root of its tree, and that tree
+# is repaired to 20% under the slew limit to leave room for routing.
+CLOCK_GATE_RISE     := 12.0
+PORT_BUFFER         := BUFx4_ASAP7_75t_L
+SCAN_EN_BUFFER      := BUFx16f_ASAP7_75t_L
+SCAN_EN_SLEW_MARGIN := 20
+
 # CLOCK TREE
 # From the tree on, hold is repaired at FF beside setup at SS
 HOLD_CORNER      := FF
-CLOCK_GATE_RISE  := 12.0
 CTS_BUFFER_SIZES := 4 8 12
 CTS_MAX_SKEW     := 40
 CTS_CLUSTER_SIZE := 24

@@ -1,34 +1,7 @@
 set both_corners 1
 source $::env(FLOW_DIR)/load.tcl
 load_stage detail_place
-source $::env(BUILD_DIR)/floorplan/plan.tcl
-
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-
-# CLOCK GATES
-# The gates of the lanes, the reflector and the norm unit stand in a row in the spine just north
-# of the clock pin, so that the trunk to them is short and every gated branch starts near the root.
-set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-lassign $core_area core_x0 core_y0 core_x1 core_y1
-set gate_y [expr {round(($core_y0 + $::env(CLOCK_GATE_RISE)) * $dbu)}]
-set gates [lsort [lmap inst [$block getInsts] {
-  if {![string match "ICG*" [[$inst getMaster] getName]]} continue
-  set inst
-}]]
-if {[llength $gates] == 0} {
-  error "no clock gate found"
-}
-set gate_width [[[lindex $gates 0] getMaster] getWidth]
-set x [expr {$root_x - [llength $gates] * $gate_width / 2}]
-foreach gate $gates {
-  $gate setLocation $x $gate_y
-  $gate setPlacementStatus PLACED
-  incr x $gate_width
-}
-detailed_placement
-puts "clock gates: [llength $gates] placed north of the clock pin"
 
 # MEMORY CLOCK PINS
 # The memories' clock pins leave the nets before the tree is built and join the register tree

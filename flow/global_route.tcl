@@ -14,8 +14,13 @@ file mkdir $reports
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 # REPAIR ON ROUTES
+# The scan enable tree is repaired once more on the routes, with its case lifted as at placement,
+# and whatever buffers this adds are kept like the rest of the tree.
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+puts "scan_en tree: [keep_tree [[[ord::get_db_block] findBTerm scan_en] getNet]] buffers and inverters kept"
 repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement

@@ -64,3 +64,39 @@ proc report_corners {reports} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 }
 
+
+# Buffers and inverters behind a net that has lost its last load go with it
+proc drop_dead_buffers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+  }
+  if {[llength [$net getBTerms]] > 0} return
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} return
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    if {$input ne "NULL"} { drop_dead_buffers $input }
+    return
+  }
+}
+
+# Every buffer and inverter of the scan enable tree is marked don't-touch. The repairs see
+# scan_en as a constant, so they would otherwise size the tree down for area.
+proc keep_tree {net} {
+  set kept 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    $inst setDoNotTouch 1
+    incr kept
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        incr kept [keep_tree [$output getNet]]
+      }
+    }
+  }
+  return $kept
+}

@@ -174,7 +174,7 @@ same ports and memories, and both were fixed before this run:
 Not run or not met
 ------------------
 
-* ``make eqcheck`` gave no answer (exit 2), so the final netlist is not proved equal to
+* ``make equivalence`` (then named after the tool) gave no answer (exit 2), so the final netlist is not proved equal to
   the RTL. Without a named reset the checker found no pairing of the registers after 15
   minutes. With ``rst_n`` held low for 64 cycles it stopped at a budget of 10 minutes with
   all 108,139 compare points undecided, and suggested ``unset_registers:

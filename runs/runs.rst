@@ -50,3 +50,13 @@ is the router's count. Area is standard cells and macros.
      - 25,749
      - 84,391
      - e410c5c
+   * - `Layout items <layout-items.rst>`_, 4 lanes
+     - GDS
+     - +20.7
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 25,991
+     - 84,409
+     - uncommitted flow
