@@ -195,7 +195,7 @@ ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 	python3 -m pytest -q model/tests
 	tests/unit/run.sh
-	$(MAKE) final gds check-floorplan results
+	$(MAKE) final gds check-floorplan results equivalence
 	signoff run signoff/$(TOP).toml --early $(BUILD_DIR)/final/$(TOP).def
 
 # SIGN-OFF
