@@ -29,7 +29,7 @@ is the router's count. Area is standard cells and macros.
      - --
      - 28,827
      - 123,833
-     - uncommitted RTL
+     - RTL before 8396c83
    * - `First full RTL <first-full-rtl.rst>`_, 4 lanes (trial parameter)
      - GDS
      - +6.4
@@ -39,7 +39,7 @@ is the router's count. Area is standard cells and macros.
      - 0
      - 27,222
      - 90,363
-     - uncommitted RTL
+     - RTL before 8396c83
    * - `First whole sign-off <signoff-1.rst>`_, 4 lanes
      - GDS and sign-off
      - +32.1
@@ -59,4 +59,4 @@ is the router's count. Area is standard cells and macros.
      - 0
      - 25,991
      - 84,409
-     - uncommitted flow
+     - 2113c15
