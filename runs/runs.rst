@@ -60,3 +60,13 @@ is the router's count. Area is standard cells and macros.
      - 25,991
      - 84,409
      - 2113c15
+   * - `Placement regions <placement-regions.rst>`_, 4 lanes
+     - scan stitch (stopped)
+     - -329.7 (placement)
+     - -76,720
+     - --
+     - --
+     - --
+     - --
+     - 84,409
+     - uncommitted flow, not adopted
