@@ -70,3 +70,13 @@ is the router's count. Area is standard cells and macros.
      - --
      - 84,409
      - uncommitted flow, not adopted
+   * - `Second whole sign-off <signoff-2.rst>`_, 4 lanes
+     - GDS and sign-off
+     - +28.1
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 25,842
+     - 84,391
+     - b68bb34
