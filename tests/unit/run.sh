@@ -3,7 +3,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${BUILD_DIR:-$root/build/fp/unit}
+build=$root/build/unit
 cases=${CASES_DIR:-$root/tests/cases}
 threads=${THREADS:-4}
 which=${1:-all}
