@@ -131,8 +131,24 @@ Turnaround
 Last run
 --------
 
-The final layout was not yet written when these results were taken. The
-checks ran on the development copy of the routed design
-(``build/flow/real4/run``, 90,345 synthesized cells at four lanes). The
-throughput run passed on that netlist at 21,304 cycles a problem, where the
-present RTL takes 21,159. Sign-off was not run for these results.
+``make checks`` ran on the final layout of commit 7d4d7ea (84,391
+synthesized cells at four lanes) and passed all seven in about 20 minutes.
+The "last result" column above still gives the figures of the first run,
+on a development copy of the routed design with 90,345 cells. The final
+figures are:
+
+==============  ===========================================  ======
+check           result                                       limit
+==============  ===========================================  ======
+scan_shift      16 of 16 chains shift                        16
+reset_x         no unknown control output after reset        0
+clock_tree      47.2 ps skew, 276.7 ps insertion (worst)     60/380
+utilization     67.7% placed, core sized at 63%              63%
+slvt_share      0%                                           25%
+idle_power      12.05% (5.47 of 45.4 mW, estimate)           15%
+turnaround      6 cycles, 284 plain and 5 recompute steps    8
+==============  ===========================================  ======
+
+Idle power is an estimate, because the memories' power comes from their
+typical-only views, and the full-load figure rests on the netlist's own
+simulation of the throughput run.
