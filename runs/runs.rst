@@ -80,3 +80,13 @@ is the router's count. Area is standard cells and macros.
      - 25,842
      - 84,391
      - b68bb34
+   * - `Third whole sign-off <signoff-3.rst>`_, 4 lanes
+     - GDS and sign-off (OPEN)
+     - +28.1
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 25,842
+     - 84,391
+     - 7d4d7ea
