@@ -5,7 +5,7 @@ The engine is built from RTL to GDS by ``make``, one stage at a time. Each stage
 database of the stage before it and writes its own ``.odb`` and ``.def`` under
 ``build/flow/<stage>/``. A stage keeps a stamp of the checksums of its inputs and settings,
 so it reruns when their content changes rather than their dates. The tools that run each
-stage are listed in ``tools/README.rst``.
+stage are listed in the tools note in ``tools/``.
 
 Stages
 ------
@@ -26,7 +26,7 @@ Stages
    * - ``macros``, ``pins``, ``tapcell``, ``pdn``
      - ``make floorplan``
      - Places the memories in their pair slots, the pins on the south edge, the taps and the
-       power grid (``doc/floorplan.rst``).
+       power grid (see the floorplan note).
    * - ``scan_swap`` to ``detail_place``
      - ``make place``
      - Swaps flops for scan flops, places, stitches 16 chains by location, buffers every
