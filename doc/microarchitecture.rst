@@ -211,29 +211,29 @@ partial sums, the per-column arrays) have no reset.
 Registers and state
 -------------------
 
-======================  ===========  ===============================================
-register                unit         use
-======================  ===========  ===============================================
-``state``               sequencer    phase (16 states)
-``slot``, ``cycle``     sequencer    slot index and row offset in the phase
-``remaining``           sequencer    cycles left in the slot, for the gap positions
-``step``                sequencer    ``k``
-``cmd_*``               sequencer    the command of the cycle
-``todo``                lane         columns still to come in the phase
-``history_*``           lane         columns of the last four slots
-``scale``               lane         ``s_j`` per column (even rows during the load)
-``norm_sum``            lane         initial norm chain per column
-``first_element``       lane         ``a(k, j)`` of the last four slots
-``partial``             lane         the four partial sums of the slot
-``tag_*``               lane         what each FMA result is and where it goes
-``state``               reflector    stream, combine, root, differences, divides
-``alpha``, ``beta``     reflector    of the step being prepared
-``reciprocal``, ``tau`` reflector    ``rinv`` and ``tau``
-``best_*``              norm unit    running argmax (value, column, update scale)
-``flagged``, ``chosen`` norm unit    recompute flags, chosen pivots (64 each)
-``permutation``         norm unit    64 physical indices
-``threshold``           norm unit    ``t``, computed once per problem
-======================  ===========  ===============================================
+==========================  ===========  ===============================================
+register                    unit         use
+==========================  ===========  ===============================================
+``state``                   sequencer    phase (16 states)
+``slot``, ``cycle``         sequencer    slot index and row offset in the phase
+``remaining``               sequencer    cycles left in the slot, for the gap positions
+``step``                    sequencer    ``k``
+``cmd_*``                   sequencer    the command of the cycle
+``todo``                    lane         columns still to come in the phase
+``history_*``               lane         columns of the last four slots
+``scale``                   lane         ``s_j`` per column (even rows during the load)
+``norm_sum``                lane         initial norm chain per column
+``first_element``           lane         ``a(k, j)`` of the last four slots
+``partial``                 lane         the four partial sums of the slot
+``tag_*``                   lane         what each FMA result is and where it goes
+``state``                   reflector    stream, combine, root, differences, divides
+``alpha``, ``beta``         reflector    of the step being prepared
+``reciprocal``, ``tau``     reflector    ``rinv`` and ``tau``
+``best_*``                  norm unit    running argmax (value, column, update scale)
+``flagged``, ``chosen``     norm unit    recompute flags, chosen pivots (64 each)
+``permutation``             norm unit    64 physical indices
+``threshold``               norm unit    ``t``, computed once per problem
+==========================  ===========  ===============================================
 
 What was checked
 ----------------

@@ -30,8 +30,8 @@ name                                        returns
 ``config_beat(m, n, nrhs, rho)``            the configuration beat as an integer
 ``problem_beats(problem, padding=0)``       header and data beats as ``(data, last)``. Unused
                                             words of a row's last beat carry ``padding``
-``result_beats(result, problem, lanes,      the result packet as ``(data, last)``
-sequence)``
+``result_beats(result, problem, ...)``      the result packet as ``(data, last)``, given also
+                                            ``lanes`` and the sequence number
 ``result_beat_count(rank, m, n, nrhs)``     the length of the result packet in beats
 ``decode_result(beats)``                    a dictionary of the header fields and sections,
                                             or ``ValueError`` for a packet that breaks the
