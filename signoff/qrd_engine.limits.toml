@@ -56,3 +56,7 @@ load_ff = 4.0
 figure = "problem_cycles_over_target"
 value = "bench_problem_cycles - (15000 + (8 - bench_lanes) * 1750)"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 38903.5
