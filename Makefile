@@ -51,13 +51,14 @@ $(NETLIST): $(SYNTH_DIR)/inputs.md5
 
 # FLOORPLAN
 # floorplan.py stops the flow when synthesis gave more than MAX_CELLS cells
-FLOORPLAN_SETTINGS := $(LANES) $(UTILIZATION) $(ASPECT) $(CORE_MARGIN) $(PAIR_WIDTH) $(MACRO_HALO) $(TAP_DISTANCE) $(PIN_LAYER) $(PIN_PITCH) $(MAX_CELLS)
+FLOORPLAN_SETTINGS := $(FLOORPLAN) $(LANES) $(UTILIZATION) $(ASPECT) $(CORE_MARGIN) $(PAIR_WIDTH) $(MACRO_HALO) $(TAP_DISTANCE) $(PIN_LAYER) $(PIN_PITCH) $(MAX_CELLS)
 
 $(BUILD_DIR)/floorplan/inputs.md5: $(NETLIST) flow/floorplan.py flow/pin_order.txt flow/floorplan.tcl flow/load.tcl flow/rc.tcl $(SDC_FUNC) FORCE
 	$(call stamp,$(FLOORPLAN_SETTINGS) $(PNR_VT) $(PNR_CORNER))
 
 $(BUILD_DIR)/floorplan/$(TOP).odb: $(BUILD_DIR)/floorplan/inputs.md5
-	python3 flow/floorplan.py --cells $(SYNTH_DIR)/cells.rpt --max-cells $(MAX_CELLS) --macro-lef $(MACRO_LEFS) \
+	python3 flow/floorplan.py --floorplan $(FLOORPLAN) --cells $(SYNTH_DIR)/cells.rpt --max-cells $(MAX_CELLS) \
+	  --macro-lef $(MACRO_LEFS) --cell-lef $(CELL_LEFS) \
 	  --netlist $(NETLIST) --lanes $(LANES) \
 	  --pin-order flow/pin_order.txt --utilization $(UTILIZATION) --aspect $(ASPECT) --core-margin $(CORE_MARGIN) \
 	  --pair-width $(PAIR_WIDTH) --macro-halo $(MACRO_HALO) --tap-distance $(TAP_DISTANCE) \
@@ -180,7 +181,7 @@ equivalence: $(BUILD_DIR)/final/$(TOP).v
 check-floorplan: $(PLACED_DEF)
 	python3 flow/check_floorplan.py --def $(PLACED_DEF) --plan $(BUILD_DIR)/floorplan/plan.json \
 	  --pin-order flow/pin_order.txt --lef $(CELL_LEFS) $(MACRO_LEFS) --utilization $(UTILIZATION) \
-	  --chains $(SCAN_CHAINS) --routing-settings flow/rc.tcl --max-layer M7
+	  --chains $(SCAN_CHAINS) --routing-settings flow/rc.tcl --max-layer M7 --floorplan $(FLOORPLAN)
 
 early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)

@@ -6,7 +6,7 @@ import re
 import sys
 from pathlib import Path
 
-from floorplan import expand_pins, macro_sizes
+from floorplan import expand_pins, macro_sizes, snap
 
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
 PASS_THROUGH = re.compile(r"^(BUF|HB\d|INV)")
@@ -16,6 +16,16 @@ PANEL = re.compile(r"g_lane\\?\[(\d+)\\?\]\.u_lane\.g_bank\\?\[(\d+)\\?\]\.u_pan
 UTILIZATION_BELOW = 0.03  # the flow never removes area
 UTILIZATION_ABOVE = 0.07  # scan flops and repair buffers come after the outline is sized
 CHANNEL_LEAST = 14.0 + 2 * 1.0
+ABUTTED = 0.2  # macros this close stand back to back, with no row between them
+ZONE_SHARE = 0.98  # legalization may push a few registers over a zone's edge
+REGISTER = re.compile(r"^(DFF|SDF)")
+LANE = re.compile(r"g_lane\\?\[(\d+)\\?\]\.u_lane\.")
+SHARED_UNITS = {
+    "stream unit": re.compile(r"u_stream\."),
+    "sequencer": re.compile(r"u_sequencer\.|u_reset_sync\."),
+    "reflector": re.compile(r"u_reflector\."),
+    "norm unit": re.compile(r"u_normpivot\."),
+}
 
 
 class Report:
@@ -143,11 +153,12 @@ def check_macros(report, design, plan, boxes):
                 continue
             report.check(orient == slot["orient"], f"{name} is {orient}; column {slot['column']} of pair {slot['pair']} needs {slot['orient']} to face the channel")
             columns.setdefault((slot["pair"], slot["column"]), []).append(box)
-        elif name.endswith("u_vstore.u_macro"):
-            report.check(orient == "R0" and abs(box[2] - spine[1]) < 0.2, f"{name} must be R0 against the spine's east edge")
-        elif name.endswith("u_normstore.u_macro"):
-            report.check(orient == "MY" and abs(box[0] - spine[0]) < 0.1 and abs(box[3] - core[3]) < 0.5,
-                         f"{name} must be MY at the top of the spine's west edge")
+        elif name.endswith("u_vstore.u_macro") or name.endswith("u_normstore.u_macro"):
+            x, y, wanted = plan["spine_macros"]["vstore" if "u_vstore" in name else "normstore"]
+            x, y = snap(x, 0.054), snap(y, 0.048)
+            report.check(orient == wanted and abs(box[0] - x) < 0.01 and abs(box[1] - y) < 0.01,
+                         f"{name} is {orient} at ({box[0]:.3f}, {box[1]:.3f}); the plan has {wanted} at ({x:.3f}, {y:.3f})")
+            report.check(spine[0] - 1e-6 <= box[0] and box[2] <= spine[1] + 1e-6, f"{name} is not inside the spine")
         else:
             report.check(False, f"{name} is not a macro of the floorplan")
 
@@ -165,6 +176,22 @@ def check_macros(report, design, plan, boxes):
         for box in stack:
             report.check(abs(box[3] - core[3]) < 0.5 or any(abs(box[3] - other[1]) < 0.6 for other in stack),
                          f"a macro of pair {pair} is not stacked from the core's top edge")
+
+    # rows beside a macro are either absent (back to back) or wide enough for taps
+    row_least = plan["tap_row_least"] + 2 * halo
+    for name, box in boxes.items():
+        for side in ("west", "east"):
+            gaps = [box[0] - core[0]] if side == "west" else [core[2] - box[2]]
+            for other_name, other in boxes.items():
+                if other_name == name or other[1] >= box[3] - 1e-6 or other[3] <= box[1] + 1e-6:
+                    continue
+                if side == "west" and other[2] <= box[0] + 1e-6:
+                    gaps.append(box[0] - other[2])
+                elif side == "east" and other[0] >= box[2] - 1e-6:
+                    gaps.append(other[0] - box[2])
+            gap = min(gaps)
+            report.check(gap <= ABUTTED or gap >= row_least,
+                         f"rows of {gap - 2 * halo:.2f} um {side} of {name} are too narrow for taps")
 
     # halos: no row and no cell but the taps inside a macro's halo
     for name, box in boxes.items():
@@ -188,6 +215,54 @@ def check_cells_outside_halos(report, design, boxes, sizes, halo):
                 report.check(False, f"{cell} lies in the halo of {name}")
                 return
     report.check(True, "cells outside halos")
+
+
+def inside(point, box):
+    return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
+
+
+def check_zones(report, design, plan, sizes):
+    zones = {int(lane): boxes for lane, boxes in plan["lane_zones"].items()}
+    band = plan["south_band"]
+    core = plan["core"]
+    for boxes in zones.values():
+        for box in boxes:
+            report.check(core[0] - 1e-6 <= box[0] and box[2] <= core[2] + 1e-6 and core[1] - 1e-6 <= box[1] and box[3] <= core[3] + 1e-6,
+                         f"lane zone {box} leaves the core")
+    every_zone = [box for boxes in zones.values() for box in boxes]
+
+    lane_inside = {lane: [0, 0] for lane in zones}
+    shared_outside = {unit: [0, 0] for unit in SHARED_UNITS}
+    stream = []
+    for name, component in design["components"].items():
+        if not REGISTER.match(component["master"]):
+            continue
+        width, height = sizes[component["master"]]
+        centre = (component["x"] + width / 2, component["y"] + height / 2)
+        lane = LANE.match(name)
+        if lane:
+            counts = lane_inside.setdefault(int(lane[1]), [0, 0])
+            counts[0] += any(inside(centre, box) for box in zones.get(int(lane[1]), []))
+            counts[1] += 1
+            continue
+        for unit, pattern in SHARED_UNITS.items():
+            if pattern.match(name):
+                shared_outside[unit][0] += not any(inside(centre, box) for box in every_zone)
+                shared_outside[unit][1] += 1
+                if unit == "stream unit":
+                    stream.append(centre)
+
+    for lane, (found, total) in sorted(lane_inside.items()):
+        share = found / total if total else 0.0
+        print(f"lane {lane}: {found} of {total} registers in its zone")
+        report.check(total > 0 and share >= ZONE_SHARE, f"lane {lane} has {share:.1%} of its registers in its zone")
+    for unit, (found, total) in shared_outside.items():
+        share = found / total if total else 0.0
+        report.check(total > 0 and share >= ZONE_SHARE, f"the {unit} has {share:.1%} of its registers outside the lane zones")
+    if report.check(bool(stream), "no register of the stream unit"):
+        centre = (sum(x for x, _ in stream) / len(stream), sum(y for _, y in stream) / len(stream))
+        print(f"stream unit: registers centred at ({centre[0]:.1f}, {centre[1]:.1f})")
+        report.check(inside(centre, band), f"the stream unit's registers centre at ({centre[0]:.1f}, {centre[1]:.1f}), outside the south band")
 
 
 def check_pins(report, design, plan, order_file, pin_layer):
@@ -302,6 +377,7 @@ def main():
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--routing-settings", required=True, help="the flow file that sets the routing layers")
     parser.add_argument("--max-layer", required=True)
+    parser.add_argument("--floorplan", required=True, help="FLOORPLAN of the flow settings")
     args = parser.parse_args()
 
     for path in [args.def_file, args.plan, args.pin_order, args.routing_settings, *args.lef]:
@@ -313,8 +389,11 @@ def main():
     report = Report()
 
     boxes = macro_boxes(design, sizes)
+    report.check(plan.get("floorplan") == args.floorplan, f"the plan is {plan.get('floorplan')}, the flow's setting {args.floorplan}")
     check_utilization(report, design, plan, sizes, args.utilization)
     check_macros(report, design, plan, boxes)
+    if plan.get("floorplan") == "bands":
+        check_zones(report, design, plan, sizes)
     check_cells_outside_halos(report, design, boxes, sizes, plan["macro_halo"])
     check_pins(report, design, plan, args.pin_order, plan["pin_layer"])
     check_layers(report, design, args.routing_settings, args.max_layer)

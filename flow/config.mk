@@ -21,6 +21,9 @@ PNR_CORNER   := SS
 CELL_LEFS    := $(foreach vt,$(sort $(SYNTH_VT) $(PNR_VT)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # FLOORPLAN
+# spine: the shared units in the spine between the pairs. bands: the shared units in a band along
+# the south edge and the spine, each lane held to the rows below its own pair.
+FLOORPLAN    := spine
 UTILIZATION  := 0.63
 ASPECT       := 1.5
 CORE_MARGIN  := 1.35

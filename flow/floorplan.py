@@ -5,6 +5,7 @@ import json
 import math
 import re
 import sys
+from collections import defaultdict, deque
 from pathlib import Path
 
 SITE_WIDTH = 0.054
@@ -16,7 +17,24 @@ TAP_AREA = 0.054 * ROW_HEIGHT
 PAIRS = 4
 PANELS = 16
 SPINE_SIDE = 1.0
+STACK_GAP = 0.48  # between stacked panel memories, as in macros.tcl
+TAP_ROW_LEAST = 14.0  # rows beside a macro narrower than this get no taps
 PANEL = re.compile(r"g_lane\\?\[(\d+)\\?\]\.u_lane\.g_bank\\?\[(\d+)\\?\]\.u_panel\.u_macro\b")
+PLANS = ("spine", "bands")
+
+# UNITS BY NAME
+# Synthesis keeps the hierarchy in register and memory names only. Clock gates stand at the
+# clock root whatever their name, so they count as shared logic.
+LANE = re.compile(r"g_lane\\?\[(\d+)\\?\]\.u_lane\.")
+UNITS = [
+    ("stream", re.compile(r"u_stream\.")),
+    ("sequencer", re.compile(r"u_sequencer\.|u_reset_sync\.")),
+    ("reflector", re.compile(r"u_reflector\.")),
+    ("normpivot", re.compile(r"u_normpivot\.")),
+]
+REGISTER = re.compile(r"^(DFF|SDF)")
+SCAN_TWIN = re.compile(r"^DFFHQNx(\d)_ASAP7_75t_(\w+)$")
+CLOCK_GATE = re.compile(r"^ICG")
 
 
 def snap(value, grid):
@@ -38,6 +56,31 @@ def macro_sizes(lef_paths):
             elif words[:1] == ["SIZE"] and name:
                 sizes[name] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def cell_library(lef_paths):
+    """Size and pin directions of every cell and macro in the LEFs."""
+    library = {}
+    for path in lef_paths:
+        name = pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name, pin = words[1], None
+                library[name] = {"size": (0.0, 0.0), "pins": {}}
+            elif name and words[0] == "SIZE":
+                library[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[0] == "PIN":
+                pin = words[1]
+            elif name and pin and words[0] == "DIRECTION":
+                library[name]["pins"][pin] = words[1]
+            elif words[0] == "END" and len(words) > 1 and words[1] in (pin, name):
+                if words[1] == name:
+                    name = None
+                pin = None
+    return library
 
 
 def cell_areas(report, macros):
@@ -115,6 +158,232 @@ def expand_pins(order_file):
     return pins
 
 
+# NETLIST UNITS
+
+def read_netlist(netlist):
+    """Master, name and pin connections of every instance of the flat netlist."""
+    text = Path(netlist).read_text()
+    instances = []
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(\s*(\..*?)\);", text, re.S | re.M):
+        master, name, body = match.groups()
+        pins = {}
+        for pin, nets in re.findall(r"\.(\w+)\(\s*(\{[^}]*\}|[^()]*?)\s*\)", body):
+            pins[pin] = [net.strip() for net in nets.strip("{} ").split(",") if net.strip()]
+        instances.append((master, name.lstrip("\\"), pins))
+    return instances
+
+
+def unit_of(name, master, macros):
+    if CLOCK_GATE.match(master):
+        return None
+    if not (REGISTER.match(master) or master in macros):
+        return None
+    lane = LANE.match(name)
+    if lane:
+        return f"lane{lane[1]}"
+    for unit, pattern in UNITS:
+        if pattern.match(name):
+            return unit
+    return "top"
+
+
+def database_name(name):
+    """The name under which the layout database holds a netlist instance."""
+    return re.sub(r"([\[\]])", r"\\\1", name)
+
+
+def measure_units(netlist, library, macros):
+    """Placed cell area of each unit and the cells that belong to each lane alone.
+
+    A gate belongs to a unit when every register and memory in its fan-in and fan-out cones
+    does. The other gates are shared logic.
+    """
+    instances = read_netlist(netlist)
+    units = sorted({unit_of(name, master, macros) for master, name, _ in instances} - {None})
+    bit = {unit: 1 << index for index, unit in enumerate(units)}
+
+    driver = {}
+    readers = defaultdict(list)
+    gate_inputs = {}
+    anchor = {}
+    for index, (master, name, pins) in enumerate(instances):
+        if master not in library:
+            sys.exit(f"no LEF for {master} ({name})")
+        directions = library[master]["pins"]
+        unit = unit_of(name, master, macros)
+        if unit:
+            anchor[index] = bit[unit]
+        inputs = []
+        for pin, nets in pins.items():
+            for net in nets:
+                if directions.get(pin) == "OUTPUT":
+                    driver[net] = index
+                elif directions.get(pin) == "INPUT":
+                    readers[net].append(index)
+                    inputs.append(net)
+        if index not in anchor and not CLOCK_GATE.match(master):
+            gate_inputs[index] = inputs
+
+    # fan-in cones in topological order, fan-out cones in reverse
+    outputs = defaultdict(list)
+    for net, index in driver.items():
+        outputs[index].append(net)
+    fan_in = {}
+    fan_out = {}
+    waiting = {}
+    ready = deque()
+    for index, inputs in gate_inputs.items():
+        waiting[index] = sum(1 for net in inputs if driver.get(net) in gate_inputs)
+        if waiting[index] == 0:
+            ready.append(index)
+    order = []
+    while ready:
+        index = ready.popleft()
+        order.append(index)
+        mask = 0
+        for net in gate_inputs[index]:
+            source = driver.get(net)
+            mask |= anchor.get(source, 0) if source not in gate_inputs else fan_in[source]
+        fan_in[index] = mask
+        for net in outputs[index]:
+            for reader in readers[net]:
+                if reader in waiting:
+                    waiting[reader] -= 1
+                    if waiting[reader] == 0:
+                        ready.append(reader)
+    if len(order) != len(gate_inputs):
+        sys.exit(f"{len(gate_inputs) - len(order)} gates lie on combinational loops")
+    for index in reversed(order):
+        mask = 0
+        for net in outputs[index]:
+            for reader in readers[net]:
+                mask |= fan_out[reader] if reader in gate_inputs else anchor.get(reader, 0)
+        fan_out[index] = mask
+
+    # registers are counted at the size of the scan flop that replaces them after the floorplan
+    area = defaultdict(float)
+    members = defaultdict(list)
+    for index, (master, name, _) in enumerate(instances):
+        if master in macros:
+            continue
+        scan_twin = SCAN_TWIN.sub(r"SDFHx\1_ASAP7_75t_\2", master)
+        width, height = library.get(scan_twin, library[master])["size"]
+        if index in anchor:
+            mask = anchor[index]
+        elif index in gate_inputs:
+            mask = fan_in[index] | fan_out[index]
+        else:
+            mask = 0
+        owner = units[mask.bit_length() - 1] if mask and mask & (mask - 1) == 0 else "shared"
+        area[owner] += width * height
+        if owner.startswith("lane"):
+            members[int(owner[4:])].append(database_name(name))
+    return {unit: round(value, 1) for unit, value in sorted(area.items())}, members
+
+
+# SPINE MACROS
+
+def spine_macros(style, core, spine, sizes, memory_bottom):
+    """Lower-left corner and orientation of the v store and the norm store (before snapping)."""
+    vstore = sizes["fakeram7_128x64"]
+    normstore = sizes["fakeregfile_128x64"]
+    if style == "spine":
+        return {
+            "vstore": [round(spine[1] - vstore[0] - SITE_WIDTH, 4), round((core[1] + core[3] - vstore[1]) / 2, 4), "R0"],
+            "normstore": [spine[0], round(core[3] - normstore[1], 4), "MY"],
+        }
+
+    # The v store stands at the top of the spine with the reflector below it, and the norm store
+    # at the spine's west edge level with the lowest panel memories, just above the lanes' logic.
+    placed = {
+        "vstore": [round(spine[1] - vstore[0] - SITE_WIDTH, 4), round(core[3] - vstore[1], 4), "R0"],
+        "normstore": [spine[0], round(memory_bottom, 4), "MY"],
+    }
+    # side by side in the spine they would leave rows too narrow for taps between them
+    if placed["normstore"][1] + normstore[1] > placed["vstore"][1]:
+        sys.exit("the norm store and the v store overlap in height in the spine")
+    return placed
+
+
+# BANDS
+
+def lane_zones(lanes, pair_x, pair_width, panel_width, halo, memory_bottom, core):
+    """Boxes of each lane's zone: the rows below its memories and its share of the channel."""
+    lanes_per_pair = lanes // PAIRS
+    share = pair_width / lanes_per_pair
+    zones = {}
+    for lane in range(lanes):
+        x0 = pair_x[lane // lanes_per_pair]
+        channel = [x0 + panel_width + halo, x0 + pair_width - panel_width - SITE_WIDTH - halo]
+        part = lane % lanes_per_pair
+        left = x0 + part * share
+        right = left + share
+        below = [left, None, right, memory_bottom - halo]
+        beside = [max(channel[0], left), memory_bottom - halo, min(channel[1], right), core[3]]
+        zones[lane] = [below, [round(value, 4) for value in beside]]
+    return zones
+
+
+def box_area(box):
+    return max(0.0, box[2] - box[0]) * max(0.0, box[3] - box[1])
+
+
+def bands(result, areas, sizes, halo):
+    """Lane floor, south band and spine of the bands plan, from the measured unit areas.
+
+    The floor is set so that the lanes' zones and the shared rows (south band and spine) are
+    used alike. It is the one free size of the plan: every other edge is a macro's.
+    """
+    core = result["core"]
+    spine = result["spine"]
+    lanes = result["lanes"]
+    memory_bottom = result["memory_bottom"]
+    panel_width = sizes["fakeram_256x64"][0]
+    zones = lane_zones(lanes, result["pair_x"], result["pair_width"], panel_width, halo, memory_bottom, core)
+
+    lane_area = max(areas.get(f"lane{lane}", 0.0) for lane in range(lanes))
+    shared_area = sum(value for unit, value in areas.items() if not unit.startswith("lane"))
+
+    # rows of the spine lost to its macros and to the halos of the pair columns beside it
+    keep_out = 2 * halo * (core[3] - memory_bottom + halo)
+    for name, (x, y, _) in result["spine_macros"].items():
+        width, height = sizes["fakeram7_128x64" if name == "vstore" else "fakeregfile_128x64"]
+        box = [max(x - halo, spine[0]), y - halo, min(x + width + halo, spine[1]), min(y + height + halo, core[3])]
+        keep_out += box_area(box)
+
+    def zone_rows(floor):
+        return sum(box_area([box[0], floor if box[1] is None else box[1], box[2], box[3]]) for box in zones[0])
+
+    def shared_rows(floor):
+        band = (core[2] - core[0]) * (floor - core[1])
+        return band + (spine[1] - spine[0]) * (core[3] - floor) - keep_out
+
+    low, high = core[1] + ROW_HEIGHT, memory_bottom - halo - ROW_HEIGHT
+    for _ in range(60):
+        floor = (low + high) / 2
+        if lane_area / zone_rows(floor) > shared_area / shared_rows(floor):
+            high = floor
+        else:
+            low = floor
+    floor = round(core[1] + round((floor - core[1]) / ROW_HEIGHT) * ROW_HEIGHT, 4)
+
+    for boxes in zones.values():
+        boxes[0][1] = floor
+        boxes[0] = [round(value, 4) for value in boxes[0]]
+    band = [core[0], core[1], core[2], floor]
+    utilization = {f"lane{lane}": round(areas.get(f"lane{lane}", 0.0) / zone_rows(floor), 3) for lane in range(lanes)}
+    utilization["shared"] = round(shared_area / shared_rows(floor), 3)
+    utilization["stream_band"] = round(areas.get("stream", 0.0) / box_area(band), 3)
+    return {
+        "lane_floor": floor,
+        "south_band": band,
+        "spine_zone": [spine[0], floor, spine[1], core[3]],
+        "lane_zones": {str(lane): boxes for lane, boxes in zones.items()},
+        "zone_rows_um2": {"lane": round(zone_rows(floor), 1), "shared": round(shared_rows(floor), 1)},
+        "zone_utilization": utilization,
+    }
+
+
 def plan(args):
     slots = panel_slots(args.lanes, netlist_panels(args.netlist))
     sizes = macro_sizes(args.macro_lef)
@@ -159,7 +428,13 @@ def plan(args):
     centre_track = M5_OFFSET + round((centre - M5_OFFSET) / M5_PITCH) * M5_PITCH
     pin_x = {name: round(centre_track + (index - middle) * args.pin_pitch, 4) for index, name in enumerate(pins)}
 
-    return {
+    core = [margin, margin, round(margin + core_width, 4), round(margin + core_height, 4)]
+    spine = [spine_x, round(spine_x + spine_width, 4)]
+    panel_height = sizes["fakeram_256x64"][1]
+    levels = 1 + max(slot["level"] for slot in slots)
+    memory_bottom = core[3] - levels * panel_height - (levels - 1) * STACK_GAP
+    result = {
+        "floorplan": args.floorplan,
         "cells": cells,
         "cell_area_um2": round(cell_area, 1),
         "tap_area_um2": round(tap_area, 1),
@@ -168,28 +443,46 @@ def plan(args):
         "utilization": args.utilization,
         "core_utilization": round((cell_area + tap_area + macro_area) / (core_width * core_height), 4),
         "die": [0.0, 0.0, die_width, die_height],
-        "core": [margin, margin, round(margin + core_width, 4), round(margin + core_height, 4)],
-        "spine": [spine_x, round(spine_x + spine_width, 4)],
+        "core": core,
+        "spine": spine,
         "pair_x": pair_x,
         "pair_width": args.pair_width,
         "lanes": args.lanes,
         "panels": slots,
+        "memory_bottom": round(memory_bottom, 4),
+        "spine_macros": spine_macros(args.floorplan, core, spine, sizes, memory_bottom),
         "macro_halo": args.macro_halo,
+        "tap_row_least": TAP_ROW_LEAST,
         "pin_layer": args.pin_layer,
         "pins": [[name, pin_x[name]] for name in pins],
     }
+    members = {}
+    if args.floorplan == "bands":
+        library = cell_library(args.cell_lef + args.macro_lef)
+        areas, members = measure_units(args.netlist, library, set(sizes))
+        result["unit_area_um2"] = areas
+        result.update(bands(result, areas, sizes, args.macro_halo))
+    return result, members
 
 
-def write_tcl(result, path):
+def tcl_list(values):
+    return "{" + " ".join(map(str, values)) + "}"
+
+
+def write_tcl(result, members, path):
     lines = [
-        f"set die_area {{{' '.join(map(str, result['die']))}}}",
-        f"set core_area {{{' '.join(map(str, result['core']))}}}",
-        f"set spine {{{' '.join(map(str, result['spine']))}}}",
-        f"set pair_x {{{' '.join(map(str, result['pair_x']))}}}",
+        f"set floorplan {result['floorplan']}",
+        f"set die_area {tcl_list(result['die'])}",
+        f"set core_area {tcl_list(result['core'])}",
+        f"set spine {tcl_list(result['spine'])}",
+        f"set pair_x {tcl_list(result['pair_x'])}",
         f"set pair_width {result['pair_width']}",
         f"set lanes {result['lanes']}",
         "set panels {",
         *[f"  {{{slot['lane']} {slot['bank']}}} {{{slot['pair']} {slot['column']} {slot['level']} {slot['orient']}}}" for slot in result["panels"]],
+        "}",
+        "set spine_macros {",
+        *[f"  {name} {tcl_list(place)}" for name, place in result["spine_macros"].items()],
         "}",
         f"set macro_halo {result['macro_halo']}",
         f"set pin_layer {result['pin_layer']}",
@@ -197,16 +490,30 @@ def write_tcl(result, path):
         *[f"  {{{name}}} {x}" for name, x in result["pins"]],
         "}",
     ]
+    if result["floorplan"] == "bands":
+        lines += [
+            "set lane_zones {",
+            *[f"  {lane} {{{' '.join(tcl_list(box) for box in boxes)}}}" for lane, boxes in result["lane_zones"].items()],
+            "}",
+            "set lane_members {",
+        ]
+        for lane in sorted(members):
+            lines.append(f"  {lane} {{")
+            lines += [f"    {{{name}}}" for name in members[lane]]
+            lines.append("  }")
+        lines.append("}")
     Path(path).write_text("\n".join(lines) + "\n")
 
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--floorplan", choices=PLANS, required=True, help="FLOORPLAN of the flow settings")
     parser.add_argument("--cells", required=True, help="cell report of synthesis")
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--lanes", type=int, required=True, help="LANES of the flow settings")
     parser.add_argument("--max-cells", type=int, required=True, help="most synthesized cells that sign-off can take")
     parser.add_argument("--macro-lef", nargs="+", required=True)
+    parser.add_argument("--cell-lef", nargs="+", required=True)
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--utilization", type=float, required=True)
     parser.add_argument("--aspect", type=float, required=True)
@@ -219,7 +526,7 @@ def main():
     parser.add_argument("--out", required=True, help="folder for plan.json and plan.tcl")
     args = parser.parse_args()
 
-    result = plan(args)
+    result, members = plan(args)
     total = result["cells"] + sum(result["macro_count"].values())
     if result["cells"] == 0:
         sys.exit(f"no cells found in {args.cells}")
@@ -229,10 +536,15 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     (out / "plan.json").write_text(json.dumps(result, indent=1) + "\n")
-    write_tcl(result, out / "plan.tcl")
+    write_tcl(result, members, out / "plan.tcl")
     die, core, spine = result["die"], result["core"], result["spine"]
+    print(f"floorplan {result['floorplan']}")
     print(f"cells {result['cells']}  cell area {result['cell_area_um2']} um2  macros {result['macro_area_um2']} um2  taps {result['tap_area_um2']} um2")
     print(f"die {die[2]} x {die[3]} um  core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um  spine {spine[1] - spine[0]:.3f} um")
+    if result["floorplan"] == "bands":
+        print("unit area (um2): " + ", ".join(f"{unit} {area}" for unit, area in result["unit_area_um2"].items()))
+        print(f"lane floor {result['lane_floor']} um, lane members {', '.join(str(len(members[lane])) for lane in sorted(members))}")
+        print("utilization: " + ", ".join(f"{zone} {value}" for zone, value in result["zone_utilization"].items()))
 
 
 if __name__ == "__main__":

@@ -5,7 +5,6 @@ source $::env(BUILD_DIR)/floorplan/plan.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 lassign $core_area core_x0 core_y0 core_x1 core_y1
-lassign $spine spine_x0 spine_x1
 
 # Macro origins go on the site grid across and on the M4 track pitch upward, so that
 # their M4 pins meet tracks.
@@ -51,20 +50,20 @@ foreach inst [$block getInsts] {
 }
 
 # SPINE MACROS
-# The v store sits at mid-height against the spine's east edge, the norm store at the top against
-# its west edge. Both turn their pins toward the middle of the spine.
+# The floorplan step gives the v store and the norm store their corner and orientation, with
+# their pins toward the middle of the spine.
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![$inst isBlock]} continue
-  lassign [macro_size $inst] width height
   if {[regexp {u_reflector\.u_vstore\.u_macro$} $name]} {
-    set x [expr {$spine_x1 - $width - $site}]
-    set y [expr {($core_y0 + $core_y1 - $height) / 2}]
-    place_macro -macro_name $name -location [list [on_grid $x 0.054] [on_grid $y 0.048]] -orientation R0
+    set key vstore
   } elseif {[regexp {u_normpivot\.u_normstore\.u_macro$} $name]} {
-    set y [expr {$core_y1 - $height}]
-    place_macro -macro_name $name -location [list [on_grid $spine_x0 0.054] [on_grid $y 0.048]] -orientation MY
+    set key normstore
+  } else {
+    continue
   }
+  lassign [dict get $spine_macros $key] x y orientation
+  place_macro -macro_name $name -location [list [on_grid $x 0.054] [on_grid $y 0.048]] -orientation $orientation
 }
 
 # Every macro must have found its place
