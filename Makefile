@@ -14,9 +14,9 @@ export TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACROS MACRO_LEFS MACRO_LIBS
 export SYNTH_VT SYNTH_CORNER PNR_VT PNR_CORNER RTL_FILES SDC_FUNC SYNTH_DIR NETLIST
 export BUILD_DIR FLOW_DIR TAP_DISTANCE PLACE_DENSITY SCAN_CHAINS SCAN_EN_FANOUT LANES
 export HOLD_CORNER CLOCK_GATE_RISE CTS_BUFFER_SIZES CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_MEMORY_BUFFER HOLD_MARGIN
-export ROUTE_ADJUST_LOW ROUTE_ADJUST_HIGH PORT_BUFFER SCAN_EN_BUFFER SCAN_EN_SLEW_MARGIN
+export ECO_HOLD_MARGIN ECO_HOLD_BUFFER ECO_HOLD_ROUNDS ROUTE_ADJUST_LOW ROUTE_ADJUST_HIGH PORT_BUFFER SCAN_EN_BUFFER SCAN_EN_SLEW_MARGIN
 
-.PHONY: synth floorplan place cts route final gds handoff images equivalence equivalence-synth check-floorplan early clean results ci signoff FORCE
+.PHONY: synth floorplan place cts route final gds handoff images equivalence equivalence-synth check-floorplan early clean results ci signoff hold-report eco FORCE
 FORCE:
 
 synth: $(NETLIST)
@@ -24,6 +24,7 @@ floorplan: $(BUILD_DIR)/pdn/$(TOP).odb
 place: $(PLACED_DEF)
 cts: $(BUILD_DIR)/cts/$(TOP).odb
 route: $(BUILD_DIR)/detail_route/$(TOP).odb
+eco: $(BUILD_DIR)/eco/$(TOP).odb
 final: $(BUILD_DIR)/final/$(TOP).odb
 
 # RERUN ON CONTENT
@@ -91,7 +92,8 @@ $(eval $(call layout_stage,detail_place,resize,))
 $(eval $(call layout_stage,cts,detail_place,$(HOLD_CORNER) $(CTS_BUFFER_SIZES) $(CTS_MAX_SKEW) $(CTS_CLUSTER_SIZE) $(CTS_MEMORY_BUFFER) $(HOLD_MARGIN),$(CLOCK_TREE_TCL)))
 $(eval $(call layout_stage,global_route,cts,$(HOLD_CORNER) $(ROUTE_ADJUST_LOW) $(ROUTE_ADJUST_HIGH) $(HOLD_MARGIN)))
 $(eval $(call layout_stage,detail_route,global_route,$(HOLD_CORNER)))
-$(eval $(call layout_stage,final,detail_route,$(HOLD_CORNER)))
+$(eval $(call layout_stage,eco,detail_route,$(HOLD_CORNER) $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_HOLD_ROUNDS)))
+$(eval $(call layout_stage,final,eco,$(HOLD_CORNER)))
 
 $(PLACED_DEF): $(BUILD_DIR)/detail_place/$(TOP).odb
 	@grep -E 'worst slack|tns|Design area' $(BUILD_DIR)/detail_place/summary.rpt
@@ -168,6 +170,21 @@ $(BUILD_DIR)/results/results.rpt: $(BUILD_DIR)/final/$(TOP).odb flow/results.tcl
 	@mkdir -p $(@D)
 	$(call run_logged,$(PNR_RUN) flow/results.tcl,$(BUILD_DIR)/results/results.log)
 
+# HOLD BY CLASS
+# The worst hold endpoints of each mode at the fast corner, read as sign-off reads them, one
+# corner loaded, with their class (SRAM inputs, scan, port registers, others)
+HOLD_FINAL ?= $(BUILD_DIR)/final
+HOLD_COUNT ?= 20
+
+# It reads a layout that is already built and never rebuilds one.
+hold-report: flow/hold_report.tcl
+	@test -f $(HOLD_FINAL)/$(TOP).odb || { echo "no layout in $(HOLD_FINAL)"; exit 1; }
+	@mkdir -p $(HOLD_FINAL)/hold
+	$(foreach mode,func shift,env PNR_CORNER=$(HOLD_CORNER) HOLD_FINAL=$(HOLD_FINAL) HOLD_COUNT=$(HOLD_COUNT) \
+	  HOLD_SDC=constraints/$(TOP).$(mode).sdc HOLD_OUT=$(HOLD_FINAL)/hold/$(mode).tsv \
+	  $(PNR_RUN) flow/hold_report.tcl > $(HOLD_FINAL)/hold/$(mode).log 2>&1 || { tail $(HOLD_FINAL)/hold/$(mode).log; exit 1; }; \
+	  head -n $$(( $(HOLD_COUNT) + 1 )) $(HOLD_FINAL)/hold/$(mode).tsv;)
+
 # EQUIVALENCE
 # The synthesized netlist is proved first, since a miss there is far quicker to read than one
 # in the final netlist.
@@ -187,7 +204,7 @@ early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
 
 clean:
-	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/equivalence $(HANDOFF_DIR) $(BUILD_DIR)/*.png $(foreach s,macros pins tapcell pdn scan_swap global_place scan_stitch resize detail_place cts global_route detail_route final,$(BUILD_DIR)/$(s))
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/equivalence $(HANDOFF_DIR) $(BUILD_DIR)/*.png $(foreach s,macros pins tapcell pdn scan_swap global_place scan_stitch resize detail_place cts global_route detail_route eco final,$(BUILD_DIR)/$(s))
 
 # CONTINUOUS INTEGRATION
 # Sign-off's function checks, the model and unit benches, then the flow at full size to the routed

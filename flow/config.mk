@@ -56,6 +56,12 @@ CTS_CLUSTER_SIZE := 24
 CTS_MEMORY_BUFFER := 8
 HOLD_MARGIN      := 5
 
+# ECO ON THE ROUTED DATABASE
+# Hold at the fast corner is repaired once more on the extracted routes, to this margin in ps
+ECO_HOLD_MARGIN := 12
+ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_R
+ECO_HOLD_ROUNDS := 6
+
 # ROUTING
 ROUTE_ADJUST_LOW  := 0.30
 ROUTE_ADJUST_HIGH := 0.15

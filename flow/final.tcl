@@ -1,6 +1,6 @@
 set both_corners 1
 source $::env(FLOW_DIR)/load.tcl
-load_stage detail_route
+load_stage eco
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 
@@ -23,6 +23,7 @@ write_verilog -remove_cells $fillers [stage_dir final]/$::env(TOP).v
 set reports [stage_dir final]
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $reports/$::env(TOP).spef
-read_spef $reports/$::env(TOP).spef
+read_spef -corner slow $reports/$::env(TOP).spef
+read_spef -corner fast $reports/$::env(TOP).spef
 report_corners $reports
 report_cell_usage > $reports/cells.rpt

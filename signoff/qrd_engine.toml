@@ -1,10 +1,14 @@
 include = "signoff/qrd_engine.limits.toml"
 design = "design.json"
 
+# The layout folder can point at another build of the flow while working: -D layout=build/...
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth/qrd_engine.v"
-def = "build/flow/final/qrd_engine.def"
-gds = "build/flow/final/qrd_engine.gds"
+synth = "$layout/synth/qrd_engine.v"
+def = "$layout/final/qrd_engine.def"
+gds = "$layout/final/qrd_engine.gds"
 
 [[mode]]
 name = "func"
