@@ -90,3 +90,13 @@ is the router's count. Area is standard cells and macros.
      - 25,842
      - 84,391
      - 7d4d7ea
+   * - `Hold ECO <hold-eco.rst>`_, 4 lanes
+     - GDS and sign-off timing
+     - +28.1
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 25,994
+     - 84,391
+     - 07c1d1b
