@@ -40,6 +40,10 @@ Stages
    * - ``detail_route``
      - ``make route``
      - Routes in detail and reports the router's violations.
+   * - ``eco``
+     - ``make eco``
+     - Repairs hold at FF once more on the extracted routes and routes the changed nets
+       again (see Hold ECO below).
    * - ``final``
      - ``make final``
      - Fills every row, writes the final DEF, database and netlist, extracts parasitics and
@@ -114,6 +118,21 @@ Global routing reserves 30% of M2 and M3 for pin access and the rails and 15% of
 Global routing must end without overflow, and detailed routing starts only then. The
 technology LEF has no antenna rules, so the antenna check runs and reports zero.
 
+Hold ECO
+--------
+
+The accelerator top times eight copies of the block flat, and hold inside a block reads 4
+to 6 ps worse there than in the block alone. We therefore leave at least 6 ps of hold at FF
+in both modes. The tree and global-route stages repair hold to 5 ps on estimated wires, and
+the ECO stage finishes the job on the routed database. It extracts the routes, reads the
+extraction once for each corner, and puts one ``BUFx2_ASAP7_75t_R`` at the pin of every
+endpoint that is under 12 ps at FF, a round at a time. Only the new buffers are legalised,
+and only the nets that meet them are routed again. The endpoints that it meets are nearly
+all scan inputs, which are driven straight from the previous flop of their chain and see the
+whole skew between two leaf buffers. The resizer's own hold repair is not used here, since
+with extracted and estimated nets side by side it buffered far more endpoints than needed.
+``make hold-report`` lists the worst endpoints of each mode by class.
+
 Settings by stage
 -----------------
 
@@ -130,7 +149,7 @@ All settings are in ``flow/config.mk``.
      - L R, SS, 110000
    * - floorplan
      - ``LANES``, ``UTILIZATION``, ``ASPECT``, ``PAIR_WIDTH``, ``MACRO_HALO``
-     - 8, 0.63, 1.5, 50 um, 1.08 um
+     - 4, 0.63, 1.5, 50 um, 1.08 um
    * - placement
      - ``PLACE_DENSITY``, ``SCAN_CHAINS``, ``SCAN_EN_FANOUT``
      - 0.70, 16, 32
@@ -146,6 +165,9 @@ All settings are in ``flow/config.mk``.
    * - global route
      - ``ROUTE_ADJUST_LOW`` (M2, M3), ``ROUTE_ADJUST_HIGH`` (M4 to M7)
      - 0.30, 0.15
+   * - hold ECO
+     - ``ECO_HOLD_MARGIN``, ``ECO_HOLD_BUFFER``, ``ECO_HOLD_ROUNDS``
+     - 12 ps, ``BUFx2_ASAP7_75t_R``, 6
 
 ``LANES`` must equal the RTL's ``LANES`` parameter. The floorplan stage reads the lane and
 bank of every panel memory in the netlist and stops when they do not match the setting.
