@@ -219,9 +219,14 @@ ci:
 # SIGN-OFF
 # Rebuilds the layout from the committed sources, runs the whole sign-off and the project's own
 # checks, and fails when any of them fails.
+# SIGNOFF_ARGS passes options to the command, for example --record or --release.
+SIGNOFF_ARGS ?=
+
 signoff:
 	$(MAKE) final gds images handoff
-	signoff run signoff/$(TOP).toml
-	$(MAKE) checks
+	@status=0; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 include checks.mk
