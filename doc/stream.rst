@@ -154,6 +154,19 @@ counted for ``UNLOAD_LATENCY + 4`` cycles when the sink is always ready, so
 the depth is ``UNLOAD_LATENCY + 5`` (9 at the default latency). One entry
 less stalls the scheduler on long runs of single-operation beats.
 
+The queue's read and write pointers are 4 bits wide for its 9 entries. Both
+reset to 0 and wrap from 8 back to 0, so the values 9 to 15 are never
+reached. The assertion ``pointers_in_range`` in ``qrd_egress_fifo`` holds
+both pointers to 0 to 8 and the count to 0 to 9 from the edge after the
+first one that sees reset. It held in every testbench run, in Verilator, in
+four states and from random start states, and it fails at once on a copy of
+the queue that wraps at 9, which the queue's unit testbench runs as a
+must-fail case. The head multiplexer reads ``storage`` past its end only for
+pointer values 9 to 15, where simulation gives an unknown. No reachable
+state selects those inputs, so the unknown never reaches ``m_axis_tdata``
+and synthesis may fill them with any value. Equivalence takes that read as
+a don't-care for the same reason.
+
 ``sb_done`` is set in the cycle after the last beat is transferred, and
 ``result_taken`` follows one cycle later. The sequence number counts
 ``result_taken`` since reset.

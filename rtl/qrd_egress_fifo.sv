@@ -45,4 +45,17 @@ module qrd_egress_fifo #(
   assign head  = storage[read_pointer];
   assign empty = count == '0;
 
+  // POINTER RANGE
+  // A pointer past DEPTH - 1 would read beyond the storage, which the 4-bit pointers of the
+  // default depth can address. The check starts on the edge after the first one that sees
+  // the reset, as in the SRAM wrappers.
+  bit reset_seen = 1'b0;
+
+  reset_reached: assert property (@(posedge clk) 1'b1)
+    reset_seen = reset_seen || $sampled(reset) === 1'b1;
+
+  pointers_in_range: assert property (@(posedge clk) reset_seen |->
+    int'(write_pointer) < DEPTH && int'(read_pointer) < DEPTH && int'(count) <= DEPTH)
+    else $error("qrd_egress_fifo: pointer or count out of range");
+
 endmodule

@@ -364,6 +364,7 @@ module qrd_lane #(
 
     sram_sp_256x64 u_panel (
       .clk          (clk),
+      .reset        (reset),
       .read_enable  (bank_read[bank]),
       .write_enable (bank_write[bank]),
       .address      (bank_address[bank]),

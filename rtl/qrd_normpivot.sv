@@ -217,6 +217,7 @@ module qrd_normpivot #(
 
   sram_1r1w_128x64 u_normstore (
     .clk           (clk),
+    .reset         (reset),
     .read_enable   (store_read),
     .read_address  (store_read_address),
     .read_data     (store_read_data),

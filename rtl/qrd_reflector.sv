@@ -477,6 +477,7 @@ module qrd_reflector (
 
   sram_sp_128x64 u_vstore (
     .clk          (clk),
+    .reset        (reset),
     .read_enable  (store_read),
     .write_enable (store_write),
     .address      (store_address),

@@ -1,6 +1,7 @@
 // Reflector memory wrapper around one 128x64 single-port macro.
 module sram_sp_128x64 (
   input  logic        clk,
+  input  logic        reset,   // for the collision check only
   input  logic        read_enable,
   input  logic        write_enable,
   input  logic [6:0]  address,
@@ -17,9 +18,17 @@ module sram_sp_128x64 (
     .rd_out  (read_data)
   );
 
-  // A read and a write in one cycle means the schedule lost a slot. Unknown
-  // enables before the reset has acted are not a collision.
-  no_collision: assert property (@(posedge clk) !(read_enable === 1'b1 && write_enable === 1'b1))
+  // COLLISION CHECK
+  // A read and a write in one cycle means the schedule lost a slot. The enables come from
+  // flops that reset on this clock, so the check starts on the edge after the first one that
+  // sees the unit's reset, and stays on through later resets. The flag is set in an action
+  // block, which synthesis leaves out.
+  bit reset_seen = 1'b0;
+
+  reset_reached: assert property (@(posedge clk) 1'b1)
+    reset_seen = reset_seen || $sampled(reset) === 1'b1;
+
+  no_collision: assert property (@(posedge clk) reset_seen |-> !(read_enable && write_enable))
     else $error("sram_sp_128x64: read and write in the same cycle");
 
 endmodule

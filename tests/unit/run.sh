@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: tests/unit/run.sh [fma|divsqrt|all]
+# Usage: tests/unit/run.sh [fma|divsqrt|collision|fifo|all]
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -9,21 +9,101 @@ threads=${THREADS:-4}
 which=${1:-all}
 status=0
 
-declare -A rtl_files=(
-  [fma]="$root/rtl/fp32_fma.sv"
-  [divsqrt]="$root/rtl/fp32_divsqrt.sv"
+declare -A tops=(
+  [fma]=fp32_fma_tb
+  [divsqrt]=fp32_divsqrt_tb
+  [collision]=sram_collision_tb
+  [fifo]=egress_fifo_tb
+)
+declare -A sources=(
+  [fma]="rtl/fp32_fma.sv"
+  [divsqrt]="rtl/fp32_divsqrt.sv"
+  [collision]="rtl/sram_sp_256x64.sv rtl/sram_sp_128x64.sv rtl/sram_1r1w_128x64.sv
+    tb/macros/fakeram_256x64.sv tb/macros/fakeram7_128x64.sv tb/macros/fakeregfile_128x64.sv"
+  [fifo]="rtl/qrd_egress_fifo.sv"
 )
 declare -A case_files=(
   [fma]="fp32_fma.hex fp32_fma_chain.hex"
   [divsqrt]="fp32_div.hex fp32_sqrt.hex"
 )
 
-run_bench() {
-  local unit=$1
-  local top=fp32_${unit}_tb
-  local dir=$build/$unit
-  local log=$dir/run.log
+# Writes DIR/files.f and, for Verilator, builds the bench in DIR/obj
+build_bench() {
+  local dir=$1
+  local top=$2
+  shift 2
   mkdir -p "$dir"
+  printf '%s\n' "$@" "$root/tests/unit/$top.sv" > "$dir/files.f"
+  [ -n "${SIM_CMD:-}" ] && return 0
+  if ! verilator --binary --timing -j "$threads" -Wno-fatal --top-module "$top" \
+      --Mdir "$dir/obj" -o "$top" -f "$dir/files.f" > "$dir/build.log" 2>&1; then
+    cat "$dir/build.log"
+    echo "FAIL $top: build"
+    return 1
+  fi
+}
+
+# SIM_CMD selects another simulator that takes a file list, a top and a seed
+simulate() {
+  local dir=$1
+  local top=$2
+  local log=$3
+  shift 3
+  if [ -n "${SIM_CMD:-}" ]; then
+    (cd "$dir" && timeout 300 $SIM_CMD -f "$dir/files.f" --top "$top" --seed 1 "+cases=$cases" "$@") > "$log" 2>&1
+  else
+    (cd "$dir" && timeout 300 "$dir/obj/$top" +verilator+seed+1 "+cases=$cases" "$@") > "$log" 2>&1
+  fi
+}
+
+# A run passes with exit 0 and a summary of some checks passed and none failed
+expect_pass() {
+  local name=$1
+  local dir=$2
+  local top=$3
+  local log=$4
+  shift 4
+  simulate "$dir" "$top" "$log" "$@"
+  local rc=$?
+  grep -E 'MISMATCH|passed, .* failed|Error|ERROR|Fatal|fatal' "$log" | head -30
+
+  local summary
+  summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
+  if [ $rc -ne 0 ] || [ -z "$summary" ]; then
+    echo "FAIL $name: exit code $rc"
+    return 1
+  fi
+  local passed=${summary%% passed*}
+  local failed=${summary#*, }
+  failed=${failed%% failed}
+  if [ "$failed" -ne 0 ] || [ "$passed" -eq 0 ]; then
+    echo "FAIL $name: $summary"
+    return 1
+  fi
+  echo "PASS $name"
+}
+
+# A must-fail run passes only when the simulator stops with the assertion's own message
+expect_fail() {
+  local name=$1
+  local dir=$2
+  local top=$3
+  local log=$4
+  local message=$5
+  shift 5
+  simulate "$dir" "$top" "$log" "$@"
+  local rc=$?
+  if [ $rc -eq 0 ] || ! grep -q -F "$message" "$log"; then
+    echo "FAIL $name: the fault was not flagged (exit $rc), see $log"
+    return 1
+  fi
+  echo "PASS $name: flagged, $(grep -c -F "$message" "$log") times"
+}
+
+run_vectors() {
+  local unit=$1
+  local top=${tops[$unit]}
+  local dir=$build/$unit
 
   for file in ${case_files[$unit]}; do
     if [ ! -s "$cases/$file" ]; then
@@ -31,49 +111,63 @@ run_bench() {
       return 1
     fi
   done
+  build_bench "$dir" "$top" $(printf "$root/%s " ${sources[$unit]}) || return 1
+  expect_pass "$top" "$dir" "$top" "$dir/run.log"
+}
 
-  local list=$dir/files.f
-  printf '%s\n' ${rtl_files[$unit]} "$root/tests/unit/$top.sv" > "$list"
+# COLLISION ASSERTIONS
+run_collision() {
+  local top=${tops[collision]}
+  local dir=$build/collision
+  local result=0
+  build_bench "$dir" "$top" $(printf "$root/%s " ${sources[collision]}) || return 1
 
-  # SIM_CMD selects another simulator that takes a file list, a top and a seed
-  if [ -n "${SIM_CMD:-}" ]; then
-    (cd "$dir" && timeout 300 $SIM_CMD -f "$list" --top "$top" --seed 1 "+cases=$cases") > "$log" 2>&1
-  else
-    if ! verilator --binary --timing -j "$threads" -Wno-fatal --top-module "$top" \
-        --Mdir "$dir/obj" -o "$top" -f "$list" > "$dir/build.log" 2>&1; then
-      cat "$dir/build.log"
-      echo "FAIL $top: build"
-      return 1
-    fi
-    (cd "$dir" && timeout 300 "$dir/obj/$top" +verilator+seed+1 "+cases=$cases") > "$log" 2>&1
-  fi
-  local rc=$?
-  grep -E 'MISMATCH|passed, .* failed|Error|Fatal|fatal' "$log" | head -30
+  expect_pass "$top clean" "$dir" "$top" "$dir/clean.log" || result=1
+  expect_fail "$top panel" "$dir" "$top" "$dir/panel.log" \
+    "sram_sp_256x64: read and write in the same cycle" +collision=panel || result=1
+  expect_fail "$top vstore" "$dir" "$top" "$dir/vstore.log" \
+    "sram_sp_128x64: read and write in the same cycle" +collision=vstore || result=1
+  expect_fail "$top normstore" "$dir" "$top" "$dir/normstore.log" \
+    "sram_1r1w_128x64: read and write of one word in the same cycle" +collision=normstore || result=1
+  expect_fail "$top later reset" "$dir" "$top" "$dir/reset.log" \
+    "sram_sp_256x64: read and write in the same cycle" +collision=reset || result=1
+  return $result
+}
 
-  local summary
-  summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
-  if [ $rc -ne 0 ] || [ -z "$summary" ]; then
-    echo "FAIL $top: exit code $rc"
+# EGRESS QUEUE
+# The must-fail case is a copy of the queue that wraps its pointers at DEPTH instead of
+# DEPTH - 1, written into the build folder at each run.
+run_fifo() {
+  local top=${tops[fifo]}
+  local dir=$build/fifo
+  local result=0
+  build_bench "$dir" "$top" "$root/rtl/qrd_egress_fifo.sv" || return 1
+  expect_pass "$top" "$dir" "$top" "$dir/run.log" || result=1
+
+  local bad=$build/fifo_wrap/qrd_egress_fifo.sv
+  mkdir -p "$(dirname "$bad")"
+  sed "s/POINTER_BITS'(DEPTH - 1)/POINTER_BITS'(DEPTH)/" "$root/rtl/qrd_egress_fifo.sv" > "$bad"
+  if [ "$(grep -c "POINTER_BITS'(DEPTH)" "$bad")" -ne 2 ]; then
+    echo "FAIL $top wrap: the copy with the late wrap could not be written"
     return 1
   fi
-  local passed=${summary%% passed*}
-  local failed=${summary#*, }
-  failed=${failed%% failed}
-  if [ "$failed" -ne 0 ] || [ "$passed" -eq 0 ]; then
-    echo "FAIL $top: $summary"
-    return 1
-  fi
-  echo "PASS $top"
-  return 0
+  build_bench "$build/fifo_wrap" "$top" "$bad" || return 1
+  expect_fail "$top wrap" "$build/fifo_wrap" "$top" "$build/fifo_wrap/run.log" \
+    "qrd_egress_fifo: pointer or count out of range" || result=1
+  return $result
 }
 
 case $which in
-  fma|divsqrt) units=$which ;;
-  all) units="fma divsqrt" ;;
+  fma|divsqrt|collision|fifo) units=$which ;;
+  all) units="fma divsqrt collision fifo" ;;
   *) echo "unknown bench: $which"; exit 2 ;;
 esac
 
 for unit in $units; do
-  run_bench "$unit" || status=1
+  case $unit in
+    collision) run_collision || status=1 ;;
+    fifo) run_fifo || status=1 ;;
+    *) run_vectors "$unit" || status=1 ;;
+  esac
 done
 exit $status
