@@ -1,7 +1,7 @@
 # PROJECT CHECKS
 # Inputs default to the final layout. Point them elsewhere on make's command line, for example
 # CHECK_FINAL=build/flow/real4/run/final CHECK_PLACED_DEF=build/flow/real4/run/detail_place/placed.def
-CHECK_DIR        := build/checks
+CHECK_DIR        ?= build/checks
 CHECK_FINAL      ?= $(BUILD_DIR)/final
 CHECK_NETLIST    ?= $(CHECK_FINAL)/$(TOP).v
 CHECK_ODB        ?= $(CHECK_FINAL)/$(TOP).odb
@@ -32,7 +32,7 @@ CHECK_LIBERTY = $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SIMPLE,$(firstw
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_2*.lib.gz)))) \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_TT_nldm_220123.lib)
 
-$(CHECK_MODELS): checks/cell_models.py
+$(CHECK_MODELS): checks/cell_models.py checks/common.py
 	@mkdir -p $(@D)
 	python3 checks/cell_models.py --liberty $(CHECK_LIBERTY) --empty TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R --out $@
 
@@ -86,10 +86,11 @@ check-utilization-bad:
 check-slvt-share:
 	python3 checks/slvt_share.py --netlist $(CHECK_NETLIST) --macros $(MACROS)
 
-# Every LVT cell of a copy is renamed to its SLVT twin
+# Every LVT and RVT cell of a copy is renamed to its SLVT twin. LVT alone fell under the
+# limit once the final netlist held fewer LVT cells.
 check-slvt-share-bad:
 	@mkdir -p $(CHECK_DIR)/slvt_share_bad
-	sed 's/^\( *[A-Z][A-Za-z0-9]*\)_ASAP7_75t_L /\1_ASAP7_75t_SL /' $(CHECK_NETLIST) > $(CHECK_DIR)/slvt_share_bad/$(TOP).v
+	sed 's/^\( *[A-Z][A-Za-z0-9]*\)_ASAP7_75t_[LR] /\1_ASAP7_75t_SL /' $(CHECK_NETLIST) > $(CHECK_DIR)/slvt_share_bad/$(TOP).v
 	! python3 checks/slvt_share.py --netlist $(CHECK_DIR)/slvt_share_bad/$(TOP).v --macros $(MACROS)
 
 # IDLE POWER

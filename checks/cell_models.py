@@ -1,33 +1,13 @@
 #!/usr/bin/env python3
 import argparse
-import gzip
+import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(__file__))
+from common import liberty_attribute, liberty_groups, read_text  # noqa: E402
+
 KEYWORDS = {"do", "if", "in", "or", "and", "not", "buf", "out", "reg", "wire"}
-
-
-def read_text(path):
-    opener = gzip.open if path.endswith(".gz") else open
-    with opener(path, "rt") as handle:
-        return handle.read()
-
-
-def groups(text, kind):
-    """Yield (name, body) of each top-level group of one kind, with braces matched."""
-    for match in re.finditer(r"\b%s\s*\(\s*([^)]*?)\s*\)\s*\{" % kind, text):
-        depth = 1
-        position = match.end()
-        while depth:
-            brace = re.compile(r"[{}]").search(text, position)
-            depth += 1 if brace.group() == "{" else -1
-            position = brace.end()
-        yield match.group(1).strip('"'), text[match.end():position - 1]
-
-
-def attribute(body, name):
-    match = re.search(r"\b%s\s*:\s*\"?([^\";]*)\"?\s*;" % name, body)
-    return match.group(1).strip() if match else None
 
 
 def expression(function, where):
@@ -47,19 +27,19 @@ def port_name(name):
 
 def model(cell, body):
     pins = {}
-    for name, pin_body in groups(body, "pin"):
+    for name, pin_body in liberty_groups(body, "pin"):
         pins[name] = pin_body
-    inputs = [name for name, pin_body in pins.items() if attribute(pin_body, "direction") == "input"]
-    outputs = [name for name, pin_body in pins.items() if attribute(pin_body, "direction") == "output"]
+    inputs = [name for name, pin_body in pins.items() if liberty_attribute(pin_body, "direction") == "input"]
+    outputs = [name for name, pin_body in pins.items() if liberty_attribute(pin_body, "direction") == "output"]
     lines = [f"module {cell} ("]
     ports = [f"  input  wire {port_name(name)}" for name in inputs] + [f"  output wire {port_name(name)}" for name in outputs]
     lines.append(",\n".join(ports))
     lines.append(");")
 
     # SEQUENTIAL STATE
-    gating = attribute(body, "clock_gating_integrated_cell")
-    flops = list(groups(body, "ff"))
-    latches = list(groups(body, "latch"))
+    gating = liberty_attribute(body, "clock_gating_integrated_cell")
+    flops = list(liberty_groups(body, "ff"))
+    latches = list(liberty_groups(body, "latch"))
     if gating:
         if gating != "latch_posedge_precontrol" or not {"CLK", "ENA", "SE"} <= set(inputs):
             sys.exit(f"cell_models: clock gate {cell} has an unknown style {gating}")
@@ -67,23 +47,24 @@ def model(cell, body):
     for names, flop_body in flops:
         state, complement = [name.strip() for name in names.split(",")]
         # No design cell may have an asynchronous clear or preset, so such a flop stops the run
-        if attribute(flop_body, "clear") or attribute(flop_body, "preset"):
+        if liberty_attribute(flop_body, "clear") or liberty_attribute(flop_body, "preset"):
             lines += [f"  reg {state};", f"  wire {complement} = ~{state};",
                       f"  initial $fatal(1, \"{cell} is not modelled\");"]
             continue
-        clock = attribute(flop_body, "clocked_on")
+        clock = liberty_attribute(flop_body, "clocked_on")
         edge = "negedge" if clock.startswith("!") else "posedge"
+        next_state = expression(liberty_attribute(flop_body, "next_state"), cell)
         lines += [f"  reg {state};", f"  wire {complement} = ~{state};",
-                  f"  always @({edge} {clock.lstrip('!')}) {state} <= {expression(attribute(flop_body, 'next_state'), cell)};"]
+                  f"  always @({edge} {clock.lstrip('!')}) {state} <= {next_state};"]
     for names, latch_body in latches:
         state, complement = [name.strip() for name in names.split(",")]
-        enable = expression(attribute(latch_body, "enable"), cell)
+        enable = expression(liberty_attribute(latch_body, "enable"), cell)
         lines += [f"  reg {state};", f"  wire {complement} = ~{state};",
-                  f"  always @* if ({enable}) {state} = {expression(attribute(latch_body, 'data_in'), cell)};"]
+                  f"  always @* if ({enable}) {state} = {expression(liberty_attribute(latch_body, 'data_in'), cell)};"]
 
     # OUTPUTS
     for name in outputs:
-        function = attribute(pins[name], "function") or attribute(pins[name], "state_function")
+        function = liberty_attribute(pins[name], "function") or liberty_attribute(pins[name], "state_function")
         if function is None:
             sys.exit(f"cell_models: output {name} of {cell} has no function")
         lines.append(f"  assign {port_name(name)} = {expression(function, cell)};")
@@ -102,7 +83,7 @@ def main():
     with open(args.out, "w") as out:
         for path in args.liberty:
             text = read_text(path)
-            for cell, body in groups(text, "cell"):
+            for cell, body in liberty_groups(text, "cell"):
                 if cell in written or "_ASAP7_75t_" not in cell:
                     continue
                 out.write(model(cell, body))

@@ -2,9 +2,10 @@
 import argparse
 import os
 import re
-import shlex
-import subprocess
 import sys
+
+sys.path.insert(0, os.path.dirname(__file__))
+import common  # noqa: E402
 
 CORNERS = ["SS", "FF", "TT"]
 MODES = ["func", "shift"]
@@ -48,16 +49,13 @@ def main():
     for mode in MODES:
         for corner in CORNERS:
             log = os.path.join(args.build, f"{mode}_{corner}.log")
-            environment = dict(os.environ, CHECK_CORNER=corner, CHECK_MODE=mode, CHECK_ODB=args.odb,
-                               CHECK_SDC=sdc[mode], CHECK_SPEF=args.spef)
-            with open(log, "w") as out:
-                status = subprocess.run(shlex.split(args.pnr) + ["checks/clock_tree.tcl"], env=environment,
-                                        stdout=out, stderr=subprocess.STDOUT, timeout=900).returncode
-            text = open(log).read()
+            status, text = common.layout_tool(args.pnr, "checks/clock_tree.tcl", log, 900, CHECK_CORNER=corner,
+                                              CHECK_MODE=mode, CHECK_ODB=args.odb, CHECK_SDC=sdc[mode],
+                                              CHECK_SPEF=args.spef)
             results = {match[2]: match for match in RESULT.findall(text)}
             slew = SLEW.search(text)
             if status != 0 or set(results) != {"registers", "gates", "macros"} or not slew:
-                faults.append(f"{mode} {corner}: the timer gave no figures (exit {status}), see {log}")
+                faults.append(f"{mode} {corner}: the timer gave no figures ({common.outcome(status)}), see {log}")
                 continue
             for other in OTHER.findall(text):
                 faults.append(f"{mode} {corner}: the clock reaches a pin that is not a clock pin: {other[2]}")
@@ -89,20 +87,10 @@ def main():
     print("the macros' clock pins are timed on typical-only models, so their figures are estimates")
     if slew_limit is None:
         print(f"the constraints set no set_max_transition -clock_path, so the worst clock slew ({worst_slew:.1f} ps) is reported only")
-    for fault in faults:
-        print(fault)
-    verdict = "FAIL" if faults else "PASS"
-        # skew and insertion delay, in ps, each over its limit
-    print(f"CHECK clock_tree {verdict} {worst_skew:.1f}/{worst_insertion:.1f} {args.skew_limit:g}/{args.insertion_limit:g}")
-    return 1 if faults else 0
+    # Skew and insertion delay, in ps, each over its limit
+    return common.verdict("clock_tree", faults, f"{worst_skew:.1f}/{worst_insertion:.1f}",
+                          f"{args.skew_limit:g}/{args.insertion_limit:g}")
 
 
 if __name__ == "__main__":
-    # An input that cannot be read fails the check like a miss
-    try:
-        status = main()
-    except (Exception, SystemExit) as error:
-        print(error)
-        print("CHECK clock_tree FAIL unread 60/380")
-        status = 1
-    sys.exit(status)
+    common.guarded("clock_tree", "60/380", main)

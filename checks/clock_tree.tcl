@@ -1,30 +1,6 @@
-set platform $::env(PLATFORM_DIR)
 set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
-set_thread_count $::env(THREADS)
-
-# LIBRARIES
-# Every flavour is read, so that a netlist with SLVT cells loads too. The memories have a
-# typical view alone, which serves every corner.
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
-foreach vt {L R SL} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*.lib.gz]] 0]
-  }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
-}
-foreach lib $::env(MACRO_LIBS) {
-  read_liberty $lib
-}
-
-# DESIGN AND PARASITICS
-read_db $::env(CHECK_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(CHECK_SDC)
-read_spef $::env(CHECK_SPEF)
+source [file join [file dirname [info script]] load.tcl]
 
 # The figures are the tree's own, so the 5% derates of the timing checks are taken off
 unset_timing_derate

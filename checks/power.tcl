@@ -1,26 +1,7 @@
-set platform $::env(PLATFORM_DIR)
-set_thread_count $::env(THREADS)
+set corner TT
+source [file join [file dirname [info script]] load.tcl]
 
-# LIBRARIES AT THE TYPICAL CORNER
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
-foreach vt {L R SL} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_TT_nldm_2*.lib.gz]] 0]
-  }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_TT_nldm_220123.lib
-}
-foreach lib $::env(MACRO_LIBS) {
-  read_liberty $lib
-}
-
-# DESIGN, PARASITICS AND ACTIVITY
-read_db $::env(CHECK_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(CHECK_SDC)
-read_spef $::env(CHECK_SPEF)
+# ACTIVITY
 read_saif -scope $::env(CHECK_SCOPE) $::env(CHECK_SAIF)
 report_activity_annotation
 report_power

@@ -1,25 +1,22 @@
 #!/usr/bin/env python3
 import argparse
-import json
 import os
 import re
-import subprocess
 import sys
+
+sys.path.insert(0, os.path.dirname(__file__))
+import common  # noqa: E402
 
 
 def simulate(name, sources, args):
-    files = os.path.join(args.build, f"{name}.f")
-    with open(files, "w") as out:
-        out.write("\n".join(sources + ["checks/reset_x_tb.sv"]) + "\n")
+    files = common.write_file_list(os.path.join(args.build, f"{name}.f"), sources + ["checks/reset_x_tb.sv"])
     log = os.path.join(args.build, f"{name}.log")
-    command = [args.simulator, files, "reset_x_tb", f"+reset_cycles={args.reset_cycles}", f"+idle_cycles={args.idle_cycles}"]
-    try:
-        with open(log, "w") as out:
-            status = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=args.timeout).returncode
-    except subprocess.TimeoutExpired:
+    status, text = common.simulate(args.simulator, files, "reset_x_tb", log, args.timeout,
+                                   [f"+reset_cycles={args.reset_cycles}", f"+idle_cycles={args.idle_cycles}"])
+    if status is None:
         print(f"{name}: timed out after {args.timeout} s")
         return None
-    match = re.search(r"^RESET X reset (\d+) idle (\d+) unknown (\d+) first (-?\d+)$", open(log).read(), re.M)
+    match = re.search(r"^RESET X reset (\d+) idle (\d+) unknown (\d+) first (-?\d+)$", text, re.M)
     if not match:
         print(f"{name}: the run did not finish (exit {status}), see {log}")
         return None
@@ -43,27 +40,18 @@ def main():
     args = parser.parse_args()
     os.makedirs(args.build, exist_ok=True)
 
-    design = json.load(open("design.json"))
-    macros = [f"tb/macros/{name}.sv" for name in design["macros"]]
-    results = {"rtl": simulate("rtl", design["files"] + macros + ["tb/models/ICGx1_ASAP7_75t_L.sv"], args)}
+    results = {"rtl": simulate("rtl", common.rtl_sources(), args)}
     if args.netlist:
+        macros = common.macro_models(common.design()["macros"])
         results["netlist"] = simulate("netlist", [args.cells] + macros + [args.netlist], args)
 
     # VERDICT
     unread = [name for name, unknown in results.items() if unknown is None]
     worst = max((unknown for unknown in results.values() if unknown is not None), default=0)
-    verdict = "FAIL" if unread or worst else "PASS"
-    figure = "unread" if unread else worst
-    print(f"CHECK reset_x {verdict} {figure} 0")
-    return 0 if verdict == "PASS" else 1
+    faults = [f"{name}: no result" for name in unread] + [f"{name}: {unknown} unknown cycles"
+                                                           for name, unknown in results.items() if unknown]
+    return common.verdict("reset_x", faults, "unread" if unread else worst, 0)
 
 
 if __name__ == "__main__":
-    # An input that cannot be read fails the check like a miss
-    try:
-        status = main()
-    except (Exception, SystemExit) as error:
-        print(error)
-        print("CHECK reset_x FAIL unread 0")
-        status = 1
-    sys.exit(status)
+    common.guarded("reset_x", "0", main)

@@ -2,11 +2,10 @@
 import argparse
 import os
 import re
-import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(__file__))
-import netlist  # noqa: E402
+import common  # noqa: E402
 
 CHAINS = 16
 EXTRA_BITS = 64  # compared at each output after the chain has filled
@@ -52,7 +51,7 @@ def main():
     os.makedirs(args.build, exist_ok=True)
 
     # CHAIN LENGTHS
-    instances, assigns = netlist.read(args.netlist)
+    instances, assigns = common.read_netlist(args.netlist)
     drivers = {}
     for name, (cell, pins) in instances.items():
         for pin in ("Y", "QN", "Q"):
@@ -75,20 +74,13 @@ def main():
         out.write("localparam bit INVERTS [%d] = '{%s};\n" % (CHAINS, ", ".join(map(str, inversions))))
         out.write("localparam int LONGEST = %d;\n" % max(lengths))
         out.write("localparam int EXTRA_BITS = %d;\n" % EXTRA_BITS)
-    files = os.path.join(args.build, "files.f")
-    with open(files, "w") as out:
-        out.write(f"+incdir+{args.build}\n")
-        for path in [args.cells, *args.macros, args.netlist, os.path.join(os.path.dirname(__file__), "scan_shift_tb.sv")]:
-            out.write(path + "\n")
+    files = common.write_file_list(os.path.join(args.build, "files.f"),
+                                   [args.cells, *args.macros, args.netlist,
+                                    os.path.join(os.path.dirname(__file__), "scan_shift_tb.sv")], include=args.build)
     log = os.path.join(args.build, "sim.log")
-    try:
-        with open(log, "w") as out:
-            status = subprocess.run([args.simulator, files, "scan_shift_tb"], stdout=out, stderr=subprocess.STDOUT,
-                                    timeout=args.timeout).returncode
-    except subprocess.TimeoutExpired:
-        print(f"CHECK scan_shift FAIL timeout {CHAINS}")
-        return 1
-    text = open(log).read()
+    status, text = common.simulate(args.simulator, files, "scan_shift_tb", log, args.timeout)
+    if status is None:
+        return common.verdict("scan_shift", [f"the simulation timed out after {args.timeout} s"], "timeout", CHAINS)
 
     # VERDICT
     good = 0
@@ -101,20 +93,15 @@ def main():
         exact = first == lengths[chain] and mismatches == 0
         good += exact
         print(f"chain {chain:2d}: out after {first} edges (length {lengths[chain]}), {mismatches} of {EXTRA_BITS} bits wrong")
-    finished = "SCAN SHIFT DONE" in text
-    if status != 0 or not finished:
-        print(f"the simulation did not finish (exit {status}), see {log}")
-    verdict = "PASS" if good == CHAINS and status == 0 and finished and sum(lengths) == scan_flops else "FAIL"
-    print(f"CHECK scan_shift {verdict} {good} {CHAINS}")
-    return 0 if verdict == "PASS" else 1
+    faults = []
+    if good < CHAINS:
+        faults.append(f"{CHAINS - good} chains do not shift exactly")
+    if status != 0 or "SCAN SHIFT DONE" not in text:
+        faults.append(f"the simulation did not finish (exit {status}), see {log}")
+    if sum(lengths) != scan_flops:
+        faults.append(f"the chains hold {sum(lengths)} of the {scan_flops} scan flops")
+    return common.verdict("scan_shift", faults, good, CHAINS)
 
 
 if __name__ == "__main__":
-    # An input that cannot be read fails the check like a miss
-    try:
-        status = main()
-    except (Exception, SystemExit) as error:
-        print(error)
-        print("CHECK scan_shift FAIL unread 16")
-        status = 1
-    sys.exit(status)
+    common.guarded("scan_shift", "16", main)

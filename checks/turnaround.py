@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 import argparse
-import json
 import os
 import re
-import subprocess
 import sys
+
+sys.path.insert(0, os.path.dirname(__file__))
+import common  # noqa: E402
 
 RUNS = ["workload", "recompute"]
 PATHS = ["plain", "recompute"]
@@ -20,12 +21,9 @@ def main():
     os.makedirs(args.build, exist_ok=True)
 
     # FILES
-    design = json.load(open("design.json"))
-    files = os.path.join(args.build, "files.f")
-    with open(files, "w") as out:
-        sources = design["files"] + [f"tb/macros/{name}.sv" for name in design["macros"]]
-        sources += ["tb/models/ICGx1_ASAP7_75t_L.sv", "checks/turnaround_monitor.sv"] + design["bench"]["files"]
-        out.write("\n".join(sources) + "\n")
+    design = common.design()
+    sources = common.rtl_sources() + ["checks/turnaround_monitor.sv"] + design["bench"]["files"]
+    files = common.write_file_list(os.path.join(args.build, "files.f"), sources)
     period = design["clocks"][0]["period_ns"]
 
     # RUNS
@@ -35,15 +33,12 @@ def main():
     faults = []
     for run in RUNS:
         log = os.path.join(args.build, f"{run}.log")
-        command = [args.simulator, files, design["bench"]["top"], f"+test={run}", f"+period_ns={period}"]
-        try:
-            with open(log, "w") as out:
-                status = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=args.timeout).returncode
-        except subprocess.TimeoutExpired:
+        status, text = common.simulate(args.simulator, files, design["bench"]["top"], log, args.timeout,
+                                       [f"+test={run}", f"+period_ns={period}"])
+        if status is None:
             faults.append(f"run {run} timed out")
             continue
-        text = open(log).read()
-        if status != 0 or not re.search(r"^BENCH PASS$", text, re.M):
+        if status != 0 or not common.bench_passed(text):
             faults.append(f"run {run} did not pass (exit {status}), see {log}")
         lines = re.findall(r"^TURNAROUND (\w+) steps (\d+) max (\d+) histogram(.*)$", text, re.M)
         unmatched = re.search(r"^TURNAROUND unmatched (\d+)$", text, re.M)
@@ -67,20 +62,8 @@ def main():
             faults.append(f"no step took the {path} path, so it is not measured")
         elif longest[path] > args.limit:
             faults.append(f"the {path} path took {longest[path]} cycles")
-    for fault in faults:
-        print(fault)
-    worst = max(longest.values())
-    verdict = "FAIL" if faults else "PASS"
-    print(f"CHECK turnaround {verdict} {worst} {args.limit}")
-    return 1 if faults else 0
+    return common.verdict("turnaround", faults, max(longest.values()), args.limit)
 
 
 if __name__ == "__main__":
-    # An input that cannot be read fails the check like a miss
-    try:
-        status = main()
-    except (Exception, SystemExit) as error:
-        print(error)
-        print("CHECK turnaround FAIL unread 8")
-        status = 1
-    sys.exit(status)
+    common.guarded("turnaround", "8", main)

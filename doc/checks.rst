@@ -7,12 +7,15 @@ our own in ``checks/``, one a target, each run by a make target of
 ``checks.mk``. Every script prints one line ``CHECK name PASS|FAIL figure
 limit`` and exits non-zero on a miss. A script that cannot run (a missing
 file, an unread report, a simulation that did not finish, a time-out) also
-fails. ``make checks`` runs them all.
+fails. ``make checks`` runs them all. The scripts share ``checks/common.py``,
+which reads netlists, Liberty, LEF, DEF and the tools' reports, runs the
+simulator and the layout tool, and prints the verdict line.
 
 The scripts read the final layout (``build/flow/final``) and the placed DEF
 by default. Other copies are named on make's command line with
 ``CHECK_FINAL``, ``CHECK_PLACED_DEF`` and, where the floorplan's record is
-not beside the placed DEF, ``CHECK_PLAN``.
+not beside the placed DEF, ``CHECK_PLAN``. The work folders are under
+``build/checks`` unless ``CHECK_DIR`` names another.
 
 Checks
 ------
@@ -63,7 +66,8 @@ Checks
      - 25% of cells
      - Standard-cell instances of the final netlist by flavour, taps and
        macros left out.
-     - A copy of the netlist with every LVT cell renamed to SLVT: 37.2%.
+     - A copy of the netlist with every LVT and RVT cell renamed to SLVT:
+       100%. LVT alone gave 21.0% on the final netlist, under the limit.
      - PASS, 0% (37.2% LVT, 62.8% RVT).
    * - ``idle_power``
      - 15% of full load
