@@ -247,9 +247,10 @@ SRAM wrappers' collision assertions and the turnaround assertion were active
 in every run. The turnaround assertion was seen to fire on a copy of the
 reflector with its input delayed by three cycles, and to hold with a delay
 of two. The four-state simulator gives the same results from an unknown
-start. From a random start state the results are also the same, but the SRAM
-wrappers' collision assertions can fire at the first clock edge, before the
-internal reset reaches the flops that drive the enables.
+start, and from random start states. The collision assertions start on the
+edge after the first one that sees the unit's reset, because before that the
+flops that drive the enables hold whatever the start gave them. Each was seen
+to fire on a real collision after reset in the SRAM unit bench.
 
 Synthesis at eight lanes gives about 116,000 cells before placement. Its
 failing paths are inside the FMA and divider stages. With those units
