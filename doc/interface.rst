@@ -184,8 +184,8 @@ held low for at least 64 cycles of a running ``clk_core``.
 * From the fourth rising edge after ``rst_n`` falls until the internal reset
   ends, ``s_axis_tready``, ``m_axis_tvalid``, ``sb_done`` and ``sb_error``
   are low.
-* The internal reset ends at most 6 cycles after ``rst_n`` rises, and the
-  ingress is ready for a header from then on. A beat offered in the first
+* The internal reset ends at the fourth rising edge after ``rst_n`` rises,
+  and the ingress is ready for a header from then on. A beat offered in the first
   cycle after reset is taken as soon as ``s_axis_tready`` rises.
 * A reset discards the held problem, the result being sent and the
   configuration. A result packet that was cut short is never resumed.
@@ -201,6 +201,38 @@ With ``scan_en`` high the flops form 16 chains from ``scan_in[c]`` to
 ``scan_out[c]``, shifted at up to 200 MHz with ``rst_n`` held high. Every
 clock gate is enabled while ``scan_en`` is high. In functional mode
 ``scan_en`` must be 0.
+
+Outputs outside a transfer
+--------------------------
+
+The table gives the value of each output in every cycle, transfer or not.
+Edges are rising edges of ``clk_core``. "During reset" runs from the fourth
+edge after ``rst_n`` falls, when the reset reaches the outputs, to the fourth
+edge after ``rst_n`` rises, when the internal reset ends.
+
+=================  ==========================================================
+output             value
+=================  ==========================================================
+``s_axis_tready``  Low during reset. High from the fourth edge after
+                   ``rst_n`` rises until the first beat is taken. Low while a
+                   problem is held, and high again from the second edge after
+                   the edge that takes its result's last beat. With no
+                   problem held it is never low for more than three cycles in
+                   a row.
+``m_axis_tvalid``  Low during reset and whenever no problem is held, so it is
+                   high only between the transfer of a problem's last data
+                   beat and the transfer of its result's last beat.
+``m_axis_tlast``   Low whenever ``m_axis_tvalid`` is low.
+``m_axis_tdata``   Undefined while ``m_axis_tvalid`` is low, when it can also be
+                   unknown in simulation.
+``sb_done``        Low during reset and in every cycle other than the one
+                   after the transfer of a result's last beat.
+``sb_error``       Low during reset and in every cycle other than the
+                   one-cycle pulse of each error.
+``scan_out``       No function while ``scan_en`` is low. The RTL ties it low,
+                   and in a netlist with stitched chains each bit follows the
+                   last flop of its chain, so it must be ignored.
+=================  ==========================================================
 
 Performance
 -----------

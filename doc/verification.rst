@@ -19,8 +19,9 @@ three files per run into ``tests/cases``:
   place in a row), a reset, a block of the egress, the start of the
   interval check against the cycle model, or the watchdog limit.
 * ``NAME.out.hex`` holds every result beat in order, each labelled with its
-  packet section and, on header beats, the cycle model's prediction for the
-  problem.
+  packet section, the number of cycles that the egress stalls once the beat
+  is offered, whether a reset must or may cut its packet, and, on header
+  beats, the cycle model's prediction for the problem.
 * ``NAME.txt`` lists each packet with its shape, rank and permutation, to
   find a failing problem by the packet number that the bench prints.
 
@@ -34,51 +35,66 @@ Checks
 ------
 
 The bench samples every port 1 ps before each rising edge and drives its
-inputs on the falling edge. These checks run in every cycle of every run:
+inputs on the falling edge. Each output is judged in every cycle against
+the interface specification, section "Outputs outside a transfer", and the
+sections that it refers to:
 
-* Each result beat, data and ``m_axis_tlast``, equals the model's, bit for
-  bit. The lane count in the header must be 4 or 8 and the same in every
-  packet. The sequence number must count the results since the last reset,
-  from 0.
+* While ``m_axis_tvalid`` is high, the beat offered, data and
+  ``m_axis_tlast``, equals the model's next beat bit for bit, whether the
+  beat is taken in that cycle or not. The lane count in the header must be
+  4 or 8 and the same in every packet. The sequence number must count the
+  results since the last reset, from 0.
+* ``m_axis_tvalid`` is low whenever no problem is held, and
+  ``m_axis_tlast`` is low whenever ``m_axis_tvalid`` is low.
+  ``m_axis_tdata`` is not judged while ``m_axis_tvalid`` is low.
 * ``m_axis_tvalid``, ``m_axis_tdata`` and ``m_axis_tlast`` hold while
   ``m_axis_tvalid`` is high and ``m_axis_tready`` low.
-* ``sb_done`` is high in exactly the cycle after each result's last beat.
+* ``sb_done`` is high in exactly the cycle after each result's last beat,
+  and low in every other cycle.
 * ``sb_error`` rises once per error case, no earlier than the edge that
-  takes the beat which shows the error and no later than 8 edges after it.
-  The beat that shows an error is the first beat that breaks the rule: the
-  stray beat, the configuration beat, the early ``tlast``, the last data
-  beat without ``tlast``, or the beat holding the first non-finite word.
-  The number of pulses must equal the number of cases.
+  takes the beat which shows the error and no later than 8 edges after it,
+  and is low in every other cycle. The beat that shows an error is the
+  first beat that breaks the rule: the stray beat, the configuration beat,
+  the early ``tlast``, the last data beat without ``tlast``, or the beat
+  holding the first non-finite word. The number of pulses must equal the
+  number of cases.
 * ``s_axis_tready`` is low from the edge that takes a problem's last data
-  beat until the edge that takes its result's last beat.
+  beat until the second edge after the one that takes its result's last
+  beat, and high from then on. With no problem held it is never low for
+  more than three cycles in a row.
 * For ``n`` of 12 or less, beat ``b`` of a row is taken at least 4 cycles
   after beat ``b`` of the row before.
-* ``s_axis_tready``, ``m_axis_tvalid``, ``sb_done`` and ``sb_error`` are
-  never unknown once the reset has reached them.
+* ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``, ``sb_done`` and
+  ``sb_error`` are never unknown once the reset has reached them.
 * While ``rst_n`` is low, from the fourth edge after it falls, the bench
   offers a configuration beat and holds ``m_axis_tready`` high. No beat may
-  be taken, and ``m_axis_tvalid``, ``sb_done`` and ``sb_error`` must be low
-  until the ingress is ready again. The first beat after a reset is offered
-  in the first cycle after ``rst_n`` rises and must be taken by the seventh
-  edge, that is, with ``s_axis_tready`` high at most 6 cycles after the
-  rise.
+  be taken, and those five outputs must be low until the fourth edge after
+  ``rst_n`` rises. ``s_axis_tready`` must then be high, and stay high until
+  the first beat is taken. The bench offers that beat in the first cycle
+  after the rise, or holds it back for a few cycles.
 * A watchdog limit, twice the predicted cycles of the run plus 20,000,
   ends a run that stalls.
 
+``scan_out`` is not judged. The specification gives it no function in
+functional mode, and a netlist with stitched chains drives it from the last
+flop of each chain, so any check of its value would fail there.
+
 Every reset, the power-on one included, holds ``rst_n`` low for exactly
-64 cycles, the specification's minimum. The bench judges no output during
-the first four cycles of a reset, so that a netlist from a random start
+64 cycles, the specification's minimum. The bench judges no output before
+the fourth edge after ``rst_n`` falls, so that a netlist from a random start
 state is judged only after the reset has reached its outputs. When a reset
-cuts a result, the bench skips the rest of that packet, and it fails if the
-packet was expected whole or if a packet marked to be cut arrives complete.
+cuts a held problem's result, the bench skips the rest of that packet. It
+fails if the packet was expected whole, or if a packet marked to be cut
+arrives complete. A packet marked that a reset may cut it can end either
+way.
 
 Runs
 ----
 
 Each run is selected by ``+test=NAME``. ``+ready=P`` sets the percentage of
-cycles with ``m_axis_tready`` high, ``+gaps=P`` the chance of an idle
-ingress cycle before each beat, and ``+seed=N`` the bench's own random
-sequence. Sign-off adds ``+period_ns``.
+cycles with ``m_axis_tready`` high outside the stalls that the case gives,
+``+gaps=P`` the chance of an idle ingress cycle before each beat, and
+``+seed=N`` the bench's own random sequence. Sign-off adds ``+period_ns``.
 
 .. list-table::
    :header-rows: 1
@@ -101,10 +117,15 @@ sequence. Sign-off adds ``+period_ns``.
      - 23 problems: ``m = 1``, ``m < p``, ``n = 1``, ``nrhs = 0``,
        ``p = 1`` with 63 right-hand sides, ``n = 64`` with ``m = 2`` and 4,
        ``m = 127`` and 128, tolerances that cut the rank, two problems under
-       one configuration, and a configuration queued behind a problem.
-     - Packets, Result, Flow control, DR-7
+       one configuration, and a configuration queued behind a problem. The
+       egress stalls on result beats for 0 to 13 cycles in a pattern that
+       moves one place on with each packet, so that every beat position,
+       the header and the last beat included, meets short stalls and stalls
+       that fill the beat queue.
+     - Packets, Result, Flow control, Outputs outside a transfer, DR-7
    * - ``+test=shapes +seed=3 +ready=40 +gaps=30``
-     - The same problems with random backpressure on both streams.
+     - The same problems and stalls with random backpressure on both
+       streams.
      - Flow control, AXI stability
    * - ``+test=narrow``
      - ``n`` from 1 to 16 at the full ingress rate, odd and even ``m``,
@@ -138,14 +159,27 @@ sequence. Sign-off adds ``+period_ns``.
        ``sb_error`` (three of them on consecutive beats), and a problem
        after each group to show that the configuration held. NaN or
        infinity in the unused words of a row's last beat raises no error
-       for ``n`` of 5, 6 and 7.
-     - Errors, DR-5
+       for ``n`` of 5, 6 and 7. Then seven bad packets, one of each kind
+       (stray data beat, configuration out of range, configuration without
+       ``tlast``, lone problem header, early ``tlast``, missing ``tlast``,
+       NaN), each waiting at the pin behind a problem's stalled result, so
+       that it is taken as soon as the ingress is ready again, with the next
+       problem right behind it.
+     - Errors, DR-5, Outputs outside a transfer
    * - ``+test=reset``
      - Resets from idle, in the ingress packet (sender drops it, and sender
        resumes it), mid-problem, mid-result and with the egress blocked,
-       each followed by a beat in the first cycle after the reset. Two
-       problems use the default configuration after a reset.
-     - Reset, DR-3, DR-5
+       each followed by a beat in the first cycle after the reset, and one
+       after which the sender waits 9 cycles. Two problems use the default
+       configuration after a reset. A reset at each of the 11 beats of an
+       8 x 6 result while the egress stalls on that beat. Then a reset in
+       every cycle of a 4 x 3 problem's life, 642 in all from its last data
+       beat to past its result, which covers the load, every phase of the
+       three steps, the recompute after step 0, the threshold, the
+       permutation fill and the unload with the egress stalled on one beat.
+       The next configuration follows each of these resets in the first
+       cycle, and every fourth time a bad packet comes first.
+     - Reset, DR-3, DR-5, Outputs outside a transfer
    * - ``+test=reset +seed=9 +ready=50 +gaps=20``
      - The same with ``m_axis_tready`` toggling, so a result is cut while
        the egress stalls now and then.
@@ -182,7 +216,9 @@ sign-off does) into ``build/tb/verilator`` and runs every entry of the
 bench's plusargs in ``design.json``. ``tb/run.sh --sim`` runs the same
 entries in the project simulator through ``tools/bench_sim.sh``, in four
 states, and ``--random-start N`` starts the engine from a random state.
-Arguments after the options select runs by part of their plusargs.
+``--build DIR`` puts the build and the logs under ``DIR`` instead of
+``build/tb``. Arguments after the options select runs by part of their
+plusargs.
 
 Interpretations
 ---------------
@@ -196,9 +232,11 @@ there should be read against the specification before the RTL is changed.
   for a missing ``tlast`` the last data beat itself.
 * "Within 8 cycles" counts from the edge that takes that beat: ``sb_error``
   must be high in a cycle that starts at one of the 8 edges after it.
-* The internal reset ending "at most 6 cycles after ``rst_n`` rises" means
-  that ``s_axis_tready`` is high after the sixth edge, so the beat offered
-  in the first cycle is taken at the seventh edge at the latest.
+* The bench takes the exact edges of "Outputs outside a transfer" (the
+  fourth after ``rst_n`` rises, the second after a result's last beat),
+  which lie within the looser bounds of the sections on reset and flow
+  control. It drives ``rst_n`` on the falling edge, so the synchronizer
+  never sees it change close to a rising edge.
 * ``s_axis_tready`` must already be low in the cycle after the edge that
   takes a problem's last data beat, although the ports are registered.
 * A header type other than 0x01 and 0x02 (0x03 and 0x81 are tested) is a
@@ -214,24 +252,25 @@ Results
 -------
 
 The last runs used the current RTL with its default four lanes. Every run
-passed in Verilator through ``tb/run.sh``, in 7.3 s for the twelve together
-(process start included).
+passed in Verilator through ``tb/run.sh``, in 10.6 s for the twelve together
+(process start included). Sign-off's design and bench checks passed as well,
+with 10.4 s of simulation for the twelve runs.
 
 =========================================  ======  =======
 run                                        result  seconds
 =========================================  ======  =======
-``test=workload``                          pass    1.7
-``test=full``                              pass    1.6
-``test=shapes``                            pass    0.6
-``test=shapes,seed=3,ready=40,gaps=30``    pass    0.4
-``test=narrow``                            pass    0.4
-``test=narrow,seed=5,gaps=40``             pass    0.4
+``test=workload``                          pass    1.2
+``test=full``                              pass    1.0
+``test=shapes``                            pass    0.4
+``test=shapes,seed=3,ready=40,gaps=30``    pass    0.5
+``test=narrow``                            pass    0.3
+``test=narrow,seed=5,gaps=40``             pass    0.3
 ``test=rank``                              pass    0.2
-``test=recompute``                         pass    0.3
-``test=special``                           pass    0.1
+``test=recompute``                         pass    0.2
+``test=special``                           pass    0.0
 ``test=errors``                            pass    0.1
-``test=reset``                             pass    0.7
-``test=reset,seed=9,ready=50,gaps=20``     pass    0.6
+``test=reset``                             pass    3.0
+``test=reset,seed=9,ready=50,gaps=20``     pass    3.1
 =========================================  ======  =======
 
 The workload run printed ``FIGURE problem_cycles 21159`` and
@@ -249,40 +288,43 @@ problem  case                           measured  model  difference
 4        recompute at the last step     732       676    +8.3%
 =======  =============================  ========  =====  ==========
 
-The project simulator was last run on the earlier bench, at eight lanes,
-and not again since. There every run passed from two random start states
-of the engine. In four states the bench passed every run as well, but the
-simulator exits with an error on every run, because the collision
-assertions in the single-port SRAM wrappers fire on unknown enables in the
-first four cycles of the power-on reset, before the reset has reached the
-lanes and the reflector. That stays a listed miss until those assertions
-wait for the reset.
+The project simulator passed every run in four states (14.6 s) and from two
+random start states of the engine (12.9 s and 12.7 s). The SRAM wrappers'
+collision assertions, which used to fire on unknown enables in the first
+cycles of the power-on reset, now wait for the reset.
 
-Each of the bench's checks was seen to fail once, against a behavioural
-stand-in for the engine with a fault injected: a flipped result bit, a
-missing ``sb_done``, a missing ``sb_error``, a beat changed while stalled,
-``s_axis_tready`` high while a problem is held, the narrow-row spacing
-broken, a beat taken during reset, a ready ingress 9 cycles after reset,
-and problems twice as slow as the cycle model.
+Each of the bench's checks was seen to fail once. The older ones failed
+against a behavioural stand-in for the engine with a fault injected: a
+flipped result bit, a missing ``sb_done``, a missing ``sb_error``, a beat
+changed while stalled, ``s_axis_tready`` high while a problem is held, the
+narrow-row spacing broken, a beat taken during reset, a ready ingress 9
+cycles after reset, and problems twice as slow as the cycle model. The
+checks of every output in every cycle failed against the engine behind a
+wrapper that changed one output in one place: ``s_axis_tready`` one cycle
+late or early after a reset and after a result, low before the first beat
+after a reset, or low for four cycles with no problem held;
+``m_axis_tlast`` high during reset or without ``m_axis_tvalid``;
+``m_axis_tvalid`` high with no result due; and a beat that is wrong only
+while it is stalled.
 
 Not run so far on this bench:
 
-* sign-off itself, so its gate-level, coverage and mutant checks (the
-  mutants below were rerun by hand on its mutated RTL);
+* sign-off's gate-level check (its design, bench, coverage and mutant
+  checks were run);
 * eight lanes, which the bench cannot select because it keeps the
   parameter's default;
-* a wrap of the 16-bit sequence number, which needs 65,536 results;
-* any check of ``scan_out``, which a stitched netlist drives in functional
-  mode.
+* a wrap of the 16-bit sequence number, which needs 65,536 results.
 
 Mutants
 -------
 
-Sign-off's mutation check drew 30 mutants over all modules and 20 in
-control logic. Its last run caught 27 and 12 of them, against bars of 26
-and 14. We rebuilt its mutated RTL with the current bench, exactly as its
-command files do, and ran each drawn mutant on the twelve runs until the
-first run failed. With no mutant selected every run passed.
+Sign-off's mutation check draws 30 mutants over all modules and 20 in
+control logic, against bars of 26 and 14. Its run on the current bench
+(mutants and coverage only) caught 29 of 30 and 13 of 20, with one more
+mutant of the first draw set aside. We also rebuilt its mutated RTL with
+the bench, as its command files do, and ran each drawn mutant on the twelve
+runs until the first run failed, with the same result. With no mutant
+selected every run passed.
 
 ============  ==========  ===  ===================================
 draw          caught      bar  survivors
@@ -291,10 +333,99 @@ all modules   29 of 30    26   27
 control       13 of 20    14   90, 94, 95, 96, 97, 98, 101
 ============  ==========  ===  ===================================
 
-The control draw stays one short of its bar. None of its seven survivors
-changes an output under any input, as argued below, so no test can catch
-them, and sign-off could only replace them with a proof that it did not
-finish in time. Three earlier survivors are now caught by new cases:
+The control draw stays one short of its bar, and no bench can close the
+gap, because none of the seven survivors changes any output in any cycle,
+inside a transfer or outside one. Sign-off replaces a mutant only when a
+proof shows this, and the proof did not finish for any of the seven. We
+looked for a difference in three ways:
+
+* Stimulus aimed at each survivor went into the bench: holds for ``tau``
+  at the first scale of a step (90), resets in every phase of a problem,
+  the wait for the pivot after D among them (94), egress stalls at every
+  beat position and resets at each beat of a stalled result (95), slots
+  that sum fewer than 4 rows (96), resets during the unload (97, 101) and
+  during the threshold computation (98), and bad packets taken as soon as
+  the ingress is ready again after a result or a reset. The bench checks
+  every output in every cycle against the interface specification.
+* The mutated and the unmutated RTL ran side by side on the twelve runs
+  and on 18 more runs for each survivor (the shapes, rank, errors,
+  recompute, narrow and special cases with three other seed, ready and gap
+  settings), and every output was compared in every cycle after reset,
+  ``m_axis_tdata`` while ``m_axis_tvalid`` is low and ``scan_out``
+  included. None of the seven changed an output, while the caught mutants
+  run in the same way (91, 100 and 109) changed outputs in 65 to 29,855
+  cycles of a run.
+* The unmutated RTL counted, over the twelve runs, the cycles in which
+  each mutated expression would take another value:
+
+======  ======================================================  =========
+mutant  change                                                  cycles
+======  ======================================================  =========
+90      scale command also issued during a hold for ``tau``     1,860
+94      bit 1 of ``slot`` cleared in the wait after D           7,947
+95      lane 3 reads on every egress operation of kind 0        2,614
+96      pair-high add in every otherwise idle lane cycle        1,053,565
+97      ``rank_zero`` loaded in every cycle                     0
+98      ``pivot_valid`` forced low in threshold phases 0 to 10  0
+101     ``r_pair_last`` loaded in every cycle                   0
+======  ======================================================  =========
+
+Mutants 97, 98 and 101 never act, so their registers hold the unmutated
+value in every cycle. The other four act often, and these are the reasons
+that none of their changes reaches a port:
+
+* 90. A hold lasts exactly one cycle at four lanes. The ``tau`` divide
+  takes a fixed 28 cycles from the end of the reciprocal, which also
+  releases the vector lead, and the shortest way from there to the first
+  scale is 27 cycles (the lead of 8, slots of 9 and 9, and 1 cycle of the
+  third slot). All 1,860 hold cycles of the runs were holds of one cycle.
+  The extra scale operation is for the same column as the real one in the
+  next cycle. It reads the new ``tau`` three cycles after it is written,
+  and the same ``w_j``, which the next final add replaces only after both
+  have read it. So it writes the same ``s_j`` and raises the same overflow
+  check.
+* 94. In the wait for the pivot after D, ``slot`` reaches only
+  ``cmd_slot``, and no unit reads ``cmd_slot`` then: the lanes use it only
+  with a send command of the norm phase, the reflector only with row
+  operations of D. The pivot that ends the wait sets ``slot`` and
+  ``cmd_slot`` to 0, and so does a reset.
+* 95. Lane 3 reads its panel without a request while the egress stands on
+  an R or ``Q^T b`` operation of a column with ``j`` mod 4 = 3 and issues
+  no read, because it waits for credit or for the permutation, or skips
+  the part of an R beat below the diagonal. There is one request
+  register, so real and extra reads never fall in the same cycle, and the
+  word that an extra read gathers is combined with no other lane's. The
+  egress takes read data only in the cycles of real reads. The reflector
+  loads every gathered word into its input register, but uses it only in
+  the cycle of a gathered word while it streams a pivot column and in the
+  cycle after, never during an unload. A read changes no panel word, and
+  every real read refreshes the macro's read data before it is used.
+* 96. The extra adds come only in cycles with no other lane command and
+  write only ``pair_high_sum``, which only a column's final add reads. In D
+  and in the recompute phase a column's own pair-high add ends its slot
+  and lands after every extra add of that slot. The extra adds of the next
+  slot, which exist only when fewer than 4 rows are summed, land after the
+  final add has read the sum. No other phase has a final add.
+* 97 and 101. The sequencer's rank changes only in the wait states of a
+  step. The egress leaves idle only when the sequencer holds its result,
+  and both return to idle on the same ``result_taken``, or on a reset,
+  which reaches both in the same cycle. The rank is therefore constant
+  from the last idle cycle, where the unmutated egress loads it, until the
+  egress is idle again.
+* 98. ``cmd_norms_begin`` clears ``pivot_valid`` at the start of the
+  initial norm phase, the threshold is computed only after that phase
+  ends, and nothing sets ``pivot_valid`` again before threshold phase 11.
+
+The survivor of the first draw does not reach a port either:
+
+* 27 (the reflector's ``update_operand_valid`` ignores ``reset`` and
+  ``clear``). In the first cycle of a reset the register still loads its
+  inputs, but from the second cycle on the reset holds all of them low,
+  and the 64-cycle reset clears ``update_valid`` behind it. ``clear`` is
+  raised only when a problem starts to load, when the reflector has been
+  idle since its last ``tau``, so its inputs are already low.
+
+Three earlier survivors are caught by cases that stay in the bench:
 
 .. list-table::
    :header-rows: 1
@@ -315,53 +446,3 @@ finish in time. Three earlier survivors are now caught by new cases:
      - For ``n`` mod 4 = 3 the ingress checks all four words of a row's
        last beat for non-finite values.
      - ``test=errors``: NaN in the unused word with ``n = 7``.
-
-The survivors, and why none of them reaches a port:
-
-* 27 (the reflector's ``update_operand_valid`` ignores ``reset`` and
-  ``clear``). In the first cycle of a reset the register still loads its
-  inputs, but from the second cycle on the reset holds all of them low,
-  and the 64-cycle reset clears ``update_valid`` behind it. ``clear`` is
-  raised only when a problem starts to load, when the reflector has been
-  idle since its last ``tau``, so its inputs are already low.
-* 90 (the sequencer issues the scale command during a hold). A hold waits
-  for ``tau`` at the first scale of a step. At four lanes it happens only
-  when every lane holds at most one remaining column, and it lasts exactly
-  one cycle, because the vector lead and the slots before it (8, 9, 9
-  and 1 cycles at the least) fall short of the 28-cycle ``tau`` divide by
-  one cycle at most. Every hold in the twelve runs lasts one cycle. The
-  extra scale operation reads ``tau`` three cycles after the new value was
-  written, and the same ``w_j``, so it writes the same ``s_j`` as the
-  operation that follows it and raises the same overflow check.
-* 94 (bit 1 of the sequencer's ``slot`` is cleared while it waits for the
-  pivot after D). In that state the command registers carry no row, send
-  or slot start, so nothing reads ``slot``, and the pivot sets it to 0.
-* 95 (lane 3 treats every egress operation of kind 0 as a read). When the
-  egress stalls on an R or ``Q^T b`` read of a column with ``j`` mod 4 = 3,
-  or skips the part of an R beat below the diagonal, lane 3 reads its
-  panel without a request. Real and extra reads never fall in the same
-  cycle, the egress takes unload data only in the cycles of real reads,
-  and the reflector takes gathered words only while it streams a pivot
-  column, which it never does during an unload.
-* 96 (every otherwise idle lane cycle issues a pair-high add). The extra
-  results go only to ``pair_high_sum``, which only the final add of a
-  column reads. Extra operations issued in a column's slot land before its
-  own pair-high add, and those issued in the next slot (only possible with
-  fewer than 4 rows) land after its final add has read the sum, so that
-  read always sees the column's own value.
-* 97 and 101 (the egress takes ``rank_zero`` and ``r_pair_last`` from the
-  rank in every cycle, not only while idle). The sequencer's rank changes
-  only while it works on a problem. The egress leaves idle only once the
-  sequencer holds its result, and both return to idle on the same
-  ``result_taken``, so the rank is constant whenever the unload reads
-  these registers.
-* 98 (the norm unit's ``pivot_valid`` is forced low during the threshold
-  computation). It is already low then. ``cmd_norms_begin`` clears it at
-  the start of the initial norm phase, and it is set only at the end of a
-  phase without a threshold or at threshold phase 11.
-
-As a further check we ran the seven control survivors on three extra
-scripts of 60 small problems each (zero matrices, near-duplicate columns,
-overflow, tolerances, non-finite padding) with ``+ready=40 +gaps=20``.
-None of them failed, while mutant 109 failed there too. These scripts are
-not part of the bench.

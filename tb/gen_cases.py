@@ -58,11 +58,14 @@ SECTION_QTB = 4
 BIT_OUT_LAST = 128
 BIT_OUT_HEADER = 129
 BIT_OUT_CUT = 130
+BIT_OUT_MAY_CUT = 131
 KIND_SHIFT = 132
 SECTION_SHIFT = 136
 INDEX_SHIFT = 140
 PREDICTED_SHIFT = 156
-EXPECTED_DIGITS = 44
+STALL_SHIFT = 176
+STALL_LIMIT = 0xFFFF
+EXPECTED_DIGITS = 48
 
 F = fp32.from_float
 POS_INF = fp32.POS_INF
@@ -120,6 +123,7 @@ class Run:
         self.cycles = 0
         self.config = (64, 32, 1, qm.POS_ZERO)
         self.measured = False
+        self.stalls = None
 
     def note(self, text):
         self.listing.append(text)
@@ -159,7 +163,8 @@ class Run:
         m, n, nrhs, rho = self.config
         return qm.Problem(m, n, nrhs, rho, a)
 
-    def problem(self, a, text, gap=0, padding=0, cut=False, check=None):
+    def problem(self, a, text, gap=0, padding=0, cut=False, may_cut=False, stalls=None,
+                check=None):
         problem = self.make(a)
         assert qm.check_problem(problem) is None, text
         result = qm.factorize(problem)
@@ -173,15 +178,16 @@ class Run:
                 spaced = (index - 1) % per_row
             self.beat(data, last, gap=gap if index == 0 else 0, spaced=spaced,
                       end=last, problem=index == 0)
-        self.expect(problem, result, cut)
+        self.expect(problem, result, cut, may_cut, stalls or self.stalls)
+        ending = '; cut by reset' if cut else '; may be cut by reset' if may_cut else ''
         self.note('packet %d: %s; m %d n %d nrhs %d rho 0x%08x; rank %d overflow %d; '
                   'perm %s%s' % (self.packets, text, problem.m, problem.n, problem.nrhs,
                                  problem.rho, result.rank, result.overflow,
-                                 result.perm, '; cut by reset' if cut else ''))
+                                 result.perm, ending))
         self.packets += 1
         return problem, result
 
-    def expect(self, problem, result, cut):
+    def expect(self, problem, result, cut, may_cut, stalls):
         beats = qm.result_beats(result, problem, LANES, 0)
         decoded = qm.decode_result(beats)
         assert decoded['perm'] == result.perm and decoded['rank'] == result.rank
@@ -200,6 +206,14 @@ class Run:
                 word |= (1 << BIT_OUT_HEADER) | (min(predicted, 0xFFFFF) << PREDICTED_SHIFT)
             if cut:
                 word |= 1 << BIT_OUT_CUT
+            if may_cut:
+                word |= 1 << BIT_OUT_MAY_CUT
+            if stalls:
+                # m_axis_tready is held low for this many cycles once the beat is offered
+                stall = stalls(self.packets, position, len(beats))
+                assert 0 <= stall <= STALL_LIMIT
+                word |= stall << STALL_SHIFT
+                self.cycles += stall
             self.expected.append(word)
 
     # Control
@@ -299,9 +313,19 @@ def run_full():
     return run
 
 
+# Egress stall lengths. Each packet starts one place further on, so that every beat position
+# of a packet, the last included, meets short stalls and stalls that fill the beat queue.
+STALLS = (0, 1, 2, 0, 3, 5, 0, 9, 13, 1, 0, 4, 11)
+
+
+def stall_pattern(packet, position, count):
+    return STALLS[(packet + position) % len(STALLS)]
+
+
 def run_shapes():
-    run = Run('shapes', 'small, wide and tall shapes, configuration changes')
+    run = Run('shapes', 'small, wide and tall shapes, configuration changes, egress stalls')
     rng = np.random.default_rng(3000)
+    run.stalls = stall_pattern
     shapes = [
         (1, 1, 0, 0.0), (1, 5, 2, 0.0), (2, 64, 3, 0.0), (3, 10, 2, 0.0), (7, 1, 0, 0.0),
         (128, 1, 0, 0.0), (128, 2, 1, 0.0), (5, 9, 0, 0.0), (6, 9, 8, 0.0), (33, 20, 4, 0.0),
@@ -681,11 +705,37 @@ def run_errors():
     run.problem(gaussian(rng, 5, 7), 'NaN in the unused word, n = 7', gap=gap, padding=QNAN)
     run.configure(4, 6, 1)
     run.problem(gaussian(rng, 4, 6), '-inf in the unused words, n = 6', gap=gap, padding=NEG_INF)
+
+    # Each kind of bad packet waits at the pin behind a problem and is taken as soon as the
+    # ingress is ready again after the result, with the next problem right behind it
+    run.configure(6, 5, 1)
+    problem = run.make(gaussian(rng, 6, 5))
+    beats = qm.problem_beats(problem)
+    nan_rows = gaussian(rng, 6, 5)
+    nan_rows[3][2] = QNAN
+    nan_beats = qm.problem_beats(qm.Problem(6, 5, 1, 0, nan_rows))
+    bad = [
+        ([data_beat(), data_beat(True)], 0, 'data beat where a header is due'),
+        ([(qm.config_beat(0, 5, 1, 0), True)], 0, 'configuration with m = 0'),
+        ([(qm.config_beat(6, 5, 1, 0), False), data_beat(True)], 0,
+         'configuration with tlast low'),
+        ([(beats[0][0], True)], 0, 'problem header with tlast high'),
+        ([beats[0]] + [(data, False) for data, _ in beats[1:4]] + [(beats[4][0], True)], 4,
+         'tlast on data beat 4 of 12'),
+        ([beats[0]] + [(data, False) for data, _ in beats[1:]] + [data_beat(True)], 12,
+         'no tlast on the last data beat'),
+        (nan_beats, 1 + 2 * 3, 'NaN in row 3'),
+    ]
+    for packet, error_at, text in bad:
+        run.problem(gaussian(rng, 6, 5), 'before a bad packet', stalls=stall_pattern)
+        run.raw(packet, error_at, 0, text + ', right behind a result')
+    run.problem(gaussian(rng, 6, 5), 'right behind the last bad packet', stalls=stall_pattern)
     return run
 
 
 def run_reset():
-    run = Run('reset', 'resets from idle, in packets, mid-problem and with the egress blocked')
+    run = Run('reset', 'resets from idle, in packets, mid-problem, in every cycle of a problem, '
+              'at each result beat and with the egress blocked')
     rng = np.random.default_rng(9000)
 
     # Offered in the first cycle after the power-on reset
@@ -736,11 +786,60 @@ def run_reset():
     run.reset(WHEN_EGRESS_WAITING, 20, text='egress blocked with a result waiting')
     run.problem(gaussian(rng, 64, 32), 'default configuration, first cycle after reset')
 
-    # Reset from idle, the first beat a configuration
+    # Reset from idle, the first beat a configuration that the sender holds back for a while
     run.reset(WHEN_IDLE, 0, text='from idle')
-    run.configure(7, 4, 1)
+    run.configure(7, 4, 1, gap=9)
     run.problem(gaussian(rng, 7, 4), 'last problem')
+
+    # Reset at each beat of a result, while the egress stalls on that beat
+    run.configure(8, 6, 2)
+    a = gaussian(rng, 8, 6)
+    count = qm.result_beat_count(qm.factorize(run.make(a)).rank, 8, 6, 2)
+    for beat in range(count):
+        run.configure(8, 6, 2)
+        run.problem(a, 'cut while the egress stalls on beat %d' % beat, cut=True,
+                    stalls=lambda packet, position, total, at=beat: 30 if position == at else 0)
+        if beat == 0:
+            run.reset(WHEN_EGRESS_WAITING, 12, text='egress stalled on the header')
+        else:
+            run.reset(WHEN_EGRESS_BEATS, 12, packet=run.packets - 1, beats=beat,
+                      text='egress stalled on beat %d' % beat)
+    sweep_resets(run)
     return run
+
+
+def sweep_problem():
+    """A 4 x 3 problem that recomputes a norm at step 0 and runs three steps."""
+    rng = np.random.default_rng(9500)
+    a = rng.standard_normal((4, 4))
+    a[:, 2] = a[:, 0] * (1 + 1e-4) + 1e-5 * rng.standard_normal(4)
+    problem = qm.Problem(4, 4, 1, qm.POS_ZERO, a.astype(np.float32).view(np.uint32).tolist())
+    result = qm.factorize(problem)
+    require(recompute_steps(result) == [0] and result.rank == 3,
+            'sweep problem lost its recompute')
+    return problem, result
+
+
+def sweep_resets(run):
+    """A reset in every cycle of one problem's life, from its last data beat to past its result.
+
+    Each reset is followed in the first cycle by the next configuration, and every fourth by a
+    bad packet first. The result stalls on one beat, a different one each time.
+    """
+    problem, result = sweep_problem()
+    count = qm.result_beat_count(result.rank, problem.m, problem.n, problem.nrhs)
+    span = int(1.25 * cycle_model.problem_cycles(problem, LANES, result)) + 40
+    bad = [[(0x5A5A << 64, True)], [(qm.config_beat(0, 4, 1, 0), True)],
+           [(header(qm.TYPE_PROBLEM), True)]]
+    for delay in range(span):
+        if delay % 4 == 3:
+            run.raw(bad[(delay // 4) % len(bad)], 0)
+        run.configure(problem.m, problem.n, problem.nrhs)
+        stall = delay % count
+        run.problem(problem.a, 'reset %d cycles after the last data beat' % delay, may_cut=True,
+                    stalls=lambda packet, position, total, at=stall: 7 if position == at else 0)
+        run.reset(WHEN_NOW, delay)
+    run.note('reset sweep: %d resets, up to %d cycles after the last data beat' % (span, span - 1))
 
 
 RUNS = [run_workload, run_full, run_shapes, run_narrow, run_rank, run_recompute, run_special,

@@ -4,9 +4,11 @@ module qrd_tb;
 
   // SCRIPT FORMAT
   localparam int DEPTH = 16384;
-  localparam longint RESET_CYCLES = 64;    // minimum length of rst_n low
-  localparam longint RESET_QUIET = 4;      // outputs low from this edge after rst_n falls
-  localparam longint RESET_RECOVERY = 6;   // edges from rst_n rising to a ready ingress
+  localparam longint RESET_CYCLES = 64;      // minimum length of rst_n low
+  localparam longint RESET_QUIET = 4;        // outputs low from this edge after rst_n falls
+  localparam longint READY_AFTER_RESET = 4;  // edges from rst_n rising to s_axis_tready
+  localparam longint READY_AFTER_RESULT = 2; // edges from the last result beat to s_axis_tready
+  localparam int     READY_LOW_LIMIT = 3;    // s_axis_tready low in a row, no problem held
   localparam longint ERROR_WINDOW = 8;
   localparam longint ROW_SPACING = 4;
   localparam int DRAIN_CYCLES = 64;
@@ -70,7 +72,7 @@ module qrd_tb;
 
   // VECTORS
   logic [191:0] script [DEPTH];
-  logic [175:0] expected [DEPTH];
+  logic [191:0] expected [DEPTH];
 
   // RUN SETTINGS
   string  test_name;
@@ -88,7 +90,6 @@ module qrd_tb;
   longint fall_edge;
   longint rise_edge;
   bit     rise_seen;
-  bit     ready_since_rise;
   int     resets;
 
   // INGRESS STATE
@@ -107,6 +108,9 @@ module qrd_tb;
   longint row_edge [3];
   bit     row_seen [3];
   int     beats_in;
+  bit     fresh;                // no beat taken since the reset
+  longint ready_return;         // edge at which s_axis_tready must be high again
+  int     ready_low_run;
 
   // EGRESS STATE
   int     expected_index;
@@ -120,6 +124,9 @@ module qrd_tb;
   bit     stalled;
   logic [128:0] stalled_beat;
   longint done_due;
+  int     stall_left;
+  int     stall_index;          // expected beat that has had its stall
+  int     mismatch_index;
 
   // ERROR WINDOWS
   longint error_due [$];
@@ -202,7 +209,6 @@ module qrd_tb;
     fall_edge = 0;
     rise_edge = 0;
     rise_seen = 1'b0;
-    ready_since_rise = 1'b0;
     resets = 0;
     script_index = 0;
     script_done = 1'b0;
@@ -217,6 +223,9 @@ module qrd_tb;
     held = 1'b0;
     held_edge = 0;
     beats_in = 0;
+    fresh = 1'b0;
+    ready_return = -1;
+    ready_low_run = 0;
     for (int b = 0; b < 3; b++) begin
       row_edge[b] = 0;
       row_seen[b] = 1'b0;
@@ -232,6 +241,9 @@ module qrd_tb;
     stalled = 1'b0;
     stalled_beat = '0;
     done_due = -1;
+    stall_left = 0;
+    stall_index = -1;
+    mismatch_index = -1;
     error_due.delete();
     errors_expected = 0;
     errors_seen = 0;
@@ -295,7 +307,7 @@ module qrd_tb;
         rst_n = 1'b1;
         rise_edge = edges;
         rise_seen = 1'b1;
-        ready_since_rise = 1'b0;
+        fresh = 1'b1;
         first_after_reset = 1'b1;
       end else begin
         // Both ends of the link are reset with the engine, then offer a beat to catch a transfer
@@ -307,13 +319,33 @@ module qrd_tb;
       end
     end
 
-    m_axis_tready = egress_blocked ? 1'b0 : chance(ready_percent);
+    drive_egress();
 
     if (offering)
       return;
     s_axis_tvalid = 1'b0;
     s_axis_tlast = 1'b0;
     step_script();
+  endtask
+
+  // A stall holds m_axis_tready low for the beat's stall count once that beat is offered
+  task automatic drive_egress();
+    logic [191:0] word;
+
+    word = expected[expected_index];
+    if (egress_blocked) begin
+      m_axis_tready = 1'b0;
+    end else if (stall_left > 0) begin
+      stall_left--;
+      m_axis_tready = 1'b0;
+    end else if (m_axis_tvalid === 1'b1 && stall_index != expected_index
+                 && word[135:132] == KIND_BEAT && word[191:176] != 0) begin
+      stall_index = expected_index;
+      stall_left = int'(word[191:176]) - 1;
+      m_axis_tready = 1'b0;
+    end else begin
+      m_axis_tready = chance(ready_percent);
+    end
   endtask
 
   task automatic step_script();
@@ -411,33 +443,37 @@ module qrd_tb;
     m_axis_tready = 1'b0;
     egress_blocked = 1'b0;
     egress_waiting = 1'b0;
+    stall_left = 0;
+    ready_return = -1;
+    ready_low_run = 0;
 
     // Pending errors and the held problem are discarded
     if (error_due.size() != 0)
       fail("reset with an sb_error still due");
     error_due.delete();
     done_due = -1;
-    held = 1'b0;
     sequence_number = 0;
     stalled = 1'b0;
     for (int b = 0; b < 3; b++)
       row_seen[b] = 1'b0;
 
-    // A result packet that the reset cuts is skipped
+    // The result of the held problem is cut, so the rest of its packet is skipped
     kind = expected[expected_index][135:132];
-    if (kind == KIND_BEAT && expected[expected_index][130]) begin
+    if (held) begin
+      if (kind != KIND_BEAT || !(expected[expected_index][130] || expected[expected_index][131]))
+        fail($sformatf("reset cut packet %0d after %0d beats, which the case expects whole",
+                       packet, packet_beat));
       $display("reset %0d cuts packet %0d after %0d beats", resets, packet, packet_beat);
       while (expected[expected_index][135:132] == KIND_BEAT && !expected[expected_index][128])
         expected_index++;
-      expected_index++;
+      if (expected[expected_index][135:132] == KIND_BEAT)
+        expected_index++;
       packet++;
       packet_beat = 0;
       packet_bad = 1'b0;
       packets_cut++;
-    end else if (packet_beat != 0) begin
-      fail($sformatf("reset cut packet %0d after %0d beats, which the case expects whole",
-                     packet, packet_beat));
     end
+    held = 1'b0;
   endtask
 
   // SAMPLE
@@ -457,11 +493,8 @@ module qrd_tb;
       stalled = 1'b0;
       return;
     end
-    // The internal reset has ended at the latest when the ingress first turns ready
     quiet = !rst_n;
-    if (rst_n && s_axis_tready === 1'b1)
-      ready_since_rise = 1'b1;
-    recovering = rst_n && rise_seen && since_rise < RESET_RECOVERY && !ready_since_rise;
+    recovering = rst_n && rise_seen && since_rise < READY_AFTER_RESET;
 
     // Watchdog
     if (edges > limit) begin
@@ -470,31 +503,33 @@ module qrd_tb;
       finish_run();
     end
 
-    if ($isunknown({s_axis_tready, m_axis_tvalid, sb_done, sb_error}))
-      fail($sformatf("unknown control output: s_axis_tready %b m_axis_tvalid %b sb_done %b sb_error %b",
-                     s_axis_tready, m_axis_tvalid, sb_done, sb_error));
+    if ($isunknown({s_axis_tready, m_axis_tvalid, m_axis_tlast, sb_done, sb_error}))
+      fail($sformatf({"unknown control output: s_axis_tready %b m_axis_tvalid %b ",
+                      "m_axis_tlast %b sb_done %b sb_error %b"},
+                     s_axis_tready, m_axis_tvalid, m_axis_tlast, sb_done, sb_error));
 
-    if (quiet && s_axis_tready !== 1'b0)
-      fail("s_axis_tready high during reset");
-    if ((quiet || recovering) && (m_axis_tvalid !== 1'b0 || sb_done !== 1'b0 || sb_error !== 1'b0))
-      fail($sformatf("output active during reset: m_axis_tvalid %b sb_done %b sb_error %b",
-                     m_axis_tvalid, sb_done, sb_error));
+    // Every control output is low until the internal reset ends
+    if ((quiet || recovering)
+        && {s_axis_tready, m_axis_tvalid, m_axis_tlast, sb_done, sb_error} !== 5'b00000)
+      fail($sformatf({"output active during reset: s_axis_tready %b m_axis_tvalid %b ",
+                      "m_axis_tlast %b sb_done %b sb_error %b"},
+                     s_axis_tready, m_axis_tvalid, m_axis_tlast, sb_done, sb_error));
 
     take_in = s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1;
     take_out = m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1;
 
     check_done();
     check_error();
+    if (!quiet && !recovering)
+      check_ready();
+    check_egress();
     check_stability();
-
-    if (held && s_axis_tready !== 1'b0)
-      fail($sformatf("s_axis_tready high while a problem is held (since cycle %0d)", held_edge));
 
     if (take_in) begin
       if (quiet)
         fail("ingress beat taken during reset");
       else
-        take_ingress(since_rise);
+        take_ingress();
     end
     if (take_out)
       take_egress();
@@ -505,12 +540,100 @@ module qrd_tb;
 
     // End of run
     if (drain < 0 && script_done && !offering && rst_n && !held && error_due.size() == 0
-        && done_due < 0 && expected[expected_index][135:132] == KIND_END)
+        && done_due < 0 && ready_return < 0 && expected[expected_index][135:132] == KIND_END)
       drain = DRAIN_CYCLES;
     if (drain > 0) begin
       drain--;
       if (drain == 0)
         finish_run();
+    end
+  endtask
+
+  // s_axis_tready once the internal reset has ended
+  task automatic check_ready();
+    longint since_rise;
+
+    since_rise = edges - rise_edge;
+    if (fresh && s_axis_tready !== 1'b1) begin
+      if (since_rise == READY_AFTER_RESET)
+        fail($sformatf("s_axis_tready low %0d cycles after rst_n rose", since_rise));
+      else
+        fail("s_axis_tready fell after reset before any beat was taken");
+    end
+
+    if (held && s_axis_tready !== 1'b0)
+      fail($sformatf("s_axis_tready high while a problem is held (since cycle %0d)", held_edge));
+
+    if (ready_return >= 0) begin
+      if (edges < ready_return && s_axis_tready !== 1'b0)
+        fail("s_axis_tready rose early after a result");
+      if (edges == ready_return) begin
+        if (s_axis_tready !== 1'b1)
+          fail($sformatf("s_axis_tready still low %0d cycles after a result ended",
+                         READY_AFTER_RESULT));
+        ready_return = -1;
+      end
+    end
+
+    if (held || fresh || ready_return >= 0 || s_axis_tready === 1'b1) begin
+      ready_low_run = 0;
+    end else begin
+      ready_low_run++;
+      if (ready_low_run == READY_LOW_LIMIT + 1)
+        fail($sformatf("s_axis_tready low for more than %0d cycles with no problem held",
+                       READY_LOW_LIMIT));
+    end
+  endtask
+
+  // m_axis_tlast and the beat offered, in every cycle
+  task automatic check_egress();
+    logic [191:0] word;
+    logic [127:0] want;
+    logic [127:0] got;
+
+    if (m_axis_tvalid !== 1'b1) begin
+      if (m_axis_tlast !== 1'b0)
+        fail("m_axis_tlast high while m_axis_tvalid is low");
+      return;
+    end
+    if (!rst_n)
+      return;
+
+    word = expected[expected_index];
+    got = m_axis_tdata;
+    if (!held || word[135:132] != KIND_BEAT) begin
+      if (!packet_bad)
+        fail($sformatf("m_axis_tvalid high with no result due: beat %h (packet %0d)", got, packet));
+      packet_bad = 1'b1;
+      return;
+    end
+
+    // The header's lane count and sequence number come from the run, not the model
+    want = word[127:0];
+    if (word[129]) begin
+      if (lanes == 0 && (got[23:16] == 8'd8 || got[23:16] == 8'd4))
+        lanes = int'(got[23:16]);
+      if (int'(got[23:16]) != lanes && !packet_bad) begin
+        fail($sformatf("packet %0d header reports %0d lanes", packet, got[23:16]));
+        packet_bad = 1'b1;
+      end
+      want[23:16] = got[23:16];
+      want[71:56] = 16'(sequence_number);
+    end
+
+    if ({m_axis_tlast, got} !== {word[128], want}) begin
+      if (mismatch_index != expected_index)
+        mismatches++;
+      mismatch_index = expected_index;
+      if (!packet_bad) begin
+        fail($sformatf("packet %0d beat %0d (%s beat %0d): expected %s%h, got %s%h",
+                       packet, packet_beat, section_name(word[139:136]), word[155:140],
+                       word[128] ? "last " : "", want, m_axis_tlast ? "last " : "", got));
+        for (int e = 0; e < 4; e++)
+          if (got[32 * e +: 32] !== want[32 * e +: 32])
+            $display("  word %0d: expected %h, got %h", e, want[32 * e +: 32], got[32 * e +: 32]);
+      end
+      packet_bad = 1'b1;
     end
   endtask
 
@@ -551,15 +674,14 @@ module qrd_tb;
     end
   endtask
 
-  task automatic take_ingress(longint since_rise);
+  task automatic take_ingress();
     logic [191:0] word;
     int           b;
 
     word = script[script_index];
     beats_in++;
-    if (first_after_reset && rise_seen && since_rise > RESET_RECOVERY)
-      fail($sformatf("first beat after reset taken %0d cycles after rst_n rose", since_rise + 1));
     first_after_reset = 1'b0;
+    fresh = 1'b0;
 
     if (word[129]) begin
       error_due.push_back(edges + 1 + ERROR_WINDOW);
@@ -587,41 +709,13 @@ module qrd_tb;
   endtask
 
   task automatic take_egress();
-    logic [175:0] word;
-    logic [127:0] want;
-    logic [127:0] got;
+    logic [191:0] word;
 
     word = expected[expected_index];
-    got = m_axis_tdata;
-    if (word[135:132] != KIND_BEAT) begin
-      fail($sformatf("result beat %h with no result expected (packet %0d)", got, packet));
+    if (word[135:132] != KIND_BEAT || !held)
       return;
-    end
-
-    // The header's lane count and sequence number come from the run, not the model
-    want = word[127:0];
-    if (word[129]) begin
-      if (lanes == 0 && (got[23:16] == 8'd8 || got[23:16] == 8'd4))
-        lanes = int'(got[23:16]);
-      if (int'(got[23:16]) != lanes)
-        fail($sformatf("packet %0d header reports %0d lanes", packet, got[23:16]));
-      want[23:16] = got[23:16];
-      want[71:56] = 16'(sequence_number);
+    if (word[129])
       predicted[packet < MAX_PACKETS ? packet : MAX_PACKETS - 1] = int'(word[175:156]);
-    end
-
-    if ({m_axis_tlast, got} !== {word[128], want}) begin
-      mismatches++;
-      if (!packet_bad) begin
-        fail($sformatf("packet %0d beat %0d (%s beat %0d): expected %s%h, got %s%h",
-                       packet, packet_beat, section_name(word[139:136]), word[155:140],
-                       word[128] ? "last " : "", want, m_axis_tlast ? "last " : "", got));
-        for (int e = 0; e < 4; e++)
-          if (got[32 * e +: 32] !== want[32 * e +: 32])
-            $display("  word %0d: expected %h, got %h", e, want[32 * e +: 32], got[32 * e +: 32]);
-      end
-      packet_bad = 1'b1;
-    end
 
     expected_index++;
     packet_beat++;
@@ -631,6 +725,7 @@ module qrd_tb;
       if (packet < MAX_PACKETS)
         done_edge[packet] = edges + 1;
       done_due = edges + 1;
+      ready_return = edges + 1 + READY_AFTER_RESULT;
       held = 1'b0;
       sequence_number++;
       packets_done++;

@@ -4,17 +4,19 @@ cd "$(dirname "$0")/.."
 
 simulator=verilator
 random_start=""
+build_root=build/tb
 patterns=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --sim) simulator=project ;;
     --random-start) random_start="$2"; shift ;;
+    --build) build_root="$2"; shift ;;
     *) patterns+=("$1") ;;
   esac
   shift
 done
 
-build=build/tb/$simulator
+build=$build_root/$simulator
 mkdir -p "$build/logs"
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
