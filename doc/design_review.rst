@@ -132,3 +132,78 @@ Second review
        below 2^-126, keeping its sign.
      - FMA unit bench and model tests (directed case), bench run
        ``special``
+
+Review of the first full pass
+-----------------------------
+
+The first full pass was read against the requirements once it had landed.
+Each finding below has its case, the fix or the reason for none, and the
+test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - FP-1
+     - The control mutant draw catches 13 of 20 against a bar of 14.
+       Sign-off counts an output in every cycle, valid or not, and the
+       bench checked outputs only on transfers.
+     - major
+     - The interface specification now gives every output's value in every
+       cycle (section Outputs outside a transfer), and the bench checks every
+       port in every cycle, with a reset in each cycle of a problem's life,
+       egress stalls at every beat position and error packets behind stalled
+       results. The seven survivors still change no output in any cycle, so
+       the item stays pending. Neither the design nor the draw was changed.
+     - bench runs ``reset``, ``shapes`` and ``errors``; verification plan,
+       section Mutants; ``signoff/pending``
+   * - FP-2
+     - Hold at FF was +3.8 ps. The top times eight copies flat and reads
+       hold inside a block 4 to 6 ps worse, so the block must leave at
+       least +6 ps. Of the 310 endpoints under 15 ps, 308 were scan inputs
+       driven straight from the previous flop of their chain.
+     - major
+     - A hold ECO stage on the routed database buffers every endpoint under
+       12 ps at FF at its pin (48 buffers). Sign-off hold rose to +10.9 ps in
+       both modes with setup unchanged at +28.1 ps.
+     - ``make eco``, ``make hold-report``, run record Hold ECO
+   * - FP-3
+     - The placement did not follow the floorplan: lane 0's registers sat in
+       the north of the spine, 80 um from the memories that they feed, and the
+       stream unit spread over the south-west.
+     - major
+     - See the review of the floorplan re-plan below.
+     - run record Bands floorplan
+   * - FP-4
+     - The nine-entry egress queue has 4-bit pointers, and its head reads
+       past the storage for the pointer values 9 to 15, which equivalence
+       took as a don't-care.
+     - minor
+     - No design change. The pointers reset to 0 and wrap at 8, and the
+       assertion ``pointers_in_range`` holds them to 0 to 8 in every bench run
+       (stream note, section on the egress queue). The unknown never reaches a
+       port, so the don't-care stays.
+     - the assertion in every bench run; the queue's unit bench fails on a
+       copy that wraps at 9
+   * - FP-5
+     - From a random start, the SRAM collision assertions fired in the first
+       cycles, before the internal reset reached the memory enables.
+     - minor
+     - Each wrapper takes its unit's reset for the check alone, and the
+       assertion is armed from the edge after the first one that sees it.
+       The norm store's wrapper gained the same assertion. The netlist is
+       unchanged.
+     - bench from random starts 1 to 40; the SRAM unit bench must see each
+       assertion fire on a real collision
+   * - FP-6
+     - The scripts in ``checks/`` repeated their report, netlist and Liberty
+       parsing (23 similar pairs).
+     - minor
+     - One shared module holds the parsing, and each script reads as its
+       own check (3 similar pairs left).
+     - every check re-run on its good and its bad input
