@@ -131,33 +131,7 @@ $(BUILD_DIR)/placed.png: $(PLACED_DEF) flow/image.py
 $(BUILD_DIR)/routed.png: $(BUILD_DIR)/final/$(TOP).odb flow/image.py
 	$(call picture,$(BUILD_DIR)/final/$(TOP).def)
 
-# HAND-OFF VIEWS
-# Each Liberty corner is written in a session of its own, from constraints without the driving
-# cells, which would otherwise be counted into every arc of the model.
-HANDOFF_DIR := build/handoff
-VIEWS_SDC := $(HANDOFF_DIR)/$(TOP).views.sdc
-
-handoff: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_ss.lib $(HANDOFF_DIR)/$(TOP)_ff.lib \
-  $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/$(TOP).sdc $(HANDOFF_DIR)/$(TOP).gds
-
-$(VIEWS_SDC): $(SDC_FUNC)
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
-	@! grep -q 'set_driving_cell' $@
-
-$(HANDOFF_DIR)/$(TOP)_ss.lib: $(BUILD_DIR)/final/$(TOP).odb $(VIEWS_SDC) flow/handoff.tcl
-	$(call run_logged,env PNR_CORNER=$(PNR_CORNER) HANDOFF_ABSTRACT=1 VIEWS_SDC=$(VIEWS_SDC) HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/handoff.tcl,$(HANDOFF_DIR)/ss.log)
-
-$(HANDOFF_DIR)/$(TOP)_ff.lib: $(BUILD_DIR)/final/$(TOP).odb $(VIEWS_SDC) flow/handoff.tcl
-	$(call run_logged,env PNR_CORNER=$(HOLD_CORNER) HANDOFF_ABSTRACT=0 VIEWS_SDC=$(VIEWS_SDC) HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/handoff.tcl,$(HANDOFF_DIR)/ff.log)
-
-$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).sdc: $(HANDOFF_DIR)/$(TOP)_ss.lib ;
-
-$(BUILD_DIR)/final/$(TOP).v $(BUILD_DIR)/final/$(TOP).spef: $(BUILD_DIR)/final/$(TOP).odb ;
-
-$(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_DIR)/%: $(BUILD_DIR)/final/%
-	@mkdir -p $(@D)
-	cp $< $@
+include handoff.mk
 
 # FLOW RESULTS
 # The final database is held to its constraints, placement, supplies, routing and slack, and a

@@ -54,7 +54,8 @@ Stages
        map.
    * - hand-off views
      - ``make handoff``
-     - Writes LEF, Liberty at SS and FF, netlist, SPEF, SDC and GDS to ``build/handoff/``.
+     - Writes GDS, LEF, Liberty and SPEF at SS and FF, netlist and the SDC of each mode to
+       ``build/handoff/``, then checks them against the layout.
    * - pictures
      - ``make images``
      - Draws the placed and the routed layout to ``build/flow/placed.png`` and
@@ -175,8 +176,37 @@ bank of every panel memory in the netlist and stops when they do not match the s
 Hand-off views
 --------------
 
-The Liberty views are written in one session per corner, each with only that corner's
-libraries loaded, from a copy of the functional constraints without ``set_driving_cell``.
-With several corners loaded, the fast view takes the slow clock-to-output delay, and a
-driving cell on the clock port would be counted into every arc of the model. The abstract
-LEF and the SDC come from the SS session.
+The hand-off rules are in ``handoff.mk``. They read the final database of the build that
+sign-off judged (``HANDOFF_FINAL``, by default ``build/flow/final``) and write to
+``HANDOFF_DIR``. The final folder is named by its absolute path, which no rule of the flow
+matches, so ``make handoff`` never reruns a layout stage, even when the thread count differs
+from the one that built it. ``make final gds`` must have run first.
+
+* The Liberty views are written in one session per corner, each with only that corner's
+  libraries loaded, from a copy of the functional constraints without ``set_driving_cell``.
+  With several corners loaded, the fast view takes the slow clock-to-output delay, and a
+  driving cell on the clock port would be counted into every arc of the model.
+* The SS session also writes the abstract. The router's writer covers each layer in use
+  with one rectangle, pins included, and leaves out the cut layers. ``flow/handoff.tcl``
+  writes the obstructions again from the database: every routing and cut layer that the
+  signal routing, the supply wiring or a placed master uses, each less a window one
+  minimum spacing around every pin on it. It adds a supply pin on the top supply layer
+  where the writer leaves one out.
+* The SDC of each mode is written in a session of its own, with the port budgets resolved
+  against the layout's clock arrival. The writer drops the driving cells, so the mode's own
+  ``set_driving_cell`` lines are appended.
+* The kit has one set of extraction rules, so the final stage's one SPEF is handed over as
+  the SPEF of both corners.
+
+``flow/views_timing.tcl`` then times the routed layout at each corner with the handed-over
+SPEF: the block's own register paths with its constraints, and every port with an ideal
+driver, no clock uncertainty, zero port delays and the 4 fF load, the setup and hold that
+each input needs and the latest and earliest arrival at each output, per edge.
+``flow/check_views.py`` reads every view back and holds it to the NoC pin order, the ports
+of the netlist, the layers of the final DEF and that timing. It evaluates each Liberty table
+at an ideal transition and at the load plus the output pin's own capacitance, as a timer
+does, and applies the constraints' 5% cell derate to the clock-to-output arcs, which the
+writer leaves without derates while it folds them into the setup and hold arcs. A port
+whose arc lies more than 5 ps from the layout fails, and so does a view, section or line
+that cannot be read. ``make handoff-check-bad`` runs the check on four damaged copies and
+fails unless the check fails on each. The whole hand-off takes about a minute.

@@ -1,44 +1,357 @@
 Integration notes
 =================
 
-``qrd_engine`` is one of eight identical engines of the least-squares
-accelerator. Each engine sits next to a NoC router, which feeds it problems
-on the ingress stream and takes its results from the egress stream. These
-notes are for the owner of the accelerator top.
+``qrd_engine`` is one of the eight identical engines of the least-squares
+accelerator. It is a flat hard macro of 240.948 by 161.460 um on ASAP7, with
+one clock, ``clk_core``, at 909 ps, and it sits next to its NoC router, which
+feeds it problems on the ingress stream and takes its results from the egress
+stream. These notes are written for the owner of the accelerator top, who
+places eight copies and times them flat.
+
+Every figure below names the run it comes from:
+
+* *hand-off*: ``make handoff`` and its check of the views, on the layout that
+  the second and third whole sign-off runs judged (commit b68bb34, before the
+  hold ECO stage). The check writes its figures to ``check.rpt`` in the
+  hand-off folder.
+* *sign-off 2*: the second whole sign-off run, whose record is in ``runs/``.
+  The third run passed the same checks on the same layout.
+* *hold ECO*: the run record of that name in ``runs/``.
+* *own checks*: the last run of ``make checks`` on the same layout, given in
+  the note on the project's checks.
+
+Figures that involve an SRAM rest on the macros' typical-only models, with a
+10% derate in place of 5%, and are estimates.
+
+Instantiation
+-------------
+
+The block is instantiated as module ``qrd_engine`` with the ports of the
+interface specification, section Ports. The netlist view is the signed-off
+netlist, flat, with fillers removed. Each port meets exactly one
+``BUFx4_ASAP7_75t_L`` beside its pin inside the block.
+
+Every signal pin is on the south edge, on M5, 0.024 by 0.48 um, at a pitch
+of 0.096 um. The pins stand in the NoC pin order from west to east. The table
+gives the west edge of the first pin of each run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position
+     - Ports
+     - x (um)
+   * - 0 to 15
+     - ``scan_in[15]`` to ``scan_in[0]``
+     - 106.176
+   * - 16
+     - ``scan_en``
+     - 107.712
+   * - 17 to 144
+     - ``s_axis_tdata[127]`` to ``s_axis_tdata[0]``
+     - 107.808
+   * - 145 to 147
+     - ``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready``
+     - 120.096
+   * - 148
+     - ``rst_n``
+     - 120.384
+   * - 149
+     - ``clk_core``
+     - 120.480
+   * - 150, 151
+     - ``sb_error``, ``sb_done``
+     - 120.576
+   * - 152 to 154
+     - ``m_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``
+     - 120.768
+   * - 155 to 282
+     - ``m_axis_tdata[0]`` to ``m_axis_tdata[127]``
+     - 121.056
+   * - 283 to 298
+     - ``scan_out[0]`` to ``scan_out[15]``
+     - 133.344
+
+The order holds for the block in R0, with the pins facing the router. A copy
+mirrored about its vertical axis (MY) presents the pins in reverse order, so
+the router's pins must be reversed for it.
+
+The supply pins are the block's M9 straps, VDD and VSS alternating every
+5.4 um, 1.6 um wide, from y = 1.341 to 160.119 um. The top feeds them from
+above.
+
+The abstract obstructs every layer that the block uses, M1 to M9 and the cuts
+V1 to V8, over the whole outline, so nothing of the top can be routed across
+the block. Each pin is left open in a window that reaches one minimum spacing
+beyond it on its own layer, where only the pin's own net lies.
 
 Views
 -----
 
-``make handoff`` builds the views from the routed database:
+``make handoff`` writes the views from the final database of the build that
+sign-off judged and then checks them (``HANDOFF_FINAL`` names another final
+folder, ``HANDOFF_DIR`` another output folder).
 
-==============  ==============================================
-view            contents
-==============  ==============================================
-GDS             the block with the three fakeram macros as black boxes
-LEF             the abstract, pins on the south edge, supply pins on M9
-Liberty         timing models at SS and FF, each written alone
-netlist         the signed-off Verilog netlist
-SPEF            parasitics of the routed block
-SDC             the functional and scan shift constraints
-==============  ==============================================
+.. list-table::
+   :header-rows: 1
 
-Every figure that involves an SRAM rests on the macros' typical-only
-Liberty views, with a 10% derate, and is an estimate.
+   * - View
+     - File
+     - Contents
+   * - GDS
+     - ``qrd_engine.gds``
+     - The routed block merged with the standard cells' layouts. The kit's
+       memories have no layout, so the 16 ``fakeram_256x64``, the
+       ``fakeram7_128x64`` and the ``fakeregfile_128x64`` are placed as
+       empty cells (black boxes) under their own names. The top's merge
+       must allow them empty, and its DRC and LVS see nothing inside them.
+   * - LEF
+     - ``qrd_engine.lef``
+     - The abstract described above: 299 signal pins, the two supply pins on
+       M9 and the obstructions.
+   * - Liberty
+     - ``qrd_engine_ss.lib``, ``qrd_engine_ff.lib``
+     - Timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each
+       written in a session with only its own corner's libraries loaded,
+       from the functional constraints without driving cells.
+   * - Netlist
+     - ``qrd_engine.v``
+     - The signed-off netlist.
+   * - SPEF
+     - ``qrd_engine_ss.spef``, ``qrd_engine_ff.spef``
+     - Parasitics of the routed block. The kit has one set of extraction
+       rules for every corner, so the one extraction serves both corners
+       and the two files are the same.
+   * - SDC
+     - ``qrd_engine.func.sdc``, ``qrd_engine.shift.sdc``
+     - The constraints of each mode as sign-off reads them, written out
+       with the port budgets resolved against this layout's clock
+       arrival.
+   * - Check
+     - ``check.rpt``
+     - The check of the views, described below.
+
+Port budgets
+------------
+
+The ports are budgeted for the router next door on the same clock. Input and
+output delays count from the mean clock arrival at the block's registers, so
+the top can hold them whatever insertion delay its own tree adds in front of
+the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay (max / min)
+     - Output delay (max / min)
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``m_axis_tready``
+     - 410 / 0 ps
+     - --
+   * - ``s_axis_tready``, ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``
+     - --
+     - 410 / 0 ps
+   * - ``sb_done``, ``sb_error``
+     - --
+     - 450 / 0 ps
+   * - ``scan_in``
+     - 363.6 / 0 ps (40% of the period)
+     - --
+   * - ``scan_out``
+     - --
+     - 363.6 / 0 ps
+   * - every port in scan shift
+     - 2,000 / 0 ps (40% of 5 ns)
+     - 2,000 / 0 ps
+   * - ``rst_n``
+     - at most 454.5 ps to the first synchronizer stage, no hold check
+     - --
+
+The views assume the following about drivers and loads (capacitances from the
+hand-off's Liberty views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Drivers
+     - Loads
+   * - SDC
+     - ``BUFx4_ASAP7_75t_L`` on every input, ``clk_core`` included
+     - 4 fF on every output
+   * - Liberty
+     - None. The tables start at an ideal transition and reach 311 ps on
+       the inputs. Input pins present 0.73 to 1.34 fF (``scan_en`` 2.52 fF,
+       ``clk_core`` 8.06 fF at SS and 8.29 fF at FF).
+     - The load axis counts the output pin's own capacitance (0.19 to
+       2.90 fF), as a timer adds it to the net, and reaches 184 fF.
+   * - Netlist and SPEF
+     - The top's own cells
+     - The top's own nets
+
+The Liberty arcs carry no clock uncertainty, so the top applies its own. The
+setup and hold arcs already hold the block's derates (5%, 10% on the
+memories), because a timer does not derate a check. The clock-to-output arcs
+carry none, so the top's 5% cell derate applies to them as to any cell and
+then gives the block's own timing.
+
+Timing at the ports
+-------------------
+
+The table gives the worst of each port group on the routed layout with its
+parasitics, at an ideal driver and a 4 fF load, counted from the clock edge
+at the ``clk_core`` pin (hand-off). Setup is the latest arrival before the
+edge (a negative figure lies after it), and hold the earliest arrival after
+the edge, that the block accepts. The
+clock-to-output figures include the 5% derate. Both Liberty views match
+these figures within 0.9 ps at every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Setup SS / FF (ps)
+     - Hold SS / FF (ps)
+     - Clock to output, max SS / FF (ps)
+     - Clock to output, min SS / FF (ps)
+   * - ingress (``s_axis_*``)
+     - -51.3 / -40.2
+     - 178.1 / 106.1
+     - 464.5 / 246.6
+     - 389.8 / 212.3
+   * - egress (``m_axis_*``)
+     - 181.3 / 89.7
+     - 160.5 / 100.5
+     - 573.4 / 288.4
+     - 336.2 / 181.4
+   * - sideband (``sb_*``)
+     - --
+     - --
+     - 448.6 / 235.1
+     - 335.1 / 181.3
+   * - scan (``scan_in``, ``scan_out``)
+     - -63.5 / -46.3
+     - 180.4 / 114.0
+     - 492.9 / 270.6
+     - 331.8 / 186.9
+
+The egress setup figure is that of ``m_axis_tready``, which passes the egress
+queue's logic before its first register.
+
+Two ports have no arc of their own in the Liberty views:
+
+* ``scan_en`` is held at 0 in the functional mode and at 1 in scan shift, so
+  it is never timed. It must settle before a shift starts.
+* ``rst_n`` has a setup arc only, from its bound to the synchronizer, and no
+  hold arc. The top should treat it as asynchronous.
 
 Clock
 -----
 
-``clk_core`` is the only clock, 909 ps in functional mode and 5 ns in scan
-shift. The block's tree has at most 380 ps of insertion delay and 60 ps of
-skew, so the top's tree can balance the block against the router with the
-insertion delay written in the Liberty views. The pin sits in the middle of
-the south pin field.
+``clk_core`` is the only clock, 909 ps in the functional mode and 5 ns in
+scan shift. The Liberty views carry the block's insertion delay from the
+``clk_core`` pin to its registers, at an ideal transition on the pin
+(hand-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Min, rise / fall (ps)
+     - Max, rise / fall (ps)
+   * - SS
+     - 209.7 / 218.3
+     - 276.4 / 287.5
+   * - FF
+     - 121.8 / 124.8
+     - 165.2 / 172.5
+
+The top's tree must give the router's registers about the same latency as
+the block's, or the stream budgets no longer hold. The skew inside the block
+is 36.3 ps (sign-off 2). The views' minimum period is 888.3 ps at SS, which
+is the 20.7 ps of setup margin that the flow's own extraction reads (sign-off
+2 reads +28.1 ps with its own). The worst path runs between two registers of
+the norm unit's FMA, with no SRAM on it (hand-off).
+
+Hold margin for flat timing
+---------------------------
+
+Flat timing at the top can read hold inside a block a few picoseconds worse
+than the block's own run, so the block must leave a margin. The margin is its
+worst hold slack at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Worst hold slack at FF
+     - Measured by
+   * - second and third sign-off
+     - +3.8 ps, both modes, at a scan input fed from ``scan_in[14]``
+     - sign-off's slack check (sign-off 2)
+   * - second and third sign-off
+     - +8.2 ps on register-to-register paths
+     - hand-off timing run (FF, extracted parasitics, 5% derates, 8 ps
+       uncertainty, ideal edge at the pin)
+   * - hold ECO
+     - +10.9 ps, both modes
+     - sign-off's slack check on the ECO layout (hold ECO)
+
+The hand-off of the closing layout replaces the first two rows with its own
+figures.
+
+Power
+-----
+
+The static drop was measured by sign-off with the block fed over its M9
+straps, at the throughput run's activity at TT, with 3 mW for each of the 18
+SRAM macros. The drop of the top's grid adds to the block's, so the top must
+keep its own drop below what remains of the specification's 3% per rail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block drop (sign-off 2, estimate)
+     - Left for the top's grid
+   * - VDD
+     - 1.95%
+     - 1.05% (7.4 mV at 0.7 V)
+   * - VSS
+     - 2.21%
+     - 0.79% (5.5 mV at 0.7 V)
+
+The worst drop lies at the norm store. Power, at TT with the throughput run's
+activity, is an estimate because the memories have typical-only models:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Power
+     - Run
+   * - full load, whole block
+     - 157.9 mW
+     - sign-off 2
+   * - full load, standard cells
+     - 45.4 mW
+     - own checks (idle power)
+   * - idle (clock running, no problem loaded), standard cells
+     - 5.47 mW, 12.05% of full load
+     - own checks (idle power)
+
+Eight engines at full load draw about 1.26 W (estimate). The accelerator
+parks most of them between solves, and in an idle engine the clock gates of
+the lanes, the reflector and the norm unit are off.
 
 Reset
 -----
 
-``rst_n`` is asynchronous, active low, and synchronized inside. Hold it low
-for at least 64 cycles with the clock running.
+``rst_n`` is asynchronous and active low, and passes a two-stage synchronizer
+inside. It must be held low for at least 64 cycles of a running ``clk_core``.
+The internal reset ends at most 6 cycles after ``rst_n`` rises. While it is
+active, ``s_axis_tready``, ``m_axis_tvalid``, ``sb_done`` and ``sb_error``
+are low, from the fourth rising edge after ``rst_n`` falls.
 
 The NoC's ends of both streams must be reset together with the engine.
 AXI4-Stream lets ``tvalid`` fall before a handshake only when the link is
@@ -47,32 +360,55 @@ reset, and a reset of the engine alone cuts a result packet short without
 the ingress side, an engine reset in mid-packet makes the engine drop every
 beat until the next valid header, and raise ``sb_error`` once.
 
-Streams and sideband
---------------------
-
-The stream budgets assume the router next door on the same clock: 410 ps of
-input and output delay on both streams, and 450 ps of output delay on
-``sb_done`` and ``sb_error``, all counted from the mean clock arrival at the
-block's registers. Every port is registered inside the block, next to its
-pin. The ports expect a ``BUFx4_ASAP7_75t_L`` driver and present at most the
-input capacitance of one register and one buffer.
-
-The pins lie on the south edge in the NoC pin order given in the floorplan
-note, section Pins.
-
-Power
------
-
-The supply pins are the M9 straps of the block's grid. The static drop
-limit of 3% per rail was checked with 3 mW for each SRAM macro. The drop of
-the top's grid adds to the block's, so the top must keep its own share
-below what remains. With no problem loaded, the clock gates of the lanes,
-the reflector and the norm unit are off, and the block draws at most 15% of
-its full-load standard-cell power.
-
 Scan
 ----
 
-The block has 16 scan chains from ``scan_in[c]`` to ``scan_out[c]``, which
-shift at up to 200 MHz with ``scan_en`` high and ``rst_n`` held high. Every
-clock gate is forced on by ``scan_en``.
+The block has 16 chains from ``scan_in[c]`` to ``scan_out[c]``, of 1,062 or
+1,063 flops each (own checks). They shift at up to 200 MHz. During shift the
+tester holds:
+
+* ``scan_en`` at 1, which makes every scan flop take its scan input and
+  forces every clock gate on,
+* ``rst_n`` at 1, so that no reset reaches a chain.
+
+The scan flops have only an inverted output, so a chain may invert its data.
+The memories are in no chain, and the chains do not test them.
+
+What the views leave out
+------------------------
+
+* The Liberty views model the functional mode only. Scan shift has no timing
+  model, and the top times it flat from the netlist, the SPEF and the shift
+  constraints.
+* The Liberty views hold timing only, no power and no noise. Any figure of
+  theirs whose path passes an SRAM is an estimate.
+* The GDS has no layout inside the three memory masters.
+* The abstract has no antenna figures, because the kit's technology LEF has
+  no antenna rules.
+* The SPEF has no corner of its own for FF, because the kit has one set of
+  extraction rules.
+* The SDC's port delays name, as their reference, the register clock pin
+  whose arrival lies nearest the mean. The flow's timer picks the clock pin
+  of a panel memory (``g_lane[2].u_lane.g_bank[0].u_panel.u_macro/clk``).
+  Sign-off, reading the committed constraints, may pick another pin.
+
+Check of the views
+------------------
+
+The check reads every view back and fails on a port missing from the LEF,
+either Liberty view, the netlist, either SDC or either SPEF, on a pin off the
+south edge or out of the NoC order, on a supply pin that is not on M9, on a
+layer in use without an obstruction, on a pin under an obstruction of its own
+layer, and on an input without setup and hold arcs or an output without
+clock-to-output arcs (except the two ports above). It also times each corner
+on the routed layout and compares, port by port and edge by edge, the
+Liberty arcs with that timing, and fails where they differ by more than 5 ps,
+port by port or as the worst of a port group. A setup or hold arc is paired
+with the requirement at the same input and edge, and the late and early
+clock-to-output arcs with the latest and earliest arrival at the same output
+and edge. The tables are read at an ideal transition and at 4 fF plus the
+pin's own capacitance, and the delay arcs take the 5% derate. A file, section
+or line that it cannot read fails the check too. ``make
+handoff-check-bad`` damages copies of the views (a pin removed, a pin moved
+to the north edge, two pins swapped and one setup arc moved by 10 ps) and
+passes only when the check fails on each.

@@ -1,0 +1,55 @@
+#!/usr/bin/env python3
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+def pin_block(lef, name):
+    match = re.search(rf"  PIN {re.escape(name)}\n.*?  END {re.escape(name)}\n", lef, re.S)
+    if not match:
+        sys.exit(f"no pin {name} in the abstract")
+    return match.group(0)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+    out = Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
+    lef = Path(arguments.lef).read_text()
+
+    # MISSING PIN
+    (out / "missing_pin.lef").write_text(lef.replace(pin_block(lef, "sb_done"), ""))
+
+    # PIN ON THE NORTH EDGE
+    height = float(re.search(r"SIZE \S+ BY (\S+) ;", lef)[1])
+    block = pin_block(lef, "s_axis_tlast")
+    moved = re.sub(r"RECT  (\S+) (\S+) (\S+) (\S+) ;",
+                   lambda m: f"RECT  {m[1]} {height - float(m[4]) + float(m[2]):g} {m[3]} {height:g} ;", block)
+    (out / "moved_pin.lef").write_text(lef.replace(block, moved))
+
+    # TWO PINS SWAPPED
+    first, second = pin_block(lef, "s_axis_tvalid"), pin_block(lef, "s_axis_tready")
+    shapes = [re.search(r"    PORT\n.*?    END\n", block, re.S)[0] for block in (first, second)]
+    swapped = lef.replace(first, first.replace(shapes[0], shapes[1])).replace(second, second.replace(shapes[1], shapes[0]))
+    (out / "swapped_pins.lef").write_text(swapped)
+
+    # SETUP ARC MOVED BY 10 PS
+    liberty = Path(arguments.liberty).read_text()
+    pin = liberty.find('pin("s_axis_tvalid")')
+    start = liberty.find("timing_type : setup_rising;", pin)
+    end = min(liberty.find("timing()", start), liberty.find("pin(", start))
+    if pin < 0 or start < 0 or end < 0:
+        sys.exit("no setup arc on s_axis_tvalid in the Liberty view")
+    body = re.sub(r"values\((.*?)\);", lambda m: "values(" + re.sub(
+        r"-?\d+(?:\.\d+)?", lambda n: f"{float(n[0]) + 10:g}", m[1]) + ");", liberty[start:end], flags=re.S)
+    (out / "shifted_arc.lib").write_text(liberty[:start] + body + liberty[end:])
+
+
+if __name__ == "__main__":
+    main()
