@@ -6,7 +6,7 @@ import re
 import sys
 from pathlib import Path
 
-from floorplan import expand_pins, macro_sizes, snap
+from floorplan import cell_library, expand_pins, macro_sizes, snap
 
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
 PASS_THROUGH = re.compile(r"^(BUF|HB\d|INV)")
@@ -18,6 +18,8 @@ UTILIZATION_ABOVE = 0.07  # scan flops and repair buffers come after the outline
 CHANNEL_LEAST = 14.0 + 2 * 1.0
 ABUTTED = 0.2  # macros this close stand back to back, with no row between them
 ZONE_SHARE = 0.98  # legalization may push a few registers over a zone's edge
+PORT_REACH = 25.0  # most Manhattan distance from a port register to its pin
+MEMORY_CLOCK_PIN = "clk"
 REGISTER = re.compile(r"^(DFF|SDF)")
 LANE = re.compile(r"g_lane\\?\[(\d+)\\?\]\.u_lane\.")
 SHARED_UNITS = {
@@ -265,6 +267,142 @@ def check_zones(report, design, plan, sizes):
         report.check(inside(centre, band), f"the stream unit's registers centre at ({centre[0]:.1f}, {centre[1]:.1f}), outside the south band")
 
 
+def centre_of(component, sizes):
+    width, height = sizes[component["master"]]
+    return (component["x"] + width / 2, component["y"] + height / 2)
+
+
+def check_memory_nets(report, design, plan, sizes, library):
+    """Every cell on a panel memory's signal nets stands in the zone of the memory's lane."""
+    zones = {int(lane): boxes for lane, boxes in plan["lane_zones"].items()}
+    components = design["components"]
+    cells = {lane: set() for lane in zones}
+    read_side = {lane: set() for lane in zones}
+    for net, connections in design["nets"].items():
+        lanes = set()
+        read = False
+        for instance, pin in connections:
+            panel = PANEL.search(instance)
+            if panel and pin != MEMORY_CLOCK_PIN:
+                lanes.add(int(panel[1]))
+                read |= library[components[instance]["master"]]["pins"].get(pin) == "OUTPUT"
+        for lane in lanes:
+            if not report.check(lane in cells, f"{net} joins a memory of lane {lane}, which has no zone"):
+                continue
+            names = {instance for instance, _ in connections if instance != "PIN" and not PANEL.search(instance)}
+            cells[lane] |= names
+            if read:
+                read_side[lane] |= names
+
+    def in_zone(name, boxes):
+        return any(inside(centre_of(components[name], sizes), box) for box in boxes)
+
+    for lane, names in sorted(cells.items()):
+        found = sum(in_zone(name, zones[lane]) for name in names)
+        in_channel = sum(in_zone(name, zones[lane][1:]) for name in names)
+        read_found = sum(in_zone(name, zones[lane]) for name in read_side[lane])
+        share = found / len(names) if names else 0.0
+        print(f"lane {lane}: {found} of {len(names)} cells on its memory nets in its zone ({in_channel} in its channel), "
+              f"{read_found} of {len(read_side[lane])} on the read data")
+        report.check(bool(names) and share >= ZONE_SHARE, f"lane {lane} has {share:.1%} of the cells on its memory nets in its zone")
+
+
+def port_registers(design, library):
+    """The registers behind each input port and before each output port, through buffers alone.
+
+    A port that meets logic before a register gets None among its registers. The clock and the
+    scan ports are left out, because neither has a port register.
+    """
+    components = design["components"]
+    readers = {}
+    drivers = {}
+    outputs = {}
+    inputs = {}
+    port_net = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            if instance == "PIN":
+                port_net[pin] = net
+                continue
+            direction = library[components[instance]["master"]]["pins"].get(pin)
+            if direction == "OUTPUT":
+                drivers[net] = instance
+                outputs.setdefault(instance, []).append(net)
+            elif direction == "INPUT":
+                readers.setdefault(net, []).append((instance, pin))
+                inputs.setdefault(instance, []).append(net)
+
+    def forward(net, seen):
+        found = []
+        for instance, pin in readers.get(net, []):
+            master = components[instance]["master"]
+            if REGISTER.match(master):
+                found.append(instance if pin == "D" else None)
+            elif PASS_THROUGH.match(master) and instance not in seen:
+                seen.add(instance)
+                for after in outputs.get(instance, []):
+                    found += forward(after, seen)
+            else:
+                found.append(None)
+        return found
+
+    def backward(net, seen):
+        instance = drivers.get(net)
+        if instance is None:
+            return []
+        master = components[instance]["master"]
+        if REGISTER.match(master):
+            return [instance]
+        if PASS_THROUGH.match(master) and instance not in seen and len(inputs.get(instance, [])) == 1:
+            seen.add(instance)
+            return backward(inputs[instance][0], seen)
+        return [None]
+
+    registers = {}
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND", "CLOCK") or name == "clk_core" or name.startswith("scan_"):
+            continue
+        net = port_net.get(name)
+        registers[name] = forward(net, set()) if net in readers else backward(net, set())
+    return registers
+
+
+def check_ports(report, design, plan, sizes, library):
+    """Port registers next to their pins, and the stream unit over the pin field."""
+    components = design["components"]
+    distances = []
+    through_logic = []
+    for name, registers in sorted(port_registers(design, library).items()):
+        pin = design["pins"][name]
+        if not report.check(bool(registers), f"port {name} reaches no register and no logic"):
+            continue
+        if None in registers:
+            through_logic.append(name)
+        for register in registers:
+            if register is None:
+                continue
+            x, y = centre_of(components[register], sizes)
+            distances.append((abs(x - pin["x"]) + abs(y - pin["y"]), name, register))
+    if through_logic:
+        print(f"ports that meet logic before a register: {', '.join(through_logic)}")
+    if report.check(bool(distances), "no port register found"):
+        far = sorted(distances, reverse=True)
+        beyond = [entry for entry in far if entry[0] > PORT_REACH]
+        print(f"port registers: {len(distances)}, {len(beyond)} beyond {PORT_REACH:.0f} um, farthest {far[0][0]:.1f} um ({far[0][1]})")
+        for distance, name, register in beyond[:5]:
+            print(f"  {distance:.1f} um  {name}  {register}")
+        report.check(not beyond, f"{len(beyond)} port registers stand more than {PORT_REACH:.0f} um from their pins, up to {far[0][0]:.1f} um")
+
+    xs = sorted(x for _, x in plan["pins"])
+    stream = sorted(centre_of(component, sizes)[0] for name, component in components.items()
+                    if REGISTER.match(component["master"]) and SHARED_UNITS["stream unit"].match(name))
+    if report.check(bool(stream), "no register of the stream unit"):
+        middle = len(stream) // 2
+        median = stream[middle] if len(stream) % 2 else (stream[middle - 1] + stream[middle]) / 2
+        print(f"stream unit: median register x {median:.1f} um, pin field {xs[0]:.1f} to {xs[-1]:.1f} um")
+        report.check(xs[0] <= median <= xs[-1], f"the stream unit's median register x {median:.1f} um lies outside the pin field")
+
+
 def check_pins(report, design, plan, order_file, pin_layer):
     order = expand_pins(order_file)
     signal_pins = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
@@ -394,6 +532,9 @@ def main():
     check_macros(report, design, plan, boxes)
     if plan.get("floorplan") == "bands":
         check_zones(report, design, plan, sizes)
+        library = cell_library(args.lef)
+        check_memory_nets(report, design, plan, sizes, library)
+        check_ports(report, design, plan, sizes, library)
     check_cells_outside_halos(report, design, boxes, sizes, plan["macro_halo"])
     check_pins(report, design, plan, args.pin_order, plan["pin_layer"])
     check_layers(report, design, args.routing_settings, args.max_layer)

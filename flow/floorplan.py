@@ -20,6 +20,7 @@ SPINE_SIDE = 1.0
 STACK_GAP = 0.48  # between stacked panel memories, as in macros.tcl
 TAP_ROW_LEAST = 14.0  # rows beside a macro narrower than this get no taps
 PANEL = re.compile(r"g_lane\\?\[(\d+)\\?\]\.u_lane\.g_bank\\?\[(\d+)\\?\]\.u_panel\.u_macro\b")
+MEMORY_CLOCK_PIN = "clk"
 PLANS = ("spine", "bands")
 
 # UNITS BY NAME
@@ -76,6 +77,8 @@ def cell_library(lef_paths):
                 pin = words[1]
             elif name and pin and words[0] == "DIRECTION":
                 library[name]["pins"][pin] = words[1]
+                # the netlist connects a memory's bus by its base name (rd_out, not rd_out[0])
+                library[name]["pins"].setdefault(re.sub(r"\[\d+\]$", "", pin), words[1])
             elif words[0] == "END" and len(words) > 1 and words[1] in (pin, name):
                 if words[1] == name:
                     name = None
@@ -196,7 +199,8 @@ def measure_units(netlist, library, macros):
     """Placed cell area of each unit and the cells that belong to each lane alone.
 
     A gate belongs to a unit when every register and memory in its fan-in and fan-out cones
-    does. The other gates are shared logic.
+    does, and to a lane also when it stands on the lane's memory nets or its read mux. The other
+    gates are shared logic.
     """
     instances = read_netlist(netlist)
     units = sorted({unit_of(name, master, macros) for master, name, _ in instances} - {None})
@@ -260,6 +264,27 @@ def measure_units(netlist, library, macros):
                 mask |= fan_out[reader] if reader in gate_inputs else anchor.get(reader, 0)
         fan_out[index] = mask
 
+    # READ MUX
+    # A lane's bank mux feeds its own data word and, with no register between, the top-level
+    # gather register, so the cone rule alone calls it shared and the fence would keep it out of
+    # the channel beside its memories. A gate whose fan-in is one lane alone and whose fan-out is
+    # that lane or the top level therefore goes with the lane, as does every cell on a panel
+    # memory's signal nets. The memory clock is left out, because it reaches the whole lane.
+    top = bit.get("top", 0)
+    lane_bits = {bit[unit]: unit for unit in units if unit.startswith("lane")}
+    memory_side = {}
+    for index, (master, name, pins) in enumerate(instances):
+        panel = PANEL.match(name)
+        if master not in macros or not panel:
+            continue
+        for pin, nets in pins.items():
+            if pin == MEMORY_CLOCK_PIN:
+                continue
+            for net in nets:
+                for other in readers[net] + ([driver[net]] if net in driver else []):
+                    if other in gate_inputs:
+                        memory_side[other] = bit[f"lane{panel[1]}"]
+
     # registers are counted at the size of the scan flop that replaces them after the floorplan
     area = defaultdict(float)
     members = defaultdict(list)
@@ -270,6 +295,10 @@ def measure_units(netlist, library, macros):
         width, height = library.get(scan_twin, library[master])["size"]
         if index in anchor:
             mask = anchor[index]
+        elif index in memory_side:
+            mask = memory_side[index]
+        elif index in gate_inputs and fan_in[index] in lane_bits and fan_out[index] and not fan_out[index] & ~(fan_in[index] | top):
+            mask = fan_in[index]
         elif index in gate_inputs:
             mask = fan_in[index] | fan_out[index]
         else:

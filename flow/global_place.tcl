@@ -29,8 +29,89 @@ if {$floorplan eq "bands"} {
   }
 }
 
+# PORT REGISTERS
+# The stream unit is not fenced, and with the lane fences alone its pull left the port registers
+# up to 84 um from their pins. In the bands plan each port register is therefore put over its own
+# pin and held there during global placement, then released for legalization. Each takes the free
+# slot nearest its pin, every other row in columns one register wide, to leave room for the port
+# buffers that come later.
+proc port_register {net direction} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {$direction eq "INPUT" && [$iterm isInputSignal]} {
+      if {[regexp {^(DFF|SDF)} $master] && $pin eq "D"} {
+        return $inst
+      }
+      if {[regexp {^(BUF|INV)} $master]} {
+        return [port_register [[$inst findITerm Y] getNet] INPUT]
+      }
+    } elseif {$direction eq "OUTPUT" && [$iterm isOutputSignal]} {
+      if {[regexp {^(DFF|SDF)} $master]} {
+        return $inst
+      }
+      if {[regexp {^(BUF|INV)} $master]} {
+        return [port_register [[$inst findITerm A] getNet] OUTPUT]
+      }
+    }
+  }
+  return ""
+}
+
+set port_registers {}
+if {$floorplan eq "bands"} {
+  set dbu [$block getDefUnits]
+  lassign $core_area core_x0 core_y0 core_x1 core_y1
+  set row_height 0.27
+  set column_width 1.728
+  set slot_rows 16
+  set register_centre 0.7  ;# about half a scan flop's width
+  set field_x0 [lindex $pins 1]
+  set field_x1 [lindex $pins end]
+  set slots {}
+  for {set x [expr {$field_x0 - 5.0}]} {$x < $field_x1 + 5.0} {set x [expr {$x + $column_width}]} {
+    set site_x [expr {$core_x0 + round(($x - $core_x0) / 0.054) * 0.054}]
+    for {set row 1} {$row <= 2 * $slot_rows} {incr row 2} {
+      lappend slots [list $site_x [expr {$core_y0 + $row * $row_height}]]
+    }
+  }
+
+  foreach {name pin_x} $pins {
+    if {$name eq "clk_core" || [string match "scan_*" $name]} continue
+    set bterm [$block findBTerm $name]
+    set register [port_register [$bterm getNet] [$bterm getIoType]]
+    if {$register eq ""} continue
+    set best -1
+    set best_distance 1e9
+    set index 0
+    foreach slot $slots {
+      lassign $slot x y
+      set distance [expr {abs($x + $register_centre - $pin_x) + $y - $core_y0}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    if {$best < 0} {
+      error "no slot left over the pin field for the register of $name"
+    }
+    lassign [lindex $slots $best] x y
+    set slots [lreplace $slots $best $best]
+    $register setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $register setPlacementStatus FIRM
+    lappend port_registers $register
+  }
+  puts "port registers: [llength $port_registers] placed over their pins"
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+foreach register $port_registers {
+  $register setPlacementStatus PLACED
+}
 
 if {$floorplan eq "bands"} {
   foreach region [$block getRegions] {
