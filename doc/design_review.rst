@@ -177,7 +177,13 @@ test or run that covers it.
        the north of the spine, 80 um from the memories that they feed, and the
        stream unit spread over the south-west.
      - major
-     - See the review of the floorplan re-plan below.
+     - The memories' binding matches the slot table, and the pins pull no
+       lane more than another. The shared units overflow the 40 um spine by
+       about 3,500 um², and one lane always takes the free rows in the spine
+       north. A re-plan with a south band and each lane fenced below its pair
+       was reviewed (rows RR below) and run to global route. It was not
+       adopted, because its worst slack was 4.7 ps lower and its wire length
+       2.3% higher. The floorplan note describes the placement as it is.
      - run record Bands floorplan
    * - FP-4
      - The nine-entry egress queue has 4-bit pointers, and its head reads
@@ -207,3 +213,54 @@ test or run that covers it.
      - One shared module holds the parsing, and each script reads as its
        own check (3 similar pairs left).
      - every check re-run on its good and its bad input
+
+Review of the floorplan re-plan
+-------------------------------
+
+The bands plan changes the architecture's floorplan, so it was read against the
+requirements, by a reviewer who had no part in it, before the flow ran on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RR-1
+     - Each lane's 128 read-mux cells feed both the lane's ``data_word`` and
+       the top-level ``gather_data``, so the membership rule made them shared
+       logic and the fences kept them out of the lane's channel. In the
+       fenced trial, 0 of 128 stood in the channel for lanes 1 and 2, and the
+       read-data wire per lane doubled.
+     - major
+     - Every cell on a panel memory's signal nets, and every gate fed by one
+       lane alone, belongs to that lane. The floorplan check holds 98% of the
+       cells on each memory's nets in the lane's zone.
+     - check fails on the fenced trial (44.8%), passes on the bands placement
+       (100%); run record Bands floorplan
+   * - RR-2
+     - The plan's hop slacks came from a trial with the spine plan's memory
+       positions and another lane floor, while the bands plan moves the v
+       store 68.6 um north and the norm store 50.9 um south. The two
+       norm-unit hops of the turnaround swung by 21 to 42 ps between
+       placements.
+     - minor
+     - Every figure is taken from a placement of the bands plan itself, with
+       propagated clocks after the tree.
+     - run record Bands floorplan (norm unit to sequencer 12.2 ps at global
+       route)
+   * - RR-3
+     - The check asked only that the stream unit's register centroid lie in
+       the south band, which spans the core. The fenced trial passed with
+       the centroid 43 um east of the pin field and port registers up to
+       98.4 um from their pins.
+     - minor
+     - The check holds every port register within 25 um of its pin and the
+       stream unit's median inside the pin field. The port registers are
+       placed over their pins during global placement.
+     - check fails on the fenced trial; on the bands placement every port
+       register is within 17.3 um, and the median rule still fails (162.4 um)
+

@@ -100,3 +100,23 @@ is the router's count. Area is standard cells and macros.
      - 25,994
      - 84,391
      - 07c1d1b
+   * - `Bands floorplan <bands-floorplan.rst>`_, lanes fenced
+     - global route
+     - +10.0
+     - 0
+     - +7.4
+     - 0
+     - --
+     - 25,970
+     - 84,409
+     - 689ebb8 (port registers free), not adopted
+   * - `Bands floorplan <bands-floorplan.rst>`_, port registers placed
+     - global route
+     - +10.5
+     - 0
+     - +7.9
+     - 0
+     - --
+     - 25,882
+     - 84,409
+     - 689ebb8, not adopted
