@@ -88,6 +88,23 @@ The spine is the same for both lane counts:
      - ``u_normpivot`` and its norm store
      - norm store at the top of the spine's west edge, pins facing east
 
+The placer does not keep to this table. The shared units need about 5,300 um² of cells
+against about 5,400 um² of spine rows, so they spill about 3,500 um² into the pairs, more
+to the west than the east, and one lane then takes the free rows in the spine north. In the
+flow's placement that is lane 0: its registers stand about 80 um from its memories in pair
+0, whose interface cells stay in the pair's channel, and lane 1's logic fills the rows below
+pair 0. The stream unit spreads from the pin field over the south-west, the norm unit stands
+west of the spine's middle and the reflector east of it. The memories' lane and bank binding
+matches the slot table, and reversing the table moved the same overflow east. The README's
+picture shows this placement.
+
+A second plan, ``FLOORPLAN := bands``, puts the shared units in a band along the south edge
+and in the spine, moves the v store to the top of the spine and the norm store level with the
+lower panel memories, and fences each lane below its own pair during global placement. It
+was reviewed before it ran and then judged at global route, where it placed every unit where
+it belongs but had 4.7 ps less worst slack and 2.3% more wire than this plan, so the flow
+keeps the spine plan (run record Bands floorplan).
+
 Each panel memory has all its pins on one 42 um side (M4). Column 0 of a pair is
 mirrored (MY) and column 1 is unturned (R0), so both columns face the shared channel. The
 channel holds the memory interface, the hold buffers and taps, and the pair's datapaths
@@ -204,4 +221,7 @@ Checks
 * 16 chains traced from ``scan_in`` to ``scan_out`` through every scan flop, with
   lengths within one and no chain ending on the synchronizer's first stage.
 
-It exits non-zero on any miss or on a missing input.
+With ``FLOORPLAN := bands`` it also holds each lane's registers and the cells on its
+memory nets to the lane's zone, every port register to within 25 um of its pin, and the
+stream unit's median register to the pin field. It exits non-zero on any miss or on a
+missing input.
