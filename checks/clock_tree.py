@@ -11,6 +11,7 @@ CORNERS = ["SS", "FF", "TT"]
 MODES = ["func", "shift"]
 RESULT = re.compile(r"^CLOCK (\w+) (\w+) (registers|gates|macros) count (\d+) missing (\d+) earliest ([-\d.]+) latest ([-\d.]+)$", re.M)
 SLEW = re.compile(r"^CLOCK (\w+) (\w+) slew pins (\d+) worst ([-\d.]+) at (\S+)$", re.M)
+SINK_SLEW = re.compile(r"^CLOCK (\w+) (\w+) slew (registers|macros) (\d+) worst ([-\d.]+) at (\S+)$", re.M)
 OTHER = re.compile(r"^CLOCK (\w+) (\w+) other (.*)$", re.M)
 
 
@@ -54,7 +55,8 @@ def main():
                                               CHECK_SPEF=args.spef)
             results = {match[2]: match for match in RESULT.findall(text)}
             slew = SLEW.search(text)
-            if status != 0 or set(results) != {"registers", "gates", "macros"} or not slew:
+            sinks = {match[2]: match for match in SINK_SLEW.findall(text)}
+            if status != 0 or set(results) != {"registers", "gates", "macros"} or not slew or set(sinks) != {"registers", "macros"}:
                 faults.append(f"{mode} {corner}: the timer gave no figures ({common.outcome(status)}), see {log}")
                 continue
             for other in OTHER.findall(text):
@@ -74,6 +76,9 @@ def main():
             pins, slew_ps, where = int(slew.group(3)), float(slew.group(4)), slew.group(5)
             worst_slew = max(worst_slew, slew_ps)
             rows.append((mode, corner, "slew", pins, slew_ps, None, where))
+            for kind in ("registers", "macros"):
+                match = sinks[kind]
+                rows.append((mode, corner, "slew " + kind, int(match[3]), float(match[4]), None, match[5]))
             if slew_limit is not None and slew_ps > slew_limit:
                 faults.append(f"{mode} {corner}: clock slew {slew_ps:.1f} ps at {where}")
 
@@ -82,6 +87,8 @@ def main():
     for mode, corner, kind, count, spread, earliest, latest in rows:
         if kind == "slew":
             print(f"{mode:6s} {corner:6s} {'tree slew':10s} {count:6d} {spread:8.1f} {'':>9s} at {latest}")
+        elif kind.startswith("slew "):
+            print(f"{mode:6s} {corner:6s} {kind.replace('slew ', 'slew at '):10s} {count:6d} {spread:8.1f} {'':>9s} at {latest}")
         else:
             print(f"{mode:6s} {corner:6s} {kind:10s} {count:6d} {spread:8.1f} {earliest:9.1f} {latest:9.1f}")
     print("the macros' clock pins are timed on typical-only models, so their figures are estimates")

@@ -93,6 +93,20 @@ foreach name [lsort -unique $tree_pins] {
   }
 }
 puts [format "CLOCK %s %s slew pins %d worst %.2f at %s" $mode $corner [llength [lsort -unique $tree_pins]] $worst_slew $worst_pin]
+
+# Slew at the sinks, registers and memories apart
+foreach {kind pins} [list registers $registers macros $macros] {
+  set worst_slew 0
+  set worst_pin ""
+  foreach name $pins {
+    set slew [get_property [get_pins $name] slew_max]
+    if {$slew ne "" && $slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin $name
+    }
+  }
+  puts [format "CLOCK %s %s slew %s %d worst %.2f at %s" $mode $corner $kind [llength $pins] $worst_slew $worst_pin]
+}
 foreach other $others {
   puts "CLOCK $mode $corner other $other"
 }
