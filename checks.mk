@@ -74,12 +74,17 @@ check-utilization:
 	python3 checks/utilization.py --def $(CHECK_PLACED_DEF) --plan $(CHECK_PLAN) --lef $(CHECK_LEFS) \
 	  --utilization $(UTILIZATION)
 
-# The floorplan's record is copied with its core 5 um narrower
+# The floorplan's record is copied with its core 5 um narrower, and the placed DEF with a 1
+# written in front of the die's height (1,161 um instead of 161 um), which breaks the aspect
 check-utilization-bad:
 	@mkdir -p $(CHECK_DIR)/utilization_bad
 	python3 -c "import json, sys; plan = json.load(open(sys.argv[1])); plan['core'][2] -= 5; \
 	  json.dump(plan, open(sys.argv[2], 'w'))" $(CHECK_PLAN) $(CHECK_DIR)/utilization_bad/plan.json
 	! python3 checks/utilization.py --def $(CHECK_PLACED_DEF) --plan $(CHECK_DIR)/utilization_bad/plan.json \
+	  --lef $(CHECK_LEFS) --utilization $(UTILIZATION)
+	sed '/^DIEAREA/s/( \([0-9]*\) \([0-9]*\) ) ( \([0-9]*\) \([0-9]*\) )/( \1 \2 ) ( \3 1\4 )/' $(CHECK_PLACED_DEF) \
+	  > $(CHECK_DIR)/utilization_bad/tall.def
+	! python3 checks/utilization.py --def $(CHECK_DIR)/utilization_bad/tall.def --plan $(CHECK_PLAN) \
 	  --lef $(CHECK_LEFS) --utilization $(UTILIZATION)
 
 # SLVT SHARE

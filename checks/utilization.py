@@ -2,6 +2,7 @@
 import argparse
 import json
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(__file__))
@@ -9,6 +10,7 @@ import common  # noqa: E402
 
 CORE_TOLERANCE_UM = 0.3    # a core edge may move by rounding to the site grid
 SIZED_TOLERANCE = 0.005    # the floorplan's own figure against the starting utilization
+ASPECT_TOLERANCE = 0.01    # the outline's width over its height, after snapping to the grid
 
 
 def component_areas(components, sizes):
@@ -27,6 +29,18 @@ def component_areas(components, sizes):
     return areas, counts
 
 
+def die_area(path, units):
+    """Width and height of the DEF's DIEAREA rectangle, in um."""
+    with open(path) as text:
+        for line in text:
+            if line.startswith("DIEAREA"):
+                numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+                if len(numbers) != 4:
+                    raise SystemExit(f"utilization: cannot read the die area: {line.strip()}")
+                return (numbers[2] - numbers[0]) / units, (numbers[3] - numbers[1]) / units
+    raise SystemExit(f"utilization: {path} has no DIEAREA")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -34,6 +48,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--utilization", type=float, required=True, help="UTILIZATION of the flow's settings")
     parser.add_argument("--target", type=float, default=0.63, help="the specification's starting utilization")
+    parser.add_argument("--aspect", type=float, default=1.5, help="the specification's width over height, wide side south")
     args = parser.parse_args()
 
     units, rows, components = common.read_def(args.def_file)
@@ -45,11 +60,13 @@ def main():
     used = sum(areas.values())
     utilization = used / core_area
     plan = json.load(open(args.plan))
+    width, height = die_area(args.def_file, units)
 
     print(f"core {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f} um, {core_area:.0f} um2")
     print(f"cells {counts['cells']} ({areas['cells']:.0f} um2), taps {counts['taps']} ({areas['taps']:.0f} um2), "
           f"macros {counts['macros']} ({areas['macros']:.0f} um2), fill left out {counts['fill']}")
     print(f"utilization {utilization:.4f}, floorplan sized at {plan['core_utilization']:.4f} for {plan['utilization']}")
+    print(f"die {width:.3f} x {height:.3f} um, aspect {width / height:.4f}")
 
     # CORE AGAINST THE FLOORPLAN
     faults = []
@@ -62,6 +79,10 @@ def main():
                       f"specification ({args.target}) disagree on the starting utilization")
     if abs(plan["core_utilization"] - args.target) > SIZED_TOLERANCE:
         faults.append(f"the floorplan sized the core at {plan['core_utilization']}, not {args.target}")
+
+    # OUTLINE
+    if abs(width / height - args.aspect) > ASPECT_TOLERANCE:
+        faults.append(f"the die's aspect {width / height:.4f} is not {args.aspect} with the wide side south")
     return common.verdict("utilization", faults, f"{utilization:.4f}", args.target)
 
 

@@ -58,9 +58,11 @@ Checks
      - PASS, worst skew 40.8 ps and insertion 267.3 ps (SS).
    * - ``utilization``
      - started at 63%
-     - Cells, taps and macros of the placed DEF over its core, and the core
-       against the floorplan's record and ``UTILIZATION``.
-     - A copy of the floorplan's record with its core 5 um narrower.
+     - Cells, taps and macros of the placed DEF over its core, the core
+       against the floorplan's record and ``UTILIZATION``, and the die's
+       aspect (1.5 within 0.01, wide side south).
+     - A copy of the floorplan's record with its core 5 um narrower, and a
+       copy of the placed DEF with a die 1,161 um tall.
      - PASS, 68.7% placed on the core sized at 63.1%.
    * - ``slvt_share``
      - 25% of cells
