@@ -10,15 +10,13 @@ places eight copies and times them flat.
 
 Every figure below names the run it comes from:
 
-* *hand-off*: ``make handoff`` and its check of the views, on the layout that
-  the second and third whole sign-off runs judged (commit b68bb34, before the
-  hold ECO stage). The check writes its figures to ``check.rpt`` in the
-  hand-off folder.
-* *sign-off 2*: the second whole sign-off run, whose record is in ``runs/``.
-  The third run passed the same checks on the same layout.
-* *hold ECO*: the run record of that name in ``runs/``.
-* *own checks*: the last run of ``make checks`` on the same layout, given in
-  the note on the project's checks.
+* *sign-off*: the closing sign-off run, ``make signoff`` from a clean
+  checkout of commit c4191e7, whose record is in ``runs/`` (Closing
+  sign-off).
+* *hand-off*: ``make handoff`` and its check of the views in that run. The
+  check writes its figures to ``check.rpt`` in the hand-off folder.
+* *own checks*: the project's checks that the same run made on the same
+  layout.
 
 Figures that involve an SRAM rest on the macros' typical-only models, with a
 10% derate in place of 5%, and are estimates.
@@ -231,7 +229,7 @@ these figures within 0.9 ps at every port.
      - 335.1 / 181.3
    * - scan (``scan_in``, ``scan_out``)
      - -63.5 / -46.3
-     - 180.4 / 114.0
+     - 168.2 / 103.4
      - 492.9 / 270.6
      - 331.8 / 186.9
 
@@ -268,9 +266,9 @@ scan shift. The Liberty views carry the block's insertion delay from the
 
 The top's tree must give the router's registers about the same latency as
 the block's, or the stream budgets no longer hold. The skew inside the block
-is 36.3 ps (sign-off 2). The views' minimum period is 888.3 ps at SS, which
+is 36.3 ps (sign-off). The views' minimum period is 888.3 ps at SS, which
 is the 20.7 ps of setup margin that the flow's own extraction reads (sign-off
-2 reads +28.1 ps with its own). The worst path runs between two registers of
+reads +28.1 ps with its own). The worst path runs between two registers of
 the norm unit's FMA, with no SRAM on it (hand-off).
 
 Hold margin for flat timing
@@ -283,22 +281,20 @@ worst hold slack at FF:
 .. list-table::
    :header-rows: 1
 
-   * - Layout
+   * - Paths
      - Worst hold slack at FF
      - Measured by
-   * - second and third sign-off
-     - +3.8 ps, both modes, at a scan input fed from ``scan_in[14]``
-     - sign-off's slack check (sign-off 2)
-   * - second and third sign-off
-     - +8.2 ps on register-to-register paths
+   * - every path, functional and scan shift modes
+     - +10.9 ps, at a scan input fed from the previous flop of its chain
+     - sign-off's slack check (sign-off)
+   * - register to register
+     - +11.9 ps
      - hand-off timing run (FF, extracted parasitics, 5% derates, 8 ps
        uncertainty, ideal edge at the pin)
-   * - hold ECO
-     - +10.9 ps, both modes
-     - sign-off's slack check on the ECO layout (hold ECO)
 
-The hand-off of the closing layout replaces the first two rows with its own
-figures.
+The block's hold ECO stage repairs every endpoint under 12 ps at FF on the
+routed database, so that at least 6 ps are left for the 4 to 6 ps that flat
+timing reads worse.
 
 Power
 -----
@@ -312,7 +308,7 @@ keep its own drop below what remains of the specification's 3% per rail:
    :header-rows: 1
 
    * - Rail
-     - Block drop (sign-off 2, estimate)
+     - Block drop (sign-off, estimate)
      - Left for the top's grid
    * - VDD
      - 1.95%
@@ -332,7 +328,7 @@ activity, is an estimate because the memories have typical-only models:
      - Run
    * - full load, whole block
      - 157.9 mW
-     - sign-off 2
+     - sign-off
    * - full load, standard cells
      - 45.4 mW
      - own checks (idle power)
@@ -349,7 +345,7 @@ Reset
 
 ``rst_n`` is asynchronous and active low, and passes a two-stage synchronizer
 inside. It must be held low for at least 64 cycles of a running ``clk_core``.
-The internal reset ends at most 6 cycles after ``rst_n`` rises. While it is
+The internal reset ends at the fourth rising edge after ``rst_n`` rises. While it is
 active, ``s_axis_tready``, ``m_axis_tvalid``, ``sb_done`` and ``sb_error``
 are low, from the fourth rising edge after ``rst_n`` falls.
 

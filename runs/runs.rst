@@ -120,3 +120,13 @@ is the router's count. Area is standard cells and macros.
      - 25,882
      - 84,409
      - 689ebb8, not adopted
+   * - `Closing sign-off <signoff-4.rst>`_, 4 lanes
+     - GDS and sign-off (OPEN), clean checkout
+     - +28.1
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 25,846
+     - 84,391
+     - c4191e7
