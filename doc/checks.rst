@@ -137,8 +137,9 @@ Turnaround
 Last run
 --------
 
-``make checks`` ran on the final layout of commit 7d4d7ea (84,391
-synthesized cells at four lanes) and passed all seven in about 20 minutes.
+``make signoff`` ran the checks on the final layout of commit c4191e7 (84,391
+synthesized cells at four lanes, the closing sign-off run), and all seven
+passed in about 20 minutes.
 The "last result" column above still gives the figures of the first run,
 on a development copy of the routed design with 90,345 cells. The final
 figures are:
@@ -149,7 +150,7 @@ check           result                                       limit
 scan_shift      16 of 16 chains shift                        16
 reset_x         no unknown control output after reset        0
 clock_tree      47.2 ps skew, 276.7 ps insertion (worst)     60/380
-utilization     67.7% placed, core sized at 63%              63%
+utilization     67.7% placed, sized at 63%, aspect 1.49      63%
 slvt_share      0%                                           25%
 idle_power      12.05% (5.47 of 45.4 mW, estimate)           15%
 turnaround      6 cycles, 284 plain and 5 recompute steps    8

@@ -307,10 +307,10 @@ after a reset, or low for four cycles with no problem held;
 ``m_axis_tvalid`` high with no result due; and a beat that is wrong only
 while it is stalled.
 
-Not run so far on this bench:
+Sign-off's gate-level check ran the twelve runs on the synthesized and the
+final netlists from three random starts and from all ones in the closing
+sign-off run, and all 24 items passed. Not run so far on this bench:
 
-* sign-off's gate-level check (its design, bench, coverage and mutant
-  checks were run);
 * eight lanes, which the bench cannot select because it keeps the
   parameter's default;
 * a wrap of the 16-bit sequence number, which needs 65,536 results.

@@ -136,3 +136,14 @@ What was not run
 The antenna check has nothing to judge (the kit has no antenna rules), and ``frozen``,
 ``rebuilt``, ``levels`` and ``faults`` do not apply to a flat block without an ECO
 configuration. The DRC deck ran on 85 of the die's 425 windows, as sign-off draws them.
+
+Release run
+-----------
+
+``signoff run --release`` ran once on the same build (in a folder of its own), with the
+release bars, under which a listed item does not pass::
+
+   FAIL  mutants      1 of 2 items passed, 621 s
+           fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+   SIGNOFF FAIL qrd_engine (not signed off): 28 passed; failed: mutants; not applicable: frozen,
+   antenna, rebuilt, levels, faults

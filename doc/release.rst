@@ -1,0 +1,130 @@
+Release 1.0
+===========
+
+Release 1.0 of ``qrd_engine`` is commit c4191e7: the RTL at four lanes, its testbench and
+reference model, the constraints for the functional and scan shift modes, the flow from
+synthesis to GDS with its hold ECO stage, the hand-off views and their check, and the
+project's own checks. The block is **not signed off**. One sign-off item stays open, the
+control-logic mutants, and ``signoff run --release`` fails on it.
+
+What was run
+------------
+
+On commit c4191e7 we ran ``make signoff SIGNOFF_ARGS=--record`` once from a clean checkout
+with an empty build folder, and then ``signoff run --release`` once on the same build. The
+run record Closing sign-off in ``runs/`` gives the reports' excerpts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``make signoff`` (sign-off command)
+     - SIGNOFF OPEN: 27 checks passed, open: mutants
+   * - ``make signoff`` (hand-off views' check)
+     - VIEWS PASS, worst difference 0.9 ps at SS and 0.5 ps at FF
+   * - ``make signoff`` (project checks)
+     - all seven passed
+   * - ``signoff run --release``
+     - SIGNOFF FAIL: 28 checks passed, failed: mutants
+
+Signed off and open
+-------------------
+
+Every target of the specification is met on the closing layout, as the README's table
+gives them, except the one below. Setup slack at SS is +28.1 ps, hold at FF +10.9 ps in both
+modes, the static drop 2.21% at most, and the throughput run takes 21,159 cycles a problem
+against 22,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Open item
+     - Best figure
+     - Cause
+     - Attempts
+   * - control-logic mutants
+     - 13 of 20 caught, bar 14
+     - The seven survivors (a sequencer hold, a slot bit and the pair-high add, a lane's
+       unload read, the egress rank captured in every cycle twice, the norm unit's
+       ``pivot_valid``) change no output in any cycle, and sign-off's proof of that does not
+       finish within its time.
+     - Directed cases, three extra random scripts, a longer patience, and a bench that
+       checks every port in every cycle with a reset in each cycle of a problem, egress
+       stalls at every beat and error packets behind stalled results (verification plan,
+       section Mutants). The design and the mutant draw were not changed.
+
+Views delivered
+---------------
+
+``make handoff`` writes these to ``build/handoff/`` from the final database that sign-off
+judged, and its check reads them back against a timing run on the routed layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files
+     - Contents
+   * - ``qrd_engine.gds``
+     - the block, with the three SRAM macros as empty cells
+   * - ``qrd_engine.lef``
+     - abstract, signal pins on the south edge in the NoC pin order, VDD and VSS on M9,
+       obstructions on every layer used
+   * - ``qrd_engine_ss.lib``, ``qrd_engine_ff.lib``
+     - timing models at SS and FF, each written alone
+   * - ``qrd_engine.v``
+     - the signed-off netlist, without fillers
+   * - ``qrd_engine_ss.spef``, ``qrd_engine_ff.spef``
+     - parasitics of the routed block (one set of rules serves both corners)
+   * - ``qrd_engine.func.sdc``, ``qrd_engine.shift.sdc``
+     - constraints of the two modes
+
+Figures that involve an SRAM rest on the macros' typical-only models and are estimates.
+The integration notes say how to use the views.
+
+Rebuilding
+----------
+
+Every result rebuilds from the checkout and the installed tools:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Command
+   * - GDS and the final database
+     - ``make final gds``
+   * - hand-off views and their check
+     - ``make handoff``
+   * - pictures
+     - ``make images``
+   * - project checks on the final layout
+     - ``make checks``
+   * - the whole sign-off with the checks
+     - ``make signoff``
+   * - the release verdict
+     - ``signoff run signoff/qrd_engine.toml --release``
+   * - the testbench, the model and unit tests, the flow, equivalence and early sign-off
+     - ``make ci``
+
+The flow runs at 8 threads, and its results repeat exactly at that count. A run of
+``make signoff`` takes about 45 minutes and up to 36 GB.
+
+Known weaknesses
+----------------
+
+* The placement does not follow the plan's spine. The shared units overflow the spine,
+  and lane 0 stands in its north, 80 um from its memories. A plan with a south band was
+  reviewed and tried, and was not adopted (run record Bands floorplan).
+* The throughput margin at four lanes is 3.8% on the mean, and the worst single interval
+  of the workload (22,410 cycles) is over 22,000. The RTL spends about 52 cycles of fixed
+  overhead a step against the model's 37.
+* Every timing figure that involves an SRAM rests on the macros' typical-only models.
+* The worst clock-tree slew is 94 ps at SS on the input of a memory's own clock buffer.
+  The constraints set no clock-path slew limit, and the clock pins behind it read 37 ps.
+* ``m_axis_tdata`` is undefined while ``m_axis_tvalid`` is low, and ``m_axis_tready``
+  reaches the egress registers' enables without a register.
+* The egress queue's head reads past its nine entries for pointer values that are never
+  reached. An assertion holds the pointers in range, and equivalence takes that read as
+  a don't-care.
+* The SS and FF SPEF files hold the same extraction, since the kit has one set of rules.
