@@ -252,9 +252,7 @@ edge after the first one that sees the unit's reset, because before that the
 flops that drive the enables hold whatever the start gave them. Each was seen
 to fire on a real collision after reset in the SRAM unit bench.
 
-Synthesis at eight lanes gives about 116,000 cells before placement. Its
-failing paths are inside the FMA and divider stages. With those units
-replaced by thin registers, the worst paths of the core's own logic are the
-sequencer's reset and decode fan-outs, at about -100 ps before any buffering.
-Timing after placement and the cell count against the sign-off ceiling of
-110,000 are open.
+Synthesis at eight lanes gave 123,833 cells, over the sign-off ceiling of
+110,000, so the block is built at four lanes (84,391 cells). There the worst
+setup paths of the routed block lie in the first stage of the FMA units, at
++28.1 ps at SS in the closing sign-off run.
