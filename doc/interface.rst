@@ -183,7 +183,7 @@ held low for at least 64 cycles of a running ``clk_core``.
 
 * From the fourth rising edge after ``rst_n`` falls until the internal reset
   ends, ``s_axis_tready``, ``m_axis_tvalid``, ``sb_done`` and ``sb_error``
-  are low.
+  are low. From release 1.1 on, ``m_axis_tdata`` is all zeros then too.
 * The internal reset ends at the fourth rising edge after ``rst_n`` rises,
   and the ingress is ready for a header from then on. A beat offered in the first
   cycle after reset is taken as soon as ``s_axis_tready`` rises.
@@ -223,8 +223,11 @@ output             value
                    high only between the transfer of a problem's last data
                    beat and the transfer of its result's last beat.
 ``m_axis_tlast``   Low whenever ``m_axis_tvalid`` is low.
-``m_axis_tdata``   Undefined while ``m_axis_tvalid`` is low, when it can also be
-                   unknown in simulation.
+``m_axis_tdata``   All zeros during reset and whenever ``m_axis_tvalid`` is
+                   low, from release 1.1 on. Release 1.0 leaves it undefined
+                   while ``m_axis_tvalid`` is low, when it can also be unknown
+                   in simulation. Before the first reset it is undefined in
+                   both releases.
 ``sb_done``        Low during reset and in every cycle other than the one
                    after the transfer of a result's last beat.
 ``sb_error``       Low during reset and in every cycle other than the
