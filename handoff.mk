@@ -66,29 +66,37 @@ $(HANDOFF_OUT).func.sdc $(HANDOFF_OUT).shift.sdc: $(HANDOFF_OUT).%.sdc: constrai
 	  HANDOFF_SPEF=$(HANDOFF_OUT)_ss.spef $(PNR_RUN) flow/handoff.tcl,$(HANDOFF_DIR)/$*.log)
 
 # CHECK OF THE VIEWS
-# The views are read back and held to the ports, the pin order, the layers in use and the
-# routed layout's own timing at each corner. Two ports have no arc of their own for a reason.
+# The views are read back and held to the ports, the pin order, the layers in use, the
+# reference pin of the port budgets and the routed layout's own timing at each corner. Two
+# ports have no arc of their own for a reason.
 VIEWS_EXEMPT := "scan_en:setup,hold:the functional mode holds scan_en at 0" \
   "rst_n:hold:the reset is asynchronous and its path has no hold check"
 
+# The kit's sequential cells name the clock pin of each register in the netlist
+REGISTER_LIBS := $(foreach vt,$(sort $(SYNTH_VT) $(PNR_VT)),$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_$(PNR_CORNER)_nldm_220123.lib)
+MODES_SDC := func=$(HANDOFF_OUT).func.sdc shift=$(HANDOFF_OUT).shift.sdc
+
 CHECK_VIEWS = python3 flow/check_views.py --top $(TOP) --pin-order flow/pin_order.txt --def $(HANDOFF_INPUT).def \
-  --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEFS) $(MACRO_LEFS) --views-sdc $(VIEWS_SDC) \
+  --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEFS) $(MACRO_LEFS) --cell-liberty $(REGISTER_LIBS) --views-sdc $(VIEWS_SDC) \
   --load $(VIEWS_LOAD) --tolerance $(VIEWS_TOLERANCE) --exempt $(VIEWS_EXEMPT) \
   --gds $(HANDOFF_OUT).gds --netlist $(HANDOFF_OUT).v --spef $(HANDOFF_OUT)_ss.spef $(HANDOFF_OUT)_ff.spef \
-  --sdc func=$(HANDOFF_OUT).func.sdc shift=$(HANDOFF_OUT).shift.sdc \
   --timing ss=$(HANDOFF_DIR)/timing_ss.rpt ff=$(HANDOFF_DIR)/timing_ff.rpt
 
 handoff-check: $(HANDOFF_VIEWS) $(VIEWS_TIMING)
-	$(CHECK_VIEWS) --lef $(HANDOFF_OUT).lef --liberty ss=$(HANDOFF_OUT)_ss.lib ff=$(HANDOFF_OUT)_ff.lib \
+	$(CHECK_VIEWS) --lef $(HANDOFF_OUT).lef --liberty ss=$(HANDOFF_OUT)_ss.lib ff=$(HANDOFF_OUT)_ff.lib --sdc $(MODES_SDC) \
 	  --report $(HANDOFF_DIR)/check.rpt
 
 # Each damaged copy must fail: a pin taken out of the abstract, a pin moved to the north
-# edge, two pins swapped, and one input's setup arc at SS moved by 10 ps
+# edge, two pins swapped, one input's setup arc at SS moved by 10 ps, and the functional
+# port budgets referenced to a panel memory's clock pin
 BAD_DIR := $(HANDOFF_DIR)/bad
 
 handoff-check-bad: $(HANDOFF_VIEWS) $(VIEWS_TIMING)
-	python3 flow/damage_views.py --lef $(HANDOFF_OUT).lef --liberty $(HANDOFF_OUT)_ss.lib --out $(BAD_DIR)
-	! $(CHECK_VIEWS) --lef $(BAD_DIR)/missing_pin.lef --liberty ss=$(HANDOFF_OUT)_ss.lib ff=$(HANDOFF_OUT)_ff.lib
-	! $(CHECK_VIEWS) --lef $(BAD_DIR)/moved_pin.lef --liberty ss=$(HANDOFF_OUT)_ss.lib ff=$(HANDOFF_OUT)_ff.lib
-	! $(CHECK_VIEWS) --lef $(BAD_DIR)/swapped_pins.lef --liberty ss=$(HANDOFF_OUT)_ss.lib ff=$(HANDOFF_OUT)_ff.lib
-	! $(CHECK_VIEWS) --lef $(HANDOFF_OUT).lef --liberty ss=$(BAD_DIR)/shifted_arc.lib ff=$(HANDOFF_OUT)_ff.lib
+	python3 flow/damage_views.py --lef $(HANDOFF_OUT).lef --liberty $(HANDOFF_OUT)_ss.lib --sdc $(HANDOFF_OUT).func.sdc \
+	  --out $(BAD_DIR)
+	! $(CHECK_VIEWS) --lef $(BAD_DIR)/missing_pin.lef --liberty ss=$(HANDOFF_OUT)_ss.lib ff=$(HANDOFF_OUT)_ff.lib --sdc $(MODES_SDC)
+	! $(CHECK_VIEWS) --lef $(BAD_DIR)/moved_pin.lef --liberty ss=$(HANDOFF_OUT)_ss.lib ff=$(HANDOFF_OUT)_ff.lib --sdc $(MODES_SDC)
+	! $(CHECK_VIEWS) --lef $(BAD_DIR)/swapped_pins.lef --liberty ss=$(HANDOFF_OUT)_ss.lib ff=$(HANDOFF_OUT)_ff.lib --sdc $(MODES_SDC)
+	! $(CHECK_VIEWS) --lef $(HANDOFF_OUT).lef --liberty ss=$(BAD_DIR)/shifted_arc.lib ff=$(HANDOFF_OUT)_ff.lib --sdc $(MODES_SDC)
+	! $(CHECK_VIEWS) --lef $(HANDOFF_OUT).lef --liberty ss=$(HANDOFF_OUT)_ss.lib ff=$(HANDOFF_OUT)_ff.lib \
+	  --sdc func=$(BAD_DIR)/memory_reference.sdc shift=$(HANDOFF_OUT).shift.sdc

@@ -189,6 +189,21 @@ def liberty_arcs(pin, templates, load):
     return arcs
 
 
+def register_clocks(paths):
+    """Each sequential cell of the kit with the pin that clocks it."""
+    clocks = {}
+    for path in paths:
+        for cell in read_liberty(path).children("cell"):
+            for state in cell.children("ff") + cell.children("latch"):
+                pin = state.attributes.get("clocked_on", state.attributes.get("enable", ""))
+                if not re.fullmatch(r"!?\w+", pin):
+                    raise Unparsed(f"{path}: cell {cell.args[0]} is clocked by '{pin}'")
+                clocks[cell.args[0]] = pin.lstrip("!")
+    if not clocks:
+        raise Unparsed(f"no register in {' '.join(paths)}")
+    return clocks
+
+
 # LEF AND DEF
 
 def read_tech_lef(path):
@@ -342,8 +357,10 @@ def overlap(first, second):
 
 # NETLIST, CONSTRAINTS AND TIMING
 
-def read_netlist_ports(path, top):
+def read_netlist(path, top):
+    """Ports of the top and the master of each instance."""
     ports = {}
+    masters = {}
     inside = False
     with open(path) as file:
         for line in file:
@@ -353,6 +370,7 @@ def read_netlist_ports(path, top):
                 break
             elif inside:
                 match = re.match(r"\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", line)
+                instance = re.match(r"\s*(\w+)\s+(\\\S+|\w+)\s*\(", line)
                 if match:
                     direction, high, low, name = match.groups()
                     if high is None:
@@ -360,9 +378,11 @@ def read_netlist_ports(path, top):
                     else:
                         for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
                             ports[f"{name}[{bit}]"] = direction
-    if not ports:
-        raise Unparsed(f"{path}: no ports of module {top}")
-    return ports
+                elif instance:
+                    masters[instance[2].lstrip("\\")] = instance[1]
+    if not ports or not masters:
+        raise Unparsed(f"{path}: no ports or instances of module {top}")
+    return ports, masters
 
 
 SDC_COMMANDS = {
@@ -374,9 +394,10 @@ SDC_COMMANDS = {
 
 
 def read_sdc(path):
-    """Ports that each command names."""
+    """Ports that each command names, and the reference pin of each port delay."""
     text = Path(path).read_text().replace("\\\n", " ")
     named = {}
+    references = []
     for number, line in enumerate(text.splitlines(), 1):
         line = line.strip()
         if not line or line.startswith("#"):
@@ -389,7 +410,10 @@ def read_sdc(path):
                 named.setdefault(command, set()).add(port)
         for every in re.findall(r"\[all_(inputs|outputs)\]", line):
             named.setdefault(command, set()).add(every)
-    return named
+        if command in ("set_input_delay", "set_output_delay"):
+            reference = re.search(r"-reference_pin \[get_pins (?:\{([^}]*)\}|([^\s\]]+))\]", line)
+            references.append(reference and (reference[1] or reference[2]).replace("\\", ""))
+    return named, references
 
 
 def read_timing(path):
@@ -580,6 +604,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--cell-lef", nargs="+", required=True)
+    parser.add_argument("--cell-liberty", nargs="+", required=True)
     parser.add_argument("--views-sdc", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--liberty", nargs=2, required=True, metavar="CORNER=FILE")
@@ -615,7 +640,7 @@ def run(report, arguments):
         report.say(f"exempt: {port} has no {' or '.join(sorted(exempt[port]))} arc, because {reason}")
 
     # netlist
-    directions = read_netlist_ports(arguments.netlist, arguments.top)
+    directions, instances = read_netlist(arguments.netlist, arguments.top)
     check_ports(report, "netlist", directions, order)
     directions = {port: directions.get(port) for port in order}
 
@@ -631,9 +656,10 @@ def run(report, arguments):
     check_abstract(report, arguments, order, directions, used, tech_layers, die)
 
     # constraints
+    clocks = register_clocks(arguments.cell_liberty)
     modes = dict(entry.split("=", 1) for entry in arguments.sdc)
     for mode, path in modes.items():
-        named = read_sdc(path)
+        named, references = read_sdc(path)
         for ports in named.values():
             for every in {"inputs", "outputs"} & ports:
                 ports.remove(every)
@@ -652,6 +678,20 @@ def run(report, arguments):
                              | named.get("set_max_delay", set()), f"SDC {mode}: input {port} is not constrained")
             else:
                 report.check(port in named.get("set_output_delay", set()), f"SDC {mode}: output {port} has no delay")
+
+        # A port delay counts from the clock's arrival at its reference pin, and sign-off takes that
+        # pin on a register rather than a memory, whose clock arrives well after the registers'.
+        report.check(None not in references,
+                     f"SDC {mode}: {references.count(None)} of {len(references)} port delays without a reference pin")
+        for pin in sorted(set(references) - {None}):
+            instance, _, name = pin.rpartition("/")
+            master = instances.get(instance)
+            if not report.check(master is not None, f"SDC {mode}: reference pin {pin} is not in the netlist"):
+                continue
+            if not report.check(classes.get(master) != "BLOCK", f"SDC {mode}: reference pin {pin} is on the macro {master}"):
+                continue
+            report.check(clocks.get(master) == name, f"SDC {mode}: reference pin {pin} is not the clock pin of a register")
+            report.say(f"SDC {mode}: {references.count(pin)} port delays against {pin} ({master})")
 
     # parasitics
     for path in arguments.spef:

@@ -17,6 +17,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
     parser.add_argument("--liberty", required=True)
+    parser.add_argument("--sdc", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     out = Path(arguments.out)
@@ -49,6 +50,14 @@ def main():
     body = re.sub(r"values\((.*?)\);", lambda m: "values(" + re.sub(
         r"-?\d+(?:\.\d+)?", lambda n: f"{float(n[0]) + 10:g}", m[1]) + ");", liberty[start:end], flags=re.S)
     (out / "shifted_arc.lib").write_text(liberty[:start] + body + liberty[end:])
+
+    # PORT BUDGETS AGAINST A MEMORY'S CLOCK PIN
+    sdc = Path(arguments.sdc).read_text()
+    moved, count = re.subn(r"-reference_pin \[get_pins \{[^}]*\}\]",
+                           "-reference_pin [get_pins {g_lane[2].u_lane.g_bank[0].u_panel.u_macro/clk}]", sdc)
+    if not count:
+        sys.exit("no port delay with a reference pin in the constraints")
+    (out / "memory_reference.sdc").write_text(moved)
 
 
 if __name__ == "__main__":

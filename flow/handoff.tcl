@@ -1,8 +1,52 @@
 source $::env(FLOW_DIR)/load.tcl
 read_db $::env(HANDOFF_FINAL).odb
-set ::clock_tree_built 1
+
+# PORT BUDGETS
+# In this timer the helper that the constraints source ranks the memories' clock pins with the
+# registers', and it took a panel memory's as the reference of every port budget. The constraints
+# are therefore read as before the tree, so that each budget names the clock alone, and every
+# budget is set again below against the pin that sign-off takes.
+set budgets {}
+proc keep_budget {command operation} {
+  lappend ::budgets $command
+}
+foreach command {set_input_delay set_output_delay} {
+  trace add execution $command enter keep_budget
+}
+set ::clock_tree_built 0
 read_sdc $::env(HANDOFF_SDC)
+foreach command {set_input_delay set_output_delay} {
+  trace remove execution $command enter keep_budget
+}
+set_propagated_clock [all_clocks]
 read_spef $::env(HANDOFF_SPEF)
+
+# Sign-off takes the register clock pin whose arrival, midway between early and late, lies
+# nearest the registers' mean at the corner of its session. The memories are left out, and a tie
+# goes to the first name.
+set macros {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master isBlock]} { dict set macros [$master getName] 1 }
+  }
+}
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  if {[dict exists $macros [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  dict set arrivals $pin [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+}
+if {![dict size $arrivals] || ![llength $budgets]} {
+  error "hand-off: [dict size $arrivals] register clock pins and [llength $budgets] port budgets"
+}
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+set ranked [lmap {pin arrival} $arrivals { list [expr {abs($arrival - $mean)}] [get_full_name $pin] $pin }]
+lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset name reference
+puts [format "reference: %s at %.3f ps, mean of %d register clock pins %.3f ps" \
+  $name [dict get $arrivals $reference] [dict size $arrivals] $mean]
+
+foreach budget $budgets {
+  uplevel #0 [linsert $budget 1 -reference_pin $reference]
+}
 
 set view $::env(HANDOFF_VIEW)
 set out $::env(HANDOFF_DIR)/$::env(TOP)
