@@ -87,7 +87,7 @@ if {$valid_inverter eq "" || ![string match INV* [[$valid_inverter getMaster] ge
 }
 set inverted_net [[$valid_inverter findITerm A] getNet]
 set root [odb::dbInst_create $block [$db findMaster $::env(ECO_VALID_ROOT)] eco_tvalid_root]
-set root_net [odb::dbNet_create $block eco_tvalid_root]
+set root_net [odb::dbNet_create $block eco_tvalid]
 [$root findITerm A] connect $inverted_net
 [$root findITerm Y] connect $root_net
 lappend touched $inverted_net $root_net
