@@ -48,8 +48,8 @@ $(HANDOFF_OUT)_$(1).lib: $(HANDOFF_INPUT).odb $(HANDOFF_OUT)_$(1).spef $(VIEWS_S
 	$$(call run_logged,$$(HANDOFF_ENV) PNR_CORNER=$(2) HANDOFF_VIEW=$(1) HANDOFF_SDC=$(VIEWS_SDC) \
 	  HANDOFF_SPEF=$(HANDOFF_OUT)_$(1).spef $$(PNR_RUN) flow/handoff.tcl,$(HANDOFF_DIR)/$(1).log)
 
-$(HANDOFF_DIR)/timing_$(1).rpt: $(HANDOFF_INPUT).odb $(HANDOFF_OUT)_$(1).spef $(VIEWS_SDC) flow/views_timing.tcl
-	$$(call run_logged,$$(HANDOFF_ENV) PNR_CORNER=$(2) VIEWS_SDC=$(VIEWS_SDC) VIEWS_LOAD=$(VIEWS_LOAD) \
+$(HANDOFF_DIR)/timing_$(1).rpt: $(HANDOFF_INPUT).odb $(HANDOFF_OUT)_$(1).spef $(VIEWS_SDC) $(HANDOFF_OUT).func.sdc flow/views_timing.tcl
+	$$(call run_logged,$$(HANDOFF_ENV) PNR_CORNER=$(2) VIEWS_SDC=$(VIEWS_SDC) VIEWS_LOAD=$(VIEWS_LOAD) VIEWS_REFERENCE_SDC=$(HANDOFF_OUT).func.sdc \
 	  HANDOFF_SPEF=$(HANDOFF_OUT)_$(1).spef VIEWS_REPORT=$$@ $$(PNR_RUN) flow/views_timing.tcl,$(HANDOFF_DIR)/timing_$(1).log)
 endef
 

@@ -424,6 +424,8 @@ def read_timing(path):
         value = r"(-?[0-9.]+|none)"
         if re.fullmatch(r"period [0-9.]+", line):
             period = float(words[1])
+        elif re.fullmatch(r"reference \S+ arrival -?[0-9.]+ mean -?[0-9.]+", line):
+            figures["reference"] = (words[1], float(words[3]), float(words[5]))
         elif re.fullmatch(rf"margin (setup|hold) {value}", line):
             figures[("margin", words[1])] = None if words[2] == "none" else float(words[2])
         elif re.fullmatch(rf"input \S+ (rise|fall) setup {value} hold {value}", line):
@@ -438,6 +440,8 @@ def read_timing(path):
             raise Unparsed(f"{path}:{number}: {line}")
     if period is None:
         raise Unparsed(f"{path}: no period")
+    if "reference" not in figures:
+        raise Unparsed(f"{path}: no reference pin")
     return figures
 
 
@@ -719,6 +723,9 @@ def run(report, arguments):
             report.say(f"{corner}: insertion delay in the view, rise/fall at an ideal clock: "
                        f"min {tree['min_clock_tree_path']['rise']:.1f}/{tree['min_clock_tree_path']['fall']:.1f} ps, "
                        f"max {tree['max_clock_tree_path']['rise']:.1f}/{tree['max_clock_tree_path']['fall']:.1f} ps")
+        name, arrival, mean = timing["reference"]
+        report.say(f"{corner}: reference pin {name} at {arrival:.1f} ps, "
+                   f"{arrival - mean:+.1f} ps from the registers' mean of {mean:.1f} ps")
         report.say(f"{corner}: register paths in the layout, worst setup slack "
                    f"{timing[('margin', 'setup')]} ps, worst hold slack {timing[('margin', 'hold')]} ps")
         compare(report, corner, arcs, timing, derates, order, arguments.tolerance)

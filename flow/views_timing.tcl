@@ -13,6 +13,33 @@ set clock [get_clocks clk_core]
 set period [get_property $clock period]
 puts $report "period $period"
 
+# REFERENCE OF THE PORT BUDGETS
+# The functional SDC names one register clock pin as the reference of every budget. Its
+# arrival at this corner, midway between early and late, is given against the mean of the
+# registers' own, the memories left out.
+set sdc [open $::env(VIEWS_REFERENCE_SDC)]
+set references [lsort -unique [regexp -all -inline -- {-reference_pin \[get_pins \{[^\}]+\}\]} [read $sdc]]]
+close $sdc
+if {[llength $references] != 1} {
+  error "views timing: [llength $references] different reference pins in $::env(VIEWS_REFERENCE_SDC)"
+}
+regexp {\{([^\}]+)\}} [lindex $references 0] match reference
+set macros {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master isBlock]} { dict set macros [$master getName] 1 }
+  }
+}
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  if {[dict exists $macros [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  lappend arrivals [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set pin [get_pins $reference]
+set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+puts $report [format "reference %s arrival %.3f mean %.3f" $reference $arrival $mean]
+
 # Required, actual and slack of the worst path that report_checks gives, or nothing
 proc worst {args} {
   with_output_to_variable text [list report_checks {*}$args -format end -group_path_count 1 -digits 3]
