@@ -44,6 +44,10 @@ Stages
      - ``make eco``
      - Repairs hold at FF once more on the extracted routes and routes the changed nets
        again (see Hold ECO below).
+   * - release 1.1 ECO
+     - ``make eco-final``
+     - Gates the egress data with the valid register on the routed 1.0 database, then fills
+       and finishes it as the final stage does (see Release 1.1 ECO below).
    * - ``final``
      - ``make final``
      - Fills every row, writes the final DEF, database and netlist, extracts parasitics and
@@ -134,10 +138,63 @@ whole skew between two leaf buffers. The resizer's own hold repair is not used h
 with extracted and estimated nets side by side it buffered far more endpoints than needed.
 ``make hold-report`` lists the worst endpoints of each mode by class.
 
+Release 1.1 ECO
+---------------
+
+Release 1.1 holds ``m_axis_tdata`` at zero outside a transfer (interface specification,
+section Outputs outside a transfer). The change is made as an ECO on the routed 1.0
+database, so the 1.0 sources and scripts stay as they were and still rebuild the 1.0
+layout. The rules are in ``eco.mk`` and build under ``build/eco/``.
+
+* ``make eco-src`` copies ``rtl/`` and ``tb/`` to ``build/eco/src/`` and applies
+  ``eco/rtl.patch`` and ``eco/tb.patch``. ``eco/design.json`` describes the patched design.
+* ``make eco-synth`` synthesizes the patched RTL with the 1.0 synthesis script. Sign-off
+  compares the ECO netlist with this one, and the equivalence proof reads its stages.
+* ``make eco-route`` runs ``flow/eco_egress.tcl`` on ``build/flow/eco/``, the 1.0 database
+  after its hold ECO and before fill, and ``make eco-final`` runs the 1.0 final stage on the
+  result, so fill is laid afresh and no start cell is removed.
+* ``make eco-gds``, ``eco-results``, ``eco-equivalence``, ``eco-handoff`` and ``eco-checks``
+  do for the ECO layout what the plain targets do for the 1.0 layout.
+
+The RTL gates the egress data registers with the valid register at the top level,
+``m_axis_tdata = egress_data & {128{m_axis_tvalid}}``. The registers keep their 1.0 names, so
+the new logic is only combinational. In the layout it goes between the net that reaches each
+data port's buffer and that buffer, where the data registers already sit within a few
+microns of the pin field. Gating the registers' inputs instead would have touched the
+enable and queue logic of all 128 registers and added a reset to each.
+
+We planned the ECO as follows, before its first run.
+
+* Cells. One ``AND2x2_ASAP7_75t_R`` for each of the 128 bits, placed at its port buffer, an
+  ``INVx3_ASAP7_75t_R`` at the valid register and eight ``BUFx4_ASAP7_75t_R`` group buffers,
+  137 cells in all. RVT is enough, since the path has a large margin.
+* Valid fanout. The valid register has only an inverted output, which already drives the
+  inverter in front of the ``m_axis_tvalid`` port buffer and the register's internal loads.
+  The new inverter takes that output, so the internal loads see one new pin and the shared
+  inverter's slow edge stays off the new path. It stands at the register, which is about
+  45 um west of the pin field, so the long wire hangs on the inverter. The gates are sorted
+  by x and split into eight groups of 16, each with a buffer at its centre (about 1 fF of
+  gate input and a few microns of wire a group).
+* Output path. From the valid register's clock pin at SS: clock to output about 120 ps, the
+  inverter about 60, a group buffer about 90, the gate about 45 and the port buffer about
+  40, about 360 ps against the 472 ps that the 410 ps budget and the 27 ps of uncertainty
+  leave. The data bits' own path gains only the gate, about 45 ps.
+* Nets. The 128 data nets that lose their port buffer, the 128 gate outputs, the valid
+  register's output, the inverter's net and the eight group nets, 266 in all, lose their
+  wires and are routed again incrementally. The detailed router can also move a few wires
+  beside them.
+
+Every start cell is locked during legalisation and placed again after it, so only the new
+cells move, to the nearest free sites. The port buffers are don't-touch, which the script
+lifts only while it moves a buffer's input. Sign-off's configuration for the ECO,
+``signoff/qrd_engine_eco.toml``, holds the ECO layout to its start (ports, pins, pin order,
+outline, clock tree and placement) and bounds the cells added, moved and removed and the
+nets rerouted. The run record gives the figures of the run.
+
 Settings by stage
 -----------------
 
-All settings are in ``flow/config.mk``.
+All settings are in ``flow/config.mk``, except those of the release 1.1 ECO.
 
 .. list-table::
    :header-rows: 1
@@ -169,6 +226,9 @@ All settings are in ``flow/config.mk``.
    * - hold ECO
      - ``ECO_HOLD_MARGIN``, ``ECO_HOLD_BUFFER``, ``ECO_HOLD_ROUNDS``
      - 12 ps, ``BUFx2_ASAP7_75t_R``, 6
+   * - release 1.1 ECO (``eco.mk``)
+     - ``ECO_GATE``, ``ECO_VALID_ROOT``, ``ECO_VALID_BUFFER``, ``ECO_VALID_GROUPS``
+     - ``AND2x2_ASAP7_75t_R``, ``INVx3_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R``, 8
 
 ``LANES`` must equal the RTL's ``LANES`` parameter. The floorplan stage reads the lane and
 bank of every panel memory in the netlist and stops when they do not match the setting.
@@ -193,7 +253,13 @@ from the one that built it. ``make final gds`` must have run first.
   minimum spacing around every pin on it. It adds a supply pin on the top supply layer
   where the writer leaves one out.
 * The SDC of each mode is written in a session of its own, with the port budgets resolved
-  against the layout's clock arrival. The writer drops the driving cells, so the mode's own
+  against the layout's clock arrival. Sign-off takes as the reference the register clock pin
+  whose arrival, midway between early and late, lies nearest the registers' mean at SS,
+  with the memories left out. The helper that our constraints source ranks the memories'
+  clock pins too in the router's timer, and in release 1.0 it chose a panel memory's pin.
+  The session therefore reads the constraints with ideal clocks, keeps each port budget,
+  finds the register pin as sign-off does on the extracted layout, and sets every budget
+  again against it. The writer drops the driving cells, so the mode's own
   ``set_driving_cell`` lines are appended.
 * The kit has one set of extraction rules, so the final stage's one SPEF is handed over as
   the SPEF of both corners.
@@ -208,5 +274,8 @@ at an ideal transition and at the load plus the output pin's own capacitance, as
 does, and applies the constraints' 5% cell derate to the clock-to-output arcs, which the
 writer leaves without derates while it folds them into the setup and hold arcs. A port
 whose arc lies more than 5 ps from the layout fails, and so does a view, section or line
-that cannot be read. ``make handoff-check-bad`` runs the check on four damaged copies and
-fails unless the check fails on each. The whole hand-off takes about a minute.
+that cannot be read. Each port budget of either SDC must name a register clock pin of the
+netlist as its reference, never a macro pin. ``make handoff-check-bad`` runs the check on
+five damaged copies (a pin left out of the abstract, a pin moved north, two pins swapped, an
+input's setup arc moved by 10 ps, and the budgets referenced to a panel memory's clock pin)
+and fails unless the check fails on each. The whole hand-off takes about a minute.

@@ -446,3 +446,42 @@ Three earlier survivors are caught by cases that stay in the bench:
      - For ``n`` mod 4 = 3 the ingress checks all four words of a row's
        last beat for non-finite values.
      - ``test=errors``: NaN in the unused word with ``n = 7``.
+
+Release 1.1
+-----------
+
+Release 1.1 holds ``m_axis_tdata`` at zero outside a transfer. The bench and
+the RTL are frozen at release 1.0, so the bench's change is a patch,
+``eco/tb.patch``, which ``make eco-src`` applies to a copy beside the
+patched RTL. In every cycle in which ``m_axis_tvalid`` is low, from the
+edge at which the first reset reaches the outputs on, the patched bench
+requires ``m_axis_tdata`` to be all zeros, and fails the run otherwise. The
+check stands ahead of the bench's reset window, so it also covers the four
+edges after a later ``rst_n`` falls and every reset in mid-packet. It
+reports the first cycle of each stretch of bad cycles. The runs are the same
+twelve, as ``eco/design.json`` lists them.
+
+``make eco-bench`` runs the patched bench on the patched RTL in Verilator,
+and every run must pass. ``make eco-bench-bad`` runs it on the 1.0 RTL, and
+every run must fail on the new check and on nothing else:
+
+==========================  ==========================  ===================
+RTL                         result                      first failure
+==========================  ==========================  ===================
+patched (release 1.1)       12 of 12 pass, 10.1 s       none
+1.0                         12 of 12 fail, idle data    cycle 309 to 133,938
+==========================  ==========================  ===================
+
+Every run of the 1.0 RTL fails, because every run sends results, and 1.0
+leaves the last beat on the data port after it is taken and drops
+``m_axis_tvalid`` between beats when its queue runs dry. The twelve runs
+also pass in the simulator in four states on the patched RTL. Before the
+first reset the outputs are unknown and the check does not look at them.
+
+The patch adds no control logic, so sign-off's mutant draw on the patched
+design is the one above. It caught 29 of 30 and 13 of 20, with the same
+survivors, and the control item stays open for both configurations.
+
+The bench does not look inside the block, so it cannot tell a gate of the
+ECO from the logic that the patched RTL describes. The equivalence proof of
+the ECO netlist against the patched RTL covers that.
