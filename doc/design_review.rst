@@ -264,3 +264,71 @@ requirements, by a reviewer who had no part in it, before the flow ran on it.
      - check fails on the fenced trial; on the bands placement every port
        register is within 17.3 um, and the median rule still fails (162.4 um)
 
+
+Review of the release 1.1 ECO
+-----------------------------
+
+Release 1.1 breaks the plan's rule that every port is registered at the
+boundary, since ``m_axis_tdata`` now passes an AND gate after its register.
+The ECO's plan, patches, script and sign-off configuration were read against
+the requirements by a reviewer who had no part in them, with a development
+run of the ECO and sign-off runs of single checks on its layout. No
+functional or timing fault was found. The rows are the faults that were
+shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - EC-1
+     - The pending list named only ``qrd_engine`` for the control mutants,
+       so the ECO configuration's 13 of 20 failed its run instead of
+       leaving it open.
+     - major
+     - A pending row of its own for ``qrd_engine_eco``.
+     - sign-off of ``qrd_engine_eco`` (SIGNOFF OPEN)
+   * - EC-2
+     - The interface specification, the stream note and the plan's sizes
+       still said that every port is registered, and the plan's output
+       budget counted from the port register alone.
+     - minor
+     - Each states the gate after the data registers from release 1.1 on.
+     - documents
+   * - EC-3
+     - The patch's comment and the verification plan said that the data
+       registers keep their last beat. They load the queue's stale head in
+       every cycle while ``m_axis_tvalid`` is low, for example a result
+       header, which is never a last beat (1.0 bench, run ``errors``,
+       cycle 795).
+     - minor
+     - Both reworded.
+     - ``make eco-bench-bad``
+   * - EC-4
+     - The frozen table's reason said that only the touched nets' wires
+       differ, while the detailed router also moved two untouched wires
+       (268 nets against 266).
+     - minor
+     - The reason names them, and the bound on rerouted nets allows 5%.
+     - sign-off's frozen check and goals
+   * - EC-5
+     - The ECO script read the constraints before the extraction, so the
+       budgets' reference pin was chosen on unrouted wires, and its
+       ``m_axis_tdata`` slack (93.5 ps) lay 33 ps below sign-off's
+       (126.5 ps).
+     - minor
+     - The constraints are read again after each extraction, and the flow
+       note gives both figures.
+     - run record Release 1.1 ECO
+   * - EC-6
+     - At an edge where ``m_axis_tvalid`` falls, a data pin can show the
+       stale head for a few hundred picoseconds before the gate closes.
+       The bench, the equivalence proof and sign-off do not judge glitches.
+     - minor
+     - None needed inside the cycle. The integration notes tell the
+       router's owner to sample the data only at the clock edge.
+     - static timing of the egress budget

@@ -173,12 +173,14 @@ We planned the ECO as follows, before its first run.
   The new inverter takes that output, so the internal loads see one new pin and the shared
   inverter's slow edge stays off the new path. It stands at the register, which is about
   45 um west of the pin field, so the long wire hangs on the inverter. The gates are sorted
-  by x and split into eight groups of 16, each with a buffer at its centre (about 1 fF of
-  gate input and a few microns of wire a group).
+  by x and split into eight groups of 16, each with a buffer at its centre, which drives
+  about 7 fF of gate input and a few microns of wire.
 * Output path. From the valid register's clock pin at SS: clock to output about 120 ps, the
   inverter about 60, a group buffer about 90, the gate about 45 and the port buffer about
   40, about 360 ps against the 472 ps that the 410 ps budget and the 27 ps of uncertainty
-  leave. The data bits' own path gains only the gate, about 45 ps.
+  leave, counted from the reference pin of the budgets. The valid register's own clock
+  arrival against that pin takes or gives a few picoseconds more. The data bits' own path
+  gains only the gate, about 45 ps.
 * Nets. The 128 data nets that lose their port buffer, the 128 gate outputs, the valid
   register's output, the inverter's net and the eight group nets, 266 in all, lose their
   wires and are routed again incrementally. The detailed router can also move a few wires

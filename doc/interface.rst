@@ -30,7 +30,10 @@ port               dir  width  function
 ``scan_out``       out  16     scan chain outputs
 =================  ===  =====  ===========================================
 
-Every input and output is registered at the boundary. A beat is transferred
+Every input and output is registered at the boundary. From release 1.1 on,
+``m_axis_tdata`` passes one AND gate with the ``m_axis_tvalid`` register
+after its own register, and it is zero when ``m_axis_tvalid`` is low. A
+beat is transferred
 in a cycle in which both ``tvalid`` and ``tready`` are high at the rising
 edge of ``clk_core``. ``m_axis_tvalid``, ``m_axis_tdata`` and
 ``m_axis_tlast`` never change while ``m_axis_tvalid`` is high and

@@ -195,7 +195,8 @@ Sizes and margins
   uncertainty leaves 472 ps, less the 5% derate, for the pin to its port
   register.
 * Output ports: the same 472 ps from the port register's clock to the pin.
-  The sideband's 450 ps leaves 432 ps.
+  The sideband's 450 ps leaves 432 ps. From release 1.1 on, the egress data
+  spend part of it on the valid signal's fanout and an AND gate.
 * Broadcast: the farthest lane register is about 200 um from the spine, so
   v, the update scale, the pivot select and the stall are registered in the
   spine and again in each lane.

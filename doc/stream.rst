@@ -13,7 +13,9 @@ Port registers
 --------------
 
 Every port is a flop. The ingress inputs are captured every cycle without an
-enable, so the register next to the pin has no logic in front of it.
+enable, so the register next to the pin has no logic in front of it. From
+release 1.1 on, the data registers of the egress reach their pins through an
+AND gate with the valid register, at the top level.
 
 ==================================  =======================================
 register                            contents
@@ -22,7 +24,8 @@ register                            contents
 ``in_valid``                        ``s_axis_tvalid``
 ``ready_seen``                      ``s_axis_tready`` as the source saw it
 ``s_axis_tready``                   predicted ready (see the throttle)
-``m_axis_tdata/tvalid/tlast``       head of the beat queue
+``m_axis_tdata/tvalid/tlast``       head of the beat queue (the data gated
+                                    with valid from release 1.1 on)
 ``sb_done``                         last beat of a result transferred
 ``sb_error``                        one pulse per dropped packet
 ==================================  =======================================

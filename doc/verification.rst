@@ -472,9 +472,10 @@ patched (release 1.1)       12 of 12 pass, 10.1 s       none
 1.0                         12 of 12 fail, idle data    cycle 309 to 133,938
 ==========================  ==========================  ===================
 
-Every run of the 1.0 RTL fails, because every run sends results, and 1.0
-leaves the last beat on the data port after it is taken and drops
-``m_axis_tvalid`` between beats when its queue runs dry. The twelve runs
+Every run of the 1.0 RTL fails, because every run sends results. While
+``m_axis_tvalid`` is low, 1.0 loads the data register with the egress
+queue's stale head in every cycle, which may be any earlier beat, and the
+valid bit also falls between beats when the queue runs dry. The twelve runs
 also pass in the simulator in four states on the patched RTL. Before the
 first reset the outputs are unknown and the check does not look at them.
 

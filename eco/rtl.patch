@@ -21,8 +21,8 @@
      .unload_data       (unload_data)
    );
  
-+  // The egress data registers keep their last beat after it is taken, so the port is gated
-+  // with the valid register and reads zero in every cycle in which no beat is offered.
++  // While no beat is offered the egress data registers take the queue's stale head, so the
++  // port is gated with the valid register and reads zero in every such cycle.
 +  assign m_axis_tdata = egress_data & {128{m_axis_tvalid}};
 +
    // SEQUENCER

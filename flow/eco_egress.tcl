@@ -11,11 +11,14 @@ set reports [stage_dir eco]
 file mkdir $reports
 
 # START
-# The start is the routed 1.0 database after its hold repair and before fill
+# The start is the routed 1.0 database after its hold repair and before fill. The constraints
+# are read again after each extraction, so that the port budgets' reference pin is chosen on
+# the extracted wires.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $reports/before.spef
 read_spef -corner slow $reports/before.spef
 read_spef -corner fast $reports/before.spef
+read_sdc $::env(SDC_FUNC)
 report_checks -path_delay max -corner slow -to [get_ports m_axis_tdata*] -format end -group_path_count 5 -endpoint_path_count 1 > $reports/egress_before.rpt
 puts "before: setup [format %.1f [worst_slack -max -corner slow]] ps, hold [format %.1f [worst_slack -min -corner fast]] ps"
 set start_cells [llength [$block getInsts]]
@@ -71,8 +74,8 @@ for {set bit 0} {$bit < 128} {incr bit} {
 # VALID FANOUT
 # The valid register has only an inverted output, which drives the inverter in front of its
 # port buffer and the register's internal loads. The gates' valid signal is taken from that
-# inverted output through an inverter of their own, so the internal loads see no new pin and
-# the slow edge of the shared inverter stays off the gates' path. The gates are split by x
+# inverted output through an inverter of their own, so the output gains one pin and the slow
+# edge of the shared inverter stays off the gates' path. The gates are split by x
 # into groups, each driven by a buffer at the group's centre.
 set valid_buffer [port_buffer m_axis_tvalid]
 set valid_net [[$valid_buffer findITerm A] getNet]
@@ -174,6 +177,7 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $reports/after.spef
 read_spef -corner slow $reports/after.spef
 read_spef -corner fast $reports/after.spef
+read_sdc $::env(SDC_FUNC)
 report_checks -path_delay max -corner slow -to [get_ports m_axis_tdata*] -format end -group_path_count 5 -endpoint_path_count 1 > $reports/egress_after.rpt
 report_checks -path_delay max -corner slow -to [get_ports m_axis_tdata*] -format full_clock_expanded -fields {fanout cap slew} >> $reports/egress_after.rpt
 report_checks -path_delay min -corner fast -to [get_ports m_axis_tdata*] -format full_clock_expanded >> $reports/egress_after.rpt

@@ -15,7 +15,7 @@ gds = "$eco/final/qrd_engine.gds"
 [frozen]
 start = "$base/eco/qrd_engine.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "release 1.1 adds the egress data gates and the valid fanout to the routed 1.0 database after its hold repair; every start cell stays where it was, and only the touched nets' wires and the fill, laid afresh on the ECO layout, differ from the start"
+reason = "release 1.1 adds the egress data gates and the valid fanout to the routed 1.0 database after its hold repair; every start cell stays where it was; the touched nets' wires, a few neighbouring wires that the detailed router moves, and the fill, laid afresh on the ECO layout, differ from the start"
 
 [[mode]]
 name = "func"
