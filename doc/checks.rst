@@ -137,9 +137,12 @@ Turnaround
 Last run
 --------
 
-``make signoff`` ran the checks on the final layout of commit c4191e7 (84,391
-synthesized cells at four lanes, the closing sign-off run), and all seven
-passed in about 20 minutes.
+``make signoff`` ran the checks on the release 1.1 ECO layout of commit
+ec01792 (``make eco-checks``, 84,391 synthesized cells at four lanes and the
+ECO's 137), and all seven passed in about 20 minutes. The utilization check
+reads the placed DEF of the 1.0 layout, which the ECO does not change, and
+the turnaround check simulates the 1.0 RTL, whose core the patch does not
+touch.
 The "last result" column above still gives the figures of the first run,
 on a development copy of the routed design with 90,345 cells. The final
 figures are:
@@ -149,7 +152,7 @@ check           result                                       limit
 ==============  ===========================================  ======
 scan_shift      16 of 16 chains shift                        16
 reset_x         no unknown control output after reset        0
-clock_tree      47.2 ps skew, 276.7 ps insertion (worst)     60/380
+clock_tree      47.2 ps skew, 276.8 ps insertion (worst)     60/380
 utilization     67.7% placed, sized at 63%, aspect 1.49      63%
 slvt_share      0%                                           25%
 idle_power      12.05% (5.47 of 45.4 mW, estimate)           15%

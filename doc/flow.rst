@@ -180,7 +180,11 @@ We planned the ECO as follows, before its first run.
   40, about 360 ps against the 472 ps that the 410 ps budget and the 27 ps of uncertainty
   leave, counted from the reference pin of the budgets. The valid register's own clock
   arrival against that pin takes or gives a few picoseconds more. The data bits' own path
-  gains only the gate, about 45 ps.
+  gains only the gate, about 45 ps. On the release layout the path took 354 ps, and the
+  worst ``m_axis_tdata`` slack at SS reads +97.9 ps in the ECO stage's own report and
+  +131.8 ps in sign-off. They differ mainly in the valid register's clock against the
+  reference pin: 6 ps early in sign-off, and 20 ps late in the ECO stage's timer, which
+  sets the register's late arrival against the reference pin's early one.
 * Nets. The 128 data nets that lose their port buffer, the 128 gate outputs, the valid
   register's output, the inverter's net and the eight group nets, 266 in all, lose their
   wires and are routed again incrementally. The detailed router can also move a few wires

@@ -6,17 +6,41 @@ accelerator. It is a flat hard macro of 240.948 by 161.460 um on ASAP7, with
 one clock, ``clk_core``, at 909 ps, and it sits next to its NoC router, which
 feeds it problems on the ingress stream and takes its results from the egress
 stream. These notes are written for the owner of the accelerator top, who
-places eight copies and times them flat.
+places eight copies and times them flat. They describe release 1.1, whose
+views are written from the ECO layout (``make eco-handoff``).
 
 Every figure below names the run it comes from:
 
-* *sign-off*: the closing sign-off run, ``make signoff`` from a clean
-  checkout of commit c4191e7, whose record is in ``runs/`` (Closing
-  sign-off).
-* *hand-off*: ``make handoff`` and its check of the views in that run. The
-  check writes its figures to ``check.rpt`` in the hand-off folder.
-* *own checks*: the project's checks that the same run made on the same
+* *sign-off*: the release 1.1 run, ``make signoff`` from a clean checkout of
+  commit ec01792, with sign-off's configuration of the ECO layout
+  (``qrd_engine_eco``). Its record is in ``runs/`` (Release 1.1).
+* *hand-off*: the check of the release 1.1 views in that run. The check
+  writes its figures to ``check.rpt`` in the hand-off folder.
+* *own checks*: the project's checks that the same run made on the ECO
   layout.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one change at the ports, made as an ECO on
+the routed 1.0 database. ``m_axis_tdata`` is all zeros in every cycle in
+which ``m_axis_tvalid`` is low, from the edge at which a reset reaches the
+outputs on (interface specification, section Outputs outside a transfer).
+Every other output, and every cycle of every transfer, is as in 1.0. The
+128 data bits now reach their port buffers through an AND gate with the
+valid register, so the data wires of the NoC no longer toggle between beats
+and no unknown reaches the top's simulation once the block has been reset.
+
+* Every cell of 1.0 stands where it stood, and the pins, the outline and the
+  clock tree are unchanged, so a floorplan made for 1.0 holds. 137 cells
+  were added near the pin field.
+* The data outputs are now a function of two registers. At an edge where
+  ``m_axis_tvalid`` falls, a data pin can show the old value for a few
+  hundred picoseconds before it reads zero. The router must sample the data
+  only at the clock edge, as AXI4-Stream assumes.
+* The hand-off SDC now references every port budget to a register clock
+  pin, as sign-off does (see Port budgets). The 1.0 SDC named a memory's
+  clock pin.
 
 Figures that involve an SRAM rest on the macros' typical-only models, with a
 10% derate in place of 5%, and are estimates.
@@ -25,9 +49,10 @@ Instantiation
 -------------
 
 The block is instantiated as module ``qrd_engine`` with the ports of the
-interface specification, section Ports. The netlist view is the signed-off
-netlist, flat, with fillers removed. Each port meets exactly one
-``BUFx4_ASAP7_75t_L`` beside its pin inside the block.
+interface specification, section Ports. The netlist view is the netlist of
+the ECO layout, flat, with fillers removed. Each port meets exactly one
+``BUFx4_ASAP7_75t_L`` beside its pin inside the block. Each bit of
+``m_axis_tdata`` passes an ``AND2x2_ASAP7_75t_R`` just before that buffer.
 
 Every signal pin is on the south edge, on M5, 0.024 by 0.48 um, at a pitch
 of 0.096 um. The pins stand in the NoC pin order from west to east. The table
@@ -86,9 +111,10 @@ beyond it on its own layer, where only the pin's own net lies.
 Views
 -----
 
-``make handoff`` writes the views from the final database of the build that
-sign-off judged and then checks them (``HANDOFF_FINAL`` names another final
-folder, ``HANDOFF_DIR`` another output folder).
+``make eco-handoff`` writes the release 1.1 views from the final database of
+the ECO layout that sign-off judged, and then checks them. ``make handoff``
+writes the 1.0 views from the 1.0 layout in the same way (``HANDOFF_FINAL``
+names another final folder, ``HANDOFF_DIR`` another output folder).
 
 .. list-table::
    :header-rows: 1
@@ -136,6 +162,34 @@ The ports are budgeted for the router next door on the same clock. Input and
 output delays count from the mean clock arrival at the block's registers, so
 the top can hold them whatever insertion delay its own tree adds in front of
 the block.
+
+Both SDC files name one register clock pin as the reference of every port
+delay. It is chosen as sign-off chooses it at SS: of the 17,004 register
+clock pins, the memories left out, the one whose arrival, midway between
+early and late, lies nearest the mean. The check of the views fails on a
+budget whose reference is a macro pin or any pin other than a register's
+clock pin. On the release 1.1 layout the pin is
+``g_lane[2].u_lane.problem_pivoted[4]$_DFF_P_/CLK`` (hand-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Registers' mean arrival
+     - Reference pin against the mean
+   * - SS
+     - 227.3 ps
+     - +0.0 ps
+   * - FF
+     - 133.3 ps
+     - +1.3 ps
+
+The arrivals count from an ideal edge at the ``clk_core`` pin, without the
+SDC's driving cell, which moves them all alike. Sign-off extracts the layout
+itself and picks its own pin in each corner's session, within a picosecond
+or two of this one. The 1.0 SDC named a panel memory's clock pin, which on
+the 1.0 layout arrives 17.4 ps after the registers' mean at SS and 7.3 ps
+after it at FF.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +256,7 @@ at the ``clk_core`` pin (hand-off). Setup is the latest arrival before the
 edge (a negative figure lies after it), and hold the earliest arrival after
 the edge, that the block accepts. The
 clock-to-output figures include the 5% derate. Both Liberty views match
-these figures within 0.9 ps at every port.
+these figures within 0.8 ps at every port.
 
 .. list-table::
    :header-rows: 1
@@ -213,28 +267,30 @@ these figures within 0.9 ps at every port.
      - Clock to output, max SS / FF (ps)
      - Clock to output, min SS / FF (ps)
    * - ingress (``s_axis_*``)
-     - -51.3 / -40.2
-     - 178.1 / 106.1
-     - 464.5 / 246.6
-     - 389.8 / 212.3
+     - -51.3 / -40.3
+     - 177.6 / 105.8
+     - 465.3 / 247.0
+     - 390.5 / 212.6
    * - egress (``m_axis_*``)
-     - 181.3 / 89.7
-     - 160.5 / 100.5
-     - 573.4 / 288.4
-     - 336.2 / 181.4
+     - 178.5 / 88.3
+     - 162.0 / 101.3
+     - 589.6 / 308.7
+     - 365.0 / 194.9
    * - sideband (``sb_*``)
      - --
      - --
-     - 448.6 / 235.1
-     - 335.1 / 181.3
+     - 448.8 / 235.2
+     - 335.4 / 181.4
    * - scan (``scan_in``, ``scan_out``)
-     - -63.5 / -46.3
-     - 168.2 / 103.4
+     - -66.3 / -48.0
+     - 168.9 / 103.7
      - 492.9 / 270.6
-     - 331.8 / 186.9
+     - 331.8 / 186.4
 
 The egress setup figure is that of ``m_axis_tready``, which passes the egress
-queue's logic before its first register.
+queue's logic before its first register. The latest egress output is a data
+bit, whose path runs from the valid register through the ECO's fanout and
+gate, 16 ps later than the latest output of release 1.0.
 
 Two ports have no arc of their own in the Liberty views:
 
@@ -261,7 +317,7 @@ scan shift. The Liberty views carry the block's insertion delay from the
      - 209.7 / 218.3
      - 276.4 / 287.5
    * - FF
-     - 121.8 / 124.8
+     - 122.2 / 125.2
      - 165.2 / 172.5
 
 The top's tree must give the router's registers about the same latency as
@@ -347,7 +403,8 @@ Reset
 inside. It must be held low for at least 64 cycles of a running ``clk_core``.
 The internal reset ends at the fourth rising edge after ``rst_n`` rises. While it is
 active, ``s_axis_tready``, ``m_axis_tvalid``, ``sb_done`` and ``sb_error``
-are low, from the fourth rising edge after ``rst_n`` falls.
+are low, and ``m_axis_tdata`` is all zeros, from the fourth rising edge after
+``rst_n`` falls.
 
 The NoC's ends of both streams must be reset together with the engine.
 AXI4-Stream lets ``tvalid`` fall before a handshake only when the link is
@@ -383,10 +440,9 @@ What the views leave out
   no antenna rules.
 * The SPEF has no corner of its own for FF, because the kit has one set of
   extraction rules.
-* The SDC's port delays name, as their reference, the register clock pin
-  whose arrival lies nearest the mean. The flow's timer picks the clock pin
-  of a panel memory (``g_lane[2].u_lane.g_bank[0].u_panel.u_macro/clk``).
-  Sign-off, reading the committed constraints, may pick another pin.
+* The SDC's port delays name one reference pin, taken at SS. At FF it lies
+  1.3 ps after the registers' mean, which the top's hold check of the ports
+  sees as 1.3 ps less margin than sign-off's own pin gives.
 
 Check of the views
 ------------------
@@ -406,5 +462,7 @@ and edge. The tables are read at an ideal transition and at 4 fF plus the
 pin's own capacitance, and the delay arcs take the 5% derate. A file, section
 or line that it cannot read fails the check too. ``make
 handoff-check-bad`` damages copies of the views (a pin removed, a pin moved
-to the north edge, two pins swapped and one setup arc moved by 10 ps) and
-passes only when the check fails on each.
+to the north edge, two pins swapped, one setup arc moved by 10 ps and the
+functional budgets referenced to a panel memory's clock pin) and passes only
+when the check fails on each. The check also fails on a port budget whose
+reference is not a register clock pin of the netlist.

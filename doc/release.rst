@@ -1,5 +1,98 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of ``qrd_engine`` is release 1.0 with ``m_axis_tdata`` held at zero outside
+a transfer (interface specification, section Outputs outside a transfer), made as an ECO on
+the routed 1.0 database, and with the hand-off SDC's port budgets referenced to a register
+clock pin as sign-off references them. It was signed off from commit ec01792. The block is
+**not signed off**: the control-logic mutants stay open in both configurations, as in 1.0.
+
+What was run
+~~~~~~~~~~~~
+
+On commit ec01792 we ran ``make signoff SIGNOFF_ARGS=--record`` once from a clean checkout
+with an empty build folder. It built the 1.0 layout, whose final DEF has the same content as
+release 1.0's, the ECO on it and the release 1.1 views, ran sign-off on the 1.0 layout
+(``qrd_engine``) and on the ECO layout (``qrd_engine_eco``), and then the project's checks
+on the ECO layout. The run record Release 1.1 in ``runs/`` gives the reports' excerpts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - sign-off of ``qrd_engine`` (1.0 layout)
+     - SIGNOFF OPEN: 27 checks passed, open: mutants
+   * - sign-off of ``qrd_engine_eco`` (ECO layout)
+     - SIGNOFF OPEN: 28 checks passed (frozen among them), open: mutants
+   * - hand-off views' check
+     - VIEWS PASS, worst difference 0.8 ps at SS and 0.6 ps at FF
+   * - project checks on the ECO layout
+     - all seven passed
+
+Signed off and open
+~~~~~~~~~~~~~~~~~~~
+
+The ECO held every start cell in place and kept the ports, pins, pin order, outline and
+clock tree (sign-off's frozen check). It added 137 cells, moved and removed none, and
+changed the wires of 267 nets, against the configuration's bounds of 137, 0, 0 and 280.
+Sign-off proved the ECO netlist equal to the patched RTL's synthesis, and the project's
+own proof holds it equal to the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - setup slack at SS
+     - +28.1 ps
+     - +28.1 ps
+   * - hold slack at FF, both modes
+     - +10.9 ps
+     - +10.9 ps
+   * - worst output slack at SS, against the port budgets
+     - +162.7 ps (``m_axis_tdata[26]``)
+     - +131.8 ps (``m_axis_tdata[115]``)
+   * - placed cells, fill aside
+     - 92,886
+     - 93,023
+   * - wire length
+     - 607,821 um
+     - 608,874 um
+   * - power, full load at TT
+     - 157.9 mW
+     - 157.9 mW
+   * - static IR drop, worst rail
+     - 2.21%
+     - 2.21%
+
+The one open item is the same as in 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Open item
+     - Best figure
+     - Cause
+   * - control-logic mutants, both configurations
+     - 13 of 20 caught, bar 14
+     - The patch adds no control logic, so the draw and its seven survivors are those of
+       1.0 (see below), and none of them changes an output.
+
+Views delivered
+~~~~~~~~~~~~~~~
+
+``make eco-handoff`` writes the same set of views as 1.0 (below) from the ECO layout. The
+SDC files reference every port budget to ``g_lane[2].u_lane.problem_pivoted[4]$_DFF_P_/CLK``,
+a register clock pin at the registers' mean arrival, where the 1.0 files named a panel
+memory's clock pin. The integration notes give that pin's arrival at SS and FF.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``qrd_engine`` is commit c4191e7: the RTL at four lanes, its testbench and
 reference model, the constraints for the functional and scan shift modes, the flow from
@@ -8,7 +101,7 @@ project's own checks. The block is **not signed off**. One sign-off item stays o
 control-logic mutants, and ``signoff run --release`` fails on it.
 
 What was run
-------------
+~~~~~~~~~~~~
 
 On commit c4191e7 we ran ``make signoff SIGNOFF_ARGS=--record`` once from a clean checkout
 with an empty build folder, and then ``signoff run --release`` once on the same build. The
@@ -29,7 +122,7 @@ run record Closing sign-off in ``runs/`` gives the reports' excerpts.
      - SIGNOFF FAIL: 28 checks passed, failed: mutants
 
 Signed off and open
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 Every target of the specification is met on the closing layout, as the README's table
 gives them, except the one below. Setup slack at SS is +28.1 ps, hold at FF +10.9 ps in both
@@ -55,7 +148,7 @@ against 22,000.
        section Mutants). The design and the mutant draw were not changed.
 
 Views delivered
----------------
+~~~~~~~~~~~~~~~
 
 ``make handoff`` writes these to ``build/handoff/`` from the final database that sign-off
 judged, and its check reads them back against a timing run on the routed layout:
@@ -92,23 +185,28 @@ Every result rebuilds from the checkout and the installed tools:
 
    * - Result
      - Command
-   * - GDS and the final database
+   * - GDS and the final database of 1.0
      - ``make final gds``
-   * - hand-off views and their check
+   * - the release 1.1 ECO, its GDS and its netlist proved equal to the patched RTL
+     - ``make eco-final eco-gds eco-equivalence``
+   * - release 1.1 views and their check
+     - ``make eco-handoff``
+   * - release 1.0 views and their check
      - ``make handoff``
    * - pictures
-     - ``make images``
-   * - project checks on the final layout
-     - ``make checks``
-   * - the whole sign-off with the checks
+     - ``make images eco-images``
+   * - project checks on the ECO layout
+     - ``make eco-checks``
+   * - the whole sign-off of both configurations with the checks
      - ``make signoff``
-   * - the release verdict
-     - ``signoff run signoff/qrd_engine.toml --release``
-   * - the testbench, the model and unit tests, the flow, equivalence and early sign-off
+   * - the release verdicts
+     - ``signoff run signoff/qrd_engine.toml --release`` and ``signoff/qrd_engine_eco.toml``
+   * - the testbenches, the model and unit tests, the flow and the ECO, equivalence and
+       early sign-off
      - ``make ci``
 
 The flow runs at 8 threads, and its results repeat exactly at that count. A run of
-``make signoff`` takes about 45 minutes and up to 36 GB.
+``make signoff`` takes about 100 minutes and up to 36 GB.
 
 Known weaknesses
 ----------------
@@ -122,8 +220,14 @@ Known weaknesses
 * Every timing figure that involves an SRAM rests on the macros' typical-only models.
 * The worst clock-tree slew is 94 ps at SS on the input of a memory's own clock buffer.
   The constraints set no clock-path slew limit, and the clock pins behind it read 37 ps.
-* ``m_axis_tdata`` is undefined while ``m_axis_tvalid`` is low, and ``m_axis_tready``
-  reaches the egress registers' enables without a register.
+* ``m_axis_tready`` reaches the egress registers' enables without a register. In release
+  1.0 ``m_axis_tdata`` is undefined while ``m_axis_tvalid`` is low (release 1.1 holds it
+  at zero).
+* ``m_axis_tdata`` is no longer a register output in release 1.1. It passes an AND gate
+  with the valid register, so a data pin can change for a few hundred picoseconds after
+  an edge at which ``m_axis_tvalid`` falls.
+* The hand-off SDC takes its reference pin at SS. At FF that pin lies 1.3 ps after the
+  registers' mean.
 * The egress queue's head reads past its nine entries for pointer values that are never
   reached. An assertion holds the pointers in range, and equivalence takes that read as
   a don't-care.

@@ -130,3 +130,13 @@ is the router's count. Area is standard cells and macros.
      - 25,846
      - 84,391
      - c4191e7
+   * - `Release 1.1 <release-1.1.rst>`_, ECO on the 1.0 layout
+     - ECO, GDS and sign-off of both configurations (OPEN), clean checkout
+     - +28.1
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 25,858
+     - 84,391 + 137
+     - ec01792
