@@ -17,7 +17,8 @@ On commit ec01792 we ran ``make signoff SIGNOFF_ARGS=--record`` once from a clea
 with an empty build folder. It built the 1.0 layout, whose final DEF has the same content as
 release 1.0's, the ECO on it and the release 1.1 views, ran sign-off on the 1.0 layout
 (``qrd_engine``) and on the ECO layout (``qrd_engine_eco``), and then the project's checks
-on the ECO layout. The run record Release 1.1 in ``runs/`` gives the reports' excerpts.
+on the ECO layout. Then ``signoff run signoff/qrd_engine_eco.toml --release`` ran once on
+the same build. The run record Release 1.1 in ``runs/`` gives the reports' excerpts.
 
 .. list-table::
    :header-rows: 1
@@ -32,6 +33,8 @@ on the ECO layout. The run record Release 1.1 in ``runs/`` gives the reports' ex
      - VIEWS PASS, worst difference 0.8 ps at SS and 0.6 ps at FF
    * - project checks on the ECO layout
      - all seven passed
+   * - ``signoff run --release`` of ``qrd_engine_eco``
+     - SIGNOFF FAIL: 29 checks passed (the recorded figures among them), failed: mutants
 
 Signed off and open
 ~~~~~~~~~~~~~~~~~~~

@@ -145,11 +145,20 @@ difference 0.8 ps), with every port budget against
 ``g_lane[2].u_lane.problem_pivoted[4]$_DFF_P_/CLK``, +0.0 ps from the registers' mean at
 SS and +1.3 ps at FF.
 
+Release verdict
+---------------
+
+``signoff run signoff/qrd_engine_eco.toml --release`` on the same build, with the figures
+of the run above recorded::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL qrd_engine_eco (not signed off): 29 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults
+
 Not checked
 -----------
 
-* The release verdict (``signoff run --release``) of the ECO configuration was not run.
-  With the control mutants open it can only fail on them.
+* The release verdict of the 1.0 configuration was not run again, since its layout is the
+  1.0 release's.
 * The utilization check reads the placed DEF of the 1.0 layout, which the ECO does not
   change, and the turnaround check simulates the RTL, which the patch does not touch.
 * The glitch on the data pins at an edge where ``m_axis_tvalid`` falls is not judged by
