@@ -261,8 +261,9 @@ from the one that built it. ``make final gds`` must have run first.
 * The SDC of each mode is written in a session of its own, with the port budgets resolved
   against the layout's clock arrival. Sign-off takes as the reference the register clock pin
   whose arrival, midway between early and late, lies nearest the registers' mean at SS,
-  with the memories left out. The helper that our constraints source ranks the memories'
-  clock pins too in the router's timer, and in release 1.0 it chose a panel memory's pin.
+  with the memories left out. The sign-off procedure that our constraints source ranks
+  the memories' clock pins too in the router's timer, and in release 1.0 it chose a panel
+  memory's pin.
   The session therefore reads the constraints with ideal clocks, keeps each port budget,
   finds the register pin as sign-off does on the extracted layout, and sets every budget
   again against it. The writer drops the driving cells, so the mode's own

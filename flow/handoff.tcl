@@ -2,8 +2,8 @@ source $::env(FLOW_DIR)/load.tcl
 read_db $::env(HANDOFF_FINAL).odb
 
 # PORT BUDGETS
-# In this timer the helper that the constraints source ranks the memories' clock pins with the
-# registers', and it took a panel memory's as the reference of every port budget. The constraints
+# In this timer the sign-off procedure that the constraints source ranks the memories' clock
+# pins with the registers', and it took a panel memory's as the reference of every budget. The constraints
 # are therefore read as before the tree, so that each budget names the clock alone, and every
 # budget is set again below against the pin that sign-off takes.
 set budgets {}
