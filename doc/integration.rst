@@ -19,6 +19,9 @@ Every figure below names the run it comes from:
 * *own checks*: the project's checks that the same run made on the ECO
   layout.
 
+Figures that involve an SRAM rest on the macros' typical-only models, with a
+10% derate in place of 5%, and are estimates.
+
 Release 1.1
 -----------
 
@@ -41,9 +44,6 @@ and no unknown reaches the top's simulation once the block has been reset.
 * The hand-off SDC now references every port budget to a register clock
   pin, as sign-off does (see Port budgets). The 1.0 SDC named a memory's
   clock pin.
-
-Figures that involve an SRAM rest on the macros' typical-only models, with a
-10% derate in place of 5%, and are estimates.
 
 Instantiation
 -------------
