@@ -182,30 +182,26 @@ clean:
 
 # CONTINUOUS INTEGRATION
 # Sign-off's function checks, the model and unit benches, then the flow at full size to the routed
-# database, held to the floorplan plan, early sign-off and the flow results. The release 1.1 ECO
-# follows on that database (eco.mk).
+# database, held to the floorplan plan, early sign-off and the flow results, and the routed netlist
+# proved equal to the RTL.
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 	python3 -m pytest -q model/tests
 	tests/unit/run.sh
 	$(MAKE) final gds check-floorplan results equivalence
 	signoff run signoff/$(TOP).toml --early $(BUILD_DIR)/final/$(TOP).def
-	$(MAKE) eco-ci
 
 # SIGN-OFF
-# Rebuilds the 1.0 layout and the release 1.1 ECO on it from the committed sources, writes the
-# release 1.1 views, runs the whole sign-off on both configurations and the project's own checks
-# on the ECO layout, and fails when any of them fails.
+# Rebuilds the layout from the committed sources, writes the hand-off views, runs the whole
+# sign-off and the project's own checks, and fails when any of them fails.
 # SIGNOFF_ARGS passes options to the command, for example --record or --release.
 SIGNOFF_ARGS ?=
 
 signoff:
-	$(MAKE) final gds images eco-src eco-synth eco-final eco-gds eco-images eco-handoff
+	$(MAKE) final gds images handoff
 	@status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco-checks || status=1; \
+	$(MAKE) checks || status=1; \
 	exit $$status
 
 include checks.mk
-include eco.mk

@@ -60,3 +60,7 @@ max = 0
 [[goal]]
 figure = "die_area_um2"
 max = 38903.5
+
+[[goal]]
+figure = "power_mw"
+max = 150.0
