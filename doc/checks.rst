@@ -137,12 +137,11 @@ Turnaround
 Last run
 --------
 
-``make signoff`` ran the checks on the release 1.1 ECO layout of commit
-ec01792 (``make eco-checks``, 84,391 synthesized cells at four lanes and the
-ECO's 137), and all seven passed in about 20 minutes. The utilization check
-reads the placed DEF of the 1.0 layout, which the ECO does not change, and
-the turnaround check simulates the 1.0 RTL, whose core the patch does not
-touch.
+At commit ec01792, ``make signoff`` ran the checks on the release 1.1 ECO
+layout (84,391 synthesized cells at four lanes and the ECO's 137), and all
+seven passed in about 20 minutes. The utilization check read the placed DEF
+of the 1.0 layout, which the ECO did not change, and the turnaround check
+simulated the 1.0 RTL, whose core the patch did not touch.
 The "last result" column above still gives the figures of the first run,
 on a development copy of the routed design with 90,345 cells. The final
 figures are:

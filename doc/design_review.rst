@@ -290,8 +290,9 @@ shown.
        so the ECO configuration's 13 of 20 failed its run instead of
        leaving it open.
      - major
-     - A pending row of its own for ``qrd_engine_eco``.
-     - sign-off of ``qrd_engine_eco`` (SIGNOFF OPEN)
+     - A pending row of its own for ``qrd_engine_eco`` at commit ec01792,
+       retired with the ECO build after release 1.1.
+     - sign-off of ``qrd_engine_eco`` (SIGNOFF OPEN), run at commit ec01792
    * - EC-2
      - The interface specification, the stream note and the plan's sizes
        still said that every port is registered, and the plan's output
@@ -307,7 +308,8 @@ shown.
        cycle 795).
      - minor
      - Both reworded.
-     - ``make eco-bench-bad``
+     - the patched bench on the 1.0 RTL (``make eco-bench-bad``), run at
+       commit ec01792
    * - EC-4
      - The frozen table's reason said that only the touched nets' wires
        differ, while the detailed router also moved two untouched wires

@@ -44,10 +44,6 @@ Stages
      - ``make eco``
      - Repairs hold at FF once more on the extracted routes and routes the changed nets
        again (see Hold ECO below).
-   * - release 1.1 ECO
-     - ``make eco-final``
-     - Gates the egress data with the valid register on the routed 1.0 database, then fills
-       and finishes it as the final stage does (see Release 1.1 ECO below).
    * - ``final``
      - ``make final``
      - Fills every row, writes the final DEF, database and netlist, extracts parasitics and
@@ -141,66 +137,20 @@ with extracted and estimated nets side by side it buffered far more endpoints th
 Release 1.1 ECO
 ---------------
 
-Release 1.1 holds ``m_axis_tdata`` at zero outside a transfer (interface specification,
-section Outputs outside a transfer). The change is made as an ECO on the routed 1.0
-database, so the 1.0 sources and scripts stay as they were and still rebuild the 1.0
-layout. The rules are in ``eco.mk`` and build under ``build/eco/``.
-
-* ``make eco-src`` copies ``rtl/`` and ``tb/`` to ``build/eco/src/`` and applies
-  ``eco/rtl.patch`` and ``eco/tb.patch``. ``eco/design.json`` describes the patched design.
-* ``make eco-synth`` synthesizes the patched RTL with the 1.0 synthesis script. Sign-off
-  compares the ECO netlist with this one, and the equivalence proof reads its stages.
-* ``make eco-route`` runs ``flow/eco_egress.tcl`` on ``build/flow/eco/``, the 1.0 database
-  after its hold ECO and before fill, and ``make eco-final`` runs the 1.0 final stage on the
-  result, so fill is laid afresh and no start cell is removed.
-* ``make eco-gds``, ``eco-results``, ``eco-equivalence``, ``eco-handoff`` and ``eco-checks``
-  do for the ECO layout what the plain targets do for the 1.0 layout.
-
-The RTL gates the egress data registers with the valid register at the top level,
-``m_axis_tdata = egress_data & {128{m_axis_tvalid}}``. The registers keep their 1.0 names, so
-the new logic is only combinational. In the layout it goes between the net that reaches each
-data port's buffer and that buffer, where the data registers already sit within a few
-microns of the pin field. Gating the registers' inputs instead would have touched the
-enable and queue logic of all 128 registers and added a reset to each.
-
-We planned the ECO as follows, before its first run.
-
-* Cells. One ``AND2x2_ASAP7_75t_R`` for each of the 128 bits, placed at its port buffer, an
-  ``INVx3_ASAP7_75t_R`` at the valid register and eight ``BUFx4_ASAP7_75t_R`` group buffers,
-  137 cells in all. RVT is enough, since the path has a large margin.
-* Valid fanout. The valid register has only an inverted output, which already drives the
-  inverter in front of the ``m_axis_tvalid`` port buffer and the register's internal loads.
-  The new inverter takes that output, so the internal loads see one new pin and the shared
-  inverter's slow edge stays off the new path. It stands at the register, which is about
-  45 um west of the pin field, so the long wire hangs on the inverter. The gates are sorted
-  by x and split into eight groups of 16, each with a buffer at its centre, which drives
-  about 7 fF of gate input and a few microns of wire.
-* Output path. From the valid register's clock pin at SS: clock to output about 120 ps, the
-  inverter about 60, a group buffer about 90, the gate about 45 and the port buffer about
-  40, about 360 ps against the 472 ps that the 410 ps budget and the 27 ps of uncertainty
-  leave, counted from the reference pin of the budgets. The valid register's own clock
-  arrival against that pin takes or gives a few picoseconds more. The data bits' own path
-  gains only the gate, about 45 ps. On the release layout the path took 354 ps, and the
-  worst ``m_axis_tdata`` slack at SS reads +97.9 ps in the ECO stage's own report and
-  +131.8 ps in sign-off. They differ mainly in the valid register's clock against the
-  reference pin: 6 ps early in sign-off, and 20 ps late in the ECO stage's timer, which
-  sets the register's late arrival against the reference pin's early one.
-* Nets. The 128 data nets that lose their port buffer, the 128 gate outputs, the valid
-  register's output, the inverter's net and the eight group nets, 266 in all, lose their
-  wires and are routed again incrementally. The detailed router can also move a few wires
-  beside them.
-
-Every start cell is locked during legalisation and placed again after it, so only the new
-cells move, to the nearest free sites. The port buffers are don't-touch, which the script
-lifts only while it moves a buffer's input. Sign-off's configuration for the ECO,
-``signoff/qrd_engine_eco.toml``, holds the ECO layout to its start (ports, pins, pin order,
-outline, clock tree and placement) and bounds the cells added, moved and removed and the
-nets rerouted. The run record gives the figures of the run.
+Release 1.1 gated the egress data with the valid register,
+``m_axis_tdata = egress_data & {128{m_axis_tvalid}}``, as an ECO on the routed 1.0 database,
+so that the 1.0 sources and scripts stayed as they were. The ECO script added 137 cells (an
+AND gate at each data port buffer, an inverter at the valid register and eight group
+buffers) and routed 266 nets again. The worst ``m_axis_tdata`` slack at SS read +97.9 ps in
+the ECO stage's timer and +131.8 ps in sign-off. The script, the RTL and bench patches and
+the ECO's sign-off configuration stand at commit ec01792, where ``make signoff`` builds the
+1.0 layout and the ECO on it (run record Release 1.1). The current RTL holds the same gate,
+so synthesis and the layout stages now build it with the rest of the block.
 
 Settings by stage
 -----------------
 
-All settings are in ``flow/config.mk``, except those of the release 1.1 ECO.
+All settings are in ``flow/config.mk``.
 
 .. list-table::
    :header-rows: 1
@@ -232,9 +182,6 @@ All settings are in ``flow/config.mk``, except those of the release 1.1 ECO.
    * - hold ECO
      - ``ECO_HOLD_MARGIN``, ``ECO_HOLD_BUFFER``, ``ECO_HOLD_ROUNDS``
      - 12 ps, ``BUFx2_ASAP7_75t_R``, 6
-   * - release 1.1 ECO (``eco.mk``)
-     - ``ECO_GATE``, ``ECO_VALID_ROOT``, ``ECO_VALID_BUFFER``, ``ECO_VALID_GROUPS``
-     - ``AND2x2_ASAP7_75t_R``, ``INVx3_ASAP7_75t_R``, ``BUFx4_ASAP7_75t_R``, 8
 
 ``LANES`` must equal the RTL's ``LANES`` parameter. The floorplan stage reads the lane and
 bank of every panel memory in the netlist and stops when they do not match the setting.

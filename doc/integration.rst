@@ -7,7 +7,7 @@ one clock, ``clk_core``, at 909 ps, and it sits next to its NoC router, which
 feeds it problems on the ingress stream and takes its results from the egress
 stream. These notes are written for the owner of the accelerator top, who
 places eight copies and times them flat. They describe release 1.1, whose
-views are written from the ECO layout (``make eco-handoff``).
+views were written from the ECO layout by ``make signoff`` at commit ec01792.
 
 Every figure below names the run it comes from:
 
@@ -111,10 +111,11 @@ beyond it on its own layer, where only the pin's own net lies.
 Views
 -----
 
-``make eco-handoff`` writes the release 1.1 views from the final database of
-the ECO layout that sign-off judged, and then checks them. ``make handoff``
-writes the 1.0 views from the 1.0 layout in the same way (``HANDOFF_FINAL``
-names another final folder, ``HANDOFF_DIR`` another output folder).
+The release 1.1 views were written at commit ec01792 from the final database
+of the ECO layout that sign-off judged, and then checked. ``make handoff``
+writes the same set from the final database of the current layout in the same
+way (``HANDOFF_FINAL`` names another final folder, ``HANDOFF_DIR`` another
+output folder).
 
 .. list-table::
    :header-rows: 1

@@ -43,7 +43,7 @@ The ECO held every start cell in place and kept the ports, pins, pin order, outl
 clock tree (sign-off's frozen check). It added 137 cells, moved and removed none, and
 changed the wires of 267 nets, against the configuration's bounds of 137, 0, 0 and 280.
 Sign-off proved the ECO netlist equal to the patched RTL's synthesis, and the project's
-own proof holds it equal to the patched RTL.
+own proof held it equal to the patched RTL.
 
 .. list-table::
    :header-rows: 1
@@ -89,10 +89,11 @@ The one open item is the same as in 1.0:
 Views delivered
 ~~~~~~~~~~~~~~~
 
-``make eco-handoff`` writes the same set of views as 1.0 (below) from the ECO layout. The
-SDC files reference every port budget to ``g_lane[2].u_lane.problem_pivoted[4]$_DFF_P_/CLK``,
-a register clock pin at the registers' mean arrival, where the 1.0 files named a panel
-memory's clock pin. The integration notes give that pin's arrival at SS and FF.
+The run on commit ec01792 wrote the same set of views as 1.0 (below) from the ECO layout.
+Their SDC files referenced every port budget to
+``g_lane[2].u_lane.problem_pivoted[4]$_DFF_P_/CLK``, a register clock pin at the registers'
+mean arrival, where the 1.0 files named a panel memory's clock pin. The integration notes
+give that pin's arrival at SS and FF.
 
 Release 1.0
 -----------
@@ -153,8 +154,8 @@ against 22,000.
 Views delivered
 ~~~~~~~~~~~~~~~
 
-``make handoff`` writes these to ``build/handoff/`` from the final database that sign-off
-judged, and its check reads them back against a timing run on the routed layout:
+``make handoff`` wrote these to ``build/handoff/`` from the final database that sign-off
+judged, and its check read them back against a timing run on the routed layout:
 
 .. list-table::
    :header-rows: 1
@@ -181,35 +182,52 @@ The integration notes say how to use the views.
 Rebuilding
 ----------
 
-Every result rebuilds from the checkout and the installed tools:
+The current sources carry the release 1.1 change in the RTL and the testbench, and build it
+as one layout. Every result rebuilds from the checkout and the installed tools:
 
 .. list-table::
    :header-rows: 1
 
    * - Result
      - Command
-   * - GDS and the final database of 1.0
+   * - GDS and the final database
      - ``make final gds``
-   * - the release 1.1 ECO, its GDS and its netlist proved equal to the patched RTL
-     - ``make eco-final eco-gds eco-equivalence``
-   * - release 1.1 views and their check
-     - ``make eco-handoff``
-   * - release 1.0 views and their check
+   * - hand-off views and their check
      - ``make handoff``
    * - pictures
-     - ``make images eco-images``
-   * - project checks on the ECO layout
-     - ``make eco-checks``
-   * - the whole sign-off of both configurations with the checks
+     - ``make images``
+   * - project checks on the final layout
+     - ``make checks``
+   * - the layout, the views, the whole sign-off and the checks
      - ``make signoff``
-   * - the release verdicts
-     - ``signoff run signoff/qrd_engine.toml --release`` and ``signoff/qrd_engine_eco.toml``
-   * - the testbenches, the model and unit tests, the flow and the ECO, equivalence and
-       early sign-off
+   * - the release verdict
+     - ``signoff run signoff/qrd_engine.toml --release``
+   * - the testbenches, the model and unit tests, the flow, equivalence and early sign-off
      - ``make ci``
 
-The flow runs at 8 threads, and its results repeat exactly at that count. A run of
-``make signoff`` takes about 100 minutes and up to 36 GB.
+The flow runs at 8 threads, and its results repeat exactly at that count. At commit
+ec01792, ``make signoff`` signed off two configurations in 93.5 minutes and up to 36 GB. A
+run on the current sources, with one configuration, has not been timed yet.
+
+Rebuilding earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each release rebuilds by ``make signoff`` on a clean checkout of its own commit with an
+empty build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - What ``make signoff`` builds there
+   * - 1.0
+     - c4191e7
+     - the 1.0 layout, its views, sign-off of ``qrd_engine`` and the project's checks
+   * - 1.1
+     - ec01792
+     - the 1.0 layout, the ECO on it, the 1.1 views, sign-off of both configurations and
+       the project's checks on the ECO layout
 
 Known weaknesses
 ----------------

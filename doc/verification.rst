@@ -46,7 +46,8 @@ sections that it refers to:
   results since the last reset, from 0.
 * ``m_axis_tvalid`` is low whenever no problem is held, and
   ``m_axis_tlast`` is low whenever ``m_axis_tvalid`` is low.
-  ``m_axis_tdata`` is not judged while ``m_axis_tvalid`` is low.
+  ``m_axis_tdata`` is all zeros whenever ``m_axis_tvalid`` is low (section
+  Egress data outside a transfer).
 * ``m_axis_tvalid``, ``m_axis_tdata`` and ``m_axis_tlast`` hold while
   ``m_axis_tvalid`` is high and ``m_axis_tready`` low.
 * ``sb_done`` is high in exactly the cycle after each result's last beat,
@@ -447,42 +448,43 @@ Three earlier survivors are caught by cases that stay in the bench:
        last beat for non-finite values.
      - ``test=errors``: NaN in the unused word with ``n = 7``.
 
-Release 1.1
------------
+Egress data outside a transfer
+------------------------------
 
-Release 1.1 holds ``m_axis_tdata`` at zero outside a transfer. The bench and
-the RTL are frozen at release 1.0, so the bench's change is a patch,
-``eco/tb.patch``, which ``make eco-src`` applies to a copy beside the
-patched RTL. In every cycle in which ``m_axis_tvalid`` is low, from the
-edge at which the first reset reaches the outputs on, the patched bench
-requires ``m_axis_tdata`` to be all zeros, and fails the run otherwise. The
-check stands ahead of the bench's reset window, so it also covers the four
-edges after a later ``rst_n`` falls and every reset in mid-packet. It
-reports the first cycle of each stretch of bad cycles. The runs are the same
-twelve, as ``eco/design.json`` lists them.
+From release 1.1 on, ``m_axis_tdata`` is held at zero outside a transfer, and
+the bench checks this in every run. In every cycle in which ``m_axis_tvalid``
+is low, from the edge at which the first reset reaches the outputs on, the
+bench requires ``m_axis_tdata`` to be all zeros, and fails the run otherwise.
+The check stands ahead of the bench's reset window, so it also covers the
+four edges after a later ``rst_n`` falls and every reset in mid-packet. It
+reports the first cycle of each stretch of bad cycles. Before the first
+reset the outputs are unknown and the check does not look at them.
 
-``make eco-bench`` runs the patched bench on the patched RTL in Verilator,
-and every run must pass. ``make eco-bench-bad`` runs it on the 1.0 RTL, and
-every run must fail on the new check and on nothing else:
+In release 1.1 the RTL and the bench were still frozen at release 1.0, so
+the check was a patch to a copy of the bench. At commit ec01792 we ran the
+patched bench on the patched RTL and on the 1.0 RTL in Verilator. Every run
+passed on the first, and every run failed on the second, on the new check
+and on nothing else:
 
 ==========================  ==========================  ===================
-RTL                         result                      first failure
+RTL (commit ec01792)        result                      first failure
 ==========================  ==========================  ===================
 patched (release 1.1)       12 of 12 pass, 10.1 s       none
 1.0                         12 of 12 fail, idle data    cycle 309 to 133,938
 ==========================  ==========================  ===================
 
-Every run of the 1.0 RTL fails, because every run sends results. While
+Every run of the 1.0 RTL failed, because every run sends results. While
 ``m_axis_tvalid`` is low, 1.0 loads the data register with the egress
 queue's stale head in every cycle, which may be any earlier beat, and the
 valid bit also falls between beats when the queue runs dry. The twelve runs
-also pass in the simulator in four states on the patched RTL. Before the
-first reset the outputs are unknown and the check does not look at them.
+also passed in the simulator in four states on the patched RTL.
 
-The patch adds no control logic, so sign-off's mutant draw on the patched
-design is the one above. It caught 29 of 30 and 13 of 20, with the same
-survivors, and the control item stays open for both configurations.
+The patch added no control logic, so sign-off's mutant draw on the patched
+design was the one above. It caught 29 of 30 and 13 of 20, with the same
+survivors, and the control item stayed open for both configurations.
 
-The bench does not look inside the block, so it cannot tell a gate of the
-ECO from the logic that the patched RTL describes. The equivalence proof of
-the ECO netlist against the patched RTL covers that.
+The bench does not look inside the block, so in release 1.1 it could not
+tell a gate of the ECO from the logic that the patched RTL describes. The
+equivalence proof of the ECO netlist against the patched RTL covered that.
+The current RTL holds the gate itself, so the layout is built from it and
+proved equal to it like the rest of the block.

@@ -6,8 +6,9 @@ above the 110,000 cells that sign-off can take on one machine, so the flow stopp
 the floorplan as intended::
 
    synthesized cells 123833, bound 110000
-   Note: [FLOW-040] 123833 cells, 22773 of them registers, area 28827.4; the clock of
-   909 ps is missed by 16 ps, by an estimate of the layout
+
+Synthesis counted 22,773 registers among the cells and 28,827.4 um² of cell area, and
+estimated from the layout that the 909 ps clock would be missed by 16 ps.
 
 The plan's sizing rule keeps whichever of four and eight lanes comes nearer 85,000 cells.
 We synthesized the same RTL again with ``LANES`` set to 4 for this trial alone (the RTL

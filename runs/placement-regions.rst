@@ -51,12 +51,11 @@ Result
 ------
 
 The placer kept every region and left every other cell out of all of them, so the 224 um²
-of shared logic had only the 2 um gaps beside the spine::
-
-   Region name: top-level.   Movable instances area: 222.155 um^2   Utilization: 67.297 %
-   Routing estimate: top 1% at 25.941 of the target
-   worst slack max -329.70
-   tns max -76720.48
+of shared logic had only the 2 um gaps beside the spine. The placer counted 222.155 um² of
+movable cells in the top level, outside the regions, at a utilization of 67.297%, and its
+routing estimate for the most congested 1% of the layout read 25.941 of the target. After
+global placement the worst setup slack was -329.70 ps and the total negative slack
+-76,720.48 ps.
 
 The worst path ran from the stream unit's configuration registers through an adder chain to
 the sequencer's ``active_count``, with a full adder taking 313 ps on a wire across the band

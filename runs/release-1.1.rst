@@ -12,7 +12,7 @@ ECO layout.
 The 1.0 layout rebuilds unchanged
 ---------------------------------
 
-The 1.0 sources and scripts were not changed, and the ECO builds under ``build/eco/``. The
+The 1.0 sources and scripts were not changed, and the ECO built under ``build/eco/``. The
 final DEF of the 1.0 layout in this run has the same content as that of the 1.0 release run
 on commit c4191e7 (MD5 ``7c264e4d1520c4af4a7593d73dfac88d`` for both files).
 
@@ -20,35 +20,64 @@ ECO stage
 ---------
 
 ``flow/eco_egress.tcl`` read ``build/flow/eco/qrd_engine.odb`` and made the change as the
-flow note plans it. From its log::
-
-   before: setup 20.7 ps, hold 11.0 ps
-   [WARNING DPL-9537] On the routed layout 109 cell(s) moved over 12 rows, eco_tdata_gate_32 by 7.3 um, ...
-   cells added: 137, 137 more than the start
-   farthest legalisation move of a new cell: 7.29 um
-   nets routed again: 266
-   [INFO DRT-0199]   Number of violations = 0.
-   antenna violations: 0
-   after: setup 20.7 ps, hold 11.3 ps
+flow note of that commit planned it. Before the change the flow's timer read a setup slack
+of 20.7 ps and a hold slack of 11.0 ps. The script added 137 cells and routed 266 nets
+again, and the detailed router and the antenna check each reported 0 violations. After the
+change setup read 20.7 ps and hold 11.3 ps.
 
 The free sites next to the port buffers were taken by the first gates, so 109 of the new
-cells were legalised up to 12 rows (7.3 um) away. The router left no violation after its
-third pass, and the stage took 18 s at 8 threads. Besides the 266 nets that the script
-touched, the detailed router moved the wires of a few neighbours, so 267 nets of the layout
-differ from the start (sign-off's figure ``nets_rerouted``).
+cells were legalised up to 12 rows away, and the farthest move of a new cell was 7.29 um.
+The router left no violation after its third pass, and the stage took 18 s at 8 threads.
+Besides the 266 nets that the script touched, the detailed router moved the wires of a few
+neighbours, so 267 nets of the layout differ from the start (sign-off's figure
+``nets_rerouted``).
 
 The new worst egress path runs from the valid register through the root inverter, a group
-buffer and a gate (flow's timer, SS)::
+buffer and a gate. The flow's timer at SS gave these stages, and a slack of +97.86 ps:
 
-   Fanout     Cap    Slew   Delay    Time   Description
-                 30.69    0.68  257.04 ^ u_stream.u_egress.m_axis_tvalid$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
-        3    4.41   72.27  117.94  374.98 v u_stream.u_egress.m_axis_tvalid$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
-        8   15.08   92.05   60.87  435.85 ^ eco_tvalid_root/Y (INVx3_ASAP7_75t_R)
-       16   10.39   50.10   92.00  527.85 ^ eco_tvalid_leaf_4/Y (BUFx4_ASAP7_75t_R)
-        1    1.58   20.32   45.26  573.11 ^ eco_tdata_gate_115/Y (AND2x2_ASAP7_75t_R)
-        1    5.62   25.56   36.66  609.77 ^ output6080/Y (BUFx4_ASAP7_75t_L)
-                 25.74    1.22  610.99 ^ m_axis_tdata[115] (out)
-                                 97.86   slack (MET)
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Cell
+     - Fanout
+     - Delay (ps)
+     - Arrival (ps)
+   * - ``u_stream.u_egress.m_axis_tvalid$_DFFE_PP_/CLK``
+     - ``SDFHx1_ASAP7_75t_R``
+     - --
+     - 0.7
+     - 257.0
+   * - the same register's ``QN``, falling
+     - ``SDFHx1_ASAP7_75t_R``
+     - 3
+     - 117.9
+     - 375.0
+   * - ``eco_tvalid_root/Y``
+     - ``INVx3_ASAP7_75t_R``
+     - 8
+     - 60.9
+     - 435.9
+   * - ``eco_tvalid_leaf_4/Y``
+     - ``BUFx4_ASAP7_75t_R``
+     - 16
+     - 92.0
+     - 527.9
+   * - ``eco_tdata_gate_115/Y``
+     - ``AND2x2_ASAP7_75t_R``
+     - 1
+     - 45.3
+     - 573.1
+   * - ``output6080/Y``
+     - ``BUFx4_ASAP7_75t_L``
+     - 1
+     - 36.7
+     - 609.8
+   * - port ``m_axis_tdata[115]``
+     - --
+     - --
+     - 1.2
+     - 611.0
 
 The path takes 354 ps from the register's clock pin, against the 360 ps of the plan. A
 first version put the root inverter at the centre of the groups, 45 um from the register,
@@ -120,7 +149,7 @@ is within 0.2% of the 1.0 layout's, and the worst setup and hold paths are the s
 Sign-off proved the ECO netlist equal to the synthesis of the patched RTL (equiv), and held
 it to the patched RTL (rtl), with the same 17 compare points of the sequencer's
 ``active_count`` resting on random simulation as in 1.0. The project's own proof
-(``make eco-equivalence``) holds the ECO netlist equal to the patched RTL.
+(``make eco-equivalence``) held the ECO netlist equal to the patched RTL.
 
 The patched bench passed all twelve runs in sign-off, on the RTL and on both netlists from
 four start states, and the mutant draw gave the same 29 of 30 and 13 of 20 as in 1.0, with
