@@ -52,7 +52,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.md5
 
 # FLOORPLAN
 # floorplan.py stops the flow when synthesis gave more than MAX_CELLS cells
-FLOORPLAN_SETTINGS := $(FLOORPLAN) $(LANES) $(UTILIZATION) $(ASPECT) $(CORE_MARGIN) $(PAIR_WIDTH) $(MACRO_HALO) $(TAP_DISTANCE) $(PIN_LAYER) $(PIN_PITCH) $(MAX_CELLS)
+FLOORPLAN_SETTINGS := $(FLOORPLAN) $(LANES) $(UTILIZATION) $(OUTLINE) $(ASPECT) $(CORE_MARGIN) $(PAIR_WIDTH) $(MACRO_HALO) $(TAP_DISTANCE) $(PIN_LAYER) $(PIN_PITCH) $(MAX_CELLS)
 
 $(BUILD_DIR)/floorplan/inputs.md5: $(NETLIST) flow/floorplan.py flow/pin_order.txt flow/floorplan.tcl flow/load.tcl flow/rc.tcl $(SDC_FUNC) FORCE
 	$(call stamp,$(FLOORPLAN_SETTINGS) $(PNR_VT) $(PNR_CORNER))
@@ -61,7 +61,7 @@ $(BUILD_DIR)/floorplan/$(TOP).odb: $(BUILD_DIR)/floorplan/inputs.md5
 	python3 flow/floorplan.py --floorplan $(FLOORPLAN) --cells $(SYNTH_DIR)/cells.rpt --max-cells $(MAX_CELLS) \
 	  --macro-lef $(MACRO_LEFS) --cell-lef $(CELL_LEFS) \
 	  --netlist $(NETLIST) --lanes $(LANES) \
-	  --pin-order flow/pin_order.txt --utilization $(UTILIZATION) --aspect $(ASPECT) --core-margin $(CORE_MARGIN) \
+	  --pin-order flow/pin_order.txt --utilization $(UTILIZATION) --outline $(OUTLINE) --aspect $(ASPECT) --core-margin $(CORE_MARGIN) \
 	  --pair-width $(PAIR_WIDTH) --macro-halo $(MACRO_HALO) --tap-distance $(TAP_DISTANCE) \
 	  --pin-layer $(PIN_LAYER) --pin-pitch $(PIN_PITCH) --out $(BUILD_DIR)/floorplan
 	$(call run_logged,$(PNR_RUN) flow/floorplan.tcl,$(BUILD_DIR)/floorplan/floorplan.log)
@@ -171,7 +171,7 @@ equivalence: $(BUILD_DIR)/final/$(TOP).v
 # CHECKS
 check-floorplan: $(PLACED_DEF)
 	python3 flow/check_floorplan.py --def $(PLACED_DEF) --plan $(BUILD_DIR)/floorplan/plan.json \
-	  --pin-order flow/pin_order.txt --lef $(CELL_LEFS) $(MACRO_LEFS) --utilization $(UTILIZATION) \
+	  --pin-order flow/pin_order.txt --lef $(CELL_LEFS) $(MACRO_LEFS) --utilization $(UTILIZATION) --outline $(OUTLINE) \
 	  --chains $(SCAN_CHAINS) --routing-settings flow/rc.tcl --max-layer M7 --floorplan $(FLOORPLAN)
 
 early: $(PLACED_DEF)

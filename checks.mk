@@ -72,7 +72,7 @@ CHECK_LEFS = $(CELL_LEFS) $(MACRO_LEFS)
 
 check-utilization:
 	python3 checks/utilization.py --def $(CHECK_PLACED_DEF) --plan $(CHECK_PLAN) --lef $(CHECK_LEFS) \
-	  --utilization $(UTILIZATION)
+	  --utilization $(UTILIZATION) --outline $(OUTLINE)
 
 # The floorplan's record is copied with its core 5 um narrower, and the placed DEF with a 1
 # written in front of the die's height (1,161 um instead of 161 um), which breaks the aspect
@@ -81,11 +81,11 @@ check-utilization-bad:
 	python3 -c "import json, sys; plan = json.load(open(sys.argv[1])); plan['core'][2] -= 5; \
 	  json.dump(plan, open(sys.argv[2], 'w'))" $(CHECK_PLAN) $(CHECK_DIR)/utilization_bad/plan.json
 	! python3 checks/utilization.py --def $(CHECK_PLACED_DEF) --plan $(CHECK_DIR)/utilization_bad/plan.json \
-	  --lef $(CHECK_LEFS) --utilization $(UTILIZATION)
+	  --lef $(CHECK_LEFS) --utilization $(UTILIZATION) --outline $(OUTLINE)
 	sed '/^DIEAREA/s/( \([0-9]*\) \([0-9]*\) ) ( \([0-9]*\) \([0-9]*\) )/( \1 \2 ) ( \3 1\4 )/' $(CHECK_PLACED_DEF) \
 	  > $(CHECK_DIR)/utilization_bad/tall.def
 	! python3 checks/utilization.py --def $(CHECK_DIR)/utilization_bad/tall.def --plan $(CHECK_PLAN) \
-	  --lef $(CHECK_LEFS) --utilization $(UTILIZATION)
+	  --lef $(CHECK_LEFS) --utilization $(UTILIZATION) --outline $(OUTLINE)
 
 # SLVT SHARE
 check-slvt-share:

@@ -49,6 +49,8 @@ def main():
     parser.add_argument("--utilization", type=float, required=True, help="UTILIZATION of the flow's settings")
     parser.add_argument("--target", type=float, default=0.63, help="the specification's starting utilization")
     parser.add_argument("--aspect", type=float, default=1.5, help="the specification's width over height, wide side south")
+    parser.add_argument("--outline", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"),
+                        help="the die frozen at RTL freeze, in um")
     args = parser.parse_args()
 
     units, rows, components = common.read_def(args.def_file)
@@ -77,10 +79,14 @@ def main():
     if not (args.utilization == plan["utilization"] == args.target):
         faults.append(f"the settings ({args.utilization}), the floorplan ({plan['utilization']}) and the "
                       f"specification ({args.target}) disagree on the starting utilization")
-    if abs(plan["core_utilization"] - args.target) > SIZED_TOLERANCE:
-        faults.append(f"the floorplan sized the core at {plan['core_utilization']}, not {args.target}")
+    # The outline was sized at the starting utilization when it was frozen, so a smaller netlist
+    # leaves the core emptier and the figure is reported as it stands
+    if plan["core_utilization"] > args.target + SIZED_TOLERANCE:
+        faults.append(f"the floorplan fills the core to {plan['core_utilization']}, over {args.target}")
 
     # OUTLINE
+    if abs(width - args.outline[0]) > CORE_TOLERANCE_UM or abs(height - args.outline[1]) > CORE_TOLERANCE_UM:
+        faults.append(f"the die ({width:.3f} x {height:.3f} um) is not the frozen outline ({args.outline[0]} x {args.outline[1]} um)")
     if abs(width / height - args.aspect) > ASPECT_TOLERANCE:
         faults.append(f"the die's aspect {width / height:.4f} is not {args.aspect} with the wide side south")
     return common.verdict("utilization", faults, f"{utilization:.4f}", args.target)

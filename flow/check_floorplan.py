@@ -13,8 +13,8 @@ PASS_THROUGH = re.compile(r"^(BUF|HB\d|INV)")
 TAP = re.compile(r"^TAPCELL")
 FILL = re.compile(r"^(FILLER|DECAP)")
 PANEL = re.compile(r"g_lane\\?\[(\d+)\\?\]\.u_lane\.g_bank\\?\[(\d+)\\?\]\.u_panel\.u_macro$")
-UTILIZATION_BELOW = 0.03  # the flow never removes area
 UTILIZATION_ABOVE = 0.07  # scan flops and repair buffers come after the outline is sized
+OUTLINE_TOLERANCE = 0.001  # um
 CHANNEL_LEAST = 14.0 + 2 * 1.0
 ABUTTED = 0.2  # macros this close stand back to back, with no row between them
 ZONE_SHARE = 0.98  # legalization may push a few registers over a zone's edge
@@ -101,7 +101,7 @@ def lef_sizes(paths):
     return sizes
 
 
-def check_utilization(report, design, plan, sizes, target):
+def check_utilization(report, design, plan, sizes, target, outline):
     core = plan["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0.0
@@ -115,9 +115,14 @@ def check_utilization(report, design, plan, sizes, target):
         width, height = sizes[master]
         used += width * height
     utilization = used / core_area
-    print(f"utilization {utilization:.3f} (target {target}, cells, taps and macros over the core)")
-    report.check(target - UTILIZATION_BELOW <= utilization <= target + UTILIZATION_ABOVE,
-                 f"utilization {utilization:.3f} is not within {target - UTILIZATION_BELOW:.2f} to {target + UTILIZATION_ABOVE:.2f}")
+    # The outline was sized at the starting utilization when it was frozen. A smaller netlist since
+    # leaves the core emptier, and nothing is added to fill it.
+    print(f"utilization {utilization:.3f} (starting {target}, cells, taps and macros over the core)")
+    report.check(utilization <= target + UTILIZATION_ABOVE,
+                 f"utilization {utilization:.3f} is above {target + UTILIZATION_ABOVE:.2f}")
+    die = design["die"]
+    report.check(all(abs(a - b) < OUTLINE_TOLERANCE for a, b in zip(die, [0.0, 0.0, *outline])),
+                 f"the die ({die[2]:.3f} x {die[3]:.3f} um) is not the frozen outline ({outline[0]} x {outline[1]} um)")
 
 
 def macro_boxes(design, sizes):
@@ -512,6 +517,7 @@ def main():
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
     parser.add_argument("--utilization", type=float, required=True)
+    parser.add_argument("--outline", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--routing-settings", required=True, help="the flow file that sets the routing layers")
     parser.add_argument("--max-layer", required=True)
@@ -528,7 +534,7 @@ def main():
 
     boxes = macro_boxes(design, sizes)
     report.check(plan.get("floorplan") == args.floorplan, f"the plan is {plan.get('floorplan')}, the flow's setting {args.floorplan}")
-    check_utilization(report, design, plan, sizes, args.utilization)
+    check_utilization(report, design, plan, sizes, args.utilization, args.outline)
     check_macros(report, design, plan, boxes)
     if plan.get("floorplan") == "bands":
         check_zones(report, design, plan, sizes)

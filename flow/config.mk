@@ -25,6 +25,8 @@ CELL_LEFS    := $(foreach vt,$(sort $(SYNTH_VT) $(PNR_VT)),$(PLATFORM_DIR)/lef/a
 # the south edge and the spine, each lane held to the rows below its own pair.
 FLOORPLAN    := spine
 UTILIZATION  := 0.63
+# The die, frozen at RTL freeze; a smaller netlist lowers the utilization inside it
+OUTLINE      := 240.948 161.460
 ASPECT       := 1.5
 CORE_MARGIN  := 1.35
 PAIR_WIDTH   := 50.0

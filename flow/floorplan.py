@@ -18,6 +18,7 @@ PAIRS = 4
 PANELS = 16
 SPINE_SIDE = 1.0
 STACK_GAP = 0.48  # between stacked panel memories, as in macros.tcl
+OUTLINE_OVERFILL = 0.005  # the frozen core may be filled this far past the starting utilization
 TAP_ROW_LEAST = 14.0  # rows beside a macro narrower than this get no taps
 PANEL = re.compile(r"g_lane\\?\[(\d+)\\?\]\.u_lane\.g_bank\\?\[(\d+)\\?\]\.u_panel\.u_macro\b")
 MEMORY_CLOCK_PIN = "clk"
@@ -441,6 +442,19 @@ def plan(args):
     core_width = snap(core_width, SITE_WIDTH)
     core_height = snap(core_height, ROW_HEIGHT)
     margin = args.core_margin
+
+    # The outline was frozen at RTL freeze. A netlist that needs less area leaves the core's
+    # utilization below the start, and one that fills it past the start stops the flow.
+    if args.outline:
+        frozen_width = snap(args.outline[0] - 2 * margin, SITE_WIDTH)
+        frozen_height = snap(args.outline[1] - 2 * margin, ROW_HEIGHT)
+        if abs(frozen_width + 2 * margin - args.outline[0]) > 1e-6 or abs(frozen_height + 2 * margin - args.outline[1]) > 1e-6:
+            sys.exit(f"the outline {args.outline[0]} x {args.outline[1]} um is off the site and row grid")
+        filled = (cell_area + tap_area + macro_area) / (frozen_width * frozen_height)
+        if filled > args.utilization + OUTLINE_OVERFILL:
+            sys.exit(f"the netlist fills the frozen core ({frozen_width:.3f} x {frozen_height:.3f} um) to {filled:.4f}, "
+                     f"over the starting utilization of {args.utilization}")
+        core_width, core_height = frozen_width, frozen_height
     die_width = round(core_width + 2 * margin, 4)
     die_height = round(core_height + 2 * margin, 4)
 
@@ -552,6 +566,8 @@ def main():
     parser.add_argument("--tap-distance", type=float, required=True)
     parser.add_argument("--pin-layer", required=True)
     parser.add_argument("--pin-pitch", type=float, required=True)
+    parser.add_argument("--outline", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="the die frozen at RTL freeze, in um; without it the die follows the utilization")
     parser.add_argument("--out", required=True, help="folder for plan.json and plan.tcl")
     args = parser.parse_args()
 
@@ -570,6 +586,7 @@ def main():
     print(f"floorplan {result['floorplan']}")
     print(f"cells {result['cells']}  cell area {result['cell_area_um2']} um2  macros {result['macro_area_um2']} um2  taps {result['tap_area_um2']} um2")
     print(f"die {die[2]} x {die[3]} um  core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um  spine {spine[1] - spine[0]:.3f} um")
+    print(f"core utilization {result['core_utilization']}")
     if result["floorplan"] == "bands":
         print("unit area (um2): " + ", ".join(f"{unit} {area}" for unit, area in result["unit_area_um2"].items()))
         print(f"lane floor {result['lane_floor']} um, lane members {', '.join(str(len(members[lane])) for lane in sorted(members))}")
