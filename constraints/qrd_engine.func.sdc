@@ -8,6 +8,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Slow clock edges cost clock power and widen the spread of clock-to-output delays, so every pin
+# of the tree is held to 80 ps, 8.8% of the functional period
+set_max_transition 80 -clock_path [get_clocks clk_core]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -27,10 +27,12 @@ set buffers [lmap size $::env(CTS_BUFFER_SIZES) { string cat BUFx${size}_ASAP7_7
 # The tree builder's call, with its bound on skew, comes from the tool include
 source $::env(CLOCK_TREE_TCL)
 
-# Each memory clock pin gets a buffer of its own beside the pin, fed from the net above the
-# nearest register leaf, so that the buffer stands in for a leaf buffer and the memory sees
-# the insertion delay of the registers around it. The pin's 25 fF on a shared leaf, far from
-# its driver, would clock the memory about 70 ps late and cost hold buffers at every input.
+# Each memory clock pin gets a buffer of its own, fed from the net above the nearest register
+# leaf, so that the buffer stands in for a leaf buffer and the memory sees the insertion delay
+# of the registers around it. The pin's 25 fF on a shared leaf, far from its driver, would
+# clock the memory about 70 ps late and cost hold buffers at every input. The buffer stands
+# halfway between that leaf's buffer and the pin: at the pin, the net above it reached 94 ps of
+# slew at SS, and beside the leaf, the pin itself reached 104 ps.
 proc leaf_nets {net} {
   set leaves {}
   set has_register 0
@@ -91,7 +93,8 @@ foreach {iterm net} $memory_clocks {
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $leaf_net
   $iterm connect $leaf_net
-  $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+  lassign [$best getLocation] leaf_x leaf_y
+  $buffer setLocation [expr {round(($leaf_x + $pin_x) / 2)}] [expr {round(($leaf_y + $pin_y) / 2)}]
   $buffer setPlacementStatus PLACED
   incr count
 }
