@@ -11,12 +11,13 @@ NETLIST    := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF := $(BUILD_DIR)/detail_place/placed.def
 
 export TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACROS MACRO_LEFS MACRO_LIBS
+export CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS CLOCK_GATE_MAX_BITS CLOCK_GATE_EXCEPT
 export SYNTH_VT SYNTH_CORNER PNR_VT PNR_CORNER RTL_FILES SDC_FUNC SYNTH_DIR NETLIST
 export BUILD_DIR FLOW_DIR TAP_DISTANCE PLACE_DENSITY SCAN_CHAINS SCAN_EN_FANOUT LANES
 export HOLD_CORNER CLOCK_GATE_RISE CTS_BUFFER_SIZES CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_MEMORY_BUFFER HOLD_MARGIN
 export ECO_HOLD_MARGIN ECO_HOLD_BUFFER ECO_HOLD_ROUNDS ROUTE_ADJUST_LOW ROUTE_ADJUST_HIGH PORT_BUFFER SCAN_EN_BUFFER SCAN_EN_SLEW_MARGIN
 
-.PHONY: synth floorplan place cts route final gds handoff images equivalence equivalence-synth check-floorplan early clean results ci signoff hold-report eco FORCE
+.PHONY: synth floorplan place cts route final gds handoff images equivalence equivalence-synth check-floorplan early clean results ci signoff hold-report gate-enables eco FORCE
 FORCE:
 
 synth: $(NETLIST)
@@ -44,7 +45,7 @@ endef
 
 # SYNTHESIS
 $(SYNTH_DIR)/inputs.md5: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl FORCE
-	$(call stamp,$(SYNTH_VT) $(SYNTH_CORNER) $(MACROS) $(THREADS))
+	$(call stamp,$(SYNTH_VT) $(SYNTH_CORNER) $(MACROS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS) $(CLOCK_GATE_MAX_BITS) $(CLOCK_GATE_EXCEPT) $(THREADS))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.md5
 	$(call run_logged,$(SYNTH_RUN),$(SYNTH_DIR)/synth.log)
@@ -159,6 +160,17 @@ hold-report: flow/hold_report.tcl
 	  $(PNR_RUN) flow/hold_report.tcl > $(HOLD_FINAL)/hold/$(mode).log 2>&1 || { tail $(HOLD_FINAL)/hold/$(mode).log; exit 1; }; \
 	  head -n $$(( $(HOLD_COUNT) + 1 )) $(HOLD_FINAL)/hold/$(mode).tsv;)
 
+# CLOCK GATE ENABLES
+# The setup slack of every clock gate's enable at SS on a built layout, with the unit behind the
+# gate and the path's start, and the worst of each unit and of the paths from the sequencer
+GATES_FINAL ?= $(BUILD_DIR)/final
+
+gate-enables: flow/gate_enables.tcl
+	@test -f $(GATES_FINAL)/$(TOP).odb || { echo "no layout in $(GATES_FINAL)"; exit 1; }
+	env GATES_FINAL=$(GATES_FINAL) GATES_OUT=$(GATES_FINAL)/gate_enables.tsv $(PNR_RUN) flow/gate_enables.tcl \
+	  > $(GATES_FINAL)/gate_enables.log 2>&1 || { tail $(GATES_FINAL)/gate_enables.log; exit 1; }
+	@grep '^GATE ENABLES' $(GATES_FINAL)/gate_enables.log
+
 # EQUIVALENCE
 # The synthesized netlist is proved first, since a miss there is far quicker to read than one
 # in the final netlist.
@@ -205,3 +217,22 @@ signoff:
 	exit $$status
 
 include checks.mk
+
+# ENABLE DUTY
+# The share of the throughput run's cycles in which each clock gate of the synthesized netlist
+# passes the clock, by unit and register group
+DUTY_DIR := $(BUILD_DIR)/duty
+
+.PHONY: enable-duty enable-duty-bad
+enable-duty enable-duty-bad: THREADS := 4
+
+enable-duty: $(NETLIST) $(CHECK_MODELS)
+	python3 flow/enable_duty.py --netlist $(NETLIST) --cells $(CHECK_MODELS) --macros $(CHECK_MACRO_MODELS) \
+	  --simulator $(CHECK_SIM) --threads $(THREADS) --build $(DUTY_DIR)
+
+# A copy of the netlist without the gates that synthesis added, as synthesis without gating leaves it
+enable-duty-bad: $(NETLIST) $(CHECK_MODELS)
+	@mkdir -p $(DUTY_DIR)/bad
+	sed '/^ *ICG\w* clockgate\$$/,/);/d' $(NETLIST) > $(DUTY_DIR)/bad/$(TOP).v
+	! python3 flow/enable_duty.py --netlist $(DUTY_DIR)/bad/$(TOP).v --cells $(CHECK_MODELS) \
+	  --macros $(CHECK_MACRO_MODELS) --simulator $(CHECK_SIM) --threads $(THREADS) --build $(DUTY_DIR)/bad

@@ -14,6 +14,21 @@ SYNTH_VT     := L R
 SYNTH_CORNER := SS
 MAX_CELLS    := 110000
 
+# Register groups that share an enable are clocked through a gate of their own. A gate drives at
+# most eight flops, without a buffer behind it, and a group under four bits keeps its multiplexer.
+CLOCK_GATE_CELL     := ICGx2_ASAP7_75t_L
+CLOCK_GATE_MIN_BITS := 4
+CLOCK_GATE_MAX_BITS := 8
+
+# Groups whose enable is high in 75% or more of the throughput run's cycles keep their
+# multiplexer, since a gate there costs about as much clock power as it saves (flow note)
+CLOCK_GATE_EXCEPT := g_lane*.u_lane.u_fma.* g_lane*.u_lane.operand_* g_lane*.u_lane.tag_* \
+  g_lane*.u_lane.update_* u_reflector.v_out u_sequencer.cycle u_sequencer.remaining \
+  u_stream.u_egress.m_axis_tdata u_stream.u_egress.nrhs_last u_stream.u_egress.nrhs_zero \
+  u_stream.u_egress.overflow u_stream.u_egress.p_last u_stream.u_egress.perm_captured \
+  u_stream.u_egress.q_pair_last u_stream.u_egress.r_pair_last u_stream.u_egress.rank \
+  u_stream.u_egress.rank_last u_stream.u_egress.rank_zero
+
 # LAYOUT
 # Placement and repair see the same flavours as synthesis, at the slow corner
 PNR_VT       := L R

@@ -9,13 +9,13 @@ set dbu [$block getDefUnits]
 # The gates of the lanes, the reflector and the norm unit stand in a row in the spine just north
 # of the clock pin, so that the trunk to them is short and every gated branch starts near the root.
 # They move ahead of repair, so that their enables and the scan enable tree are built to reach
-# them there.
+# them there. The register gates that synthesis adds stay beside their registers.
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 lassign $core_area core_x0 core_y0 core_x1 core_y1
 set gate_y [expr {round(($core_y0 + $::env(CLOCK_GATE_RISE)) * $dbu)}]
 set gates [lsort [lmap inst [$block getInsts] {
-  if {![string match "ICG*" [[$inst getMaster] getName]]} continue
+  if {![string match "ICG*" [[$inst getMaster] getName]] || ![string match "*_clock_gate.u_icg" [$inst getName]]} continue
   set inst
 }]]
 if {[llength $gates] == 0} {

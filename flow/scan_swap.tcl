@@ -46,5 +46,54 @@ puts "scan flops: $swapped swapped, $left flops without a scan twin"
 if {$left > 0} {
   error "$left flops have no scan twin"
 }
+
+# CLOCK GATE TEST PINS
+# Synthesis ties the test pin of the gates that it adds low. Each goes to scan_en, so that scan
+# shift clocks every flop whatever the enables hold.
+set rewired 0
+set tie_nets {}
+foreach inst [$block getInsts] {
+  if {![string match "ICG*" [[$inst getMaster] getName]]} continue
+  set test_pin [$inst findITerm SE]
+  set net [$test_pin getNet]
+  if {$net eq $scan_enable} continue
+  if {$net ne "NULL"} {
+    dict set tie_nets [$net getName] $net
+    $test_pin disconnect
+  }
+  $test_pin connect $scan_enable
+  incr rewired
+}
+
+# A tie cell left with no load goes
+set ties_removed 0
+dict for {name net} $tie_nets {
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0 || [llength [$net getBTerms]] > 0} continue
+  if {[llength [lsearch -all -inline -not -glob [lmap driver $drivers {[$driver getMaster] getName}] "TIE*"]] > 0} continue
+  foreach driver $drivers {
+    odb::dbInst_destroy $driver
+    incr ties_removed
+  }
+  odb::dbNet_destroy $net
+}
+
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match "ICG*" [[$inst getMaster] getName]]} continue
+  incr gates
+  if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+    error "clock gate [$inst getName] has its test pin off scan_en"
+  }
+}
+puts "clock gates: $gates, test pins moved to scan_en: $rewired, tie cells removed: $ties_removed"
 global_connect
 save_stage scan_swap
