@@ -14,10 +14,10 @@ export TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACROS MACRO_LEFS MACRO_LIBS
 export CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS CLOCK_GATE_MAX_BITS CLOCK_GATE_EXCEPT
 export SYNTH_VT SYNTH_CORNER PNR_VT PNR_CORNER RTL_FILES SDC_FUNC SYNTH_DIR NETLIST
 export BUILD_DIR FLOW_DIR TAP_DISTANCE PLACE_DENSITY SCAN_CHAINS SCAN_EN_FANOUT LANES
-export HOLD_CORNER CLOCK_GATE_RISE CTS_BUFFER_SIZES CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_MEMORY_BUFFER HOLD_MARGIN
+export HOLD_CORNER CLOCK_GATE_RISE CTS_BUFFER_SIZES CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MEMORY_BUFFER HOLD_MARGIN
 export ECO_HOLD_MARGIN ECO_HOLD_BUFFER ECO_HOLD_ROUNDS ROUTE_ADJUST_LOW ROUTE_ADJUST_HIGH PORT_BUFFER SCAN_EN_BUFFER SCAN_EN_SLEW_MARGIN
 
-.PHONY: synth floorplan place cts route final gds handoff images equivalence equivalence-synth check-floorplan early clean results ci signoff hold-report gate-enables eco FORCE
+.PHONY: synth floorplan place cts route final gds handoff images equivalence equivalence-synth check-floorplan early clean results ci signoff hold-report gate-enables gate-enables-bad eco FORCE
 FORCE:
 
 synth: $(NETLIST)
@@ -90,7 +90,7 @@ $(eval $(call layout_stage,scan_stitch,global_place,$(SCAN_CHAINS) $(SCAN_EN_FAN
 $(eval $(call layout_stage,resize,scan_stitch,$(CLOCK_GATE_RISE) $(PORT_BUFFER) $(SCAN_EN_BUFFER) $(SCAN_EN_SLEW_MARGIN)))
 $(eval $(call layout_stage,detail_place,resize,))
 
-$(eval $(call layout_stage,cts,detail_place,$(HOLD_CORNER) $(CTS_BUFFER_SIZES) $(CTS_MAX_SKEW) $(CTS_CLUSTER_SIZE) $(CTS_MEMORY_BUFFER) $(HOLD_MARGIN),$(CLOCK_TREE_TCL)))
+$(eval $(call layout_stage,cts,detail_place,$(HOLD_CORNER) $(CTS_BUFFER_SIZES) $(CTS_MAX_SKEW) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_MEMORY_BUFFER) $(HOLD_MARGIN),$(CLOCK_TREE_TCL)))
 $(eval $(call layout_stage,global_route,cts,$(HOLD_CORNER) $(ROUTE_ADJUST_LOW) $(ROUTE_ADJUST_HIGH) $(HOLD_MARGIN)))
 $(eval $(call layout_stage,detail_route,global_route,$(HOLD_CORNER)))
 $(eval $(call layout_stage,eco,detail_route,$(HOLD_CORNER) $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_HOLD_ROUNDS)))
@@ -171,6 +171,17 @@ gate-enables: flow/gate_enables.tcl
 	  > $(GATES_FINAL)/gate_enables.log 2>&1 || { tail $(GATES_FINAL)/gate_enables.log; exit 1; }
 	@grep '^GATE ENABLES' $(GATES_FINAL)/gate_enables.log
 
+# The same report against constraints with the period cut from 909 to 600 ps must fail
+gate-enables-bad: flow/gate_enables.tcl
+	@test -f $(GATES_FINAL)/$(TOP).odb || { echo "no layout in $(GATES_FINAL)"; exit 1; }
+	@mkdir -p $(GATES_FINAL)/gate_enables_bad
+	sed 's/^set period 909$$/set period 600/' $(SDC_FUNC) > $(GATES_FINAL)/gate_enables_bad/func.sdc
+	@grep -q '^set period 600$$' $(GATES_FINAL)/gate_enables_bad/func.sdc
+	! env SDC_FUNC=$(GATES_FINAL)/gate_enables_bad/func.sdc GATES_FINAL=$(GATES_FINAL) \
+	  GATES_OUT=$(GATES_FINAL)/gate_enables_bad/gate_enables.tsv $(PNR_RUN) flow/gate_enables.tcl \
+	  > $(GATES_FINAL)/gate_enables_bad/gate_enables.log 2>&1
+	@grep 'miss their setup check' $(GATES_FINAL)/gate_enables_bad/gate_enables.log
+
 # EQUIVALENCE
 # The synthesized netlist is proved first, since a miss there is far quicker to read than one
 # in the final netlist.
@@ -223,16 +234,19 @@ include checks.mk
 # passes the clock, by unit and register group
 DUTY_DIR := $(BUILD_DIR)/duty
 
+DUTY_THREADS := 4
+
+# The netlist is a prerequisite, so the thread count is passed apart rather than as a
+# target-specific THREADS, which would reach synthesis and restamp it
 .PHONY: enable-duty enable-duty-bad
-enable-duty enable-duty-bad: THREADS := 4
 
 enable-duty: $(NETLIST) $(CHECK_MODELS)
 	python3 flow/enable_duty.py --netlist $(NETLIST) --cells $(CHECK_MODELS) --macros $(CHECK_MACRO_MODELS) \
-	  --simulator $(CHECK_SIM) --threads $(THREADS) --build $(DUTY_DIR)
+	  --simulator $(CHECK_SIM) --threads $(DUTY_THREADS) --build $(DUTY_DIR)
 
 # A copy of the netlist without the gates that synthesis added, as synthesis without gating leaves it
 enable-duty-bad: $(NETLIST) $(CHECK_MODELS)
 	@mkdir -p $(DUTY_DIR)/bad
 	sed '/^ *ICG\w* clockgate\$$/,/);/d' $(NETLIST) > $(DUTY_DIR)/bad/$(TOP).v
 	! python3 flow/enable_duty.py --netlist $(DUTY_DIR)/bad/$(TOP).v --cells $(CHECK_MODELS) \
-	  --macros $(CHECK_MACRO_MODELS) --simulator $(CHECK_SIM) --threads $(THREADS) --build $(DUTY_DIR)/bad
+	  --macros $(CHECK_MACRO_MODELS) --simulator $(CHECK_SIM) --threads $(DUTY_THREADS) --build $(DUTY_DIR)/bad

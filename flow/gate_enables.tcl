@@ -60,7 +60,14 @@ foreach path [find_timing_paths -path_delay max -to [get_pins $pins] -group_path
   set slack [get_property $path slack]
   set unit [dict get $units $gate]
   puts $out "[format %.1f $slack]\t$unit\t$gate\t$start"
-  foreach key [list $unit [expr {[string match {u_sequencer*} $start] ? "from the sequencer" : "from elsewhere"}]] {
+  if {[string match {u_sequencer*} $start]} {
+    set origin "from the sequencer"
+  } elseif {[get_ports -quiet $start] ne ""} {
+    set origin "from a port"
+  } else {
+    set origin "from elsewhere"
+  }
+  foreach key [list $unit $origin] {
     if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
       dict set worst $key [list $slack $gate $start]
     }
@@ -77,4 +84,10 @@ foreach key [lsort [dict keys $worst]] {
 }
 if {$timed != [llength $pins]} {
   error "[expr {[llength $pins] - $timed}] clock gate enables have no timed path"
+}
+set handle [open $::env(GATES_OUT)]
+set late [llength [lsearch -all -inline -regexp [split [read $handle] "\n"] {^-}]]
+close $handle
+if {$late > 0} {
+  error "$late clock gate enables miss their setup check at SS"
 }
