@@ -316,7 +316,8 @@ shown.
        (268 nets against 266).
      - minor
      - The reason names them, and the bound on rerouted nets allows 5%.
-     - sign-off's frozen check and goals
+     - sign-off's frozen check and goals of ``qrd_engine_eco``, run at commit
+       ec01792
    * - EC-5
      - The ECO script read the constraints before the extraction, so the
        budgets' reference pin was chosen on unrouted wires, and its
@@ -325,7 +326,7 @@ shown.
      - minor
      - The constraints are read again after each extraction, and the flow
        note gives both figures.
-     - run record Release 1.1 ECO
+     - run record Release 1.1
    * - EC-6
      - At an edge where ``m_axis_tvalid`` falls, a data pin can show the
        stale head for a few hundred picoseconds before the gate closes.
@@ -334,3 +335,82 @@ shown.
      - None needed inside the cycle. The integration notes tell the
        router's owner to sample the data only at the clock edge.
      - static timing of the egress budget
+
+
+Review of the register clock gating
+-----------------------------------
+
+Release 1.2 adds clock gates that synthesis makes from the register enables. The gating
+plan in the flow note, with the scripts and constraints that carry it, was read against
+the requirements and the plan by a reviewer who had no part in it, before the release run.
+The reviewer recomputed the break-even duty, the gate's delay and setup, the power and the
+idle ratio from the Liberty files, and found the power target, the idle limit, hold at the
+enables, reset from a random start, scan shift and the equivalence job sound by reading.
+The rows are the faults that were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - GR-1
+     - The four-state cell models loaded a flop on any rising edge, and a gate
+       whose latch holds x turns each clock edge into 0 to x, which counts as
+       one. An unknown enable therefore never reached a flop, and the reset
+       check could not fail on it. A register gate left with its test pin tied
+       low would still shift, and the test-pin check ran on the scan swap
+       stage's database, not on the final netlist.
+     - major
+     - A flop on an edge to or from x keeps its value only where the data
+       agrees, else it goes to x. The scan check traces every gate's test pin
+       to ``scan_en`` on the final netlist.
+     - ``make check-reset-x check-scan-shift`` and their ``-bad`` targets: a
+       copy with one gate's enable at x, and one with a test pin tied low
+   * - GR-2
+     - The plan gave the gate 29 ps of lead on its flops and left out its
+       52 to 60 ps of enable setup, so an enable path loses 45 to 65 ps
+       against the multiplexer it replaces. Two enables are not decoded from
+       registers alone: the norm unit's ``best_*`` registers load on the
+       one-cycle argmax compare, and the egress queue's read pointer on
+       ``m_axis_tready``.
+     - major
+     - The flow note gives the figures. Both groups keep their gates, since
+       their enables have slack at SS on the released layout (see the
+       release record). ``make gate-enables`` reports the paths from ports
+       and fails on a late enable.
+     - ``make gate-enables`` and ``gate-enables-bad``, sign-off's gating
+       slack
+   * - GR-3
+     - The plan's break-even took SS capacitances and one threshold for every
+       group size. At TT an eight-bit gate pays below 78 to 83% duty, a
+       four-bit one below 61 to 67%, and a two-bit one below 34%, so some
+       small groups are on the wrong side of the 75% rule.
+     - minor
+     - None. Only about 513 bits lie between 10% and 90% duty, so a threshold
+       by size moves little. Leaving out the groups at 75% or more saved
+       1.35 mW against gating every enable.
+     - ``make enable-duty``, sign-off's power (run record Register clock
+       gating, runs B and C)
+   * - GR-4
+     - The clock tree check read the new 80 ps slew limit from the
+       constraints but had never been seen to fail on it, and the plan gave
+       no figure for the moved memory clock buffers.
+     - minor
+     - The check failed on the release 1.1 layout (94.0 ps at SS at a memory
+       buffer's input), and ``check-clock-tree-bad`` also runs it against
+       constraints with a 40 ps limit. The moved buffers read 68.2 ps.
+     - ``make check-clock-tree`` and ``check-clock-tree-bad``
+   * - GR-5
+     - The plan and the microarchitecture note said that every clock gate is
+       forced on during reset. That holds for the six unit gates and for the
+       gates of registers with a synchronous reset, not for gates of
+       registers without one (the lane's ``history_local`` follows
+       ``stage0_slot_start``, held at 0 in reset).
+     - minor
+     - Both notes reworded. The register is written before it is read, as
+       with the multiplexer before.
+     - ``make check-reset-x`` with the x-aware flop models

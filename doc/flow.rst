@@ -18,11 +18,13 @@ Stages
      - What it does
    * - ``synth``
      - ``make synth``
-     - Maps the RTL at the slow corner to LVT and RVT cells, keeps every register by name.
+     - Maps the RTL at the slow corner to LVT and RVT cells, keeps every register by name and
+       turns register enables into clock gates.
    * - ``floorplan``
      - ``make floorplan``
-     - Sizes the outline from the cell area, checks the lane count against the netlist and
-       stops when synthesis gave more than 110,000 cells.
+     - Takes the outline frozen at RTL freeze, checks the lane count against the netlist and
+       stops when synthesis gave more than 110,000 cells or fills the core past the starting
+       utilization.
    * - ``macros``, ``pins``, ``tapcell``, ``pdn``
      - ``make floorplan``
      - Places the memories in their pair slots, the pins on the south edge, the taps and the
@@ -83,9 +85,11 @@ The memories' clock pins are taken off their nets before the tree is built. Left
 tree builder would give them a tree of their own, and a shared leaf would have to drive the
 memory's 25 fF clock pin from up to 40 um away, because the pin sits at the top corner of the
 memory. Either way the memory ends up clocked tens of picoseconds apart from its registers.
-After the tree is built, each memory clock pin gets a ``BUFx8`` of its own beside the pin,
-fed from the net above the nearest register leaf. The buffer stands in for a leaf buffer,
-so the memory sees about the insertion delay of the registers around it.
+After the tree is built, each memory clock pin gets a ``BUFx8`` of its own, fed from the
+net above the nearest register leaf. The buffer stands in for a leaf buffer, so the memory
+sees about the insertion delay of the registers around it. It stands halfway between that
+leaf's buffer and the pin. Beside the pin, the net above it reached 94 ps of slew at SS in
+release 1.1, and beside the leaf buffer the pin itself reached 104 ps.
 
 Clock wires are estimated with M5's resistance and capacitance, which is where the tree is
 routed, rather than the platform's average for clock wires. The tree uses LVT buffers only
@@ -147,6 +151,121 @@ the ECO's sign-off configuration stand at commit ec01792, where ``make signoff``
 1.0 layout and the ECO on it (run record Release 1.1). The current RTL holds the same gate,
 so synthesis and the layout stages now build it with the rest of the block.
 
+Register clock gates
+--------------------
+
+From release 1.2 the block has two levels of clock gating.
+
+* The six unit gates of the RTL (``clock_gate`` in ``qrd_engine``, one for each lane, the
+  reflector and the norm unit) stay as they were: ``ICGx1`` cells in the row north of the
+  clock pin, enabled by ``busy`` or the internal reset. They stop their units between
+  problems and so set the idle power.
+* Synthesis turns the load enable of every register group into an integrated clock gate
+  (``ICGx2_ASAP7_75t_L``) in place of the group's recirculating multiplexer. A register
+  gate clocks four to eight flops of one enable, sits among them wherever the placer puts
+  them, and is clocked from the free tree or from a unit gate's tree. Its test enable is on
+  ``scan_en``. Synthesis ties that pin low, and the scan swap stage moves it to
+  ``scan_en`` together with the flops' own scan enables, so that shift clocks every flop.
+
+The memories' clock pins get no gate. Their Liberty models charge clock power whatever
+the enable, while the macros gate their own clock with their chip enable, so a gate in front
+of them would show a saving that the silicon would not give.
+
+Enable duty
+~~~~~~~~~~~
+
+``make enable-duty`` runs the throughput run of the testbench on the synthesized netlist
+and counts, for every gate, the share of clock edges that it passes (``flow/enable_duty.py``).
+With every enable gated (1,901 gates of ``ICGx1`` on 12,424 bits), the duty by unit was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Gated bits
+     - Ungated bits
+     - Mean duty
+   * - stream unit
+     - 303
+     - 1,983
+     - 639
+     - 9.2%
+   * - sequencer
+     - 16
+     - 89
+     - 141
+     - 16.6%
+   * - each lane
+     - 340
+     - 2,238
+     - 265 to 269
+     - 31.4% to 31.7%
+   * - reflector
+     - 125
+     - 795
+     - 1,345
+     - 5.7%
+   * - norm and pivot unit
+     - 97
+     - 605
+     - 1,228
+     - 0.1%
+
+The duty is split in two. 9,097 bits load in under 10% of the cycles, and 2,814 bits in
+over 90%: the lanes' FMA pipeline, operand, tag and update registers (99.98%, enabled by the
+lane's copy of ``busy``), the egress data and the per-packet registers of the egress
+(97.6% to 100%). The unit gates pass 99.98% of the edges in this run, because it keeps
+the engine busy back to back.
+
+Which groups get gates
+~~~~~~~~~~~~~~~~~~~~~~
+
+A gate is clocked in every cycle. Its clock pin (2.13 fF) and latch cost about as much
+clock energy as two scan flops (``SDFHx1``, 0.46 fF), so a gate of eight bits pays only
+where its enable is low in more than about a quarter of the cycles. Groups whose enable is
+high in 75% of the throughput run's cycles or more therefore keep their multiplexers
+(``CLOCK_GATE_EXCEPT``): the lanes' ``u_fma``, ``operand_*``, ``tag_*`` and ``update_*``
+registers, the egress data and per-packet registers, the reflector's ``v_out`` (82%) and
+the sequencer's ``cycle`` and ``remaining`` counts (90%). That leaves 1,246 gates on
+9,569 bits, whose duty is 2.2%. A gate holds at most eight bits, because an ``ICGx2``
+drives eight flop clock pins and their wire (about 6 fF) within 40 ps at SS without a
+buffer behind it, so the gate's own delay is all that the enable loses. ``ICGx1`` gives
+70 ps at the same load by Liberty, above the 64 ps that the tree builder aims at for an
+80 ps limit. On the gated layout 12 of the 1,246 register gates have a buffer behind them.
+A group of fewer than four bits keeps its multiplexer, since its gate would cost more than
+its flops save.
+
+Enables and the broadcast
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The enable of a register gate is the group's load condition, decoded in the same unit from
+registered control: the sequencer's step commands reach each lane registered in the spine
+and again in the lane, and the lane decodes its enables from those copies. Two enables are
+not decoded from registers alone. The norm unit's ``best_*`` registers load on the one-cycle
+argmax compare, and the egress queue's read pointer loads on ``m_axis_tready``, an input
+with 410 ps of input delay. A gate's ``GCLK`` leads its flops by 22 to 33 ps at SS on the
+routed layout (35 to 39 ps by Liberty at 6 fF), and its enable setup is 52 to 60 ps against
+20 to 25 ps at a flop's data pin, while the multiplexer that the gate replaces took about
+20 ps. An enable path therefore loses 45 to 65 ps against the path that it replaces.
+``make gate-enables`` reports the setup slack at every gate enable at SS on the final
+layout, with the unit and the path's start, the worst of the paths that start at a sequencer
+register and at a port, and fails when one misses. ``make gate-enables-bad`` runs it against
+constraints with the period cut to 600 ps, and must fail.
+
+Clock tree
+~~~~~~~~~~
+
+Both modes' constraints hold the slew at every pin of the clock tree to 80 ps
+(``set_max_transition -clock_path``), and the tree builder aims at that limit at SS. The
+register gates are sinks of the tree, and the builder balances the branches behind them
+against the free ones. With the leaves of 1.1 (24 sinks, any span) the gated layout read
+58.3 ps of register skew at SS against 38.8 ps without register gates, because the branches
+behind a gate and the free leaves came out of the builder unevenly. Leaves of at most 16
+sinks within 20 um (``CTS_CLUSTER_SIZE``, ``CTS_CLUSTER_DIAMETER``) took it to 46.6 ps for
+99 more tree buffers. A tighter bound on the whole tree (``CTS_MAX_SKEW`` of 20 ps) gave
+54.2 ps for 437 more.
+
 Settings by stage
 -----------------
 
@@ -161,9 +280,13 @@ All settings are in ``flow/config.mk``.
    * - synthesis
      - ``SYNTH_VT``, ``SYNTH_CORNER``, ``MAX_CELLS``
      - L R, SS, 110000
+   * - clock gating
+     - ``CLOCK_GATE_CELL``, ``CLOCK_GATE_MIN_BITS``, ``CLOCK_GATE_MAX_BITS``,
+       ``CLOCK_GATE_EXCEPT``
+     - ``ICGx2_ASAP7_75t_L``, 4, 8, the groups at 75% duty or more
    * - floorplan
-     - ``LANES``, ``UTILIZATION``, ``ASPECT``, ``PAIR_WIDTH``, ``MACRO_HALO``
-     - 4, 0.63, 1.5, 50 um, 1.08 um
+     - ``LANES``, ``UTILIZATION``, ``OUTLINE``, ``ASPECT``, ``PAIR_WIDTH``, ``MACRO_HALO``
+     - 4, 0.63, 240.948 x 161.460 um, 1.5, 50 um, 1.08 um
    * - placement
      - ``PLACE_DENSITY``, ``SCAN_CHAINS``, ``SCAN_EN_FANOUT``
      - 0.70, 16, 32
@@ -171,8 +294,9 @@ All settings are in ``flow/config.mk``.
      - ``CLOCK_GATE_RISE``, ``PORT_BUFFER``, ``SCAN_EN_BUFFER``, ``SCAN_EN_SLEW_MARGIN``
      - 12 um, ``BUFx4_ASAP7_75t_L``, ``BUFx16f_ASAP7_75t_L``, 20%
    * - clock tree
-     - ``CTS_BUFFER_SIZES``, ``CTS_MAX_SKEW``, ``CTS_CLUSTER_SIZE``, ``CTS_MEMORY_BUFFER``
-     - 4 8 12, 40 ps, 24, 8
+     - ``CTS_BUFFER_SIZES``, ``CTS_MAX_SKEW``, ``CTS_CLUSTER_SIZE``, ``CTS_CLUSTER_DIAMETER``,
+       ``CTS_MEMORY_BUFFER``
+     - 4 8 12, 40 ps, 16, 20 um, 8
    * - clock tree, routing
      - ``HOLD_CORNER``, ``HOLD_MARGIN``
      - FF, 5 ps

@@ -6,21 +6,50 @@ accelerator. It is a flat hard macro of 240.948 by 161.460 um on ASAP7, with
 one clock, ``clk_core``, at 909 ps, and it sits next to its NoC router, which
 feeds it problems on the ingress stream and takes its results from the egress
 stream. These notes are written for the owner of the accelerator top, who
-places eight copies and times them flat. They describe release 1.1, whose
-views were written from the ECO layout by ``make signoff`` at commit ec01792.
+places eight copies and times them flat. They describe release 1.2, which
+adds register clock gates to release 1.1.
 
 Every figure below names the run it comes from:
 
-* *sign-off*: the release 1.1 run, ``make signoff`` from a clean checkout of
-  commit ec01792, with sign-off's configuration of the ECO layout
-  (``qrd_engine_eco``). Its record is in ``runs/`` (Release 1.1).
-* *hand-off*: the check of the release 1.1 views in that run. The check
+* *sign-off*: the release 1.2 run, ``make signoff`` from a clean checkout of
+  the commit that the release note gives (section Release 1.2).
+* *own checks*: the project's checks that the same run made on the release
+  1.2 layout, and its report of the clock-gate enables.
+* *1.1 sign-off*: the release 1.1 run, ``make signoff`` from a clean
+  checkout of commit ec01792, with sign-off's configuration of the ECO
+  layout (``qrd_engine_eco``). Its record is in ``runs/`` (Release 1.1).
+* *1.1 hand-off*: the check of the release 1.1 views in that run. The check
   writes its figures to ``check.rpt`` in the hand-off folder.
-* *own checks*: the project's checks that the same run made on the ECO
-  layout.
 
+The figures marked as release 1.1's are not restated here for release 1.2.
 Figures that involve an SRAM rest on the macros' typical-only models, with a
 10% derate in place of 5%, and are estimates.
+
+Release 1.2
+-----------
+
+Release 1.2 gates the clock of register groups, so that the block meets its
+power goal of 150 mW. The function at the ports, the outline, the pins and
+their order, the port budgets, the minimum reset and the scan chains' ports
+are those of release 1.1. The layout is built again from the RTL, which now
+holds the release 1.1 gate on the egress data, so every cell inside the
+block is placed anew. The top sees these changes:
+
+* The netlist holds 1,246 register clock gates (``ICGx2_ASAP7_75t_L``)
+  beside the six unit gates (``ICGx1``) of the lanes, the reflector and the
+  norm unit. A register gate clocks four to eight flops, and its test
+  enable is on ``scan_en``, so scan shift clocks every flop. Flat timing at
+  the top checks the gates' enables like any clock-gating cell. The worst
+  reads +38.3 ps at SS (own checks).
+* The gate of the egress queue's read pointer takes its enable from
+  ``m_axis_tready``. That enable has +160.6 ps of slack at SS within the
+  port's 410 ps input delay (own checks).
+* Both SDC files hold every pin of the block's clock tree to 80 ps of slew
+  (``set_max_transition 80 -clock_path``). See Clock.
+* The insertion delay and skew of the block's tree changed. See Clock.
+* The block draws 145.07 mW at full load against 157.9 mW in release 1.1,
+  and less when idle. See Power.
+* The views are the same set, under the same names.
 
 Release 1.1
 -----------
@@ -49,10 +78,10 @@ Instantiation
 -------------
 
 The block is instantiated as module ``qrd_engine`` with the ports of the
-interface specification, section Ports. The netlist view is the netlist of
-the ECO layout, flat, with fillers removed. Each port meets exactly one
-``BUFx4_ASAP7_75t_L`` beside its pin inside the block. Each bit of
-``m_axis_tdata`` passes an ``AND2x2_ASAP7_75t_R`` just before that buffer.
+interface specification, section Ports. The netlist view is the final
+netlist of the layout, flat, with fillers removed. Each port meets exactly
+one ``BUFx4_ASAP7_75t_L`` beside its pin inside the block. Each bit of
+``m_axis_tdata`` is gated with the valid register just before that buffer.
 
 Every signal pin is on the south edge, on M5, 0.024 by 0.48 um, at a pitch
 of 0.096 um. The pins stand in the NoC pin order from west to east. The table
@@ -111,11 +140,13 @@ beyond it on its own layer, where only the pin's own net lies.
 Views
 -----
 
-The release 1.1 views were written at commit ec01792 from the final database
-of the ECO layout that sign-off judged, and then checked. ``make handoff``
-writes the same set from the final database of the current layout in the same
-way (``HANDOFF_FINAL`` names another final folder, ``HANDOFF_DIR`` another
-output folder).
+The release 1.2 views are the set of release 1.1, under the same names,
+written by ``make handoff`` from the final database of the layout that
+sign-off judged in the release 1.2 run. Two of them differ in kind from
+release 1.1's: both SDC files carry the clock-path slew limit, and the
+netlist holds the register clock gates. ``make handoff`` writes the same set
+from the final database of any build (``HANDOFF_FINAL`` names another final
+folder, ``HANDOFF_DIR`` another output folder).
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +172,8 @@ output folder).
        from the functional constraints without driving cells.
    * - Netlist
      - ``qrd_engine.v``
-     - The signed-off netlist.
+     - The final netlist of the layout that sign-off judged, with the unit
+       and register clock gates.
    * - SPEF
      - ``qrd_engine_ss.spef``, ``qrd_engine_ff.spef``
      - Parasitics of the routed block. The kit has one set of extraction
@@ -151,7 +183,7 @@ output folder).
      - ``qrd_engine.func.sdc``, ``qrd_engine.shift.sdc``
      - The constraints of each mode as sign-off reads them, written out
        with the port budgets resolved against this layout's clock
-       arrival.
+       arrival. Both hold the clock path to 80 ps of slew.
    * - Check
      - ``check.rpt``
      - The check of the views, described below.
@@ -165,12 +197,12 @@ the top can hold them whatever insertion delay its own tree adds in front of
 the block.
 
 Both SDC files name one register clock pin as the reference of every port
-delay. It is chosen as sign-off chooses it at SS: of the 17,004 register
-clock pins, the memories left out, the one whose arrival, midway between
+delay. It is chosen as sign-off chooses it at SS: of the register clock
+pins (17,004 in release 1.1), the memories left out, the one whose arrival, midway between
 early and late, lies nearest the mean. The check of the views fails on a
 budget whose reference is a macro pin or any pin other than a register's
 clock pin. On the release 1.1 layout the pin is
-``g_lane[2].u_lane.problem_pivoted[4]$_DFF_P_/CLK`` (hand-off):
+``g_lane[2].u_lane.problem_pivoted[4]$_DFF_P_/CLK`` (1.1 hand-off):
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +222,10 @@ SDC's driving cell, which moves them all alike. Sign-off extracts the layout
 itself and picks its own pin in each corner's session, within a picosecond
 or two of this one. The 1.0 SDC named a panel memory's clock pin, which on
 the 1.0 layout arrives 17.4 ps after the registers' mean at SS and 7.3 ps
-after it at FF.
+after it at FF. The release 1.2 SDC names a pin of its own layout, chosen
+in the same way. Sign-off reads the skew between the port registers as
+7.5 ps on the release 1.2 layout (sign-off), against 9.3 ps in release
+1.1.
 
 .. list-table::
    :header-rows: 1
@@ -251,13 +286,13 @@ then gives the block's own timing.
 Timing at the ports
 -------------------
 
-The table gives the worst of each port group on the routed layout with its
-parasitics, at an ideal driver and a 4 fF load, counted from the clock edge
-at the ``clk_core`` pin (hand-off). Setup is the latest arrival before the
-edge (a negative figure lies after it), and hold the earliest arrival after
-the edge, that the block accepts. The
-clock-to-output figures include the 5% derate. Both Liberty views match
-these figures within 0.8 ps at every port.
+The table gives the worst of each port group on the routed release 1.1
+layout with its parasitics, at an ideal driver and a 4 fF load, counted from
+the clock edge at the ``clk_core`` pin (1.1 hand-off). Setup is the latest
+arrival before the edge (a negative figure lies after it), and hold the
+earliest arrival after the edge, that the block accepts. The clock-to-output
+figures include the 5% derate. Both Liberty views of release 1.1 match these
+figures within 0.8 ps at every port.
 
 .. list-table::
    :header-rows: 1
@@ -304,29 +339,61 @@ Clock
 -----
 
 ``clk_core`` is the only clock, 909 ps in the functional mode and 5 ns in
-scan shift. The Liberty views carry the block's insertion delay from the
-``clk_core`` pin to its registers, at an ideal transition on the pin
-(hand-off):
+scan shift. The top's tree must give the router's registers about the same
+latency as the block's, or the stream budgets no longer hold. The table
+gives the block's tree on the release 1.2 layout, from the ``clk_core`` pin
+to the register clock pins, with the extracted parasitics, without derates
+and with the SDC's ``BUFx4_ASAP7_75t_L`` driving the pin (own checks):
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Min, rise / fall (ps)
-     - Max, rise / fall (ps)
+     - Insertion delay, latest (ps)
+     - Skew between registers (ps)
    * - SS
-     - 209.7 / 218.3
-     - 276.4 / 287.5
+     - 286.2
+     - 46.6
+   * - TT
+     - 210.5
+     - 37.1
    * - FF
-     - 122.2 / 125.2
-     - 165.2 / 172.5
+     - 169.7
+     - 34.5
 
-The top's tree must give the router's registers about the same latency as
-the block's, or the stream budgets no longer hold. The skew inside the block
-is 36.3 ps (sign-off). The views' minimum period is 888.3 ps at SS, which
-is the 20.7 ps of setup margin that the flow's own extraction reads (sign-off
-reads +28.1 ps with its own). The worst path runs between two registers of
-the norm unit's FMA, with no SRAM on it (hand-off).
+Release 1.1 read 276.8 ps and 47.2 ps at SS with the same check. Sign-off
+reads the skew as 34.5 ps (36.3 ps in release 1.1). The Liberty views carry
+the insertion delay from the pin to the registers in their arcs, at an ideal
+transition on the pin. The register gates sit among their flops and add
+their own delay to the branches behind them, which the tree builder
+balances against the free branches.
+
+Both SDC files hold every pin of the block's clock tree (buffers, clock
+gates, register and memory clock pins) to 80 ps of slew, with
+``set_max_transition 80 -clock_path`` on ``clk_core``. That is 8.8% of the
+period, and a top that reads the SDC applies it inside the block. The tree
+is built to meet it at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Worst slew (ps)
+   * - every pin of the tree, SS / TT / FF
+     - 68.2 / 60.0 / 57.7, the worst at SS at a memory clock buffer's input
+   * - register clock pins, SS / TT
+     - 55.0 / 37.1
+   * - memory clock pins, SS
+     - 48.6 (estimate)
+
+These figures are from the project's clock tree check (own checks) with
+the SDC's driving cell on ``clk_core``. A slower edge from the top's tree
+raises the slew at the block's first buffer, so the top's net to the pin
+should be held to the same limit. On the release 1.1 layout, which was built
+without the limit, the same check read 94.0 ps at SS.
+
+Sign-off reads +22.3 ps of setup slack at SS on the release 1.2 layout
+(+28.1 ps in release 1.1).
 
 Hold margin for flat timing
 ---------------------------
@@ -342,12 +409,12 @@ worst hold slack at FF:
      - Worst hold slack at FF
      - Measured by
    * - every path, functional and scan shift modes
-     - +10.9 ps, at a scan input fed from the previous flop of its chain
+     - +10.2 ps
      - sign-off's slack check (sign-off)
    * - register to register
-     - +11.9 ps
-     - hand-off timing run (FF, extracted parasitics, 5% derates, 8 ps
-       uncertainty, ideal edge at the pin)
+     - +11.9 ps (release 1.1)
+     - release 1.1's hand-off timing run (FF, extracted parasitics, 5%
+       derates, 8 ps uncertainty, ideal edge at the pin)
 
 The block's hold ECO stage repairs every endpoint under 12 ps at FF on the
 routed database, so that at least 6 ps are left for the 4 to 6 ps that flat
@@ -365,7 +432,7 @@ keep its own drop below what remains of the specification's 3% per rail:
    :header-rows: 1
 
    * - Rail
-     - Block drop (sign-off, estimate)
+     - Block drop (1.1 sign-off, estimate)
      - Left for the top's grid
    * - VDD
      - 1.95%
@@ -374,28 +441,41 @@ keep its own drop below what remains of the specification's 3% per rail:
      - 2.21%
      - 0.79% (5.5 mV at 0.7 V)
 
-The worst drop lies at the norm store. Power, at TT with the throughput run's
-activity, is an estimate because the memories have typical-only models:
+The worst drop lies at the norm store. The drop of release 1.2 is not
+restated here.
+
+Power, at TT with the throughput run's activity, is an estimate because the
+memories have typical-only models:
 
 .. list-table::
    :header-rows: 1
 
    * - State
-     - Power
+     - Release 1.2
+     - Release 1.1
      - Run
    * - full load, whole block
+     - 145.07 mW
      - 157.9 mW
      - sign-off
    * - full load, standard cells
+     - 32.8 mW
      - 45.4 mW
      - own checks (idle power)
    * - idle (clock running, no problem loaded), standard cells
-     - 5.47 mW, 12.05% of full load
+     - 2.97 mW, 9.05% of full load
+     - 5.47 mW, 12.05%
      - own checks (idle power)
 
-Eight engines at full load draw about 1.26 W (estimate). The accelerator
-parks most of them between solves, and in an idle engine the clock gates of
-the lanes, the reflector and the norm unit are off.
+Of the 145.07 mW, the standard cells draw 32.46 mW in sign-off's report and
+the memories 58.61 mW by their Liberty models, and sign-off adds 3 mW for
+each of the 18 memories. Against the same RTL built without register gates,
+the gates took 10.9 mW off the registers and 2.2 mW off the clock tree, for
+0.73 mW in the gates themselves.
+
+Eight engines at full load draw about 1.16 W (estimate). The accelerator
+parks most of them between solves, and in an idle engine the unit clock
+gates of the lanes, the reflector and the norm unit are off.
 
 Reset
 -----
@@ -418,11 +498,11 @@ Scan
 ----
 
 The block has 16 chains from ``scan_in[c]`` to ``scan_out[c]``, of 1,062 or
-1,063 flops each (own checks). They shift at up to 200 MHz. During shift the
-tester holds:
+1,063 flops each in release 1.1 (own checks of that run). They shift at up
+to 200 MHz. During shift the tester holds:
 
 * ``scan_en`` at 1, which makes every scan flop take its scan input and
-  forces every clock gate on,
+  forces every clock gate on, the unit and the register gates alike,
 * ``rst_n`` at 1, so that no reset reaches a chain.
 
 The scan flops have only an inverted output, so a chain may invert its data.
@@ -441,9 +521,10 @@ What the views leave out
   no antenna rules.
 * The SPEF has no corner of its own for FF, because the kit has one set of
   extraction rules.
-* The SDC's port delays name one reference pin, taken at SS. At FF it lies
-  1.3 ps after the registers' mean, which the top's hold check of the ports
-  sees as 1.3 ps less margin than sign-off's own pin gives.
+* The SDC's port delays name one reference pin, taken at SS. At FF it lay
+  1.3 ps after the registers' mean on the release 1.1 layout, which the
+  top's hold check of the ports sees as 1.3 ps less margin than sign-off's
+  own pin gives.
 
 Check of the views
 ------------------

@@ -179,8 +179,15 @@ latency is 4 cycles (``UNLOAD_LATENCY``).
 Enables and clock gates
 -----------------------
 
-Each lane, the reflector and the norm unit have a clock gate in
-``qrd_engine``. The enable is ``busy`` from the sequencer, ORed with the
+The clock is gated at two levels. The unit gates of the RTL stop whole
+units between problems, and from release 1.2 synthesis adds register gates
+below them in place of the register groups' load multiplexers.
+
+Unit gates
+~~~~~~~~~~
+
+Each lane, the reflector and the norm unit have a clock gate
+(``clock_gate``, an ``ICGx1``) in ``qrd_engine``. The enable is ``busy`` from the sequencer, ORed with the
 internal reset, and the test enable is ``scan_en``. ``busy`` rises in the
 cycle after ``load_start`` and falls in the cycle after ``result_taken``, so
 every gate is off while no problem is held. Both terms are flop outputs, so
@@ -190,23 +197,88 @@ caught at the next gated edge. Inside a lane, the registered copy of ``busy``
 enables the FMA and the SRAMs. The load and the unload are never stalled,
 because the stream unit paces both.
 
+Register gates
+~~~~~~~~~~~~~~
+
+Synthesis turns the load enable of a register group into an
+``ICGx2_ASAP7_75t_L`` in place of the group's recirculating multiplexer. The
+gate's enable is the group's load condition, the signal that selected the
+multiplexer before, so the registers load in the same cycles. A gate clocks
+four to eight flops of one enable and stands among them. It is clocked from
+the free tree or from the tree behind a unit gate, and it is a sink of the
+clock tree like a flop. There are 1,246 register gates on 9,569 bits.
+
+Groups that are enabled in most cycles, and small groups, keep their
+multiplexer:
+
+=======================================  ===========  ===============================
+registers                                unit         enable high (throughput run)
+=======================================  ===========  ===============================
+``u_fma`` pipeline, ``operand_*``,       each lane    99.98% (the lane's ``busy``)
+``tag_*``, ``update_*``
+egress data, per-packet registers        stream unit  97.6% to 100%
+``v_out``                                reflector    82%
+``cycle``, ``remaining``                 sequencer    90%
+every group of fewer than 4 bits         every unit   any
+=======================================  ===========  ===============================
+
+The first four rows hold 2,846 bits and the small groups about 184. Every
+other group with a load enable is gated, and its bits are clocked in 2.2%
+of the throughput run's cycles.
+
+Most enables are decoded from registered control in the gate's own unit.
+The sequencer's commands reach a lane registered in the spine and again in
+the lane, and the lane decodes its enables from those copies. Two enables
+are not decoded from registers alone:
+
+* the norm unit's ``best_*`` registers load on the one-cycle argmax compare,
+* the egress queue's read pointer loads on ``m_axis_tready``, an input with
+  410 ps of input delay.
+
+Both keep their gates, because their enables meet the gate's setup at SS
+with margin. The enable budget and the slack of each kind of enable are
+given in the plan, section Sizes and margins.
+
+Synthesis ties each register gate's test enable low, and the scan swap moves
+it to ``scan_en`` together with the flops' own scan enables. In scan shift
+every gate is on and every flop shifts.
+
+During reset a register gate follows its enable:
+
+* A group with a synchronous reset has the reset in its load condition, so
+  its gate is on in reset and the reset reaches every flop.
+* A group without a reset has a gate that follows its load condition. A
+  lane's ``history_local`` follows ``stage0_slot_start``, which is held at
+  0 in reset, so ``history_local`` keeps its start value until the first
+  slot starts. Such a register is always written before it is read, as with
+  the multiplexer.
+
+The memories' clock pins have no gate. The macros gate their own clock with
+their chip enable.
+
 Reset
 -----
 
 ``rst_n`` passes ``u_reset_sync`` and one level of registers, one copy per
 unit (the stream unit, the sequencer, each lane, the reflector, the norm
-unit, the clock gates and the top's own flops). The internal reset is
+unit, the unit clock gates and the top's own flops). The internal reset is
 asserted at the third rising edge after ``rst_n`` falls and released at the
 third after it rises.
 
+The reset forces on the six unit gates and the register gates of every
+group with a reset. The gates of other groups follow their load condition
+(see Register gates).
+
 The minimum reset length for the core is five cycles: two for the
-synchronizer, one for the reset tree, one for the forced gate enable to pass
-the gate's latch, and one gated edge that resets every flop. Work in flight
-needs no time to drain. Every valid bit, tag and state register is reset, so
-the FMA pipelines and the divider's iteration are discarded rather than
-waited for. The 64-cycle minimum of the interface covers this with room to
-spare. Datapath registers that are always written before use (operands,
-partial sums, the per-column arrays) have no reset.
+synchronizer, one for the reset tree, one for the forced enables to pass the
+gates' latches, and one gated edge that resets every flop that has a reset.
+Work in flight needs no time to drain. Every valid bit, tag and state
+register is reset, so the FMA pipelines and the divider's iteration are
+discarded rather than waited for. The 64-cycle minimum of the interface
+covers this with room to spare. Datapath registers that are always written
+before use (operands, partial sums, the per-column arrays, a lane's
+``history_local``) have no reset and can hold unknown values until they
+are first written.
 
 Registers and state
 -------------------

@@ -140,23 +140,109 @@ and 5 ns in ``shift`` with ``scan_en`` at 1 and ``rst_n`` held high. Scan is
 full, with 16 balanced chains. The scan ports stand in the RTL with their
 outputs tied low until the chains are stitched after placement.
 
+From release 1.2 the clock is gated at two levels:
+
+==========  ==========================  ==============================  ==============================
+level       cell                        gates                           enable
+==========  ==========================  ==============================  ==============================
+unit        ``ICGx1``, in the RTL       6: each lane, the reflector,    ``busy`` or the internal reset
+                                        the norm and pivot unit
+register    ``ICGx2_ASAP7_75t_L``,      1,246 on 9,569 bits,            the group's load enable
+            made by synthesis           4 to 8 bits a gate
+==========  ==========================  ==============================  ==============================
+
+* The unit gates stand in one row 12 um north of the clock pin, in the
+  spine. With no problem held, all six are off, and they set the idle
+  power. Over the throughput run they pass 99.98% of the edges.
+* A register gate replaces the recirculating multiplexer of a register
+  group and stands among its flops. Over the throughput run the gated bits
+  are clocked in 2.2% of the cycles.
+* A group whose enable is high in 75% or more of the throughput run's
+  cycles keeps its multiplexer, because a gate of eight bits costs about
+  as much clock energy as two flops. These are 2,846 bits: the lanes' FMA
+  pipeline, operand, tag and update registers, the egress data and
+  per-packet registers, the reflector's ``v_out`` and the sequencer's
+  ``cycle`` and ``remaining``. Groups of fewer than 4 bits keep theirs too
+  (about 184 bits).
+* Every gate takes ``scan_en`` on its test enable, so scan shift clocks
+  every flop. The register gates get it at the scan swap.
+* The memories' clock pins have no gate. The macros gate their own clock
+  with their chip enable.
+
 ``rst_n`` passes the two-stage synchronizer and a registered, replicated
 reset tree. Every flop that has a reset takes it synchronously, because
-ASAP7's scan flops have no reset pin, so every clock gate is forced on while
-the internal reset is active. The minimum reset length of 64 cycles covers
-the synchronizer (2 cycles), the reset tree (2), the gate enables (1), and
-the longest iteration, the divide and square root (about 30), with margin.
+ASAP7's scan flops have no reset pin. The six unit gates are therefore
+forced on while the internal reset is active, and so is the gate of every
+register group with a reset, whose enable includes the reset. The gate of a
+group without a reset follows its load condition during reset. For example,
+a lane's ``history_local`` follows ``stage0_slot_start``, which is held at 0
+in reset, so it keeps its start value until it is first written. Every such
+register is written before it is read, as it was with the multiplexer. The
+minimum reset length of 64 cycles covers the synchronizer (2 cycles), the
+reset tree (2), the gate enables (1), and the longest iteration, the divide
+and square root (about 30), with margin.
 
-Each lane, the reflector and the norm and pivot unit have a clock gate near
-the clock root in the spine. With no problem held, all of them are off,
-which keeps idle power under 15% of full-load standard-cell power. The
-gates take ``scan_en`` on their test enable.
+Both modes' constraints hold the slew at every pin of the clock tree to
+80 ps (``set_max_transition -clock_path``), and the tree is built to meet it
+at SS. A leaf drives at most 16 sinks within 20 um. Each memory clock pin
+has a buffer of its own, fed from the net above the nearest register leaf
+and placed halfway between that leaf and the pin. On the release 1.2 layout
+the clock reads as follows (SS, extracted, the project's clock tree check
+unless marked):
+
+=========================  ======  ===============================================
+item                       limit   release 1.2
+=========================  ======  ===============================================
+register skew              60 ps   46.6 ps (34.5 ps by sign-off)
+insertion delay            380 ps  286.2 ps
+clock-path slew            80 ps   68.2 ps, at a memory clock buffer's input
+slew at register clocks    80 ps   55.0 ps
+slew at memory clocks      80 ps   48.6 ps (estimate)
+=========================  ======  ===============================================
 
 The load never stalls the lanes. An empty ingress cycle is a bubble in the
 lane pipelines, so the row spacing of the initial norm chains counts cycles
 in which the lanes advance. During the unload the stream unit issues a read
 only when its egress buffer has room for the answer, so egress backpressure
 never reaches the lanes.
+
+Power
+-----
+
+The block must draw at most 150.0 mW at TT with the throughput run's
+activity, and its idle standard-cell power must stay under 15% of the
+full-load figure. The limits add 3 mW for each of the 18 memories to their
+Liberty power. Release 1.2 meets both with the register gates. The table
+gives sign-off's power on the release 1.2 layout against the layout built
+from the same RTL without register gates (run record Register clock
+gating, Baseline). Every figure is an estimate, because the memories have
+typical-only models.
+
+=================================  ==============  ===========
+class                              before gating   release 1.2
+=================================  ==============  ===========
+registers                          24.23 mW        13.29 mW
+register clock gates               0               0.73 mW
+clock tree buffers                 10.14 mW        7.91 mW
+other logic                        10.73 mW        10.53 mW
+standard cells                     45.11 mW        32.46 mW
+memories, Liberty                  58.61 mW        58.61 mW
+memories, 3 mW each                54.00 mW        54.00 mW
+block                              157.72 mW       145.07 mW
+=================================  ==============  ===========
+
+The tree held 799 buffers before gating and 858 in release 1.2. The
+standard cells include the six unit gates (0.01 mW before gating).
+The project's idle power check reads the standard cells alone, at TT with
+the extracted parasitics:
+
+=====================  ==============  ===========
+figure                 before gating   release 1.2
+=====================  ==============  ===========
+idle                   5.48 mW         2.97 mW
+full load              45.40 mW        32.8 mW
+idle over full load    12.1%           9.05%
+=====================  ==============  ===========
 
 Floorplan
 ---------
@@ -188,6 +274,24 @@ die area       38,903 um²
 * Every pin is on the south edge, centred under the stream unit.
 * Signals route on M1 to M7. M8 and M9 carry the power grid.
 
+From release 1.2 the floorplan takes this outline as frozen (``OUTLINE`` in
+the flow's settings) rather than sizing the die from the cell area. The
+floorplan and utilization checks hold the die to it. They report a
+utilization below 63% as it stands, and the floorplan stops only when a
+netlist fills the frozen core past the starting utilization. The register
+gates made the netlist smaller:
+
+=======================  ==============  ===========
+item                     before gating   release 1.2
+=======================  ==============  ===========
+cells after synthesis    84,463          67,690
+design area              25,932 um²      24,794 um²
+=======================  ==============  ===========
+
+The cell counts are sign-off's. On the release 1.2 layout the floorplan
+fills the core to 0.594, against 0.63 at freeze, and placement takes it to
+0.644 with its buffers and taps.
+
 Sizes and margins
 -----------------
 
@@ -200,7 +304,29 @@ Sizes and margins
 * Broadcast: the farthest lane register is about 200 um from the spine, so
   v, the update scale, the pivot select and the stall are registered in the
   spine and again in each lane.
-* Clock-gate enables: a gate near the root sees the clock about 250 ps
+* Unit gate enables: a gate near the root sees the clock about 250 ps
   before the leaf registers, so an enable launched at a leaf has about
   909 - 250 - 27 - 45 (derate) = 587 ps, of which the gate's own setup takes
   some 30 ps.
+* Register gate enables: a register gate's ``GCLK`` leads its flops by 22
+  to 33 ps at SS, and its enable setup is 52 to 60 ps against 20 to 25 ps at
+  a flop's data pin. An enable path therefore has 45 to 65 ps less than the
+  multiplexer path that it replaces.
+* Register gate size: an ``ICGx2`` drives eight flop clock pins and their
+  wire (about 6 fF) within 40 ps at SS, so a gate holds at most eight bits
+  and seldom needs a buffer behind it (12 of the 1,246 have one). An
+  ``ICGx1`` gives 70 ps at that load, above the 64 ps that the tree builder
+  aims at for the 80 ps limit.
+* Clock-path slew: 80 ps is 8.8% of the period.
+
+The enables' setup slack at SS on the release 1.2 layout (project's gate
+enable report):
+
+=================================================================  =========
+enables                                                            slack
+=================================================================  =========
+worst, at a sequencer gate from an ingress configuration register  +38.3 ps
+from a sequencer register                                          +92.4 ps
+from a port (``m_axis_tready``)                                    +160.6 ps
+the norm unit's ``best_*`` registers                               +50.0 ps
+=================================================================  =========
