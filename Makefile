@@ -240,13 +240,13 @@ DUTY_THREADS := 4
 # target-specific THREADS, which would reach synthesis and restamp it
 .PHONY: enable-duty enable-duty-bad
 
-enable-duty: $(NETLIST) $(CHECK_MODELS)
-	python3 flow/enable_duty.py --netlist $(NETLIST) --cells $(CHECK_MODELS) --macros $(CHECK_MACRO_MODELS) \
+enable-duty: $(NETLIST) $(CHECK_PLAIN_MODELS)
+	python3 flow/enable_duty.py --netlist $(NETLIST) --cells $(CHECK_PLAIN_MODELS) --macros $(CHECK_MACRO_MODELS) \
 	  --simulator $(CHECK_SIM) --threads $(DUTY_THREADS) --build $(DUTY_DIR)
 
 # A copy of the netlist without the gates that synthesis added, as synthesis without gating leaves it
-enable-duty-bad: $(NETLIST) $(CHECK_MODELS)
+enable-duty-bad: $(NETLIST) $(CHECK_PLAIN_MODELS)
 	@mkdir -p $(DUTY_DIR)/bad
 	sed '/^ *ICG\w* clockgate\$$/,/);/d' $(NETLIST) > $(DUTY_DIR)/bad/$(TOP).v
-	! python3 flow/enable_duty.py --netlist $(DUTY_DIR)/bad/$(TOP).v --cells $(CHECK_MODELS) \
+	! python3 flow/enable_duty.py --netlist $(DUTY_DIR)/bad/$(TOP).v --cells $(CHECK_PLAIN_MODELS) \
 	  --macros $(CHECK_MACRO_MODELS) --simulator $(CHECK_SIM) --threads $(DUTY_THREADS) --build $(DUTY_DIR)/bad

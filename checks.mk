@@ -9,6 +9,7 @@ CHECK_SPEF       ?= $(CHECK_FINAL)/$(TOP).spef
 CHECK_PLACED_DEF ?= $(PLACED_DEF)
 CHECK_PLAN       ?= $(dir $(CHECK_PLACED_DEF))../floorplan/plan.json
 CHECK_MODELS     := $(CHECK_DIR)/cells.sv
+CHECK_PLAIN_MODELS := $(CHECK_DIR)/cells_plain.sv
 CHECK_MACRO_MODELS := $(foreach m,$(MACROS),tb/macros/$(m).sv)
 CHECK_SIM        := tools/check_sim.sh
 
@@ -36,36 +37,74 @@ $(CHECK_MODELS): checks/cell_models.py checks/common.py
 	@mkdir -p $(@D)
 	python3 checks/cell_models.py --liberty $(CHECK_LIBERTY) --empty TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R --out $@
 
+# The power runs take flops that load on any rising edge: they start from a reset, and the
+# models that follow an unknown clock edge run the throughput workload about 2.5 times slower
+$(CHECK_PLAIN_MODELS): checks/cell_models.py checks/common.py
+	@mkdir -p $(@D)
+	python3 checks/cell_models.py --liberty $(CHECK_LIBERTY) --empty TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R --plain-flops --out $@
+
+# DAMAGED COPIES
+# Each helper of checks/common.py finds its instance by a pattern and prints the instance's name
+CHECK_DAMAGE = python3 -c "import sys; sys.path.insert(0, 'checks'); import common; \
+  getattr(common, sys.argv[1])(*sys.argv[2:])"
+
 # SCAN SHIFT
 check-scan-shift: $(CHECK_MODELS)
 	python3 checks/scan_shift.py --netlist $(CHECK_NETLIST) --cells $(CHECK_MODELS) --macros $(CHECK_MACRO_MODELS) \
 	  --simulator $(CHECK_SIM) --build $(CHECK_DIR)/scan_shift
 
-# The first scan flop's enable is tied low in a copy, so that flop takes its data input
+# In one copy the first scan flop's enable is tied low, so that flop takes its data input. In
+# another the test pin of the register clock gate in front of the egress queue's write pointer is
+# tied low, and the check must name that gate.
 check-scan-shift-bad: $(CHECK_MODELS)
-	@mkdir -p $(CHECK_DIR)/scan_shift_bad
-	sed "0,/\.SE(net[0-9]*)/s//.SE(1'b0)/" $(CHECK_NETLIST) > $(CHECK_DIR)/scan_shift_bad/$(TOP).v
+	@mkdir -p $(CHECK_DIR)/scan_shift_bad $(CHECK_DIR)/scan_shift_bad_gate
+	$(CHECK_DAMAGE) tie_first_cell_pin $(CHECK_NETLIST) $(CHECK_DIR)/scan_shift_bad/$(TOP).v SDFH SE "1'b0"
 	! python3 checks/scan_shift.py --netlist $(CHECK_DIR)/scan_shift_bad/$(TOP).v --cells $(CHECK_MODELS) \
 	  --macros $(CHECK_MACRO_MODELS) --simulator $(CHECK_SIM) --build $(CHECK_DIR)/scan_shift_bad
+	gate=$$($(CHECK_DAMAGE) tie_gate_pin $(CHECK_NETLIST) $(CHECK_DIR)/scan_shift_bad_gate/$(TOP).v \
+	  'u_stream\.u_egress\.u_queue\.write_pointer\[' SE "1'b0") || exit 1; echo "test pin of $$gate tied low"; \
+	python3 checks/scan_shift.py --netlist $(CHECK_DIR)/scan_shift_bad_gate/$(TOP).v --cells $(CHECK_MODELS) \
+	  --macros $(CHECK_MACRO_MODELS) --simulator $(CHECK_SIM) --build $(CHECK_DIR)/scan_shift_bad_gate \
+	  > $(CHECK_DIR)/scan_shift_bad_gate/check.log; status=$$?; cat $(CHECK_DIR)/scan_shift_bad_gate/check.log; \
+	test $$status -ne 0 && grep -qF "clock gate $$gate: test pin" $(CHECK_DIR)/scan_shift_bad_gate/check.log
 
 # UNKNOWN OUTPUTS AFTER RESET
 check-reset-x: $(CHECK_MODELS)
 	python3 checks/reset_x.py --netlist $(CHECK_NETLIST) --cells $(CHECK_MODELS) --simulator $(CHECK_SIM) \
 	  --build $(CHECK_DIR)/reset_x
 
-# A reset of one cycle cannot clear the synchronizer and the reset tree
+# A reset of one cycle cannot clear the synchronizer and the reset tree. In a copy, the enable of
+# the register clock gate in front of the sequencer state is unknown, and the check must name
+# that gate.
 check-reset-x-bad: $(CHECK_MODELS)
 	! python3 checks/reset_x.py --netlist $(CHECK_NETLIST) --cells $(CHECK_MODELS) --simulator $(CHECK_SIM) \
 	  --build $(CHECK_DIR)/reset_x_bad --reset-cycles 1
+	@mkdir -p $(CHECK_DIR)/reset_x_bad_gate
+	gate=$$($(CHECK_DAMAGE) tie_gate_pin $(CHECK_NETLIST) $(CHECK_DIR)/reset_x_bad_gate/$(TOP).v \
+	  'u_sequencer\.state\[' ENA "1'bx") || exit 1; echo "enable of $$gate tied unknown"; \
+	python3 checks/reset_x.py --netlist $(CHECK_DIR)/reset_x_bad_gate/$(TOP).v --cells $(CHECK_MODELS) \
+	  --simulator $(CHECK_SIM) --build $(CHECK_DIR)/reset_x_bad_gate > $(CHECK_DIR)/reset_x_bad_gate/check.log; \
+	status=$$?; cat $(CHECK_DIR)/reset_x_bad_gate/check.log; \
+	test $$status -ne 0 && grep -qF "clock gate $$gate has an unknown enable" $(CHECK_DIR)/reset_x_bad_gate/check.log
 
 # CLOCK TREE
 check-clock-tree:
 	python3 checks/clock_tree.py --odb $(CHECK_ODB) --spef $(CHECK_SPEF) --sdc-dir constraints \
 	  --pnr "$(PNR_RUN)" --build $(CHECK_DIR)/clock_tree
 
+# The skew limit is cut to 30 ps, and in a copy of the constraints the clock-path slew limit to
+# 40 ps: each run must fail
 check-clock-tree-bad:
 	! python3 checks/clock_tree.py --odb $(CHECK_ODB) --spef $(CHECK_SPEF) --sdc-dir constraints \
 	  --pnr "$(PNR_RUN)" --build $(CHECK_DIR)/clock_tree_bad --skew-limit 30
+	@mkdir -p $(CHECK_DIR)/clock_tree_bad_slew/constraints
+	for mode in func shift; do \
+	  sed 's/^set_max_transition 80 -clock_path/set_max_transition 40 -clock_path/' constraints/$(TOP).$$mode.sdc \
+	    > $(CHECK_DIR)/clock_tree_bad_slew/constraints/$(TOP).$$mode.sdc || exit 1; \
+	  grep -q '^set_max_transition 40 -clock_path' $(CHECK_DIR)/clock_tree_bad_slew/constraints/$(TOP).$$mode.sdc || exit 1; \
+	done
+	! python3 checks/clock_tree.py --odb $(CHECK_ODB) --spef $(CHECK_SPEF) \
+	  --sdc-dir $(CHECK_DIR)/clock_tree_bad_slew/constraints --pnr "$(PNR_RUN)" --build $(CHECK_DIR)/clock_tree_bad_slew
 
 # UTILIZATION
 CHECK_LEFS = $(CELL_LEFS) $(MACRO_LEFS)
@@ -99,11 +138,11 @@ check-slvt-share-bad:
 	! python3 checks/slvt_share.py --netlist $(CHECK_DIR)/slvt_share_bad/$(TOP).v --macros $(MACROS)
 
 # IDLE POWER
-CHECK_POWER = python3 checks/idle_power.py --netlist $(CHECK_NETLIST) --cells $(CHECK_MODELS) \
+CHECK_POWER = python3 checks/idle_power.py --netlist $(CHECK_NETLIST) --cells $(CHECK_PLAIN_MODELS) \
   --macros $(CHECK_MACRO_MODELS) --odb $(CHECK_ODB) --spef $(CHECK_SPEF) --sdc $(SDC_FUNC) \
   --simulator $(CHECK_SIM) --pnr "$(PNR_RUN)"
 
-check-idle-power: $(CHECK_MODELS)
+check-idle-power: $(CHECK_PLAIN_MODELS)
 	$(CHECK_POWER) --build $(CHECK_DIR)/idle_power
 
 # The activity of the last run is judged against a limit of 1%

@@ -25,7 +25,7 @@ def port_name(name):
     return "\\%s " % name if name in KEYWORDS else name
 
 
-def model(cell, body):
+def model(cell, body, plain_flops):
     pins = {}
     for name, pin_body in liberty_groups(body, "pin"):
         pins[name] = pin_body
@@ -52,10 +52,26 @@ def model(cell, body):
                       f"  initial $fatal(1, \"{cell} is not modelled\");"]
             continue
         clock = liberty_attribute(flop_body, "clocked_on")
-        edge = "negedge" if clock.startswith("!") else "posedge"
+        before, after = ("1'b1", "1'b0") if clock.startswith("!") else ("1'b0", "1'b1")
+        clock = clock.lstrip("!")
         next_state = expression(liberty_attribute(flop_body, "next_state"), cell)
-        lines += [f"  reg {state};", f"  wire {complement} = ~{state};",
-                  f"  always @({edge} {clock.lstrip('!')}) {state} <= {next_state};"]
+        if plain_flops:
+            edge = "negedge" if before == "1'b1" else "posedge"
+            lines += [f"  reg {state};", f"  wire {complement} = ~{state};",
+                      f"  always @({edge} {clock}) {state} <= {next_state};"]
+            continue
+        # The model keeps the clock level it saw last. An edge from or to an unknown level (a
+        # clock gate whose latch holds X) may or may not have happened, so the flop keeps its
+        # value only where the data agrees with it.
+        lines += [f"  reg {state};", f"  wire {complement} = ~{state};", f"  reg {state}_clock = {before};",
+                  f"  always @({clock}) begin",
+                  f"    if ({clock} !== {before} && {state}_clock !== {after})",
+                  f"      if ({clock} === {after} && {state}_clock === {before})",
+                  f"        {state} <= {next_state};",
+                  f"      else if (({next_state}) !== {state})",
+                  f"        {state} <= 1'bx;",
+                  f"    {state}_clock = {clock};",
+                  "  end"]
     for names, latch_body in latches:
         state, complement = [name.strip() for name in names.split(",")]
         enable = expression(liberty_attribute(latch_body, "enable"), cell)
@@ -77,6 +93,8 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--empty", nargs="*", default=[], help="physical-only cells, written without ports")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--plain-flops", action="store_true",
+                        help="flops that load on any rising edge, for long runs that start from a reset")
     args = parser.parse_args()
 
     written = set()
@@ -86,7 +104,7 @@ def main():
             for cell, body in liberty_groups(text, "cell"):
                 if cell in written or "_ASAP7_75t_" not in cell:
                     continue
-                out.write(model(cell, body))
+                out.write(model(cell, body, args.plain_flops))
                 written.add(cell)
         for cell in args.empty:
             if cell not in written:

@@ -43,6 +43,9 @@ def main():
     sdc = {mode: os.path.join(args.sdc_dir, f"qrd_engine.{mode}.sdc") for mode in MODES}
     slew_limit = clock_slew_limit(sdc.values())
     faults = []
+    for mode, path in sdc.items():
+        if clock_slew_limit([path]) is None:
+            faults.append(f"{mode}: the constraints set no set_max_transition -clock_path, so the clock slew has no limit")
     rows = []
     worst_skew = 0.0
     worst_insertion = 0.0
@@ -92,8 +95,6 @@ def main():
         else:
             print(f"{mode:6s} {corner:6s} {kind:10s} {count:6d} {spread:8.1f} {earliest:9.1f} {latest:9.1f}")
     print("the macros' clock pins are timed on typical-only models, so their figures are estimates")
-    if slew_limit is None:
-        print(f"the constraints set no set_max_transition -clock_path, so the worst clock slew ({worst_slew:.1f} ps) is reported only")
     # Skew and insertion delay, in ps, each over its limit
     return common.verdict("clock_tree", faults, f"{worst_skew:.1f}/{worst_insertion:.1f}",
                           f"{args.skew_limit:g}/{args.insertion_limit:g}")

@@ -41,6 +41,50 @@ def cell_counts(path):
     return counts
 
 
+DRIVER_PINS = ("Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L")
+
+
+def net_drivers(instances):
+    """Return {net: (instance, cell, pin)} for every cell output."""
+    drivers = {}
+    for name, (cell, pins) in instances.items():
+        for pin in DRIVER_PINS:
+            if pin in pins:
+                drivers[pins[pin]] = (name, cell, pin)
+    return drivers
+
+
+def clock_gate_of(instances, assigns, drivers, register):
+    """Walk back from a register's clock pin through buffers and inverters to the first clock gate."""
+    net = instances[register][1].get("CLK")
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        if net in assigns:
+            net = assigns[net]
+            continue
+        if net not in drivers:
+            return None
+        name, cell, pin = drivers[net]
+        if pin == "GCLK":
+            return name
+        if not re.match(r"(BUF|HB|INV|CKINV)", cell):
+            return None
+        net = instances[name][1].get("A")
+    return None
+
+
+def tie_pin(netlist, out, instance, pin, value):
+    """Write a copy of the netlist with one pin of one instance tied to a constant."""
+    text = open(netlist).read()
+    statement = re.compile(r"(?<=\s)(\\?%s\s*\([^;]*?\.%s\()\s*[^()]*?\s*\)" % (re.escape(instance), pin))
+    text, count = statement.subn(lambda match: match.group(1) + value + ")", text, count=1)
+    if count != 1:
+        raise SystemExit(f"{netlist} has no pin {pin} on {instance}")
+    with open(out, "w") as handle:
+        handle.write(text)
+
+
 # LIBERTY
 def read_text(path):
     opener = gzip.open if path.endswith(".gz") else open
@@ -201,3 +245,27 @@ def guarded(name, limit, main):
         print(f"CHECK {name} FAIL unread {limit}")
         status = 1
     sys.exit(status)
+
+
+# DAMAGED COPIES FOR THE BAD INPUTS
+def tie_first_cell_pin(netlist, out, cell_pattern, pin, value):
+    """Tie a pin of the first instance, in file order, whose cell matches the pattern."""
+    instances, _ = read_netlist(netlist)
+    name = next((name for name, (cell, _) in instances.items() if re.match(cell_pattern, cell)), None)
+    if name is None:
+        raise SystemExit(f"no instance of {cell_pattern} in {netlist}")
+    tie_pin(netlist, out, name, pin, value)
+    print(name)
+
+
+def tie_gate_pin(netlist, out, register_pattern, pin, value):
+    """Tie a pin of the clock gate nearest to the first register, by name, that matches the pattern."""
+    instances, assigns = read_netlist(netlist)
+    drivers = net_drivers(instances)
+    for register in sorted(name for name in instances if re.match(register_pattern, name)):
+        gate = clock_gate_of(instances, assigns, drivers, register)
+        if gate is not None:
+            tie_pin(netlist, out, gate, pin, value)
+            print(gate)
+            return
+    raise SystemExit(f"no register of {register_pattern} in {netlist} stands behind a clock gate")

@@ -7,8 +7,32 @@ import sys
 sys.path.insert(0, os.path.dirname(__file__))
 import common  # noqa: E402
 
+LISTED_GATES = 20  # gates named in the faults, those unknown longest first
 
-def simulate(name, sources, args):
+
+def gate_monitor(netlist, build):
+    """Write a monitor, bound into the testbench, that counts the cycles after release in which
+    each clock gate of the netlist holds an unknown enable. Return its file and the gate names."""
+    instances, _ = common.read_netlist(netlist)
+    gates = [name for name, (cell, _) in instances.items() if cell.startswith("ICG")]
+    lines = ["module reset_x_gate_monitor;", f"  int unknown [{len(gates)}];", "",
+             "  initial begin", "    @(posedge reset_x_tb.rst_n);", "    forever begin",
+             "      @(negedge reset_x_tb.clk_core);"]
+    for index, gate in enumerate(gates):
+        pin = f"reset_x_tb.dut.\\{gate} "
+        lines.append(f"      if ($isunknown({pin}.ENA | {pin}.SE)) unknown[{index}]++;")
+    lines += ["    end", "  end", "", "  final begin"]
+    for index in range(len(gates)):
+        lines.append(f'    if (unknown[{index}] > 0) $display("RESET X GATE {index} %0d", unknown[{index}]);')
+    lines += [f'    $display("RESET X GATES {len(gates)}");', "  end", "", "endmodule", "",
+              "bind reset_x_tb reset_x_gate_monitor u_gate_monitor ();", ""]
+    path = os.path.join(build, "gate_monitor.sv")
+    with open(path, "w") as out:
+        out.write("\n".join(lines))
+    return path, gates
+
+
+def simulate(name, sources, args, gates=None):
     files = common.write_file_list(os.path.join(args.build, f"{name}.f"), sources + ["checks/reset_x_tb.sv"])
     log = os.path.join(args.build, f"{name}.log")
     status, text = common.simulate(args.simulator, files, "reset_x_tb", log, args.timeout,
@@ -25,7 +49,17 @@ def simulate(name, sources, args):
     unknown = int(match.group(3)) if status == 0 else max(int(match.group(3)), 1)
     print(f"{name}: {unknown} of {args.idle_cycles} cycles after a {args.reset_cycles}-cycle reset with an unknown control output"
           + (f", the first {match.group(4)} cycles after release" if unknown else ""))
-    return unknown
+    if gates is None:
+        return unknown, {}
+
+    # CLOCK GATE ENABLES
+    probed = re.search(r"^RESET X GATES (\d+)$", text, re.M)
+    if not probed or int(probed.group(1)) != len(gates):
+        print(f"{name}: no result from the clock gate monitor, see {log}")
+        return None
+    gate_cycles = {gates[int(index)]: int(cycles) for index, cycles in re.findall(r"^RESET X GATE (\d+) (\d+)$", text, re.M)}
+    print(f"{name}: {len(gates)} clock gates monitored, {len(gate_cycles)} with an unknown enable after release")
+    return unknown, gate_cycles
 
 
 def main():
@@ -43,13 +77,28 @@ def main():
     results = {"rtl": simulate("rtl", common.rtl_sources(), args)}
     if args.netlist:
         macros = common.macro_models(common.design()["macros"])
-        results["netlist"] = simulate("netlist", [args.cells] + macros + [args.netlist], args)
+        monitor, gates = gate_monitor(args.netlist, args.build)
+        if gates:
+            results["netlist"] = simulate("netlist", [args.cells] + macros + [args.netlist, monitor], args, gates)
+        else:
+            print("netlist: no clock gate found")
+            results["netlist"] = None
 
     # VERDICT
-    unread = [name for name, unknown in results.items() if unknown is None]
-    worst = max((unknown for unknown in results.values() if unknown is not None), default=0)
-    faults = [f"{name}: no result" for name in unread] + [f"{name}: {unknown} unknown cycles"
-                                                           for name, unknown in results.items() if unknown]
+    # The figure is the largest number of cycles in which a control output or a gate enable was unknown
+    unread = [name for name, result in results.items() if result is None]
+    read = {name: result for name, result in results.items() if result is not None}
+    faults = [f"{name}: no result" for name in unread]
+    worst = 0
+    for name, (unknown, gate_cycles) in read.items():
+        if unknown:
+            faults.append(f"{name}: {unknown} unknown cycles")
+        listed = sorted(gate_cycles.items(), key=lambda item: -item[1])
+        for gate, cycles in listed[:LISTED_GATES]:
+            faults.append(f"{name}: clock gate {gate} has an unknown enable in {cycles} cycles")
+        if len(listed) > LISTED_GATES:
+            faults.append(f"{name}: {len(listed) - LISTED_GATES} more clock gates with an unknown enable")
+        worst = max([worst, unknown, *gate_cycles.values()])
     return common.verdict("reset_x", faults, "unread" if unread else worst, 0)
 
 

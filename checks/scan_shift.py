@@ -9,6 +9,7 @@ import common  # noqa: E402
 
 CHAINS = 16
 EXTRA_BITS = 64  # compared at each output after the chain has filled
+LISTED_GATES = 20  # gates named in the faults
 
 
 def trace(instances, assigns, drivers, chain):
@@ -39,6 +40,31 @@ def trace(instances, assigns, drivers, chain):
     return flops, inverted
 
 
+def test_pin_fault(instances, assigns, drivers, gate):
+    """Walk back from a clock gate's test pin. Return None where it reaches scan_en with its polarity."""
+    net = instances[gate][1].get("SE")
+    inverted = False
+    seen = set()
+    while net != "scan_en":
+        if net is None:
+            return "is not connected"
+        if net in seen:
+            return f"loops at net {net}"
+        seen.add(net)
+        if net in assigns:
+            net = assigns[net]
+            continue
+        if net not in drivers:
+            return f"stops at {net}"
+        name, cell, _ = drivers[net]
+        if re.match(r"(INV|CKINV)", cell):
+            inverted = not inverted
+        elif not re.match(r"(BUF|HB)", cell):
+            return f"stops at {cell} {name}"
+        net = instances[name][1]["A"]
+    return "reaches scan_en inverted" if inverted else None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -52,11 +78,7 @@ def main():
 
     # CHAIN LENGTHS
     instances, assigns = common.read_netlist(args.netlist)
-    drivers = {}
-    for name, (cell, pins) in instances.items():
-        for pin in ("Y", "QN", "Q"):
-            if pin in pins:
-                drivers[pins[pin]] = (name, cell, pin)
+    drivers = common.net_drivers(instances)
     lengths = []
     inversions = []
     for chain in range(CHAINS):
@@ -66,6 +88,17 @@ def main():
         print(f"chain {chain:2d}: {flops} flops, {'inverts' if inverted else 'keeps polarity'}")
     scan_flops = sum(1 for cell, _ in instances.values() if cell.startswith("SDFH"))
     print(f"{sum(lengths)} flops on the chains, {scan_flops} scan flops in the netlist")
+
+    # CLOCK GATE TEST PINS
+    # A gate whose test pin misses scan_en can still shift in the simulation while its enable
+    # happens to be high, so every gate is traced as well.
+    gates = [name for name, (cell, _) in instances.items() if cell.startswith("ICG")]
+    gate_faults = []
+    for gate in gates:
+        fault = test_pin_fault(instances, assigns, drivers, gate)
+        if fault:
+            gate_faults.append(f"clock gate {gate}: test pin {fault}")
+    print(f"clock gates: {len(gates)} traced, {len(gates) - len(gate_faults)} with the test pin on scan_en")
 
     # HARNESS
     header = os.path.join(args.build, "scan_chains.svh")
@@ -93,7 +126,11 @@ def main():
         exact = first == lengths[chain] and mismatches == 0
         good += exact
         print(f"chain {chain:2d}: out after {first} edges (length {lengths[chain]}), {mismatches} of {EXTRA_BITS} bits wrong")
-    faults = []
+    faults = gate_faults[:LISTED_GATES]
+    if len(gate_faults) > LISTED_GATES:
+        faults.append(f"{len(gate_faults) - LISTED_GATES} more clock gates with the test pin off scan_en")
+    if not gates:
+        faults.append("the netlist holds no clock gate")
     if good < CHAINS:
         faults.append(f"{CHAINS - good} chains do not shift exactly")
     if status != 0 or "SCAN SHIFT DONE" not in text:

@@ -30,37 +30,50 @@ Checks
      - seen to fail (``make check-NAME-bad``)
      - last result
    * - ``scan_shift``
-     - all 16 chains shift exactly
+     - all 16 chains shift exactly, every clock gate's test pin on
+       ``scan_en``
      - Traces each chain in the final netlist from ``scan_out`` back to
-       ``scan_in`` for its length and polarity, then shifts a pattern
-       through all chains at 5 ns with ``scan_en`` high in the simulator,
-       from an unknown state.
-     - The first scan flop's enable tied low in a copy of the netlist:
-       chain 4 never gave a known bit (15 of 16).
+       ``scan_in`` for its length and polarity, and the test pin of every
+       clock gate back to ``scan_en``. Then shifts a pattern through all
+       chains at 5 ns with ``scan_en`` high in the simulator, from an
+       unknown state.
+     - Two copies of the netlist. In one the first scan flop's enable is
+       tied low (chain 5 gave 28 of 64 bits wrong, 15 of 16). In the other
+       the test pin of the register clock gate in front of the egress
+       queue's write pointer is tied low (the trace named the gate, and
+       chain 8 gave 63 of 64 bits wrong).
      - PASS, 16 of 16. Chains 0 to 8 hold 1,110 flops and keep polarity,
        chains 9 to 15 hold 1,109 and invert.
    * - ``reset_x``
-     - no unknown control output
+     - no unknown control output or clock gate enable
      - Four-state runs of the RTL and of the final netlist from an unknown
        start: 64 cycles of reset, then 500 idle cycles in which
        ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``, ``sb_done``
-       and ``sb_error`` are sampled.
-     - A reset of one cycle: 2 unknown cycles in both runs.
+       and ``sb_error`` are sampled. The netlist run also samples the
+       enable of every clock gate (``ENA`` or ``SE``).
+     - A reset of one cycle: 2 unknown cycles in both runs. A copy of the
+       netlist with the enable of the register clock gate in front of the
+       sequencer state unknown: that gate's enable unknown in 499 cycles,
+       and those of the three gates whose enables the state drives in 497.
      - PASS, 0 unknown cycles in either run.
    * - ``clock_tree``
-     - skew 60 ps, insertion 380 ps
+     - skew 60 ps, insertion 380 ps, clock-path slew at the constraints'
+       limit (80 ps)
      - The routed database with its extracted SPEF, at SS, FF and TT, in
        ``func`` and ``shift``. Skew is the spread of the arrivals at the
        register clock pins, and insertion the latest arrival after the
        clock port. The clock gates and the macros' clock pins are reported
-       apart.
-     - Skew limit lowered to 30 ps.
+       apart. The slew is read at every pin of the tree.
+     - Skew limit lowered to 30 ps, and a copy of the constraints with a
+       40 ps clock-path limit. The real constraints failed on the release
+       1.1 layout (94.0 ps at SS).
      - PASS, worst skew 40.8 ps and insertion 267.3 ps (SS).
    * - ``utilization``
      - started at 63%
      - Cells, taps and macros of the placed DEF over its core, the core
-       against the floorplan's record and ``UTILIZATION``, and the die's
-       aspect (1.5 within 0.01, wide side south).
+       against the floorplan's record and ``UTILIZATION``, the die against
+       the outline frozen at RTL freeze (``OUTLINE``), and the die's aspect
+       (1.5 within 0.01, wide side south).
      - A copy of the floorplan's record with its core 5 um narrower, and a
        copy of the placed DEF with a die 1,161 um tall.
      - PASS, 68.7% placed on the core sized at 63.1%.
@@ -94,21 +107,112 @@ Cell models
    functions by ``checks/cell_models.py``, with registers written as
    non-blocking assignments, so that a clock tree of buffers cannot race
    the data. The clock gate is a latch that is open while the clock is
-   low. The memories use the project's behavioural models.
+   low, and its output is the AND of the clock and the latch. The memories
+   use the project's behavioural models.
+
+   A gate whose latch holds X turns its output from 0 to X at every rising
+   clock, and the simulator counts that as a rising edge. Each flop model
+   therefore keeps the last clock level that it saw. A clean edge from 0
+   to 1 loads the next state. An edge from or to an unknown level (0 to X,
+   X to 1, or X seen twice) may or may not have happened, so the flop keeps
+   its value where the next state equals it and becomes unknown otherwise.
+   An unknown gate enable then reaches the flops behind the gate instead of
+   loading them.
+
+   The flop models cost simulation time. The simulator's fast evaluation
+   takes flops that only wait for a clock edge, and these read the clock's
+   level, so the netlist runs are slower. We timed the routed netlist with
+   register clock gates (81,238 cells, 17,004 flops) before and after the
+   change:
+
+   ==================================================  ========  =======
+   run                                                 before    after
+   ==================================================  ========  =======
+   ``scan_shift`` check, four cores                    4.2 s     9.9 s
+   ``reset_x`` check, four cores                       0.9 s     2.1 s
+   throughput run of the testbench, four cores         38 s      462 s
+   the same with activity recording, two cores         543 s     1,330 s
+   ==================================================  ========  =======
+
+   The idle power check and the enable duty run therefore take plain flop
+   models, which load on any rising edge (``cell_models.py --plain-flops``).
+   Both start from a reset and judge activity, not unknown values.
+
+   The last row is the run of the idle power check, whose time-out is one
+   hour. Both throughput runs passed with the same 21,159 cycles a problem.
 
 Scan shift
    Every flop starts unknown, so a chain's output must stay unknown until
    exactly its length of edges and then repeat the pattern. The check also
    fails when the chains do not hold every scan flop of the netlist.
 
+   The trace of the gate test pins follows buffers and inverters and fails
+   where a pin ends anywhere but at ``scan_en``, or reaches it inverted.
+   A gate with its test pin tied low can still pass the shift when its
+   enable happens to be high, and the scan swap stage checks the test pins
+   on an earlier database, so the trace runs on the final netlist. It
+   reached ``scan_en`` from all 1,252 gates of the routed netlist with
+   register clock gates and from the 6 unit gates of the netlist without
+   them.
+
+Unknown outputs after reset
+   In the idle window no register behind a clock gate reaches a control
+   output, because the egress starts a result only after a problem has
+   been loaded. A copy of the routed netlist with all 1,252 gate enables
+   tied to X kept every control output known for 500 cycles. The gate
+   monitor is therefore what catches an enable that the reset leaves
+   unknown. After a reset of 64 cycles every enable was known on both
+   netlists that we ran.
+
 Clock tree
    The 5% derates of the timing checks are taken off, so the figures are
    the tree's own. The memories have typical views alone, so their
-   clock-pin figures are estimates. The constraints set no
-   ``set_max_transition -clock_path``, so the worst slew over every pin of
-   the tree is reported without a limit (91.6 ps at SS, 82.5 ps at TT,
-   79.7 ps at FF, at the input of a memory clock buffer). Both modes give
-   the same figures, because the tree does not depend on the case analysis.
+   clock-pin figures are estimates. Both modes give the same figures,
+   because the tree does not depend on the case analysis.
+
+   The check walks the clock net from ``clk_core`` through every buffer,
+   inverter and clock gate, and reads the slew at each pin that it meets:
+   the inputs and outputs of the buffers and gates, and the register and
+   memory clock pins. It does so at each corner in each mode, and fails
+   where a pin is over the clock-path limit of the constraints
+   (``set_max_transition -clock_path``, the lower of the two modes'). A
+   limit line that it cannot read fails the check, and so do constraints
+   without one. Both modes set 80 ps.
+
+   On the final layout of release 1.1, which was built before the limit,
+   the check failed in both modes at SS::
+
+      func SS: clock slew 94.0 ps at clkbuf_memory_13/A
+      shift SS: clock slew 94.0 ps at clkbuf_memory_13/A
+      CHECK clock_tree FAIL 47.2/276.8 60/380
+
+   ``make check-clock-tree-bad`` runs the check with the skew limit lowered
+   to 30 ps, and again against a copy of the constraints with a 40 ps
+   clock-path limit, and the check must fail both times. On the release 1.2
+   layout it read:
+
+   ======  =============  =========  ===============
+   corner  register skew  insertion  worst tree slew
+   ======  =============  =========  ===============
+   SS      46.6 ps        286.2 ps   68.2 ps
+   TT      37.1 ps        210.5 ps   60.0 ps
+   FF      34.5 ps        169.7 ps   57.7 ps
+   ======  =============  =========  ===============
+
+   The worst slew at SS lies at the input of a memory clock buffer. The
+   register clock pins read at most 55.0 ps at SS and 37.1 ps at TT, and
+   the memories' clock pins 48.6 ps at SS.
+
+Utilization
+   The die must be the outline frozen at RTL freeze, 240.948 by 161.460 um
+   (``OUTLINE`` in the flow's settings), within 0.3 um. The floorplan no
+   longer sizes the die from the cell area, so a netlist smaller than the
+   one at freeze leaves the core emptier, and the check reports that
+   utilization as it stands. It fails when the floorplan's record fills the
+   core past the starting 63%, when the placed core is not the record's,
+   or when the settings, the record and the specification disagree on the
+   start. On the release 1.2 layout the floorplan filled the core to 0.594,
+   and placement, with its buffers and taps, to 0.644.
 
 Idle power
    Both figures are standard-cell power at TT. The memories have
