@@ -241,26 +241,25 @@ Turnaround
 Last run
 --------
 
-At commit ec01792, ``make signoff`` ran the checks on the release 1.1 ECO
-layout (84,391 synthesized cells at four lanes and the ECO's 137), and all
-seven passed in about 20 minutes. The utilization check read the placed DEF
-of the 1.0 layout, which the ECO did not change, and the turnaround check
-simulated the 1.0 RTL, whose core the patch did not touch.
+At commit 59aeba7, ``make signoff`` ran the checks on the release 1.2 layout
+(67,690 synthesized cells, 1,246 of them register clock gates), and all seven
+passed. At commit ec01792 they had passed on the release 1.1 ECO layout.
 The "last result" column above still gives the figures of the first run,
-on a development copy of the routed design with 90,345 cells. The final
-figures are:
+on a development copy of the routed design with 90,345 cells. The figures of
+the two releases are:
 
-==============  ===========================================  ======
-check           result                                       limit
-==============  ===========================================  ======
-scan_shift      16 of 16 chains shift                        16
-reset_x         no unknown control output after reset        0
-clock_tree      47.2 ps skew, 276.8 ps insertion (worst)     60/380
-utilization     67.7% placed, sized at 63%, aspect 1.49      63%
-slvt_share      0%                                           25%
-idle_power      12.05% (5.47 of 45.4 mW, estimate)           15%
-turnaround      6 cycles, 284 plain and 5 recompute steps    8
-==============  ===========================================  ======
+==============  ==========================================  ==========================================  ======
+check           release 1.1                                 release 1.2                                 limit
+==============  ==========================================  ==========================================  ======
+scan_shift      16 of 16 chains shift                       16 of 16 chains shift, 1,252 gates traced   16
+reset_x         no unknown control output after reset       the same, no gate enable unknown            0
+clock_tree      47.2 ps skew, 276.8 ps insertion (worst)    46.6 ps skew, 286.2 ps insertion,           60/380
+                                                            68.2 ps worst clock slew (80 ps)
+utilization     67.7% placed, sized at 63%, aspect 1.49     64.4% placed in the frozen outline          63%
+slvt_share      0%                                          0%                                          25%
+idle_power      12.05% (5.47 of 45.4 mW, estimate)          9.05% (2.97 of 32.8 mW, estimate)           15%
+turnaround      6 cycles, 284 plain and 5 recompute steps   6 cycles, 284 plain and 5 recompute steps   8
+==============  ==========================================  ==========================================  ======
 
 Idle power is an estimate, because the memories' power comes from their
 typical-only views, and the full-load figure rests on the netlist's own

@@ -12,16 +12,14 @@ adds register clock gates to release 1.1.
 Every figure below names the run it comes from:
 
 * *sign-off*: the release 1.2 run, ``make signoff`` from a clean checkout of
-  the commit that the release note gives (section Release 1.2).
-* *own checks*: the project's checks that the same run made on the release
-  1.2 layout, and its report of the clock-gate enables.
-* *1.1 sign-off*: the release 1.1 run, ``make signoff`` from a clean
-  checkout of commit ec01792, with sign-off's configuration of the ECO
-  layout (``qrd_engine_eco``). Its record is in ``runs/`` (Release 1.1).
-* *1.1 hand-off*: the check of the release 1.1 views in that run. The check
+  commit 59aeba7. Its record is in ``runs/`` (Release 1.2).
+* *hand-off*: the check of the release 1.2 views in that run. The check
   writes its figures to ``check.rpt`` in the hand-off folder.
+* *own checks*: the project's checks that the same run made on the release
+  1.2 layout, and the report of the clock-gate enables on the same layout.
 
-The figures marked as release 1.1's are not restated here for release 1.2.
+Figures of release 1.1 (commit ec01792, run record Release 1.1) are given
+beside them where they changed.
 Figures that involve an SRAM rest on the macros' typical-only models, with a
 10% derate in place of 5%, and are estimates.
 
@@ -198,11 +196,12 @@ the block.
 
 Both SDC files name one register clock pin as the reference of every port
 delay. It is chosen as sign-off chooses it at SS: of the register clock
-pins (17,004 in release 1.1), the memories left out, the one whose arrival, midway between
+pins (17,004), the memories left out, the one whose arrival, midway between
 early and late, lies nearest the mean. The check of the views fails on a
 budget whose reference is a macro pin or any pin other than a register's
-clock pin. On the release 1.1 layout the pin is
-``g_lane[2].u_lane.problem_pivoted[4]$_DFF_P_/CLK`` (1.1 hand-off):
+clock pin. On the release 1.2 layout the pin is
+``g_lane[1].u_lane.scale[1][16]$_DFFE_PP_/CLK``, a flop behind a register
+clock gate (hand-off of the release 1.2 run):
 
 .. list-table::
    :header-rows: 1
@@ -211,11 +210,11 @@ clock pin. On the release 1.1 layout the pin is
      - Registers' mean arrival
      - Reference pin against the mean
    * - SS
-     - 227.3 ps
+     - 240.3 ps
      - +0.0 ps
    * - FF
-     - 133.3 ps
-     - +1.3 ps
+     - 141.7 ps
+     - +0.1 ps
 
 The arrivals count from an ideal edge at the ``clk_core`` pin, without the
 SDC's driving cell, which moves them all alike. Sign-off extracts the layout
@@ -286,13 +285,13 @@ then gives the block's own timing.
 Timing at the ports
 -------------------
 
-The table gives the worst of each port group on the routed release 1.1
+The table gives the worst of each port group on the routed release 1.2
 layout with its parasitics, at an ideal driver and a 4 fF load, counted from
-the clock edge at the ``clk_core`` pin (1.1 hand-off). Setup is the latest
-arrival before the edge (a negative figure lies after it), and hold the
-earliest arrival after the edge, that the block accepts. The clock-to-output
-figures include the 5% derate. Both Liberty views of release 1.1 match these
-figures within 0.8 ps at every port.
+the clock edge at the ``clk_core`` pin (hand-off of the release 1.2 run).
+Setup is the latest arrival before the edge (a negative figure lies after
+it), and hold the earliest arrival after the edge, that the block accepts.
+The clock-to-output figures include the 5% derate. Both Liberty views of
+release 1.2 match these figures within 0.9 ps at every port.
 
 .. list-table::
    :header-rows: 1
@@ -303,30 +302,32 @@ figures within 0.8 ps at every port.
      - Clock to output, max SS / FF (ps)
      - Clock to output, min SS / FF (ps)
    * - ingress (``s_axis_*``)
-     - -51.3 / -40.3
-     - 177.6 / 105.8
-     - 465.3 / 247.0
-     - 390.5 / 212.6
+     - -26.2 / -35.3
+     - 163.6 / 104.5
+     - 469.8 / 248.3
+     - 397.4 / 214.0
    * - egress (``m_axis_*``)
-     - 178.5 / 88.3
-     - 162.0 / 101.3
-     - 589.6 / 308.7
-     - 365.0 / 194.9
+     - 131.8 / 55.5
+     - 142.4 / 90.1
+     - 581.9 / 325.1
+     - 367.8 / 201.4
    * - sideband (``sb_*``)
      - --
      - --
-     - 448.8 / 235.2
-     - 335.4 / 181.4
+     - 456.1 / 242.6
+     - 380.8 / 205.7
    * - scan (``scan_in``, ``scan_out``)
-     - -66.3 / -48.0
-     - 168.9 / 103.7
-     - 492.9 / 270.6
-     - 331.8 / 186.4
+     - -25.4 / -36.2
+     - 160.6 / 104.5
+     - 509.7 / 278.3
+     - 325.5 / 188.6
 
 The egress setup figure is that of ``m_axis_tready``, which passes the egress
-queue's logic before its first register. The latest egress output is a data
-bit, whose path runs from the valid register through the ECO's fanout and
-gate, 16 ps later than the latest output of release 1.0.
+queue's logic before its first register, and in release 1.2 also reaches the
+enable of the queue's read pointer gate. The latest egress output is
+``m_axis_tvalid``, whose register also drives the AND gates of the data bits.
+The figures count from the clock pin, so they carry the block's insertion
+delay, which grew by about 25 ps with the register gates (see Clock).
 
 Two ports have no arc of their own in the Liberty views:
 
@@ -412,8 +413,8 @@ worst hold slack at FF:
      - +10.2 ps
      - sign-off's slack check (sign-off)
    * - register to register
-     - +11.9 ps (release 1.1)
-     - release 1.1's hand-off timing run (FF, extracted parasitics, 5%
+     - +12.0 ps
+     - the hand-off timing run of release 1.2 (FF, extracted parasitics, 5%
        derates, 8 ps uncertainty, ideal edge at the pin)
 
 The block's hold ECO stage repairs every endpoint under 12 ps at FF on the
@@ -432,7 +433,7 @@ keep its own drop below what remains of the specification's 3% per rail:
    :header-rows: 1
 
    * - Rail
-     - Block drop (1.1 sign-off, estimate)
+     - Block drop (sign-off, estimate)
      - Left for the top's grid
    * - VDD
      - 1.95%
@@ -441,8 +442,8 @@ keep its own drop below what remains of the specification's 3% per rail:
      - 2.21%
      - 0.79% (5.5 mV at 0.7 V)
 
-The worst drop lies at the norm store. The drop of release 1.2 is not
-restated here.
+Release 1.1 read the same figures, with the worst drop at the norm store.
+The place of release 1.2's worst drop was not read out.
 
 Power, at TT with the throughput run's activity, is an estimate because the
 memories have typical-only models:
@@ -498,7 +499,7 @@ Scan
 ----
 
 The block has 16 chains from ``scan_in[c]`` to ``scan_out[c]``, of 1,062 or
-1,063 flops each in release 1.1 (own checks of that run). They shift at up
+1,063 flops each (own checks of the release 1.2 run). They shift at up
 to 200 MHz. During shift the tester holds:
 
 * ``scan_en`` at 1, which makes every scan flop take its scan input and
@@ -521,10 +522,10 @@ What the views leave out
   no antenna rules.
 * The SPEF has no corner of its own for FF, because the kit has one set of
   extraction rules.
-* The SDC's port delays name one reference pin, taken at SS. At FF it lay
-  1.3 ps after the registers' mean on the release 1.1 layout, which the
-  top's hold check of the ports sees as 1.3 ps less margin than sign-off's
-  own pin gives.
+* The SDC's port delays name one reference pin, taken at SS. At FF it lies
+  0.1 ps after the registers' mean on the release 1.2 layout (1.3 ps in
+  release 1.1), which the top's hold check of the ports sees as that much
+  less margin than sign-off's own pin gives.
 
 Check of the views
 ------------------

@@ -1,6 +1,109 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of ``qrd_engine`` gates the clock of register groups that share an enable, so
+that the block draws 145.07 mW at full load against the new goal of 150 mW (157.72 mW
+before). The sources carry release 1.1's gate on the egress data in the RTL and its check in
+the testbench, and the layout is built anew from them. It was signed off from commit
+59aeba7. The block is **not signed off**: the control-logic mutants stay open, as in 1.0
+and 1.1.
+
+What changed
+~~~~~~~~~~~~
+
+* Synthesis turns the load enables of register groups into ``ICGx2`` clock gates, four to
+  eight bits a gate, and leaves the groups that load in 75% or more of the throughput run's
+  cycles with their multiplexers: 1,246 gates on 9,569 bits, beside the six unit gates of
+  the RTL (flow note, section Register clock gates).
+* Every gate's test pin is on ``scan_en``.
+* Both modes' constraints hold every pin of the clock tree to 80 ps of slew, and the tree
+  is built with leaves of at most 16 sinks within 20 um. The memory clock buffers stand
+  halfway between their register leaf and the memory pin.
+* The floorplan takes the outline frozen at RTL freeze. The folded RTL had grown the die
+  to 241.002 um in width, which broke the die-area goal.
+* The project's four-state checks see the gates: the flop models take an edge to or from an
+  unknown clock as maybe, the reset check fails on an unknown gate enable, and the scan
+  check traces every gate's test pin to ``scan_en``.
+
+What was run
+~~~~~~~~~~~~
+
+On commit 59aeba7 we ran ``make signoff SIGNOFF_ARGS=--record`` once from a clean checkout
+with an empty build folder. It built the layout, its GDS, pictures and views, ran sign-off
+and then the project's checks. The run record Release 1.2 in ``runs/`` gives the reports'
+excerpts and the figures before and after, and the run record Register clock gating the
+runs that decided the settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - sign-off of ``qrd_engine``
+     - SIGNOFF OPEN: 27 checks passed (goals among them), open: mutants
+   * - hand-off views' check
+     - VIEWS PASS, worst difference 0.9 ps
+   * - project checks
+     - all seven passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - power, full load at TT
+     - 157.9 mW
+     - 145.07 mW
+   * - idle over full load
+     - 12.05%
+     - 9.05%
+   * - setup slack at SS
+     - +28.1 ps
+     - +22.3 ps
+   * - hold slack at FF, both modes
+     - +10.9 ps
+     - +10.2 ps
+   * - register skew and insertion at SS (own check)
+     - 47.2 ps, 276.8 ps
+     - 46.6 ps, 286.2 ps
+   * - worst clock-tree slew at SS
+     - 94.0 ps (no limit then)
+     - 68.2 ps (limit 80 ps)
+   * - cells after synthesis
+     - 84,391 and 137 by the ECO
+     - 67,690
+   * - static IR drop, worst rail
+     - 2.21%
+     - 2.21%
+
+The one open item:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Open item
+     - Best figure
+     - Cause
+   * - control-logic mutants
+     - 13 of 20 caught, bar 14
+     - The draw and its seven survivors are those of 1.0 and 1.1, since the RTL's control
+       logic did not change, and none of them changes an output.
+
+``signoff run --release`` was not run on this build, since it fails on the open item.
+
+Views delivered
+~~~~~~~~~~~~~~~
+
+The run wrote the same set of views as 1.1, under the same names (integration notes,
+section Views). Both SDC files now carry the clock-path slew limit, and the netlist holds
+the register gates. The SDC files reference every port budget to
+``g_lane[1].u_lane.scale[1][16]$_DFFE_PP_/CLK``, a register clock pin at the registers' mean
+arrival.
+
 Release 1.1
 -----------
 
@@ -228,6 +331,9 @@ empty build folder:
      - ec01792
      - the 1.0 layout, the ECO on it, the 1.1 views, sign-off of both configurations and
        the project's checks on the ECO layout
+   * - 1.2
+     - 59aeba7
+     - the gated layout, its views, sign-off of ``qrd_engine`` and the project's checks
 
 Known weaknesses
 ----------------
@@ -239,16 +345,24 @@ Known weaknesses
   of the workload (22,410 cycles) is over 22,000. The RTL spends about 52 cycles of fixed
   overhead a step against the model's 37.
 * Every timing figure that involves an SRAM rests on the macros' typical-only models.
-* The worst clock-tree slew is 94 ps at SS on the input of a memory's own clock buffer.
-  The constraints set no clock-path slew limit, and the clock pins behind it read 37 ps.
+* Up to release 1.1 the worst clock-tree slew was 94 ps at SS on the input of a memory's
+  own clock buffer, and the constraints set no clock-path slew limit. Release 1.2 holds
+  every pin of the tree to 80 ps and reads 68.2 ps.
+* The register skew at SS is 46.6 ps against the 60 ps limit, up from 38.8 ps without the
+  register gates. The tree builder balances the branches behind the gates coarsely.
+* The project's four-state flop models run the throughput workload about 2.5 times slower
+  than plain ones, so the power runs keep plain models, which cannot see an unknown
+  clock edge.
+* Release 1.2's worst setup path (+22.3 ps) runs from the norm unit's argmax register to
+  the sequencer, and its gate enables have 38.3 ps at the worst.
 * ``m_axis_tready`` reaches the egress registers' enables without a register. In release
   1.0 ``m_axis_tdata`` is undefined while ``m_axis_tvalid`` is low (release 1.1 holds it
   at zero).
 * ``m_axis_tdata`` is no longer a register output in release 1.1. It passes an AND gate
   with the valid register, so a data pin can change for a few hundred picoseconds after
   an edge at which ``m_axis_tvalid`` falls.
-* The hand-off SDC takes its reference pin at SS. At FF that pin lies 1.3 ps after the
-  registers' mean.
+* The hand-off SDC takes its reference pin at SS. At FF that pin lies 0.1 ps after the
+  registers' mean in release 1.2 (1.3 ps in release 1.1).
 * The egress queue's head reads past its nine entries for pointer values that are never
   reached. An assertion holds the pointers in range, and equivalence takes that read as
   a don't-care.

@@ -252,10 +252,14 @@ there should be read against the specification before the RTL is changed.
 Results
 -------
 
-The last runs used the current RTL with its default four lanes. Every run
-passed in Verilator through ``tb/run.sh``, in 10.6 s for the twelve together
-(process start included). Sign-off's design and bench checks passed as well,
-with 10.4 s of simulation for the twelve runs.
+The table gives the runs of the release 1.0 RTL with its default four lanes.
+Every run passed in Verilator through ``tb/run.sh``, in 10.6 s for the twelve
+together (process start included), and sign-off's design and bench checks
+passed with 10.4 s of simulation. On the release 1.2 sources, which hold the
+egress data check, sign-off's bench check passed all twelve runs (15 of 15
+items) with 13.4 s of simulation, and its gate simulation passed them on the
+gated synthesized and final netlists from three random starts and from all
+ones (release 1.2 run).
 
 =========================================  ======  =======
 run                                        result  seconds

@@ -14,8 +14,9 @@ Baseline
 The folded RTL (release 1.1's egress gating in ``rtl/qrd_engine.sv``) went through the flow
 of release 1.1 unchanged, with ``make signoff`` on commit 08130d8.
 
-* Synthesis gave 84,481 cells, 47 fewer than 1.0's 84,391 and the ECO's 137 together, since
-  synthesis leaves the valid signal's fanout to the layout's repair.
+* Synthesis gave 84,463 cells (sign-off's count, without the memories), 65 fewer than 1.0's
+  84,391 and the ECO's 137 together, since synthesis leaves the valid signal's fanout to the
+  layout's repair.
 * The floorplan still sized the die from the cell area, and the larger netlist made it
   241.002 um wide. Sign-off failed the die-area goal (38,912 um², at most 38,904). From
   here the die is the frozen outline, 240.948 x 161.460 um, whatever the netlist.
@@ -73,7 +74,7 @@ Gating runs
 -----------
 
 A trial synthesis with every enable gated by ``ICGx1`` gave 1,901 gates on 12,424 bits and
-65,828 cells. Its first layout showed two faults of the flow rather than of the gating, and
+65,810 cells. Its first layout showed two faults of the flow rather than of the gating, and
 both were fixed before the runs below: the clock-gate row of the resize stage took every
 ``ICG`` cell, so the 1,901 register gates went to the row north of the clock pin, far from
 their flops; and the floorplan shrank the die to 233.982 x 156.870 um for the smaller

@@ -140,3 +140,73 @@ is the router's count. Area is standard cells and macros.
      - 25,858
      - 84,391 + 137
      - ec01792
+   * - `Gating baseline <clock-gating.rst>`_, folded 1.1 RTL, no register gates
+     - GDS and sign-off (FAIL: die area, power, record)
+     - +29.7
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 25,932
+     - 84,463
+     - 08130d8
+   * - `Gating run A <clock-gating.rst>`_, every enable gated
+     - final, sign-off's timing checks
+     - +36.7
+     - 0
+     - +10.2
+     - not kept
+     - not kept
+     - not kept
+     - 65,634
+     - not committed
+   * - `Gating run B <clock-gating.rst>`_, memory buffers halfway
+     - final, sign-off's power
+     - --
+     - --
+     - --
+     - not kept
+     - not kept
+     - not kept
+     - 65,634
+     - not committed
+   * - `Gating run C <clock-gating.rst>`_, groups at 75% duty left ungated
+     - final, sign-off's power and timing checks
+     - pass
+     - 0
+     - pass
+     - not kept
+     - not kept
+     - not kept
+     - 67,690
+     - not committed
+   * - `Gating run D <clock-gating.rst>`_, skew bound 20 ps
+     - final
+     - +14.8 (flow)
+     - 0
+     - +11.9 (flow)
+     - 0
+     - 0
+     - 24,856
+     - 67,690
+     - not committed
+   * - `Gating run E <clock-gating.rst>`_, leaves of 16 sinks within 20 um
+     - GDS and sign-off (FAIL: record)
+     - +22.3
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 24,794
+     - 67,690
+     - not committed, same sources as 59aeba7
+   * - `Release 1.2 <release-1.2.rst>`_, register clock gating
+     - GDS and sign-off (OPEN), clean checkout
+     - +22.3
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 24,794
+     - 67,690
+     - 59aeba7
