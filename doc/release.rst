@@ -309,8 +309,8 @@ as one layout. Every result rebuilds from the checkout and the installed tools:
      - ``make ci``
 
 The flow runs at 8 threads, and its results repeat exactly at that count. At commit
-ec01792, ``make signoff`` signed off two configurations in 93.5 minutes and up to 36 GB. A
-run on the current sources, with one configuration, has not been timed yet.
+ec01792, ``make signoff`` signed off two configurations in 93.5 minutes and up to 36 GB. At
+59aeba7, with one configuration, it took 61 minutes (memory not measured).
 
 Rebuilding earlier releases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
