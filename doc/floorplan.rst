@@ -2,17 +2,19 @@ Floorplan
 =========
 
 The engine is one flat block, ``qrd_engine``, with a 1.5 to 1 outline whose wide side
-faces south toward the NoC. The layout follows the data flow: a central spine holds the
-shared units from the stream unit at the pin field up to the norm and pivot unit, and
-the lanes stand in four mirrored pairs, two on each side of the spine, with their panel
-memories at the north end. The floorplan takes either lane count that the RTL allows
-(``LANES`` of 8 or 4).
+faces south toward the NoC. The layout follows the data flow. The lanes stand in four
+mirrored pairs, two on each side of a central spine, with their panel memories at the north
+end and each lane's logic beneath its own pair. The shared units take the spine and a band
+along the south edge: the stream unit over the pin field, the sequencer and the clock gates
+near the clock pin, the reflector with the v store at the top of the spine, and the norm and
+pivot unit with the norm store between the lanes and the sequencer. The floorplan takes
+either lane count that the RTL allows (``LANES`` of 8 or 4).
 
 Outline
 -------
 
-The outline is sized from the measured area of each synthesis by ``flow/floorplan.py``,
-at a starting utilization of 63% (standard cells, taps and macros over the core):
+The outline is sized from the measured area of a synthesis by ``flow/floorplan.py``, at a
+starting utilization of 63% (standard cells, taps and macros over the core):
 
 .. math::
 
@@ -20,36 +22,74 @@ at a starting utilization of 63% (standard cells, taps and macros over the core)
    W = \sqrt{1.5\,A_{core}}, \qquad H = W / 1.5
 
 The macros add up to 11,878 um² (16 panel memories of 16.72 x 42 um, the v store of
-16.72 x 21.6 um and the norm store of 8.36 x 33.6 um). Taps are estimated at one
-tap cell every 25 um of each row. At the plan's estimate of about 12,000 um² of
-standard cells this gives a core of about 238 x 158 um. The core is snapped to the
-site (0.054 um) and the row (0.27 um), and the die adds a margin of 1.35 um (five rows)
-on every side. The outline is frozen at RTL freeze from the figures of that synthesis.
+16.72 x 21.6 um and the norm store of 8.36 x 33.6 um). Taps are estimated at one tap cell
+every 25 um of each row. The core is snapped down to the site (0.054 um) and the row
+(0.27 um), and the die adds a margin of 1.35 um (five rows) on every side.
 
-The pin field (298 gaps of 0.096 um, about 28.6 um) must fit under the spine with 1 um to
-spare on each side. When the area alone would leave a narrower spine, the core is widened
-to 200 um plus that least spine width, at the same aspect, and the utilization falls below
-63%. Only a netlist far below the plan's size (under about 9,500 um² of cells) does so.
+The first outline was frozen at RTL freeze from the netlist of that time (84,391 cells) at
+240.948 x 161.460 um. Clock gating then took the netlist to 67,690 cells, which filled only
+60% of that core. Release 1.3 derives the outline again by the same rule from the
+synthesized netlist of release 1.2 and freezes it (``OUTLINE`` in ``flow/config.mk``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - RTL freeze
+     - Release 1.3
+   * - standard cells (synthesis)
+     - 84,391 cells
+     - 67,690 cells, 10,707.6 um²
+   * - taps (estimate)
+     - 
+     - 100.4 um²
+   * - cells, taps and macros
+     - 
+     - 22,685.9 um²
+   * - core at 63%, before snapping
+     - 
+     - 36,009 um², 232.41 x 154.94 um
+   * - core, snapped
+     - 238.248 x 158.760 um
+     - 232.362 x 154.710 um (4,303 sites, 573 rows)
+   * - utilization of the core at synthesis
+     - 60.0% (release 1.2 netlist)
+     - 63.1%
+   * - die
+     - 240.948 x 161.460 um, 38,903 um²
+     - 235.062 x 157.410 um, 37,001 um² (4.9% less)
+   * - spine
+     - 38.232 um
+     - 32.346 um
+
+Snapping the core down leaves it 63.1% full rather than 63.0%. The floorplan step stops when
+a netlist fills the frozen core past 63.5%. The locked die-area goal stays at the RTL-freeze
+outline until this outline has been released.
+
+The pin field (298 gaps of 0.096 um, 28.608 um) must fit under the spine with 1 um to spare
+on each side, 30.608 um in all. The derived spine of 32.346 um leaves 1.87 um on each side
+(pins from x = 103.212 to 131.820 um, spine from 101.358 to 133.704 um). When the area alone
+would leave a narrower spine, the core is widened to 200 um plus that least spine width, at
+the same aspect, and the utilization falls below 63%.
 
 The flow stops before the floorplan when synthesis gives more than 110,000 cells,
 because sign-off cannot fit a larger netlist on one machine. It also stops when the lane
 and bank numbers of the panel memories in the netlist do not match ``LANES`` in
 ``flow/config.mk``.
 
-Spine and pairs
----------------
+Pairs and memories
+------------------
 
 A pair is 50 um wide: two macro columns of 16.72 um and a channel of about 16.5 um between
-them. Four pairs take 200 um, and the spine takes the rest of the core width (about
-38 um at the estimate). The west pairs are laid from the core's west edge and the east
-pairs from its east edge, so that snapping to the site grid never pushes a macro out of
-the core.
+them. Four pairs take 200 um, and the spine takes the rest of the core width. The west pairs
+are laid from the core's west edge and the east pairs from its east edge, so that snapping
+to the site grid never pushes a macro out of the core.
 
-The pairs do not depend on the lane count. With eight lanes, each lane is one macro column
-of a pair, with its two panel memories stacked from the core's top edge. With four lanes,
-each lane fills a whole pair: its four panel memories stand two in each column, banks 0
-and 1 at the top, banks 2 and 3 below them. ``flow/floorplan.py`` gives every panel memory
-its pair, column and level, and ``flow/macros.tcl`` places it there.
+With four lanes, each lane fills a whole pair: its four panel memories stand two in each
+column from the core's top edge, banks 0 and 1 at the top, banks 2 and 3 below them, down
+to y = 71.58 um. With eight lanes, each lane would be one macro column of a pair.
+``flow/floorplan.py`` gives every panel memory its pair, column and level, and
+``flow/macros.tcl`` places it there.
 
 .. list-table::
    :header-rows: 1
@@ -67,43 +107,72 @@ its pair, column and level, and ``flow/macros.tcl`` places it there.
      - pair L / 2, column L mod 2, level B
      - pair L, column B mod 2, level B / 2
 
-The spine is the same for both lane counts:
+Bands plan
+----------
+
+The flow uses the bands plan (``FLOORPLAN := bands``). Each lane owns a zone, which is its
+pair's channel beside the memories and the full width of its pair below them, down to a
+floor. The shared units take a band along the south edge, below the floor, and the spine
+between the pairs.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
+     - Box (um)
      - Contents
-     - Placement
-   * - Spine, south
-     - ``u_stream``
-     - over the pin field
-   * - Spine, above it
-     - ``u_sequencer``, the clock gates, ``u_reset_sync``
-     - near the clock pin; the clock gates in one row 12 um north of it
-   * - Spine, mid-height
-     - ``u_reflector`` and its v store
-     - v store against the spine's east edge, pins facing west
-   * - Spine, north
-     - ``u_normpivot`` and its norm store
-     - norm store at the top of the spine's west edge, pins facing east
+   * - lane zone
+     - pair width, y 28.62 to 70.50, and its channel up to the core's top
+     - the lane's registers, its FMA, its read mux and memory interface
+   * - south band
+     - full core width, y 1.35 to 28.62
+     - ``u_stream`` over the pin field, ``u_sequencer`` and the clock gates near the clock
+       pin, the norm unit's argmax and wings
+   * - spine, above the floor
+     - x 101.36 to 133.70, y 28.62 to 156.06
+     - ``u_reflector`` with the v store at the top, the norm store at the west edge level
+       with the lowest panel memories
 
-The placer does not keep to this table. The shared units need about 5,300 um² of cells
-against about 5,400 um² of spine rows, so they spill about 3,500 um² into the pairs, more
-to the west than the east, and one lane then takes the free rows in the spine north. In the
-flow's placement that is lane 0: its registers stand about 80 um from its memories in pair
-0, whose interface cells stay in the pair's channel, and lane 1's logic fills the rows below
-pair 0. The stream unit spreads from the pin field over the south-west, the norm unit stands
-west of the spine's middle and the reflector east of it. The memories' lane and bank binding
-matches the slot table, and reversing the table moved the same overflow east. The README's
-picture shows this placement.
+The floor is the one free size of the plan. ``flow/floorplan.py`` measures the area of each
+unit's cells in the synthesized netlist (registers at the size of their scan flops, and a gate
+with the unit that owns every register and memory in its cones) and sets the floor so that
+the lane zones and the shared rows are filled alike:
 
-A second plan, ``FLOORPLAN := bands``, puts the shared units in a band along the south edge
-and in the spine, moves the v store to the top of the spine and the norm store level with the
-lower panel memories, and fences each lane below its own pair during global placement. It
-was reviewed before it ran and then judged at global route, where it placed every unit where
-it belongs but had 4.7 ps less worst slack and 2.3% more wire than this plan, so the flow
-keeps the spine plan (run record Bands floorplan).
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Area (um²)
+     - Rows (um²)
+     - Fill
+   * - each lane
+     - 1,704 to 1,712
+     - 3,321
+     - 0.51 to 0.52
+   * - shared units (stream, sequencer, reflector, norm, unowned logic)
+     - 4,769
+     - 9,290
+     - 0.51
+
+The lanes are alike, so without a fence the placer is free to put any lane's logic under any
+pair. Each lane is therefore fenced to its zone during global placement only, together with
+the cells on its memories' signal nets and its read mux, and the fences are dropped after it.
+Every port register stands over its own pin from global placement on, in the free slot
+nearest it, every other row in columns one register wide. The norm store stands at the spine's
+west edge level with the lowest panel memories, so that the argmax stays between the lanes and
+the sequencer.
+
+The v store stands at the top of the spine against its east edge, pins facing west, with the
+reflector below it. The spine is 32.346 um wide, so beside the v store only 13.47 um of rows
+remain between its halo and the halo of the panel column across the spine, less than the
+14 um that a row needs for a tap. That row piece is removed by the tap step
+(``-row_min_width``), and the floor's sums count it as a keep-out.
+
+The earlier spine plan (``FLOORPLAN := spine``) put every shared unit in the spine and no
+fence on the lanes. The shared units need about 4,800 um² of cells against about 2,700 um²
+of spine rows beside the memories, so they spilled into the pairs, and one lane climbed the
+spine while another took its rows. The flow keeps that plan behind its setting for the run
+records (run record Floorplan at the derived outline).
 
 Each panel memory has all its pins on one 42 um side (M4). Column 0 of a pair is
 mirrored (MY) and column 1 is unturned (R0), so both columns face the shared channel. The
@@ -158,7 +227,7 @@ holds it for the flow and its check.
    * - 283 to 298
      - ``scan_out[0]`` to ``scan_out[15]``
 
-The pin field is about 29 um wide, so it fits under the spine at its estimated width.
+The pin field is 28.608 um wide and stands 1.87 um inside each edge of the spine.
 
 Power grid
 ----------
@@ -213,15 +282,20 @@ Checks
 * utilization between 60% and 70% (the outline is sized at 63%; scan flops and repair
   add area afterwards),
 * the 18 macros inside the core, each panel memory in the orientation of its slot in the
-  plan, every pair with both columns, channels of at least 16 um and no row or cell
-  inside a halo,
+  plan, every pair with both columns, channels of at least 16 um, no row or cell
+  inside a halo, and no row beside a macro narrower than a tap needs,
 * every port on the south edge, on M5, in the written order, under the spine, with
   ``clk_core`` in the middle, and the supply pins on M9,
 * signal and clock routing layers up to M7,
 * 16 chains traced from ``scan_in`` to ``scan_out`` through every scan flop, with
   lengths within one and no chain ending on the synchronizer's first stage.
 
-With ``FLOORPLAN := bands`` it also holds each lane's registers and the cells on its
-memory nets to the lane's zone, every port register to within 25 um of its pin, and the
-stream unit's median register to the pin field. It exits non-zero on any miss or on a
+* the die to the frozen outline,
+* each lane's registers and the cells on its memory nets to the lane's zone (98% or
+  more), the shared units' registers outside the lane zones, every port register within
+  25 um of its pin (Manhattan), and the stream unit's median register x inside the pin
+  field.
+
+The zone and port rules need the bands plan's zones, so the spine plan, which the flow keeps
+for the run records, is held to the others only. The check exits non-zero on any miss or on a
 missing input.

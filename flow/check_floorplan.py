@@ -184,21 +184,25 @@ def check_macros(report, design, plan, boxes):
             report.check(abs(box[3] - core[3]) < 0.5 or any(abs(box[3] - other[1]) < 0.6 for other in stack),
                          f"a macro of pair {pair} is not stacked from the core's top edge")
 
-    # rows beside a macro are either absent (back to back) or wide enough for taps
+    # rows beside a macro are absent (back to back, or removed) or wide enough for taps
     row_least = plan["tap_row_least"] + 2 * halo
     for name, box in boxes.items():
         for side in ("west", "east"):
-            gaps = [box[0] - core[0]] if side == "west" else [core[2] - box[2]]
+            gaps = [(box[0] - core[0], core[0], box[1], box[3])] if side == "west" else [(core[2] - box[2], core[2], box[1], box[3])]
             for other_name, other in boxes.items():
                 if other_name == name or other[1] >= box[3] - 1e-6 or other[3] <= box[1] + 1e-6:
                     continue
                 if side == "west" and other[2] <= box[0] + 1e-6:
-                    gaps.append(box[0] - other[2])
+                    gaps.append((box[0] - other[2], other[2], max(box[1], other[1]), min(box[3], other[3])))
                 elif side == "east" and other[0] >= box[2] - 1e-6:
-                    gaps.append(other[0] - box[2])
-            gap = min(gaps)
-            report.check(gap <= ABUTTED or gap >= row_least,
-                         f"rows of {gap - 2 * halo:.2f} um {side} of {name} are too narrow for taps")
+                    gaps.append((other[0] - box[2], other[0], max(box[1], other[1]), min(box[3], other[3])))
+            gap, edge, bottom, top = min(gaps)
+            if gap <= ABUTTED or gap >= row_least:
+                report.passes += 1
+                continue
+            between = (edge, bottom, box[0], top) if side == "west" else (box[2], bottom, edge, top)
+            rows = [row for row in design["rows"] if overlaps((row[0], row[1], row[2] + 0.054, row[3] + 0.27), between)]
+            report.check(not rows, f"rows of {gap - 2 * halo:.2f} um {side} of {name} are too narrow for taps")
 
     # halos: no row and no cell but the taps inside a macro's halo
     for name, box in boxes.items():

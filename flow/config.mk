@@ -38,10 +38,10 @@ CELL_LEFS    := $(foreach vt,$(sort $(SYNTH_VT) $(PNR_VT)),$(PLATFORM_DIR)/lef/a
 # FLOORPLAN
 # spine: the shared units in the spine between the pairs. bands: the shared units in a band along
 # the south edge and the spine, each lane held to the rows below its own pair.
-FLOORPLAN    := spine
+FLOORPLAN    := bands
 UTILIZATION  := 0.63
 # The die, frozen at RTL freeze; a smaller netlist lowers the utilization inside it
-OUTLINE      := 240.948 161.460
+OUTLINE      := 235.062 157.410
 ASPECT       := 1.5
 CORE_MARGIN  := 1.35
 PAIR_WIDTH   := 50.0

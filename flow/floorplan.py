@@ -379,6 +379,12 @@ def bands(result, areas, sizes, halo):
     for name, (x, y, _) in result["spine_macros"].items():
         width, height = sizes["fakeram7_128x64" if name == "vstore" else "fakeregfile_128x64"]
         box = [max(x - halo, spine[0]), y - halo, min(x + width + halo, spine[1]), min(y + height + halo, core[3])]
+        # beside the panel columns, a row piece too narrow for a tap is removed with the macro
+        if y + height > memory_bottom:
+            if box[0] - spine[0] - halo < TAP_ROW_LEAST:
+                box[0] = spine[0] + halo
+            if spine[1] - halo - box[2] < TAP_ROW_LEAST:
+                box[2] = spine[1] - halo
         keep_out += box_area(box)
 
     def zone_rows(floor):
@@ -528,6 +534,7 @@ def write_tcl(result, members, path):
         *[f"  {name} {tcl_list(place)}" for name, place in result["spine_macros"].items()],
         "}",
         f"set macro_halo {result['macro_halo']}",
+        f"set tap_row_least {result['tap_row_least']}",
         f"set pin_layer {result['pin_layer']}",
         "set pins {",
         *[f"  {{{name}}} {x}" for name, x in result["pins"]],

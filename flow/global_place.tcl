@@ -32,9 +32,10 @@ if {$floorplan eq "bands"} {
 # PORT REGISTERS
 # The stream unit is not fenced, and with the lane fences alone its pull left the port registers
 # up to 84 um from their pins. In the bands plan each port register is therefore put over its own
-# pin and held there during global placement, then released for legalization. Each takes the free
+# pin, in the orientation of its row, and stays there for the rest of the flow. Each takes the free
 # slot nearest its pin, every other row in columns one register wide, to leave room for the port
-# buffers that come later.
+# buffers that come later. Released after global placement, setup repair had pulled the register
+# of s_axis_tready 19.7 um toward its logic, 28.4 um from its pin.
 proc port_register {net direction} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -69,6 +70,10 @@ if {$floorplan eq "bands"} {
   set register_centre 0.7  ;# about half a scan flop's width
   set field_x0 [lindex $pins 1]
   set field_x1 [lindex $pins end]
+  set row_orient {}
+  foreach row [$block getRows] {
+    dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+  }
   set slots {}
   for {set x [expr {$field_x0 - 5.0}]} {$x < $field_x1 + 5.0} {set x [expr {$x + $column_width}]} {
     set site_x [expr {$core_x0 + round(($x - $core_x0) / 0.054) * 0.054}]
@@ -99,7 +104,9 @@ if {$floorplan eq "bands"} {
     }
     lassign [lindex $slots $best] x y
     set slots [lreplace $slots $best $best]
-    $register setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    set y_dbu [expr {round($y * $dbu)}]
+    $register setOrient [dict get $row_orient $y_dbu]
+    $register setLocation [expr {round($x * $dbu)}] $y_dbu
     $register setPlacementStatus FIRM
     lappend port_registers $register
   }
@@ -108,10 +115,6 @@ if {$floorplan eq "bands"} {
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
-
-foreach register $port_registers {
-  $register setPlacementStatus PLACED
-}
 
 if {$floorplan eq "bands"} {
   foreach region [$block getRegions] {
