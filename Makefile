@@ -17,7 +17,7 @@ export BUILD_DIR FLOW_DIR TAP_DISTANCE PLACE_DENSITY SCAN_CHAINS SCAN_EN_FANOUT 
 export HOLD_CORNER CLOCK_GATE_RISE CTS_BUFFER_SIZES CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MEMORY_BUFFER HOLD_MARGIN
 export ECO_HOLD_MARGIN ECO_HOLD_BUFFER ECO_HOLD_ROUNDS ROUTE_ADJUST_LOW ROUTE_ADJUST_HIGH PORT_BUFFER SCAN_EN_BUFFER SCAN_EN_SLEW_MARGIN
 
-.PHONY: synth floorplan place cts route final gds handoff images equivalence equivalence-synth check-floorplan early clean results ci signoff hold-report gate-enables gate-enables-bad eco FORCE
+.PHONY: synth floorplan place cts route final gds handoff images congestion equivalence equivalence-synth check-floorplan early clean results ci signoff hold-report gate-enables gate-enables-bad eco FORCE
 FORCE:
 
 synth: $(NETLIST)
@@ -131,6 +131,24 @@ $(BUILD_DIR)/placed.png: $(PLACED_DEF) flow/image.py
 
 $(BUILD_DIR)/routed.png: $(BUILD_DIR)/final/$(TOP).odb flow/image.py
 	$(call picture,$(BUILD_DIR)/final/$(TOP).def)
+
+# CONGESTION MAP
+# OpenROAD's global router routes a stage's DEF again with the flow's layers and adjustments, and
+# its heat map is drawn over the macros. The router of the flow writes a map only where gcells
+# overflow.
+CONGESTION_STAGE ?= global_route
+CONGESTION_CSV := $(BUILD_DIR)/$(CONGESTION_STAGE)/congestion.csv
+
+congestion: $(BUILD_DIR)/congestion.png
+
+$(CONGESTION_CSV): $(BUILD_DIR)/$(CONGESTION_STAGE)/$(TOP).odb flow/congestion_map.tcl
+	env CONGESTION_DEF=$(BUILD_DIR)/$(CONGESTION_STAGE)/$(TOP).def CONGESTION_CSV=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash flow/congestion_map.tcl > $(@D)/congestion_map.log 2>&1 || { tail $(@D)/congestion_map.log; exit 1; }
+	@test -s $@
+
+$(BUILD_DIR)/congestion.png: $(CONGESTION_CSV) flow/image.py
+	python3 flow/image.py --def $(BUILD_DIR)/$(CONGESTION_STAGE)/$(TOP).def --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --width $(IMAGE_WIDTH) --congestion $< --out $@
 
 include handoff.mk
 

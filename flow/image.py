@@ -15,6 +15,8 @@ UNITS = [
     ("norm and pivot unit", r"u_normpivot\.", "#bcbd22"),
 ]
 OTHER_CELL = "#c8c8c8"
+# gcell usage bands of the congestion map, in % of the tracks that detailed routing can fill
+CONGESTION = [(50, "#fde0a0"), (70, "#fdae61"), (85, "#f46d43"), (95, "#d73027"), (100, "#67001f")]
 MACRO = "#505050"
 PIN = "#ff0000"
 SKIPPED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -69,12 +71,30 @@ def read_def(path):
     return die, components, pins
 
 
+def read_congestion(path):
+    """Boxes and usage of every gcell from the router's heat map."""
+    gcells = []
+    with open(path) as stream:
+        header = stream.readline()
+        if not header.startswith("x0,y0,x1,y1"):
+            raise SystemExit(f"{path} is not a heat map dump")
+        for line in stream:
+            values = [float(value) for value in line.split(",")]
+            if len(values) != 5:
+                raise SystemExit(f"unreadable line in {path}: {line.strip()}")
+            gcells.append(values)
+    if not gcells:
+        raise SystemExit(f"{path} holds no gcell")
+    return gcells
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--congestion", help="the router's heat map; the cells are then left out")
     args = parser.parse_args()
 
     sizes = cell_sizes(args.lef)
@@ -97,7 +117,22 @@ def main():
     outline_layer = layer(4, "#000000")
 
     top.shapes(outline_layer).insert(db.DBox(*die))
+    congestion_layers = [layer(30 + index, colour) for index, (_, colour) in enumerate(CONGESTION)]
+    if args.congestion:
+        gcells = read_congestion(args.congestion)
+        area = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1, _ in gcells)
+        for x0, y0, x1, y1, usage in gcells:
+            bands = [index for index, (least, _) in enumerate(CONGESTION) if usage >= least]
+            if bands:
+                top.shapes(congestion_layers[bands[-1]]).insert(db.DBox(x0, y0, x1, y1))
+        tightest = max(gcells, key=lambda gcell: gcell[4])
+        print(f"tightest gcell {tightest[4]:.0f}% at ({tightest[0]:.1f}, {tightest[1]:.1f})")
+        for least in (85, 95, 100):
+            share = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1, usage in gcells if usage > least) / area
+            print(f"area above {least}%: {share:.2%}")
     for name, master, x, y, orient in components:
+        if args.congestion and not master.startswith("fake"):
+            continue
         if SKIPPED.match(master) or master not in sizes:
             continue
         width, height = sizes[master]
@@ -124,7 +159,7 @@ def main():
     view.set_config("text-visible", "false")
     view.show_layout(layout, False)
     view.clear_layers()
-    for index in [outline_layer, other_layer, macro_layer] + [index for _, index in unit_layers] + [pin_layer]:
+    for index in [outline_layer, other_layer, macro_layer] + [index for _, index in unit_layers] + congestion_layers + [pin_layer]:
         properties = lay.LayerPropertiesNode()
         properties.source = f"{layout.get_info(index).layer}/0@1"
         colour = int(colours[index][1:], 16)
