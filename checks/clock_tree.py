@@ -70,12 +70,23 @@ def main():
                     faults.append(f"{mode} {corner}: {missing} of {count + missing} {kind} clock pins have no arrival")
                 rows.append((mode, corner, kind, count, latest - earliest, earliest, latest))
                 if kind == "registers":
-                    worst_skew = max(worst_skew, latest - earliest)
                     worst_insertion = max(worst_insertion, latest)
                     if latest - earliest > args.skew_limit:
                         faults.append(f"{mode} {corner}: register skew {latest - earliest:.1f} ps")
                     if latest > args.insertion_limit:
                         faults.append(f"{mode} {corner}: insertion delay {latest:.1f} ps")
+
+            # The memories are sinks of the same tree, so the skew also spans their clock pins
+            tree_sinks = [results[kind] for kind in ("registers", "macros")]
+            earliest = min(float(match[5]) for match in tree_sinks)
+            latest = max(float(match[6]) for match in tree_sinks)
+            rows.append((mode, corner, "all sinks", sum(int(match[3]) for match in tree_sinks), latest - earliest, earliest, latest))
+            worst_skew = max(worst_skew, latest - earliest)
+            worst_insertion = max(worst_insertion, latest)
+            if latest - earliest > args.skew_limit:
+                faults.append(f"{mode} {corner}: skew over registers and memories {latest - earliest:.1f} ps")
+            if latest > args.insertion_limit:
+                faults.append(f"{mode} {corner}: insertion delay at a memory {latest:.1f} ps")
             pins, slew_ps, where = int(slew.group(3)), float(slew.group(4)), slew.group(5)
             worst_slew = max(worst_slew, slew_ps)
             rows.append((mode, corner, "slew", pins, slew_ps, None, where))

@@ -61,9 +61,10 @@ Checks
        limit (80 ps)
      - The routed database with its extracted SPEF, at SS, FF and TT, in
        ``func`` and ``shift``. Skew is the spread of the arrivals at the
-       register clock pins, and insertion the latest arrival after the
-       clock port. The clock gates and the macros' clock pins are reported
-       apart. The slew is read at every pin of the tree.
+       clock pins of the registers and memories, and insertion the latest
+       arrival there after the clock port. The registers alone, the clock
+       gates and the memories are also reported apart. The slew is read at
+       every pin of the tree.
      - Skew limit lowered to 30 ps, and a copy of the constraints with a
        40 ps clock-path limit. The real constraints failed on the release
        1.1 layout (94.0 ps at SS).

@@ -414,3 +414,44 @@ The rows are the faults that were shown.
      - Both notes reworded. The register is written before it is read, as
        with the multiplexer before.
      - ``make check-reset-x`` with the x-aware flop models
+
+Review of the derived outline
+-----------------------------
+
+Release 1.3 derives the outline again from the release 1.2 netlist and adopts the bands plan.
+One reader who had no part in it read the specification, the plan, the floorplan note and the
+scripts, and the first layout at the new outline through its final database, before the full
+run. The reader found one fault. The other topics held: the pin field stands 1.85 to 1.88 um
+inside each spine edge with 368 port register slots for 263 registers, every pair channel keeps
+14.33 um of rows and the only narrower piece (beside the v store) is removed, the strap pitches
+and the memory grid are unchanged, the farthest lane register is about 207 um from the
+reflector and the farthest memory enable about 225 um from the sequencer (412 and 368 ps of
+slack in the earlier trial of the plan at the larger outline), and the argmax hop is not among
+the worst paths. The reader also noted that the clock pin now meets the edge of an M5 VSS
+strap, so the clock leaves M5 in the die margin. The routes are clean, so no row was needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - AR-1
+     - The clock tree check measured skew at the register clock pins alone,
+       so the 19 memory clock pins, which the memory buffers clock after the
+       latest register, were never held to 60 ps. On the first layout at the
+       new outline the latency report at SS with its derates gave 246.4 ps at
+       the earliest register and 335.9 ps at a memory of pair 2, about
+       60.5 ps apart with the derates taken off.
+     - major
+     - The check now takes the skew and the insertion delay over the registers
+       and memories together, and reports the registers alone apart. On that
+       layout it read 59.7 ps at SS. The memory clock buffers are now
+       ``BUFx12`` rather than ``BUFx8``, which drive the longer memory net
+       faster: 55.7 ps at SS on the same floorplan.
+     - ``make check-clock-tree`` and ``check-clock-tree-bad``, the release
+       1.3 run
+
