@@ -17,7 +17,7 @@ export BUILD_DIR FLOW_DIR TAP_DISTANCE PLACE_DENSITY SCAN_CHAINS SCAN_EN_FANOUT 
 export HOLD_CORNER CLOCK_GATE_RISE CTS_BUFFER_SIZES CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MEMORY_BUFFER HOLD_MARGIN
 export ECO_HOLD_MARGIN ECO_HOLD_BUFFER ECO_HOLD_ROUNDS ROUTE_ADJUST_LOW ROUTE_ADJUST_HIGH PORT_BUFFER SCAN_EN_BUFFER SCAN_EN_SLEW_MARGIN
 
-.PHONY: synth floorplan place cts route final gds handoff images congestion equivalence equivalence-synth check-floorplan early clean results ci signoff hold-report gate-enables gate-enables-bad eco FORCE
+.PHONY: synth floorplan place cts route final gds handoff images congestion ir-location equivalence equivalence-synth check-floorplan early clean results ci signoff hold-report gate-enables gate-enables-bad eco FORCE
 FORCE:
 
 synth: $(NETLIST)
@@ -149,6 +149,13 @@ $(CONGESTION_CSV): $(BUILD_DIR)/$(CONGESTION_STAGE)/$(TOP).odb flow/congestion_m
 $(BUILD_DIR)/congestion.png: $(CONGESTION_CSV) flow/image.py
 	python3 flow/image.py --def $(BUILD_DIR)/$(CONGESTION_STAGE)/$(TOP).def --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	  --width $(IMAGE_WIDTH) --congestion $< --out $@
+
+# IR DROP BY PLACE
+# Where the worst static drop of each rail lies, read from sign-off's node voltages at 0.7 V
+IR_DIR ?= build/signoff/$(TOP)/ir
+
+ir-location: flow/ir_location.py
+	python3 flow/ir_location.py --ir $(IR_DIR) --plan $(BUILD_DIR)/floorplan/plan.json --supply 0.7
 
 include handoff.mk
 

@@ -120,16 +120,31 @@ def main():
     congestion_layers = [layer(30 + index, colour) for index, (_, colour) in enumerate(CONGESTION)]
     if args.congestion:
         gcells = read_congestion(args.congestion)
-        area = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1, _ in gcells)
         for x0, y0, x1, y1, usage in gcells:
             bands = [index for index, (least, _) in enumerate(CONGESTION) if usage >= least]
             if bands:
                 top.shapes(congestion_layers[bands[-1]]).insert(db.DBox(x0, y0, x1, y1))
-        tightest = max(gcells, key=lambda gcell: gcell[4])
-        print(f"tightest gcell {tightest[4]:.0f}% at ({tightest[0]:.1f}, {tightest[1]:.1f})")
-        for least in (85, 95, 100):
-            share = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1, usage in gcells if usage > least) / area
-            print(f"area above {least}%: {share:.2%}")
+        # the memories block the lower layers, so gcells over them are counted apart
+        memories = []
+        for name, master, x, y, orient in components:
+            if master.startswith("fake"):
+                width, height = sizes[master]
+                memories.append((x, y, x + width, y + height))
+
+        def over_memory(gcell):
+            centre_x, centre_y = (gcell[0] + gcell[2]) / 2, (gcell[1] + gcell[3]) / 2
+            return any(box[0] <= centre_x <= box[2] and box[1] <= centre_y <= box[3] for box in memories)
+
+        for label, chosen in (("outside the memories", [g for g in gcells if not over_memory(g)]),
+                              ("over the memories", [g for g in gcells if over_memory(g)])):
+            if not chosen:
+                continue
+            area = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1, _ in chosen)
+            tightest = max(chosen, key=lambda gcell: gcell[4])
+            shares = ", ".join(
+                f"{sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1, usage in chosen if usage > least) / area:.2%} above {least}%"
+                for least in (85, 95, 100))
+            print(f"{label}: tightest gcell {tightest[4]:.0f}% at ({tightest[0]:.1f}, {tightest[1]:.1f}), {shares}")
     for name, master, x, y, orient in components:
         if args.congestion and not master.startswith("fake"):
             continue
