@@ -168,6 +168,14 @@ remain between its halo and the halo of the panel column across the spine, less 
 14 um that a row needs for a tap. That row piece is removed by the tap step
 (``-row_min_width``), and the floor's sums count it as a keep-out.
 
+The placement keeps to the plan. Every lane holds 99.4% or more of its registers and all the
+cells on its memory nets in its zone, with its read mux in its channel. The reflector fills
+the spine below the v store down to the band, and the norm unit takes the spine's lower west
+part around its store and both wings of the band. The stream unit spreads along the band from
+about x = 20 to 210 um, with its median register over the pin field, and the sequencer stands
+in the band west of the pin field, about 45 um from the clock pin. The run record Floorplan at
+the derived outline has the pictures and figures.
+
 The earlier spine plan (``FLOORPLAN := spine``) put every shared unit in the spine and no
 fence on the lanes. The shared units need about 4,800 um² of cells against about 2,700 um²
 of spine rows beside the memories, so they spilled into the pairs, and one lane climbed the

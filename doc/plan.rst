@@ -152,7 +152,7 @@ register    ``ICGx2_ASAP7_75t_L``,      1,246 on 9,569 bits,            the grou
 ==========  ==========================  ==============================  ==============================
 
 * The unit gates stand in one row 12 um north of the clock pin, in the
-  spine. With no problem held, all six are off, and they set the idle
+  south band. With no problem held, all six are off, and they set the idle
   power. Over the throughput run they pass 99.98% of the edges.
 * A register gate replaces the recirculating multiplexer of a register
   group and stands among its flops. Over the throughput run the gated bits
@@ -250,47 +250,44 @@ Floorplan
 The floorplan note gives the outline, the spine and lane-pair widths, the
 pin order and the power grid, derived from the measured cell area.
 
-The outline was fixed at RTL freeze from the synthesis of that RTL at four
-lanes (84,391 cells, 11,865 um² of standard cells and 11,878 um² of macros),
-at the starting utilization of 63%:
+The outline was first fixed at RTL freeze from the synthesis of that RTL at
+four lanes (84,391 cells, 11,865 um² of standard cells and 11,878 um² of
+macros), at the starting utilization of 63%. Clock gating took the netlist to
+67,690 cells (10,708 um²), which filled only 60% of that core, so release 1.3
+derives the outline again by the same rule from the release 1.2 netlist and
+freezes it:
 
-=============  =========================
-item           size
-=============  =========================
-die            240.948 x 161.460 um
-core           238.248 x 158.760 um
-aspect         1.49 to 1, wide side south
-die area       38,903 um²
-=============  =========================
+=============  ==========================  ==========================
+item           RTL freeze                  release 1.3
+=============  ==========================  ==========================
+die            240.948 x 161.460 um        235.062 x 157.410 um
+core           238.248 x 158.760 um        232.362 x 154.710 um
+spine          38.2 um                     32.3 um
+aspect         1.49 to 1, wide side south  1.49 to 1, wide side south
+die area       38,903 um²                  37,001 um²
+=============  ==========================  ==========================
 
-* A central spine about 40 um wide holds the shared units. The stream unit
-  sits at its south end over the pin field, with the sequencer and the clock
-  gates above it, the reflector and the v store at mid-height, and the norm
-  and pivot unit with the norm store north of that.
-* Two lane pairs stand on each side of the spine, lanes 0 to 3 to the west
-  and 4 to 7 to the east. A pair is 50 um wide. Its two macro columns are
-  mirrored so that their pin edges face a shared channel of about 16.5 um,
-  which holds the SRAM interface, the hold buffers and the taps.
-* Every pin is on the south edge, centred under the stream unit.
+* Two lane pairs stand on each side of a central spine. A pair is 50 um
+  wide. Its two macro columns are mirrored so that their pin edges face a
+  shared channel of about 16.5 um, which holds the SRAM interface, the hold
+  buffers and the taps. At four lanes each lane fills one pair.
+* Each lane's logic stands beneath its own pair and in its channel. The
+  lanes are fenced there during global placement.
+* The shared units take a band along the south edge and the spine. The
+  stream unit sits over the pin field, the sequencer and the clock gates
+  near the clock pin, the reflector below the v store at the top of the
+  spine, and the norm and pivot unit around the norm store, which stands at
+  the spine's west edge level with the lowest panel memories.
+* Every pin is on the south edge, centred under the spine, and every port
+  register stands over its pin.
 * Signals route on M1 to M7. M8 and M9 carry the power grid.
 
-From release 1.2 the floorplan takes this outline as frozen (``OUTLINE`` in
-the flow's settings) rather than sizing the die from the cell area. The
-floorplan and utilization checks hold the die to it. They report a
-utilization below 63% as it stands, and the floorplan stops only when a
-netlist fills the frozen core past the starting utilization. The register
-gates made the netlist smaller:
-
-=======================  ==============  ===========
-item                     before gating   release 1.2
-=======================  ==============  ===========
-cells after synthesis    84,463          67,690
-design area              25,932 um²      24,794 um²
-=======================  ==============  ===========
-
-The cell counts are sign-off's. On the release 1.2 layout the floorplan
-fills the core to 0.594, against 0.63 at freeze, and placement takes it to
-0.644 with its buffers and taps.
+The floorplan takes the outline as frozen (``OUTLINE`` in the flow's
+settings), and the floorplan and utilization checks hold the die to it. The
+floorplan step stops when a netlist fills the frozen core past 63.5%. The
+release 1.2 layout filled the RTL-freeze core to 0.594 and placement took it
+to 0.644. At the derived outline the same netlist fills the core to 0.631,
+and placement takes it to 0.679 with its buffers and taps.
 
 Sizes and margins
 -----------------
@@ -301,7 +298,7 @@ Sizes and margins
 * Output ports: the same 472 ps from the port register's clock to the pin.
   The sideband's 450 ps leaves 432 ps. From release 1.1 on, the egress data
   spend part of it on the valid signal's fanout and an AND gate.
-* Broadcast: the farthest lane register is about 200 um from the spine, so
+* Broadcast: the farthest lane register is about 207 um from the reflector, so
   v, the update scale, the pivot select and the stall are registered in the
   spine and again in each lane.
 * Unit gate enables: a gate near the root sees the clock about 250 ps

@@ -210,3 +210,43 @@ is the router's count. Area is standard cells and macros.
      - 24,794
      - 67,690
      - 59aeba7
+   * - `Derived outline A <derived-outline.rst>`_, spine plan at 235.062 x 157.410 um
+     - global route
+     - +23.9 (flow)
+     - 0
+     - +7.7 (flow)
+     - 0
+     - --
+     - 24,812
+     - 67,690
+     - 8111218 with the new outline
+   * - `Derived outline B <derived-outline.rst>`_, bands plan
+     - global route
+     - +13.2 (flow)
+     - 0
+     - +7.4 (flow)
+     - 0
+     - --
+     - 24,848
+     - 67,690
+     - 8111218 with the new outline
+   * - `Derived outline C <derived-outline.rst>`_, bands plan, narrow rows removed, port registers held
+     - final, sign-off slack and electrical
+     - +37.2
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 24,856
+     - 67,690
+     - 5b972ec
+   * - `Derived outline C <derived-outline.rst>`_ with ``BUFx12`` memory clock buffers
+     - final
+     - +20.3 (flow)
+     - 0
+     - +12.0 (flow)
+     - 0
+     - 0
+     - 24,856
+     - 67,690
+     - not committed, same sources as e038334
