@@ -189,31 +189,38 @@ Clock tree
 
    ``make check-clock-tree-bad`` runs the check with the skew limit lowered
    to 30 ps, and again against a copy of the constraints with a 40 ps
-   clock-path limit, and the check must fail both times. On the release 1.2
-   layout it read:
+   clock-path limit, and the check must fail both times. On the release 1.3
+   layout it read (skew and insertion over the registers and memories, with
+   the registers alone in parentheses):
 
-   ======  =============  =========  ===============
-   corner  register skew  insertion  worst tree slew
-   ======  =============  =========  ===============
-   SS      46.6 ps        286.2 ps   68.2 ps
-   TT      37.1 ps        210.5 ps   60.0 ps
-   FF      34.5 ps        169.7 ps   57.7 ps
-   ======  =============  =========  ===============
+   ======  ===================  ===================  ===============
+   corner  skew                 insertion            worst tree slew
+   ======  ===================  ===================  ===============
+   SS      55.7 ps (48.5 ps)    305.9 ps (298.7 ps)  59.7 ps
+   TT      40.8 ps (34.4 ps)    222.4 ps (216.1 ps)  43.2 ps
+   FF      32.9 ps (28.7 ps)    175.3 ps (171.0 ps)  35.6 ps
+   ======  ===================  ===================  ===============
 
-   The worst slew at SS lies at the input of a memory clock buffer. The
-   register clock pins read at most 55.0 ps at SS and 37.1 ps at TT, and
-   the memories' clock pins 48.6 ps at SS.
+   The worst slew at every corner lies at the clock pin of a register clock
+   gate. The memories see the clock 7.2 ps after the latest register at SS,
+   because each memory buffer drives a longer net and a 25 fF pin. Until
+   release 1.2 the check held the registers alone to the skew limit, and the
+   memories were only reported. On the release 1.2 layout they were 23.9 ps
+   later than the latest register at SS, with ``BUFx8`` buffers, so the
+   skew over registers and memories was 70.5 ps, over the limit, and went
+   unseen.
 
 Utilization
-   The die must be the outline frozen at RTL freeze, 240.948 by 161.460 um
-   (``OUTLINE`` in the flow's settings), within 0.3 um. The floorplan no
-   longer sizes the die from the cell area, so a netlist smaller than the
-   one at freeze leaves the core emptier, and the check reports that
-   utilization as it stands. It fails when the floorplan's record fills the
+   The die must be the frozen outline, 235.062 by 157.410 um from release
+   1.3 (``OUTLINE`` in the flow's settings), within 0.3 um. The floorplan
+   does not size the die from the cell area, so a netlist smaller than the
+   one the outline was derived from leaves the core emptier, and the check
+   reports that utilization as it stands. It fails when the floorplan's record fills the
    core past the starting 63%, when the placed core is not the record's,
    or when the settings, the record and the specification disagree on the
-   start. On the release 1.2 layout the floorplan filled the core to 0.594,
-   and placement, with its buffers and taps, to 0.644.
+   start. On the release 1.3 layout the floorplan filled the core to 0.631,
+   and placement, with its buffers and taps, to 0.679 (0.594 and 0.644 in
+   the larger outline of release 1.2).
 
 Idle power
    Both figures are standard-cell power at TT. The memories have
@@ -242,23 +249,22 @@ Turnaround
 Last run
 --------
 
-At commit 59aeba7, ``make signoff`` ran the checks on the release 1.2 layout
-(67,690 synthesized cells, 1,246 of them register clock gates), and all seven
-passed. At commit ec01792 they had passed on the release 1.1 ECO layout.
-The "last result" column above still gives the figures of the first run,
-on a development copy of the routed design with 90,345 cells. The figures of
-the two releases are:
+At commit 263180f, ``make signoff`` ran the checks on the release 1.3 layout at the derived
+outline, and all seven passed. At commit 59aeba7 they had passed on the release 1.2 layout,
+with the clock tree check's skew then taken over the registers alone. The "last result"
+column above still gives the figures of the first run, on a development copy of the routed
+design with 90,345 cells. The figures of the two latest releases are:
 
 ==============  ==========================================  ==========================================  ======
-check           release 1.1                                 release 1.2                                 limit
+check           release 1.2                                 release 1.3                                 limit
 ==============  ==========================================  ==========================================  ======
-scan_shift      16 of 16 chains shift                       16 of 16 chains shift, 1,252 gates traced   16
-reset_x         no unknown control output after reset       the same, no gate enable unknown            0
-clock_tree      47.2 ps skew, 276.8 ps insertion (worst)    46.6 ps skew, 286.2 ps insertion,           60/380
-                                                            68.2 ps worst clock slew (80 ps)
-utilization     67.7% placed, sized at 63%, aspect 1.49     64.4% placed in the frozen outline          63%
+scan_shift      16 of 16 chains shift, 1,252 gates traced   the same                                    16
+reset_x         no unknown control output or gate enable    the same                                    0
+clock_tree      46.6 ps skew (registers), 286.2 ps          55.7 ps skew (registers and memories),      60/380
+                insertion, 68.2 ps worst clock slew         305.9 ps insertion, 59.7 ps worst slew
+utilization     64.4% placed in the RTL-freeze outline      67.9% placed in the derived outline         63%
 slvt_share      0%                                          0%                                          25%
-idle_power      12.05% (5.47 of 45.4 mW, estimate)          9.05% (2.97 of 32.8 mW, estimate)           15%
+idle_power      9.05% (2.97 of 32.8 mW, estimate)           8.88% (2.93 of 33.0 mW, estimate)           15%
 turnaround      6 cycles, 284 plain and 5 recompute steps   6 cycles, 284 plain and 5 recompute steps   8
 ==============  ==========================================  ==========================================  ======
 

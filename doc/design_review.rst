@@ -451,7 +451,8 @@ strap, so the clock leaves M5 in the die margin. The routes are clean, so no row
        and memories together, and reports the registers alone apart. On that
        layout it read 59.7 ps at SS. The memory clock buffers are now
        ``BUFx12`` rather than ``BUFx8``, which drive the longer memory net
-       faster: 55.7 ps at SS on the same floorplan.
+       faster: 55.7 ps at SS on the same floorplan. The release 1.2 layout
+       reads 70.5 ps by the new rule, which went unseen in that release.
      - ``make check-clock-tree`` and ``check-clock-tree-bad``, the release
        1.3 run
 

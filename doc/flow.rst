@@ -22,7 +22,7 @@ Stages
        turns register enables into clock gates.
    * - ``floorplan``
      - ``make floorplan``
-     - Takes the outline frozen at RTL freeze, checks the lane count against the netlist and
+     - Takes the frozen outline, checks the lane count against the netlist and
        stops when synthesis gave more than 110,000 cells or fills the core past the starting
        utilization.
    * - ``macros``, ``pins``, ``tapcell``, ``pdn``
@@ -31,8 +31,9 @@ Stages
        power grid (see the floorplan note).
    * - ``scan_swap`` to ``detail_place``
      - ``make place``
-     - Swaps flops for scan flops, places, stitches 16 chains by location, buffers every
-       port and the scan enable, and repairs at the slow corner with ideal clocks.
+     - Swaps flops for scan flops, places with each lane fenced to its zone and every port
+       register over its pin, stitches 16 chains by location, buffers every port and the
+       scan enable, and repairs at the slow corner with ideal clocks.
    * - ``cts``
      - ``make cts``
      - Builds the clock tree, then repairs setup at SS and hold at FF with propagated clocks.
@@ -76,7 +77,7 @@ Clock tree
 
 The clock enters at the ``clk_core`` pin in the middle of the south edge. After the scan
 stitch, ahead of the first repair, the clock gates of the lanes, the reflector and the norm
-unit are moved into one row 12 um north of the pin, in the spine, so that every gated branch
+unit are moved into one row 12 um north of the pin, in the south band, so that every gated branch
 starts near the root. Their enables and the scan enable tree are repaired to reach them
 there. When they moved only at the tree, the scan enable branch that reached them was left
 from placement and its slew at their test enables rose to 332 ps at SS.
@@ -288,8 +289,9 @@ All settings are in ``flow/config.mk``.
        ``CLOCK_GATE_EXCEPT``
      - ``ICGx2_ASAP7_75t_L``, 4, 8, the groups at 75% duty or more
    * - floorplan
-     - ``LANES``, ``UTILIZATION``, ``OUTLINE``, ``ASPECT``, ``PAIR_WIDTH``, ``MACRO_HALO``
-     - 4, 0.63, 240.948 x 161.460 um, 1.5, 50 um, 1.08 um
+     - ``FLOORPLAN``, ``LANES``, ``UTILIZATION``, ``OUTLINE``, ``ASPECT``, ``PAIR_WIDTH``,
+       ``MACRO_HALO``
+     - bands, 4, 0.63, 235.062 x 157.410 um, 1.5, 50 um, 1.08 um
    * - placement
      - ``PLACE_DENSITY``, ``SCAN_CHAINS``, ``SCAN_EN_FANOUT``
      - 0.70, 16, 32

@@ -2,26 +2,81 @@ Integration notes
 =================
 
 ``qrd_engine`` is one of the eight identical engines of the least-squares
-accelerator. It is a flat hard macro of 240.948 by 161.460 um on ASAP7, with
-one clock, ``clk_core``, at 909 ps, and it sits next to its NoC router, which
-feeds it problems on the ingress stream and takes its results from the egress
-stream. These notes are written for the owner of the accelerator top, who
-places eight copies and times them flat. They describe release 1.2, which
-adds register clock gates to release 1.1.
+accelerator. It is a flat hard macro of 235.062 by 157.410 um on ASAP7
+(240.948 by 161.460 um in release 1.2), with one clock, ``clk_core``, at
+909 ps, and it sits next to its NoC router, which feeds it problems on the
+ingress stream and takes its results from the egress stream. These notes are
+written for the owner of the accelerator top, who places eight copies and
+times them flat. They describe release 1.3, which gives release 1.2 a smaller
+outline and a new floorplan.
 
 Every figure below names the run it comes from:
 
-* *sign-off*: the release 1.2 run, ``make signoff`` from a clean checkout of
-  commit 59aeba7. Its record is in ``runs/`` (Release 1.2).
-* *hand-off*: the check of the release 1.2 views in that run. The check
+* *sign-off*: the release 1.3 run, ``make signoff`` from a clean checkout of
+  commit 263180f. Its record is in ``runs/`` (Release 1.3).
+* *hand-off*: the check of the release 1.3 views in that run. The check
   writes its figures to ``check.rpt`` in the hand-off folder.
 * *own checks*: the project's checks that the same run made on the release
-  1.2 layout, and the report of the clock-gate enables on the same layout.
+  1.3 layout, and the report of the clock-gate enables on the same layout.
 
-Figures of release 1.1 (commit ec01792, run record Release 1.1) are given
+Figures of release 1.2 (commit 59aeba7, run record Release 1.2) are given
 beside them where they changed.
 Figures that involve an SRAM rest on the macros' typical-only models, with a
 10% derate in place of 5%, and are estimates.
+
+Release 1.3
+-----------
+
+Release 1.3 recovers area. The outline is derived again from the release 1.2
+netlist at 63% utilization, which makes the die 4.9% smaller, and the
+floorplan places each lane beneath its own pair of memory columns, with the
+shared units in the spine and in a band along the south edge. The clock, the
+pins and their order, the function at the ports, the RTL, the port budgets,
+the minimum reset and the scan chains' ports are those of release 1.2. The
+layout is built again, so every cell inside the block is placed anew. The top
+sees these changes:
+
+* The LEF is 235.062 by 157.410 um, against 240.948 by 161.460 um.
+* The 299 signal pins keep the NoC order and the 0.096 um pitch, and every
+  pin stands 2.976 um further west than in release 1.2 (see Instantiation).
+* The supply straps keep their width, pitch and x positions. They end at
+  y = 156.069 um rather than 160.119 um, and the narrower die drops the
+  easternmost VDD strap, so VDD has 21 straps and VSS 22.
+* Every port register stands over its own pin, at most 10.0 um from it
+  (own checks). Sign-off reads the skew between the port registers as
+  14.7 ps, against 7.5 ps in release 1.2.
+* The memory clock buffers are ``BUFx12`` (``BUFx8`` in release 1.2). The
+  block's clock tree check now takes skew and insertion delay over the
+  register and memory clock pins together (design review, AR-1). It reads
+  55.7 ps of skew at SS, where release 1.2 reads 70.5 ps by the same rule.
+  See Clock.
+* The port budgets reference a new register clock pin,
+  ``g_lane[3].u_lane.pair_high_sum[22]$_DFFE_PP_/CLK``, at the registers'
+  mean arrival of 256.5 ps at SS (240.3 ps in release 1.2). See Port
+  budgets.
+* The port arcs of the Liberty views changed with the placement. The
+  ingress stream's ready output, ``s_axis_tready``, now leaves up to
+  583.8 ps after the clock pin at SS (469.8 ps in release 1.2). See Timing
+  at the ports.
+* The worst clock-gate enable has +56.4 ps of slack at SS, against +38.3 ps
+  in release 1.2, and the enable from ``m_axis_tready`` +135.3 ps, against
+  +160.6 ps (own checks).
+* The worst hold slack at FF is +7.9 ps, on an ingress path (+10.2 ps in
+  release 1.2). See Hold margin for flat timing.
+* The block draws 145.30 mW at full load, against 145.07 mW.
+* The views are the same set, under the same names.
+
+To take this release, the top must:
+
+* place the eight copies again for the smaller outline,
+* route again to the moved signal pins and to the shorter supply straps,
+* read the release 1.3 views in place of release 1.2's, since the arcs, the
+  insertion delay, the reference pin and the parasitics all changed,
+* balance its own clock tree against the block's new insertion delay, which
+  is about 16 ps longer at SS (see Clock).
+
+Nothing changes at the ports' function or in their timing budgets, so the
+router and its constraints stay as they are.
 
 Release 1.2
 -----------
@@ -83,7 +138,8 @@ one ``BUFx4_ASAP7_75t_L`` beside its pin inside the block. Each bit of
 
 Every signal pin is on the south edge, on M5, 0.024 by 0.48 um, at a pitch
 of 0.096 um. The pins stand in the NoC pin order from west to east. The table
-gives the west edge of the first pin of each run:
+gives the west edge of the first pin of each run. Every pin stands 2.976 um
+west of its place in release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -93,41 +149,42 @@ gives the west edge of the first pin of each run:
      - x (um)
    * - 0 to 15
      - ``scan_in[15]`` to ``scan_in[0]``
-     - 106.176
+     - 103.200
    * - 16
      - ``scan_en``
-     - 107.712
+     - 104.736
    * - 17 to 144
      - ``s_axis_tdata[127]`` to ``s_axis_tdata[0]``
-     - 107.808
+     - 104.832
    * - 145 to 147
      - ``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready``
-     - 120.096
+     - 117.120
    * - 148
      - ``rst_n``
-     - 120.384
+     - 117.408
    * - 149
      - ``clk_core``
-     - 120.480
+     - 117.504
    * - 150, 151
      - ``sb_error``, ``sb_done``
-     - 120.576
+     - 117.600
    * - 152 to 154
      - ``m_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``
-     - 120.768
+     - 117.792
    * - 155 to 282
      - ``m_axis_tdata[0]`` to ``m_axis_tdata[127]``
-     - 121.056
+     - 118.080
    * - 283 to 298
      - ``scan_out[0]`` to ``scan_out[15]``
-     - 133.344
+     - 130.368
 
 The order holds for the block in R0, with the pins facing the router. A copy
 mirrored about its vertical axis (MY) presents the pins in reverse order, so
 the router's pins must be reversed for it.
 
 The supply pins are the block's M9 straps, VDD and VSS alternating every
-5.4 um, 1.6 um wide, from y = 1.341 to 160.119 um. The top feeds them from
+5.4 um, 1.6 um wide, from y = 1.341 to 156.069 um (160.119 um in release
+1.2). There are 21 VDD straps and 22 VSS straps. The top feeds them from
 above.
 
 The abstract obstructs every layer that the block uses, M1 to M9 and the cuts
@@ -138,11 +195,11 @@ beyond it on its own layer, where only the pin's own net lies.
 Views
 -----
 
-The release 1.2 views are the set of release 1.1, under the same names,
+The release 1.3 views are the set of release 1.2, under the same names,
 written by ``make handoff`` from the final database of the layout that
-sign-off judged in the release 1.2 run. Two of them differ in kind from
-release 1.1's: both SDC files carry the clock-path slew limit, and the
-netlist holds the register clock gates. ``make handoff`` writes the same set
+sign-off judged in the release 1.3 run. They differ from release 1.2's in
+content only. The LEF has the new outline and pin places, and the other
+views follow the new layout. ``make handoff`` writes the same set
 from the final database of any build (``HANDOFF_FINAL`` names another final
 folder, ``HANDOFF_DIR`` another output folder).
 
@@ -199,9 +256,9 @@ delay. It is chosen as sign-off chooses it at SS: of the register clock
 pins (17,004), the memories left out, the one whose arrival, midway between
 early and late, lies nearest the mean. The check of the views fails on a
 budget whose reference is a macro pin or any pin other than a register's
-clock pin. On the release 1.2 layout the pin is
-``g_lane[1].u_lane.scale[1][16]$_DFFE_PP_/CLK``, a flop behind a register
-clock gate (hand-off of the release 1.2 run):
+clock pin. On the release 1.3 layout the pin is
+``g_lane[3].u_lane.pair_high_sum[22]$_DFFE_PP_/CLK``, a flop behind a
+register clock gate (hand-off of the release 1.3 run):
 
 .. list-table::
    :header-rows: 1
@@ -210,21 +267,23 @@ clock gate (hand-off of the release 1.2 run):
      - Registers' mean arrival
      - Reference pin against the mean
    * - SS
-     - 240.3 ps
-     - +0.0 ps
+     - 256.5 ps
+     - 0.0 ps
    * - FF
-     - 141.7 ps
-     - +0.1 ps
+     - 149.5 ps
+     - +2.0 ps
 
 The arrivals count from an ideal edge at the ``clk_core`` pin, without the
 SDC's driving cell, which moves them all alike. Sign-off extracts the layout
 itself and picks its own pin in each corner's session, within a picosecond
 or two of this one. The 1.0 SDC named a panel memory's clock pin, which on
 the 1.0 layout arrives 17.4 ps after the registers' mean at SS and 7.3 ps
-after it at FF. The release 1.2 SDC names a pin of its own layout, chosen
-in the same way. Sign-off reads the skew between the port registers as
-7.5 ps on the release 1.2 layout (sign-off), against 9.3 ps in release
-1.1.
+after it at FF. Release 1.2 named
+``g_lane[1].u_lane.scale[1][16]$_DFFE_PP_/CLK``, at the registers' mean of
+240.3 ps at SS and 0.1 ps after the mean of 141.7 ps at FF. The release 1.3
+SDC names a pin of its own layout, chosen in the same way. Sign-off reads
+the skew between the port registers as 14.7 ps on the release 1.3 layout
+(sign-off), against 7.5 ps in release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -267,11 +326,12 @@ hand-off's Liberty views):
      - ``BUFx4_ASAP7_75t_L`` on every input, ``clk_core`` included
      - 4 fF on every output
    * - Liberty
-     - None. The tables start at an ideal transition and reach 311 ps on
-       the inputs. Input pins present 0.73 to 1.34 fF (``scan_en`` 2.52 fF,
-       ``clk_core`` 8.06 fF at SS and 8.29 fF at FF).
-     - The load axis counts the output pin's own capacitance (0.19 to
-       2.90 fF), as a timer adds it to the net, and reaches 184 fF.
+     - None. The tables start at an ideal transition and reach 310 ps on
+       the inputs. Input pins present 0.77 to 1.79 fF at SS and 0.85 to
+       1.87 fF at FF (``scan_en`` 3.08 and 3.54 fF, ``clk_core`` 9.13 and
+       9.36 fF).
+     - The load axis counts the output pin's own capacitance (0.22 to
+       4.95 fF), as a timer adds it to the net, and reaches 184 fF.
    * - Netlist and SPEF
      - The top's own cells
      - The top's own nets
@@ -285,13 +345,13 @@ then gives the block's own timing.
 Timing at the ports
 -------------------
 
-The table gives the worst of each port group on the routed release 1.2
+The table gives the worst of each port group on the routed release 1.3
 layout with its parasitics, at an ideal driver and a 4 fF load, counted from
-the clock edge at the ``clk_core`` pin (hand-off of the release 1.2 run).
+the clock edge at the ``clk_core`` pin (hand-off of the release 1.3 run).
 Setup is the latest arrival before the edge (a negative figure lies after
 it), and hold the earliest arrival after the edge, that the block accepts.
 The clock-to-output figures include the 5% derate. Both Liberty views of
-release 1.2 match these figures within 0.9 ps at every port.
+release 1.3 match these figures within 0.9 ps at every port.
 
 .. list-table::
    :header-rows: 1
@@ -302,32 +362,35 @@ release 1.2 match these figures within 0.9 ps at every port.
      - Clock to output, max SS / FF (ps)
      - Clock to output, min SS / FF (ps)
    * - ingress (``s_axis_*``)
-     - -26.2 / -35.3
-     - 163.6 / 104.5
-     - 469.8 / 248.3
-     - 397.4 / 214.0
+     - -64.4 / -50.4
+     - 191.0 / 123.5
+     - 583.8 / 315.0
+     - 497.8 / 273.7
    * - egress (``m_axis_*``)
-     - 131.8 / 55.5
-     - 142.4 / 90.1
-     - 581.9 / 325.1
-     - 367.8 / 201.4
+     - 124.2 / 54.5
+     - 175.9 / 114.8
+     - 621.6 / 338.6
+     - 384.2 / 215.1
    * - sideband (``sb_*``)
      - --
      - --
-     - 456.1 / 242.6
-     - 380.8 / 205.7
+     - 465.8 / 253.9
+     - 359.1 / 201.3
    * - scan (``scan_in``, ``scan_out``)
-     - -25.4 / -36.2
-     - 160.6 / 104.5
-     - 509.7 / 278.3
-     - 325.5 / 188.6
+     - -48.0 / -41.8
+     - 197.5 / 122.1
+     - 523.3 / 278.4
+     - 354.8 / 196.2
 
 The egress setup figure is that of ``m_axis_tready``, which passes the egress
-queue's logic before its first register, and in release 1.2 also reaches the
-enable of the queue's read pointer gate. The latest egress output is
-``m_axis_tvalid``, whose register also drives the AND gates of the data bits.
-The figures count from the clock pin, so they carry the block's insertion
-delay, which grew by about 25 ps with the register gates (see Clock).
+queue's logic before its first register and also reaches the enable of the
+queue's read pointer gate. The latest egress output is a data bit
+(``m_axis_tdata[81]`` at SS), which passes its AND gate with the valid
+register before the port buffer. The ingress clock-to-output figures are
+those of ``s_axis_tready``. The figures count from the clock pin, so they
+carry the block's insertion delay, which is about 16 ps longer at SS than in
+release 1.2 (see Clock). In release 1.2 the ingress read -26.2 ps of setup
+and 469.8 ps of latest clock to output at SS, and the egress 581.9 ps.
 
 Two ports have no arc of their own in the Liberty views:
 
@@ -342,32 +405,48 @@ Clock
 ``clk_core`` is the only clock, 909 ps in the functional mode and 5 ns in
 scan shift. The top's tree must give the router's registers about the same
 latency as the block's, or the stream budgets no longer hold. The table
-gives the block's tree on the release 1.2 layout, from the ``clk_core`` pin
-to the register clock pins, with the extracted parasitics, without derates
-and with the SDC's ``BUFx4_ASAP7_75t_L`` driving the pin (own checks):
+gives the block's tree on the release 1.3 layout, from the ``clk_core`` pin
+to the register and memory clock pins, with the extracted parasitics,
+without derates and with the SDC's ``BUFx4_ASAP7_75t_L`` driving the pin
+(own checks):
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Insertion delay, latest (ps)
-     - Skew between registers (ps)
+     - Insertion delay, latest, registers and memories (ps)
+     - Insertion delay, latest, registers alone (ps)
+     - Skew, registers and memories (ps)
+     - Skew, registers alone (ps)
    * - SS
-     - 286.2
-     - 46.6
+     - 305.9
+     - 298.7
+     - 55.7
+     - 48.5
    * - TT
-     - 210.5
-     - 37.1
+     - 222.4
+     - 216.1
+     - 40.8
+     - 34.4
    * - FF
-     - 169.7
-     - 34.5
+     - 175.3
+     - 171.0
+     - 32.9
+     - 28.7
 
-Release 1.1 read 276.8 ps and 47.2 ps at SS with the same check. Sign-off
-reads the skew as 34.5 ps (36.3 ps in release 1.1). The Liberty views carry
-the insertion delay from the pin to the registers in their arcs, at an ideal
-transition on the pin. The register gates sit among their flops and add
-their own delay to the branches behind them, which the tree builder
-balances against the free branches.
+The memory clock buffers clock the memories after the latest register, so
+from release 1.3 on the check holds the skew over the registers and memories
+together to 60 ps (design review, AR-1). The memory figures rest on the
+typical-only models and are estimates. Release 1.2 read 286.2 ps and 46.6 ps
+at SS over the registers alone, and its layout reads 70.5 ps of skew over
+the registers and memories, which went unseen in that release. Sign-off
+reads the clock skew as 33.7 ps and the latency as 280.5 ps (34.5 ps and
+263.1 ps in release 1.2).
+
+The Liberty views carry the insertion delay from the pin to the registers in
+their arcs, at an ideal transition on the pin. The register gates sit among
+their flops and add their own delay to the branches behind them, which the
+tree builder balances against the free branches.
 
 Both SDC files hold every pin of the block's clock tree (buffers, clock
 gates, register and memory clock pins) to 80 ps of slew, with
@@ -381,20 +460,20 @@ is built to meet it at SS:
    * - Pins
      - Worst slew (ps)
    * - every pin of the tree, SS / TT / FF
-     - 68.2 / 60.0 / 57.7, the worst at SS at a memory clock buffer's input
-   * - register clock pins, SS / TT
-     - 55.0 / 37.1
-   * - memory clock pins, SS
-     - 48.6 (estimate)
+     - 59.7 / 43.2 / 35.6, the worst at SS at a register gate's clock pin
+   * - register clock pins, SS / TT / FF
+     - 54.3 / 36.5 / 27.2
+   * - memory clock pins, SS / TT / FF
+     - 39.2 / 31.2 / 27.4 (estimate)
 
 These figures are from the project's clock tree check (own checks) with
 the SDC's driving cell on ``clk_core``. A slower edge from the top's tree
 raises the slew at the block's first buffer, so the top's net to the pin
-should be held to the same limit. On the release 1.1 layout, which was built
-without the limit, the same check read 94.0 ps at SS.
+should be held to the same limit. On the release 1.2 layout the same check
+read 68.2 ps at SS, at a memory clock buffer's input.
 
-Sign-off reads +22.3 ps of setup slack at SS on the release 1.2 layout
-(+28.1 ps in release 1.1).
+Sign-off reads +28.6 ps of setup slack at SS on the release 1.3 layout
+(+22.3 ps in release 1.2).
 
 Hold margin for flat timing
 ---------------------------
@@ -410,16 +489,20 @@ worst hold slack at FF:
      - Worst hold slack at FF
      - Measured by
    * - every path, functional and scan shift modes
-     - +10.2 ps
+     - +7.9 ps, ``s_axis_tdata[111]`` to its port register
      - sign-off's slack check (sign-off)
    * - register to register
      - +12.0 ps
-     - the hand-off timing run of release 1.2 (FF, extracted parasitics, 5%
+     - the hand-off timing run of release 1.3 (FF, extracted parasitics, 5%
        derates, 8 ps uncertainty, ideal edge at the pin)
 
 The block's hold ECO stage repairs every endpoint under 12 ps at FF on the
 routed database, so that at least 6 ps are left for the 4 to 6 ps that flat
-timing reads worse.
+timing reads worse. Sign-off reads the ingress paths lower than the ECO
+stage does, and the worst of them keeps 7.9 ps, which still covers those
+4 to 6 ps. The port registers now stand over their pins, so these paths
+carry less wire than before. Release 1.2 read +10.2 ps over every path, at
+a panel memory's input, and +12.0 ps from register to register.
 
 Power
 -----
@@ -436,14 +519,19 @@ keep its own drop below what remains of the specification's 3% per rail:
      - Block drop (sign-off, estimate)
      - Left for the top's grid
    * - VDD
-     - 1.95%
-     - 1.05% (7.4 mV at 0.7 V)
+     - 1.92% (13.47 mV)
+     - 1.08% (7.5 mV at 0.7 V)
    * - VSS
-     - 2.21%
-     - 0.79% (5.5 mV at 0.7 V)
+     - 2.22% (15.53 mV)
+     - 0.78% (5.5 mV at 0.7 V)
 
-Release 1.1 read the same figures, with the worst drop at the norm store.
-The place of release 1.2's worst drop was not read out.
+Release 1.2 read 1.95% (13.62 mV) on VDD and 2.21% (15.46 mV) on VSS. On
+both rails and in both releases the worst drop lies at the norm store's own
+supply pins. The store draws its assumed 3 mW through its M4 supply pins and
+the M5 straps over it, so the drop there is set by the grid over the memory
+rather than by the cells around it. In release 1.3 the store stands at the
+spine's west edge, and the worst drop is at (105.5, 88.5) um. In release 1.2
+it was at the top of the spine, at (105.5, 143.4) um.
 
 Power, at TT with the throughput run's activity, is an estimate because the
 memories have typical-only models:
@@ -452,27 +540,28 @@ memories have typical-only models:
    :header-rows: 1
 
    * - State
+     - Release 1.3
      - Release 1.2
-     - Release 1.1
      - Run
    * - full load, whole block
+     - 145.30 mW
      - 145.07 mW
-     - 157.9 mW
      - sign-off
    * - full load, standard cells
+     - 33.0 mW
      - 32.8 mW
-     - 45.4 mW
      - own checks (idle power)
    * - idle (clock running, no problem loaded), standard cells
+     - 2.93 mW, 8.88% of full load
      - 2.97 mW, 9.05% of full load
-     - 5.47 mW, 12.05%
      - own checks (idle power)
 
-Of the 145.07 mW, the standard cells draw 32.46 mW in sign-off's report and
-the memories 58.61 mW by their Liberty models, and sign-off adds 3 mW for
-each of the 18 memories. Against the same RTL built without register gates,
-the gates took 10.9 mW off the registers and 2.2 mW off the clock tree, for
-0.73 mW in the gates themselves.
+Of the 145.30 mW, the standard cells draw 32.66 mW in sign-off's report
+(32.46 mW in release 1.2) and the memories 58.65 mW by their Liberty models,
+and sign-off adds 3 mW for each of the 18 memories. In release 1.2, against
+the same RTL built without register gates, the gates took 10.9 mW off the
+registers and 2.2 mW off the clock tree, for 0.73 mW in the gates
+themselves (0.71 mW in release 1.3).
 
 Eight engines at full load draw about 1.16 W (estimate). The accelerator
 parks most of them between solves, and in an idle engine the unit clock
@@ -499,7 +588,7 @@ Scan
 ----
 
 The block has 16 chains from ``scan_in[c]`` to ``scan_out[c]``, of 1,062 or
-1,063 flops each (own checks of the release 1.2 run). They shift at up
+1,063 flops each (own checks of the release 1.3 run). They shift at up
 to 200 MHz. During shift the tester holds:
 
 * ``scan_en`` at 1, which makes every scan flop take its scan input and
@@ -523,8 +612,8 @@ What the views leave out
 * The SPEF has no corner of its own for FF, because the kit has one set of
   extraction rules.
 * The SDC's port delays name one reference pin, taken at SS. At FF it lies
-  0.1 ps after the registers' mean on the release 1.2 layout (1.3 ps in
-  release 1.1), which the top's hold check of the ports sees as that much
+  2.0 ps after the registers' mean on the release 1.3 layout (0.1 ps in
+  release 1.2), which the top's hold check of the ports sees as that much
   less margin than sign-off's own pin gives.
 
 Check of the views

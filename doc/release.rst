@@ -1,6 +1,116 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of ``qrd_engine`` recovers area at the same clock, pins, pin order and function.
+The outline is derived again by the plan's rule from the release 1.2 netlist, at 63% of the
+core for cells, taps and macros, and shrinks the die by 4.9% to 235.062 x 157.410 um. The
+floorplan now places each lane beneath its own pair of memory columns. RTL, testbench and
+sign-off limits are those of release 1.2. It was signed off from commit 263180f. The block is
+**not signed off**: the control-logic mutants stay open, as in every release.
+
+What changed
+~~~~~~~~~~~~
+
+* The outline is 235.062 x 157.410 um (37,001 um², against 38,903 um²) with a 32.346 um
+  spine, derived in the floorplan note (section Outline) and frozen for this release. The
+  locked die-area goal stays at the RTL-freeze outline until this release is out.
+* The flow uses the bands plan. Each lane is fenced to the rows below its pair and its
+  channel during global placement, the shared units take a band along the south edge and the
+  spine, and every port register stays over its pin. The v store stays at the top of the
+  spine, and the 13.47 um row piece beside it, too narrow for a tap, is removed.
+* The memory clock buffers are ``BUFx12``. The clock tree check now takes skew and insertion
+  over the registers and memories together (design review, AR-1).
+* The floorplan check holds each lane's registers and memory-net cells to its zone, every
+  port register to 25 um of its pin and the stream unit's median to the pin field.
+* ``make congestion`` draws the global router's congestion map, and ``make ir-location``
+  names the place of each rail's worst static drop.
+
+What was run
+~~~~~~~~~~~~
+
+On commit 263180f we ran ``make signoff SIGNOFF_ARGS=--record`` once from a clean checkout
+with an empty build folder, and ``make check-floorplan`` and ``make gate-enables`` on the same
+build. The run record Release 1.3 in ``runs/`` gives the reports' excerpts and the figures
+before and after, and the run record Floorplan at the derived outline the runs that chose the
+plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - sign-off of ``qrd_engine``
+     - SIGNOFF OPEN: 27 checks passed (goals among them), open: mutants
+   * - hand-off views' check
+     - VIEWS PASS, worst difference 0.9 ps
+   * - project checks
+     - all seven passed
+   * - floorplan check at the new outline
+     - passed, 53,834 rules, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - die
+     - 240.948 x 161.460 um
+     - 235.062 x 157.410 um
+   * - utilization at the floorplan, placed
+     - 0.594, 0.644
+     - 0.631, 0.679
+   * - setup slack at SS
+     - +22.3 ps
+     - +28.6 ps
+   * - hold slack at FF, both modes
+     - +10.2 ps
+     - +7.9 ps
+   * - skew and insertion at SS (own check)
+     - 46.6 ps, 286.2 ps (registers)
+     - 55.7 ps, 305.9 ps (registers and memories)
+   * - worst clock-tree slew at SS
+     - 68.2 ps
+     - 59.7 ps
+   * - power, full load at TT
+     - 145.07 mW
+     - 145.30 mW
+   * - idle over full load
+     - 9.05%
+     - 8.88%
+   * - static IR drop, worst rail
+     - 2.21%
+     - 2.22%
+   * - wire length
+     - 535,820 um
+     - 597,932 um
+
+The one open item:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Open item
+     - Best figure
+     - Cause
+   * - control-logic mutants
+     - 13 of 20 caught, bar 14
+     - The draw and its seven survivors are those of earlier releases, since the RTL did not
+       change, and none of them changes an output.
+
+``signoff run --release`` was not run on this build, since it fails on the open item.
+
+Views delivered
+~~~~~~~~~~~~~~~
+
+The run wrote the same set of views as 1.2, under the same names. The LEF is smaller and its
+pins stand 2.976 um further west, in the same order, and the SDC files reference every port
+budget to ``g_lane[3].u_lane.pair_high_sum[22]$_DFFE_PP_/CLK``, a register clock pin at the
+registers' mean arrival. The integration notes say what the top must change.
+
 Release 1.2
 -----------
 
@@ -285,8 +395,7 @@ The integration notes say how to use the views.
 Rebuilding
 ----------
 
-The current sources carry the release 1.1 change in the RTL and the testbench, and build it
-as one layout. Every result rebuilds from the checkout and the installed tools:
+The current sources build release 1.3 as one layout. Every result rebuilds from the checkout and the installed tools:
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +419,8 @@ as one layout. Every result rebuilds from the checkout and the installed tools:
 
 The flow runs at 8 threads, and its results repeat exactly at that count. At commit
 ec01792, ``make signoff`` signed off two configurations in 93.5 minutes and up to 36 GB. At
-59aeba7, with one configuration, it took 61 minutes (memory not measured).
+59aeba7, with one configuration, it took 61 minutes (memory not measured), and at 263180f
+68 minutes.
 
 Rebuilding earlier releases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -333,7 +443,12 @@ empty build folder:
        the project's checks on the ECO layout
    * - 1.2
      - 59aeba7
-     - the gated layout, its views, sign-off of ``qrd_engine`` and the project's checks
+     - the gated layout at the RTL-freeze outline, its views, sign-off of ``qrd_engine`` and
+       the project's checks
+   * - 1.3
+     - 263180f
+     - the gated layout at the derived outline, its views, sign-off of ``qrd_engine`` and
+       the project's checks
 
 Known weaknesses
 ----------------

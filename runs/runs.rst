@@ -250,3 +250,13 @@ is the router's count. Area is standard cells and macros.
      - 24,856
      - 67,690
      - not committed, same sources as e038334
+   * - `Release 1.3 <release-1.3.rst>`_, derived outline, bands plan
+     - GDS and sign-off (OPEN), clean checkout
+     - +28.6
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 24,856
+     - 67,690
+     - 263180f
