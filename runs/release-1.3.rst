@@ -32,7 +32,6 @@ From the run's log::
    CHECK slvt_share PASS 0.0000 0.25
    CHECK idle_power PASS 0.0888 0.15
    CHECK turnaround PASS 6 8
-   rc 0 4095 s
 
 ``make check-floorplan`` on the same build then passed (``floorplan check: 53834 passed, 0
 failed``): every lane keeps all the cells on its memory nets in its zone, the farthest port
@@ -138,6 +137,19 @@ by 157.410 um with the 299 signal pins in the NoC order, 2.976 um further west t
 release 1.2. The SDC files reference every port budget to
 ``g_lane[3].u_lane.pair_high_sum[22]$_DFFE_PP_/CLK``, at the registers' mean arrival (256.5 ps
 at SS, 2.0 ps after the mean of 149.5 ps at FF).
+
+Seen and left as it is
+----------------------
+
+* ``s_axis_tready`` leaves the block up to 583.8 ps after the clock pin at SS, against
+  469.8 ps in release 1.2 (hand-off check). Its register now stays over the pin, as the
+  smallest scan flop, and drives the port buffer and the ingress logic farther away. Every
+  output still meets its budget: sign-off's worst output path has +132.2 ps at SS.
+* The sequencer stands in the south band west of the pin field, about 45 um from the clock
+  pin, and the norm unit spreads from the spine into both wings of the band. No rule holds
+  either to a place, and their hops keep 46.8 ps (argmax) and more at global route.
+* The worst hold slack fell from +10.2 to +7.9 ps, on an input port path, and leaves 1.9 ps
+  above the 6 ps kept for flat timing.
 
 What was not run
 ----------------
