@@ -59,7 +59,7 @@ max = 0
 
 [[goal]]
 figure = "die_area_um2"
-max = 38903.5
+max = 37001.2
 
 [[goal]]
 figure = "power_mw"
