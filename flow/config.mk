@@ -55,6 +55,18 @@ PLACE_DENSITY := 0.70
 SCAN_CHAINS   := 16
 SCAN_EN_FANOUT := 32
 
+# SPARE CELLS
+# Clusters of one mix, each two rows high, spread so that no row point lies farther than
+# SPARE_DISTANCE um (Manhattan) from a cluster's centre. The mix and the distance are derived in
+# the floorplan note.
+SPARE_PREFIX   := spare_
+SPARE_DISTANCE := 20
+SPARE_TIE      := TIELOx1_ASAP7_75t_R
+SPARE_MIX      := nand2:NAND2x1_ASAP7_75t_L:2 nor2:NOR2x1_ASAP7_75t_L:2 and2:AND2x2_ASAP7_75t_L:1 \
+  or2:OR2x2_ASAP7_75t_L:1 aoi22:AOI22x1_ASAP7_75t_L:1 oai22:OAI22x1_ASAP7_75t_L:1 xor2:XOR2x1_ASAP7_75t_L:1 \
+  mux:AO22x1_ASAP7_75t_L:1 inv:INVx2_ASAP7_75t_L:2 buf:BUFx4_ASAP7_75t_L:1 delay:BUFx2_ASAP7_75t_R:1 \
+  flop:SDFHx1_ASAP7_75t_R:1 fastflop:SDFHx4_ASAP7_75t_L:1
+
 # REPAIR AFTER THE STITCH
 # The clock gates move to a row this far north of the core's bottom edge. Every port meets the
 # logic through one buffer. scan_en gets a stronger one at the root of its tree, and that tree
@@ -71,7 +83,7 @@ CTS_BUFFER_SIZES := 4 8 12
 CTS_MAX_SKEW     := 40
 CTS_CLUSTER_SIZE := 16
 CTS_CLUSTER_DIAMETER := 20
-CTS_MEMORY_BUFFER := 12
+CTS_MEMORY_BUFFER := 16f
 HOLD_MARGIN      := 5
 
 # ECO ON THE ROUTED DATABASE

@@ -2,6 +2,7 @@ set both_corners 1
 source $::env(FLOW_DIR)/load.tcl
 load_stage detail_place
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 
 # MEMORY CLOCK PINS
 # The memories' clock pins leave the nets before the tree is built and join the register tree
@@ -101,6 +102,113 @@ foreach {iterm net} $memory_clocks {
 global_connect
 detailed_placement
 puts "memory clock pins on buffers of their own: $count"
+
+# SPARE FLOPS
+# A spare flop's clock pin leaves its tie once the tree is built, so that the timer sees no
+# unclocked register and a later fix finds the flop clocked in step with its neighbours. It
+# takes the clock of the registers around it: the domain (the free clock or one unit gate)
+# that clocks most functional registers within SPARE_DISTANCE, and in that domain the leaf
+# net whose nearest register is closest. Leaves behind a register clock gate are passed
+# over, since those clock only while their own registers load. The tree builder stops on a
+# don't-touch sink, which is why the flops join only now.
+set spare_pattern "$::env(SPARE_PREFIX)*"
+proc clock_domains {net domain} {
+  global spare_pattern
+  set registers {}
+  set leaves {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match "BUF*" $master]} {
+      lassign [clock_domains [[$inst findITerm Y] getNet] $domain] more_registers more_leaves
+      lappend registers {*}$more_registers
+      lappend leaves {*}$more_leaves
+    } elseif {[string match "ICG*" $master]} {
+      set output [[$inst findITerm GCLK] getNet]
+      if {$output eq "NULL"} continue
+      if {[string match "*_clock_gate.u_icg" [$inst getName]]} {
+        lassign [clock_domains $output [$inst getName]] more_registers more_leaves
+        lappend leaves {*}$more_leaves
+      } else {
+        lassign [clock_domains $output $domain] more_registers
+      }
+      lappend registers {*}$more_registers
+    } elseif {[[$inst getMaster] isSequential] && ![$inst isBlock] && ![string match $spare_pattern [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      lappend registers [list $x $y $domain]
+      lappend sinks [list $x $y]
+    }
+  }
+  set driver [driver $net]
+  if {[llength $sinks] > 0 && $driver ne "NULL" && [string match "BUF*" [[$driver getMaster] getName]]} {
+    lappend leaves [list $net $domain $sinks]
+  }
+  return [list $registers $leaves]
+}
+
+lassign [clock_domains [[$block findBTerm clk_core] getNet] free] registers leaves
+set reach [expr {round($::env(SPARE_DISTANCE) * $dbu)}]
+set spare_report [open [stage_dir cts]/spare_clocks.txt w]
+puts $spare_report "spare\tdomain\tleaf\tnearest_register_um"
+set hung 0
+foreach inst [$block getInsts] {
+  if {![string match $spare_pattern [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  lassign [$inst getLocation] spare_x spare_y
+
+  # the domain of most registers within reach, or of the nearest register
+  set votes {}
+  set nearest_domain ""
+  set nearest_distance {}
+  foreach register $registers {
+    lassign $register x y domain
+    set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+    if {$distance <= $reach} {
+      dict incr votes $domain
+    }
+    if {$nearest_distance eq "" || $distance < $nearest_distance} {
+      set nearest_domain $domain
+      set nearest_distance $distance
+    }
+  }
+  set chosen $nearest_domain
+  dict for {domain count} $votes {
+    if {$count > [dict get $votes $chosen]} {
+      set chosen $domain
+    }
+  }
+
+  set best NULL
+  set best_distance {}
+  foreach leaf $leaves {
+    lassign $leaf net domain sinks
+    if {$domain ne $chosen} continue
+    foreach sink $sinks {
+      lassign $sink x y
+      set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq "NULL"} {
+    error "no leaf of the domain $chosen found for [$inst getName]"
+  }
+  set clock [$inst findITerm CLK]
+  set tie_net [$clock getNet]
+  $inst setDoNotTouch 0
+  $tie_net setDoNotTouch 0
+  $clock disconnect
+  $clock connect $best
+  $inst setDoNotTouch 1
+  $tie_net setDoNotTouch 1
+  puts $spare_report "[$inst getName]\t$chosen\t[$best getName]\t[format %.2f [expr {$best_distance / double($dbu)}]]"
+  incr hung
+}
+close $spare_report
+puts "spare flops hung on leaves of the tree: $hung"
 
 # TIMING REPAIR
 # The port budgets count from the built tree, so the constraints are read again now.

@@ -18,6 +18,8 @@ OTHER_CELL = "#c8c8c8"
 # gcell usage bands of the congestion map, in % of the tracks that detailed routing can fill
 CONGESTION = [(50, "#fde0a0"), (70, "#fdae61"), (85, "#f46d43"), (95, "#d73027"), (100, "#67001f")]
 MACRO = "#505050"
+SPARE = "#000000"
+SPARE_FRAME = 1.2  # um drawn round each spare cluster, so that a cluster shows at the picture's scale
 PIN = "#ff0000"
 SKIPPED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
@@ -95,6 +97,7 @@ def main():
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("--out", required=True)
     parser.add_argument("--congestion", help="the router's heat map; the cells are then left out")
+    parser.add_argument("--spare-prefix", help="name prefix of the spare cells, which are drawn black with a frame")
     args = parser.parse_args()
 
     sizes = cell_sizes(args.lef)
@@ -115,6 +118,8 @@ def main():
     macro_layer = layer(2, MACRO)
     pin_layer = layer(3, PIN)
     outline_layer = layer(4, "#000000")
+    spare_layer = layer(5, SPARE)
+    spare_clusters = {}
 
     top.shapes(outline_layer).insert(db.DBox(*die))
     congestion_layers = [layer(30 + index, colour) for index, (_, colour) in enumerate(CONGESTION)]
@@ -157,6 +162,10 @@ def main():
         if master.startswith("fake"):
             top.shapes(macro_layer).insert(box)
             continue
+        if args.spare_prefix and name.startswith(args.spare_prefix):
+            cluster = re.match(re.escape(args.spare_prefix) + r"[a-z]+\d*_\d+", name)[0]
+            spare_clusters[cluster] = spare_clusters.get(cluster, db.DBox()) + box
+            continue
         target = other_layer
         if re.search(r"DFF|SDF|ICG", master):
             for pattern, index in unit_layers:
@@ -164,6 +173,10 @@ def main():
                     target = index
                     break
         top.shapes(target).insert(box)
+    for box in spare_clusters.values():
+        top.shapes(spare_layer).insert(box.enlarged(SPARE_FRAME, SPARE_FRAME))
+    if spare_clusters:
+        print(f"spare clusters drawn: {len(spare_clusters)}")
     for x, y in pins:
         top.shapes(pin_layer).insert(db.DBox(x - 0.3, y, x + 0.3, y + 2.0))
 
@@ -174,7 +187,7 @@ def main():
     view.set_config("text-visible", "false")
     view.show_layout(layout, False)
     view.clear_layers()
-    for index in [outline_layer, other_layer, macro_layer] + [index for _, index in unit_layers] + congestion_layers + [pin_layer]:
+    for index in [outline_layer, other_layer, macro_layer] + [index for _, index in unit_layers] + congestion_layers + [spare_layer, pin_layer]:
         properties = lay.LayerPropertiesNode()
         properties.source = f"{layout.get_info(index).layer}/0@1"
         colour = int(colours[index][1:], 16)

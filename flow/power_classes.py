@@ -13,7 +13,8 @@ LANE = re.compile(r"^\\?g_lane\\?\[(\d+)\\?\]\.")
 UNITS = {"u_stream": "stream unit", "u_sequencer": "sequencer", "u_reset_sync": "sequencer",
          "u_reflector": "reflector", "u_normpivot": "norm and pivot unit"}
 UNIT_GATE = re.compile(r"(g_lane\\?\[(\d+)\\?\]\.u_lane|u_reflector|u_normpivot)_clock_gate\.u_icg$")
-CLASSES = ["memories", "registers", "unit clock gates", "register clock gates", "clock tree buffers",
+SPARE_PREFIX = "spare_"
+CLASSES = ["memories", "spare cells", "registers", "unit clock gates", "register clock gates", "clock tree buffers",
            "other logic", "fill and taps"]
 
 
@@ -31,6 +32,8 @@ def unit_of(name):
 def classify(name, cell):
     if cell.startswith("fake"):
         return "memories"
+    if name.lstrip("\\").startswith(SPARE_PREFIX):
+        return "spare cells"
     if re.match(r"^(SDF|DFF)", cell):
         return "registers"
     if cell.startswith("ICG"):

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/load.tcl
-load_stage global_place
+load_stage spares
 
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
@@ -51,11 +51,13 @@ proc drop_dead_constant {net} {
 
 # SCAN FLOPS
 # The reset synchronizer's two stages open chain 0 back to back, so its first stage drives
-# only the second and never ends a chain.
+# only the second and never ends a chain. Spare flops stay off the chains, which keeps the
+# chains balanced over the functional flops.
 set flops {}
 set synchronizer {}
 foreach inst [$block getInsts] {
   if {![string match "SDFH*" [[$inst getMaster] getName]]} continue
+  if {[string match "$::env(SPARE_PREFIX)*" [$inst getName]]} continue
   if {[regexp {u_reset_sync\.stage(\d)} [$inst getName] -> stage]} {
     dict set synchronizer $stage $inst
   } else {
