@@ -15,9 +15,10 @@ export CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS CLOCK_GATE_MAX_BITS CLOCK_GATE_EXCEPT
 export SYNTH_VT SYNTH_CORNER PNR_VT PNR_CORNER RTL_FILES SDC_FUNC SYNTH_DIR NETLIST
 export BUILD_DIR FLOW_DIR TAP_DISTANCE PLACE_DENSITY SCAN_CHAINS SCAN_EN_FANOUT LANES
 export HOLD_CORNER CLOCK_GATE_RISE CTS_BUFFER_SIZES CTS_MAX_SKEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MEMORY_BUFFER HOLD_MARGIN
+export SPARE_PREFIX SPARE_DISTANCE SPARE_TIE SPARE_MIX
 export ECO_HOLD_MARGIN ECO_HOLD_BUFFER ECO_HOLD_ROUNDS ROUTE_ADJUST_LOW ROUTE_ADJUST_HIGH PORT_BUFFER SCAN_EN_BUFFER SCAN_EN_SLEW_MARGIN
 
-.PHONY: synth floorplan place cts route final gds handoff images congestion ir-location equivalence equivalence-synth check-floorplan early clean results ci signoff hold-report gate-enables gate-enables-bad eco FORCE
+.PHONY: synth floorplan place cts route final gds handoff images congestion ir-location equivalence equivalence-synth check-floorplan check-floorplan-bad early clean results ci signoff hold-report gate-enables gate-enables-bad eco FORCE
 FORCE:
 
 synth: $(NETLIST)
@@ -86,11 +87,12 @@ $(eval $(call layout_stage,tapcell,pins,$(TAP_DISTANCE)))
 $(eval $(call layout_stage,pdn,tapcell,))
 $(eval $(call layout_stage,scan_swap,pdn,))
 $(eval $(call layout_stage,global_place,scan_swap,$(PLACE_DENSITY)))
-$(eval $(call layout_stage,scan_stitch,global_place,$(SCAN_CHAINS) $(SCAN_EN_FANOUT)))
+$(eval $(call layout_stage,spares,global_place,$(SPARE_PREFIX) $(SPARE_DISTANCE) $(SPARE_TIE) $(SPARE_MIX) $(CLOCK_GATE_RISE),flow/spares.py))
+$(eval $(call layout_stage,scan_stitch,spares,$(SCAN_CHAINS) $(SCAN_EN_FANOUT) $(SPARE_PREFIX)))
 $(eval $(call layout_stage,resize,scan_stitch,$(CLOCK_GATE_RISE) $(PORT_BUFFER) $(SCAN_EN_BUFFER) $(SCAN_EN_SLEW_MARGIN)))
 $(eval $(call layout_stage,detail_place,resize,))
 
-$(eval $(call layout_stage,cts,detail_place,$(HOLD_CORNER) $(CTS_BUFFER_SIZES) $(CTS_MAX_SKEW) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_MEMORY_BUFFER) $(HOLD_MARGIN),$(CLOCK_TREE_TCL)))
+$(eval $(call layout_stage,cts,detail_place,$(HOLD_CORNER) $(CTS_BUFFER_SIZES) $(CTS_MAX_SKEW) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_MEMORY_BUFFER) $(HOLD_MARGIN) $(SPARE_PREFIX) $(SPARE_DISTANCE),$(CLOCK_TREE_TCL)))
 $(eval $(call layout_stage,global_route,cts,$(HOLD_CORNER) $(ROUTE_ADJUST_LOW) $(ROUTE_ADJUST_HIGH) $(HOLD_MARGIN)))
 $(eval $(call layout_stage,detail_route,global_route,$(HOLD_CORNER)))
 $(eval $(call layout_stage,eco,detail_route,$(HOLD_CORNER) $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_HOLD_ROUNDS)))
@@ -123,7 +125,7 @@ IMAGE_WIDTH := 900
 images: $(BUILD_DIR)/placed.png $(BUILD_DIR)/routed.png
 
 define picture
-python3 flow/image.py --def $(1) --lef $(CELL_LEFS) $(MACRO_LEFS) --width $(IMAGE_WIDTH) --out $@
+python3 flow/image.py --def $(1) --lef $(CELL_LEFS) $(MACRO_LEFS) --width $(IMAGE_WIDTH) --spare-prefix $(SPARE_PREFIX) --out $@
 endef
 
 $(BUILD_DIR)/placed.png: $(PLACED_DEF) flow/image.py
@@ -217,16 +219,44 @@ equivalence: $(BUILD_DIR)/final/$(TOP).v
 	$(EQUIVALENCE_RUN) $<
 
 # CHECKS
-check-floorplan: $(PLACED_DEF)
-	python3 flow/check_floorplan.py --def $(PLACED_DEF) --plan $(BUILD_DIR)/floorplan/plan.json \
-	  --pin-order flow/pin_order.txt --lef $(CELL_LEFS) $(MACRO_LEFS) --utilization $(UTILIZATION) --outline $(OUTLINE) \
-	  --chains $(SCAN_CHAINS) --routing-settings flow/rc.tcl --max-layer M7 --floorplan $(FLOORPLAN)
+# The placed DEF is held to the floorplan, and the final DEF's spares to their insertion
+FINAL_DEF := $(BUILD_DIR)/final/$(TOP).def
+FLOORPLAN_CHECK = python3 flow/check_floorplan.py --def $(PLACED_DEF) --plan $(BUILD_DIR)/floorplan/plan.json \
+  --pin-order flow/pin_order.txt --lef $(CELL_LEFS) $(MACRO_LEFS) --utilization $(UTILIZATION) --outline $(OUTLINE) \
+  --chains $(SCAN_CHAINS) --routing-settings flow/rc.tcl --max-layer M7 --floorplan $(FLOORPLAN) \
+  --spares $(BUILD_DIR)/spares/spares.json --spares-def $(BUILD_DIR)/spares/$(TOP).def \
+  --spare-prefix $(SPARE_PREFIX) --spare-distance $(SPARE_DISTANCE)
+
+check-floorplan: $(PLACED_DEF) $(BUILD_DIR)/final/$(TOP).odb
+	$(FLOORPLAN_CHECK) --final-def $(FINAL_DEF)
+
+# Three copies of the final DEF: one without the spares of lane1, one in which a spare input is
+# taken off its tie, and one in which a spare flop is clocked by a register clock gate. Each must
+# fail with its own message.
+FLOORPLAN_BAD = $(CHECK_DIR)/floorplan_bad
+
+check-floorplan-bad: $(PLACED_DEF) $(BUILD_DIR)/final/$(TOP).odb
+	@mkdir -p $(FLOORPLAN_BAD)
+	$(CHECK_DAMAGE) remove_region_spares $(FINAL_DEF) $(FLOORPLAN_BAD)/no_lane1.def $(SPARE_PREFIX) lane1
+	$(FLOORPLAN_CHECK) --final-def $(FLOORPLAN_BAD)/no_lane1.def > $(FLOORPLAN_BAD)/no_lane1.log; \
+	  status=$$?; cat $(FLOORPLAN_BAD)/no_lane1.log; \
+	  test $$status -ne 0 && grep -qF "FAIL region lane1 holds no spare cluster" $(FLOORPLAN_BAD)/no_lane1.log
+	pin=$$($(CHECK_DAMAGE) float_spare_input $(FINAL_DEF) $(FLOORPLAN_BAD)/floating.def $(SPARE_PREFIX)) || exit 1; \
+	  echo "$$pin taken off its tie"; \
+	  $(FLOORPLAN_CHECK) --final-def $(FLOORPLAN_BAD)/floating.def > $(FLOORPLAN_BAD)/floating.log; \
+	  status=$$?; cat $(FLOORPLAN_BAD)/floating.log; \
+	  test $$status -ne 0 && grep -qF "FAIL spare input $$pin is floating" $(FLOORPLAN_BAD)/floating.log
+	moved=$$($(CHECK_DAMAGE) gate_spare_clock $(FINAL_DEF) $(FLOORPLAN_BAD)/gated.def $(SPARE_PREFIX)) || exit 1; \
+	  set -- $$moved; echo "$$1 moved onto the output of $$2"; \
+	  $(FLOORPLAN_CHECK) --final-def $(FLOORPLAN_BAD)/gated.def > $(FLOORPLAN_BAD)/gated.log; \
+	  status=$$?; cat $(FLOORPLAN_BAD)/gated.log; \
+	  test $$status -ne 0 && grep -qF "FAIL spare flop $$1 is clocked through the register clock gate $$2" $(FLOORPLAN_BAD)/gated.log
 
 early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
 
 clean:
-	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/equivalence $(HANDOFF_DIR) $(BUILD_DIR)/*.png $(foreach s,macros pins tapcell pdn scan_swap global_place scan_stitch resize detail_place cts global_route detail_route eco final,$(BUILD_DIR)/$(s))
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/equivalence $(HANDOFF_DIR) $(BUILD_DIR)/*.png $(foreach s,macros pins tapcell pdn scan_swap global_place spares scan_stitch resize detail_place cts global_route detail_route eco final,$(BUILD_DIR)/$(s))
 
 # CONTINUOUS INTEGRATION
 # Sign-off's function checks, the model and unit benches, then the flow at full size to the routed
@@ -241,7 +271,7 @@ ci:
 
 # SIGN-OFF
 # Rebuilds the layout from the committed sources, writes the hand-off views, runs the whole
-# sign-off and the project's own checks, and fails when any of them fails.
+# sign-off, the project's own checks and the floorplan check, and fails when any of them fails.
 # SIGNOFF_ARGS passes options to the command, for example --record or --release.
 SIGNOFF_ARGS ?=
 
@@ -250,6 +280,7 @@ signoff:
 	@status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) check-floorplan || status=1; \
 	exit $$status
 
 include checks.mk
