@@ -49,24 +49,30 @@ CHECK_DAMAGE = python3 -c "import sys; sys.path.insert(0, 'checks'); import comm
   getattr(common, sys.argv[1])(*sys.argv[2:])"
 
 # SCAN SHIFT
-check-scan-shift: $(CHECK_MODELS)
-	python3 checks/scan_shift.py --netlist $(CHECK_NETLIST) --cells $(CHECK_MODELS) --macros $(CHECK_MACRO_MODELS) \
-	  --simulator $(CHECK_SIM) --build $(CHECK_DIR)/scan_shift
+CHECK_SCAN = python3 checks/scan_shift.py --cells $(CHECK_MODELS) --macros $(CHECK_MACRO_MODELS) \
+  --simulator $(CHECK_SIM) --spare-prefix $(SPARE_PREFIX)
 
-# In one copy the first scan flop's enable is tied low, so that flop takes its data input. In
-# another the test pin of the register clock gate in front of the egress queue's write pointer is
-# tied low, and the check must name that gate.
+check-scan-shift: $(CHECK_MODELS)
+	$(CHECK_SCAN) --netlist $(CHECK_NETLIST) --build $(CHECK_DIR)/scan_shift
+
+# In one copy the first functional scan flop's enable is tied low, so that flop takes its data
+# input. In another the test pin of the register clock gate in front of the egress queue's write
+# pointer is tied low, and the check must name that gate. In a third the middle flop of chain 3
+# is left out of its chain, and the check must name that flop.
 check-scan-shift-bad: $(CHECK_MODELS)
-	@mkdir -p $(CHECK_DIR)/scan_shift_bad $(CHECK_DIR)/scan_shift_bad_gate
-	$(CHECK_DAMAGE) tie_first_cell_pin $(CHECK_NETLIST) $(CHECK_DIR)/scan_shift_bad/$(TOP).v SDFH SE "1'b0"
-	! python3 checks/scan_shift.py --netlist $(CHECK_DIR)/scan_shift_bad/$(TOP).v --cells $(CHECK_MODELS) \
-	  --macros $(CHECK_MACRO_MODELS) --simulator $(CHECK_SIM) --build $(CHECK_DIR)/scan_shift_bad
+	@mkdir -p $(CHECK_DIR)/scan_shift_bad $(CHECK_DIR)/scan_shift_bad_gate $(CHECK_DIR)/scan_shift_bad_chain
+	$(CHECK_DAMAGE) tie_first_cell_pin $(CHECK_NETLIST) $(CHECK_DIR)/scan_shift_bad/$(TOP).v SDFH SE "1'b0" $(SPARE_PREFIX)
+	! $(CHECK_SCAN) --netlist $(CHECK_DIR)/scan_shift_bad/$(TOP).v --build $(CHECK_DIR)/scan_shift_bad
 	gate=$$($(CHECK_DAMAGE) tie_gate_pin $(CHECK_NETLIST) $(CHECK_DIR)/scan_shift_bad_gate/$(TOP).v \
 	  'u_stream\.u_egress\.u_queue\.write_pointer\[' SE "1'b0") || exit 1; echo "test pin of $$gate tied low"; \
-	python3 checks/scan_shift.py --netlist $(CHECK_DIR)/scan_shift_bad_gate/$(TOP).v --cells $(CHECK_MODELS) \
-	  --macros $(CHECK_MACRO_MODELS) --simulator $(CHECK_SIM) --build $(CHECK_DIR)/scan_shift_bad_gate \
+	$(CHECK_SCAN) --netlist $(CHECK_DIR)/scan_shift_bad_gate/$(TOP).v --build $(CHECK_DIR)/scan_shift_bad_gate \
 	  > $(CHECK_DIR)/scan_shift_bad_gate/check.log; status=$$?; cat $(CHECK_DIR)/scan_shift_bad_gate/check.log; \
 	test $$status -ne 0 && grep -qF "clock gate $$gate: test pin" $(CHECK_DIR)/scan_shift_bad_gate/check.log
+	flop=$$($(CHECK_DAMAGE) skip_chain_flop $(CHECK_NETLIST) $(CHECK_DIR)/scan_shift_bad_chain/$(TOP).v 3) || exit 1; \
+	echo "$$flop left out of chain 3"; \
+	$(CHECK_SCAN) --netlist $(CHECK_DIR)/scan_shift_bad_chain/$(TOP).v --build $(CHECK_DIR)/scan_shift_bad_chain \
+	  > $(CHECK_DIR)/scan_shift_bad_chain/check.log; status=$$?; cat $(CHECK_DIR)/scan_shift_bad_chain/check.log; \
+	test $$status -ne 0 && grep -qF "scan flop $$flop is on no chain" $(CHECK_DIR)/scan_shift_bad_chain/check.log
 
 # UNKNOWN OUTPUTS AFTER RESET
 check-reset-x: $(CHECK_MODELS)
@@ -88,23 +94,31 @@ check-reset-x-bad: $(CHECK_MODELS)
 	test $$status -ne 0 && grep -qF "clock gate $$gate has an unknown enable" $(CHECK_DIR)/reset_x_bad_gate/check.log
 
 # CLOCK TREE
+CHECK_CLOCK = python3 checks/clock_tree.py --spef $(CHECK_SPEF) --pnr "$(PNR_RUN)" --spare-prefix $(SPARE_PREFIX)
+
 check-clock-tree:
-	python3 checks/clock_tree.py --odb $(CHECK_ODB) --spef $(CHECK_SPEF) --sdc-dir constraints \
-	  --pnr "$(PNR_RUN)" --build $(CHECK_DIR)/clock_tree
+	$(CHECK_CLOCK) --odb $(CHECK_ODB) --sdc-dir constraints --build $(CHECK_DIR)/clock_tree
 
 # The skew limit is cut to 30 ps, and in a copy of the constraints the clock-path slew limit to
-# 40 ps: each run must fail
+# 40 ps: each run must fail. In a copy of the database the first spare flop's clock pin is tied
+# low again, and the check must name that flop.
 check-clock-tree-bad:
-	! python3 checks/clock_tree.py --odb $(CHECK_ODB) --spef $(CHECK_SPEF) --sdc-dir constraints \
-	  --pnr "$(PNR_RUN)" --build $(CHECK_DIR)/clock_tree_bad --skew-limit 30
+	! $(CHECK_CLOCK) --odb $(CHECK_ODB) --sdc-dir constraints --build $(CHECK_DIR)/clock_tree_bad --skew-limit 30
 	@mkdir -p $(CHECK_DIR)/clock_tree_bad_slew/constraints
 	for mode in func shift; do \
 	  sed 's/^set_max_transition 80 -clock_path/set_max_transition 40 -clock_path/' constraints/$(TOP).$$mode.sdc \
 	    > $(CHECK_DIR)/clock_tree_bad_slew/constraints/$(TOP).$$mode.sdc || exit 1; \
 	  grep -q '^set_max_transition 40 -clock_path' $(CHECK_DIR)/clock_tree_bad_slew/constraints/$(TOP).$$mode.sdc || exit 1; \
 	done
-	! python3 checks/clock_tree.py --odb $(CHECK_ODB) --spef $(CHECK_SPEF) \
-	  --sdc-dir $(CHECK_DIR)/clock_tree_bad_slew/constraints --pnr "$(PNR_RUN)" --build $(CHECK_DIR)/clock_tree_bad_slew
+	! $(CHECK_CLOCK) --odb $(CHECK_ODB) --sdc-dir $(CHECK_DIR)/clock_tree_bad_slew/constraints \
+	  --build $(CHECK_DIR)/clock_tree_bad_slew
+	@mkdir -p $(CHECK_DIR)/clock_tree_bad_spare
+	flop=$$($(CHECK_DAMAGE) tie_spare_clock "$(PNR_RUN)" $(CHECK_ODB) $(CHECK_DIR)/clock_tree_bad_spare/$(TOP).odb \
+	  $(SPARE_PREFIX)) || exit 1; echo "clock pin of $$flop tied low"; \
+	$(CHECK_CLOCK) --odb $(CHECK_DIR)/clock_tree_bad_spare/$(TOP).odb --sdc-dir constraints \
+	  --build $(CHECK_DIR)/clock_tree_bad_spare > $(CHECK_DIR)/clock_tree_bad_spare/check.log; \
+	status=$$?; cat $(CHECK_DIR)/clock_tree_bad_spare/check.log; \
+	test $$status -ne 0 && grep -qF "flop $$flop is not reached from clk_core" $(CHECK_DIR)/clock_tree_bad_spare/check.log
 
 # UTILIZATION
 CHECK_LEFS = $(CELL_LEFS) $(MACRO_LEFS)
@@ -158,6 +172,6 @@ check-turnaround-bad:
 
 # Each check once on its bad input, which it must fail
 checks-bad-inputs:
-	@failed=""; for target in $(CHECK_TARGETS:=-bad); do \
+	@failed=""; for target in $(CHECK_TARGETS:=-bad) check-floorplan-bad; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "passed a bad input:$$failed"; exit 1; fi

@@ -9,10 +9,12 @@ import common  # noqa: E402
 
 CORNERS = ["SS", "FF", "TT"]
 MODES = ["func", "shift"]
-RESULT = re.compile(r"^CLOCK (\w+) (\w+) (registers|gates|macros) count (\d+) missing (\d+) earliest ([-\d.]+) latest ([-\d.]+)$", re.M)
+RESULT = re.compile(r"^CLOCK (\w+) (\w+) (registers|spares|gates|macros) count (\d+) missing (\d+) earliest ([-\d.]+) latest ([-\d.]+)$", re.M)
 SLEW = re.compile(r"^CLOCK (\w+) (\w+) slew pins (\d+) worst ([-\d.]+) at (\S+)$", re.M)
 SINK_SLEW = re.compile(r"^CLOCK (\w+) (\w+) slew (registers|macros) (\d+) worst ([-\d.]+) at (\S+)$", re.M)
 OTHER = re.compile(r"^CLOCK (\w+) (\w+) other (.*)$", re.M)
+UNREACHED = re.compile(r"^CLOCK \w+ \w+ unreached (\S+)$", re.M)
+LISTED_FLOPS = 20
 
 
 def clock_slew_limit(sdc_files):
@@ -35,6 +37,7 @@ def main():
     parser.add_argument("--sdc-dir", required=True, help="folder of the constraints, one file a mode")
     parser.add_argument("--pnr", required=True, help="command line of the layout tool")
     parser.add_argument("--build", required=True)
+    parser.add_argument("--spare-prefix", required=True, help="name prefix of the spare cells")
     parser.add_argument("--skew-limit", type=float, default=60.0)
     parser.add_argument("--insertion-limit", type=float, default=380.0)
     args = parser.parse_args()
@@ -50,23 +53,27 @@ def main():
     worst_skew = 0.0
     worst_insertion = 0.0
     worst_slew = 0.0
+    unreached = set()
     for mode in MODES:
         for corner in CORNERS:
             log = os.path.join(args.build, f"{mode}_{corner}.log")
             status, text = common.layout_tool(args.pnr, "checks/clock_tree.tcl", log, 900, CHECK_CORNER=corner,
                                               CHECK_MODE=mode, CHECK_ODB=args.odb, CHECK_SDC=sdc[mode],
-                                              CHECK_SPEF=args.spef)
+                                              CHECK_SPEF=args.spef, CHECK_SPARE_PREFIX=args.spare_prefix)
             results = {match[2]: match for match in RESULT.findall(text)}
             slew = SLEW.search(text)
             sinks = {match[2]: match for match in SINK_SLEW.findall(text)}
-            if status != 0 or set(results) != {"registers", "gates", "macros"} or not slew or set(sinks) != {"registers", "macros"}:
+            if status != 0 or set(results) != {"registers", "spares", "gates", "macros"} or not slew \
+                    or set(sinks) != {"registers", "macros"}:
                 faults.append(f"{mode} {corner}: the timer gave no figures ({common.outcome(status)}), see {log}")
                 continue
             for other in OTHER.findall(text):
                 faults.append(f"{mode} {corner}: the clock reaches a pin that is not a clock pin: {other[2]}")
+            unreached.update(UNREACHED.findall(text))
             for kind, match in results.items():
                 count, missing, earliest, latest = int(match[3]), int(match[4]), float(match[5]), float(match[6])
-                if missing or count == 0:
+                # A layout without spares has none to time
+                if missing or (count == 0 and kind != "spares"):
                     faults.append(f"{mode} {corner}: {missing} of {count + missing} {kind} clock pins have no arrival")
                 rows.append((mode, corner, kind, count, latest - earliest, earliest, latest))
                 if kind == "registers":
@@ -95,6 +102,11 @@ def main():
                 rows.append((mode, corner, "slew " + kind, int(match[3]), float(match[4]), None, match[5]))
             if slew_limit is not None and slew_ps > slew_limit:
                 faults.append(f"{mode} {corner}: clock slew {slew_ps:.1f} ps at {where}")
+
+    for name in sorted(unreached)[:LISTED_FLOPS]:
+        faults.append(f"flop {name} is not reached from clk_core through the tree")
+    if len(unreached) > LISTED_FLOPS:
+        faults.append(f"{len(unreached) - LISTED_FLOPS} more flops are not reached from clk_core")
 
     # REPORT
     print(f"{'mode':6s} {'corner':6s} {'pins':10s} {'count':>6s} {'spread':>8s} {'earliest':>9s} {'latest':>9s}")

@@ -13,6 +13,7 @@ set port [$block findBTerm clk_core]
 set nets [list [$port getNet]]
 set tree_pins {}
 set registers {}
+set spares {}
 set gates {}
 set macros {}
 set others {}
@@ -36,6 +37,9 @@ while {[llength $nets] > 0} {
       set output [$inst findITerm GCLK]
     } elseif {[regexp {^(SDF|DFF)} $master] && $pin eq "CLK"} {
       lappend registers $name
+      if {[string match "$::env(CHECK_SPARE_PREFIX)*" [$inst getName]]} {
+        lappend spares $name
+      }
       continue
     } elseif {[[$inst getMaster] isBlock] && [regexp {^[rw]?clk$} $pin]} {
       lappend macros $name
@@ -77,7 +81,7 @@ set source [get_property [get_ports clk_core] arrival_max_rise]
 if {$source eq ""} {
   set source 0
 }
-foreach {kind pins} [list registers $registers gates $gates macros $macros] {
+foreach {kind pins} [list registers $registers spares $spares gates $gates macros $macros] {
   lassign [arrivals $pins] count earliest latest missing
   puts [format "CLOCK %s %s %s count %d missing %d earliest %.2f latest %.2f" $mode $corner $kind \
     $count $missing [expr {$earliest - $source}] [expr {$latest - $source}]]
@@ -109,4 +113,16 @@ foreach {kind pins} [list registers $registers macros $macros] {
 }
 foreach other $others {
   puts "CLOCK $mode $corner other $other"
+}
+
+# Every flop, spares among them, must be a sink of the walk above
+set reached {}
+foreach name $registers {
+  dict set reached $name 1
+}
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]]} continue
+  if {![dict exists $reached "[$inst getName]/CLK"]} {
+    puts "CLOCK $mode $corner unreached [$inst getName]"
+  }
 }

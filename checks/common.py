@@ -74,10 +74,41 @@ def clock_gate_of(instances, assigns, drivers, register):
     return None
 
 
+def scan_chain(instances, assigns, drivers, chain):
+    """Walk back from scan_out[chain] to scan_in[chain]. Return the flops from the last to the
+    first and whether the chain inverts."""
+    net = assigns.get(f"scan_out[{chain}]", f"scan_out[{chain}]")
+    flops = []
+    inverted = False
+    seen = set()
+    while net != f"scan_in[{chain}]":
+        if net in assigns:
+            net = assigns[net]
+            continue
+        if net not in drivers or net in seen:
+            raise SystemExit(f"chain {chain}: the path back from scan_out[{chain}] stops at net {net}")
+        seen.add(net)
+        name, cell, pin = drivers[net]
+        if re.match(r"SDFH", cell) and pin == "QN":
+            flops.append(name)
+            inverted = not inverted
+            net = instances[name][1]["SI"]
+        elif re.match(r"(INV|CKINV)", cell):
+            inverted = not inverted
+            net = instances[name][1]["A"]
+        elif re.match(r"(BUF|HB)", cell):
+            net = instances[name][1]["A"]
+        else:
+            raise SystemExit(f"chain {chain}: {cell} {name} drives the chain, and the check cannot follow it")
+    return flops, inverted
+
+
 def tie_pin(netlist, out, instance, pin, value):
-    """Write a copy of the netlist with one pin of one instance tied to a constant."""
+    """Write a copy of the netlist with one pin of one instance on a constant or another net."""
     text = open(netlist).read()
     statement = re.compile(r"(?<=\s)(\\?%s\s*\([^;]*?\.%s\()\s*[^()]*?\s*\)" % (re.escape(instance), pin))
+    # an escaped name ends at white space
+    value = value + " " if value.startswith("\\") else value
     text, count = statement.subn(lambda match: match.group(1) + value + ")", text, count=1)
     if count != 1:
         raise SystemExit(f"{netlist} has no pin {pin} on {instance}")
@@ -248,10 +279,12 @@ def guarded(name, limit, main):
 
 
 # DAMAGED COPIES FOR THE BAD INPUTS
-def tie_first_cell_pin(netlist, out, cell_pattern, pin, value):
-    """Tie a pin of the first instance, in file order, whose cell matches the pattern."""
+def tie_first_cell_pin(netlist, out, cell_pattern, pin, value, skip_prefix=None):
+    """Tie a pin of the first instance, in file order, whose cell matches the pattern and whose
+    name does not start with skip_prefix."""
     instances, _ = read_netlist(netlist)
-    name = next((name for name, (cell, _) in instances.items() if re.match(cell_pattern, cell)), None)
+    name = next((name for name, (cell, _) in instances.items()
+                 if re.match(cell_pattern, cell) and not (skip_prefix and name.startswith(skip_prefix))), None)
     if name is None:
         raise SystemExit(f"no instance of {cell_pattern} in {netlist}")
     tie_pin(netlist, out, name, pin, value)
@@ -269,3 +302,146 @@ def tie_gate_pin(netlist, out, register_pattern, pin, value):
             print(gate)
             return
     raise SystemExit(f"no register of {register_pattern} in {netlist} stands behind a clock gate")
+
+
+def skip_chain_flop(netlist, out, chain):
+    """Leave the middle flop of a chain out of it: the next flop's scan input takes the net on the
+    left-out flop's own scan input. Print the flop's name."""
+    instances, assigns = read_netlist(netlist)
+    flops, _ = scan_chain(instances, assigns, net_drivers(instances), int(chain))
+    if len(flops) < 3:
+        raise SystemExit(f"chain {chain} of {netlist} is too short to leave a flop out")
+    middle = len(flops) // 2
+    left_out, following = flops[middle], flops[middle - 1]
+    tie_pin(netlist, out, following, "SI", instances[left_out][1]["SI"])
+    print(left_out)
+
+
+def def_parts(path):
+    """Split a DEF into its text before the components, the components, the text up to the nets,
+    the nets and the rest."""
+    text = open(path).read()
+    parts = re.split(r"^((?:COMPONENTS|NETS) \d+ ;\n|END (?:COMPONENTS|NETS)\n)", text, flags=re.M)
+    if len(parts) != 9:
+        raise SystemExit(f"{path}: cannot find one COMPONENTS and one NETS section")
+    return parts
+
+
+def write_def_parts(out, parts, components, nets):
+    parts[1] = f"COMPONENTS {len(components)} ;\n"
+    parts[2] = "".join(components)
+    parts[5] = f"NETS {len(nets)} ;\n"
+    parts[6] = "".join(nets)
+    with open(out, "w") as handle:
+        handle.write("".join(parts))
+
+
+STATEMENT = re.compile(r"^\s*- (\S+)[^;]*;\n", re.M)
+
+
+def remove_region_spares(def_file, out, prefix, region):
+    """Write a copy of a DEF without the spares of one region, their pins on nets and their tie nets."""
+    parts = def_parts(def_file)
+    cluster = re.compile(r"%s%s_\d+_" % (re.escape(prefix), re.escape(region)))
+    components = [match.group(0) for match in STATEMENT.finditer(parts[2]) if not cluster.match(match.group(1))]
+    removed = len(STATEMENT.findall(parts[2])) - len(components)
+    if removed == 0:
+        raise SystemExit(f"{def_file} holds no spare of {region}")
+    pin = re.compile(r"\(\s*%s%s_\d+_\S+\s+\S+\s*\)" % (re.escape(prefix), re.escape(region)))
+    nets = [pin.sub("", match.group(0)) for match in STATEMENT.finditer(parts[6]) if not cluster.match(match.group(1))]
+    write_def_parts(out, parts, components, nets)
+    print(f"{removed} spares of {region} removed")
+
+
+def float_spare_input(def_file, out, prefix):
+    """Write a copy of a DEF in which the first gate input on a spare tie net leaves that net.
+
+    Print the pin as instance/pin."""
+    parts = def_parts(def_file)
+    nets = [match.group(0) for match in STATEMENT.finditer(parts[6])]
+    low = re.compile(r"^\s*- %s\S+_low_\d+ " % re.escape(prefix))
+    gate = re.compile(r"\(\s*(%s\S+)\s+(\S+)\s*\)" % re.escape(prefix))
+    for index, statement in enumerate(nets):
+        if not low.match(statement):
+            continue
+        for match in gate.finditer(statement):
+            if not re.search(r"_(tie|[a-z]*flop)_\d+$", match.group(1)):
+                nets[index] = statement[:match.start()] + statement[match.end():]
+                write_def_parts(out, parts, [match.group(0) for match in STATEMENT.finditer(parts[2])], nets)
+                print(f"{match.group(1)}/{match.group(2)}")
+                return
+    raise SystemExit(f"{def_file} holds no spare gate on a tie net")
+
+
+def gate_spare_clock(def_file, out, prefix):
+    """Write a copy of a DEF in which the first spare flop, by name, takes its clock from the output
+    of the nearest register clock gate (an ICG that is not a unit gate). Print the flop and the gate."""
+    parts = def_parts(def_file)
+    places = {}
+    for match in STATEMENT.finditer(parts[2]):
+        fields = match.group(0).split()
+        place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", match.group(0))
+        if place:
+            places[fields[1]] = (fields[2], int(place.group(1)), int(place.group(2)))
+    flops = sorted(name for name, (master, _, _) in places.items() if name.startswith(prefix) and master.startswith("SDF"))
+    if not flops:
+        raise SystemExit(f"{def_file} holds no spare flop")
+    flop = flops[0]
+    _, flop_x, flop_y = places[flop]
+
+    nets = [match.group(0) for match in STATEMENT.finditer(parts[6])]
+    clock = re.compile(r"\(\s*%s\s+CLK\s*\)" % re.escape(flop))
+    gated = {}
+    for index, statement in enumerate(nets):
+        found = re.search(r"\(\s*(\S+)\s+GCLK\s*\)", statement)
+        if found and found.group(1) in places and not found.group(1).endswith("_clock_gate.u_icg"):
+            gated[found.group(1)] = index
+    if not gated:
+        raise SystemExit(f"{def_file} has no register clock gate that drives a net")
+    gate = min(gated, key=lambda name: abs(places[name][1] - flop_x) + abs(places[name][2] - flop_y))
+
+    old = next((index for index, statement in enumerate(nets) if clock.search(statement)), None)
+    if old is None:
+        raise SystemExit(f"{flop}/CLK is on no net of {def_file}")
+    nets[old] = clock.sub("", nets[old], count=1)
+    target = nets[gated[gate]]
+    head = re.match(r"\s*- \S+", target).end()
+    nets[gated[gate]] = f"{target[:head]} ( {flop} CLK ){target[head:]}"
+    write_def_parts(out, parts, [match.group(0) for match in STATEMENT.finditer(parts[2])], nets)
+    print(f"{flop} {gate}")
+
+
+# A short script for the layout tool, which ties a spare flop's clock pin back to the tie net on
+# its data pin. The flop and the net are don't-touch, so both are released for the change.
+TIE_CLOCK_TCL = """read_db $::env(DAMAGE_ODB)
+set block [ord::get_db_block]
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match "$::env(DAMAGE_PREFIX)*" [$inst getName]] && [string match "SDF*" [[$inst getMaster] getName]]} {
+    lappend flops [$inst getName]
+  }
+}
+if {[llength $flops] == 0} {
+  error "no spare flop"
+}
+set inst [$block findInst [lindex [lsort $flops] 0]]
+set low [[$inst findITerm D] getNet]
+$inst setDoNotTouch 0
+$low setDoNotTouch 0
+[$inst findITerm CLK] disconnect
+[$inst findITerm CLK] connect $low
+write_db $::env(DAMAGE_OUT)
+puts "DAMAGED [$inst getName] [$low getName]"
+"""
+
+
+def tie_spare_clock(command, odb, out, prefix):
+    """Write a copy of a database in which the first spare flop, by name, has its clock pin tied low again."""
+    script = os.path.join(os.path.dirname(os.path.abspath(out)), "tie_spare_clock.tcl")
+    with open(script, "w") as handle:
+        handle.write(TIE_CLOCK_TCL)
+    status, text = layout_tool(command, script, out + ".log", 900, DAMAGE_ODB=odb, DAMAGE_OUT=out, DAMAGE_PREFIX=prefix)
+    match = re.search(r"^DAMAGED (\S+) (\S+)$", text, re.M)
+    if status != 0 or not match or not os.path.isfile(out):
+        raise SystemExit(f"the damaged copy was not written ({outcome(status)}), see {out}.log")
+    print(match.group(1))

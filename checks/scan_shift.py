@@ -10,34 +10,7 @@ import common  # noqa: E402
 CHAINS = 16
 EXTRA_BITS = 64  # compared at each output after the chain has filled
 LISTED_GATES = 20  # gates named in the faults
-
-
-def trace(instances, assigns, drivers, chain):
-    """Walk back from scan_out[chain] to scan_in[chain], counting flops and inversions."""
-    net = assigns.get(f"scan_out[{chain}]", f"scan_out[{chain}]")
-    flops = 0
-    inverted = False
-    seen = set()
-    while net != f"scan_in[{chain}]":
-        if net in assigns:
-            net = assigns[net]
-            continue
-        if net not in drivers or net in seen:
-            raise SystemExit(f"chain {chain}: the path back from scan_out[{chain}] stops at net {net}")
-        seen.add(net)
-        name, cell, pin = drivers[net]
-        if re.match(r"SDFH", cell) and pin == "QN":
-            flops += 1
-            inverted = not inverted
-            net = instances[name][1]["SI"]
-        elif re.match(r"(INV|CKINV)", cell):
-            inverted = not inverted
-            net = instances[name][1]["A"]
-        elif re.match(r"(BUF|HB)", cell):
-            net = instances[name][1]["A"]
-        else:
-            raise SystemExit(f"chain {chain}: {cell} {name} drives the chain, and the check cannot follow it")
-    return flops, inverted
+LISTED_FLOPS = 20
 
 
 def test_pin_fault(instances, assigns, drivers, gate):
@@ -72,6 +45,7 @@ def main():
     parser.add_argument("--macros", nargs="+", required=True)
     parser.add_argument("--build", required=True)
     parser.add_argument("--simulator", required=True, help="hook that runs the simulator")
+    parser.add_argument("--spare-prefix", required=True, help="name prefix of the spare cells, whose flops stay off the chains")
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
     os.makedirs(args.build, exist_ok=True)
@@ -81,13 +55,24 @@ def main():
     drivers = common.net_drivers(instances)
     lengths = []
     inversions = []
+    on_chains = set()
     for chain in range(CHAINS):
-        flops, inverted = trace(instances, assigns, drivers, chain)
-        lengths.append(flops)
+        flops, inverted = common.scan_chain(instances, assigns, drivers, chain)
+        lengths.append(len(flops))
         inversions.append(int(inverted))
-        print(f"chain {chain:2d}: {flops} flops, {'inverts' if inverted else 'keeps polarity'}")
-    scan_flops = sum(1 for cell, _ in instances.values() if cell.startswith("SDFH"))
-    print(f"{sum(lengths)} flops on the chains, {scan_flops} scan flops in the netlist")
+        on_chains.update(flops)
+        print(f"chain {chain:2d}: {len(flops)} flops, {'inverts' if inverted else 'keeps polarity'}")
+    scan_flops = {name for name, (cell, _) in instances.items() if cell.startswith("SDFH")}
+    spares = {name for name in scan_flops if name.startswith(args.spare_prefix)}
+    functional = scan_flops - spares
+    print(f"{len(on_chains)} flops on the chains, {len(functional)} functional scan flops in the netlist, "
+          f"{len(spares)} spare flops left out")
+    chain_faults = [f"scan flop {name} is on no chain" for name in sorted(functional - on_chains)]
+    chain_faults += [f"spare flop {name} is on a chain" for name in sorted(spares & on_chains)]
+    if sum(lengths) != len(on_chains):
+        chain_faults.append(f"{sum(lengths) - len(on_chains)} flops are on more than one chain")
+    if max(lengths) - min(lengths) > 1:
+        chain_faults.append(f"chain lengths differ by more than one: {min(lengths)} to {max(lengths)}")
 
     # CLOCK GATE TEST PINS
     # A gate whose test pin misses scan_en can still shift in the simulation while its enable
@@ -126,7 +111,10 @@ def main():
         exact = first == lengths[chain] and mismatches == 0
         good += exact
         print(f"chain {chain:2d}: out after {first} edges (length {lengths[chain]}), {mismatches} of {EXTRA_BITS} bits wrong")
-    faults = gate_faults[:LISTED_GATES]
+    faults = chain_faults[:LISTED_FLOPS]
+    if len(chain_faults) > LISTED_FLOPS:
+        faults.append(f"{len(chain_faults) - LISTED_FLOPS} more faults of the chains' members")
+    faults += gate_faults[:LISTED_GATES]
     if len(gate_faults) > LISTED_GATES:
         faults.append(f"{len(gate_faults) - LISTED_GATES} more clock gates with the test pin off scan_en")
     if not gates:
@@ -135,8 +123,6 @@ def main():
         faults.append(f"{CHAINS - good} chains do not shift exactly")
     if status != 0 or "SCAN SHIFT DONE" not in text:
         faults.append(f"the simulation did not finish (exit {status}), see {log}")
-    if sum(lengths) != scan_flops:
-        faults.append(f"the chains hold {sum(lengths)} of the {scan_flops} scan flops")
     return common.verdict("scan_shift", faults, good, CHAINS)
 
 

@@ -7,6 +7,7 @@ import sys
 from pathlib import Path
 
 from floorplan import cell_library, expand_pins, macro_sizes, snap
+from spares import region_at, regions_of
 
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
 PASS_THROUGH = re.compile(r"^(BUF|HB\d|INV)")
@@ -20,6 +21,9 @@ ABUTTED = 0.2  # macros this close stand back to back, with no row between them
 ZONE_SHARE = 0.98  # legalization may push a few registers over a zone's edge
 PORT_REACH = 25.0  # most Manhattan distance from a port register to its pin
 MEMORY_CLOCK_PIN = "clk"
+NOT_STANDARD = re.compile(r"^(TAPCELL|FILLER|DECAP|fake)")
+CLOCK_CELL = re.compile(r"^(BUF|INV|CKINV|HB\d|ICG)")
+UNIT_GATE = re.compile(r"_clock_gate\.u_icg$")  # the lane, reflector and norm unit gates
 REGISTER = re.compile(r"^(DFF|SDF)")
 LANE = re.compile(r"g_lane\\?\[(\d+)\\?\]\.u_lane\.")
 SHARED_UNITS = {
@@ -41,6 +45,14 @@ class Report:
         else:
             self.failures.append(what)
         return ok
+
+    def rule(self, faults, listed=10):
+        """One rule over many items: it passes once, or fails with the first faults named."""
+        if not faults:
+            self.passes += 1
+        self.failures += faults[:listed]
+        if len(faults) > listed:
+            self.failures.append(f"{len(faults) - listed} more like the above")
 
 
 def section(text, name):
@@ -449,7 +461,7 @@ def check_layers(report, design, settings, max_layer):
             report.check(int(pin["layer"][1:]) <= top, f"port {name} is on {pin['layer']}")
 
 
-def check_chains(report, design, chains):
+def check_chains(report, design, chains, spare_prefix):
     components = design["components"]
     readers = {}
     driven = {}
@@ -479,6 +491,8 @@ def check_chains(report, design, chains):
         return stops
 
     scan_flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
+    spares = {name for name in scan_flops if name.startswith(spare_prefix)}
+    scan_flops -= spares
     lengths = []
     visited = set()
     for chain in range(chains):
@@ -506,12 +520,295 @@ def check_chains(report, design, chains):
                 break
         report.check(last is None or "u_reset_sync.stage1" not in last, f"chain {chain} ends on the synchronizer's first stage")
         lengths.append(length)
-    print(f"scan chains {len(lengths)}, lengths {min(lengths, default=0)} to {max(lengths, default=0)}, {len(visited)} of {len(scan_flops)} scan flops")
+    print(f"scan chains {len(lengths)}, lengths {min(lengths, default=0)} to {max(lengths, default=0)}, "
+          f"{len(visited & scan_flops)} of {len(scan_flops)} scan flops, {len(spares)} spare flops left out")
     report.check(len(lengths) == chains, f"{len(lengths)} chains traced, {chains} expected")
     report.check(lengths and max(lengths) - min(lengths) <= 1, f"chain lengths differ by more than one: {min(lengths)} to {max(lengths)}")
-    report.check(visited == scan_flops, f"{len(scan_flops - visited)} scan flops are on no chain")
+    off_chain = sorted(scan_flops - visited)
+    report.check(not off_chain, f"{len(off_chain)} scan flops are on no chain, e.g. {off_chain[:3]}")
+    on_chain = sorted(spares & visited)
+    report.check(not on_chain, f"{len(on_chain)} spare flops are on a chain, e.g. {on_chain[:3]}")
     plain = [name for name, component in components.items() if re.match(r"^(DFF|DHL|DLL)", component["master"])]
     report.check(not plain, f"{len(plain)} flops are not scan flops, e.g. {plain[:3]}")
+
+
+# SPARE CELLS
+WIRING = re.compile(r"\+ (ROUTED|FIXED|COVER|NOSHIELD)\b")
+SPARE_CELL = r"(?P<cluster>{prefix}[a-z]+\d*_\d+)_(?P<kind>[a-z0-9]+)_(?P<index>\d+)$"
+
+
+def read_connectivity(path):
+    """Components and nets of a DEF, read line by line. A net keeps its connections and its USE.
+
+    The wiring of a routed net is skipped, because its points would read as connections.
+    """
+    units = None
+    components = {}
+    nets = {}
+    current = None
+    head = []
+    wiring = False
+    with open(path) as handle:
+        for line in handle:
+            if current is None:
+                if line.startswith("UNITS DISTANCE MICRONS"):
+                    units = int(line.split()[3])
+                elif line.startswith(("COMPONENTS ", "NETS ")):
+                    current = line.split()[0]
+                continue
+            if line.startswith("END " + current):
+                current = None
+                continue
+            if not wiring:
+                cut = WIRING.search(line) if current == "NETS" else None
+                head.append(line[:cut.start()] if cut else line)
+                wiring = cut is not None
+            if not line.rstrip().endswith(";"):
+                continue
+            text = " ".join(head).rstrip().rstrip(";")
+            head = []
+            wiring = False
+            fields = text.split()
+            if len(fields) < 2 or fields[0] != "-":
+                raise SystemExit(f"{path}: cannot read the {current} statement {text[:80]}")
+            if current == "COMPONENTS":
+                place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", text)
+                if not place or units is None:
+                    raise SystemExit(f"{path}: component {fields[1]} is not placed")
+                components[fields[1]] = {"master": fields[2], "x": int(place[2]) / units, "y": int(place[3]) / units,
+                                         "orient": place[4]}
+            else:
+                pins = text[text.index(fields[1]) + len(fields[1]):].split("+")[0]
+                use = re.search(r"\+ USE (\S+)", text)
+                nets[fields[1]] = {"pins": re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", pins), "use": use[1] if use else "SIGNAL"}
+    if not components or not nets:
+        raise SystemExit(f"{path} has no components or no nets")
+    return components, nets
+
+
+def spare_cells(components, prefix):
+    """Spare cells by cluster, each as {name: (kind, index)}. A spare that breaks the naming is returned apart."""
+    pattern = re.compile(SPARE_CELL.format(prefix=re.escape(prefix)))
+    clusters = {}
+    misnamed = []
+    for name in components:
+        if not name.startswith(prefix):
+            continue
+        match = pattern.match(name)
+        if match:
+            clusters.setdefault(match["cluster"], {})[name] = (match["kind"], int(match["index"]))
+        else:
+            misnamed.append(name)
+    return clusters, misnamed
+
+
+def check_mix(report, clusters, components, cluster_plan):
+    """Every cluster holds exactly the mix and one tie for each of its rows."""
+    mix = {kind: (master, count) for kind, (master, count) in cluster_plan["mix"].items()}
+    mix["tie"] = (cluster_plan["tie"], cluster_plan["cluster_rows"])
+    faults = []
+    for cluster, cells in sorted(clusters.items()):
+        found = {}
+        for name, (kind, index) in cells.items():
+            found.setdefault(kind, []).append(index)
+        for kind, (master, count) in mix.items():
+            indices = sorted(found.pop(kind, []))
+            if indices != list(range(count)):
+                faults.append(f"cluster {cluster} holds {kind} {indices}, the mix has {count}")
+        if found:
+            faults.append(f"cluster {cluster} holds cells of no kind of the mix: {sorted(found)}")
+        faults += [f"spare {name} is {components[name]['master']}, the mix has {mix[kind][0]}"
+                   for name, (kind, _) in sorted(cells.items()) if kind in mix and components[name]["master"] != mix[kind][0]]
+    report.rule(faults)
+
+
+def check_spare_pins(report, components, nets, clusters, library, region_of):
+    """Inputs on a tie net of their own cluster, flop clocks on the tree outside register clock gates, outputs open."""
+    pin_net = {}
+    for net, entry in nets.items():
+        for instance, pin in entry["pins"]:
+            pin_net[(instance, pin)] = net
+    cluster_of = {name: cluster for cluster, cells in clusters.items() for name in cells}
+
+    def direction(instance, pin):
+        if instance == "PIN":
+            return "PORT"
+        return library[components[instance]["master"]]["pins"].get(pin)
+
+    def drivers_of(net):
+        return [(instance, pin) for instance, pin in nets[net]["pins"] if direction(instance, pin) in ("OUTPUT", "PORT")]
+
+    def tie_net_fault(net, cluster):
+        if not net.startswith(cluster + "_low_"):
+            return f"is not a tie net of {cluster}"
+        drivers = drivers_of(net)
+        if len(drivers) != 1 or not drivers[0][0].startswith(cluster + "_tie_"):
+            return f"is driven by {drivers[:3]}, not by one tie of {cluster}"
+        loads = [f"{instance}/{pin}" for instance, pin in nets[net]["pins"] if (instance, pin) not in drivers
+                 and (cluster_of.get(instance) != cluster or direction(instance, pin) != "INPUT")]
+        return f"also reaches {loads[:3]}" if loads else None
+
+    def clock_gates(net):
+        """The clock gates between a net and clk_core, nearest first, or a fault where the walk stops."""
+        gates = []
+        seen = set()
+        while ("PIN", "clk_core") not in nets[net]["pins"]:
+            drivers = drivers_of(net)
+            if len(drivers) != 1 or drivers[0][0] == "PIN" or net in seen \
+                    or not CLOCK_CELL.match(components[drivers[0][0]]["master"]):
+                return gates, f"does not lead back to clk_core (stops at {net})"
+            seen.add(net)
+            cell = drivers[0][0]
+            clock_pin = "A"
+            if components[cell]["master"].startswith("ICG"):
+                gates.append(cell)
+                clock_pin = "CLK"
+            net = pin_net.get((cell, clock_pin))
+            if net is None:
+                return gates, f"does not lead back to clk_core ({cell}/{clock_pin} is open)"
+        return gates, None
+
+    def clock_fault(net):
+        if nets[net]["use"] != "CLOCK":
+            return f"is not a clock net (USE {nets[net]['use']})"
+        drivers = drivers_of(net)
+        if len(drivers) != 1 or drivers[0][0] == "PIN" or not components[drivers[0][0]]["master"].startswith("BUF"):
+            return f"is not driven by a clock buffer ({drivers[:3]})"
+        return None
+
+    tie_faults = {}
+    floating, tied, clocked, gated, open_outputs = [], [], [], [], []
+    domains = {}
+    counts = {"inputs": 0, "clocks": 0, "outputs": 0}
+    for cluster, cells in sorted(clusters.items()):
+        for name, (kind, _) in sorted(cells.items()):
+            pins = library.get(components[name]["master"], {"pins": {}})["pins"]
+            for pin, way in sorted(pins.items()):
+                net = pin_net.get((name, pin))
+                if way == "OUTPUT" and kind == "tie":
+                    if net is None:
+                        tied.append(f"tie {name} drives no net")
+                    elif (net, cluster) not in tie_faults:
+                        tie_faults[(net, cluster)] = tie_net_fault(net, cluster)
+                        if tie_faults[(net, cluster)]:
+                            tied.append(f"tie net {net} {tie_faults[(net, cluster)]}")
+                elif way == "OUTPUT":
+                    counts["outputs"] += 1
+                    if net is not None:
+                        open_outputs.append(f"spare output {name}/{pin} is connected to {net}")
+                elif way == "INPUT" and net is None:
+                    floating.append(f"spare input {name}/{pin} is floating")
+                elif way == "INPUT" and pin == "CLK" and REGISTER.match(components[name]["master"]):
+                    counts["clocks"] += 1
+                    gates, fault = clock_gates(net)
+                    fault = clock_fault(net) or fault
+                    if fault:
+                        clocked.append(f"spare clock {name}/{pin}: net {net} {fault}")
+                    register_gates = [gate for gate in gates if not UNIT_GATE.search(gate)]
+                    if register_gates:
+                        gated.append(f"spare flop {name} is clocked through the register clock gate {register_gates[0]}")
+                    units = [gate for gate in gates if UNIT_GATE.search(gate)]
+                    domain = units[0].replace("\\", "") if units else "free"
+                    region = domains.setdefault(region_of.get(cluster, "no region"), {})
+                    region[domain] = region.get(domain, 0) + 1
+                elif way == "INPUT":
+                    counts["inputs"] += 1
+                    if (net, cluster) not in tie_faults:
+                        tie_faults[(net, cluster)] = tie_net_fault(net, cluster)
+                    if tie_faults[(net, cluster)]:
+                        tied.append(f"spare input {name}/{pin}: net {net} {tie_faults[(net, cluster)]}")
+    print(f"spare pins: {counts['inputs']} inputs on tie nets, {counts['clocks']} flop clocks, "
+          f"{counts['outputs']} outputs, {len(floating)} floating")
+
+    # CLOCK DOMAINS
+    # A unit gate or the free clock may clock a spare flop. A register clock gate may not, because
+    # it runs only while its own registers load.
+    total = {"free": 0}
+    total.update((name.replace("\\", ""), 0) for name, component in sorted(components.items())
+                 if component["master"].startswith("ICG") and UNIT_GATE.search(name))
+    for found in domains.values():
+        for domain, count in found.items():
+            total[domain] = total.get(domain, 0) + count
+    print("spare flops by clock domain: " + ", ".join(f"{domain} {count}" for domain, count in total.items()))
+    for region, found in sorted(domains.items()):
+        print(f"  {region}: " + ", ".join(f"{domain} {found[domain]}" for domain in total if domain in found))
+    for faults in (floating, tied, clocked, gated, open_outputs):
+        report.rule(faults)
+
+
+def check_spares(report, args, library, sizes, plan):
+    cluster_plan = json.loads(Path(args.spares).read_text())
+    components, nets = read_connectivity(args.final_def)
+    inserted, _ = read_connectivity(args.spares_def)
+    clusters, misnamed = spare_cells(components, args.spare_prefix)
+    report.rule([f"spare {name} is not named as a cell of a cluster" for name in misnamed])
+    regions = regions_of(plan)
+
+    # CLUSTERS AND REGIONS
+    # A cluster's centre is that of the box round its cells, and its region the one that holds it
+    centres = {}
+    in_region = {name: [] for name in regions}
+    outside = []
+    for cluster, cells in sorted(clusters.items()):
+        boxes = []
+        for name in cells:
+            width, height = sizes[components[name]["master"]]
+            boxes.append((components[name]["x"], components[name]["y"], components[name]["x"] + width, components[name]["y"] + height))
+        centre = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                  (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+        centres[cluster] = centre
+        region = region_at(regions, *centre)
+        if region is None:
+            outside.append(f"cluster {cluster} centres at ({centre[0]:.2f}, {centre[1]:.2f}), in no region")
+        else:
+            in_region[region].append(cluster)
+    report.rule(outside)
+    print(f"spare clusters {len(clusters)}, {sum(len(cells) for cells in clusters.values())} cells: "
+          + ", ".join(f"{name} {len(found)}" for name, found in in_region.items()))
+    for name, found in in_region.items():
+        report.check(bool(found), f"region {name} holds no spare cluster")
+    planned = {cluster["name"] for cluster in cluster_plan["cluster_list"]}
+    report.check(planned == set(clusters), f"the spare plan and the final DEF differ in clusters: {sorted(planned ^ set(clusters))[:4]}")
+    check_mix(report, clusters, components, cluster_plan)
+
+    # TIES, CLOCKS AND OPEN OUTPUTS
+    region_of = {cluster: region for region, found in in_region.items() for cluster in found}
+    check_spare_pins(report, components, nets, clusters, library, region_of)
+
+    # AS INSERTED
+    before = {name: entry for name, entry in inserted.items() if name.startswith(args.spare_prefix)}
+    after = {name: entry for name, entry in components.items() if name.startswith(args.spare_prefix)}
+    changed = sorted(name for name in before if name in after and before[name] != after[name])
+    gone = sorted(set(before) - set(after))
+    added = sorted(set(after) - set(before))
+    print(f"spares as inserted: {len(before) - len(changed) - len(gone)} of {len(before)} in place, "
+          f"{len(changed)} moved or changed, {len(gone)} removed, {len(added)} added")
+    report.check(bool(before), f"the insertion DEF {args.spares_def} holds no spare")
+    report.rule([f"spare {name} was {before[name]['master']} {before[name]['orient']} at ({before[name]['x']:.3f}, "
+                 f"{before[name]['y']:.3f}), is {after[name]['master']} {after[name]['orient']} at "
+                 f"({after[name]['x']:.3f}, {after[name]['y']:.3f})" for name in changed])
+    report.check(not gone, f"{len(gone)} spares of the insertion are missing from the final DEF, e.g. {gone[:3]}")
+    report.check(not added, f"{len(added)} spares of the final DEF were not inserted, e.g. {added[:3]}")
+
+    # DISTANCE
+    # Standard cells only: taps, fillers, decaps, the memories and the spares themselves are left out
+    points = list(centres.values())
+    if not report.check(bool(points), "no spare cluster to measure from"):
+        return
+    worst = {}
+    for name, component in components.items():
+        if NOT_STANDARD.match(component["master"]) or name.startswith(args.spare_prefix):
+            continue
+        width, height = sizes[component["master"]]
+        x, y = component["x"] + width / 2, component["y"] + height / 2
+        distance = min(abs(x - px) + abs(y - py) for px, py in points)
+        region = region_at(regions, x, y) or "outside the regions"
+        if distance > worst.get(region, (-1.0, ""))[0]:
+            worst[region] = (distance, name)
+    farthest, cell = max(worst.values())
+    print(f"farthest standard cell from a spare cluster: {farthest:.2f} um ({cell}), limit {args.spare_distance:g} um")
+    print("by region: " + ", ".join(f"{region} {distance:.2f}" for region, (distance, _) in worst.items()))
+    report.check(farthest <= args.spare_distance, f"{cell} stands {farthest:.2f} um from the nearest spare cluster")
 
 
 def main():
@@ -526,9 +823,15 @@ def main():
     parser.add_argument("--routing-settings", required=True, help="the flow file that sets the routing layers")
     parser.add_argument("--max-layer", required=True)
     parser.add_argument("--floorplan", required=True, help="FLOORPLAN of the flow settings")
+    parser.add_argument("--spares", required=True, help="spares.json of the spares stage")
+    parser.add_argument("--spares-def", required=True, help="DEF of the spares stage, as the spares were inserted")
+    parser.add_argument("--final-def", required=True)
+    parser.add_argument("--spare-prefix", required=True)
+    parser.add_argument("--spare-distance", type=float, required=True, help="farthest cell from a cluster centre, um")
     args = parser.parse_args()
 
-    for path in [args.def_file, args.plan, args.pin_order, args.routing_settings, *args.lef]:
+    for path in [args.def_file, args.plan, args.pin_order, args.routing_settings, args.spares, args.spares_def,
+                 args.final_def, *args.lef]:
         if not Path(path).is_file():
             sys.exit(f"missing input: {path}")
     plan = json.loads(Path(args.plan).read_text())
@@ -548,7 +851,8 @@ def main():
     check_cells_outside_halos(report, design, boxes, sizes, plan["macro_halo"])
     check_pins(report, design, plan, args.pin_order, plan["pin_layer"])
     check_layers(report, design, args.routing_settings, args.max_layer)
-    check_chains(report, design, args.chains)
+    check_chains(report, design, args.chains, args.spare_prefix)
+    check_spares(report, args, cell_library(args.lef), sizes, plan)
 
     for failure in report.failures:
         print(f"FAIL {failure}")
