@@ -37,11 +37,12 @@ Checks
        clock gate back to ``scan_en``. Then shifts a pattern through all
        chains at 5 ns with ``scan_en`` high in the simulator, from an
        unknown state.
-     - Two copies of the netlist. In one the first scan flop's enable is
-       tied low (chain 5 gave 28 of 64 bits wrong, 15 of 16). In the other
-       the test pin of the register clock gate in front of the egress
-       queue's write pointer is tied low (the trace named the gate, and
-       chain 8 gave 63 of 64 bits wrong).
+     - Three copies of the netlist. In one the first functional scan
+       flop's enable is tied low (chain 5 gave 28 of 64 bits wrong, 15 of
+       16). In another the test pin of the register clock gate in front of
+       the egress queue's write pointer is tied low (the trace named the
+       gate, and chain 8 gave 63 of 64 bits wrong). In the third a flop is
+       left out of chain 3 (the trace named it).
      - PASS, 16 of 16. Chains 0 to 8 hold 1,110 flops and keep polarity,
        chains 9 to 15 hold 1,109 and invert.
    * - ``reset_x``
@@ -65,9 +66,10 @@ Checks
        arrival there after the clock port. The registers alone, the clock
        gates and the memories are also reported apart. The slew is read at
        every pin of the tree.
-     - Skew limit lowered to 30 ps, and a copy of the constraints with a
-       40 ps clock-path limit. The real constraints failed on the release
-       1.1 layout (94.0 ps at SS).
+     - Skew limit lowered to 30 ps, a copy of the constraints with a
+       40 ps clock-path limit, and a copy of the database with a spare
+       flop's clock pin tied low (the check named the flop). The real
+       constraints failed on the release 1.1 layout (94.0 ps at SS).
      - PASS, worst skew 40.8 ps and insertion 267.3 ps (SS).
    * - ``utilization``
      - started at 63%
@@ -144,8 +146,7 @@ Cell models
 
 Scan shift
    Every flop starts unknown, so a chain's output must stay unknown until
-   exactly its length of edges and then repeat the pattern. The check also
-   fails when the chains do not hold every scan flop of the netlist.
+   exactly its length of edges and then repeat the pattern.
 
    The trace of the gate test pins follows buffers and inverters and fails
    where a pin ends anywhere but at ``scan_en``, or reaches it inverted.
@@ -155,6 +156,21 @@ Scan shift
    reached ``scan_en`` from all 1,252 gates of the routed netlist with
    register clock gates and from the 6 unit gates of the netlist without
    them.
+
+   Spare flops are told apart by their name prefix (``SPARE_PREFIX``,
+   ``spare_``). A spare must be on no chain and every other scan flop on
+   one, and the check names each flop that breaks the rule. The lengths
+   must lie within one of each other. The check prints how many spares it
+   left out, 138 on the second trial layout with spares, whose 16 chains
+   hold the 17,004 functional flops.
+
+   The third bad copy leaves the middle flop of chain 3 out of the chain,
+   and the next flop's scan input takes the net on the left-out flop's own.
+   All 16 chains still shifted exactly, because the harness takes the
+   traced lengths, so only the trace caught it::
+
+      scan flop g_lane[1].u_lane.stage0_row[0]$_DFF_P_ is on no chain
+      CHECK scan_shift FAIL 16 16
 
 Unknown outputs after reset
    In the idle window no register behind a clock gate reaches a control
@@ -209,6 +225,60 @@ Clock tree
    later than the latest register at SS, with ``BUFx8`` buffers, so the
    skew over registers and memories was 70.5 ps, over the limit, and went
    unseen.
+
+   Spare flops are clock sinks like any register. Their clock pins count
+   among the registers for skew and insertion, and a ``spares`` row reports
+   them apart. The walk from ``clk_core`` must reach the clock pin of every
+   flop of the design, spare or functional, and the check names each flop
+   that it does not reach. The third bad input is a copy of the database in
+   which the first spare flop by name has its clock pin tied low again,
+   written by a short script in the layout tool. On the second trial layout
+   with spares, the check named that flop::
+
+      flop spare_band_0_fastflop_0 is not reached from clk_core through the tree
+
+Floorplan and spares
+   ``make check-floorplan`` holds the placed DEF to the floorplan, as the
+   section "Checks" of "Floorplan" describes, and the final DEF to the
+   spare plan. The clusters are read from the final DEF by their names.
+   The spares stage's plan (``spares.json``) gives the mix, and its own DEF
+   the spares as they were inserted. The rules are:
+
+   * Every region (``lane0`` to ``lane3``, ``spine`` and ``band``) holds a
+     cluster, and every cluster holds exactly the mix and one tie for each
+     of its two rows. A cluster belongs to the region that holds the centre
+     of the box round its cells.
+   * Every spare input is on a tie net of its own cluster, driven by one
+     tie of that cluster and reaching only spare inputs of that cluster.
+     The clock pin of a spare flop must instead be on a clock net
+     (``USE CLOCK``) driven by a buffer that leads back to ``clk_core``. A
+     spare pin without a net fails as a floating input, and every spare
+     output must be open.
+   * The walk from a spare flop's clock pin back to ``clk_core`` may pass a
+     unit gate (``*_clock_gate.u_icg``) but no register clock gate, which
+     runs only while its own registers load. The check prints the spare
+     flops of each domain (the free clock and each unit gate), in all and
+     by region.
+   * Every spare of the insertion is in the final DEF with its master,
+     location and orientation, and the final DEF holds no other spare.
+   * No standard cell of the final DEF lies farther than ``SPARE_DISTANCE``
+     (20 um, Manhattan, from its centre) from the nearest cluster centre.
+     Taps, fillers, decaps, memories and the spares themselves are left
+     out. The check prints the farthest cell and the worst of each region.
+   * The chains hold every functional scan flop and no spare flop, with
+     lengths within one.
+
+   ``make check-floorplan-bad`` runs the check on three copies of the
+   final DEF, and each must fail with its own message. One has the 180
+   spares of ``lane1`` removed with their pins on nets, and the check failed
+   with ``region lane1 holds no spare cluster``, the missing insertions and
+   a lane 1 register 64.5 um from a cluster. In the second the input
+   ``spare_band_0_aoi22_0/A1`` is taken off its tie net, and the check
+   failed with ``spare input spare_band_0_aoi22_0/A1 is floating``. In the
+   third the clock pin of the first spare flop by name moves onto the
+   output of the nearest register clock gate, and the check failed with
+   ``spare flop spare_band_0_fastflop_0 is clocked through the register
+   clock gate clockgate$_40`` (and on the missing clock buffer).
 
 Utilization
    The die must be the frozen outline, 235.062 by 157.410 um from release

@@ -456,3 +456,104 @@ strap, so the clock leaves M5 in the die margin. The routes are clean, so no row
      - ``make check-clock-tree`` and ``check-clock-tree-bad``, the release
        1.3 run
 
+
+Review of the spare cells
+-------------------------
+
+Release 1.4 adds spare cells to the release 1.3 layout. One reader who had no part in the
+spare plan read the specification, the plan, the floorplan and flow notes, the scripts, and
+the first trial layout with spares through its final database and its placement picture,
+before the full run. The reader found three major and five minor faults, all fixed before the
+second trial. The other topics held on the first trial: every spare kept its master, place
+and orientation from insertion to the final database, every tie net held one tie and 18 spare
+inputs of its own row, no spare output had a net, the count and the 20 um reach recomputed as
+stated, utilization rose from 67.9% to 68.2% at placement, no spare stood on the worst path,
+the spare flops' clock arrivals fell inside the spread of the functional sinks, their
+leakage was 0.6 uW at TT, the chains held the 17,004 functional flops, the final netlist
+proved equal to the RTL, and routing left no violation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR-1
+     - Each spare flop was hung on the tree leaf nearest to it, whatever gate
+       clocked that leaf. In the band, 24 of 36 spare flops sat behind the
+       norm unit's, the reflector's or lane 0's gate, and 16 of 18 in the
+       spine. A fix that adds a register to the ingress header parse took the
+       nearest spare flop, 11 um away, behind the norm unit's gate, which is
+       off while no problem is loaded, when a header arrives.
+     - major
+     - Each spare flop now takes the clock domain that clocks most functional
+       registers within 20 um of it (the free clock or one unit gate), and
+       the clock-tree stage lists each flop's domain and leaf in
+       ``cts/spare_clocks.txt``. The ECO steps in the flow note check the
+       domain and move a clock pin to another gate's leaf where needed.
+     - the clock-tree stage's list and the floorplan check's domain counts in
+       the release run; a metal-only ECO (the next job), not run here
+   * - SR-2
+     - The note said that leaves behind a register clock gate were passed
+       over, but the walk went through every clock gate, and 14 spare flops
+       hung behind register gates, for example two behind the gate of two
+       lane 3 norm-sum bits, which clock only when those bits load.
+     - minor
+     - The walk passes only the six unit gates.
+     - the floorplan check fails a spare flop behind a register gate
+       (``check-floorplan-bad``, third copy), the release run
+   * - SR-3
+     - Every spare flop was an RVT ``SDFHx1``, while the worst paths start at
+       LVT ``SDFHx4`` flops of the FMA control. Moving such a register onto a
+       spare would launch about 58 ps later and miss setup by about 36 ps,
+       and a flavour cannot be changed by metal.
+     - major
+     - One flop of each cluster is now an LVT ``SDFHx4`` (``fastflop``), the
+       FMA control flops' own cell.
+     - the floorplan check holds every cluster to the mix, the release run;
+       the timing of a real fix, not run here
+   * - SR-4
+     - The note said that a spare drives a 20 um route in a few picoseconds.
+       The kit's tables give about 35 ps for an LVT ``NAND2x1`` into the 7 fF
+       of a 20 um round trip at SS, more than the FMA paths' slack.
+     - minor
+     - The floorplan note now states about 1.8 ps for each um of distance,
+       and that a fix on a path with less than about 40 ps of slack uses a
+       cluster within a few um.
+     - none needed
+   * - SR-5
+     - The coverage step sampled each row every 1 um and reported 19.96 um,
+       while the farthest row point, on the bottom row over the pin field,
+       was 20.49 um from a cluster, and five cells stood more than 20 um
+       from one.
+     - minor
+     - ``flow/spares.py`` finds each row's farthest point exactly and adds a
+       cluster wherever a point is beyond 20 um, two in the band.
+     - the floorplan check's reach rule, the release run
+   * - SR-6
+     - The scan shift check counted every scan flop, so the 134 spare flops
+       off the chains failed it, and nothing held the final layout to the
+       spare insertion.
+     - major
+     - The scan, clock-tree and floorplan checks treat spares by their
+       prefix, and the floorplan check holds the final DEF to the insertion.
+     - ``make checks``, ``check-floorplan`` and their bad inputs, the release
+       run
+   * - SR-7
+     - The ECO steps stitched a used spare flop beside its neighbours, which
+       makes that chain 1,064 long against 1,062, and left out ``SE`` and
+       the don't-touch flags.
+     - minor
+     - The steps now put the flop on the shortest chain near it, connect
+       ``SE`` to the nearest ``scan_en`` buffer, and clear and set
+       don't-touch around the change.
+     - the floorplan check's chain rule on the ECO's layout, the next job
+   * - SR-8
+     - The note gave 0.1 fF for a spare clock pin (0.45 fF), nine cells for a
+       tie (eight) and left out the reflector registers in the band.
+     - minor
+     - Corrected.
+     - none needed

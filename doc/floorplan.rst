@@ -282,6 +282,161 @@ the stitch, which builds the tree to 20% under the slew limit, and again for the
 the global routes. The clock gates' test enables hang on a buffer of their own beside the
 gate row, and every buffer of the tree is kept at its size once it is built.
 
+Spare cells
+-----------
+
+The layout carries spare cells, so that a late fix can be wired with the metal layers alone.
+They are placed as clusters of one fixed mix, spread over every placement region, with their
+inputs tied low and their outputs open.
+
+The mix follows the logic of the block. In the release 1.3 netlist, inverters and buffers
+make up a third of the 60,000 logic cells. Select logic (AO32, AO22, AO21 and OA332) is
+next at about a quarter, then two-input AND, OR, NAND and NOR gates (8,400), XOR and XNOR
+gates (3,200) and full adders (2,900). Of the 17,004 flops, 15,009 are ``SDFHx1`` in RVT.
+The worst paths start at LVT ``SDFHx4`` flops of the FMA control, which launch about 58 ps
+earlier than an RVT ``SDFHx1`` into the same load at SS. A fix in one unit is expected to
+need a few such gates, a register or two, a buffer for a long net and perhaps a hold delay.
+Each cluster therefore holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1``, ``NOR2x1`` (LVT)
+     - 2 each
+     - two-input gates, inverting
+   * - ``and2``, ``or2``
+     - ``AND2x2``, ``OR2x2`` (LVT)
+     - 1 each
+     - two-input gates, non-inverting
+   * - ``aoi22``, ``oai22``
+     - ``AOI22x1``, ``OAI22x1`` (LVT)
+     - 1 each
+     - complex gates of both polarities
+   * - ``xor2``
+     - ``XOR2x1`` (LVT)
+     - 1
+     - compare and sign logic (XNOR with an inverter)
+   * - ``mux``
+     - ``AO22x1`` (LVT)
+     - 1
+     - a 2:1 multiplexer with one of the inverters, since the kit has no mux cell
+   * - ``inv``
+     - ``INVx2`` (LVT)
+     - 2
+     - inversion, select polarity
+   * - ``buf``
+     - ``BUFx4`` (LVT)
+     - 1
+     - a long or heavily loaded net
+   * - ``delay``
+     - ``BUFx2`` (RVT)
+     - 1
+     - hold delay, the cell of the hold ECO
+   * - ``flop``
+     - ``SDFHx1`` (RVT)
+     - 1
+     - a register of the block's own type
+   * - ``fastflop``
+     - ``SDFHx4`` (LVT)
+     - 1
+     - a register on a critical path, the cell of the FMA control flops
+   * - ``tie``
+     - ``TIELOx1`` (RVT)
+     - 2
+     - one per row, drives every spare input of its row
+
+A change of flavour alters implant layers and is not metal-only, so the flavours are fixed
+here, LVT wherever a fix may sit on a critical path. A cluster is two rows high and 4.32 um
+wide, 18 cells and 2.318 um² in all. The full adder is left out: a fix inside an adder is
+not expected to fit a metal-only change.
+
+The clusters are spread so that no point of any row lies farther than 20 um (Manhattan)
+from the centre of a cluster. The distance is derived from the area budget. About 1% of
+the 12,300 um² of standard cells after global placement is 123 um², or 53 clusters. Over
+the 22,551 um² of rows outside the macros, that is one cluster per 425 um², a square pitch
+of 20.6 um, and the farthest point of such a square lies half a pitch across and half a
+pitch up from its centre, one pitch away. We round that down to 20 um. Each piece of rows
+in a region then gets the smallest grid of n by m clusters whose cells reach all of it,
+that is w/2n + h/2m of 20 um or less for a piece w wide and h high. The narrow lane
+channels (14.3 um) and the 27 um south band round the count up, to 67 clusters. A cluster
+goes to the free spot nearest its grid point that clears the taps, the port registers over
+the pin field and the clock gates' row. ``flow/spares.py`` then finds the farthest point of
+every row exactly (the row's ends and the points where two clusters are equally far) and
+adds a cluster wherever a point is still beyond 20 um. Two clusters were added beside the
+pin field, where the port registers had pushed grid clusters up to 3.9 um off their
+points. The total is 69 clusters, 160.0 um² and 1.3% of the cell area, and the farthest
+row point lies 19.95 um from a cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - Rows (um²)
+     - Clusters
+     - Spare area (um²)
+   * - ``lane0`` to ``lane3``, each
+     - the lane, in its zone and channel
+     - 3,317
+     - 10
+     - 23.2
+   * - ``spine``
+     - reflector and norm unit, around the v store and norm store
+     - 2,945
+     - 9
+     - 20.9
+   * - ``band``
+     - stream unit, sequencer, clock gates, the norm unit's wings and a quarter of the
+       reflector's registers
+     - 6,337
+     - 20
+     - 46.4
+
+The spares of one lane take a fix of up to 20 flops (10 of each kind) and about 120 gates,
+with at most 10 of the XOR2, mux, AOI22 or OAI22 kind, and 10 of each buffer. The band
+takes about twice that. A fix as wide as release 1.1's (128 AND gates on ``m_axis_tdata``
+and nine buffers) does not fit in the band, whose clusters give at most 60 AND functions,
+so such a change still needs a new base layout.
+
+Reaching a spare costs time. A route of 20 um to a spare and 20 um back adds about 7 fF
+and 1.3 kohm by the flow's wire estimate, and an LVT ``NAND2x1`` into that load at SS takes
+about 35 ps more than into a gate beside it, about 1.8 ps for each um of distance. A fix on
+a path with less than about 40 ps of slack must therefore use a cluster within a few um, or
+put the ``buf`` kind on the long leg.
+
+Ties, clock and scan
+~~~~~~~~~~~~~~~~~~~~
+
+Each row of a cluster has its own tie cell, so a tie drives eight cells, 18 pins (19 until
+the clock tree is built), over about 4 um. Tied low, the spare gates and buffers hold their
+outputs at fixed values and draw only leakage. The flops' ``D``, ``SI`` and ``SE`` stay
+tied. Their clock pins are tied until the clock tree is built. Left tied, the timer would
+count every spare flop as an unclocked register. After the tree, each spare flop takes the
+clock of the registers around it. The clock domain (the free clock or one of the six unit
+gates) that clocks most functional registers within 20 um wins, and the flop joins the
+leaf net of that domain whose nearest register is closest. A fix then usually finds a flop
+of the right domain in the nearest cluster, and the clock-tree stage lists each flop's
+domain and leaf (``cts/spare_clocks.txt``). Leaves behind a register clock gate are passed
+over, because those clock only while their own registers load. A spare clock pin adds
+0.45 fF to its leaf. Spare flops stay off the 16 chains, which stay balanced over the
+functional flops.
+
+Names and status
+~~~~~~~~~~~~~~~~
+
+Every spare cell is named ``spare_<region>_<k>_<kind>_<n>``, for example
+``spare_lane2_4_xor2_0`` (``k`` counts the region's clusters from the south-west). Ties are
+``spare_<region>_<k>_tie_<row>`` and drive the nets ``spare_<region>_<k>_low_<row>``. An ECO
+script finds the spares with ``get_cells spare_*`` or by kind, and a spare is free while its
+output pin has no net. Spares are created right after global placement, placed FIRM and
+marked don't-touch, as are their tie nets. No later stage moves, resizes or removes them,
+and the floorplan check holds the final layout to the insertion.
+
 Checks
 ------
 
@@ -295,14 +450,20 @@ Checks
 * every port on the south edge, on M5, in the written order, under the spine, with
   ``clk_core`` in the middle, and the supply pins on M9,
 * signal and clock routing layers up to M7,
-* 16 chains traced from ``scan_in`` to ``scan_out`` through every scan flop, with
-  lengths within one and no chain ending on the synchronizer's first stage.
+* 16 chains traced from ``scan_in`` to ``scan_out`` through every functional scan flop,
+  with lengths within one, no spare flop on a chain and no chain ending on the
+  synchronizer's first stage.
 
 * the die to the frozen outline,
 * each lane's registers and the cells on its memory nets to the lane's zone (98% or
   more), the shared units' registers outside the lane zones, every port register within
   25 um of its pin (Manhattan), and the stream unit's median register x inside the pin
   field.
+
+* the spares, on the final layout: every region with its clusters and every cluster with
+  the whole mix, every spare input on its own cluster's tie net (a spare flop's clock on a
+  leaf of the tree, never behind a register clock gate), every spare output open, every
+  spare where and as it was inserted, and every standard cell within 20 um of a cluster.
 
 The zone and port rules need the bands plan's zones, so the spine plan, which the flow keeps
 for the run records, is held to the others only. The check exits non-zero on any miss or on a

@@ -32,8 +32,9 @@ Stages
    * - ``scan_swap`` to ``detail_place``
      - ``make place``
      - Swaps flops for scan flops, places with each lane fenced to its zone and every port
-       register over its pin, stitches 16 chains by location, buffers every port and the
-       scan enable, and repairs at the slow corner with ideal clocks.
+       register over its pin, adds the spare clusters (stage ``spares``), stitches 16 chains
+       by location, buffers every port and the scan enable, and repairs at the slow corner
+       with ideal clocks.
    * - ``cts``
      - ``make cts``
      - Builds the clock tree, then repairs setup at SS and hold at FF with propagated clocks.
@@ -141,6 +142,46 @@ all scan inputs, which are driven straight from the previous flop of their chain
 whole skew between two leaf buffers. The resizer's own hold repair is not used here, since
 with extracted and estimated nets side by side it buffered far more endpoints than needed.
 ``make hold-report`` lists the worst endpoints of each mode by class.
+
+Spare cells
+-----------
+
+The ``spares`` stage runs right after global placement. It writes the rows and the fixed
+cells of the database to a file, and ``flow/spares.py`` works out the cluster sites from
+them and from the plan's regions (floorplan note, Spare cells). The stage then creates each
+cluster's cells and ties, connects every input to its row's tie net, sets the cells FIRM and
+don't-touch, and legalises the rest of the placement around them. Its DEF is the record of
+the insertion, and ``spares.json`` beside it lists the clusters. The stitch leaves spare
+flops out of the chains. After the clock tree is built, ``flow/cts.tcl`` moves each spare
+flop's clock pin from its tie to a leaf of the domain around it, clearing and setting
+don't-touch around the move, and writes ``cts/spare_clocks.txt``. The memory clock buffers
+are ``BUFx16f``: with the spares in, the memories were the latest sinks of the tree, and the
+stronger buffer brought them about 7 ps earlier at SS. Every later stage leaves the spares
+alone: legalisation keeps FIRM cells in place, the repairs skip don't-touch cells and nets,
+and the hold ECO finds no path through a tied input.
+
+A metal-only ECO on the routed database is a script like the release 1.1 ECO, with spares
+in place of new cells:
+
+#. Synthesize the fixed RTL and find the gates and registers that change (the release 1.1
+   ECO copied the changed registers' fan-in cones).
+#. For each new gate, take the nearest free spare of its kind in the unit's region
+   (``get_cells spare_<region>_*_<kind>_*`` whose output has no net), nearer still on a path
+   with little slack (floorplan note, Spare cells). A gate that no kind matches is built from
+   the kinds at hand (an AO21 from an AOI22 and an inverter).
+#. Clear don't-touch on the spare and its tie net, disconnect the spare's inputs from the
+   tie, connect them and its output to the fix's nets, and set don't-touch again.
+#. For a spare flop, check its domain in ``cts/spare_clocks.txt``. If the registers that it
+   joins are clocked by another unit gate, move its clock pin to the nearest leaf of that
+   gate, which is also a metal change. Connect ``SE`` to the nearest ``scan_en`` buffer, and
+   stitch the flop into the shortest chain near it, so that the chain lengths stay within
+   one (four chains of 1,062 and twelve of 1,063 flops at release 1.3).
+#. With ``global_route -start_incremental``, destroy the wires of every touched net and the
+   tie nets, finish with ``-end_incremental``, then route in detail and refill.
+#. Check the base layers: the final DEF's cells, their masters and places must be those of
+   the released layout.
+
+No cell is added, moved or resized, so the base layers stay as released.
 
 Release 1.1 ECO
 ---------------
