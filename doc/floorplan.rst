@@ -397,6 +397,14 @@ row point lies 19.95 um from a cluster.
      - 20
      - 46.4
 
+.. image:: placed.png
+   :width: 600
+
+The placement of release 1.4 after detailed placement, from its sign-off run (commit
+c75f37b), drawn by ``make images``. The spare clusters are the black boxes, each drawn
+1.2 um larger than its cells so that it shows at this scale. Registers are coloured by unit
+as in the README's picture.
+
 The spares of one lane take a fix of up to 20 flops (10 of each kind) and about 120 gates,
 with at most 10 of the XOR2, mux, AOI22 or OAI22 kind, and 10 of each buffer. The band
 takes about twice that. A fix as wide as release 1.1's (128 AND gates on ``m_axis_tdata``

@@ -1,6 +1,121 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of ``qrd_engine`` makes the layout ready for metal-only ECOs, at the same clock,
+outline, pins, pin order and function as release 1.3. The layout carries 69 clusters of
+spare cells spread over every placement region, with their inputs tied and their outputs
+open. RTL and testbench are those of release 1.3, and the locked limits now hold the release
+1.3 outline as the die-area goal. It was signed off from commit c75f37b. The block is **not
+signed off**: the control-logic mutants stay open, as in every release.
+
+What changed
+~~~~~~~~~~~~
+
+* A ``spares`` stage after global placement adds 69 clusters of 18 cells (two NAND2, NOR2
+  and inverters each, one AND2, OR2, AOI22, OAI22, XOR2, mux, ``BUFx4``, hold-delay
+  ``BUFx2``, RVT ``SDFHx1`` and LVT ``SDFHx4``, and two ties), 1,242 cells and 160 um² in
+  all, so that no standard cell stands more than 20 um from a cluster (floorplan note,
+  Spare cells). The spares are FIRM and don't-touch from their insertion on.
+* Spare flops are off the 16 chains, and the clock-tree stage hangs each on a leaf of the
+  clock domain of the registers around it.
+* The memory clock buffers are ``BUFx16f``, which took the skew over registers and memories
+  from 60.4 to 50.5 ps at SS on the spare trials.
+* The floorplan check holds the final layout's spares to their regions, mix, ties, open
+  outputs, clock domain, place and reach, and ``make signoff`` now runs it. The scan and
+  clock-tree checks count the spare flops apart.
+* The flow note gives the steps of a metal-only ECO with the spares.
+
+What was run
+~~~~~~~~~~~~
+
+On commit c75f37b we ran ``make signoff SIGNOFF_ARGS=--record`` once from a clean checkout
+with an empty build folder, and ``make checks-bad-inputs``, ``make gate-enables``, ``make
+ir-location`` and ``make hold-report`` on the same build. The run record Release 1.4 in
+``runs/`` gives the reports' excerpts and the figures before and after, and the run record
+Spare cell trials the two trials that set the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - sign-off of ``qrd_engine``
+     - SIGNOFF OPEN: 27 checks passed (goals among them), open: mutants
+   * - hand-off views' check
+     - VIEWS PASS, worst difference 0.9 ps
+   * - project checks
+     - all seven passed
+   * - floorplan check with the spare rule
+     - passed, 53,856 rules, 0 failed
+   * - the checks on their damaged copies
+     - every one failed, as it must
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - spare cells
+     - none
+     - 69 clusters, 1,242 cells, 160 um², farthest cell 19.79 um
+   * - utilization placed
+     - 0.679
+     - 0.683
+   * - setup slack at SS
+     - +28.6 ps
+     - +25.9 ps
+   * - hold slack at FF, both modes
+     - +7.9 ps
+     - +10.7 ps
+   * - skew and insertion at SS, registers and memories (own check)
+     - 55.7 ps, 305.9 ps
+     - 50.5 ps, 293.9 ps
+   * - worst clock-tree slew at SS
+     - 59.7 ps
+     - 66.2 ps
+   * - power, full load at TT
+     - 145.30 mW
+     - 145.26 mW, 0.23 mW of it in the spares
+   * - idle over full load
+     - 8.88%
+     - 9.15%
+   * - static IR drop, worst rail
+     - 2.22%
+     - 2.22%
+   * - wire length
+     - 597,932 um
+     - 599,140 um
+
+The one open item:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Open item
+     - Best figure
+     - Cause
+   * - control-logic mutants
+     - 13 of 20 caught, bar 14
+     - The draw and its seven survivors are those of earlier releases, since the RTL did not
+       change, and none of them changes an output.
+
+``signoff run --release`` was not run on this build, since it fails on the open item. No
+metal-only ECO was made with the spares. That is the next job, on this release's routed
+database.
+
+Views delivered
+~~~~~~~~~~~~~~~
+
+The run wrote the same set of views as 1.3, under the same names. The LEF, its pins and the
+supply straps are those of 1.3. The netlist holds the spare cells, and the SDC files
+reference every port budget to ``g_lane[2].u_lane.data_word[38]$_DFFE_PP_/CLK``, a register
+clock pin at the registers' mean arrival. The integration notes list the spares and say what
+the top must change.
+
 Release 1.3
 -----------
 
@@ -395,7 +510,7 @@ The integration notes say how to use the views.
 Rebuilding
 ----------
 
-The current sources build release 1.3 as one layout. Every result rebuilds from the checkout and the installed tools:
+The current sources build release 1.4 as one layout. Every result rebuilds from the checkout and the installed tools:
 
 .. list-table::
    :header-rows: 1
@@ -419,8 +534,8 @@ The current sources build release 1.3 as one layout. Every result rebuilds from 
 
 The flow runs at 8 threads, and its results repeat exactly at that count. At commit
 ec01792, ``make signoff`` signed off two configurations in 93.5 minutes and up to 36 GB. At
-59aeba7, with one configuration, it took 61 minutes (memory not measured), and at 263180f
-68 minutes.
+59aeba7, with one configuration, it took 61 minutes (memory not measured), at 263180f
+68 minutes and at c75f37b 59 minutes.
 
 Rebuilding earlier releases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -448,14 +563,14 @@ empty build folder:
    * - 1.3
      - 263180f
      - the gated layout at the derived outline, its views, sign-off of ``qrd_engine`` and
-       the project's checks
+       the project's checks. A checkout of f04c2e7, which holds 1.3's records, builds the
+       same final DEF (MD5 ``a6b5dc3c...``)
 
 Known weaknesses
 ----------------
 
-* The placement does not follow the plan's spine. The shared units overflow the spine,
-  and lane 0 stands in its north, 80 um from its memories. A plan with a south band was
-  reviewed and tried, and was not adopted (run record Bands floorplan).
+* The placement follows the bands plan rather than the plan's spine alone: the shared units
+  take a band along the south edge as well as the spine (release 1.3).
 * The throughput margin at four lanes is 3.8% on the mean, and the worst single interval
   of the workload (22,410 cycles) is over 22,000. The RTL spends about 52 cycles of fixed
   overhead a step against the model's 37.
@@ -463,8 +578,11 @@ Known weaknesses
 * Up to release 1.1 the worst clock-tree slew was 94 ps at SS on the input of a memory's
   own clock buffer, and the constraints set no clock-path slew limit. Release 1.2 holds
   every pin of the tree to 80 ps and reads 68.2 ps.
-* The register skew at SS is 46.6 ps against the 60 ps limit, up from 38.8 ps without the
-  register gates. The tree builder balances the branches behind the gates coarsely.
+* The skew over registers and memories at SS is 50.5 ps against the 60 ps limit. The tree
+  builder balances the branches behind the gates coarsely, and the first spare trial read
+  60.4 ps before the memory clock buffers were made stronger.
+* The spares have not been used in an ECO, so their reach, timing and chain stitching rest
+  on the estimates and steps of the floorplan and flow notes.
 * The project's four-state flop models run the throughput workload about 2.5 times slower
   than plain ones, so the power runs keep plain models, which cannot see an unknown
   clock edge.

@@ -260,3 +260,33 @@ is the router's count. Area is standard cells and macros.
      - 24,856
      - 67,690
      - 263180f
+   * - `Spare trial A <spare-trials.rst>`_, 67 clusters, nearest leaf, ``BUFx12`` memory clock buffers
+     - final, sign-off of eight layout and timing checks
+     - +21.9 (flow)
+     - 0
+     - +12.0 (flow)
+     - 0
+     - 0
+     - 24,963
+     - 67,690
+     - not committed
+   * - `Spare trial B <spare-trials.rst>`_, 69 clusters, clock domains, ``BUFx16f`` memory clock buffers
+     - final and a whole sign-off (OPEN)
+     - +25.9
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 25,023
+     - 67,690
+     - 2595811, less two figures of ``spares.json``
+   * - `Release 1.4 <release-1.4.rst>`_, spare cells
+     - GDS and sign-off (OPEN), clean checkout
+     - +25.9
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 25,023
+     - 67,690
+     - c75f37b
