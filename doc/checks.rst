@@ -28,7 +28,7 @@ Checks
      - limit
      - what it reads and does
      - seen to fail (``make check-NAME-bad``)
-     - last result
+     - result in the release 1.4 run
    * - ``scan_shift``
      - all 16 chains shift exactly, every clock gate's test pin on
        ``scan_en``
@@ -43,8 +43,8 @@ Checks
        the egress queue's write pointer is tied low (the trace named the
        gate, and chain 8 gave 63 of 64 bits wrong). In the third a flop is
        left out of chain 3 (the trace named it).
-     - PASS, 16 of 16. Chains 0 to 8 hold 1,110 flops and keep polarity,
-       chains 9 to 15 hold 1,109 and invert.
+     - PASS, 16 of 16. Chains 0 to 11 hold 1,063 flops and invert, chains
+       12 to 15 hold 1,062 and keep polarity. 138 spare flops left out.
    * - ``reset_x``
      - no unknown control output or clock gate enable
      - Four-state runs of the RTL and of the final netlist from an unknown
@@ -70,7 +70,8 @@ Checks
        40 ps clock-path limit, and a copy of the database with a spare
        flop's clock pin tied low (the check named the flop). The real
        constraints failed on the release 1.1 layout (94.0 ps at SS).
-     - PASS, worst skew 40.8 ps and insertion 267.3 ps (SS).
+     - PASS, worst skew 50.5 ps and insertion 293.9 ps over registers and
+       memories (SS), worst tree slew 66.2 ps.
    * - ``utilization``
      - started at 63%
      - Cells, taps and macros of the placed DEF over its core, the core
@@ -79,21 +80,21 @@ Checks
        (1.5 within 0.01, wide side south).
      - A copy of the floorplan's record with its core 5 um narrower, and a
        copy of the placed DEF with a die 1,161 um tall.
-     - PASS, 68.7% placed on the core sized at 63.1%.
+     - PASS, 68.3% placed on the core sized at 63.1%.
    * - ``slvt_share``
      - 25% of cells
      - Standard-cell instances of the final netlist by flavour, taps and
        macros left out.
      - A copy of the netlist with every LVT and RVT cell renamed to SLVT:
        100%. LVT alone gave 21.0% on the final netlist, under the limit.
-     - PASS, 0% (37.2% LVT, 62.8% RVT).
+     - PASS, 0% (28.3% LVT, 71.7% RVT).
    * - ``idle_power``
      - 15% of full load
      - Activity of the final netlist in the simulator, over the throughput
        run and over 2,000 idle cycles after reset, then standard-cell power
        at TT with the extracted SPEF.
-     - The activity of the last run judged against 1%: 11.5%.
-     - PASS, 11.5% (estimate): 5.46 mW idle against 47.4 mW at full load.
+     - The activity of the last run judged against 1%: 9.15%.
+     - PASS, 9.15% (estimate): 3.01 mW idle against 32.90 mW at full load.
    * - ``turnaround``
      - 8 cycles
      - A monitor bound into the RTL of ``qrd_engine`` times each step from

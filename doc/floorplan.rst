@@ -367,9 +367,9 @@ channels (14.3 um) and the 27 um south band round the count up, to 67 clusters. 
 goes to the free spot nearest its grid point that clears the taps, the port registers over
 the pin field and the clock gates' row. ``flow/spares.py`` then finds the farthest point of
 every row exactly (the row's ends and the points where two clusters are equally far) and
-adds a cluster wherever a point is still beyond 20 um. Two clusters were added beside the
-pin field, where the port registers had pushed grid clusters up to 3.9 um off their
-points. The total is 69 clusters, 160.0 um² and 1.3% of the cell area, and the farthest
+adds a cluster wherever a point is still beyond 20 um. Two clusters were added on the
+bottom rows over the pin field, where the port registers had pushed the grid cluster above
+them 1.6 um north. The total is 69 clusters, 160.0 um² and 1.3% of the cell area, and the farthest
 row point lies 19.95 um from a cluster.
 
 .. list-table::
