@@ -431,8 +431,10 @@ leaf net of that domain whose nearest register is closest. A fix then usually fi
 of the right domain in the nearest cluster, and the clock-tree stage lists each flop's
 domain and leaf (``cts/spare_clocks.txt``). Leaves behind a register clock gate are passed
 over, because those clock only while their own registers load. A spare clock pin adds
-0.45 fF to its leaf. Spare flops stay off the 16 chains, which stay balanced over the
-functional flops.
+0.45 fF to its leaf. The scan flops have no reset pin, and the block resets synchronously,
+so a spare flop that must reset takes the unit's reset through a gate of its cluster on
+``D``, as the functional flops do. Spare flops stay off the 16 chains, which stay balanced
+over the functional flops.
 
 Names and status
 ~~~~~~~~~~~~~~~~
