@@ -2,27 +2,215 @@ Integration notes
 =================
 
 ``qrd_engine`` is one of the eight identical engines of the least-squares
-accelerator. It is a flat hard macro of 235.062 by 157.410 um on ASAP7
-(240.948 by 161.460 um in release 1.2), with one clock, ``clk_core``, at
-909 ps, and it sits next to its NoC router, which feeds it problems on the
-ingress stream and takes its results from the egress stream. These notes are
-written for the owner of the accelerator top, who places eight copies and
-times them flat. They describe release 1.3, which gives release 1.2 a smaller
-outline and a new floorplan.
+accelerator. It is a flat hard macro of 235.062 by 157.410 um on ASAP7, with
+one clock, ``clk_core``, at 909 ps, and it sits next to its NoC router, which
+feeds it problems on the ingress stream and takes its results from the egress
+stream. These notes are written for the owner of the accelerator top, who
+places eight copies and times them flat. They describe release 1.4, which
+adds spare cells for metal-only ECOs to release 1.3.
 
 Every figure below names the run it comes from:
 
-* *sign-off*: the release 1.3 run, ``make signoff`` from a clean checkout of
-  commit 263180f. Its record is in ``runs/`` (Release 1.3).
-* *hand-off*: the check of the release 1.3 views in that run. The check
+* *sign-off*: the release 1.4 run, ``make signoff`` from a clean checkout of
+  commit c75f37b. Its record is in ``runs/`` (Release 1.4).
+* *hand-off*: the check of the release 1.4 views in that run. The check
   writes its figures to ``check.rpt`` in the hand-off folder.
 * *own checks*: the project's checks that the same run made on the release
-  1.3 layout, and the report of the clock-gate enables on the same layout.
+  1.4 layout, and the reports of the clock-gate enables, the place of the IR
+  drop, the power by class and the worst hold endpoints on the same build.
 
-Figures of release 1.2 (commit 59aeba7, run record Release 1.2) are given
+Figures of release 1.3 (commit 263180f, run record Release 1.3) are given
 beside them where they changed.
 Figures that involve an SRAM rest on the macros' typical-only models, with a
 10% derate in place of 5%, and are estimates.
+
+Release 1.4
+-----------
+
+Release 1.4 adds spare cells to the release 1.3 layout, so that a later fix
+can be wired with the metal layers alone. The clock, the outline, the pins
+and their order, the function at the ports, the RTL, the port budgets, the
+minimum reset and the scan chains' ports are those of release 1.3. The
+layout is built again with the spares in it, so the cells around them are
+placed anew, and the memory clock buffers are now ``BUFx16f`` in place of
+``BUFx12``.
+
+The netlist holds 1,242 spare cells in 69 clusters of 18 cells, spread over
+every placement region so that no standard cell lies farther than 20 um from
+a cluster (19.79 um at the farthest, own checks). Each cluster holds the
+kinds below in two rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per cluster
+     - In the block
+   * - ``nand2``, ``nor2``, ``inv``
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``, ``INVx2_ASAP7_75t_L``
+     - 2 each
+     - 138 each
+   * - ``and2``, ``or2``
+     - ``AND2x2_ASAP7_75t_L``, ``OR2x2_ASAP7_75t_L``
+     - 1 each
+     - 69 each
+   * - ``aoi22``, ``oai22``, ``xor2``
+     - ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``, ``XOR2x1_ASAP7_75t_L``
+     - 1 each
+     - 69 each
+   * - ``mux``
+     - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - 69
+   * - ``buf``, ``delay``
+     - ``BUFx4_ASAP7_75t_L``, ``BUFx2_ASAP7_75t_R``
+     - 1 each
+     - 69 each
+   * - ``flop``, ``fastflop``
+     - ``SDFHx1_ASAP7_75t_R``, ``SDFHx4_ASAP7_75t_L``
+     - 1 each
+     - 69 each
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 2
+     - 138
+   * - all
+     - --
+     - 18
+     - 1,242
+
+The clusters stand in six regions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - Clusters
+     - Clocks of the spare flops
+   * - ``lane0`` to ``lane3``, each
+     - the lane
+     - 10
+     - 20 on the lane's own gate
+   * - ``spine``
+     - reflector and norm unit
+     - 9
+     - 16 on the reflector's gate, 2 on the norm unit's
+   * - ``band``
+     - stream unit, sequencer, clock gates, the norm unit's wings and a
+       quarter of the reflector's registers
+     - 20
+     - 24 on the free clock, 12 on the norm unit's gate, 4 on the
+       reflector's
+   * - all
+     - --
+     - 69
+     - 138
+
+The top sees these changes:
+
+* Every spare cell is named ``spare_<region>_<k>_<kind>_<n>``, where ``k``
+  counts the region's clusters from the south-west (for example
+  ``spare_lane2_4_xor2_0``). The ties are ``spare_<region>_<k>_tie_<row>``
+  and drive the nets ``spare_<region>_<k>_low_<row>``.
+* Every spare input is tied low through the ``TIELOx1`` of its own cluster
+  row, the flops' ``D``, ``SI`` and ``SE`` included. Every spare output is
+  open (1,104 outputs, own checks).
+* The 138 spare flops are clock sinks. Each hangs on a leaf of the clock
+  domain of the registers around it (the free clock or a unit gate), never
+  behind a register clock gate. They hold a constant after the first edge
+  and drive nothing, and they are on none of the 16 scan chains.
+* The spares are placed FIRM and marked don't-touch in the block's
+  database, with their tie nets. No stage after their insertion moved,
+  resized or removed one.
+
+A flow at the top must:
+
+* keep every spare in its copy of the netlist, in its flat timing and in its
+  simulation, and remove no cell for having no fanout,
+* expect its own equivalence check of the block's netlist against the RTL to
+  find 138 registers with no fanout that the RTL does not hold, which are the
+  spare flops,
+* take a later metal-only ECO of the block as a change of metal and of the
+  block's views only. The cells, their places, the outline and the pins stay
+  as released, and the netlist, Liberty, SPEF, SDC and GDS change.
+
+The figures of the new layout, against release 1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.3
+     - See
+   * - setup slack at SS (sign-off)
+     - +25.9 ps
+     - +28.6 ps
+     - Clock
+   * - hold slack at FF (sign-off)
+     - +10.7 ps
+     - +7.9 ps
+     - Hold margin for flat timing
+   * - reference pin of the port budgets (hand-off)
+     - ``g_lane[2].u_lane.data_word[38]$_DFFE_PP_/CLK``
+     - ``g_lane[3].u_lane.pair_high_sum[22]$_DFFE_PP_/CLK``
+     - Port budgets
+   * - registers' mean arrival at SS (hand-off)
+     - 246.4 ps
+     - 256.5 ps
+     - Port budgets
+   * - ``s_axis_tready``, latest clock to output at SS (hand-off)
+     - 573.9 ps
+     - 583.8 ps
+     - Timing at the ports
+   * - egress, latest clock to output at SS (hand-off)
+     - 600.1 ps
+     - 621.6 ps
+     - Timing at the ports
+   * - skew and latest insertion at SS, registers and memories (own checks)
+     - 50.5 ps, 293.9 ps
+     - 55.7 ps, 305.9 ps
+     - Clock
+   * - skew between the port registers (sign-off)
+     - 12.9 ps
+     - 14.7 ps
+     - Port budgets
+   * - clock-gate enable slack at SS, worst and from ``m_axis_tready``
+       (own checks)
+     - +50.1 ps, +134.9 ps
+     - +56.4 ps, +135.3 ps
+     - --
+   * - power at full load (sign-off)
+     - 145.26 mW
+     - 145.30 mW
+     - Power
+   * - idle power, standard cells (own checks)
+     - 3.01 mW, 9.15% of full load
+     - 2.93 mW, 8.88% of full load
+     - Power
+   * - static IR drop, VDD and VSS (sign-off)
+     - 1.92% and 2.22%
+     - the same
+     - Power
+   * - cells and buffers in the final layout, taps apart (run record
+       Release 1.4)
+     - 78,215 and 8,228, of which 1,242 and 138 are spares
+     - 76,987 and 8,015
+     - --
+
+To take this release, the top must:
+
+* read the release 1.4 views (netlist, Liberty, SPEF, SDC and GDS) in place
+  of release 1.3's, since the spares, the arcs, the insertion delay, the
+  reference pin and the parasitics all changed,
+* check its own clock tree against the block's insertion delay, which is
+  10 to 12 ps shorter at SS (see Clock).
+
+The LEF, the pins and the supply straps are those of release 1.3, so the
+placement of the eight copies and the routing to them hold. Nothing changes
+at the ports' function or in their timing budgets.
 
 Release 1.3
 -----------
@@ -195,11 +383,11 @@ beyond it on its own layer, where only the pin's own net lies.
 Views
 -----
 
-The release 1.3 views are the set of release 1.2, under the same names,
+The release 1.4 views are the set of release 1.3, under the same names,
 written by ``make handoff`` from the final database of the layout that
-sign-off judged in the release 1.3 run. They differ from release 1.2's in
-content only. The LEF has the new outline and pin places, and the other
-views follow the new layout. ``make handoff`` writes the same set
+sign-off judged in the release 1.4 run. The LEF is that of release 1.3. The
+netlist, the SPEF and the GDS hold the spare cells, and the Liberty views and
+the SDC follow the new layout. ``make handoff`` writes the same set
 from the final database of any build (``HANDOFF_FINAL`` names another final
 folder, ``HANDOFF_DIR`` another output folder).
 
@@ -228,7 +416,7 @@ folder, ``HANDOFF_DIR`` another output folder).
    * - Netlist
      - ``qrd_engine.v``
      - The final netlist of the layout that sign-off judged, with the unit
-       and register clock gates.
+       and register clock gates and the 1,242 spare cells.
    * - SPEF
      - ``qrd_engine_ss.spef``, ``qrd_engine_ff.spef``
      - Parasitics of the routed block. The kit has one set of extraction
@@ -253,12 +441,12 @@ the block.
 
 Both SDC files name one register clock pin as the reference of every port
 delay. It is chosen as sign-off chooses it at SS: of the register clock
-pins (17,004), the memories left out, the one whose arrival, midway between
-early and late, lies nearest the mean. The check of the views fails on a
-budget whose reference is a macro pin or any pin other than a register's
-clock pin. On the release 1.3 layout the pin is
-``g_lane[3].u_lane.pair_high_sum[22]$_DFFE_PP_/CLK``, a flop behind a
-register clock gate (hand-off of the release 1.3 run):
+pins (17,142, the 138 spare flops among them), the memories left out, the
+one whose arrival, midway between early and late, lies nearest the mean. The
+check of the views fails on a budget whose reference is a macro pin or any
+pin other than a register's clock pin. On the release 1.4 layout the pin is
+``g_lane[2].u_lane.data_word[38]$_DFFE_PP_/CLK``, a flop behind a register
+clock gate (hand-off):
 
 .. list-table::
    :header-rows: 1
@@ -266,24 +454,26 @@ register clock gate (hand-off of the release 1.3 run):
    * - Corner
      - Registers' mean arrival
      - Reference pin against the mean
+     - Release 1.3, mean and reference pin
    * - SS
-     - 256.5 ps
+     - 246.4 ps
      - 0.0 ps
+     - 256.5 ps, 0.0 ps
    * - FF
-     - 149.5 ps
-     - +2.0 ps
+     - 144.5 ps
+     - +0.7 ps
+     - 149.5 ps, +2.0 ps
 
 The arrivals count from an ideal edge at the ``clk_core`` pin, without the
 SDC's driving cell, which moves them all alike. Sign-off extracts the layout
 itself and picks its own pin in each corner's session, within a picosecond
 or two of this one. The 1.0 SDC named a panel memory's clock pin, which on
 the 1.0 layout arrives 17.4 ps after the registers' mean at SS and 7.3 ps
-after it at FF. Release 1.2 named
-``g_lane[1].u_lane.scale[1][16]$_DFFE_PP_/CLK``, at the registers' mean of
-240.3 ps at SS and 0.1 ps after the mean of 141.7 ps at FF. The release 1.3
+after it at FF. Release 1.3 named
+``g_lane[3].u_lane.pair_high_sum[22]$_DFFE_PP_/CLK``, and the release 1.4
 SDC names a pin of its own layout, chosen in the same way. Sign-off reads
-the skew between the port registers as 14.7 ps on the release 1.3 layout
-(sign-off), against 7.5 ps in release 1.2.
+the skew between the port registers as 12.9 ps on the release 1.4 layout
+(sign-off), against 14.7 ps in release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -326,12 +516,14 @@ hand-off's Liberty views):
      - ``BUFx4_ASAP7_75t_L`` on every input, ``clk_core`` included
      - 4 fF on every output
    * - Liberty
-     - None. The tables start at an ideal transition and reach 310 ps on
-       the inputs. Input pins present 0.77 to 1.79 fF at SS and 0.85 to
-       1.87 fF at FF (``scan_en`` 3.08 and 3.54 fF, ``clk_core`` 9.13 and
-       9.36 fF).
-     - The load axis counts the output pin's own capacitance (0.22 to
-       4.95 fF), as a timer adds it to the net, and reaches 184 fF.
+     - None. The tables start at an ideal transition and reach about 310 ps
+       on the inputs. Input pins present 0.81 to 2.17 fF at SS and 0.89 to
+       2.24 fF at FF (``scan_en`` 3.28 and 3.73 fF, ``clk_core`` 8.88 and
+       9.11 fF). Release 1.3 gave 0.77 to 1.79 fF and 0.85 to 1.87 fF
+       (``scan_en`` 3.08 and 3.54 fF, ``clk_core`` 9.13 and 9.36 fF).
+     - The load axis counts the output pin's own capacitance (0.26 to
+       5.09 fF, 0.22 to 4.95 fF in release 1.3), as a timer adds it to the
+       net, and reaches 184 fF.
    * - Netlist and SPEF
      - The top's own cells
      - The top's own nets
@@ -345,52 +537,88 @@ then gives the block's own timing.
 Timing at the ports
 -------------------
 
-The table gives the worst of each port group on the routed release 1.3
-layout with its parasitics, at an ideal driver and a 4 fF load, counted from
-the clock edge at the ``clk_core`` pin (hand-off of the release 1.3 run).
-Setup is the latest arrival before the edge (a negative figure lies after
-it), and hold the earliest arrival after the edge, that the block accepts.
-The clock-to-output figures include the 5% derate. Both Liberty views of
-release 1.3 match these figures within 0.9 ps at every port.
+The table gives the worst of each port group in the release 1.4 Liberty
+views, at an ideal driver and a 4 fF load, counted from the clock edge at
+the ``clk_core`` pin (hand-off). Setup is the latest arrival before the edge
+(a negative figure lies after it), and hold the earliest arrival after the
+edge, that the block accepts. The clock-to-output figures include the 5%
+derate. The check times the routed layout with its parasitics in the same
+way, and both views match it within 0.9 ps at every port.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Setup SS / FF (ps)
-     - Hold SS / FF (ps)
-     - Clock to output, max SS / FF (ps)
-     - Clock to output, min SS / FF (ps)
+     - Figure
+     - Release 1.4, SS / FF (ps)
+     - Release 1.3, SS / FF (ps)
    * - ingress (``s_axis_*``)
+     - setup
+     - -38.9 / -41.8
      - -64.4 / -50.4
+   * -
+     - hold
+     - 168.3 / 112.5
      - 191.0 / 123.5
+   * -
+     - clock to output, max
+     - 573.9 / 304.3
      - 583.8 / 315.0
+   * -
+     - clock to output, min
+     - 485.2 / 263.0
      - 497.8 / 273.7
    * - egress (``m_axis_*``)
+     - setup
+     - 152.4 / 68.2
      - 124.2 / 54.5
+   * -
+     - hold
+     - 171.1 / 102.1
      - 175.9 / 114.8
+   * -
+     - clock to output, max
+     - 600.1 / 317.6
      - 621.6 / 338.6
+   * -
+     - clock to output, min
+     - 357.3 / 198.3
      - 384.2 / 215.1
    * - sideband (``sb_*``)
-     - --
-     - --
+     - clock to output, max
+     - 457.5 / 245.5
      - 465.8 / 253.9
+   * -
+     - clock to output, min
+     - 351.3 / 194.2
      - 359.1 / 201.3
    * - scan (``scan_in``, ``scan_out``)
+     - setup
+     - -47.2 / -45.4
      - -48.0 / -41.8
+   * -
+     - hold
+     - 182.3 / 112.5
      - 197.5 / 122.1
+   * -
+     - clock to output, max
+     - 518.8 / 279.1
      - 523.3 / 278.4
+   * -
+     - clock to output, min
+     - 343.6 / 190.3
      - 354.8 / 196.2
 
 The egress setup figure is that of ``m_axis_tready``, which passes the egress
 queue's logic before its first register and also reaches the enable of the
 queue's read pointer gate. The latest egress output is a data bit
-(``m_axis_tdata[81]`` at SS), which passes its AND gate with the valid
+(``m_axis_tdata[54]`` at SS), which passes its AND gate with the valid
 register before the port buffer. The ingress clock-to-output figures are
-those of ``s_axis_tready``. The figures count from the clock pin, so they
-carry the block's insertion delay, which is about 16 ps longer at SS than in
-release 1.2 (see Clock). In release 1.2 the ingress read -26.2 ps of setup
-and 469.8 ps of latest clock to output at SS, and the egress 581.9 ps.
+those of ``s_axis_tready``, and the worst ingress setup figure at SS is that
+of ``s_axis_tdata[85]``. The figures count from the clock pin, so they carry
+the block's insertion delay, which is 10 to 12 ps shorter at SS than in
+release 1.3 (see Clock). Every port meets its budget in sign-off, where the
+worst output path, to ``m_axis_tdata[54]``, keeps +151.3 ps at SS.
 
 Two ports have no arc of their own in the Liberty views:
 
@@ -405,43 +633,53 @@ Clock
 ``clk_core`` is the only clock, 909 ps in the functional mode and 5 ns in
 scan shift. The top's tree must give the router's registers about the same
 latency as the block's, or the stream budgets no longer hold. The table
-gives the block's tree on the release 1.3 layout, from the ``clk_core`` pin
+gives the block's tree on the release 1.4 layout, from the ``clk_core`` pin
 to the register and memory clock pins, with the extracted parasitics,
 without derates and with the SDC's ``BUFx4_ASAP7_75t_L`` driving the pin
-(own checks):
+(own checks). Release 1.3 figures are in parentheses. The register columns
+count the 138 spare flops with the 17,004 functional flops, and the last
+column gives the spare flops alone:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - Insertion delay, latest, registers and memories (ps)
-     - Insertion delay, latest, registers alone (ps)
+     - Insertion delay, latest, registers (ps)
      - Skew, registers and memories (ps)
-     - Skew, registers alone (ps)
+     - Skew, registers (ps)
+     - Spare flops, earliest to latest (ps)
    * - SS
-     - 305.9
-     - 298.7
-     - 55.7
-     - 48.5
+     - 293.9 (305.9)
+     - 293.9 (298.7)
+     - 50.5 (55.7)
+     - 50.5 (48.5)
+     - 257.3 to 293.9
    * - TT
-     - 222.4
-     - 216.1
-     - 40.8
-     - 34.4
+     - 214.2 (222.4)
+     - 213.5 (216.1)
+     - 38.2 (40.8)
+     - 37.6 (34.4)
+     - 187.5 to 212.7
    * - FF
-     - 175.3
-     - 171.0
-     - 32.9
-     - 28.7
+     - 170.2 (175.3)
+     - 168.9 (171.0)
+     - 32.4 (32.9)
+     - 31.2 (28.7)
+     - 147.0 to 168.3
 
-The memory clock buffers clock the memories after the latest register, so
-from release 1.3 on the check holds the skew over the registers and memories
-together to 60 ps (design review, AR-1). The memory figures rest on the
-typical-only models and are estimates. Release 1.2 read 286.2 ps and 46.6 ps
-at SS over the registers alone, and its layout reads 70.5 ps of skew over
-the registers and memories, which went unseen in that release. Sign-off
-reads the clock skew as 33.7 ps and the latency as 280.5 ps (34.5 ps and
-263.1 ps in release 1.2).
+The check holds the skew over the registers and memories together to 60 ps
+(design review, AR-1), because the memory clock buffers can clock the
+memories after the latest register. In release 1.3 the ``BUFx12`` buffers
+did so by 7.2 ps at SS. The ``BUFx16f`` of release 1.4 bring the latest
+memory to 292.2 ps at SS, 1.7 ps before the latest register, and at TT and
+FF the memories stay the latest sinks by 0.7 and 1.3 ps. The memory figures
+rest on the typical-only models and are estimates.
+
+At SS a spare flop is among the latest sinks, at 293.9 ps. At TT and FF the
+spare flops lie inside the functional registers' spread. Sign-off reads the
+clock skew as 33.8 ps and the latency as 269.3 ps (33.7 ps and 280.5 ps in
+release 1.3).
 
 The Liberty views carry the insertion delay from the pin to the registers in
 their arcs, at an ideal transition on the pin. The register gates sit among
@@ -458,22 +696,27 @@ is built to meet it at SS:
    :header-rows: 1
 
    * - Pins
-     - Worst slew (ps)
-   * - every pin of the tree, SS / TT / FF
+     - Worst slew, SS / TT / FF (ps)
+     - Release 1.3 (ps)
+   * - every pin of the tree
+     - 66.2 / 48.4 / 40.4, the worst at one register gate's clock pin at
+       every corner
      - 59.7 / 43.2 / 35.6, the worst at SS at a register gate's clock pin
-   * - register clock pins, SS / TT / FF
+   * - register clock pins, spare flops included
+     - 54.0 / 36.4 / 27.4
      - 54.3 / 36.5 / 27.2
-   * - memory clock pins, SS / TT / FF
+   * - memory clock pins
+     - 33.7 / 28.1 / 25.5 (estimate)
      - 39.2 / 31.2 / 27.4 (estimate)
 
 These figures are from the project's clock tree check (own checks) with
 the SDC's driving cell on ``clk_core``. A slower edge from the top's tree
 raises the slew at the block's first buffer, so the top's net to the pin
-should be held to the same limit. On the release 1.2 layout the same check
-read 68.2 ps at SS, at a memory clock buffer's input.
+should be held to the same limit.
 
-Sign-off reads +28.6 ps of setup slack at SS on the release 1.3 layout
-(+22.3 ps in release 1.2).
+Sign-off reads +25.9 ps of setup slack at SS on the release 1.4 layout, in
+lane 2's FMA from ``s1_subtract`` to ``s2_magnitude[27]`` (+28.6 ps in
+release 1.3).
 
 Hold margin for flat timing
 ---------------------------
@@ -489,20 +732,23 @@ worst hold slack at FF:
      - Worst hold slack at FF
      - Measured by
    * - every path, functional and scan shift modes
-     - +7.9 ps, ``s_axis_tdata[111]`` to its port register
+     - +10.7 ps, lane 1 ``partial[3][0]`` to the scan input of
+       ``operand_c[14]`` (+7.9 ps in release 1.3, ``s_axis_tdata[111]`` to
+       its port register)
      - sign-off's slack check (sign-off)
    * - register to register
-     - +12.0 ps
-     - the hand-off timing run of release 1.3 (FF, extracted parasitics, 5%
+     - +12.0 ps, as in release 1.3
+     - the hand-off timing run of release 1.4 (FF, extracted parasitics, 5%
        derates, 8 ps uncertainty, ideal edge at the pin)
 
 The block's hold ECO stage repairs every endpoint under 12 ps at FF on the
 routed database, so that at least 6 ps are left for the 4 to 6 ps that flat
-timing reads worse. Sign-off reads the ingress paths lower than the ECO
-stage does, and the worst of them keeps 7.9 ps, which still covers those
-4 to 6 ps. The port registers now stand over their pins, so these paths
-carry less wire than before. Release 1.2 read +10.2 ps over every path, at
-a panel memory's input, and +12.0 ps from register to register.
+timing reads worse. On the release 1.4 layout the flow's hold report lists
+scan inputs at 12.0 to 12.2 ps as the 20 worst endpoints of each mode (own
+checks). Sign-off reads some register paths lower than the flow and the
+hand-off run do, and its worst keeps 10.7 ps, which still covers those 4 to
+6 ps. The ingress paths, which set the worst slack of release 1.3, are no
+longer the worst.
 
 Power
 -----
@@ -522,16 +768,16 @@ keep its own drop below what remains of the specification's 3% per rail:
      - 1.92% (13.47 mV)
      - 1.08% (7.5 mV at 0.7 V)
    * - VSS
-     - 2.22% (15.53 mV)
+     - 2.22% (15.54 mV)
      - 0.78% (5.5 mV at 0.7 V)
 
-Release 1.2 read 1.95% (13.62 mV) on VDD and 2.21% (15.46 mV) on VSS. On
-both rails and in both releases the worst drop lies at the norm store's own
-supply pins. The store draws its assumed 3 mW through its M4 supply pins and
-the M5 straps over it, so the drop there is set by the grid over the memory
-rather than by the cells around it. In release 1.3 the store stands at the
-spine's west edge, and the worst drop is at (105.5, 88.5) um. In release 1.2
-it was at the top of the spine, at (105.5, 143.4) um.
+These are the figures of the release 1.4 run. Release 1.3 read the same
+drops, with 15.53 mV on VSS. On both rails and in both releases the worst
+drop lies at the norm store's own supply pins, at the spine's west edge, at
+(105.5, 88.5) um on VDD and (105.5, 88.1) um on VSS (own checks). The store
+draws its assumed 3 mW through its M4 supply pins and the M5 straps over it,
+so the drop there is set by the grid over the memory rather than by the
+cells around it.
 
 Power, at TT with the throughput run's activity, is an estimate because the
 memories have typical-only models:
@@ -540,28 +786,32 @@ memories have typical-only models:
    :header-rows: 1
 
    * - State
+     - Release 1.4
      - Release 1.3
-     - Release 1.2
      - Run
    * - full load, whole block
+     - 145.26 mW
      - 145.30 mW
-     - 145.07 mW
      - sign-off
    * - full load, standard cells
+     - 32.9 mW
      - 33.0 mW
-     - 32.8 mW
      - own checks (idle power)
    * - idle (clock running, no problem loaded), standard cells
+     - 3.01 mW, 9.15% of full load
      - 2.93 mW, 8.88% of full load
-     - 2.97 mW, 9.05% of full load
      - own checks (idle power)
 
-Of the 145.30 mW, the standard cells draw 32.66 mW in sign-off's report
-(32.46 mW in release 1.2) and the memories 58.65 mW by their Liberty models,
-and sign-off adds 3 mW for each of the 18 memories. In release 1.2, against
-the same RTL built without register gates, the gates took 10.9 mW off the
-registers and 2.2 mW off the clock tree, for 0.73 mW in the gates
-themselves (0.71 mW in release 1.3).
+Of the 145.26 mW, the standard cells draw 32.62 mW in sign-off's report
+(32.66 mW in release 1.3) and the memories 58.65 mW by their Liberty models,
+and sign-off adds 3 mW for each of the 18 memories. The spare cells take
+0.23 mW of the standard cells' share, all but 1.4 uW of it in the clock
+pins of the 138 spare flops (run record Release 1.4). The 24 spare flops on
+the free clock are clocked in an idle engine too, and the others only while
+their unit's gate is on. In release 1.2, against the same RTL built without
+register gates, the gates took 10.9 mW off the registers and 2.2 mW off the
+clock tree, for 0.73 mW in the gates themselves (0.72 mW in release 1.4,
+0.71 mW in release 1.3).
 
 Eight engines at full load draw about 1.16 W (estimate). The accelerator
 parks most of them between solves, and in an idle engine the unit clock
@@ -587,9 +837,9 @@ beat until the next valid header, and raise ``sb_error`` once.
 Scan
 ----
 
-The block has 16 chains from ``scan_in[c]`` to ``scan_out[c]``, of 1,062 or
-1,063 flops each (own checks of the release 1.3 run). They shift at up
-to 200 MHz. During shift the tester holds:
+The block has 16 chains from ``scan_in[c]`` to ``scan_out[c]``, four of
+1,062 and twelve of 1,063 flops, which hold the 17,004 functional scan flops
+(own checks). They shift at up to 200 MHz. During shift the tester holds:
 
 * ``scan_en`` at 1, which makes every scan flop take its scan input and
   forces every clock gate on, the unit and the register gates alike,
@@ -597,6 +847,14 @@ to 200 MHz. During shift the tester holds:
 
 The scan flops have only an inverted output, so a chain may invert its data.
 The memories are in no chain, and the chains do not test them.
+
+The 138 spare flops are on no chain. Their ``SE`` and ``SI`` are tied low
+like their ``D``, so ``scan_en`` does not reach them, and a test tool that
+reads the netlist sees them as scan flops outside every chain. A later fix
+that uses a spare flop connects its ``SE`` to the ``scan_en`` tree and
+stitches it into the shortest chain near it, so the chains stay within one
+flop of each other. The tester must then take the chain lengths from that
+release's netlist.
 
 What the views leave out
 ------------------------
@@ -612,8 +870,8 @@ What the views leave out
 * The SPEF has no corner of its own for FF, because the kit has one set of
   extraction rules.
 * The SDC's port delays name one reference pin, taken at SS. At FF it lies
-  2.0 ps after the registers' mean on the release 1.3 layout (0.1 ps in
-  release 1.2), which the top's hold check of the ports sees as that much
+  0.7 ps after the registers' mean on the release 1.4 layout (2.0 ps in
+  release 1.3), which the top's hold check of the ports sees as that much
   less margin than sign-off's own pin gives.
 
 Check of the views
