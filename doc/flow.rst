@@ -87,14 +87,16 @@ The memories' clock pins are taken off their nets before the tree is built. Left
 tree builder would give them a tree of their own, and a shared leaf would have to drive the
 memory's 25 fF clock pin from up to 40 um away, because the pin sits at the top corner of the
 memory. Either way the memory ends up clocked tens of picoseconds apart from its registers.
-After the tree is built, each memory clock pin gets a ``BUFx12`` of its own, fed from the
+After the tree is built, each memory clock pin gets a ``BUFx16f`` of its own, fed from the
 net above the nearest register leaf. The buffer stands in for a leaf buffer, so the memory
 sees about the insertion delay of the registers around it. It stands halfway between that
 leaf's buffer and the pin. Beside the pin, the net above it reached 94 ps of slew at SS in
 release 1.1, and beside the leaf buffer the pin itself reached 104 ps. The memories still
 see the clock about 10 ps after the latest register, since each drives a longer net and a
 25 fF pin. With the ``BUFx8`` of release 1.2 the spread over registers and memories read
-59.7 ps at SS on the first layout at the derived outline, and with ``BUFx12`` 55.7 ps.
+59.7 ps at SS on the first layout at the derived outline, and with ``BUFx12`` 55.7 ps. With
+the spares in, ``BUFx12`` read 60.4 ps and ``BUFx16f`` 50.5 ps (run record Spare cell
+trials).
 
 Clock wires are estimated with M5's resistance and capacitance, which is where the tree is
 routed, rather than the platform's average for clock wires. The tree uses LVT buffers only
@@ -336,13 +338,16 @@ All settings are in ``flow/config.mk``.
    * - placement
      - ``PLACE_DENSITY``, ``SCAN_CHAINS``, ``SCAN_EN_FANOUT``
      - 0.70, 16, 32
+   * - spares
+     - ``SPARE_PREFIX``, ``SPARE_DISTANCE``, ``SPARE_TIE``, ``SPARE_MIX``
+     - ``spare_``, 20 um, ``TIELOx1_ASAP7_75t_R``, the cluster of the floorplan note
    * - repair after the stitch
      - ``CLOCK_GATE_RISE``, ``PORT_BUFFER``, ``SCAN_EN_BUFFER``, ``SCAN_EN_SLEW_MARGIN``
      - 12 um, ``BUFx4_ASAP7_75t_L``, ``BUFx16f_ASAP7_75t_L``, 20%
    * - clock tree
      - ``CTS_BUFFER_SIZES``, ``CTS_MAX_SKEW``, ``CTS_CLUSTER_SIZE``, ``CTS_CLUSTER_DIAMETER``,
        ``CTS_MEMORY_BUFFER``
-     - 4 8 12, 40 ps, 16, 20 um, 12
+     - 4 8 12, 40 ps, 16, 20 um, 16f
    * - clock tree, routing
      - ``HOLD_CORNER``, ``HOLD_MARGIN``
      - FF, 5 ps
