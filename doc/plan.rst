@@ -281,6 +281,9 @@ die area       38,903 um²                  37,001 um²
 * Every pin is on the south edge, centred under the spine, and every port
   register stands over its pin.
 * Signals route on M1 to M7. M8 and M9 carry the power grid.
+* From release 1.4 on, 69 clusters of spare cells stand in every region, so
+  that no standard cell is more than 20 um from one, for metal-only ECOs
+  (floorplan note, Spare cells).
 
 The floorplan takes the outline as frozen (``OUTLINE`` in the flow's
 settings), and the floorplan and utilization checks hold the die to it. The
