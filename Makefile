@@ -284,6 +284,7 @@ signoff:
 	exit $$status
 
 include checks.mk
+include eco.mk
 
 # ENABLE DUTY
 # The share of the throughput run's cycles in which each clock gate of the synthesized netlist

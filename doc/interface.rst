@@ -98,7 +98,8 @@ bits        header field
 ==========  ==================================================================================
 [7:0]       ``rank``
 [8]         overflow flag ("Arithmetic and algorithm")
-[15:9]      zero
+[9]         dropped flag, from release 1.5 on (see below); zero in earlier releases
+[15:10]     zero
 [23:16]     lane count (8 or 4)
 [31:24]     zero
 [39:32]     ``m``
@@ -134,6 +135,47 @@ order  section                              beats
 
 ``m_axis_tlast`` is high on the last beat of the packet. ``sb_done`` pulses
 once for each result packet, in the cycle after its last beat is transferred.
+
+Dropped flag
+~~~~~~~~~~~~
+
+From release 1.5 on, header bit [9] tells a reader of the result whether
+ingress beats were dropped since the result before it, because ``sb_error``
+may reach an interrupt controller that is masked while the engine is parked.
+The bit is 1 when ``sb_error`` has pulsed at least once since the previous
+result header was formed, or, for the first result after a reset, since the
+internal reset ended. Otherwise it is 0. A reset clears the flag, so the
+``sb_error`` pulse that reports beats dropped after a reset sets it for the
+next result.
+
+A header is formed in the cycle in which its beat enters the egress queue,
+which comes before the beat reaches ``m_axis_tdata``. In
+that cycle the header takes the flag and the flag clears. An ``sb_error``
+pulse in that same cycle sets the flag again, so the error is reported with
+the next result and never lost.
+
+That case cannot occur. No ingress beat is taken while a problem is held (see
+Flow control), an error is reported within 8 cycles of the beat that shows it,
+and a header is formed more than 8 cycles after its problem's last data beat
+is transferred. The RTL asserts that no ``sb_error`` pulse falls in the cycle
+of a header beat, and the testbench asserts at the ports that ``sb_error`` stays
+low from the ninth cycle after a problem's last data beat until its result's
+last beat is transferred.
+
+At the ports the rule therefore reads: bit [9] of a result header is 1 exactly
+when ``sb_error`` pulsed after the transfer of the previous result's last beat
+(or after the internal reset ended, for the first result after a reset) and
+before this result's header beat is transferred.
+
+=====================================================  ========
+case                                                   bit [9]
+=====================================================  ========
+an error of any kind before a problem                  1
+problems back to back with no error between them       0
+several errors before one problem                      1, then 0 on the next result
+a reset in mid-traffic that drops beats                1 on the next result
+a reset with nothing dropped                           0
+=====================================================  ========
 
 Flow control
 ------------
