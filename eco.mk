@@ -12,7 +12,7 @@ ECO_FINAL   := $(ECO_DIR)/final/$(TOP).odb
 ECO_SOURCES := $(RTL_FILES) $(sort $(shell find tb model tests/cases -type f -not -name '*.pyc'))
 
 .PHONY: eco-src eco-synth eco-plan eco-route eco-gds eco-images eco-results eco-equivalence eco-handoff \
-  eco-checks eco-early eco-ci eco-signoff
+  eco-checks eco-early eco-ci eco-signoff eco-layers
 
 eco-src: $(ECO_SRC)/patched
 eco-synth: $(ECO_DIR)/synth/$(TOP).v
@@ -46,3 +46,80 @@ $(ECO_DIR)/synth/$(TOP).v: $(ECO_DIR)/synth/inputs.md5
 	@grep -E '^(cells|registers|area|worst slack)' $(ECO_DIR)/synth/synth.log
 
 -include eco/bench.mk
+
+# ECO PLAN
+# The plan finds, by query on the release 1.4 netlist and placement, the spare cluster on the
+# ungated clock nearest bit 9 of the merged beat, the nets that the flag taps, and the shortest
+# scan chain's link nearest the flag register.
+ECO_PLAN := $(ECO_DIR)/plan
+
+$(ECO_PLAN)/inputs.md5: flow/eco_plan.py $(ECO_START)/$(TOP).v $(ECO_START)/$(TOP).def $(BUILD_DIR)/cts/spare_clocks.txt FORCE
+	$(call stamp,$(SPARE_PREFIX) $(SCAN_CHAINS))
+
+$(ECO_PLAN)/plan.json: $(ECO_PLAN)/inputs.md5
+	python3 flow/eco_plan.py --netlist $(ECO_START)/$(TOP).v --def $(ECO_START)/$(TOP).def --liberty $(CHECK_LIBERTY) \
+	  --spare-clocks $(BUILD_DIR)/cts/spare_clocks.txt --spare-prefix $(SPARE_PREFIX) --chains $(SCAN_CHAINS) \
+	  --out $(ECO_PLAN) | tee $(ECO_PLAN)/plan.txt
+
+$(ECO_PLAN)/connections.tcl: $(ECO_PLAN)/plan.json ;
+
+eco-plan: $(ECO_PLAN)/plan.json
+
+$(ECO_START)/$(TOP).def: $(ECO_START)/$(TOP).odb ;
+
+$(BUILD_DIR)/cts/spare_clocks.txt: $(BUILD_DIR)/cts/$(TOP).odb ;
+
+# ECO ON THE ROUTED DATABASE
+# The global route of the touched nets keeps to ECO_LAYERS. The detailed router is not held to
+# them, because a lower top layer reroutes every net with wire above it.
+ECO_LAYERS := M2-M4
+export ECO_LAYERS
+
+$(ECO_DIR)/final/inputs.md5: flow/eco_dropped.tcl flow/load.tcl flow/rc.tcl $(SDC_FUNC) $(ECO_START)/$(TOP).odb $(ECO_PLAN)/connections.tcl FORCE
+	$(call stamp,$(ECO_LAYERS) $(PNR_VT) $(PNR_CORNER) $(HOLD_CORNER) $(THREADS))
+
+$(ECO_FINAL): $(ECO_DIR)/final/inputs.md5
+	$(call run_logged,env BUILD_DIR=$(ECO_DIR) ECO_START=$(ECO_START) ECO_PLAN=$(ECO_PLAN) $(PNR_RUN) flow/eco_dropped.tcl,$(ECO_DIR)/final/eco.log)
+	@grep -E '^(nets routed again|antenna violations|cells added|eco paths)' $(ECO_DIR)/final/eco.log
+
+$(ECO_DIR)/final/$(TOP).v $(ECO_DIR)/final/$(TOP).spef $(ECO_DIR)/final/$(TOP).def: $(ECO_FINAL) ;
+
+$(ECO_DIR)/final/$(TOP).gds: $(ECO_FINAL) flow/klayout_tech.py
+	python3 flow/klayout_tech.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --out $(ECO_DIR)/final/klayout.lyt
+	$(call run_logged,env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(ECO_DIR)/final/$(TOP).def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO_DIR)/final/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,$(ECO_DIR)/final/gds.log)
+
+# LAYERS THAT THE ECO CHANGES
+# Each net's wiring in the final DEF against release 1.4, segment by segment
+eco-layers: $(ECO_FINAL) flow/eco_layers.py
+	python3 flow/eco_layers.py --start $(ECO_START)/$(TOP).def --eco $(ECO_DIR)/final/$(TOP).def \
+	  --plan $(ECO_PLAN)/plan.json | tee $(ECO_DIR)/final/layers.txt
+
+eco-images: $(ECO_DIR)/routed.png
+
+$(ECO_DIR)/routed.png: $(ECO_FINAL) flow/image.py
+	python3 flow/image.py --def $(ECO_DIR)/final/$(TOP).def --lef $(CELL_LEFS) $(MACRO_LEFS) --width $(IMAGE_WIDTH) \
+	  --spare-prefix $(SPARE_PREFIX) --out $@
+
+# RESULTS AND EQUIVALENCE
+# The ECO's layout is held to the same results as release 1.4, with the ECO's routing report,
+# and proved equal to the patched RTL
+eco-results: $(ECO_DIR)/results/results.rpt
+	python3 flow/check_results.py --results $< --check-setup $(ECO_DIR)/results/check_setup.rpt \
+	  --log $(ECO_DIR)/results/results.log --drc $(ECO_DIR)/final/drc.rpt --pending signoff/pending
+
+$(ECO_DIR)/results/results.rpt: $(ECO_FINAL) flow/results.tcl
+	@mkdir -p $(@D)
+	$(call run_logged,env BUILD_DIR=$(ECO_DIR) $(PNR_RUN) flow/results.tcl,$(ECO_DIR)/results/results.log)
+
+eco-equivalence: $(ECO_DIR)/final/$(TOP).v $(ECO_SRC)/patched
+	env BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL)" $(EQUIVALENCE_RUN) $<
+
+eco-early: $(ECO_FINAL)
+	signoff run signoff/$(TOP)_eco.toml --early $(ECO_DIR)/final/$(TOP).def
+
+# HAND-OFF VIEWS OF RELEASE 1.5
+eco-handoff: $(ECO_FINAL) $(ECO_DIR)/final/$(TOP).gds
+	$(MAKE) handoff HANDOFF_FINAL=$(ECO_DIR)/final HANDOFF_DIR=build/handoff_eco
