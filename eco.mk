@@ -70,17 +70,33 @@ $(ECO_START)/$(TOP).def: $(ECO_START)/$(TOP).odb ;
 $(BUILD_DIR)/cts/spare_clocks.txt: $(BUILD_DIR)/cts/$(TOP).odb ;
 
 # ECO ON THE ROUTED DATABASE
-# The global route of the touched nets keeps to ECO_LAYERS. The detailed router is not held to
-# them, because a lower top layer reroutes every net with wire above it.
+# The rewiring moves the plan's pins on the release 1.4 database. The touched nets are then
+# routed alone on ECO_LAYERS, every other wire held fixed, and their wiring is spliced into
+# the rewired DEF. The final step mends the joints and writes the database, netlist and
+# parasitics.
 ECO_LAYERS := M2-M4
-export ECO_LAYERS
+export ECO_LAYERS ECO_NET_LAYERS_TCL
 
-$(ECO_DIR)/final/inputs.md5: flow/eco_dropped.tcl flow/load.tcl flow/rc.tcl $(SDC_FUNC) $(ECO_START)/$(TOP).odb $(ECO_PLAN)/connections.tcl FORCE
+$(ECO_DIR)/rewire/inputs.md5: flow/eco_dropped.tcl flow/load.tcl $(ECO_START)/$(TOP).odb $(ECO_PLAN)/connections.tcl FORCE
+	$(call stamp,$(PNR_VT) $(PNR_CORNER) $(THREADS))
+
+$(ECO_DIR)/rewire/$(TOP).def: $(ECO_DIR)/rewire/inputs.md5
+	$(call run_logged,env BUILD_DIR=$(ECO_DIR) ECO_START=$(ECO_START) ECO_PLAN=$(ECO_PLAN) $(PNR_RUN) flow/eco_dropped.tcl,$(ECO_DIR)/rewire/rewire.log)
+
+$(ECO_DIR)/route/inputs.md5: flow/eco_route.tcl flow/eco_splice.py $(ECO_DIR)/rewire/$(TOP).def FORCE
+	$(call stamp,$(ECO_LAYERS) $(THREADS))
+
+$(ECO_DIR)/route/spliced.def: $(ECO_DIR)/route/inputs.md5
+	$(call run_logged,env BUILD_DIR=$(ECO_DIR) ECO_PLAN=$(ECO_PLAN) $(PNR_RUN) flow/eco_route.tcl,$(ECO_DIR)/route/route.log)
+	python3 flow/eco_splice.py --rewired $(ECO_DIR)/rewire/$(TOP).def --routed $(ECO_DIR)/route/routed.def \
+	  --plan $(ECO_PLAN)/plan.json --out $@
+
+$(ECO_DIR)/final/inputs.md5: flow/eco_final.tcl flow/load.tcl flow/rc.tcl $(ECO_NET_LAYERS_TCL) $(SDC_FUNC) $(ECO_DIR)/route/spliced.def FORCE
 	$(call stamp,$(ECO_LAYERS) $(PNR_VT) $(PNR_CORNER) $(HOLD_CORNER) $(THREADS))
 
 $(ECO_FINAL): $(ECO_DIR)/final/inputs.md5
-	$(call run_logged,env BUILD_DIR=$(ECO_DIR) ECO_START=$(ECO_START) ECO_PLAN=$(ECO_PLAN) $(PNR_RUN) flow/eco_dropped.tcl,$(ECO_DIR)/final/eco.log)
-	@grep -E '^(nets routed again|antenna violations|cells added|eco paths)' $(ECO_DIR)/final/eco.log
+	$(call run_logged,env BUILD_DIR=$(ECO_DIR) ECO_PLAN=$(ECO_PLAN) $(PNR_RUN) flow/eco_final.tcl,$(ECO_DIR)/final/final.log)
+	@grep -E '^(antenna violations|slack)' $(ECO_DIR)/final/final.log
 
 $(ECO_DIR)/final/$(TOP).v $(ECO_DIR)/final/$(TOP).spef $(ECO_DIR)/final/$(TOP).def: $(ECO_FINAL) ;
 

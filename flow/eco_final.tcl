@@ -1,0 +1,47 @@
+set both_corners 1
+source $::env(FLOW_DIR)/load.tcl
+read_def $::env(BUILD_DIR)/route/spliced.def
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+source $::env(FLOW_DIR)/rc.tcl
+source $::env(ECO_PLAN)/connections.tcl
+set reports [stage_dir final]
+file mkdir $reports
+
+# JOINTS
+# Where a branch meets its net's old wires the two can overlap or stand too close. The
+# detailed router goes on from the spliced wiring and mends those places, with the rebuilt
+# nets held to the ECO's layers.
+source $::env(ECO_NET_LAYERS_TCL)
+detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+set antennas [check_antennas -report_file $reports/antenna.rpt]
+puts "antenna violations: $antennas"
+
+# FINAL DATABASE
+save_stage final
+set fillers {}
+foreach vt $::env(PNR_VT) {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+write_verilog -remove_cells $fillers $reports/$::env(TOP).v
+
+# EXTRACTED TIMING
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $reports/$::env(TOP).spef
+read_spef -corner slow $reports/$::env(TOP).spef
+read_spef -corner fast $reports/$::env(TOP).spef
+report_corners $reports
+report_cell_usage > $reports/cells.rpt
+
+# THE NEW PATHS
+# The worst paths through the touched nets at each corner
+set eco_report [open $reports/eco_paths.rpt w]
+foreach {corner delay} {slow max fast min} {
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -through [get_nets $eco_nets] \
+                  -group_path_count 40 -endpoint_path_count 1] {
+    puts $eco_report [format "%s %s %8.1f %s -> %s" $corner $delay [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+close $eco_report
+puts "slack: setup [format %.1f [worst_slack -max -corner slow]] ps, hold [format %.1f [worst_slack -min -corner fast]] ps"
