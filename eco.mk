@@ -139,3 +139,24 @@ eco-early: $(ECO_FINAL)
 # HAND-OFF VIEWS OF RELEASE 1.5
 eco-handoff: $(ECO_FINAL) $(ECO_DIR)/final/$(TOP).gds
 	$(MAKE) handoff HANDOFF_FINAL=$(ECO_DIR)/final HANDOFF_DIR=build/handoff_eco
+
+# CONTINUOUS INTEGRATION OF THE ECO
+# The patched bench, its check seen to fail on the release 1.4 RTL and its mutants, sign-off's
+# function checks of the patched design, the ECO through its routing, its results and layers,
+# its early sign-off, and its netlist proved equal to the patched RTL. The proof starts from
+# the hints of the release 1.4 synthesis, which the ECO's netlist comes from.
+eco-ci:
+	$(MAKE) eco-src eco-bench eco-bench-bad eco-mutants
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench
+	$(MAKE) eco-synth eco-route eco-gds eco-layers eco-results
+	$(MAKE) eco-equivalence EQCHECK_HINTS=$(SYNTH_DIR)/hints
+	signoff run signoff/$(TOP)_eco.toml --early $(ECO_DIR)/final/$(TOP).def
+
+# SIGN-OFF OF RELEASE 1.5
+# The ECO's layout, its hand-off views and sign-off, and the project's checks on it
+eco-signoff:
+	$(MAKE) eco-src eco-synth eco-route eco-gds eco-images eco-layers eco-handoff
+	@status=0; \
+	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	exit $$status

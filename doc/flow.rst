@@ -198,6 +198,95 @@ the ECO's sign-off configuration stand at commit ec01792, where ``make signoff``
 1.0 layout and the ECO on it (run record Release 1.1). The current RTL holds the same gate,
 so synthesis and the layout stages now build it with the rest of the block.
 
+Release 1.5 ECO
+---------------
+
+Release 1.5 puts the dropped flag into bit 9 of the result header (interface specification,
+Dropped flag) with the spares of release 1.4 and metal alone. The release 1.4 sources and
+scripts are unchanged, so ``make`` still builds the release 1.4 database, and the RTL, model
+and bench changes are patches in ``eco/`` that ``make eco-src`` applies to a copy under
+``build/eco/src``. The ECO starts from the routed, hold-repaired and filled release 1.4
+database (``build/flow/final``).
+
+The patched RTL adds one register, ``u_stream.u_egress.dropped``, and one term to bit 9 of the
+merged beat. With ``hp`` the header beat entering the queue (``valid`` and place 1 at the last
+stage of the egress pipeline) and ``se`` the ``sb_error`` register:
+
+* ``dropped_next = !reset & (se | (dropped & !hp))``
+* ``merged[9] = assembly[9] | contribution[9] | (place == 1 & dropped)``
+
+Both are mapped onto the kinds that a cluster holds. The flop's ``QN`` gives ``!dropped``, the
+decode net that synthesis already built for the header's constant bits gives ``place != 1``,
+and the stream unit's reset tree gives ``!reset``:
+
+==============================  ==========================  =====================================
+spare                           function                    inputs
+==============================  ==========================  =====================================
+``spare_band_4_buf_0``          ``!valid``, carried across  ``QN`` of the pipeline's valid bit
+``spare_band_10_nor2_0``        ``hp``                      ``!valid``, ``place != 1``
+``spare_band_10_nor2_1``        ``place == 1 & dropped``    ``place != 1``, ``!dropped``
+``spare_band_10_or2_0``         new ``merged[9]``           old ``merged[9]``, the term above
+``spare_band_10_oai22_0``       ``dropped & !hp``           pairs of ``!dropped`` and ``hp``
+``spare_band_10_mux_0``         ``dropped_next``            ``!reset``, ``se``, the term above
+``spare_band_10_flop_0``        ``dropped``                 ``D``, ``SE`` on ``scan_en``, ``SI``
+==============================  ==========================  =====================================
+
+``flow/eco_plan.py`` makes the plan by query on the release 1.4 netlist and DEF, and writes
+it to ``build/eco/plan`` (``plan.json``, ``connections.tcl`` and ``plan.txt``):
+
+* The merged bit is the net on ``D`` of every queue entry's bit 9. Its driver is the anchor.
+* The cluster is the one nearest the anchor whose flop hangs on the ungated clock, which also
+  clocks the egress pipeline (``cts/spare_clocks.txt``). That is ``band_10``, whose flop is
+  on ``clknet_leaf_110_clk_core`` and whose cells lie 1.6 to 7.5 um from the logic that they
+  join. The flop's clock pin stays where release 1.4 put it, so the clock tree is unchanged.
+* The valid bit has no copy near the queue, so the buffer of the cluster nearest the valid
+  flop (``band_4``, 11.8 um away) drives it 52 um across, and the flop's own net gets a short
+  stub.
+* The header decode is the nearest net whose function over the three place bits is
+  ``place != 1``, checked by truth table from the Liberty functions. The reset, ``sb_error``
+  and ``scan_en`` taps are the nearest nets of the right polarity in each signal's buffer
+  tree, never a port net.
+* The flag register joins chain 12, one of the four chains of 1,062 flops, between its two
+  flops nearest the cluster (``u_queue.storage[1][95]`` and ``u_queue.storage[8][100]``, about
+  45 um away). All 16 chains then hold 1,063 flops.
+
+The plan moves 36 pins and touches 17 nets: seven new nets, five that only gain a pin (the
+valid bit, the header decode, the reset tree, ``sb_error`` and ``scan_en``), and five that
+lose one (the merged bit, the chain link that the flag register takes over, and the three
+tie nets).
+
+The stage runs in four steps. ``flow/eco_dropped.tcl`` moves the pins on the release 1.4
+database and removes the wires of the nets that lost a pin. ``flow/eco_route.tcl`` reads that
+DEF in a session of its own, makes every other net special with its wires as fixed shapes,
+and routes the touched nets alone on M2 to M4. A net that only gained pins keeps its wires
+there and is routed as a branch from its old pin nearest the new ones. ``flow/eco_splice.py``
+writes the new wiring into the rewired DEF, and ``flow/eco_final.tcl`` lets the detailed
+router mend the joints where a branch meets its net's old wires, checks antennas, and writes
+the database, netlist and parasitics. ``make eco-layers`` compares every net's wiring with
+release 1.4.
+
+We tried the router's incremental mode first, on the whole database (``global_route
+-start_incremental`` and ``-end_incremental``, then ``detailed_route``). The touched nets
+routed cleanly, but the detailed router took the long nets up to M7 whatever the global
+route's layers, and moved 7 to 16 neighbouring nets. A lower top layer for the detailed router
+reroutes every net that has wire above it (about 12,000 here). Holding every other wire fixed
+keeps the new wire on M2 to M4. The mending of the joints still moves a few neighbours, and
+two nets change on M5: the rebuilt merged bit loses the 2 um of M5 that its old route had,
+and the reset tree's branch joins its old M5 wire.
+
+==========================  =======================================================
+layers                      release 1.5 against release 1.4 (``make eco-layers``)
+==========================  =======================================================
+changed                     M1 (via enclosures only), V1, M2, V2, M3, V3, M4, V4, M5
+unchanged                   V5, M6, V6, M7, V7, M8, V8, M9, and every base layer
+nets rerouted               21: the 17 of the plan and 4 neighbours moved by the mending
+wire                        248 um added, 42 um removed; 0.5 um added on M5
+==========================  =======================================================
+
+Each changed layer is a new mask for the top. The sign-off configuration
+``signoff/qrd_engine_eco.toml`` bounds ``nets_rerouted`` at 24: the 17 nets of the plan and up
+to seven neighbours, the most that the incremental trials moved.
+
 Register clock gates
 --------------------
 
