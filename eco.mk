@@ -52,14 +52,15 @@ $(ECO_DIR)/synth/$(TOP).v: $(ECO_DIR)/synth/inputs.md5
 # ungated clock nearest bit 9 of the merged beat, the nets that the flag taps, and the shortest
 # scan chain's link nearest the flag register.
 ECO_PLAN := $(ECO_DIR)/plan
+ECO_LAYERS := M2-M4
 
 $(ECO_PLAN)/inputs.md5: flow/eco_plan.py $(ECO_START)/$(TOP).v $(ECO_START)/$(TOP).def $(BUILD_DIR)/cts/spare_clocks.txt FORCE
-	$(call stamp,$(SPARE_PREFIX) $(SCAN_CHAINS))
+	$(call stamp,$(SPARE_PREFIX) $(SCAN_CHAINS) $(ECO_LAYERS))
 
 $(ECO_PLAN)/plan.json: $(ECO_PLAN)/inputs.md5
 	python3 flow/eco_plan.py --netlist $(ECO_START)/$(TOP).v --def $(ECO_START)/$(TOP).def --liberty $(CHECK_LIBERTY) \
 	  --spare-clocks $(BUILD_DIR)/cts/spare_clocks.txt --spare-prefix $(SPARE_PREFIX) --chains $(SCAN_CHAINS) \
-	  --out $(ECO_PLAN) | tee $(ECO_PLAN)/plan.txt
+	  --top-layer $(subst M,,$(lastword $(subst -, ,$(ECO_LAYERS)))) --out $(ECO_PLAN) | tee $(ECO_PLAN)/plan.txt
 
 $(ECO_PLAN)/connections.tcl: $(ECO_PLAN)/plan.json ;
 
@@ -72,9 +73,9 @@ $(BUILD_DIR)/cts/spare_clocks.txt: $(BUILD_DIR)/cts/$(TOP).odb ;
 # ECO ON THE ROUTED DATABASE
 # The rewiring moves the plan's pins on the release 1.4 database. The touched nets are then
 # routed alone on ECO_LAYERS, every other wire held fixed, and their wiring is spliced into
-# the rewired DEF. The final step mends the joints and writes the database, netlist and
-# parasitics.
-ECO_LAYERS := M2-M4
+# the rewired DEF. The router mends the joints, again with every other wire held, and the
+# mended wiring is spliced in once more. The final step checks the routing and writes the
+# database, netlist and parasitics.
 export ECO_LAYERS ECO_NET_LAYERS_TCL
 
 $(ECO_DIR)/rewire/inputs.md5: flow/eco_dropped.tcl flow/load.tcl $(ECO_START)/$(TOP).odb $(ECO_PLAN)/connections.tcl FORCE
@@ -83,20 +84,24 @@ $(ECO_DIR)/rewire/inputs.md5: flow/eco_dropped.tcl flow/load.tcl $(ECO_START)/$(
 $(ECO_DIR)/rewire/$(TOP).def: $(ECO_DIR)/rewire/inputs.md5
 	$(call run_logged,env BUILD_DIR=$(ECO_DIR) ECO_START=$(ECO_START) ECO_PLAN=$(ECO_PLAN) $(PNR_RUN) flow/eco_dropped.tcl,$(ECO_DIR)/rewire/rewire.log)
 
-$(ECO_DIR)/route/inputs.md5: flow/eco_route.tcl flow/eco_splice.py $(ECO_DIR)/rewire/$(TOP).def FORCE
+ECO_SPLICE = python3 flow/eco_splice.py --plan $(ECO_PLAN)/plan.json
+
+$(ECO_DIR)/route/inputs.md5: flow/eco_route.tcl flow/eco_mend.tcl flow/eco_hold.tcl flow/eco_splice.py $(ECO_NET_LAYERS_TCL) \
+  $(ECO_DIR)/rewire/$(TOP).def FORCE
 	$(call stamp,$(ECO_LAYERS) $(THREADS))
 
-$(ECO_DIR)/route/spliced.def: $(ECO_DIR)/route/inputs.md5
+$(ECO_DIR)/route/$(TOP).def: $(ECO_DIR)/route/inputs.md5
 	$(call run_logged,env BUILD_DIR=$(ECO_DIR) ECO_PLAN=$(ECO_PLAN) $(PNR_RUN) flow/eco_route.tcl,$(ECO_DIR)/route/route.log)
-	python3 flow/eco_splice.py --rewired $(ECO_DIR)/rewire/$(TOP).def --routed $(ECO_DIR)/route/routed.def \
-	  --plan $(ECO_PLAN)/plan.json --out $@
+	$(ECO_SPLICE) --rewired $(ECO_DIR)/rewire/$(TOP).def --routed $(ECO_DIR)/route/routed.def --out $(ECO_DIR)/route/spliced.def
+	$(call run_logged,env BUILD_DIR=$(ECO_DIR) ECO_PLAN=$(ECO_PLAN) $(PNR_RUN) flow/eco_mend.tcl,$(ECO_DIR)/route/mend.log)
+	$(ECO_SPLICE) --replace --rewired $(ECO_DIR)/route/spliced.def --routed $(ECO_DIR)/route/mended.def --out $@
 
-$(ECO_DIR)/final/inputs.md5: flow/eco_final.tcl flow/load.tcl flow/rc.tcl $(ECO_NET_LAYERS_TCL) $(SDC_FUNC) $(ECO_DIR)/route/spliced.def FORCE
-	$(call stamp,$(ECO_LAYERS) $(PNR_VT) $(PNR_CORNER) $(HOLD_CORNER) $(THREADS))
+$(ECO_DIR)/final/inputs.md5: flow/eco_final.tcl flow/load.tcl flow/rc.tcl $(SDC_FUNC) $(ECO_DIR)/route/$(TOP).def FORCE
+	$(call stamp,$(PNR_VT) $(PNR_CORNER) $(HOLD_CORNER) $(THREADS))
 
 $(ECO_FINAL): $(ECO_DIR)/final/inputs.md5
 	$(call run_logged,env BUILD_DIR=$(ECO_DIR) ECO_PLAN=$(ECO_PLAN) $(PNR_RUN) flow/eco_final.tcl,$(ECO_DIR)/final/final.log)
-	@grep -E '^(antenna violations|slack)' $(ECO_DIR)/final/final.log
+	@grep -E '^(routing violations|antenna violations|slack)' $(ECO_DIR)/final/final.log
 
 $(ECO_DIR)/final/$(TOP).v $(ECO_DIR)/final/$(TOP).spef $(ECO_DIR)/final/$(TOP).def: $(ECO_FINAL) ;
 

@@ -1,6 +1,6 @@
 set both_corners 1
 source $::env(FLOW_DIR)/load.tcl
-read_def $::env(BUILD_DIR)/route/spliced.def
+read_def $::env(BUILD_DIR)/route/$::env(TOP).def
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source $::env(FLOW_DIR)/rc.tcl
@@ -8,14 +8,21 @@ source $::env(ECO_PLAN)/connections.tcl
 set reports [stage_dir final]
 file mkdir $reports
 
-# JOINTS
-# Where a branch meets its net's old wires the two can overlap or stand too close. The
-# detailed router goes on from the spliced wiring and mends those places, with the rebuilt
-# nets held to the ECO's layers.
-source $::env(ECO_NET_LAYERS_TCL)
-detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+# ROUTING CHECK
+# The router's own rules over the whole spliced layout, with nothing rerouted
+detailed_route -check_only -output_drc $reports/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+set report [open $reports/drc.rpt]
+set violations [regexp -all {violation type} [read $report]]
+close $report
+puts "routing violations: $violations"
+if {$violations > 0} {
+  error "eco: $violations routing violations on the spliced layout"
+}
 set antennas [check_antennas -report_file $reports/antenna.rpt]
 puts "antenna violations: $antennas"
+if {$antennas > 0} {
+  error "eco: $antennas antenna violations"
+}
 
 # FINAL DATABASE
 save_stage final

@@ -23,6 +23,7 @@ QUEUE_DEPTH = 9
 ERROR_REGISTER = "u_stream.u_ingress.sb_error"
 RESET_REGISTER = "reset_stream"
 NEARBY_UM = 30.0
+TAP_DETOUR_UM = 10.0
 
 
 def fail(message):
@@ -118,16 +119,23 @@ def support(netlist, net, limit):
     return leaves
 
 
-# PLACEMENT
+# PLACEMENT AND WIRING
 def read_def(path):
-    places, units = {}, 1000
+    """Each instance's place, and the metal layers of each net's wiring."""
+    places, layers = {}, {}
     text = open(path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     block = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
     for match in re.finditer(r"-\s+(\S+)\s+(\S+)[^;]*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", block):
         name = match.group(1).replace("\\", "")
         places[name] = (int(match.group(3)) / units, int(match.group(4)) / units)
-    return places
+    start = text.index("\nNETS ")
+    for statement in text[start:text.index("END NETS", start)].split(";")[:-1]:
+        name = re.search(r"^\s*-\s+(\S+)", statement, re.M)
+        if name:
+            metals = re.findall(r"(?:ROUTED|NEW)\s+M(\d)\b", statement)
+            layers[name.group(1).replace("\\", "")] = max(map(int, metals), default=0)
+    return places, layers
 
 
 def distance(a, b):
@@ -169,11 +177,13 @@ def main():
     parser.add_argument("--spare-clocks", required=True)
     parser.add_argument("--spare-prefix", required=True)
     parser.add_argument("--chains", type=int, required=True)
+    parser.add_argument("--top-layer", type=int, required=True,
+                        help="highest metal of the ECO's routes")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     netlist = Netlist(args.netlist)
-    places = read_def(args.def_file)
+    places, top_metal = read_def(args.def_file)
     functions = liberty_functions(args.liberty)
     prefix = args.spare_prefix
 
@@ -193,6 +203,18 @@ def main():
         if not scored:
             fail("no candidate net is placed")
         return min(scored)
+
+    # A tap's branch joins the net's old wires, and the router may redo them near the joint.
+    # A net whose wires stay below the ECO's top layer is taken where one lies within
+    # TAP_DETOUR_UM of the nearest, so that the joint cannot move an upper layer.
+    def nearest_low(nets, point):
+        low = [net for net in nets if top_metal.get(net, 0) <= args.top_layer]
+        best = nearest(nets, point)
+        if low:
+            best_low = nearest(low, point)
+            if best_low[0] <= best[0] + TAP_DETOUR_UM:
+                return best_low
+        return best
 
     # HEADER BIT 9
     # Every entry of the egress queue and the beat assembly take bit 9 of the merged beat from
@@ -215,7 +237,7 @@ def main():
     egress_leaf = netlist.pins[arrival[VALID_BIT]]["CLK"]
     if not egress_leaf.startswith("clknet_leaf_") or not egress_leaf.endswith("_clk_core"):
         fail(f"the egress pipeline is clocked by {egress_leaf}, not by a leaf of the ungated clock")
-    kinds_needed = ["nor2", "nor2", "or2", "oai22", "mux", "flop"]
+    kinds_needed = ["nor2", "nor2", "or2", "mux", "nand2", "and2", "flop"]
 
     def cluster_of(name):
         return re.match(re.escape(prefix) + r"(.+?_\d+)_[a-z0-9]+_\d+$", name).group(1)
@@ -259,8 +281,9 @@ def main():
     nor_push = take(kinds, "nor2")
     nor_flag = take(kinds, "nor2")
     or_bit = take(kinds, "or2")
-    oai_keep = take(kinds, "oai22")
-    mux_next = take(kinds, "mux")
+    mux_clear = take(kinds, "mux")
+    nand_set = take(kinds, "nand2")
+    and_next = take(kinds, "and2")
     centre = place(register)
 
     # TAPS
@@ -302,16 +325,16 @@ def main():
 
     reset_register = netlist.find(RESET_REGISTER)
     reset_family = netlist.family(netlist.pins[reset_register]["QN"])
-    not_reset_um, not_reset = nearest([net for net, parity in reset_family.items() if parity == 0], centre)
+    not_reset_um, not_reset = nearest_low([net for net, parity in reset_family.items() if parity == 0], centre)
 
     error_register = netlist.find(ERROR_REGISTER)
     error_family = netlist.family(netlist.pins[error_register]["QN"])
-    error_um, error = nearest([net for net, parity in error_family.items()
-                               if parity == 1 and net not in netlist.ports], centre)
+    error_um, not_error = nearest_low([net for net, parity in error_family.items()
+                                       if parity == 0 and net not in netlist.ports], centre)
 
     scan_family = netlist.family("scan_en")
-    scan_um, scan_enable = nearest([net for net, parity in scan_family.items()
-                                    if parity == 0 and net not in netlist.ports], centre)
+    scan_um, scan_enable = nearest_low([net for net, parity in scan_family.items()
+                                        if parity == 0 and net not in netlist.ports], centre)
 
     # SCAN CHAIN
     # The register joins a chain of the shortest length, between the two flops of that chain
@@ -329,12 +352,16 @@ def main():
     _, chain_index, chain_after, chain_before, chain_net = best
 
     # CONNECTIONS
-    # New nets are named after the flag. Each line moves one pin onto one net.
+    # New nets are named after the flag. Each line moves one pin onto one net. The mux takes
+    # each net on a pair of pins that stand side by side in the cell (A1 and A2, B2 and B1),
+    # because two nets on neighbouring pins of it left a spacing fault that the router could
+    # not mend with the other wires held.
     net_valid = "dropped_valid"
     net_push = "dropped_header_push"
     net_flag = "dropped_header_flag"
     net_bit = "dropped_header_bit9"
-    net_keep = "dropped_kept"
+    net_clear = "dropped_cleared"
+    net_set = "dropped_set"
     net_next = "dropped_next"
     net_state = "dropped_n"
     connections = [
@@ -342,10 +369,10 @@ def main():
         (nor_push, "A", net_valid), (nor_push, "B", not_header), (nor_push, "Y", net_push),
         (nor_flag, "A", not_header), (nor_flag, "B", net_state), (nor_flag, "Y", net_flag),
         (or_bit, "A", merged), (or_bit, "B", net_flag), (or_bit, "Y", net_bit),
-        (oai_keep, "A1", net_state), (oai_keep, "A2", net_push), (oai_keep, "B1", net_state),
-        (oai_keep, "B2", net_push), (oai_keep, "Y", net_keep),
-        (mux_next, "A1", not_reset), (mux_next, "A2", error), (mux_next, "B1", not_reset),
-        (mux_next, "B2", net_keep), (mux_next, "Y", net_next),
+        (mux_clear, "A1", net_state), (mux_clear, "A2", net_state), (mux_clear, "B1", net_push),
+        (mux_clear, "B2", net_push), (mux_clear, "Y", net_clear),
+        (nand_set, "A", not_error), (nand_set, "B", net_clear), (nand_set, "Y", net_set),
+        (and_next, "A", not_reset), (and_next, "B", net_set), (and_next, "Y", net_next),
         (register, "D", net_next), (register, "SE", scan_enable), (register, "SI", chain_net),
         (register, "QN", net_state), (chain_before, "SI", net_state),
     ]
@@ -361,6 +388,9 @@ def main():
             losing.add(old)
     rebuilt = sorted(net for net in touched if net in losing or net not in netlist.driver)
     tapped = sorted(touched - set(rebuilt))
+    # The router keeps these to the ECO's layers: every rebuilt net, and each tapped net whose
+    # old wires stay below the top layer. Others would lose their upper wires under the range.
+    low = sorted(rebuilt + [net for net in tapped if top_metal.get(net, 0) <= args.top_layer])
 
     def region(name):
         return re.match(re.escape(prefix) + r"([a-z]+)", name).group(1)
@@ -370,8 +400,9 @@ def main():
         nor_push: ("header decode", pin_place(not_header)),
         nor_flag: ("header decode", pin_place(not_header)),
         or_bit: ("bit 9 of the merged beat", anchor),
-        oai_keep: ("flag register", centre),
-        mux_next: ("reset register tree", pin_place(not_reset)),
+        mux_clear: ("flag register", centre),
+        nand_set: ("sb_error register", pin_place(not_error)),
+        and_next: ("reset register tree", pin_place(not_reset)),
         register: ("egress queue, bit 9", anchor),
     }
     spares = []
@@ -397,7 +428,7 @@ def main():
         "taps": {
             "merged_bit9": merged, "not_header": not_header, "not_header_um": round(not_header_um, 2),
             "valid": valid_net, "valid_um": round(valid_um, 2), "not_reset": not_reset,
-            "not_reset_um": round(not_reset_um, 2), "error": error, "error_um": round(error_um, 2),
+            "not_reset_um": round(not_reset_um, 2), "not_error": not_error, "not_error_um": round(error_um, 2),
             "scan_enable": scan_enable, "scan_enable_um": round(scan_um, 2),
         },
         "spares": spares,
@@ -405,6 +436,7 @@ def main():
         "nets": sorted(touched),
         "nets_rebuilt": rebuilt,
         "nets_tapped": tapped,
+        "nets_low": low,
     }
     with open(f"{args.out}/plan.json", "w") as out:
         json.dump(plan, out, indent=1)
@@ -415,6 +447,7 @@ def main():
         out.write("}\n")
         out.write("set eco_nets {\n" + "".join(f"  {{{net}}}\n" for net in sorted(touched)) + "}\n")
         out.write("set eco_rebuilt {\n" + "".join(f"  {{{net}}}\n" for net in rebuilt) + "}\n")
+        out.write("set eco_low {\n" + "".join(f"  {{{net}}}\n" for net in low) + "}\n")
 
     print(f"cluster {cluster}, register {register} on {domains[register][1]}")
     for spare in spares:

@@ -21,10 +21,14 @@ def main():
     parser.add_argument("--routed", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--replace", action="store_true",
+                        help="every touched net takes its whole wiring from the routed DEF")
     args = parser.parse_args()
 
     plan = json.load(open(args.plan))
     rebuilt, tapped = set(plan["nets_rebuilt"]), set(plan["nets_tapped"])
+    if args.replace:
+        rebuilt, tapped = rebuilt | tapped, set()
 
     # The touched nets' wiring from the routing session
     routed = open(args.routed).read()
@@ -50,7 +54,9 @@ def main():
         if name not in wiring:
             continue
         has_wire = "+ ROUTED" in statement
-        if name in rebuilt and has_wire:
+        if has_wire and args.replace:
+            statement = statement[:statement.index("+ ROUTED")]
+        elif name in rebuilt and has_wire:
             sys.exit(f"eco splice: {name} keeps wires that the rewiring should have removed")
         if name in tapped and not has_wire:
             sys.exit(f"eco splice: {name} has no wires to branch from")
@@ -61,7 +67,10 @@ def main():
         sys.exit("eco splice: not in the rewired DEF: " + " ".join(sorted(set(wiring) - spliced)))
     with open(args.out, "w") as out:
         out.write(text[:start] + ";".join(statements) + text[end:])
-    print(f"eco splice: {len(rebuilt)} nets routed again, {len(tapped)} branches joined")
+    if args.replace:
+        print(f"eco splice: {len(rebuilt)} nets take the mended wiring")
+    else:
+        print(f"eco splice: {len(rebuilt)} nets routed again, {len(tapped)} branches joined")
 
 
 if __name__ == "__main__":

@@ -15,7 +15,7 @@ gds = "$eco/final/qrd_engine.gds"
 [frozen]
 start = "$base/final/qrd_engine.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "release 1.5 rewires spare cells that release 1.4 placed, on its routed and filled database, and routes only the touched nets: every cell, fill and tap keeps its place and master, so the base layers are those of release 1.4; the clock tree keeps its cells, places and sinks, because the flag register is a spare flop that already hung on a leaf of the ungated clock; the nets that lost or gained a pin, and the few neighbouring wires that the router moves as it mends the joints, differ from the start"
+reason = "release 1.5 rewires spare cells that release 1.4 placed, on its routed and filled database, and routes only the touched nets with every other wire held: every cell, fill and tap keeps its place and master, so the base layers are those of release 1.4; the clock tree keeps its cells, places, sinks and wires, because the flag register is a spare flop that already hung on a leaf of the ungated clock; only the wires of the nets that lost or gained a pin differ from the start"
 
 [[mode]]
 name = "func"
@@ -50,11 +50,10 @@ modes = ["func"]
 reason = "the reset pin is asynchronous and passes the two-stage synchronizer u_reset_sync"
 
 # ECO TARGETS
-# No cell is added, removed or moved. The ECO plan touches 17 nets: seven new ones, five that
+# No cell is added, removed or moved. The ECO plan touches 18 nets: eight new ones, five that
 # gain a pin and five that lose one (bit 9 of the merged beat, the chain link that the flag
-# register takes over, and the three tie nets). Every other wire is held while they are routed,
-# and only the router's mending of the joints may move a neighbouring wire: four in the trial,
-# seven allowed.
+# register takes over, and the three tie nets). Every other wire is held fixed while they are
+# routed and while the router mends the joints, so no other net can change.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -69,4 +68,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 24
+max = 18
