@@ -165,3 +165,20 @@ eco-signoff:
 	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	exit $$status
+
+# PROJECT CHECKS ON THE ECO LAYOUT
+# The checks read the ECO's final folder and plan, and the patched sources. The placed DEF, the
+# floorplan and the spares' insertion stay those of release 1.4.
+ECO_CHECK_VARS = CHECK_FINAL=$(ECO_DIR)/final CHECK_DIR=$(ECO_DIR)/checks CHECK_ECO_PLAN=$(ECO_PLAN)/plan.json \
+  CHECK_SOURCES=$(ECO_SRC)
+
+.PHONY: eco-checks-bad-inputs
+
+eco-checks: $(ECO_FINAL) $(ECO_SRC)/patched
+	@failed=""; \
+	$(MAKE) --no-print-directory checks $(ECO_CHECK_VARS) || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory check-floorplan $(ECO_CHECK_VARS) || failed="$$failed check-floorplan"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+eco-checks-bad-inputs: $(ECO_FINAL) $(ECO_SRC)/patched
+	$(MAKE) checks-eco-bad-inputs $(ECO_CHECK_VARS)

@@ -88,7 +88,8 @@ handoff-check: $(HANDOFF_VIEWS) $(VIEWS_TIMING)
 
 # Each damaged copy must fail: a pin taken out of the abstract, a pin moved to the north
 # edge, two pins swapped, one input's setup arc at SS moved by 10 ps, and the functional
-# port budgets referenced to a panel memory's clock pin
+# port budgets referenced to a panel memory's clock pin. The timing of the views must also
+# refuse budgets referenced to a spare flop's clock pin.
 BAD_DIR := $(HANDOFF_DIR)/bad
 
 handoff-check-bad: $(HANDOFF_VIEWS) $(VIEWS_TIMING)
@@ -100,3 +101,12 @@ handoff-check-bad: $(HANDOFF_VIEWS) $(VIEWS_TIMING)
 	! $(CHECK_VIEWS) --lef $(HANDOFF_OUT).lef --liberty ss=$(BAD_DIR)/shifted_arc.lib ff=$(HANDOFF_OUT)_ff.lib --sdc $(MODES_SDC)
 	! $(CHECK_VIEWS) --lef $(HANDOFF_OUT).lef --liberty ss=$(HANDOFF_OUT)_ss.lib ff=$(HANDOFF_OUT)_ff.lib \
 	  --sdc func=$(BAD_DIR)/memory_reference.sdc shift=$(HANDOFF_OUT).shift.sdc
+	flop=$$(grep -o -m 1 '\b$(SPARE_PREFIX)[a-z0-9_]*_flop_[0-9]*\b' $(HANDOFF_OUT).v) || exit 1; \
+	sed "s|-reference_pin \[get_pins {[^}]*}\]|-reference_pin [get_pins {$$flop/CLK}]|" $(HANDOFF_OUT).func.sdc \
+	  > $(BAD_DIR)/spare_reference.sdc; \
+	grep -qF "{$$flop/CLK}" $(BAD_DIR)/spare_reference.sdc || exit 1; \
+	$(HANDOFF_ENV) PNR_CORNER=$(PNR_CORNER) VIEWS_SDC=$(VIEWS_SDC) VIEWS_LOAD=$(VIEWS_LOAD) \
+	  VIEWS_REFERENCE_SDC=$(BAD_DIR)/spare_reference.sdc HANDOFF_SPEF=$(HANDOFF_OUT)_ss.spef \
+	  VIEWS_REPORT=$(BAD_DIR)/spare_reference.rpt $(PNR_RUN) flow/views_timing.tcl > $(BAD_DIR)/spare_reference.log 2>&1; \
+	status=$$?; grep 'reference pin' $(BAD_DIR)/spare_reference.log; \
+	test $$status -ne 0 && grep -qF "the reference pin $$flop/CLK is a spare flop's" $(BAD_DIR)/spare_reference.log

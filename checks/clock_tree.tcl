@@ -13,11 +13,17 @@ set port [$block findBTerm clk_core]
 set nets [list [$port getNet]]
 set tree_pins {}
 set registers {}
+set functional {}
 set spares {}
 set gates {}
 set macros {}
 set others {}
 set visited {}
+
+# A spare flop that an ECO made into a register counts as functional
+set promoted [expr {[info exists ::env(CHECK_FUNCTIONAL_SPARES)] ? $::env(CHECK_FUNCTIONAL_SPARES) : {}}]
+set promoted_found 0
+
 while {[llength $nets] > 0} {
   set net [lindex $nets 0]
   set nets [lrange $nets 1 end]
@@ -37,8 +43,14 @@ while {[llength $nets] > 0} {
       set output [$inst findITerm GCLK]
     } elseif {[regexp {^(SDF|DFF)} $master] && $pin eq "CLK"} {
       lappend registers $name
-      if {[string match "$::env(CHECK_SPARE_PREFIX)*" [$inst getName]]} {
+      set bare [string map {\\ {}} [$inst getName]]
+      if {$bare in $promoted} {
+        lappend functional $name
+        incr promoted_found
+      } elseif {[string match "$::env(CHECK_SPARE_PREFIX)*" [$inst getName]]} {
         lappend spares $name
+      } else {
+        lappend functional $name
       }
       continue
     } elseif {[[$inst getMaster] isBlock] && [regexp {^[rw]?clk$} $pin]} {
@@ -81,11 +93,12 @@ set source [get_property [get_ports clk_core] arrival_max_rise]
 if {$source eq ""} {
   set source 0
 }
-foreach {kind pins} [list registers $registers spares $spares gates $gates macros $macros] {
+foreach {kind pins} [list registers $registers functional $functional spares $spares gates $gates macros $macros] {
   lassign [arrivals $pins] count earliest latest missing
   puts [format "CLOCK %s %s %s count %d missing %d earliest %.2f latest %.2f" $mode $corner $kind \
     $count $missing [expr {$earliest - $source}] [expr {$latest - $source}]]
 }
+puts "CLOCK $mode $corner promoted $promoted_found of [llength $promoted]"
 
 set worst_slew 0
 set worst_pin ""

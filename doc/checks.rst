@@ -15,7 +15,9 @@ The scripts read the final layout (``build/flow/final``) and the placed DEF
 by default. Other copies are named on make's command line with
 ``CHECK_FINAL``, ``CHECK_PLACED_DEF`` and, where the floorplan's record is
 not beside the placed DEF, ``CHECK_PLAN``. The work folders are under
-``build/checks`` unless ``CHECK_DIR`` names another.
+``build/checks`` unless ``CHECK_DIR`` names another. A metal-only ECO on a
+final layout is checked with its plan (``CHECK_ECO_PLAN``) and its patched
+copy of the RTL (``CHECK_SOURCES``), as described under "Checks at an ECO".
 
 Checks
 ------
@@ -45,6 +47,7 @@ Checks
        left out of chain 3 (the trace named it).
      - PASS, 16 of 16. Chains 0 to 11 hold 1,063 flops and invert, chains
        12 to 15 hold 1,062 and keep polarity. 138 spare flops left out.
+       At an ECO, a copy with the ECO register left off its chain.
    * - ``reset_x``
      - no unknown control output or clock gate enable
      - Four-state runs of the RTL and of the final netlist from an unknown
@@ -56,6 +59,7 @@ Checks
        netlist with the enable of the register clock gate in front of the
        sequencer state unknown: that gate's enable unknown in 499 cycles,
        and those of the three gates whose enables the state drives in 497.
+       At an ECO, a copy with the ECO register's data input unknown.
      - PASS, 0 unknown cycles in either run.
    * - ``clock_tree``
      - skew 60 ps, insertion 380 ps, clock-path slew at the constraints'
@@ -69,7 +73,9 @@ Checks
      - Skew limit lowered to 30 ps, a copy of the constraints with a
        40 ps clock-path limit, and a copy of the database with a spare
        flop's clock pin tied low (the check named the flop). The real
-       constraints failed on the release 1.1 layout (94.0 ps at SS).
+       constraints failed on the release 1.1 layout (94.0 ps at SS). At an
+       ECO, the 30 ps limit once more, and a copy with the ECO register's
+       clock pin tied low.
      - PASS, worst skew 50.5 ps and insertion 293.9 ps over registers and
        memories (SS), worst tree slew 66.2 ps.
    * - ``utilization``
@@ -160,10 +166,11 @@ Scan shift
 
    Spare flops are told apart by their name prefix (``SPARE_PREFIX``,
    ``spare_``). A spare must be on no chain and every other scan flop on
-   one, and the check names each flop that breaks the rule. The lengths
-   must lie within one of each other. The check prints how many spares it
-   left out, 138 on the second trial layout with spares, whose 16 chains
-   hold the 17,004 functional flops.
+   one, and the check names each flop that breaks the rule. The register
+   of an ECO keeps its spare name but counts as a functional flop. The
+   lengths must lie within one of each other. The check prints how many
+   spares it left out, 138 on the second trial layout with spares, whose 16
+   chains hold the 17,004 functional flops.
 
    The third bad copy leaves the middle flop of chain 3 out of the chain,
    and the next flop's scan input takes the net on the left-out flop's own.
@@ -229,9 +236,14 @@ Clock tree
 
    Spare flops are clock sinks like any register. Their clock pins count
    among the registers for skew and insertion, and a ``spares`` row reports
-   them apart. The walk from ``clk_core`` must reach the clock pin of every
-   flop of the design, spare or functional, and the check names each flop
-   that it does not reach. The third bad input is a copy of the database in
+   them apart. A ``functional`` row gives the skew and insertion of the
+   registers without the spare flops, at each corner beside the row over
+   every sink, and both rows are held to the limits. On the release 1.4
+   layout it read 50.4 ps and 293.8 ps at SS, against 50.5 ps and 293.9 ps
+   over the registers, whose latest clock pin is a spare flop's. The walk
+   from ``clk_core`` must reach the clock pin of every flop of the design,
+   spare or functional, and the check names each flop that it does not
+   reach. The third bad input is a copy of the database in
    which the first spare flop by name has its clock pin tied low again,
    written by a short script in the layout tool. On the second trial layout
    with spares, the check named that flop::
@@ -316,6 +328,85 @@ Turnaround
    not from the engine's own end-of-step flag that its assertion uses. Both
    paths took 6 cycles in every step, as the table under "Pivot
    turnaround" in "Microarchitecture of the compute core" gives.
+
+Checks at an ECO
+----------------
+
+A metal-only ECO rewires spare cells of a routed, filled layout and routes
+the touched nets again, and adds, removes or moves no cell. Its plan
+(``plan.json``) names the register that it makes out of a spare flop
+(``register``, with its RTL name ``rtl_register``), the place of that
+register in a chain (``chain``: the chain's index and the flops before and
+after it), every spare that it uses with the net of each pin (``spares``),
+and every net that it touches (``nets``). The placed DEF, the floorplan's
+record and the spares stage's files stay those of the layout under the ECO.
+The checks run on the ECO's final folder with these variables:
+
+.. code-block:: sh
+
+   make checks check-floorplan CHECK_FINAL=build/eco/final \
+     CHECK_ECO_PLAN=build/eco/plan/plan.json CHECK_SOURCES=build/eco/src \
+     CHECK_DIR=build/eco/checks
+
+``checks-bad-inputs`` and ``checks-eco-bad-inputs`` take the same
+variables. Every ECO target stops at once when ``CHECK_ECO_PLAN`` is not
+given. The checks hold the ECO as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - check
+     - at an ECO
+     - seen to fail (``make check-NAME-eco-bad``)
+   * - floorplan
+     - Each used spare has every data input on the net that the plan
+       names, none left on a tie net, and its output on the planned net. The
+       plan's cell, kind, cluster and region of each spare must be those of
+       the final DEF, and each planned net must be among the touched nets.
+       A used flop's clock is held to the clock domain rules like any spare
+       clock. Every other spare is held as before, and one that is wired
+       anyway is named. The chains of the final DEF are traced with the ECO
+       register counted as functional. It must lie where the plan puts it,
+       with its scan enable on the ``scan_en`` tree, and the lengths must
+       stay within one.
+     - Three copies of the final DEF. In the first a data input of the
+       first used spare is back on its cluster's tie net (``used spare
+       input ... is still on the tie net``). In the second an input of an
+       unlisted spare of the same cluster is moved onto the first used
+       spare's output (``spare ... is wired, and the ECO plan does not list
+       it``). In the third the ECO register is taken out of its chain with
+       its scan input tied again (``the ECO register ... is on no chain``).
+   * - ``scan_shift``
+     - The ECO register counts as a functional flop. It must lie on the
+       chain and between the flops that the plan gives, with its scan
+       enable traced back to ``scan_en``, and the 16 lengths within one.
+       The shift runs through every chain, the register included.
+     - A copy of the netlist with the ECO register left off its chain as
+       above (``ECO register ... is on no chain``). The shift itself passes
+       on that copy, because the harness takes the traced lengths.
+   * - ``reset_x``
+     - The RTL run takes the patched RTL of ``CHECK_SOURCES``. Both runs
+       also sample the ECO register in every idle cycle, by its RTL name in
+       the RTL and by its spare's name in the netlist, and the check names
+       it with the number of cycles in which it was unknown. The flag
+       leaves on ``m_axis_tdata``, which the control outputs do not cover.
+     - A copy of the netlist with the ECO register's data input unknown
+       (``netlist: register ... is unknown in 499 cycles after release``).
+   * - ``clock_tree``
+     - The ECO register counts among the functional registers and must be
+       a sink of the tree.
+     - The skew limit cut to 30 ps (``functional register skew``), and a
+       copy of the database with the ECO register's clock pin tied low, on
+       which the check names the register.
+   * - ``turnaround``
+     - Runs on the patched RTL of ``CHECK_SOURCES`` with the checkout's
+       bench and cases. Neither of its two cases drops a beat, so the flag
+       stays 0 in both.
+     - As before.
+
+The other checks take the ECO's netlist, database and parasitics as they
+take any final folder.
 
 Last run
 --------

@@ -24,6 +24,10 @@ read_spef $::env(HANDOFF_SPEF)
 # Sign-off takes the register clock pin whose arrival, midway between early and late, lies
 # nearest the registers' mean at the corner of its session. The memories are left out, and a tie
 # goes to the first name.
+#
+# The spare flops are left out of the mean and of the choice as well, by their name prefix, so
+# that the budgets count from the functional registers and never from a cell that an ECO may
+# rewire. A spare flop that an ECO made into a register keeps its spare name and stays out too.
 set macros {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
@@ -31,18 +35,24 @@ foreach library [[ord::get_db] getLibs] {
   }
 }
 set arrivals {}
+set spares 0
 foreach pin [all_registers -clock_pins] {
-  if {[dict exists $macros [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set cell [get_cells -of_objects $pin]
+  if {[dict exists $macros [get_property $cell ref_name]]} continue
+  if {[string match "$::env(SPARE_PREFIX)*" [get_full_name $cell]]} {
+    incr spares
+    continue
+  }
   dict set arrivals $pin [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
 }
 if {![dict size $arrivals] || ![llength $budgets]} {
-  error "hand-off: [dict size $arrivals] register clock pins and [llength $budgets] port budgets"
+  error "hand-off: [dict size $arrivals] functional register clock pins and [llength $budgets] port budgets"
 }
 set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
 set ranked [lmap {pin arrival} $arrivals { list [expr {abs($arrival - $mean)}] [get_full_name $pin] $pin }]
 lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset name reference
-puts [format "reference: %s at %.3f ps, mean of %d register clock pins %.3f ps" \
-  $name [dict get $arrivals $reference] [dict size $arrivals] $mean]
+puts [format "reference: %s at %.3f ps, mean of %d functional register clock pins %.3f ps, %d spare flops left out" \
+  $name [dict get $arrivals $reference] [dict size $arrivals] $mean $spares]
 
 foreach budget $budgets {
   uplevel #0 [linsert $budget 1 -reference_pin $reference]

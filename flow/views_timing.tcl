@@ -14,9 +14,9 @@ set period [get_property $clock period]
 puts $report "period $period"
 
 # REFERENCE OF THE PORT BUDGETS
-# The functional SDC names one register clock pin as the reference of every budget. Its
-# arrival at this corner, midway between early and late, is given against the mean of the
-# registers' own, the memories left out.
+# The functional SDC names one functional register clock pin as the reference of every budget,
+# never a spare flop's. Its arrival at this corner, midway between early and late, is given
+# against the mean of the functional registers' own, the memories and spare flops left out.
 set sdc [open $::env(VIEWS_REFERENCE_SDC)]
 set references [lsort -unique [regexp -all -inline -- {-reference_pin \[get_pins \{[^\}]+\}\]} [read $sdc]]]
 close $sdc
@@ -24,6 +24,9 @@ if {[llength $references] != 1} {
   error "views timing: [llength $references] different reference pins in $::env(VIEWS_REFERENCE_SDC)"
 }
 regexp {\{([^\}]+)\}} [lindex $references 0] match reference
+if {[string match "$::env(SPARE_PREFIX)*" $reference]} {
+  error "views timing: the reference pin $reference is a spare flop's"
+}
 set macros {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
@@ -32,7 +35,9 @@ foreach library [[ord::get_db] getLibs] {
 }
 set arrivals {}
 foreach pin [all_registers -clock_pins] {
-  if {[dict exists $macros [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set cell [get_cells -of_objects $pin]
+  if {[dict exists $macros [get_property $cell ref_name]]} continue
+  if {[string match "$::env(SPARE_PREFIX)*" [get_full_name $cell]]} continue
   lappend arrivals [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
 }
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
