@@ -492,3 +492,128 @@ tell a gate of the ECO from the logic that the patched RTL describes. The
 equivalence proof of the ECO netlist against the patched RTL covered that.
 The current RTL holds the gate itself, so the layout is built from it and
 proved equal to it like the rest of the block.
+
+Dropped flag in release 1.5
+---------------------------
+
+Release 1.5 sets bit 9 of a result header when ``sb_error`` has pulsed
+since the previous header formed, or since the internal reset ended for the
+first result after a reset (interface specification, section "Dropped
+flag"). It is an ECO on the release 1.4 layout, so the bench, model and
+generator changes are patches in ``eco/`` like the RTL change.
+``make eco-src`` applies them to a copy in ``build/eco/src`` and writes the
+cases there from the patched generator, and the patched bench reads its
+cases from that folder (``+cases=DIR`` names another).
+
+The model follows the flag through a run in the order in which events reach
+the engine: an error beat sets it, a reset clears it, and each result header
+takes it and clears it. The generator gives every header of every run its
+expected bit from the model, and a directed case fails the generator when its
+flag is not the one that the case is meant to show. The patched bench adds
+three checks:
+
+* Bit 9 of every result header equals the case's bit, in every run. A
+  mismatch prints ``dropped flag (bit 9) expected 1, got 0`` (or the
+  reverse), and the rest of the header is compared as before.
+* The case's bit agrees with the ports. It must be 1 exactly when
+  ``sb_error`` pulsed since the last result's last beat was taken, or since
+  the reset, so a case set that breaks the port rule fails even where the
+  design agrees with it.
+* ``sb_error`` stays low from the ninth cycle after a problem's last data beat
+  is taken until its result's last beat is taken. A pulse in that window
+  prints ``sb_error high N cycles after the last data beat``. Any fault that
+  this check finds also breaks the error window or raises a pulse with no
+  error due, so it never fails alone, but it names the rule.
+
+Every check looks only at the ports, so the bench still runs on netlists.
+Each run also prints how many result headers it took and how many of them
+carry the flag.
+
+Sign-off accepts at most twelve bench runs and the bench already has twelve,
+so the new cases extend two runs instead of taking plusargs of their own:
+
+* ``test=errors`` ends with the flag cases. Each of the seven bad packets
+  that cover the rows of the error table comes before a problem that must
+  show 1, and a second problem right behind it must show 0. Three errors in a
+  row before one problem give 1, then 0 and 0. A stray beat and a
+  configuration with ``m = 0``, each right ahead of a 1 x 1 problem that is
+  taken within its error window, give 1, and the next 1 x 1 problem gives 0.
+* ``test=reset`` gains five cases ahead of the reset sweep. An error and then
+  a reset from idle with nothing dropped gives 0. So does an error and then a
+  reset in an ingress packet that the sender abandons. A reset in an ingress
+  packet that the sender resumes, so that the engine drops the rest, gives 1
+  and then 0. An error before a problem that a reset cuts before its header
+  forms, and a reset while the egress stalls on a header that carries the
+  flag, each give 0 on the first result after the reset.
+
+The earlier cases of both runs also set the flag: the error groups of
+``test=errors`` and the bad packets ahead of every fourth reset of the sweep.
+The other runs send no error, so every header there must show 0.
+
+=========================================  =============  ========
+run                                        headers taken  flag set
+=========================================  =============  ========
+``test=errors``                            42             27
+``test=reset`` (both runs)                 119 of 672     26
+every other run                            1 to 23        0
+=========================================  =============  ========
+
+In the 1 x 1 case the RTL raised ``sb_error`` one cycle before the problem's
+last data beat was taken, and offered the header 133 cycles after it, so the
+case does not reach the latest pulse that the specification allows.
+
+Results
+~~~~~~~
+
+``make eco-bench`` builds the patched bench on the patched RTL in Verilator
+from ``eco/design.json`` and runs its twelve plusargs. Every run passed, in
+11.1 s together against the bench's 40 s, and sign-off's lock, design and
+bench checks on the ECO configuration passed with 13.0 s of simulation.
+
+``make eco-bench-bad`` runs the same bench and cases on the release 1.4 RTL,
+whose header bit 9 is always 0. A run counts as caught when it fails with
+flag messages and no other message. The three runs with flagged headers were
+caught. The nine others cannot be caught, because none of their headers
+carries the flag, and they passed, so nothing else in the patched cases
+differs from release 1.4. Last, the release 1.4 cases of ``test=errors``,
+whose headers all expect 0, ran on the same RTL, which agrees with them. Only
+the check of the cases against the ports could fail there, and it did.
+
+=========================================  ====================================
+run on the release 1.4 RTL                 result
+=========================================  ====================================
+``test=errors``                            caught, first at packet 1
+``test=reset``                             caught, first at packet 3
+``test=reset,seed=9,ready=50,gaps=20``     caught, first at packet 3
+the nine other runs                        pass, no flagged header
+``test=errors``, release 1.4 cases         caught by the port rule, packet 1
+=========================================  ====================================
+
+``make eco-mutants`` applies each patch of ``eco/mutants`` to its own copy of
+the patched RTL and runs the twelve runs. Each patch names the message that a
+failing run must print. All four were killed:
+
+======================  =========================================  ==================
+mutant                  change                                     killed by
+======================  =========================================  ==================
+``flag_never_sets``     ``sb_error`` leaves the flag at 0          errors, both reset
+``flag_never_clears``   a header leaves the flag as it is          errors, both reset
+``flag_ignores_reset``  a reset leaves the flag as it is           both reset
+``error_in_hold``       ``sb_error`` high while a problem is held  all twelve
+======================  =========================================  ==================
+
+Only the new reset cases catch the reset mutant. The sweep cannot, because a
+reset early enough to leave the flag set also cuts the next result before its
+header. The last mutant is the bad input for the ordering check, which
+printed its message in the first problem of every run.
+
+We also ran the patched bench in Verilator on the final netlist of an ECO
+build made during this work (the layout has been rebuilt since), with
+zero-delay cell models written from the Liberty files. ``test=errors`` ran
+from a random start and from all ones, and ``test=special`` and
+``test=reset`` from a random start. All four passed, every flagged header
+included. Sign-off's own gate-level check has not been run on this bench.
+
+No bench can reach an ``sb_error`` pulse in the very cycle in which a header
+forms. The specification shows that it cannot occur, and the RTL asserts that
+it does not.
