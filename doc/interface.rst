@@ -173,8 +173,7 @@ case                                                   bit [9]
 an error of any kind before a problem                  1
 problems back to back with no error between them       0
 several errors before one problem                      1, then 0 on the next result
-a reset in mid-packet, after which the ingress drops   1 on the next result
-the packet's remaining beats and raises ``sb_error``
+a reset in mid-packet, its remaining beats dropped     1 on the next result
 a reset with nothing dropped after it                  0
 =====================================================  ========
 
