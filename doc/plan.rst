@@ -284,6 +284,10 @@ die area       38,903 um²                  37,001 um²
 * From release 1.4 on, 69 clusters of spare cells stand in every region, so
   that no standard cell is more than 20 um from one, for metal-only ECOs
   (floorplan note, Spare cells).
+* Release 1.5 is such an ECO on the release 1.4 layout: the dropped flag in
+  bit 9 of the result header (interface specification, Dropped flag) is made
+  of eight spares of two band clusters and metal alone, and the base layers
+  are those of release 1.4 (flow note, Release 1.5 ECO).
 
 The floorplan takes the outline as frozen (``OUTLINE`` in the flow's
 settings), and the floorplan and utilization checks hold the die to it. The
