@@ -557,3 +557,72 @@ proved equal to the RTL, and routing left no violation.
      - minor
      - Corrected.
      - none needed
+
+Review of the release 1.5 ECO
+-----------------------------
+
+Release 1.5 makes the dropped flag with spares and metal alone on the release 1.4 layout.
+One reader who had no part in it read the change request, the patched interface
+specification, the RTL patch, the ECO plan and scripts, and the first ECO layout with held
+routing (18 nets in plan at the time: 17, and an ``OAI22`` in the flag's next state), before
+the full run. The reader worked the flag's cycle rules by hand and in a simulation harness of
+its own on the patched stream unit (12 seeds, 2,019 headers, 904 of them flagged, 2,739
+``sb_error`` pulses, random resets in the ingress and the unload, and a reset at every
+offset from 0 to 30 cycles after a last data beat, the header push among them) and found no
+mismatch, and the RTL assertion never fired. An error reaches ``sb_error`` 3 cycles after its
+beat and a header is pushed 12 cycles after its problem's last data beat at the earliest, so
+the specification's port rule holds. The spare gates' connections matched the patched RTL's
+next state and bit 9 over all 256 input values, every tap had the polarity stated, the new
+paths had at least 341 ps of setup at SS, hold at FF was 35.1 ps on the flag's data input and
+53.2 and 70.5 ps on the chain links, the flag register sat on an ungated leaf with the stream
+unit's reset through its ``D`` gate, and every DEF section but the nets equalled release 1.4.
+The three faults were minor, and none changed the layout's cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ER-1
+     - The flow note said that all 16 chains hold 1,063 flops after the ECO.
+       Chains 0 to 12 hold 1,063 and chains 13 to 15 hold 1,062. Chain 12
+       now has an odd number of inverting stages, so it shifts out the
+       complement of what it shifted in, where it kept the polarity in
+       release 1.4, and a tester set up from release 1.4 would miscompare
+       the whole chain. No note said so.
+     - minor
+     - The flow note gives the lengths and chain 12's polarity, and the
+       integration notes tell the top's test owner.
+     - the scan shift check on the ECO netlist (chain 12 inverts, lengths
+       within one), the release run
+   * - ER-2
+     - The detailed route that mended the branch joints moved four
+       neighbouring wires, a 36 nm jog of the clock net
+       ``clknet_leaf_3_clk_core`` among them, while the flow note said that
+       the clock tree was unchanged.
+     - minor
+     - The mend now runs with every other net held as fixed metal, and its
+       wiring is spliced in like the route's. The flag's next state was
+       mapped again onto two-input gates and a mux with paired pins, because
+       two nets on neighbouring pins of the mux left a spacing fault that the
+       held mend could not clear. 18 nets are rerouted, all of them in the
+       plan, and no clock wire moves.
+     - ``make eco-layers`` (0 neighbours), sign-off's ``frozen`` check with
+       ``clock_tree`` kept and the ``nets_rerouted`` goal of 18, the release
+       run
+   * - ER-3
+     - No note described the flag register, and there was no integration or
+       release entry for release 1.5. The one port whose timing moved is
+       ``sb_error``: the ECO taps the ``sb_error`` register's path to its
+       port buffer, and the output arrived 20.0 ps later at SS and 7.6 ps
+       later at FF, within its 450 ps budget.
+     - minor
+     - The stream note describes the register, and the integration notes
+       and the release note give release 1.5, with the port's timing from the
+       release 1.5 views.
+     - the views check on the ECO's hand-off views and sign-off's ``sdc``
+       and ``slack`` checks in the release run
