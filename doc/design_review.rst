@@ -564,7 +564,7 @@ Review of the release 1.5 ECO
 Release 1.5 makes the dropped flag with spares and metal alone on the release 1.4 layout.
 One reader who had no part in it read the change request, the patched interface
 specification, the RTL patch, the ECO plan and scripts, and the first ECO layout with held
-routing (18 nets in plan at the time: 17, and an ``OAI22`` in the flag's next state), before
+routing (then 17 nets, with an ``OAI22`` in the flag's next state), before
 the full run. The reader worked the flag's cycle rules by hand and in a simulation harness of
 its own on the patched stream unit (12 seeds, 2,019 headers, 904 of them flagged, 2,739
 ``sb_error`` pulses, random resets in the ingress and the unload, and a reset at every

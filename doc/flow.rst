@@ -217,19 +217,26 @@ stage of the egress pipeline) and ``se`` the ``sb_error`` register:
 
 Both are mapped onto the kinds that a cluster holds. The flop's ``QN`` gives ``!dropped``, the
 decode net that synthesis already built for the header's constant bits gives ``place != 1``,
-and the stream unit's reset tree gives ``!reset``:
+the ``sb_error`` register's ``QN`` gives ``!se``, and the stream unit's reset tree gives
+``!reset``. The next state is then ``!reset & !(!se & (!dropped | hp))``.
 
-==============================  ==========================  =====================================
-spare                           function                    inputs
-==============================  ==========================  =====================================
-``spare_band_4_buf_0``          ``!valid``, carried across  ``QN`` of the pipeline's valid bit
-``spare_band_10_nor2_0``        ``hp``                      ``!valid``, ``place != 1``
-``spare_band_10_nor2_1``        ``place == 1 & dropped``    ``place != 1``, ``!dropped``
-``spare_band_10_or2_0``         new ``merged[9]``           old ``merged[9]``, the term above
-``spare_band_10_oai22_0``       ``dropped & !hp``           pairs of ``!dropped`` and ``hp``
-``spare_band_10_mux_0``         ``dropped_next``            ``!reset``, ``se``, the term above
-``spare_band_10_flop_0``        ``dropped``                 ``D``, ``SE`` on ``scan_en``, ``SI``
-==============================  ==========================  =====================================
+==============================  ==============================  ==================================
+spare                           function                        inputs
+==============================  ==============================  ==================================
+``spare_band_4_buf_0``          ``!valid``, carried across      ``QN`` of the pipeline's valid bit
+``spare_band_10_nor2_0``        ``hp``                          ``!valid``, ``place != 1``
+``spare_band_10_nor2_1``        ``place == 1 & dropped``        ``place != 1``, ``!dropped``
+``spare_band_10_or2_0``         new ``merged[9]``               old ``merged[9]``, the term above
+``spare_band_10_mux_0``         ``!dropped | hp``               ``!dropped`` on A1 and A2, ``hp``
+                                                                on B1 and B2
+``spare_band_10_nand2_0``       ``se | (dropped & !hp)``        ``!se``, the term above
+``spare_band_10_and2_0``        ``dropped_next``                ``!reset``, the term above
+``spare_band_10_flop_0``        ``dropped``                     ``D``, ``SE`` on ``scan_en``, ``SI``
+==============================  ==============================  ==================================
+
+The mux takes each net on two pins that stand side by side in the cell. A first mapping put
+two different nets on its neighbouring pins ``B2`` and ``B1``, and left an end-of-line spacing
+fault there that the router could not mend with the other wires held.
 
 ``flow/eco_plan.py`` makes the plan by query on the release 1.4 netlist and DEF, and writes
 it to ``build/eco/plan`` (``plan.json``, ``connections.tcl`` and ``plan.txt``):
@@ -237,55 +244,66 @@ it to ``build/eco/plan`` (``plan.json``, ``connections.tcl`` and ``plan.txt``):
 * The merged bit is the net on ``D`` of every queue entry's bit 9. Its driver is the anchor.
 * The cluster is the one nearest the anchor whose flop hangs on the ungated clock, which also
   clocks the egress pipeline (``cts/spare_clocks.txt``). That is ``band_10``, whose flop is
-  on ``clknet_leaf_110_clk_core`` and whose cells lie 1.6 to 7.5 um from the logic that they
-  join. The flop's clock pin stays where release 1.4 put it, so the clock tree is unchanged.
+  on ``clknet_leaf_110_clk_core``. Its cells lie 1.6 to 6.4 um from the logic that they join.
+  The flop's clock pin stays where release 1.4 put it, so the clock tree is unchanged.
 * The valid bit has no copy near the queue, so the buffer of the cluster nearest the valid
   flop (``band_4``, 11.8 um away) drives it 52 um across, and the flop's own net gets a short
   stub.
 * The header decode is the nearest net whose function over the three place bits is
   ``place != 1``, checked by truth table from the Liberty functions. The reset, ``sb_error``
-  and ``scan_en`` taps are the nearest nets of the right polarity in each signal's buffer
-  tree, never a port net.
+  and ``scan_en`` taps are nets of the right polarity in each signal's buffer tree, never a
+  port net: the nearest whose wires stay on M1 to M4 if one lies within 10 um of the nearest
+  of all, else the nearest.
 * The flag register joins chain 12, one of the four chains of 1,062 flops, between its two
   flops nearest the cluster (``u_queue.storage[1][95]`` and ``u_queue.storage[8][100]``, about
-  45 um away). All 16 chains then hold 1,063 flops.
+  45 um away). Chains 0 to 12 then hold 1,063 flops and chains 13 to 15 hold 1,062. Each flop
+  shifts through its ``QN``, so chain 12 now has an odd number of inverting stages: it shifts
+  out the complement of what it shifted in, where it kept the polarity in release 1.4.
 
-The plan moves 36 pins and touches 17 nets: seven new nets, five that only gain a pin (the
-valid bit, the header decode, the reset tree, ``sb_error`` and ``scan_en``), and five that
-lose one (the merged bit, the chain link that the flag register takes over, and the three
-tie nets).
+The plan moves 37 pins and touches 18 nets: eight new nets, five that only gain a pin (the
+valid bit, the header decode, the reset tree, the ``sb_error`` register's ``QN`` and
+``scan_en``), and five that lose one (the merged bit, the chain link that the flag register
+takes over, and the three tie nets).
 
-The stage runs in four steps. ``flow/eco_dropped.tcl`` moves the pins on the release 1.4
-database and removes the wires of the nets that lost a pin. ``flow/eco_route.tcl`` reads that
-DEF in a session of its own, makes every other net special with its wires as fixed shapes,
-and routes the touched nets alone on M2 to M4. A net that only gained pins keeps its wires
-there and is routed as a branch from its old pin nearest the new ones. ``flow/eco_splice.py``
-writes the new wiring into the rewired DEF, and ``flow/eco_final.tcl`` lets the detailed
-router mend the joints where a branch meets its net's old wires, checks antennas, and writes
-the database, netlist and parasitics. ``make eco-layers`` compares every net's wiring with
-release 1.4.
+The stage runs in four steps, and every step after the first holds every other net fixed.
+
+#. ``flow/eco_dropped.tcl`` moves the pins on the release 1.4 database, removes the wires of
+   the nets that lost a pin, and writes a DEF.
+#. ``flow/eco_route.tcl`` reads that DEF in a session of its own and makes every net outside
+   the plan special, with its wires as fixed shapes (``flow/eco_hold.tcl``). It routes the
+   touched nets alone on M2 to M4. A net that only gained pins keeps its wires and is routed
+   as a branch from its old pin nearest the new ones. ``flow/eco_splice.py`` writes the new
+   wiring into the rewired DEF.
+#. ``flow/eco_mend.tcl`` holds the other nets again and lets the detailed router mend the
+   places where a branch meets its net's old wires. The rebuilt nets and the taps whose wires
+   stay on M1 to M4 keep to M2 to M4 there. The mended wiring of the 18 nets is spliced in
+   once more.
+#. ``flow/eco_final.tcl`` checks the whole layout with the router's rules (it fails on any
+   violation) and for antennas, and writes the database, netlist and parasitics.
+
+``make eco-layers`` compares every net's wiring with release 1.4.
 
 We tried the router's incremental mode first, on the whole database (``global_route
--start_incremental`` and ``-end_incremental``, then ``detailed_route``). The touched nets
-routed cleanly, but the detailed router took the long nets up to M7 whatever the global
-route's layers, and moved 7 to 16 neighbouring nets. A lower top layer for the detailed router
-reroutes every net that has wire above it (about 12,000 here). Holding every other wire fixed
-keeps the new wire on M2 to M4. The mending of the joints still moves a few neighbours, and
-two nets change on M5: the rebuilt merged bit loses the 2 um of M5 that its old route had,
-and the reset tree's branch joins its old M5 wire.
+-start_incremental`` and ``-end_incremental``, then ``detailed_route``; run record ECO trials).
+The touched nets routed cleanly, but the detailed router took the long nets up to M7 whatever
+the global route's layers, and moved 5 to 16 neighbouring nets, a clock net among them. A
+lower top layer for the detailed router reroutes every net that has wire above it (about
+12,000 here). Holding every other wire fixed keeps every change on the 18 nets of the plan.
 
-==========================  =======================================================
+==========================  =========================================================
 layers                      release 1.5 against release 1.4 (``make eco-layers``)
-==========================  =======================================================
-changed                     M1 (via enclosures only), V1, M2, V2, M3, V3, M4, V4, M5
+==========================  =========================================================
+new wire                    M2, M3, M4, and V1 to V3 with the via enclosures on M1
+wire removed                M1 to M4 and V1 to V3, and on M5 and V4 the rebuilt merged
+                            bit's old 1.6 um M5 segment and its two vias
 unchanged                   V5, M6, V6, M7, V7, M8, V8, M9, and every base layer
-nets rerouted               21: the 17 of the plan and 4 neighbours moved by the mending
-wire                        248 um added, 42 um removed; 0.5 um added on M5
-==========================  =======================================================
+nets rerouted               18, all in the plan
+wire                        245 um added, 40 um removed
+==========================  =========================================================
 
-Each changed layer is a new mask for the top. The sign-off configuration
-``signoff/qrd_engine_eco.toml`` bounds ``nets_rerouted`` at 24: the 17 nets of the plan and up
-to seven neighbours, the most that the incremental trials moved.
+Each changed layer is a new mask for the top: M1 to M5 and V1 to V4. M5 and V4 change only
+by the removal of metal. The sign-off configuration ``signoff/qrd_engine_eco.toml`` bounds
+``nets_rerouted`` at 18, the nets of the plan, since every other wire is held.
 
 Register clock gates
 --------------------
