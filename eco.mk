@@ -148,13 +148,14 @@ eco-handoff: $(ECO_FINAL) $(ECO_DIR)/final/$(TOP).gds
 # CONTINUOUS INTEGRATION OF THE ECO
 # The patched bench, its check seen to fail on the release 1.4 RTL and its mutants, sign-off's
 # function checks of the patched design, the ECO through its routing, its results and layers,
-# its early sign-off, and its netlist proved equal to the patched RTL. The proof starts from
-# the hints of the release 1.4 synthesis, which the ECO's netlist comes from.
+# the floorplan check with the ECO plan, its netlist proved equal to the patched RTL, and its
+# early sign-off.
 eco-ci:
 	$(MAKE) eco-src eco-bench eco-bench-bad eco-mutants
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench
 	$(MAKE) eco-synth eco-route eco-gds eco-layers eco-results
-	$(MAKE) eco-equivalence EQCHECK_HINTS=$(SYNTH_DIR)/hints
+	$(MAKE) check-floorplan $(ECO_CHECK_VARS)
+	$(MAKE) eco-equivalence
 	signoff run signoff/$(TOP)_eco.toml --early $(ECO_DIR)/final/$(TOP).def
 
 # SIGN-OFF OF RELEASE 1.5
