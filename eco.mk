@@ -12,7 +12,7 @@ ECO_FINAL   := $(ECO_DIR)/final/$(TOP).odb
 ECO_SOURCES := $(RTL_FILES) $(sort $(shell find tb model tests/cases -type f -not -name '*.pyc'))
 
 .PHONY: eco-src eco-synth eco-plan eco-route eco-gds eco-images eco-results eco-equivalence eco-handoff \
-  eco-checks eco-early eco-ci eco-signoff eco-layers
+  eco-checks eco-early eco-ci eco-signoff eco-layers eco-layers-bad
 
 eco-src: $(ECO_SRC)/patched
 eco-synth: $(ECO_DIR)/synth/$(TOP).v
@@ -118,6 +118,16 @@ eco-layers: $(ECO_FINAL) flow/eco_layers.py
 	python3 flow/eco_layers.py --start $(ECO_START)/$(TOP).def --eco $(ECO_DIR)/final/$(TOP).def \
 	  --plan $(ECO_PLAN)/plan.json | tee $(ECO_DIR)/final/layers.txt
 
+# A copy of the plan without the merged bit must fail, since that net's pins changed
+eco-layers-bad: $(ECO_FINAL) flow/eco_layers.py
+	@mkdir -p $(ECO_DIR)/layers_bad
+	python3 -c 'import json, sys; plan = json.load(open(sys.argv[1])); net = plan["taps"]["merged_bit9"]; \
+	  plan["nets"].remove(net); json.dump(plan, open(sys.argv[2], "w")); print(net, "left out of the plan")' \
+	  $(ECO_PLAN)/plan.json $(ECO_DIR)/layers_bad/plan.json
+	! python3 flow/eco_layers.py --start $(ECO_START)/$(TOP).def --eco $(ECO_DIR)/final/$(TOP).def \
+	  --plan $(ECO_DIR)/layers_bad/plan.json > $(ECO_DIR)/layers_bad/layers.txt 2>&1
+	grep -F "connections changed on nets outside the plan" $(ECO_DIR)/layers_bad/layers.txt
+
 eco-images: $(ECO_DIR)/routed.png
 
 $(ECO_DIR)/routed.png: $(ECO_FINAL) flow/image.py
@@ -135,8 +145,13 @@ $(ECO_DIR)/results/results.rpt: $(ECO_FINAL) flow/results.tcl
 	@mkdir -p $(@D)
 	$(call run_logged,env BUILD_DIR=$(ECO_DIR) $(PNR_RUN) flow/results.tcl,$(ECO_DIR)/results/results.log)
 
-eco-equivalence: $(ECO_DIR)/final/$(TOP).v $(ECO_SRC)/patched
-	env BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL)" $(EQUIVALENCE_RUN) $<
+# The flag register keeps its spare's name in the layout. In the compared copy of the netlist it
+# takes the name that synthesis of the patched RTL gave it, so that the proof pairs it as it
+# pairs every other register.
+eco-equivalence: $(ECO_DIR)/final/$(TOP).v $(ECO_DIR)/synth/$(TOP).v $(ECO_SRC)/patched flow/eco_register_name.py
+	rename=$$(python3 flow/eco_register_name.py --plan $(ECO_PLAN)/plan.json --synth $(ECO_DIR)/synth/$(TOP).v) || exit 1; \
+	echo "renamed in the compared copy: $$rename"; \
+	env BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL)" EQCHECK_RENAME="$$rename" $(EQUIVALENCE_RUN) $<
 
 eco-early: $(ECO_FINAL)
 	signoff run signoff/$(TOP)_eco.toml --early $(ECO_DIR)/final/$(TOP).def
@@ -153,7 +168,7 @@ eco-handoff: $(ECO_FINAL) $(ECO_DIR)/final/$(TOP).gds
 eco-ci:
 	$(MAKE) eco-src eco-bench eco-bench-bad eco-mutants
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench
-	$(MAKE) eco-synth eco-route eco-gds eco-layers eco-results
+	$(MAKE) eco-synth eco-route eco-gds eco-layers eco-layers-bad eco-results
 	$(MAKE) check-floorplan $(ECO_CHECK_VARS)
 	$(MAKE) eco-equivalence
 	signoff run signoff/$(TOP)_eco.toml --early $(ECO_DIR)/final/$(TOP).def
