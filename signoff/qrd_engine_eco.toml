@@ -15,7 +15,8 @@ gds = "$eco/final/qrd_engine.gds"
 [frozen]
 start = "$base/final/qrd_engine.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "release 1.5 rewires spare cells that release 1.4 placed, on its routed and filled database, and routes only the touched nets with every other wire held: every cell, fill and tap keeps its place and master, so the base layers are those of release 1.4; the clock tree keeps its cells, places, sinks and wires, because the flag register is a spare flop that already hung on a leaf of the ungated clock; only the wires of the nets that lost or gained a pin differ from the start"
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.5 rewires spare cells that release 1.4 placed, on its routed and filled database, and routes only the touched nets with every other wire held: every cell, fill and tap keeps its place and master, so the base layers are those of release 1.4; the clock tree keeps its cells, places, sinks and wires, because the flag register is a spare flop that already hung on a leaf of the ungated clock; only the wires of the nets that lost or gained a pin differ from the start, and they are routed on M2 to M4, so that V5 and every layer above it hold their wires, vias and fill"
 
 [[mode]]
 name = "func"
