@@ -60,7 +60,9 @@ $(ECO_PLAN)/inputs.md5: flow/eco_plan.py $(ECO_START)/$(TOP).v $(ECO_START)/$(TO
 $(ECO_PLAN)/plan.json: $(ECO_PLAN)/inputs.md5
 	python3 flow/eco_plan.py --netlist $(ECO_START)/$(TOP).v --def $(ECO_START)/$(TOP).def --liberty $(CHECK_LIBERTY) \
 	  --spare-clocks $(BUILD_DIR)/cts/spare_clocks.txt --spare-prefix $(SPARE_PREFIX) --chains $(SCAN_CHAINS) \
-	  --top-layer $(subst M,,$(lastword $(subst -, ,$(ECO_LAYERS)))) --out $(ECO_PLAN) | tee $(ECO_PLAN)/plan.txt
+	  --top-layer $(subst M,,$(lastword $(subst -, ,$(ECO_LAYERS)))) --out $(ECO_PLAN) > $(ECO_PLAN)/plan.txt \
+	  || { cat $(ECO_PLAN)/plan.txt; exit 1; }
+	@cat $(ECO_PLAN)/plan.txt
 
 $(ECO_PLAN)/connections.tcl: $(ECO_PLAN)/plan.json ;
 
@@ -116,7 +118,8 @@ $(ECO_DIR)/final/$(TOP).gds: $(ECO_FINAL) flow/klayout_tech.py
 # Each net's wiring in the final DEF against release 1.4, segment by segment
 eco-layers: $(ECO_FINAL) flow/eco_layers.py
 	python3 flow/eco_layers.py --start $(ECO_START)/$(TOP).def --eco $(ECO_DIR)/final/$(TOP).def \
-	  --plan $(ECO_PLAN)/plan.json | tee $(ECO_DIR)/final/layers.txt
+	  --plan $(ECO_PLAN)/plan.json > $(ECO_DIR)/final/layers.txt || { cat $(ECO_DIR)/final/layers.txt; exit 1; }
+	@cat $(ECO_DIR)/final/layers.txt
 
 # A copy of the plan without the merged bit must fail, since that net's pins changed
 eco-layers-bad: $(ECO_FINAL) flow/eco_layers.py
