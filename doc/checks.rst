@@ -430,6 +430,25 @@ idle_power      9.05% (2.97 of 32.8 mW, estimate)           8.88% (2.93 of 33.0 
 turnaround      6 cycles, 284 plain and 5 recompute steps   6 cycles, 284 plain and 5 recompute steps   8
 ==============  ==========================================  ==========================================  ======
 
+At commit 41f6f3e, ``make signoff`` ran every check on the release 1.4 layout and on the
+release 1.5 ECO layout, and all passed at both (run record Release 1.5):
+
+==============  ==========================================  ==========================================  ======
+check           release 1.4, rebuilt                        release 1.5
+==============  ==========================================  ==========================================  ======
+scan_shift      16 of 16 chains shift, 17,004 flops         16 of 16, 17,005 flops, the flag register   16
+                                                            on chain 12, which now inverts
+reset_x         no unknown control output or gate enable    the same, and ``spare_band_10_flop_0``      0
+                                                            known in every cycle
+clock_tree      50.5 ps skew, 293.9 ps insertion (all       the same; functional registers 50.4 ps,     60/380
+                sinks), 66.2 ps worst slew                  293.8 ps
+utilization     68.3% placed                                the same (the placement is release 1.4's)   63%
+slvt_share      0%                                          0%                                          25%
+idle_power      9.15% (estimate)                            9.15% (estimate)                            15%
+turnaround      6 cycles                                    6 cycles, on the patched RTL                8
+floorplan       53,856 rules, 0 failed                      104,946 rules, 0 failed, 8 spares used      --
+==============  ==========================================  ==========================================  ======
+
 Idle power is an estimate, because the memories' power comes from their
 typical-only views, and the full-load figure rests on the netlist's own
 simulation of the throughput run.

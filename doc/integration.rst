@@ -6,23 +6,128 @@ accelerator. It is a flat hard macro of 235.062 by 157.410 um on ASAP7, with
 one clock, ``clk_core``, at 909 ps, and it sits next to its NoC router, which
 feeds it problems on the ingress stream and takes its results from the egress
 stream. These notes are written for the owner of the accelerator top, who
-places eight copies and times them flat. They describe release 1.4, which
-adds spare cells for metal-only ECOs to release 1.3.
+places eight copies and times them flat. They describe release 1.5, a
+metal-only ECO on the release 1.4 layout that adds the dropped flag to the
+result header, and release 1.4 below it, whose base layers release 1.5 keeps.
 
 Every figure below names the run it comes from:
 
-* *sign-off*: the release 1.4 run, ``make signoff`` from a clean checkout of
-  commit c75f37b. Its record is in ``runs/`` (Release 1.4).
-* *hand-off*: the check of the release 1.4 views in that run. The check
+* *sign-off*: the release 1.5 run, ``make signoff`` from a clean checkout of
+  commit 41f6f3e, which signs off both levels: ``qrd_engine`` (the release 1.4
+  layout, rebuilt with the final DEF of its release) and ``qrd_engine_eco``
+  (the release 1.5 layout). Its record is in ``runs/`` (Release 1.5).
+* *hand-off*: the check of each level's views in that run. The check
   writes its figures to ``check.rpt`` in the hand-off folder.
-* *own checks*: the project's checks that the same run made on the release
-  1.4 layout, and the reports of the clock-gate enables, the place of the IR
-  drop, the power by class and the worst hold endpoints on the same build.
+* *own checks*: the project's checks that the same run made on each layout,
+  and the ECO's layer report.
 
-Figures of release 1.3 (commit 263180f, run record Release 1.3) are given
-beside them where they changed.
+The release 1.4 figures in the sections after Release 1.5 come from the
+release 1.4 run (commit c75f37b), whose layout this run rebuilt unchanged.
 Figures that involve an SRAM rest on the macros' typical-only models, with a
 10% derate in place of 5%, and are estimates.
+
+Release 1.5
+-----------
+
+Release 1.5 is the routed release 1.4 layout with one function added at the
+ports: bit 9 of every result header is the dropped flag, 1 when ``sb_error``
+pulsed since the previous result (interface specification, Dropped flag).
+Every other bit of every packet, every port, the clock, the port budgets,
+the minimum reset, the outline and the pins are those of release 1.4. The
+flag is built from eight spare cells of release 1.4 and metal alone (flow
+note, Release 1.5 ECO), so every cell, fill and tap stands as in release 1.4
+with the same master, and the base layers are those of release 1.4.
+
+The masks that change are M1 to M5 and V1 to V4. The ECO's new wire lies on
+M2 to M4, with its vias and their enclosures on M1, and M5 and V4 change only
+where 1.6 um of an old M5 segment and its two vias were taken off a rebuilt
+net. V5 and every layer above it, M6 to M9 and the supply straps among them,
+are those of release 1.4, which sign-off's ``frozen`` check holds (sign-off).
+18 nets are rerouted, all of them in the ECO's plan, with 245 um of wire added
+and 40 um removed (own checks).
+
+The top sees these changes:
+
+* Header bit 9 (interface specification). A result read after the engine was
+  parked tells whether ingress beats were dropped since the result before it.
+* Eight spares are used and keep their names: ``spare_band_10_flop_0`` is the
+  flag register, and ``spare_band_10_nor2_0``, ``_nor2_1``, ``_or2_0``,
+  ``_mux_0``, ``_nand2_0``, ``_and2_0`` and ``spare_band_4_buf_0`` its logic.
+  Their inputs are off the tie nets. 1,234 spares remain for later fixes, 137
+  of them flops, with every input tied and every output open as before.
+* The flag register is a functional flop on the ungated clock, on the leaf
+  that release 1.4 gave it, and resets with the stream unit. The top's own
+  equivalence check of the netlist against the RTL must pair it with
+  ``u_stream.u_egress.dropped``, by function or by that name, since the
+  netlist keeps the spare's name.
+* Scan: the flag register is on chain 12 between
+  ``u_stream.u_egress.u_queue.storage[1][95]`` and
+  ``u_stream.u_egress.u_queue.storage[8][100]``. Chains 0 to 12 now hold
+  1,063 flops and chains 13 to 15 hold 1,062, 17,005 in all. Every flop shifts
+  through its ``QN``, so chain 12, now of odd length, shifts out the
+  complement of what it shifted in, where it kept the polarity in release
+  1.4. The top's test patterns for chain 12 must be written again.
+* ``sb_error``: the flag taps the ``sb_error`` register's output ahead of
+  the port buffer, so the port's latest clock to output grows from 411.6 to
+  437.2 ps at SS and from 225.6 to 237.5 ps at FF (hand-off), and its output
+  setup slack at SS falls from +293.9 to +266.0 ps against the 450 ps budget
+  (sign-off).
+* The reference pin of the port budgets is chosen among the functional
+  registers only, never a spare flop: ``g_lane[1].u_lane.norm_sum[14][12]$_DFFE_PP_/CLK``
+  in release 1.5 (hand-off). Release 1.4's views as rebuilt by this run name
+  ``g_lane[0].u_lane.scale[2][2]$_DFFE_PP_/CLK``, where the release 1.4 run
+  had taken ``g_lane[2].u_lane.data_word[38]$_DFFE_PP_/CLK`` among all
+  register clock pins, spares included. The mean arrival moves by less than
+  0.1 ps.
+
+The figures of the new layout, against release 1.4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+     - Release 1.4
+   * - setup slack at SS, hold slack at FF (sign-off)
+     - +25.9 ps, +10.7 ps
+     - the same
+   * - ``sb_error``, latest clock to output at SS (hand-off)
+     - 437.2 ps
+     - 411.6 ps
+   * - registers' mean arrival at SS, reference pin against it (hand-off)
+     - 246.3 ps, 0.0 ps
+     - 246.4 ps, 0.0 ps
+   * - skew and insertion at SS (sign-off)
+     - 33.8 ps, 269.3 ps
+     - the same
+   * - skew and latest insertion at SS, functional registers (own checks)
+     - 50.4 ps, 293.8 ps
+     - 50.5 ps, 293.9 ps over every register, spare flops included
+   * - power at full load (sign-off)
+     - 145.27 mW
+     - 145.26 mW
+   * - static IR drop, VDD and VSS (sign-off)
+     - 1.92% and 2.22%
+     - the same
+   * - scan flops, chains
+     - 17,005, chains 0 to 12 of 1,063 and 13 to 15 of 1,062
+     - 17,004, chains 0 to 11 of 1,063 and 12 to 15 of 1,062
+   * - spares left
+     - 1,234, 137 of them flops
+     - 1,242, 138 of them flops
+
+To take this release, the top must:
+
+* read the release 1.5 views (netlist, Liberty, SPEF, SDC and GDS) in place
+  of release 1.4's, since the flag's logic, the ``sb_error`` arc, the
+  reference pin and the parasitics changed,
+* take new masks for M1 to M5 and V1 to V4 only; every other layer of the
+  block, the base layers among them, is that of release 1.4,
+* write chain 12's test patterns again (above).
+
+The LEF holds the same pins, shapes and obstructions as release 1.4's (its
+supply pins now come first in the file), so the placement of the eight copies
+and the routing to them hold.
 
 Release 1.4
 -----------
@@ -440,13 +545,20 @@ the top can hold them whatever insertion delay its own tree adds in front of
 the block.
 
 Both SDC files name one register clock pin as the reference of every port
-delay. It is chosen as sign-off chooses it at SS: of the register clock
-pins (17,142, the 138 spare flops among them), the memories left out, the
-one whose arrival, midway between early and late, lies nearest the mean. The
-check of the views fails on a budget whose reference is a macro pin or any
-pin other than a register's clock pin. On the release 1.4 layout the pin is
-``g_lane[2].u_lane.data_word[38]$_DFFE_PP_/CLK``, a flop behind a register
-clock gate (hand-off):
+delay. It is chosen at SS among the clock pins of the functional registers,
+the spare flops and the memories left out (17,005 in release 1.5): the one
+whose arrival, midway between early and late, lies nearest the mean of those
+pins. The flag register of release 1.5 is left out with the spares, since
+the hand-off reads the database alone and knows a spare by its name. The
+check of the views fails on a budget whose reference is a macro pin, a spare
+flop's pin or any pin other than a register's clock pin. On the release 1.5
+layout the pin is ``g_lane[1].u_lane.norm_sum[14][12]$_DFFE_PP_/CLK``, a
+flop behind a register clock gate (hand-off), and on release 1.4, chosen by
+the same rule in this run, ``g_lane[0].u_lane.scale[2][2]$_DFFE_PP_/CLK``.
+Release 1.4 as released chose among every register clock pin (17,142, the
+138 spare flops among them) and named
+``g_lane[2].u_lane.data_word[38]$_DFFE_PP_/CLK``. The table gives release
+1.4's figures:
 
 .. list-table::
    :header-rows: 1
@@ -837,9 +949,10 @@ beat until the next valid header, and raise ``sb_error`` once.
 Scan
 ----
 
-The block has 16 chains from ``scan_in[c]`` to ``scan_out[c]``, four of
-1,062 and twelve of 1,063 flops, which hold the 17,004 functional scan flops
-(own checks). They shift at up to 200 MHz. During shift the tester holds:
+The block has 16 chains from ``scan_in[c]`` to ``scan_out[c]``. In release
+1.5 chains 0 to 12 hold 1,063 flops and chains 13 to 15 hold 1,062, 17,005
+functional scan flops with the flag register on chain 12; in release 1.4,
+four chains held 1,062 and twelve 1,063, 17,004 flops (own checks). They shift at up to 200 MHz. During shift the tester holds:
 
 * ``scan_en`` at 1, which makes every scan flop take its scan input and
   forces every clock gate on, the unit and the register gates alike,
@@ -848,8 +961,8 @@ The block has 16 chains from ``scan_in[c]`` to ``scan_out[c]``, four of
 The scan flops have only an inverted output, so a chain may invert its data.
 The memories are in no chain, and the chains do not test them.
 
-The 138 spare flops are on no chain. Their ``SE`` and ``SI`` are tied low
-like their ``D``, so ``scan_en`` does not reach them, and a test tool that
+The spare flops (138 in release 1.4, 137 in release 1.5) are on no chain.
+Their ``SE`` and ``SI`` are tied low like their ``D``, so ``scan_en`` does not reach them, and a test tool that
 reads the netlist sees them as scan flops outside every chain. A later fix
 that uses a spare flop connects its ``SE`` to the ``scan_en`` tree and
 stitches it into the shortest chain near it, so the chains stay within one

@@ -1,6 +1,128 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 of ``qrd_engine`` adds one function at the ports: bit 9 of every result header
+is the dropped flag, 1 when ``sb_error`` pulsed since the previous result (interface
+specification, Dropped flag). It is a metal-only ECO on the routed release 1.4 database,
+made of eight of its spare cells, so every cell, fill and tap, the outline and the pins are
+those of release 1.4. It was signed off from commit 41f6f3e, at both levels. The block is
+**not signed off**: the control-logic mutants stay open, as in every release.
+
+What changed
+~~~~~~~~~~~~
+
+* The RTL, model, testbench and case changes are patches in ``eco/``, and ``make eco-src``
+  applies them to a copy. The release 1.4 sources, bench and flow scripts are unchanged.
+* ``make eco-route`` plans the ECO by query (flow note, Release 1.5 ECO), rewires the eight
+  spares on the release 1.4 database, and routes the 18 touched nets on M2 to M4 with every
+  other wire held, then checks the whole layout with the router's rules.
+* ``signoff/qrd_engine_eco.toml`` signs off the ECO against the resynthesized patched RTL,
+  with a ``[frozen]`` table that keeps the base layers, ports, pins, pin order, outline,
+  clock tree and the layers from V5 up, and goals of no cell added, removed or moved and at
+  most 18 nets rerouted. ``make signoff`` and ``make ci`` run both levels.
+* The project's checks take the ECO plan: the floorplan check accepts exactly the spares that
+  the plan uses, the scan and reset checks count the flag register as functional, and each
+  changed rule fails on its own damaged copy.
+* From the release 1.4 review: the port-budget reference pin is chosen among functional
+  registers only, and the clock-tree check reports the functional registers apart from the
+  spare flops at each corner. Neither changes the release 1.4 final DEF.
+
+What was run
+~~~~~~~~~~~~
+
+On commit 41f6f3e we ran ``make signoff SIGNOFF_ARGS=--record`` once from a clean checkout
+with an empty build folder, 1 hour 44 minutes for both levels. The run record Release 1.5
+gives the reports' excerpts and the figures before and after, and the run record ECO trials
+the routing that led to the stage. The damaged copies, the patched bench, its mutants and the
+equivalence proof of the ECO netlist ran on the working build, whose ECO layout equals the
+run's (the same final DEF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - sign-off of ``qrd_engine`` (release 1.4, rebuilt with its final DEF)
+     - SIGNOFF OPEN: 27 checks passed, open: mutants
+   * - sign-off of ``qrd_engine_eco`` (release 1.5)
+     - SIGNOFF OPEN: 28 checks passed (``frozen`` and the ECO goals among them), open:
+       mutants
+   * - hand-off views' check, each level
+     - VIEWS PASS
+   * - project checks, each level
+     - all seven passed
+   * - floorplan check, each level
+     - passed, 53,856 and 104,946 rules, 0 failed
+   * - equivalence of the ECO netlist and the patched RTL
+     - proved
+   * - the checks on their damaged copies
+     - every one failed, as it must
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - setup slack at SS
+     - +25.9 ps
+     - +25.9 ps
+   * - hold slack at FF, both modes
+     - +10.7 ps
+     - +10.7 ps
+   * - ``sb_error`` output setup slack at SS
+     - +293.9 ps
+     - +266.0 ps
+   * - power, full load at TT
+     - 145.26 mW
+     - 145.27 mW
+   * - static IR drop, worst rail
+     - 2.22%
+     - 2.22%
+   * - scan chains
+     - 17,004 flops
+     - 17,005 flops, chain 12 of 1,063 now inverts
+   * - nets rerouted, masks changed
+     - --
+     - 18, M1 to M5 and V1 to V4
+
+The one open item:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Open item
+     - Best figure
+     - Cause
+   * - control-logic mutants, at both levels
+     - 13 of 20 caught, bar 14
+     - The draw and its seven survivors are those of earlier releases, and none is in the
+       flag's logic, whose own mutants the patched bench kills.
+
+``signoff run --release`` was not run on this build, since it fails on the open item.
+
+Views delivered
+~~~~~~~~~~~~~~~
+
+The run wrote the release 1.5 views from the ECO's database, under the names of release 1.4:
+GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC. The LEF holds release 1.4's pins,
+shapes and obstructions. The SDC files reference every port budget to
+``g_lane[1].u_lane.norm_sum[14][12]$_DFFE_PP_/CLK``. The integration notes say what the top
+must change.
+
+How release 1.4 rebuilds
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make final`` from this commit builds the release 1.4 database, whose final DEF has the MD5
+of the release 1.4 record (``b134d91d...``), since its sources and layout scripts are those
+of release 1.4. Its hand-off SDC now names a functional register as the reference pin
+(``g_lane[0].u_lane.scale[2][2]$_DFFE_PP_/CLK``), where release 1.4's named
+``g_lane[2].u_lane.data_word[38]$_DFFE_PP_/CLK``. Release 1.4 as released rebuilds
+with ``make signoff`` on a clean checkout of commit c75f37b.
+
 Release 1.4
 -----------
 

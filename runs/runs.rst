@@ -290,3 +290,43 @@ is the router's count. Area is standard cells and macros.
      - 25,023
      - 67,690
      - c75f37b
+   * - `ECO trials <eco-trials.rst>`_, incremental route on the whole database (six variants)
+     - ECO routed and extracted
+     - +14.0 (flow's timer)
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 25,023
+     - 67,690
+     - not committed
+   * - `ECO trials <eco-trials.rst>`_, held route and mend, 18 nets
+     - ECO routed, a whole sign-off of its equal in the release run
+     - +14.0 (flow's timer)
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 25,023
+     - 67,690
+     - 41f6f3e
+   * - `Release 1.5 <release-1.5.rst>`_, release 1.4 rebuilt
+     - GDS and sign-off (OPEN), clean checkout
+     - +25.9
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 25,023
+     - 67,690
+     - 41f6f3e
+   * - `Release 1.5 <release-1.5.rst>`_, dropped flag ECO on it
+     - GDS and sign-off (OPEN), clean checkout
+     - +25.9
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 25,023
+     - 67,690 (release 1.4's netlist and eight spares rewired)
+     - 41f6f3e
