@@ -612,7 +612,10 @@ build made during this work (the layout has been rebuilt since), with
 zero-delay cell models written from the Liberty files. ``test=errors`` ran
 from a random start and from all ones, and ``test=special`` and
 ``test=reset`` from a random start. All four passed, every flagged header
-included. Sign-off's own gate-level check has not been run on this bench.
+included. In the release 1.5 run, sign-off's gate-level check ran the
+patched bench on the synthesized patched netlist and on the ECO's final
+netlist, from three random starts and from all ones, and passed 24 of 24
+(run record Release 1.5).
 
 No bench can reach an ``sb_error`` pulse in the very cycle in which a header
 forms. The specification shows that it cannot occur, and the RTL asserts that
