@@ -464,6 +464,9 @@ All settings are in ``flow/config.mk``.
    * - hold ECO
      - ``ECO_HOLD_MARGIN``, ``ECO_HOLD_BUFFER``, ``ECO_HOLD_ROUNDS``
      - 12 ps, ``BUFx2_ASAP7_75t_R``, 6
+   * - release 1.5 ECO (``eco.mk``)
+     - ``ECO_LAYERS``
+     - M2-M4
 
 ``LANES`` must equal the RTL's ``LANES`` parameter. The floorplan stage reads the lane and
 bank of every panel memory in the netlist and stops when they do not match the setting.
