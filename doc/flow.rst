@@ -220,19 +220,45 @@ decode net that synthesis already built for the header's constant bits gives ``p
 the ``sb_error`` register's ``QN`` gives ``!se``, and the stream unit's reset tree gives
 ``!reset``. The next state is then ``!reset & !(!se & (!dropped | hp))``.
 
-==============================  ==============================  ==================================
-spare                           function                        inputs
-==============================  ==============================  ==================================
-``spare_band_4_buf_0``          ``!valid``, carried across      ``QN`` of the pipeline's valid bit
-``spare_band_10_nor2_0``        ``hp``                          ``!valid``, ``place != 1``
-``spare_band_10_nor2_1``        ``place == 1 & dropped``        ``place != 1``, ``!dropped``
-``spare_band_10_or2_0``         new ``merged[9]``               old ``merged[9]``, the term above
-``spare_band_10_mux_0``         ``!dropped | hp``               ``!dropped`` on A1 and A2, ``hp``
-                                                                on B1 and B2
-``spare_band_10_nand2_0``       ``se | (dropped & !hp)``        ``!se``, the term above
-``spare_band_10_and2_0``        ``dropped_next``                ``!reset``, the term above
-``spare_band_10_flop_0``        ``dropped``                     ``D``, ``SE`` on ``scan_en``, ``SI``
-==============================  ==============================  ==================================
+.. list-table::
+   :header-rows: 1
+
+   * - spare (region, kind)
+     - function
+     - inputs
+     - distance to the logic it joins
+   * - ``spare_band_4_buf_0`` (band, buf)
+     - ``!valid``, carried across
+     - ``QN`` of the pipeline's valid bit
+     - 11.8 um from the valid flop
+   * - ``spare_band_10_nor2_0`` (band, nor2)
+     - ``hp``
+     - ``!valid``, ``place != 1``
+     - 2.1 um from the header decode
+   * - ``spare_band_10_nor2_1`` (band, nor2)
+     - ``place == 1 & dropped``
+     - ``place != 1``, ``!dropped``
+     - 1.6 um from the header decode
+   * - ``spare_band_10_or2_0`` (band, or2)
+     - new ``merged[9]``
+     - old ``merged[9]``, the term above
+     - 5.5 um from the driver of bit 9
+   * - ``spare_band_10_mux_0`` (band, mux)
+     - ``!dropped | hp``
+     - ``!dropped`` on A1 and A2, ``hp`` on B1 and B2
+     - 2.5 um from the flag register
+   * - ``spare_band_10_nand2_0`` (band, nand2)
+     - ``se | (dropped & !hp)``
+     - ``!se``, the term above
+     - 6.0 um from the ``sb_error`` register's net
+   * - ``spare_band_10_and2_0`` (band, and2)
+     - ``dropped_next``
+     - ``!reset``, the term above
+     - 6.4 um from the stream reset tree
+   * - ``spare_band_10_flop_0`` (band, flop)
+     - ``dropped``
+     - ``D``, ``SE`` on ``scan_en``, ``SI``
+     - 1.9 um from the driver of bit 9
 
 The mux takes each net on two pins that stand side by side in the cell. A first mapping put
 two different nets on its neighbouring pins ``B2`` and ``B1``, and left an end-of-line spacing
@@ -260,10 +286,27 @@ it to ``build/eco/plan`` (``plan.json``, ``connections.tcl`` and ``plan.txt``):
   shifts through its ``QN``, so chain 12 now has an odd number of inverting stages: it shifts
   out the complement of what it shifted in, where it kept the polarity in release 1.4.
 
-The plan moves 37 pins and touches 18 nets: eight new nets, five that only gain a pin (the
-valid bit, the header decode, the reset tree, the ``sb_error`` register's ``QN`` and
-``scan_en``), and five that lose one (the merged bit, the chain link that the flag register
-takes over, and the three tie nets).
+The plan moves 37 pins and touches 18 nets:
+
+==========================  ================================================================
+nets                        role
+==========================  ================================================================
+``dropped_valid``,          new: the valid bit carried across, the header push, the flag's
+``dropped_header_push``,    term of bit 9, the new bit 9, the held flag, the set term, the
+``dropped_header_flag``,    next state and the register's ``QN``
+``dropped_header_bit9``,
+``dropped_cleared``,
+``dropped_set``,
+``dropped_next``,
+``dropped_n``
+``_000233_``, ``net2609``,  gain a pin, keep their wires: the valid flop's ``QN``, the header
+``net3865``, ``_008488_``,  decode, the reset tree, the ``sb_error`` register's ``QN`` and a
+``net403``                  ``scan_en`` buffer's net
+``_060792_``, ``_008714_``  lose pins, routed again: the old bit 9 and chain 12's link
+``spare_band_10_low_0``,    lose pins, routed again: the tie nets of the spares taken
+``spare_band_10_low_1``,
+``spare_band_4_low_1``
+==========================  ================================================================
 
 The stage runs in four steps, and every step after the first holds every other net fixed.
 

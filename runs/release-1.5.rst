@@ -144,9 +144,9 @@ Setup, hold, skew and insertion from sign-off unless marked; the own checks' fig
    * - scan chains
      - 12 of 1,063, 4 of 1,062, 17,004 flops
      - 13 of 1,063, 3 of 1,062, 17,005 flops, chain 12 inverts
-   * - power at TT, full load
-     - 145.265 mW
-     - 145.266 mW
+   * - power at TT, full load, and the spares' share (``flow/power_classes.py``)
+     - 145.265 mW, spares 0.23 mW
+     - 145.266 mW, spares 0.23 mW (the eight used ones among them)
    * - static IR drop, VDD and VSS, at the norm store
      - 1.925%, 2.219%
      - 1.925%, 2.219%
