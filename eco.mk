@@ -154,7 +154,7 @@ $(ECO_DIR)/results/results.rpt: $(ECO_FINAL) flow/results.tcl
 eco-equivalence: $(ECO_DIR)/final/$(TOP).v $(ECO_DIR)/synth/$(TOP).v $(ECO_SRC)/patched flow/eco_register_name.py
 	rename=$$(python3 flow/eco_register_name.py --plan $(ECO_PLAN)/plan.json --synth $(ECO_DIR)/synth/$(TOP).v) || exit 1; \
 	echo "renamed in the compared copy: $$rename"; \
-	env BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL)" EQCHECK_RENAME="$$rename" $(EQUIVALENCE_RUN) $<
+	env BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL)" EQUIVALENCE_RENAME="$$rename" $(EQUIVALENCE_RUN) $<
 
 eco-early: $(ECO_FINAL)
 	signoff run signoff/$(TOP)_eco.toml --early $(ECO_DIR)/final/$(TOP).def
