@@ -177,9 +177,10 @@ in place of new cells:
    joins are clocked by another unit gate, move its clock pin to the nearest leaf of that
    gate, which is also a metal change. Connect ``SE`` to the nearest ``scan_en`` buffer, and
    stitch the flop into the shortest chain near it, so that the chain lengths stay within
-   one (four chains of 1,062 and twelve of 1,063 flops at release 1.3).
-#. With ``global_route -start_incremental``, destroy the wires of every touched net and the
-   tie nets, finish with ``-end_incremental``, then route in detail and refill.
+   one (four chains of 1,062 and twelve of 1,063 flops at release 1.4).
+#. Route the touched nets alone with every other wire held, and mend the joints the same
+   way (Release 1.5 ECO, below). The router's incremental mode on the whole database moved
+   neighbouring wires and took new wire up to M7 (run record ECO trials).
 #. Check the base layers: the final DEF's cells, their masters and places must be those of
    the released layout.
 
