@@ -176,10 +176,12 @@ netlist ran as sign-off runs it (``gatesim``, 24 of 24).
 Continuous integration
 ----------------------
 
-``.ci/run`` on a clean clone of commit a891834 with an empty ``HOME`` passed in 1,548 s
-(25.8 minutes), against the 30-minute aim. The release 1.4 part is as before (746 to 806 s
+``.ci/run`` on a clean clone with an empty ``HOME`` passed in 1,548 s (25.8 minutes) on
+commit a891834 and in 1,525 s (25.4 minutes) on commit ddef2c0, against the 30-minute aim. The release 1.4 part is as before (746 to 806 s
 in earlier dry runs). The ECO adds the patched bench, its check on the release 1.4 RTL and
 its mutants, sign-off's function checks of the patched design, the patched synthesis, the
 ECO stage, its GDS, layers and results, the floorplan check with the ECO plan, the proof of
-the ECO netlist against the patched RTL and the early sign-off of the ECO's DEF. The commits
-after a891834 change documents only.
+the ECO netlist against the patched RTL and the early sign-off of the ECO's DEF. Between
+the release commit and ddef2c0 the commits change documents, the tools note, the error
+handling of two ECO make rules and the name of the equivalence step's rename variable, and
+after ddef2c0 documents only.
