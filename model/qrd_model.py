@@ -21,7 +21,7 @@ MAGNITUDE = 0x7FFFFFFF
 SIGN = 0x80000000
 RECOMPUTE_SCALE = 0x39800000  # 2^-12
 WORD = 0xFFFFFFFF
-RESULT_RESERVED = (0x7F << 9) | (0xFF << 24) | (0xFFFFFF << 72)
+RESULT_RESERVED = (0x3F << 10) | (0xFF << 24) | (0xFFFFFF << 72)
 
 
 @dataclass
@@ -336,16 +336,38 @@ def problem_beats(problem, padding=POS_ZERO):
     return beats
 
 
+class DroppedFlag:
+    """Header bit 9 through a run, with its events in the order in which they reach the engine.
+
+    Ingress beats are taken in the order sent, and none while a problem is held, so an error
+    shown before a problem's last data beat is reported before that problem's header forms.
+    """
+
+    def __init__(self):
+        self.value = False
+
+    def error(self):
+        self.value = True
+
+    def reset(self):
+        self.value = False
+
+    def header(self):
+        value = self.value
+        self.value = False
+        return value
+
+
 def result_beat_count(rank, m, n, nrhs):
     p = n - nrhs
     return (1 + _ceil_div(rank, 4) + _ceil_div(p, 16) + p * _ceil_div(rank, 4)
             + nrhs * _ceil_div(m, 4))
 
 
-def result_beats(result, problem, lanes, sequence):
+def result_beats(result, problem, lanes, sequence, dropped=False):
     header = (_header(TYPE_RESULT) | ((sequence & 0xFFFF) << 56) | (problem.nrhs << 48)
               | (problem.n << 40) | (problem.m << 32) | (lanes << 16)
-              | (int(result.overflow) << 8) | result.rank)
+              | (int(dropped) << 9) | (int(result.overflow) << 8) | result.rank)
     data = [header]
     data += _pack_words(result.tau)
     data += _pack_words(result.perm, per_beat=16, width=8)
@@ -402,6 +424,7 @@ def decode_result(beats):
     return {
         'rank': rank,
         'overflow': bool((header >> 8) & 1),
+        'dropped': bool((header >> 9) & 1),
         'lanes': (header >> 16) & 0xFF,
         'm': m,
         'n': n,

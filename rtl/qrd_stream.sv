@@ -88,6 +88,7 @@ module qrd_stream #(
     .m_axis_tlast      (m_axis_tlast),
     .m_axis_tready     (m_axis_tready),
     .sb_done           (sb_done),
+    .sb_error          (sb_error),
     .cfg_m             (cfg_m),
     .cfg_n             (cfg_n),
     .cfg_nrhs          (cfg_nrhs),

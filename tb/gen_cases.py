@@ -124,6 +124,8 @@ class Run:
         self.config = (64, 32, 1, qm.POS_ZERO)
         self.measured = False
         self.stalls = None
+        self.dropped = qm.DroppedFlag()
+        self.flagged = 0
 
     def note(self, text):
         self.listing.append(text)
@@ -138,6 +140,8 @@ class Run:
         word |= (OP_BEAT << OP_SHIFT) | (gap << ARG0_SHIFT)
         self.script.append(word)
         self.cycles += gap + 1
+        if error:
+            self.dropped.error()
 
     def raw(self, beats, error_at=None, gap=0, text=None):
         """Beats that the engine must drop, with the error shown by beat error_at."""
@@ -164,7 +168,7 @@ class Run:
         return qm.Problem(m, n, nrhs, rho, a)
 
     def problem(self, a, text, gap=0, padding=0, cut=False, may_cut=False, stalls=None,
-                check=None):
+                check=None, dropped=None):
         problem = self.make(a)
         assert qm.check_problem(problem) is None, text
         result = qm.factorize(problem)
@@ -178,19 +182,24 @@ class Run:
                 spaced = (index - 1) % per_row
             self.beat(data, last, gap=gap if index == 0 else 0, spaced=spaced,
                       end=last, problem=index == 0)
-        self.expect(problem, result, cut, may_cut, stalls or self.stalls)
+        flag = self.dropped.header()
+        if dropped is not None:
+            require(flag == dropped, 'dropped flag %d in a case that wants %d' % (flag, dropped))
+        self.flagged += flag
+        self.expect(problem, result, flag, cut, may_cut, stalls or self.stalls)
         ending = '; cut by reset' if cut else '; may be cut by reset' if may_cut else ''
-        self.note('packet %d: %s; m %d n %d nrhs %d rho 0x%08x; rank %d overflow %d; '
+        self.note('packet %d: %s; m %d n %d nrhs %d rho 0x%08x; rank %d overflow %d dropped %d; '
                   'perm %s%s' % (self.packets, text, problem.m, problem.n, problem.nrhs,
-                                 problem.rho, result.rank, result.overflow,
+                                 problem.rho, result.rank, result.overflow, flag,
                                  result.perm, ending))
         self.packets += 1
         return problem, result
 
-    def expect(self, problem, result, cut, may_cut, stalls):
-        beats = qm.result_beats(result, problem, LANES, 0)
+    def expect(self, problem, result, dropped, cut, may_cut, stalls):
+        beats = qm.result_beats(result, problem, LANES, 0, dropped)
         decoded = qm.decode_result(beats)
         assert decoded['perm'] == result.perm and decoded['rank'] == result.rank
+        assert decoded['dropped'] == dropped
         predicted = cycle_model.problem_cycles(problem, LANES, result)
         self.cycles += predicted
         sections = [(SECTION_HEADER, 1), (SECTION_TAU, ceil_div(result.rank, 4)),
@@ -224,6 +233,7 @@ class Run:
         self.script.append(word)
         self.cycles += delay + 80
         self.config = (64, 32, 1, qm.POS_ZERO)
+        self.dropped.reset()
         self.note('reset: %s' % text)
 
     def block_egress(self):
@@ -248,7 +258,8 @@ class Run:
         write_hex(CASES / (self.name + '.out.hex'), expected, EXPECTED_DIGITS)
         text = ['# ' + NOTICE, '# ' + self.title,
                 '# %d ingress entries, %d result beats, about %d cycles, watchdog %d'
-                % (len(script), len(self.expected), self.cycles, limit)]
+                % (len(script), len(self.expected), self.cycles, limit),
+                '# %d of %d result headers with the dropped flag' % (self.flagged, self.packets)]
         (CASES / (self.name + '.txt')).write_text('\n'.join(text + self.listing) + '\n')
         return self.cycles
 
@@ -730,7 +741,36 @@ def run_errors():
         run.problem(gaussian(rng, 6, 5), 'before a bad packet', stalls=stall_pattern)
         run.raw(packet, error_at, 0, text + ', right behind a result')
     run.problem(gaussian(rng, 6, 5), 'right behind the last bad packet', stalls=stall_pattern)
+    dropped_flag_cases(run, rng, bad, data_beat)
     return run
+
+
+def dropped_flag_cases(run, rng, bad, data_beat):
+    run.note('dropped flag')
+    run.configure(6, 5, 1)
+    run.problem(gaussian(rng, 6, 5), 'no error since the last result', dropped=False)
+
+    # One error of each kind, then two problems back to back
+    for packet, error_at, text in bad:
+        run.raw(packet, error_at, 0, text)
+        run.problem(gaussian(rng, 6, 5), 'after one error', dropped=True)
+        run.problem(gaussian(rng, 6, 5), 'right behind it, no error between', dropped=False)
+
+    # Several errors before one problem
+    for packet, error_at, text in bad[:3]:
+        run.raw(packet, error_at, 0, text + ', one of three in a row')
+    run.problem(gaussian(rng, 6, 5), 'after three errors', dropped=True)
+    run.problem(gaussian(rng, 6, 5), 'next result', dropped=False)
+    run.problem(gaussian(rng, 6, 5), 'next result', dropped=False)
+
+    # A 1 x 1 problem is taken within the error window of the beat just ahead of it, where
+    # the specification lets the sb_error pulse come after the problem's last data beat
+    run.configure(1, 1, 0)
+    run.raw([data_beat(True)], 0, 0, 'data beat with tlast right ahead of a 1 x 1 problem')
+    run.problem(gaussian(rng, 1, 1), '1 x 1 right behind an error', dropped=True)
+    run.bad_config(0, 1, 0, 0, 'm = 0 right ahead of a 1 x 1 problem')
+    run.problem(gaussian(rng, 1, 1), '1 x 1 right behind an error', dropped=True)
+    run.problem(gaussian(rng, 1, 1), '1 x 1, no error between', dropped=False)
 
 
 def run_reset():
@@ -804,8 +844,53 @@ def run_reset():
         else:
             run.reset(WHEN_EGRESS_BEATS, 12, packet=run.packets - 1, beats=beat,
                       text='egress stalled on beat %d' % beat)
+    dropped_flag_resets(run, rng)
     sweep_resets(run)
     return run
+
+
+def dropped_flag_resets(run, rng):
+    stray = [(0x5A5A << 64, True)]
+    run.note('dropped flag across resets')
+
+    # An error, then a reset with nothing dropped after it
+    run.configure(6, 5, 1)
+    run.raw(stray, 0, text='stray beat before a reset')
+    run.reset(WHEN_IDLE, 3, text='from idle after an error')
+    run.configure(6, 5, 1)
+    run.problem(gaussian(rng, 6, 5), 'first result after the reset', dropped=False)
+
+    # An error, then a reset in an ingress packet that the sender drops
+    run.raw(stray, 0, text='stray beat before a packet')
+    beats = qm.problem_beats(run.make(gaussian(rng, 6, 5)))
+    run.raw(beats[:6])
+    run.reset(WHEN_IDLE, 0, text='ingress mid-packet after an error, the sender drops the packet')
+    run.configure(6, 5, 1)
+    run.problem(gaussian(rng, 6, 5), 'first result after the reset', dropped=False)
+
+    # A reset in an ingress packet that the sender resumes, so the engine drops its rest
+    beats = qm.problem_beats(run.make(gaussian(rng, 6, 5)))
+    run.raw(beats[:4])
+    run.reset(WHEN_NOW, 1, text='ingress mid-packet, the sender resumes the packet')
+    run.raw(beats[4:], 0, text='rest of the interrupted packet')
+    run.configure(6, 5, 1)
+    run.problem(gaussian(rng, 6, 5), 'first result after beats dropped', dropped=True)
+    run.problem(gaussian(rng, 6, 5), 'next result', dropped=False)
+
+    # An error, then a reset that cuts the next problem before its header forms
+    run.raw(stray, 0, text='stray beat before a problem')
+    run.problem(gaussian(rng, 6, 5), 'cut while factorized', cut=True, dropped=True)
+    run.reset(WHEN_NOW, 40, text='mid-problem after an error')
+    run.configure(6, 5, 1)
+    run.problem(gaussian(rng, 6, 5), 'first result after the reset', dropped=False)
+
+    # A reset while the egress stalls on a header that carries the flag
+    run.raw(stray, 0, text='stray beat before a problem')
+    run.problem(gaussian(rng, 6, 5), 'cut while the egress stalls on its header', cut=True,
+                dropped=True, stalls=lambda packet, position, total: 30 if position == 0 else 0)
+    run.reset(WHEN_EGRESS_WAITING, 12, text='egress stalled on a header with the flag')
+    run.configure(6, 5, 1)
+    run.problem(gaussian(rng, 6, 5), 'first result after the reset', dropped=False)
 
 
 def sweep_problem():
@@ -858,8 +943,8 @@ def main(argv=None):
             continue
         cycles = run.write()
         total += cycles
-        print('%-10s %4d packets  %5d script words  about %6d cycles'
-              % (run.name, run.packets, len(run.script), cycles))
+        print('%-10s %4d packets  %3d dropped  %5d script words  about %6d cycles'
+              % (run.name, run.packets, run.flagged, len(run.script), cycles))
     print('about %d cycles in all (each run once)' % total)
     return 0
 

@@ -82,6 +82,7 @@ module qrd_tb;
   int     ready_percent;
   int     gap_percent;
   int     seed;
+  string  cases;
   longint limit;
   logic [31:0] random_state;
 
@@ -128,6 +129,10 @@ module qrd_tb;
   int     stall_index;          // expected beat that has had its stall
   int     mismatch_index;
   bit     idle_data_reported;   // nonzero m_axis_tdata already reported in this idle stretch
+  int     dropped_index;        // header whose dropped flag is already reported
+  bit     error_since_result;   // sb_error since the last result ended or the reset
+  int     headers_taken;
+  int     headers_dropped;
 
   // ERROR WINDOWS
   longint error_due [$];
@@ -246,6 +251,10 @@ module qrd_tb;
     stall_index = -1;
     mismatch_index = -1;
     idle_data_reported = 1'b0;
+    dropped_index = -1;
+    error_since_result = 1'b0;
+    headers_taken = 0;
+    headers_dropped = 0;
     error_due.delete();
     errors_expected = 0;
     errors_seen = 0;
@@ -270,6 +279,8 @@ module qrd_tb;
       gap_percent = 0;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("cases=%s", cases))
+      cases = "tests/cases/";
     random_state = 32'h9E3779B9 ^ seed;
     if (random_state == 0)
       random_state = 32'h1;
@@ -282,8 +293,8 @@ module qrd_tb;
     if (test_name == "") begin
       fail("no +test=NAME given");
     end else begin
-      $readmemh({"tests/cases/", test_name, ".in.hex"}, script);
-      $readmemh({"tests/cases/", test_name, ".out.hex"}, expected);
+      $readmemh({cases, test_name, ".in.hex"}, script);
+      $readmemh({cases, test_name, ".out.hex"}, expected);
     end
     $display("run %s: egress ready %0d%%, ingress gaps %0d%%, seed %0d",
              test_name, ready_percent, gap_percent, seed);
@@ -416,8 +427,8 @@ module qrd_tb;
           busy = 1'b1;
         end
         default: begin
-          fail($sformatf("script word %0d of tests/cases/%s.in.hex is missing or bad",
-                         script_index, test_name));
+          fail($sformatf("script word %0d of %s%s.in.hex is missing or bad",
+                         script_index, cases, test_name));
           script_done = 1'b1;
         end
       endcase
@@ -453,6 +464,7 @@ module qrd_tb;
     if (error_due.size() != 0)
       fail("reset with an sb_error still due");
     error_due.delete();
+    error_since_result = 1'b0;
     done_due = -1;
     sequence_number = 0;
     stalled = 1'b0;
@@ -534,6 +546,7 @@ module qrd_tb;
 
     check_done();
     check_error();
+    check_error_order();
     if (!quiet && !recovering)
       check_ready();
     check_egress();
@@ -633,6 +646,8 @@ module qrd_tb;
       end
       want[23:16] = got[23:16];
       want[71:56] = 16'(sequence_number);
+      check_dropped(word[9], got[9]);
+      want[9] = got[9];
     end
 
     if ({m_axis_tlast, got} !== {word[128], want}) begin
@@ -651,6 +666,27 @@ module qrd_tb;
     end
   endtask
 
+  // Header bit 9 against the case, and the case against the sb_error pulses seen since the
+  // last result ended, so that a case file that breaks the port rule fails too
+  task automatic check_dropped(logic want, logic got);
+    if (dropped_index == expected_index)
+      return;
+    if (got !== want) begin
+      fail($sformatf("packet %0d header: dropped flag (bit 9) expected %b, got %b",
+                     packet, want, got));
+      dropped_index = expected_index;
+    end
+    if (want !== error_since_result) begin
+      if (error_since_result)
+        fail($sformatf("packet %0d header: the case expects dropped flag %b, %s", packet, want,
+                       "but sb_error pulsed since the last result"));
+      else
+        fail($sformatf("packet %0d header: the case expects dropped flag %b, %s", packet, want,
+                       "but sb_error did not pulse since the last result"));
+      dropped_index = expected_index;
+    end
+  endtask
+
   task automatic check_done();
     if (sb_done === 1'b1) begin
       if (done_due == edges)
@@ -666,6 +702,7 @@ module qrd_tb;
   task automatic check_error();
     if (sb_error === 1'b1) begin
       errors_seen++;
+      error_since_result = 1'b1;
       if (error_due.size() != 0 && edges <= error_due[0])
         void'(error_due.pop_front());
       else
@@ -676,6 +713,14 @@ module qrd_tb;
                      ERROR_WINDOW, error_due[0] - ERROR_WINDOW));
       void'(error_due.pop_front());
     end
+  endtask
+
+  // No sb_error from the ninth cycle after a problem's last data beat until its result's last
+  // beat, so every pulse lands on the right side of the header that takes the dropped flag
+  task automatic check_error_order();
+    if (held && edges - held_edge > ERROR_WINDOW && sb_error === 1'b1)
+      fail($sformatf("sb_error high %0d cycles after the last data beat of packet %0d, %s",
+                     edges - held_edge, packet, "before its result ended"));
   endtask
 
   task automatic check_stability();
@@ -728,8 +773,11 @@ module qrd_tb;
     word = expected[expected_index];
     if (word[135:132] != KIND_BEAT || !held)
       return;
-    if (word[129])
+    if (word[129]) begin
       predicted[packet < MAX_PACKETS ? packet : MAX_PACKETS - 1] = int'(word[175:156]);
+      headers_taken++;
+      headers_dropped += int'(word[9]);
+    end
 
     expected_index++;
     packet_beat++;
@@ -741,6 +789,7 @@ module qrd_tb;
       done_due = edges + 1;
       ready_return = edges + 1 + READY_AFTER_RESULT;
       held = 1'b0;
+      error_since_result = 1'b0;
       sequence_number++;
       packets_done++;
       packet++;
@@ -789,6 +838,7 @@ module qrd_tb;
 
     $display("%0d ingress beats, %0d results, %0d cut by reset, %0d resets, sb_error %0d of %0d",
              beats_in, packets_done, packets_cut, resets, errors_seen, errors_expected);
+    $display("%0d result headers taken, %0d with the dropped flag", headers_taken, headers_dropped);
     if (expected[expected_index][135:132] != KIND_END)
       fail($sformatf("run ended at packet %0d beat %0d with results still expected",
                      packet, packet_beat));

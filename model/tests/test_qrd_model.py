@@ -415,7 +415,8 @@ def test_result_packet_round_trip(m, n, nrhs, seed):
     assert len(beats) == expected_beats(result.rank, m, n, nrhs)
     decoded = qrd_model.decode_result(beats)
     assert decoded == {
-        'rank': result.rank, 'overflow': False, 'lanes': 8, 'm': m, 'n': n, 'nrhs': nrhs,
+        'rank': result.rank, 'overflow': False, 'dropped': False, 'lanes': 8, 'm': m, 'n': n,
+        'nrhs': nrhs,
         'sequence': (70000 + seed) % 65536, 'tau': result.tau, 'perm': result.perm,
         'r_columns': result.r_columns, 'qtb_columns': result.qtb_columns,
     }
@@ -444,6 +445,37 @@ def test_result_overflow_bit():
         result, problem, 8, 0)[1:])['overflow']
 
 
+def test_result_dropped_bit():
+    problem = random_problem(6, 4, 1, 97)
+    result = factorize(problem)
+    clear = qrd_model.result_beats(result, problem, 8, 0)
+    flagged = qrd_model.result_beats(result, problem, 8, 0, dropped=True)
+    assert flagged[0][0] == clear[0][0] | (1 << 9)
+    assert flagged[1:] == clear[1:]
+    assert qrd_model.decode_result(flagged)['dropped']
+    assert not qrd_model.decode_result(clear)['dropped']
+
+
+def test_dropped_flag_events():
+    flag = qrd_model.DroppedFlag()
+    assert not flag.header()
+
+    # several errors give one flag, and the next header is clear
+    flag.error()
+    flag.error()
+    assert flag.header()
+    assert not flag.header()
+
+    # a reset clears the flag, and an error after it sets it again
+    flag.error()
+    flag.reset()
+    assert not flag.header()
+    flag.error()
+    flag.reset()
+    flag.error()
+    assert flag.header()
+
+
 def corrupt(beats, index, data=None, last=None):
     beats = list(beats)
     old_data, old_last = beats[index]
@@ -456,6 +488,7 @@ def corrupt(beats, index, data=None, last=None):
     lambda beats: corrupt(beats, 0, data=lambda d: d ^ (1 << 100)),
     lambda beats: corrupt(beats, 0, data=lambda d: d ^ (1 << 127)),
     lambda beats: corrupt(beats, 0, data=lambda d: d | (1 << 12)),
+    lambda beats: corrupt(beats, 0, data=lambda d: d | (1 << 10)),
     lambda beats: corrupt(beats, 1, data=lambda d: d | (0xFF << 96)),
     lambda beats: corrupt(beats, -1, last=False),
     lambda beats: corrupt(beats, 1, last=True),
