@@ -98,7 +98,7 @@ bits        header field
 ==========  ==================================================================================
 [7:0]       ``rank``
 [8]         overflow flag ("Arithmetic and algorithm")
-[9]         dropped flag, from release 1.5 on (see below); zero in earlier releases
+[9]         dropped flag (see below)
 [15:10]     zero
 [23:16]     lane count (8 or 4)
 [31:24]     zero
@@ -139,9 +139,9 @@ once for each result packet, in the cycle after its last beat is transferred.
 Dropped flag
 ~~~~~~~~~~~~
 
-From release 1.5 on, header bit [9] tells a reader of the result whether
-ingress beats were dropped since the result before it, because ``sb_error``
-may reach an interrupt controller that is masked while the engine is parked.
+Header bit [9] tells a reader of the result whether ingress beats were
+dropped since the result before it, because ``sb_error`` may reach an
+interrupt controller that is masked while the engine is parked.
 The bit is 1 when ``sb_error`` has pulsed at least once since the previous
 result header was formed, or, for the first result after a reset, since the
 internal reset ended. Otherwise it is 0. A reset clears the flag, so the
@@ -176,6 +176,8 @@ several errors before one problem                      1, then 0 on the next res
 a reset in mid-packet, its remaining beats dropped     1 on the next result
 a reset with nothing dropped after it                  0
 =====================================================  ========
+
+Engines of releases before 1.5 send 0 in bit [9].
 
 Flow control
 ------------

@@ -31,12 +31,17 @@ name                                        returns
 ``problem_beats(problem, padding=0)``       header and data beats as ``(data, last)``. Unused
                                             words of a row's last beat carry ``padding``
 ``result_beats(result, problem, ...)``      the result packet as ``(data, last)``, given also
-                                            ``lanes`` and the sequence number
+                                            ``lanes``, the sequence number and the dropped
+                                            flag (0 unless given)
 ``result_beat_count(rank, m, n, nrhs)``     the length of the result packet in beats
-``decode_result(beats)``                    a dictionary of the header fields and sections,
-                                            or ``ValueError`` for a packet that breaks the
+``decode_result(beats)``                    a dictionary of the header fields, the dropped
+                                            flag among them, and the sections, or
+                                            ``ValueError`` for a packet that breaks the
                                             format (signature, reserved bits, padding,
                                             length, ``tlast``, permutation)
+``DroppedFlag()``                           the dropped flag through a run, with ``error()``,
+                                            ``reset()`` and ``header()``, which returns the
+                                            flag and clears it
 ``sum4(x, y, first, last)``                 the fixed-order dot product
 ``SIGNATURE``, ``TYPE_CONFIG``,             0xA73D51, 0x01, 0x02, 0x81
 ``TYPE_PROBLEM``, ``TYPE_RESULT``
@@ -88,11 +93,19 @@ The sequence number is an argument of ``result_beats``, because the
 specification does not say whether the first result after reset carries 0
 or 1.
 
+The dropped flag in header bit 9 depends on the run rather than on one
+problem, so it is an argument of ``result_beats`` too. ``DroppedFlag``
+follows it with the events in the order in which they reach the engine: an
+error sets it, a reset clears it, and each result header takes it and
+clears it. That order is exact because the engine takes no ingress beat
+while a problem is held and reports an error before the header of any later
+problem forms (interface specification, Dropped flag).
+
 Tests
 -----
 
 ``python3 -m pytest model/tests/test_qrd_model.py
-model/tests/test_cycle_model.py`` runs 76 tests in about 2 s, and all of
+model/tests/test_cycle_model.py`` runs 79 tests in about 2 s, and all of
 them pass. The factorization is checked against float64 numpy. We rebuild
 Q from the step records and require A P = Q R, Q^T Q = I and the returned
 Q^T b to within a relative error of 1e-5. Exact words are checked in small
@@ -113,7 +126,10 @@ hand-worked cases:
 * non-finite and out-of-range problems rejected, subnormal inputs read as
   signed zeros, and the update applied when ``tau`` is zero
 * problem and result packets field by field, the result length formula,
-  and ``decode_result`` rejecting nine kinds of damaged packet
+  and ``decode_result`` rejecting ten kinds of damaged packet, a set
+  reserved bit next to the dropped flag among them
+* the dropped flag alone in bit 9 of an otherwise unchanged packet, and
+  ``DroppedFlag`` through several errors, resets and headers
 
 Each check was seen to fail once. A corrupt R word fails the float64
 check, and we ran the tests against copies of the model with single
@@ -125,6 +141,9 @@ faults, each of which failed at least one test:
   threshold, right-hand sides left out of the update
 * cycle model: U without padding, the narrow-load limit at 11 columns,
   no wait for the tau divide
+* dropped flag: a header that leaves the flag set, a reset that leaves it
+  set, the flag written to bit 10, the decoder reading bit 8, and bit 10
+  left out of the reserved bits
 
 The tests do not cover the arithmetic primitives, which are tested with
 ``model/fp32.py``. No RTL exists yet, so nothing here has been compared

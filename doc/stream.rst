@@ -177,7 +177,7 @@ a don't-care for the same reason.
 Dropped flag
 ------------
 
-From release 1.5 the egress holds one more register, ``dropped``, which
+The egress holds the flag of header bit 9 in the register ``dropped``, which
 the ingress's ``sb_error`` register sets and the header beat's push into the
 queue clears (interface specification, Dropped flag). The header beat takes
 the register's value in bit 9 as it is assembled, in the same cycle as the
@@ -185,13 +185,14 @@ clear, so a pulse in that cycle would be kept for the next result, since a set
 wins over the clear. The two never meet: the ingress raises ``sb_error`` three
 cycles after the beat that shows an error and takes no beat while a problem is
 held, and the load, the factorization and the egress pipeline put at least 12
-cycles between a problem's last data beat and the push of its header (133 in
-the testbench's 1 by 1 problem). The assertion ``error_apart_from_header`` in
-``qrd_stream_egress`` holds it in every testbench run.
+cycles between a problem's last data beat and the push of its header. The
+testbench's 1 by 1 problem pushes its header 132 cycles after its last data
+beat and offers it at the pins one cycle later. The assertion
+``error_apart_from_header`` in ``qrd_stream_egress`` holds it in every
+testbench run.
 
-In the release 1.5 layout the register is the spare flop
-``spare_band_10_flop_0`` and its logic is made of spare gates (flow note,
-Release 1.5 ECO), so the register keeps the spare's name there.
+The register is an ordinary synthesized flop of the stream unit
+(``u_stream.u_egress.dropped``) and sits on a scan chain like any other flop.
 
 Reset
 -----

@@ -59,6 +59,10 @@ sections that it refers to:
   the early ``tlast``, the last data beat without ``tlast``, or the beat
   holding the first non-finite word. The number of pulses must equal the
   number of cases.
+* Bit 9 of every result header, the dropped flag, must match both the case
+  and the ``sb_error`` pulses seen at the ports, and ``sb_error`` must not
+  pulse between a problem's error window and the end of its result (section
+  Dropped flag).
 * ``s_axis_tready`` is low from the edge that takes a problem's last data
   beat until the second edge after the one that takes its result's last
   beat, and high from then on. With no problem held it is never low for
@@ -95,7 +99,9 @@ Runs
 Each run is selected by ``+test=NAME``. ``+ready=P`` sets the percentage of
 cycles with ``m_axis_tready`` high outside the stalls that the case gives,
 ``+gaps=P`` the chance of an idle ingress cycle before each beat, and
-``+seed=N`` the bench's own random sequence. Sign-off adds ``+period_ns``.
+``+seed=N`` the bench's own random sequence. ``+cases=DIR`` reads the case
+files from another folder than ``tests/cases/``. Sign-off adds
+``+period_ns``.
 
 .. list-table::
    :header-rows: 1
@@ -165,22 +171,23 @@ cycles with ``m_axis_tready`` high outside the stalls that the case gives,
        ``tlast``, lone problem header, early ``tlast``, missing ``tlast``,
        NaN), each waiting at the pin behind a problem's stalled result, so
        that it is taken as soon as the ingress is ready again, with the next
-       problem right behind it.
-     - Errors, DR-5, Outputs outside a transfer
+       problem right behind it. Last, the cases of the dropped flag.
+     - Errors, DR-5, Outputs outside a transfer, Dropped flag
    * - ``+test=reset``
      - Resets from idle, in the ingress packet (sender drops it, and sender
        resumes it), mid-problem, mid-result and with the egress blocked,
        each followed by a beat in the first cycle after the reset, and one
        after which the sender waits 9 cycles. Two problems use the default
        configuration after a reset. A reset at each of the 11 beats of an
-       8 x 6 result while the egress stalls on that beat. Then a reset in
-       every cycle of a 4 x 3 problem's life, 642 in all from its last data
-       beat to past its result, which covers the load, every phase of the
-       three steps, the recompute after step 0, the threshold, the
-       permutation fill and the unload with the egress stalled on one beat.
+       8 x 6 result while the egress stalls on that beat. Five cases of the
+       dropped flag across resets. Then a reset in every cycle of a 4 x 3
+       problem's life, 642 in all from its last data beat to past its
+       result, which covers the load, every phase of the three steps, the
+       recompute after step 0, the threshold, the permutation fill and the
+       unload with the egress stalled on one beat.
        The next configuration follows each of these resets in the first
        cycle, and every fourth time a bad packet comes first.
-     - Reset, DR-3, DR-5, Outputs outside a transfer
+     - Reset, DR-3, DR-5, Outputs outside a transfer, Dropped flag
    * - ``+test=reset +seed=9 +ready=50 +gaps=20``
      - The same with ``m_axis_tready`` toggling, so a result is cut while
        the egress stalls now and then.
@@ -493,24 +500,18 @@ equivalence proof of the ECO netlist against the patched RTL covered that.
 The current RTL holds the gate itself, so the layout is built from it and
 proved equal to it like the rest of the block.
 
-Dropped flag in release 1.5
----------------------------
+Dropped flag
+------------
 
-Release 1.5 sets bit 9 of a result header when ``sb_error`` has pulsed
-since the previous header formed, or since the internal reset ended for the
-first result after a reset (interface specification, section "Dropped
-flag"). It is an ECO on the release 1.4 layout, so the bench, model and
-generator changes are patches in ``eco/`` like the RTL change.
-``make eco-src`` applies them to a copy in ``build/eco/src`` and writes the
-cases there from the patched generator, and the patched bench reads its
-cases from that folder (``+cases=DIR`` names another).
-
+Bit 9 of a result header is set when ``sb_error`` has pulsed since the
+previous header formed, or since the internal reset ended for the first
+result after a reset (interface specification, section "Dropped flag").
 The model follows the flag through a run in the order in which events reach
 the engine: an error beat sets it, a reset clears it, and each result header
 takes it and clears it. The generator gives every header of every run its
-expected bit from the model, and a directed case fails the generator when its
-flag is not the one that the case is meant to show. The patched bench adds
-three checks:
+expected bit from the model, and a directed case fails the generator when
+its flag is not the one that the case is meant to show. The bench checks the
+flag in three ways:
 
 * Bit 9 of every result header equals the case's bit, in every run. A
   mismatch prints ``dropped flag (bit 9) expected 1, got 0`` (or the
@@ -525,12 +526,12 @@ three checks:
   this check finds also breaks the error window or raises a pulse with no
   error due, so it never fails alone, but it names the rule.
 
-Every check looks only at the ports, so the bench still runs on netlists.
-Each run also prints how many result headers it took and how many of them
-carry the flag.
+Every check looks only at the ports, so the bench runs them on netlists as
+on the RTL. Each run also prints how many result headers it took and how
+many of them carry the flag.
 
-Sign-off accepts at most twelve bench runs and the bench already has twelve,
-so the new cases extend two runs instead of taking plusargs of their own:
+Sign-off accepts at most twelve bench runs and the bench has twelve, so the
+flag cases extend two runs instead of taking plusargs of their own:
 
 * ``test=errors`` ends with the flag cases. Each of the seven bad packets
   that cover the rows of the error table comes before a problem that must
@@ -538,13 +539,13 @@ so the new cases extend two runs instead of taking plusargs of their own:
   row before one problem give 1, then 0 and 0. A stray beat and a
   configuration with ``m = 0``, each right ahead of a 1 x 1 problem that is
   taken within its error window, give 1, and the next 1 x 1 problem gives 0.
-* ``test=reset`` gains five cases ahead of the reset sweep. An error and then
-  a reset from idle with nothing dropped gives 0. So does an error and then a
-  reset in an ingress packet that the sender abandons. A reset in an ingress
-  packet that the sender resumes, so that the engine drops the rest, gives 1
-  and then 0. An error before a problem that a reset cuts before its header
-  forms, and a reset while the egress stalls on a header that carries the
-  flag, each give 0 on the first result after the reset.
+* ``test=reset`` has five flag cases ahead of the reset sweep. An error and
+  then a reset from idle with nothing dropped gives 0. So does an error and
+  then a reset in an ingress packet that the sender abandons. A reset in an
+  ingress packet that the sender resumes, so that the engine drops the rest,
+  gives 1 and then 0. An error before a problem that a reset cuts before its
+  header forms, and a reset while the egress stalls on a header that carries
+  the flag, each give 0 on the first result after the reset.
 
 The earlier cases of both runs also set the flag: the error groups of
 ``test=errors`` and the bad packets ahead of every fourth reset of the sweep.
@@ -562,61 +563,57 @@ In the 1 x 1 case the RTL raised ``sb_error`` one cycle before the problem's
 last data beat was taken, and offered the header 133 cycles after it, so the
 case does not reach the latest pulse that the specification allows.
 
-Results
-~~~~~~~
-
-``make eco-bench`` builds the patched bench on the patched RTL in Verilator
-from ``eco/design.json`` and runs its twelve plusargs. Every run passed, in
-11.1 s together against the bench's 40 s, and sign-off's lock, design and
-bench checks on the ECO configuration passed with 13.0 s of simulation.
-
-``make eco-bench-bad`` runs the same bench and cases on the release 1.4 RTL,
-whose header bit 9 is always 0. A run counts as caught when it fails with
-flag messages and no other message. The three runs with flagged headers were
-caught. The nine others cannot be caught, because none of their headers
-carries the flag, and they passed, so nothing else in the patched cases
-differs from release 1.4. Last, the release 1.4 cases of ``test=errors``,
-whose headers all expect 0, ran on the same RTL, which agrees with them. Only
-the check of the cases against the ports could fail there, and it did.
-
-=========================================  ====================================
-run on the release 1.4 RTL                 result
-=========================================  ====================================
-``test=errors``                            caught, first at packet 1
-``test=reset``                             caught, first at packet 3
-``test=reset,seed=9,ready=50,gaps=20``     caught, first at packet 3
-the nine other runs                        pass, no flagged header
-``test=errors``, release 1.4 cases         caught by the port rule, packet 1
-=========================================  ====================================
-
-``make eco-mutants`` applies each patch of ``eco/mutants`` to its own copy of
-the patched RTL and runs the twelve runs. Each patch names the message that a
-failing run must print. All four were killed:
-
-======================  =========================================  ==================
-mutant                  change                                     killed by
-======================  =========================================  ==================
-``flag_never_sets``     ``sb_error`` leaves the flag at 0          errors, both reset
-``flag_never_clears``   a header leaves the flag as it is          errors, both reset
-``flag_ignores_reset``  a reset leaves the flag as it is           both reset
-``error_in_hold``       ``sb_error`` high while a problem is held  all twelve
-======================  =========================================  ==================
-
-Only the new reset cases catch the reset mutant. The sweep cannot, because a
-reset early enough to leave the flag set also cuts the next result before its
-header. The last mutant is the bad input for the ordering check, which
-printed its message in the first problem of every run.
-
-We also ran the patched bench in Verilator on the final netlist of an ECO
-build made during this work (the layout has been rebuilt since), with
-zero-delay cell models written from the Liberty files. ``test=errors`` ran
-from a random start and from all ones, and ``test=special`` and
-``test=reset`` from a random start. All four passed, every flagged header
-included. In the release 1.5 run, sign-off's gate-level check ran the
-patched bench on the synthesized patched netlist and on the ECO's final
-netlist, from three random starts and from all ones, and passed 24 of 24
-(run record Release 1.5).
-
 No bench can reach an ``sb_error`` pulse in the very cycle in which a header
 forms. The specification shows that it cannot occur, and the RTL asserts that
 it does not.
+
+Mutants of the flag
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off's draw of mutants need not fall in the flag's logic, so the flag
+has four mutants of its own, as patches in ``tests/cases/mutants``.
+``make flag-mutants``, which ``make ci`` runs, first builds the bench on
+``rtl/`` in Verilator and requires all twelve runs to pass, in less than
+the bench's limit of 40 s together. It then applies each patch to its own
+copy of ``rtl/``, builds the bench on that copy and runs the twelve runs.
+Each patch names its fault and the message that a failing run must print, and
+the target fails unless every mutant is killed by a run that prints it.
+``make flag-mutants-bad`` runs the same rule with a patch that changes
+nothing, which must survive and fail the target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - mutant
+     - change
+     - message
+   * - ``flag_never_sets``
+     - ``sb_error`` leaves the flag at 0
+     - ``dropped flag (bit 9) expected 1, got 0``
+   * - ``flag_never_clears``
+     - a header leaves the flag as it is
+     - ``dropped flag (bit 9) expected 0, got 1``
+   * - ``flag_ignores_reset``
+     - a reset leaves the flag as it is
+     - ``dropped flag (bit 9) expected 0, got 1``
+   * - ``error_in_hold``
+     - ``sb_error`` high while a problem is held
+     - ``sb_error high N cycles after the last data beat``
+
+Only the flag cases of ``test=reset`` can kill ``flag_ignores_reset``. The
+sweep cannot, because a reset early enough to leave the flag set also cuts
+the next result before its header. ``error_in_hold`` is the bad input for
+the ordering check. The check of the case against the ports fails only on a
+case file that breaks the port rule, and no mutant of the RTL gives it one.
+
+Sign-off's bench check runs the twelve runs on the RTL, and its gate-level
+check runs them on the synthesized and final netlists from three random
+starts and from all ones, so bit 9 of every header is checked there as on
+the RTL.
+
+Release 1.6 figures: see run record Release 1.6.
+
+In release 1.5 the same bench passed and killed the four mutants, its flag
+and port-rule checks failed as they must on the release 1.4 RTL, and
+sign-off's gate-level check passed 24 of 24 (run record Release 1.5).
