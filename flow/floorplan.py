@@ -308,6 +308,8 @@ def measure_units(netlist, library, macros):
         area[owner] += width * height
         if owner.startswith("lane"):
             members[int(owner[4:])].append(database_name(name))
+        elif owner == "stream":
+            members["stream"].append(database_name(name))
     return {unit: round(value, 1) for unit, value in sorted(area.items())}, members
 
 
@@ -410,11 +412,20 @@ def bands(result, areas, sizes, halo):
     utilization = {f"lane{lane}": round(areas.get(f"lane{lane}", 0.0) / zone_rows(floor), 3) for lane in range(lanes)}
     utilization["shared"] = round(shared_area / shared_rows(floor), 3)
     utilization["stream_band"] = round(areas.get("stream", 0.0) / box_area(band), 3)
+
+    # The stream unit's zone is the band's full height over the pin field, as wide as the unit
+    # needs at the shared rows' utilization, so that it is used like every other zone.
+    pins = [x for _, x in result["pins"]]
+    middle = (min(pins) + max(pins)) / 2
+    half = areas.get("stream", 0.0) / utilization["shared"] / (floor - core[1]) / 2
+    stream_zone = [round(max(core[0], middle - half), 4), core[1], round(min(core[2], middle + half), 4), floor]
+    utilization["stream_zone"] = round(areas.get("stream", 0.0) / box_area(stream_zone), 3)
     return {
         "lane_floor": floor,
         "south_band": band,
         "spine_zone": [spine[0], floor, spine[1], core[3]],
         "lane_zones": {str(lane): boxes for lane, boxes in zones.items()},
+        "stream_zone": stream_zone,
         "zone_rows_um2": {"lane": round(zone_rows(floor), 1), "shared": round(shared_rows(floor), 1)},
         "zone_utilization": utilization,
     }
@@ -547,10 +558,14 @@ def write_tcl(result, members, path):
             "}",
             "set lane_members {",
         ]
-        for lane in sorted(members):
+        for lane in sorted(lane for lane in members if lane != "stream"):
             lines.append(f"  {lane} {{")
             lines += [f"    {{{name}}}" for name in members[lane]]
             lines.append("  }")
+        lines.append("}")
+        lines.append(f"set stream_zone {tcl_list(result['stream_zone'])}")
+        lines.append("set stream_members {")
+        lines += [f"  {{{name}}}" for name in members.get("stream", [])]
         lines.append("}")
     Path(path).write_text("\n".join(lines) + "\n")
 
@@ -596,7 +611,9 @@ def main():
     print(f"core utilization {result['core_utilization']}")
     if result["floorplan"] == "bands":
         print("unit area (um2): " + ", ".join(f"{unit} {area}" for unit, area in result["unit_area_um2"].items()))
-        print(f"lane floor {result['lane_floor']} um, lane members {', '.join(str(len(members[lane])) for lane in sorted(members))}")
+        lanes = sorted(lane for lane in members if lane != "stream")
+        print(f"lane floor {result['lane_floor']} um, lane members {', '.join(str(len(members[lane])) for lane in lanes)}, "
+              f"stream members {len(members['stream'])} in {result['stream_zone']}")
         print("utilization: " + ", ".join(f"{zone} {value}" for zone, value in result["zone_utilization"].items()))
 
 

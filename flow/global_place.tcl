@@ -27,6 +27,21 @@ if {$floorplan eq "bands"} {
     }
     puts "lane $lane fenced: [llength [$group getInsts]] cells"
   }
+
+  # Unfenced, the stream unit slid 45 um east of the pin field in the release 1.6 netlist, with
+  # the sequencer in its place, so it is held over the pin field in the same way.
+  set region [odb::dbRegion_create $block stream]
+  lassign [lmap value $stream_zone { expr {round($value * $dbu)} }] x0 y0 x1 y1
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region stream]
+  foreach name $stream_members {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "stream member $name is not in the design"
+    }
+    $group addInst $inst
+  }
+  puts "stream unit fenced: [llength [$group getInsts]] cells in $stream_zone"
 }
 
 # PORT REGISTERS
