@@ -209,6 +209,57 @@ gate-enables-bad: flow/gate_enables.tcl
 	  > $(GATES_FINAL)/gate_enables_bad/gate_enables.log 2>&1
 	@grep 'miss their setup check' $(GATES_FINAL)/gate_enables_bad/gate_enables.log
 
+# PORTS ON GATE ENABLES
+# No input port may reach a clock gate's enable through logic alone, because the enable is timed
+# against the gate's early clock. The synthesized netlist is checked first, then the final one.
+GATE_INPUTS_NETLISTS ?= $(NETLIST) $(BUILD_DIR)/final/$(TOP).v
+GATE_INPUTS_BAD = $(CHECK_DIR)/gate_inputs_bad
+GATE_INPUTS = python3 flow/check_gate_inputs.py --liberty $(CHECK_LIBERTY) $(MACRO_LIBS) \
+  --physical TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R
+
+.PHONY: check-gate-inputs check-gate-inputs-bad port-slack port-slack-bad
+
+check-gate-inputs:
+	@failed=""; for netlist in $(GATE_INPUTS_NETLISTS); do \
+	  $(GATE_INPUTS) --netlist $$netlist || failed="$$failed $$netlist"; done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# In a copy of the last netlist, the enable of the first inferred gate is driven from
+# s_axis_tvalid through a buffer, and the check must name that port and gate
+check-gate-inputs-bad:
+	@mkdir -p $(GATE_INPUTS_BAD)
+	@gate=$$($(GATE_INPUTS) --netlist $(lastword $(GATE_INPUTS_NETLISTS)) --damage $(GATE_INPUTS_BAD)/$(TOP).v \
+	  --damage-port s_axis_tvalid) || exit 1; echo "enable of $$gate driven from s_axis_tvalid"; \
+	$(GATE_INPUTS) --netlist $(GATE_INPUTS_BAD)/$(TOP).v > $(GATE_INPUTS_BAD)/check.log; \
+	status=$$?; cat $(GATE_INPUTS_BAD)/check.log; \
+	test $$status -ne 0 && grep -qF "FAIL port s_axis_tvalid reaches the enable of clock gate $$gate " $(GATE_INPUTS_BAD)/check.log
+
+# INPUT PORT SLACK
+# The worst setup slack of each input port at SS in func, to its first register, on a built layout.
+# The report goes to PORTS_DIR, so that a layout of another build is only read. scan_en is held at 0
+# in func, so it has no path.
+PORTS_FINAL ?= $(BUILD_DIR)/final
+PORTS_DIR ?= $(PORTS_FINAL)
+PORTS_SKIP := scan_en
+
+port-slack: THREADS := 4
+port-slack: flow/port_slack.tcl
+	@test -f $(PORTS_FINAL)/$(TOP).odb || { echo "no layout in $(PORTS_FINAL)"; exit 1; }
+	@mkdir -p $(PORTS_DIR)
+	env PORTS_FINAL=$(PORTS_FINAL) PORTS_OUT=$(PORTS_DIR)/port_slack.tsv PORTS_SKIP="$(PORTS_SKIP)" \
+	  $(PNR_RUN) flow/port_slack.tcl > $(PORTS_DIR)/port_slack.log 2>&1 || { tail $(PORTS_DIR)/port_slack.log; exit 1; }
+	@grep '^PORT SLACK' $(PORTS_DIR)/port_slack.log
+	@grep -q '^PORT SLACK ports \([0-9]*\) timed \1$$' $(PORTS_DIR)/port_slack.log
+
+# With scan_en among the timed ports, the report must fail on its missing path
+port-slack-bad: THREADS := 4
+port-slack-bad: flow/port_slack.tcl
+	@test -f $(PORTS_FINAL)/$(TOP).odb || { echo "no layout in $(PORTS_FINAL)"; exit 1; }
+	@mkdir -p $(PORTS_DIR)/port_slack_bad
+	! env PORTS_FINAL=$(PORTS_FINAL) PORTS_OUT=$(PORTS_DIR)/port_slack_bad/port_slack.tsv PORTS_SKIP="" \
+	  $(PNR_RUN) flow/port_slack.tcl > $(PORTS_DIR)/port_slack_bad/port_slack.log 2>&1
+	@grep 'no timed path from scan_en' $(PORTS_DIR)/port_slack_bad/port_slack.log
+
 # EQUIVALENCE
 # The synthesized netlist is proved first, since a miss there is far quicker to read than one
 # in the final netlist.

@@ -29,6 +29,11 @@ CLOCK_GATE_EXCEPT := g_lane*.u_lane.u_fma.* g_lane*.u_lane.operand_* g_lane*.u_l
   u_stream.u_egress.q_pair_last u_stream.u_egress.r_pair_last u_stream.u_egress.rank \
   u_stream.u_egress.rank_last u_stream.u_egress.rank_zero
 
+# The egress queue's read pointer keeps its multiplexer, because its enable comes from
+# m_axis_tready through logic alone. A gate's enable is timed against the gate's own clock, which
+# arrives ahead of the registers, so the port's budget would shrink with the clock tree.
+CLOCK_GATE_EXCEPT += u_stream.u_egress.u_queue.read_pointer
+
 # LAYOUT
 # Placement and repair see the same flavours as synthesis, at the slow corner
 PNR_VT       := L R
