@@ -33,12 +33,7 @@ gatesyn ref --top "$TOP" "${ref_args[@]}" --remove-port scan_out \
   --ignore-assertions --findings "$work/findings.txt" -o "$work/reference.v" $RTL_FILES
 
 # NETLIST
-# EQUIVALENCE_RENAME gives instances of the netlist the names that synthesis gave the same
-# registers ("old=new ..."), for an ECO that builds a register from a spare flop. eqcheck pairs
-# registers by name through its hints, and without it the flag register of release 1.5 stayed
-# unpaired and the proof ran out of time.
 python3 - "$netlist" "$work/netlist.v" <<'PY'
-import os
 import re
 import sys
 text = open(sys.argv[1]).read()
@@ -48,12 +43,6 @@ text = text[:header.start(1)] + ", ".join(ports) + text[header.end(1):]
 text, count = re.subn(r"^(\s*)output(\s+\[15:0\]\s+scan_out\s*;)", r"\1wire\2", text, count=1, flags=re.M)
 if count != 1:
     sys.exit("the netlist declares no scan_out[15:0] output")
-for pair in os.environ.get("EQUIVALENCE_RENAME", "").split():
-    old, new = pair.split("=")
-    text, count = re.subn(r"^(\s*\w+\s+)" + re.escape(old) + r"(\s)", lambda m: m[1] + "\\" + new + m[2], text,
-                          count=1, flags=re.M)
-    if count != 1:
-        sys.exit(f"the netlist holds no instance {old} to rename")
 open(sys.argv[2], "w").write(text)
 PY
 

@@ -12,6 +12,3 @@ export CLOCK_TREE_TCL
 EQUIVALENCE_RUN = tools/eqcheck.sh
 EQCHECK_BUDGET := 900
 export EQCHECK_BUDGET
-
-# The router's own per-net layer range, for the nets that the ECO routes again
-ECO_NET_LAYERS_TCL := tools/eco_net_layers.tcl
