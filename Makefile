@@ -271,14 +271,13 @@ equivalence: $(BUILD_DIR)/final/$(TOP).v
 
 # CHECKS
 # The placed DEF is held to the floorplan, and the final DEF's spares to their insertion. The
-# inputs follow the checks' variables (checks.mk), so that an ECO's final DEF is held with its
-# plan (CHECK_FINAL, CHECK_ECO_PLAN) to the spares and placement of the layout under it.
+# inputs follow the checks' variables (checks.mk).
 FINAL_DEF = $(CHECK_FINAL)/$(TOP).def
 FLOORPLAN_CHECK = python3 flow/check_floorplan.py --def $(CHECK_PLACED_DEF) --plan $(CHECK_PLAN) \
   --pin-order flow/pin_order.txt --lef $(CELL_LEFS) $(MACRO_LEFS) --utilization $(UTILIZATION) --outline $(OUTLINE) \
   --chains $(SCAN_CHAINS) --routing-settings flow/rc.tcl --max-layer M7 --floorplan $(FLOORPLAN) \
   --spares $(BUILD_DIR)/spares/spares.json --spares-def $(BUILD_DIR)/spares/$(TOP).def \
-  --spare-prefix $(SPARE_PREFIX) --spare-distance $(SPARE_DISTANCE) $(CHECK_ECO)
+  --spare-prefix $(SPARE_PREFIX) --spare-distance $(SPARE_DISTANCE)
 
 check-floorplan: $(PLACED_DEF) $(BUILD_DIR)/final/$(TOP).odb
 	$(FLOORPLAN_CHECK) --final-def $(FINAL_DEF)
@@ -312,21 +311,20 @@ clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/equivalence $(HANDOFF_DIR) $(BUILD_DIR)/*.png $(foreach s,macros pins tapcell pdn scan_swap global_place spares scan_stitch resize detail_place cts global_route detail_route eco final,$(BUILD_DIR)/$(s))
 
 # CONTINUOUS INTEGRATION
-# Sign-off's function checks, the model and unit benches, then the flow at full size to the routed
-# database, held to the floorplan plan, early sign-off and the flow results, and the routed netlist
-# proved equal to the RTL. The release 1.5 ECO follows on that database.
+# Sign-off's function checks, the model and unit benches and the dropped flag's mutants, then the
+# flow at full size to the routed database, held to the floorplan plan, early sign-off and the flow
+# results, and the routed netlist proved equal to the RTL.
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 	python3 -m pytest -q model/tests
 	tests/unit/run.sh
+	$(MAKE) flag-mutants
 	$(MAKE) final gds check-floorplan results equivalence
 	signoff run signoff/$(TOP).toml --early $(BUILD_DIR)/final/$(TOP).def
-	$(MAKE) eco-ci
 
 # SIGN-OFF
 # Rebuilds the layout from the committed sources, writes the hand-off views, runs the whole
-# sign-off, the project's own checks and the floorplan check, then does the same for the release
-# 1.5 ECO, and fails when any of them fails.
+# sign-off, the project's own checks and the floorplan check, and fails when any of them fails.
 # SIGNOFF_ARGS passes options to the command, for example --record or --release.
 SIGNOFF_ARGS ?=
 
@@ -336,11 +334,10 @@ signoff:
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) check-floorplan || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 include checks.mk
-include eco.mk
+include mutants.mk
 
 # ENABLE DUTY
 # The share of the throughput run's cycles in which each clock gate of the synthesized netlist

@@ -8,23 +8,15 @@ CHECK_ODB        ?= $(CHECK_FINAL)/$(TOP).odb
 CHECK_SPEF       ?= $(CHECK_FINAL)/$(TOP).spef
 CHECK_PLACED_DEF ?= $(PLACED_DEF)
 CHECK_PLAN       ?= $(dir $(CHECK_PLACED_DEF))../floorplan/plan.json
-CHECK_ECO_PLAN   ?=
-CHECK_SOURCES    ?= .
 CHECK_MODELS     := $(CHECK_DIR)/cells.sv
 CHECK_PLAIN_MODELS := $(CHECK_DIR)/cells_plain.sv
 CHECK_MACRO_MODELS := $(foreach m,$(MACROS),tb/macros/$(m).sv)
 CHECK_SIM        := tools/check_sim.sh
 
-# A metal-only ECO on the final layout: its plan names the spares that it uses and the register
-# that it makes, and CHECK_SOURCES the patched copy of the RTL
-CHECK_ECO = $(if $(CHECK_ECO_PLAN),--eco-plan $(CHECK_ECO_PLAN))
-
 CHECK_TARGETS := check-scan-shift check-reset-x check-clock-tree check-utilization check-slvt-share \
   check-idle-power check-turnaround
 
-CHECK_ECO_BAD := check-floorplan-eco-bad check-scan-shift-eco-bad check-reset-x-eco-bad check-clock-tree-eco-bad
-
-.PHONY: checks checks-bad-inputs checks-eco-bad-inputs $(CHECK_TARGETS) $(CHECK_TARGETS:=-bad) $(CHECK_ECO_BAD)
+.PHONY: checks checks-bad-inputs $(CHECK_TARGETS) $(CHECK_TARGETS:=-bad)
 
 # Every check runs, and the target fails when any of them failed
 checks:
@@ -33,7 +25,7 @@ checks:
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # Checks that time or place run with at most four threads
-$(CHECK_TARGETS) $(CHECK_TARGETS:=-bad) $(CHECK_ECO_BAD): THREADS := 4
+$(CHECK_TARGETS) $(CHECK_TARGETS:=-bad): THREADS := 4
 
 # CELL MODELS
 # Zero-delay models of every kit cell, written from the typical Liberty of each flavour
@@ -58,7 +50,7 @@ CHECK_DAMAGE = python3 -c "import sys; sys.path.insert(0, 'checks'); import comm
 
 # SCAN SHIFT
 CHECK_SCAN = python3 checks/scan_shift.py --cells $(CHECK_MODELS) --macros $(CHECK_MACRO_MODELS) \
-  --simulator $(CHECK_SIM) --spare-prefix $(SPARE_PREFIX) $(CHECK_ECO)
+  --simulator $(CHECK_SIM) --spare-prefix $(SPARE_PREFIX)
 
 check-scan-shift: $(CHECK_MODELS)
 	$(CHECK_SCAN) --netlist $(CHECK_NETLIST) --build $(CHECK_DIR)/scan_shift
@@ -82,19 +74,8 @@ check-scan-shift-bad: $(CHECK_MODELS)
 	  > $(CHECK_DIR)/scan_shift_bad_chain/check.log; status=$$?; cat $(CHECK_DIR)/scan_shift_bad_chain/check.log; \
 	test $$status -ne 0 && grep -qF "scan flop $$flop is on no chain" $(CHECK_DIR)/scan_shift_bad_chain/check.log
 
-# The ECO register is left out of its chain as if it had never been stitched, and the check must
-# name it
-check-scan-shift-eco-bad: $(CHECK_MODELS)
-	@test -n "$(CHECK_ECO_PLAN)" || { echo "CHECK_ECO_PLAN names no ECO plan"; exit 1; }
-	@mkdir -p $(CHECK_DIR)/scan_shift_eco_bad
-	flop=$$($(CHECK_DAMAGE) unchain_eco_register $(CHECK_NETLIST) $(CHECK_DIR)/scan_shift_eco_bad/$(TOP).v \
-	  $(CHECK_ECO_PLAN) $(SPARE_PREFIX)) || exit 1; echo "$$flop left out of its chain"; \
-	$(CHECK_SCAN) --netlist $(CHECK_DIR)/scan_shift_eco_bad/$(TOP).v --build $(CHECK_DIR)/scan_shift_eco_bad \
-	  > $(CHECK_DIR)/scan_shift_eco_bad/check.log; status=$$?; cat $(CHECK_DIR)/scan_shift_eco_bad/check.log; \
-	test $$status -ne 0 && grep -q "^ECO register $$flop (.*) is on no chain$$" $(CHECK_DIR)/scan_shift_eco_bad/check.log
-
 # UNKNOWN OUTPUTS AFTER RESET
-CHECK_RESET = python3 checks/reset_x.py --cells $(CHECK_MODELS) --simulator $(CHECK_SIM) --sources $(CHECK_SOURCES) $(CHECK_ECO)
+CHECK_RESET = python3 checks/reset_x.py --cells $(CHECK_MODELS) --simulator $(CHECK_SIM)
 
 check-reset-x: $(CHECK_MODELS)
 	$(CHECK_RESET) --netlist $(CHECK_NETLIST) --build $(CHECK_DIR)/reset_x
@@ -112,19 +93,8 @@ check-reset-x-bad: $(CHECK_MODELS)
 	status=$$?; cat $(CHECK_DIR)/reset_x_bad_gate/check.log; \
 	test $$status -ne 0 && grep -qF "clock gate $$gate has an unknown enable" $(CHECK_DIR)/reset_x_bad_gate/check.log
 
-# The data input of the ECO register is unknown in a copy, and the check must name the register
-check-reset-x-eco-bad: $(CHECK_MODELS)
-	@test -n "$(CHECK_ECO_PLAN)" || { echo "CHECK_ECO_PLAN names no ECO plan"; exit 1; }
-	@mkdir -p $(CHECK_DIR)/reset_x_eco_bad
-	flop=$$($(CHECK_DAMAGE) unknown_eco_register_input $(CHECK_NETLIST) $(CHECK_DIR)/reset_x_eco_bad/$(TOP).v \
-	  $(CHECK_ECO_PLAN)) || exit 1; echo "data input of $$flop tied unknown"; \
-	$(CHECK_RESET) --netlist $(CHECK_DIR)/reset_x_eco_bad/$(TOP).v --build $(CHECK_DIR)/reset_x_eco_bad \
-	  > $(CHECK_DIR)/reset_x_eco_bad/check.log; status=$$?; cat $(CHECK_DIR)/reset_x_eco_bad/check.log; \
-	test $$status -ne 0 && grep -q "^netlist: register $$flop is unknown in [0-9]* cycles after release$$" \
-	  $(CHECK_DIR)/reset_x_eco_bad/check.log
-
 # CLOCK TREE
-CHECK_CLOCK = python3 checks/clock_tree.py --spef $(CHECK_SPEF) --pnr "$(PNR_RUN)" --spare-prefix $(SPARE_PREFIX) $(CHECK_ECO)
+CHECK_CLOCK = python3 checks/clock_tree.py --spef $(CHECK_SPEF) --pnr "$(PNR_RUN)" --spare-prefix $(SPARE_PREFIX)
 
 check-clock-tree:
 	$(CHECK_CLOCK) --odb $(CHECK_ODB) --sdc-dir constraints --build $(CHECK_DIR)/clock_tree
@@ -149,22 +119,6 @@ check-clock-tree-bad:
 	  --build $(CHECK_DIR)/clock_tree_bad_spare > $(CHECK_DIR)/clock_tree_bad_spare/check.log; \
 	status=$$?; cat $(CHECK_DIR)/clock_tree_bad_spare/check.log; \
 	test $$status -ne 0 && grep -qF "flop $$flop is not reached from clk_core" $(CHECK_DIR)/clock_tree_bad_spare/check.log
-
-# With the skew limit cut to 30 ps the functional registers must miss it, and in a copy of the
-# database in which the ECO register's clock pin is tied low the check must name that register
-check-clock-tree-eco-bad:
-	@test -n "$(CHECK_ECO_PLAN)" || { echo "CHECK_ECO_PLAN names no ECO plan"; exit 1; }
-	@mkdir -p $(CHECK_DIR)/clock_tree_eco_bad $(CHECK_DIR)/clock_tree_eco_bad_clock
-	$(CHECK_CLOCK) --odb $(CHECK_ODB) --sdc-dir constraints --build $(CHECK_DIR)/clock_tree_eco_bad --skew-limit 30 \
-	  > $(CHECK_DIR)/clock_tree_eco_bad/check.log; status=$$?; tail -n 20 $(CHECK_DIR)/clock_tree_eco_bad/check.log; \
-	test $$status -ne 0 && grep -q "^func SS: functional register skew" $(CHECK_DIR)/clock_tree_eco_bad/check.log
-	flop=$$($(CHECK_DAMAGE) eco_register_clock "$(PNR_RUN)" $(CHECK_ODB) $(CHECK_DIR)/clock_tree_eco_bad_clock/$(TOP).odb \
-	  $(CHECK_ECO_PLAN) $(SPARE_PREFIX)) || exit 1; echo "clock pin of $$flop tied low"; \
-	$(CHECK_CLOCK) --odb $(CHECK_DIR)/clock_tree_eco_bad_clock/$(TOP).odb --sdc-dir constraints \
-	  --build $(CHECK_DIR)/clock_tree_eco_bad_clock > $(CHECK_DIR)/clock_tree_eco_bad_clock/check.log; \
-	status=$$?; cat $(CHECK_DIR)/clock_tree_eco_bad_clock/check.log; \
-	test $$status -ne 0 && grep -qF "flop $$flop is not reached from clk_core" $(CHECK_DIR)/clock_tree_eco_bad_clock/check.log \
-	  && grep -qF "the ECO register $$flop is no flop that the tree reaches" $(CHECK_DIR)/clock_tree_eco_bad_clock/check.log
 
 # UTILIZATION
 CHECK_LEFS = $(CELL_LEFS) $(MACRO_LEFS)
@@ -211,45 +165,13 @@ check-idle-power-bad:
 
 # PIVOT TURNAROUND
 check-turnaround:
-	python3 checks/turnaround.py --simulator $(CHECK_SIM) --sources $(CHECK_SOURCES) --build $(CHECK_DIR)/turnaround
+	python3 checks/turnaround.py --simulator $(CHECK_SIM) --build $(CHECK_DIR)/turnaround
 
 check-turnaround-bad:
-	! python3 checks/turnaround.py --simulator $(CHECK_SIM) --sources $(CHECK_SOURCES) --build $(CHECK_DIR)/turnaround_bad --limit 5
-
-# FLOORPLAN AT AN ECO
-# Three copies of an ECO's final DEF: one in which a data input of the first spare that the plan
-# uses is back on its tie, one in which an input of a spare that the plan does not list is wired
-# to the first spare's output, and one in which the ECO register is left out of its chain. Each
-# must fail with its own message.
-FLOORPLAN_ECO_BAD = $(CHECK_DIR)/floorplan_eco_bad
-
-check-floorplan-eco-bad:
-	@test -n "$(CHECK_ECO_PLAN)" || { echo "CHECK_ECO_PLAN names no ECO plan"; exit 1; }
-	@mkdir -p $(FLOORPLAN_ECO_BAD)
-	pin=$$($(CHECK_DAMAGE) tie_used_spare_input $(FINAL_DEF) $(FLOORPLAN_ECO_BAD)/tied.def $(CHECK_ECO_PLAN) \
-	  $(SPARE_PREFIX)) || exit 1; echo "$$pin back on its tie net"; \
-	  $(FLOORPLAN_CHECK) --final-def $(FLOORPLAN_ECO_BAD)/tied.def > $(FLOORPLAN_ECO_BAD)/tied.log; \
-	  status=$$?; grep -v '^ports that meet' $(FLOORPLAN_ECO_BAD)/tied.log; \
-	  test $$status -ne 0 && grep -q "^FAIL used spare input $$pin is still on the tie net " $(FLOORPLAN_ECO_BAD)/tied.log
-	wired=$$($(CHECK_DAMAGE) wire_unlisted_spare $(FINAL_DEF) $(FLOORPLAN_ECO_BAD)/unlisted.def $(CHECK_ECO_PLAN) \
-	  $(SPARE_PREFIX)) || exit 1; set -- $$wired; echo "an input of $$1 moved onto $$2"; \
-	  $(FLOORPLAN_CHECK) --final-def $(FLOORPLAN_ECO_BAD)/unlisted.def > $(FLOORPLAN_ECO_BAD)/unlisted.log; \
-	  status=$$?; grep -v '^ports that meet' $(FLOORPLAN_ECO_BAD)/unlisted.log; \
-	  test $$status -ne 0 && grep -qF "FAIL spare $$1 is wired, and the ECO plan does not list it" $(FLOORPLAN_ECO_BAD)/unlisted.log
-	flop=$$($(CHECK_DAMAGE) unchain_eco_register_def $(FINAL_DEF) $(FLOORPLAN_ECO_BAD)/unchained.def $(CHECK_ECO_PLAN) \
-	  $(SPARE_PREFIX)) || exit 1; echo "$$flop left out of its chain"; \
-	  $(FLOORPLAN_CHECK) --final-def $(FLOORPLAN_ECO_BAD)/unchained.def > $(FLOORPLAN_ECO_BAD)/unchained.log; \
-	  status=$$?; grep -v '^ports that meet' $(FLOORPLAN_ECO_BAD)/unchained.log; \
-	  test $$status -ne 0 && grep -qF "FAIL the ECO register $$flop is on no chain" $(FLOORPLAN_ECO_BAD)/unchained.log
+	! python3 checks/turnaround.py --simulator $(CHECK_SIM) --build $(CHECK_DIR)/turnaround_bad --limit 5
 
 # Each check once on its bad input, which it must fail
 checks-bad-inputs:
 	@failed=""; for target in $(CHECK_TARGETS:=-bad) check-floorplan-bad; do \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
-	if [ -n "$$failed" ]; then echo "passed a bad input:$$failed"; exit 1; fi
-
-# The rules of an ECO, each once on its bad inputs
-checks-eco-bad-inputs:
-	@failed=""; for target in $(CHECK_ECO_BAD); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "passed a bad input:$$failed"; exit 1; fi

@@ -10,7 +10,6 @@ import common  # noqa: E402
 CORNERS = ["SS", "FF", "TT"]
 MODES = ["func", "shift"]
 RESULT = re.compile(r"^CLOCK (\w+) (\w+) (registers|functional|spares|gates|macros) count (\d+) missing (\d+) earliest ([-\d.]+) latest ([-\d.]+)$", re.M)
-PROMOTED = re.compile(r"^CLOCK \w+ \w+ promoted (\d+) of (\d+)$", re.M)
 SLEW = re.compile(r"^CLOCK (\w+) (\w+) slew pins (\d+) worst ([-\d.]+) at (\S+)$", re.M)
 SINK_SLEW = re.compile(r"^CLOCK (\w+) (\w+) slew (registers|macros) (\d+) worst ([-\d.]+) at (\S+)$", re.M)
 OTHER = re.compile(r"^CLOCK (\w+) (\w+) other (.*)$", re.M)
@@ -42,10 +41,8 @@ def main():
     parser.add_argument("--spare-prefix", required=True, help="name prefix of the spare cells")
     parser.add_argument("--skew-limit", type=float, default=60.0)
     parser.add_argument("--insertion-limit", type=float, default=380.0)
-    parser.add_argument("--eco-plan", help="plan.json of a metal-only ECO, whose register is a spare flop counted as functional")
     args = parser.parse_args()
     os.makedirs(args.build, exist_ok=True)
-    promoted = [common.eco_plan(args.eco_plan)["register"].replace("\\", "")] if args.eco_plan else []
 
     sdc = {mode: os.path.join(args.sdc_dir, f"qrd_engine.{mode}.sdc") for mode in MODES}
     slew_limit = clock_slew_limit(sdc.values())
@@ -63,18 +60,14 @@ def main():
             log = os.path.join(args.build, f"{mode}_{corner}.log")
             status, text = common.layout_tool(args.pnr, "checks/clock_tree.tcl", log, 900, CHECK_CORNER=corner,
                                               CHECK_MODE=mode, CHECK_ODB=args.odb, CHECK_SDC=sdc[mode],
-                                              CHECK_SPEF=args.spef, CHECK_SPARE_PREFIX=args.spare_prefix,
-                                              CHECK_FUNCTIONAL_SPARES=" ".join(promoted))
+                                              CHECK_SPEF=args.spef, CHECK_SPARE_PREFIX=args.spare_prefix)
             results = {match[2]: match for match in RESULT.findall(text)}
             slew = SLEW.search(text)
             sinks = {match[2]: match for match in SINK_SLEW.findall(text)}
-            found = PROMOTED.search(text)
             if status != 0 or set(results) != {"registers", "functional", "spares", "gates", "macros"} or not slew \
-                    or set(sinks) != {"registers", "macros"} or not found:
+                    or set(sinks) != {"registers", "macros"}:
                 faults.append(f"{mode} {corner}: the timer gave no figures ({common.outcome(status)}), see {log}")
                 continue
-            if int(found.group(1)) != len(promoted):
-                faults.append(f"{mode} {corner}: the ECO register {' '.join(promoted)} is no flop that the tree reaches")
             for other in OTHER.findall(text):
                 faults.append(f"{mode} {corner}: the clock reaches a pin that is not a clock pin: {other[2]}")
             unreached.update(UNREACHED.findall(text))

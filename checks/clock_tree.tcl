@@ -19,11 +19,6 @@ set gates {}
 set macros {}
 set others {}
 set visited {}
-
-# A spare flop that an ECO made into a register counts as functional
-set promoted [expr {[info exists ::env(CHECK_FUNCTIONAL_SPARES)] ? $::env(CHECK_FUNCTIONAL_SPARES) : {}}]
-set promoted_found 0
-
 while {[llength $nets] > 0} {
   set net [lindex $nets 0]
   set nets [lrange $nets 1 end]
@@ -43,11 +38,7 @@ while {[llength $nets] > 0} {
       set output [$inst findITerm GCLK]
     } elseif {[regexp {^(SDF|DFF)} $master] && $pin eq "CLK"} {
       lappend registers $name
-      set bare [string map {\\ {}} [$inst getName]]
-      if {$bare in $promoted} {
-        lappend functional $name
-        incr promoted_found
-      } elseif {[string match "$::env(CHECK_SPARE_PREFIX)*" [$inst getName]]} {
+      if {[string match "$::env(CHECK_SPARE_PREFIX)*" [$inst getName]]} {
         lappend spares $name
       } else {
         lappend functional $name
@@ -98,7 +89,6 @@ foreach {kind pins} [list registers $registers functional $functional spares $sp
   puts [format "CLOCK %s %s %s count %d missing %d earliest %.2f latest %.2f" $mode $corner $kind \
     $count $missing [expr {$earliest - $source}] [expr {$latest - $source}]]
 }
-puts "CLOCK $mode $corner promoted $promoted_found of [llength $promoted]"
 
 set worst_slew 0
 set worst_pin ""

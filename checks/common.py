@@ -317,140 +317,6 @@ def skip_chain_flop(netlist, out, chain):
     print(left_out)
 
 
-# ECO PLAN
-def eco_plan(path):
-    plan = json.load(open(path))
-    missing = {"register", "chain", "spares", "nets"} - set(plan)
-    if missing:
-        raise SystemExit(f"{path} lacks {sorted(missing)}")
-    return plan
-
-
-def unchain_eco_register(netlist, out, plan_file, prefix):
-    """Leave the ECO register of a plan out of its chain, as an ECO that was never stitched would:
-    the next flop's scan input takes the net on the register's own, and the register's scan input
-    goes back to its cluster's first tie net. Print the register's name."""
-    register = eco_plan(plan_file)["register"].replace("\\", "")
-    instances, assigns = read_netlist(netlist)
-    drivers = net_drivers(instances)
-    for chain in range(16):
-        flops, _ = scan_chain(instances, assigns, drivers, chain)
-        if register in flops:
-            index = flops.index(register)
-            if index == 0:
-                raise SystemExit(f"{register} is the last flop of chain {chain}, with no flop after it")
-            tie_pin(netlist, out, flops[index - 1], "SI", instances[register][1]["SI"])
-            tie_pin(out, out, register, "SI", cluster_of(register, prefix) + "_low_0")
-            print(register)
-            return
-    raise SystemExit(f"{register} is on no chain of {netlist}")
-
-
-def unknown_eco_register_input(netlist, out, plan_file):
-    """Write a copy of a netlist in which the data input of the ECO register is unknown. Print the register."""
-    register = eco_plan(plan_file)["register"].replace("\\", "")
-    tie_pin(netlist, out, register, "D", "1'bx")
-    print(register)
-
-
-def eco_register_clock(command, odb, out, plan_file, prefix):
-    """Write a copy of a database in which the ECO register's clock pin is tied low. Print the register."""
-    tie_spare_clock(command, odb, out, prefix, eco_plan(plan_file)["register"].replace("\\", ""))
-
-
-def def_name(name):
-    """A name as a DEF spells it, with its brackets escaped."""
-    return re.sub(r"(?<!\\)([\[\]])", r"\\\1", name)
-
-
-def move_def_pin(nets, instance, pin, target):
-    """Take one pin off its net and put it on the net named target, in a list of DEF net statements."""
-    connection = re.compile(r"\(\s*%s\s+%s\s*\)" % (re.escape(instance), re.escape(pin)))
-    old = next((index for index, statement in enumerate(nets) if connection.search(statement)), None)
-    new = next((index for index, statement in enumerate(nets) if re.match(r"\s*- %s[ \n]" % re.escape(target), statement)), None)
-    if old is None or new is None:
-        raise SystemExit(f"{instance}/{pin} is on no net, or there is no net {target}")
-    nets[old] = connection.sub("", nets[old], count=1)
-    head = re.match(r"\s*- \S+", nets[new]).end()
-    nets[new] = f"{nets[new][:head]} ( {instance} {pin} ){nets[new][head:]}"
-
-
-def cluster_of(name, prefix):
-    match = re.match(r"(%s[a-z]+\d*_\d+)_[a-z0-9]+_\d+$" % re.escape(prefix), name)
-    if not match:
-        raise SystemExit(f"{name} is not named as a spare of a cluster")
-    return match.group(1)
-
-
-def tie_used_spare_input(def_file, out, plan_file, prefix):
-    """Write a copy of an ECO's DEF in which the first data input of the first spare that the plan
-    uses is back on its cluster's first tie net. Print the pin as instance/pin."""
-    plan = eco_plan(plan_file)
-    for spare in plan["spares"]:
-        inputs = [pin for pin in spare.get("pins", {}) if pin not in DRIVER_PINS and pin != "CLK"]
-        if inputs:
-            break
-    else:
-        raise SystemExit(f"{plan_file} gives no spare an input net")
-    parts = def_parts(def_file)
-    nets = [match.group(0) for match in STATEMENT.finditer(parts[6])]
-    name = def_name(spare["name"])
-    move_def_pin(nets, name, inputs[0], cluster_of(name, prefix) + "_low_0")
-    write_def_parts(out, parts, [match.group(0) for match in STATEMENT.finditer(parts[2])], nets)
-    print(f"{spare['name']}/{inputs[0]}")
-
-
-def wire_unlisted_spare(def_file, out, plan_file, prefix):
-    """Write a copy of an ECO's DEF in which a gate input on a tie net, of a spare that the plan
-    does not list, moves onto the output net of the first spare that the plan uses. The cluster of
-    that spare is searched first. Print the spare and the net."""
-    plan = eco_plan(plan_file)
-    listed = {spare["name"].replace("\\", "") for spare in plan["spares"]} | {plan["register"].replace("\\", "")}
-    first = plan["spares"][0] if plan["spares"] else None
-    target = next((net for pin, net in first["pins"].items() if pin in DRIVER_PINS), None) if first else None
-    if target is None:
-        raise SystemExit(f"{plan_file} gives its first spare no output net")
-    parts = def_parts(def_file)
-    nets = [match.group(0) for match in STATEMENT.finditer(parts[6])]
-    home = cluster_of(def_name(first["name"]), prefix)
-    low = re.compile(r"^\s*- (%s\S+)_low_\d+ " % re.escape(prefix))
-    ties = sorted((low.match(statement).group(1) != home, statement) for statement in nets if low.match(statement))
-    for _, statement in ties:
-        for instance, pin in sorted(re.findall(r"\(\s*(%s\S+)\s+(\S+)\s*\)" % re.escape(prefix), statement)):
-            if instance.replace("\\", "") in listed or re.search(r"_(tie|[a-z]*flop)_\d+$", instance):
-                continue
-            move_def_pin(nets, instance, pin, def_name(target))
-            write_def_parts(out, parts, [match.group(0) for match in STATEMENT.finditer(parts[2])], nets)
-            print(f"{instance} {target}")
-            return
-    raise SystemExit(f"{def_file} holds no unlisted spare gate on a tie net")
-
-
-def unchain_eco_register_def(def_file, out, plan_file, prefix):
-    """Write a copy of an ECO's DEF with the ECO register left out of its chain, as unchain_eco_register
-    leaves it in the netlist. Print the register's name."""
-    register = def_name(eco_plan(plan_file)["register"])
-    parts = def_parts(def_file)
-    nets = [match.group(0) for match in STATEMENT.finditer(parts[6])]
-
-    def net_on(pin):
-        connection = re.compile(r"\(\s*%s\s+%s\s*\)" % (re.escape(register), pin))
-        found = [re.match(r"\s*- (\S+)", statement).group(1) for statement in nets if connection.search(statement)]
-        if len(found) != 1:
-            raise SystemExit(f"{register}/{pin} is on {len(found)} nets of {def_file}")
-        return found[0]
-
-    output, chain_input = net_on("QN"), net_on("SI")
-    statement = next(statement for statement in nets if re.match(r"\s*- %s[ \n]" % re.escape(output), statement))
-    following = [instance for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0]) if pin == "SI"]
-    if len(following) != 1:
-        raise SystemExit(f"the output of {register} reaches {len(following)} scan inputs")
-    move_def_pin(nets, following[0], "SI", chain_input)
-    move_def_pin(nets, register, "SI", cluster_of(register, prefix) + "_low_0")
-    write_def_parts(out, parts, [match.group(0) for match in STATEMENT.finditer(parts[2])], nets)
-    print(register.replace("\\", ""))
-
-
 def def_parts(path):
     """Split a DEF into its text before the components, the components, the text up to the nets,
     the nets and the rest."""
@@ -560,10 +426,6 @@ if {[llength $flops] == 0} {
 }
 set inst [$block findInst [lindex [lsort $flops] 0]]
 set low [[$inst findITerm D] getNet]
-if {$::env(DAMAGE_FLOP) ne ""} {
-  set inst [$block findInst $::env(DAMAGE_FLOP)]
-  set low [$block findNet $::env(DAMAGE_LOW)]
-}
 $inst setDoNotTouch 0
 $low setDoNotTouch 0
 [$inst findITerm CLK] disconnect
@@ -573,16 +435,12 @@ puts "DAMAGED [$inst getName] [$low getName]"
 """
 
 
-def tie_spare_clock(command, odb, out, prefix, flop=""):
-    """Write a copy of a database in which the first spare flop, by name, has its clock pin tied low
-    again. A flop named here, such as an ECO register whose data pin left its tie, is tied to its
-    cluster's first tie net instead."""
+def tie_spare_clock(command, odb, out, prefix):
+    """Write a copy of a database in which the first spare flop, by name, has its clock pin tied low again."""
     script = os.path.join(os.path.dirname(os.path.abspath(out)), "tie_spare_clock.tcl")
     with open(script, "w") as handle:
         handle.write(TIE_CLOCK_TCL)
-    low = cluster_of(flop, prefix) + "_low_0" if flop else ""
-    status, text = layout_tool(command, script, out + ".log", 900, DAMAGE_ODB=odb, DAMAGE_OUT=out, DAMAGE_PREFIX=prefix,
-                               DAMAGE_FLOP=flop, DAMAGE_LOW=low)
+    status, text = layout_tool(command, script, out + ".log", 900, DAMAGE_ODB=odb, DAMAGE_OUT=out, DAMAGE_PREFIX=prefix)
     match = re.search(r"^DAMAGED (\S+) (\S+)$", text, re.M)
     if status != 0 or not match or not os.path.isfile(out):
         raise SystemExit(f"the damaged copy was not written ({outcome(status)}), see {out}.log")

@@ -32,20 +32,7 @@ def gate_monitor(netlist, build):
     return path, gates
 
 
-def register_monitor(name, path, build):
-    """Write a monitor that counts the cycles after release in which one register holds an unknown value."""
-    lines = [f"module reset_x_register_monitor_{name};", "  int unknown = 0;", "",
-             "  initial begin", "    @(posedge reset_x_tb.rst_n);", "    forever begin",
-             "      @(negedge reset_x_tb.clk_core);", f"      if ($isunknown({path})) unknown++;", "    end", "  end", "",
-             "  final begin", '    $display("RESET X REGISTER %0d", unknown);', "  end", "", "endmodule", "",
-             f"bind reset_x_tb reset_x_register_monitor_{name} u_register_monitor ();", ""]
-    monitor = os.path.join(build, f"register_monitor_{name}.sv")
-    with open(monitor, "w") as out:
-        out.write("\n".join(lines))
-    return monitor
-
-
-def simulate(name, sources, args, gates=None, register=None):
+def simulate(name, sources, args, gates=None):
     files = common.write_file_list(os.path.join(args.build, f"{name}.f"), sources + ["checks/reset_x_tb.sv"])
     log = os.path.join(args.build, f"{name}.log")
     status, text = common.simulate(args.simulator, files, "reset_x_tb", log, args.timeout,
@@ -62,18 +49,8 @@ def simulate(name, sources, args, gates=None, register=None):
     unknown = int(match.group(3)) if status == 0 else max(int(match.group(3)), 1)
     print(f"{name}: {unknown} of {args.idle_cycles} cycles after a {args.reset_cycles}-cycle reset with an unknown control output"
           + (f", the first {match.group(4)} cycles after release" if unknown else ""))
-
-    # ECO REGISTER
-    register_cycles = {}
-    if register is not None:
-        probed = re.search(r"^RESET X REGISTER (\d+)$", text, re.M)
-        if not probed:
-            print(f"{name}: no result from the monitor of {register}, see {log}")
-            return None
-        register_cycles[register] = int(probed.group(1))
-        print(f"{name}: register {register} unknown in {probed.group(1)} of {args.idle_cycles} cycles after release")
     if gates is None:
-        return unknown, register_cycles, {}
+        return unknown, {}
 
     # CLOCK GATE ENABLES
     probed = re.search(r"^RESET X GATES (\d+)$", text, re.M)
@@ -82,7 +59,7 @@ def simulate(name, sources, args, gates=None, register=None):
         return None
     gate_cycles = {gates[int(index)]: int(cycles) for index, cycles in re.findall(r"^RESET X GATE (\d+) (\d+)$", text, re.M)}
     print(f"{name}: {len(gates)} clock gates monitored, {len(gate_cycles)} with an unknown enable after release")
-    return unknown, register_cycles, gate_cycles
+    return unknown, gate_cycles
 
 
 def main():
@@ -93,51 +70,29 @@ def main():
     parser.add_argument("--cells", help="cell models written by cell_models.py")
     parser.add_argument("--reset-cycles", type=int, default=64)
     parser.add_argument("--idle-cycles", type=int, default=500)
-    parser.add_argument("--eco-plan", help="plan.json of a metal-only ECO, whose register must be known after reset")
-    parser.add_argument("--sources", default=".", help="folder that holds the RTL and its models, a patched copy at an ECO")
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
     os.makedirs(args.build, exist_ok=True)
 
-    # The ECO register is probed by its RTL name in the RTL, and by its spare's name in the netlist
-    plan = common.eco_plan(args.eco_plan) if args.eco_plan else None
-    rtl = [os.path.normpath(os.path.join(args.sources, source)) for source in common.rtl_sources()]
-    missing = [source for source in rtl if not os.path.isfile(source)]
-    if missing:
-        raise SystemExit(f"missing RTL: {missing[:3]}")
-    extra = {"rtl": [], "netlist": []}
-    registers = {"rtl": None, "netlist": None}
-    if plan:
-        registers["rtl"] = plan["rtl_register"]
-        registers["netlist"] = plan["register"].replace("\\", "")
-        extra["rtl"] = [register_monitor("rtl", f"reset_x_tb.dut.{registers['rtl']}", args.build)]
-        extra["netlist"] = [register_monitor("netlist", f"reset_x_tb.dut.\\{registers['netlist']} .QN", args.build)]
-
-    results = {"rtl": simulate("rtl", rtl + extra["rtl"], args, register=registers["rtl"])}
+    results = {"rtl": simulate("rtl", common.rtl_sources(), args)}
     if args.netlist:
-        macros = [os.path.normpath(os.path.join(args.sources, source)) for source in common.macro_models(common.design()["macros"])]
+        macros = common.macro_models(common.design()["macros"])
         monitor, gates = gate_monitor(args.netlist, args.build)
         if gates:
-            results["netlist"] = simulate("netlist", [args.cells] + macros + [args.netlist, monitor] + extra["netlist"], args,
-                                          gates, registers["netlist"])
+            results["netlist"] = simulate("netlist", [args.cells] + macros + [args.netlist, monitor], args, gates)
         else:
             print("netlist: no clock gate found")
             results["netlist"] = None
 
     # VERDICT
-    # The figure is the largest number of cycles in which a control output, a gate enable or the ECO
-    # register was unknown
+    # The figure is the largest number of cycles in which a control output or a gate enable was unknown
     unread = [name for name, result in results.items() if result is None]
     read = {name: result for name, result in results.items() if result is not None}
     faults = [f"{name}: no result" for name in unread]
     worst = 0
-    for name, (unknown, register_cycles, gate_cycles) in read.items():
+    for name, (unknown, gate_cycles) in read.items():
         if unknown:
             faults.append(f"{name}: {unknown} unknown cycles")
-        for register, cycles in register_cycles.items():
-            if cycles:
-                faults.append(f"{name}: register {register} is unknown in {cycles} cycles after release")
-            worst = max(worst, cycles)
         listed = sorted(gate_cycles.items(), key=lambda item: -item[1])
         for gate, cycles in listed[:LISTED_GATES]:
             faults.append(f"{name}: clock gate {gate} has an unknown enable in {cycles} cycles")

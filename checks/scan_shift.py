@@ -38,31 +38,6 @@ def test_pin_fault(instances, assigns, drivers, gate):
     return "reaches scan_en inverted" if inverted else None
 
 
-def eco_register_faults(plan, instances, assigns, drivers, members):
-    register = plan["register"].replace("\\", "")
-    title = f"ECO register {register} ({plan.get('rtl_register', 'no RTL name')})"
-    if not instances.get(register, ("",))[0].startswith("SDFH"):
-        return [f"{title} is not a scan flop of the netlist"]
-    faults = []
-    fault = test_pin_fault(instances, assigns, drivers, register)
-    if fault:
-        faults.append(f"{title}: scan enable {fault}")
-    place = next(((chain, flops.index(register)) for chain, flops in enumerate(members) if register in flops), None)
-    if place is None:
-        return faults + [f"{title} is on no chain"]
-    chain, index = place
-    flops = members[chain]
-    after = flops[index + 1] if index + 1 < len(flops) else "scan_in"
-    before = flops[index - 1] if index > 0 else "scan_out"
-    print(f"{title}: chain {chain}, between {after} and {before}")
-    planned = plan["chain"]
-    if (chain, after, before) != (planned.get("index"), planned.get("after", "").replace("\\", ""),
-                                  planned.get("before", "").replace("\\", "")):
-        faults.append(f"{title} is on chain {chain} between {after} and {before}, the plan puts it on chain "
-                      f"{planned.get('index')} between {planned.get('after')} and {planned.get('before')}")
-    return faults
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -71,38 +46,28 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--simulator", required=True, help="hook that runs the simulator")
     parser.add_argument("--spare-prefix", required=True, help="name prefix of the spare cells, whose flops stay off the chains")
-    parser.add_argument("--eco-plan", help="plan.json of a metal-only ECO, whose register is a spare flop on a chain")
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
     os.makedirs(args.build, exist_ok=True)
-    plan = common.eco_plan(args.eco_plan) if args.eco_plan else None
 
     # CHAIN LENGTHS
     instances, assigns = common.read_netlist(args.netlist)
     drivers = common.net_drivers(instances)
     lengths = []
     inversions = []
-    members = []
     on_chains = set()
     for chain in range(CHAINS):
         flops, inverted = common.scan_chain(instances, assigns, drivers, chain)
         lengths.append(len(flops))
         inversions.append(int(inverted))
-        members.append(flops)
         on_chains.update(flops)
         print(f"chain {chain:2d}: {len(flops)} flops, {'inverts' if inverted else 'keeps polarity'}")
     scan_flops = {name for name, (cell, _) in instances.items() if cell.startswith("SDFH")}
-    register = plan["register"].replace("\\", "") if plan else None
-    spares = {name for name in scan_flops if name.startswith(args.spare_prefix) and name != register}
+    spares = {name for name in scan_flops if name.startswith(args.spare_prefix)}
     functional = scan_flops - spares
     print(f"{len(on_chains)} flops on the chains, {len(functional)} functional scan flops in the netlist, "
           f"{len(spares)} spare flops left out")
     chain_faults = [f"scan flop {name} is on no chain" for name in sorted(functional - on_chains)]
-
-    # ECO REGISTER
-    # A spare by name, but a functional flop on the chain and at the place that the plan gives
-    if plan:
-        chain_faults = eco_register_faults(plan, instances, assigns, drivers, members) + chain_faults
     chain_faults += [f"spare flop {name} is on a chain" for name in sorted(spares & on_chains)]
     if sum(lengths) != len(on_chains):
         chain_faults.append(f"{sum(lengths) - len(on_chains)} flops are on more than one chain")

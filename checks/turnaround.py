@@ -16,20 +16,13 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--simulator", required=True, help="hook that runs the simulator")
     parser.add_argument("--limit", type=int, default=8)
-    parser.add_argument("--sources", default=".", help="folder that holds the RTL and its models, a patched copy at an ECO")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
     os.makedirs(args.build, exist_ok=True)
 
     # FILES
-    # The bench and its cases stay those of the checkout, because the bench reads the cases by a
-    # path under the working folder
     design = common.design()
-    rtl = [os.path.normpath(os.path.join(args.sources, source)) for source in common.rtl_sources()]
-    missing = [source for source in rtl if not os.path.isfile(source)]
-    if missing:
-        raise SystemExit(f"missing RTL: {missing[:3]}")
-    sources = rtl + ["checks/turnaround_monitor.sv"] + design["bench"]["files"]
+    sources = common.rtl_sources() + ["checks/turnaround_monitor.sv"] + design["bench"]["files"]
     files = common.write_file_list(os.path.join(args.build, "files.f"), sources)
     period = design["clocks"][0]["period_ns"]
 
