@@ -280,10 +280,11 @@ FLOORPLAN_CHECK = python3 flow/check_floorplan.py --def $(CHECK_PLACED_DEF) --pl
   --spare-prefix $(SPARE_PREFIX) --spare-distance $(SPARE_DISTANCE)
 
 check-floorplan: $(PLACED_DEF) $(BUILD_DIR)/final/$(TOP).odb
-	$(FLOORPLAN_CHECK) --final-def $(FINAL_DEF)
+	$(FLOORPLAN_CHECK) --final-def $(FINAL_DEF) --spare-leaves $(CHECK_DIR)/floorplan/spare_leaves.txt
 
-# Three copies of the final DEF: one without the spares of lane1, one in which a spare input is
-# taken off its tie, and one in which a spare flop is clocked by a register clock gate. Each must
+# Four copies of the final DEF: one without the spares of lane1, one in which a spare input is
+# taken off its tie, one in which a spare flop is clocked by a register clock gate, and one in
+# which a spare flop hangs on a leaf whose registers all stand beyond SPARE_DISTANCE. Each must
 # fail with its own message.
 FLOORPLAN_BAD = $(CHECK_DIR)/floorplan_bad
 
@@ -303,6 +304,11 @@ check-floorplan-bad: $(PLACED_DEF) $(BUILD_DIR)/final/$(TOP).odb
 	  $(FLOORPLAN_CHECK) --final-def $(FLOORPLAN_BAD)/gated.def > $(FLOORPLAN_BAD)/gated.log; \
 	  status=$$?; cat $(FLOORPLAN_BAD)/gated.log; \
 	  test $$status -ne 0 && grep -qF "FAIL spare flop $$1 is clocked through the register clock gate $$2" $(FLOORPLAN_BAD)/gated.log
+	moved=$$($(CHECK_DAMAGE) far_spare_clock $(FINAL_DEF) $(FLOORPLAN_BAD)/far.def $(SPARE_PREFIX) $(SPARE_DISTANCE)) || exit 1; \
+	  set -- $$moved; echo "$$1 moved onto $$2, whose nearest register is $$3 um away"; \
+	  $(FLOORPLAN_CHECK) --final-def $(FLOORPLAN_BAD)/far.def > $(FLOORPLAN_BAD)/far.log; \
+	  status=$$?; cat $(FLOORPLAN_BAD)/far.log; \
+	  test $$status -ne 0 && grep -qF "FAIL spare flop $$1 hangs on $$2 whose nearest register is $$3 um away (reach $$4 um)" $(FLOORPLAN_BAD)/far.log
 
 early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)

@@ -411,6 +411,75 @@ def gate_spare_clock(def_file, out, prefix):
     print(f"{flop} {gate}")
 
 
+def far_spare_clock(def_file, out, prefix, reach):
+    """Write a copy of a DEF in which the first spare flop, by name, hangs on a clock leaf whose
+    functional registers all stand farther than reach (um, Manhattan between placement points)
+    from it. The leaf is the nearest such buffer-driven leaf outside the register clock gates.
+    Print the flop, the net, the distance to its nearest register and the reach."""
+    parts = def_parts(def_file)
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", parts[0]).group(1))
+    places = {}
+    for match in STATEMENT.finditer(parts[2]):
+        fields = match.group(0).split()
+        place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", match.group(0))
+        if place:
+            places[fields[1]] = (fields[2], int(place.group(1)) / units, int(place.group(2)) / units)
+    flops = sorted(name for name, (master, _, _) in places.items() if name.startswith(prefix) and master.startswith("SDF"))
+    if not flops:
+        raise SystemExit(f"{def_file} holds no spare flop")
+    flop = flops[0]
+    _, flop_x, flop_y = places[flop]
+
+    # Clock nets with their driver and the registers that they clock
+    nets = [match.group(0) for match in STATEMENT.finditer(parts[6])]
+    clock = re.compile(r"\(\s*%s\s+CLK\s*\)" % re.escape(flop))
+    old = next((index for index, statement in enumerate(nets) if clock.search(statement)), None)
+    if old is None:
+        raise SystemExit(f"{flop}/CLK is on no net of {def_file}")
+    driver = {}
+    clock_input = {}
+    registers = {}
+    for index, statement in enumerate(nets):
+        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0]):
+            if instance not in places:
+                continue
+            master = places[instance][0]
+            if pin in ("Y", "GCLK") and re.match(r"(BUF|ICG)", master):
+                driver[index] = instance
+            elif pin in ("A", "CLK") and re.match(r"(BUF|ICG)", master):
+                clock_input[instance] = index
+            elif pin == "CLK" and re.match(r"(ASYNC_DFF|DFF|SDF|DHL|DLL)", master) and not instance.startswith(prefix):
+                registers.setdefault(index, []).append(instance)
+
+    def behind_register_gate(index):
+        seen = set()
+        while index in driver and index not in seen:
+            seen.add(index)
+            cell = driver[index]
+            if places[cell][0].startswith("ICG") and not cell.endswith("_clock_gate.u_icg"):
+                return True
+            index = clock_input.get(cell)
+        return False
+
+    candidates = []
+    for index, found in registers.items():
+        if not re.search(r"\+ USE CLOCK\b", nets[index]) or not places.get(driver.get(index), ("",))[0].startswith("BUF"):
+            continue
+        nearest = min(abs(places[name][1] - flop_x) + abs(places[name][2] - flop_y) for name in found)
+        if nearest > float(reach) and index != old and not behind_register_gate(index):
+            candidates.append((nearest, index))
+    if not candidates:
+        raise SystemExit(f"{def_file} has no clock leaf beyond {reach} um of {flop}")
+    nearest, target = min(candidates)
+
+    nets[old] = clock.sub("", nets[old], count=1)
+    head = re.match(r"\s*- \S+", nets[target]).end()
+    nets[target] = f"{nets[target][:head]} ( {flop} CLK ){nets[target][head:]}"
+    write_def_parts(out, parts, [match.group(0) for match in STATEMENT.finditer(parts[2])], nets)
+    name = re.match(r"\s*- (\S+)", nets[target]).group(1)
+    print(f"{flop} {name} {nearest:.2f} {float(reach):g}")
+
+
 # A short script for the layout tool, which ties a spare flop's clock pin back to the tie net on
 # its data pin. The flop and the net are don't-touch, so both are released for the change.
 TIE_CLOCK_TCL = """read_db $::env(DAMAGE_ODB)

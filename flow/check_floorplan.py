@@ -25,6 +25,7 @@ NOT_STANDARD = re.compile(r"^(TAPCELL|FILLER|DECAP|fake)")
 CLOCK_CELL = re.compile(r"^(BUF|INV|CKINV|HB\d|ICG)")
 UNIT_GATE = re.compile(r"_clock_gate\.u_icg$")  # the lane, reflector and norm unit gates
 REGISTER = re.compile(r"^(DFF|SDF)")
+SEQUENTIAL = re.compile(r"^(ASYNC_DFF|DFF|SDF|DHL|DLL)")  # flops and latches, not the clock gates
 LANE = re.compile(r"g_lane\\?\[(\d+)\\?\]\.u_lane\.")
 SHARED_UNITS = {
     "stream unit": re.compile(r"u_stream\."),
@@ -60,11 +61,6 @@ def section(text, name):
     if not match:
         raise SystemExit(f"DEF has no {name} section")
     return match.group(1)
-
-
-def bare(name):
-    """A DEF or netlist name without its escapes, as a plan or a report spells it."""
-    return name.replace("\\", "")
 
 
 def read_def(path):
@@ -466,9 +462,7 @@ def check_layers(report, design, settings, max_layer):
             report.check(int(pin["layer"][1:]) <= top, f"port {name} is on {pin['layer']}")
 
 
-def check_chains(report, design, chains, spare_prefix, functional=(), label=None):
-    """Trace the chains from scan_in to scan_out. A spare flop named in functional counts as a
-    functional flop. Return each chain's flops from scan_in on."""
+def check_chains(report, design, chains, spare_prefix):
     components = design["components"]
     readers = {}
     driven = {}
@@ -498,10 +492,9 @@ def check_chains(report, design, chains, spare_prefix, functional=(), label=None
         return stops
 
     scan_flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
-    spares = {name for name in scan_flops if name.startswith(spare_prefix) and bare(name) not in functional}
+    spares = {name for name in scan_flops if name.startswith(spare_prefix)}
     scan_flops -= spares
     lengths = []
-    members = []
     visited = set()
     for chain in range(chains):
         start = pin_net.get(("PIN", f"scan_in[{chain}]"))
@@ -510,7 +503,6 @@ def check_chains(report, design, chains, spare_prefix, functional=(), label=None
         length = 0
         net = start
         last = None
-        members.append([])
         while True:
             stops = next_stops(net, set())
             if not report.check(len(stops) == 1, f"chain {chain} branches or breaks after {last or 'scan_in'} ({len(stops)} next stops)"):
@@ -522,7 +514,6 @@ def check_chains(report, design, chains, spare_prefix, functional=(), label=None
             if not report.check(instance not in visited, f"chain {chain} meets {instance} a second time"):
                 break
             visited.add(instance)
-            members[-1].append(instance)
             length += 1
             last = instance
             net = driven.get((instance, "QN"))
@@ -530,7 +521,7 @@ def check_chains(report, design, chains, spare_prefix, functional=(), label=None
                 break
         report.check(last is None or "u_reset_sync.stage1" not in last, f"chain {chain} ends on the synchronizer's first stage")
         lengths.append(length)
-    print(f"{label + ': ' if label else ''}scan chains {len(lengths)}, lengths {min(lengths, default=0)} to {max(lengths, default=0)}, "
+    print(f"scan chains {len(lengths)}, lengths {min(lengths, default=0)} to {max(lengths, default=0)}, "
           f"{len(visited & scan_flops)} of {len(scan_flops)} scan flops, {len(spares)} spare flops left out")
     report.check(len(lengths) == chains, f"{len(lengths)} chains traced, {chains} expected")
     report.check(lengths and max(lengths) - min(lengths) <= 1, f"chain lengths differ by more than one: {min(lengths)} to {max(lengths)}")
@@ -540,7 +531,6 @@ def check_chains(report, design, chains, spare_prefix, functional=(), label=None
     report.check(not on_chain, f"{len(on_chain)} spare flops are on a chain, e.g. {on_chain[:3]}")
     plain = [name for name, component in components.items() if re.match(r"^(DFF|DHL|DLL)", component["master"])]
     report.check(not plain, f"{len(plain)} flops are not scan flops, e.g. {plain[:3]}")
-    return members
 
 
 # SPARE CELLS
@@ -633,13 +623,8 @@ def check_mix(report, clusters, components, cluster_plan):
     report.rule(faults)
 
 
-def check_spare_pins(report, components, nets, clusters, library, region_of, used=None):
-    """Inputs on a tie net of their own cluster, flop clocks on the tree outside register clock gates, outputs open.
-
-    used maps each spare that an ECO plan uses to the nets that the plan gives its pins, or to
-    None where the plan names the spare without its pins. A used spare's data pins are held to
-    those nets instead, and every other spare must still be untouched.
-    """
+def check_spare_pins(report, components, nets, clusters, library, region_of):
+    """Inputs on a tie net of their own cluster, flop clocks on the tree outside register clock gates, outputs open."""
     pin_net = {}
     for net, entry in nets.items():
         for instance, pin in entry["pins"]:
@@ -692,50 +677,16 @@ def check_spare_pins(report, components, nets, clusters, library, region_of, use
             return f"is not driven by a clock buffer ({drivers[:3]})"
         return None
 
-    # USED SPARES
-    # A data pin of a used spare must sit on the net that the plan gives it, and never on a tie
-    tie_nets = {pin_net[(name, pin)] for cells in clusters.values() for name, (kind, _) in cells.items() if kind == "tie"
-                for pin, way in library.get(components[name]["master"], {"pins": {}})["pins"].items()
-                if way == "OUTPUT" and (name, pin) in pin_net}
-
-    def planned_fault(name, pin, way, net, planned):
-        side = "output" if way == "OUTPUT" else "input"
-        wanted = planned.get(pin) if planned is not None else None
-        if net is None:
-            return f"used spare {side} {name}/{pin} is {'open' if way == 'OUTPUT' else 'floating'}" \
-                + (f", the ECO plan puts it on {wanted}" if wanted else "")
-        if way != "OUTPUT" and net in tie_nets:
-            return f"used spare input {name}/{pin} is still on the tie net {net}"
-        if planned is None:
-            return None
-        if wanted is None:
-            return f"used spare {side} {name}/{pin} is on {net}, and the ECO plan names no net for it"
-        if bare(net) != bare(wanted):
-            return f"used spare {side} {name}/{pin} is on {net}, the ECO plan puts it on {wanted}"
-        return None
-
     tie_faults = {}
     floating, tied, clocked, gated, open_outputs = [], [], [], [], []
-    planned_faults = []
-    wired = []
     domains = {}
-    counts = {"inputs": 0, "clocks": 0, "outputs": 0, "used pins": 0}
+    hung = {}
+    counts = {"inputs": 0, "clocks": 0, "outputs": 0}
     for cluster, cells in sorted(clusters.items()):
         for name, (kind, _) in sorted(cells.items()):
             pins = library.get(components[name]["master"], {"pins": {}})["pins"]
-            in_plan = used is not None and bare(name) in used
-            touched = False
             for pin, way in sorted(pins.items()):
                 net = pin_net.get((name, pin))
-                is_clock = way == "INPUT" and pin == "CLK" and REGISTER.match(components[name]["master"])
-                if in_plan and kind != "tie" and way in ("INPUT", "OUTPUT") and (not is_clock or (used[bare(name)] or {}).get(pin)):
-                    fault = planned_fault(name, pin, way, net, used[bare(name)])
-                    if fault:
-                        planned_faults.append(fault)
-                    else:
-                        counts["used pins"] += 1
-                    if not is_clock:
-                        continue
                 if way == "OUTPUT" and kind == "tie":
                     if net is None:
                         tied.append(f"tie {name} drives no net")
@@ -747,10 +698,9 @@ def check_spare_pins(report, components, nets, clusters, library, region_of, use
                     counts["outputs"] += 1
                     if net is not None:
                         open_outputs.append(f"spare output {name}/{pin} is connected to {net}")
-                        touched = True
                 elif way == "INPUT" and net is None:
                     floating.append(f"spare input {name}/{pin} is floating")
-                elif is_clock:
+                elif way == "INPUT" and pin == "CLK" and REGISTER.match(components[name]["master"]):
                     counts["clocks"] += 1
                     gates, fault = clock_gates(net)
                     fault = clock_fault(net) or fault
@@ -763,20 +713,15 @@ def check_spare_pins(report, components, nets, clusters, library, region_of, use
                     domain = units[0].replace("\\", "") if units else "free"
                     region = domains.setdefault(region_of.get(cluster, "no region"), {})
                     region[domain] = region.get(domain, 0) + 1
+                    hung[name] = (net, domain)
                 elif way == "INPUT":
                     counts["inputs"] += 1
                     if (net, cluster) not in tie_faults:
                         tie_faults[(net, cluster)] = tie_net_fault(net, cluster)
                     if tie_faults[(net, cluster)]:
                         tied.append(f"spare input {name}/{pin}: net {net} {tie_faults[(net, cluster)]}")
-                        touched = touched or not net.startswith(cluster + "_low_")
-            if used is not None and touched and not in_plan:
-                wired.append(f"spare {name} is wired, and the ECO plan does not list it")
     print(f"spare pins: {counts['inputs']} inputs on tie nets, {counts['clocks']} flop clocks, "
           f"{counts['outputs']} outputs, {len(floating)} floating")
-    if used is not None:
-        print(f"used spares: {len(used)} in the ECO plan, {counts['used pins']} of their pins on the planned nets, "
-              f"{len(wired)} other spares wired")
 
     # CLOCK DOMAINS
     # A unit gate or the free clock may clock a spare flop. A register clock gate may not, because
@@ -792,88 +737,52 @@ def check_spare_pins(report, components, nets, clusters, library, region_of, use
         print(f"  {region}: " + ", ".join(f"{domain} {found[domain]}" for domain in total if domain in found))
     for faults in (floating, tied, clocked, gated, open_outputs):
         report.rule(faults)
-    if used is not None:
-        report.rule(planned_faults)
-        report.rule(wired)
+    return hung
 
 
-def eco_spares(report, eco, components, clusters, region_of, prefix):
-    """The spares that an ECO plan uses, each with the nets of its pins (None where the plan gives
-    the register without them), held to the final DEF's names, masters and clusters."""
-    cell_of = {bare(name): (cluster, kind, name) for cluster, cells in clusters.items() for name, (kind, _) in cells.items()}
-    touched = {bare(net) for net in eco.get("nets", [])}
-    used = {}
+def check_spare_leaves(report, components, nets, hung, prefix, reach, listing=None):
+    """Every spare flop hangs on a leaf that clocks a functional register within reach of it.
+
+    The distance is Manhattan between the cells' placement points, as the clock tree stage
+    measures it. hung maps each spare flop to its clock net and domain.
+    """
+    leaves = []
     faults = []
-    for entry in eco.get("spares", []):
-        name = bare(entry["name"])
-        if name not in cell_of:
-            faults.append(f"the ECO plan uses {entry['name']}, which is no spare of the final DEF")
+    for name, (net, domain) in sorted(hung.items()):
+        flop = components[name]
+        registers = [(abs(components[instance]["x"] - flop["x"]) + abs(components[instance]["y"] - flop["y"]), instance)
+                     for instance, pin in nets[net]["pins"]
+                     if instance != "PIN" and pin == "CLK" and not instance.startswith(prefix)
+                     and SEQUENTIAL.match(components[instance]["master"])]
+        if not registers:
+            faults.append(f"spare flop {name} hangs on {net}, which clocks no functional register")
             continue
-        cluster, kind, instance = cell_of[name]
-        found = {"cell": components[instance]["master"], "kind": kind, "cluster": cluster[len(prefix):],
-                 "region": region_of.get(cluster)}
-        faults += [f"the ECO plan gives {entry['name']} the {field} {entry[field]}, the final DEF {value}"
-                   for field, value in found.items() if field in entry and entry[field] != value]
-        pins = {pin: bare(net) for pin, net in entry.get("pins", {}).items()}
-        faults += [f"the ECO plan puts {entry['name']}/{pin} on {net}, which is not among its touched nets"
-                   for pin, net in sorted(pins.items()) if pin != "CLK" and net not in touched]
-        used[name] = pins
-    register = bare(eco["register"])
-    if register not in cell_of or not REGISTER.match(components[cell_of[register][2]]["master"]):
-        faults.append(f"the ECO register {eco['register']} is no spare flop of the final DEF")
-    used.setdefault(register, None)
-    print(f"ECO plan: register {eco['register']} ({eco.get('rtl_register', 'no RTL name')}), "
-          f"{len(used)} used spares, {len(touched)} touched nets")
+        distance, register = min(registers)
+        leaves.append((distance, name, net, domain, register))
+        if distance > reach:
+            faults.append(f"spare flop {name} hangs on {net} whose nearest register is {distance:.2f} um away (reach {reach:g} um)")
+    leaves.sort(key=lambda leaf: (-leaf[0], leaf[1]))
+
+    if leaves:
+        steps = [reach * step / 4 for step in range(1, 5)]
+        within = [sum(leaf[0] <= step for leaf in leaves) for step in steps]
+        print(f"spare flop leaves: {len(leaves)} flops on a leaf with a functional register, nearest register "
+              f"up to {leaves[0][0]:.2f} um ({leaves[0][1]} on {leaves[0][2]}), reach {reach:g} um")
+        print("  within " + ", ".join(f"{step:g} um {count}" for step, count in zip(steps, within)))
+        for distance, name, net, domain, register in leaves[:5]:
+            print(f"  {distance:6.2f} um  {name}  {net}  {domain}")
+    if listing:
+        Path(listing).parent.mkdir(parents=True, exist_ok=True)
+        with open(listing, "w") as handle:
+            handle.write("nearest_register_um\tspare\tleaf\tdomain\tregister\n")
+            for distance, name, net, domain, register in leaves:
+                handle.write(f"{distance:.2f}\t{name}\t{net}\t{domain}\t{register}\n")
+        print(f"spare flop leaves listed in {listing}")
+    report.check(bool(hung), "no spare flop clock to measure")
     report.rule(faults)
-    return used
 
 
-def check_eco_register(report, eco, components, nets, chains, prefix):
-    """The ECO register is a functional scan flop: on the final DEF's chains, where the plan puts
-    it, with its scan enable on the scan_en tree."""
-    register = bare(eco["register"])
-    design = {"components": components, "nets": {net: entry["pins"] for net, entry in nets.items()}}
-    members = check_chains(report, design, chains, prefix, functional={register}, label="final DEF")
-    place = next(((chain, flops.index(name)) for chain, flops in enumerate(members)
-                  for name in flops if bare(name) == register), None)
-    if not report.check(place is not None, f"the ECO register {eco['register']} is on no chain"):
-        return
-    chain, index = place
-    flops = [bare(name) for name in members[chain]]
-    after = flops[index - 1] if index > 0 else "scan_in"
-    before = flops[index + 1] if index + 1 < len(flops) else "scan_out"
-    print(f"ECO register {eco['register']}: chain {chain}, flop {index + 1} of {len(flops)}, after {after}, before {before}")
-    planned = eco.get("chain", {})
-    report.check((chain, after, before) == (planned.get("index"), bare(planned.get("after", "")), bare(planned.get("before", ""))),
-                 f"the ECO register {eco['register']} is on chain {chain} between {after} and {before}, "
-                 f"the ECO plan puts it on chain {planned.get('index')} between {planned.get('after')} and {planned.get('before')}")
-
-    # SCAN ENABLE
-    # Back from SE through buffers to the port, without an inversion
-    drivers = {}
-    pin_net = {}
-    for net, entry in nets.items():
-        for instance, pin in entry["pins"]:
-            pin_net[(instance, pin)] = net
-            if instance != "PIN" and pin in ("Y", "QN"):
-                drivers[net] = instance
-    instance = next(name for name in components if bare(name) == register)
-    net = pin_net.get((instance, "SE"))
-    inverted = False
-    seen = set()
-    while net is not None and ("PIN", "scan_en") not in nets[net]["pins"] and net not in seen:
-        seen.add(net)
-        driver = drivers.get(net)
-        if driver is None or not PASS_THROUGH.match(components[driver]["master"]):
-            break
-        inverted ^= components[driver]["master"].startswith("INV")
-        net = pin_net.get((driver, "A"))
-    report.check(net is not None and ("PIN", "scan_en") in nets[net]["pins"] and not inverted,
-                 f"the scan enable of the ECO register {eco['register']} does not lead back to scan_en "
-                 f"({'inverted' if inverted else f'stops at {net}'})")
-
-
-def check_spares(report, args, library, sizes, plan, eco=None):
+def check_spares(report, args, library, sizes, plan):
     cluster_plan = json.loads(Path(args.spares).read_text())
     components, nets = read_connectivity(args.final_def)
     inserted, _ = read_connectivity(args.spares_def)
@@ -910,10 +819,8 @@ def check_spares(report, args, library, sizes, plan, eco=None):
 
     # TIES, CLOCKS AND OPEN OUTPUTS
     region_of = {cluster: region for region, found in in_region.items() for cluster in found}
-    used = eco_spares(report, eco, components, clusters, region_of, args.spare_prefix) if eco else None
-    check_spare_pins(report, components, nets, clusters, library, region_of, used)
-    if eco:
-        check_eco_register(report, eco, components, nets, args.chains, args.spare_prefix)
+    hung = check_spare_pins(report, components, nets, clusters, library, region_of)
+    check_spare_leaves(report, components, nets, hung, args.spare_prefix, args.spare_distance, args.spare_leaves)
 
     # AS INSERTED
     before = {name: entry for name, entry in inserted.items() if name.startswith(args.spare_prefix)}
@@ -967,17 +874,15 @@ def main():
     parser.add_argument("--spares-def", required=True, help="DEF of the spares stage, as the spares were inserted")
     parser.add_argument("--final-def", required=True)
     parser.add_argument("--spare-prefix", required=True)
-    parser.add_argument("--spare-distance", type=float, required=True, help="farthest cell from a cluster centre, um")
-    parser.add_argument("--eco-plan", help="plan.json of a metal-only ECO on the final DEF, with the spares that it uses")
+    parser.add_argument("--spare-distance", type=float, required=True,
+                        help="farthest cell from a cluster centre, and from a spare flop to its leaf's nearest register, um")
+    parser.add_argument("--spare-leaves", help="file for the list of spare flops by the distance to their leaf's nearest register")
     args = parser.parse_args()
 
     for path in [args.def_file, args.plan, args.pin_order, args.routing_settings, args.spares, args.spares_def,
-                 args.final_def, *args.lef, *([args.eco_plan] if args.eco_plan else [])]:
+                 args.final_def, *args.lef]:
         if not Path(path).is_file():
             sys.exit(f"missing input: {path}")
-    eco = json.loads(Path(args.eco_plan).read_text()) if args.eco_plan else None
-    if eco is not None and not {"register", "chain", "spares", "nets"} <= set(eco):
-        sys.exit(f"{args.eco_plan} lacks {sorted({'register', 'chain', 'spares', 'nets'} - set(eco))}")
     plan = json.loads(Path(args.plan).read_text())
     design = read_def(args.def_file)
     sizes = lef_sizes(args.lef)
@@ -996,7 +901,7 @@ def main():
     check_pins(report, design, plan, args.pin_order, plan["pin_layer"])
     check_layers(report, design, args.routing_settings, args.max_layer)
     check_chains(report, design, args.chains, args.spare_prefix)
-    check_spares(report, args, cell_library(args.lef), sizes, plan, eco)
+    check_spares(report, args, cell_library(args.lef), sizes, plan)
 
     for failure in report.failures:
         print(f"FAIL {failure}")

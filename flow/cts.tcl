@@ -105,12 +105,14 @@ puts "memory clock pins on buffers of their own: $count"
 
 # SPARE FLOPS
 # A spare flop's clock pin leaves its tie once the tree is built, so that the timer sees no
-# unclocked register and a later fix finds the flop clocked in step with its neighbours. It
-# takes the clock of the registers around it: the domain (the free clock or one unit gate)
-# that clocks most functional registers within SPARE_DISTANCE, and in that domain the leaf
-# net whose nearest register is closest. Leaves behind a register clock gate are passed
-# over, since those clock only while their own registers load. The tree builder stops on a
-# don't-touch sink, which is why the flops join only now.
+# unclocked register and a later fix finds the flop clocked in step with its neighbours. Only a
+# leaf that clocks a functional register within SPARE_DISTANCE of the flop qualifies. Of those,
+# the flop takes the closest leaf of the domain (the free clock or one unit gate) that clocks
+# most functional registers within reach, or else the closest leaf of any other domain.
+# Registers behind a register clock gate vote for their domain but have no leaf of their own, so
+# the winning domain can have no leaf in reach (33 um away in release 1.4). Leaves behind a
+# register clock gate are passed over, since those clock only while their own registers load.
+# The tree builder stops on a don't-touch sink, which is why the flops join only now.
 set spare_pattern "$::env(SPARE_PREFIX)*"
 proc clock_domains {net domain} {
   global spare_pattern
@@ -138,7 +140,7 @@ proc clock_domains {net domain} {
     } elseif {[[$inst getMaster] isSequential] && ![$inst isBlock] && ![string match $spare_pattern [$inst getName]]} {
       lassign [$inst getLocation] x y
       lappend registers [list $x $y $domain]
-      lappend sinks [list $x $y]
+      lappend sinks [list $x $y [$inst getName]]
     }
   }
   set driver [driver $net]
@@ -150,9 +152,9 @@ proc clock_domains {net domain} {
 
 lassign [clock_domains [[$block findBTerm clk_core] getNet] free] registers leaves
 set reach [expr {round($::env(SPARE_DISTANCE) * $dbu)}]
-set spare_report [open [stage_dir cts]/spare_clocks.txt w]
-puts $spare_report "spare\tdomain\tleaf\tnearest_register_um"
-set hung 0
+set spare_lines {}
+set elsewhere 0
+set stranded {}
 foreach inst [$block getInsts] {
   if {![string match $spare_pattern [$inst getName]] || ![[$inst getMaster] isSequential]} continue
   lassign [$inst getLocation] spare_x spare_y
@@ -179,36 +181,64 @@ foreach inst [$block getInsts] {
     }
   }
 
-  set best NULL
-  set best_distance {}
+  # the closest leaf in reach, of the chosen domain and of any other
+  set best {}
+  set other {}
   foreach leaf $leaves {
     lassign $leaf net domain sinks
-    if {$domain ne $chosen} continue
+    set leaf_distance {}
     foreach sink $sinks {
-      lassign $sink x y
+      lassign $sink x y name
       set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
-      if {$best_distance eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
+      if {$leaf_distance eq "" || $distance < $leaf_distance} {
+        set leaf_distance $distance
+        set register $name
       }
     }
+    if {$leaf_distance > $reach} continue
+    if {$domain eq $chosen} {
+      if {$best eq "" || $leaf_distance < [lindex $best 0]} {
+        set best [list $leaf_distance $net $domain $register]
+      }
+    } elseif {$other eq "" || $leaf_distance < [lindex $other 0]} {
+      set other [list $leaf_distance $net $domain $register]
+    }
   }
-  if {$best eq "NULL"} {
-    error "no leaf of the domain $chosen found for [$inst getName]"
+  if {$best eq ""} {
+    if {$other eq ""} {
+      lappend stranded [$inst getName]
+      continue
+    }
+    puts "spare flop [$inst getName]: no leaf of $chosen in reach, takes [lindex $other 2]"
+    set best $other
+    incr elsewhere
   }
+  lassign $best distance net domain register
+
   set clock [$inst findITerm CLK]
   set tie_net [$clock getNet]
   $inst setDoNotTouch 0
   $tie_net setDoNotTouch 0
   $clock disconnect
-  $clock connect $best
+  $clock connect $net
   $inst setDoNotTouch 1
   $tie_net setDoNotTouch 1
-  puts $spare_report "[$inst getName]\t$chosen\t[$best getName]\t[format %.2f [expr {$best_distance / double($dbu)}]]"
-  incr hung
+  lappend spare_lines [list [format %.2f [expr {$distance / double($dbu)}]] [$inst getName] $domain [$net getName] $register]
+}
+
+set spare_lines [lsort -real -decreasing -index 0 $spare_lines]
+set spare_report [open [stage_dir cts]/spare_clocks.txt w]
+puts $spare_report "spare\tdomain\tleaf\tnearest_register_um\tnearest_register"
+foreach line $spare_lines {
+  lassign $line distance name domain leaf register
+  puts $spare_report "$name\t$domain\t$leaf\t$distance\t$register"
 }
 close $spare_report
-puts "spare flops hung on leaves of the tree: $hung"
+puts "spare flops hung on leaves of the tree: [llength $spare_lines], farthest leaf register\
+  [lindex $spare_lines 0 0] um, $elsewhere outside the domain of most registers in reach"
+if {[llength $stranded] > 0} {
+  error "spare flops with no leaf that clocks a functional register within $::env(SPARE_DISTANCE) um: [join $stranded {, }]"
+}
 
 # TIMING REPAIR
 # The port budgets count from the built tree, so the constraints are read again now.
