@@ -318,19 +318,20 @@ clean:
 
 # CONTINUOUS INTEGRATION
 # Sign-off's function checks, the model and unit benches and the dropped flag's mutants, then the
-# flow at full size to the routed database, held to the floorplan plan, early sign-off and the flow
-# results, and the routed netlist proved equal to the RTL.
+# flow at full size to the routed database, held to the floorplan plan, the rule on ports and gate
+# enables, early sign-off and the flow results, and the routed netlist proved equal to the RTL.
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 	python3 -m pytest -q model/tests
 	tests/unit/run.sh
 	$(MAKE) flag-mutants
-	$(MAKE) final gds check-floorplan results equivalence
+	$(MAKE) final gds check-floorplan check-gate-inputs results equivalence
 	signoff run signoff/$(TOP).toml --early $(BUILD_DIR)/final/$(TOP).def
 
 # SIGN-OFF
 # Rebuilds the layout from the committed sources, writes the hand-off views, runs the whole
-# sign-off, the project's own checks and the floorplan check, and fails when any of them fails.
+# sign-off, the project's own checks, the floorplan check, the rule on ports and gate enables, the
+# input ports' slack and the dropped flag's mutants, and fails when any of them fails.
 # SIGNOFF_ARGS passes options to the command, for example --record or --release.
 SIGNOFF_ARGS ?=
 
@@ -340,6 +341,9 @@ signoff:
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-gate-inputs || status=1; \
+	$(MAKE) port-slack || status=1; \
+	$(MAKE) flag-mutants || status=1; \
 	exit $$status
 
 include checks.mk
