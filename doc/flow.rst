@@ -155,8 +155,15 @@ cluster's cells and ties, connects every input to its row's tie net, sets the ce
 don't-touch, and legalises the rest of the placement around them. Its DEF is the record of
 the insertion, and ``spares.json`` beside it lists the clusters. The stitch leaves spare
 flops out of the chains. After the clock tree is built, ``flow/cts.tcl`` moves each spare
-flop's clock pin from its tie to a leaf of the domain around it, clearing and setting
-don't-touch around the move, and writes ``cts/spare_clocks.txt``. The memory clock buffers
+flop's clock pin from its tie to a leaf of the tree, clearing and setting don't-touch around
+the move, and writes ``cts/spare_clocks.txt`` with each flop's distance to its leaf's nearest
+functional register, largest first. A leaf qualifies only when it clocks a functional register
+within ``SPARE_DISTANCE`` (20 um) of the flop, and never behind a register clock gate. The
+flop takes the nearest qualifying leaf of the domain (the free clock or one unit gate) that
+clocks most registers within reach, or else of another domain, and the stage stops when a
+flop has none. Release 1.4 took the domain first and then its nearest leaf, and left two band
+flops 33 um from their leaf's nearest register, because the norm unit's registers around them
+were behind register gates. The memory clock buffers
 are ``BUFx16f``: with the spares in, the memories were the latest sinks of the tree, and the
 stronger buffer brought them about 7 ps earlier at SS. Every later stage leaves the spares
 alone: legalisation keeps FIRM cells in place, the repairs skip don't-touch cells and nets,
@@ -177,10 +184,11 @@ in place of new cells:
    joins are clocked by another unit gate, move its clock pin to the nearest leaf of that
    gate, which is also a metal change. Connect ``SE`` to the nearest ``scan_en`` buffer, and
    stitch the flop into the shortest chain near it, so that the chain lengths stay within
-   one (four chains of 1,062 and twelve of 1,063 flops at release 1.4).
+   one (thirteen chains of 1,063 and three of 1,062 flops at release 1.6).
 #. Route the touched nets alone with every other wire held, and mend the joints the same
-   way (Release 1.5 ECO, below). The router's incremental mode on the whole database moved
-   neighbouring wires and took new wire up to M7 (run record ECO trials).
+   way, as release 1.5 did (Release 1.5 ECO, below). The router's incremental mode on the
+   whole database moved neighbouring wires and took new wire up to M7 (run record ECO
+   trials).
 #. Check the base layers: the final DEF's cells, their masters and places must be those of
    the released layout.
 
@@ -202,152 +210,21 @@ so synthesis and the layout stages now build it with the rest of the block.
 Release 1.5 ECO
 ---------------
 
-Release 1.5 puts the dropped flag into bit 9 of the result header (interface specification,
-Dropped flag) with the spares of release 1.4 and metal alone. The release 1.4 sources and
-scripts are unchanged, so ``make`` still builds the release 1.4 database, and the RTL, model
-and bench changes are patches in ``eco/`` that ``make eco-src`` applies to a copy under
-``build/eco/src``. The ECO starts from the routed, hold-repaired and filled release 1.4
-database (``build/flow/final``).
+Release 1.5 put the dropped flag into bit 9 of the result header (interface specification,
+Dropped flag) with eight spares of release 1.4 and metal alone. Its RTL, model and bench
+changes were patches applied to a copy of the sources, and the stage planned the change by
+query, rewired the spares, routed the 18 touched nets on M2 to M4 with every other wire held,
+mended the joints the same way and checked the whole layout with the router's rules (run
+records ECO trials and Release 1.5).
 
-The patched RTL adds one register, ``u_stream.u_egress.dropped``, and one term to bit 9 of the
-merged beat. With ``hp`` the header beat entering the queue (``valid`` and place 1 at the last
-stage of the egress pipeline) and ``se`` the ``sb_error`` register:
-
-* ``dropped_next = !reset & (se | (dropped & !hp))``
-* ``merged[9] = assembly[9] | contribution[9] | (place == 1 & dropped)``
-
-Both are mapped onto the kinds that a cluster holds. The flop's ``QN`` gives ``!dropped``, the
-decode net that synthesis already built for the header's constant bits gives ``place != 1``,
-the ``sb_error`` register's ``QN`` gives ``!se``, and the stream unit's reset tree gives
-``!reset``. The next state is then ``!reset & !(!se & (!dropped | hp))``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - spare (region, kind)
-     - function
-     - inputs
-     - distance to the logic it joins
-   * - ``spare_band_4_buf_0`` (band, buf)
-     - ``!valid``, carried across
-     - ``QN`` of the pipeline's valid bit
-     - 11.8 um from the valid flop
-   * - ``spare_band_10_nor2_0`` (band, nor2)
-     - ``hp``
-     - ``!valid``, ``place != 1``
-     - 2.1 um from the header decode
-   * - ``spare_band_10_nor2_1`` (band, nor2)
-     - ``place == 1 & dropped``
-     - ``place != 1``, ``!dropped``
-     - 1.6 um from the header decode
-   * - ``spare_band_10_or2_0`` (band, or2)
-     - new ``merged[9]``
-     - old ``merged[9]``, the term above
-     - 5.5 um from the driver of bit 9
-   * - ``spare_band_10_mux_0`` (band, mux)
-     - ``!dropped | hp``
-     - ``!dropped`` on A1 and A2, ``hp`` on B1 and B2
-     - 2.5 um from the flag register
-   * - ``spare_band_10_nand2_0`` (band, nand2)
-     - ``se | (dropped & !hp)``
-     - ``!se``, the term above
-     - 6.0 um from the ``sb_error`` register's net
-   * - ``spare_band_10_and2_0`` (band, and2)
-     - ``dropped_next``
-     - ``!reset``, the term above
-     - 6.4 um from the stream reset tree
-   * - ``spare_band_10_flop_0`` (band, flop)
-     - ``dropped``
-     - ``D``, ``SE`` on ``scan_en``, ``SI``
-     - 1.9 um from the driver of bit 9
-
-The mux takes each net on two pins that stand side by side in the cell. A first mapping put
-two different nets on its neighbouring pins ``B2`` and ``B1``, and left an end-of-line spacing
-fault there that the router could not mend with the other wires held.
-
-``flow/eco_plan.py`` makes the plan by query on the release 1.4 netlist and DEF, and writes
-it to ``build/eco/plan`` (``plan.json``, ``connections.tcl`` and ``plan.txt``):
-
-* The merged bit is the net on ``D`` of every queue entry's bit 9. Its driver is the anchor.
-* The cluster is the one nearest the anchor whose flop hangs on the ungated clock, which also
-  clocks the egress pipeline (``cts/spare_clocks.txt``). That is ``band_10``, whose flop is
-  on ``clknet_leaf_110_clk_core``. Its cells lie 1.6 to 6.4 um from the logic that they join.
-  The flop's clock pin stays where release 1.4 put it, so the clock tree is unchanged.
-* The valid bit has no copy near the queue, so the buffer of the cluster nearest the valid
-  flop (``band_4``, 11.8 um away) drives it 52 um across, and the flop's own net gets a short
-  stub.
-* The header decode is the nearest net whose function over the three place bits is
-  ``place != 1``, checked by truth table from the Liberty functions. The reset, ``sb_error``
-  and ``scan_en`` taps are nets of the right polarity in each signal's buffer tree, never a
-  port net: the nearest whose wires stay on M1 to M4 if one lies within 10 um of the nearest
-  of all, else the nearest.
-* The flag register joins chain 12, one of the four chains of 1,062 flops, between its two
-  flops nearest the cluster (``u_queue.storage[1][95]`` and ``u_queue.storage[8][100]``, about
-  45 um away). Chains 0 to 12 then hold 1,063 flops and chains 13 to 15 hold 1,062. Each flop
-  shifts through its ``QN``, so chain 12 now has an odd number of inverting stages: it shifts
-  out the complement of what it shifted in, where it kept the polarity in release 1.4.
-
-The plan moves 37 pins and touches 18 nets:
-
-==========================  ================================================================
-nets                        role
-==========================  ================================================================
-``dropped_valid``,          new: the valid bit carried across, the header push, the flag's
-``dropped_header_push``,    term of bit 9, the new bit 9, the held flag, the set term, the
-``dropped_header_flag``,    next state and the register's ``QN``
-``dropped_header_bit9``,
-``dropped_cleared``,
-``dropped_set``,
-``dropped_next``,
-``dropped_n``
-``_000233_``, ``net2609``,  gain a pin, keep their wires: the valid flop's ``QN``, the header
-``net3865``, ``_008488_``,  decode, the reset tree, the ``sb_error`` register's ``QN`` and a
-``net403``                  ``scan_en`` buffer's net
-``_060792_``, ``_008714_``  lose pins, routed again: the old bit 9 and chain 12's link
-``spare_band_10_low_0``,    lose pins, routed again: the tie nets of the spares taken
-``spare_band_10_low_1``,
-``spare_band_4_low_1``
-==========================  ================================================================
-
-The stage runs in four steps, and every step after the first holds every other net fixed.
-
-#. ``flow/eco_dropped.tcl`` moves the pins on the release 1.4 database, removes the wires of
-   the nets that lost a pin, and writes a DEF.
-#. ``flow/eco_route.tcl`` reads that DEF in a session of its own and makes every net outside
-   the plan special, with its wires as fixed shapes (``flow/eco_hold.tcl``). It routes the
-   touched nets alone on M2 to M4. A net that only gained pins keeps its wires and is routed
-   as a branch from its old pin nearest the new ones. ``flow/eco_splice.py`` writes the new
-   wiring into the rewired DEF.
-#. ``flow/eco_mend.tcl`` holds the other nets again and lets the detailed router mend the
-   places where a branch meets its net's old wires. The rebuilt nets and the taps whose wires
-   stay on M1 to M4 keep to M2 to M4 there. The mended wiring of the 18 nets is spliced in
-   once more.
-#. ``flow/eco_final.tcl`` checks the whole layout with the router's rules (it fails on any
-   violation) and for antennas, and writes the database, netlist and parasitics.
-
-``make eco-layers`` compares every net's wiring with release 1.4.
-
-We tried the router's incremental mode first, on the whole database (``global_route
--start_incremental`` and ``-end_incremental``, then ``detailed_route``; run record ECO trials).
-The touched nets routed cleanly, but the detailed router took the long nets up to M7 whatever
-the global route's layers, and moved 5 to 16 neighbouring nets, a clock net among them. A
-lower top layer for the detailed router reroutes every net that has wire above it (about
-12,000 here). Holding every other wire fixed keeps every change on the 18 nets of the plan.
-
-==========================  =========================================================
-layers                      release 1.5 against release 1.4 (``make eco-layers``)
-==========================  =========================================================
-new wire                    M2, M3, M4, and V1 to V3 with the via enclosures on M1
-wire removed                M1 to M4 and V1 to V3, and on M5 and V4 the rebuilt merged
-                            bit's old 1.6 um M5 segment and its two vias
-unchanged                   V5, M6, V6, M7, V7, M8, V8, M9, and every base layer
-nets rerouted               18, all in the plan
-wire                        245 um added, 40 um removed
-==========================  =========================================================
-
-Each changed layer is a new mask for the top: M1 to M5 and V1 to V4. M5 and V4 change only
-by the removal of metal. The sign-off configuration ``signoff/qrd_engine_eco.toml`` bounds
-``nets_rerouted`` at 18, the nets of the plan, since every other wire is held.
+Release 1.6 folds the flag into the sources and lays the block out again, so the flag
+register is a synthesized flop of the stream unit. The ECO's scripts left the tree with it:
+the plan by query, the rewiring, the held route and mend, the splice, the final check, the
+layer report, the patched synthesis and the ECO's sign-off configuration. Each of them served
+that one change on the release 1.4 database, and no make target could run them on the current
+one. Release 1.5 and its ECO build from their own commit, 41f6f3e (release note, How each
+release rebuilds). The steps above stay as the method for the next metal-only ECO, which
+gets its own script and sign-off configuration on the release 1.6 database.
 
 Register clock gates
 --------------------
