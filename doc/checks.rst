@@ -15,9 +15,19 @@ The scripts read the final layout (``build/flow/final``) and the placed DEF
 by default. Other copies are named on make's command line with
 ``CHECK_FINAL``, ``CHECK_PLACED_DEF`` and, where the floorplan's record is
 not beside the placed DEF, ``CHECK_PLAN``. The work folders are under
-``build/checks`` unless ``CHECK_DIR`` names another. A metal-only ECO on a
-final layout is checked with its plan (``CHECK_ECO_PLAN``) and its patched
-copy of the RTL (``CHECK_SOURCES``), as described under "Checks at an ECO".
+``build/checks`` unless ``CHECK_DIR`` names another.
+
+Two rules on the input ports are targets of the Makefile, with their
+scripts in ``flow/``. ``make check-gate-inputs`` holds the synthesized and
+the final netlist to the rule that no input port reaches a clock gate's
+enable, and prints a verdict line like the checks. ``make port-slack``
+reports the worst setup slack of each input port on a built layout.
+``make ci`` runs the floorplan check and the gate rule after the flow.
+``make signoff`` runs ``make checks``, the floorplan check, the gate rule,
+the port slack report and the dropped flag's mutants after sign-off, on the one level
+``qrd_engine``, and fails when any of them fails. ``make checks-bad-inputs``
+runs the bad inputs of the seven checks and of the floorplan check, and
+``check-gate-inputs-bad`` and ``port-slack-bad`` run on their own.
 
 Checks
 ------
@@ -47,7 +57,6 @@ Checks
        left out of chain 3 (the trace named it).
      - PASS, 16 of 16. Chains 0 to 11 hold 1,063 flops and invert, chains
        12 to 15 hold 1,062 and keep polarity. 138 spare flops left out.
-       At an ECO, a copy with the ECO register left off its chain.
    * - ``reset_x``
      - no unknown control output or clock gate enable
      - Four-state runs of the RTL and of the final netlist from an unknown
@@ -59,7 +68,6 @@ Checks
        netlist with the enable of the register clock gate in front of the
        sequencer state unknown: that gate's enable unknown in 499 cycles,
        and those of the three gates whose enables the state drives in 497.
-       At an ECO, a copy with the ECO register's data input unknown.
      - PASS, 0 unknown cycles in either run.
    * - ``clock_tree``
      - skew 60 ps, insertion 380 ps, clock-path slew at the constraints'
@@ -73,9 +81,7 @@ Checks
      - Skew limit lowered to 30 ps, a copy of the constraints with a
        40 ps clock-path limit, and a copy of the database with a spare
        flop's clock pin tied low (the check named the flop). The real
-       constraints failed on the release 1.1 layout (94.0 ps at SS). At an
-       ECO, the 30 ps limit once more, and a copy with the ECO register's
-       clock pin tied low.
+       constraints failed on the release 1.1 layout (94.0 ps at SS).
      - PASS, worst skew 50.5 ps and insertion 293.9 ps over registers and
        memories (SS), worst tree slew 66.2 ps.
    * - ``utilization``
@@ -108,6 +114,37 @@ Checks
        over the ``workload`` and ``recompute`` runs of the testbench.
      - Limit lowered to 5 cycles.
      - PASS, 6 cycles on both paths (284 plain steps, 5 recompute steps).
+   * - ``gate_inputs``
+     - no input port reaches a clock gate's enable
+     - The synthesized netlist, then the final one, read flat with the
+       kit's Liberty. From every bit of every input port the check follows
+       the logic forward through combinational cells and stops at
+       registers, memories and clock gates. A path that ends on the enable
+       pin of a gate (``ENA``, a unit gate or a register gate) fails. The
+       gates' test pins (``SE``) are not enables. Each fault names the
+       port, the gate, the registers behind it and the path
+       (``flow/check_gate_inputs.py``).
+     - A copy of the final netlist in which the enable of the first gate
+       that synthesis inferred, by name, is driven from ``s_axis_tvalid``
+       through a buffer. The check must name that port and gate. On the
+       working build of release 1.6 it named ``clockgate$_1``, the gate of
+       ``u_stream.u_egress.u_queue.storage``.
+     - Not in that run (new in release 1.6). On the release 1.4 and 1.5
+       netlists it fails on one port, ``m_axis_tready``, which reaches the
+       enable of the gate of ``u_stream.u_egress.u_queue.read_pointer``.
+   * - port slack (report, ``make port-slack``)
+     - every input port timed
+     - The final database and its extracted SPEF in the layout tool, at SS
+       alone as sign-off reads them, with the ``func`` constraints. For
+       each input port, with the bits of a bus together, the worst setup
+       path to its first register is printed (``PORT SLACK``) and written
+       to ``port_slack.tsv`` (``flow/port_slack.tcl``). ``scan_en``, which
+       ``func`` holds at 0, and ``clk_core`` are left out. A port without a
+       timed path fails the report, and so does a missing layout. The
+       slack itself is judged by sign-off's port budgets.
+     - ``make port-slack-bad`` times ``scan_en`` as well, and the report
+       must fail with ``no timed path from scan_en``.
+     - Not in that run (new in release 1.6).
 
 Notes on the checks
 -------------------
@@ -166,8 +203,7 @@ Scan shift
 
    Spare flops are told apart by their name prefix (``SPARE_PREFIX``,
    ``spare_``). A spare must be on no chain and every other scan flop on
-   one, and the check names each flop that breaks the rule. The register
-   of an ECO keeps its spare name but counts as a functional flop. The
+   one, and the check names each flop that breaks the rule. The
    lengths must lie within one of each other. The check prints how many
    spares it left out, 138 on the second trial layout with spares, whose 16
    chains hold the 17,004 functional flops.
@@ -272,6 +308,17 @@ Floorplan and spares
      runs only while its own registers load. The check prints the spare
      flops of each domain (the free clock and each unit gate), in all and
      by region.
+   * Every spare flop hangs on a leaf that clocks a functional register
+     within ``SPARE_DISTANCE`` (20 um) of it, the rule by which the clock
+     tree stage picks the leaf (floorplan note, Ties, clock and scan). The
+     distance is Manhattan between the cells' placement points, as that
+     stage measures it. A flop beyond the reach fails with ``spare flop
+     NAME hangs on NET whose nearest register is D um away (reach 20 um)``,
+     and a flop whose leaf clocks no functional register fails as well.
+     The check prints the farthest flops and how many lie within 5, 10, 15
+     and 20 um, and writes every flop with its leaf, domain, nearest
+     register and distance, largest first, to
+     ``build/checks/floorplan/spare_leaves.txt``.
    * Every spare of the insertion is in the final DEF with its master,
      location and orientation, and the final DEF holds no other spare.
    * No standard cell of the final DEF lies farther than ``SPARE_DISTANCE``
@@ -281,7 +328,7 @@ Floorplan and spares
    * The chains hold every functional scan flop and no spare flop, with
      lengths within one.
 
-   ``make check-floorplan-bad`` runs the check on three copies of the
+   ``make check-floorplan-bad`` runs the check on four copies of the
    final DEF, and each must fail with its own message. One has the 180
    spares of ``lane1`` removed with their pins on nets, and the check failed
    with ``region lane1 holds no spare cluster``, the missing insertions and
@@ -291,7 +338,18 @@ Floorplan and spares
    third the clock pin of the first spare flop by name moves onto the
    output of the nearest register clock gate, and the check failed with
    ``spare flop spare_band_0_fastflop_0 is clocked through the register
-   clock gate clockgate$_40`` (and on the missing clock buffer).
+   clock gate clockgate$_40`` (and on the missing clock buffer). In the
+   fourth the first spare flop by name moves to the nearest leaf, driven
+   by a buffer and outside the register clock gates, whose functional
+   registers all stand beyond the reach. On the working build of release
+   1.6 the check failed with::
+
+      FAIL spare flop spare_band_0_fastflop_0 hangs on clknet_leaf_58_clk_core whose nearest register is 20.79 um away (reach 20 um)
+
+   The leaf rule also fails on the final DEF of release 1.4, whose clock
+   tree stage took the domain first and then its nearest leaf. It names
+   ``spare_band_2_flop_0`` and ``spare_band_2_fastflop_0``, 33.5 um from
+   their leaf's nearest register.
 
 Utilization
    The die must be the frozen outline, 235.062 by 157.410 um from release
@@ -329,93 +387,43 @@ Turnaround
    paths took 6 cycles in every step, as the table under "Pivot
    turnaround" in "Microarchitecture of the compute core" gives.
 
-Checks at an ECO
-----------------
+Ports and gate enables
+   A clock gate's enable is timed against the gate's own clock, which
+   arrives ahead of the registers, and its enable setup is longer than a
+   flop's data setup (flow note, Enables and the broadcast). An input port that reaches an
+   enable through logic alone would therefore lose part of its 410 ps
+   budget to the clock tree, by an amount that changes with every tree.
+   The rule holds that no input port does. It reads the netlist and not
+   the timer, so it fails on such a path whatever its slack.
 
-A metal-only ECO rewires spare cells of a routed, filled layout and routes
-the touched nets again, and adds, removes or moves no cell. Its plan
-(``plan.json``) names the register that it makes out of a spare flop
-(``register``, with its RTL name ``rtl_register``), the place of that
-register in a chain (``chain``: the chain's index and the flops before and
-after it), every spare that it uses with the net of each pin (``spares``),
-and every net that it touches (``nets``). The placed DEF, the floorplan's
-record and the spares stage's files stay those of the layout under the ECO.
-The checks run on the ECO's final folder with these variables:
+   Until release 1.6 one port did. ``m_axis_tready`` reached the enable of
+   the gate in front of the egress queue's read pointer, which loads on a
+   pop. That enable had +134.9 ps of slack at SS in release 1.5, so no
+   timing check had flagged it. The group now keeps its multiplexer
+   (``CLOCK_GATE_EXCEPT`` in the flow's settings). A register in the
+   enable path would take the pop a cycle late and change the interface.
 
-.. code-block:: sh
+   The check reads flat netlists alone. A statement that it cannot read, a
+   cell without Liberty or a netlist without clock gates fails it with
+   ``CHECK gate_inputs FAIL unread``.
 
-   make checks check-floorplan CHECK_FINAL=build/eco/final \
-     CHECK_ECO_PLAN=build/eco/plan/plan.json CHECK_SOURCES=build/eco/src \
-     CHECK_DIR=build/eco/checks
-
-``checks-bad-inputs`` and ``checks-eco-bad-inputs`` take the same
-variables. Every ECO target stops at once when ``CHECK_ECO_PLAN`` is not
-given. The checks hold the ECO as follows:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 44 40
-
-   * - check
-     - at an ECO
-     - seen to fail (``make check-NAME-eco-bad``)
-   * - floorplan
-     - Each used spare has every data input on the net that the plan
-       names, none left on a tie net, and its output on the planned net. The
-       plan's cell, kind, cluster and region of each spare must be those of
-       the final DEF, and each planned net must be among the touched nets.
-       A used flop's clock is held to the clock domain rules like any spare
-       clock. Every other spare is held as before, and one that is wired
-       anyway is named. The chains of the final DEF are traced with the ECO
-       register counted as functional. It must lie where the plan puts it,
-       with its scan enable on the ``scan_en`` tree, and the lengths must
-       stay within one.
-     - Three copies of the final DEF. In the first a data input of the
-       first used spare is back on its cluster's tie net (``used spare
-       input ... is still on the tie net``). In the second an input of an
-       unlisted spare of the same cluster is moved onto the first used
-       spare's output (``spare ... is wired, and the ECO plan does not list
-       it``). In the third the ECO register is taken out of its chain with
-       its scan input tied again (``the ECO register ... is on no chain``).
-   * - ``scan_shift``
-     - The ECO register counts as a functional flop. It must lie on the
-       chain and between the flops that the plan gives, with its scan
-       enable traced back to ``scan_en``, and the 16 lengths within one.
-       The shift runs through every chain, the register included.
-     - A copy of the netlist with the ECO register left off its chain as
-       above (``ECO register ... is on no chain``). The shift itself passes
-       on that copy, because the harness takes the traced lengths.
-   * - ``reset_x``
-     - The RTL run takes the patched RTL of ``CHECK_SOURCES``. Both runs
-       also sample the ECO register in every idle cycle, by its RTL name in
-       the RTL and by its spare's name in the netlist, and the check names
-       it with the number of cycles in which it was unknown. The flag
-       leaves on ``m_axis_tdata``, which the control outputs do not cover.
-     - A copy of the netlist with the ECO register's data input unknown
-       (``netlist: register ... is unknown in 499 cycles after release``).
-   * - ``clock_tree``
-     - The ECO register counts among the functional registers and must be
-       a sink of the tree.
-     - The skew limit cut to 30 ps (``functional register skew``), and a
-       copy of the database with the ECO register's clock pin tied low, on
-       which the check names the register.
-   * - ``turnaround``
-     - Runs on the patched RTL of ``CHECK_SOURCES`` with the checkout's
-       bench and cases. Neither of its two cases drops a beat, so the flag
-       stays 0 in both.
-     - As before.
-
-The other checks take the ECO's netlist, database and parasitics as they
-take any final folder.
+Port slack
+   The report loads the slow corner alone, as sign-off does. It holds no
+   limit of its own, because sign-off's port budget check judges the
+   figures. It gives the margin of each input port by name with its worst
+   path, so that a change at the boundary can be weighed before a full
+   sign-off run. A port with no timed path fails it, because that port's
+   budget would go unchecked. ``PORTS_FINAL`` names another layout and
+   ``PORTS_DIR`` the folder for the report, so that a layout of another
+   build is only read.
 
 Last run
 --------
 
 At commit 263180f, ``make signoff`` ran the checks on the release 1.3 layout at the derived
 outline, and all seven passed. At commit 59aeba7 they had passed on the release 1.2 layout,
-with the clock tree check's skew then taken over the registers alone. The "last result"
-column above still gives the figures of the first run, on a development copy of the routed
-design with 90,345 cells. The figures of the two latest releases are:
+with the clock tree check's skew then taken over the registers alone. The last column of the
+table of checks gives the release 1.4 run. The figures of releases 1.2 and 1.3 are:
 
 ==============  ==========================================  ==========================================  ======
 check           release 1.2                                 release 1.3                                 limit
@@ -431,23 +439,29 @@ turnaround      6 cycles, 284 plain and 5 recompute steps   6 cycles, 284 plain 
 ==============  ==========================================  ==========================================  ======
 
 At commit 41f6f3e, ``make signoff`` ran every check on the release 1.4 layout and on the
-release 1.5 ECO layout, and all passed at both (run record Release 1.5):
+release 1.5 ECO layout, and all passed at both (run record Release 1.5). The ECO level and its
+checks have since left the tree, and release 1.5 rebuilds from that commit.
 
-==============  ==========================================  ==========================================  ======
-check           release 1.4, rebuilt                        release 1.5
-==============  ==========================================  ==========================================  ======
-scan_shift      16 of 16 chains shift, 17,004 flops         16 of 16, 17,005 flops, the flag register   16
-                                                            on chain 12, which now inverts
-reset_x         no unknown control output or gate enable    the same, and ``spare_band_10_flop_0``      0
-                                                            known in every cycle
-clock_tree      50.5 ps skew, 293.9 ps insertion (all       the same; functional registers 50.4 ps,     60/380
-                sinks), 66.2 ps worst slew                  293.8 ps
-utilization     68.3% placed                                the same (the placement is release 1.4's)   63%
-slvt_share      0%                                          0%                                          25%
-idle_power      9.15% (estimate)                            9.15% (estimate)                            15%
-turnaround      6 cycles                                    6 cycles, on the patched RTL                8
-floorplan       53,856 rules, 0 failed                      104,946 rules, 0 failed, 8 spares used      --
-==============  ==========================================  ==========================================  ======
+Release 1.6 has the dropped flag in the sources and a new layout. ``make signoff`` runs the
+checks on its one level, with the floorplan check, the rule on ports and gate enables and the
+port slack report.
+
+Release 1.6 figures: to be filled from the release run.
+
+==============  ==============================  ================
+check           release 1.6                     limit
+==============  ==============================  ================
+scan_shift      see run record Release 1.6      16
+reset_x         see run record Release 1.6      0
+clock_tree      see run record Release 1.6      60/380
+utilization     see run record Release 1.6      63%
+slvt_share      see run record Release 1.6      25%
+idle_power      see run record Release 1.6      15%
+turnaround      see run record Release 1.6      8
+floorplan       see run record Release 1.6      --
+gate_inputs     see run record Release 1.6      no port
+port slack      see run record Release 1.6      every port timed
+==============  ==============================  ================
 
 Idle power is an estimate, because the memories' power comes from their
 typical-only views, and the full-load figure rests on the netlist's own

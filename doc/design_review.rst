@@ -292,7 +292,8 @@ shown.
      - major
      - A pending row of its own for ``qrd_engine_eco`` at commit ec01792,
        retired with the ECO build after release 1.1.
-     - sign-off of ``qrd_engine_eco`` (SIGNOFF OPEN), run at commit ec01792
+     - sign-off of the release 1.1 ``qrd_engine_eco`` (SIGNOFF OPEN), run at
+       commit ec01792
    * - EC-2
      - The interface specification, the stream note and the plan's sizes
        still said that every port is registered, and the plan's output
@@ -308,16 +309,16 @@ shown.
        cycle 795).
      - minor
      - Both reworded.
-     - the patched bench on the 1.0 RTL (``make eco-bench-bad``), run at
-       commit ec01792
+     - the patched bench on the 1.0 RTL (``make eco-bench-bad`` of the
+       release 1.1 ECO build), run at commit ec01792
    * - EC-4
      - The frozen table's reason said that only the touched nets' wires
        differ, while the detailed router also moved two untouched wires
        (268 nets against 266).
      - minor
      - The reason names them, and the bound on rerouted nets allows 5%.
-     - sign-off's frozen check and goals of ``qrd_engine_eco``, run at commit
-       ec01792
+     - sign-off's frozen check and goals of the release 1.1
+       ``qrd_engine_eco``, run at commit ec01792
    * - EC-5
      - The ECO script read the constraints before the extraction, so the
        budgets' reference pin was chosen on unrouted wires, and its
@@ -495,7 +496,9 @@ proved equal to the RTL, and routing left no violation.
        ``cts/spare_clocks.txt``. The ECO steps in the flow note check the
        domain and move a clock pin to another gate's leaf where needed.
      - the clock-tree stage's list and the floorplan check's domain counts in
-       the release run; a metal-only ECO (the next job), not run here
+       the release 1.4 run. The release 1.5 ECO's plan took the nearest cluster
+       whose flop hangs on the ungated clock (``band_10``) in release 1.5's
+       run (commit 41f6f3e), and the plan left the tree with the ECO level.
    * - SR-2
      - The note said that leaves behind a register clock gate were passed
        over, but the walk went through every clock gate, and 14 spare flops
@@ -550,7 +553,10 @@ proved equal to the RTL, and routing left no violation.
      - The steps now put the flop on the shortest chain near it, connect
        ``SE`` to the nearest ``scan_en`` buffer, and clear and set
        don't-touch around the change.
-     - the floorplan check's chain rule on the ECO's layout, the next job
+     - the floorplan check's chain rule on the ECO's layout (the flag
+       register on chain 12, lengths within one, its scan enable on the
+       ``scan_en`` tree), which ran in release 1.5's run (commit 41f6f3e)
+       and left the tree with the ECO level
    * - SR-8
      - The note gave 0.1 fF for a spare clock pin (0.45 fF), nine cells for a
        tie (eight) and left out the reflector registers in the band.
@@ -598,7 +604,8 @@ The three faults were minor, and none changed the layout's cells.
      - The flow note gives the lengths and chain 12's polarity, and the
        integration notes tell the top's test owner.
      - the scan shift check on the ECO netlist (chain 12 inverts, lengths
-       within one), the release run
+       within one), which ran in release 1.5's run (commit 41f6f3e) and left
+       the tree with the ECO level
    * - ER-2
      - The detailed route that mended the branch joints moved four
        neighbouring wires, a 36 nm jog of the clock net
@@ -611,9 +618,10 @@ The three faults were minor, and none changed the layout's cells.
        two nets on neighbouring pins of the mux left a spacing fault that the
        held mend could not clear. 18 nets are rerouted, all of them in the
        plan, and no clock wire moves.
-     - ``make eco-layers`` (0 neighbours), sign-off's ``frozen`` check with
-       ``clock_tree`` kept and the ``nets_rerouted`` goal of 18, the release
-       run
+     - ``make eco-layers`` (0 neighbours), and sign-off's ``frozen`` check
+       of ``qrd_engine_eco`` with ``clock_tree`` kept and the
+       ``nets_rerouted`` goal of 18. These ran in release 1.5's run (commit
+       41f6f3e) and left the tree with the ECO level.
    * - ER-3
      - No note described the flag register, and there was no integration or
        release entry for release 1.5. The one port whose timing moved is
@@ -625,4 +633,5 @@ The three faults were minor, and none changed the layout's cells.
        and the release note give release 1.5, with the port's timing from the
        release 1.5 views.
      - the views check on the ECO's hand-off views and sign-off's ``sdc``
-       and ``slack`` checks in the release run
+       and ``slack`` checks of ``qrd_engine_eco``. These ran in release
+       1.5's run (commit 41f6f3e) and left the tree with the ECO level.

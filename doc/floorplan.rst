@@ -132,6 +132,9 @@ between the pairs.
      - x 101.36 to 133.70, y 28.62 to 156.06
      - ``u_reflector`` with the v store at the top, the norm store at the west edge level
        with the lowest panel memories
+   * - stream zone, during global placement
+     - x 71.7 to 163.3 (netlist with the dropped flag), y 1.35 to 28.62
+     - ``u_stream``, centred on the pin field
 
 The floor is the one free size of the plan. ``flow/floorplan.py`` measures the area of each
 unit's cells in the synthesized netlist (registers at the size of their scan flops, and a gate
@@ -162,6 +165,26 @@ nearest it, every other row in columns one register wide. The norm store stands 
 west edge level with the lowest panel memories, so that the argmax stays between the lanes and
 the sequencer.
 
+From release 1.6 the stream unit is fenced in the same way. Without a fence, global placement
+of the netlist with the dropped flag put the unit's median register at x = 163 um, 31 um east
+of the pin field (103.2 to 131.8 um), with the sequencer over the pins in its place, and the
+floorplan check failed on its median rule. The stream zone takes the band's full height and is
+centred on the pin field. It is as wide as the unit's cells need at the shared rows'
+utilization, so that it is filled like every other zone:
+
+.. math::
+
+   W_{stream} = \frac{A_{stream}}{u_{shared}\,(y_{floor} - y_{core})}
+
+``flow/floorplan.py`` measures the stream unit's area with the rule that it applies to the
+lanes, clips the zone to the core, and writes the zone and the unit's cells to the floorplan's
+record (``stream_zone``), so the zone follows the netlist. For the netlist with the dropped
+flag the band is 27.27 um high, the shared rows are filled to about 0.51, and the zone runs
+from x = 71.7 to 163.3 um. Like the lane fences, it keeps every other cell out while it
+stands, and it is dropped after global placement together with them. In a trial of the flow on that netlist the median register came to x = 120.5 um, and
+setup at SS at the final stage rose from +18.0 to +28.9 ps, with hold at FF unchanged at
++12.0 ps.
+
 The v store stands at the top of the spine against its east edge, pins facing west, with the
 reflector below it. The spine is 32.346 um wide, so beside the v store only 13.47 um of rows
 remain between its halo and the halo of the panel column across the spine, less than the
@@ -171,10 +194,10 @@ remain between its halo and the halo of the panel column across the spine, less 
 The placement keeps to the plan. Every lane holds 99.4% or more of its registers and all the
 cells on its memory nets in its zone, with its read mux in its channel. The reflector fills
 the spine below the v store down to the band, and the norm unit takes the spine's lower west
-part around its store and both wings of the band. The stream unit spreads along the band from
-about x = 20 to 210 um, with its median register over the pin field, and the sequencer stands
-in the band west of the pin field, about 45 um from the clock pin. The run record Floorplan at
-the derived outline has the pictures and figures.
+part around its store and both wings of the band. Before the stream fence, the stream unit
+spread along the band from about x = 20 to 210 um, with its median register over the pin field,
+and the sequencer stood in the band west of the pin field, about 45 um from the clock pin. The
+run record Floorplan at the derived outline has the pictures and figures.
 
 The earlier spine plan (``FLOORPLAN := spine``) put every shared unit in the spine and no
 fence on the lanes. The shared units need about 4,800 um² of cells against about 2,700 um²
@@ -425,16 +448,28 @@ the clock tree is built), over about 4 um. Tied low, the spare gates and buffers
 outputs at fixed values and draw only leakage. The flops' ``D``, ``SI`` and ``SE`` stay
 tied. Their clock pins are tied until the clock tree is built. Left tied, the timer would
 count every spare flop as an unclocked register. After the tree, each spare flop takes the
-clock of the registers around it. The clock domain (the free clock or one of the six unit
-gates) that clocks most functional registers within 20 um wins, and the flop joins the
-leaf net of that domain whose nearest register is closest. A fix then usually finds a flop
-of the right domain in the nearest cluster, and the clock-tree stage lists each flop's
-domain and leaf (``cts/spare_clocks.txt``). Leaves behind a register clock gate are passed
-over, because those clock only while their own registers load. A spare clock pin adds
-0.45 fF to its leaf. The scan flops have no reset pin, and the block resets synchronously,
-so a spare flop that must reset takes the unit's reset through a gate of its cluster on
-``D``, as the functional flops do. Spare flops stay off the 16 chains, which stay balanced
-over the functional flops.
+clock of the registers around it. Only a leaf that clocks a functional register within 20 um
+of the flop qualifies (``SPARE_DISTANCE``, Manhattan between the cells' placement points), and
+leaves behind a register clock gate are passed over, because those clock only while their own
+registers load. Of the qualifying leaves the flop takes the nearest one of the clock domain
+(the free clock or one of the six unit gates) that clocks most functional registers within
+20 um, or else the nearest one of another domain. The clock-tree stage stops when a flop has
+no qualifying leaf. A spare clock pin adds 0.45 fF to its leaf.
+
+Release 1.4 chose the domain first and then its leaf nearest the flop. The registers behind a
+register clock gate count toward their domain but have no leaf that a spare may take, so the
+chosen domain could have no leaf nearby. Two band flops, ``spare_band_2_flop_0`` and
+``spare_band_2_fastflop_0``, hung 33.5 um from their leaf's nearest register, because the norm
+unit's registers around them were behind register gates. With the leaf rule a fix finds a flop
+of the right domain in the nearest cluster, on a leaf that already serves registers beside it.
+The clock-tree stage lists every flop with its domain, leaf and the distance to the leaf's
+nearest functional register, largest first (``cts/spare_clocks.txt``), and the floorplan check
+holds the final layout to the same 20 um. In a trial on the netlist with the dropped flag and
+the stream fence, all 138 spare flops hung within 11.34 um of a register of their leaf.
+
+The scan flops have no reset pin, and the block resets synchronously, so a spare flop that
+must reset takes the unit's reset through a gate of its cluster on ``D``, as the functional
+flops do. Spare flops stay off the 16 chains, which stay balanced over the functional flops.
 
 Names and status
 ~~~~~~~~~~~~~~~~
@@ -472,8 +507,9 @@ Checks
 
 * the spares, on the final layout: every region with its clusters and every cluster with
   the whole mix, every spare input on its own cluster's tie net (a spare flop's clock on a
-  leaf of the tree, never behind a register clock gate), every spare output open, every
-  spare where and as it was inserted, and every standard cell within 20 um of a cluster.
+  leaf of the tree that clocks a functional register within 20 um of the flop, never behind a
+  register clock gate), every spare output open, every spare where and as it was inserted,
+  and every standard cell within 20 um of a cluster.
 
 The zone and port rules need the bands plan's zones, so the spine plan, which the flow keeps
 for the run records, is held to the others only. The check exits non-zero on any miss or on a

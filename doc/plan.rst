@@ -272,7 +272,8 @@ die area       38,903 um²                  37,001 um²
   shared channel of about 16.5 um, which holds the SRAM interface, the hold
   buffers and the taps. At four lanes each lane fills one pair.
 * Each lane's logic stands beneath its own pair and in its channel. The
-  lanes are fenced there during global placement.
+  lanes are fenced there during global placement, and from release 1.6 on
+  the stream unit is fenced over the pin field in the same way.
 * The shared units take a band along the south edge and the spine. The
   stream unit sits over the pin field, the sequencer and the clock gates
   near the clock pin, the reflector below the v store at the top of the
@@ -284,10 +285,12 @@ die area       38,903 um²                  37,001 um²
 * From release 1.4 on, 69 clusters of spare cells stand in every region, so
   that no standard cell is more than 20 um from one, for metal-only ECOs
   (floorplan note, Spare cells).
-* Release 1.5 is such an ECO on the release 1.4 layout: the dropped flag in
-  bit 9 of the result header (interface specification, Dropped flag) is made
-  of eight spares of two band clusters and metal alone, and the base layers
-  are those of release 1.4 (flow note, Release 1.5 ECO).
+* Release 1.5 was such an ECO on the release 1.4 layout. It made the
+  dropped flag in bit 9 of the result header (interface specification,
+  Dropped flag) of eight spares and metal alone (run record Release 1.5),
+  and it builds from its own commit, 41f6f3e.
+* Release 1.6 has the dropped flag in the sources and a new layout. The
+  spares stay in it, for the next metal-only ECO on release 1.6.
 
 The floorplan takes the outline as frozen (``OUTLINE`` in the flow's
 settings), and the floorplan and utilization checks hold the die to it. The
