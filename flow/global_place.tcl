@@ -28,8 +28,8 @@ if {$floorplan eq "bands"} {
     puts "lane $lane fenced: [llength [$group getInsts]] cells"
   }
 
-  # Unfenced, the stream unit slid 45 um east of the pin field in the release 1.6 netlist, with
-  # the sequencer in its place, so it is held over the pin field in the same way.
+  # Unfenced, the stream unit's median register slid 31 um east of the pin field in the release
+  # 1.6 netlist, with the sequencer in its place, so the unit is held over the pin field too.
   set region [odb::dbRegion_create $block stream]
   lassign [lmap value $stream_zone { expr {round($value * $dbu)} }] x0 y0 x1 y1
   odb::dbBox_create $region $x0 $y0 $x1 $y1
@@ -45,12 +45,13 @@ if {$floorplan eq "bands"} {
 }
 
 # PORT REGISTERS
-# The stream unit is not fenced, and with the lane fences alone its pull left the port registers
-# up to 84 um from their pins. In the bands plan each port register is therefore put over its own
-# pin, in the orientation of its row, and stays there for the rest of the flow. Each takes the free
-# slot nearest its pin, every other row in columns one register wide, to leave room for the port
-# buffers that come later. Released after global placement, setup repair had pulled the register
-# of s_axis_tready 19.7 um toward its logic, 28.4 um from its pin.
+# With the lane fences alone, the stream unit's pull left the port registers up to 84 um from
+# their pins, and its own fence is far wider than the pin field. In the bands plan each port
+# register is therefore put over its own pin, in the orientation of its row, and stays there for
+# the rest of the flow. Each takes the free slot nearest its pin, every other row in columns one
+# register wide, to leave room for the port buffers that come later. Released after global
+# placement, setup repair had pulled the register of s_axis_tready 19.7 um toward its logic, 28.4
+# um from its pin.
 proc port_register {net direction} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
