@@ -328,6 +328,17 @@ layout, with the unit and the path's start, the worst of the paths that start at
 register and at a port, and fails when one misses. ``make gate-enables-bad`` runs it against
 constraints with the period cut to 600 ps, and must fail.
 
+From release 1.6 no input port reaches a gate's enable. The read pointer's gate had its enable
+from ``m_axis_tready`` through six cells, timed against the gate's clock pin, which the tree
+reaches about 40 ps ahead of the pointer's flops on this layout and up to 250 ps ahead for a
+gate near the root. Its port budget would therefore move with the tree. The read pointer now
+keeps its multiplexer (``CLOCK_GATE_EXCEPT``), so the port's path ends at the pointer's data
+pins and is timed against their own clock. A register on the port would take the pop a cycle
+late and change the interface, so that was not done. ``make check-gate-inputs`` follows every
+input port's logic on the synthesized and final netlists and fails on any that reaches a
+gate's enable pin (a test enable on ``scan_en`` is allowed), and ``make check-gate-inputs-bad``
+drives one gate's enable from ``s_axis_tvalid`` in a copy and must fail naming both.
+
 Clock tree
 ~~~~~~~~~~
 

@@ -235,8 +235,10 @@ are not decoded from registers alone:
 * the egress queue's read pointer loads on ``m_axis_tready``, an input with
   410 ps of input delay.
 
-Both keep their gates, because their enables meet the gate's setup at SS
-with margin. The enable budget and the slack of each kind of enable are
+The norm unit's registers keep their gate, because its enable meets the
+gate's setup at SS with margin. The read pointer keeps its multiplexer from
+release 1.6, since no input port may reach a gate's enable (flow note,
+Enables and the broadcast). The enable budget and the slack of each kind of enable are
 given in the plan, section Sizes and margins.
 
 Synthesis ties each register gate's test enable low, and the scan swap moves

@@ -337,3 +337,8 @@ from a sequencer register                                          +92.4 ps
 from a port (``m_axis_tready``)                                    +160.6 ps
 the norm unit's ``best_*`` registers                               +50.0 ps
 =================================================================  =========
+
+From release 1.6 no enable comes from a port. The egress queue's read pointer keeps its
+multiplexer, because an enable is timed against the gate's own clock pin, which the tree
+reaches ahead of the gate's registers, so a port's budget there would move with the tree
+(flow note, Enables and the broadcast).
