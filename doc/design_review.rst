@@ -379,10 +379,12 @@ The rows are the faults that were shown.
        one-cycle argmax compare, and the egress queue's read pointer on
        ``m_axis_tready``.
      - major
-     - The flow note gives the figures. Both groups keep their gates, since
-       their enables have slack at SS on the released layout (see the
-       release record). ``make gate-enables`` reports the paths from ports
-       and fails on a late enable.
+     - The flow note gives the figures. Both groups kept their gates up to
+       release 1.5, since their enables had slack at SS on the released
+       layout (see the release record). From release 1.6 the read pointer
+       keeps its multiplexer, because no input port may reach a gate's
+       enable (``make check-gate-inputs``). ``make gate-enables`` reports
+       the paths from ports and fails on a late enable.
      - ``make gate-enables`` and ``gate-enables-bad``, sign-off's gating
        slack
    * - GR-3

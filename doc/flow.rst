@@ -31,8 +31,8 @@ Stages
        power grid (see the floorplan note).
    * - ``scan_swap`` to ``detail_place``
      - ``make place``
-     - Swaps flops for scan flops, places with each lane fenced to its zone and every port
-       register over its pin, adds the spare clusters (stage ``spares``), stitches 16 chains
+     - Swaps flops for scan flops, places with each lane fenced to its zone, the stream unit
+       fenced over the pin field and every port register over its pin, adds the spare clusters (stage ``spares``), stitches 16 chains
        by location, buffers every port and the scan enable, and repairs at the slow corner
        with ideal clocks.
    * - ``cts``
@@ -396,9 +396,6 @@ All settings are in ``flow/config.mk``.
    * - hold ECO
      - ``ECO_HOLD_MARGIN``, ``ECO_HOLD_BUFFER``, ``ECO_HOLD_ROUNDS``
      - 12 ps, ``BUFx2_ASAP7_75t_R``, 6
-   * - release 1.5 ECO (``eco.mk``)
-     - ``ECO_LAYERS``
-     - M2-M4
 
 ``LANES`` must equal the RTL's ``LANES`` parameter. The floorplan stage reads the lane and
 bank of every panel memory in the netlist and stops when they do not match the setting.
