@@ -407,6 +407,11 @@ Ports and gate enables
    cell without Liberty or a netlist without clock gates fails it with
    ``CHECK gate_inputs FAIL unread``.
 
+   The trace stops at every sequential cell, so a path through an
+   asynchronous set or reset pin would pass unseen. No such cell can occur,
+   because synthesis and the layout bar the flops with asynchronous pins
+   and the latches (design review, RR-5).
+
 Port slack
    The report loads the slow corner alone, as sign-off does. It holds no
    limit of its own, because sign-off's port budget check judges the

@@ -637,3 +637,77 @@ The three faults were minor, and none changed the layout's cells.
      - the views check on the ECO's hand-off views and sign-off's ``sdc``
        and ``slack`` checks of ``qrd_engine_eco``. These ran in release
        1.5's run (commit 41f6f3e) and left the tree with the ECO level.
+
+Review of the release 1.6 respin
+--------------------------------
+
+Release 1.6 folds the dropped flag into the sources and lays the block out again. One reader
+who had no part in it read the change, the fold against release 1.5's patched sources, the
+read pointer's multiplexer, the rule on ports and gate enables, the stream fence, the spare
+flops' leaf rule and the working layout of the release code. The reader found the fold
+equal to release 1.5's patched copy apart from the bench's case path, no port-to-enable path
+left (an independent timing search from every input to all 1,249 enables found none, and
+found ``m_axis_tready`` to ``clockgate$_218`` on release 1.5), the pop unchanged cycle by
+cycle, the spare-flop distance measured alike in the clock tree stage and the floorplan check
+(no flop's distance moved by more than 1.18 um between them), and every target met on that
+layout. No fault was found in the design. The faults were in the flow's robustness and in
+the notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RR-1
+     - The leaf rule holds for this placement only. The clock tree stage of
+       release 1.6, run on the placement without the stream fence, stops on
+       the flops of ``lane1_9``, ``lane2_9``, ``lane3_9`` and ``band_9``,
+       whose registers within 20 um are all behind register clock gates.
+       The spares stage places clusters by rows and regions and does not
+       look at the registers' clocks.
+     - major
+     - None in this release. The respin keeps release 1.4's spare plan (69
+       clusters at the same names and places), and the stage stops with the
+       flops' names rather than taking a far leaf. A spares stage that moves
+       clusters within 15 um of a register on a permitted leaf was tried: it
+       needed 76 clusters, four of them without flops at the tops of the
+       lane channels, so it changes the plan and was not adopted. Listed in
+       the release note's weaknesses.
+     - the clock tree stage and the floorplan check's leaf rule in every
+       ``make final`` and ``make signoff``
+   * - RR-2
+     - The plan, the flow and microarchitecture notes, GR-2 and the
+       integration notes still said that the read pointer is gated from
+       ``m_axis_tready``, and no note described the new check or the port
+       slack report.
+     - major
+     - The notes now say that the read pointer keeps its multiplexer and
+       describe ``make check-gate-inputs`` and ``make port-slack``.
+     - the release 1.6 run record
+   * - RR-3
+     - The checks note, the flow note's settings table and the README still
+       described the ECO level's targets, and the checks note counted three
+       bad copies of the floorplan check where there are four.
+     - minor
+     - Rewritten with the release 1.6 record.
+     - the release 1.6 run record
+   * - RR-4
+     - A comment in ``flow/global_place.tcl`` said that the stream unit is
+       not fenced, and the floorplan note placed the sequencer in the band
+       west of the pin field, where it now stands north of the band over the
+       pins.
+     - minor
+     - The comment and the note are corrected.
+     - the floorplan check's figures in the run record
+   * - RR-5
+     - The port-to-enable check stops at every sequential cell, so a path
+       through an asynchronous set or reset pin to an enable would pass. No
+       such cell can occur: synthesis and the layout bar the flops with
+       asynchronous pins and the latches.
+     - minor
+     - None. The checks note states the limit.
+     - the cell bars in the synthesis script and the layout's cell choice

@@ -196,8 +196,10 @@ cells on its memory nets in its zone, with its read mux in its channel. The refl
 the spine below the v store down to the band, and the norm unit takes the spine's lower west
 part around its store and both wings of the band. Before the stream fence, the stream unit
 spread along the band from about x = 20 to 210 um, with its median register over the pin field,
-and the sequencer stood in the band west of the pin field, about 45 um from the clock pin. The
-run record Floorplan at the derived outline has the pictures and figures.
+and the sequencer stood in the band west of the pin field, about 45 um from the clock pin (run
+record Floorplan at the derived outline). With the fence, in release 1.6, the stream unit's
+registers lie between x = 82.6 and 156.5 um (5th to 95th percentile), and the sequencer stands
+just north of the band over the pin field, its median register at (123.0, 35.9) um.
 
 The earlier spine plan (``FLOORPLAN := spine``) put every shared unit in the spine and no
 fence on the lanes. The shared units need about 4,800 um² of cells against about 2,700 um²
