@@ -330,3 +330,43 @@ is the router's count. Area is standard cells and macros.
      - 25,023
      - 67,690 (release 1.4's netlist and eight spares rewired)
      - 41f6f3e
+   * - `Release 1.6 <release-1.6.rst>`_ trial, folded sources, no stream fence
+     - GDS, floorplan check failed (stream unit's median at x = 163.7 um)
+     - +18.0 (flow's timer)
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 24,989
+     - 68,232
+     - 6e31433
+   * - `Release 1.6 <release-1.6.rst>`_ trial, stream fence alone
+     - GDS
+     - +28.9 (flow's timer)
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 25,109
+     - 68,232
+     - 063f2dc
+   * - `Release 1.6 <release-1.6.rst>`_ trial, read pointer multiplexer alone
+     - GDS
+     - +15.1 (flow's timer)
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 24,991
+     - 67,204
+     - not committed
+   * - `Release 1.6 <release-1.6.rst>`_
+     - GDS and sign-off (OPEN), clean checkout
+     - +21.0
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 24,907
+     - 67,204
+     - 1c569f1
