@@ -1,6 +1,122 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 of ``qrd_engine`` is a new base-layer layout with the dropped flag of release 1.5
+in the sources. Every bit of every packet, every port, the cycle rules, the clock, the port
+budgets, the outline, the pins and their order are those of release 1.5. It was signed off from
+commit 1c569f1. The block is **not signed off**: the control-logic mutants stay open, as in
+every release.
+
+What changed
+~~~~~~~~~~~~
+
+* The RTL, model, bench and cases hold the dropped flag (commit 6e31433), so the flag register
+  ``u_stream.u_egress.dropped`` is a synthesized flop of the stream unit on a scan chain like
+  any other. The bench equals release 1.5's patched bench apart from its default case folder.
+  The flag's four mutants are patches in ``tests/cases/mutants/`` that ``make flag-mutants``
+  applies to copies of ``rtl/``.
+* The release 1.5 ECO level left the tree: its patches, its stage's scripts, its synthesis of
+  the patched RTL and its sign-off configuration (flow note, Release 1.5 ECO). ``make ci`` and
+  ``make signoff`` run one level again.
+* The egress queue's read pointer keeps its D-side multiplexer instead of a register clock
+  gate, because its enable came from ``m_axis_tready`` (flow note, Enables and the broadcast).
+  ``make check-gate-inputs`` fails on any input port that reaches a gate's enable, and
+  ``make port-slack`` reports each input port's worst slack to its first register.
+* The stream unit is fenced over the pin field during global placement, as the lanes are
+  (floorplan note, Bands plan). The floorplan, memories, pins, power grid, clock structure and
+  spare plan are those of release 1.4: the 69 clusters keep their names and places.
+* Each spare flop hangs on a clock-tree leaf with a functional register within 20 um, and the
+  floorplan check fails on one beyond that reach (flow note, Spare cells). Release 1.4 had left
+  two band flops 33.5 um away.
+* ``tools/check_sim.sh`` runs the simulator on four threads instead of every core.
+
+What was run
+~~~~~~~~~~~~
+
+On commit 1c569f1 we ran ``make signoff SIGNOFF_ARGS=--record`` once from a clean checkout
+with an empty build folder, in 57 minutes. The run record Release 1.6 gives the reports'
+excerpts and the figures before and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - sign-off of ``qrd_engine``
+     - SIGNOFF OPEN: 27 checks passed, open: mutants
+   * - hand-off views' check
+     - VIEWS PASS
+   * - project checks
+     - all seven passed
+   * - floorplan check
+     - passed, 53,863 rules, 0 failed
+   * - ports and gate enables, synthesized and final netlists
+     - passed, no input port reaches an enable
+   * - input ports' slack
+     - 6 of 6 ports timed, +32.2 ps at the worst (``m_axis_tready``)
+   * - the dropped flag's mutants
+     - 4 of 4 killed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+     - Release 1.6
+   * - setup slack at SS, hold slack at FF
+     - +25.9 ps, +10.7 ps
+     - +21.0 ps, +10.9 ps
+   * - skew and insertion at SS (sign-off)
+     - 33.8 ps, 269.3 ps
+     - 31.3 ps, 273.8 ps
+   * - power at full load, idle power against it
+     - 145.27 mW, 9.15%
+     - 145.40 mW, 9.04%
+   * - static IR drop, VDD and VSS
+     - 1.92%, 2.22%
+     - 1.93%, 2.22%
+   * - cells in synthesis, register clock gates
+     - 68,232, 1,246
+     - 67,204, 1,243
+   * - spare flops' farthest leaf register
+     - 33.48 um
+     - 11.34 um
+   * - scan chains
+     - 13 of 1,063 and 3 of 1,062, flag register on chain 12
+     - 13 of 1,063 and 3 of 1,062, flag register on chain 9
+   * - masks changed against the release before
+     - M1 to M5, V1 to V4
+     - every mask
+
+The one open item:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Open item
+     - Best figure
+     - Cause
+   * - control-logic mutants
+     - 13 of 20 caught, bar 14
+     - The draw and its seven survivors are those of earlier releases, and none is in the
+       flag's logic, whose own mutants the bench kills.
+
+``signoff run --release`` was not run on this build, since it fails on the open item.
+``.ci/run`` on a clean clone with an empty ``HOME`` passed in 1,087 s (18.1 minutes) on
+commit a82f482, against the 30-minute aim, with one level again (it was 25.4 minutes with the
+ECO level in release 1.5).
+
+Views delivered
+~~~~~~~~~~~~~~~
+
+The run wrote the release 1.6 views from the new database, under the names of earlier
+releases: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC. The LEF holds the same pins,
+shapes and obstructions. The SDC files reference every port budget to
+``u_reflector.v_out[9]$_DFFE_PP_/CLK``. The integration notes say what the top must change.
+
 Release 1.5
 -----------
 
@@ -632,7 +748,7 @@ The integration notes say how to use the views.
 Rebuilding
 ----------
 
-The current sources build release 1.4 as one layout. Every result rebuilds from the checkout and the installed tools:
+The current sources build release 1.6 as one layout. Every result rebuilds from the checkout and the installed tools:
 
 .. list-table::
    :header-rows: 1
@@ -654,16 +770,17 @@ The current sources build release 1.4 as one layout. Every result rebuilds from 
    * - the testbenches, the model and unit tests, the flow, equivalence and early sign-off
      - ``make ci``
 
-The flow runs at 8 threads, and its results repeat exactly at that count. At commit
-ec01792, ``make signoff`` signed off two configurations in 93.5 minutes and up to 36 GB. At
-59aeba7, with one configuration, it took 61 minutes (memory not measured), at 263180f
-68 minutes and at c75f37b 59 minutes.
+The flow runs at 8 threads, and its results repeat exactly at that count. At commit ec01792,
+``make signoff`` signed off two configurations in 93.5 minutes and up to 36 GB. At 59aeba7,
+with one configuration, it took 61 minutes (memory not measured), at 263180f 68 minutes, at
+c75f37b 59 minutes, at 41f6f3e 104 minutes for two levels and at 1c569f1 57 minutes.
 
-Rebuilding earlier releases
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+How each release rebuilds
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each release rebuilds by ``make signoff`` on a clean checkout of its own commit with an
-empty build folder:
+empty build folder. The current sources build release 1.6 alone: the release 1.5 ECO, its
+patches and its sign-off configuration left the tree with release 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -687,6 +804,16 @@ empty build folder:
      - the gated layout at the derived outline, its views, sign-off of ``qrd_engine`` and
        the project's checks. A checkout of f04c2e7, which holds 1.3's records, builds the
        same final DEF (MD5 ``a6b5dc3c...``)
+   * - 1.4
+     - c75f37b
+     - the layout with spare cells, its views, sign-off of ``qrd_engine`` and the project's
+       checks
+   * - 1.5
+     - 41f6f3e
+     - the release 1.4 layout (final DEF MD5 ``b134d91d...``), the dropped-flag ECO on it
+       from the patches in ``eco/``, the views of both, sign-off of ``qrd_engine`` and
+       ``qrd_engine_eco`` and the project's checks at both levels (ECO final DEF MD5
+       ``878c3812...``)
 
 Known weaknesses
 ----------------
@@ -700,11 +827,17 @@ Known weaknesses
 * Up to release 1.1 the worst clock-tree slew was 94 ps at SS on the input of a memory's
   own clock buffer, and the constraints set no clock-path slew limit. Release 1.2 holds
   every pin of the tree to 80 ps and reads 68.2 ps.
-* The skew over registers and memories at SS is 50.5 ps against the 60 ps limit. The tree
-  builder balances the branches behind the gates coarsely, and the first spare trial read
-  60.4 ps before the memory clock buffers were made stronger.
-* The spares have not been used in an ECO, so their reach, timing and chain stitching rest
-  on the estimates and steps of the floorplan and flow notes.
+* The skew over registers and memories at SS is 46.6 ps against the 60 ps limit (50.5 ps in
+  release 1.5). The tree builder balances the branches behind the gates coarsely, and the
+  first spare trial read 60.4 ps before the memory clock buffers were made stronger.
+* Release 1.5 used eight spares in an ECO on release 1.4. On release 1.6 no spare is used,
+  so their timing and chain stitching on this layout rest on the steps of the flow note.
+* The spare flops' leaf rule holds for this placement, not by construction. The spares stage
+  places clusters by rows and regions, without looking at the registers' clocks, and on the
+  unfenced placement eight flops had no leaf within reach, which stops the clock tree stage
+  (design review, RR-1).
+* ``m_axis_tready`` has the least slack of the input ports, +32.2 ps at SS to the egress
+  queue's count, through the pop logic.
 * The project's four-state flop models run the throughput workload about 2.5 times slower
   than plain ones, so the power runs keep plain models, which cannot see an unknown
   clock edge.
