@@ -6,25 +6,100 @@ accelerator. It is a flat hard macro of 235.062 by 157.410 um on ASAP7, with
 one clock, ``clk_core``, at 909 ps, and it sits next to its NoC router, which
 feeds it problems on the ingress stream and takes its results from the egress
 stream. These notes are written for the owner of the accelerator top, who
-places eight copies and times them flat. They describe release 1.5, a
-metal-only ECO on the release 1.4 layout that adds the dropped flag to the
-result header, and release 1.4 below it, whose base layers release 1.5 keeps.
+places eight copies and times them flat. They describe release 1.6, a new
+base-layer layout with the dropped flag of the result header in the sources,
+and the releases before it.
 
 Every figure below names the run it comes from:
 
-* *sign-off*: the release 1.5 run, ``make signoff`` from a clean checkout of
-  commit 41f6f3e, which signs off both levels: ``qrd_engine`` (the release 1.4
-  layout, rebuilt with the final DEF of its release) and ``qrd_engine_eco``
-  (the release 1.5 layout). Its record is in ``runs/`` (Release 1.5).
-* *hand-off*: the check of each level's views in that run. The check
-  writes its figures to ``check.rpt`` in the hand-off folder.
-* *own checks*: the project's checks that the same run made on each layout,
-  and the ECO's layer report.
+* *sign-off*: the release 1.6 run, ``make signoff`` from a clean checkout of
+  commit 1c569f1. Its record is in ``runs/`` (Release 1.6).
+* *hand-off*: the check of the views in that run. The check writes its
+  figures to ``check.rpt`` in the hand-off folder.
+* *own checks*: the project's checks that the same run made on the layout.
 
-The release 1.4 figures in the sections after Release 1.5 come from the
-release 1.4 run (commit c75f37b), whose layout this run rebuilt unchanged.
-Figures that involve an SRAM rest on the macros' typical-only models, with a
-10% derate in place of 5%, and are estimates.
+The figures in the sections of earlier releases come from those releases'
+runs. Figures that involve an SRAM rest on the macros' typical-only models,
+with a 10% derate in place of 5%, and are estimates.
+
+Release 1.6
+-----------
+
+Release 1.6 lays the block out again from sources that hold the dropped flag.
+Every bit of every packet, every port, the cycle rules, the clock, the port
+budgets, the minimum reset, the outline and the pins and their order are those
+of release 1.5, and header bit 9 is the dropped flag as in release 1.5
+(interface specification, Dropped flag). Every cell was placed again, so every
+mask is new, the base layers among them.
+
+The top sees these changes:
+
+* Every mask of the block is new. Release 1.5's mask set cannot be mixed with
+  release 1.6's.
+* The flag register is the synthesized flop ``u_stream.u_egress.dropped``, no
+  longer the spare ``spare_band_10_flop_0``, so the top's equivalence check
+  pairs it by name like every other register.
+* Spares: the 69 clusters keep release 1.4's names and places, and all 1,242
+  spares are unused again, the eight that release 1.5 took among them. Every
+  standard cell around them was placed again, so the neighbours that a fix
+  would join, and each spare flop's clock leaf, are new. Each spare flop now
+  hangs on a leaf with a functional register within 11.34 um (own checks).
+* Scan: 16 chains, 0 to 12 of 1,063 flops, each of which shifts out the
+  complement of what it shifted in, and 13 to 15 of 1,062, which keep the
+  polarity, 17,005 flops in all. The chains were stitched again by location,
+  so their contents are new, and the flag register is on chain 9, 140th from
+  ``scan_in[9]``. The top's test patterns must be written again.
+* No input port reaches a clock gate's enable. ``m_axis_tready`` reached the
+  gate of the egress queue's read pointer up to release 1.5; the pointer now
+  loads through its multiplexer, and the port's worst path ends at the queue's
+  count with +32.2 ps at SS (own checks).
+* The reference pin of the port budgets is
+  ``u_reflector.v_out[9]$_DFFE_PP_/CLK`` (hand-off), at the registers' mean
+  arrival of 248.7 ps at SS.
+
+The figures of the new layout, against release 1.5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6
+     - Release 1.5
+   * - setup slack at SS, hold slack at FF (sign-off)
+     - +21.0 ps, +10.9 ps
+     - +25.9 ps, +10.7 ps
+   * - skew and insertion at SS (sign-off)
+     - 31.3 ps, 273.8 ps
+     - 33.8 ps, 269.3 ps
+   * - skew and latest insertion at SS, functional registers (own checks)
+     - 46.6 ps, 295.0 ps
+     - 50.4 ps, 293.8 ps
+   * - registers' mean arrival at SS, reference pin against it (hand-off)
+     - 248.7 ps, 0.0 ps
+     - 246.3 ps, 0.0 ps
+   * - power at full load (sign-off)
+     - 145.40 mW
+     - 145.27 mW
+   * - static IR drop, VDD and VSS (sign-off)
+     - 1.93% and 2.22%
+     - 1.92% and 2.22%
+   * - scan flops, chains
+     - 17,005, chains 0 to 12 of 1,063 and 13 to 15 of 1,062
+     - the same lengths, flag register on chain 12
+   * - spares left
+     - 1,242, 138 of them flops
+     - 1,234, 137 of them flops
+
+To take this release, the top must:
+
+* read the release 1.6 views (GDS, LEF, netlist, Liberty, SPEF and SDC) in
+  place of release 1.5's, and take every mask anew,
+* write the test patterns of every chain again,
+* take the spare neighbourhoods of a planned fix from the release 1.6 layout,
+  not from release 1.4's or 1.5's.
+
+The LEF holds the same pins, shapes and obstructions as release 1.5's, so the
+placement of the eight copies and the routing to them hold.
 
 Release 1.5
 -----------
