@@ -451,22 +451,22 @@ Release 1.6 has the dropped flag in the sources and a new layout. ``make signoff
 checks on its one level, with the floorplan check, the rule on ports and gate enables and the
 port slack report.
 
-Release 1.6 figures: to be filled from the release run.
+The release run on commit 1c569f1 gave (run record Release 1.6):
 
-==============  ==============================  ================
-check           release 1.6                     limit
-==============  ==============================  ================
-scan_shift      see run record Release 1.6      16
-reset_x         see run record Release 1.6      0
-clock_tree      see run record Release 1.6      60/380
-utilization     see run record Release 1.6      63%
-slvt_share      see run record Release 1.6      25%
-idle_power      see run record Release 1.6      15%
-turnaround      see run record Release 1.6      8
-floorplan       see run record Release 1.6      --
-gate_inputs     see run record Release 1.6      no port
-port slack      see run record Release 1.6      every port timed
-==============  ==============================  ================
+==============  ===================================================  ================
+check           release 1.6                                          limit
+==============  ===================================================  ================
+scan_shift      16 of 16 chains, 1,062 or 1,063 flops, 0 mismatches  16
+reset_x         0 unknown control outputs, RTL and netlist           0
+clock_tree      46.6 ps skew, 295.0 ps insertion, 53.8 ps slew (SS)  60/380, 80
+utilization     68.3% placed                                         63%
+slvt_share      0%                                                   25%
+idle_power      9.04% (3.00 of 33.2 mW, estimate)                    15%
+turnaround      6 cycles, 284 plain and 5 recompute steps            8
+floorplan       53,863 rules passed, spare flops within 11.34 um     --
+gate_inputs     no port, synthesized and final netlists              no port
+port slack      6 of 6 ports timed, +32.2 ps at the worst            every port timed
+==============  ===================================================  ================
 
 Idle power is an estimate, because the memories' power comes from their
 typical-only views, and the full-load figure rests on the netlist's own

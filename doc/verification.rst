@@ -612,7 +612,11 @@ check runs them on the synthesized and final netlists from three random
 starts and from all ones, so bit 9 of every header is checked there as on
 the RTL.
 
-Release 1.6 figures: see run record Release 1.6.
+In the release 1.6 run (commit 1c569f1) the unmutated bench passed its twelve runs, with 27 flagged headers
+in the errors run, 26 in each reset run and none elsewhere, and ``make flag-mutants``
+killed all four mutants by the runs in the table above. Sign-off's bench and gate-level checks
+passed (15 of 15 and 24 of 24 items), and the control mutants stayed at 13 of 20 (run record
+Release 1.6).
 
 In release 1.5 the same bench passed and killed the four mutants, its flag
 and port-rule checks failed as they must on the release 1.4 RTL, and
