@@ -147,8 +147,8 @@ level       cell                        gates                           enable
 ==========  ==========================  ==============================  ==============================
 unit        ``ICGx1``, in the RTL       6: each lane, the reflector,    ``busy`` or the internal reset
                                         the norm and pivot unit
-register    ``ICGx2_ASAP7_75t_L``,      1,246 on 9,569 bits,            the group's load enable
-            made by synthesis           4 to 8 bits a gate
+register    ``ICGx2_ASAP7_75t_L``,      1,243 on 9,550 bits (release    the group's load enable
+            made by synthesis           1.6), 4 to 8 bits a gate
 ==========  ==========================  ==============================  ==============================
 
 * The unit gates stand in one row 12 um north of the clock pin, in the
