@@ -64,7 +64,7 @@ wired and on the flag register off its chain, the scan check on the register off
 the reset check on the register's data input unknown, and the clock-tree check on a 30 ps
 limit and on the register's clock tied low. ``make eco-layers-bad`` failed on a plan without
 the merged bit. ``make eco-bench``, ``eco-bench-bad`` and ``eco-mutants`` passed (verification
-plan, Dropped flag in release 1.5), and ``make eco-equivalence`` proved the ECO's netlist equal
+plan, Dropped flag), and ``make eco-equivalence`` proved the ECO's netlist equal
 to the patched RTL in 49 s.
 
 Spares used
