@@ -500,14 +500,19 @@ Instantiation
 
 The block is instantiated as module ``qrd_engine`` with the ports of the
 interface specification, section Ports. The netlist view is the final
-netlist of the layout, flat, with fillers removed. Each port meets exactly
-one ``BUFx4_ASAP7_75t_L`` beside its pin inside the block. Each bit of
-``m_axis_tdata`` is gated with the valid register just before that buffer.
+netlist of the layout, flat, with fillers removed. Every port but two meets
+exactly one ``BUFx4_ASAP7_75t_L`` beside its pin inside the block. The two
+are ``clk_core``, which meets the root buffer of the clock tree
+(``BUFx12_ASAP7_75t_L``), and ``scan_en``, which meets the
+``BUFx16f_ASAP7_75t_L`` at the head of its buffer tree. Each bit of
+``m_axis_tdata`` is gated with the valid register just before its buffer.
 
 Every signal pin is on the south edge, on M5, 0.024 by 0.48 um, at a pitch
 of 0.096 um. The pins stand in the NoC pin order from west to east. The table
-gives the west edge of the first pin of each run. Every pin stands 2.976 um
-west of its place in release 1.2.
+gives the west edge of the first pin of each run in the release 1.6 LEF
+(hand-off), which holds the same pins, shapes and obstructions as the LEF of
+releases 1.3 to 1.5. Every pin stands 2.976 um west of its place in release
+1.2.
 
 .. list-table::
    :header-rows: 1
@@ -555,21 +560,22 @@ The supply pins are the block's M9 straps, VDD and VSS alternating every
 1.2). There are 21 VDD straps and 22 VSS straps. The top feeds them from
 above.
 
-The abstract obstructs every layer that the block uses, M1 to M9 and the cuts
-V1 to V8, over the whole outline, so nothing of the top can be routed across
-the block. Each pin is left open in a window that reaches one minimum spacing
+The abstract obstructs every layer that the block uses, M1 to M9, the cuts
+V1 to V8 and the threshold-voltage implant layers (LVTN, LVTP, RVTN, RVTP),
+over the whole outline, so nothing of the top can be routed across the
+block. Each pin is left open in a window that reaches one minimum spacing
 beyond it on its own layer, where only the pin's own net lies.
 
 Views
 -----
 
-The release 1.4 views are the set of release 1.3, under the same names,
+The release 1.6 views are the set of earlier releases, under the same names,
 written by ``make handoff`` from the final database of the layout that
-sign-off judged in the release 1.4 run. The LEF is that of release 1.3. The
-netlist, the SPEF and the GDS hold the spare cells, and the Liberty views and
-the SDC follow the new layout. ``make handoff`` writes the same set
-from the final database of any build (``HANDOFF_FINAL`` names another final
-folder, ``HANDOFF_DIR`` another output folder).
+sign-off judged in the release 1.6 run. That layout is new from the base
+layers up, so every view but the LEF changed. The LEF holds the same pins,
+shapes and obstructions as in releases 1.3 to 1.5. ``make handoff`` writes
+the same set from the final database of any build (``HANDOFF_FINAL`` names
+another final folder, ``HANDOFF_DIR`` another output folder).
 
 .. list-table::
    :header-rows: 1
@@ -595,8 +601,9 @@ folder, ``HANDOFF_DIR`` another output folder).
        from the functional constraints without driving cells.
    * - Netlist
      - ``qrd_engine.v``
-     - The final netlist of the layout that sign-off judged, with the unit
-       and register clock gates and the 1,242 spare cells.
+     - The final netlist of the layout that sign-off judged, with the 6 unit
+       and 1,243 register clock gates and the 1,242 spare cells, none of
+       which is used.
    * - SPEF
      - ``qrd_engine_ss.spef``, ``qrd_engine_ff.spef``
      - Parasitics of the routed block. The kit has one set of extraction
@@ -620,20 +627,18 @@ the top can hold them whatever insertion delay its own tree adds in front of
 the block.
 
 Both SDC files name one register clock pin as the reference of every port
-delay. It is chosen at SS among the clock pins of the functional registers,
-the spare flops and the memories left out (17,005 in release 1.5): the one
-whose arrival, midway between early and late, lies nearest the mean of those
-pins. The flag register of release 1.5 is left out with the spares, since
-the hand-off reads the database alone and knows a spare by its name. The
-check of the views fails on a budget whose reference is a macro pin, a spare
-flop's pin or any pin other than a register's clock pin. On the release 1.5
-layout the pin is ``g_lane[1].u_lane.norm_sum[14][12]$_DFFE_PP_/CLK``, a
-flop behind a register clock gate (hand-off), and on release 1.4, chosen by
-the same rule in this run, ``g_lane[0].u_lane.scale[2][2]$_DFFE_PP_/CLK``.
-Release 1.4 as released chose among every register clock pin (17,142, the
-138 spare flops among them) and named
-``g_lane[2].u_lane.data_word[38]$_DFFE_PP_/CLK``. The table gives release
-1.4's figures:
+delay. It is chosen at SS among the clock pins of the 17,005 functional
+registers, with the 138 spare flops and the memories left out: the one whose
+arrival, midway between early and late, lies nearest the mean of those pins.
+The hand-off reads the database alone and knows a spare flop by its name.
+The flag register, ``u_stream.u_egress.dropped``, has been a functional
+register of the stream unit since release 1.6 and counts among the 17,005.
+The check of the views fails on a budget whose reference is a macro pin, a
+spare flop's pin or any pin other than a register's clock pin. On the
+release 1.6 layout the pin is ``u_reflector.v_out[9]$_DFFE_PP_/CLK``, a flop
+on the reflector's unit gate behind no register clock gate (hand-off).
+Release 1.5 named ``g_lane[1].u_lane.norm_sum[14][12]$_DFFE_PP_/CLK``. The
+table gives the arrivals on the release 1.6 layout (hand-off):
 
 .. list-table::
    :header-rows: 1
@@ -641,26 +646,29 @@ Release 1.4 as released chose among every register clock pin (17,142, the
    * - Corner
      - Registers' mean arrival
      - Reference pin against the mean
-     - Release 1.3, mean and reference pin
+     - Release 1.5, mean and reference pin
    * - SS
-     - 246.4 ps
+     - 248.7 ps
      - 0.0 ps
-     - 256.5 ps, 0.0 ps
+     - 246.3 ps, 0.0 ps
    * - FF
-     - 144.5 ps
+     - 147.0 ps
      - +0.7 ps
-     - 149.5 ps, +2.0 ps
+     - 144.4 ps, +0.3 ps
 
 The arrivals count from an ideal edge at the ``clk_core`` pin, without the
 SDC's driving cell, which moves them all alike. Sign-off extracts the layout
 itself and picks its own pin in each corner's session, within a picosecond
-or two of this one. The 1.0 SDC named a panel memory's clock pin, which on
-the 1.0 layout arrives 17.4 ps after the registers' mean at SS and 7.3 ps
-after it at FF. Release 1.3 named
-``g_lane[3].u_lane.pair_high_sum[22]$_DFFE_PP_/CLK``, and the release 1.4
-SDC names a pin of its own layout, chosen in the same way. Sign-off reads
-the skew between the port registers as 12.9 ps on the release 1.4 layout
-(sign-off), against 14.7 ps in release 1.3.
+or two of this one. At SS it takes
+``g_lane[3].u_lane.norm_sum[1][7]$_DFFE_PP_/CLK`` at 273.8 ps with the
+driving cell, where the hand-off's session puts ``u_reflector.v_out[9]`` at
+273.2 ps. The 1.0 SDC named a panel memory's clock pin, which on the 1.0
+layout arrives 17.4 ps after the registers' mean at SS and 7.3 ps after it
+at FF. Every later release names a register clock pin of its own layout.
+Release 1.4 as released chose it among every register clock pin, the spare
+flops included, and release 1.5 among the functional registers alone.
+Sign-off reads the skew between the port registers as 12.4 ps on the
+release 1.6 layout (sign-off), against 12.9 ps in release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -704,12 +712,12 @@ hand-off's Liberty views):
      - 4 fF on every output
    * - Liberty
      - None. The tables start at an ideal transition and reach about 310 ps
-       on the inputs. Input pins present 0.81 to 2.17 fF at SS and 0.89 to
-       2.24 fF at FF (``scan_en`` 3.28 and 3.73 fF, ``clk_core`` 8.88 and
-       9.11 fF). Release 1.3 gave 0.77 to 1.79 fF and 0.85 to 1.87 fF
-       (``scan_en`` 3.08 and 3.54 fF, ``clk_core`` 9.13 and 9.36 fF).
-     - The load axis counts the output pin's own capacitance (0.26 to
-       5.09 fF, 0.22 to 4.95 fF in release 1.3), as a timer adds it to the
+       on the inputs. Input pins present 0.73 to 2.40 fF at SS and 0.81 to
+       2.48 fF at FF (``scan_en`` 3.80 and 4.26 fF, ``clk_core`` 10.37 and
+       10.60 fF). Release 1.5 gave 0.81 to 2.17 fF and 0.89 to 2.24 fF
+       (``scan_en`` 3.28 and 3.73 fF, ``clk_core`` 8.88 and 9.11 fF).
+     - The load axis counts the output pin's own capacitance (0.23 to
+       6.47 fF, 0.26 to 5.09 fF in release 1.5), as a timer adds it to the
        net, and reaches 184 fF.
    * - Netlist and SPEF
      - The top's own cells
@@ -724,88 +732,97 @@ then gives the block's own timing.
 Timing at the ports
 -------------------
 
-The table gives the worst of each port group in the release 1.4 Liberty
+The table gives the worst of each port group in the release 1.6 Liberty
 views, at an ideal driver and a 4 fF load, counted from the clock edge at
 the ``clk_core`` pin (hand-off). Setup is the latest arrival before the edge
 (a negative figure lies after it), and hold the earliest arrival after the
 edge, that the block accepts. The clock-to-output figures include the 5%
 derate. The check times the routed layout with its parasitics in the same
-way, and both views match it within 0.9 ps at every port.
+way, and both views match it within 1.0 ps at every port.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
      - Figure
-     - Release 1.4, SS / FF (ps)
-     - Release 1.3, SS / FF (ps)
+     - Release 1.6, SS / FF (ps)
+     - Release 1.5, SS / FF (ps)
    * - ingress (``s_axis_*``)
      - setup
-     - -38.9 / -41.8
-     - -64.4 / -50.4
+     - -20.9 / -36.5
+     - -39.4 / -42.0
    * -
      - hold
-     - 168.3 / 112.5
-     - 191.0 / 123.5
+     - 150.1 / 105.9
+     - 168.8 / 112.7
    * -
      - clock to output, max
-     - 573.9 / 304.3
-     - 583.8 / 315.0
+     - 525.7 / 280.5
+     - 574.9 / 304.8
    * -
      - clock to output, min
-     - 485.2 / 263.0
-     - 497.8 / 273.7
+     - 451.4 / 241.9
+     - 486.3 / 263.4
    * - egress (``m_axis_*``)
      - setup
-     - 152.4 / 68.2
-     - 124.2 / 54.5
+     - 161.6 / 71.8
+     - 152.9 / 68.3
    * -
      - hold
+     - 151.7 / 98.2
      - 171.1 / 102.1
-     - 175.9 / 114.8
    * -
      - clock to output, max
-     - 600.1 / 317.6
-     - 621.6 / 338.6
+     - 599.1 / 337.0
+     - 600.6 / 318.0
    * -
      - clock to output, min
-     - 357.3 / 198.3
-     - 384.2 / 215.1
+     - 363.1 / 204.0
+     - 359.1 / 199.1
    * - sideband (``sb_*``)
      - clock to output, max
-     - 457.5 / 245.5
-     - 465.8 / 253.9
+     - 477.5 / 258.3
+     - 458.2 / 245.8
    * -
      - clock to output, min
-     - 351.3 / 194.2
-     - 359.1 / 201.3
+     - 367.9 / 205.3
+     - 371.7 / 204.2
    * - scan (``scan_in``, ``scan_out``)
      - setup
-     - -47.2 / -45.4
-     - -48.0 / -41.8
+     - -28.7 / -39.7
+     - -47.7 / -45.7
    * -
      - hold
+     - 174.8 / 115.5
      - 182.3 / 112.5
-     - 197.5 / 122.1
    * -
      - clock to output, max
+     - 500.9 / 277.4
      - 518.8 / 279.1
-     - 523.3 / 278.4
    * -
      - clock to output, min
-     - 343.6 / 190.3
-     - 354.8 / 196.2
+     - 345.0 / 191.4
+     - 344.0 / 190.5
 
 The egress setup figure is that of ``m_axis_tready``, which passes the egress
-queue's logic before its first register and also reaches the enable of the
-queue's read pointer gate. The latest egress output is a data bit
-(``m_axis_tdata[54]`` at SS), which passes its AND gate with the valid
-register before the port buffer. The ingress clock-to-output figures are
-those of ``s_axis_tready``, and the worst ingress setup figure at SS is that
-of ``s_axis_tdata[85]``. The figures count from the clock pin, so they carry
-the block's insertion delay, which is 10 to 12 ps shorter at SS than in
-release 1.3 (see Clock). Every port meets its budget in sign-off, where the
-worst output path, to ``m_axis_tdata[54]``, keeps +151.3 ps at SS.
+queue's logic before its first register. Since release 1.6 no input port
+reaches the enable of a clock gate, because the queue's read pointer holds
+its value through a multiplexer instead of a register clock gate (own
+checks, on the synthesized and the final netlist). The top's flat timing
+therefore finds no clock-gating check that starts at a port. The worst path
+from ``m_axis_tready`` ends at ``u_stream.u_egress.u_queue.count[3]`` and
+keeps +32.2 ps at SS within the port's 410 ps input delay (own checks).
+Sign-off times the same path at +37.8 ps against its own reference pin.
+
+The latest egress output is a data bit (``m_axis_tdata[60]`` at SS and FF),
+which passes its AND gate with the valid register before the port buffer.
+The ingress clock-to-output figures are those of ``s_axis_tready``, and the
+worst ingress setup figure at both corners is that of ``s_axis_tdata[27]``.
+The latest sideband output is ``sb_error``. The figures count from the clock
+pin, so they carry the block's insertion delay, whose mean over the
+registers lies 2.4 ps later at SS than in release 1.5 (see Port budgets).
+Every port meets its budget in sign-off, where the worst output path, to
+``m_axis_tdata[123]`` from the valid register, keeps +147.1 ps at SS.
 
 Two ports have no arc of their own in the Liberty views:
 
@@ -820,12 +837,13 @@ Clock
 ``clk_core`` is the only clock, 909 ps in the functional mode and 5 ns in
 scan shift. The top's tree must give the router's registers about the same
 latency as the block's, or the stream budgets no longer hold. The table
-gives the block's tree on the release 1.4 layout, from the ``clk_core`` pin
+gives the block's tree on the release 1.6 layout, from the ``clk_core`` pin
 to the register and memory clock pins, with the extracted parasitics,
 without derates and with the SDC's ``BUFx4_ASAP7_75t_L`` driving the pin
-(own checks). Release 1.3 figures are in parentheses. The register columns
-count the 138 spare flops with the 17,004 functional flops, and the last
-column gives the spare flops alone:
+(own checks). The tree was built anew for release 1.6. Release 1.5 figures
+are in parentheses. The register columns count the 138 spare flops with the
+17,005 functional flops (137 spare flops in release 1.5, whose flag register
+was a spare put to use), and the last column gives the spare flops alone:
 
 .. list-table::
    :header-rows: 1
@@ -837,36 +855,37 @@ column gives the spare flops alone:
      - Skew, registers (ps)
      - Spare flops, earliest to latest (ps)
    * - SS
-     - 293.9 (305.9)
-     - 293.9 (298.7)
-     - 50.5 (55.7)
-     - 50.5 (48.5)
-     - 257.3 to 293.9
+     - 295.0 (293.9)
+     - 295.0 (293.9)
+     - 46.6 (50.5)
+     - 46.6 (50.5)
+     - 264.8 to 294.6
    * - TT
-     - 214.2 (222.4)
-     - 213.5 (216.1)
-     - 38.2 (40.8)
-     - 37.6 (34.4)
-     - 187.5 to 212.7
+     - 215.3 (214.2)
+     - 215.3 (213.5)
+     - 33.8 (38.2)
+     - 33.8 (37.6)
+     - 194.2 to 214.9
    * - FF
-     - 170.2 (175.3)
-     - 168.9 (171.0)
-     - 32.4 (32.9)
-     - 31.2 (28.7)
-     - 147.0 to 168.3
+     - 172.5 (170.2)
+     - 170.3 (168.9)
+     - 30.5 (32.4)
+     - 28.4 (31.2)
+     - 152.4 to 170.0
 
 The check holds the skew over the registers and memories together to 60 ps
 (design review, AR-1), because the memory clock buffers can clock the
-memories after the latest register. In release 1.3 the ``BUFx12`` buffers
-did so by 7.2 ps at SS. The ``BUFx16f`` of release 1.4 bring the latest
-memory to 292.2 ps at SS, 1.7 ps before the latest register, and at TT and
-FF the memories stay the latest sinks by 0.7 and 1.3 ps. The memory figures
-rest on the typical-only models and are estimates.
+memories after the latest register. The 19 memory clock pins are driven by
+``BUFx16f`` buffers, as since release 1.4. On the release 1.6 layout the
+latest memory is clocked at 293.9 ps at SS, 1.1 ps before the latest
+register, and 0.1 ps before it at TT. At FF the memories are the latest
+sinks, 2.2 ps after the latest register. The memory figures rest on the
+typical-only models and are estimates.
 
-At SS a spare flop is among the latest sinks, at 293.9 ps. At TT and FF the
-spare flops lie inside the functional registers' spread. Sign-off reads the
-clock skew as 33.8 ps and the latency as 269.3 ps (33.7 ps and 280.5 ps in
-release 1.3).
+The spare flops lie inside the functional registers' spread at every corner,
+so the functional registers alone give the figures of the register columns.
+Sign-off reads the clock skew as 31.3 ps and the latency as 273.8 ps at SS
+(33.8 ps and 269.3 ps in release 1.5).
 
 The Liberty views carry the insertion delay from the pin to the registers in
 their arcs, at an ideal transition on the pin. The register gates sit among
@@ -884,26 +903,29 @@ is built to meet it at SS:
 
    * - Pins
      - Worst slew, SS / TT / FF (ps)
-     - Release 1.3 (ps)
+     - Release 1.5 (ps)
    * - every pin of the tree
-     - 66.2 / 48.4 / 40.4, the worst at one register gate's clock pin at
+     - 53.8 / 40.2 / 35.3, the worst at a register clock pin
+       (``g_lane[0].u_lane.scale[1][4]``) at SS, at a clock buffer's input
+       at TT and at a register gate's clock pin at FF
+     - 66.2 / 48.4 / 40.5, the worst at one register gate's clock pin at
        every corner
-     - 59.7 / 43.2 / 35.6, the worst at SS at a register gate's clock pin
    * - register clock pins, spare flops included
+     - 53.8 / 36.5 / 27.8
      - 54.0 / 36.4 / 27.4
-     - 54.3 / 36.5 / 27.2
    * - memory clock pins
+     - 35.8 / 30.5 / 28.0 (estimate)
      - 33.7 / 28.1 / 25.5 (estimate)
-     - 39.2 / 31.2 / 27.4 (estimate)
 
 These figures are from the project's clock tree check (own checks) with
 the SDC's driving cell on ``clk_core``. A slower edge from the top's tree
 raises the slew at the block's first buffer, so the top's net to the pin
 should be held to the same limit.
 
-Sign-off reads +25.9 ps of setup slack at SS on the release 1.4 layout, in
-lane 2's FMA from ``s1_subtract`` to ``s2_magnitude[27]`` (+28.6 ps in
-release 1.3).
+Sign-off reads +21.0 ps of setup slack at SS on the release 1.6 layout, in
+lane 3 from the operand register ``operand_a[23]`` to the FMA's
+``s1_addend_sticky`` (+25.9 ps in release 1.5, in lane 2's FMA from
+``s1_subtract`` to ``s2_magnitude[27]``).
 
 Hold margin for flat timing
 ---------------------------
@@ -919,23 +941,25 @@ worst hold slack at FF:
      - Worst hold slack at FF
      - Measured by
    * - every path, functional and scan shift modes
-     - +10.7 ps, lane 1 ``partial[3][0]`` to the scan input of
-       ``operand_c[14]`` (+7.9 ps in release 1.3, ``s_axis_tdata[111]`` to
-       its port register)
+     - +10.9 ps, lane 2 ``norm_sum[10][3]`` to the scan input of
+       ``stage0_part[0]`` (+10.7 ps in release 1.5, lane 1 ``partial[3][0]``
+       to the scan input of ``operand_c[14]``)
      - sign-off's slack check (sign-off)
    * - register to register
-     - +12.0 ps, as in release 1.3
-     - the hand-off timing run of release 1.4 (FF, extracted parasitics, 5%
+     - +12.0 ps, as in release 1.5
+     - the hand-off timing run of release 1.6 (FF, extracted parasitics, 5%
        derates, 8 ps uncertainty, ideal edge at the pin)
 
 The block's hold ECO stage repairs every endpoint under 12 ps at FF on the
 routed database, so that at least 6 ps are left for the 4 to 6 ps that flat
-timing reads worse. On the release 1.4 layout the flow's hold report lists
-scan inputs at 12.0 to 12.2 ps as the 20 worst endpoints of each mode (own
-checks). Sign-off reads some register paths lower than the flow and the
-hand-off run do, and its worst keeps 10.7 ps, which still covers those 4 to
-6 ps. The ingress paths, which set the worst slack of release 1.3, are no
-longer the worst.
+timing reads worse. In the release 1.6 run it added 87 hold buffers and
+raised the worst hold slack at FF from +6.4 to +12.0 ps. Its report, timed
+with the functional constraints, lists scan inputs at 12.0 to 12.2 ps as the
+20 worst endpoints (own checks). Sign-off reads some register paths lower
+than the flow and the hand-off run do. Its worst, the scan input of lane 2's
+``stage0_part[0]``, which the flow reads at +12.1 ps, keeps 10.9 ps, and
+that still covers those 4 to 6 ps. The ingress paths, which set the worst
+slack of release 1.3, are not among the worst.
 
 Power
 -----
@@ -952,19 +976,20 @@ keep its own drop below what remains of the specification's 3% per rail:
      - Block drop (sign-off, estimate)
      - Left for the top's grid
    * - VDD
-     - 1.92% (13.47 mV)
-     - 1.08% (7.5 mV at 0.7 V)
+     - 1.93% (13.48 mV)
+     - 1.07% (7.5 mV at 0.7 V)
    * - VSS
      - 2.22% (15.54 mV)
      - 0.78% (5.5 mV at 0.7 V)
 
-These are the figures of the release 1.4 run. Release 1.3 read the same
-drops, with 15.53 mV on VSS. On both rails and in both releases the worst
-drop lies at the norm store's own supply pins, at the spine's west edge, at
-(105.5, 88.5) um on VDD and (105.5, 88.1) um on VSS (own checks). The store
-draws its assumed 3 mW through its M4 supply pins and the M5 straps over it,
-so the drop there is set by the grid over the memory rather than by the
-cells around it.
+These are the figures of the release 1.6 run. Release 1.5 read both drops
+within 0.01 mV of these, at the same pins, and VDD reads 1.93% against its
+1.92% only by rounding (1.9251% against 1.9250%). On both rails and in both
+releases the worst drop lies at the norm store's own supply pins, at the
+spine's west edge, at (105.5, 88.5) um on VDD and (105.5, 88.1) um on VSS
+(sign-off). The store draws its assumed 3 mW through its M4 supply pins and
+the M5 straps over it, so the drop there is set by the grid over the memory
+rather than by the cells around it.
 
 Power, at TT with the throughput run's activity, is an estimate because the
 memories have typical-only models:
@@ -973,32 +998,33 @@ memories have typical-only models:
    :header-rows: 1
 
    * - State
-     - Release 1.4
-     - Release 1.3
+     - Release 1.6
+     - Release 1.5
      - Run
    * - full load, whole block
-     - 145.26 mW
-     - 145.30 mW
+     - 145.40 mW
+     - 145.27 mW
      - sign-off
    * - full load, standard cells
+     - 33.2 mW
      - 32.9 mW
-     - 33.0 mW
      - own checks (idle power)
    * - idle (clock running, no problem loaded), standard cells
+     - 3.00 mW, 9.04% of full load
      - 3.01 mW, 9.15% of full load
-     - 2.93 mW, 8.88% of full load
      - own checks (idle power)
 
-Of the 145.26 mW, the standard cells draw 32.62 mW in sign-off's report
-(32.66 mW in release 1.3) and the memories 58.65 mW by their Liberty models,
+Of the 145.40 mW, the standard cells draw 32.78 mW in sign-off's report
+(32.62 mW in release 1.5) and the memories 58.63 mW by their Liberty models,
 and sign-off adds 3 mW for each of the 18 memories. The spare cells take
-0.23 mW of the standard cells' share, all but 1.4 uW of it in the clock
-pins of the 138 spare flops (run record Release 1.4). The 24 spare flops on
-the free clock are clocked in an idle engine too, and the others only while
-their unit's gate is on. In release 1.2, against the same RTL built without
-register gates, the gates took 10.9 mW off the registers and 2.2 mW off the
-clock tree, for 0.73 mW in the gates themselves (0.72 mW in release 1.4,
-0.71 mW in release 1.3).
+0.23 mW of the standard cells' share, all but 1.0 uW of it in the 138 spare
+flops (sign-off). The 20 spare flops on the free clock are clocked in an
+idle engine too, and the others only while their unit's gate is on (own
+checks). The 1,243 register clock gates take 0.70 mW themselves (0.72 mW in
+release 1.5, sign-off). The saving they bring was measured only in release
+1.2, against the same RTL built without register gates, because no later run
+repeats that build. There the gates took 10.9 mW off the registers and
+2.2 mW off the clock tree, for 0.73 mW in the gates themselves.
 
 Eight engines at full load draw about 1.16 W (estimate). The accelerator
 parks most of them between solves, and in an idle engine the unit clock
@@ -1012,7 +1038,9 @@ inside. It must be held low for at least 64 cycles of a running ``clk_core``.
 The internal reset ends at the fourth rising edge after ``rst_n`` rises. While it is
 active, ``s_axis_tready``, ``m_axis_tvalid``, ``sb_done`` and ``sb_error``
 are low, and ``m_axis_tdata`` is all zeros, from the fourth rising edge after
-``rst_n`` falls.
+``rst_n`` falls. After a reset of that length no control output is unknown in
+the 500 cycles that follow, on the RTL and on the final netlist, and none of
+the 1,249 clock gates has an unknown enable (own checks).
 
 The NoC's ends of both streams must be reset together with the engine.
 AXI4-Stream lets ``tvalid`` fall before a handshake only when the link is
@@ -1024,25 +1052,35 @@ beat until the next valid header, and raise ``sb_error`` once.
 Scan
 ----
 
-The block has 16 chains from ``scan_in[c]`` to ``scan_out[c]``. In release
-1.5 chains 0 to 12 hold 1,063 flops and chains 13 to 15 hold 1,062, 17,005
-functional scan flops with the flag register on chain 12; in release 1.4,
-four chains held 1,062 and twelve 1,063, 17,004 flops (own checks). They shift at up to 200 MHz. During shift the tester holds:
+The block has 16 chains from ``scan_in[c]`` to ``scan_out[c]``, with 17,005
+functional scan flops in all. Chains 0 to 12 hold 1,063 flops and chains 13
+to 15 hold 1,062 (own checks). They shift at up to 200 MHz. During shift the
+tester holds:
 
 * ``scan_en`` at 1, which makes every scan flop take its scan input and
-  forces every clock gate on, the unit and the register gates alike,
+  forces every clock gate on, the 6 unit gates and the 1,243 register gates
+  alike (all 1,249 have their test pin on ``scan_en``, own checks),
 * ``rst_n`` at 1, so that no reset reaches a chain.
 
-The scan flops have only an inverted output, so a chain may invert its data.
-The memories are in no chain, and the chains do not test them.
+The scan flops have only an inverted output and every flop shifts through
+its ``QN``, so chains 0 to 12, of odd length, shift out the complement of
+what they shifted in, and chains 13 to 15 keep the polarity (own checks).
+The chains are stitched by location on each layout, so the tester must take
+the order of the flops along each chain from the release 1.6 netlist. The
+memories are in no chain, and the chains do not test them.
 
-The spare flops (138 in release 1.4, 137 in release 1.5) are on no chain.
-Their ``SE`` and ``SI`` are tied low like their ``D``, so ``scan_en`` does not reach them, and a test tool that
-reads the netlist sees them as scan flops outside every chain. A later fix
-that uses a spare flop connects its ``SE`` to the ``scan_en`` tree and
-stitches it into the shortest chain near it, so the chains stay within one
-flop of each other. The tester must then take the chain lengths from that
-release's netlist.
+The dropped flag's register, ``u_stream.u_egress.dropped``
+(``u_stream.u_egress.dropped$_DFFE_PP_`` in the netlist), is on chain 9, the
+140th flop from ``scan_in[9]``, between ``u_stream.u_egress.assembly[8]``
+and ``u_stream.u_egress.u_queue.storage[3][98]`` (hand-off).
+
+The 138 spare flops are on no chain, and release 1.6 uses none of them.
+Their ``SE`` and ``SI`` are tied low like their ``D``, so ``scan_en`` does
+not reach them, and a test tool that reads the netlist sees them as scan
+flops outside every chain. A later fix that uses a spare flop connects its
+``SE`` to the ``scan_en`` tree and stitches it into the shortest chain near
+it, so the chains stay within one flop of each other. The tester must then
+take the chain lengths from that release's netlist.
 
 What the views leave out
 ------------------------
@@ -1058,8 +1096,8 @@ What the views leave out
 * The SPEF has no corner of its own for FF, because the kit has one set of
   extraction rules.
 * The SDC's port delays name one reference pin, taken at SS. At FF it lies
-  0.7 ps after the registers' mean on the release 1.4 layout (2.0 ps in
-  release 1.3), which the top's hold check of the ports sees as that much
+  0.7 ps after the registers' mean on the release 1.6 layout (0.3 ps in
+  release 1.5), which the top's hold check of the ports sees as that much
   less margin than sign-off's own pin gives.
 
 Check of the views
@@ -1083,4 +1121,6 @@ handoff-check-bad`` damages copies of the views (a pin removed, a pin moved
 to the north edge, two pins swapped, one setup arc moved by 10 ps and the
 functional budgets referenced to a panel memory's clock pin) and passes only
 when the check fails on each. The check also fails on a port budget whose
-reference is not a register clock pin of the netlist.
+reference is not a register clock pin of the netlist. On the release 1.6
+views it passed (VIEWS PASS), with every arc within 1.0 ps of the layout's
+timing (hand-off).
