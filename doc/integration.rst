@@ -81,8 +81,8 @@ The figures of the new layout, against release 1.5:
      - 145.40 mW
      - 145.27 mW
    * - static IR drop, VDD and VSS (sign-off)
-     - 1.93% and 2.22%
-     - 1.92% and 2.22%
+     - 1.925% and 2.219%
+     - 1.925% and 2.219%
    * - scan flops, chains
      - 17,005, chains 0 to 12 of 1,063 and 13 to 15 of 1,062
      - the same lengths, flag register on chain 12

@@ -76,8 +76,8 @@ excerpts and the figures before and after.
      - 145.27 mW, 9.15%
      - 145.40 mW, 9.04%
    * - static IR drop, VDD and VSS
-     - 1.92%, 2.22%
-     - 1.93%, 2.22%
+     - 1.925%, 2.219%
+     - 1.925%, 2.219%
    * - cells in synthesis, register clock gates
      - 68,232, 1,246
      - 67,204, 1,243

@@ -122,8 +122,8 @@ release 1.4's.
      - 9.15%
      - 9.04%
    * - static IR drop, VDD and VSS, both at the norm store's pins (105.5, 88.1 to 88.5) um
-     - 1.92%, 2.22%
-     - 1.93%, 2.22%
+     - 1.925%, 2.219%
+     - 1.925%, 2.219%
    * - spare flops' distance to their leaf's nearest register, largest
      - 33.48 um (two beyond 20 um)
      - 11.34 um (125 within 5 um, 136 within 10 um, all within 15 um)
