@@ -106,7 +106,7 @@ The one open item:
 
 ``signoff run --release`` was not run on this build, since it fails on the open item.
 ``.ci/run`` on a clean clone with an empty ``HOME`` passed in 1,087 s (18.1 minutes) on
-commit a82f482, against the 30-minute aim, with one level again (it was 25.4 minutes with the
+commit a82f482 and in 1,038 s (17.3 minutes) on 3256bd4, against the 30-minute aim, with one level again (it was 25.4 minutes with the
 ECO level in release 1.5).
 
 Views delivered

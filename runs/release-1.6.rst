@@ -341,4 +341,8 @@ Continuous integration
 ----------------------
 
 ``.ci/run`` on a clean clone with an empty ``HOME`` passed in 1,087 s (18.1 minutes) on
-commit a82f482, against the 30-minute aim, with one level again.
+commit a82f482 and in 1,038 s (17.3 minutes) on commit 3256bd4, against the 30-minute aim,
+with one level again (25.4 minutes with the ECO level in release 1.5). Both reached the same
+routed layout as the release run (setup +12.76 ps and hold +12.01 ps in the flow's timer),
+proved its netlist equal to the RTL and passed early sign-off. The commits after 1c569f1
+change documents and records only.
