@@ -146,8 +146,8 @@ faults, each of which failed at least one test:
   left out of the reserved bits
 
 The tests do not cover the arithmetic primitives, which are tested with
-``model/fp32.py``. No RTL exists yet, so nothing here has been compared
-with it.
+``model/fp32.py``. The testbench compares the RTL with the model's
+results in every run (verification plan).
 
 Cycle model
 -----------
