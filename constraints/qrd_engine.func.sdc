@@ -1,4 +1,10 @@
-set period 909
+# The period in ps is the level's (PERIOD in each sign-off mode's vars) or the flow's, which
+# closes the layout at the faster grade
+if {[info exists PERIOD]} {
+  set period $PERIOD
+} else {
+  set period $::env(PERIOD)
+}
 
 # CLOCK
 create_clock -name clk_core -period $period [get_ports clk_core]
@@ -9,7 +15,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Slow clock edges cost clock power and widen the spread of clock-to-output delays, so every pin
-# of the tree is held to 80 ps, 8.8% of the functional period
+# of the tree is held to 80 ps, 9.6% of the 833 ps period
 set_max_transition 80 -clock_path [get_clocks clk_core]
 
 # DERATES

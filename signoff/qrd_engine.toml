@@ -13,6 +13,7 @@ gds = "$layout/final/qrd_engine.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/qrd_engine.func.sdc"]
+vars = { PERIOD = "909" }
 
 [[mode]]
 name = "shift"
