@@ -10,7 +10,7 @@ SYNTH_DIR  := $(BUILD_DIR)/synth
 NETLIST    := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF := $(BUILD_DIR)/detail_place/placed.def
 
-export TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACROS MACRO_LEFS MACRO_LIBS
+export TOP THREADS PERIOD PLATFORM_DIR TECH_LEF CELL_LEFS MACROS MACRO_LEFS MACRO_LIBS
 export CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS CLOCK_GATE_MAX_BITS CLOCK_GATE_EXCEPT
 export SYNTH_VT SYNTH_CORNER PNR_VT PNR_CORNER RTL_FILES SDC_FUNC SYNTH_DIR NETLIST
 export BUILD_DIR FLOW_DIR TAP_DISTANCE PLACE_DENSITY SCAN_CHAINS SCAN_EN_FANOUT LANES
@@ -46,10 +46,10 @@ endef
 
 # SYNTHESIS
 $(SYNTH_DIR)/inputs.md5: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl FORCE
-	$(call stamp,$(SYNTH_VT) $(SYNTH_CORNER) $(MACROS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS) $(CLOCK_GATE_MAX_BITS) $(CLOCK_GATE_EXCEPT) $(THREADS))
+	$(call stamp,$(SYNTH_PERIOD) $(SYNTH_VT) $(SYNTH_CORNER) $(MACROS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS) $(CLOCK_GATE_MAX_BITS) $(CLOCK_GATE_EXCEPT) $(THREADS))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.md5
-	$(call run_logged,$(SYNTH_RUN),$(SYNTH_DIR)/synth.log)
+	$(call run_logged,env PERIOD=$(SYNTH_PERIOD) $(SYNTH_RUN),$(SYNTH_DIR)/synth.log)
 	@grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/synth.log
 
 # FLOORPLAN
@@ -57,7 +57,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.md5
 FLOORPLAN_SETTINGS := $(FLOORPLAN) $(LANES) $(UTILIZATION) $(OUTLINE) $(ASPECT) $(CORE_MARGIN) $(PAIR_WIDTH) $(MACRO_HALO) $(TAP_DISTANCE) $(PIN_LAYER) $(PIN_PITCH) $(MAX_CELLS)
 
 $(BUILD_DIR)/floorplan/inputs.md5: $(NETLIST) flow/floorplan.py flow/pin_order.txt flow/floorplan.tcl flow/load.tcl flow/rc.tcl $(SDC_FUNC) FORCE
-	$(call stamp,$(FLOORPLAN_SETTINGS) $(PNR_VT) $(PNR_CORNER))
+	$(call stamp,$(FLOORPLAN_SETTINGS) $(PERIOD) $(PNR_VT) $(PNR_CORNER))
 
 $(BUILD_DIR)/floorplan/$(TOP).odb: $(BUILD_DIR)/floorplan/inputs.md5
 	python3 flow/floorplan.py --floorplan $(FLOORPLAN) --cells $(SYNTH_DIR)/cells.rpt --max-cells $(MAX_CELLS) \
@@ -75,7 +75,7 @@ $(BUILD_DIR)/floorplan/plan.tcl $(BUILD_DIR)/floorplan/plan.json: $(BUILD_DIR)/f
 # third argument holds the stage's settings, the fourth any further input file.
 define layout_stage
 $(BUILD_DIR)/$(1)/inputs.md5: flow/$(1).tcl flow/load.tcl flow/rc.tcl $(SDC_FUNC) $(BUILD_DIR)/floorplan/plan.tcl $(BUILD_DIR)/$(2)/$(TOP).odb $(4) FORCE
-	$$(call stamp,$(3) $(PNR_VT) $(PNR_CORNER) $(THREADS))
+	$$(call stamp,$(3) $(PERIOD) $(PNR_VT) $(PNR_CORNER) $(THREADS))
 
 $(BUILD_DIR)/$(1)/$(TOP).odb: $(BUILD_DIR)/$(1)/inputs.md5
 	$$(call run_logged,$$(PNR_RUN) flow/$(1).tcl,$(BUILD_DIR)/$(1)/$(1).log)
@@ -191,23 +191,23 @@ hold-report: flow/hold_report.tcl
 # The setup slack of every clock gate's enable at SS on a built layout, with the unit behind the
 # gate and the path's start, and the worst of each unit and of the paths from the sequencer
 GATES_FINAL ?= $(BUILD_DIR)/final
+GATES_DIR ?= $(GATES_FINAL)/gates_$(PERIOD)
 
 gate-enables: flow/gate_enables.tcl
 	@test -f $(GATES_FINAL)/$(TOP).odb || { echo "no layout in $(GATES_FINAL)"; exit 1; }
-	env GATES_FINAL=$(GATES_FINAL) GATES_OUT=$(GATES_FINAL)/gate_enables.tsv $(PNR_RUN) flow/gate_enables.tcl \
-	  > $(GATES_FINAL)/gate_enables.log 2>&1 || { tail $(GATES_FINAL)/gate_enables.log; exit 1; }
-	@grep '^GATE ENABLES' $(GATES_FINAL)/gate_enables.log
+	@mkdir -p $(GATES_DIR)
+	env GATES_FINAL=$(GATES_FINAL) GATES_OUT=$(GATES_DIR)/gate_enables.tsv $(PNR_RUN) flow/gate_enables.tcl \
+	  > $(GATES_DIR)/gate_enables.log 2>&1 || { tail $(GATES_DIR)/gate_enables.log; exit 1; }
+	@grep '^GATE ENABLES' $(GATES_DIR)/gate_enables.log
 
-# The same report against constraints with the period cut from 909 to 600 ps must fail
+# The same report with the period cut by 300 ps from the level's must fail
 gate-enables-bad: flow/gate_enables.tcl
 	@test -f $(GATES_FINAL)/$(TOP).odb || { echo "no layout in $(GATES_FINAL)"; exit 1; }
-	@mkdir -p $(GATES_FINAL)/gate_enables_bad
-	sed 's/^set period 909$$/set period 600/' $(SDC_FUNC) > $(GATES_FINAL)/gate_enables_bad/func.sdc
-	@grep -q '^set period 600$$' $(GATES_FINAL)/gate_enables_bad/func.sdc
-	! env SDC_FUNC=$(GATES_FINAL)/gate_enables_bad/func.sdc GATES_FINAL=$(GATES_FINAL) \
-	  GATES_OUT=$(GATES_FINAL)/gate_enables_bad/gate_enables.tsv $(PNR_RUN) flow/gate_enables.tcl \
-	  > $(GATES_FINAL)/gate_enables_bad/gate_enables.log 2>&1
-	@grep 'miss their setup check' $(GATES_FINAL)/gate_enables_bad/gate_enables.log
+	@mkdir -p $(GATES_DIR)/bad
+	! env PERIOD=$$(( $(PERIOD) - 300 )) GATES_FINAL=$(GATES_FINAL) \
+	  GATES_OUT=$(GATES_DIR)/bad/gate_enables.tsv $(PNR_RUN) flow/gate_enables.tcl \
+	  > $(GATES_DIR)/bad/gate_enables.log 2>&1
+	@grep 'miss their setup check' $(GATES_DIR)/bad/gate_enables.log
 
 # PORTS ON GATE ENABLES
 # No input port may reach a clock gate's enable through logic alone, because the enable is timed
@@ -370,3 +370,19 @@ enable-duty-bad: $(NETLIST) $(CHECK_PLAIN_MODELS)
 	sed '/^ *ICG\w* clockgate\$$/,/);/d' $(NETLIST) > $(DUTY_DIR)/bad/$(TOP).v
 	! python3 flow/enable_duty.py --netlist $(DUTY_DIR)/bad/$(TOP).v --cells $(CHECK_PLAIN_MODELS) \
 	  --macros $(CHECK_MACRO_MODELS) --simulator $(CHECK_SIM) --threads $(DUTY_THREADS) --build $(DUTY_DIR)/bad
+
+# FAILING ENDPOINTS
+# Every endpoint that misses setup at SS in func on a built layout, at the period PERIOD
+PATHS_FINAL ?= $(BUILD_DIR)/final
+PATHS_DIR ?= $(PATHS_FINAL)/paths_$(PERIOD)
+PATHS_MARGIN ?= 100
+
+.PHONY: failing-paths
+
+failing-paths: THREADS := 4
+failing-paths: flow/failing_paths.tcl
+	@test -f $(PATHS_FINAL)/$(TOP).odb || { echo "no layout in $(PATHS_FINAL)"; exit 1; }
+	@mkdir -p $(PATHS_DIR)
+	env PATHS_FINAL=$(PATHS_FINAL) PATHS_MARGIN=$(PATHS_MARGIN) PATHS_OUT=$(PATHS_DIR)/failing.tsv $(PNR_RUN) flow/failing_paths.tcl \
+	  > $(PATHS_DIR)/failing.log 2>&1 || { tail $(PATHS_DIR)/failing.log; exit 1; }
+	@grep -A4 '^FAILING PATHS' $(PATHS_DIR)/failing.log

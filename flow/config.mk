@@ -1,6 +1,9 @@
 # DESIGN
 TOP          := qrd_engine
 LANES        := 4
+# clk_core's period in ps for synthesis and layout: the flow closes at the 1.2 GHz grade, and the
+# 1.1 GHz grade signs the same layout at 909 ps
+PERIOD       := 833
 THREADS      := 8
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -12,6 +15,7 @@ MACRO_LIBS   := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 # Vt flavours in the order of the kit's tags (L = LVT, R = RVT, SL = SLVT)
 SYNTH_VT     := L R
 SYNTH_CORNER := SS
+SYNTH_PERIOD := $(PERIOD)
 MAX_CELLS    := 110000
 
 # Register groups that share an enable are clocked through a gate of their own. A gate drives at
@@ -35,8 +39,10 @@ CLOCK_GATE_EXCEPT := g_lane*.u_lane.u_fma.* g_lane*.u_lane.operand_* g_lane*.u_l
 CLOCK_GATE_EXCEPT += u_stream.u_egress.u_queue.read_pointer
 
 # LAYOUT
-# Placement and repair see the same flavours as synthesis, at the slow corner
-PNR_VT       := L R
+# Placement and repair add SLVT to the flavours of synthesis, at the slow corner. The flavours
+# share their footprints, so a swap to SLVT costs no area, and the check of the SLVT share holds
+# the count to the specification's limit.
+PNR_VT       := L R SL
 PNR_CORNER   := SS
 CELL_LEFS    := $(foreach vt,$(sort $(SYNTH_VT) $(PNR_VT)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 

@@ -246,6 +246,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -sequence vt_swap
 repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement

@@ -21,6 +21,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 puts "scan_en tree: [keep_tree [[[ord::get_db_block] findBTerm scan_en] getNet]] buffers and inverters kept"
+repair_timing -setup -sequence vt_swap
 repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement

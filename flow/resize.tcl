@@ -95,6 +95,9 @@ set_case_analysis 0 [get_ports scan_en]
 puts "scan_en tree: [keep_tree [[$block findBTerm scan_en] getNet]] buffers and inverters kept"
 
 # SETUP REPAIR
+# Threshold swaps go first, since the flavours share their footprints and cost no area. Sizing
+# and buffering then spend what is left of the rows.
+repair_timing -setup -sequence vt_swap
 repair_timing -setup
 report_worst_slack -max
 report_tns
