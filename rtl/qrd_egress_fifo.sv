@@ -19,12 +19,19 @@ module qrd_egress_fifo #(
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0]   count;
+  logic [COUNT_BITS-1:0]   count_kept;
+  logic [COUNT_BITS-1:0]   count_popped;
 
   always_ff @(posedge clk) begin
     if (push) begin
       storage[write_pointer] <= push_data;
     end
   end
+
+  // The pop comes from m_axis_tready late in the cycle, so both next counts are formed from the
+  // push alone and the pop only selects one of them
+  assign count_kept   = count + COUNT_BITS'(push);
+  assign count_popped = count_kept - 1'b1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -38,7 +45,7 @@ module qrd_egress_fifo #(
       if (pop) begin
         read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
-      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+      count <= pop ? count_popped : count_kept;
     end
   end
 
