@@ -239,7 +239,7 @@ check-gate-inputs-bad:
 # The report goes to PORTS_DIR, so that a layout of another build is only read. scan_en is held at 0
 # in func, so it has no path.
 PORTS_FINAL ?= $(BUILD_DIR)/final
-PORTS_DIR ?= $(PORTS_FINAL)
+PORTS_DIR ?= $(PORTS_FINAL)/ports_$(PERIOD)
 PORTS_SKIP := scan_en
 
 port-slack: THREADS := 4
@@ -316,33 +316,47 @@ early: $(PLACED_DEF)
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/equivalence $(HANDOFF_DIR) $(BUILD_DIR)/*.png $(foreach s,macros pins tapcell pdn scan_swap global_place spares scan_stitch resize detail_place cts global_route detail_route eco final,$(BUILD_DIR)/$(s))
 
+# SPEED GRADES
+# One layout is signed off at two grades, each a level with clk_core's period in ps. The flow
+# closes at the faster one (PERIOD in flow/config.mk).
+GRADES := qrd_engine:909 qrd_engine_1200mhz:833
+
 # CONTINUOUS INTEGRATION
-# Sign-off's function checks, the model and unit benches and the dropped flag's mutants, then the
-# flow at full size to the routed database, held to the floorplan plan, the rule on ports and gate
-# enables, early sign-off and the flow results, and the routed netlist proved equal to the RTL.
+# Sign-off's function checks at both levels, with coverage and mutants once since the levels share
+# the RTL and bench, the model and unit benches and the dropped flag's mutants, then the flow at
+# full size to the routed database, held to the floorplan plan, the rule on ports and gate enables,
+# early sign-off at both levels and the flow results, and the routed netlist proved equal to the RTL.
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/$(TOP)_1200mhz.toml --only lock,design,bench
 	python3 -m pytest -q model/tests
 	tests/unit/run.sh
 	$(MAKE) flag-mutants
 	$(MAKE) final gds check-floorplan check-gate-inputs results equivalence
 	signoff run signoff/$(TOP).toml --early $(BUILD_DIR)/final/$(TOP).def
+	signoff run signoff/$(TOP)_1200mhz.toml --early $(BUILD_DIR)/final/$(TOP).def
 
 # SIGN-OFF
-# Rebuilds the layout from the committed sources, writes the hand-off views, runs the whole
-# sign-off, the project's own checks, the floorplan check, the rule on ports and gate enables, the
-# input ports' slack and the dropped flag's mutants, and fails when any of them fails.
+# Rebuilds the layout from the committed sources and writes the hand-off views. Then, at each
+# grade, the whole sign-off, the project's own checks, the clock gates' enables and the input
+# ports' slack, and once the floorplan check, the rule on ports and gate enables and the dropped
+# flag's mutants. It fails when any of them fails.
 # SIGNOFF_ARGS passes options to the command, for example --record or --release.
 SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) final gds images handoff
 	@status=0; \
-	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) checks || status=1; \
+	for grade in $(GRADES); do \
+	  level=$${grade%:*}; period=$${grade#*:}; \
+	  echo "GRADE $$level at $$period ps"; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) checks PERIOD=$$period CHECK_DIR=build/checks/$$level || status=1; \
+	  $(MAKE) gate-enables PERIOD=$$period || status=1; \
+	  $(MAKE) port-slack PERIOD=$$period || status=1; \
+	done; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-gate-inputs || status=1; \
-	$(MAKE) port-slack || status=1; \
 	$(MAKE) flag-mutants || status=1; \
 	exit $$status
 

@@ -75,7 +75,7 @@ check-scan-shift-bad: $(CHECK_MODELS)
 	test $$status -ne 0 && grep -qF "scan flop $$flop is on no chain" $(CHECK_DIR)/scan_shift_bad_chain/check.log
 
 # UNKNOWN OUTPUTS AFTER RESET
-CHECK_RESET = python3 checks/reset_x.py --cells $(CHECK_MODELS) --simulator $(CHECK_SIM)
+CHECK_RESET = python3 checks/reset_x.py --cells $(CHECK_MODELS) --simulator $(CHECK_SIM) --period $(PERIOD)
 
 check-reset-x: $(CHECK_MODELS)
 	$(CHECK_RESET) --netlist $(CHECK_NETLIST) --build $(CHECK_DIR)/reset_x
@@ -154,7 +154,7 @@ check-slvt-share-bad:
 # IDLE POWER
 CHECK_POWER = python3 checks/idle_power.py --netlist $(CHECK_NETLIST) --cells $(CHECK_PLAIN_MODELS) \
   --macros $(CHECK_MACRO_MODELS) --odb $(CHECK_ODB) --spef $(CHECK_SPEF) --sdc $(SDC_FUNC) \
-  --simulator $(CHECK_SIM) --pnr "$(PNR_RUN)"
+  --simulator $(CHECK_SIM) --pnr "$(PNR_RUN)" --period $(PERIOD)
 
 check-idle-power: $(CHECK_PLAIN_MODELS)
 	$(CHECK_POWER) --build $(CHECK_DIR)/idle_power

@@ -6,7 +6,6 @@ import sys
 sys.path.insert(0, os.path.dirname(__file__))
 import common  # noqa: E402
 
-PERIOD_PS = 909
 RESET_CYCLES = 64
 IDLE_SETTLE_CYCLES = 100   # after the release, before the idle window opens
 IDLE_CYCLES = 2000
@@ -43,6 +42,7 @@ def main():
     parser.add_argument("--simulator", required=True, help="hook that runs the simulator")
     parser.add_argument("--pnr", required=True, help="command line of the layout tool")
     parser.add_argument("--build", required=True)
+    parser.add_argument("--period", type=float, required=True, help="clock period in ps, the level's")
     parser.add_argument("--limit", type=float, default=0.15)
     parser.add_argument("--reuse", action="store_true", help="take the activity files of an earlier run")
     args = parser.parse_args()
@@ -58,14 +58,15 @@ def main():
         status, text = common.simulate(args.simulator, files, "qrd_tb", os.path.join(args.build, "workload.log"), 3600,
                                        ["--activity", workload_saif, "--activity-scope", "qrd_tb.dut",
                                         "--activity-from", str(WORKLOAD_FROM_PS), "+test=workload",
-                                        f"+period_ns={PERIOD_PS / 1000}"])
+                                        f"+period_ns={args.period / 1000}"])
         if status != 0 or not common.bench_passed(text):
             faults.append(f"the throughput run on the netlist did not pass ({common.outcome(status)})")
         print(f"throughput run on the netlist: {common.bench_figure(text, 'problem_cycles') or 'no'} cycles a problem")
-        idle_from = (RESET_CYCLES + IDLE_SETTLE_CYCLES) * PERIOD_PS
+        idle_from = (RESET_CYCLES + IDLE_SETTLE_CYCLES) * args.period
         status, text = common.simulate(args.simulator, files, "reset_x_tb", os.path.join(args.build, "idle.log"), 900,
                                        ["--activity", idle_saif, "--activity-scope", "reset_x_tb.dut",
-                                        "--activity-from", str(idle_from), f"+idle_cycles={IDLE_SETTLE_CYCLES + IDLE_CYCLES}"])
+                                        "--activity-from", str(round(idle_from)), f"+idle_cycles={IDLE_SETTLE_CYCLES + IDLE_CYCLES}",
+                                        f"+period_ns={args.period / 1000}"])
         if status != 0:
             faults.append(f"the idle run on the netlist failed ({common.outcome(status)})")
 

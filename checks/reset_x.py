@@ -36,7 +36,8 @@ def simulate(name, sources, args, gates=None):
     files = common.write_file_list(os.path.join(args.build, f"{name}.f"), sources + ["checks/reset_x_tb.sv"])
     log = os.path.join(args.build, f"{name}.log")
     status, text = common.simulate(args.simulator, files, "reset_x_tb", log, args.timeout,
-                                   [f"+reset_cycles={args.reset_cycles}", f"+idle_cycles={args.idle_cycles}"])
+                                   [f"+reset_cycles={args.reset_cycles}", f"+idle_cycles={args.idle_cycles}",
+                                    f"+period_ns={args.period / 1000}"])
     if status is None:
         print(f"{name}: timed out after {args.timeout} s")
         return None
@@ -68,6 +69,7 @@ def main():
     parser.add_argument("--simulator", required=True, help="hook that runs the simulator")
     parser.add_argument("--netlist", help="final netlist, run beside the RTL")
     parser.add_argument("--cells", help="cell models written by cell_models.py")
+    parser.add_argument("--period", type=float, required=True, help="clock period in ps")
     parser.add_argument("--reset-cycles", type=int, default=64)
     parser.add_argument("--idle-cycles", type=int, default=500)
     parser.add_argument("--timeout", type=int, default=900)

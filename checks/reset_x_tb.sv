@@ -2,8 +2,6 @@
 
 module reset_x_tb;
 
-  localparam real PERIOD_NS = 0.909;
-
   logic         clk_core = 1'b0;
   logic         rst_n = 1'b0;
   logic [127:0] s_axis_tdata = '0;
@@ -22,7 +20,14 @@ module reset_x_tb;
 
   qrd_engine dut (.*);
 
-  always #(PERIOD_NS / 2) clk_core = !clk_core;
+  // The clock period is the level's, so that the idle run's activity matches its power
+  real period_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      $fatal(1, "reset_x_tb: no +period_ns given");
+    forever #(period_ns / 2) clk_core = !clk_core;
+  end
 
   int reset_cycles;
   int idle_cycles;
