@@ -142,7 +142,7 @@ check-utilization-bad:
 
 # SLVT SHARE
 check-slvt-share:
-	python3 checks/slvt_share.py --netlist $(CHECK_NETLIST) --macros $(MACROS)
+	python3 checks/slvt_share.py --netlist $(CHECK_NETLIST) --macros $(MACROS) --by-unit
 
 # Every LVT and RVT cell of a copy is renamed to its SLVT twin. LVT alone fell under the
 # limit once the final netlist held fewer LVT cells.
