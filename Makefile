@@ -319,7 +319,7 @@ clean:
 # SPEED GRADES
 # One layout is signed off at two grades, each a level with clk_core's period in ps. The flow
 # closes at the faster one (PERIOD in flow/config.mk).
-GRADES := qrd_engine:909 qrd_engine_1200mhz:833
+LEVEL_PERIODS := qrd_engine:909 qrd_engine_1200mhz:833
 
 # CONTINUOUS INTEGRATION
 # Sign-off's function checks at both levels, with coverage and mutants once since the levels share
@@ -347,7 +347,7 @@ SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) final gds images handoff
 	@status=0; \
-	for grade in $(GRADES); do \
+	for grade in $(LEVEL_PERIODS); do \
 	  level=$${grade%:*}; period=$${grade#*:}; \
 	  echo "GRADE $$level at $$period ps"; \
 	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || status=1; \

@@ -10,15 +10,36 @@ VIEWS_SDC       := $(HANDOFF_DIR)/views.sdc
 VIEWS_LOAD      := 4
 VIEWS_TOLERANCE := 5
 
-HANDOFF_VIEWS := $(HANDOFF_OUT).gds $(HANDOFF_OUT).lef $(HANDOFF_OUT)_ss.lib $(HANDOFF_OUT)_ff.lib $(HANDOFF_OUT).v \
-  $(HANDOFF_OUT)_ss.spef $(HANDOFF_OUT)_ff.spef $(HANDOFF_OUT).func.sdc $(HANDOFF_OUT).shift.sdc
-VIEWS_TIMING := $(HANDOFF_DIR)/timing_ss.rpt $(HANDOFF_DIR)/timing_ff.rpt
+# SPEED GRADES
+# The one layout is handed over at each grade that sign-off signs, a level with its own functional
+# period, which is read from the func mode's PERIOD in the level's sign-off configuration. Every
+# view but the functional SDC serves both grades, and the shift SDC is shared, because the shift
+# constraints keep 5 ns at both.
+FAST_GRADE := $(TOP)_1200mhz
+GRADES     := $(TOP) $(FAST_GRADE)
 
-HANDOFF_ENV = env HANDOFF_FINAL=$(HANDOFF_INPUT) HANDOFF_DIR=$(HANDOFF_DIR)
+SHARED_VIEWS := $(HANDOFF_OUT).gds $(HANDOFF_OUT).lef $(HANDOFF_OUT)_ss.lib $(HANDOFF_OUT)_ff.lib $(HANDOFF_OUT).v \
+  $(HANDOFF_OUT)_ss.spef $(HANDOFF_OUT)_ff.spef $(HANDOFF_OUT).shift.sdc
+GRADE_SDC     := $(GRADES:%=$(HANDOFF_DIR)/%.func.sdc)
+HANDOFF_VIEWS := $(SHARED_VIEWS) $(GRADE_SDC)
+VIEWS_CHECKS  := $(GRADES:%=$(HANDOFF_DIR)/%.check.rpt)
+
+HANDOFF_ENV = env HANDOFF_FINAL=$(HANDOFF_INPUT)
 
 .PHONY: handoff-check handoff-check-bad
 
 handoff: handoff-check
+
+# A grade's period is rewritten only when it changes, so that its views follow the sign-off
+# configuration's content rather than its date
+HANDOFF_PERIODS := $(GRADES:%=$(HANDOFF_DIR)/%.period)
+
+$(HANDOFF_PERIODS): $(HANDOFF_DIR)/%.period: FORCE
+	@mkdir -p $(@D)
+	@python3 -c 'import sys, tomllib; print(*[mode["vars"]["PERIOD"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"] \
+	  if mode["name"] == "func" and "PERIOD" in mode.get("vars", {})])' signoff/$*.toml > $@.new
+	@grep -qx '[0-9.]*[0-9]' $@.new || { echo "signoff/$*.toml: no single PERIOD in the func mode"; rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 # The final stage writes the netlist and the parasitics beside its database
 $(BUILD_DIR)/final/$(TOP).v $(BUILD_DIR)/final/$(TOP).spef: $(BUILD_DIR)/final/$(TOP).odb ;
@@ -38,6 +59,11 @@ $(HANDOFF_OUT)_ss.spef $(HANDOFF_OUT)_ff.spef: $(HANDOFF_INPUT).spef
 # Each Liberty corner is written in a session with only that corner's libraries, from the
 # functional constraints without the driving cells, which would otherwise be counted into
 # every arc of the model. The SS session also writes the abstract.
+#
+# One Liberty view per corner serves both grades. Its sessions run at the flow's PERIOD, which
+# the Makefile exports, because no arc of the model depends on the period, and the writer gives
+# the clock pin's minimum_period as the period less the worst register setup slack, the layout's
+# own figure at any period. The views check holds that figure to the layout's timing at each grade.
 $(VIEWS_SDC): $(SDC_FUNC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
@@ -45,12 +71,8 @@ $(VIEWS_SDC): $(SDC_FUNC)
 
 define timing_view
 $(HANDOFF_OUT)_$(1).lib: $(HANDOFF_INPUT).odb $(HANDOFF_OUT)_$(1).spef $(VIEWS_SDC) flow/handoff.tcl
-	$$(call run_logged,$$(HANDOFF_ENV) PNR_CORNER=$(2) HANDOFF_VIEW=$(1) HANDOFF_SDC=$(VIEWS_SDC) \
+	$$(call run_logged,$$(HANDOFF_ENV) HANDOFF_OUT=$(HANDOFF_OUT) PNR_CORNER=$(2) HANDOFF_VIEW=$(1) HANDOFF_SDC=$(VIEWS_SDC) \
 	  HANDOFF_SPEF=$(HANDOFF_OUT)_$(1).spef $$(PNR_RUN) flow/handoff.tcl,$(HANDOFF_DIR)/$(1).log)
-
-$(HANDOFF_DIR)/timing_$(1).rpt: $(HANDOFF_INPUT).odb $(HANDOFF_OUT)_$(1).spef $(VIEWS_SDC) $(HANDOFF_OUT).func.sdc flow/views_timing.tcl
-	$$(call run_logged,$$(HANDOFF_ENV) PNR_CORNER=$(2) VIEWS_SDC=$(VIEWS_SDC) VIEWS_LOAD=$(VIEWS_LOAD) VIEWS_REFERENCE_SDC=$(HANDOFF_OUT).func.sdc \
-	  HANDOFF_SPEF=$(HANDOFF_OUT)_$(1).spef VIEWS_REPORT=$$@ $$(PNR_RUN) flow/views_timing.tcl,$(HANDOFF_DIR)/timing_$(1).log)
 endef
 
 $(eval $(call timing_view,ss,$(PNR_CORNER)))
@@ -59,53 +81,92 @@ $(eval $(call timing_view,ff,$(HOLD_CORNER)))
 $(HANDOFF_OUT).lef: $(HANDOFF_OUT)_ss.lib ;
 
 # CONSTRAINTS
-# Each mode's constraints, as sign-off reads them, written out at SS against this layout
-$(HANDOFF_OUT).func.sdc $(HANDOFF_OUT).shift.sdc: $(HANDOFF_OUT).%.sdc: constraints/$(TOP).%.sdc $(HANDOFF_INPUT).odb \
-  $(HANDOFF_OUT)_ss.spef flow/handoff.tcl
-	$(call run_logged,$(HANDOFF_ENV) PNR_CORNER=$(PNR_CORNER) HANDOFF_VIEW=$* HANDOFF_SDC=$< \
-	  HANDOFF_SPEF=$(HANDOFF_OUT)_ss.spef $(PNR_RUN) flow/handoff.tcl,$(HANDOFF_DIR)/$*.log)
+# Each mode's constraints, as sign-off reads them, written out at SS against this layout. The
+# functional SDC is written once for each grade, at the grade's period.
+$(HANDOFF_OUT).shift.sdc: $(SDC_SHIFT) $(HANDOFF_INPUT).odb $(HANDOFF_OUT)_ss.spef flow/handoff.tcl
+	$(call run_logged,$(HANDOFF_ENV) HANDOFF_OUT=$(HANDOFF_OUT) PNR_CORNER=$(PNR_CORNER) HANDOFF_VIEW=shift HANDOFF_SDC=$< \
+	  HANDOFF_SPEF=$(HANDOFF_OUT)_ss.spef $(PNR_RUN) flow/handoff.tcl,$(HANDOFF_DIR)/shift.log)
+
+$(GRADE_SDC): $(HANDOFF_DIR)/%.func.sdc: $(SDC_FUNC) $(HANDOFF_DIR)/%.period $(HANDOFF_INPUT).odb $(HANDOFF_OUT)_ss.spef \
+  flow/handoff.tcl
+	$(call run_logged,$(HANDOFF_ENV) PERIOD=$(file <$(HANDOFF_DIR)/$*.period) HANDOFF_OUT=$(HANDOFF_DIR)/$* \
+	  PNR_CORNER=$(PNR_CORNER) HANDOFF_VIEW=func HANDOFF_SDC=$< HANDOFF_SPEF=$(HANDOFF_OUT)_ss.spef \
+	  $(PNR_RUN) flow/handoff.tcl,$(HANDOFF_DIR)/$*.func.log)
+
+# TIMING OF THE LAYOUT
+# The routed layout is timed at each corner and grade, with the grade's period and port budgets
+define grade_timing
+$(HANDOFF_DIR)/$(1).timing_$(2).rpt: $(HANDOFF_INPUT).odb $(HANDOFF_OUT)_$(2).spef $(VIEWS_SDC) $(HANDOFF_DIR)/$(1).func.sdc \
+  $(HANDOFF_DIR)/$(1).period flow/views_timing.tcl
+	$$(call run_logged,$$(HANDOFF_ENV) PERIOD=$$(file <$(HANDOFF_DIR)/$(1).period) PNR_CORNER=$(3) VIEWS_SDC=$(VIEWS_SDC) \
+	  VIEWS_LOAD=$(VIEWS_LOAD) VIEWS_REFERENCE_SDC=$(HANDOFF_DIR)/$(1).func.sdc HANDOFF_SPEF=$(HANDOFF_OUT)_$(2).spef \
+	  VIEWS_REPORT=$$@ $$(PNR_RUN) flow/views_timing.tcl,$(HANDOFF_DIR)/$(1).timing_$(2).log)
+endef
+
+$(foreach grade,$(GRADES),$(eval $(call grade_timing,$(grade),ss,$(PNR_CORNER)))$(eval $(call grade_timing,$(grade),ff,$(HOLD_CORNER))))
 
 # CHECK OF THE VIEWS
 # The views are read back and held to the ports, the pin order, the layers in use, the
-# reference pin of the port budgets and the routed layout's own timing at each corner. Two
-# ports have no arc of their own for a reason.
+# reference pin of the port budgets and the routed layout's own timing at each corner, once
+# for each grade, with its period and functional SDC. Two ports have no arc of their own for
+# a reason.
 VIEWS_EXEMPT := "scan_en:setup,hold:the functional mode holds scan_en at 0" \
   "rst_n:hold:the reset is asynchronous and its path has no hold check"
 
 # The kit's sequential cells name the clock pin of each register in the netlist
 REGISTER_LIBS := $(foreach vt,$(sort $(SYNTH_VT) $(PNR_VT)),$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_$(PNR_CORNER)_nldm_220123.lib)
-MODES_SDC := func=$(HANDOFF_OUT).func.sdc shift=$(HANDOFF_OUT).shift.sdc
 
+# The check of a grade, without the views that a damaged copy may replace
 CHECK_VIEWS = python3 flow/check_views.py --top $(TOP) --pin-order flow/pin_order.txt --def $(HANDOFF_INPUT).def \
   --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEFS) $(MACRO_LEFS) --cell-liberty $(REGISTER_LIBS) --views-sdc $(VIEWS_SDC) \
   --load $(VIEWS_LOAD) --tolerance $(VIEWS_TOLERANCE) --exempt $(VIEWS_EXEMPT) \
   --gds $(HANDOFF_OUT).gds --netlist $(HANDOFF_OUT).v --spef $(HANDOFF_OUT)_ss.spef $(HANDOFF_OUT)_ff.spef \
-  --timing ss=$(HANDOFF_DIR)/timing_ss.rpt ff=$(HANDOFF_DIR)/timing_ff.rpt
+  --grade $(1) --period $(file <$(HANDOFF_DIR)/$(1).period) \
+  --timing ss=$(HANDOFF_DIR)/$(1).timing_ss.rpt ff=$(HANDOFF_DIR)/$(1).timing_ff.rpt
 
-handoff-check: $(HANDOFF_VIEWS) $(VIEWS_TIMING)
-	$(CHECK_VIEWS) --lef $(HANDOFF_OUT).lef --liberty ss=$(HANDOFF_OUT)_ss.lib ff=$(HANDOFF_OUT)_ff.lib --sdc $(MODES_SDC) \
-	  --report $(HANDOFF_DIR)/check.rpt
+handoff-check: $(VIEWS_CHECKS)
 
-# Each damaged copy must fail: a pin taken out of the abstract, a pin moved to the north
-# edge, two pins swapped, one input's setup arc at SS moved by 10 ps, and the functional
-# port budgets referenced to a panel memory's clock pin. The timing of the views must also
-# refuse budgets referenced to a spare flop's clock pin.
+# A failed check leaves its report beside the target, under .failed, so that the next run checks again
+$(VIEWS_CHECKS): $(HANDOFF_DIR)/%.check.rpt: $(SHARED_VIEWS) $(HANDOFF_DIR)/%.func.sdc $(HANDOFF_DIR)/%.period \
+  $(HANDOFF_DIR)/%.timing_ss.rpt $(HANDOFF_DIR)/%.timing_ff.rpt $(HANDOFF_INPUT).def flow/check_views.py flow/floorplan.py \
+  flow/pin_order.txt
+	@rm -f $@ $@.failed
+	$(call CHECK_VIEWS,$*) --lef $(HANDOFF_OUT).lef --liberty ss=$(HANDOFF_OUT)_ss.lib ff=$(HANDOFF_OUT)_ff.lib \
+	  --sdc func=$(HANDOFF_DIR)/$*.func.sdc shift=$(HANDOFF_OUT).shift.sdc --report $@.new || { mv -f $@.new $@.failed; exit 1; }
+	@mv -f $@.new $@
+
+# Each damaged copy must fail at the 1.1 GHz grade: a pin taken out of the abstract, a pin moved
+# to the north edge, two pins swapped, one input's setup arc at SS moved by 10 ps, the minimum
+# period at SS moved by 10 ps, and the functional port budgets referenced to a panel memory's
+# clock pin. The 1.2 GHz grade must refuse the 1.1 GHz functional SDC, and the 1.1 GHz grade the
+# 1.2 GHz timing runs. The timing of the views must also refuse budgets referenced to a spare
+# flop's clock pin.
 BAD_DIR := $(HANDOFF_DIR)/bad
+VIEW_ARGS := --lef $(HANDOFF_OUT).lef --liberty ss=$(HANDOFF_OUT)_ss.lib ff=$(HANDOFF_OUT)_ff.lib
+MODES_SDC := --sdc func=$(HANDOFF_OUT).func.sdc shift=$(HANDOFF_OUT).shift.sdc
 
-handoff-check-bad: $(HANDOFF_VIEWS) $(VIEWS_TIMING)
+handoff-check-bad: $(HANDOFF_VIEWS) $(HANDOFF_PERIODS) $(foreach grade,$(GRADES),$(HANDOFF_DIR)/$(grade).timing_ss.rpt \
+  $(HANDOFF_DIR)/$(grade).timing_ff.rpt)
 	python3 flow/damage_views.py --lef $(HANDOFF_OUT).lef --liberty $(HANDOFF_OUT)_ss.lib --sdc $(HANDOFF_OUT).func.sdc \
 	  --out $(BAD_DIR)
-	! $(CHECK_VIEWS) --lef $(BAD_DIR)/missing_pin.lef --liberty ss=$(HANDOFF_OUT)_ss.lib ff=$(HANDOFF_OUT)_ff.lib --sdc $(MODES_SDC)
-	! $(CHECK_VIEWS) --lef $(BAD_DIR)/moved_pin.lef --liberty ss=$(HANDOFF_OUT)_ss.lib ff=$(HANDOFF_OUT)_ff.lib --sdc $(MODES_SDC)
-	! $(CHECK_VIEWS) --lef $(BAD_DIR)/swapped_pins.lef --liberty ss=$(HANDOFF_OUT)_ss.lib ff=$(HANDOFF_OUT)_ff.lib --sdc $(MODES_SDC)
-	! $(CHECK_VIEWS) --lef $(HANDOFF_OUT).lef --liberty ss=$(BAD_DIR)/shifted_arc.lib ff=$(HANDOFF_OUT)_ff.lib --sdc $(MODES_SDC)
-	! $(CHECK_VIEWS) --lef $(HANDOFF_OUT).lef --liberty ss=$(HANDOFF_OUT)_ss.lib ff=$(HANDOFF_OUT)_ff.lib \
-	  --sdc func=$(BAD_DIR)/memory_reference.sdc shift=$(HANDOFF_OUT).shift.sdc
+	! $(call CHECK_VIEWS,$(TOP)) --lef $(BAD_DIR)/missing_pin.lef --liberty ss=$(HANDOFF_OUT)_ss.lib ff=$(HANDOFF_OUT)_ff.lib $(MODES_SDC)
+	! $(call CHECK_VIEWS,$(TOP)) --lef $(BAD_DIR)/moved_pin.lef --liberty ss=$(HANDOFF_OUT)_ss.lib ff=$(HANDOFF_OUT)_ff.lib $(MODES_SDC)
+	! $(call CHECK_VIEWS,$(TOP)) --lef $(BAD_DIR)/swapped_pins.lef --liberty ss=$(HANDOFF_OUT)_ss.lib ff=$(HANDOFF_OUT)_ff.lib $(MODES_SDC)
+	! $(call CHECK_VIEWS,$(TOP)) --lef $(HANDOFF_OUT).lef --liberty ss=$(BAD_DIR)/shifted_arc.lib ff=$(HANDOFF_OUT)_ff.lib $(MODES_SDC)
+	! $(call CHECK_VIEWS,$(TOP)) --lef $(HANDOFF_OUT).lef --liberty ss=$(BAD_DIR)/shifted_period.lib ff=$(HANDOFF_OUT)_ff.lib \
+	  $(MODES_SDC) --report $(BAD_DIR)/shifted_period.rpt
+	grep '^FAIL minimum period ss' $(BAD_DIR)/shifted_period.rpt
+	! $(call CHECK_VIEWS,$(TOP)) $(VIEW_ARGS) --sdc func=$(BAD_DIR)/memory_reference.sdc shift=$(HANDOFF_OUT).shift.sdc
+	! $(call CHECK_VIEWS,$(FAST_GRADE)) $(VIEW_ARGS) $(MODES_SDC) --report $(BAD_DIR)/other_grade_sdc.rpt
+	grep '^FAIL SDC func: clk_core' $(BAD_DIR)/other_grade_sdc.rpt
+	! $(call CHECK_VIEWS,$(TOP)) $(VIEW_ARGS) $(MODES_SDC) --timing ss=$(HANDOFF_DIR)/$(FAST_GRADE).timing_ss.rpt \
+	  ff=$(HANDOFF_DIR)/$(FAST_GRADE).timing_ff.rpt --report $(BAD_DIR)/other_grade_timing.rpt
+	grep '^FAIL timing ss: period' $(BAD_DIR)/other_grade_timing.rpt
 	flop=$$(grep -o -m 1 '\b$(SPARE_PREFIX)[a-z0-9_]*_flop_[0-9]*\b' $(HANDOFF_OUT).v) || exit 1; \
 	sed "s|-reference_pin \[get_pins {[^}]*}\]|-reference_pin [get_pins {$$flop/CLK}]|" $(HANDOFF_OUT).func.sdc \
 	  > $(BAD_DIR)/spare_reference.sdc; \
 	grep -qF "{$$flop/CLK}" $(BAD_DIR)/spare_reference.sdc || exit 1; \
-	$(HANDOFF_ENV) PNR_CORNER=$(PNR_CORNER) VIEWS_SDC=$(VIEWS_SDC) VIEWS_LOAD=$(VIEWS_LOAD) \
+	$(HANDOFF_ENV) PERIOD=$(file <$(HANDOFF_DIR)/$(TOP).period) PNR_CORNER=$(PNR_CORNER) VIEWS_SDC=$(VIEWS_SDC) VIEWS_LOAD=$(VIEWS_LOAD) \
 	  VIEWS_REFERENCE_SDC=$(BAD_DIR)/spare_reference.sdc HANDOFF_SPEF=$(HANDOFF_OUT)_ss.spef \
 	  VIEWS_REPORT=$(BAD_DIR)/spare_reference.rpt $(PNR_RUN) flow/views_timing.tcl > $(BAD_DIR)/spare_reference.log 2>&1; \
 	status=$$?; grep 'reference pin' $(BAD_DIR)/spare_reference.log; \

@@ -394,10 +394,11 @@ SDC_COMMANDS = {
 
 
 def read_sdc(path):
-    """Ports that each command names, and the reference pin of each port delay."""
+    """Ports that each command names, the reference pin of each port delay and each clock's period."""
     text = Path(path).read_text().replace("\\\n", " ")
     named = {}
     references = []
+    periods = {}
     for number, line in enumerate(text.splitlines(), 1):
         line = line.strip()
         if not line or line.startswith("#"):
@@ -413,7 +414,13 @@ def read_sdc(path):
         if command in ("set_input_delay", "set_output_delay"):
             reference = re.search(r"-reference_pin \[get_pins (?:\{([^}]*)\}|([^\s\]]+))\]", line)
             references.append(reference and (reference[1] or reference[2]).replace("\\", ""))
-    return named, references
+        if command == "create_clock":
+            name = re.search(r"-name (\S+)", line)
+            period = re.search(r"-period (\S+)", line)
+            if not name or not period:
+                raise Unparsed(f"{path}:{number}: a clock without a name or period")
+            periods[name[1]] = float(period[1])
+    return named, references, periods
 
 
 def read_timing(path):
@@ -442,6 +449,7 @@ def read_timing(path):
         raise Unparsed(f"{path}: no period")
     if "reference" not in figures:
         raise Unparsed(f"{path}: no reference pin")
+    figures["period"] = period
     return figures
 
 
@@ -547,6 +555,10 @@ def check_liberty(report, corner, path, arguments, order, directions, exempt):
     clock = pins.get(CLOCK)
     report.check(clock is not None and clock.attributes.get("clock") == "true",
                  f"Liberty {corner}: {CLOCK} is not a clock pin")
+    minimum = None
+    for timing in clock.children("timing") if clock is not None else []:
+        if timing.attributes.get("timing_type") == "minimum_period":
+            minimum = max(table_value(group, templates, arguments.load) for group in timing.groups)
     tree = arcs.get(CLOCK, {})
     report.check("min_clock_tree_path" in tree and "max_clock_tree_path" in tree,
                  f"Liberty {corner}: {CLOCK} has no insertion delay")
@@ -558,7 +570,7 @@ def check_liberty(report, corner, path, arguments, order, directions, exempt):
             if kind in exempt.get(port, {}):
                 continue
             report.check(kind in arcs[port], f"Liberty {corner}: {port} has no {kind} arc")
-    return arcs, tree
+    return arcs, tree, minimum
 
 
 def compare(report, corner, arcs, timing, derates, order, tolerance):
@@ -604,6 +616,8 @@ def compare(report, corner, arcs, timing, derates, order, tolerance):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
+    parser.add_argument("--grade", required=True)
+    parser.add_argument("--period", type=float, required=True)
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--tech-lef", required=True)
@@ -636,6 +650,7 @@ def main():
 
 
 def run(report, arguments):
+    report.say(f"grade: {arguments.grade}, {CLOCK} at {arguments.period:g} ps in the functional mode")
     order = expand_pins(arguments.pin_order)
     exempt = {}
     for entry in arguments.exempt:
@@ -663,7 +678,10 @@ def run(report, arguments):
     clocks = register_clocks(arguments.cell_liberty)
     modes = dict(entry.split("=", 1) for entry in arguments.sdc)
     for mode, path in modes.items():
-        named, references = read_sdc(path)
+        named, references, periods = read_sdc(path)
+        if mode == "func":
+            report.check(abs(periods.get(CLOCK, 0.0) - arguments.period) < 1e-3,
+                         f"SDC func: {CLOCK} at {periods.get(CLOCK)} ps, the grade's period is {arguments.period:g} ps")
         for ports in named.values():
             for every in {"inputs", "outputs"} & ports:
                 ports.remove(every)
@@ -716,9 +734,13 @@ def run(report, arguments):
     timings = dict(entry.split("=", 1) for entry in arguments.timing)
     if set(libraries) != set(timings):
         raise Unparsed(f"corners {sorted(libraries)} of the views against {sorted(timings)} of the timing runs")
+    if "func" not in modes:
+        raise Unparsed("no functional SDC")
     for corner in libraries:
-        arcs, tree = check_liberty(report, corner, libraries[corner], arguments, order, directions, exempt)
+        arcs, tree, minimum = check_liberty(report, corner, libraries[corner], arguments, order, directions, exempt)
         timing = read_timing(timings[corner])
+        report.check(abs(timing["period"] - arguments.period) < 1e-3,
+                     f"timing {corner}: period {timing['period']:g} ps in the layout run, the grade's is {arguments.period:g} ps")
         if tree:
             report.say(f"{corner}: insertion delay in the view, rise/fall at an ideal clock: "
                        f"min {tree['min_clock_tree_path']['rise']:.1f}/{tree['min_clock_tree_path']['fall']:.1f} ps, "
@@ -728,6 +750,16 @@ def run(report, arguments):
                    f"{arrival - mean:+.1f} ps from the registers' mean of {mean:.1f} ps")
         report.say(f"{corner}: register paths in the layout, worst setup slack "
                    f"{timing[('margin', 'setup')]} ps, worst hold slack {timing[('margin', 'hold')]} ps")
+
+        # The model's minimum period is the layout's own, the period less the worst register
+        # setup slack, so it must come out the same at every grade
+        slack = timing[("margin", "setup")]
+        if report.check(minimum is not None and slack is not None,
+                        f"minimum period {corner}: {'no register path in the layout' if minimum is not None else 'none in the view'}"):
+            layout = timing["period"] - slack
+            report.check(abs(minimum - layout) <= arguments.tolerance,
+                         f"minimum period {corner}: {minimum:.1f} ps in the view, {layout:.1f} ps in the layout")
+            report.say(f"{corner}: minimum period {minimum:.1f} ps in the view, {layout:.1f} ps in the layout")
         compare(report, corner, arcs, timing, derates, order, arguments.tolerance)
 
 

@@ -51,6 +51,16 @@ def main():
         r"-?\d+(?:\.\d+)?", lambda n: f"{float(n[0]) + 10:g}", m[1]) + ");", liberty[start:end], flags=re.S)
     (out / "shifted_arc.lib").write_text(liberty[:start] + body + liberty[end:])
 
+    # MINIMUM PERIOD MOVED BY 10 PS
+    start = liberty.find("timing_type : minimum_period;")
+    end = liberty.find("timing()", start)
+    if start < 0 or end < 0:
+        sys.exit("no minimum period on the clock pin in the Liberty view")
+    body = re.sub(r'values\("(-?\d+(?:\.\d+)?)"\);', lambda m: f'values("{float(m[1]) + 10:g}");', liberty[start:end])
+    if body == liberty[start:end]:
+        sys.exit("no value of the minimum period in the Liberty view")
+    (out / "shifted_period.lib").write_text(liberty[:start] + body + liberty[end:])
+
     # PORT BUDGETS AGAINST A MEMORY'S CLOCK PIN
     sdc = Path(arguments.sdc).read_text()
     moved, count = re.subn(r"-reference_pin \[get_pins \{[^}]*\}\]",

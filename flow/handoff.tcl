@@ -59,7 +59,7 @@ foreach budget $budgets {
 }
 
 set view $::env(HANDOFF_VIEW)
-set out $::env(HANDOFF_DIR)/$::env(TOP)
+set out $::env(HANDOFF_OUT)
 
 # CONSTRAINTS
 # A mode's constraints are written as the timer holds them, with the port budgets resolved
