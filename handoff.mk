@@ -119,7 +119,7 @@ REGISTER_LIBS := $(foreach vt,$(sort $(SYNTH_VT) $(PNR_VT)),$(PLATFORM_DIR)/lib/
 # The check of a grade, without the views that a damaged copy may replace
 CHECK_VIEWS = python3 flow/check_views.py --top $(TOP) --pin-order flow/pin_order.txt --def $(HANDOFF_INPUT).def \
   --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEFS) $(MACRO_LEFS) --cell-liberty $(REGISTER_LIBS) --views-sdc $(VIEWS_SDC) \
-  --load $(VIEWS_LOAD) --tolerance $(VIEWS_TOLERANCE) --exempt $(VIEWS_EXEMPT) \
+  --load $(VIEWS_LOAD) --tolerance $(VIEWS_TOLERANCE) --exempt $(VIEWS_EXEMPT) --pending signoff/pending \
   --gds $(HANDOFF_OUT).gds --netlist $(HANDOFF_OUT).v --spef $(HANDOFF_OUT)_ss.spef $(HANDOFF_OUT)_ff.spef \
   --grade $(1) --period $(file <$(HANDOFF_DIR)/$(1).period) \
   --timing ss=$(HANDOFF_DIR)/$(1).timing_ss.rpt ff=$(HANDOFF_DIR)/$(1).timing_ff.rpt
@@ -139,7 +139,8 @@ $(VIEWS_CHECKS): $(HANDOFF_DIR)/%.check.rpt: $(SHARED_VIEWS) $(HANDOFF_DIR)/%.fu
 # to the north edge, two pins swapped, one input's setup arc at SS moved by 10 ps, the minimum
 # period at SS moved by 10 ps, and the functional port budgets referenced to a panel memory's
 # clock pin. The 1.2 GHz grade must refuse the 1.1 GHz functional SDC, and the 1.1 GHz grade the
-# 1.2 GHz timing runs. The timing of the views must also refuse budgets referenced to a spare
+# 1.2 GHz timing runs. A pending list that names an arc which the views give right must fail
+# too. The timing of the views must also refuse budgets referenced to a spare
 # flop's clock pin.
 BAD_DIR := $(HANDOFF_DIR)/bad
 VIEW_ARGS := --lef $(HANDOFF_OUT).lef --liberty ss=$(HANDOFF_OUT)_ss.lib ff=$(HANDOFF_OUT)_ff.lib
@@ -162,6 +163,9 @@ handoff-check-bad: $(HANDOFF_VIEWS) $(HANDOFF_PERIODS) $(foreach grade,$(GRADES)
 	! $(call CHECK_VIEWS,$(TOP)) $(VIEW_ARGS) $(MODES_SDC) --timing ss=$(HANDOFF_DIR)/$(FAST_GRADE).timing_ss.rpt \
 	  ff=$(HANDOFF_DIR)/$(FAST_GRADE).timing_ff.rpt --report $(BAD_DIR)/other_grade_timing.rpt
 	grep '^FAIL timing ss: period' $(BAD_DIR)/other_grade_timing.rpt
+	echo "views-ss-setup-s_axis_tvalid-rise  an arc that the views give right" > $(BAD_DIR)/pending
+	! $(call CHECK_VIEWS,$(TOP)) $(VIEW_ARGS) $(MODES_SDC) --pending $(BAD_DIR)/pending --report $(BAD_DIR)/listed_arc.rpt
+	grep '^FAIL timing ss ingress setup: s_axis_tvalid rise is listed in pending' $(BAD_DIR)/listed_arc.rpt
 	flop=$$(grep -o -m 1 '\b$(SPARE_PREFIX)[a-z0-9_]*_flop_[0-9]*\b' $(HANDOFF_OUT).v) || exit 1; \
 	sed "s|-reference_pin \[get_pins {[^}]*}\]|-reference_pin [get_pins {$$flop/CLK}]|" $(HANDOFF_OUT).func.sdc \
 	  > $(BAD_DIR)/spare_reference.sdc; \

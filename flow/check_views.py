@@ -20,6 +20,21 @@ TRANSITION_VARIABLES = {"input_net_transition", "related_pin_transition", "const
 LOAD_VARIABLES = {"total_output_net_capacitance"}
 WORST = {"setup": max, "hold": max, "max": max, "min": min}
 
+# A port arc that the views writer is known to get wrong stands in signoff/pending under the key
+# views-CORNER-KIND-PORT-EDGE. It is left out of the tolerance only while the view stays on the
+# safe side of the layout (a larger setup, hold or latest arrival, a smaller earliest arrival).
+PENDING_KEY = re.compile(r"views-(ss|ff)-(setup|hold|max|min)-(\S+)-(rise|fall)")
+
+
+def pending_arcs(path):
+    arcs = set()
+    for line in Path(path).read_text().splitlines():
+        key = line.split()[0] if line.strip() and not line.startswith("#") else ""
+        match = PENDING_KEY.fullmatch(key)
+        if match:
+            arcs.add(match.groups())
+    return arcs
+
 
 class Unparsed(Exception):
     pass
@@ -29,6 +44,7 @@ class Report:
     def __init__(self):
         self.lines = []
         self.failures = 0
+        self.listed = 0
 
     def say(self, text=""):
         self.lines.append(text)
@@ -573,7 +589,7 @@ def check_liberty(report, corner, path, arguments, order, directions, exempt):
     return arcs, tree, minimum
 
 
-def compare(report, corner, arcs, timing, derates, order, tolerance):
+def compare(report, corner, arcs, timing, derates, order, tolerance, listed):
     """Liberty against the routed layout, worst per port group and kind."""
     rows = []
     for group, pattern in GROUPS.items():
@@ -593,6 +609,15 @@ def compare(report, corner, arcs, timing, derates, order, tolerance):
                         liberty *= derates["late"]
                     elif kind == "min":
                         liberty *= derates["early"]
+                    if (corner, kind, port, edge) in listed:
+                        safe = liberty >= layout[edge] if kind != "min" else liberty <= layout[edge]
+                        if report.check(safe and abs(liberty - layout[edge]) > tolerance,
+                                        f"timing {corner} {group} {kind}: {port} {edge} is listed in pending, but the view "
+                                        f"gives {liberty:.1f} ps and the layout {layout[edge]:.1f} ps"):
+                            report.listed += 1
+                            report.say(f"OPEN timing {corner} {group} {kind}: {port} {edge} {liberty:.1f} ps in the view, "
+                                       f"{layout[edge]:.1f} ps in the layout, listed in pending and left out")
+                        continue
                     pairs.append((port, edge, liberty, layout[edge]))
             if not pairs:
                 continue
@@ -635,6 +660,7 @@ def main():
     parser.add_argument("--supply-layer", default="M9")
     parser.add_argument("--load", type=float, required=True)
     parser.add_argument("--tolerance", type=float, required=True)
+    parser.add_argument("--pending", required=True, help="signoff/pending, for port arcs listed as views-CORNER-KIND-PORT-EDGE")
     parser.add_argument("--report")
     arguments = parser.parse_args()
 
@@ -643,7 +669,12 @@ def main():
         run(report, arguments)
     except (Unparsed, OSError, ValueError, KeyError, IndexError) as error:
         report.check(False, f"cannot run: {type(error).__name__}: {error}")
-    report.say(f"VIEWS {'PASS' if not report.failures else f'FAIL ({report.failures})'}")
+    if report.failures:
+        report.say(f"VIEWS FAIL ({report.failures})")
+    elif report.listed:
+        report.say(f"VIEWS OPEN ({report.listed} listed in pending)")
+    else:
+        report.say("VIEWS PASS")
     if arguments.report:
         Path(arguments.report).write_text("\n".join(report.lines) + "\n")
     return 1 if report.failures else 0
@@ -651,6 +682,9 @@ def main():
 
 def run(report, arguments):
     report.say(f"grade: {arguments.grade}, {CLOCK} at {arguments.period:g} ps in the functional mode")
+    listed = pending_arcs(arguments.pending)
+    for arc in sorted(listed):
+        report.say("listed in pending: {} {} {} {}".format(*arc))
     order = expand_pins(arguments.pin_order)
     exempt = {}
     for entry in arguments.exempt:
@@ -760,7 +794,7 @@ def run(report, arguments):
             report.check(abs(minimum - layout) <= arguments.tolerance,
                          f"minimum period {corner}: {minimum:.1f} ps in the view, {layout:.1f} ps in the layout")
             report.say(f"{corner}: minimum period {minimum:.1f} ps in the view, {layout:.1f} ps in the layout")
-        compare(report, corner, arcs, timing, derates, order, arguments.tolerance)
+        compare(report, corner, arcs, timing, derates, order, arguments.tolerance, listed)
 
 
 if __name__ == "__main__":
