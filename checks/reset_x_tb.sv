@@ -20,13 +20,22 @@ module reset_x_tb;
 
   qrd_engine dut (.*);
 
-  // The clock period is the level's, so that the idle run's activity matches its power
+  // The clock period is the level's, so that the idle run's activity matches its power. The
+  // high and low times are split on the 1 ps grid so that a cycle takes exactly one period.
   real period_ns;
+  real high_ns;
+  real low_ns;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       $fatal(1, "reset_x_tb: no +period_ns given");
-    forever #(period_ns / 2) clk_core = !clk_core;
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    low_ns = period_ns - high_ns;
+    $display("clock period %0.3f ns", period_ns);
+    forever begin
+      #(high_ns) clk_core = !clk_core;
+      #(low_ns) clk_core = !clk_core;
+    end
   end
 
   int reset_cycles;

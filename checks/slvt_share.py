@@ -30,14 +30,16 @@ def units(netlist, macros):
                 break
     while queue:
         name = queue.pop(0)
-        for pin, net in instances[name][1].items():
+        for pin, connection in instances[name][1].items():
             if pin in common.DRIVER_PINS:
                 continue
-            net = assigns.get(net, net)
-            driver = drivers.get(net)
-            if driver and driver[0] not in unit:
-                unit[driver[0]] = unit[name]
-                queue.append(driver[0])
+            # a bus pin, a memory's data or address, lists its bits' nets in braces
+            for net in connection.strip("{} ").split(","):
+                net = assigns.get(net.strip(), net.strip())
+                driver = drivers.get(net)
+                if driver and driver[0] not in unit:
+                    unit[driver[0]] = unit[name]
+                    queue.append(driver[0])
     table = {}
     for name, (cell, _) in instances.items():
         if cell in macros or PHYSICAL.match(cell):
