@@ -127,7 +127,17 @@ CHECK_VIEWS = python3 flow/check_views.py --top $(TOP) --pin-order flow/pin_orde
 handoff-check: $(VIEWS_CHECKS)
 
 # A failed check leaves its report beside the target, under .failed, so that the next run checks again
+# The check's own settings are kept in a file that is rewritten only when they change, so that
+# the check reruns when they or the pending list change
+VIEWS_SETTINGS := $(HANDOFF_DIR)/views.settings
+
+$(VIEWS_SETTINGS): FORCE
+	@mkdir -p $(@D)
+	@echo '$(VIEWS_LOAD) $(VIEWS_TOLERANCE) $(VIEWS_EXEMPT)' > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
 $(VIEWS_CHECKS): $(HANDOFF_DIR)/%.check.rpt: $(SHARED_VIEWS) $(HANDOFF_DIR)/%.func.sdc $(HANDOFF_DIR)/%.period \
+  signoff/pending $(VIEWS_SETTINGS) \
   $(HANDOFF_DIR)/%.timing_ss.rpt $(HANDOFF_DIR)/%.timing_ff.rpt $(HANDOFF_INPUT).def flow/check_views.py flow/floorplan.py \
   flow/pin_order.txt
 	@rm -f $@ $@.failed
@@ -140,7 +150,7 @@ $(VIEWS_CHECKS): $(HANDOFF_DIR)/%.check.rpt: $(SHARED_VIEWS) $(HANDOFF_DIR)/%.fu
 # period at SS moved by 10 ps, and the functional port budgets referenced to a panel memory's
 # clock pin. The 1.2 GHz grade must refuse the 1.1 GHz functional SDC, and the 1.1 GHz grade the
 # 1.2 GHz timing runs. A pending list that names an arc which the views give right must fail
-# too. The timing of the views must also refuse budgets referenced to a spare
+# too, and so must one that names no arc, and a listed arc moved 60 ps further. The timing of the views must also refuse budgets referenced to a spare
 # flop's clock pin.
 BAD_DIR := $(HANDOFF_DIR)/bad
 VIEW_ARGS := --lef $(HANDOFF_OUT).lef --liberty ss=$(HANDOFF_OUT)_ss.lib ff=$(HANDOFF_OUT)_ff.lib
@@ -150,6 +160,7 @@ handoff-check-bad: $(HANDOFF_VIEWS) $(HANDOFF_PERIODS) $(foreach grade,$(GRADES)
   $(HANDOFF_DIR)/$(grade).timing_ff.rpt)
 	python3 flow/damage_views.py --lef $(HANDOFF_OUT).lef --liberty $(HANDOFF_OUT)_ss.lib --sdc $(HANDOFF_OUT).func.sdc \
 	  --out $(BAD_DIR)
+	echo "views-ss-hold-m_axis_tready-rise  the arc of the far copy" > $(BAD_DIR)/pending_listed
 	! $(call CHECK_VIEWS,$(TOP)) --lef $(BAD_DIR)/missing_pin.lef --liberty ss=$(HANDOFF_OUT)_ss.lib ff=$(HANDOFF_OUT)_ff.lib $(MODES_SDC)
 	! $(call CHECK_VIEWS,$(TOP)) --lef $(BAD_DIR)/moved_pin.lef --liberty ss=$(HANDOFF_OUT)_ss.lib ff=$(HANDOFF_OUT)_ff.lib $(MODES_SDC)
 	! $(call CHECK_VIEWS,$(TOP)) --lef $(BAD_DIR)/swapped_pins.lef --liberty ss=$(HANDOFF_OUT)_ss.lib ff=$(HANDOFF_OUT)_ff.lib $(MODES_SDC)
@@ -166,6 +177,12 @@ handoff-check-bad: $(HANDOFF_VIEWS) $(HANDOFF_PERIODS) $(foreach grade,$(GRADES)
 	echo "views-ss-setup-s_axis_tvalid-rise  an arc that the views give right" > $(BAD_DIR)/pending
 	! $(call CHECK_VIEWS,$(TOP)) $(VIEW_ARGS) $(MODES_SDC) --pending $(BAD_DIR)/pending --report $(BAD_DIR)/listed_arc.rpt
 	grep '^FAIL timing ss ingress setup: s_axis_tvalid rise is listed in pending' $(BAD_DIR)/listed_arc.rpt
+	echo "views-ss-setup-no_such_port-rise  an arc that the views do not have" > $(BAD_DIR)/pending_stale
+	! $(call CHECK_VIEWS,$(TOP)) $(VIEW_ARGS) $(MODES_SDC) --pending $(BAD_DIR)/pending_stale --report $(BAD_DIR)/stale_row.rpt
+	grep '^FAIL pending lists ss setup no_such_port rise' $(BAD_DIR)/stale_row.rpt
+	! $(call CHECK_VIEWS,$(TOP)) --lef $(HANDOFF_OUT).lef --liberty ss=$(BAD_DIR)/far_listed_arc.lib ff=$(HANDOFF_OUT)_ff.lib \
+	  $(MODES_SDC) --pending $(BAD_DIR)/pending_listed --report $(BAD_DIR)/far_listed_arc.rpt
+	grep '^FAIL timing ss egress hold: m_axis_tready rise is listed in pending' $(BAD_DIR)/far_listed_arc.rpt
 	flop=$$(grep -o -m 1 '\b$(SPARE_PREFIX)[a-z0-9_]*_flop_[0-9]*\b' $(HANDOFF_OUT).v) || exit 1; \
 	sed "s|-reference_pin \[get_pins {[^}]*}\]|-reference_pin [get_pins {$$flop/CLK}]|" $(HANDOFF_OUT).func.sdc \
 	  > $(BAD_DIR)/spare_reference.sdc; \

@@ -22,7 +22,9 @@ WORST = {"setup": max, "hold": max, "max": max, "min": min}
 
 # A port arc that the views writer is known to get wrong stands in signoff/pending under the key
 # views-CORNER-KIND-PORT-EDGE. It is left out of the tolerance only while the view stays on the
-# safe side of the layout (a larger setup, hold or latest arrival, a smaller earliest arrival).
+# safe side of the layout (a larger setup, hold or latest arrival, a smaller earliest arrival) and
+# within twice the tolerance, so that a listed arc cannot drift far. A row that names no
+# compared arc fails, so that a stale or mistyped row cannot stay.
 PENDING_KEY = re.compile(r"views-(ss|ff)-(setup|hold|max|min)-(\S+)-(rise|fall)")
 
 
@@ -589,7 +591,7 @@ def check_liberty(report, corner, path, arguments, order, directions, exempt):
     return arcs, tree, minimum
 
 
-def compare(report, corner, arcs, timing, derates, order, tolerance, listed):
+def compare(report, corner, arcs, timing, derates, order, tolerance, listed, matched):
     """Liberty against the routed layout, worst per port group and kind."""
     rows = []
     for group, pattern in GROUPS.items():
@@ -610,10 +612,13 @@ def compare(report, corner, arcs, timing, derates, order, tolerance, listed):
                     elif kind == "min":
                         liberty *= derates["early"]
                     if (corner, kind, port, edge) in listed:
+                        matched.add((corner, kind, port, edge))
                         safe = liberty >= layout[edge] if kind != "min" else liberty <= layout[edge]
-                        if report.check(safe and abs(liberty - layout[edge]) > tolerance,
+                        gap = abs(liberty - layout[edge])
+                        if report.check(safe and tolerance < gap <= 2 * tolerance,
                                         f"timing {corner} {group} {kind}: {port} {edge} is listed in pending, but the view "
-                                        f"gives {liberty:.1f} ps and the layout {layout[edge]:.1f} ps"):
+                                        f"gives {liberty:.1f} ps and the layout {layout[edge]:.1f} ps "
+                                        f"(listed arcs must lie on the safe side, {tolerance:g} to {2 * tolerance:g} ps out)"):
                             report.listed += 1
                             report.say(f"OPEN timing {corner} {group} {kind}: {port} {edge} {liberty:.1f} ps in the view, "
                                        f"{layout[edge]:.1f} ps in the layout, listed in pending and left out")
@@ -683,6 +688,7 @@ def main():
 def run(report, arguments):
     report.say(f"grade: {arguments.grade}, {CLOCK} at {arguments.period:g} ps in the functional mode")
     listed = pending_arcs(arguments.pending)
+    matched = set()
     for arc in sorted(listed):
         report.say("listed in pending: {} {} {} {}".format(*arc))
     order = expand_pins(arguments.pin_order)
@@ -794,7 +800,9 @@ def run(report, arguments):
             report.check(abs(minimum - layout) <= arguments.tolerance,
                          f"minimum period {corner}: {minimum:.1f} ps in the view, {layout:.1f} ps in the layout")
             report.say(f"{corner}: minimum period {minimum:.1f} ps in the view, {layout:.1f} ps in the layout")
-        compare(report, corner, arcs, timing, derates, order, arguments.tolerance, listed)
+        compare(report, corner, arcs, timing, derates, order, arguments.tolerance, listed, matched)
+    for arc in sorted(listed - matched):
+        report.check(False, "pending lists {} {} {} {}, which no comparison of the views holds".format(*arc))
 
 
 if __name__ == "__main__":

@@ -13,6 +13,21 @@ def pin_block(lef, name):
     return match.group(0)
 
 
+def shift_arc(liberty, port, kind, table, shift):
+    """Add shift ps to every value of one table of one constraint arc of a port."""
+    pin = liberty.find(f'pin("{port}")')
+    start = liberty.find(f"timing_type : {kind};", pin)
+    end = min(liberty.find("timing()", start), liberty.find("pin(", start))
+    if pin < 0 or start < 0 or end < 0:
+        sys.exit(f"no {kind} arc on {port} in the Liberty view")
+    pattern = r"values\((.*?)\);" if table == "values" else table + r"\(\w+\) \{\s*values\((.*?)\);"
+    body, count = re.subn(pattern, lambda m: m[0].replace(m[1], re.sub(
+        r"-?\d+(?:\.\d+)?", lambda n: f"{float(n[0]) + shift:g}", m[1])), liberty[start:end], flags=re.S)
+    if not count:
+        sys.exit(f"no {table} table in the {kind} arc of {port}")
+    return liberty[:start] + body + liberty[end:]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
@@ -42,14 +57,10 @@ def main():
 
     # SETUP ARC MOVED BY 10 PS
     liberty = Path(arguments.liberty).read_text()
-    pin = liberty.find('pin("s_axis_tvalid")')
-    start = liberty.find("timing_type : setup_rising;", pin)
-    end = min(liberty.find("timing()", start), liberty.find("pin(", start))
-    if pin < 0 or start < 0 or end < 0:
-        sys.exit("no setup arc on s_axis_tvalid in the Liberty view")
-    body = re.sub(r"values\((.*?)\);", lambda m: "values(" + re.sub(
-        r"-?\d+(?:\.\d+)?", lambda n: f"{float(n[0]) + 10:g}", m[1]) + ");", liberty[start:end], flags=re.S)
-    (out / "shifted_arc.lib").write_text(liberty[:start] + body + liberty[end:])
+    (out / "shifted_arc.lib").write_text(shift_arc(liberty, "s_axis_tvalid", "setup_rising", "values", 10))
+
+    # THE LISTED HOLD ARC OF M_AXIS_TREADY, RISING EDGE, MOVED 60 PS FURTHER TO THE SAFE SIDE
+    (out / "far_listed_arc.lib").write_text(shift_arc(liberty, "m_axis_tready", "hold_rising", "rise_constraint", 60))
 
     # MINIMUM PERIOD MOVED BY 10 PS
     start = liberty.find("timing_type : minimum_period;")
