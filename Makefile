@@ -10,7 +10,7 @@ SYNTH_DIR  := $(BUILD_DIR)/synth
 NETLIST    := $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF := $(BUILD_DIR)/detail_place/placed.def
 
-export TOP THREADS PERIOD PLATFORM_DIR TECH_LEF CELL_LEFS MACROS MACRO_LEFS MACRO_LIBS
+export TOP THREADS PERIOD FLOW_PERIOD PLATFORM_DIR TECH_LEF CELL_LEFS MACROS MACRO_LEFS MACRO_LIBS
 export CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS CLOCK_GATE_MAX_BITS CLOCK_GATE_EXCEPT
 export SYNTH_VT SYNTH_CORNER PNR_VT PNR_CORNER RTL_FILES SDC_FUNC SYNTH_DIR NETLIST
 export BUILD_DIR FLOW_DIR TAP_DISTANCE PLACE_DENSITY SCAN_CHAINS SCAN_EN_FANOUT LANES
@@ -57,7 +57,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.md5
 FLOORPLAN_SETTINGS := $(FLOORPLAN) $(LANES) $(UTILIZATION) $(OUTLINE) $(ASPECT) $(CORE_MARGIN) $(PAIR_WIDTH) $(MACRO_HALO) $(TAP_DISTANCE) $(PIN_LAYER) $(PIN_PITCH) $(MAX_CELLS)
 
 $(BUILD_DIR)/floorplan/inputs.md5: $(NETLIST) flow/floorplan.py flow/pin_order.txt flow/floorplan.tcl flow/load.tcl flow/rc.tcl $(SDC_FUNC) FORCE
-	$(call stamp,$(FLOORPLAN_SETTINGS) $(PERIOD) $(PNR_VT) $(PNR_CORNER))
+	$(call stamp,$(FLOORPLAN_SETTINGS) $(FLOW_PERIOD) $(PNR_VT) $(PNR_CORNER))
 
 $(BUILD_DIR)/floorplan/$(TOP).odb: $(BUILD_DIR)/floorplan/inputs.md5
 	python3 flow/floorplan.py --floorplan $(FLOORPLAN) --cells $(SYNTH_DIR)/cells.rpt --max-cells $(MAX_CELLS) \
@@ -66,7 +66,7 @@ $(BUILD_DIR)/floorplan/$(TOP).odb: $(BUILD_DIR)/floorplan/inputs.md5
 	  --pin-order flow/pin_order.txt --utilization $(UTILIZATION) --outline $(OUTLINE) --aspect $(ASPECT) --core-margin $(CORE_MARGIN) \
 	  --pair-width $(PAIR_WIDTH) --macro-halo $(MACRO_HALO) --tap-distance $(TAP_DISTANCE) \
 	  --pin-layer $(PIN_LAYER) --pin-pitch $(PIN_PITCH) --out $(BUILD_DIR)/floorplan
-	$(call run_logged,$(PNR_RUN) flow/floorplan.tcl,$(BUILD_DIR)/floorplan/floorplan.log)
+	$(call run_logged,env PERIOD=$(FLOW_PERIOD) $(PNR_RUN) flow/floorplan.tcl,$(BUILD_DIR)/floorplan/floorplan.log)
 
 $(BUILD_DIR)/floorplan/plan.tcl $(BUILD_DIR)/floorplan/plan.json: $(BUILD_DIR)/floorplan/$(TOP).odb ;
 
@@ -75,10 +75,10 @@ $(BUILD_DIR)/floorplan/plan.tcl $(BUILD_DIR)/floorplan/plan.json: $(BUILD_DIR)/f
 # third argument holds the stage's settings, the fourth any further input file.
 define layout_stage
 $(BUILD_DIR)/$(1)/inputs.md5: flow/$(1).tcl flow/load.tcl flow/rc.tcl $(SDC_FUNC) $(BUILD_DIR)/floorplan/plan.tcl $(BUILD_DIR)/$(2)/$(TOP).odb $(4) FORCE
-	$$(call stamp,$(3) $(PERIOD) $(PNR_VT) $(PNR_CORNER) $(THREADS))
+	$$(call stamp,$(3) $(FLOW_PERIOD) $(PNR_VT) $(PNR_CORNER) $(THREADS))
 
 $(BUILD_DIR)/$(1)/$(TOP).odb: $(BUILD_DIR)/$(1)/inputs.md5
-	$$(call run_logged,$$(PNR_RUN) flow/$(1).tcl,$(BUILD_DIR)/$(1)/$(1).log)
+	$$(call run_logged,env PERIOD=$(FLOW_PERIOD) $$(PNR_RUN) flow/$(1).tcl,$(BUILD_DIR)/$(1)/$(1).log)
 endef
 
 $(eval $(call layout_stage,macros,floorplan,))
@@ -170,7 +170,7 @@ results: $(BUILD_DIR)/results/results.rpt
 
 $(BUILD_DIR)/results/results.rpt: $(BUILD_DIR)/final/$(TOP).odb flow/results.tcl
 	@mkdir -p $(@D)
-	$(call run_logged,$(PNR_RUN) flow/results.tcl,$(BUILD_DIR)/results/results.log)
+	$(call run_logged,env PERIOD=$(FLOW_PERIOD) $(PNR_RUN) flow/results.tcl,$(BUILD_DIR)/results/results.log)
 
 # HOLD BY CLASS
 # The worst hold endpoints of each mode at the fast corner, read as sign-off reads them, one
@@ -318,7 +318,7 @@ clean:
 
 # SPEED GRADES
 # One layout is signed off at two grades, each a level with clk_core's period in ps. The flow
-# closes at the faster one (PERIOD in flow/config.mk).
+# closes at the faster one (FLOW_PERIOD in flow/config.mk).
 LEVEL_PERIODS := qrd_engine:909 qrd_engine_1200mhz:833
 
 # CONTINUOUS INTEGRATION

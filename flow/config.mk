@@ -2,8 +2,10 @@
 TOP          := qrd_engine
 LANES        := 4
 # clk_core's period in ps for synthesis and layout: the flow closes at the 1.2 GHz grade, and the
-# 1.1 GHz grade signs the same layout at 909 ps
-PERIOD       := 833
+# 1.1 GHz grade signs the same layout at 909 ps. The layout stages always run at FLOW_PERIOD.
+# PERIOD is the period of the reports, which make's command line may set for the other grade.
+FLOW_PERIOD  := 833
+PERIOD       := $(FLOW_PERIOD)
 THREADS      := 8
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -15,7 +17,7 @@ MACRO_LIBS   := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 # Vt flavours in the order of the kit's tags (L = LVT, R = RVT, SL = SLVT)
 SYNTH_VT     := L R
 SYNTH_CORNER := SS
-SYNTH_PERIOD := $(PERIOD)
+SYNTH_PERIOD := $(FLOW_PERIOD)
 MAX_CELLS    := 110000
 
 # Register groups that share an enable are clocked through a gate of their own. A gate drives at
