@@ -316,11 +316,6 @@ early: $(PLACED_DEF)
 clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/equivalence $(HANDOFF_DIR) $(BUILD_DIR)/*.png $(foreach s,macros pins tapcell pdn scan_swap global_place spares scan_stitch resize detail_place cts global_route detail_route eco final,$(BUILD_DIR)/$(s))
 
-# SPEED GRADES
-# One layout is signed off at two grades, each a level with clk_core's period in ps. The flow
-# closes at the faster one (FLOW_PERIOD in flow/config.mk).
-LEVEL_PERIODS := qrd_engine:909 qrd_engine_1200mhz:833
-
 # CONTINUOUS INTEGRATION
 # Sign-off's function checks at both levels, with coverage and mutants once since the levels share
 # the RTL and bench, the model and unit benches and the dropped flag's mutants, then the flow at
@@ -340,15 +335,17 @@ ci:
 # Rebuilds the layout from the committed sources and writes the hand-off views. Then, at each
 # grade, the whole sign-off, the project's own checks, the clock gates' enables and the input
 # ports' slack, and once the floorplan check, the rule on ports and gate enables and the dropped
-# flag's mutants. It fails when any of them fails.
+# flag's mutants. It fails when any of them fails. The grades and their periods are those that
+# the hand-off reads from each level's configuration (GRADES in handoff.mk); the flow closes at
+# the faster (FLOW_PERIOD in flow/config.mk).
 # SIGNOFF_ARGS passes options to the command, for example --record or --release.
 SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) final gds images handoff
 	@status=0; \
-	for grade in $(LEVEL_PERIODS); do \
-	  level=$${grade%:*}; period=$${grade#*:}; \
+	for level in $(GRADES); do \
+	  period=$$(cat $(HANDOFF_DIR)/$$level.period) && test -n "$$period" || { status=1; continue; }; \
 	  echo "GRADE $$level at $$period ps"; \
 	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) checks PERIOD=$$period CHECK_DIR=build/checks/$$level || status=1; \
