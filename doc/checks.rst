@@ -21,13 +21,47 @@ Two rules on the input ports are targets of the Makefile, with their
 scripts in ``flow/``. ``make check-gate-inputs`` holds the synthesized and
 the final netlist to the rule that no input port reaches a clock gate's
 enable, and prints a verdict line like the checks. ``make port-slack``
-reports the worst setup slack of each input port on a built layout.
-``make ci`` runs the floorplan check and the gate rule after the flow.
-``make signoff`` runs ``make checks``, the floorplan check, the gate rule,
-the port slack report and the dropped flag's mutants after sign-off, on the one level
-``qrd_engine``, and fails when any of them fails. ``make checks-bad-inputs``
-runs the bad inputs of the seven checks and of the floorplan check, and
-``check-gate-inputs-bad`` and ``port-slack-bad`` run on their own.
+reports the worst setup slack of each input port on a built layout. Two
+more reports time a built layout, ``make gate-enables`` at every clock
+gate's enable and ``make failing-paths`` at every endpoint that fails.
+``make checks-bad-inputs`` runs the bad inputs of the seven checks and of
+the floorplan check, and ``check-gate-inputs-bad``, ``port-slack-bad`` and
+``gate-enables-bad`` run on their own.
+
+Speed grades
+------------
+
+One layout is signed off at 909 ps (level ``qrd_engine``, 1.1 GHz) and at
+833 ps (level ``qrd_engine_1200mhz``, 1.2 GHz). The functional constraints
+take the period from ``PERIOD``, which make passes to every script that
+reads them. The flow's settings give 833 ps, where the layout closes, and
+``make checks PERIOD=909`` runs the checks at the other grade.
+
+These take the period:
+
+* ``reset_x`` clocks its RTL and netlist runs at the period (``--period``).
+* ``idle_power`` clocks the throughput run and the idle run at the period
+  and reads the power with the functional constraints at that period, so
+  its figures are the level's.
+* ``make gate-enables``, ``make port-slack`` and ``make failing-paths`` time
+  the layout with the functional constraints at ``PERIOD``, and each writes
+  to a folder of that period beside the layout (``gates_909``,
+  ``ports_833``, ``paths_833`` and so on), so the two grades' reports stand
+  side by side.
+
+These do not:
+
+* ``scan_shift`` shifts at 5 ns, which both grades share.
+* ``clock_tree`` reads both modes' constraints, but the skew, insertion and
+  slew of the tree do not depend on the period.
+* ``utilization``, ``slvt_share``, the floorplan check and the rule on ports
+  and gate enables read the netlist or the DEF alone.
+* ``turnaround`` counts cycles.
+* The dropped flag's mutants run the RTL in Verilator.
+
+``make signoff`` still runs every project check at each grade (see make
+signoff and make ci), so the checks that do not take the period give the
+same figure twice.
 
 Checks
 ------
@@ -60,7 +94,8 @@ Checks
    * - ``reset_x``
      - no unknown control output or clock gate enable
      - Four-state runs of the RTL and of the final netlist from an unknown
-       start: 64 cycles of reset, then 500 idle cycles in which
+       start, clocked at the level's period: 64 cycles of reset, then 500
+       idle cycles in which
        ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``, ``sb_done``
        and ``sb_error`` are sampled. The netlist run also samples the
        enable of every clock gate (``ENA`` or ``SE``).
@@ -96,15 +131,16 @@ Checks
    * - ``slvt_share``
      - 25% of cells
      - Standard-cell instances of the final netlist by flavour, taps and
-       macros left out.
+       macros left out, and each unit's SLVT cells (see SLVT by unit).
      - A copy of the netlist with every LVT and RVT cell renamed to SLVT:
        100%. LVT alone gave 21.0% on the final netlist, under the limit.
      - PASS, 0% (28.3% LVT, 71.7% RVT).
    * - ``idle_power``
      - 15% of full load
      - Activity of the final netlist in the simulator, over the throughput
-       run and over 2,000 idle cycles after reset, then standard-cell power
-       at TT with the extracted SPEF.
+       run and over 2,000 idle cycles after reset, both clocked at the
+       level's period, then standard-cell power at TT with the extracted
+       SPEF and the functional constraints at that period.
      - The activity of the last run judged against 1%: 9.15%.
      - PASS, 9.15% (estimate): 3.01 mW idle against 32.90 mW at full load.
    * - ``turnaround``
@@ -138,8 +174,9 @@ Checks
        alone as sign-off reads them, with the ``func`` constraints. For
        each input port, with the bits of a bus together, the worst setup
        path to its first register is printed (``PORT SLACK``) and written
-       to ``port_slack.tsv`` (``flow/port_slack.tcl``). ``scan_en``, which
-       ``func`` holds at 0, and ``clk_core`` are left out. A port without a
+       to ``port_slack.tsv`` (``flow/port_slack.tcl``), at ``PERIOD``.
+       ``scan_en``, which ``func`` holds at 0, and ``clk_core`` are left
+       out. A port without a
        timed path fails the report, and so does a missing layout. The
        slack itself is judged by sign-off's port budgets.
      - ``make port-slack-bad`` times ``scan_en`` as well, and the report
@@ -419,8 +456,175 @@ Port slack
    path, so that a change at the boundary can be weighed before a full
    sign-off run. A port with no timed path fails it, because that port's
    budget would go unchecked. ``PORTS_FINAL`` names another layout and
-   ``PORTS_DIR`` the folder for the report, so that a layout of another
-   build is only read.
+   ``PORTS_DIR`` the folder for the report (``ports_PERIOD`` beside the
+   layout by default), so that a layout of another build is only read.
+
+SLVT by unit
+   Placement and repair may use SLVT, so the check also lists the SLVT
+   cells of each unit (``--by-unit``), one line a unit, for example
+   ``unit lane2: N SLVT of M cells (P%)``. The list holds no limit. The 25%
+   applies to the whole netlist, and the verdict line gives that share
+   alone.
+
+   Synthesis names only the registers, the clock gates and the macros after
+   their unit, not the logic between them. A cell therefore takes the unit
+   of the nearest named cell that it feeds. The walk starts at every named
+   instance (``g_lane[N]`` for lane N, ``u_stream``, ``u_sequencer``,
+   ``u_reflector`` and ``u_normpivot`` for those units, ``spare_`` for the
+   spares, and ``u_reset_sync``, ``gather_`` and ``unload_`` for the top
+   level) and goes back breadth first through the drivers of their inputs.
+   A cell that feeds two units takes the one that the walk reaches first,
+   the nearer in logic levels. Cells that feed no named cell are counted
+   under ``none reached``. Macros, taps, fillers and decaps are left out,
+   as in the share.
+
+Gate enables
+   ``make gate-enables PERIOD=909`` (or ``833``) reads the final layout at
+   SS alone with its SPEF and the functional constraints at that period,
+   and writes the setup slack of every clock gate's enable, with the unit
+   behind the gate and the path's start, to ``gates_PERIOD`` beside the
+   layout. It prints the worst enable of each unit and of the paths from
+   the sequencer, from a port and from elsewhere, and fails when an enable
+   misses its setup check or has no timed path. Every one-cycle path has
+   76 ps less at 833 ps, and the register gates' enables start with the
+   least slack, so at 1.2 GHz they are the class to watch.
+   ``make gate-enables-bad`` runs the same report with the period cut by
+   300 ps from the level's (609 or 533 ps), and must fail with ``clock gate
+   enables miss their setup check``.
+
+Failing endpoints
+   ``make failing-paths PERIOD=909`` (or ``833``) times a built layout
+   (``PATHS_FINAL``, the final folder by default) at SS alone with its SPEF
+   and the functional constraints at that period, as sign-off reads them.
+   It writes every endpoint that misses its setup check, or comes within
+   ``PATHS_MARGIN`` (100 ps) of it, with the start of its worst path, to
+   ``failing.tsv`` in ``paths_PERIOD`` beside the layout, and prints the
+   count of failing endpoints and their total negative slack
+   (``flow/failing_paths.tcl``). ``python3 flow/path_classes.py --paths
+   FILE`` then sorts the endpoints into classes by cause and prints each
+   class's count of failing endpoints, its total negative slack and its
+   worst path. The first class whose rule matches an endpoint's worst path
+   takes it:
+
+   ==================================  ===============================================
+   class                               worst path
+   ==================================  ===============================================
+   input ports                         starts at a port
+   output ports                        ends at a port
+   gate enables near the root          ends at a unit gate's enable
+   register gate enables               ends at any other gate's enable
+   sequencer broadcast and stall       starts in the sequencer
+   argmax compare                      starts or ends at the norm unit's ``best_*``
+   pivot gather                        ends at a ``gather_`` register, or runs from
+                                       a lane to the reflector
+   lane FMA stages                     ends in a lane's FMA
+   lane operand and SRAM read          any other path that starts or ends in a lane
+   reflector FMAs                      ends in the update or square FMA
+   reflector divide and square root    starts or ends in the divider
+   norm unit FMA                       ends in the norm unit's FMA
+   norm unit other                     ends elsewhere in the norm unit
+   stream unit                         starts or ends in the stream unit
+   other                               every other path
+   ==================================  ===============================================
+
+   Neither script holds a limit, since sign-off's slack check judges the
+   timing. They weigh a layout at either grade before a full sign-off run.
+   A missing layout fails the listing, and a file that is not such a list,
+   a line that cannot be read or a list without a path fails the sort.
+
+Views at both grades
+   ``make handoff`` writes one set of views for both grades from the final
+   database: the GDS, the LEF, Liberty at SS and FF, the netlist, the SPEF
+   under both corners' names and the shift SDC, which keeps 5 ns at both.
+   The functional SDC is written once for each grade, at the period that
+   the ``func`` mode's ``PERIOD`` gives in the level's sign-off
+   configuration (``build/handoff/qrd_engine.func.sdc`` at 909 ps and
+   ``build/handoff/qrd_engine_1200mhz.func.sdc`` at 833 ps). The routed
+   layout is timed at each corner and grade, and ``flow/check_views.py``
+   runs once for each grade against that grade's SDC and timing runs. It
+   writes ``build/handoff/LEVEL.check.rpt``, and ``make handoff`` fails when
+   either grade fails.
+
+   The check of a grade holds the ports, pins, layers, the budgets'
+   reference pins and the arcs as the integration notes (Check of the
+   views) describe. It also holds three periods to the grade's own:
+
+   * the period of ``clk_core`` in the functional SDC,
+   * the period of each corner's timing run,
+   * the clock pin's ``minimum_period`` in each Liberty view, which must lie
+     within 5 ps of the layout's own figure, the timing run's period less
+     its worst register setup slack.
+
+   The Liberty sessions run at the flow's period. No arc of the model
+   depends on the period, and the writer gives the minimum period as the
+   period less the worst register setup slack, so the one view serves both
+   grades and must give the same minimum period at each.
+
+   A port arc that the views writer is known to misprice may stand in
+   ``signoff/pending`` under the key ``views-CORNER-KIND-PORT-EDGE``, for
+   example ``views-ss-hold-m_axis_tready-rise``. The check then leaves that
+   arc out of the comparison only while the view stays on the safe side of
+   the layout (a larger setup, hold or latest arrival, or a smaller
+   earliest arrival) and differs from it by more than the 5 ps tolerance
+   and by no more than twice it. The report prints an ``OPEN`` line for the
+   arc, and the verdict is ``VIEWS OPEN`` where nothing else fails. A listed
+   arc that the views give right, give on the unsafe side or give more than
+   10 ps out fails the check, and so does a row that names no arc that the
+   check compares, so a row cannot outlive its cause. The check reruns when
+   ``signoff/pending`` or its own settings change.
+
+   One such row stands. The rising hold arc of ``m_axis_tready`` at SS is
+   172.8 ps in the view against 166.8 ps in the layout's timing, 6.0 ps
+   apart and on the safe side (2.7 ps at FF). The difference comes from one
+   ``AO32x1`` arc (A3 to Y) on that path. With that arc disabled, the
+   writer and the timer agree to 0.0 ps on the next path, so the writer
+   prices that cell's arc apart from the timer. Every other port arc agrees
+   within 1.0 ps.
+
+   ``make handoff-check-bad`` damages copies and must see the check fail on
+   each. At the 1.1 GHz grade these are a pin left out of the abstract, a
+   pin moved to the north edge, two pins swapped, one input's setup arc at
+   SS moved by 10 ps, the minimum period at SS moved by 10 ps (``FAIL
+   minimum period ss``), the functional budgets referenced to a panel
+   memory's clock pin, the 1.2 GHz grade's timing runs (``FAIL timing ss:
+   period``), and a pending list that names an arc which the views give
+   right (``views-ss-setup-s_axis_tvalid-rise``, which fails as listed in
+   pending), a pending list that names no such arc
+   (``views-ss-setup-no_such_port-rise``), and the listed arc moved 60 ps
+   further to the safe side. The 1.2 GHz grade must refuse the 1.1 GHz functional SDC
+   (``FAIL SDC func: clk_core``). The timing of the views must also refuse
+   budgets referenced to a spare flop's clock pin.
+
+make signoff and make ci
+------------------------
+
+``make signoff`` rebuilds the layout from the committed sources, writes the
+images and the hand-off views (with the views check at both grades), and
+then runs, for each level in turn:
+
+1. the whole sign-off, ``signoff run signoff/LEVEL.toml``,
+2. ``make checks`` at the level's period, into ``build/checks/LEVEL``,
+3. ``make gate-enables`` at that period,
+4. ``make port-slack`` at that period.
+
+It then runs the floorplan check, the rule on ports and gate enables and
+the dropped flag's mutants once, since they do not depend on the grade.
+Every step runs even after one has failed, and the target fails when any
+of them failed.
+
+``make ci`` runs, in order:
+
+1. sign-off's lock, design, bench, coverage and mutant checks at
+   ``qrd_engine``,
+2. sign-off's lock, design and bench checks at ``qrd_engine_1200mhz``
+   (coverage and mutants run once, because the levels share the RTL and the
+   bench),
+3. the model's tests and the unit benches,
+4. the dropped flag's mutants,
+5. the flow once, at 833 ps, to the final database and GDS, with the
+   floorplan check, the rule on ports and gate enables, the flow's results
+   and the equivalence proof of the routed netlist,
+6. early sign-off on the final DEF at both levels.
 
 Last run
 --------
@@ -447,7 +651,7 @@ At commit 41f6f3e, ``make signoff`` ran every check on the release 1.4 layout an
 release 1.5 ECO layout, and all passed at both (run record Release 1.5). The ECO level and its
 checks have since left the tree, and release 1.5 rebuilds from that commit.
 
-Release 1.6 has the dropped flag in the sources and a new layout. ``make signoff`` runs the
+Release 1.6 has the dropped flag in the sources and a new layout. Its ``make signoff`` ran the
 checks on its one level, with the floorplan check, the rule on ports and gate enables and the
 port slack report.
 
@@ -471,3 +675,28 @@ port slack      6 of 6 ports timed, +32.2 ps at the worst            every port 
 Idle power is an estimate, because the memories' power comes from their
 typical-only views, and the full-load figure rests on the netlist's own
 simulation of the throughput run.
+
+Release 1.7 signs the layout at both grades, and ``make signoff`` runs the
+checks at each. The release run on commit 2e852cc gave (run record Release 1.7):
+
+==============  ================================  ================================  ================
+check           909 ps                            833 ps                            limit
+==============  ================================  ================================  ================
+scan_shift      16 of 16 chains                   16 of 16 chains                   16
+reset_x         0 unknown                         0 unknown                         0
+clock_tree      51.3/306.1 ps, slew 60.6 ps       51.3/306.1 ps, slew 60.6 ps       60/380, 80
+utilization     68.39%                            68.39%                            63%
+slvt_share      5.59%                             5.59%                             25%
+idle_power      9.20%                             9.09%                             15%
+turnaround      6 cycles                          6 cycles                          8
+gate enables    +113.5 ps                         +37.5 ps                          no enable late
+port slack      6 of 6, +96.7 ps at the worst     6 of 6, +20.7 ps at the worst     every port timed
+views           OPEN, one listed arc              OPEN, one listed arc              PASS or OPEN
+floorplan       53,860 rules passed (once)                                          --
+gate_inputs     no port, both netlists (once)                                       no port
+==============  ================================  ================================  ================
+
+The SLVT listing gave the reflector 917 SLVT cells (6.92% of its cells), lane 0 892
+(7.80%), lane 2 629, lane 1 621, the norm unit 569, lane 3 547, the sequencer 143 (7.77%), the
+stream unit 78 (1.06%) and the top level 13. Two of the 280 cells that feed no named register,
+gate or memory are SLVT, and no spare is.

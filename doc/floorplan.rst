@@ -467,7 +467,8 @@ of the right domain in the nearest cluster, on a leaf that already serves regist
 The clock-tree stage lists every flop with its domain, leaf and the distance to the leaf's
 nearest functional register, largest first (``cts/spare_clocks.txt``), and the floorplan check
 holds the final layout to the same 20 um. In a trial on the netlist with the dropped flag and
-the stream fence, all 138 spare flops hung within 11.34 um of a register of their leaf.
+the stream fence, all 138 spare flops hung within 11.34 um of a register of their leaf, and
+on the release 1.7 layout, placed again from the synthesis at 833 ps, within 10.69 um.
 
 The scan flops have no reset pin, and the block resets synchronously, so a spare flop that
 must reset takes the unit's reset through a gate of its cluster on ``D``, as the functional

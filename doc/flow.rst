@@ -18,8 +18,8 @@ Stages
      - What it does
    * - ``synth``
      - ``make synth``
-     - Maps the RTL at the slow corner to LVT and RVT cells, keeps every register by name and
-       turns register enables into clock gates.
+     - Maps the RTL at the slow corner and at 833 ps to LVT and RVT cells, keeps every
+       register by name and turns register enables into clock gates.
    * - ``floorplan``
      - ``make floorplan``
      - Takes the frozen outline, checks the lane count against the netlist and
@@ -34,10 +34,11 @@ Stages
      - Swaps flops for scan flops, places with each lane fenced to its zone, the stream unit
        fenced over the pin field and every port register over its pin, adds the spare clusters (stage ``spares``), stitches 16 chains
        by location, buffers every port and the scan enable, and repairs at the slow corner
-       with ideal clocks.
+       with ideal clocks, threshold swaps first.
    * - ``cts``
      - ``make cts``
-     - Builds the clock tree, then repairs setup at SS and hold at FF with propagated clocks.
+     - Builds the clock tree, then swaps thresholds and repairs setup at SS and hold at FF
+       with propagated clocks.
    * - ``global_route``
      - ``make route``
      - Routes globally on M2 to M7, repairs again on the routes and checks antennas.
@@ -58,8 +59,9 @@ Stages
        map.
    * - hand-off views
      - ``make handoff``
-     - Writes GDS, LEF, Liberty and SPEF at SS and FF, netlist and the SDC of each mode to
-       ``build/handoff/``, then checks them against the layout.
+     - Writes GDS, LEF, Liberty and SPEF at SS and FF, netlist, the shift SDC and a
+       functional SDC for each grade to ``build/handoff/``, then checks them against the
+       layout at each grade.
    * - pictures
      - ``make images``
      - Draws the placed and the routed layout to ``build/flow/placed.png`` and
@@ -111,6 +113,105 @@ Placement repairs setup at SS alone. From the clock tree on, every stage loads S
 together, with the memories' typical views in both, and repairs setup and hold at once. Hold
 is repaired to a margin of 5 ps. The memories need 50 ps of hold on every input at every
 corner, which takes most of the hold buffers.
+
+The flow closes at 833 ps, the faster of the two grades, and the 1.1 GHz level signs the same
+layout at 909 ps. The constraints take the period from ``PERIOD`` (``flow/config.mk`` for the
+flow, each level's mode variables for sign-off). Synthesis maps to LVT and RVT, and the repairs
+may also choose SLVT. Every repair first runs a pass that only swaps thresholds
+(``repair_timing -sequence vt_swap``), because the kit's LVT, RVT and SLVT cells share their
+footprints and the fixed outline has little area left for sizing. The full repair then sizes
+and buffers what the swaps did not close.
+
+Closing at 1.2 GHz
+------------------
+
+Before any change we timed the release 1.6 layout at 833 ps (``make failing-paths
+PERIOD=833``, SS with 5% OCV, 27 ps uncertainty, propagated clocks and its extracted
+parasitics). It missed by 63.2 ps, with 1,148 failing endpoints and -23,441.7 ps of TNS.
+``flow/path_classes.py`` sorts the endpoints into classes by the start and end of their worst
+paths. The run record of release 1.7 gives each class's worst path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Failing
+     - Worst
+     - Cause
+     - Fix, in order
+     - Area
+   * - lane FMA stages
+     - 661
+     - -63.2 ps
+     - the FMA's first stage (product, alignment and sticky) is one cycle of RVT and LVT logic
+     - SLVT swaps, then sizing
+     - none for swaps
+   * - reflector FMAs, norm unit FMA
+     - 254, 150
+     - -61.6, -61.8 ps
+     - the same FMA stage
+     - SLVT swaps, then sizing
+     - none for swaps
+   * - lane operand and SRAM read
+     - 55
+     - -26.4 ps
+     - the step registers fan out to the operand selects and the 16 banks' addresses
+     - SLVT swaps
+     - none
+   * - stream unit
+     - 8
+     - -46.8 ps
+     - the ingress beat count into ``s_axis_tready``
+     - SLVT swaps
+     - none
+   * - register gate enables
+     - 7
+     - -37.9 ps
+     - a gate's clock arrives ahead of its registers and its enable setup is longer
+     - SLVT swaps, then the gates' placement and size
+     - none for swaps
+   * - argmax compare
+     - 2
+     - -39.9 ps
+     - the 31-bit compare into the sequencer's pivot command in one cycle
+     - SLVT swaps
+     - none
+   * - input ports
+     - 2
+     - -43.8 ps
+     - ``m_axis_tready`` through the pop into the queue's count adder, against an absolute
+       410 ps budget
+     - both next counts formed ahead, the pop selects (RTL), then swaps
+     - the synthesized netlist grew 36 um² at 909 ps
+   * - reflector divide and square root, sequencer
+     - 4, 1
+     - -31.8, -35.6 ps
+     - one-cycle recurrence and slot logic
+     - SLVT swaps
+     - none
+   * - gate enables near the root, pivot gather, output ports
+     - 0
+     - +211.3, +35.3, +33.3 ps
+     - --
+     - --
+     - --
+
+Every one-cycle path loses the same 76 ps, so each class needs its own miss plus the 5 to
+10 ps by which extracted routes read worse than the placement estimate. The outline is fixed
+and the floorplan stage allows only 0.5% over the starting utilization, so area set the order:
+
+#. the queue's count, the one class whose budget is absolute and which swaps alone would not
+   close;
+#. synthesis at 833 ps, judged by the fill that it gives at the floorplan (63.0% against
+   62.8% at 909 ps, both within the stage's guard);
+#. a pass of threshold swaps in every repair, which costs no area;
+#. sizing and buffering by the full repair, within what is left of the rows;
+#. the register gates' placement and size, and only then RTL retiming.
+
+The swaps of the placement repair closed every class (-79.9 to +21.1 ps at placement, 15,152
+cells swapped, no cell resized), so steps 4 and 5 changed nothing and no retiming was needed.
+The same netlist at 833 ps draws 158.44 mW on the throughput run, of which 122.68 mW are
+the memories with their 3.273 mW each.
 
 Port buffers
 ------------
@@ -324,9 +425,9 @@ routed layout (35 to 39 ps by Liberty at 6 fF), and its enable setup is 52 to 60
 20 to 25 ps at a flop's data pin, while the multiplexer that the gate replaces took about
 20 ps. An enable path therefore loses 45 to 65 ps against the path that it replaces.
 ``make gate-enables`` reports the setup slack at every gate enable at SS on the final
-layout, with the unit and the path's start, the worst of the paths that start at a sequencer
-register and at a port, and fails when one misses. ``make gate-enables-bad`` runs it against
-constraints with the period cut to 600 ps, and must fail.
+layout at the period that ``PERIOD`` gives, with the unit and the path's start, the worst of
+the paths that start at a sequencer register and at a port, and fails when one misses.
+``make gate-enables-bad`` runs it with the period cut by 300 ps, and must fail.
 
 From release 1.6 no input port reaches a gate's enable. The read pointer's gate had its enable
 from ``m_axis_tready`` through six cells, timed against the gate's clock pin, which the tree
@@ -363,9 +464,15 @@ All settings are in ``flow/config.mk``.
    * - Stage
      - Setting
      - Value
+   * - every stage
+     - ``PERIOD``
+     - 833 ps
    * - synthesis
-     - ``SYNTH_VT``, ``SYNTH_CORNER``, ``MAX_CELLS``
-     - L R, SS, 110000
+     - ``SYNTH_VT``, ``SYNTH_CORNER``, ``SYNTH_PERIOD``, ``MAX_CELLS``
+     - L R, SS, 833 ps, 110000
+   * - placement and repair
+     - ``PNR_VT``, ``PNR_CORNER``
+     - L R SL, SS
    * - clock gating
      - ``CLOCK_GATE_CELL``, ``CLOCK_GATE_MIN_BITS``, ``CLOCK_GATE_MAX_BITS``,
        ``CLOCK_GATE_EXCEPT``
@@ -419,6 +526,13 @@ from the one that built it. ``make final gds`` must have run first.
   signal routing, the supply wiring or a placed master uses, each less a window one
   minimum spacing around every pin on it. It adds a supply pin on the top supply layer
   where the writer leaves one out.
+* One set of views serves both grades: GDS, LEF, Liberty, netlist, SPEF and the shift SDC,
+  since shift runs at 5 ns at both. The Liberty sessions run at the flow's 833 ps. No arc of
+  the model depends on the period, and the writer gives the clock pin's minimum period as the
+  period less the worst register setup slack, which is the layout's own figure at either
+  period.
+* The functional SDC is written once for each grade, at the period of the grade's level, as
+  ``qrd_engine.func.sdc`` (909 ps) and ``qrd_engine_1200mhz.func.sdc`` (833 ps).
 * The SDC of each mode is written in a session of its own, with the port budgets resolved
   against the layout's clock arrival. Sign-off takes as the reference the register clock pin
   whose arrival, midway between early and late, lies nearest the registers' mean at SS,
@@ -432,18 +546,37 @@ from the one that built it. ``make final gds`` must have run first.
 * The kit has one set of extraction rules, so the final stage's one SPEF is handed over as
   the SPEF of both corners.
 
-``flow/views_timing.tcl`` then times the routed layout at each corner with the handed-over
-SPEF: the block's own register paths with its constraints, and every port with an ideal
-driver, no clock uncertainty, zero port delays and the 4 fF load, the setup and hold that
+``flow/views_timing.tcl`` then times the routed layout at each corner and grade with the
+handed-over SPEF: the block's own register paths with its constraints, and every port with an
+ideal driver, no clock uncertainty, zero port delays and the 4 fF load, the setup and hold that
 each input needs and the latest and earliest arrival at each output, per edge.
 ``flow/check_views.py`` reads every view back and holds it to the NoC pin order, the ports
-of the netlist, the layers of the final DEF and that timing. It evaluates each Liberty table
-at an ideal transition and at the load plus the output pin's own capacitance, as a timer
-does, and applies the constraints' 5% cell derate to the clock-to-output arcs, which the
-writer leaves without derates while it folds them into the setup and hold arcs. A port
-whose arc lies more than 5 ps from the layout fails, and so does a view, section or line
-that cannot be read. Each port budget of either SDC must name a register clock pin of the
-netlist as its reference, never a macro pin. ``make handoff-check-bad`` runs the check on
-five damaged copies (a pin left out of the abstract, a pin moved north, two pins swapped, an
-input's setup arc moved by 10 ps, and the budgets referenced to a panel memory's clock pin)
-and fails unless the check fails on each. The whole hand-off takes about a minute.
+of the netlist, the layers of the final DEF and that timing, once for each grade, with a report
+for each (``build/handoff/<level>.check.rpt``). It evaluates each Liberty table at an ideal
+transition and at the load plus the output pin's own capacitance, as a timer does, and applies
+the constraints' 5% cell derate to the clock-to-output arcs, which the writer leaves without
+derates while it folds them into the setup and hold arcs. A port whose arc lies more than 5 ps
+from the layout fails, and so does a view, section or line that cannot be read. Each grade's
+SDC and timing runs must carry the grade's period, and the Liberty minimum period must lie
+within 5 ps of the layout's. Each port budget of either SDC must name a register clock pin of
+the netlist as its reference, never a macro pin.
+
+A port arc that the writer is known to misprice may stand in ``signoff/pending`` under
+``views-CORNER-KIND-PORT-EDGE``. The check then leaves it out of the tolerance, but only while
+the view stays on the safe side of the layout, 5 to 10 ps out, and gives ``VIEWS OPEN``. A row
+that names no compared arc fails. One arc stands there. On the release 1.7 layout the writer gives
+``m_axis_tready``'s rising hold arc at SS as 172.8 ps, against 166.8 ps in the same tool's
+timing of the layout (2.7 ps apart at FF). The worst path from that edge passes one
+``AO32x1`` cell from its ``A3`` input, whose Liberty has four conditional arcs between about 40
+and 46 ps. With that one cell arc disabled in the writer's session, the writer and the timer
+agree to 0.0 ps on the next path, so the writer prices that cell's arc apart from the timer.
+The view asks the top for 6 ps more hold than the layout needs, which is safe.
+
+``make handoff-check-bad`` runs the check on damaged copies and fails unless the check fails
+on each: a pin left out of the abstract, a pin moved north, two pins swapped, an input's setup
+arc moved by 10 ps, the minimum period at SS moved by 10 ps, the budgets referenced to a panel
+memory's clock pin, the 1.2 GHz grade given the 1.1 GHz SDC, the 1.1 GHz grade given the
+1.2 GHz timing runs, a pending list that names an arc which the views give right, one that
+names no arc, and the listed arc moved 60 ps further. The
+views timing must also refuse budgets referenced to a spare flop's clock pin. The whole
+hand-off takes about two minutes.

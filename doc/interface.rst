@@ -3,7 +3,8 @@ Interface specification
 
 ``qrd_engine`` takes least-squares problems on a 128-bit AXI4-Stream ingress
 and returns one result packet per problem on a 128-bit AXI4-Stream egress.
-Everything runs on one clock, ``clk_core``. This note gives what is seen at
+Everything runs on one clock, ``clk_core``. The rules below count its
+cycles and hold at both speed grades. This note gives what is seen at
 the ports, enough to verify the block from. The arithmetic is fixed in
 "Arithmetic and algorithm".
 
@@ -13,7 +14,8 @@ Ports
 =================  ===  =====  ===========================================
 port               dir  width  function
 =================  ===  =====  ===========================================
-``clk_core``       in   1      core clock, 909 ps (5 ns in scan shift)
+``clk_core``       in   1      core clock, 909 ps at the 1.1 GHz grade and
+                               833 ps at the 1.2 GHz grade (5 ns in scan shift)
 ``rst_n``          in   1      reset, asynchronous, active low
 ``s_axis_tdata``   in   128    ingress data
 ``s_axis_tvalid``  in   1      ingress valid

@@ -238,7 +238,11 @@ are not decoded from registers alone:
 The norm unit's registers keep their gate, because its enable meets the
 gate's setup at SS with margin. The read pointer keeps its multiplexer from
 release 1.6, since no input port may reach a gate's enable (flow note,
-Enables and the broadcast). The enable budget and the slack of each kind of enable are
+Enables and the broadcast). The queue's count takes the same pop. Both of
+its next values are formed from the push, and the pop only selects one,
+because it comes from ``m_axis_tready`` late in the cycle. The count moves
+in the same cycles either way (stream unit note, Unload scheduling and the
+beat queue). The enable budget and the slack of each kind of enable are
 given in the plan, section Sizes and margins.
 
 Synthesis ties each register gate's test enable low, and the scan swap moves

@@ -11,8 +11,9 @@ Householder vector, a norm and pivot unit keeps the column norms and picks
 the next pivot, and a sequencer runs the steps. The result leaves on the
 egress stream as one packet.
 
-The block is one flat hard macro on ASAP7 at 1.1 GHz (909 ps), with one
-clock, ``clk_core``, and two modes, ``func`` and ``scan shift`` (``shift``).
+The block is one flat hard macro on ASAP7, signed off at two speed grades,
+1.1 GHz (909 ps) and 1.2 GHz (833 ps), with one clock, ``clk_core``, and two
+modes, ``func`` and ``scan shift`` (``shift``).
 The ports, packets and errors are specified in the "Interface
 specification". The arithmetic and the order of every sum are fixed in
 "Arithmetic and algorithm", and the reference model follows it bit for bit.
@@ -135,8 +136,9 @@ runs.
 Clocks, reset and modes
 -----------------------
 
-``clk_core`` is the only clock: 909 ps in ``func`` with ``scan_en`` at 0,
-and 5 ns in ``shift`` with ``scan_en`` at 1 and ``rst_n`` held high. Scan is
+``clk_core`` is the only clock. In ``func`` it runs at the grade's period
+(909 or 833 ps, see Speed grades) with ``scan_en`` at 0, and in ``shift`` at
+5 ns with ``scan_en`` at 1 and ``rst_n`` held high. Scan is
 full, with 16 balanced chains. The scan ports stand in the RTL with their
 outputs tied low until the chains are stitched after placement.
 
@@ -206,16 +208,63 @@ in which the lanes advance. During the unload the stream unit issues a read
 only when its egress buffer has room for the answer, so egress backpressure
 never reaches the lanes.
 
+Speed grades
+------------
+
+One layout is signed off at two grades. Each grade is a sign-off level with
+its own locked limits, configuration and design file:
+
+========================  ========  =========  ===============  ==========
+level                     func      frequency  each SRAM        power goal
+========================  ========  =========  ===============  ==========
+``qrd_engine``            909 ps    1.1 GHz    3 mW             150.0 mW
+``qrd_engine_1200mhz``    833 ps    1.2 GHz    3.273 mW         163.6 mW
+========================  ========  =========  ===============  ==========
+
+Both levels sign the same final database and share the RTL, the testbench,
+the ports and the modes.
+The functional constraints take their period from the variable ``PERIOD``,
+which each level sets in its ``func`` mode. The design file of the 1.2 GHz
+level (``designs/qrd_engine_1200mhz.json``) gives ``clk_core`` at 0.833 ns,
+because the testbench and sign-off's power run take their period from the
+design file's first clock.
+
+These stay the same at both grades:
+
+* The port budgets are absolute, 410 ps on both streams and 450 ps on the
+  sideband, because the NoC router's delay does not scale with the block's clock.
+  The part of a port path inside the block is therefore 76 ps shorter at
+  1.2 GHz (Sizes and margins).
+* Every cycle rule of the interface specification, every latency and every
+  cycle count. The throughput run takes 21,159 cycles a problem at either
+  grade.
+* Scan shift at 5 ns, the clock uncertainty, skew and insertion limits, the
+  IR limit, the SLVT share and the idle limit.
+
+The memories' power and the power goal scale. A memory's power follows its
+access rate, so each active SRAM counts 3 mW x 1.2 / 1.1 = 3.273 mW at
+1.2 GHz, in sign-off's power and IR alike. The 1.2 GHz goal,
+150 mW x 1.2 / 1.1 = 163.6 mW, keeps the energy per cycle of the 1.1 GHz
+budget.
+
+The flow closes the layout at 833 ps, so the 1.1 GHz level signs the same
+database with 76 ps more on every one-cycle path. Placement and repair may
+use SLVT beside LVT and RVT. Each repair swaps threshold flavours before it
+sizes or buffers, because the kit's flavours share their footprints and the
+outline is fixed and nearly full. The hand-off carries one set of views for
+both grades, with a functional SDC for each.
+
 Power
 -----
 
-The block must draw at most 150.0 mW at TT with the throughput run's
-activity, and its idle standard-cell power must stay under 15% of the
-full-load figure. The limits add 3 mW for each of the 18 memories to their
-Liberty power. Release 1.2 meets both with the register gates. The table
-gives sign-off's power on the release 1.2 layout against the layout built
-from the same RTL without register gates (run record Register clock
-gating, Baseline). Every figure is an estimate, because the memories have
+The block must draw at most its grade's power goal at TT with the
+throughput run's activity, and its idle standard-cell power must stay under
+15% of the full-load figure. The limits add the grade's figure for each of
+the 18 memories to their Liberty power (table under Speed grades). Release
+1.2 meets both at 1.1 GHz with the register gates. The table gives
+sign-off's power on the release 1.2 layout against the layout built from
+the same RTL without register gates (run record Register clock gating,
+Baseline). Every figure is an estimate, because the memories have
 typical-only models.
 
 =================================  ==============  ===========
@@ -302,19 +351,21 @@ and placement takes it to 0.679 with its buffers and taps.
 Sizes and margins
 -----------------
 
-* Input ports: 909 ps less the 410 ps input delay and 27 ps of setup
-  uncertainty leaves 472 ps, less the 5% derate, for the pin to its port
-  register.
-* Output ports: the same 472 ps from the port register's clock to the pin.
-  The sideband's 450 ps leaves 432 ps. From release 1.1 on, the egress data
-  spend part of it on the valid signal's fanout and an AND gate.
+* Input ports: the period less the 410 ps input delay and 27 ps of setup
+  uncertainty leaves 472 ps at 909 ps and 396 ps at 833 ps, less the 5%
+  derate, for the pin to its port register.
+* Output ports: the same 472 or 396 ps from the port register's clock to
+  the pin. The sideband's 450 ps leaves 432 or 356 ps. From release 1.1 on,
+  the egress data spend part of it on the valid signal's fanout and an AND
+  gate.
 * Broadcast: the farthest lane register is about 207 um from the reflector, so
   v, the update scale, the pivot select and the stall are registered in the
   spine and again in each lane.
 * Unit gate enables: a gate near the root sees the clock about 250 ps
   before the leaf registers, so an enable launched at a leaf has about
-  909 - 250 - 27 - 45 (derate) = 587 ps, of which the gate's own setup takes
-  some 30 ps.
+  909 - 250 - 27 - 45 (derate) = 587 ps at 1.1 GHz and
+  833 - 250 - 27 - 42 = 514 ps at 1.2 GHz, of which the gate's own setup
+  takes some 30 ps.
 * Register gate enables: a register gate's ``GCLK`` leads its flops by 22
   to 33 ps at SS, and its enable setup is 52 to 60 ps against 20 to 25 ps at
   a flop's data pin. An enable path therefore has 45 to 65 ps less than the
@@ -324,7 +375,11 @@ Sizes and margins
   and seldom needs a buffer behind it (12 of the 1,246 have one). An
   ``ICGx1`` gives 70 ps at that load, above the 64 ps that the tree builder
   aims at for the 80 ps limit.
-* Clock-path slew: 80 ps is 8.8% of the period.
+* Clock-path slew: 80 ps is 8.8% of 909 ps and 9.6% of 833 ps.
+* Every one-cycle path has 76 ps less at 833 ps than at 909 ps. The
+  register gate enables start with the least slack, so they are the first
+  class to fail as the period shrinks, while the unit gates near the root
+  keep a wide margin.
 
 The enables' setup slack at SS on the release 1.2 layout (project's gate
 enable report):

@@ -37,8 +37,10 @@ That test uses two flops and nothing else.
 drives the load enable of the egress port registers, the queue pop and the
 ``sb_done`` register. A registered copy would tell the egress one cycle late
 whether the beat on the pins was taken, and a master can then only send every
-other cycle without repeating or losing a beat. The path is a mux select and
-a short pointer increment behind the 410 ps input budget.
+other cycle without repeating or losing a beat. To keep the path short
+behind the 410 ps input budget, the queue's next read pointer and both next
+values of its count are formed without the pop, which only selects among
+them (see Unload scheduling and the beat queue).
 
 Ingress
 -------
@@ -156,6 +158,13 @@ beats from issue until one cycle after they leave the queue. A beat is
 counted for ``UNLOAD_LATENCY + 4`` cycles when the sink is always ready, so
 the depth is ``UNLOAD_LATENCY + 5`` (9 at the default latency). One entry
 less stalls the scheduler on long runs of single-operation beats.
+
+The queue keeps a count of its entries, and ``empty`` is that count at 0.
+Both next values of the count, ``count_kept`` (the count plus the push) and
+``count_popped`` (one less), are formed from the push alone, and the pop
+selects one of them, because the pop comes from ``m_axis_tready`` late in
+the cycle. The count moves in the same cycles as with a single adder, so no
+cycle of the egress changes.
 
 The queue's read and write pointers are 4 bits wide for its 9 entries. Both
 reset to 0 and wrap from 8 back to 0, so the values 9 to 15 are never

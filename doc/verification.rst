@@ -8,6 +8,11 @@ The bench keeps the default ``LANES`` and uses no DPI, writes no files and
 looks at no internal signal, so sign-off runs it unchanged on the RTL and on
 netlists.
 
+The bench (everything under ``tb/``) is locked as of release 1.6, and
+sign-off's lock check compares it with the locked copies at both levels. It
+is unchanged since, and the RTL of release 1.7 passes it as it stands, with
+21,159 cycles a problem in the throughput run.
+
 Stimulus and expected results
 -----------------------------
 
@@ -101,7 +106,9 @@ cycles with ``m_axis_tready`` high outside the stalls that the case gives,
 ``+gaps=P`` the chance of an idle ingress cycle before each beat, and
 ``+seed=N`` the bench's own random sequence. ``+cases=DIR`` reads the case
 files from another folder than ``tests/cases/``. Sign-off adds
-``+period_ns``.
+``+period_ns`` from the first clock of the level's design file, 0.909 ns
+in ``design.json`` for ``qrd_engine`` and 0.833 ns in
+``designs/qrd_engine_1200mhz.json`` for ``qrd_engine_1200mhz``.
 
 .. list-table::
    :header-rows: 1
@@ -227,6 +234,18 @@ states, and ``--random-start N`` starts the engine from a random state.
 ``--build DIR`` puts the build and the logs under ``DIR`` instead of
 ``build/tb``. Arguments after the options select runs by part of their
 plusargs.
+
+Both levels and CI
+------------------
+
+The two sign-off levels run the same RTL and the same bench, and their
+design files differ only in the period of ``clk_core``. The bench counts
+cycles, so every run gives the same result and the same cycle counts at
+both periods. ``make ci`` runs sign-off's lock, design and bench checks at
+both levels, and coverage and mutants once, at ``qrd_engine``. A second
+coverage or mutant run at ``qrd_engine_1200mhz`` would judge the same RTL
+and bench again and take CI past its aim of 30 minutes. ``make signoff``
+runs the whole sign-off at each level, so there the mutants run at both.
 
 Interpretations
 ---------------
@@ -459,6 +478,12 @@ Three earlier survivors are caught by cases that stay in the bench:
        last beat for non-finite values.
      - ``test=errors``: NaN in the unused word with ``n = 7``.
 
+At ``qrd_engine_1200mhz`` sign-off draws the same mutants, and the control
+draw again catches 13 of 20 with the same seven survivors. Each level's
+control draw therefore stands in ``signoff/pending`` with its own row
+(``qrd_engine:mutants:control`` and ``qrd_engine_1200mhz:mutants:control``),
+both with the reasons given above.
+
 Egress data outside a transfer
 ------------------------------
 
@@ -617,6 +642,10 @@ in the errors run, 26 in each reset run and none elsewhere, and ``make flag-muta
 killed all four mutants by the runs in the table above. Sign-off's bench and gate-level checks
 passed (15 of 15 and 24 of 24 items), and the control mutants stayed at 13 of 20 (run record
 Release 1.6).
+
+In the release 1.7 run (commit 2e852cc), sign-off's bench and gate-level checks passed at
+both levels (15 of 15 and 24 of 24 items at ``qrd_engine`` and at ``qrd_engine_1200mhz``),
+and ``make flag-mutants`` killed all four mutants.
 
 In release 1.5 the same bench passed and killed the four mutants, its flag
 and port-rule checks failed as they must on the release 1.4 RTL, and
