@@ -711,3 +711,147 @@ the notes.
      - minor
      - None. The checks note states the limit.
      - the cell bars in the synthesis script and the layout's cell choice
+
+Review of the 1.2 GHz speed-grade plan
+--------------------------------------
+
+The plan of the 1.2 GHz grade was read once before the work, against the requirements, the
+plan of the grade, its limits and the release 1.6 records, by one reader who had no part in
+it. The grade signs the release 1.6 outline's layout at 833 ps as a second level beside the
+909 ps one. Each finding's fix is in the plan and the release, and each row names the run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SG-1
+     - The bench and the power run take their period from the first clock of
+       the design file (0.909 ns), so at the 833 ps level the power run is 9%
+       off the constraints' period, and power, IR and the power goal are
+       misjudged. Moving the file to 0.833 ns moves the fault to the 909 ps
+       level.
+     - major
+     - The 1.2 GHz level has its own design file,
+       ``designs/qrd_engine_1200mhz.json``, with ``clk_core`` at 0.833 ns and
+       the same sources and bench. The idle power and reset checks take the
+       level's period (``--period``), and the gate-enable report's bad copy
+       cuts the level's period rather than a written 909 ps.
+     - power and IR of both levels in the release 1.7 run
+   * - SG-2
+     - The fixed outline leaves little area for sizing: the floorplan stage
+       allows 0.5% over the 63% start (about 141 um² after release 1.6's
+       synthesis) and the floorplan check about 611 um² before its placed
+       limit, while a synthesis at 833 ps and upsizing ahead of threshold
+       swaps could spend more.
+     - major
+     - Threshold swaps come first in every repair (a pass with only swaps,
+       since the kit's LVT, RVT and SLVT cells share footprints), then sizing
+       and buffering. The synthesis constraint was judged by its fill: at
+       833 ps it fills the core to 63.0% against 62.8% at 909 ps, and on the
+       same flow it gave 4,411 SLVT cells and 2 overflowed tracks at global
+       route against 15,969 and 53 (run record Release 1.7, Trials).
+     - the floorplan stage's guard and the floorplan check in the release
+       1.7 run
+   * - SG-3
+     - The 3 mW a memory that sign-off adds (54 mW of the 150 mW goal) does
+       not scale with the period, so a 163.6 mW goal at 1.2 GHz could not fail
+       on a layout that passes 150 mW at 1.1 GHz, and IR at 1.2 GHz would miss
+       about 4.9 mW of memory power.
+     - minor
+     - Each SRAM counts 3.273 mW at 1.2 GHz (3 mW scaled with its access
+       rate), and the goal stays 163.6 mW, the 1.1 GHz budget's energy per
+       cycle. Both stand in the grade's locked limits.
+     - sign-off's power and IR at the 1.2 GHz level
+   * - SG-4
+     - Mutants take about 13 minutes. Run at both levels on top of the 18
+       minutes of CI, they would take CI past its 30-minute aim.
+     - minor
+     - ``make ci`` runs coverage and mutants once, at ``qrd_engine``, since
+       both levels run the same RTL and bench, and lock, design, bench and
+       early sign-off at both levels.
+     - the CI dry run's time on a clean clone in the run record
+   * - SG-5
+     - The plan said that the gate enables lose the most as the period
+       shrinks. Every one-cycle path loses the same 76 ps. The enables fail
+       first only because they start lowest, and on register gates rather
+       than on the unit gates near the root (release 1.6 layout at 833 ps:
+       -37.9 ps at a norm unit register gate, +211.3 ps at the unit gates).
+     - minor
+     - The class is aimed at the register gates. The threshold swaps of the
+       placement repair took the worst register gate enable from -37.9 ps to
+       +37.5 ps at 833 ps, and no gate needed to move or grow.
+     - ``make gate-enables`` at both grades in the release 1.7 run
+
+Review of the release 1.7 work
+------------------------------
+
+One reader who had no part in the work read the changes since release 1.6 (the second level,
+the period variable, the flow at 833 ps, the egress queue's count, the checks and hand-off at
+both grades) and the working build of the release code. The reader proved the new queue equal
+to release 1.6's, cycle by cycle, at depths 1, 4, 9 and 16 (93 equivalence points), found the
+scan budget and the reset bound following the level's period, and confirmed the diagnosis of
+the listed views arc by timing the path again. No fault was found in the design. The faults
+were in the checks and in make's rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SV-1
+     - The views check did not rerun when ``signoff/pending`` or its own
+       settings changed: with the listed row removed from a copy of the
+       pending list, ``make handoff-check`` did nothing and kept
+       ``VIEWS OPEN``, where the check by hand gives ``VIEWS FAIL (2)``.
+     - major
+     - The report depends on ``signoff/pending`` and on a settings file
+       that is rewritten only when the tolerance, load or exemptions change.
+     - ``make handoff`` in the release 1.7 run
+   * - SV-2
+     - A listed arc was accepted however far it moved to the safe side: the
+       listed hold arc raised by 60 ps still gave ``VIEWS OPEN``.
+     - minor
+     - A listed arc may stand only 5 to 10 ps out.
+     - ``make handoff-check-bad`` (the listed arc moved 60 ps)
+   * - SV-3
+     - A pending row that named no arc (a port that does not exist, an
+       exempt arc) was ignored.
+     - minor
+     - A row that names no compared arc fails the check.
+     - ``make handoff-check-bad`` (a row for ``no_such_port``)
+   * - SV-4
+     - The SLVT listing by unit did not walk back from the memories' bus
+       pins, so 2,863 cells fell under no unit.
+     - minor
+     - Bus pins are split into their bits. 280 cells (2 SLVT) are left
+       without a unit, and each lane gains 25 to 65 SLVT cells.
+     - ``make check-slvt-share`` in the release 1.7 run
+   * - SV-5
+     - ``PERIOD=909`` on make's command line rewrote the synthesis and
+       layout stamps for any target with a layout prerequisite
+       (``enable-duty``, ``early``, ``check-floorplan``, ``results``), so a
+       report at the other grade would rebuild the layout at 909 ps.
+       ``make signoff`` and ``make ci`` passed it only to targets without
+       such prerequisites.
+     - minor
+     - Synthesis and the layout stages run and stamp at ``FLOW_PERIOD``
+       whatever ``PERIOD`` make is given.
+     - the stamps unchanged by ``make build/flow/cts/inputs.md5 PERIOD=909``
+   * - SV-6
+     - The idle and reset runs' clock toggled every half period rounded to
+       1 ps, so a cycle took 834 ps at 833 and 910 ps at 909, about 0.1% on
+       the idle figure.
+     - minor
+     - The high and low times are split on the 1 ps grid, as the testbench
+       does, and the run prints its period.
+     - ``make check-idle-power`` at both grades in the release 1.7 run
