@@ -370,3 +370,43 @@ is the router's count. Area is standard cells and macros.
      - 24,907
      - 67,204
      - 1c569f1
+   * - `Release 1.7 <release-1.7.rst>`_ start, release 1.6's layout timed at 833 ps
+     - timing only (1,148 failing endpoints)
+     - -63.2
+     - -23,441.7
+     - +10.9
+     - 1 (release 1.6's log)
+     - 0
+     - 24,907
+     - 67,204
+     - 1c569f1
+   * - `Release 1.7 <release-1.7.rst>`_ trial 1, synthesis at 833 ps, SLVT swaps first, queue count
+     - GDS, at 833 ps
+     - +19.1 (flow's timer), +26.9 (sign-off)
+     - 0
+     - +12.0, +10.7 (sign-off)
+     - 2 (M3, M6)
+     - 0
+     - 24,984
+     - 68,625
+     - 364ee89 with b92472b
+   * - `Release 1.7 <release-1.7.rst>`_ trial 2, synthesis at 909 ps, layout at 833 ps
+     - global route, at 833 ps
+     - +17.5 (flow's estimate)
+     - 0
+     - +5.5
+     - 53
+     - --
+     - 25,010
+     - 67,744
+     - not committed (``SYNTH_PERIOD=909``)
+   * - `Release 1.7 <release-1.7.rst>`_
+     - GDS and sign-off at both levels (OPEN), clean checkout
+     - +102.9 at 909 ps, +26.9 at 833 ps
+     - 0
+     - +10.7
+     - 2 (M3, M6)
+     - 0
+     - 24,984
+     - 68,607
+     - 2e852cc
