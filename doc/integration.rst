@@ -3,24 +3,171 @@ Integration notes
 
 ``qrd_engine`` is one of the eight identical engines of the least-squares
 accelerator. It is a flat hard macro of 235.062 by 157.410 um on ASAP7, with
-one clock, ``clk_core``, at 909 ps, and it sits next to its NoC router, which
-feeds it problems on the ingress stream and takes its results from the egress
-stream. These notes are written for the owner of the accelerator top, who
-places eight copies and times them flat. They describe release 1.6, a new
-base-layer layout with the dropped flag of the result header in the sources,
-and the releases before it.
+one clock, ``clk_core``, and it sits next to its NoC router, which feeds it
+problems on the ingress stream and takes its results from the egress stream.
+One layout is signed off at two speed grades, 909 ps (1.1 GHz, sign-off
+level ``qrd_engine``) and 833 ps (1.2 GHz, level ``qrd_engine_1200mhz``).
+These notes are written for the owner of the accelerator top, who places
+eight copies and times them flat. They describe release 1.7, a new layout
+closed at 833 ps and handed over for both grades, and the releases before
+it.
 
 Every figure below names the run it comes from:
 
-* *sign-off*: the release 1.6 run, ``make signoff`` from a clean checkout of
-  commit 1c569f1. Its record is in ``runs/`` (Release 1.6).
-* *hand-off*: the check of the views in that run. The check writes its
-  figures to ``check.rpt`` in the hand-off folder.
-* *own checks*: the project's checks that the same run made on the layout.
+* *sign-off*: the release 1.7 run, ``make signoff`` from a clean checkout of
+  commit 2e852cc, which signs the layout at both levels. Its
+  record is in ``runs/`` (Release 1.7).
+* *hand-off*: the check of the views in that run, once for each grade. The
+  check writes its figures to ``qrd_engine.check.rpt`` (909 ps) and
+  ``qrd_engine_1200mhz.check.rpt`` (833 ps) in the hand-off folder.
+* *own checks*: the project's checks that the same run made on the layout
+  at each grade.
 
 The figures in the sections of earlier releases come from those releases'
 runs. Figures that involve an SRAM rest on the macros' typical-only models,
-with a 10% derate in place of 5%, and are estimates.
+with a 10% derate in place of 5%, and are estimates. Where a figure is given
+for one grade only, it does not depend on the period or was measured at that
+grade alone, and the text says which.
+
+Release 1.7
+-----------
+
+Release 1.7 signs one new layout at two grades. Level ``qrd_engine`` holds
+``clk_core`` to 909 ps as every release before it did, and level
+``qrd_engine_1200mhz`` holds the same layout to 833 ps. The layout was
+closed at 833 ps. The netlist was synthesized at that period, and placement
+and repair swapped cells to the kit's SLVT flavour where a path needed it.
+The outline, the pins and their order, the memories, the floorplan, the
+power grid, the clock structure and the spare plan are those of release
+1.6. Every cell was placed again, so every mask is new. Every bit of every
+packet, every cycle rule, the port budgets, the minimum reset and the 5 ns
+scan shift are those of release 1.6, at both grades. The egress queue now
+forms both of its next counts ahead and lets ``m_axis_tready`` select one,
+which changes no cycle at the ports.
+
+The top sees these changes:
+
+* One set of views serves both grades: GDS, LEF, netlist, Liberty at SS and
+  FF, SPEF and the shift SDC. Only the functional SDC is written per grade.
+  A top at 1.1 GHz reads ``qrd_engine.func.sdc`` (909 ps), and a top at
+  1.2 GHz reads ``qrd_engine_1200mhz.func.sdc`` (833 ps). The two files
+  differ only in the period and in the bounds that follow it, the scan ports
+  at 40% of the period and ``rst_n`` at half of it (hand-off). See Views and
+  Port budgets.
+* Every mask of the block is new. Release 1.6's mask set cannot be mixed
+  with release 1.7's.
+* The netlist holds SLVT cells for the first time, 4,411 of them (5.59% of
+  the cells, own checks), with the ``_SL`` masters of the kit. The top must
+  load the kit's SLVT libraries wherever it reads the block's netlist. The
+  abstract now also obstructs the SLVTN and SLVTP implant layers over the
+  whole outline.
+* Scan: the chains were stitched again by location, with the lengths of
+  release 1.6, so their contents are new. The dropped flag's register is
+  now on chain 6, the 933rd flop from ``scan_in[6]`` (hand-off netlist). The
+  top's test patterns must be written again.
+* One port arc stands listed in ``signoff/pending``
+  (``views-ss-hold-m_axis_tready-rise``). At SS the Liberty view asks for
+  172.8 ps of hold on ``m_axis_tready``'s rising edge, where the layout
+  needs 166.8 ps (hand-off). The view is 6.0 ps on the safe side, so the
+  top's hold check of that port is pessimistic by that much and never
+  optimistic. The check of the views gives VIEWS OPEN at both grades for
+  that arc alone. See Check of the views.
+* The reference pin of the port budgets is
+  ``g_lane[2].u_lane.norm_sum[5][27]$_DFFE_PP_/CLK`` in both functional
+  SDCs and in the shift SDC (hand-off), at the registers' mean arrival of
+  257.0 ps at SS, 8.3 ps later than in release 1.6.
+* ``m_axis_tready`` still has the worst input path, to the egress queue's
+  count. It keeps +96.7 ps at 909 ps and +20.7 ps at 833 ps within the
+  port's 410 ps input delay (own checks). No input port reaches a clock
+  gate's enable (own checks).
+* Spares: the 69 clusters keep their names and places, and all 1,242
+  spares are unused. The cells around them were placed again, so a planned
+  fix must take its neighbourhood from this layout. Each spare flop hangs on
+  a leaf with a functional register within 10.69 um (own checks).
+
+The figures of the new layout at both grades, against release 1.6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.7 at 909 ps
+     - Release 1.7 at 833 ps
+     - Release 1.6 at 909 ps
+   * - setup slack at SS, hold slack at FF (sign-off)
+     - +102.9 ps, +10.7 ps
+     - +26.9 ps, +10.7 ps
+     - +21.0 ps, +10.9 ps
+   * - skew and insertion at SS (sign-off)
+     - 33.8 ps, 282.5 ps
+     - 33.8 ps, 282.5 ps
+     - 31.3 ps, 273.8 ps
+   * - skew and latest insertion at SS, functional registers (own checks)
+     - the same, since the check does not take the period
+     - 51.3 ps, 306.1 ps
+     - 46.6 ps, 295.0 ps
+   * - registers' mean arrival at SS, reference pin against it (hand-off)
+     - 257.0 ps, 0.0 ps
+     - 257.0 ps, 0.0 ps
+     - 248.7 ps, 0.0 ps
+   * - worst input port slack at SS, ``m_axis_tready`` (own checks)
+     - +96.7 ps
+     - +20.7 ps
+     - +32.2 ps
+   * - worst clock-gate enable slack at SS (own checks)
+     - +113.5 ps
+     - +37.5 ps
+     - not measured in the release 1.6 run
+   * - power at full load (sign-off), against the grade's goal
+     - 145.97 mW, goal 150.0 mW
+     - 159.05 mW, goal 163.6 mW
+     - 145.40 mW, goal 150.0 mW
+   * - idle power, standard cells (own checks)
+     - 3.10 mW, 9.20% of full load
+     - 3.38 mW, 9.09% of full load
+     - 3.00 mW, 9.04% of full load
+   * - static IR drop, VDD and VSS (sign-off)
+     - 1.925% and 2.219%
+     - 2.098% and 2.419%
+     - 1.925% and 2.219%
+   * - SLVT cells (own checks)
+     - 4,411, 5.59%
+     - 4,411, 5.59%
+     - none
+   * - utilization, placed (own checks)
+     - 68.4%
+     - 68.4%
+     - 68.3%
+   * - scan flops, chains
+     - 17,005, chains 0 to 12 of 1,063 and 13 to 15 of 1,062, flag register
+       on chain 6
+     - the same
+     - the same lengths, flag register on chain 9
+   * - spares left
+     - 1,242, 138 of them flops
+     - the same
+     - 1,242, 138 of them flops
+
+The setup figure at 833 ps is higher than release 1.6's at 909 ps, because
+the layout was closed at the shorter period.
+
+To take this release, the top must:
+
+* read the release 1.7 views (GDS, LEF, netlist, Liberty, SPEF and the shift
+  SDC) in place of release 1.6's, and take every mask anew,
+* read the functional SDC of its own grade, never the other one, since the
+  period and the scan and reset bounds differ,
+* load the kit's SLVT cell views in its flat timing at SS and FF, its
+  simulation of the netlist and its LVS,
+* write the test patterns of every chain again,
+* take the spare neighbourhoods of a planned fix from the release 1.7
+  layout,
+* balance its own clock tree against the block's insertion delay, which is
+  8.3 ps longer at SS at the registers' mean (see Port budgets and Clock).
+
+The LEF holds the same pins and shapes as release 1.6's, and the same
+obstructions with SLVTN and SLVTP added, so the placement of the eight
+copies and the routing to them hold.
 
 Release 1.6
 -----------
@@ -499,20 +646,21 @@ Instantiation
 -------------
 
 The block is instantiated as module ``qrd_engine`` with the ports of the
-interface specification, section Ports. The netlist view is the final
-netlist of the layout, flat, with fillers removed. Every port but two meets
-exactly one ``BUFx4_ASAP7_75t_L`` beside its pin inside the block. The two
-are ``clk_core``, which meets the root buffer of the clock tree
-(``BUFx12_ASAP7_75t_L``), and ``scan_en``, which meets the
+interface specification, section Ports, at either grade. The name
+``qrd_engine_1200mhz`` belongs to the 1.2 GHz sign-off level and to that
+grade's functional SDC and check report, never to a module. The netlist
+view is the final netlist of the layout, flat, with fillers removed. Every
+port but two meets exactly one ``BUFx4_ASAP7_75t_L`` beside its pin inside
+the block. The two are ``clk_core``, which meets the root buffer of the
+clock tree (``BUFx12_ASAP7_75t_L``), and ``scan_en``, which meets the
 ``BUFx16f_ASAP7_75t_L`` at the head of its buffer tree. Each bit of
 ``m_axis_tdata`` is gated with the valid register just before its buffer.
 
 Every signal pin is on the south edge, on M5, 0.024 by 0.48 um, at a pitch
 of 0.096 um. The pins stand in the NoC pin order from west to east. The table
-gives the west edge of the first pin of each run in the release 1.6 LEF
-(hand-off), which holds the same pins, shapes and obstructions as the LEF of
-releases 1.3 to 1.5. Every pin stands 2.976 um west of its place in release
-1.2.
+gives the west edge of the first pin of each run in the release 1.7 LEF
+(hand-off), which holds the same pins and shapes as the LEF of releases 1.3
+to 1.6. Every pin stands 2.976 um west of its place in release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -561,62 +709,89 @@ The supply pins are the block's M9 straps, VDD and VSS alternating every
 above.
 
 The abstract obstructs every layer that the block uses, M1 to M9, the cuts
-V1 to V8 and the threshold-voltage implant layers (LVTN, LVTP, RVTN, RVTP),
-over the whole outline, so nothing of the top can be routed across the
-block. Each pin is left open in a window that reaches one minimum spacing
-beyond it on its own layer, where only the pin's own net lies.
+V1 to V8 and the threshold-voltage implant layers over the whole outline, so
+nothing of the top can be routed across the block. The implant layers are
+LVTN, LVTP, RVTN and RVTP, with SLVTN and SLVTP added in release 1.7 for
+the SLVT cells. Each pin is left open in a window that reaches one minimum
+spacing beyond it on its own layer, where only the pin's own net lies.
 
 Views
 -----
 
-The release 1.6 views are the set of earlier releases, under the same names,
-written by ``make handoff`` from the final database of the layout that
-sign-off judged in the release 1.6 run. That layout is new from the base
-layers up, so every view but the LEF changed. The LEF holds the same pins,
-shapes and obstructions as in releases 1.3 to 1.5. ``make handoff`` writes
-the same set from the final database of any build (``HANDOFF_FINAL`` names
-another final folder, ``HANDOFF_DIR`` another output folder).
+The release 1.7 views are written by ``make handoff`` from the final
+database of the layout that sign-off judged at both levels in the release
+1.7 run. One set serves both grades, and only the functional SDC and the
+check report are written once for each. The layout is new from the base
+layers up, so every view changed. The LEF holds the same pins and shapes as
+in releases 1.3 to 1.6, with the two SLVT implant layers added to its
+obstructions. ``make handoff`` writes the same set from the final database
+of any build (``HANDOFF_FINAL`` names another final folder, ``HANDOFF_DIR``
+another output folder).
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Grade
      - Contents
    * - GDS
      - ``qrd_engine.gds``
-     - The routed block merged with the standard cells' layouts. The kit's
-       memories have no layout, so the 16 ``fakeram_256x64``, the
-       ``fakeram7_128x64`` and the ``fakeregfile_128x64`` are placed as
-       empty cells (black boxes) under their own names. The top's merge
-       must allow them empty, and its DRC and LVS see nothing inside them.
+     - both
+     - The routed block merged with the standard cells' layouts, the SLVT
+       cells among them. The kit's memories have no layout, so the 16
+       ``fakeram_256x64``, the ``fakeram7_128x64`` and the
+       ``fakeregfile_128x64`` are placed as empty cells (black boxes) under
+       their own names. The top's merge must allow them empty, and its DRC
+       and LVS see nothing inside them.
    * - LEF
      - ``qrd_engine.lef``
+     - both
      - The abstract described above: 299 signal pins, the two supply pins on
        M9 and the obstructions.
    * - Liberty
      - ``qrd_engine_ss.lib``, ``qrd_engine_ff.lib``
+     - both
      - Timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each
        written in a session with only its own corner's libraries loaded,
-       from the functional constraints without driving cells.
+       from the functional constraints without driving cells. No arc
+       depends on the period. The clock pin's minimum period is the
+       layout's own, 813.9 ps at SS and 533.1 ps at FF (hand-off), below
+       both grades' periods.
    * - Netlist
      - ``qrd_engine.v``
+     - both
      - The final netlist of the layout that sign-off judged, with the 6 unit
-       and 1,243 register clock gates and the 1,242 spare cells, none of
-       which is used.
+       and 1,243 register clock gates, the 1,242 spare cells, none of which
+       is used, and 4,411 SLVT cells.
    * - SPEF
      - ``qrd_engine_ss.spef``, ``qrd_engine_ff.spef``
+     - both
      - Parasitics of the routed block. The kit has one set of extraction
        rules for every corner, so the one extraction serves both corners
        and the two files are the same.
-   * - SDC
-     - ``qrd_engine.func.sdc``, ``qrd_engine.shift.sdc``
-     - The constraints of each mode as sign-off reads them, written out
-       with the port budgets resolved against this layout's clock
-       arrival. Both hold the clock path to 80 ps of slew.
+   * - SDC, scan shift
+     - ``qrd_engine.shift.sdc``
+     - both
+     - The shift mode's constraints at 5 ns, as sign-off reads them, with
+       the port budgets resolved against this layout's clock arrival.
+   * - SDC, functional
+     - ``qrd_engine.func.sdc``
+     - 1.1 GHz
+     - The functional constraints at 909 ps, written in the same way.
+   * - SDC, functional
+     - ``qrd_engine_1200mhz.func.sdc``
+     - 1.2 GHz
+     - The functional constraints at 833 ps, written in the same way.
    * - Check
-     - ``check.rpt``
-     - The check of the views, described below.
+     - ``qrd_engine.check.rpt``, ``qrd_engine_1200mhz.check.rpt``
+     - 1.1 GHz, 1.2 GHz
+     - The check of the views at each grade, described below.
+
+Every SDC holds the clock path to 80 ps of slew. The two functional files
+name the same reference pin and the same port budgets, and differ in the
+period of ``clk_core``, in the scan ports' bounds and in the bound on
+``rst_n`` (see Port budgets).
 
 Port budgets
 ------------
@@ -624,9 +799,12 @@ Port budgets
 The ports are budgeted for the router next door on the same clock. Input and
 output delays count from the mean clock arrival at the block's registers, so
 the top can hold them whatever insertion delay its own tree adds in front of
-the block.
+the block. The stream and sideband budgets are absolute and the same at both
+grades, because the router's delay does not scale with the clock. At
+1.2 GHz the block's part of every port path is therefore 76 ps shorter than
+at 1.1 GHz.
 
-Both SDC files name one register clock pin as the reference of every port
+Every SDC file names one register clock pin as the reference of every port
 delay. It is chosen at SS among the clock pins of the 17,005 functional
 registers, with the 138 spare flops and the memories left out: the one whose
 arrival, midway between early and late, lies nearest the mean of those pins.
@@ -635,10 +813,12 @@ The flag register, ``u_stream.u_egress.dropped``, has been a functional
 register of the stream unit since release 1.6 and counts among the 17,005.
 The check of the views fails on a budget whose reference is a macro pin, a
 spare flop's pin or any pin other than a register's clock pin. On the
-release 1.6 layout the pin is ``u_reflector.v_out[9]$_DFFE_PP_/CLK``, a flop
-on the reflector's unit gate behind no register clock gate (hand-off).
-Release 1.5 named ``g_lane[1].u_lane.norm_sum[14][12]$_DFFE_PP_/CLK``. The
-table gives the arrivals on the release 1.6 layout (hand-off):
+release 1.7 layout the pin is
+``g_lane[2].u_lane.norm_sum[5][27]$_DFFE_PP_/CLK`` in both functional SDCs
+and in the shift SDC, a flop of lane 2 clocked by the register clock gate
+``clockgate$_602`` behind the lane's unit gate (hand-off). Release 1.6
+named ``u_reflector.v_out[9]$_DFFE_PP_/CLK``. The table gives the arrivals
+on the release 1.7 layout, which are the same at both grades (hand-off):
 
 .. list-table::
    :header-rows: 1
@@ -646,57 +826,64 @@ table gives the arrivals on the release 1.6 layout (hand-off):
    * - Corner
      - Registers' mean arrival
      - Reference pin against the mean
-     - Release 1.5, mean and reference pin
+     - Release 1.6, mean and reference pin
    * - SS
-     - 248.7 ps
+     - 257.0 ps
      - 0.0 ps
-     - 246.3 ps, 0.0 ps
+     - 248.7 ps, 0.0 ps
    * - FF
-     - 147.0 ps
-     - +0.7 ps
-     - 144.4 ps, +0.3 ps
+     - 151.4 ps
+     - +0.4 ps
+     - 147.0 ps, +0.7 ps
 
 The arrivals count from an ideal edge at the ``clk_core`` pin, without the
 SDC's driving cell, which moves them all alike. Sign-off extracts the layout
-itself and picks its own pin in each corner's session, within a picosecond
-or two of this one. At SS it takes
-``g_lane[3].u_lane.norm_sum[1][7]$_DFFE_PP_/CLK`` at 273.8 ps with the
-driving cell, where the hand-off's session puts ``u_reflector.v_out[9]`` at
-273.2 ps. The 1.0 SDC named a panel memory's clock pin, which on the 1.0
-layout arrives 17.4 ps after the registers' mean at SS and 7.3 ps after it
-at FF. Every later release names a register clock pin of its own layout.
-Release 1.4 as released chose it among every register clock pin, the spare
-flops included, and release 1.5 among the functional registers alone.
-Sign-off reads the skew between the port registers as 12.4 ps on the
-release 1.6 layout (sign-off), against 12.9 ps in release 1.5.
+itself and picks its own pin in each corner's session. At the 1.2 GHz level
+it takes ``g_lane[2].u_lane.partial[0][19]$_DFFE_PP_/CLK`` at SS, against a
+registers' mean of 282.5 ps with the driving cell (sign-off). The 1.0 SDC
+named a panel memory's clock pin, which on the 1.0 layout arrives 17.4 ps
+after the registers' mean at SS and 7.3 ps after it at FF. Every later
+release names a register clock pin of its own layout. Release 1.4 as
+released chose it among every register clock pin, the spare flops included,
+and every release since 1.5 among the functional registers alone. Sign-off
+reads the skew between the port registers as 10.6 ps at the 1.2 GHz level
+on the release 1.7 layout (sign-off), against 12.4 ps in release 1.6.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Input delay (max / min)
-     - Output delay (max / min)
+     - Delay
+     - 1.1 GHz, max / min
+     - 1.2 GHz, max / min
    * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``m_axis_tready``
+     - input
      - 410 / 0 ps
-     - --
+     - 410 / 0 ps
    * - ``s_axis_tready``, ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``
-     - --
+     - output
+     - 410 / 0 ps
      - 410 / 0 ps
    * - ``sb_done``, ``sb_error``
-     - --
+     - output
+     - 450 / 0 ps
      - 450 / 0 ps
    * - ``scan_in``
-     - 363.6 / 0 ps (40% of the period)
-     - --
-   * - ``scan_out``
-     - --
+     - input, 40% of the period
      - 363.6 / 0 ps
+     - 333.2 / 0 ps
+   * - ``scan_out``
+     - output, 40% of the period
+     - 363.6 / 0 ps
+     - 333.2 / 0 ps
    * - every port in scan shift
-     - 2,000 / 0 ps (40% of 5 ns)
+     - input and output, 40% of 5 ns
+     - 2,000 / 0 ps
      - 2,000 / 0 ps
    * - ``rst_n``
-     - at most 454.5 ps to the first synchronizer stage, no hold check
-     - --
+     - to the first synchronizer stage, half the period, no hold check
+     - at most 454.5 ps
+     - at most 416.5 ps
 
 The views assume the following about drivers and loads (capacitances from the
 hand-off's Liberty views):
@@ -712,12 +899,12 @@ hand-off's Liberty views):
      - 4 fF on every output
    * - Liberty
      - None. The tables start at an ideal transition and reach about 310 ps
-       on the inputs. Input pins present 0.73 to 2.40 fF at SS and 0.81 to
-       2.48 fF at FF (``scan_en`` 3.80 and 4.26 fF, ``clk_core`` 10.37 and
-       10.60 fF). Release 1.5 gave 0.81 to 2.17 fF and 0.89 to 2.24 fF
-       (``scan_en`` 3.28 and 3.73 fF, ``clk_core`` 8.88 and 9.11 fF).
-     - The load axis counts the output pin's own capacitance (0.23 to
-       6.47 fF, 0.26 to 5.09 fF in release 1.5), as a timer adds it to the
+       on the inputs. Input pins present 0.77 to 2.40 fF at SS and 0.84 to
+       2.48 fF at FF (``scan_en`` 3.14 and 3.59 fF, ``clk_core`` 9.41 and
+       9.64 fF). Release 1.6 gave 0.73 to 2.40 fF and 0.81 to 2.48 fF
+       (``scan_en`` 3.80 and 4.26 fF, ``clk_core`` 10.37 and 10.60 fF).
+     - The load axis counts the output pin's own capacitance (0.22 to
+       6.54 fF, 0.23 to 6.47 fF in release 1.6), as a timer adds it to the
        net, and reaches 184 fF.
    * - Netlist and SPEF
      - The top's own cells
@@ -732,97 +919,110 @@ then gives the block's own timing.
 Timing at the ports
 -------------------
 
-The table gives the worst of each port group in the release 1.6 Liberty
+The table gives the worst of each port group in the release 1.7 Liberty
 views, at an ideal driver and a 4 fF load, counted from the clock edge at
 the ``clk_core`` pin (hand-off). Setup is the latest arrival before the edge
 (a negative figure lies after it), and hold the earliest arrival after the
 edge, that the block accepts. The clock-to-output figures include the 5%
-derate. The check times the routed layout with its parasitics in the same
-way, and both views match it within 1.0 ps at every port.
+derate. One view serves both grades and no arc depends on the period, so the
+figures hold at 909 and at 833 ps, and the top holds them against its own
+grade's period. The check times the routed layout with its parasitics in the
+same way at each grade, and both views match it within 1.0 ps at every port
+but one arc, ``m_axis_tready``'s rising hold (see below).
 
 .. list-table::
    :header-rows: 1
 
    * - Group
      - Figure
+     - Release 1.7, SS / FF (ps)
      - Release 1.6, SS / FF (ps)
-     - Release 1.5, SS / FF (ps)
    * - ingress (``s_axis_*``)
      - setup
+     - -62.0 / -51.3
      - -20.9 / -36.5
-     - -39.4 / -42.0
    * -
      - hold
+     - 181.6 / 116.3
      - 150.1 / 105.9
-     - 168.8 / 112.7
    * -
      - clock to output, max
+     - 486.0 / 261.6
      - 525.7 / 280.5
-     - 574.9 / 304.8
    * -
      - clock to output, min
+     - 417.2 / 226.6
      - 451.4 / 241.9
-     - 486.3 / 263.4
    * - egress (``m_axis_*``)
      - setup
+     - 84.0 / 35.2
      - 161.6 / 71.8
-     - 152.9 / 68.3
    * -
      - hold
+     - 172.8 / 109.3
      - 151.7 / 98.2
-     - 171.1 / 102.1
    * -
      - clock to output, max
+     - 540.0 / 298.2
      - 599.1 / 337.0
-     - 600.6 / 318.0
    * -
      - clock to output, min
+     - 361.7 / 201.2
      - 363.1 / 204.0
-     - 359.1 / 199.1
    * - sideband (``sb_*``)
      - clock to output, max
+     - 449.0 / 243.1
      - 477.5 / 258.3
-     - 458.2 / 245.8
    * -
      - clock to output, min
+     - 375.0 / 206.7
      - 367.9 / 205.3
-     - 371.7 / 204.2
    * - scan (``scan_in``, ``scan_out``)
      - setup
+     - -47.8 / -48.5
      - -28.7 / -39.7
-     - -47.7 / -45.7
    * -
      - hold
+     - 194.1 / 119.7
      - 174.8 / 115.5
-     - 182.3 / 112.5
    * -
      - clock to output, max
+     - 494.4 / 265.5
      - 500.9 / 277.4
-     - 518.8 / 279.1
    * -
      - clock to output, min
+     - 349.4 / 193.5
      - 345.0 / 191.4
-     - 344.0 / 190.5
 
-The egress setup figure is that of ``m_axis_tready``, which passes the egress
-queue's logic before its first register. Since release 1.6 no input port
-reaches the enable of a clock gate, because the queue's read pointer holds
-its value through a multiplexer instead of a register clock gate (own
-checks, on the synthesized and the final netlist). The top's flat timing
-therefore finds no clock-gating check that starts at a port. The worst path
-from ``m_axis_tready`` ends at ``u_stream.u_egress.u_queue.count[3]`` and
-keeps +32.2 ps at SS within the port's 410 ps input delay (own checks).
-Sign-off times the same path at +37.8 ps against its own reference pin.
+The egress setup and hold figures are those of ``m_axis_tready``, which
+passes the egress queue's logic before its first register. The egress hold
+figure at SS, 172.8 ps, is the listed arc. The layout needs 166.8 ps there,
+and the next egress hold arc in the view is 166.6 ps, on the falling edge
+(hand-off). At FF the same rising arc reads 2.7 ps above the layout, within
+the check's tolerance.
 
-The latest egress output is a data bit (``m_axis_tdata[60]`` at SS and FF),
-which passes its AND gate with the valid register before the port buffer.
-The ingress clock-to-output figures are those of ``s_axis_tready``, and the
-worst ingress setup figure at both corners is that of ``s_axis_tdata[27]``.
-The latest sideband output is ``sb_error``. The figures count from the clock
-pin, so they carry the block's insertion delay, whose mean over the
-registers lies 2.4 ps later at SS than in release 1.5 (see Port budgets).
-Every port meets its budget in sign-off, where the worst output path, to
-``m_axis_tdata[123]`` from the valid register, keeps +147.1 ps at SS.
+Since release 1.7 the queue forms both of its next counts from the push
+alone, and ``m_axis_tready`` only selects one, so the port's path to the
+count is shorter. Its worst path still ends at
+``u_stream.u_egress.u_queue.count[3]`` and keeps +96.7 ps at SS at 909 ps
+and +20.7 ps at 833 ps within the port's 410 ps input delay (own checks).
+Sign-off at the 1.2 GHz level times the same path at +30.2 ps against its
+own reference pin. No input port reaches the enable of a clock gate, on the
+synthesized and on the final netlist (own checks), so the top's flat timing
+finds no clock-gating check that starts at a port.
+
+The latest egress output is a data bit, which passes its AND gate with the
+valid register before the port buffer (``m_axis_tdata[5]`` at SS and
+``m_axis_tdata[25]`` at FF in the hand-off's timing of the layout). The
+ingress clock-to-output figures are those of ``s_axis_tready``, and the
+latest sideband output is ``sb_error``. The worst ingress setup figure is
+that of ``s_axis_tdata[117]`` at SS and ``s_axis_tdata[69]`` at FF in the
+same timing. The figures count from the clock pin, so they carry the block's
+insertion delay, whose mean over the registers lies 8.3 ps later at SS than
+in release 1.6 (see Port budgets). Every port meets its budget in sign-off.
+At the 1.2 GHz level the worst output path, to ``m_axis_tdata[5]`` from its
+register, keeps +139.8 ps at SS. At the 1.1 GHz level it keeps
++215.8 ps, since the budget is absolute and the period 76 ps longer.
 
 Two ports have no arc of their own in the Liberty views:
 
@@ -834,16 +1034,17 @@ Two ports have no arc of their own in the Liberty views:
 Clock
 -----
 
-``clk_core`` is the only clock, 909 ps in the functional mode and 5 ns in
-scan shift. The top's tree must give the router's registers about the same
-latency as the block's, or the stream budgets no longer hold. The table
-gives the block's tree on the release 1.6 layout, from the ``clk_core`` pin
-to the register and memory clock pins, with the extracted parasitics,
-without derates and with the SDC's ``BUFx4_ASAP7_75t_L`` driving the pin
-(own checks). The tree was built anew for release 1.6. Release 1.5 figures
-are in parentheses. The register columns count the 138 spare flops with the
-17,005 functional flops (137 spare flops in release 1.5, whose flag register
-was a spare put to use), and the last column gives the spare flops alone:
+``clk_core`` is the only clock, 909 ps in the functional mode at 1.1 GHz,
+833 ps at 1.2 GHz and 5 ns in scan shift at both. The top's tree must give
+the router's registers about the same latency as the block's, or the stream
+budgets no longer hold. The table gives the block's tree on the release 1.7
+layout, from the ``clk_core`` pin to the register and memory clock pins,
+with the extracted parasitics, without derates and with the SDC's
+``BUFx4_ASAP7_75t_L`` driving the pin (own checks). The tree was built anew
+for release 1.7, and its figures do not depend on the period, so they hold
+at both grades. Release 1.6 figures are in parentheses. The register
+columns count the 138 spare flops with the 17,005 functional flops, and the
+last column gives the spare flops alone:
 
 .. list-table::
    :header-rows: 1
@@ -855,84 +1056,90 @@ was a spare put to use), and the last column gives the spare flops alone:
      - Skew, registers (ps)
      - Spare flops, earliest to latest (ps)
    * - SS
-     - 295.0 (293.9)
-     - 295.0 (293.9)
-     - 46.6 (50.5)
-     - 46.6 (50.5)
-     - 264.8 to 294.6
+     - 306.1 (295.0)
+     - 306.1 (295.0)
+     - 51.3 (46.6)
+     - 51.3 (46.6)
+     - 270.4 to 306.0
    * - TT
-     - 215.3 (214.2)
-     - 215.3 (213.5)
-     - 33.8 (38.2)
-     - 33.8 (37.6)
-     - 194.2 to 214.9
+     - 224.3 (215.3)
+     - 224.3 (215.3)
+     - 37.9 (33.8)
+     - 37.9 (33.8)
+     - 197.5 to 224.0
    * - FF
-     - 172.5 (170.2)
-     - 170.3 (168.9)
-     - 30.5 (32.4)
-     - 28.4 (31.2)
-     - 152.4 to 170.0
+     - 178.0 (172.5)
+     - 178.0 (170.3)
+     - 33.4 (30.5)
+     - 33.4 (28.4)
+     - 153.3 to 177.5
 
 The check holds the skew over the registers and memories together to 60 ps
 (design review, AR-1), because the memory clock buffers can clock the
 memories after the latest register. The 19 memory clock pins are driven by
-``BUFx16f`` buffers, as since release 1.4. On the release 1.6 layout the
-latest memory is clocked at 293.9 ps at SS, 1.1 ps before the latest
-register, and 0.1 ps before it at TT. At FF the memories are the latest
-sinks, 2.2 ps after the latest register. The memory figures rest on the
-typical-only models and are estimates.
+``BUFx16f`` buffers, as since release 1.4. On the release 1.7 layout the
+latest memory is clocked at 300.9 ps at SS, 5.2 ps before the latest
+register, 2.8 ps before it at TT and 1.6 ps before it at FF, so the
+registers set every figure of the table. In release 1.6 the memories were
+the latest sinks at FF. The memory figures rest on the typical-only models
+and are estimates.
 
 The spare flops lie inside the functional registers' spread at every corner,
 so the functional registers alone give the figures of the register columns.
-Sign-off reads the clock skew as 31.3 ps and the latency as 273.8 ps at SS
-(33.8 ps and 269.3 ps in release 1.5).
+At the 1.2 GHz level sign-off reads the clock skew as 33.8 ps and the
+latency as 282.5 ps at SS (31.3 ps and 273.8 ps in release 1.6). At the
+1.1 GHz level it reads the same, since skew and latency do not depend on
+the period.
 
 The Liberty views carry the insertion delay from the pin to the registers in
 their arcs, at an ideal transition on the pin. The register gates sit among
 their flops and add their own delay to the branches behind them, which the
 tree builder balances against the free branches.
 
-Both SDC files hold every pin of the block's clock tree (buffers, clock
+Every SDC file holds every pin of the block's clock tree (buffers, clock
 gates, register and memory clock pins) to 80 ps of slew, with
 ``set_max_transition 80 -clock_path`` on ``clk_core``. That is 8.8% of the
-period, and a top that reads the SDC applies it inside the block. The tree
-is built to meet it at SS:
+period at 1.1 GHz and 9.6% at 1.2 GHz, and a top that reads the SDC applies
+it inside the block. The tree is built to meet it at SS:
 
 .. list-table::
    :header-rows: 1
 
    * - Pins
      - Worst slew, SS / TT / FF (ps)
-     - Release 1.5 (ps)
+     - Release 1.6 (ps)
    * - every pin of the tree
-     - 53.8 / 40.2 / 35.3, the worst at a register clock pin
-       (``g_lane[0].u_lane.scale[1][4]``) at SS, at a clock buffer's input
-       at TT and at a register gate's clock pin at FF
-     - 66.2 / 48.4 / 40.5, the worst at one register gate's clock pin at
-       every corner
+     - 60.6 / 46.1 / 41.1, the worst at a clock buffer's input
+       (``clkbuf_leaf_2_clk_core``) at SS and TT and at lane 3's unit gate's
+       clock pin at FF
+     - 53.8 / 40.2 / 35.3, the worst at a register clock pin at SS, at a
+       clock buffer's input at TT and at a register gate's clock pin at FF
    * - register clock pins, spare flops included
+     - 53.1 / 35.7 / 26.8, the worst at ``g_lane[1].u_lane.scale[1][31]``
      - 53.8 / 36.5 / 27.8
-     - 54.0 / 36.4 / 27.4
    * - memory clock pins
+     - 32.7 / 27.3 / 24.9 (estimate)
      - 35.8 / 30.5 / 28.0 (estimate)
-     - 33.7 / 28.1 / 25.5 (estimate)
 
 These figures are from the project's clock tree check (own checks) with
 the SDC's driving cell on ``clk_core``. A slower edge from the top's tree
 raises the slew at the block's first buffer, so the top's net to the pin
 should be held to the same limit.
 
-Sign-off reads +21.0 ps of setup slack at SS on the release 1.6 layout, in
-lane 3 from the operand register ``operand_a[23]`` to the FMA's
-``s1_addend_sticky`` (+25.9 ps in release 1.5, in lane 2's FMA from
-``s1_subtract`` to ``s2_magnitude[27]``).
+At the 1.2 GHz level sign-off reads +26.9 ps of setup slack at SS on the
+release 1.7 layout, in lane 2 from the operand register ``operand_b[21]``
+to the FMA's ``s1_sum[34]``. At the 1.1 GHz level it reads +102.9 ps
+on the same path. Release 1.6
+read +21.0 ps at 909 ps, in lane 3 from ``operand_a[23]`` to the FMA's
+``s1_addend_sticky``.
 
 Hold margin for flat timing
 ---------------------------
 
 Flat timing at the top can read hold inside a block a few picoseconds worse
 than the block's own run, so the block must leave a margin. The margin is its
-worst hold slack at FF:
+worst hold slack at FF. Hold does not change with the period, and the
+hand-off's timing reads the same register-to-register hold at both grades:
 
 .. list-table::
    :header-rows: 1
@@ -941,106 +1148,129 @@ worst hold slack at FF:
      - Worst hold slack at FF
      - Measured by
    * - every path, functional and scan shift modes
-     - +10.9 ps, lane 2 ``norm_sum[10][3]`` to the scan input of
-       ``stage0_part[0]`` (+10.7 ps in release 1.5, lane 1 ``partial[3][0]``
-       to the scan input of ``operand_c[14]``)
+     - +10.7 ps at the 1.2 GHz level, egress queue ``storage[6][124]`` to
+       the scan input of ``storage[8][27]`` (+10.9 ps in release 1.6, lane
+       2 ``norm_sum[10][3]`` to the scan input of ``stage0_part[0]``). The
+       1.1 GHz level reads the same +10.7 ps on the same path.
      - sign-off's slack check (sign-off)
    * - register to register
-     - +12.0 ps, as in release 1.5
-     - the hand-off timing run of release 1.6 (FF, extracted parasitics, 5%
-       derates, 8 ps uncertainty, ideal edge at the pin)
+     - +12.0 ps at both grades, as in release 1.6
+     - the hand-off timing runs of release 1.7 at 909 and 833 ps (FF,
+       extracted parasitics, 5% derates, 8 ps uncertainty, ideal edge at the
+       pin)
 
 The block's hold ECO stage repairs every endpoint under 12 ps at FF on the
 routed database, so that at least 6 ps are left for the 4 to 6 ps that flat
-timing reads worse. In the release 1.6 run it added 87 hold buffers and
-raised the worst hold slack at FF from +6.4 to +12.0 ps. Its report, timed
-with the functional constraints, lists scan inputs at 12.0 to 12.2 ps as the
-20 worst endpoints (own checks). Sign-off reads some register paths lower
-than the flow and the hand-off run do. Its worst, the scan input of lane 2's
-``stage0_part[0]``, which the flow reads at +12.1 ps, keeps 10.9 ps, and
-that still covers those 4 to 6 ps. The ingress paths, which set the worst
-slack of release 1.3, are not among the worst.
+timing reads worse. On the release 1.7 layout it added 276 hold buffers and
+raised the worst hold slack at FF from +6.3 to +12.0 ps. Its report, timed
+with the functional constraints, lists scan inputs at 12.00 to 12.10 ps as
+the 20 worst endpoints (the flow's hold ECO log and report). Sign-off
+reads some register paths lower than the flow and the hand-off run do. Its
+worst at the 1.2 GHz level, the scan input of the egress queue's
+``storage[8][27]``, is not among the flow's 20 worst and keeps 10.7 ps,
+which still covers those 4 to 6 ps.
 
 Power
 -----
 
 The static drop was measured by sign-off with the block fed over its M9
-straps, at the throughput run's activity at TT, with 3 mW for each of the 18
-SRAM macros. The drop of the top's grid adds to the block's, so the top must
-keep its own drop below what remains of the specification's 3% per rail:
+straps, at the throughput run's activity at TT, with 3 mW for each of the
+18 SRAM macros at 1.1 GHz and 3.273 mW at 1.2 GHz. The drop of the top's
+grid adds to the block's, so the top must keep its own drop below what
+remains of the specification's 3% per rail at its grade:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
+     - Grade
      - Block drop (sign-off, estimate)
      - Left for the top's grid
    * - VDD
+     - 1.1 GHz
      - 1.93% (13.48 mV)
      - 1.07% (7.5 mV at 0.7 V)
+   * -
+     - 1.2 GHz
+     - 2.10% (14.69 mV)
+     - 0.90% (6.3 mV at 0.7 V)
    * - VSS
+     - 1.1 GHz
      - 2.22% (15.54 mV)
      - 0.78% (5.5 mV at 0.7 V)
+   * -
+     - 1.2 GHz
+     - 2.42% (16.93 mV)
+     - 0.58% (4.1 mV at 0.7 V)
 
-These are the figures of the release 1.6 run. Release 1.5 read both drops
-within 0.01 mV of these, at the same pins, and VDD reads 1.93% against its
-1.92% only by rounding (1.9251% against 1.9250%). On both rails and in both
-releases the worst drop lies at the norm store's own supply pins, at the
-spine's west edge, at (105.5, 88.5) um on VDD and (105.5, 88.1) um on VSS
-(sign-off). The store draws its assumed 3 mW through its M4 supply pins and
-the M5 straps over it, so the drop there is set by the grid over the memory
-rather than by the cells around it.
+Release 1.6 read 1.93% (13.48 mV) on VDD and 2.22% (15.54 mV) on VSS at
+1.1 GHz. On both rails the worst drop of the 1.2 GHz run lies at the norm
+store's own supply pins, at the spine's west edge, at (105.5, 88.5) um on
+VDD and (105.5, 88.1) um on VSS (sign-off), where release 1.6 had it too.
+The store draws its assumed power through its M4 supply pins and the M5
+straps over it, so the drop there is set by the grid over the memory rather
+than by the cells around it.
 
-Power, at TT with the throughput run's activity, is an estimate because the
-memories have typical-only models:
+Power, at TT with the throughput run's activity at the grade's period, is an
+estimate because the memories have typical-only models. The goal is
+150.0 mW at 1.1 GHz and 163.6 mW at 1.2 GHz, the same energy per cycle:
 
 .. list-table::
    :header-rows: 1
 
    * - State
-     - Release 1.6
-     - Release 1.5
+     - Release 1.7 at 909 ps
+     - Release 1.7 at 833 ps
+     - Release 1.6 at 909 ps
      - Run
    * - full load, whole block
+     - 145.97 mW
+     - 159.05 mW
      - 145.40 mW
-     - 145.27 mW
      - sign-off
    * - full load, standard cells
+     - 33.70 mW
+     - 37.2 mW
      - 33.2 mW
-     - 32.9 mW
      - own checks (idle power)
    * - idle (clock running, no problem loaded), standard cells
+     - 3.10 mW, 9.20% of full load
+     - 3.38 mW, 9.09% of full load
      - 3.00 mW, 9.04% of full load
-     - 3.01 mW, 9.15% of full load
      - own checks (idle power)
 
-Of the 145.40 mW, the standard cells draw 32.78 mW in sign-off's report
-(32.62 mW in release 1.5) and the memories 58.63 mW by their Liberty models,
-and sign-off adds 3 mW for each of the 18 memories. The spare cells take
-0.23 mW of the standard cells' share, all but 1.0 uW of it in the 138 spare
-flops (sign-off). The 20 spare flops on the free clock are clocked in an
-idle engine too, and the others only while their unit's gate is on (own
-checks). The 1,243 register clock gates take 0.70 mW themselves (0.72 mW in
-release 1.5, sign-off). The saving they bring was measured only in release
-1.2, against the same RTL built without register gates, because no later run
-repeats that build. There the gates took 10.9 mW off the registers and
-2.2 mW off the clock tree, for 0.73 mW in the gates themselves.
+Of the 159.05 mW at 833 ps, the standard cells draw 36.37 mW in sign-off's
+report and the memories 63.77 mW by their Liberty models, and sign-off adds
+3.273 mW for each of the 18 memories. The spare cells take 0.25 mW of the
+standard cells' share, all but 1.0 uW of it in the 138 spare flops, and the
+1,243 register clock gates take 0.75 mW themselves (sign-off at the 1.2 GHz
+level, against 0.23 mW and 0.70 mW in release 1.6 at 909 ps). The 18 spare
+flops on the free clock (20 in release 1.6) are clocked in an idle engine
+too, and the others only while their unit's gate is on (own checks,
+floorplan check). The saving that the register gates bring was measured
+only in release 1.2, against the same RTL built without register gates,
+because no later run repeats that build. There the gates took 10.9 mW off
+the registers and 2.2 mW off the clock tree, for 0.73 mW in the gates
+themselves.
 
-Eight engines at full load draw about 1.16 W (estimate). The accelerator
-parks most of them between solves, and in an idle engine the unit clock
-gates of the lanes, the reflector and the norm unit are off.
+Eight engines at full load draw about 1.27 W at 1.2 GHz and about 1.17 W
+at 1.1 GHz (estimates). The
+accelerator parks most of them between solves, and in an idle engine the
+unit clock gates of the lanes, the reflector and the norm unit are off.
 
 Reset
 -----
 
 ``rst_n`` is asynchronous and active low, and passes a two-stage synchronizer
-inside. It must be held low for at least 64 cycles of a running ``clk_core``.
-The internal reset ends at the fourth rising edge after ``rst_n`` rises. While it is
-active, ``s_axis_tready``, ``m_axis_tvalid``, ``sb_done`` and ``sb_error``
-are low, and ``m_axis_tdata`` is all zeros, from the fourth rising edge after
-``rst_n`` falls. After a reset of that length no control output is unknown in
-the 500 cycles that follow, on the RTL and on the final netlist, and none of
-the 1,249 clock gates has an unknown enable (own checks).
+inside. It must be held low for at least 64 cycles of a running ``clk_core``
+at either grade. The internal reset ends at the fourth rising edge after
+``rst_n`` rises. While it is active, ``s_axis_tready``, ``m_axis_tvalid``,
+``sb_done`` and ``sb_error`` are low, and ``m_axis_tdata`` is all zeros,
+from the fourth rising edge after ``rst_n`` falls. After a reset of that
+length no control output is unknown in the 500 cycles that follow, on the
+RTL and on the final netlist, and none of the 1,249 clock gates has an
+unknown enable (own checks, clocked at 833 ps). The same check at 909 ps
+gave the same, on the RTL and on the final netlist.
 
 The NoC's ends of both streams must be reset together with the engine.
 AXI4-Stream lets ``tvalid`` fall before a handshake only when the link is
@@ -1054,8 +1284,8 @@ Scan
 
 The block has 16 chains from ``scan_in[c]`` to ``scan_out[c]``, with 17,005
 functional scan flops in all. Chains 0 to 12 hold 1,063 flops and chains 13
-to 15 hold 1,062 (own checks). They shift at up to 200 MHz. During shift the
-tester holds:
+to 15 hold 1,062 (own checks). They shift at up to 200 MHz at both grades.
+During shift the tester holds:
 
 * ``scan_en`` at 1, which makes every scan flop take its scan input and
   forces every clock gate on, the 6 unit gates and the 1,243 register gates
@@ -1066,15 +1296,15 @@ The scan flops have only an inverted output and every flop shifts through
 its ``QN``, so chains 0 to 12, of odd length, shift out the complement of
 what they shifted in, and chains 13 to 15 keep the polarity (own checks).
 The chains are stitched by location on each layout, so the tester must take
-the order of the flops along each chain from the release 1.6 netlist. The
+the order of the flops along each chain from the release 1.7 netlist. The
 memories are in no chain, and the chains do not test them.
 
 The dropped flag's register, ``u_stream.u_egress.dropped``
-(``u_stream.u_egress.dropped$_DFFE_PP_`` in the netlist), is on chain 9, the
-140th flop from ``scan_in[9]``, between ``u_stream.u_egress.assembly[8]``
-and ``u_stream.u_egress.u_queue.storage[3][98]`` (hand-off).
+(``u_stream.u_egress.dropped$_DFFE_PP_`` in the netlist), is on chain 6, the
+933rd flop from ``scan_in[6]``, between ``u_stream.u_egress.assembly[70]``
+and ``u_stream.u_egress.operation_pipe[5][14]`` (hand-off netlist).
 
-The 138 spare flops are on no chain, and release 1.6 uses none of them.
+The 138 spare flops are on no chain, and release 1.7 uses none of them.
 Their ``SE`` and ``SI`` are tied low like their ``D``, so ``scan_en`` does
 not reach them, and a test tool that reads the netlist sees them as scan
 flops outside every chain. A later fix that uses a spare flop connects its
@@ -1088,6 +1318,8 @@ What the views leave out
 * The Liberty views model the functional mode only. Scan shift has no timing
   model, and the top times it flat from the netlist, the SPEF and the shift
   constraints.
+* The Liberty views carry no grade. The top's period and the functional SDC
+  of its grade set it, and the views hold at either.
 * The Liberty views hold timing only, no power and no noise. Any figure of
   theirs whose path passes an SRAM is an estimate.
 * The GDS has no layout inside the three memory masters.
@@ -1096,14 +1328,17 @@ What the views leave out
 * The SPEF has no corner of its own for FF, because the kit has one set of
   extraction rules.
 * The SDC's port delays name one reference pin, taken at SS. At FF it lies
-  0.7 ps after the registers' mean on the release 1.6 layout (0.3 ps in
-  release 1.5), which the top's hold check of the ports sees as that much
+  0.4 ps after the registers' mean on the release 1.7 layout (0.7 ps in
+  release 1.6), which the top's hold check of the ports sees as that much
   less margin than sign-off's own pin gives.
 
 Check of the views
 ------------------
 
-The check reads every view back and fails on a port missing from the LEF,
+The check runs once for each grade, against that grade's functional SDC and
+its own timing of the routed layout, and writes its report
+(``qrd_engine.check.rpt`` at 909 ps, ``qrd_engine_1200mhz.check.rpt`` at
+833 ps). It reads every view back and fails on a port missing from the LEF,
 either Liberty view, the netlist, either SDC or either SPEF, on a pin off the
 south edge or out of the NoC order, on a supply pin that is not on M9, on a
 layer in use without an obstruction, on a pin under an obstruction of its own
@@ -1115,12 +1350,32 @@ port by port or as the worst of a port group. A setup or hold arc is paired
 with the requirement at the same input and edge, and the late and early
 clock-to-output arcs with the latest and earliest arrival at the same output
 and edge. The tables are read at an ideal transition and at 4 fF plus the
-pin's own capacitance, and the delay arcs take the 5% derate. A file, section
-or line that it cannot read fails the check too. ``make
-handoff-check-bad`` damages copies of the views (a pin removed, a pin moved
-to the north edge, two pins swapped, one setup arc moved by 10 ps and the
-functional budgets referenced to a panel memory's clock pin) and passes only
-when the check fails on each. The check also fails on a port budget whose
-reference is not a register clock pin of the netlist. On the release 1.6
-views it passed (VIEWS PASS), with every arc within 1.0 ps of the layout's
-timing (hand-off).
+pin's own capacitance, and the delay arcs take the 5% derate. The check also
+fails where the grade's SDC or timing runs carry another period, and where
+the Liberty minimum period lies more than 5 ps from the layout's, and on a
+port budget whose reference is not a register clock pin of the netlist. A
+file, section or line that it cannot read fails the check too.
+
+A port arc that the views writer is known to misprice may stand in
+``signoff/pending`` as ``views-CORNER-KIND-PORT-EDGE``. The check then
+leaves it out of the comparison only while the view stays on the safe side
+of the layout by more than the 5 ps tolerance and no more than 10 ps, and
+gives VIEWS OPEN. A listed arc that the views give right, give on the unsafe
+side or give further out fails, and so does a row that names no arc that the
+check compares.
+
+``make handoff-check-bad`` damages copies of the views and passes only when
+the check fails on each: a pin removed, a pin moved to the north edge, two
+pins swapped, one setup arc moved by 10 ps, the minimum period at SS moved by
+10 ps, the functional budgets referenced to a panel memory's clock pin, the
+1.2 GHz grade given the 1.1 GHz SDC, the 1.1 GHz grade given the 1.2 GHz
+timing runs, a pending list that names an arc which the views give right,
+one that names no arc, and the listed arc moved 60 ps further.
+
+On the release 1.7 views the check gave VIEWS OPEN at both grades, with one
+arc listed in pending, ``m_axis_tready``'s rising hold at SS, 172.8 ps in
+the view against 166.8 ps in the layout (hand-off). Every other arc lies
+within 1.0 ps of the layout's timing, but for the same rising hold arc at
+FF, 2.7 ps above the layout and inside the tolerance. The minimum period
+reads 813.9 ps in the view and in the layout at SS, and 533.1 against
+533.0 ps at FF, at both grades.

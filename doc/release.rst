@@ -1,6 +1,145 @@
 Releases
 ========
 
+Release 1.7
+-----------
+
+Release 1.7 of ``qrd_engine`` is a speed grade: one layout, closed at 833 ps, signed at 909 ps
+(1.1 GHz, level ``qrd_engine``) and at 833 ps (1.2 GHz, level ``qrd_engine_1200mhz``). Every bit
+of every packet, every port and its cycle rules, the cycle counts, the port budgets, the
+outline, the pins and their order are those of release 1.6. It was signed off from commit
+2e852cc. The block is **not signed off** at either grade: the control-logic mutants stay open,
+as in every release, and one arc of the hand-off Liberty stands listed. Every timing, power,
+IR and layout target is met at both grades.
+
+What changed
+~~~~~~~~~~~~
+
+* A second sign-off level, ``qrd_engine_1200mhz``, with its locked limits (``clk_core`` at
+  0.833 ns, 3.273 mW for each SRAM, a power goal of 163.6 mW), its configuration and its own
+  design file (``designs/qrd_engine_1200mhz.json``), since the bench and the power run take
+  their period from the design file. The functional constraints take the period from
+  ``PERIOD``, which each level sets (plan, Speed grades).
+* The flow closes at 833 ps: synthesis at 833 ps, SLVT among the repair's flavours, and a pass
+  of threshold swaps ahead of every repair (flow note, Closing at 1.2 GHz). The swaps closed
+  every class of path with no cell resized. 4,411 cells (5.59%) are SLVT.
+* The egress queue forms both next counts from the push and lets the pop select one, which
+  shortens ``m_axis_tready``'s path to the count (microarchitecture note). No cycle changed,
+  and the locked bench passes unchanged.
+* ``make signoff`` signs both levels and runs the project's checks, the clock gates' enables
+  and the input ports' slack at each grade. ``make ci`` runs lock, design, bench and early
+  sign-off at both levels, coverage and mutants once. The idle power and reset checks take the
+  level's period.
+* The hand-off gives one set of views and a functional SDC for each grade, and the views check
+  runs at both grades. A port arc that the Liberty writer misprices may stand listed in
+  ``signoff/pending`` while it stays 5 to 10 ps out on the safe side.
+* The SLVT check lists each unit's SLVT cells, and ``make failing-paths`` lists and sorts the
+  failing endpoints of a layout at a period.
+
+What was run
+~~~~~~~~~~~~
+
+On commit 2e852cc we ran ``make signoff SIGNOFF_ARGS=--record`` once from a clean checkout with
+an empty build folder, in 109 minutes. The run record Release 1.7 gives the starting
+table, the trials, the reports' excerpts and the figures before and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - 1.1 GHz (909 ps)
+     - 1.2 GHz (833 ps)
+   * - sign-off
+     - SIGNOFF OPEN: 27 checks passed, open: mutants
+     - SIGNOFF OPEN, 27 checks passed, open: mutants
+   * - hand-off views' check
+     - VIEWS OPEN, one listed arc
+     - VIEWS OPEN, one listed arc
+   * - project checks
+     - all seven passed
+     - all seven passed
+   * - clock gates' enables
+     - 1,249 timed, +113.5 ps at the worst
+     - +37.5 ps
+   * - input ports' slack
+     - 6 of 6 timed, +96.7 ps at the worst (``m_axis_tready``)
+     - 6 of 6 timed, +20.7 ps at the worst (``m_axis_tready``)
+   * - floorplan check, ports and gate enables, the dropped flag's mutants (once)
+     - floorplan check passed (53,860 rules), no input port reaches an enable, 4 of 4 flag mutants killed
+     - --
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6 at 909 ps
+     - Release 1.7 at 909 ps
+     - Release 1.7 at 833 ps
+   * - setup slack at SS, hold slack at FF
+     - +21.0 ps, +10.9 ps
+     - +102.9 ps, +10.7 ps
+     - +26.9 ps, +10.7 ps
+   * - skew and insertion at SS (sign-off)
+     - 31.3 ps, 273.8 ps
+     - 33.8 ps, 282.5 ps
+     - 33.8 ps, 282.5 ps
+   * - power at full load (goal), idle power against it
+     - 145.40 mW (150.0), 9.04%
+     - 145.97 mW (150.0), 9.20%
+     - 159.05 mW (163.6), 9.09%
+   * - static IR drop, VDD and VSS
+     - 1.925%, 2.219%
+     - 1.925%, 2.219%
+     - 2.098%, 2.419%
+   * - cells in synthesis, clock gates, SLVT cells in the final netlist
+     - 67,204, 1,243, none
+     - 68,607, 1,249, 4,411 (5.59%)
+     - the same
+   * - spare flops' farthest leaf register
+     - 11.34 um
+     - 10.69 um
+     - the same
+   * - scan chains
+     - 13 of 1,063 and 3 of 1,062, flag register on chain 9
+     - 13 of 1,063 and 3 of 1,062, flag register on chain 6
+     - the same
+   * - masks changed against the release before
+     - every mask
+     - every mask
+     - the same
+
+The open items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Open item
+     - Best figure
+     - Cause
+   * - control-logic mutants, at both levels
+     - 13 of 20 caught, bar 14
+     - The draw and its seven survivors are those of earlier releases, and both levels run the
+       same RTL and bench.
+   * - ``views-ss-hold-m_axis_tready-rise``
+     - 172.8 ps in the Liberty view against 166.8 ps in the layout's timing at SS (2.7 ps at FF)
+     - tool: the router's Liberty writer prices one ``AO32x1`` arc on that path apart from its
+       own timer (flow note, Hand-off views). The view is on the safe side.
+
+``signoff run --release`` was not run on this build, since it fails on the open items.
+``.ci/run`` on a clean clone with an empty ``HOME`` passed in 1,482 s (24.7 minutes) on commit
+1089321, against the 30-minute aim, and on commit 2e852cc, the release commit, in 1,362 s (22.7 minutes). The second level adds its design and bench checks
+and its early sign-off, about six minutes, and coverage and mutants run once.
+
+Views delivered
+~~~~~~~~~~~~~~~
+
+The run wrote the release 1.7 views from the new database: GDS, LEF, Liberty at SS and FF,
+netlist and SPEF for both grades, the shift SDC, and a functional SDC for each grade,
+``qrd_engine.func.sdc`` at 909 ps and ``qrd_engine_1200mhz.func.sdc`` at 833 ps. The netlist
+now holds SLVT cells, so the top must read the kit's SLVT libraries. The SDC files reference
+every port budget to ``g_lane[2].u_lane.norm_sum[5][27]$_DFFE_PP_/CLK``. The integration notes
+say what the top must change.
+
 Release 1.6
 -----------
 
@@ -779,8 +918,9 @@ How each release rebuilds
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each release rebuilds by ``make signoff`` on a clean checkout of its own commit with an
-empty build folder. The current sources build release 1.6 alone: the release 1.5 ECO, its
-patches and its sign-off configuration left the tree with release 1.6.
+empty build folder. The current sources build release 1.7 alone, at both grades: the release
+1.5 ECO, its patches and its sign-off configuration left the tree with release 1.6, and release
+1.6's layout closed at 909 ps.
 
 .. list-table::
    :header-rows: 1
@@ -814,9 +954,24 @@ patches and its sign-off configuration left the tree with release 1.6.
        from the patches in ``eco/``, the views of both, sign-off of ``qrd_engine`` and
        ``qrd_engine_eco`` and the project's checks at both levels (ECO final DEF MD5
        ``878c3812...``)
+   * - 1.6
+     - 1c569f1
+     - the base-layer layout with the dropped flag, closed at 909 ps (final DEF MD5
+       ``d6d1c101...``), its views, sign-off of ``qrd_engine`` and the project's checks
 
 Known weaknesses
 ----------------
+
+* At 1.2 GHz ``m_axis_tready`` keeps +20.7 ps at SS to the egress queue's count, the least of
+  the input ports, against an absolute 410 ps budget, and the worst register gate enable
+  keeps +37.5 ps. The worst register path keeps +26.9 ps in a lane FMA's first stage.
+* One arc of the hand-off Liberty, ``m_axis_tready``'s rising hold at SS, is 6.0 ps above the
+  layout's timing. It is on the safe side and listed, and the views check holds it to 5 to
+  10 ps.
+* The 1.2 GHz level's power is 159 mW of a 163.6 mW goal, and SLVT cells are 5.59% of the
+  cells. Both rest on the memories' typical-only models.
+* ``make ci`` takes 22.7 to 24.7 minutes on a clean clone with both levels, against 17.3 in
+  release 1.6.
 
 * The placement follows the bands plan rather than the plan's spine alone: the shared units
   take a band along the south edge as well as the spine (release 1.3).
@@ -827,17 +982,16 @@ Known weaknesses
 * Up to release 1.1 the worst clock-tree slew was 94 ps at SS on the input of a memory's
   own clock buffer, and the constraints set no clock-path slew limit. Release 1.2 holds
   every pin of the tree to 80 ps and reads 68.2 ps.
-* The skew over registers and memories at SS is 46.6 ps against the 60 ps limit (50.5 ps in
-  release 1.5). The tree builder balances the branches behind the gates coarsely, and the
+* The skew over registers and memories at SS is 51.3 ps against the 60 ps limit in the
+  project's check (46.6 ps in release 1.6). The tree builder balances the branches behind the gates coarsely, and the
   first spare trial read 60.4 ps before the memory clock buffers were made stronger.
-* Release 1.5 used eight spares in an ECO on release 1.4. On release 1.6 no spare is used,
-  so their timing and chain stitching on this layout rest on the steps of the flow note.
+* Release 1.5 used eight spares in an ECO on release 1.4. On releases 1.6 and 1.7 no spare
+  is used, so their timing and chain stitching on this layout rest on the steps of the flow
+  note.
 * The spare flops' leaf rule holds for this placement, not by construction. The spares stage
   places clusters by rows and regions, without looking at the registers' clocks, and on the
   unfenced placement eight flops had no leaf within reach, which stops the clock tree stage
   (design review, RR-1).
-* ``m_axis_tready`` has the least slack of the input ports, +32.2 ps at SS to the egress
-  queue's count, through the pop logic.
 * The project's four-state flop models run the throughput workload about 2.5 times slower
   than plain ones, so the power runs keep plain models, which cannot see an unknown
   clock edge.
