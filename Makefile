@@ -317,27 +317,24 @@ clean:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/equivalence $(HANDOFF_DIR) $(BUILD_DIR)/*.png $(foreach s,macros pins tapcell pdn scan_swap global_place spares scan_stitch resize detail_place cts global_route detail_route eco final,$(BUILD_DIR)/$(s))
 
 # CONTINUOUS INTEGRATION
-# Sign-off's function checks at both levels, with coverage and mutants once since the levels share
-# the RTL and bench, the model and unit benches and the dropped flag's mutants, then the flow at
-# full size to the routed database, held to the floorplan plan, the rule on ports and gate enables,
-# early sign-off at both levels and the flow results, and the routed netlist proved equal to the RTL.
+# Sign-off's function checks with coverage and mutants, the model and unit benches and the dropped
+# flag's mutants, then the flow at full size to the routed database, held to the floorplan plan, the
+# rule on ports and gate enables and the flow results, the routed netlist proved equal to the RTL,
+# and early sign-off.
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
-	signoff run signoff/$(TOP)_1200mhz.toml --only lock,design,bench
 	python3 -m pytest -q model/tests
 	tests/unit/run.sh
 	$(MAKE) flag-mutants
 	$(MAKE) final gds check-floorplan check-gate-inputs results equivalence
 	signoff run signoff/$(TOP).toml --early $(BUILD_DIR)/final/$(TOP).def
-	signoff run signoff/$(TOP)_1200mhz.toml --early $(BUILD_DIR)/final/$(TOP).def
 
 # SIGN-OFF
 # Rebuilds the layout from the committed sources and writes the hand-off views. Then, at each
-# grade, the whole sign-off, the project's own checks, the clock gates' enables and the input
+# level, the whole sign-off, the project's own checks, the clock gates' enables and the input
 # ports' slack, and once the floorplan check, the rule on ports and gate enables and the dropped
-# flag's mutants. It fails when any of them fails. The grades and their periods are those that
-# the hand-off reads from each level's configuration (GRADES in handoff.mk); the flow closes at
-# the faster (FLOW_PERIOD in flow/config.mk).
+# flag's mutants. It fails when any of them fails. The levels and their periods are those that
+# the hand-off reads from each level's configuration (GRADES in handoff.mk).
 # SIGNOFF_ARGS passes options to the command, for example --record or --release.
 SIGNOFF_ARGS ?=
 
@@ -346,7 +343,7 @@ signoff:
 	@status=0; \
 	for level in $(GRADES); do \
 	  period=$$(cat $(HANDOFF_DIR)/$$level.period) && test -n "$$period" || { status=1; continue; }; \
-	  echo "GRADE $$level at $$period ps"; \
+	  echo "LEVEL $$level at $$period ps"; \
 	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) checks PERIOD=$$period CHECK_DIR=build/checks/$$level || status=1; \
 	  $(MAKE) gate-enables PERIOD=$$period || status=1; \

@@ -10,13 +10,11 @@ VIEWS_SDC       := $(HANDOFF_DIR)/views.sdc
 VIEWS_LOAD      := 4
 VIEWS_TOLERANCE := 5
 
-# SPEED GRADES
-# The one layout is handed over at each grade that sign-off signs, a level with its own functional
-# period, which is read from the func mode's PERIOD in the level's sign-off configuration. Every
-# view but the functional SDC serves both grades, and the shift SDC is shared, because the shift
-# constraints keep 5 ns at both.
-FAST_GRADE := $(TOP)_1200mhz
-GRADES     := $(TOP) $(FAST_GRADE)
+# LEVELS
+# The layout is handed over at each level that sign-off signs, with the functional period that the
+# func mode's PERIOD in the level's sign-off configuration gives. Every view but the functional
+# SDC is written once.
+GRADES := $(TOP)
 
 SHARED_VIEWS := $(HANDOFF_OUT).gds $(HANDOFF_OUT).lef $(HANDOFF_OUT)_ss.lib $(HANDOFF_OUT)_ff.lib $(HANDOFF_OUT).v \
   $(HANDOFF_OUT)_ss.spef $(HANDOFF_OUT)_ff.spef $(HANDOFF_OUT).shift.sdc
@@ -30,7 +28,7 @@ HANDOFF_ENV = env HANDOFF_FINAL=$(HANDOFF_INPUT)
 
 handoff: handoff-check
 
-# A grade's period is rewritten only when it changes, so that its views follow the sign-off
+# A level's period is rewritten only when it changes, so that its views follow the sign-off
 # configuration's content rather than its date
 HANDOFF_PERIODS := $(GRADES:%=$(HANDOFF_DIR)/%.period)
 
@@ -60,10 +58,9 @@ $(HANDOFF_OUT)_ss.spef $(HANDOFF_OUT)_ff.spef: $(HANDOFF_INPUT).spef
 # functional constraints without the driving cells, which would otherwise be counted into
 # every arc of the model. The SS session also writes the abstract.
 #
-# One Liberty view per corner serves both grades. Its sessions run at the flow's PERIOD, which
-# the Makefile exports, because no arc of the model depends on the period, and the writer gives
-# the clock pin's minimum_period as the period less the worst register setup slack, the layout's
-# own figure at any period. The views check holds that figure to the layout's timing at each grade.
+# Its sessions run at the flow's PERIOD, which the Makefile exports. The writer gives the clock
+# pin's minimum_period as the period less the worst register setup slack, and the views check
+# holds that figure to the layout's own timing.
 $(VIEWS_SDC): $(SDC_FUNC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
@@ -82,7 +79,7 @@ $(HANDOFF_OUT).lef: $(HANDOFF_OUT)_ss.lib ;
 
 # CONSTRAINTS
 # Each mode's constraints, as sign-off reads them, written out at SS against this layout. The
-# functional SDC is written once for each grade, at the grade's period.
+# functional SDC is written at the level's period.
 $(HANDOFF_OUT).shift.sdc: $(SDC_SHIFT) $(HANDOFF_INPUT).odb $(HANDOFF_OUT)_ss.spef flow/handoff.tcl
 	$(call run_logged,$(HANDOFF_ENV) HANDOFF_OUT=$(HANDOFF_OUT) PNR_CORNER=$(PNR_CORNER) HANDOFF_VIEW=shift HANDOFF_SDC=$< \
 	  HANDOFF_SPEF=$(HANDOFF_OUT)_ss.spef $(PNR_RUN) flow/handoff.tcl,$(HANDOFF_DIR)/shift.log)
@@ -94,7 +91,7 @@ $(GRADE_SDC): $(HANDOFF_DIR)/%.func.sdc: $(SDC_FUNC) $(HANDOFF_DIR)/%.period $(H
 	  $(PNR_RUN) flow/handoff.tcl,$(HANDOFF_DIR)/$*.func.log)
 
 # TIMING OF THE LAYOUT
-# The routed layout is timed at each corner and grade, with the grade's period and port budgets
+# The routed layout is timed at each corner, with the level's period and port budgets
 define grade_timing
 $(HANDOFF_DIR)/$(1).timing_$(2).rpt: $(HANDOFF_INPUT).odb $(HANDOFF_OUT)_$(2).spef $(VIEWS_SDC) $(HANDOFF_DIR)/$(1).func.sdc \
   $(HANDOFF_DIR)/$(1).period flow/views_timing.tcl
@@ -145,13 +142,13 @@ $(VIEWS_CHECKS): $(HANDOFF_DIR)/%.check.rpt: $(SHARED_VIEWS) $(HANDOFF_DIR)/%.fu
 	  --sdc func=$(HANDOFF_DIR)/$*.func.sdc shift=$(HANDOFF_OUT).shift.sdc --report $@.new || { mv -f $@.new $@.failed; exit 1; }
 	@mv -f $@.new $@
 
-# Each damaged copy must fail at the 1.1 GHz grade: a pin taken out of the abstract, a pin moved
-# to the north edge, two pins swapped, one input's setup arc at SS moved by 10 ps, the minimum
-# period at SS moved by 10 ps, and the functional port budgets referenced to a panel memory's
-# clock pin. The 1.2 GHz grade must refuse the 1.1 GHz functional SDC, and the 1.1 GHz grade the
-# 1.2 GHz timing runs. A pending list that names an arc which the views give right must fail
-# too, and so must one that names no arc, and a listed arc moved 60 ps further. The timing of the views must also refuse budgets referenced to a spare
-# flop's clock pin.
+# Each damaged copy must fail: a pin taken out of the abstract, a pin moved to the north edge,
+# two pins swapped, one input's setup arc at SS moved by 10 ps, the minimum period at SS moved by
+# 10 ps, and the functional port budgets referenced to a panel memory's clock pin. A functional
+# SDC and a layout timing run at another period must fail too. A pending list that names an arc
+# which the views give right must fail, and so must one that names no arc, and a listed arc moved
+# 60 ps further. The timing of the views must also refuse budgets referenced to a spare flop's
+# clock pin.
 BAD_DIR := $(HANDOFF_DIR)/bad
 VIEW_ARGS := --lef $(HANDOFF_OUT).lef --liberty ss=$(HANDOFF_OUT)_ss.lib ff=$(HANDOFF_OUT)_ff.lib
 MODES_SDC := --sdc func=$(HANDOFF_OUT).func.sdc shift=$(HANDOFF_OUT).shift.sdc
@@ -169,11 +166,16 @@ handoff-check-bad: $(HANDOFF_VIEWS) $(HANDOFF_PERIODS) $(foreach grade,$(GRADES)
 	  $(MODES_SDC) --report $(BAD_DIR)/shifted_period.rpt
 	grep '^FAIL minimum period ss' $(BAD_DIR)/shifted_period.rpt
 	! $(call CHECK_VIEWS,$(TOP)) $(VIEW_ARGS) --sdc func=$(BAD_DIR)/memory_reference.sdc shift=$(HANDOFF_OUT).shift.sdc
-	! $(call CHECK_VIEWS,$(FAST_GRADE)) $(VIEW_ARGS) $(MODES_SDC) --report $(BAD_DIR)/other_grade_sdc.rpt
-	grep '^FAIL SDC func: clk_core' $(BAD_DIR)/other_grade_sdc.rpt
-	! $(call CHECK_VIEWS,$(TOP)) $(VIEW_ARGS) $(MODES_SDC) --timing ss=$(HANDOFF_DIR)/$(FAST_GRADE).timing_ss.rpt \
-	  ff=$(HANDOFF_DIR)/$(FAST_GRADE).timing_ff.rpt --report $(BAD_DIR)/other_grade_timing.rpt
-	grep '^FAIL timing ss: period' $(BAD_DIR)/other_grade_timing.rpt
+	sed 's/-period [0-9.]*/-period 833/' $(HANDOFF_OUT).func.sdc > $(BAD_DIR)/other_period.sdc
+	! cmp -s $(HANDOFF_OUT).func.sdc $(BAD_DIR)/other_period.sdc
+	! $(call CHECK_VIEWS,$(TOP)) $(VIEW_ARGS) --sdc func=$(BAD_DIR)/other_period.sdc shift=$(HANDOFF_OUT).shift.sdc \
+	  --report $(BAD_DIR)/other_period_sdc.rpt
+	grep '^FAIL SDC func: clk_core' $(BAD_DIR)/other_period_sdc.rpt
+	sed 's/^period .*/period 833.000000/' $(HANDOFF_DIR)/$(TOP).timing_ss.rpt > $(BAD_DIR)/other_period_ss.rpt
+	! cmp -s $(HANDOFF_DIR)/$(TOP).timing_ss.rpt $(BAD_DIR)/other_period_ss.rpt
+	! $(call CHECK_VIEWS,$(TOP)) $(VIEW_ARGS) $(MODES_SDC) --timing ss=$(BAD_DIR)/other_period_ss.rpt \
+	  ff=$(HANDOFF_DIR)/$(TOP).timing_ff.rpt --report $(BAD_DIR)/other_period_timing.rpt
+	grep '^FAIL timing ss: period' $(BAD_DIR)/other_period_timing.rpt
 	echo "views-ss-setup-s_axis_tvalid-rise  an arc that the views give right" > $(BAD_DIR)/pending
 	! $(call CHECK_VIEWS,$(TOP)) $(VIEW_ARGS) $(MODES_SDC) --pending $(BAD_DIR)/pending --report $(BAD_DIR)/listed_arc.rpt
 	grep '^FAIL timing ss ingress setup: s_axis_tvalid rise is listed in pending' $(BAD_DIR)/listed_arc.rpt

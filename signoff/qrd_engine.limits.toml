@@ -57,10 +57,13 @@ figure = "problem_cycles_over_target"
 value = "bench_problem_cycles - (15000 + (8 - bench_lanes) * 1750)"
 max = 0
 
+# the outline that 63% gives for the eight-lane netlist, 256.068 x 171.450 um
 [[goal]]
 figure = "die_area_um2"
-max = 37001.2
+max = 43903.0
 
+# 112.6 mW of memories at either lane count, and the four-lane budget's 37.4 mW of standard cells
+# at the same energy per problem (21,159 to 13,787 cycles)
 [[goal]]
 figure = "power_mw"
-max = 150.0
+max = 170.0
