@@ -1,6 +1,6 @@
 // Pivoted Householder QR engine, top level.
 module qrd_engine #(
-  parameter int LANES = 4
+  parameter int LANES = 8
 ) (
   input  logic         clk_core,
   input  logic         rst_n,
