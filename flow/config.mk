@@ -1,10 +1,10 @@
 # DESIGN
 TOP          := qrd_engine
-LANES        := 4
-# clk_core's period in ps for synthesis and layout: the flow closes at the 1.2 GHz grade, and the
-# 1.1 GHz grade signs the same layout at 909 ps. The layout stages always run at FLOW_PERIOD.
-# PERIOD is the period of the reports, which make's command line may set for the other grade.
-FLOW_PERIOD  := 833
+LANES        := 8
+# clk_core's period in ps for synthesis and layout. The layout stages always run at FLOW_PERIOD.
+# PERIOD is the period of the reports, which make's command line may set to read a layout at
+# another period.
+FLOW_PERIOD  := 909
 PERIOD       := $(FLOW_PERIOD)
 THREADS      := 8
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -50,14 +50,18 @@ CELL_LEFS    := $(foreach vt,$(sort $(SYNTH_VT) $(PNR_VT)),$(PLATFORM_DIR)/lef/a
 
 # FLOORPLAN
 # spine: the shared units in the spine between the pairs. bands: the shared units in a band along
-# the south edge and the spine, each lane held to the rows below its own pair.
+# the south edge and the spine, each lane held to the rows below its own memory column and its
+# half of the pair's channel.
 FLOORPLAN    := bands
 UTILIZATION  := 0.63
 # The die, frozen at RTL freeze; a smaller netlist lowers the utilization inside it
-OUTLINE      := 235.062 157.410
+OUTLINE      := 256.068 171.450
 ASPECT       := 1.5
 CORE_MARGIN  := 1.35
-PAIR_WIDTH   := 50.0
+# Each pair is 5 um wider than the 50 um that its two memory columns and channel need, so that the
+# core's width beyond four such pairs (53.4 um at eight lanes) goes to the lanes' rows and channels
+# and leaves the spine about as wide as the pin field and the spine's units need (floorplan note)
+PAIR_WIDTH   := 55.0
 MACRO_HALO   := 1.08
 TAP_DISTANCE := 25
 PIN_LAYER    := M5

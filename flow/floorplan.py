@@ -20,6 +20,7 @@ SPINE_SIDE = 1.0
 STACK_GAP = 0.48  # between stacked panel memories, as in macros.tcl
 OUTLINE_OVERFILL = 0.005  # the frozen core may be filled this far past the starting utilization
 TAP_ROW_LEAST = 14.0  # rows beside a macro narrower than this get no taps
+ZONE_LIMIT = 0.65  # most cell area in a zone's rows at the floorplan, before repair and the tree
 PANEL = re.compile(r"g_lane\\?\[(\d+)\\?\]\.u_lane\.g_bank\\?\[(\d+)\\?\]\.u_panel\.u_macro\b")
 MEMORY_CLOCK_PIN = "clk"
 PLANS = ("spine", "bands")
@@ -420,6 +421,15 @@ def bands(result, areas, sizes, halo):
     half = areas.get("stream", 0.0) / utilization["shared"] / (floor - core[1]) / 2
     stream_zone = [round(max(core[0], middle - half), 4), core[1], round(min(core[2], middle + half), 4), floor]
     utilization["stream_zone"] = round(areas.get("stream", 0.0) / box_area(stream_zone), 3)
+    rest = shared_area - areas.get("stream", 0.0)
+    utilization["spine_and_wings"] = round(rest / (shared_rows(floor) - box_area(stream_zone)), 3)
+
+    # A zone that the rule cannot fill alike (the stream unit's zone clipped by the core's edges
+    # at eight lanes on 50 um pairs) stops the flow here rather than in placement.
+    full = {zone: value for zone, value in utilization.items() if zone != "stream_band" and value > ZONE_LIMIT}
+    if full:
+        sys.exit("zones over " + f"{ZONE_LIMIT:.0%} at a lane floor of {floor} um: "
+                 + ", ".join(f"{zone} {value:.1%}" for zone, value in full.items()))
     return {
         "lane_floor": floor,
         "south_band": band,

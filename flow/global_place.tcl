@@ -4,7 +4,7 @@ source $::env(BUILD_DIR)/floorplan/plan.tcl
 set block [ord::get_db_block]
 
 # LANE FENCES
-# The four lanes are alike, so the placer is free to put any lane's logic under any pair, and
+# The lanes are alike, so the placer is free to put any lane's logic under any column, and
 # without fences each seed sent another lane into the spine. The bands plan holds each lane's
 # own cells to its zone during global placement only. The fences are dropped right after it,
 # because the placer keeps every other cell out of them, and buffers that repair puts on lane

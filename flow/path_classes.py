@@ -13,6 +13,7 @@ RULES = [
     ("output ports", lambda s, e: "/" not in e),
     ("gate enables near the root", lambda s, e: e.endswith("u_icg/ENA")),
     ("register gate enables", lambda s, e: e.endswith("/ENA")),
+    ("panel memory enables", lambda s, e: re.match(LANE + r"g_bank\[\d+\]\.u_panel\.u_macro/(ce|we)_in$", e)),
     ("sequencer broadcast and stall", lambda s, e: s.startswith("u_sequencer.")),
     ("argmax compare", lambda s, e: re.match(r"u_normpivot\.best_", s) or re.match(r"u_normpivot\.best_", e)),
     ("pivot gather", lambda s, e: e.startswith("gather_") or (re.match(LANE, s) and e.startswith("u_reflector."))),
