@@ -160,11 +160,22 @@ module qrd_normpivot #(
   assign scan_take   = scan_active;
   assign scan_column = lane_norm_column[scan_index*6 +: 6];
 
+  // Only lanes whose column is pivoted and not yet chosen are read, so that a scan ends with the
+  // last norm that it writes. At eight lanes, reading the others as well put up to four idle
+  // cycles between the last norm and the pivot.
+  logic [LANES-1:0] scan_wanted;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++)
+      scan_wanted[lane] = lane_norm_valid[lane] && {1'b0, lane_norm_column[lane*6 +: 6]} < pivoted
+                          && !chosen[lane_norm_column[lane*6 +: 6]];
+  end
+
   always_ff @(posedge clk) begin
     if (reset || clear) begin
       scan_pending <= '0;
     end else if (scan_start) begin
-      scan_pending <= lane_norm_valid;
+      scan_pending <= scan_wanted;
       scan_kind    <= event_kind[EVENT_DELAY-1];
     end else if (scan_active) begin
       scan_pending[scan_index] <= 1'b0;
@@ -182,7 +193,7 @@ module qrd_normpivot #(
     if (reset || clear)
       entry_valid <= 1'b0;
     else
-      entry_valid <= scan_take && {1'b0, scan_column} < pivoted && !chosen[scan_column];
+      entry_valid <= scan_take;
   end
 
   always_ff @(posedge clk) begin

@@ -509,11 +509,14 @@ module qrd_sequencer #(
           end
         end
 
+        // The end marker goes out with the last slot's R(k, j) event rather than at the slot's end,
+        // so that the pivot follows the last downdate. At eight lanes the two cycles between them,
+        // with a short scan, put up to four idle cycles into the pivot turnaround.
         DOT: begin
-          if (last_cycle && last_slot && !hold) begin
-            state         <= DOT_WAIT;
+          if (last_slot && next_reflect)
             cmd_norms_end <= 1'b1;
-          end
+          if (last_cycle && last_slot && !hold)
+            state <= DOT_WAIT;
         end
 
         DOT_WAIT: begin
