@@ -1,5 +1,4 @@
-# The period in ps is the level's (PERIOD in each sign-off mode's vars) or the flow's, which
-# closes the layout at the faster grade
+# The period in ps is the level's (PERIOD in the sign-off mode's vars) or the flow's
 if {[info exists PERIOD]} {
   set period $PERIOD
 } else {
@@ -15,7 +14,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Slow clock edges cost clock power and widen the spread of clock-to-output delays, so every pin
-# of the tree is held to 80 ps, 9.6% of the 833 ps period
+# of the tree is held to 80 ps, 8.8% of the 909 ps period
 set_max_transition 80 -clock_path [get_clocks clk_core]
 
 # DERATES

@@ -101,6 +101,10 @@ CTS_MAX_SKEW     := 40
 CTS_CLUSTER_SIZE := 16
 CTS_CLUSTER_DIAMETER := 20
 CTS_MEMORY_BUFFER := 16f
+# The tree is built to 40 ps of slew at its pins, half the limit. At eight lanes a tree built to the
+# limit spread its register clock pins over 69.8 ps at SS, 14 ps of it the gap between the early
+# and late slews, and the register gates at its leaves were slow (flow note, Clock tree).
+CTS_MAX_SLEW     := 40
 HOLD_MARGIN      := 5
 
 # ECO ON THE ROUTED DATABASE
