@@ -7,7 +7,7 @@ import sys
 sys.path.insert(0, os.path.dirname(__file__))
 import common  # noqa: E402
 
-RUNS = ["workload", "recompute"]
+RUNS = ["workload", "recompute", "turnaround_rhs"]
 PATHS = ["plain", "recompute"]
 
 

@@ -132,7 +132,7 @@ module qrd_engine #(
   logic [31:0] pivot_scale;
   logic        pivot_stop;
   logic        pivot_flagged;
-  logic        final_norm;
+  logic        norm_written;
   logic [63:0] chosen;
   logic [63:0] flagged;
   logic        commit;
@@ -448,7 +448,7 @@ module qrd_engine #(
     .pivot_scale      (pivot_scale),
     .pivot_stop       (pivot_stop),
     .pivot_flagged    (pivot_flagged),
-    .final_norm       (final_norm),
+    .norm_written     (norm_written),
     .chosen           (chosen),
     .flagged          (flagged),
     .commit           (commit),
@@ -492,12 +492,13 @@ module qrd_engine #(
   end
 
   // PIVOT TURNAROUND
-  // Eight cycles after the last norm of a step left the norm FMA, the pivot must have reached the
-  // reflector. The check is off until the reset tree holds a known value after power-up.
+  // The first pivot element of every step after step 0 reaches the reflector within 8 cycles of
+  // the last norm that the norm unit wrote, four cycles after the step's commit. The check is off
+  // until the reset tree holds a known value after power-up.
   pivot_turnaround: assert property (@(posedge clk_core) disable iff (reset_top !== 1'b0)
-    !($past(final_norm, 8) && $past(commit, 6) &&
-      !(first_element || $past(first_element, 1) || $past(first_element, 2) ||
-        $past(first_element, 3) || $past(first_element, 4) || $past(first_element, 5))))
+    first_element && $past(commit, 4) && $past(commit_step, 4) != 7'd0 |->
+      $past(norm_written, 1) || $past(norm_written, 2) || $past(norm_written, 3) || $past(norm_written, 4) ||
+      $past(norm_written, 5) || $past(norm_written, 6) || $past(norm_written, 7) || $past(norm_written, 8))
     else $error("qrd_engine: pivot turnaround over 8 cycles");
 
 endmodule

@@ -244,6 +244,15 @@ module qrd_lane #(
         pick       = LOCAL_BITS'(lc);
       end
     end
+    // D takes the highest column first, so that right-hand sides lead and a pivoted column fills
+    // the phase's last slot. Taken last, they left that slot with no norm to write, and the pivot
+    // waited through it.
+    if (stage0_dot) begin
+      for (int lc = 0; lc < COLUMNS; lc++) begin
+        if (source_mask[lc])
+          pick = LOCAL_BITS'(lc);
+      end
+    end
     if (take_pivot) begin
       pick_valid = 1'b1;
       pick       = pivot_local;

@@ -33,7 +33,7 @@ module qrd_normpivot #(
   output logic [31:0]          pivot_scale,
   output logic                 pivot_stop,
   output logic                 pivot_flagged,
-  output logic                 final_norm,
+  output logic                 norm_written,
   output logic [63:0]          chosen,
   output logic [63:0]          flagged,
 
@@ -474,7 +474,7 @@ module qrd_normpivot #(
     end
   end
 
-  assign final_norm    = end_pending && !upstream_busy && result_valid && !init_phase;
+  assign norm_written  = result_valid && !init_phase;
   assign pivot_column  = best_column;
   assign pivot_scale   = best_scale;
   assign pivot_stop    = !best_valid || less_than(best_value, threshold) || best_value[30:0] == 31'd0;
