@@ -289,6 +289,32 @@ def check_zones(report, design, plan, sizes):
         report.check(inside(centre, band), f"the stream unit's registers centre at ({centre[0]:.1f}, {centre[1]:.1f}), outside the south band")
 
 
+def zone_fill(design, plan, sizes, boxes_of_macros):
+    """Placed cell area over the free rows of each zone, printed for the run records."""
+    zones = {f"lane{lane}": boxes for lane, boxes in sorted(plan["lane_zones"].items())}
+    zones["spine"] = [plan["spine_zone"]]
+    zones["band"] = [plan["south_band"]]
+    zones["stream zone"] = [plan["stream_zone"]]
+    used = {zone: 0.0 for zone in zones}
+    for component in design["components"].values():
+        master = component["master"]
+        if FILL.match(master) or master not in sizes or master.startswith("fake"):
+            continue
+        width, height = sizes[master]
+        centre = (component["x"] + width / 2, component["y"] + height / 2)
+        for zone, boxes in zones.items():
+            if any(inside(centre, box) for box in boxes):
+                used[zone] += width * height
+    figures = []
+    for zone, boxes in zones.items():
+        free = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes)
+        for macro in boxes_of_macros:
+            for box in boxes:
+                free -= max(0.0, min(box[2], macro[2]) - max(box[0], macro[0])) * max(0.0, min(box[3], macro[3]) - max(box[1], macro[1]))
+        figures.append(f"{zone} {used[zone] / free:.3f}" if free > 0 else f"{zone} -")
+    print("placed utilization by zone: " + ", ".join(figures))
+
+
 def centre_of(component, sizes):
     width, height = sizes[component["master"]]
     return (component["x"] + width / 2, component["y"] + height / 2)
@@ -894,6 +920,7 @@ def main():
     check_macros(report, design, plan, boxes)
     if plan.get("floorplan") == "bands":
         check_zones(report, design, plan, sizes)
+        zone_fill(design, plan, sizes, boxes.values())
         library = cell_library(args.lef)
         check_memory_nets(report, design, plan, sizes, library)
         check_ports(report, design, plan, sizes, library)
