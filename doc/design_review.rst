@@ -855,3 +855,96 @@ were in the checks and in make's rules.
      - The high and low times are split on the 1 ps grid, as the testbench
        does, and the run prints its period.
      - ``make check-idle-power`` at both grades in the release 1.7 run
+
+Review of the eight-lane plan
+-----------------------------
+
+The plan of release 2.0 (the plan, section Eight lanes) was read once before the work, against
+the requirements, the plan with its eight-lane section, the draft limits and the release 1.7
+records, by one reader who had no part in it. One more case came from running the flow's own
+outline rule and floorplan script on the eight-lane netlist before the plan was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - EL-1
+     - The 1.2 GHz level's limits (833 ps, a die of at most 37,001.2 um², 163.6 mW) cannot pass at
+       eight lanes: the eight-lane die is 43,902.9 um², its cells, taps and macros would fill the
+       1.2 GHz core to 75%, the memories alone draw 122.7 mW at 833 ps, and the flow still
+       synthesized and closed at 833 ps, not at the 909 ps from which the outline was sized.
+     - major
+     - The 1.2 GHz grade retires with the four-lane configuration: its level, design file, limits
+       and pending row leave the tree, and release 1.7 rebuilds it from its own commit. Synthesis
+       and layout run at 909 ps (``FLOW_PERIOD``, ``SYNTH_PERIOD``).
+     - ``signoff lock`` with one limits file; ``make signoff`` at the one level in the release 2.0
+       run; the synthesis stamp at 909 ps
+   * - EL-2
+     - The power estimate scaled the memories' power with the cycle count, but their Liberty
+       charges 1.345 pJ on every clock edge with no condition, so 58.6 mW of their 112.6 mW does
+       not scale. The estimate came to about 190 mW and a goal of 220 mW, where the memories stay
+       at 112.6 mW and the block draws about 164 mW.
+     - minor
+     - The estimate is restated at about 164 mW, and the goal is 170 mW: the four-lane budget's
+       37.4 mW of standard cells at the same energy per problem, over the same memories. IR is
+       argued at the norm store, where both rails' worst drop lies.
+     - sign-off's power by component and IR with its place in the release 2.0 run
+   * - EL-3
+     - The bands plan's floor rule, run on the eight-lane netlist on 50 um pairs, put the lanes'
+       floor at y = 5.4 um and left the south band 4.05 um high for the stream unit's 1,298.6 um²
+       of cells, 127% full, while the core is 53.4 um wider than four pairs.
+     - major
+     - The pairs take 5 um each of the extra width (55 um pairs, a 33.3 um spine). The same rule
+       then sets the floor at 20.52 um and every zone at 54.3 to 54.8%. The floorplan stage
+       reports each zone's utilization, the spine's and the band wings' among them, and stops when
+       one is over 65%, as the 50 um pairs' stream zone is (126.6%).
+     - the floorplan stage's zone report and the floorplan check in the release 2.0 run; the trial
+       on 52 um pairs in the run record
+
+Review of the pivot turnaround at eight lanes
+---------------------------------------------
+
+The first eight-lane layout's turnaround check measured 10 cycles on short late steps, so the end
+of D's norm events was moved to the last slot's R(k, j) event and the norm unit reads only lanes
+whose column is still pivoted (8 cycles at most on the locked bench). One reader who had no part
+in that change read it against the RTL, the plan and the microarchitecture note, and tried to
+break it with problem shapes beyond the bench's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - TR-1
+     - With more right-hand sides than lanes, a widest lane ends D on a right-hand side, the last
+       slots carry no pivoted column, and the pivot waits through them: 11 to 17 cycles on every
+       step of 64 x 32 with 16 right-hand sides, 558 on 128 x 64 with 62 (four lanes: 9 cycles
+       with 5 to 8, 1,614 with 62). Results stay bit exact. The fault predates the change.
+     - major
+     - D takes each lane's highest column first, so right-hand sides lead and a pivoted column
+       fills every widest lane's last slot. 26 cycles more a problem (13,807).
+     - ``make check-turnaround`` with the run ``turnaround_rhs`` (9 to 24 right-hand sides), which
+       fails at 26 cycles without the fix and gives 6 on every step with it
+   * - TR-2
+     - The RTL assertion on the turnaround needed a norm at the FMA's output in the cycle the
+       phase ended, which never happens on a step longer than 6 cycles, so it passed the 11 to 17
+       cycle steps above.
+     - minor
+     - The assertion counts from the last norm written: four cycles after a step's commit the
+       first pivot element must find a norm write within the 8 cycles before it.
+     - the same run, in which the assertion fires 38 times without the TR-1 fix
+   * - TR-3
+     - The plan, the microarchitecture note and the checks note still gave 6 cycles on every step
+       while the locked bench measured 8.
+     - minor
+     - With TR-1 every step takes 6 cycles again, and the notes give the check's figures.
+     - the turnaround check in the release 2.0 run

@@ -2,13 +2,14 @@ Floorplan
 =========
 
 The engine is one flat block, ``qrd_engine``, with a 1.5 to 1 outline whose wide side
-faces south toward the NoC. The layout follows the data flow. The lanes stand in four
-mirrored pairs, two on each side of a central spine, with their panel memories at the north
-end and each lane's logic beneath its own pair. The shared units take the spine and a band
-along the south edge: the stream unit over the pin field, the sequencer and the clock gates
-near the clock pin, the reflector with the v store at the top of the spine, and the norm and
-pivot unit with the norm store between the lanes and the sequencer. The floorplan takes
-either lane count that the RTL allows (``LANES`` of 8 or 4).
+faces south toward the NoC. The layout follows the data flow. The eight lanes stand in four
+mirrored pairs, two pairs on each side of a central spine, lanes 0 to 3 west and 4 to 7
+east. Each lane owns one macro column of its pair, with its two panel memories at the north
+end, and half of the pair below them, and both lanes of a pair turn their memories' pins to
+the pair's channel. The shared units take the spine and a band along the south edge: the
+stream unit over the pin field, the sequencer and the clock gates near the clock pin, the
+reflector with the v store at the top of the spine, and the norm and pivot unit with the
+norm store between the lanes and the sequencer.
 
 Outline
 -------
@@ -26,94 +27,83 @@ The macros add up to 11,878 um² (16 panel memories of 16.72 x 42 um, the v stor
 every 25 um of each row. The core is snapped down to the site (0.054 um) and the row
 (0.27 um), and the die adds a margin of 1.35 um (five rows) on every side.
 
-The first outline was frozen at RTL freeze from the netlist of that time (84,391 cells) at
-240.948 x 161.460 um. Clock gating then took the netlist to 67,690 cells, which filled only
-60% of that core. Release 1.3 derives the outline again by the same rule from the
-synthesized netlist of release 1.2 and freezes it (``OUTLINE`` in ``flow/config.mk``):
+Release 2.0 derives the outline again by the same rule, from the first synthesis at eight lanes
+and 909 ps, and freezes it (``OUTLINE`` in ``flow/config.mk``). Release 1.3 had derived the
+four-lane outline the same way from the release 1.2 netlist.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - RTL freeze
-     - Release 1.3
+     - Release 1.3 (four lanes)
+     - Release 2.0 (eight lanes)
    * - standard cells (synthesis)
-     - 84,391 cells
      - 67,690 cells, 10,707.6 um²
+     - 96,808 cells, 14,968.5 um²
    * - taps (estimate)
-     - 
      - 100.4 um²
+     - 118.6 um²
    * - cells, taps and macros
-     - 
      - 22,685.9 um²
+     - 26,965.0 um²
    * - core at 63%, before snapping
-     - 
      - 36,009 um², 232.41 x 154.94 um
+     - 42,802 um², 253.38 x 168.92 um
    * - core, snapped
-     - 238.248 x 158.760 um
-     - 232.362 x 154.710 um (4,303 sites, 573 rows)
-   * - utilization of the core at synthesis
-     - 60.0% (release 1.2 netlist)
-     - 63.1%
+     - 232.362 x 154.710 um
+     - 253.368 x 168.750 um (4,692 sites, 625 rows)
    * - die
-     - 240.948 x 161.460 um, 38,903 um²
-     - 235.062 x 157.410 um, 37,001 um² (4.9% less)
-   * - spine
-     - 38.232 um
-     - 32.346 um
+     - 235.062 x 157.410 um, 37,001 um²
+     - 256.068 x 171.450 um, 43,902.9 um² (1.494:1)
 
-Snapping the core down leaves it 63.1% full rather than 63.0%. The floorplan step stops when
-a netlist fills the frozen core past 63.5%. The locked die-area goal stays at the RTL-freeze
-outline until this outline has been released.
+Snapping the core down leaves it 63.07% full rather than 63.0%, and the turnaround fix of
+release 2.0 added 488 cells, which took it to 63.2%. The floorplan step stops when a netlist
+fills the frozen core past 63.5%. The locked die-area goal is 43,903.0 um².
 
 The pin field (298 gaps of 0.096 um, 28.608 um) must fit under the spine with 1 um to spare
-on each side, 30.608 um in all. The derived spine of 32.346 um leaves 1.87 um on each side
-(pins from x = 103.212 to 131.820 um, spine from 101.358 to 133.704 um). When the area alone
-would leave a narrower spine, the core is widened to 200 um plus that least spine width, at
-the same aspect, and the utilization falls below 63%.
+on each side, 30.608 um in all. The spine of 33.264 um leaves 2.32 um on each side (pins from
+x = 113.724 to 142.332 um, spine from 111.402 to 144.666 um).
 
 The flow stops before the floorplan when synthesis gives more than 110,000 cells,
 because sign-off cannot fit a larger netlist on one machine. It also stops when the lane
 and bank numbers of the panel memories in the netlist do not match ``LANES`` in
-``flow/config.mk``.
+``flow/config.mk``, and when a zone of the plan would be filled past 65% (below).
 
 Pairs and memories
 ------------------
 
-A pair is 50 um wide: two macro columns of 16.72 um and a channel of about 16.5 um between
-them. Four pairs take 200 um, and the spine takes the rest of the core width. The west pairs
-are laid from the core's west edge and the east pairs from its east edge, so that snapping
-to the site grid never pushes a macro out of the core.
+A pair is 55 um wide: two macro columns of 16.72 um and a channel of 21.5 um between them.
+The two columns and a channel of about 16.5 um need 50 um, and the eight-lane core is
+53.4 um wider than four such pairs. We give 5 um of that to each pair, which widens the
+lanes' channels and their rows below the memories, and leave the spine at 33.3 um, about
+the 32.3 um of the four-lane outline, which holds the pin field and the spine's units (see
+Bands plan for the trials). The west pairs are laid from the core's west edge and the east
+pairs from its east edge, so that snapping to the site grid never pushes a macro out of the
+core.
 
-With four lanes, each lane fills a whole pair: its four panel memories stand two in each
-column from the core's top edge, banks 0 and 1 at the top, banks 2 and 3 below them, down
-to y = 71.58 um. With eight lanes, each lane would be one macro column of a pair.
-``flow/floorplan.py`` gives every panel memory its pair, column and level, and
-``flow/macros.tcl`` places it there.
+Each lane is one macro column of a pair: its two panel memories stand from the core's top
+edge, bank 0 above bank 1, down to y = 85.62 um. ``flow/floorplan.py`` gives every panel
+memory its pair, column and level, and ``flow/macros.tcl`` places it there.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
-     - Eight lanes
-     - Four lanes
-   * - Pair 0, pair 1 (west)
-     - lanes 0 to 3, one column each
-     - lanes 0 and 1, one pair each
-   * - Pair 2, pair 3 (east)
-     - lanes 4 to 7, one column each
-     - lanes 2 and 3, one pair each
+     - Lanes
+   * - Pair 0, pair 1 (west, from x = 1.35 and 56.38 um)
+     - lanes 0 and 1, lanes 2 and 3
+   * - Pair 2, pair 3 (east, from x = 144.67 and 199.69 um)
+     - lanes 4 and 5, lanes 6 and 7
    * - Panel memory of lane L, bank B
      - pair L / 2, column L mod 2, level B
-     - pair L, column B mod 2, level B / 2
 
 Bands plan
 ----------
 
 The flow uses the bands plan (``FLOORPLAN := bands``). Each lane owns a zone, which is its
-pair's channel beside the memories and the full width of its pair below them, down to a
-floor. The shared units take a band along the south edge, below the floor, and the spine
-between the pairs.
+half of the pair below the memories, down to a floor, and its half of the pair's channel
+beside its memory column. The shared units take a band along the south edge, below the
+floor, and the spine between the pairs.
 
 .. list-table::
    :header-rows: 1
@@ -122,87 +112,166 @@ between the pairs.
      - Box (um)
      - Contents
    * - lane zone
-     - pair width, y 28.62 to 70.50, and its channel up to the core's top
+     - half a pair (27.5 um), y 20.52 to 84.54, and half the channel up to the core's top
      - the lane's registers, its FMA, its read mux and memory interface
    * - south band
-     - full core width, y 1.35 to 28.62
-     - ``u_stream`` over the pin field, ``u_sequencer`` and the clock gates near the clock
-       pin, the norm unit's argmax and wings
+     - full core width, y 1.35 to 20.52
+     - ``u_stream`` over the pin field, the sequencer and the clock gates near the clock pin,
+       the wings of the norm unit (west) and the reflector (east)
    * - spine, above the floor
-     - x 101.36 to 133.70, y 28.62 to 156.06
+     - x 111.40 to 144.67, y 20.52 to 170.10
      - ``u_reflector`` with the v store at the top, the norm store at the west edge level
-       with the lowest panel memories
+       with the lower panel memories, the sequencer just north of the band
    * - stream zone, during global placement
-     - x 71.7 to 163.3 (netlist with the dropped flag), y 1.35 to 28.62
+     - x 66.8 to 189.3, y 1.35 to 20.52
      - ``u_stream``, centred on the pin field
 
-The floor is the one free size of the plan. ``flow/floorplan.py`` measures the area of each
-unit's cells in the synthesized netlist (registers at the size of their scan flops, and a gate
-with the unit that owns every register and memory in its cones) and sets the floor so that
-the lane zones and the shared rows are filled alike:
+The floor is the one free size of the plan once the pair width is set. ``flow/floorplan.py``
+measures the area of each unit's cells in the synthesized netlist (registers at the size of
+their scan flops, and a gate with the unit that owns every register and memory in its cones)
+and sets the floor so that the lane zones and the shared rows are filled alike. The stream
+zone is then as wide as the stream unit needs at that fill (below). The floorplan stage
+reports every zone's fill and stops when one is over 65%:
 
 .. list-table::
    :header-rows: 1
 
-   * - Unit
-     - Area (um²)
+   * - Zone
+     - Cells (um²)
      - Rows (um²)
      - Fill
    * - each lane
-     - 1,704 to 1,712
-     - 3,321
-     - 0.51 to 0.52
-   * - shared units (stream, sequencer, reflector, norm, unowned logic)
-     - 4,769
-     - 9,290
-     - 0.51
+     - 1,402.6 to 1,420.8
+     - 2,590.5
+     - 0.541 to 0.548
+   * - shared rows (band and spine)
+     - 4,931.4 (stream 1,291.0, reflector 1,783.8, norm unit 1,204.7, sequencer 150.9,
+       unowned 501.0)
+     - 8,968.5
+     - 0.550
+   * - stream zone
+     - 1,291.0
+     - 2,347
+     - 0.550
+   * - spine and band wings
+     - 3,640.4
+     - 6,621
+     - 0.550
+
+The four-lane rule does not carry over on 50 um pairs. There the spine is 53.4 um wide, its
+rows alone hold the shared units at the lanes' fill, and the rule puts the floor at
+y = 5.4 um: the band is 4.05 um high and the stream unit's zone fills it to 126.6%, so the
+floorplan stage now stops there. Widening the pairs moves the extra width from the spine
+into the lanes' rows, and the floor rises. We placed and routed globally two pair widths on
+the first eight-lane netlist (run record Release 2.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair width
+     - Spine
+     - Floor
+     - Stream zone
+     - Overflow at global route
+     - Worst slack at global route
+   * - 50 um
+     - 53.35 um
+     - 5.40 um
+     - 126.6% full
+     - (stopped)
+     - 
+   * - 52 um
+     - 45.36 um
+     - 11.61 um
+     - x 12.5 to 243.5 um
+     - 71 tracks on 68 gcell edges, tightest 108%
+     - +17.3 ps
+   * - 55 um
+     - 33.26 um
+     - 20.52 um
+     - x 66.8 to 189.3 um
+     - 14 tracks on 13 gcell edges, tightest 105%
+     - +10.6 ps
+
+On 52 um pairs the stream unit spreads along nearly the whole 10 um band, and the lanes'
+rows between the memories and the spine crowd (the congestion map's hot spots at the inner
+pairs' channels). On 55 um pairs the band is 19 um high, the stream unit stays over the pin
+field and the channels are 5 um wider, so the flow takes 55 um (``PAIR_WIDTH``). Both timed
+within 7 ps of each other.
+
+.. image:: eight_lanes_52um_placed.png
+   :width: 600
+
+.. image:: eight_lanes_52um_congestion.png
+   :width: 600
+
+The trial on 52 um pairs after detailed placement and its global-route congestion map,
+drawn by ``make images`` and ``make congestion`` (colours as in the README's picture; the
+map shades each gcell by the share of its tracks in use, darkest over 95%).
+
+.. image:: eight_lanes_55um_congestion.png
+   :width: 600
+
+The congestion map of the release 2.0 layout at global route, on 55 um pairs.
 
 The lanes are alike, so without a fence the placer is free to put any lane's logic under any
-pair. Each lane is therefore fenced to its zone during global placement only, together with
+column. Each lane is therefore fenced to its zone during global placement only, together with
 the cells on its memories' signal nets and its read mux, and the fences are dropped after it.
 Every port register stands over its own pin from global placement on, in the free slot
 nearest it, every other row in columns one register wide. The norm store stands at the spine's
-west edge level with the lowest panel memories, so that the argmax stays between the lanes and
+west edge level with the lower panel memories, so that the argmax stays between the lanes and
 the sequencer.
 
-From release 1.6 the stream unit is fenced in the same way. Without a fence, global placement
-of the netlist with the dropped flag put the unit's median register at x = 163 um, 31 um east
-of the pin field (103.2 to 131.8 um), with the sequencer over the pins in its place, and the
-floorplan check failed on its median rule. The stream zone takes the band's full height and is
-centred on the pin field. It is as wide as the unit's cells need at the shared rows'
-utilization, so that it is filled like every other zone:
+From release 1.6 the stream unit is fenced in the same way, over the pin field. The stream
+zone takes the band's full height and is centred on the pin field. It is as wide as the unit's
+cells need at the shared rows' fill, so that it is filled like every other zone:
 
 .. math::
 
    W_{stream} = \frac{A_{stream}}{u_{shared}\,(y_{floor} - y_{core})}
 
-``flow/floorplan.py`` measures the stream unit's area with the rule that it applies to the
-lanes, clips the zone to the core, and writes the zone and the unit's cells to the floorplan's
-record (``stream_zone``), so the zone follows the netlist. For the netlist with the dropped
-flag the band is 27.27 um high, the shared rows are filled to about 0.51, and the zone runs
-from x = 71.7 to 163.3 um. Like the lane fences, it keeps every other cell out while it
-stands, and it is dropped after global placement together with them. In a trial of the flow on that netlist the median register came to x = 120.5 um, and
-setup at SS at the final stage rose from +18.0 to +28.9 ps, with hold at FF unchanged at
-+12.0 ps.
+``flow/floorplan.py`` clips the zone to the core and writes the zone and the unit's cells to
+the floorplan's record (``stream_zone``), so the zone follows the netlist. Like the lane
+fences, it keeps every other cell out while it stands, and it is dropped after global
+placement together with them.
 
 The v store stands at the top of the spine against its east edge, pins facing west, with the
-reflector below it. The spine is 32.346 um wide, so beside the v store only 13.47 um of rows
-remain between its halo and the halo of the panel column across the spine, less than the
-14 um that a row needs for a tap. That row piece is removed by the tap step
-(``-row_min_width``), and the floor's sums count it as a keep-out.
+reflector below it. The spine is 33.264 um wide, so beside the v store 14.33 um of rows remain
+between its halo and the halo of the panel column across the spine, just over the 14 um that a
+row needs for a tap (on the four-lane outline that piece was 13.47 um and the tap step removed
+it).
 
-The placement keeps to the plan. Every lane holds 99.4% or more of its registers and all the
-cells on its memory nets in its zone, with its read mux in its channel. The reflector fills
-the spine below the v store down to the band, and the norm unit takes the spine's lower west
-part around its store and both wings of the band. Before the stream fence, the stream unit
-spread along the band from about x = 20 to 210 um, with its median register over the pin field,
-and the sequencer stood in the band west of the pin field, about 45 um from the clock pin (run
-record Floorplan at the derived outline). With the fence, in release 1.6, the stream unit's
-registers lie between x = 82.6 and 156.5 um (5th to 95th percentile), and the sequencer stands
-just north of the band over the pin field, its median register at (123.0, 35.9) um.
+The placement keeps to the plan. Every lane holds 99.5% or more of its registers in its zone
+and all but one of the cells on its memory nets, with its read mux in its channel. The
+reflector fills the spine below the v store and the band's east wing, the norm unit the
+spine's lower west part around its store and the band's west wing, the stream unit the band
+over the pin field (median register at x = 129.0 um, pins 113.7 to 142.3 um), and the
+sequencer the spine just north of the band. The floorplan check prints each zone's placed
+utilization:
 
-The earlier spine plan (``FLOORPLAN := spine``) put every shared unit in the spine and no
-fence on the lanes. The shared units need about 4,800 um² of cells against about 2,700 um²
+.. list-table::
+   :header-rows: 1
+
+   * - Zone
+     - Detailed placement
+     - Final layout
+   * - lanes
+     - 57.2 to 58.1%
+     - 60.5 to 62.0%
+   * - spine
+     - 62.7%
+     - 62.0%
+   * - band
+     - 61.5%
+     - 62.4%
+   * - stream zone
+     - 58.3%
+     - 65.3%
+
+The whole core is 69.1% full after detailed placement, against the floorplan check's 70%.
+
+The earlier spine plan (``FLOORPLAN := spine``), tried at four lanes, put every shared unit in
+the spine and no fence on the lanes. The shared units need about 4,800 um² of cells against about 2,700 um²
 of spine rows beside the memories, so they spilled into the pairs, and one lane climbed the
 spine while another took its rows. The flow keeps that plan behind its setting for the run
 records (run record Floorplan at the derived outline).
@@ -221,8 +290,8 @@ west, and the memories of a stacked column keep 0.48 um (ten M4 tracks) between 
 Halos and channels
 ------------------
 
-Rows are cut back 1.08 um (four rows) from every macro. A pair channel of about 16.5 um
-then keeps rows of 14.3 um, and a row needs 14 um or more to receive a tap. Adjacent pairs
+Rows are cut back 1.08 um (four rows) from every macro. A pair channel of 21.5 um then
+keeps rows of 19.3 um, and a row needs 14 um or more to receive a tap. Adjacent pairs
 meet back to back at their memories' pinless edges, so no row falls between them. The
 taps stand every 25 um of each row, which keeps every cell within 12.5 um of a tap.
 
@@ -260,7 +329,7 @@ holds it for the flow and its check.
    * - 283 to 298
      - ``scan_out[0]`` to ``scan_out[15]``
 
-The pin field is 28.608 um wide and stands 1.87 um inside each edge of the spine.
+The pin field is 28.608 um wide and stands 2.32 um inside each edge of the spine.
 
 Power grid
 ----------
@@ -381,21 +450,21 @@ wide, 18 cells and 2.318 um² in all. The full adder is left out: a fix inside a
 not expected to fit a metal-only change.
 
 The clusters are spread so that no point of any row lies farther than 20 um (Manhattan)
-from the centre of a cluster. The distance is derived from the area budget. About 1% of
-the 12,300 um² of standard cells after global placement is 123 um², or 53 clusters. Over
-the 22,551 um² of rows outside the macros, that is one cluster per 425 um², a square pitch
-of 20.6 um, and the farthest point of such a square lies half a pitch across and half a
-pitch up from its centre, one pitch away. We round that down to 20 um. Each piece of rows
-in a region then gets the smallest grid of n by m clusters whose cells reach all of it,
-that is w/2n + h/2m of 20 um or less for a piece w wide and h high. The narrow lane
-channels (14.3 um) and the 27 um south band round the count up, to 67 clusters. A cluster
-goes to the free spot nearest its grid point that clears the taps, the port registers over
-the pin field and the clock gates' row. ``flow/spares.py`` then finds the farthest point of
-every row exactly (the row's ends and the points where two clusters are equally far) and
-adds a cluster wherever a point is still beyond 20 um. Two clusters were added on the
-bottom rows over the pin field, where the port registers had pushed the grid cluster above
-them 1.6 um north. The total is 69 clusters, 160.0 um² and 1.3% of the cell area, and the farthest
-row point lies 19.95 um from a cluster.
+from the centre of a cluster. The distance is derived from the area budget. On the four-lane
+outline about 1% of the 12,300 um² of standard cells after global placement was 123 um², or
+53 clusters, one per 425 um² of the 22,551 um² of rows outside the macros: a square pitch of
+20.6 um, whose farthest point lies one pitch from its centre, rounded down to 20 um. At eight
+lanes 1% of the 17,100 um² of cells after global placement is 171 um², or 74 clusters over
+about 29,800 um² of rows, one per 403 um² and a pitch of 20.1 um, so the distance stays
+20 um. Each piece of rows in a region then gets the smallest grid of n by m clusters whose
+cells reach all of it, that is w/2n + h/2m of 20 um or less for a piece w wide and h high,
+and the narrow lane zones round the count up. A cluster goes to the free spot nearest its grid
+point that clears the taps, the port registers over the pin field and the clock gates' row.
+``flow/spares.py`` then finds the farthest point of every row exactly (the row's ends and the
+points where two clusters are equally far) and adds a cluster wherever a point is still beyond
+20 um. On the eight-lane outline the grid alone reaches every row: 98 clusters, 227.2 um² and
+1.32% of the cell area, with the farthest row point 20.0 um from a cluster, and on the final
+layout every standard cell lies within 19.25 um of one.
 
 .. list-table::
    :header-rows: 1
@@ -405,35 +474,34 @@ row point lies 19.95 um from a cluster.
      - Rows (um²)
      - Clusters
      - Spare area (um²)
-   * - ``lane0`` to ``lane3``, each
-     - the lane, in its zone and channel
-     - 3,317
-     - 10
-     - 23.2
-   * - ``spine``
-     - reflector and norm unit, around the v store and norm store
-     - 2,945
+   * - ``lane0`` to ``lane7``, each
+     - the lane, in its zone and its half of the channel
+     - 2,591
      - 9
      - 20.9
+   * - ``spine``
+     - reflector, norm unit and sequencer, around the v store and norm store
+     - 4,111
+     - 13
+     - 30.1
    * - ``band``
-     - stream unit, sequencer, clock gates, the norm unit's wings and a quarter of the
-       reflector's registers
-     - 6,337
-     - 20
-     - 46.4
+     - stream unit, clock gates, the wings of the norm unit and the reflector
+     - 4,857
+     - 13
+     - 30.1
 
 .. image:: placed.png
    :width: 600
 
-The placement of release 1.4 after detailed placement, from its sign-off run (commit
-c75f37b), drawn by ``make images``. The spare clusters are the black boxes, each drawn
+The placement of release 2.0 after detailed placement, drawn by ``make images`` from the
+working build of the release's commit. The spare clusters are the black boxes, each drawn
 1.2 um larger than its cells so that it shows at this scale. Registers are coloured by unit
 as in the README's picture.
 
-The spares of one lane take a fix of up to 20 flops (10 of each kind) and about 120 gates,
-with at most 10 of the XOR2, mux, AOI22 or OAI22 kind, and 10 of each buffer. The band
-takes about twice that. A fix as wide as release 1.1's (128 AND gates on ``m_axis_tdata``
-and nine buffers) does not fit in the band, whose clusters give at most 60 AND functions,
+The spares of one lane take a fix of up to 18 flops (9 of each kind) and about 110 gates,
+with at most 9 of the XOR2, mux, AOI22 or OAI22 kind, and 9 of each buffer. The band and the
+spine take about half as much again. A fix as wide as release 1.1's (128 AND gates on ``m_axis_tdata``
+and nine buffers) does not fit in the band, whose clusters give at most 39 AND functions,
 so such a change still needs a new base layout.
 
 Reaching a spare costs time. A route of 20 um to a spare and 20 um back adds about 7 fF
@@ -454,7 +522,7 @@ clock of the registers around it. Only a leaf that clocks a functional register 
 of the flop qualifies (``SPARE_DISTANCE``, Manhattan between the cells' placement points), and
 leaves behind a register clock gate are passed over, because those clock only while their own
 registers load. Of the qualifying leaves the flop takes the nearest one of the clock domain
-(the free clock or one of the six unit gates) that clocks most functional registers within
+(the free clock or one of the ten unit gates) that clocks most functional registers within
 20 um, or else the nearest one of another domain. The clock-tree stage stops when a flop has
 no qualifying leaf. A spare clock pin adds 0.45 fF to its leaf.
 
@@ -466,9 +534,8 @@ unit's registers around them were behind register gates. With the leaf rule a fi
 of the right domain in the nearest cluster, on a leaf that already serves registers beside it.
 The clock-tree stage lists every flop with its domain, leaf and the distance to the leaf's
 nearest functional register, largest first (``cts/spare_clocks.txt``), and the floorplan check
-holds the final layout to the same 20 um. In a trial on the netlist with the dropped flag and
-the stream fence, all 138 spare flops hung within 11.34 um of a register of their leaf, and
-on the release 1.7 layout, placed again from the synthesis at 833 ps, within 10.69 um.
+holds the final layout to the same 20 um. On the release 2.0 layout all 196 spare flops hang
+within 15.82 um of a register of their leaf (release 1.7: 138 within 10.69 um).
 
 The scan flops have no reset pin, and the block resets synchronously, so a spare flop that
 must reset takes the unit's reset through a gate of its cluster on ``D``, as the functional
