@@ -28,40 +28,15 @@ gate's enable and ``make failing-paths`` at every endpoint that fails.
 the floorplan check, and ``check-gate-inputs-bad``, ``port-slack-bad`` and
 ``gate-enables-bad`` run on their own.
 
-Speed grades
-------------
+Period
+------
 
-One layout is signed off at 909 ps (level ``qrd_engine``, 1.1 GHz) and at
-833 ps (level ``qrd_engine_1200mhz``, 1.2 GHz). The functional constraints
-take the period from ``PERIOD``, which make passes to every script that
-reads them. The flow's settings give 833 ps, where the layout closes, and
-``make checks PERIOD=909`` runs the checks at the other grade.
-
-These take the period:
-
-* ``reset_x`` clocks its RTL and netlist runs at the period (``--period``).
-* ``idle_power`` clocks the throughput run and the idle run at the period
-  and reads the power with the functional constraints at that period, so
-  its figures are the level's.
-* ``make gate-enables``, ``make port-slack`` and ``make failing-paths`` time
-  the layout with the functional constraints at ``PERIOD``, and each writes
-  to a folder of that period beside the layout (``gates_909``,
-  ``ports_833``, ``paths_833`` and so on), so the two grades' reports stand
-  side by side.
-
-These do not:
-
-* ``scan_shift`` shifts at 5 ns, which both grades share.
-* ``clock_tree`` reads both modes' constraints, but the skew, insertion and
-  slew of the tree do not depend on the period.
-* ``utilization``, ``slvt_share``, the floorplan check and the rule on ports
-  and gate enables read the netlist or the DEF alone.
-* ``turnaround`` counts cycles.
-* The dropped flag's mutants run the RTL in Verilator.
-
-``make signoff`` still runs every project check at each grade (see make
-signoff and make ci), so the checks that do not take the period give the
-same figure twice.
+The functional constraints take the period from ``PERIOD``, which make passes to every script
+that reads them (909 ps, the one level of release 2.0). ``reset_x`` and ``idle_power`` clock
+their runs at ``--period``, and ``make gate-enables``, ``make port-slack`` and ``make
+failing-paths`` write to a folder of their period beside the layout (``gates_909``,
+``ports_909``, ``paths_909``), so a report at another period stands beside them. The 1.2 GHz
+grade of release 1.7 ran the same checks at 833 ps.
 
 Checks
 ------
@@ -74,7 +49,7 @@ Checks
      - limit
      - what it reads and does
      - seen to fail (``make check-NAME-bad``)
-     - result in the release 1.4 run
+     - result on the release 2.0 layout
    * - ``scan_shift``
      - all 16 chains shift exactly, every clock gate's test pin on
        ``scan_en``
@@ -89,8 +64,9 @@ Checks
        the egress queue's write pointer is tied low (the trace named the
        gate, and chain 8 gave 63 of 64 bits wrong). In the third a flop is
        left out of chain 3 (the trace named it).
-     - PASS, 16 of 16. Chains 0 to 11 hold 1,063 flops and invert, chains
-       12 to 15 hold 1,062 and keep polarity. 138 spare flops left out.
+     - PASS, 16 of 16. Chains 0 to 8 hold 1,416 flops and keep polarity,
+       chains 9 to 15 hold 1,415 and invert, 22,649 in all, 0 of 64 bits
+       wrong on each. 196 spare flops left out.
    * - ``reset_x``
      - no unknown control output or clock gate enable
      - Four-state runs of the RTL and of the final netlist from an unknown
@@ -117,8 +93,8 @@ Checks
        40 ps clock-path limit, and a copy of the database with a spare
        flop's clock pin tied low (the check named the flop). The real
        constraints failed on the release 1.1 layout (94.0 ps at SS).
-     - PASS, worst skew 50.5 ps and insertion 293.9 ps over registers and
-       memories (SS), worst tree slew 66.2 ps.
+     - PASS, worst skew 55.8 ps and insertion 311.6 ps over registers and
+       memories (SS), worst tree slew 68.1 ps.
    * - ``utilization``
      - started at 63%
      - Cells, taps and macros of the placed DEF over its core, the core
@@ -127,14 +103,14 @@ Checks
        (1.5 within 0.01, wide side south).
      - A copy of the floorplan's record with its core 5 um narrower, and a
        copy of the placed DEF with a die 1,161 um tall.
-     - PASS, 68.3% placed on the core sized at 63.1%.
+     - PASS, 69.06% placed on the core sized at 63.2%.
    * - ``slvt_share``
      - 25% of cells
      - Standard-cell instances of the final netlist by flavour, taps and
        macros left out, and each unit's SLVT cells (see SLVT by unit).
      - A copy of the netlist with every LVT and RVT cell renamed to SLVT:
        100%. LVT alone gave 21.0% on the final netlist, under the limit.
-     - PASS, 0% (28.3% LVT, 71.7% RVT).
+     - PASS, 11.93% (19.75% LVT, 68.32% RVT), 13,657 cells.
    * - ``idle_power``
      - 15% of full load
      - Activity of the final netlist in the simulator, over the throughput
@@ -142,14 +118,18 @@ Checks
        level's period, then standard-cell power at TT with the extracted
        SPEF and the functional constraints at that period.
      - The activity of the last run judged against 1%: 9.15%.
-     - PASS, 9.15% (estimate): 3.01 mW idle against 32.90 mW at full load.
+     - PASS, 7.17% (estimate): 3.32 mW idle against 46.30 mW at full load.
    * - ``turnaround``
      - 8 cycles
      - A monitor bound into the RTL of ``qrd_engine`` times each step from
        the last norm written to the first pivot element at the reflector,
-       over the ``workload`` and ``recompute`` runs of the testbench.
-     - Limit lowered to 5 cycles.
-     - PASS, 6 cycles on both paths (284 plain steps, 5 recompute steps).
+       over the ``workload`` and ``recompute`` runs of the testbench and
+       the run ``turnaround_rhs`` (four problems with 9 to 24 right-hand
+       sides, more than the lanes, written by
+       ``checks/turnaround_cases.py``).
+     - Limit lowered to 5 cycles. The ``turnaround_rhs`` run on the RTL
+       before D took the highest column first: 26 cycles.
+     - PASS, 6 cycles on both paths (338 plain steps, 5 recompute steps).
    * - ``gate_inputs``
      - no input port reaches a clock gate's enable
      - The synthesized netlist, then the final one, read flat with the
@@ -479,23 +459,24 @@ SLVT by unit
    as in the share.
 
 Gate enables
-   ``make gate-enables PERIOD=909`` (or ``833``) reads the final layout at
+   ``make gate-enables PERIOD=909`` reads the final layout at
    SS alone with its SPEF and the functional constraints at that period,
    and writes the setup slack of every clock gate's enable, with the unit
    behind the gate and the path's start, to ``gates_PERIOD`` beside the
    layout. It prints the worst enable of each unit and of the paths from
    the sequencer, from a port and from elsewhere, and fails when an enable
-   misses its setup check or has no timed path. Every one-cycle path has
-   76 ps less at 833 ps, and the register gates' enables start with the
-   least slack, so at 1.2 GHz they are the class to watch.
+   misses its setup check or has no timed path.
    ``make gate-enables-bad`` runs the same report with the period cut by
-   300 ps from the level's (609 or 533 ps), and must fail with ``clock gate
+   300 ps from the level's (609 ps), and must fail with ``clock gate
    enables miss their setup check``.
 
 Failing endpoints
-   ``make failing-paths PERIOD=909`` (or ``833``) times a built layout
-   (``PATHS_FINAL``, the final folder by default) at SS alone with its SPEF
-   and the functional constraints at that period, as sign-off reads them.
+   ``make failing-paths PERIOD=909`` times a built layout
+   (``PATHS_FINAL``, the final folder by default) at SS alone with the
+   functional constraints at that period, as sign-off reads them. A routed
+   layout is read with its SPEF. A stage before detailed routing is routed
+   globally again with the flow's layer adjustments and read with those
+   routes, with ideal clocks before the tree.
    It writes every endpoint that misses its setup check, or comes within
    ``PATHS_MARGIN`` (100 ps) of it, with the start of its worst path, to
    ``failing.tsv`` in ``paths_PERIOD`` beside the layout, and prints the
@@ -513,6 +494,7 @@ Failing endpoints
    output ports                        ends at a port
    gate enables near the root          ends at a unit gate's enable
    register gate enables               ends at any other gate's enable
+   panel memory enables                ends at a panel memory's ``ce_in`` or ``we_in``
    sequencer broadcast and stall       starts in the sequencer
    argmax compare                      starts or ends at the norm unit's ``best_*``
    pivot gather                        ends at a ``gather_`` register, or runs from
@@ -528,37 +510,28 @@ Failing endpoints
    ==================================  ===============================================
 
    Neither script holds a limit, since sign-off's slack check judges the
-   timing. They weigh a layout at either grade before a full sign-off run.
+   timing. They weigh a layout, or a period, before a full sign-off run.
    A missing layout fails the listing, and a file that is not such a list,
    a line that cannot be read or a list without a path fails the sort.
 
-Views at both grades
-   ``make handoff`` writes one set of views for both grades from the final
-   database: the GDS, the LEF, Liberty at SS and FF, the netlist, the SPEF
-   under both corners' names and the shift SDC, which keeps 5 ns at both.
-   The functional SDC is written once for each grade, at the period that
+Views
+   ``make handoff`` writes the views from the final database: the GDS, the
+   LEF, Liberty at SS and FF, the netlist, the SPEF under both corners'
+   names and the SDC of each mode. The functional SDC takes the period that
    the ``func`` mode's ``PERIOD`` gives in the level's sign-off
-   configuration (``build/handoff/qrd_engine.func.sdc`` at 909 ps and
-   ``build/handoff/qrd_engine_1200mhz.func.sdc`` at 833 ps). The routed
-   layout is timed at each corner and grade, and ``flow/check_views.py``
-   runs once for each grade against that grade's SDC and timing runs. It
-   writes ``build/handoff/LEVEL.check.rpt``, and ``make handoff`` fails when
-   either grade fails.
+   configuration (``build/handoff/qrd_engine.func.sdc`` at 909 ps). The
+   routed layout is timed at each corner, and ``flow/check_views.py``
+   holds the views to it and writes ``build/handoff/qrd_engine.check.rpt``.
 
-   The check of a grade holds the ports, pins, layers, the budgets'
-   reference pins and the arcs as the integration notes (Check of the
-   views) describe. It also holds three periods to the grade's own:
+   The check holds the ports, pins, layers, the budgets' reference pins and
+   the arcs as the integration notes (Check of the views) describe. It also
+   holds three periods to the level's own:
 
    * the period of ``clk_core`` in the functional SDC,
    * the period of each corner's timing run,
    * the clock pin's ``minimum_period`` in each Liberty view, which must lie
      within 5 ps of the layout's own figure, the timing run's period less
      its worst register setup slack.
-
-   The Liberty sessions run at the flow's period. No arc of the model
-   depends on the period, and the writer gives the minimum period as the
-   period less the worst register setup slack, so the one view serves both
-   grades and must give the same minimum period at each.
 
    A port arc that the views writer is known to misprice may stand in
    ``signoff/pending`` under the key ``views-CORNER-KIND-PORT-EDGE``, for
@@ -571,60 +544,45 @@ Views at both grades
    arc that the views give right, give on the unsafe side or give more than
    10 ps out fails the check, and so does a row that names no arc that the
    check compares, so a row cannot outlive its cause. The check reruns when
-   ``signoff/pending`` or its own settings change.
-
-   One such row stands. The rising hold arc of ``m_axis_tready`` at SS is
-   172.8 ps in the view against 166.8 ps in the layout's timing, 6.0 ps
-   apart and on the safe side (2.7 ps at FF). The difference comes from one
-   ``AO32x1`` arc (A3 to Y) on that path. With that arc disabled, the
-   writer and the timer agree to 0.0 ps on the next path, so the writer
-   prices that cell's arc apart from the timer. Every other port arc agrees
-   within 1.0 ps.
+   ``signoff/pending`` or its own settings change. Release 1.7 listed that
+   arc of ``m_axis_tready``; on the release 2.0 layout the view gives it
+   right (155.3 ps), the check failed on the stale row, and the row has
+   left the list.
 
    ``make handoff-check-bad`` damages copies and must see the check fail on
-   each. At the 1.1 GHz grade these are a pin left out of the abstract, a
-   pin moved to the north edge, two pins swapped, one input's setup arc at
-   SS moved by 10 ps, the minimum period at SS moved by 10 ps (``FAIL
-   minimum period ss``), the functional budgets referenced to a panel
-   memory's clock pin, the 1.2 GHz grade's timing runs (``FAIL timing ss:
-   period``), and a pending list that names an arc which the views give
-   right (``views-ss-setup-s_axis_tvalid-rise``, which fails as listed in
-   pending), a pending list that names no such arc
+   each: a pin left out of the abstract, a pin moved to the north edge, two
+   pins swapped, one input's setup arc at SS moved by 10 ps, the minimum
+   period at SS moved by 10 ps (``FAIL minimum period ss``), the functional
+   budgets referenced to a panel memory's clock pin, a functional SDC at
+   833 ps (``FAIL SDC func: clk_core``), a timing run at 833 ps (``FAIL
+   timing ss: period``), a pending list that names an arc which the views
+   give right (``views-ss-setup-s_axis_tvalid-rise``, which fails as listed
+   in pending), a pending list that names no such arc
    (``views-ss-setup-no_such_port-rise``), and the listed arc moved 60 ps
-   further to the safe side. The 1.2 GHz grade must refuse the 1.1 GHz functional SDC
-   (``FAIL SDC func: clk_core``). The timing of the views must also refuse
+   further to the safe side. The timing of the views must also refuse
    budgets referenced to a spare flop's clock pin.
 
 make signoff and make ci
 ------------------------
 
 ``make signoff`` rebuilds the layout from the committed sources, writes the
-images and the hand-off views (with the views check at both grades), and
-then runs, for each level in turn:
+images and the hand-off views (with the views check), and then runs:
 
-1. the whole sign-off, ``signoff run signoff/LEVEL.toml``,
-2. ``make checks`` at the level's period, into ``build/checks/LEVEL``,
-3. ``make gate-enables`` at that period,
-4. ``make port-slack`` at that period.
+1. the whole sign-off, ``signoff run signoff/qrd_engine.toml``,
+2. ``make checks`` at the level's period, into ``build/checks/qrd_engine``,
+3. ``make gate-enables`` and ``make port-slack`` at that period,
+4. the floorplan check, the rule on ports and gate enables and the dropped flag's mutants.
 
-It then runs the floorplan check, the rule on ports and gate enables and
-the dropped flag's mutants once, since they do not depend on the grade.
-Every step runs even after one has failed, and the target fails when any
-of them failed.
+Every step runs even after one has failed, and the target fails when any of them failed.
 
 ``make ci`` runs, in order:
 
-1. sign-off's lock, design, bench, coverage and mutant checks at
-   ``qrd_engine``,
-2. sign-off's lock, design and bench checks at ``qrd_engine_1200mhz``
-   (coverage and mutants run once, because the levels share the RTL and the
-   bench),
-3. the model's tests and the unit benches,
-4. the dropped flag's mutants,
-5. the flow once, at 833 ps, to the final database and GDS, with the
-   floorplan check, the rule on ports and gate enables, the flow's results
-   and the equivalence proof of the routed netlist,
-6. early sign-off on the final DEF at both levels.
+1. sign-off's lock, design, bench, coverage and mutant checks,
+2. the model's tests and the unit benches,
+3. the dropped flag's mutants,
+4. the flow at 909 ps to the final database and GDS, with the floorplan check, the rule on
+   ports and gate enables, the flow's results and the equivalence proof of the routed netlist,
+5. early sign-off on the final DEF.
 
 Last run
 --------

@@ -18,13 +18,13 @@ Stages
      - What it does
    * - ``synth``
      - ``make synth``
-     - Maps the RTL at the slow corner and at 833 ps to LVT and RVT cells, keeps every
+     - Maps the RTL at the slow corner and at 909 ps to LVT and RVT cells, keeps every
        register by name and turns register enables into clock gates.
    * - ``floorplan``
      - ``make floorplan``
-     - Takes the frozen outline, checks the lane count against the netlist and
-       stops when synthesis gave more than 110,000 cells or fills the core past the starting
-       utilization.
+     - Takes the frozen outline, checks the lane count against the netlist, sets the lanes'
+       floor and reports every zone's fill, and stops when synthesis gave more than 110,000
+       cells, fills the core past the starting utilization or fills a zone past 65%.
    * - ``macros``, ``pins``, ``tapcell``, ``pdn``
      - ``make floorplan``
      - Places the memories in their pair slots, the pins on the south edge, the taps and the
@@ -59,9 +59,8 @@ Stages
        map.
    * - hand-off views
      - ``make handoff``
-     - Writes GDS, LEF, Liberty and SPEF at SS and FF, netlist, the shift SDC and a
-       functional SDC for each grade to ``build/handoff/``, then checks them against the
-       layout at each grade.
+     - Writes GDS, LEF, Liberty and SPEF at SS and FF, netlist and the SDC of each mode to
+       ``build/handoff/``, then checks them against the layout.
    * - pictures
      - ``make images``
      - Draws the placed and the routed layout to ``build/flow/placed.png`` and
@@ -71,8 +70,9 @@ Stages
      - Proves the final netlist equal to the RTL in functional mode
        (``make equivalence-synth`` proves the synthesized netlist).
 
-At four lanes (about 90,000 cells) the flow takes about four minutes from RTL to GDS at
-8 threads, global routing being the longest stage at about one minute. Each stage writes
+At eight lanes (97,425 cells in synthesis, about 120,000 in the final netlist with taps,
+fill apart) the flow takes about five and a half minutes from RTL to GDS at 8 threads, the
+clock tree being the longest stage at about 70 s. Each stage writes
 its time to ``<stage>.time`` beside its log, and the run records give them.
 
 Clock tree
@@ -102,7 +102,14 @@ trials).
 
 Clock wires are estimated with M5's resistance and capacitance, which is where the tree is
 routed, rather than the platform's average for clock wires. The tree uses LVT buffers only
-and no inverters, and its skew is bounded at 40 ps. The constraints are read again once the
+and no inverters, its skew is bounded at 40 ps, and it is built to 40 ps of slew at its pins
+(``CTS_MAX_SLEW``), half the constraints' limit. At eight lanes a tree built to the 80 ps limit
+spread the register clock pins over 69.8 ps at SS against the 60 ps skew limit: the stream
+unit's short branches beside the clock pin came out early, the register-gated lane registers
+at the top of the inner channels late, and about 14 ps of the spread was the gap between the
+early and the late arrival of the same pin, which grows with the slew. Built to 40 ps, with
+130 more buffers, the spread fell to 54.7 ps in a trial and is 55.8 ps on the release layout
+(run record Release 2.0, Trials). The constraints are read again once the
 tree is built (``set ::clock_tree_built 1``), because the port budgets count from the mean
 clock arrival at the registers.
 
@@ -114,104 +121,64 @@ together, with the memories' typical views in both, and repairs setup and hold a
 is repaired to a margin of 5 ps. The memories need 50 ps of hold on every input at every
 corner, which takes most of the hold buffers.
 
-The flow closes at 833 ps, the faster of the two grades, and the 1.1 GHz level signs the same
-layout at 909 ps. The constraints take the period from ``PERIOD`` (``flow/config.mk`` for the
-flow, each level's mode variables for sign-off). Synthesis maps to LVT and RVT, and the repairs
+The flow closes at 909 ps, the one grade of release 2.0. The constraints take the period
+from ``PERIOD`` (``flow/config.mk`` for the flow, the mode's variables for sign-off). Synthesis maps to LVT and RVT, and the repairs
 may also choose SLVT. Every repair first runs a pass that only swaps thresholds
 (``repair_timing -sequence vt_swap``), because the kit's LVT, RVT and SLVT cells share their
 footprints and the fixed outline has little area left for sizing. The full repair then sizes
 and buffers what the swaps did not close.
 
-Closing at 1.2 GHz
-------------------
+Closing at eight lanes
+----------------------
 
-Before any change we timed the release 1.6 layout at 833 ps (``make failing-paths
-PERIOD=833``, SS with 5% OCV, 27 ps uncertainty, propagated clocks and its extracted
-parasitics). It missed by 63.2 ps, with 1,148 failing endpoints and -23,441.7 ps of TNS.
-``flow/path_classes.py`` sorts the endpoints into classes by the start and end of their worst
-paths. The run record of release 1.7 gives each class's worst path.
+At the first placement and global route on the eight-lane outline we timed the design at
+909 ps as sign-off does (``make failing-paths PERIOD=909`` on each stage's database: SS with 5%
+OCV, 27 ps uncertainty, ideal clocks at placement and propagated after the tree). No endpoint
+failed, at +26.5 ps after detailed placement and +10.6 ps at global route. The threshold swaps
+of every repair closed the classes that release 1.7 had to close at 833 ps, with no cell
+resized. The run record of release 2.0 gives each class's worst path. The plan therefore aims
+at the targets that the starting table does not show, in this order:
 
 .. list-table::
    :header-rows: 1
 
-   * - Class
-     - Failing
-     - Worst
+   * - Item
+     - First layout
      - Cause
-     - Fix, in order
-     - Area
-   * - lane FMA stages
-     - 661
-     - -63.2 ps
-     - the FMA's first stage (product, alignment and sticky) is one cycle of RVT and LVT logic
-     - SLVT swaps, then sizing
-     - none for swaps
-   * - reflector FMAs, norm unit FMA
-     - 254, 150
-     - -61.6, -61.8 ps
-     - the same FMA stage
-     - SLVT swaps, then sizing
-     - none for swaps
-   * - lane operand and SRAM read
-     - 55
-     - -26.4 ps
-     - the step registers fan out to the operand selects and the 16 banks' addresses
-     - SLVT swaps
-     - none
-   * - stream unit
-     - 8
-     - -46.8 ps
-     - the ingress beat count into ``s_axis_tready``
-     - SLVT swaps
-     - none
-   * - register gate enables
-     - 7
-     - -37.9 ps
-     - a gate's clock arrives ahead of its registers and its enable setup is longer
-     - SLVT swaps, then the gates' placement and size
-     - none for swaps
-   * - argmax compare
-     - 2
-     - -39.9 ps
-     - the 31-bit compare into the sequencer's pivot command in one cycle
-     - SLVT swaps
-     - none
-   * - input ports
-     - 2
-     - -43.8 ps
-     - ``m_axis_tready`` through the pop into the queue's count adder, against an absolute
-       410 ps budget
-     - both next counts formed ahead, the pop selects (RTL), then swaps
-     - the synthesized netlist grew 36 um² at 909 ps
-   * - reflector divide and square root, sequencer
-     - 4, 1
-     - -31.8, -35.6 ps
-     - one-cycle recurrence and slot logic
-     - SLVT swaps
-     - none
-   * - gate enables near the root, pivot gather, output ports
-     - 0
-     - +211.3, +35.3, +33.3 ps
-     - --
-     - --
-     - --
+     - Fix
+     - Margin after
+   * - clock skew (own check)
+     - 69.8 ps
+     - short branches beside the clock pin early, register-gated lane registers at the top
+       of the inner channels late, and the early-late gap of slow clock edges
+     - the tree built to 40 ps of slew
+     - 55.8 ps, 4.2 ps inside 60
+   * - pivot turnaround (own check)
+     - 10 cycles
+     - on short late steps the end of D's norm events trailed the last slot's event; with
+       more right-hand sides than lanes the last slots held no pivoted column
+     - RTL: the end marker with the last R(k, j) event, the scan of pivoted lanes only, and
+       the highest column first in D
+     - 6 cycles, 2 inside 8
+   * - lane FMA, norm FMA, reflector FMAs
+     - +13.6, +11.2, +22.1 ps at global route
+     - the FMA's first stage, one cycle of logic
+     - threshold swaps in every repair
+     - see the release table
+   * - hold at FF
+     - 2,980 and 2,141 hold buffers at the tree and at global route
+     - the memories' 50 ps of hold on every input and a third more sinks
+     - repair to 5 ps on estimates, the ECO to 12 ps on the routes (479 buffers)
+     - +12.0 ps in the flow
+   * - area
+     - 69.0% placed, 71% final
+     - scan flops and hold buffers on an outline sized at 63%
+     - swaps before sizing; no retiming was needed
+     - 69.1% placed against the floorplan check's 70%
 
-Every one-cycle path loses the same 76 ps, so each class needs its own miss plus the 5 to
-10 ps by which extracted routes read worse than the placement estimate. The outline is fixed
-and the floorplan stage allows only 0.5% over the starting utilization, so area set the order:
-
-#. the queue's count, the one class whose budget is absolute and which swaps alone would not
-   close;
-#. synthesis at 833 ps, judged by the fill that it gives at the floorplan (63.0% against
-   62.8% at 909 ps, both within the stage's guard);
-#. a pass of threshold swaps in every repair, which costs no area;
-#. sizing and buffering by the full repair, within what is left of the rows;
-#. the register gates' placement and size, and only then RTL retiming.
-
-The swaps of the placement repair closed every class (-79.9 to +21.1 ps at placement, 15,152
-cells swapped, no cell resized), so steps 4 and 5 changed nothing and no retiming was needed.
-The same netlist at 833 ps draws 158.44 mW on the throughput run, of which 122.68 mW are
-the memories with their 3.273 mW each.
+The broadcast to eight lanes did not become a failing class: the eight-way pivot gather (+93.1 ps), the sixteen panel enables (+90.6 ps), the argmax (+67.7 ps)
+and the register gate enables (+57.3 ps) were never near failing, and ``m_axis_tready`` keeps
++87.1 ps to its first register on the release layout.
 
 Port buffers
 ------------
@@ -466,10 +433,10 @@ All settings are in ``flow/config.mk``.
      - Value
    * - every stage
      - ``PERIOD``
-     - 833 ps
+     - 909 ps
    * - synthesis
      - ``SYNTH_VT``, ``SYNTH_CORNER``, ``SYNTH_PERIOD``, ``MAX_CELLS``
-     - L R, SS, 833 ps, 110000
+     - L R, SS, 909 ps, 110000
    * - placement and repair
      - ``PNR_VT``, ``PNR_CORNER``
      - L R SL, SS
@@ -480,7 +447,7 @@ All settings are in ``flow/config.mk``.
    * - floorplan
      - ``FLOORPLAN``, ``LANES``, ``UTILIZATION``, ``OUTLINE``, ``ASPECT``, ``PAIR_WIDTH``,
        ``MACRO_HALO``
-     - bands, 4, 0.63, 235.062 x 157.410 um, 1.5, 50 um, 1.08 um
+     - bands, 8, 0.63, 256.068 x 171.450 um, 1.5, 55 um, 1.08 um
    * - placement
      - ``PLACE_DENSITY``, ``SCAN_CHAINS``, ``SCAN_EN_FANOUT``
      - 0.70, 16, 32
@@ -526,13 +493,9 @@ from the one that built it. ``make final gds`` must have run first.
   signal routing, the supply wiring or a placed master uses, each less a window one
   minimum spacing around every pin on it. It adds a supply pin on the top supply layer
   where the writer leaves one out.
-* One set of views serves both grades: GDS, LEF, Liberty, netlist, SPEF and the shift SDC,
-  since shift runs at 5 ns at both. The Liberty sessions run at the flow's 833 ps. No arc of
-  the model depends on the period, and the writer gives the clock pin's minimum period as the
-  period less the worst register setup slack, which is the layout's own figure at either
-  period.
-* The functional SDC is written once for each grade, at the period of the grade's level, as
-  ``qrd_engine.func.sdc`` (909 ps) and ``qrd_engine_1200mhz.func.sdc`` (833 ps).
+* The Liberty sessions run at the flow's 909 ps, and the writer gives the clock pin's minimum
+  period as the period less the worst register setup slack, the layout's own figure.
+* The functional SDC is written at the level's period, ``qrd_engine.func.sdc`` (909 ps).
 * The SDC of each mode is written in a session of its own, with the port budgets resolved
   against the layout's clock arrival. Sign-off takes as the reference the register clock pin
   whose arrival, midway between early and late, lies nearest the registers' mean at SS,
@@ -546,37 +509,34 @@ from the one that built it. ``make final gds`` must have run first.
 * The kit has one set of extraction rules, so the final stage's one SPEF is handed over as
   the SPEF of both corners.
 
-``flow/views_timing.tcl`` then times the routed layout at each corner and grade with the
+``flow/views_timing.tcl`` then times the routed layout at each corner with the
 handed-over SPEF: the block's own register paths with its constraints, and every port with an
 ideal driver, no clock uncertainty, zero port delays and the 4 fF load, the setup and hold that
 each input needs and the latest and earliest arrival at each output, per edge.
 ``flow/check_views.py`` reads every view back and holds it to the NoC pin order, the ports
-of the netlist, the layers of the final DEF and that timing, once for each grade, with a report
-for each (``build/handoff/<level>.check.rpt``). It evaluates each Liberty table at an ideal
+of the netlist, the layers of the final DEF and that timing, with a report
+(``build/handoff/qrd_engine.check.rpt``). It evaluates each Liberty table at an ideal
 transition and at the load plus the output pin's own capacitance, as a timer does, and applies
 the constraints' 5% cell derate to the clock-to-output arcs, which the writer leaves without
 derates while it folds them into the setup and hold arcs. A port whose arc lies more than 5 ps
-from the layout fails, and so does a view, section or line that cannot be read. Each grade's
-SDC and timing runs must carry the grade's period, and the Liberty minimum period must lie
-within 5 ps of the layout's. Each port budget of either SDC must name a register clock pin of
+from the layout fails, and so does a view, section or line that cannot be read. The functional
+SDC and the timing runs must carry the level's period, and the Liberty minimum period must lie
+within 5 ps of the layout's. Each port budget of the SDC must name a register clock pin of
 the netlist as its reference, never a macro pin.
 
 A port arc that the writer is known to misprice may stand in ``signoff/pending`` under
 ``views-CORNER-KIND-PORT-EDGE``. The check then leaves it out of the tolerance, but only while
 the view stays on the safe side of the layout, 5 to 10 ps out, and gives ``VIEWS OPEN``. A row
-that names no compared arc fails. One arc stands there. On the release 1.7 layout the writer gives
-``m_axis_tready``'s rising hold arc at SS as 172.8 ps, against 166.8 ps in the same tool's
-timing of the layout (2.7 ps apart at FF). The worst path from that edge passes one
-``AO32x1`` cell from its ``A3`` input, whose Liberty has four conditional arcs between about 40
-and 46 ps. With that one cell arc disabled in the writer's session, the writer and the timer
-agree to 0.0 ps on the next path, so the writer prices that cell's arc apart from the timer.
-The view asks the top for 6 ps more hold than the layout needs, which is safe.
+that names no compared arc fails, and so does a row whose arc the views give right. On the
+release 1.7 layout the writer gave ``m_axis_tready``'s rising hold arc at SS 6.0 ps above the
+layout's timing, through one ``AO32x1`` cell's conditional arcs, and the arc stood there. On the
+release 2.0 layout the two agree on it (155.3 ps) and on every port arc within 0.9 ps, the row
+has left the list and the views check passes.
 
 ``make handoff-check-bad`` runs the check on damaged copies and fails unless the check fails
 on each: a pin left out of the abstract, a pin moved north, two pins swapped, an input's setup
 arc moved by 10 ps, the minimum period at SS moved by 10 ps, the budgets referenced to a panel
-memory's clock pin, the 1.2 GHz grade given the 1.1 GHz SDC, the 1.1 GHz grade given the
-1.2 GHz timing runs, a pending list that names an arc which the views give right, one that
+memory's clock pin, a functional SDC and a timing run at another period, a pending list that names an arc which the views give right, one that
 names no arc, and the listed arc moved 60 ps further. The
 views timing must also refuse budgets referenced to a spare flop's clock pin. The whole
-hand-off takes about two minutes.
+hand-off takes about three minutes.

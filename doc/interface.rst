@@ -3,10 +3,9 @@ Interface specification
 
 ``qrd_engine`` takes least-squares problems on a 128-bit AXI4-Stream ingress
 and returns one result packet per problem on a 128-bit AXI4-Stream egress.
-Everything runs on one clock, ``clk_core``. The rules below count its
-cycles and hold at both speed grades. This note gives what is seen at
-the ports, enough to verify the block from. The arithmetic is fixed in
-"Arithmetic and algorithm".
+Everything runs on one clock, ``clk_core``, and the rules below count its
+cycles. This note gives what is seen at the ports, enough to verify the
+block from. The arithmetic is fixed in "Arithmetic and algorithm".
 
 Ports
 -----
@@ -14,8 +13,7 @@ Ports
 =================  ===  =====  ===========================================
 port               dir  width  function
 =================  ===  =====  ===========================================
-``clk_core``       in   1      core clock, 909 ps at the 1.1 GHz grade and
-                               833 ps at the 1.2 GHz grade (5 ns in scan shift)
+``clk_core``       in   1      core clock, 909 ps (5 ns in scan shift)
 ``rst_n``          in   1      reset, asynchronous, active low
 ``s_axis_tdata``   in   128    ingress data
 ``s_axis_tvalid``  in   1      ingress valid
@@ -102,7 +100,7 @@ bits        header field
 [8]         overflow flag ("Arithmetic and algorithm")
 [9]         dropped flag (see below)
 [15:10]     zero
-[23:16]     lane count (8 or 4)
+[23:16]     lane count, 8 (4 in releases 1.0 to 1.7)
 [31:24]     zero
 [39:32]     ``m``
 [47:40]     ``n``
@@ -291,6 +289,5 @@ Performance
 
 A 64 by 32 problem with one right-hand side (31 pivoted columns) takes at
 most 15,000 cycles from the start of one problem to the start of the next,
-with problems sent back to back and the egress always ready, at eight lanes
-(22,000 at four). A full 128 by 64 problem takes about 80,000 cycles at
-eight lanes.
+with problems sent back to back and the egress always ready. A full 128 by
+64 problem takes about 80,000 cycles.

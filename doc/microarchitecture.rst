@@ -22,17 +22,17 @@ Step schedule
 In the cycle counts below, ``N`` is the number of rows summed in the phase,
 ``W`` the number of panel words from row ``k`` to row ``m - 1``, ``c`` the
 largest number of columns that one lane works on in the phase, and ``L`` the
-lane count.
+lane count, 8.
 
 =========  ==========================================  =======================================
 phase      work                                         cycles
 =========  ==========================================  =======================================
 load       beats into the panel, initial norm chains    one a beat, never stalled
-norms      initial norms to the norm store, argmax      9 per group of ``L`` columns, then the
+norms      initial norms to the norm store, argmax      9 per group of 8 columns, then the
                                                         threshold (12)
 pivot      pivot column to the reflector, no update     ``2W`` (step 0 and after a recompute)
 lead       reflector starts the first slot's v          8, overlapping the tail of U
-D          dot products, ``s_j``, ``R(k, j)``           ``c (max(N, 4) + 5) + 9 + 2 (L + 1)``
+D          dot products, ``s_j``, ``R(k, j)``           ``c (max(N, 4) + 5) + 27``
 S          last downdates, argmax                       about 16, no commands issued
 U          rank-one update, next pivot to reflector     ``c 2W``, then 9 or more before D
 recompute  flagged norms from the updated columns       ``c (max(N, 4) + 5) + 9``
@@ -56,11 +56,15 @@ gap     operation                                  column
 ======  =========================================  ==========================
 
 The pair sums are ordered so that the partial sum of the last row is read in
-gap 5, in the cycle it leaves the FMA (a bypass). Three drain slots after
-the last column finish the chain, the first of 9 cycles and the others of
-``L + 1``. A column slot is never shorter than 9 cycles, so the final add of
-slot ``s - 1`` finds both pair sums and the norm unit has read the ``L``
-lanes' ``R(k, j)`` before the next slot replaces them. ``a(k, j)`` is kept from the first row of each slot for three slots.
+gap 5, in the cycle it leaves the FMA (a bypass). Three drain slots of 9
+cycles after the last column finish the chain. The first needs 9 cycles for
+the final add. The other two are ``L + 1`` cycles long, the shortest slot in
+which the norm unit, reading one lane a cycle, takes every lane's
+``R(k, j)`` before the next slot replaces it. A column slot is never shorter
+than 9 cycles, which covers both needs at eight lanes, so the final add of
+slot ``s - 1`` finds both pair sums and the norm unit has read all eight
+lanes' ``R(k, j)`` in time. ``a(k, j)`` is kept from the first row of each
+slot for three slots.
 The first ``s_j`` of a step waits for ``tau`` (the sequencer holds its
 counters at gap 2), which happens only in the short steps at the end.
 
@@ -90,20 +94,17 @@ for about 85 cycles a step.
 Measured cycles
 ~~~~~~~~~~~~~~~
 
-These figures come from simulations of the RTL with the project's macro
-models, 64 by 32 problems with one right-hand side and Gaussian data, sent
-back to back with the egress always ready.
-
-=====  ==========================  ================================
-lanes  cycles per problem          goal
-=====  ==========================  ================================
-8      13,344, 13,987, 14,371      15,000
-4      20,330, 22,411, 22,288      22,000
-=====  ==========================  ================================
-
-A 128 by 64 problem with two right-hand sides takes about 80,300 cycles at
-eight lanes. The unload of a 64 by 32 result takes about 505 cycles, because
-two 64-bit panel words make one 128-bit beat.
+These figures come from the testbench's throughput run (``test=workload``)
+on the RTL in Verilator, with the project's macro models: eight 64 by 32
+problems with one right-hand side and Gaussian data, sent back to back with
+the egress always ready. The mean of the seven intervals between results is
+13,807 cycles (``FIGURE problem_cycles``) and the longest is 14,439, against
+the goal of 15,000. Each interval lies 6.3 to 8.5% above the cycle model's
+prediction for its problem. Most of the excess is fixed cost a step, the
+three drain slots of D among it (27 cycles), and the unload of a 64 by 32
+result takes about 505 cycles, because two 64-bit panel words make one
+128-bit beat. The cycle model gives about 79,600 cycles for a 128 by 64
+problem with one right-hand side.
 
 Memories
 --------
@@ -111,16 +112,24 @@ Memories
 ====================  =============  ================================================
 store                 macro          word and address
 ====================  =============  ================================================
-panel, lane ``l``     16/L ×         local column ``lc = j / L`` of column ``j``
-                      256x64         (``j mod L = l``) sits in macro ``lc / 4`` at
-                                     addresses ``64 (lc mod 4) + r``. Word ``r`` holds
-                                     row ``2r`` in bits [31:0] and ``2r + 1`` in
+panel, lane ``l``     2 ×            local column ``lc = j / 8`` of column ``j``
+                      256x64         (``j mod 8 = l``) sits in bank ``lc / 4`` (0 or
+                                     1) at addresses ``64 (lc mod 4) + r``. Word ``r``
+                                     holds row ``2r`` in bits [31:0] and ``2r + 1`` in
                                      [63:32]. Rows past ``m - 1`` hold +0.
 v store               128x64         words 0 to 63: ``v`` by row pair, same packing.
                                      Words 64 to 127: the next pivot column, updated.
 norm store            128x64 1R1W    word ``j``: {``r_j``, ``n_j``}. Word ``64 + k``:
                                      {``beta_k``, ``tau_k``}.
 ====================  =============  ================================================
+
+Beat ``b`` of a row carries the columns ``4b`` to ``4b + 3``. They belong to
+lanes 0 to 3 when ``b`` is even and to lanes 4 to 7 when ``b`` is odd, so
+four lanes take one word each from a beat and the other four let it pass.
+Lanes ``e`` and ``e + 4`` share word ``e`` of the load bus, and ``load_mine``
+in ``qrd_engine`` chooses between them by bit 0 of the beat number and drops
+columns at or past ``n``. A lane thus takes at most one word a beat, one
+operation of its initial norm chains.
 
 During the load a lane keeps the even row of each column in its scale
 register of that column and writes the word when the odd row arrives (or at
@@ -148,13 +157,21 @@ cycle  event
 2      the first U (or pivot stream) command, with the pivot column,
        in the sequencer's command register
 3      the owner lane's input register, SRAM read enabled
-4      SRAM read data through the gather AND-OR
+4      SRAM read data through the eight-way gather AND-OR
 5      the gather register at the spine edge
 6      the reflector's input register
 =====  ================================================================
 
-The assertion ``pivot_turnaround`` in ``qrd_engine`` checks the bound on
-every step that continues. Step 0 has no downdate and is not counted.
+The count holds only if nothing trails the last norm. The sequencer sends
+the end of D's norm events (``cmd_norms_end``) with the last slot's R(k, j)
+event, in the slot's gap 3 rather than at its end, and the norm unit scans
+only the lanes whose column is pivoted and not yet chosen. Each lane picks
+its highest column first in D and its lowest first in U and recompute, so
+right-hand sides lead in D and a pivoted column fills every widest lane's
+last slot. The assertion ``pivot_turnaround`` in ``qrd_engine`` checks, four
+cycles after each commit of a step after step 0, that the first pivot
+element finds a norm written within the 8 cycles before it. Step 0 has no
+downdate and is not counted.
 
 Broadcast and gather
 --------------------
@@ -163,6 +180,7 @@ Broadcast and gather
 signal                 path                                       registers
 =====================  =========================================  ============
 command, step, masks   sequencer register, lane input register    2
+``busy``               sequencer register, lane input register    2
 ``v``                  reflector ``v_out``, lane input register   2
 ``tau``                reflector register, lane input register    2
 load word              stream output, lane input register         2
@@ -171,10 +189,13 @@ norm results           lane register, 8:1 scan, norm unit entry   2
 unload response        spine register, response register          2
 =====================  =========================================  ============
 
-A lane drives its gather word only as owner, so the lanes are combined with
-an AND-OR. The norm unit reads the lanes' results in the cycles after each
-result slot, lowest lane first, skipping lanes without a result. The unload
-latency is 4 cycles (``UNLOAD_LATENCY``).
+Every broadcast reaches the input registers of eight lanes. Each lane keeps
+its own registered copy of ``busy``, which enables its FMA and its two panel
+macros, so eight copies drive the sixteen panel enables. A lane drives its
+gather word only as owner, so the eight lanes are combined with an AND-OR.
+The norm unit reads the lanes' results in the cycles after each result
+slot, lowest lane first, skipping lanes without a result. The unload latency
+is 4 cycles (``UNLOAD_LATENCY``).
 
 Enables and clock gates
 -----------------------
@@ -187,7 +208,7 @@ Unit gates
 ~~~~~~~~~~
 
 Each lane, the reflector and the norm unit have a clock gate
-(``clock_gate``, an ``ICGx1``) in ``qrd_engine``. The enable is ``busy`` from the sequencer, ORed with the
+(``clock_gate``, an ``ICGx1``) in ``qrd_engine``, ten in all. The enable is ``busy`` from the sequencer, ORed with the
 internal reset, and the test enable is ``scan_en``. ``busy`` rises in the
 cycle after ``load_start`` and falls in the cycle after ``result_taken``, so
 every gate is off while no problem is held. Both terms are flop outputs, so
@@ -206,25 +227,26 @@ gate's enable is the group's load condition, the signal that selected the
 multiplexer before, so the registers load in the same cycles. A gate clocks
 four to eight flops of one enable and stands among them. It is clocked from
 the free tree or from the tree behind a unit gate, and it is a sink of the
-clock tree like a flop. There are 1,246 register gates on 9,569 bits.
+clock tree like a flop.
 
-Groups that are enabled in most cycles, and small groups, keep their
-multiplexer:
+Groups whose enable is high in 75% or more of the throughput run's cycles,
+and groups of fewer than 4 bits, keep their multiplexer
+(``CLOCK_GATE_EXCEPT`` in the flow's settings):
 
-=======================================  ===========  ===============================
-registers                                unit         enable high (throughput run)
-=======================================  ===========  ===============================
-``u_fma`` pipeline, ``operand_*``,       each lane    99.98% (the lane's ``busy``)
+=======================================  ===========
+registers                                unit
+=======================================  ===========
+``u_fma`` pipeline, ``operand_*``,       each lane
 ``tag_*``, ``update_*``
-egress data, per-packet registers        stream unit  97.6% to 100%
-``v_out``                                reflector    82%
-``cycle``, ``remaining``                 sequencer    90%
-every group of fewer than 4 bits         every unit   any
-=======================================  ===========  ===============================
+egress data, per-packet registers        stream unit
+``v_out``                                reflector
+``cycle``, ``remaining``                 sequencer
+every group of fewer than 4 bits         every unit
+=======================================  ===========
 
-The first four rows hold 2,846 bits and the small groups about 184. Every
-other group with a load enable is gated, and its bits are clocked in 2.2%
-of the throughput run's cycles.
+The lanes' groups load whenever the lane's copy of ``busy`` is high.
+
+Every other group with a load enable is gated.
 
 Most enables are decoded from registered control in the gate's own unit.
 The sequencer's commands reach a lane registered in the spine and again in
@@ -271,7 +293,7 @@ unit, the unit clock gates and the top's own flops). The internal reset is
 asserted at the third rising edge after ``rst_n`` falls and released at the
 third after it rises.
 
-The reset forces on the six unit gates and the register gates of every
+The reset forces on the ten unit gates and the register gates of every
 group with a reset. The gates of other groups follow their load condition
 (see Register gates).
 
@@ -320,7 +342,8 @@ The RTL was run in simulation against the reference model, bit for bit, at
 eight and four lanes: 40 random shapes and kinds of data, shapes from 1 by 1
 to 128 by 64, odd and even ``m``, narrow problems, ``m`` below ``p``, rank
 deficiency, recomputes at step 0 and later steps, a zero column, and overflow
-to infinity and NaN. The project testbench's runs pass at eight lanes. The
+to infinity and NaN. The testbench's twelve runs pass at eight lanes, with
+13,807 cycles a problem in the throughput run. The
 SRAM wrappers' collision assertions and the turnaround assertion were active
 in every run. The turnaround assertion was seen to fire on a copy of the
 reflector with its input delayed by three cycles, and to hold with a delay
@@ -330,7 +353,5 @@ edge after the first one that sees the unit's reset, because before that the
 flops that drive the enables hold whatever the start gave them. Each was seen
 to fire on a real collision after reset in the SRAM unit bench.
 
-Synthesis at eight lanes gave 123,833 cells, over the sign-off ceiling of
-110,000, so the block is built at four lanes (84,391 cells). There the worst
-setup paths of the routed block lie in the first stage of the FMA units, at
-+28.1 ps at SS in the closing sign-off run.
+Synthesis at 909 ps gives 96,826 cells at eight lanes, 22,649 of them
+registers, below the 110,000 cells that sign-off fits on one machine.

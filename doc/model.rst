@@ -178,32 +178,26 @@ unload              the result beats, plus 1 before the next header
 ==================  ==========================================================
 
 The step after the last one has no reflector, and a step with no other
-column has no D or U. Running ``python3 model/cycle_model.py`` gives the
-throughput case (64 by 32, one right-hand side, Gaussian data, ``rho = 0``,
-seeds 0 to 199):
+column has no D or U. Running ``python3 model/cycle_model.py --lanes 8``
+gives the throughput case (64 by 32, one right-hand side, Gaussian data,
+``rho = 0``, seeds 0 to 199):
 
 =====  ======  ======  ===============  ======  ===========
 lanes  mean    median  99th percentile  max     goal
 =====  ======  ======  ===============  ======  ===========
 8      12,835  12,742  14,112           14,372  15,000
-4      20,142  20,020  23,148           23,482  22,000
 =====  ======  ======  ===============  ======  ===========
 
-At eight lanes the mean is 14% under the goal and no seed exceeds it. At
-four lanes the mean is 8% under the goal, but 13 of the 200 problems
-(6.5%) take more than 22,000 cycles, so the four-lane goal holds only as
-an average over the throughput run. The spread comes from lane imbalance,
-since pivoting can leave one lane with several more columns than the
-others. The excess of ``c_k`` over an even share costs about 1,900 cycles
-a problem at eight lanes and 2,500 at four, and 5,600 at four in the worst
-1%. The plan's own figures are 12,800 and 19,800. The four-lane figure
-here is higher by about 340 cycles. About 80 of them come from padding
-odd U slots to an even length, which the plan's U formula leaves out. We
-cannot split the rest without the plan's own calculation, but a larger
-lane imbalance than the plan assumed is the likely cause. None of the 200 problems took the
-serial path. The full 128 by 64 problem gives about 79,600 cycles at
-eight lanes (10 seeds).
+The mean is 14% under the goal and no seed exceeds it. D and U take 5,410
+and 5,165 cycles of the mean, S 961, and the exposed reflector and tau
+waits 329. The spread comes from lane imbalance, since pivoting can leave
+one lane with several more columns than the others. Against an even share
+of ``ceil(r / 8)`` columns a lane for ``r`` remaining columns, the widest
+lane costs about 1,600 cycles a problem on average and up to 3,100. None of
+the 200 problems took the serial path. The full 128 by 64 problem gives
+about 79,600 cycles (10 seeds).
 
 All lengths in the table other than the load and unload beats are the
-plan's estimates, and the model will be calibrated against the throughput
-run of the testbench.
+plan's estimates. The testbench's throughput run measures 13,807 cycles a
+problem on the RTL, 6.3 to 8.5% above the model problem by problem, and it
+checks every interval against the model within 10%.

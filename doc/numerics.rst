@@ -53,7 +53,8 @@ starts from +0. For a dot product the chain element is
 The result is ``add(add(P0, P1), add(P2, P3))``. A partial sum with no rows
 stays +0. The rule holds for every sum that starts at a row other than 0,
 whatever the step, recomputed norms included: ``first`` is the first row
-that is summed.
+that is summed. No order depends on the lane count, so every result word is
+the same at eight lanes as at four.
 
 The initial norms are the one exception. They are accumulated while the data
 arrives, one chain for each pivoted column from row 0:

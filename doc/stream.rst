@@ -56,7 +56,10 @@ The ingress is a fixed three-stage pipeline that never stalls:
    words past ``n`` are applied on the way into ``load_data``.
 
 A data beat reaches ``load_valid`` three cycles after its transfer, and an
-error reaches ``sb_error`` in the same time.
+error reaches ``sb_error`` in the same time. ``load_valid``, ``load_row``,
+``load_beat`` and ``load_data`` go to all eight lanes, and four of them take
+each beat, lanes 0 to 3 on the even beats of a row and lanes 4 to 7 on the
+odd ones (microarchitecture note, Memories).
 
 ========  ===============================================================
 state     beats taken

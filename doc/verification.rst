@@ -9,9 +9,12 @@ looks at no internal signal, so sign-off runs it unchanged on the RTL and on
 netlists.
 
 The bench (everything under ``tb/``) is locked as of release 1.6, and
-sign-off's lock check compares it with the locked copies at both levels. It
-is unchanged since, and the RTL of release 1.7 passes it as it stands, with
-21,159 cycles a problem in the throughput run.
+sign-off's lock check compares it with the locked copies. It is unchanged
+since. For eight lanes its generator wrote the runs in ``tests/cases``
+again, which changed only the lane count in the expected result headers and
+the cycle model's predictions. The eight-lane RTL passes all twelve runs as
+they stand, with 13,787 cycles a problem in the throughput run, and
+13,807 after the pivot turnaround changes of release 2.0.
 
 Stimulus and expected results
 -----------------------------
@@ -106,9 +109,7 @@ cycles with ``m_axis_tready`` high outside the stalls that the case gives,
 ``+gaps=P`` the chance of an idle ingress cycle before each beat, and
 ``+seed=N`` the bench's own random sequence. ``+cases=DIR`` reads the case
 files from another folder than ``tests/cases/``. Sign-off adds
-``+period_ns`` from the first clock of the level's design file, 0.909 ns
-in ``design.json`` for ``qrd_engine`` and 0.833 ns in
-``designs/qrd_engine_1200mhz.json`` for ``qrd_engine_1200mhz``.
+``+period_ns`` from the first clock of ``design.json``, 0.909 ns.
 
 .. list-table::
    :header-rows: 1
@@ -235,17 +236,13 @@ states, and ``--random-start N`` starts the engine from a random state.
 ``build/tb``. Arguments after the options select runs by part of their
 plusargs.
 
-Both levels and CI
-------------------
+CI
+--
 
-The two sign-off levels run the same RTL and the same bench, and their
-design files differ only in the period of ``clk_core``. The bench counts
-cycles, so every run gives the same result and the same cycle counts at
-both periods. ``make ci`` runs sign-off's lock, design and bench checks at
-both levels, and coverage and mutants once, at ``qrd_engine``. A second
-coverage or mutant run at ``qrd_engine_1200mhz`` would judge the same RTL
-and bench again and take CI past its aim of 30 minutes. ``make signoff``
-runs the whole sign-off at each level, so there the mutants run at both.
+``make ci`` runs sign-off's lock, design, bench, coverage and mutant checks
+at the one level, ``qrd_engine``, before the flow. ``make signoff`` runs
+the whole sign-off there, the mutants included. The bench counts cycles,
+so its results and cycle counts do not depend on the period.
 
 Interpretations
 ---------------
@@ -350,113 +347,136 @@ Mutants
 -------
 
 Sign-off's mutation check draws 30 mutants over all modules and 20 in
-control logic, against bars of 26 and 14. Its run on the current bench
-(mutants and coverage only) caught 29 of 30 and 13 of 20, with one more
-mutant of the first draw set aside. We also rebuilt its mutated RTL with
-the bench, as its command files do, and ran each drawn mutant on the twelve
-runs until the first run failed, with the same result. With no mutant
-selected every run passed.
+control logic, against bars of 26 and 14. It drew both sets again on the
+eight-lane RTL, so the numbers below are those of that draw and do not match
+the numbers of the four-lane releases. Its run on the current bench caught
+29 of 30 and 11 of 20. One more mutant of the first draw (11, the test
+enable of a lane clock gate, which acts only in scan mode) was set aside by
+rule and redrawn. We rebuilt its mutated RTL with the bench, as its command
+files do, and ran each survivor on the twelve runs. Every run passed, as in
+sign-off, and with no mutant selected every run passed too.
 
-============  ==========  ===  ===================================
+============  ==========  ===  ==========================================
 draw          caught      bar  survivors
-============  ==========  ===  ===================================
-all modules   29 of 30    26   27
-control       13 of 20    14   90, 94, 95, 96, 97, 98, 101
-============  ==========  ===  ===================================
+============  ==========  ===  ==========================================
+all modules   29 of 30    26   28
+control       11 of 20    14   90, 93, 95, 96, 97, 98, 99, 103, 107
+============  ==========  ===  ==========================================
 
-The control draw stays one short of its bar, and no bench can close the
-gap, because none of the seven survivors changes any output in any cycle,
-inside a transfer or outside one. Sign-off replaces a mutant only when a
-proof shows this, and the proof did not finish for any of the seven. We
-looked for a difference in three ways:
+The control draw stays three short of its bar, and no bench can close the
+gap, because none of the nine survivors changes any output in any cycle,
+inside a transfer or outside one. Sign-off proved none of them equivalent,
+so all nine count as survivors. Seven are the survivors of the four-lane
+draw under new numbers, and two (98 and 107) are new. We looked for a
+difference in two ways:
 
-* Stimulus aimed at each survivor went into the bench: holds for ``tau``
-  at the first scale of a step (90), resets in every phase of a problem,
-  the wait for the pivot after D among them (94), egress stalls at every
-  beat position and resets at each beat of a stalled result (95), slots
-  that sum fewer than 4 rows (96), resets during the unload (97, 101) and
-  during the threshold computation (98), and bad packets taken as soon as
-  the ingress is ready again after a result or a reset. The bench checks
-  every output in every cycle against the interface specification.
-* The mutated and the unmutated RTL ran side by side on the twelve runs
-  and on 18 more runs for each survivor (the shapes, rank, errors,
-  recompute, narrow and special cases with three other seed, ready and gap
-  settings), and every output was compared in every cycle after reset,
-  ``m_axis_tdata`` while ``m_axis_tvalid`` is low and ``scan_out``
-  included. None of the seven changed an output, while the caught mutants
-  run in the same way (91, 100 and 109) changed outputs in 65 to 29,855
-  cycles of a run.
-* The unmutated RTL counted, over the twelve runs, the cycles in which
-  each mutated expression would take another value:
+* The mutated and the unmutated RTL ran side by side, and every output was
+  compared in every cycle from the first reset on, ``m_axis_tdata`` while
+  ``m_axis_tvalid`` is low and ``scan_out`` included. This was done on the
+  twelve runs (1.03 million cycles) and on 20 more runs for each survivor
+  (0.87 million cycles): the shapes, rank, errors, recompute, narrow and
+  special cases with three other seed, ready and gap settings, the reset
+  case at 20% ready and 60% gaps, and the full case at 25% ready. None of
+  the nine changed an output, and neither did 28. Caught mutants run in the
+  same way (91, 100, 102, 104 and 109) changed outputs in 20 to 16,764
+  cycles of a run. The recompute case fails its interval check at 30% and
+  10% ready on the unmutated RTL too, because the stalls lengthen the
+  intervals, so those runs served only the comparison.
+* The unmutated RTL counted, over the twelve runs, the cycles in which each
+  mutated expression would take another value:
 
-======  ======================================================  =========
-mutant  change                                                  cycles
-======  ======================================================  =========
-90      scale command also issued during a hold for ``tau``     1,860
-94      bit 1 of ``slot`` cleared in the wait after D           7,947
-95      lane 3 reads on every egress operation of kind 0        2,614
-96      pair-high add in every otherwise idle lane cycle        1,053,565
-97      ``rank_zero`` loaded in every cycle                     0
-98      ``pivot_valid`` forced low in threshold phases 0 to 10  0
-101     ``r_pair_last`` loaded in every cycle                   0
-======  ======================================================  =========
+======  ===============================================================  =========  =========
+mutant  change                                                           four-lane  cycles
+======  ===============================================================  =========  =========
+90      scale command also issued during a hold for ``tau``              90         0
+93      bit 1 of ``slot`` cleared in the wait after D                    94         6,964
+95      lane 3 reads on every egress operation of kind 0                 95         1,480
+96      pair-high add in every otherwise idle lane cycle                 96         927,437
+97      ``rank_zero`` loaded in every cycle                              97         0
+98      lane 5 loads ``busy`` into its enable in a reset cycle           none       1,222
+99      ``pivot_valid`` forced low in threshold phases 0 to 10           98         0
+103     ``r_pair_last`` loaded in every cycle                            101        0
+107     lane 6 loads its operation kind in a clocked cycle with its      none       85,850
+        enable low
+======  ===============================================================  =========  =========
 
-Mutants 97, 98 and 101 never act, so their registers hold the unmutated
-value in every cycle. The other four act often, and these are the reasons
-that none of their changes reaches a port:
+Mutants 90, 97, 99 and 103 never act, so their registers hold the
+unmutated value in every cycle. The other five act often, and none of their
+changes reaches a port. These are the reasons:
 
-* 90. A hold lasts exactly one cycle at four lanes. The ``tau`` divide
-  takes a fixed 28 cycles from the end of the reciprocal, which also
-  releases the vector lead, and the shortest way from there to the first
-  scale is 27 cycles (the lead of 8, slots of 9 and 9, and 1 cycle of the
-  third slot). All 1,860 hold cycles of the runs were holds of one cycle.
-  The extra scale operation is for the same column as the real one in the
-  next cycle. It reads the new ``tau`` three cycles after it is written,
-  and the same ``w_j``, which the next final add replaces only after both
-  have read it. So it writes the same ``s_j`` and raises the same overflow
-  check.
-* 94. In the wait for the pivot after D, ``slot`` reaches only
+* 90. The first scale of a step never waits for ``tau`` at eight lanes, so
+  the hold that the mutant ignores never occurs. The ``tau`` divide ends 28
+  cycles after the reciprocal, which also releases the vector lead, and the
+  shortest way from there to the first scale is 31 cycles (the lead of 8,
+  slots of 9 and 9, and 5 cycles of the third slot). The third slot of D
+  lasts ``LANES + 1`` cycles, 9 here against 5 at four lanes, where a hold
+  of one cycle did occur. At all 3,144 first scales of the twelve runs
+  ``tau`` was ready, at least 3 cycles early.
+* 93. In the wait for the pivot after D, ``slot`` reaches only
   ``cmd_slot``, and no unit reads ``cmd_slot`` then: the lanes use it only
   with a send command of the norm phase, the reflector only with row
   operations of D. The pivot that ends the wait sets ``slot`` and
   ``cmd_slot`` to 0, and so does a reset.
 * 95. Lane 3 reads its panel without a request while the egress stands on
-  an R or ``Q^T b`` operation of a column with ``j`` mod 4 = 3 and issues
+  an R or ``Q^T b`` operation of a column with ``j`` mod 8 = 3 and issues
   no read, because it waits for credit or for the permutation, or skips
-  the part of an R beat below the diagonal. There is one request
-  register, so real and extra reads never fall in the same cycle, and the
-  word that an extra read gathers is combined with no other lane's. The
-  egress takes read data only in the cycles of real reads. The reflector
-  loads every gathered word into its input register, but uses it only in
-  the cycle of a gathered word while it streams a pivot column and in the
-  cycle after, never during an unload. A read changes no panel word, and
-  every real read refreshes the macro's read data before it is used.
+  the part of an R beat below the diagonal. There is one request register,
+  so real and extra reads never fall in the same cycle, and the word that
+  an extra read gathers is combined with no other lane's. The egress takes
+  read data only in the cycles of real reads, and the reflector takes a
+  gathered word only while it streams a pivot column, never during an
+  unload. A read changes no panel word, and every real read refreshes the
+  macro's read data before it is used.
 * 96. The extra adds come only in cycles with no other lane command and
   write only ``pair_high_sum``, which only a column's final add reads. In D
   and in the recompute phase a column's own pair-high add ends its slot
   and lands after every extra add of that slot. The extra adds of the next
   slot, which exist only when fewer than 4 rows are summed, land after the
-  final add has read the sum. No other phase has a final add.
-* 97 and 101. The sequencer's rank changes only in the wait states of a
+  final add has read the sum. In a drain slot the lane holds no column, so
+  an extra add there is not valid and writes nothing, and no other phase
+  has a final add.
+* 97 and 103. The sequencer's rank changes only in the wait states of a
   step. The egress leaves idle only when the sequencer holds its result,
   and both return to idle on the same ``result_taken``, or on a reset,
   which reaches both in the same cycle. The rank is therefore constant
   from the last idle cycle, where the unmutated egress loads it, until the
   egress is idle again.
-* 98. ``cmd_norms_begin`` clears ``pivot_valid`` at the start of the
+* 98. Lane 5's enable register ignores the reset, so in a reset that meets
+  a busy engine it loads ``busy`` once more before the sequencer clears it,
+  and the lane runs one enabled cycle inside the reset. In that cycle the
+  reset already holds every valid bit and every macro request of the lane
+  low, so no macro is accessed and no result is marked valid. Only
+  registers without a reset (operands, FMA stages, result tags, the update
+  write data) move on by one stage, and each of them is loaded again before
+  a valid bit selects it.
+* 99. ``cmd_norms_begin`` clears ``pivot_valid`` at the start of the
   initial norm phase, the threshold is computed only after that phase
   ends, and nothing sets ``pivot_valid`` again before threshold phase 11.
+* 107. A lane's enable is low in a clocked cycle only while a reset holds
+  the clock gates on, and at the first edge of the first problem after a
+  reset, because the gate stops the clock with the enable low. The
+  operation kind travels with the operand valid bit into the result tags,
+  and every use of a kind (the result registers, the panel write and the
+  load chain's feedback and bypass) is qualified by that valid bit. In
+  those cycles the valid bit is 0, held by the reset or loaded only with
+  the enable, so a changed kind never reaches a result.
 
 The survivor of the first draw does not reach a port either:
 
-* 27 (the reflector's ``update_operand_valid`` ignores ``reset`` and
-  ``clear``). In the first cycle of a reset the register still loads its
-  inputs, but from the second cycle on the reset holds all of them low,
-  and the 64-cycle reset clears ``update_valid`` behind it. ``clear`` is
-  raised only when a problem starts to load, when the reflector has been
-  idle since its last ``tau``, so its inputs are already low.
+* 28 (the reflector's ``update_operand_valid`` ignores ``reset`` and
+  ``clear``, 27 in the four-lane draw). In the first cycle of a reset the
+  register still loads its inputs, but from the second cycle on the reset
+  holds all of them low, and the 64-cycle reset clears ``update_valid``
+  behind it. ``clear`` is raised only when a problem starts to load, when
+  the reflector has been idle since its last ``tau``, so its inputs are
+  already low.
 
-Three earlier survivors are caught by cases that stay in the bench:
+All of this is argued from the RTL and seen in simulation. None of it is a
+proof, and no run was added to the bench for it. The control draw therefore
+stands in ``signoff/pending`` under ``qrd_engine:mutants:control``.
+
+Three survivors of the four-lane draws are caught by cases that stay in the
+bench (numbers of those draws):
 
 .. list-table::
    :header-rows: 1
@@ -477,12 +497,6 @@ Three earlier survivors are caught by cases that stay in the bench:
      - For ``n`` mod 4 = 3 the ingress checks all four words of a row's
        last beat for non-finite values.
      - ``test=errors``: NaN in the unused word with ``n = 7``.
-
-At ``qrd_engine_1200mhz`` sign-off draws the same mutants, and the control
-draw again catches 13 of 20 with the same seven survivors. Each level's
-control draw therefore stands in ``signoff/pending`` with its own row
-(``qrd_engine:mutants:control`` and ``qrd_engine_1200mhz:mutants:control``),
-both with the reasons given above.
 
 Egress data outside a transfer
 ------------------------------
