@@ -658,3 +658,28 @@ The SLVT listing gave the reflector 917 SLVT cells (6.92% of its cells), lane 0 
 (7.80%), lane 2 629, lane 1 621, the norm unit 569, lane 3 547, the sequencer 143 (7.77%), the
 stream unit 78 (1.06%) and the top level 13. Two of the 280 cells that feed no named register,
 gate or memory are SLVT, and no spare is.
+
+Release 2.0 builds the engine at eight lanes and signs it at one level. The release run on
+commit a501b6c gave (run record Release 2.0):
+
+==============  ===================================================  ================
+check           release 2.0                                          limit
+==============  ===================================================  ================
+scan_shift      16 of 16 chains, 1,415 or 1,416 flops, 0 mismatches  16
+reset_x         0 unknown control outputs, RTL and netlist           0
+clock_tree      55.8 ps skew, 311.6 ps insertion, 68.1 ps slew (SS)  60/380, 80
+utilization     69.06% placed                                        63%
+slvt_share      11.93% (13,657 cells)                                25%
+idle_power      7.17% (3.32 of 46.30 mW, estimate)                   15%
+turnaround      6 cycles, 338 plain and 5 recompute steps            8
+gate enables    +71.4 ps (norm unit register gate)                   no enable late
+port slack      6 of 6 ports, +87.1 ps at the worst (m_axis_tready)  every port timed
+views           PASS                                                 PASS
+floorplan       71,074 rules passed, spare flops within 15.82 um     --
+gate_inputs     no port, synthesized and final netlists              no port
+==============  ===================================================  ================
+
+The SLVT listing gave lane 2 1,478 SLVT cells (15.28% of its cells), lane 6 1,459, the norm
+unit 1,406, lane 0 1,384, lane 1 1,263, lane 4 1,218, lane 5 1,190, lane 3 1,103, lane 7 978,
+the reflector 1,637 (12.22%), the sequencer 218, the stream unit 164 (2.11%) and the top level
+157. Two of the 281 cells that feed no named register, gate or memory are SLVT, and no spare is.

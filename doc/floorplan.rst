@@ -56,8 +56,8 @@ four-lane outline the same way from the release 1.2 netlist.
      - 235.062 x 157.410 um, 37,001 um²
      - 256.068 x 171.450 um, 43,902.9 um² (1.494:1)
 
-Snapping the core down leaves it 63.07% full rather than 63.0%, and the turnaround fix of
-release 2.0 added 488 cells, which took it to 63.2%. The floorplan step stops when a netlist
+Snapping the core down leaves it 63.07% full rather than 63.0%, and the turnaround changes of
+release 2.0 added 599 cells, which took it to 63.2%. The floorplan step stops when a netlist
 fills the frozen core past 63.5%. The locked die-area goal is 43,903.0 um².
 
 The pin field (298 gaps of 0.096 um, 28.608 um) must fit under the spine with 1 um to spare

@@ -2,172 +2,186 @@ Integration notes
 =================
 
 ``qrd_engine`` is one of the eight identical engines of the least-squares
-accelerator. It is a flat hard macro of 235.062 by 157.410 um on ASAP7, with
-one clock, ``clk_core``, and it sits next to its NoC router, which feeds it
-problems on the ingress stream and takes its results from the egress stream.
-One layout is signed off at two speed grades, 909 ps (1.1 GHz, sign-off
-level ``qrd_engine``) and 833 ps (1.2 GHz, level ``qrd_engine_1200mhz``).
+accelerator. It is a flat hard macro of 256.068 by 171.450 um on ASAP7, with
+one clock, ``clk_core``, at 909 ps (1.1 GHz), and it sits next to its NoC
+router, which feeds it problems on the ingress stream and takes its results
+from the egress stream. Release 2.0 builds the engine at its planned eight
+lanes on a new outline and signs it off at one level, ``qrd_engine``.
 These notes are written for the owner of the accelerator top, who places
-eight copies and times them flat. They describe release 1.7, a new layout
-closed at 833 ps and handed over for both grades, and the releases before
-it.
+eight copies and times them flat. They describe release 2.0 and the
+releases before it.
 
 Every figure below names the run it comes from:
 
-* *sign-off*: the release 1.7 run, ``make signoff`` from a clean checkout of
-  commit 2e852cc, which signs the layout at both levels. Its
-  record is in ``runs/`` (Release 1.7).
-* *hand-off*: the check of the views in that run, once for each grade. The
-  check writes its figures to ``qrd_engine.check.rpt`` (909 ps) and
-  ``qrd_engine_1200mhz.check.rpt`` (833 ps) in the hand-off folder.
-* *own checks*: the project's checks that the same run made on the layout
-  at each grade.
+* *sign-off*: the release 2.0 run, ``make signoff`` from a clean checkout of
+  commit a501b6c. Its record is in ``runs/`` (Release 2.0).
+* *hand-off*: the check of the views in that run, which writes its figures
+  to ``qrd_engine.check.rpt`` in the hand-off folder, and the views
+  themselves.
+* *own checks*: the project's checks that the same run made on the layout.
 
 The figures in the sections of earlier releases come from those releases'
 runs. Figures that involve an SRAM rest on the macros' typical-only models,
-with a 10% derate in place of 5%, and are estimates. Where a figure is given
-for one grade only, it does not depend on the period or was measured at that
-grade alone, and the text says which.
+with a 10% derate in place of 5%, and are estimates.
 
-Release 1.7
+Release 2.0
 -----------
 
-Release 1.7 signs one new layout at two grades. Level ``qrd_engine`` holds
-``clk_core`` to 909 ps as every release before it did, and level
-``qrd_engine_1200mhz`` holds the same layout to 833 ps. The layout was
-closed at 833 ps. The netlist was synthesized at that period, and placement
-and repair swapped cells to the kit's SLVT flavour where a path needed it.
-The outline, the pins and their order, the memories, the floorplan, the
-power grid, the clock structure and the spare plan are those of release
-1.6. Every cell was placed again, so every mask is new. Every bit of every
-packet, every cycle rule, the port budgets, the minimum reset and the 5 ns
-scan shift are those of release 1.6, at both grades. The egress queue now
-forms both of its next counts ahead and lets ``m_axis_tready`` select one,
-which changes no cycle at the ports.
+Release 2.0 builds the engine at eight lanes, at 1.1 GHz alone, on a new and
+larger outline. Each lane holds two of the sixteen panel memories, so every
+step spreads its columns over twice as many FMAs. The throughput run takes
+13,807 cycles a problem against the goal of 15,000 (own checks), where
+release 1.7 took 21,159 at four lanes. The four-lane configuration leaves the
+tree, and with it the 1.2 GHz grade of release 1.7 (level
+``qrd_engine_1200mhz``). The ports, the pin order, every packet format and
+every cycle rule at the ports are those of release 1.7. The results are the
+same bit for bit, because no sum order depends on the lane count. Only the
+lane count in bits [23:16] of every result header changes, to 8 (interface
+specification, Result).
 
 The top sees these changes:
 
-* One set of views serves both grades: GDS, LEF, netlist, Liberty at SS and
-  FF, SPEF and the shift SDC. Only the functional SDC is written per grade.
-  A top at 1.1 GHz reads ``qrd_engine.func.sdc`` (909 ps), and a top at
-  1.2 GHz reads ``qrd_engine_1200mhz.func.sdc`` (833 ps). The two files
-  differ only in the period and in the bounds that follow it, the scan ports
-  at 40% of the period and ``rst_n`` at half of it (hand-off). See Views and
-  Port budgets.
-* Every mask of the block is new. Release 1.6's mask set cannot be mixed
-  with release 1.7's.
-* The netlist holds SLVT cells for the first time, 4,411 of them (5.59% of
-  the cells, own checks), with the ``_SL`` masters of the kit. The top must
-  load the kit's SLVT libraries wherever it reads the block's netlist. The
-  abstract now also obstructs the SLVTN and SLVTP implant layers over the
-  whole outline.
-* Scan: the chains were stitched again by location, with the lengths of
-  release 1.6, so their contents are new. The dropped flag's register is
-  now on chain 6, the 933rd flop from ``scan_in[6]`` (hand-off netlist). The
-  top's test patterns must be written again.
-* One port arc stands listed in ``signoff/pending``
-  (``views-ss-hold-m_axis_tready-rise``). At SS the Liberty view asks for
-  172.8 ps of hold on ``m_axis_tready``'s rising edge, where the layout
-  needs 166.8 ps (hand-off). The view is 6.0 ps on the safe side, so the
-  top's hold check of that port is pessimistic by that much and never
-  optimistic. The check of the views gives VIEWS OPEN at both grades for
-  that arc alone. See Check of the views.
+* The outline is 256.068 by 171.450 um (43,902.9 um²), against 235.062 by
+  157.410 um, with the wide side south as before. The eight copies must be
+  placed again.
+* The 299 signal pins keep the NoC order, their layer, shape and pitch, and
+  stay centred under the spine. The spine is further east on the wider die,
+  so every pin stands 10.512 um east of its place in release 1.7 (hand-off
+  LEF). See Instantiation.
+* The M9 supply straps keep their width and their 5.4 um alternation, and
+  now run from y = 1.341 to 170.109 um. VDD has 23 straps and VSS 24,
+  against 21 and 22.
+* Every mask of the block is new. Release 1.7's mask set cannot be mixed
+  with release 2.0's.
+* There is one grade, and so one functional SDC, ``qrd_engine.func.sdc`` at
+  909 ps. The views of release 2.0 do not serve 1.2 GHz: the Liberty
+  minimum period at SS is 882.7 ps (hand-off), above 833 ps, and no level
+  signs the layout at that period. See below for a top that used the
+  1.2 GHz grade.
+* The netlist holds 22,649 functional flops (17,005 in release 1.7), 10 unit
+  clock gates (6) and 1,515 register clock gates (1,243), and 13,657 SLVT
+  cells, 11.93% of the cells (own checks), against 4,411 and 5.59%. The top
+  must still load the kit's SLVT libraries wherever it reads the netlist.
+* Scan: the 16 chains are longer. Chains 0 to 8 hold 1,416 flops and keep
+  the polarity, and chains 9 to 15 hold 1,415 and shift out the complement
+  (own checks). The dropped flag's register is on chain 8. The top's test
+  patterns must be written again. See Scan.
+* Spares: 98 clusters of the same 18-cell mix, in the regions ``lane0`` to
+  ``lane7``, ``spine`` and ``band``, 1,764 spares in all, 196 of them flops.
+  None is used (hand-off netlist). Their names and places are new.
 * The reference pin of the port budgets is
-  ``g_lane[2].u_lane.norm_sum[5][27]$_DFFE_PP_/CLK`` in both functional
-  SDCs and in the shift SDC (hand-off), at the registers' mean arrival of
-  257.0 ps at SS, 8.3 ps later than in release 1.6.
+  ``g_lane[3].u_lane.stage1_read$_DFF_P_/CLK`` in both SDC files, at the
+  registers' mean arrival of 261.4 ps at SS, 4.4 ps later than in release
+  1.7 (hand-off).
 * ``m_axis_tready`` still has the worst input path, to the egress queue's
-  count. It keeps +96.7 ps at 909 ps and +20.7 ps at 833 ps within the
-  port's 410 ps input delay (own checks). No input port reaches a clock
-  gate's enable (own checks).
-* Spares: the 69 clusters keep their names and places, and all 1,242
-  spares are unused. The cells around them were placed again, so a planned
-  fix must take its neighbourhood from this layout. Each spare flop hangs on
-  a leaf with a functional register within 10.69 um (own checks).
+  count. It keeps +87.1 ps at SS within the port's 410 ps input delay (own
+  checks), against +96.7 ps at 909 ps in release 1.7.
+* The Liberty arc that release 1.7 listed in ``signoff/pending``
+  (``views-ss-hold-m_axis_tready-rise``) has left the list. On the release
+  2.0 layout the view and the layout's timing both give that arc 155.3 ps,
+  every port arc agrees within 1.0 ps, and the check of the views passes
+  (hand-off). See Check of the views.
 
-The figures of the new layout at both grades, against release 1.6:
+The figures of the new layout, against release 1.7 at 909 ps:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - Release 2.0
      - Release 1.7 at 909 ps
-     - Release 1.7 at 833 ps
-     - Release 1.6 at 909 ps
    * - setup slack at SS, hold slack at FF (sign-off)
+     - +36.2 ps, +11.0 ps
      - +102.9 ps, +10.7 ps
-     - +26.9 ps, +10.7 ps
-     - +21.0 ps, +10.9 ps
-   * - skew and insertion at SS (sign-off)
-     - 33.8 ps, 282.5 ps
-     - 33.8 ps, 282.5 ps
-     - 31.3 ps, 273.8 ps
-   * - skew and latest insertion at SS, functional registers (own checks)
-     - the same, since the check does not take the period
+   * - skew and latest insertion at SS, registers (own checks)
+     - 55.8 ps, 311.6 ps
      - 51.3 ps, 306.1 ps
-     - 46.6 ps, 295.0 ps
    * - registers' mean arrival at SS, reference pin against it (hand-off)
+     - 261.4 ps, 0.0 ps
      - 257.0 ps, 0.0 ps
-     - 257.0 ps, 0.0 ps
-     - 248.7 ps, 0.0 ps
    * - worst input port slack at SS, ``m_axis_tready`` (own checks)
+     - +87.1 ps
      - +96.7 ps
-     - +20.7 ps
-     - +32.2 ps
    * - worst clock-gate enable slack at SS (own checks)
+     - +71.4 ps
      - +113.5 ps
-     - +37.5 ps
-     - not measured in the release 1.6 run
-   * - power at full load (sign-off), against the grade's goal
+   * - power at full load (sign-off), against the goal
+     - 158.75 mW, goal 170.0 mW
      - 145.97 mW, goal 150.0 mW
-     - 159.05 mW, goal 163.6 mW
-     - 145.40 mW, goal 150.0 mW
    * - idle power, standard cells (own checks)
+     - 3.32 mW, 7.17% of full load
      - 3.10 mW, 9.20% of full load
-     - 3.38 mW, 9.09% of full load
-     - 3.00 mW, 9.04% of full load
    * - static IR drop, VDD and VSS (sign-off)
-     - 1.925% and 2.219%
-     - 2.098% and 2.419%
+     - 1.63% and 2.02%
      - 1.925% and 2.219%
    * - SLVT cells (own checks)
+     - 13,657, 11.93%
      - 4,411, 5.59%
-     - 4,411, 5.59%
-     - none
    * - utilization, placed (own checks)
+     - 69.1%
      - 68.4%
-     - 68.4%
-     - 68.3%
-   * - scan flops, chains
-     - 17,005, chains 0 to 12 of 1,063 and 13 to 15 of 1,062, flag register
-       on chain 6
-     - the same
-     - the same lengths, flag register on chain 9
+   * - scan flops, chains (own checks)
+     - 22,649, chains 0 to 8 of 1,416 and 9 to 15 of 1,415, flag register
+       on chain 8
+     - 17,005, chains 0 to 12 of 1,063 and 13 to 15 of 1,062, flag
+       register on chain 6
+   * - clock gates, unit and register
+     - 10 and 1,515
+     - 6 and 1,243
    * - spares left
+     - 1,764, 196 of them flops
      - 1,242, 138 of them flops
-     - the same
-     - 1,242, 138 of them flops
+   * - cycles a problem in the throughput run (own checks), goal
+     - 13,807, goal 15,000 at eight lanes
+     - 21,159, goal 22,000 at four lanes
 
-The setup figure at 833 ps is higher than release 1.6's at 909 ps, because
-the layout was closed at the shorter period.
+The power goal rises from 150 to 170 mW, the four-lane budget's energy per
+problem over the same memories (plan, Power). The worst enable slack of
+release 2.0 is at a register gate of the norm unit, from the argmax's
+``best_value`` register, and the unit gates keep +253.6 ps.
+
+A top that ran the engines at 1.2 GHz on release 1.7 has two choices:
+
+* Run them at 1.1 GHz on release 2.0. At its 909 ps a problem of the
+  throughput run takes 13,807 cycles, about 12.6 us, against 21,159 cycles
+  at 833 ps, about 17.6 us, on release 1.7. The top's clock, its timing of
+  the router and its power and IR budgets change with the period.
+* Stay on release 1.7, four lanes at both grades, which rebuilds from
+  commit 2e852cc (release note, How each release rebuilds). Its views and
+  masks are not those of release 2.0 and cannot be mixed with them.
 
 To take this release, the top must:
 
-* read the release 1.7 views (GDS, LEF, netlist, Liberty, SPEF and the shift
-  SDC) in place of release 1.6's, and take every mask anew,
-* read the functional SDC of its own grade, never the other one, since the
-  period and the scan and reset bounds differ,
-* load the kit's SLVT cell views in its flat timing at SS and FF, its
-  simulation of the netlist and its LVS,
+* place the eight copies again for the larger outline, and route again to
+  the moved signal pins and to the new supply straps,
+* read the release 2.0 views (GDS, LEF, netlist, Liberty, SPEF and both
+  SDC files) in place of release 1.7's, and take every mask anew,
+* clock the block at 909 ps, with ``qrd_engine.func.sdc`` as its
+  functional constraints,
+* accept a lane count of 8 in the result header, wherever it checks that
+  field,
 * write the test patterns of every chain again,
-* take the spare neighbourhoods of a planned fix from the release 1.7
+* take the spare neighbourhoods of a planned fix from the release 2.0
   layout,
 * balance its own clock tree against the block's insertion delay, which is
-  8.3 ps longer at SS at the registers' mean (see Port budgets and Clock).
+  4.4 ps longer at SS at the registers' mean (see Port budgets and Clock),
+* hold its own grid's drop to what the block leaves of the 3% per rail
+  (see Power).
 
-The LEF holds the same pins and shapes as release 1.6's, and the same
-obstructions with SLVTN and SLVTP added, so the placement of the eight
-copies and the routing to them hold.
+The router needs no change: the port budgets, the pin order and the cycle
+rules are those of release 1.7, and results only arrive sooner.
+
+Release 1.7
+-----------
+
+Release 1.7 signed one four-lane layout at two grades, 909 ps (level
+``qrd_engine``) and 833 ps (level ``qrd_engine_1200mhz``), on the outline,
+pins and straps of release 1.6. The layout was closed at 833 ps with SLVT
+cells for the first time, and one set of views served both grades with a
+functional SDC for each. One Liberty arc, ``m_axis_tready``'s rising hold at
+SS, stood listed 6.0 ps on the safe side of the layout. Release 1.7, with
+both grades, rebuilds from commit 2e852cc, and its figures are in the run
+record Release 1.7 and in the table above.
 
 Release 1.6
 -----------
@@ -646,21 +660,19 @@ Instantiation
 -------------
 
 The block is instantiated as module ``qrd_engine`` with the ports of the
-interface specification, section Ports, at either grade. The name
-``qrd_engine_1200mhz`` belongs to the 1.2 GHz sign-off level and to that
-grade's functional SDC and check report, never to a module. The netlist
-view is the final netlist of the layout, flat, with fillers removed. Every
-port but two meets exactly one ``BUFx4_ASAP7_75t_L`` beside its pin inside
-the block. The two are ``clk_core``, which meets the root buffer of the
-clock tree (``BUFx12_ASAP7_75t_L``), and ``scan_en``, which meets the
+interface specification, section Ports. The netlist view is the final
+netlist of the layout, flat, with fillers removed. Every port but two meets
+exactly one ``BUFx4_ASAP7_75t_L`` beside its pin inside the block. The two
+are ``clk_core``, which meets the root buffer of the clock tree
+(``BUFx12_ASAP7_75t_L``), and ``scan_en``, which meets the
 ``BUFx16f_ASAP7_75t_L`` at the head of its buffer tree. Each bit of
 ``m_axis_tdata`` is gated with the valid register just before its buffer.
 
 Every signal pin is on the south edge, on M5, 0.024 by 0.48 um, at a pitch
-of 0.096 um. The pins stand in the NoC pin order from west to east. The table
-gives the west edge of the first pin of each run in the release 1.7 LEF
-(hand-off), which holds the same pins and shapes as the LEF of releases 1.3
-to 1.6. Every pin stands 2.976 um west of its place in release 1.2.
+of 0.096 um. The pins stand in the NoC pin order from west to east, centred
+under the spine. The table gives the west edge of the first pin of each run
+in the release 2.0 LEF (hand-off). Every pin stands 10.512 um east of its
+place in releases 1.3 to 1.7.
 
 .. list-table::
    :header-rows: 1
@@ -670,62 +682,57 @@ to 1.6. Every pin stands 2.976 um west of its place in release 1.2.
      - x (um)
    * - 0 to 15
      - ``scan_in[15]`` to ``scan_in[0]``
-     - 103.200
+     - 113.712
    * - 16
      - ``scan_en``
-     - 104.736
+     - 115.248
    * - 17 to 144
      - ``s_axis_tdata[127]`` to ``s_axis_tdata[0]``
-     - 104.832
+     - 115.344
    * - 145 to 147
      - ``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready``
-     - 117.120
+     - 127.632
    * - 148
      - ``rst_n``
-     - 117.408
+     - 127.920
    * - 149
      - ``clk_core``
-     - 117.504
+     - 128.016
    * - 150, 151
      - ``sb_error``, ``sb_done``
-     - 117.600
+     - 128.112
    * - 152 to 154
      - ``m_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``
-     - 117.792
+     - 128.304
    * - 155 to 282
      - ``m_axis_tdata[0]`` to ``m_axis_tdata[127]``
-     - 118.080
+     - 128.592
    * - 283 to 298
      - ``scan_out[0]`` to ``scan_out[15]``
-     - 130.368
+     - 140.880
 
 The order holds for the block in R0, with the pins facing the router. A copy
 mirrored about its vertical axis (MY) presents the pins in reverse order, so
 the router's pins must be reversed for it.
 
 The supply pins are the block's M9 straps, VDD and VSS alternating every
-5.4 um, 1.6 um wide, from y = 1.341 to 156.069 um (160.119 um in release
-1.2). There are 21 VDD straps and 22 VSS straps. The top feeds them from
-above.
+5.4 um, 1.6 um wide, from y = 1.341 to 170.109 um. There are 23 VDD straps
+and 24 VSS straps (hand-off LEF). The top feeds them from above.
 
 The abstract obstructs every layer that the block uses, M1 to M9, the cuts
-V1 to V8 and the threshold-voltage implant layers over the whole outline, so
-nothing of the top can be routed across the block. The implant layers are
-LVTN, LVTP, RVTN and RVTP, with SLVTN and SLVTP added in release 1.7 for
-the SLVT cells. Each pin is left open in a window that reaches one minimum
+V1 to V8 and the threshold-voltage implant layers (LVTN, LVTP, RVTN, RVTP,
+SLVTN and SLVTP) over the whole outline, so nothing of the top can be routed
+across the block. Each pin is left open in a window that reaches one minimum
 spacing beyond it on its own layer, where only the pin's own net lies.
 
 Views
 -----
 
-The release 1.7 views are written by ``make handoff`` from the final
-database of the layout that sign-off judged at both levels in the release
-1.7 run. One set serves both grades, and only the functional SDC and the
-check report are written once for each. The layout is new from the base
-layers up, so every view changed. The LEF holds the same pins and shapes as
-in releases 1.3 to 1.6, with the two SLVT implant layers added to its
-obstructions. ``make handoff`` writes the same set from the final database
-of any build (``HANDOFF_FINAL`` names another final folder, ``HANDOFF_DIR``
+The release 2.0 views are written by ``make handoff`` from the final
+database of the layout that sign-off judged in the release 2.0 run. The
+layout is new from the base layers up, on a new outline, so every view
+changed. ``make handoff`` writes the same set from the final database of
+any build (``HANDOFF_FINAL`` names another final folder, ``HANDOFF_DIR``
 another output folder).
 
 .. list-table::
@@ -733,11 +740,9 @@ another output folder).
 
    * - View
      - File
-     - Grade
      - Contents
    * - GDS
      - ``qrd_engine.gds``
-     - both
      - The routed block merged with the standard cells' layouts, the SLVT
        cells among them. The kit's memories have no layout, so the 16
        ``fakeram_256x64``, the ``fakeram7_128x64`` and the
@@ -746,52 +751,40 @@ another output folder).
        and LVS see nothing inside them.
    * - LEF
      - ``qrd_engine.lef``
-     - both
      - The abstract described above: 299 signal pins, the two supply pins on
        M9 and the obstructions.
    * - Liberty
      - ``qrd_engine_ss.lib``, ``qrd_engine_ff.lib``
-     - both
      - Timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each
        written in a session with only its own corner's libraries loaded,
        from the functional constraints without driving cells. No arc
        depends on the period. The clock pin's minimum period is the
-       layout's own, 813.9 ps at SS and 533.1 ps at FF (hand-off), below
-       both grades' periods.
+       layout's own, 882.7 ps at SS and 522.2 ps at FF (hand-off), below
+       the 909 ps period.
    * - Netlist
      - ``qrd_engine.v``
-     - both
-     - The final netlist of the layout that sign-off judged, with the 6 unit
-       and 1,243 register clock gates, the 1,242 spare cells, none of which
-       is used, and 4,411 SLVT cells.
+     - The final netlist of the layout that sign-off judged, with the 10 unit
+       and 1,515 register clock gates, the 1,764 spare cells, none of which
+       is used, and 13,657 SLVT cells.
    * - SPEF
      - ``qrd_engine_ss.spef``, ``qrd_engine_ff.spef``
-     - both
      - Parasitics of the routed block. The kit has one set of extraction
        rules for every corner, so the one extraction serves both corners
        and the two files are the same.
-   * - SDC, scan shift
-     - ``qrd_engine.shift.sdc``
-     - both
-     - The shift mode's constraints at 5 ns, as sign-off reads them, with
-       the port budgets resolved against this layout's clock arrival.
    * - SDC, functional
      - ``qrd_engine.func.sdc``
-     - 1.1 GHz
-     - The functional constraints at 909 ps, written in the same way.
-   * - SDC, functional
-     - ``qrd_engine_1200mhz.func.sdc``
-     - 1.2 GHz
-     - The functional constraints at 833 ps, written in the same way.
+     - The functional constraints at 909 ps, with the port budgets resolved
+       against this layout's clock arrival.
+   * - SDC, scan shift
+     - ``qrd_engine.shift.sdc``
+     - The shift mode's constraints at 5 ns, written in the same way.
    * - Check
-     - ``qrd_engine.check.rpt``, ``qrd_engine_1200mhz.check.rpt``
-     - 1.1 GHz, 1.2 GHz
-     - The check of the views at each grade, described below.
+     - ``qrd_engine.check.rpt``
+     - The check of the views, described below.
 
-Every SDC holds the clock path to 80 ps of slew. The two functional files
-name the same reference pin and the same port budgets, and differ in the
-period of ``clk_core``, in the scan ports' bounds and in the bound on
-``rst_n`` (see Port budgets).
+Both SDC files hold the clock path to 80 ps of slew and name the same
+reference pin. Release 1.7's functional SDC and check report of the 1.2 GHz
+grade (``qrd_engine_1200mhz.*``) are no longer written.
 
 Port budgets
 ------------
@@ -799,26 +792,21 @@ Port budgets
 The ports are budgeted for the router next door on the same clock. Input and
 output delays count from the mean clock arrival at the block's registers, so
 the top can hold them whatever insertion delay its own tree adds in front of
-the block. The stream and sideband budgets are absolute and the same at both
-grades, because the router's delay does not scale with the clock. At
-1.2 GHz the block's part of every port path is therefore 76 ps shorter than
-at 1.1 GHz.
+the block. The stream and sideband budgets are absolute, because the
+router's delay does not scale with the clock.
 
 Every SDC file names one register clock pin as the reference of every port
-delay. It is chosen at SS among the clock pins of the 17,005 functional
-registers, with the 138 spare flops and the memories left out: the one whose
+delay. It is chosen at SS among the clock pins of the 22,649 functional
+registers, with the 196 spare flops and the memories left out: the one whose
 arrival, midway between early and late, lies nearest the mean of those pins.
 The hand-off reads the database alone and knows a spare flop by its name.
-The flag register, ``u_stream.u_egress.dropped``, has been a functional
-register of the stream unit since release 1.6 and counts among the 17,005.
 The check of the views fails on a budget whose reference is a macro pin, a
 spare flop's pin or any pin other than a register's clock pin. On the
-release 1.7 layout the pin is
-``g_lane[2].u_lane.norm_sum[5][27]$_DFFE_PP_/CLK`` in both functional SDCs
-and in the shift SDC, a flop of lane 2 clocked by the register clock gate
-``clockgate$_602`` behind the lane's unit gate (hand-off). Release 1.6
-named ``u_reflector.v_out[9]$_DFFE_PP_/CLK``. The table gives the arrivals
-on the release 1.7 layout, which are the same at both grades (hand-off):
+release 2.0 layout the pin is ``g_lane[3].u_lane.stage1_read$_DFF_P_/CLK``
+in the functional and the shift SDC, a flop of lane 3 clocked from the
+lane's unit gate with no register gate between (hand-off). Release 1.7
+named ``g_lane[2].u_lane.norm_sum[5][27]$_DFFE_PP_/CLK``. The table gives
+the arrivals on the release 2.0 layout (hand-off):
 
 .. list-table::
    :header-rows: 1
@@ -826,64 +814,51 @@ on the release 1.7 layout, which are the same at both grades (hand-off):
    * - Corner
      - Registers' mean arrival
      - Reference pin against the mean
-     - Release 1.6, mean and reference pin
+     - Release 1.7, mean and reference pin
    * - SS
-     - 257.0 ps
+     - 261.4 ps
      - 0.0 ps
-     - 248.7 ps, 0.0 ps
+     - 257.0 ps, 0.0 ps
    * - FF
-     - 151.4 ps
-     - +0.4 ps
-     - 147.0 ps, +0.7 ps
+     - 154.0 ps
+     - -0.2 ps
+     - 151.4 ps, +0.4 ps
 
 The arrivals count from an ideal edge at the ``clk_core`` pin, without the
 SDC's driving cell, which moves them all alike. Sign-off extracts the layout
-itself and picks its own pin in each corner's session. At the 1.2 GHz level
-it takes ``g_lane[2].u_lane.partial[0][19]$_DFFE_PP_/CLK`` at SS, against a
-registers' mean of 282.5 ps with the driving cell (sign-off). The 1.0 SDC
+itself and picks its own pin in each corner's session. The 1.0 SDC
 named a panel memory's clock pin, which on the 1.0 layout arrives 17.4 ps
 after the registers' mean at SS and 7.3 ps after it at FF. Every later
-release names a register clock pin of its own layout. Release 1.4 as
-released chose it among every register clock pin, the spare flops included,
-and every release since 1.5 among the functional registers alone. Sign-off
-reads the skew between the port registers as 10.6 ps at the 1.2 GHz level
-on the release 1.7 layout (sign-off), against 12.4 ps in release 1.6.
+release names a register clock pin of its own layout, and every release
+since 1.5 chooses it among the functional registers alone.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Delay
-     - 1.1 GHz, max / min
-     - 1.2 GHz, max / min
+     - Max / min
    * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``m_axis_tready``
      - input
-     - 410 / 0 ps
      - 410 / 0 ps
    * - ``s_axis_tready``, ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``
      - output
      - 410 / 0 ps
-     - 410 / 0 ps
    * - ``sb_done``, ``sb_error``
      - output
-     - 450 / 0 ps
      - 450 / 0 ps
    * - ``scan_in``
      - input, 40% of the period
      - 363.6 / 0 ps
-     - 333.2 / 0 ps
    * - ``scan_out``
      - output, 40% of the period
      - 363.6 / 0 ps
-     - 333.2 / 0 ps
    * - every port in scan shift
      - input and output, 40% of 5 ns
-     - 2,000 / 0 ps
      - 2,000 / 0 ps
    * - ``rst_n``
      - to the first synchronizer stage, half the period, no hold check
      - at most 454.5 ps
-     - at most 416.5 ps
 
 The views assume the following about drivers and loads (capacitances from the
 hand-off's Liberty views):
@@ -899,12 +874,12 @@ hand-off's Liberty views):
      - 4 fF on every output
    * - Liberty
      - None. The tables start at an ideal transition and reach about 310 ps
-       on the inputs. Input pins present 0.77 to 2.40 fF at SS and 0.84 to
-       2.48 fF at FF (``scan_en`` 3.14 and 3.59 fF, ``clk_core`` 9.41 and
-       9.64 fF). Release 1.6 gave 0.73 to 2.40 fF and 0.81 to 2.48 fF
-       (``scan_en`` 3.80 and 4.26 fF, ``clk_core`` 10.37 and 10.60 fF).
-     - The load axis counts the output pin's own capacitance (0.22 to
-       6.54 fF, 0.23 to 6.47 fF in release 1.6), as a timer adds it to the
+       on the inputs. Input pins present 0.71 to 2.68 fF at SS and 0.78 to
+       2.75 fF at FF (``scan_en`` 3.14 and 3.59 fF, ``clk_core`` 9.35 and
+       9.58 fF). Release 1.7 gave 0.77 to 2.40 fF and 0.84 to 2.48 fF
+       (``scan_en`` 3.14 and 3.59 fF, ``clk_core`` 9.41 and 9.64 fF).
+     - The load axis counts the output pin's own capacitance (0.17 to
+       1.22 fF, 0.22 to 6.54 fF in release 1.7), as a timer adds it to the
        net, and reaches 184 fF.
    * - Netlist and SPEF
      - The top's own cells
@@ -919,110 +894,102 @@ then gives the block's own timing.
 Timing at the ports
 -------------------
 
-The table gives the worst of each port group in the release 1.7 Liberty
+The table gives the worst of each port group in the release 2.0 Liberty
 views, at an ideal driver and a 4 fF load, counted from the clock edge at
 the ``clk_core`` pin (hand-off). Setup is the latest arrival before the edge
 (a negative figure lies after it), and hold the earliest arrival after the
 edge, that the block accepts. The clock-to-output figures include the 5%
-derate. One view serves both grades and no arc depends on the period, so the
-figures hold at 909 and at 833 ps, and the top holds them against its own
-grade's period. The check times the routed layout with its parasitics in the
-same way at each grade, and both views match it within 1.0 ps at every port
-but one arc, ``m_axis_tready``'s rising hold (see below).
+derate. The check times the routed layout with its parasitics in the same
+way, and the views match it within 1.0 ps at every port and edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
      - Figure
+     - Release 2.0, SS / FF (ps)
      - Release 1.7, SS / FF (ps)
-     - Release 1.6, SS / FF (ps)
    * - ingress (``s_axis_*``)
      - setup
+     - -85.1 / -62.8
      - -62.0 / -51.3
-     - -20.9 / -36.5
    * -
      - hold
+     - 190.0 / 122.5
      - 181.6 / 116.3
-     - 150.1 / 105.9
    * -
      - clock to output, max
+     - 519.8 / 280.4
      - 486.0 / 261.6
-     - 525.7 / 280.5
    * -
      - clock to output, min
+     - 444.0 / 242.6
      - 417.2 / 226.6
-     - 451.4 / 241.9
    * - egress (``m_axis_*``)
      - setup
+     - 93.3 / 31.3
      - 84.0 / 35.2
-     - 161.6 / 71.8
    * -
      - hold
+     - 178.2 / 116.2
      - 172.8 / 109.3
-     - 151.7 / 98.2
    * -
      - clock to output, max
+     - 623.6 / 351.3
      - 540.0 / 298.2
-     - 599.1 / 337.0
    * -
      - clock to output, min
+     - 364.0 / 204.4
      - 361.7 / 201.2
-     - 363.1 / 204.0
    * - sideband (``sb_*``)
      - clock to output, max
+     - 442.7 / 242.8
      - 449.0 / 243.1
-     - 477.5 / 258.3
    * -
      - clock to output, min
+     - 370.2 / 206.1
      - 375.0 / 206.7
-     - 367.9 / 205.3
    * - scan (``scan_in``, ``scan_out``)
      - setup
+     - -83.1 / -57.5
      - -47.8 / -48.5
-     - -28.7 / -39.7
    * -
      - hold
+     - 200.4 / 124.1
      - 194.1 / 119.7
-     - 174.8 / 115.5
    * -
      - clock to output, max
+     - 530.4 / 293.8
      - 494.4 / 265.5
-     - 500.9 / 277.4
    * -
      - clock to output, min
+     - 376.3 / 210.3
      - 349.4 / 193.5
-     - 345.0 / 191.4
 
 The egress setup and hold figures are those of ``m_axis_tready``, which
-passes the egress queue's logic before its first register. The egress hold
-figure at SS, 172.8 ps, is the listed arc. The layout needs 166.8 ps there,
-and the next egress hold arc in the view is 166.6 ps, on the falling edge
-(hand-off). At FF the same rising arc reads 2.7 ps above the layout, within
-the check's tolerance.
+passes the egress queue's logic before its first register. Its worst hold
+at SS is now on the falling edge, 178.2 ps. The rising hold arc, which
+release 1.7 listed as 6.0 ps above its layout, reads 155.3 ps in the view
+and in the layout's timing (hand-off).
 
-Since release 1.7 the queue forms both of its next counts from the push
-alone, and ``m_axis_tready`` only selects one, so the port's path to the
-count is shorter. Its worst path still ends at
-``u_stream.u_egress.u_queue.count[3]`` and keeps +96.7 ps at SS at 909 ps
-and +20.7 ps at 833 ps within the port's 410 ps input delay (own checks).
-Sign-off at the 1.2 GHz level times the same path at +30.2 ps against its
-own reference pin. No input port reaches the enable of a clock gate, on the
-synthesized and on the final netlist (own checks), so the top's flat timing
-finds no clock-gating check that starts at a port.
+The queue forms both of its next counts from the push alone, and
+``m_axis_tready`` only selects one. The port's worst path ends at
+``u_stream.u_egress.u_queue.count[3]`` and keeps +87.1 ps at SS within the
+port's 410 ps input delay (own checks). No input port is
+designed to reach the enable of a clock gate (flow note, Enables and the
+broadcast), and in the gate enable report of the release 2.0 layout the
+worst enable path of every one of the 1,525 gates starts at a register (own
+checks).
 
 The latest egress output is a data bit, which passes its AND gate with the
-valid register before the port buffer (``m_axis_tdata[5]`` at SS and
-``m_axis_tdata[25]`` at FF in the hand-off's timing of the layout). The
-ingress clock-to-output figures are those of ``s_axis_tready``, and the
-latest sideband output is ``sb_error``. The worst ingress setup figure is
-that of ``s_axis_tdata[117]`` at SS and ``s_axis_tdata[69]`` at FF in the
-same timing. The figures count from the clock pin, so they carry the block's
-insertion delay, whose mean over the registers lies 8.3 ps later at SS than
-in release 1.6 (see Port budgets). Every port meets its budget in sign-off.
-At the 1.2 GHz level the worst output path, to ``m_axis_tdata[5]`` from its
-register, keeps +139.8 ps at SS. At the 1.1 GHz level it keeps
-+215.8 ps, since the budget is absolute and the period 76 ps longer.
+valid register before the port buffer (``m_axis_tdata[20]`` at SS and at
+FF in the hand-off's timing of the layout). The ingress clock-to-output
+figures are those of ``s_axis_tready``, and the latest sideband output is
+``sb_error``. The worst ingress setup figure is that of
+``s_axis_tdata[120]`` at SS and ``s_axis_tdata[16]`` at FF in the same
+timing. The figures count from the clock pin, so they carry the block's
+insertion delay, whose mean over the registers lies 4.4 ps later at SS than
+in release 1.7 (see Port budgets).
 
 Two ports have no arc of their own in the Liberty views:
 
@@ -1034,17 +1001,15 @@ Two ports have no arc of their own in the Liberty views:
 Clock
 -----
 
-``clk_core`` is the only clock, 909 ps in the functional mode at 1.1 GHz,
-833 ps at 1.2 GHz and 5 ns in scan shift at both. The top's tree must give
-the router's registers about the same latency as the block's, or the stream
-budgets no longer hold. The table gives the block's tree on the release 1.7
-layout, from the ``clk_core`` pin to the register and memory clock pins,
-with the extracted parasitics, without derates and with the SDC's
-``BUFx4_ASAP7_75t_L`` driving the pin (own checks). The tree was built anew
-for release 1.7, and its figures do not depend on the period, so they hold
-at both grades. Release 1.6 figures are in parentheses. The register
-columns count the 138 spare flops with the 17,005 functional flops, and the
-last column gives the spare flops alone:
+``clk_core`` is the only clock, 909 ps in the functional mode and 5 ns in
+scan shift. The top's tree must give the router's registers about the same
+latency as the block's, or the stream budgets no longer hold. The table
+gives the block's tree on the release 2.0 layout, from the ``clk_core`` pin
+to the register and memory clock pins, with the extracted parasitics,
+without derates and with the SDC's ``BUFx4_ASAP7_75t_L`` driving the pin
+(own checks). Release 1.7 figures are in parentheses. The register columns
+count the 196 spare flops with the 22,649 functional flops, and the last
+column gives the spare flops alone:
 
 .. list-table::
    :header-rows: 1
@@ -1056,90 +1021,87 @@ last column gives the spare flops alone:
      - Skew, registers (ps)
      - Spare flops, earliest to latest (ps)
    * - SS
-     - 306.1 (295.0)
-     - 306.1 (295.0)
-     - 51.3 (46.6)
-     - 51.3 (46.6)
-     - 270.4 to 306.0
+     - 311.6 (306.1)
+     - 311.6 (306.1)
+     - 55.8 (51.3)
+     - 55.8 (51.3)
+     - 266.5 to 311.5
    * - TT
-     - 224.3 (215.3)
-     - 224.3 (215.3)
-     - 37.9 (33.8)
-     - 37.9 (33.8)
-     - 197.5 to 224.0
+     - 227.2 (224.3)
+     - 227.2 (224.3)
+     - 42.7 (37.9)
+     - 42.7 (37.9)
+     - 195.0 to 225.1
    * - FF
-     - 178.0 (172.5)
-     - 178.0 (170.3)
-     - 33.4 (30.5)
-     - 33.4 (28.4)
-     - 153.3 to 177.5
+     - 181.1 (178.0)
+     - 181.1 (178.0)
+     - 37.7 (33.4)
+     - 37.7 (33.4)
+     - 152.4 to 178.9
 
 The check holds the skew over the registers and memories together to 60 ps
 (design review, AR-1), because the memory clock buffers can clock the
 memories after the latest register. The 19 memory clock pins are driven by
-``BUFx16f`` buffers, as since release 1.4. On the release 1.7 layout the
-latest memory is clocked at 300.9 ps at SS, 5.2 ps before the latest
-register, 2.8 ps before it at TT and 1.6 ps before it at FF, so the
-registers set every figure of the table. In release 1.6 the memories were
-the latest sinks at FF. The memory figures rest on the typical-only models
-and are estimates.
+``BUFx16f`` buffers, as since release 1.4. On the release 2.0 layout the
+latest memory is clocked at 296.5 ps at SS, 15.1 ps before the latest
+register, 10.4 ps before it at TT and 8.0 ps before it at FF, so the
+registers set every figure of the table. The memory figures rest on the
+typical-only models and are estimates.
 
-The spare flops lie inside the functional registers' spread at every corner,
-so the functional registers alone give the figures of the register columns.
-At the 1.2 GHz level sign-off reads the clock skew as 33.8 ps and the
-latency as 282.5 ps at SS (31.3 ps and 273.8 ps in release 1.6). At the
-1.1 GHz level it reads the same, since skew and latency do not depend on
-the period.
+The skew at SS is 4.2 ps inside the 60 ps limit. The tree has a third more
+sinks than at four lanes on a wider die, and it is built to 40 ps of slew,
+half the constraints' limit, because a tree built to the limit spread the
+registers past 60 ps at eight lanes (flow note, Clock tree). The spare flops
+lie inside the functional registers' spread at every corner, so the
+functional registers alone give the figures of the register columns.
 
 The Liberty views carry the insertion delay from the pin to the registers in
 their arcs, at an ideal transition on the pin. The register gates sit among
 their flops and add their own delay to the branches behind them, which the
 tree builder balances against the free branches.
 
-Every SDC file holds every pin of the block's clock tree (buffers, clock
+Both SDC files hold every pin of the block's clock tree (buffers, clock
 gates, register and memory clock pins) to 80 ps of slew, with
 ``set_max_transition 80 -clock_path`` on ``clk_core``. That is 8.8% of the
-period at 1.1 GHz and 9.6% at 1.2 GHz, and a top that reads the SDC applies
-it inside the block. The tree is built to meet it at SS:
+period, and a top that reads the SDC applies it inside the block. The tree
+is built to meet it at SS:
 
 .. list-table::
    :header-rows: 1
 
    * - Pins
      - Worst slew, SS / TT / FF (ps)
-     - Release 1.6 (ps)
+     - Release 1.7 (ps)
    * - every pin of the tree
-     - 60.6 / 46.1 / 41.1, the worst at a clock buffer's input
-       (``clkbuf_leaf_2_clk_core``) at SS and TT and at lane 3's unit gate's
-       clock pin at FF
-     - 53.8 / 40.2 / 35.3, the worst at a register clock pin at SS, at a
-       clock buffer's input at TT and at a register gate's clock pin at FF
+     - 68.1 / 50.8 / 47.0, the worst at a register gate's clock pin
+       (``clockgate$_150``) at SS, at a memory clock buffer's input
+       (``clkbuf_memory_0``) at TT and at lane 0's unit gate's clock pin at
+       FF
+     - 60.6 / 46.1 / 41.1
    * - register clock pins, spare flops included
-     - 53.1 / 35.7 / 26.8, the worst at ``g_lane[1].u_lane.scale[1][31]``
-     - 53.8 / 36.5 / 27.8
+     - 45.4 / 31.3 / 25.0, the worst at spare flops of ``lane2``
+     - 53.1 / 35.7 / 26.8
    * - memory clock pins
+     - 25.3 / 19.0 / 15.9 (estimate)
      - 32.7 / 27.3 / 24.9 (estimate)
-     - 35.8 / 30.5 / 28.0 (estimate)
 
 These figures are from the project's clock tree check (own checks) with
 the SDC's driving cell on ``clk_core``. A slower edge from the top's tree
 raises the slew at the block's first buffer, so the top's net to the pin
 should be held to the same limit.
 
-At the 1.2 GHz level sign-off reads +26.9 ps of setup slack at SS on the
-release 1.7 layout, in lane 2 from the operand register ``operand_b[21]``
-to the FMA's ``s1_sum[34]``. At the 1.1 GHz level it reads +102.9 ps
-on the same path. Release 1.6
-read +21.0 ps at 909 ps, in lane 3 from ``operand_a[23]`` to the FMA's
-``s1_addend_sticky``.
+Sign-off reads +36.2 ps of setup at SS on the release 2.0 layout, in lane 0
+from the FMA's ``s2_magnitude[11]`` to ``s3_sticky``, and the hand-off's timing of the register paths reads
++26.3 ps at SS. Release 1.7 read +102.9 ps at 909 ps, in lane 2 from
+``operand_b[21]`` to the FMA's ``s1_sum[34]``, on a layout closed at
+833 ps.
 
 Hold margin for flat timing
 ---------------------------
 
 Flat timing at the top can read hold inside a block a few picoseconds worse
 than the block's own run, so the block must leave a margin. The margin is its
-worst hold slack at FF. Hold does not change with the period, and the
-hand-off's timing reads the same register-to-register hold at both grades:
+worst hold slack at FF:
 
 .. list-table::
    :header-rows: 1
@@ -1148,129 +1110,100 @@ hand-off's timing reads the same register-to-register hold at both grades:
      - Worst hold slack at FF
      - Measured by
    * - every path, functional and scan shift modes
-     - +10.7 ps at the 1.2 GHz level, egress queue ``storage[6][124]`` to
-       the scan input of ``storage[8][27]`` (+10.9 ps in release 1.6, lane
-       2 ``norm_sum[10][3]`` to the scan input of ``stage0_part[0]``). The
-       1.1 GHz level reads the same +10.7 ps on the same path.
+     - +11.0 ps in both modes, in lane 4 from ``stage0_slot[3]`` to
+       ``stage0_dot``, against +10.7 ps in release 1.7
      - sign-off's slack check (sign-off)
    * - register to register
-     - +12.0 ps at both grades, as in release 1.6
-     - the hand-off timing runs of release 1.7 at 909 and 833 ps (FF,
-       extracted parasitics, 5% derates, 8 ps uncertainty, ideal edge at the
-       pin)
+     - +12.0 ps, as in release 1.7
+     - the hand-off timing run at 909 ps (FF, extracted parasitics, 5%
+       derates, 8 ps uncertainty, ideal edge at the pin)
 
 The block's hold ECO stage repairs every endpoint under 12 ps at FF on the
 routed database, so that at least 6 ps are left for the 4 to 6 ps that flat
-timing reads worse. On the release 1.7 layout it added 276 hold buffers and
-raised the worst hold slack at FF from +6.3 to +12.0 ps. Its report, timed
-with the functional constraints, lists scan inputs at 12.00 to 12.10 ps as
-the 20 worst endpoints (the flow's hold ECO log and report). Sign-off
-reads some register paths lower than the flow and the hand-off run do. Its
-worst at the 1.2 GHz level, the scan input of the egress queue's
-``storage[8][27]``, is not among the flow's 20 worst and keeps 10.7 ps,
-which still covers those 4 to 6 ps.
+timing reads worse. The endpoints that it meets are nearly all scan inputs,
+which are driven straight from the previous flop of their chain (flow note,
+Hold ECO).
 
 Power
 -----
 
 The static drop was measured by sign-off with the block fed over its M9
 straps, at the throughput run's activity at TT, with 3 mW for each of the
-18 SRAM macros at 1.1 GHz and 3.273 mW at 1.2 GHz. The drop of the top's
-grid adds to the block's, so the top must keep its own drop below what
-remains of the specification's 3% per rail at its grade:
+18 SRAM macros. The drop of the top's grid adds to the block's, so the top
+must keep its own drop below what remains of the specification's 3% per
+rail:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Grade
      - Block drop (sign-off, estimate)
      - Left for the top's grid
    * - VDD
-     - 1.1 GHz
-     - 1.93% (13.48 mV)
-     - 1.07% (7.5 mV at 0.7 V)
-   * -
-     - 1.2 GHz
-     - 2.10% (14.69 mV)
-     - 0.90% (6.3 mV at 0.7 V)
+     - 1.63% (11.43 mV)
+     - 1.37% (9.6 mV at 0.7 V)
    * - VSS
-     - 1.1 GHz
-     - 2.22% (15.54 mV)
-     - 0.78% (5.5 mV at 0.7 V)
-   * -
-     - 1.2 GHz
-     - 2.42% (16.93 mV)
-     - 0.58% (4.1 mV at 0.7 V)
+     - 2.02% (14.13 mV)
+     - 0.98% (6.9 mV at 0.7 V)
 
-Release 1.6 read 1.93% (13.48 mV) on VDD and 2.22% (15.54 mV) on VSS at
-1.1 GHz. On both rails the worst drop of the 1.2 GHz run lies at the norm
-store's own supply pins, at the spine's west edge, at (105.5, 88.5) um on
-VDD and (105.5, 88.1) um on VSS (sign-off), where release 1.6 had it too.
-The store draws its assumed power through its M4 supply pins and the M5
-straps over it, so the drop there is set by the grid over the memory rather
-than by the cells around it.
+Release 1.7 read 1.93% (13.48 mV) on VDD and 2.22% (15.54 mV) on VSS at
+1.1 GHz, so the top's grid has 0.30 and 0.20 points more than before. On
+both rails the worst drop lies at the norm store's own supply pins, in the
+spine, at (115.58, 102.53) um on VDD and (115.58, 102.14) um on VSS
+(sign-off), as it did on the four-lane outline. The store draws its assumed
+power through its M4 supply pins and the M5 straps over it, so the drop
+there is set by the grid over the memory rather than by the cells around
+it.
 
-Power, at TT with the throughput run's activity at the grade's period, is an
-estimate because the memories have typical-only models. The goal is
-150.0 mW at 1.1 GHz and 163.6 mW at 1.2 GHz, the same energy per cycle:
+Power, at TT with the throughput run's activity at 909 ps, is an estimate
+because the memories have typical-only models. The goal is 170.0 mW, the
+four-lane budget's energy per problem over the same memories (plan, Power):
 
 .. list-table::
    :header-rows: 1
 
    * - State
+     - Release 2.0
      - Release 1.7 at 909 ps
-     - Release 1.7 at 833 ps
-     - Release 1.6 at 909 ps
      - Run
    * - full load, whole block
+     - 158.75 mW
      - 145.97 mW
-     - 159.05 mW
-     - 145.40 mW
      - sign-off
    * - full load, standard cells
+     - 46.30 mW
      - 33.70 mW
-     - 37.2 mW
-     - 33.2 mW
      - own checks (idle power)
    * - idle (clock running, no problem loaded), standard cells
+     - 3.32 mW, 7.17% of full load
      - 3.10 mW, 9.20% of full load
-     - 3.38 mW, 9.09% of full load
-     - 3.00 mW, 9.04% of full load
      - own checks (idle power)
 
-Of the 159.05 mW at 833 ps, the standard cells draw 36.37 mW in sign-off's
-report and the memories 63.77 mW by their Liberty models, and sign-off adds
-3.273 mW for each of the 18 memories. The spare cells take 0.25 mW of the
-standard cells' share, all but 1.0 uW of it in the 138 spare flops, and the
-1,243 register clock gates take 0.75 mW themselves (sign-off at the 1.2 GHz
-level, against 0.23 mW and 0.70 mW in release 1.6 at 909 ps). The 18 spare
-flops on the free clock (20 in release 1.6) are clocked in an idle engine
-too, and the others only while their unit's gate is on (own checks,
-floorplan check). The saving that the register gates bring was measured
-only in release 1.2, against the same RTL built without register gates,
-because no later run repeats that build. There the gates took 10.9 mW off
-the registers and 2.2 mW off the clock tree, for 0.73 mW in the gates
-themselves.
+The idle check leaves the memories out of both of its figures. By their
+Liberty models they draw 58.70 mW at full load and 2.32 mW in an idle
+engine (own checks), and sign-off adds 3 mW for each of the 18 memories.
+The standard cells draw more than at four lanes because the same work is
+done in fewer cycles. In an idle engine the unit clock gates of the eight
+lanes, the reflector and the norm unit are off.
 
-Eight engines at full load draw about 1.27 W at 1.2 GHz and about 1.17 W
-at 1.1 GHz (estimates). The
-accelerator parks most of them between solves, and in an idle engine the
-unit clock gates of the lanes, the reflector and the norm unit are off.
+The accelerator parks most engines between solves. The saving that the
+register gates bring was measured only in release 1.2, against the same RTL
+built without register gates, because no later run repeats that build.
+There the gates took 10.9 mW off the registers and 2.2 mW off the clock
+tree, for 0.73 mW in the gates themselves.
 
 Reset
 -----
 
 ``rst_n`` is asynchronous and active low, and passes a two-stage synchronizer
-inside. It must be held low for at least 64 cycles of a running ``clk_core``
-at either grade. The internal reset ends at the fourth rising edge after
+inside. It must be held low for at least 64 cycles of a running
+``clk_core``. The internal reset ends at the fourth rising edge after
 ``rst_n`` rises. While it is active, ``s_axis_tready``, ``m_axis_tvalid``,
 ``sb_done`` and ``sb_error`` are low, and ``m_axis_tdata`` is all zeros,
 from the fourth rising edge after ``rst_n`` falls. After a reset of that
 length no control output is unknown in the 500 cycles that follow, on the
-RTL and on the final netlist, and none of the 1,249 clock gates has an
-unknown enable (own checks, clocked at 833 ps). The same check at 909 ps
-gave the same, on the RTL and on the final netlist.
+RTL and on the final netlist, and none of the 1,525 clock gates has an
+unknown enable (own checks, clocked at 909 ps).
 
 The NoC's ends of both streams must be reset together with the engine.
 AXI4-Stream lets ``tvalid`` fall before a handshake only when the link is
@@ -1282,29 +1215,29 @@ beat until the next valid header, and raise ``sb_error`` once.
 Scan
 ----
 
-The block has 16 chains from ``scan_in[c]`` to ``scan_out[c]``, with 17,005
-functional scan flops in all. Chains 0 to 12 hold 1,063 flops and chains 13
-to 15 hold 1,062 (own checks). They shift at up to 200 MHz at both grades.
-During shift the tester holds:
+The block has 16 chains from ``scan_in[c]`` to ``scan_out[c]``, with 22,649
+functional scan flops in all. Chains 0 to 8 hold 1,416 flops and chains 9
+to 15 hold 1,415 (own checks). They shift at up to 200 MHz. During shift
+the tester holds:
 
 * ``scan_en`` at 1, which makes every scan flop take its scan input and
-  forces every clock gate on, the 6 unit gates and the 1,243 register gates
-  alike (all 1,249 have their test pin on ``scan_en``, own checks),
+  forces every clock gate on, the 10 unit gates and the 1,515 register gates
+  alike (all 1,525 have their test pin on ``scan_en``, own checks),
 * ``rst_n`` at 1, so that no reset reaches a chain.
 
 The scan flops have only an inverted output and every flop shifts through
-its ``QN``, so chains 0 to 12, of odd length, shift out the complement of
-what they shifted in, and chains 13 to 15 keep the polarity (own checks).
+its ``QN``, so chains 9 to 15, of odd length, shift out the complement of
+what they shifted in, and chains 0 to 8 keep the polarity (own checks).
 The chains are stitched by location on each layout, so the tester must take
-the order of the flops along each chain from the release 1.7 netlist. The
+the order of the flops along each chain from the release 2.0 netlist. The
 memories are in no chain, and the chains do not test them.
 
 The dropped flag's register, ``u_stream.u_egress.dropped``
-(``u_stream.u_egress.dropped$_DFFE_PP_`` in the netlist), is on chain 6, the
-933rd flop from ``scan_in[6]``, between ``u_stream.u_egress.assembly[70]``
-and ``u_stream.u_egress.operation_pipe[5][14]`` (hand-off netlist).
+(``u_stream.u_egress.dropped$_DFFE_PP_`` in the netlist), is on chain 8, the
+83rd flop from ``scan_in[8]``, between ``u_stream.u_egress.assembly[25]``
+and ``u_stream.u_egress.assembly[27]`` (hand-off netlist).
 
-The 138 spare flops are on no chain, and release 1.7 uses none of them.
+The 196 spare flops are on no chain, and release 2.0 uses none of them.
 Their ``SE`` and ``SI`` are tied low like their ``D``, so ``scan_en`` does
 not reach them, and a test tool that reads the netlist sees them as scan
 flops outside every chain. A later fix that uses a spare flop connects its
@@ -1318,8 +1251,8 @@ What the views leave out
 * The Liberty views model the functional mode only. Scan shift has no timing
   model, and the top times it flat from the netlist, the SPEF and the shift
   constraints.
-* The Liberty views carry no grade. The top's period and the functional SDC
-  of its grade set it, and the views hold at either.
+* The Liberty views are written and checked at 909 ps alone. Their minimum
+  period at SS, 882.7 ps, leaves no room for a faster grade.
 * The Liberty views hold timing only, no power and no noise. Any figure of
   theirs whose path passes an SRAM is an estimate.
 * The GDS has no layout inside the three memory masters.
@@ -1328,33 +1261,33 @@ What the views leave out
 * The SPEF has no corner of its own for FF, because the kit has one set of
   extraction rules.
 * The SDC's port delays name one reference pin, taken at SS. At FF it lies
-  0.4 ps after the registers' mean on the release 1.7 layout (0.7 ps in
-  release 1.6), which the top's hold check of the ports sees as that much
-  less margin than sign-off's own pin gives.
+  0.2 ps before the registers' mean on the release 2.0 layout (0.4 ps after
+  it in release 1.7), so the top's check of the ports at FF is that much off
+  one referenced to the mean.
 
 Check of the views
 ------------------
 
-The check runs once for each grade, against that grade's functional SDC and
-its own timing of the routed layout, and writes its report
-(``qrd_engine.check.rpt`` at 909 ps, ``qrd_engine_1200mhz.check.rpt`` at
-833 ps). It reads every view back and fails on a port missing from the LEF,
-either Liberty view, the netlist, either SDC or either SPEF, on a pin off the
+The check runs against the functional SDC and its own timing of the routed
+layout at 909 ps, and writes its report (``qrd_engine.check.rpt``). It
+reads every view back and fails on a port missing from the LEF, either
+Liberty view, the netlist, either SDC or either SPEF, on a pin off the
 south edge or out of the NoC order, on a supply pin that is not on M9, on a
-layer in use without an obstruction, on a pin under an obstruction of its own
-layer, and on an input without setup and hold arcs or an output without
+layer in use without an obstruction, on a pin under an obstruction of its
+own layer, and on an input without setup and hold arcs or an output without
 clock-to-output arcs (except the two ports above). It also times each corner
 on the routed layout and compares, port by port and edge by edge, the
-Liberty arcs with that timing, and fails where they differ by more than 5 ps,
-port by port or as the worst of a port group. A setup or hold arc is paired
-with the requirement at the same input and edge, and the late and early
-clock-to-output arcs with the latest and earliest arrival at the same output
-and edge. The tables are read at an ideal transition and at 4 fF plus the
-pin's own capacitance, and the delay arcs take the 5% derate. The check also
-fails where the grade's SDC or timing runs carry another period, and where
-the Liberty minimum period lies more than 5 ps from the layout's, and on a
-port budget whose reference is not a register clock pin of the netlist. A
-file, section or line that it cannot read fails the check too.
+Liberty arcs with that timing, and fails where they differ by more than
+5 ps, port by port or as the worst of a port group. A setup or hold arc is
+paired with the requirement at the same input and edge, and the late and
+early clock-to-output arcs with the latest and earliest arrival at the same
+output and edge. The tables are read at an ideal transition and at 4 fF plus
+the pin's own capacitance, and the delay arcs take the 5% derate. The check
+also fails where the SDC or the timing runs carry another period than the
+level's, where the Liberty minimum period lies more than 5 ps from the
+layout's, and on a port budget whose reference is not a register clock pin
+of the netlist. A file, section or line that it cannot read fails the check
+too.
 
 A port arc that the views writer is known to misprice may stand in
 ``signoff/pending`` as ``views-CORNER-KIND-PORT-EDGE``. The check then
@@ -1362,20 +1295,19 @@ leaves it out of the comparison only while the view stays on the safe side
 of the layout by more than the 5 ps tolerance and no more than 10 ps, and
 gives VIEWS OPEN. A listed arc that the views give right, give on the unsafe
 side or give further out fails, and so does a row that names no arc that the
-check compares.
+check compares. Release 2.0 lists no arc.
 
 ``make handoff-check-bad`` damages copies of the views and passes only when
 the check fails on each: a pin removed, a pin moved to the north edge, two
 pins swapped, one setup arc moved by 10 ps, the minimum period at SS moved by
-10 ps, the functional budgets referenced to a panel memory's clock pin, the
-1.2 GHz grade given the 1.1 GHz SDC, the 1.1 GHz grade given the 1.2 GHz
-timing runs, a pending list that names an arc which the views give right,
-one that names no arc, and the listed arc moved 60 ps further.
+10 ps, the functional budgets referenced to a panel memory's clock pin, a
+functional SDC and a timing run at another period, a pending list that names
+an arc which the views give right, one that names no arc, and the listed arc
+moved 60 ps further.
 
-On the release 1.7 views the check gave VIEWS OPEN at both grades, with one
-arc listed in pending, ``m_axis_tready``'s rising hold at SS, 172.8 ps in
-the view against 166.8 ps in the layout (hand-off). Every other arc lies
-within 1.0 ps of the layout's timing, but for the same rising hold arc at
-FF, 2.7 ps above the layout and inside the tolerance. The minimum period
-reads 813.9 ps in the view and in the layout at SS, and 533.1 against
-533.0 ps at FF, at both grades.
+On the release 2.0 views the check gave VIEWS PASS. Every port arc lies
+within 1.0 ps of the layout's timing at both corners, the largest difference
+being ``scan_out[2]``'s rising clock to output at SS. ``m_axis_tready``'s
+rising hold at SS, the arc that release 1.7 listed, reads 155.3 ps in both. The
+minimum period reads 882.7 ps in the view and in the layout at SS, and
+522.2 against 522.0 ps at FF (hand-off).

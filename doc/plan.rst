@@ -5,15 +5,15 @@ Plan of qrd_engine
 with column pivoting. A problem of ``m`` rows and ``n`` columns (``m`` up to
 128, ``n`` up to 64) arrives on the ingress stream. The last ``nrhs``
 columns are right-hand sides, and the first ``p = n - nrhs`` are pivoted.
-The panel is held in sixteen single-port SRAMs spread over ``LANES`` lanes,
+The panel is held in sixteen single-port SRAMs spread over eight lanes,
 each lane with one FP32 fused multiply-add. A reflector unit forms each
 Householder vector, a norm and pivot unit keeps the column norms and picks
 the next pivot, and a sequencer runs the steps. The result leaves on the
 egress stream as one packet.
 
-The block is one flat hard macro on ASAP7, signed off at two speed grades,
-1.1 GHz (909 ps) and 1.2 GHz (833 ps), with one clock, ``clk_core``, and two
-modes, ``func`` and ``scan shift`` (``shift``).
+The block is one flat hard macro on ASAP7, signed off at 1.1 GHz (909 ps),
+with one clock, ``clk_core``, and two modes, ``func`` and ``scan shift``
+(``shift``).
 The ports, packets and errors are specified in the "Interface
 specification". The arithmetic and the order of every sum are fixed in
 "Arithmetic and algorithm", and the reference model follows it bit for bit.
@@ -26,7 +26,7 @@ unit              module               contents
 ================  ===================  ====================================================
 stream unit       ``qrd_stream``       header parse, configuration, load, egress packing
 sequencer         ``qrd_sequencer``    steps and phases, enables, clock-gate enables
-lane (x LANES)    ``qrd_lane``         16/LANES panel SRAMs, one FMA, w and s registers
+lane (x 8)        ``qrd_lane``         two panel SRAMs, one FMA, w and s registers
 reflector         ``qrd_reflector``    v SRAM, update and square FMAs, divide and square root
 norm and pivot    ``qrd_normpivot``    norm SRAM, downdate FMA, argmax, permutation, tau
 ================  ===================  ====================================================
@@ -36,12 +36,15 @@ The shared leaf modules are ``fp32_fma`` (four pipeline stages),
 wrappers ``sram_sp_256x64``, ``sram_sp_128x64`` and ``sram_1r1w_128x64``,
 ``clock_gate`` and ``sync_2ff``.
 
-``LANES`` is 8 or 4, because only those divide the sixteen panel SRAMs
-evenly. The first synthesis at eight lanes decided it, by keeping whichever
-of the two comes nearer 85,000 cells. Eight lanes gave 123,833 cells, above
-the 110,000 that sign-off fits on one machine, and four gave 90,363, so
-``LANES`` is 4 (84,391 cells at RTL freeze). The result header reports the
-lane count.
+``LANES`` can be 8 or 4, because only those divide the sixteen panel SRAMs
+evenly, and the sizing rule keeps whichever comes nearer the 85,000-cell
+estimate. With register clock gating and area recovery in the flow,
+synthesis at 909 ps gives 96,826 cells at eight lanes (22,649 registers,
+26,595.2 um² with the macros), and it gave 68,625 cells at four lanes in
+release 1.7 (17,005 registers). Eight lanes are 11,826 cells over the
+estimate and four are 16,375 under, and 96,826 is below the 110,000 cells
+that sign-off fits on one machine, so ``LANES`` is 8. The result header
+reports the lane count.
 
 Memories
 --------
@@ -49,9 +52,11 @@ Memories
 ==============  ======================  =====  =============================================
 instance        macro                   count  layout
 ==============  ======================  =====  =============================================
-panel           ``fakeram_256x64``      16     lane l holds columns j with j mod LANES = l;
-                                               a word holds rows 2r and 2r+1 of one column,
-                                               so a macro holds four columns of 64 words
+panel           ``fakeram_256x64``      16     lane l holds the columns j with j mod 8 = l
+                                               in two macros, banks 0 and 1, with column j
+                                               in bank j / 32; a word holds rows 2r and
+                                               2r+1 of one column, so a macro holds four
+                                               columns of 64 words
 v store         ``fakeram7_128x64``     1      words 0 to 63 hold v, two elements a word;
                                                words 64 to 127 stage the next pivot column
 norm store      ``fakeregfile_128x64``  1      word j holds r_j and n_j of column j; words
@@ -73,7 +78,11 @@ Step schedule
 Lanes run in lockstep. In each phase a lane works through its remaining
 columns one at a time, so a phase lasts ``c_k`` times its per-column length,
 where ``c_k`` is the largest number of remaining columns that any one lane
-holds at step ``k``.
+holds at step ``k``. With ``r`` remaining columns spread evenly, ``c_k`` is
+``ceil(r / 8)``, and it is larger where pivoting has taken more columns from
+some lanes than from others. At step 0 of a 64 x 32 problem the 31 columns
+other than the pivot give ``c_0 = 4``, so D takes 4 x 69 = 276 cycles and U
+4 x 64 + 6 = 262.
 
 =====  ===============  ==================================================  ======================
 phase  unit             work                                                cycles
@@ -84,26 +93,31 @@ U      lanes            update of rows k+1 to m-1, slots of even length     c_k 
 R      reflector        next pivot column, norm, square root, 1/(a - b)     overlaps U
 =====  ===============  ==================================================  ======================
 
-The downdate of each column is issued as soon as its dot product ends, so
-only the last slot's downdates are left for S. The owner of the next pivot
+The downdate of each column is issued as soon as its dot product ends, and
+the norm unit takes the eight lanes' downdates at the end of every slot, so
+only the last slot's are left for S. The owner of the next pivot
 streams that column first in U, unchanged from its SRAM, and the reflector
 applies the step's update to it on the fly with the lanes' FMA operation, so
 the bits are the same. After the last pivot element the reflector needs
 about 76 cycles (norm drain and combine, square root, alpha - beta and the
 divide for 1/(alpha - beta)) before the first v element. The tau divide runs
-during D, which needs tau only at the end of its first column.
+during D, which needs tau only at the end of its first column. U hides the
+reflector only while ``c_k (m - k)`` exceeds about ``m - k + 76``, so it is
+exposed in the last steps, where ``c_k`` is 2 or less.
 
 The cycle model (see the model note) gives 12,835 cycles on average for the
-throughput case (64 x 32, one right-hand side, Gaussian data) at eight
-lanes, with a 99th percentile of 14,112, against the goal of 15,000. At four
-lanes it gives 20,142 on average against 22,000. The RTL runs 2 to 3% above
-the model at four lanes, because each step spends about 52 cycles on fixed
-overhead where the model counts 37, and the unload takes two panel reads a
-beat. The throughput run measures 21,159 cycles on average over seven
-back-to-back problems (worst single interval 22,410). A full 128 x 64 problem
-takes about 79,600 cycles at eight lanes. The work is set by the FMA count,
-the sum over k of 2 c_k (m - k), and pivoting leaves the lanes unevenly
-loaded by 10 to 20%.
+throughput case (64 x 32, one right-hand side, Gaussian data, 200 seeds),
+with a 99th percentile of 14,112 and a worst case of 14,372. The throughput
+run of the testbench measures 13,807 cycles a problem, the mean of seven
+back-to-back intervals (worst 14,439), against the goal of 15,000, a margin
+of 8%. The RTL runs 6.3 to 8.5% above the model, because each step spends
+about 60 cycles on fixed overhead where the model counts 37 (the three
+drain slots of D alone take 27), and the unload takes two panel reads a
+beat. A full 128 x 64 problem takes about 79,600 cycles in the model. The
+work is set by the FMA count, the sum over k of 2 c_k (m - k). Pivoting
+leaves the lanes unevenly loaded, and the widest lane costs about 1,600
+cycles a problem in the model against an even share of ``ceil(r / 8)``
+columns a lane.
 
 Pivot turnaround
 ----------------
@@ -119,7 +133,7 @@ cycle  event
 1      the argmax and the pivot register settle
 2      the sequencer's command register selects the pivot column
 3      the owner lane's input register, SRAM read enabled
-4      SRAM read data through the gather AND-OR
+4      SRAM read data through the eight-way gather AND-OR
 5      the gather register at the spine edge
 6      the reflector input register
 =====  ==================================================================
@@ -129,43 +143,51 @@ path. The running argmax keeps the unflagged columns, U updates every
 remaining column, the owners recompute the flagged norms, and each
 recomputed norm is folded into the argmax as it is written. A recomputed
 norm is the last norm that such a step writes, so the count starts there and
-is 6 cycles on both paths. An assertion in the RTL holds the bound, and the
-project's turnaround check measures it over the throughput and recompute
-runs.
+is 6 cycles on both paths.
+
+Two rules of the step schedule keep the last downdate at the end of D. The
+end of D's norm events goes out with the last slot's R(k, j) event, and the
+norm unit reads only the lanes whose column is still pivoted, so nothing
+trails the last norm. And each lane takes its highest column first in D, so
+right-hand sides lead and a pivoted column fills the phase's last slot even
+with more right-hand sides than lanes. Without the second rule, 128 x 64
+with 62 right-hand sides waited 558 cycles at eight lanes (design review,
+TR-1). An assertion in the RTL holds the bound from the last norm written,
+and the project's turnaround check measures it over the throughput and
+recompute runs and a run of problems with 9 to 24 right-hand sides.
 
 Clocks, reset and modes
 -----------------------
 
-``clk_core`` is the only clock. In ``func`` it runs at the grade's period
-(909 or 833 ps, see Speed grades) with ``scan_en`` at 0, and in ``shift`` at
-5 ns with ``scan_en`` at 1 and ``rst_n`` held high. Scan is
-full, with 16 balanced chains. The scan ports stand in the RTL with their
-outputs tied low until the chains are stitched after placement.
+``clk_core`` is the only clock. In ``func`` it runs at 909 ps with
+``scan_en`` at 0, and in ``shift`` at 5 ns with ``scan_en`` at 1 and
+``rst_n`` held high. Scan is full, with 16 balanced chains. The scan ports
+stand in the RTL with their outputs tied low until the chains are stitched
+after placement.
 
-From release 1.2 the clock is gated at two levels:
+The clock is gated at two levels:
 
 ==========  ==========================  ==============================  ==============================
 level       cell                        gates                           enable
 ==========  ==========================  ==============================  ==============================
-unit        ``ICGx1``, in the RTL       6: each lane, the reflector,    ``busy`` or the internal reset
-                                        the norm and pivot unit
-register    ``ICGx2_ASAP7_75t_L``,      1,243 on 9,550 bits (release    the group's load enable
-            made by synthesis           1.6), 4 to 8 bits a gate
+unit        ``ICGx1``, in the RTL       10: each of the eight lanes,    ``busy`` or the internal reset
+                                        the reflector, the norm and
+                                        pivot unit
+register    ``ICGx2_ASAP7_75t_L``,      one for each register group     the group's load enable
+            made by synthesis           with a load enable, 4 to 8
+                                        bits a gate
 ==========  ==========================  ==============================  ==============================
 
-* The unit gates stand in one row 12 um north of the clock pin, in the
-  south band. With no problem held, all six are off, and they set the idle
-  power. Over the throughput run they pass 99.98% of the edges.
+* The unit gates stand in one row near the clock pin, in the south band.
+  With no problem held, all ten are off, and they set the idle power.
 * A register gate replaces the recirculating multiplexer of a register
-  group and stands among its flops. Over the throughput run the gated bits
-  are clocked in 2.2% of the cycles.
+  group and stands among its flops.
 * A group whose enable is high in 75% or more of the throughput run's
   cycles keeps its multiplexer, because a gate of eight bits costs about
-  as much clock energy as two flops. These are 2,846 bits: the lanes' FMA
-  pipeline, operand, tag and update registers, the egress data and
-  per-packet registers, the reflector's ``v_out`` and the sequencer's
-  ``cycle`` and ``remaining``. Groups of fewer than 4 bits keep theirs too
-  (about 184 bits).
+  as much clock energy as two flops. These are the lanes' FMA pipeline,
+  operand, tag and update registers, the egress data and per-packet
+  registers, the reflector's ``v_out`` and the sequencer's ``cycle`` and
+  ``remaining``. Groups of fewer than 4 bits keep theirs too.
 * Every gate takes ``scan_en`` on its test enable, so scan shift clocks
   every flop. The register gates get it at the scan swap.
 * The memories' clock pins have no gate. The macros gate their own clock
@@ -173,7 +195,7 @@ register    ``ICGx2_ASAP7_75t_L``,      1,243 on 9,550 bits (release    the grou
 
 ``rst_n`` passes the two-stage synchronizer and a registered, replicated
 reset tree. Every flop that has a reset takes it synchronously, because
-ASAP7's scan flops have no reset pin. The six unit gates are therefore
+ASAP7's scan flops have no reset pin. The ten unit gates are therefore
 forced on while the internal reset is active, and so is the gate of every
 register group with a reset, whose enable includes the reset. The gate of a
 group without a reset follows its load condition during reset. For example,
@@ -188,19 +210,14 @@ Both modes' constraints hold the slew at every pin of the clock tree to
 80 ps (``set_max_transition -clock_path``), and the tree is built to meet it
 at SS. A leaf drives at most 16 sinks within 20 um. Each memory clock pin
 has a buffer of its own, fed from the net above the nearest register leaf
-and placed halfway between that leaf and the pin. On the release 1.2 layout
-the clock reads as follows (SS, extracted, the project's clock tree check
-unless marked):
-
-=========================  ======  ===============================================
-item                       limit   release 1.2
-=========================  ======  ===============================================
-register skew              60 ps   46.6 ps (34.5 ps by sign-off)
-insertion delay            380 ps  286.2 ps
-clock-path slew            80 ps   68.2 ps, at a memory clock buffer's input
-slew at register clocks    80 ps   55.0 ps
-slew at memory clocks      80 ps   48.6 ps (estimate)
-=========================  ======  ===============================================
+and placed halfway between that leaf and the pin. The eight-lane netlist has
+22,649 registers against 17,005 at four lanes, a third more to clock on a
+die 21 um wider, and the limits stay: register skew 60 ps, insertion delay
+380 ps and 80 ps of slew at every pin of the tree, read at SS on the
+extracted layout by the project's clock tree check. The tree is built to
+40 ps of slew, and on the release 2.0 layout the register and memory clock
+pins spread over 55.8 ps at SS, the latest insertion is 311.6 ps and the
+worst slew at a pin of the tree 68.1 ps.
 
 The load never stalls the lanes. An empty ingress cycle is a bubble in the
 lane pipelines, so the row spacing of the initial norm chains counts cycles
@@ -211,118 +228,72 @@ never reaches the lanes.
 Speed grades
 ------------
 
-One layout is signed off at two grades. Each grade is a sign-off level with
-its own locked limits, configuration and design file:
+Release 2.0 has one speed grade, 1.1 GHz (909 ps), at the sign-off level
+``qrd_engine``. The 1.2 GHz grade of release 1.7 (level
+``qrd_engine_1200mhz``, 833 ps) is retired with the four-lane configuration,
+because the eight-lane outline and memories do not fit its locked die and
+power. Release 1.7 at four lanes, with both grades, rebuilds from commit
+2e852cc.
 
-========================  ========  =========  ===============  ==========
-level                     func      frequency  each SRAM        power goal
-========================  ========  =========  ===============  ==========
-``qrd_engine``            909 ps    1.1 GHz    3 mW             150.0 mW
-``qrd_engine_1200mhz``    833 ps    1.2 GHz    3.273 mW         163.6 mW
-========================  ========  =========  ===============  ==========
-
-Both levels sign the same final database and share the RTL, the testbench,
-the ports and the modes.
-The functional constraints take their period from the variable ``PERIOD``,
-which each level sets in its ``func`` mode. The design file of the 1.2 GHz
-level (``designs/qrd_engine_1200mhz.json``) gives ``clk_core`` at 0.833 ns,
-because the testbench and sign-off's power run take their period from the
-design file's first clock.
-
-These stay the same at both grades:
-
-* The port budgets are absolute, 410 ps on both streams and 450 ps on the
-  sideband, because the NoC router's delay does not scale with the block's clock.
-  The part of a port path inside the block is therefore 76 ps shorter at
-  1.2 GHz (Sizes and margins).
-* Every cycle rule of the interface specification, every latency and every
-  cycle count. The throughput run takes 21,159 cycles a problem at either
-  grade.
-* Scan shift at 5 ns, the clock uncertainty, skew and insertion limits, the
-  IR limit, the SLVT share and the idle limit.
-
-The memories' power and the power goal scale. A memory's power follows its
-access rate, so each active SRAM counts 3 mW x 1.2 / 1.1 = 3.273 mW at
-1.2 GHz, in sign-off's power and IR alike. The 1.2 GHz goal,
-150 mW x 1.2 / 1.1 = 163.6 mW, keeps the energy per cycle of the 1.1 GHz
-budget.
-
-The flow closes the layout at 833 ps, so the 1.1 GHz level signs the same
-database with 76 ps more on every one-cycle path. Placement and repair may
-use SLVT beside LVT and RVT. Each repair swaps threshold flavours before it
-sizes or buffers, because the kit's flavours share their footprints and the
-outline is fixed and nearly full. The hand-off carries one set of views for
-both grades, with a functional SDC for each.
+The flow synthesizes and closes the layout at 909 ps (``SYNTH_PERIOD`` and
+``FLOW_PERIOD`` in the flow's settings), because the outline was sized from
+the 909 ps netlist. The functional constraints take their period from the
+variable ``PERIOD``, which the level sets in its ``func`` mode. Placement
+and repair may use SLVT beside LVT and RVT, and each repair swaps threshold
+flavours before it sizes or buffers, because the kit's flavours share their
+footprints and the outline is fixed.
 
 Power
 -----
 
-The block must draw at most its grade's power goal at TT with the
-throughput run's activity, and its idle standard-cell power must stay under
-15% of the full-load figure. The limits add the grade's figure for each of
-the 18 memories to their Liberty power (table under Speed grades). Release
-1.2 meets both at 1.1 GHz with the register gates. The table gives
-sign-off's power on the release 1.2 layout against the layout built from
-the same RTL without register gates (run record Register clock gating,
-Baseline). Every figure is an estimate, because the memories have
+The block must draw at most 170 mW at TT with the throughput run's
+activity, and its idle standard-cell power must stay under 15% of the
+full-load figure. Sign-off adds 3 mW for each of the 18 memories to their
+Liberty power. Every figure is an estimate, because the memories have
 typical-only models.
 
-=================================  ==============  ===========
-class                              before gating   release 1.2
-=================================  ==============  ===========
-registers                          24.23 mW        13.29 mW
-register clock gates               0               0.73 mW
-clock tree buffers                 10.14 mW        7.91 mW
-other logic                        10.73 mW        10.53 mW
-standard cells                     45.11 mW        32.46 mW
-memories, Liberty                  58.61 mW        58.61 mW
-memories, 3 mW each                54.00 mW        54.00 mW
-block                              157.72 mW       145.07 mW
-=================================  ==============  ===========
+The goal keeps the four-lane budget's energy per problem:
 
-The tree held 799 buffers before gating and 858 in release 1.2. The
-standard cells include the six unit gates (0.01 mW before gating).
-The project's idle power check reads the standard cells alone, at TT with
-the extracted parasitics:
+* The memories take 112.6 mW at either lane count. Their Liberty power
+  (58.6 mW) is drawn on every clock edge, whether or not a macro is
+  accessed, and the other 54 mW is the fixed 3 mW a macro.
+* The four-lane budget of 150 mW left 37.4 mW for the standard cells. At the
+  same energy per problem their power scales with the throughput, by
+  21,159 / 13,787 = 1.535, to 57.4 mW, so the goal is 112.6 + 57.4 = 170 mW.
+* The same scaling takes the standard cells of release 1.7 (33.3 mW at
+  909 ps) to about 51 mW, so we expect the block to draw about 164 mW. The
+  average power density falls by about 5%, because the die grows faster
+  than the power.
 
-=====================  ==============  ===========
-figure                 before gating   release 1.2
-=====================  ==============  ===========
-idle                   5.48 mW         2.97 mW
-full load              45.40 mW        32.8 mW
-idle over full load    12.1%           9.05%
-=====================  ==============  ===========
+Sign-off gives the release 2.0 layout 158.75 mW at TT on the throughput
+run, against the goal of 170 mW and the estimate of about 164 mW: 112.72 mW
+in the memories and 46.0 mW in the standard cells (11.85 mW in the clock
+network, 19.49 mW sequential and 14.68 mW combinational). Idle, with the
+clock running and no problem loaded, the standard cells draw 7.17% of their
+full-load power (the project's idle check, an estimate).
 
 Floorplan
 ---------
 
 The floorplan note gives the outline, the spine and lane-pair widths, the
-pin order and the power grid, derived from the measured cell area.
+lanes' zones, the pin order and the power grid, derived from the measured
+cell area.
 
-The outline was first fixed at RTL freeze from the synthesis of that RTL at
-four lanes (84,391 cells, 11,865 um² of standard cells and 11,878 um² of
-macros), at the starting utilization of 63%. Clock gating took the netlist to
-67,690 cells (10,708 um²), which filled only 60% of that core, so release 1.3
-derives the outline again by the same rule from the release 1.2 netlist and
-freezes it:
+The outline is derived at the starting utilization of 63% from the
+eight-lane netlist synthesized at 909 ps, and frozen with it, since the lane
+count is the whole RTL change of release 2.0. The die is 256.068 x
+171.450 um (43,903 um², 1.49 to 1, wide side south), against 235.062 x
+157.410 um at four lanes, and the locked die-area goal is 43,903.0 um².
 
-=============  ==========================  ==========================
-item           RTL freeze                  release 1.3
-=============  ==========================  ==========================
-die            240.948 x 161.460 um        235.062 x 157.410 um
-core           238.248 x 158.760 um        232.362 x 154.710 um
-spine          38.2 um                     32.3 um
-aspect         1.49 to 1, wide side south  1.49 to 1, wide side south
-die area       38,903 um²                  37,001 um²
-=============  ==========================  ==========================
-
-* Two lane pairs stand on each side of a central spine. A pair is 50 um
-  wide. Its two macro columns are mirrored so that their pin edges face a
-  shared channel of about 16.5 um, which holds the SRAM interface, the hold
-  buffers and the taps. At four lanes each lane fills one pair.
-* Each lane's logic stands beneath its own pair and in its channel. The
-  lanes are fenced there during global placement, and from release 1.6 on
-  the stream unit is fenced over the pin field in the same way.
+* The lanes stand in four pairs, two pairs on each side of a central
+  spine, lanes 0 to 3 to the west and 4 to 7 to the east. Each lane owns
+  one macro column of its pair, with its two panel macros (banks 0 and 1)
+  stacked at the north end, and the rows below that column with its half of
+  the pair's channel. The two lanes of a pair are mirrored so that both
+  lanes' SRAM pins face the shared channel, which holds the SRAM interface,
+  the hold buffers and the taps.
+* Each lane's logic is fenced in its zone during global placement, and the
+  stream unit is fenced over the pin field in the same way.
 * The shared units take a band along the south edge and the spine. The
   stream unit sits over the pin field, the sequencer and the clock gates
   near the clock pin, the reflector below the v store at the top of the
@@ -331,40 +302,36 @@ die area       38,903 um²                  37,001 um²
 * Every pin is on the south edge, centred under the spine, and every port
   register stands over its pin.
 * Signals route on M1 to M7. M8 and M9 carry the power grid.
-* From release 1.4 on, 69 clusters of spare cells stand in every region, so
-  that no standard cell is more than 20 um from one, for metal-only ECOs
-  (floorplan note, Spare cells).
-* Release 1.5 was such an ECO on the release 1.4 layout. It made the
-  dropped flag in bit 9 of the result header (interface specification,
-  Dropped flag) of eight spares and metal alone (run record Release 1.5),
-  and it builds from its own commit, 41f6f3e.
-* Release 1.6 has the dropped flag in the sources and a new layout. The
-  spares stay in it, for the next metal-only ECO on release 1.6.
+* Clusters of spare cells stand in every region, so that no standard cell is
+  more than 20 um from one, for metal-only ECOs (floorplan note, Spare
+  cells).
 
 The floorplan takes the outline as frozen (``OUTLINE`` in the flow's
 settings), and the floorplan and utilization checks hold the die to it. The
-floorplan step stops when a netlist fills the frozen core past 63.5%. The
-release 1.2 layout filled the RTL-freeze core to 0.594 and placement took it
-to 0.644. At the derived outline the same netlist fills the core to 0.631,
-and placement takes it to 0.679 with its buffers and taps.
+floorplan step stops when a netlist fills the frozen core past 63.5%, or
+when a lane's zone or a shared zone would be more than 65% full.
 
 Sizes and margins
 -----------------
 
 * Input ports: the period less the 410 ps input delay and 27 ps of setup
-  uncertainty leaves 472 ps at 909 ps and 396 ps at 833 ps, less the 5%
-  derate, for the pin to its port register.
-* Output ports: the same 472 or 396 ps from the port register's clock to
-  the pin. The sideband's 450 ps leaves 432 or 356 ps. From release 1.1 on,
-  the egress data spend part of it on the valid signal's fanout and an AND
-  gate.
-* Broadcast: the farthest lane register is about 207 um from the reflector, so
-  v, the update scale, the pivot select and the stall are registered in the
-  spine and again in each lane.
+  uncertainty leaves 472 ps, less the 5% derate, for the pin to its port
+  register.
+* Output ports: the same 472 ps from the port register's clock to the pin.
+  The sideband's 450 ps leaves 432 ps. The egress data spend part of it on
+  the valid signal's fanout and an AND gate.
+* Broadcast: v, the update scale, the command and the pivot select are
+  registered in the spine and again in each lane, so every broadcast net
+  drives eight lane input registers, twice as many as at four lanes. The
+  die is 21 um wider than at four lanes, so the farthest lane lies about
+  10 um farther from the spine.
+* Lane enables: each lane registers its own copy of ``busy``, which
+  enables its FMA and the chip enables of its two panel macros, so eight
+  copies drive the sixteen panel enables. ``busy`` ORed with the internal
+  reset enables the ten unit gates, eight of them the lanes'.
 * Unit gate enables: a gate near the root sees the clock about 250 ps
   before the leaf registers, so an enable launched at a leaf has about
-  909 - 250 - 27 - 45 (derate) = 587 ps at 1.1 GHz and
-  833 - 250 - 27 - 42 = 514 ps at 1.2 GHz, of which the gate's own setup
+  909 - 250 - 27 - 45 (derate) = 587 ps, of which the gate's own setup
   takes some 30 ps.
 * Register gate enables: a register gate's ``GCLK`` leads its flops by 22
   to 33 ps at SS, and its enable setup is 52 to 60 ps against 20 to 25 ps at
@@ -372,28 +339,16 @@ Sizes and margins
   multiplexer path that it replaces.
 * Register gate size: an ``ICGx2`` drives eight flop clock pins and their
   wire (about 6 fF) within 40 ps at SS, so a gate holds at most eight bits
-  and seldom needs a buffer behind it (12 of the 1,246 have one). An
-  ``ICGx1`` gives 70 ps at that load, above the 64 ps that the tree builder
-  aims at for the 80 ps limit.
-* Clock-path slew: 80 ps is 8.8% of 909 ps and 9.6% of 833 ps.
-* Every one-cycle path has 76 ps less at 833 ps than at 909 ps. The
-  register gate enables start with the least slack, so they are the first
-  class to fail as the period shrinks, while the unit gates near the root
-  keep a wide margin.
+  and seldom needs a buffer behind it. An ``ICGx1`` gives 70 ps at that
+  load, above the 64 ps that the tree builder aims at for the 80 ps limit.
+* Clock-path slew: 80 ps is 8.8% of the period.
 
-The enables' setup slack at SS on the release 1.2 layout (project's gate
-enable report):
+The project's gate enable report gives the setup slack of each kind of
+enable at SS. On the release 2.0 layout the worst register gate's enable
+has +71.4 ps (a norm unit gate, from the argmax's ``best_value``) and the
+worst unit gate's +253.6 ps (lane 5, from the sequencer's ``busy``).
 
-=================================================================  =========
-enables                                                            slack
-=================================================================  =========
-worst, at a sequencer gate from an ingress configuration register  +38.3 ps
-from a sequencer register                                          +92.4 ps
-from a port (``m_axis_tready``)                                    +160.6 ps
-the norm unit's ``best_*`` registers                               +50.0 ps
-=================================================================  =========
-
-From release 1.6 no enable comes from a port. The egress queue's read pointer keeps its
+No enable comes from a port. The egress queue's read pointer keeps its
 multiplexer, because an enable is timed against the gate's own clock pin, which the tree
 reaches ahead of the gate's registers, so a port's budget there would move with the tree
 (flow note, Enables and the broadcast).

@@ -1,6 +1,143 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 of ``qrd_engine`` builds the engine at its planned eight lanes, at 1.1 GHz
+(909 ps) alone, on a new outline of 256.068 x 171.450 um. The four-lane configuration leaves the
+tree, and with it the 1.2 GHz grade of release 1.7 (level ``qrd_engine_1200mhz``). The ports,
+the pin order, every packet and every cycle rule at the ports are those of release 1.7, and the
+results are the same bit for bit. The result header reports 8 lanes, and a problem of the
+throughput run takes 13,807 cycles against the goal of 15,000. It was signed off from commit
+a501b6c. The block is **not signed off**: the control-logic mutants stay open, at 11 of 20
+against a bar of 14. The views check passes with no listed arc, and every timing, power, IR
+and layout target is met (sign-off OPEN with 27 checks passed and only the mutants open).
+
+What changed
+~~~~~~~~~~~~
+
+* ``LANES`` is 8 in the RTL. Lane l holds the columns j with j mod 8 = l in two panel memories,
+  and the result header's lane count reads 8. The bench is the locked one, and its generator
+  wrote the runs in ``tests/cases`` again for eight lanes, which changed only the lane count in
+  the expected headers and the cycle model's predictions.
+* The 1.2 GHz level, its design file, its limits, its CI and sign-off entries and its pending
+  row left the tree, and the lock holds one limits file, with a die of at most 43,903.0 um² and
+  at most 170 mW (design review, EL-1 and EL-2). ``make signoff`` and ``make ci`` run at the one
+  level, ``qrd_engine``.
+* The flow synthesizes and closes at 909 ps. The outline is derived again at 63% from the
+  first eight-lane synthesis and frozen. The lane pairs are 55 um wide so that the core's extra
+  width goes to the lanes, and the floorplan stage stops when a zone would be filled past 65%
+  (design review, EL-3). The spares are planned again on the new outline, 98 clusters
+  (floorplan note).
+* The clock tree is built to 40 ps of slew (``CTS_MAX_SLEW``), half the constraints' limit,
+  because a tree built to the limit spread the register clock pins past the 60 ps skew limit
+  at eight lanes (flow note, Clock tree).
+* Pivot turnaround: the end of D's norm events goes out with the last slot's R(k, j) event, the
+  norm unit reads only the lanes whose column is still pivoted, and D takes each lane's highest
+  column first, so that a pivoted column fills the last slot even with more right-hand sides
+  than lanes (design review, TR-1 to TR-3). The RTL assertion counts from the last norm
+  written, and the turnaround check adds the run ``turnaround_rhs``
+  (``checks/turnaround_cases.py``). The changes cost 20 cycles a problem (13,787 to 13,807).
+* The hand-off writes one functional SDC. The Liberty arc of ``m_axis_tready`` that release
+  1.7 listed agrees with the layout on the eight-lane layout, and its row left
+  ``signoff/pending``.
+
+What was run
+~~~~~~~~~~~~
+
+On commit a501b6c we ran ``make signoff`` once from a clean checkout with an empty build
+folder, in 124 minutes, with sign-off on six cores. The run record Release 2.0 gives the first synthesis, the
+outline, the floorplan trials, the starting table, the trials and the figures before and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - sign-off
+     - SIGNOFF OPEN, 27 checks passed, open: mutants
+   * - hand-off views' check
+     - VIEWS PASS, no listed arc
+   * - project checks
+     - all seven passed
+   * - clock gates' enables
+     - 1,525 timed, +71.4 ps at the worst
+   * - input ports' slack
+     - 6 of 6 timed, +87.1 ps at the worst (``m_axis_tready``)
+   * - floorplan check, ports and gate enables, the dropped flag's mutants
+     - passed: 71,074 floorplan rules, no input port on an enable, 4 of 4 flag mutants killed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.7 at 909 ps
+     - Release 2.0
+   * - setup slack at SS, hold slack at FF
+     - +102.9 ps, +10.7 ps
+     - +36.2 ps, +11.0 ps
+   * - skew and latest insertion at SS (own checks)
+     - 51.3 ps, 306.1 ps
+     - 55.8 ps, 311.6 ps
+   * - power at full load (goal), idle power against it
+     - 145.97 mW (150.0), 9.20%
+     - 158.75 mW (170.0), 7.17%
+   * - static IR drop, VDD and VSS
+     - 1.925%, 2.219%
+     - 1.63%, 2.02%
+   * - cycles a problem in the throughput run (goal)
+     - 21,159 (22,000 at four lanes)
+     - 13,807 (15,000 at eight lanes)
+   * - die, placed utilization
+     - 235.062 x 157.410 um, 68.4%
+     - 256.068 x 171.450 um, 69.1%
+   * - cells in synthesis, clock gates, SLVT cells in the final netlist
+     - 68,607, 1,249, 4,411 (5.59%)
+     - 97,425, 1,525, 13,657 (11.93%)
+   * - scan chains
+     - 13 of 1,063 and 3 of 1,062, flag register on chain 6
+     - 9 of 1,416 and 7 of 1,415, flag register on chain 8
+   * - spares, spare flops' farthest leaf register
+     - 1,242 in 69 clusters, 10.69 um
+     - 1,764 in 98 clusters, 15.82 um
+   * - masks changed against the release before
+     - every mask
+     - every mask
+
+The open item:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Open item
+     - Best figure
+     - Cause
+   * - control-logic mutants
+     - 11 of 20 caught, bar 14
+     - The eight-lane draw has nine survivors, seven of them the four-lane survivors under new
+       numbers. None changed an output in any cycle when run port by port against the
+       unmutated design on the twelve runs and twenty more for each, and sign-off proved none
+       equivalent (verification plan, Mutants).
+
+``signoff run --release`` was not run on this build, since it fails on the open item. The
+run record Release 2.0 gives the CI time on a clean clone at the one level.
+
+Views delivered
+~~~~~~~~~~~~~~~
+
+The run wrote the release 2.0 views from the new database: GDS, LEF, Liberty at SS and FF,
+netlist, SPEF, and the functional (909 ps) and shift SDC files. Every mask is new, the outline
+and the supply straps are new, and every pin moved 10.512 um east with the spine. The SDC files
+reference every port budget to ``g_lane[3].u_lane.stage1_read$_DFF_P_/CLK``. No view serves
+1.2 GHz. The integration notes say what the top must change, and what a top that used the
+1.2 GHz grade can do.
+
+Release 1.7 and its 1.2 GHz grade rebuild from commit 2e852cc: ``make signoff`` on a clean
+checkout of that commit, with an empty build folder, builds the four-lane layout, its views at
+both grades, the sign-off of ``qrd_engine`` and ``qrd_engine_1200mhz`` and the project's checks
+at both grades (How each release rebuilds, below).
+
 Release 1.7
 -----------
 
@@ -887,7 +1024,7 @@ The integration notes say how to use the views.
 Rebuilding
 ----------
 
-The current sources build release 1.6 as one layout. Every result rebuilds from the checkout and the installed tools:
+The current sources build release 2.0 as one layout at one level. Every result rebuilds from the checkout and the installed tools:
 
 .. list-table::
    :header-rows: 1
@@ -912,15 +1049,16 @@ The current sources build release 1.6 as one layout. Every result rebuilds from 
 The flow runs at 8 threads, and its results repeat exactly at that count. At commit ec01792,
 ``make signoff`` signed off two configurations in 93.5 minutes and up to 36 GB. At 59aeba7,
 with one configuration, it took 61 minutes (memory not measured), at 263180f 68 minutes, at
-c75f37b 59 minutes, at 41f6f3e 104 minutes for two levels and at 1c569f1 57 minutes.
+c75f37b 59 minutes, at 41f6f3e 104 minutes for two levels, at 1c569f1 57 minutes, at 2e852cc
+109 minutes for two levels and at a501b6c 124 minutes.
 
 How each release rebuilds
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each release rebuilds by ``make signoff`` on a clean checkout of its own commit with an
-empty build folder. The current sources build release 1.7 alone, at both grades: the release
-1.5 ECO, its patches and its sign-off configuration left the tree with release 1.6, and release
-1.6's layout closed at 909 ps.
+empty build folder. The current sources build release 2.0 alone, at eight lanes and one
+level: the four-lane configuration and the 1.2 GHz level left the tree with release 2.0, and the
+release 1.5 ECO, its patches and its sign-off configuration with release 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -958,34 +1096,42 @@ empty build folder. The current sources build release 1.7 alone, at both grades:
      - 1c569f1
      - the base-layer layout with the dropped flag, closed at 909 ps (final DEF MD5
        ``d6d1c101...``), its views, sign-off of ``qrd_engine`` and the project's checks
+   * - 1.7
+     - 2e852cc
+     - the four-lane layout closed at 833 ps, its views with a functional SDC for each grade,
+       sign-off of ``qrd_engine`` (909 ps) and ``qrd_engine_1200mhz`` (833 ps) and the project's
+       checks at both grades
 
 Known weaknesses
 ----------------
 
-* At 1.2 GHz ``m_axis_tready`` keeps +20.7 ps at SS to the egress queue's count, the least of
-  the input ports, against an absolute 410 ps budget, and the worst register gate enable
-  keeps +37.5 ps. The worst register path keeps +26.9 ps in a lane FMA's first stage.
-* One arc of the hand-off Liberty, ``m_axis_tready``'s rising hold at SS, is 6.0 ps above the
-  layout's timing. It is on the safe side and listed, and the views check holds it to 5 to
-  10 ps.
-* The 1.2 GHz level's power is 159 mW of a 163.6 mW goal, and SLVT cells are 5.59% of the
-  cells. Both rest on the memories' typical-only models.
-* ``make ci`` takes 22.7 to 24.7 minutes on a clean clone with both levels, against 17.3 in
-  release 1.6.
+* ``m_axis_tready`` keeps +87.1 ps at SS to the egress queue's count, the least of the input
+  ports, against an absolute 410 ps budget, and the worst register gate enable keeps +71.4 ps,
+  in the norm unit behind the argmax. The register paths keep +26.3 ps of setup slack at SS
+  in the hand-off's timing, against +102.9 ps at 909 ps on release 1.7's layout, which was
+  closed at 833 ps.
+* The Liberty writer priced ``m_axis_tready``'s rising hold arc at SS 6.0 ps above the layout
+  on the release 1.7 layout, through one cell's conditional arcs. On the release 2.0 layout the
+  two agree, and the views check would catch the fault again.
+* The power and the IR drop rest on the memories' typical-only models. SLVT cells are 11.93%
+  of the cells, against 5.59% in release 1.7.
+* The recompute run's first interval lies 18.7% above the cycle model, against the run's
+  bound of 20%.
 
 * The placement follows the bands plan rather than the plan's spine alone: the shared units
   take a band along the south edge as well as the spine (release 1.3).
-* The throughput margin at four lanes is 3.8% on the mean, and the worst single interval
-  of the workload (22,410 cycles) is over 22,000. The RTL spends about 52 cycles of fixed
-  overhead a step against the model's 37.
+* The throughput margin at eight lanes is 8% on the mean, and the worst single interval of
+  the workload is 14,439 cycles against 15,000. The RTL spends about 60 cycles of fixed
+  overhead a step against the model's 37 (plan, Step schedule).
 * Every timing figure that involves an SRAM rests on the macros' typical-only models.
 * Up to release 1.1 the worst clock-tree slew was 94 ps at SS on the input of a memory's
   own clock buffer, and the constraints set no clock-path slew limit. Release 1.2 holds
   every pin of the tree to 80 ps and reads 68.2 ps.
-* The skew over registers and memories at SS is 51.3 ps against the 60 ps limit in the
-  project's check (46.6 ps in release 1.6). The tree builder balances the branches behind the gates coarsely, and the
-  first spare trial read 60.4 ps before the memory clock buffers were made stronger.
-* Release 1.5 used eight spares in an ECO on release 1.4. On releases 1.6 and 1.7 no spare
+* The skew over registers and memories at SS is 55.8 ps against the 60 ps limit in the
+  project's check (51.3 ps in release 1.7). A tree built to the constraints' 80 ps of slew
+  spread the eight-lane registers past the limit, so the tree is built to 40 ps (flow note,
+  Clock tree). The tree builder balances the branches behind the gates coarsely.
+* Release 1.5 used eight spares in an ECO on release 1.4. On releases 1.6 to 2.0 no spare
   is used, so their timing and chain stitching on this layout rest on the steps of the flow
   note.
 * The spare flops' leaf rule holds for this placement, not by construction. The spares stage

@@ -201,6 +201,18 @@ files from another folder than ``tests/cases/``. Sign-off adds
        the egress stalls now and then.
      - Reset, DR-5
 
+Sign-off accepts at most twelve bench runs, so the pivot turnaround has a
+run of its own outside them. ``turnaround_rhs`` holds four Gaussian problems
+with more right-hand sides than lanes (40 x 12 with 9, 64 x 32 with 16,
+32 x 24 with 9 and 48 x 48 with 24). There a widest lane can hold two
+right-hand sides, and unless D takes each lane's highest column first, the
+last slots of D carry no pivoted column and the pivot waits through them
+(design review, TR-1). ``checks/turnaround_cases.py`` writes the run into
+``tests/cases`` with the generator's writer. The project's turnaround check
+runs it on the bench with the workload and recompute runs, and a monitor
+counts the turnaround of every step. Each of the three runs must also pass
+the bench.
+
 Directed cases
 ~~~~~~~~~~~~~~
 
@@ -275,51 +287,64 @@ there should be read against the specification before the RTL is changed.
 Results
 -------
 
-The table gives the runs of the release 1.0 RTL with its default four lanes.
-Every run passed in Verilator through ``tb/run.sh``, in 10.6 s for the twelve
-together (process start included), and sign-off's design and bench checks
-passed with 10.4 s of simulation. On the release 1.2 sources, which hold the
-egress data check, sign-off's bench check passed all twelve runs (15 of 15
-items) with 13.4 s of simulation, and its gate simulation passed them on the
-gated synthesized and final netlists from three random starts and from all
-ones (release 1.2 run).
+The twelve runs pass on the release 2.0 RTL at eight lanes. The table gives
+sign-off's bench check in the release 2.0 run, which passed all 15 items,
+with the simulator's wall time of each run (Verilator, process start left
+out):
 
 =========================================  ======  =======
 run                                        result  seconds
 =========================================  ======  =======
-``test=workload``                          pass    1.2
-``test=full``                              pass    1.0
-``test=shapes``                            pass    0.4
-``test=shapes,seed=3,ready=40,gaps=30``    pass    0.5
-``test=narrow``                            pass    0.3
-``test=narrow,seed=5,gaps=40``             pass    0.3
+``test=workload``                          pass    1.9
+``test=full``                              pass    1.4
+``test=shapes``                            pass    0.7
+``test=shapes,seed=3,ready=40,gaps=30``    pass    1.1
+``test=narrow``                            pass    0.9
+``test=narrow,seed=5,gaps=40``             pass    0.6
 ``test=rank``                              pass    0.2
-``test=recompute``                         pass    0.2
-``test=special``                           pass    0.0
-``test=errors``                            pass    0.1
-``test=reset``                             pass    3.0
-``test=reset,seed=9,ready=50,gaps=20``     pass    3.1
+``test=recompute``                         pass    0.4
+``test=special``                           pass    0.1
+``test=errors``                            pass    0.7
+``test=reset``                             pass    5.7
+``test=reset,seed=9,ready=50,gaps=20``     pass    5.2
 =========================================  ======  =======
 
-The workload run printed ``FIGURE problem_cycles 21159`` and
-``FIGURE lanes 4``, against the goal of 22,000 at four lanes. The seven
-intervals lie 2.2 to 3.3% above the cycle model, and the longest is 22,410
-cycles. The recompute run's four intervals lie between 6.1% below and
-14.1% above the model:
+The workload run printed ``FIGURE problem_cycles 13807`` and
+``FIGURE lanes 8``, against the goal of 15,000 at eight lanes, a margin of
+8%. The seven intervals lie 6.3 to 8.5% above the cycle model, and the
+longest is 14,439 cycles, so every interval meets the goal. The RTL spends
+more fixed cycles a step than the model counts (plan, Step schedule). At
+four lanes, in release 1.7, the same run measured 21,159 cycles against
+22,000, and its longest interval was 22,410. The recompute run's four
+intervals lie between 2.0% below and 18.7% above the model, so the first
+of them keeps 1.3 points of its 20% bound:
 
 =======  =============================  ========  =====  ==========
 problem  case                           measured  model  difference
 =======  =============================  ========  =====  ==========
-1        columns 2 and 10 nearly equal  3,221     2,823  +14.1%
-2        tie decided at step 0          568       523    +8.6%
-3        tie decided at step 2          772       822    -6.1%
-4        recompute at the last step     732       676    +8.3%
+1        columns 2 and 10 nearly equal  3,100     2,611  +18.7%
+2        tie decided at step 0          590       523    +12.8%
+3        tie decided at step 2          793       809    -2.0%
+4        recompute at the last step     732       634    +15.5%
 =======  =============================  ========  =====  ==========
 
-The project simulator passed every run in four states (14.6 s) and from two
-random start states of the engine (12.9 s and 12.7 s). The SRAM wrappers'
-collision assertions, which used to fire on unknown enables in the first
-cycles of the power-on reset, now wait for the reset.
+The project's turnaround check ran the workload, recompute and
+``turnaround_rhs`` runs on the RTL, and each passed the bench. All 338 plain
+steps and all 5 recompute steps took 6 cycles from the last norm written to
+the first pivot element, against the limit of 8 (own checks), and
+``turnaround_rhs`` alone gave 54 plain steps of 6 cycles. Without the
+highest-column-first order of D that run fails at 26 cycles (design review,
+TR-1).
+
+Sign-off's gate-level check ran the twelve runs on the synthesized and the
+final netlists from three random starts and from all ones in the release
+2.0 run, and passed its 24 items.
+
+On the release 1.0 RTL the project simulator passed every run in four
+states (14.6 s) and from two random start states of the engine (12.9 s and
+12.7 s). The SRAM wrappers' collision assertions, which used to fire on
+unknown enables in the first cycles of the power-on reset, now wait for the
+reset.
 
 Each of the bench's checks was seen to fail once. The older ones failed
 against a behavioural stand-in for the engine with a fault injected: a
@@ -335,12 +360,10 @@ after a reset, or low for four cycles with no problem held;
 ``m_axis_tvalid`` high with no result due; and a beat that is wrong only
 while it is stalled.
 
-Sign-off's gate-level check ran the twelve runs on the synthesized and the
-final netlists from three random starts and from all ones in the closing
-sign-off run, and all 24 items passed. Not run so far on this bench:
+Not run so far on this bench:
 
-* eight lanes, which the bench cannot select because it keeps the
-  parameter's default;
+* four lanes on the current RTL, which the bench cannot select because it
+  keeps the parameter's default (releases 1.0 to 1.7 ran it at four);
 * a wrap of the 16-bit sequence number, which needs 65,536 results.
 
 Mutants
@@ -588,13 +611,15 @@ flag cases extend two runs instead of taking plusargs of their own:
 
 The earlier cases of both runs also set the flag: the error groups of
 ``test=errors`` and the bad packets ahead of every fourth reset of the sweep.
-The other runs send no error, so every header there must show 0.
+The other runs send no error, so every header there must show 0. In
+sign-off's bench check of the release 2.0 run the runs took these headers:
 
 =========================================  =============  ========
 run                                        headers taken  flag set
 =========================================  =============  ========
 ``test=errors``                            42             27
-``test=reset`` (both runs)                 119 of 672     26
+``test=reset``                             100 of 672     20
+``test=reset,seed=9,ready=50,gaps=20``     99 of 672      20
 every other run                            1 to 23        0
 =========================================  =============  ========
 
@@ -651,15 +676,19 @@ check runs them on the synthesized and final netlists from three random
 starts and from all ones, so bit 9 of every header is checked there as on
 the RTL.
 
+In the release 2.0 run (commit a501b6c), at eight lanes, the unmutated bench passed its
+twelve runs, with 27 flagged headers in the errors run, 20 in each reset run and none
+elsewhere. Sign-off's bench and gate-level checks passed (15 of 15 and 24 of 24 items), and
+``make flag-mutants`` killed all four of the flag's mutants.
+
+In the release 1.7 run (commit 2e852cc, four lanes) sign-off's bench and gate-level checks
+passed (15 of 15 and 24 of 24 items), and ``make flag-mutants`` killed all four mutants.
+
 In the release 1.6 run (commit 1c569f1) the unmutated bench passed its twelve runs, with 27 flagged headers
 in the errors run, 26 in each reset run and none elsewhere, and ``make flag-mutants``
 killed all four mutants by the runs in the table above. Sign-off's bench and gate-level checks
 passed (15 of 15 and 24 of 24 items), and the control mutants stayed at 13 of 20 (run record
 Release 1.6).
-
-In the release 1.7 run (commit 2e852cc), sign-off's bench and gate-level checks passed at
-both levels (15 of 15 and 24 of 24 items at ``qrd_engine`` and at ``qrd_engine_1200mhz``),
-and ``make flag-mutants`` killed all four mutants.
 
 In release 1.5 the same bench passed and killed the four mutants, its flag
 and port-rule checks failed as they must on the release 1.4 RTL, and
