@@ -410,3 +410,64 @@ is the router's count. Area is standard cells and macros.
      - 24,984
      - 68,607
      - 2e852cc
+   * - `Release 2.0 <release-2.0.rst>`_ trial, eight lanes on 52 um pairs
+     - global route
+     - +17.3 (``make failing-paths``)
+     - 0
+     - --
+     - 71
+     - --
+     - 30,034
+     - 96,826
+     - not committed (``PAIR_WIDTH=52.0`` on 709ed56)
+   * - `Release 2.0 <release-2.0.rst>`_ first layout, eight lanes on 55 um pairs
+     - GDS
+     - +11.0 (flow's timer)
+     - 0
+     - +12.0
+     - 14
+     - 0
+     - 30,080
+     - 96,826
+     - 709ed56
+   * - `Release 2.0 <release-2.0.rst>`_ trial, a buffer ahead of each early clock leaf on the routed tree
+     - GDS
+     - -11.5 (flow's timer)
+     - --
+     - +3.7
+     - 14
+     - --
+     - 30,196
+     - 96,826
+     - not committed
+   * - `Release 2.0 <release-2.0.rst>`_ trials of the clock tree from the first placement: clusters
+       of 24, slew aim 40 ps, slew aim 30 ps, slew aim 40 ps with double-spaced clock nets
+     - GDS
+     - +13.2, +16.1, +20.5, +9.1 (flow's timer)
+     - 0
+     - +12.0
+     - 1 and 45 for the last two (the logs of the first two were not kept)
+     - 0
+     - 30,070 to 30,293
+     - 96,826
+     - not committed (settings on 709ed56)
+   * - `Release 2.0 <release-2.0.rst>`_ second layout, slew aim 40 ps and the first turnaround change
+     - GDS (own clock check 62.3 ps)
+     - +21.6 (flow's timer)
+     - 0
+     - +12.0
+     - 2
+     - 0
+     - 30,170
+     - 97,314
+     - 07e189f
+   * - `Release 2.0 <release-2.0.rst>`_
+     - GDS and sign-off (OPEN), clean checkout
+     - +36.2 (sign-off), +26.3 (flow's timer)
+     - 0
+     - +11.0 (sign-off), +12.0 (flow)
+     - 66
+     - 0
+     - 30,229
+     - 97,425
+     - a501b6c
