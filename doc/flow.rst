@@ -530,7 +530,7 @@ the view stays on the safe side of the layout, 5 to 10 ps out, and gives ``VIEWS
 that names no compared arc fails, and so does a row whose arc the views give right. On the
 release 1.7 layout the writer gave ``m_axis_tready``'s rising hold arc at SS 6.0 ps above the
 layout's timing, through one ``AO32x1`` cell's conditional arcs, and the arc stood there. On the
-release 2.0 layout the two agree on it (155.3 ps) and on every port arc within 0.9 ps, the row
+release 2.0 layout the two agree on it (155.3 ps) and on every port arc within 1.0 ps, the row
 has left the list and the views check passes.
 
 ``make handoff-check-bad`` runs the check on damaged copies and fails unless the check fails
