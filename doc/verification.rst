@@ -386,10 +386,10 @@ all modules   29 of 30    26   28
 control       11 of 20    14   90, 93, 95, 96, 97, 98, 99, 103, 107
 ============  ==========  ===  ==========================================
 
-The control draw stays three short of its bar, and no bench can close the
-gap, because none of the nine survivors changes any output in any cycle,
-inside a transfer or outside one. Sign-off proved none of them equivalent,
-so all nine count as survivors. Seven are the survivors of the four-lane
+The control draw stays three short of its bar. We found no stimulus that
+makes any of the nine survivors change an output in any cycle, inside a
+transfer or outside one, and the reasons below argue that none exists;
+sign-off proved none of them equivalent, so all nine count as survivors. Seven are the survivors of the four-lane
 draw under new numbers, and two (98 and 107) are new. We looked for a
 difference in two ways:
 

@@ -298,9 +298,9 @@ Then the views check and the project's checks (``make signoff``'s own lines)::
 ``qrd_engine_1200mhz`` are release 1.7's and stay as that release wrote them.
 
 The one open item is the control mutants, 11 of 20 against 14, listed in ``signoff/pending``.
-None of the nine survivors changes any output in any cycle; each was compared port by port
-with the unmutated design over the twelve runs and twenty more (verification plan, section
-Mutants).
+None of the nine survivors changed any output in any cycle when each was compared port by port
+with the unmutated design over the twelve runs and twenty more, and the verification plan
+(section Mutants) argues why none can; no proof was made.
 
 Before and after
 ----------------
