@@ -383,7 +383,10 @@ CI
 
 ``.ci/run`` on a clean clone with an empty ``HOME`` (``make ci``) passed on commit a501b6c, the
 release commit, in 1,465 s (24.4 minutes) against the 30-minute aim, while a whole sign-off run
-of six cores shared the machine. Release 1.7 took 22.7 minutes with two levels. The largest
+of six cores shared the machine, and on 06263c7, which changes only documents after it, in
+1,719 s (28.7 minutes) with the machine to itself. We did not find what made the second run
+slower; its early sign-off took 93 s for the placement check against 56 s in the first, and it
+leaves 1.3 minutes of the aim. Release 1.7 took 22.7 minutes with two levels. The largest
 parts were early sign-off on the final DEF (about 6.7 minutes), sign-off's function checks
 (about 7.7 minutes, of which the mutants 6.3), and the flow to GDS at full size (about
 6 minutes against 4 at four lanes). No check was cut: the second level's design, bench and
