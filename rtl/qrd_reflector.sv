@@ -490,6 +490,7 @@ module qrd_reflector (
   logic        late_update;
   logic        late_row_op;
   logic [6:0]  late_row;
+  logic [6:0]  late_step;
   logic [6:0]  late_slot;
   logic        v_from_compute;
   logic [6:0]  v_row;
@@ -504,6 +505,7 @@ module qrd_reflector (
     late_dot    <= cmd_dot;
     late_update <= cmd_update;
     late_row    <= cmd_row;
+    late_step   <= step;
     late_slot   <= cmd_slot;
   end
 
@@ -513,8 +515,10 @@ module qrd_reflector (
       v_from_compute <= 1'b0;
     end else begin
       v_from_compute <= 1'b0;
+      // The step goes with its command, because the sequencer can move to the next step in
+      // the cycle after the last U command
       if (late_row_op && (late_dot || late_update)) begin
-        if (late_row == step)
+        if (late_row == late_step)
           v_out <= ONE;
         else if (broadcast_zero)
           v_out <= POS_ZERO;
