@@ -85,6 +85,7 @@ module qrd_engine #(
   ) u_stream (
     .clk               (clk_core),
     .reset             (reset_stream),
+    .reset_entry       (!reset_sync),
     .s_axis_tdata      (s_axis_tdata),
     .s_axis_tvalid     (s_axis_tvalid),
     .s_axis_tlast      (s_axis_tlast),

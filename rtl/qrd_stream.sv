@@ -5,6 +5,7 @@ module qrd_stream #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         reset_entry,  // reset tree input, one edge ahead of reset
 
   // INGRESS STREAM
   input  logic [127:0] s_axis_tdata,
@@ -57,6 +58,7 @@ module qrd_stream #(
   qrd_stream_ingress u_ingress (
     .clk           (clk),
     .reset         (reset),
+    .reset_entry   (reset_entry),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tlast  (s_axis_tlast),

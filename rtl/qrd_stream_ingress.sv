@@ -2,6 +2,7 @@
 module qrd_stream_ingress (
   input  logic         clk,
   input  logic         reset,
+  input  logic         reset_entry,
 
   input  logic [127:0] s_axis_tdata,
   input  logic         s_axis_tvalid,
@@ -386,7 +387,9 @@ module qrd_stream_ingress (
       load_abort    <= 1'b0;
       done_pending  <= 1'b0;
     end else begin
-      s_axis_tready <= ready_next;
+      // Ready falls one edge ahead of the reset, so that no beat is taken at the edge where
+      // the port registers and the packet state reset
+      s_axis_tready <= ready_next & ~reset_entry;
       sb_error      <= event_error;
       load_start    <= start_problem;
       load_valid    <= event_valid;
