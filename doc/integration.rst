@@ -1197,10 +1197,11 @@ Reset
 
 ``rst_n`` is asynchronous and active low, and passes a two-stage synchronizer
 inside. It must be held low for at least 64 cycles of a running
-``clk_core``. The internal reset ends at the fourth rising edge after
-``rst_n`` rises. While it is active, ``s_axis_tready``, ``m_axis_tvalid``,
-``sb_done`` and ``sb_error`` are low, and ``m_axis_tdata`` is all zeros,
-from the fourth rising edge after ``rst_n`` falls. After a reset of that
+``clk_core``. ``s_axis_tready`` is low from the third rising edge after
+``rst_n`` falls, and ``m_axis_tvalid``, ``sb_done`` and ``sb_error`` are low
+and ``m_axis_tdata`` is all zeros from the fourth. The internal reset ends at
+the fourth rising edge after ``rst_n`` rises (interface specification,
+Reset). After a reset of that
 length no control output is unknown in the 500 cycles that follow, on the
 RTL and on the final netlist, and none of the 1,525 clock gates has an
 unknown enable (own checks, clocked at 909 ps).
@@ -1210,7 +1211,10 @@ AXI4-Stream lets ``tvalid`` fall before a handshake only when the link is
 reset, and a reset of the engine alone cuts a result packet short without
 ``tlast``. The router would then join the next result to the fragment. On
 the ingress side, an engine reset in mid-packet makes the engine drop every
-beat until the next valid header, and raise ``sb_error`` once.
+beat until the next beat of header format, and raise ``sb_error`` once. A
+leftover data beat can hold exactly the bits of a header, and is then taken
+as one, so the engine can apply a configuration or load a problem that was
+never sent.
 
 Scan
 ----
@@ -1256,6 +1260,16 @@ What the views leave out
 * The Liberty views hold timing only, no power and no noise. Any figure of
   theirs whose path passes an SRAM is an estimate.
 * The GDS has no layout inside the three memory masters.
+* The memories are the kit's placeholders, and only the project's own
+  models state their behaviour, so a real memory put in their place must
+  behave as those models do. The v store (``fakeram7_128x64``) must hold its
+  read data from one read to the next, through write cycles and cycles
+  without an access, because the reflector takes the odd row of a row pair
+  from the upper half of a word read one or more cycles before, with staging
+  writes in between. A memory whose output changes on a write (to the old or
+  to the written word), or is undefined while it is not read, gives a wrong v
+  for odd rows, and with it wrong R, Q^T b and tau or a false overflow flag
+  (plan, Memories).
 * The abstract has no antenna figures, because the kit's technology LEF has
   no antenna rules.
 * The SPEF has no corner of its own for FF, because the kit has one set of

@@ -24,7 +24,7 @@ port               dir  width  function
 ``m_axis_tlast``   out  1      last beat of a result packet
 ``m_axis_tready``  in   1      egress ready
 ``sb_done``        out  1      one-cycle pulse, a result packet was taken
-``sb_error``       out  1      one-cycle pulse, an ingress packet was dropped
+``sb_error``       out  1      high one cycle for each error (see Errors)
 ``scan_en``        in   1      scan shift enable, 0 in functional mode
 ``scan_in``        in   16     scan chain inputs
 ``scan_out``       out  16     scan chain outputs
@@ -45,8 +45,17 @@ Packets
 
 Every ingress packet starts with a header beat. A header has its type in
 bits [127:120], the signature 0xA73D51 in bits [119:96], and zeros in every
-bit that its format marks reserved. A beat with any other contents is not a
-header, so a stray data beat is never taken for one.
+bit that its format marks reserved. On the ingress only types 0x01 and 0x02
+are headers. A beat with the signature and zero reserved bits but another
+type (0x81 included) is a beat that is not a header, as is a beat with any
+other contents.
+
+The ingress parses a beat as a header only where one is due, that is after
+a reset and after the last beat of a packet. A data beat inside a packet is
+never taken for a header. A data beat can still hold exactly the bits of a
+header (words +0, +0, +0 and 0x02A73D51, a normal FP32 value, form a problem
+header), so a data beat that arrives where a header is due is taken for one
+if its bits match (see Reset).
 
 ====  ==============  ==============================================
 type  packet          length
@@ -100,7 +109,7 @@ bits        header field
 [8]         overflow flag ("Arithmetic and algorithm")
 [9]         dropped flag (see below)
 [15:10]     zero
-[23:16]     lane count, 8 (4 in releases 1.0 to 1.7)
+[23:16]     lane count, the build's ``LANES``, 8 in release 2.0 (a four-lane build reports 4)
 [31:24]     zero
 [39:32]     ``m``
 [47:40]     ``n``
@@ -142,40 +151,41 @@ Dropped flag
 Header bit [9] tells a reader of the result whether ingress beats were
 dropped since the result before it, because ``sb_error`` may reach an
 interrupt controller that is masked while the engine is parked.
-The bit is 1 when ``sb_error`` has pulsed at least once since the previous
-result header was formed, or, for the first result after a reset, since the
-internal reset ended. Otherwise it is 0. A reset clears the flag, so the
-``sb_error`` pulse that reports beats dropped after a reset sets it for the
-next result.
+The bit is 1 when ``sb_error`` has been high in at least one cycle since the
+previous result header was formed, or, for the first result after a reset,
+since the internal reset ended. Otherwise it is 0. A reset clears the flag,
+so the error that reports beats dropped after a reset sets it for the next
+result.
 
 A header is formed in the cycle in which its beat enters the egress queue,
 which comes before the beat reaches ``m_axis_tdata``. In
-that cycle the header takes the flag and the flag clears. An ``sb_error``
-pulse in that same cycle sets the flag again, so the error is reported with
+that cycle the header takes the flag and the flag clears. If ``sb_error`` is
+high in that same cycle, the flag is set again, so the error is reported with
 the next result and never lost.
 
 That case cannot occur. No ingress beat is taken while a problem is held (see
-Flow control), an error is reported within 8 cycles of the beat that shows it,
-and a header is formed more than 8 cycles after its problem's last data beat
-is transferred. The RTL asserts that no ``sb_error`` pulse falls in the cycle
-of a header beat, and the testbench asserts at the ports that ``sb_error`` stays
+Flow control), ``sb_error`` rises no later than the eighth rising edge after
+the edge that transfers the beat that shows an error (see Errors), and a
+header is formed more than eight cycles after its problem's last data beat is
+transferred. The RTL asserts that ``sb_error`` is never high in the cycle of a
+header beat, and the testbench asserts at the ports that ``sb_error`` stays
 low from the ninth cycle after a problem's last data beat until its result's
 last beat is transferred.
 
 At the ports the rule therefore reads: bit [9] of a result header is 1 exactly
-when ``sb_error`` pulsed after the transfer of the previous result's last beat
-(or after the internal reset ended, for the first result after a reset) and
-before this result's header beat is transferred.
+when ``sb_error`` was high in a cycle after the transfer of the previous
+result's last beat (or after the internal reset ended, for the first result
+after a reset) and before this result's header beat is transferred.
 
-=====================================================  ========
-case                                                   bit [9]
-=====================================================  ========
-an error of any kind before a problem                  1
-problems back to back with no error between them       0
-several errors before one problem                      1, then 0 on the next result
-a reset in mid-packet, its remaining beats dropped     1 on the next result
-a reset with nothing dropped after it                  0
-=====================================================  ========
+=========================================================================  ============================
+case                                                                       bit [9]
+=========================================================================  ============================
+an error of any kind before a problem                                      1
+problems back to back with no error between them                           0
+several errors before one problem                                          1, then 0 on the next result
+a reset of the engine alone in mid-packet, the rest of the packet dropped  1 on the next result
+a reset with nothing dropped after it                                      0
+=========================================================================  ============================
 
 Engines of releases before 1.5 send 0 in bit [9].
 
@@ -197,9 +207,13 @@ column is one FMA chain of four cycles.
 Errors
 ------
 
-Each error raises ``sb_error`` for one cycle, within 8 cycles of the transfer
-of the beat that shows it and before the result of any later problem. No
-error changes the configuration or gives a result.
+Each error holds ``sb_error`` high for one cycle. It rises at one of the
+eight rising edges after the edge that transfers the beat that shows the
+error, and before the result of any later problem. The engine raises it at
+the second of those edges. Every cycle in which ``sb_error`` is high is one
+error, so errors in consecutive cycles (bad one-beat packets at full rate,
+for example) keep it high for as many cycles. No error changes the
+configuration or gives a result.
 
 ==============================================  ===============================
 case                                            outcome
@@ -226,19 +240,34 @@ Reset
 
 ``rst_n`` is asynchronous and active low. It passes a two-stage synchronizer
 and a registered reset tree, and every flop resets synchronously. It must be
-held low for at least 64 cycles of a running ``clk_core``.
+held low for at least 64 cycles of a running ``clk_core``. Edges below are
+rising edges of ``clk_core``.
 
-* From the fourth rising edge after ``rst_n`` falls until the internal reset
-  ends, ``s_axis_tready``, ``m_axis_tvalid``, ``sb_done`` and ``sb_error``
-  are low. From release 1.1 on, ``m_axis_tdata`` is all zeros then too.
-* The internal reset ends at the fourth rising edge after ``rst_n`` rises,
-  and the ingress is ready for a header from then on. A beat offered in the first
-  cycle after reset is taken as soon as ``s_axis_tready`` rises.
+* ``s_axis_tready`` is low from the third edge after ``rst_n`` falls, one
+  edge before the reset reaches the ingress. The cycle between the third and
+  the fourth edge is reset entry.
+* Reset runs from the fourth edge after ``rst_n`` falls to the end of the
+  internal reset. ``m_axis_tvalid``, ``sb_done`` and ``sb_error`` are low in
+  reset, and from release 1.1 on ``m_axis_tdata`` is all zeros.
+* The internal reset ends at the fourth edge after ``rst_n`` rises. From then
+  on ``s_axis_tready`` can rise and the ingress is ready for a header. A beat
+  offered in the first cycle after reset is taken as soon as
+  ``s_axis_tready`` rises.
+* A beat can still be transferred at the first, second and third edges after
+  ``rst_n`` falls, and at none after them until the internal reset ends. The
+  engine discards such a beat with the rest of its state, and an error that
+  it shows may never raise ``sb_error``.
 * A reset discards the held problem, the result being sent and the
   configuration. A result packet that was cut short is never resumed.
-* After a reset the ingress drops every beat until a valid header, and
-  raises ``sb_error`` once if it dropped any. The NoC's ends of both streams
-  should take the engine's reset with it (see the integration notes).
+* After a reset the ingress drops every beat until a beat of header format,
+  and raises ``sb_error`` once if it dropped any. A beat of header format is
+  parsed as a header, as wherever one is due, so an out-of-range
+  configuration, a configuration without ``s_axis_tlast`` or a problem header
+  with ``s_axis_tlast`` raises its own error.
+* The NoC's ends of both streams must take the engine's reset with it (see
+  the integration notes). After a reset of the engine alone, a leftover data
+  beat that holds the bits of a valid header is taken as one, so the engine
+  can apply a configuration or load a problem that was never sent.
 * SRAM contents are undefined after reset, and no result depends on them.
 
 Scan
@@ -253,19 +282,18 @@ Outputs outside a transfer
 --------------------------
 
 The table gives the value of each output in every cycle, transfer or not.
-Edges are rising edges of ``clk_core``. "During reset" runs from the fourth
-edge after ``rst_n`` falls, when the reset reaches the outputs, to the fourth
-edge after ``rst_n`` rises, when the internal reset ends.
+Edges are rising edges of ``clk_core``, and reset entry and reset are those
+of section Reset.
 
 =================  ==========================================================
 output             value
 =================  ==========================================================
-``s_axis_tready``  Low during reset. High from the fourth edge after
-                   ``rst_n`` rises until the first beat is taken. Low while a
-                   problem is held, and high again from the second edge after
-                   the edge that takes its result's last beat. With no
-                   problem held it is never low for more than three cycles in
-                   a row.
+``s_axis_tready``  Low in reset entry and in reset. High from the end of
+                   reset until the first beat is taken. Low while a problem
+                   is held, and high again from the second edge after the
+                   edge that takes its result's last beat. With no problem
+                   held, outside reset entry and reset, it is never low for
+                   more than three cycles in a row.
 ``m_axis_tvalid``  Low during reset and whenever no problem is held, so it is
                    high only between the transfer of a problem's last data
                    beat and the transfer of its result's last beat.
@@ -277,8 +305,8 @@ output             value
                    both releases.
 ``sb_done``        Low during reset and in every cycle other than the one
                    after the transfer of a result's last beat.
-``sb_error``       Low during reset and in every cycle other than the
-                   one-cycle pulse of each error.
+``sb_error``       Low during reset and in every cycle other than the one
+                   cycle of each error.
 ``scan_out``       No function while ``scan_en`` is low. The RTL ties it low,
                    and in a netlist with stitched chains each bit follows the
                    last flop of its chain, so it must be ignored.
@@ -287,7 +315,12 @@ output             value
 Performance
 -----------
 
-A 64 by 32 problem with one right-hand side (31 pivoted columns) takes at
-most 15,000 cycles from the start of one problem to the start of the next,
-with problems sent back to back and the egress always ready. A full 128 by
-64 problem takes about 80,000 cycles.
+The figures are for eight lanes, with problems of Gaussian data and one
+right-hand side sent back to back and the egress always ready. A problem's
+cycles run from its start to the start of the next.
+
+* 64 by 32 (31 pivoted columns, ``rho = +0``): at most 15,000 cycles on the
+  mean of back-to-back problems. A single problem's count varies with the
+  lane imbalance that its pivot order leaves, and it can take more.
+* 128 by 64: about 80,000 cycles on the mean. Single problems take about
+  74,000 to 91,000 cycles, and means of four problems 79,400 to 83,300.

@@ -102,9 +102,9 @@ the egress always ready. The mean of the seven intervals between results is
 the goal of 15,000. Each interval lies 6.3 to 8.5% above the cycle model's
 prediction for its problem. Most of the excess is fixed cost a step, the
 three drain slots of D among it (27 cycles), and the unload of a 64 by 32
-result takes about 505 cycles, because two 64-bit panel words make one
-128-bit beat. The cycle model gives about 79,600 cycles for a 128 by 64
-problem with one right-hand side.
+result of rank 31 takes 494 cycles (stream unit note, Egress packing order),
+because two 64-bit panel words make one 128-bit beat. The cycle model gives
+about 79,600 cycles for a 128 by 64 problem with one right-hand side.
 
 Memories
 --------

@@ -75,7 +75,7 @@ the model.
 Readings of the notes
 ~~~~~~~~~~~~~~~~~~~~~
 
-Three points of "Arithmetic and algorithm" and the "Interface
+Two points of "Arithmetic and algorithm" and the "Interface
 specification" could be read two ways. The model takes the reading below
 for each, and the RTL must do the same.
 
@@ -83,15 +83,11 @@ for each, and the RTL must do the same.
   flag, because the norm store holds only those. A right-hand side whose
   squared norm overflows does not set the flag by itself
   (``m = 1, n = 2, nrhs = 1``, data 1.0 and 2^64 gives no overflow).
-* The sign bit of ``beta`` is set from ``alpha`` even when ``sqrt(s)`` is
-  the canonical NaN, so R(k, k) can be 0xFFC00000. The problem with columns
-  (1, 1, 0) and (3e38, 3e38, 1) does this at step 1.
 * The squared norm ``s`` of the pivot column is formed in both branches of
   the reflector, so it can set the overflow flag when ``tau`` is zero.
 
-The sequence number is an argument of ``result_beats``, because the
-specification does not say whether the first result after reset carries 0
-or 1.
+The sequence number is an argument of ``result_beats``, because it counts
+the results since reset (0 for the first) and so depends on the run.
 
 The dropped flag in header bit 9 depends on the run rather than on one
 problem, so it is an argument of ``result_beats`` too. ``DroppedFlag``

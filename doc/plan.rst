@@ -72,6 +72,16 @@ The panel macro has no write mask. A word is always written with both of
 its rows, and during the load a lane holds the even row of each of its
 columns until the odd row arrives.
 
+The reflector reads the v store once for each row pair and takes the odd
+row from the upper half of that word one or more cycles later, with staging
+writes in between. The v store's read data must therefore hold from one read
+to the next, through write cycles and cycles without an access. The macro
+is a placeholder whose behaviour only the project's model states, and that
+model holds its read data in this way. A memory whose output changes on a
+write (to the old or to the written word), or is undefined while it is not
+read, gives a wrong v for odd rows, and with it wrong R, Q^T b and tau or a
+false overflow flag.
+
 Step schedule
 -------------
 

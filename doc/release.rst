@@ -1120,9 +1120,11 @@ Known weaknesses
 
 * The placement follows the bands plan rather than the plan's spine alone: the shared units
   take a band along the south edge as well as the spine (release 1.3).
-* The throughput margin at eight lanes is 8% on the mean, and the worst single interval of
-  the workload is 14,439 cycles against 15,000. The RTL spends about 60 cycles of fixed
-  overhead a step against the model's 37 (plan, Step schedule).
+* The throughput margin at eight lanes is 8% on the mean, and the longest single interval of
+  the workload is 14,439 cycles. The goal of 15,000 is a mean, and a single problem can take
+  more where its pivot order leaves one lane with more columns than the others (interface
+  specification, Performance). The RTL spends about 60 cycles of fixed overhead a step
+  against the model's 37 (plan, Step schedule).
 * Every timing figure that involves an SRAM rests on the macros' typical-only models.
 * Up to release 1.1 the worst clock-tree slew was 94 ps at SS on the input of a memory's
   own clock buffer, and the constraints set no clock-path slew limit. Release 1.2 holds

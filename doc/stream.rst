@@ -27,7 +27,7 @@ register                            contents
 ``m_axis_tdata/tvalid/tlast``       head of the beat queue (the data gated
                                     with valid from release 1.1 on)
 ``sb_done``                         last beat of a result transferred
-``sb_error``                        one pulse per dropped packet
+``sb_error``                        high one cycle for each error
 ==================================  =======================================
 
 A beat was transferred when ``in_valid`` and ``ready_seen`` are both set.
@@ -55,17 +55,18 @@ The ingress is a fixed three-stage pipeline that never stalls:
    non-finite test on used words, the subnormal flush and the zeroing of
    words past ``n`` are applied on the way into ``load_data``.
 
-A data beat reaches ``load_valid`` three cycles after its transfer, and an
-error reaches ``sb_error`` in the same time. ``load_valid``, ``load_row``,
-``load_beat`` and ``load_data`` go to all eight lanes, and four of them take
-each beat, lanes 0 to 3 on the even beats of a row and lanes 4 to 7 on the
+A data beat reaches ``load_valid`` at the second rising edge after the edge
+that transfers it, and an error reaches ``sb_error`` at the same edge.
+``load_valid``, ``load_row``, ``load_beat`` and ``load_data`` go to all
+eight lanes, and four of them take each beat, lanes 0 to 3 on the even beats of a row and lanes 4 to 7 on the
 odd ones (microarchitecture note, Memories).
 
 ========  ===============================================================
 state     beats taken
 ========  ===============================================================
 ``HUNT``  after reset; non-header beats are dropped, the first raises
-          ``sb_error`` once, a valid header is handled as in ``IDLE``
+          ``sb_error`` once, and any beat of header format is handled as in
+          ``IDLE``, so a bad one raises its own error
 ``IDLE``  a header is due; a configuration is applied or a problem opened
 ``DATA``  data beats of the open problem, counted by row and beat
 ``DROP``  beats are dropped without error up to the next ``s_axis_tlast``
@@ -143,9 +144,10 @@ panel column for R comes from a 64-entry copy of the permutation that is
 filled as the permutation section is read, and a panel read for column ``j``
 waits until entry ``j`` has arrived.
 
-The core returns 64 bits a cycle, so the packet rate is set by the reads. A
-64 by 32 result of rank 31 (275 beats) takes 494 cycles with the sink always
-ready, and a rank 0 result 64 cycles.
+The core returns 64 bits a cycle, so the packet rate is set by the reads.
+With the sink always ready, a 64 by 32 result of rank 31 (275 beats) takes
+494 cycles and one of rank 0 (19 beats) 64 cycles, counting both the edge
+that takes the header and the edge that takes the last beat.
 
 Unload scheduling and the beat queue
 ------------------------------------
@@ -194,12 +196,13 @@ the ingress's ``sb_error`` register sets and the header beat's push into the
 queue clears (interface specification, Dropped flag). The header beat takes
 the register's value in bit 9 as it is assembled, in the same cycle as the
 clear, so a pulse in that cycle would be kept for the next result, since a set
-wins over the clear. The two never meet: the ingress raises ``sb_error`` three
-cycles after the beat that shows an error and takes no beat while a problem is
-held, and the load, the factorization and the egress pipeline put at least 12
-cycles between a problem's last data beat and the push of its header. The
-testbench's 1 by 1 problem pushes its header 132 cycles after its last data
-beat and offers it at the pins one cycle later. The assertion
+wins over the clear. The two never meet: the ingress raises ``sb_error`` at the
+second rising edge after the edge that transfers the beat that shows an error
+and takes no beat while a problem is held, and the load, the factorization and
+the egress pipeline put at least 12 cycles between a problem's last data beat
+and the push of its header. In the testbench's 1 by 1 problem ``m_axis_tvalid``
+rises at the 139th rising edge after the edge that transfers the last data
+beat. The assertion
 ``error_apart_from_header`` in ``qrd_stream_egress`` holds it in every
 testbench run.
 
@@ -209,8 +212,11 @@ The register is an ordinary synthesized flop of the stream unit
 Reset
 -----
 
-Every control flop resets synchronously, ``dropped`` among them. ``s_axis_tready``,
+Every control flop resets synchronously, ``dropped`` among them.
 ``m_axis_tvalid``, ``sb_done`` and ``sb_error`` are low from the first edge
-that sees reset. The configuration returns to ``m = 64``, ``n = 32``,
+that sees reset. ``s_axis_tready`` falls one edge earlier, because it takes
+the synchronizer's output (``reset_entry``) directly rather than through the
+reset tree, so that no beat is transferred at the edge at which the port
+registers and the packet state take the reset. The configuration returns to ``m = 64``, ``n = 32``,
 ``nrhs = 1``, ``rho = +0``, the ingress starts in ``HUNT`` and a partly sent
 result is abandoned.

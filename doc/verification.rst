@@ -171,8 +171,9 @@ files from another folder than ``tests/cases/``. Sign-off adds
      - Number format, Overflow flag, R2-4
    * - ``+test=errors``
      - Every row of the error table, with 33 cases each raising one
-       ``sb_error`` (three of them on consecutive beats), and a problem
-       after each group to show that the configuration held. NaN or
+       ``sb_error`` (three of them on consecutive beats, and header types
+       0x03 and 0x81 among them), and a problem after each group to show
+       that the configuration held. NaN or
        infinity in the unused words of a row's last beat raises no error
        for ``n`` of 5, 6 and 7. Then seven bad packets, one of each kind
        (stray data beat, configuration out of range, configuration without
@@ -266,8 +267,6 @@ there should be read against the specification before the RTL is changed.
 * The beat that shows an error is the first beat that breaks a rule: the
   beat holding the first non-finite word (not the packet's last beat), and
   for a missing ``tlast`` the last data beat itself.
-* "Within 8 cycles" counts from the edge that takes that beat: ``sb_error``
-  must be high in a cycle that starts at one of the 8 edges after it.
 * The bench takes the exact edges of "Outputs outside a transfer" (the
   fourth after ``rst_n`` rises, the second after a result's last beat),
   which lie within the looser bounds of the sections on reset and flow
@@ -275,14 +274,10 @@ there should be read against the specification before the RTL is changed.
   never sees it change close to a rising edge.
 * ``s_axis_tready`` must already be low in the cycle after the edge that
   takes a problem's last data beat, although the ports are registered.
-* A header type other than 0x01 and 0x02 (0x03 and 0x81 are tested) is a
-  beat that is not a header.
 * The first result after a reset carries sequence number 0.
 * Trailing beats that close a bad packet are plain data beats, never a
   header, because the specification drops a header that arrives before the
   closing ``tlast``. That case is left untested.
-* ``FIGURE problem_cycles`` is the mean of the measured intervals, because
-  the goal is a sustained rate. The longest interval is printed beside it.
 
 Results
 -------
@@ -312,8 +307,9 @@ run                                        result  seconds
 The workload run printed ``FIGURE problem_cycles 13807`` and
 ``FIGURE lanes 8``, against the goal of 15,000 at eight lanes, a margin of
 8%. The seven intervals lie 6.3 to 8.5% above the cycle model, and the
-longest is 14,439 cycles, so every interval meets the goal. The RTL spends
-more fixed cycles a step than the model counts (plan, Step schedule). At
+longest is 14,439 cycles. The goal is a mean (interface specification,
+Performance), and in this run every interval also lies under it. The RTL
+spends more fixed cycles a step than the model counts (plan, Step schedule). At
 four lanes, in release 1.7, the same run measured 21,159 cycles against
 22,000, and its longest interval was 22,410. The recompute run's four
 intervals lie between 2.0% below and 18.7% above the model, so the first
