@@ -249,6 +249,67 @@ states, and ``--random-start N`` starts the engine from a random state.
 ``build/tb``. Arguments after the options select runs by part of their
 plusargs.
 
+Unit benches
+------------
+
+``tests/unit/run.sh`` builds each unit bench with Verilator and runs it,
+one by name or all of them, as ``make ci`` does. A run passes with exit 0
+and ``N passed, 0 failed``. A must-fail run builds the bench on a copy of
+the RTL with a known fault, written into the build folder by ``sed`` at
+each run, and passes only when the bench stops with its own message. The
+script fails when the copy comes out unchanged. The two engine benches
+share one build of ``qrd_engine`` at ``LANES = 4`` and one of the faulty
+copy, which has both of their fixes undone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - unit
+     - drives
+     - checks
+   * - ``fma``
+     - ``fp32_fma`` with the vectors and chains that
+       ``model/gen_fp32_cases.py`` writes, with random stalls
+     - every result bit for bit, and the output held while stalled
+   * - ``divsqrt``
+     - ``fp32_divsqrt`` with the divide and square-root vectors
+     - every result bit for bit, and the cycles an operation takes
+   * - ``collision``
+     - the SRAM wrappers over the macro models
+     - a clean run passes, and a read and a write of one macro in one
+       cycle stop the run, for each macro and in a later reset
+   * - ``fifo``
+     - the egress beat queue against a reference queue, 20,000 cycles
+     - the head and the empty flag in every cycle. A copy that wraps its
+       pointers at ``DEPTH`` must fail.
+   * - ``lanes4``
+     - ``qrd_engine`` at four lanes with 39 problems from
+       ``tests/unit/lanes4_cases.py``: even ``m`` from 2 to 16 with ``n``
+       of 57 to 64 and ``p >= m`` (6 x 64 with four right-hand sides among
+       them), and odd ``m``. One beat a cycle, the egress always ready.
+     - every result beat against the model bit for bit, with lane count
+       4 in the header, no ``sb_error`` and one ``sb_done`` a result. It
+       fails on the release 2.0 RTL, where the v broadcast compares its
+       row with the step that is current and not the step of its command,
+       so row ``m - 1`` of some R and ``Q^T b`` columns is wrong when the
+       step advances right after the last U command of step ``m - 2``
+       (10 of the 39 results, none with odd ``m``).
+   * - ``reset_entry``
+     - ``qrd_engine`` at four lanes with a beat offered in every cycle
+       while ``rst_n`` falls in the load of a 40 x 64 problem, at five
+       phases of the clock, each reset followed by a release over one to
+       three edges and a new fall, then with a result stalled at the
+       egress
+     - ``s_axis_tready`` is low before every edge at which the ingress
+       reset acts, that is three edges after each edge that samples
+       ``rst_n`` low. The last beat is taken at the third edge after the fall, the
+       other outputs are low from the fourth, ``s_axis_tready`` is high
+       at the fourth edge after ``rst_n`` rises and the beat offered is
+       taken, and the first result after reset is whole. It fails on the
+       release 2.0 RTL, which takes a beat at the fourth edge after every
+       fall, the edge at which the ingress takes its reset.
+
 CI
 --
 
@@ -359,7 +420,9 @@ while it is stalled.
 Not run so far on this bench:
 
 * four lanes on the current RTL, which the bench cannot select because it
-  keeps the parameter's default (releases 1.0 to 1.7 ran it at four);
+  keeps the parameter's default (releases 1.0 to 1.7 ran it at four). The
+  unit bench ``lanes4`` compares a four-lane build's results with the
+  model, without the bench's other checks;
 * a wrap of the 16-bit sequence number, which needs 65,536 results.
 
 Mutants

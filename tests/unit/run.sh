@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: tests/unit/run.sh [fma|divsqrt|collision|fifo|all]
+# Usage: tests/unit/run.sh [fma|divsqrt|collision|fifo|lanes4|reset_entry|all]
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -14,6 +14,8 @@ declare -A tops=(
   [divsqrt]=fp32_divsqrt_tb
   [collision]=sram_collision_tb
   [fifo]=egress_fifo_tb
+  [lanes4]=lanes4_tb
+  [reset_entry]=reset_entry_tb
 )
 declare -A sources=(
   [fma]="rtl/fp32_fma.sv"
@@ -25,6 +27,7 @@ declare -A sources=(
 declare -A case_files=(
   [fma]="fp32_fma.hex fp32_fma_chain.hex"
   [divsqrt]="fp32_div.hex fp32_sqrt.hex"
+  [lanes4]="lanes4.in.hex lanes4.out.hex"
 )
 
 # Writes DIR/files.f and, for Verilator, builds the bench in DIR/obj
@@ -157,9 +160,83 @@ run_fifo() {
   return $result
 }
 
+# FOUR-LANE ENGINE
+# Both engine benches run on one build of the engine. Their must-fail runs use a second build, of
+# a copy of the RTL with two fixes undone, written into the build folder at each run: the v
+# broadcast compares its row with the current step again, and s_axis_tready no longer falls one
+# edge ahead of the reset tree.
+engine=$build/engine
+engine_undone=$build/engine_undone
+engine_status=""
+undone_status=""
+
+engine_files() {
+  local rtl=$1
+  python3 -c 'import json, sys
+for path in json.load(open(sys.argv[1]))["files"]:
+    print(path.replace("rtl/", sys.argv[2] + "/", 1))' "$root/design.json" "$rtl" || return 1
+  printf '%s\n' "$root"/tb/macros/*.sv "$root/tb/models/ICGx1_ASAP7_75t_L.sv" \
+    "$root/tests/unit/lanes4_tb.sv" "$root/tests/unit/reset_entry_tb.sv"
+}
+
+build_engine() {
+  if [ -z "$engine_status" ]; then
+    local files
+    files=$(engine_files "$root/rtl") || { echo "FAIL engine_benches_tb: no file list"; engine_status=1; return 1; }
+    build_bench "$engine" engine_benches_tb $files
+    engine_status=$?
+  fi
+  return "$engine_status"
+}
+
+build_engine_undone() {
+  if [ -z "$undone_status" ]; then
+    undone_status=1
+    local copy=$engine_undone/rtl
+    rm -rf "$copy"
+    mkdir -p "$copy"
+    cp "$root"/rtl/*.sv "$copy/"
+    sed 's/if (late_row == late_step)/if (late_row == step)/' \
+      "$root/rtl/qrd_reflector.sv" > "$copy/qrd_reflector.sv"
+    sed 's/s_axis_tready <= ready_next & ~reset_entry;/s_axis_tready <= ready_next;/' \
+      "$root/rtl/qrd_stream_ingress.sv" > "$copy/qrd_stream_ingress.sv"
+    for file in qrd_reflector.sv qrd_stream_ingress.sv; do
+      if cmp -s "$root/rtl/$file" "$copy/$file"; then
+        echo "FAIL engine_benches_tb undone: the fix in rtl/$file was not found, so the copy is unchanged"
+        return 1
+      fi
+    done
+    local files
+    files=$(engine_files "$copy") || { echo "FAIL engine_benches_tb undone: no file list"; return 1; }
+    build_bench "$engine_undone" engine_benches_tb $files
+    undone_status=$?
+  fi
+  return "$undone_status"
+}
+
+run_engine_bench() {
+  local unit=$1
+  local message=$2
+  local top=${tops[$unit]}
+  local result=0
+  for file in ${case_files[$unit]:-}; do
+    if [ ! -s "$cases/$file" ]; then
+      echo "FAIL $top: missing case file $cases/$file"
+      return 1
+    fi
+  done
+  build_engine || { echo "FAIL $top: no engine build"; return 1; }
+  expect_pass "$top" "$engine" engine_benches_tb "$engine/$unit.log" "+unit=$unit" || result=1
+
+  build_engine_undone || { echo "FAIL $top undone: no build of the copy with the fixes undone"; return 1; }
+  expect_fail "$top undone" "$engine_undone" engine_benches_tb "$engine_undone/$unit.log" \
+    "$message" "+unit=$unit" || result=1
+  return $result
+}
+
 case $which in
-  fma|divsqrt|collision|fifo) units=$which ;;
-  all) units="fma divsqrt collision fifo" ;;
+  fma|divsqrt|collision|fifo|lanes4|reset_entry) units=$which ;;
+  all) units="fma divsqrt collision fifo lanes4 reset_entry" ;;
   *) echo "unknown bench: $which"; exit 2 ;;
 esac
 
@@ -167,6 +244,9 @@ for unit in $units; do
   case $unit in
     collision) run_collision || status=1 ;;
     fifo) run_fifo || status=1 ;;
+    lanes4) run_engine_bench lanes4 "lanes4_tb: beat differs from the model" || status=1 ;;
+    reset_entry) run_engine_bench reset_entry \
+      "reset_entry_tb: s_axis_tready high at an edge where the ingress reset acts" || status=1 ;;
     *) run_vectors "$unit" || status=1 ;;
   esac
 done
