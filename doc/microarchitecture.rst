@@ -338,13 +338,15 @@ register                    unit         use
 What was checked
 ----------------
 
-The RTL was run in simulation against the reference model, bit for bit, at
-eight and four lanes: 40 random shapes and kinds of data, shapes from 1 by 1
-to 128 by 64, odd and even ``m``, narrow problems, ``m`` below ``p``, rank
-deficiency, recomputes at step 0 and later steps, a zero column, and overflow
-to infinity and NaN. The testbench's twelve runs pass at eight lanes, with
-13,807 cycles a problem in the throughput run. The
-SRAM wrappers' collision assertions and the turnaround assertion were active
+The RTL was run in simulation against the reference model, bit for bit: 40
+random shapes and kinds of data, shapes from 1 by 1 to 128 by 64, odd and
+even ``m``, narrow problems, ``m`` below ``p``, rank deficiency, recomputes at
+step 0 and later steps, a zero column, and overflow to infinity and NaN. The
+testbench's twelve runs pass at eight lanes, with 13,807 cycles a problem in
+the throughput run. Four lanes are run by the unit bench ``lanes4`` alone,
+on 39 problems, most of them shapes in which the step can advance in the
+cycle after the last U command (verification plan, Unit benches). The SRAM
+wrappers' collision assertions and the turnaround assertion were active
 in every run. The turnaround assertion was seen to fire on a copy of the
 reflector with its input delayed by three cycles, and to hold with a delay
 of two. The four-state simulator gives the same results from an unknown
