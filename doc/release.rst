@@ -1,6 +1,108 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 of ``qrd_engine`` mends two faults of the release 2.0 RTL and lays the engine out
+again with the flow, outline, floorplan and settings of release 2.0. Every result at eight
+lanes, every cycle count and every packet is that of release 2.0. One edge at the ports
+moves: ``s_axis_tready`` is low from the third rising edge after ``rst_n`` falls, one edge
+before the other outputs (interface specification, Reset). It was signed off from commit
+1eaa118. The block is **not signed off**: the control-logic mutants stay open, at 11 of 20
+against a bar of 14, with the same draw and survivors as release 2.0. Every timing, power,
+IR and layout target is met (sign-off OPEN with 27 checks passed and only the mutants open).
+
+What changed
+~~~~~~~~~~~~
+
+* The reflector's v broadcast compares the command's row with the step in which the command
+  was issued. The sequencer can move to the next step in the cycle after the last U command,
+  and the broadcast then gave +1.0 in place of v(m - 1), so row m - 1 of some R and Q^T b
+  columns was wrong. Only four-lane builds reach that case, with 15 or 16 columns in a lane,
+  so the released eight-lane engine was not affected.
+* ``s_axis_tready`` is cleared by the reset synchronizer's output as well as by the reset
+  tree, so that it is low at every edge at which the ingress takes its reset. Before, a beat
+  offered through the fall of ``rst_n`` was transferred at the fourth edge, the one at which
+  the port registers reset, and lost.
+* Two unit benches, ``lanes4`` and ``reset_entry``, cover the two faults. Each fails on a copy
+  of the RTL with the fix undone, at every CI run (verification plan, Unit benches).
+* The interface specification, stream and model notes, plan and integration notes state the
+  rules that were missing or false in release 2.0: the throughput figure as a mean, the
+  header rules after a reset of the engine alone, the error window and consecutive errors,
+  the lane count field, the unload length, the 1 by 1 latency and the v store's read port.
+
+What was run
+~~~~~~~~~~~~
+
+On commit 1eaa118 we ran ``make signoff`` once from a clean checkout with an empty build
+folder, in 102 minutes, with sign-off on six cores. Its final DEF equals the working build's
+(run record Release 2.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - sign-off
+     - SIGNOFF OPEN, 27 checks passed, open: mutants
+   * - hand-off views' check
+     - VIEWS PASS, no listed arc
+   * - project checks
+     - all seven passed
+   * - clock gates' enables
+     - 1,525 timed, +72.0 ps at the worst
+   * - input ports' slack
+     - 6 of 6 timed, +97.0 ps at the worst (``m_axis_tready``)
+   * - floorplan check, ports and gate enables, the dropped flag's mutants
+     - passed: 71,094 floorplan rules, no input port on an enable, 4 of 4 flag mutants killed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - setup slack at SS, hold slack at FF
+     - +36.2 ps, +11.0 ps
+     - +22.8 ps, +9.4 ps
+   * - skew and latest insertion at SS (own checks)
+     - 55.8 ps, 311.6 ps
+     - 54.8 ps, 304.3 ps
+   * - power at full load (goal), idle power against it
+     - 158.75 mW (170.0), 7.17%
+     - 158.32 mW (170.0), 7.06%
+   * - static IR drop, VDD and VSS
+     - 1.63%, 2.02%
+     - 1.63%, 2.02%
+   * - cycles a problem in the throughput run (goal)
+     - 13,807 (15,000)
+     - 13,807 (15,000)
+   * - placed utilization, SLVT cells in the final netlist
+     - 69.1%, 13,657 (11.93%)
+     - 69.0%, 9,376 (8.24%)
+   * - scan chains
+     - 9 of 1,416 and 7 of 1,415, flag register on chain 8
+     - 16 of 1,416, flag register on chain 8
+   * - masks changed against the release before
+     - every mask
+     - every mask
+
+The open item is the control-logic mutants, 11 of 20 caught against 14, as in release 2.0
+(verification plan, Mutants). ``signoff run --release`` was not run, since it fails on that
+item.
+
+Views delivered
+~~~~~~~~~~~~~~~
+
+The run wrote the release 2.1 views from the new database: GDS, LEF, Liberty at SS and FF,
+netlist, SPEF, and the functional and shift SDC files. The outline, the pins, the supply
+straps and the spare clusters are those of release 2.0, and every mask is new. The SDC files
+reference every port budget to ``g_lane[7].u_lane.norm_sum[6][8]$_DFFE_PP_/CLK``. The
+integration notes say what the top must change.
+
+Release 2.0 rebuilds from commit a501b6c (How each release rebuilds, below).
+
 Release 2.0
 -----------
 
@@ -1024,7 +1126,7 @@ The integration notes say how to use the views.
 Rebuilding
 ----------
 
-The current sources build release 2.0 as one layout at one level. Every result rebuilds from the checkout and the installed tools:
+The current sources build release 2.1 as one layout at one level. Every result rebuilds from the checkout and the installed tools:
 
 .. list-table::
    :header-rows: 1
@@ -1050,15 +1152,16 @@ The flow runs at 8 threads, and its results repeat exactly at that count. At com
 ``make signoff`` signed off two configurations in 93.5 minutes and up to 36 GB. At 59aeba7,
 with one configuration, it took 61 minutes (memory not measured), at 263180f 68 minutes, at
 c75f37b 59 minutes, at 41f6f3e 104 minutes for two levels, at 1c569f1 57 minutes, at 2e852cc
-109 minutes for two levels and at a501b6c 124 minutes.
+109 minutes for two levels, at a501b6c 124 minutes and at 1eaa118 102 minutes.
 
 How each release rebuilds
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each release rebuilds by ``make signoff`` on a clean checkout of its own commit with an
-empty build folder. The current sources build release 2.0 alone, at eight lanes and one
+empty build folder. The current sources build release 2.1 alone, at eight lanes and one
 level: the four-lane configuration and the 1.2 GHz level left the tree with release 2.0, and the
-release 1.5 ECO, its patches and its sign-off configuration with release 1.6.
+release 1.5 ECO, its patches and its sign-off configuration with release 1.6. No later release
+used an ECO, so no ECO script or patch is kept in the tree.
 
 .. list-table::
    :header-rows: 1
@@ -1101,20 +1204,31 @@ release 1.5 ECO, its patches and its sign-off configuration with release 1.6.
      - the four-lane layout closed at 833 ps, its views with a functional SDC for each grade,
        sign-off of ``qrd_engine`` (909 ps) and ``qrd_engine_1200mhz`` (833 ps) and the project's
        checks at both grades
+   * - 2.0
+     - a501b6c
+     - the eight-lane layout with the release 2.0 RTL (final DEF MD5 ``736d7fcb...``), its views,
+       sign-off of ``qrd_engine`` and the project's checks
 
 Known weaknesses
 ----------------
 
-* ``m_axis_tready`` keeps +87.1 ps at SS to the egress queue's count, the least of the input
-  ports, against an absolute 410 ps budget, and the worst register gate enable keeps +71.4 ps,
-  in the norm unit behind the argmax. The register paths keep +26.3 ps of setup slack at SS
-  in the hand-off's timing, against +102.9 ps at 909 ps on release 1.7's layout, which was
-  closed at 833 ps.
+* ``m_axis_tready`` keeps +97.0 ps at SS to the egress data registers, the least of the input
+  ports, against an absolute 410 ps budget, and the worst register gate enable keeps +72.0 ps,
+  in the norm unit behind its FMA's result. The register paths keep +15.6 ps of setup slack at
+  SS in the hand-off's timing (+22.8 ps in sign-off), against +102.9 ps at 909 ps on release
+  1.7's layout, which was closed at 833 ps.
+* The worst hold slack at FF, +9.4 ps, lies at an input port (``scan_in[15]`` into its
+  chain's first flop, then ``s_axis_tdata[121]`` at +9.9 ps), 3.4 ps above the 6 ps that the
+  block keeps for the top's flat timing. Register to register, hold keeps +11.8 ps.
+* The skew at the registers is 54.8 ps against 60 ps, and the farthest spare flop's nearest
+  register on its leaf is 19.28 um away against the floorplan rule's 20 um.
 * The Liberty writer priced ``m_axis_tready``'s rising hold arc at SS 6.0 ps above the layout
-  on the release 1.7 layout, through one cell's conditional arcs. On the release 2.0 layout the
-  two agree, and the views check would catch the fault again.
-* The power and the IR drop rest on the memories' typical-only models. SLVT cells are 11.93%
-  of the cells, against 5.59% in release 1.7.
+  on the release 1.7 layout, through one cell's conditional arcs. On the release 2.0 and 2.1
+  layouts the two agree, and the views check would catch the fault again.
+* The power and the IR drop rest on the memories' typical-only models. SLVT cells are 8.24%
+  of the cells, against 11.93% in release 2.0 and 5.59% in release 1.7.
+* Four lanes are run only by the unit bench ``lanes4``, not by the testbench, whose top keeps
+  the default of eight.
 * The recompute run's first interval lies 18.7% above the cycle model, against the run's
   bound of 20%.
 

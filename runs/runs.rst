@@ -471,3 +471,23 @@ is the router's count. Area is standard cells and macros.
      - 30,229
      - 97,425
      - a501b6c
+   * - `Release 2.1 <release-2.1.rst>`_ first release run, clean checkout (the RTL of 2.1)
+     - GDS and sign-off, stopped after 21 minutes (a flag mutant's patch no longer applied)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 97eef69
+   * - `Release 2.1 <release-2.1.rst>`_
+     - GDS and sign-off (OPEN), clean checkout
+     - +22.8 (sign-off), +15.6 (flow's timer)
+     - 0
+     - +9.4 (sign-off), +11.8 (flow)
+     - 73
+     - 0
+     - 30,162
+     - 97,335
+     - 1eaa118
