@@ -343,10 +343,10 @@ there should be read against the specification before the RTL is changed.
 Results
 -------
 
-The twelve runs pass on the release 2.0 RTL at eight lanes. The table gives
-sign-off's bench check in the release 2.0 run, which passed all 15 items,
-with the simulator's wall time of each run (Verilator, process start left
-out):
+The twelve runs pass on the release 2.1 RTL at eight lanes, and sign-off's
+bench check passed all 15 items in the release 2.1 run. The table gives the
+simulator's wall time of each run in sign-off's bench check of the release
+2.0 run (Verilator, process start left out):
 
 =========================================  ======  =======
 run                                        result  seconds
@@ -395,7 +395,7 @@ TR-1).
 
 Sign-off's gate-level check ran the twelve runs on the synthesized and the
 final netlists from three random starts and from all ones in the release
-2.0 run, and passed its 24 items.
+2.0 and 2.1 runs, and passed its 24 items.
 
 On the release 1.0 RTL the project simulator passed every run in four
 states (14.6 s) and from two random start states of the engine (12.9 s and
@@ -436,7 +436,10 @@ the numbers of the four-lane releases. Its run on the current bench caught
 enable of a lane clock gate, which acts only in scan mode) was set aside by
 rule and redrawn. We rebuilt its mutated RTL with the bench, as its command
 files do, and ran each survivor on the twelve runs. Every run passed, as in
-sign-off, and with no mutant selected every run passed too.
+sign-off, and with no mutant selected every run passed too. The release 2.1
+RTL gave the same draw, the same counts and the same survivors. The
+comparisons below were made on the release 2.0 RTL and were not repeated on
+release 2.1, whose two changes touch none of the mutated lines.
 
 ============  ==========  ===  ==========================================
 draw          caught      bar  survivors
@@ -671,7 +674,8 @@ flag cases extend two runs instead of taking plusargs of their own:
 The earlier cases of both runs also set the flag: the error groups of
 ``test=errors`` and the bad packets ahead of every fourth reset of the sweep.
 The other runs send no error, so every header there must show 0. In
-sign-off's bench check of the release 2.0 run the runs took these headers:
+sign-off's bench check of the release 2.0 run the runs took these headers,
+and ``make flag-mutants`` counted the same in the release 2.1 run:
 
 =========================================  =============  ========
 run                                        headers taken  flag set
@@ -683,8 +687,10 @@ every other run                            1 to 23        0
 =========================================  =============  ========
 
 In the 1 x 1 case the RTL raised ``sb_error`` one cycle before the problem's
-last data beat was taken, and offered the header 133 cycles after it, so the
-case does not reach the latest pulse that the specification allows.
+last data beat was taken, and ``m_axis_tvalid`` rose at the 139th rising
+edge after the edge that transferred that beat (stream unit note, Dropped
+flag), so the case does not reach the latest pulse that the specification
+allows.
 
 No bench can reach an ``sb_error`` pulse in the very cycle in which a header
 forms. The specification shows that it cannot occur, and the RTL asserts that
@@ -735,7 +741,7 @@ check runs them on the synthesized and final netlists from three random
 starts and from all ones, so bit 9 of every header is checked there as on
 the RTL.
 
-In the release 2.0 run (commit a501b6c), at eight lanes, the unmutated bench passed its
+In the release 2.1 run (commit 1eaa118), as in the release 2.0 run, the unmutated bench passed its
 twelve runs, with 27 flagged headers in the errors run, 20 in each reset run and none
 elsewhere. Sign-off's bench and gate-level checks passed (15 of 15 and 24 of 24 items), and
 ``make flag-mutants`` killed all four of the flag's mutants.
