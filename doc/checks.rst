@@ -32,7 +32,7 @@ Period
 ------
 
 The functional constraints take the period from ``PERIOD``, which make passes to every script
-that reads them (909 ps, the one level of release 2.0). ``reset_x`` and ``idle_power`` clock
+that reads them (909 ps, the one level since release 2.0). ``reset_x`` and ``idle_power`` clock
 their runs at ``--period``, and ``make gate-enables``, ``make port-slack`` and ``make
 failing-paths`` write to a folder of their period beside the layout (``gates_909``,
 ``ports_909``, ``paths_909``), so a report at another period stands beside them. The 1.2 GHz
@@ -49,7 +49,7 @@ Checks
      - limit
      - what it reads and does
      - seen to fail (``make check-NAME-bad``)
-     - result on the release 2.0 layout
+     - result on the release 2.1 layout
    * - ``scan_shift``
      - all 16 chains shift exactly, every clock gate's test pin on
        ``scan_en``
@@ -64,9 +64,9 @@ Checks
        the egress queue's write pointer is tied low (the trace named the
        gate, and chain 8 gave 63 of 64 bits wrong). In the third a flop is
        left out of chain 3 (the trace named it).
-     - PASS, 16 of 16. Chains 0 to 8 hold 1,416 flops and keep polarity,
-       chains 9 to 15 hold 1,415 and invert, 22,649 in all, 0 of 64 bits
-       wrong on each. 196 spare flops left out.
+     - PASS, 16 of 16. Every chain holds 1,416 flops and keeps polarity,
+       22,656 in all, 0 of 64 bits wrong on each. 196 spare flops left
+       out.
    * - ``reset_x``
      - no unknown control output or clock gate enable
      - Four-state runs of the RTL and of the final netlist from an unknown
@@ -93,8 +93,8 @@ Checks
        40 ps clock-path limit, and a copy of the database with a spare
        flop's clock pin tied low (the check named the flop). The real
        constraints failed on the release 1.1 layout (94.0 ps at SS).
-     - PASS, worst skew 55.8 ps and insertion 311.6 ps over registers and
-       memories (SS), worst tree slew 68.1 ps.
+     - PASS, worst skew 54.8 ps and insertion 304.3 ps over registers and
+       memories (SS), worst tree slew 61.1 ps.
    * - ``utilization``
      - started at 63%
      - Cells, taps and macros of the placed DEF over its core, the core
@@ -103,14 +103,14 @@ Checks
        (1.5 within 0.01, wide side south).
      - A copy of the floorplan's record with its core 5 um narrower, and a
        copy of the placed DEF with a die 1,161 um tall.
-     - PASS, 69.06% placed on the core sized at 63.2%.
+     - PASS, 69.00% placed on the core sized at 63.2%.
    * - ``slvt_share``
      - 25% of cells
      - Standard-cell instances of the final netlist by flavour, taps and
        macros left out, and each unit's SLVT cells (see SLVT by unit).
      - A copy of the netlist with every LVT and RVT cell renamed to SLVT:
        100%. LVT alone gave 21.0% on the final netlist, under the limit.
-     - PASS, 11.93% (19.75% LVT, 68.32% RVT), 13,657 cells.
+     - PASS, 8.24% (20.94% LVT, 70.81% RVT), 9,376 cells.
    * - ``idle_power``
      - 15% of full load
      - Activity of the final netlist in the simulator, over the throughput
@@ -118,7 +118,7 @@ Checks
        level's period, then standard-cell power at TT with the extracted
        SPEF and the functional constraints at that period.
      - The activity of the last run judged against 1%: 9.15%.
-     - PASS, 7.17% (estimate): 3.32 mW idle against 46.30 mW at full load.
+     - PASS, 7.06% (estimate): 3.27 mW idle against 46.30 mW at full load.
    * - ``turnaround``
      - 8 cycles
      - A monitor bound into the RTL of ``qrd_engine`` times each step from
@@ -145,9 +145,10 @@ Checks
        through a buffer. The check must name that port and gate. On the
        working build of release 1.6 it named ``clockgate$_1``, the gate of
        ``u_stream.u_egress.u_queue.storage``.
-     - Not in that run (new in release 1.6). On the release 1.4 and 1.5
-       netlists it fails on one port, ``m_axis_tready``, which reaches the
-       enable of the gate of ``u_stream.u_egress.u_queue.read_pointer``.
+     - PASS, 0 of 8 input ports reach an enable, on the synthesized and
+       the final netlist. On the release 1.4 and 1.5 netlists it fails on
+       one port, ``m_axis_tready``, which reaches the enable of the gate of
+       ``u_stream.u_egress.u_queue.read_pointer``.
    * - port slack (report, ``make port-slack``)
      - every input port timed
      - The final database and its extracted SPEF in the layout tool, at SS
@@ -161,7 +162,7 @@ Checks
        slack itself is judged by sign-off's port budgets.
      - ``make port-slack-bad`` times ``scan_en`` as well, and the report
        must fail with ``no timed path from scan_en``.
-     - Not in that run (new in release 1.6).
+     - 6 of 6 ports timed, +97.0 ps at the worst (``m_axis_tready``).
 
 Notes on the checks
 -------------------
@@ -310,7 +311,7 @@ Floorplan and spares
    The spares stage's plan (``spares.json``) gives the mix, and its own DEF
    the spares as they were inserted. The rules are:
 
-   * Every region (``lane0`` to ``lane3``, ``spine`` and ``band``) holds a
+   * Every region (``lane0`` to ``lane7``, ``spine`` and ``band``) holds a
      cluster, and every cluster holds exactly the mix and one tie for each
      of its two rows. A cluster belongs to the region that holds the centre
      of the box round its cells.
@@ -369,8 +370,8 @@ Floorplan and spares
    their leaf's nearest register.
 
 Utilization
-   The die must be the frozen outline, 235.062 by 157.410 um from release
-   1.3 (``OUTLINE`` in the flow's settings), within 0.3 um. The floorplan
+   The die must be the frozen outline, 256.068 by 171.450 um from release
+   2.0 (``OUTLINE`` in the flow's settings), within 0.3 um. The floorplan
    does not size the die from the cell area, so a netlist smaller than the
    one the outline was derived from leaves the core emptier, and the check
    reports that utilization as it stands. It fails when the floorplan's record fills the
@@ -545,9 +546,9 @@ Views
    10 ps out fails the check, and so does a row that names no arc that the
    check compares, so a row cannot outlive its cause. The check reruns when
    ``signoff/pending`` or its own settings change. Release 1.7 listed that
-   arc of ``m_axis_tready``; on the release 2.0 layout the view gives it
-   right (155.3 ps), the check failed on the stale row, and the row has
-   left the list.
+   arc of ``m_axis_tready``; on the release 2.0 layout the view gave it
+   right (155.3 ps), the check failed on the stale row, and the row left
+   the list.
 
    ``make handoff-check-bad`` damages copies and must see the check fail on
    each: a pin left out of the abstract, a pin moved to the north edge, two
@@ -590,7 +591,7 @@ Last run
 At commit 263180f, ``make signoff`` ran the checks on the release 1.3 layout at the derived
 outline, and all seven passed. At commit 59aeba7 they had passed on the release 1.2 layout,
 with the clock tree check's skew then taken over the registers alone. The last column of the
-table of checks gives the release 1.4 run. The figures of releases 1.2 and 1.3 are:
+table of checks gives the release 2.1 run. The figures of releases 1.2 and 1.3 are:
 
 ==============  ==========================================  ==========================================  ======
 check           release 1.2                                 release 1.3                                 limit
@@ -683,3 +684,29 @@ The SLVT listing gave lane 2 1,478 SLVT cells (15.28% of its cells), lane 6 1,45
 unit 1,406, lane 0 1,384, lane 1 1,263, lane 4 1,218, lane 5 1,190, lane 3 1,103, lane 7 978,
 the reflector 1,637 (12.22%), the sequencer 218, the stream unit 164 (2.11%) and the top level
 157. Two of the 281 cells that feed no named register, gate or memory are SLVT, and no spare is.
+
+Release 2.1 mends two faults of the RTL and lays the engine out again with the flow and
+settings of release 2.0. The release run on commit 1eaa118 gave (run record Release 2.1):
+
+==============  ===================================================  ================
+check           release 2.1                                          limit
+==============  ===================================================  ================
+scan_shift      16 of 16 chains, 1,416 flops each, 0 mismatches      16
+reset_x         0 unknown control outputs, RTL and netlist           0
+clock_tree      54.8 ps skew, 304.3 ps insertion, 61.1 ps slew (SS)  60/380, 80
+utilization     69.00% placed                                        63%
+slvt_share      8.24% (9,376 cells)                                  25%
+idle_power      7.06% (3.27 of 46.30 mW, estimate)                   15%
+turnaround      6 cycles, 338 plain and 5 recompute steps            8
+gate enables    +72.0 ps (norm unit register gate)                   no enable late
+port slack      6 of 6 ports, +97.0 ps at the worst (m_axis_tready)  every port timed
+views           PASS                                                 PASS
+floorplan       71,094 rules passed, spare flops within 19.28 um     --
+gate_inputs     no port, synthesized and final netlists              no port
+==============  ===================================================  ================
+
+The SLVT listing gave lane 2 1,022 SLVT cells (10.61% of its cells), the reflector 1,011
+(7.56%), lane 1 962, lane 3 956, the norm unit 901, lane 5 837, lane 4 831, lane 0 814, lane 7
+799, lane 6 549 (5.74%), the stream unit 304 (4.06%), the sequencer 211 and the top level 175
+(17.11%). Four of the 288 cells that feed no named register, gate or memory are SLVT, and no
+spare is.

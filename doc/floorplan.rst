@@ -123,7 +123,7 @@ floor, and the spine between the pairs.
      - ``u_reflector`` with the v store at the top, the norm store at the west edge level
        with the lower panel memories, the sequencer just north of the band
    * - stream zone, during global placement
-     - x 66.8 to 189.3, y 1.35 to 20.52
+     - x 66.5 to 189.6, y 1.35 to 20.52
      - ``u_stream``, centred on the pin field
 
 The floor is the one free size of the plan once the pair width is set. ``flow/floorplan.py``
@@ -131,7 +131,8 @@ measures the area of each unit's cells in the synthesized netlist (registers at 
 their scan flops, and a gate with the unit that owns every register and memory in its cones)
 and sets the floor so that the lane zones and the shared rows are filled alike. The stream
 zone is then as wide as the stream unit needs at that fill (below). The floorplan stage
-reports every zone's fill and stops when one is over 65%:
+reports every zone's fill and stops when one is over 65%. On the release 2.1 netlist it
+reported:
 
 .. list-table::
    :header-rows: 1
@@ -141,21 +142,21 @@ reports every zone's fill and stops when one is over 65%:
      - Rows (um²)
      - Fill
    * - each lane
-     - 1,402.6 to 1,420.8
+     - 1,403.1 to 1,422.8
      - 2,590.5
-     - 0.541 to 0.548
+     - 0.542 to 0.549
    * - shared rows (band and spine)
-     - 4,931.4 (stream 1,291.0, reflector 1,783.8, norm unit 1,204.7, sequencer 150.9,
-       unowned 501.0)
+     - 4,933.9 (stream 1,298.4, reflector 1,782.4, norm unit 1,199.8, sequencer 150.8,
+       unowned 502.5)
      - 8,968.5
      - 0.550
    * - stream zone
-     - 1,291.0
-     - 2,347
+     - 1,298.4
+     - 2,361
      - 0.550
    * - spine and band wings
-     - 3,640.4
-     - 6,621
+     - 3,635.5
+     - 6,608
      - 0.550
 
 The four-lane rule does not carry over on 50 um pairs. There the spine is 53.4 um wide, its
@@ -241,13 +242,13 @@ between its halo and the halo of the panel column across the spine, just over th
 row needs for a tap (on the four-lane outline that piece was 13.47 um and the tap step removed
 it).
 
-The placement keeps to the plan. Every lane holds 99.5% or more of its registers in its zone
-and all but one of the cells on its memory nets, with its read mux in its channel. The
-reflector fills the spine below the v store and the band's east wing, the norm unit the
-spine's lower west part around its store and the band's west wing, the stream unit the band
-over the pin field (median register at x = 129.0 um, pins 113.7 to 142.3 um), and the
-sequencer the spine just north of the band. The floorplan check prints each zone's placed
-utilization:
+The placement keeps to the plan. On the release 2.1 layout every lane holds 98.6% or more
+of its registers in its zone (lane 0, 1,929 of 1,956) and every cell on its memory nets but
+three of lane 4's, with its read mux in its channel. The reflector fills the spine below the
+v store and the band's east wing, the norm unit the spine's lower west part around its
+store and the band's west wing, the stream unit the band over the pin field (median register
+at x = 128.4 um, pins 113.7 to 142.3 um), and the sequencer the spine just north of the band.
+The floorplan check prints each zone's placed utilization:
 
 .. list-table::
    :header-rows: 1
@@ -256,19 +257,19 @@ utilization:
      - Detailed placement
      - Final layout
    * - lanes
-     - 57.2 to 58.1%
-     - 60.5 to 62.0%
+     - 57.4 to 58.1%
+     - 59.9 to 61.8%
    * - spine
-     - 62.7%
      - 62.0%
+     - 61.2%
    * - band
-     - 61.5%
-     - 62.4%
+     - 61.4%
+     - 61.9%
    * - stream zone
-     - 58.3%
-     - 65.3%
+     - 57.9%
+     - 63.7%
 
-The whole core is 69.1% full after detailed placement, against the floorplan check's 70%.
+The whole core is 69.0% full after detailed placement, against the floorplan check's 70%.
 
 The earlier spine plan (``FLOORPLAN := spine``), tried at four lanes, put every shared unit in
 the spine and no fence on the lanes. The shared units need about 4,800 um² of cells against about 2,700 um²
@@ -464,7 +465,7 @@ point that clears the taps, the port registers over the pin field and the clock 
 points where two clusters are equally far) and adds a cluster wherever a point is still beyond
 20 um. On the eight-lane outline the grid alone reaches every row: 98 clusters, 227.2 um² and
 1.32% of the cell area, with the farthest row point 20.0 um from a cluster, and on the final
-layout every standard cell lies within 19.25 um of one.
+layout of release 2.1 every standard cell lies within 19.33 um of one.
 
 .. list-table::
    :header-rows: 1
@@ -493,8 +494,8 @@ layout every standard cell lies within 19.25 um of one.
 .. image:: placed.png
    :width: 600
 
-The placement of release 2.0 after detailed placement, drawn by ``make images`` from the
-working build of the release's commit. The spare clusters are the black boxes, each drawn
+The placement of release 2.1 after detailed placement, drawn by ``make images`` in the
+release run (commit 1eaa118). The spare clusters are the black boxes, each drawn
 1.2 um larger than its cells so that it shows at this scale. Registers are coloured by unit
 as in the README's picture.
 
@@ -534,8 +535,9 @@ unit's registers around them were behind register gates. With the leaf rule a fi
 of the right domain in the nearest cluster, on a leaf that already serves registers beside it.
 The clock-tree stage lists every flop with its domain, leaf and the distance to the leaf's
 nearest functional register, largest first (``cts/spare_clocks.txt``), and the floorplan check
-holds the final layout to the same 20 um. On the release 2.0 layout all 196 spare flops hang
-within 15.82 um of a register of their leaf (release 1.7: 138 within 10.69 um).
+holds the final layout to the same 20 um. On the release 2.1 layout all 196 spare flops hang
+within 19.28 um of a register of their leaf, the farthest being ``spare_band_3_flop_0``
+(release 2.0: within 15.82 um).
 
 The scan flops have no reset pin, and the block resets synchronously, so a spare flop that
 must reset takes the unit's reset through a gate of its cluster on ``D``, as the functional

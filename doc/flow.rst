@@ -70,7 +70,7 @@ Stages
      - Proves the final netlist equal to the RTL in functional mode
        (``make equivalence-synth`` proves the synthesized netlist).
 
-At eight lanes (97,425 cells in synthesis, about 120,000 in the final netlist with taps,
+At eight lanes (97,335 cells in synthesis, about 120,000 in the final netlist with taps,
 fill apart) the flow takes about five and a half minutes from RTL to GDS at 8 threads, the
 clock tree being the longest stage at about 70 s. Each stage writes
 its time to ``<stage>.time`` beside its log, and the run records give them.
@@ -108,8 +108,8 @@ spread the register clock pins over 69.8 ps at SS against the 60 ps skew limit: 
 unit's short branches beside the clock pin came out early, the register-gated lane registers
 at the top of the inner channels late, and about 14 ps of the spread was the gap between the
 early and the late arrival of the same pin, which grows with the slew. Built to 40 ps, with
-130 more buffers, the spread fell to 54.7 ps in a trial and is 55.8 ps on the release layout
-(run record Release 2.0, Trials). The constraints are read again once the
+130 more buffers, the spread fell to 54.7 ps in a trial (run record Release 2.0, Trials) and
+is 54.8 ps on the release 2.1 layout. The constraints are read again once the
 tree is built (``set ::clock_tree_built 1``), because the port budgets count from the mean
 clock arrival at the registers.
 
@@ -121,7 +121,7 @@ together, with the memories' typical views in both, and repairs setup and hold a
 is repaired to a margin of 5 ps. The memories need 50 ps of hold on every input at every
 corner, which takes most of the hold buffers.
 
-The flow closes at 909 ps, the one grade of release 2.0. The constraints take the period
+The flow closes at 909 ps, the one grade since release 2.0. The constraints take the period
 from ``PERIOD`` (``flow/config.mk`` for the flow, the mode's variables for sign-off). Synthesis maps to LVT and RVT, and the repairs
 may also choose SLVT. Every repair first runs a pass that only swaps thresholds
 (``repair_timing -sequence vt_swap``), because the kit's LVT, RVT and SLVT cells share their
@@ -137,7 +137,8 @@ OCV, 27 ps uncertainty, ideal clocks at placement and propagated after the tree)
 failed, at +26.5 ps after detailed placement and +10.6 ps at global route. The threshold swaps
 of every repair closed the classes that release 1.7 had to close at 833 ps, with no cell
 resized. The run record of release 2.0 gives each class's worst path. The plan therefore aims
-at the targets that the starting table does not show, in this order:
+at the targets that the starting table does not show, in this order (the last column gives the
+release 2.1 layout):
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +153,7 @@ at the targets that the starting table does not show, in this order:
      - short branches beside the clock pin early, register-gated lane registers at the top
        of the inner channels late, and the early-late gap of slow clock edges
      - the tree built to 40 ps of slew
-     - 55.8 ps, 4.2 ps inside 60
+     - 54.8 ps, 5.2 ps inside 60
    * - pivot turnaround (own check)
      - 10 cycles
      - on short late steps the end of D's norm events trailed the last slot's event; with
@@ -168,17 +169,17 @@ at the targets that the starting table does not show, in this order:
    * - hold at FF
      - 2,980 and 2,141 hold buffers at the tree and at global route
      - the memories' 50 ps of hold on every input and a third more sinks
-     - repair to 5 ps on estimates, the ECO to 12 ps on the routes (479 buffers)
-     - +12.0 ps in the flow
+     - repair to 5 ps on estimates, the ECO to 12 ps on the routes
+     - +11.8 ps in the flow, after 526 ECO buffers
    * - area
      - 69.0% placed, 71% final
      - scan flops and hold buffers on an outline sized at 63%
      - swaps before sizing; no retiming was needed
-     - 69.1% placed against the floorplan check's 70%
+     - 69.0% placed against the floorplan check's 70%
 
 The broadcast to eight lanes did not become a failing class: the eight-way pivot gather (+93.1 ps), the sixteen panel enables (+90.6 ps), the argmax (+67.7 ps)
 and the register gate enables (+57.3 ps) were never near failing, and ``m_axis_tready`` keeps
-+87.1 ps to its first register on the release layout.
++97.0 ps to its first register on the release 2.1 layout.
 
 Port buffers
 ------------
@@ -292,7 +293,7 @@ layer report, the patched synthesis and the ECO's sign-off configuration. Each o
 that one change on the release 1.4 database, and no make target could run them on the current
 one. Release 1.5 and its ECO build from their own commit, 41f6f3e (release note, How each
 release rebuilds). The steps above stay as the method for the next metal-only ECO, which
-gets its own script and sign-off configuration on the release 1.6 database.
+gets its own script and sign-off configuration on the database of the release that it mends.
 
 Register clock gates
 --------------------
@@ -530,8 +531,8 @@ the view stays on the safe side of the layout, 5 to 10 ps out, and gives ``VIEWS
 that names no compared arc fails, and so does a row whose arc the views give right. On the
 release 1.7 layout the writer gave ``m_axis_tready``'s rising hold arc at SS 6.0 ps above the
 layout's timing, through one ``AO32x1`` cell's conditional arcs, and the arc stood there. On the
-release 2.0 layout the two agree on it (155.3 ps) and on every port arc within 1.0 ps, the row
-has left the list and the views check passes.
+release 2.0 layout the two agreed on it (155.3 ps), and the row left the list. On the release
+2.1 layout they agree on every port arc within 0.7 ps, and the views check passes.
 
 ``make handoff-check-bad`` runs the check on damaged copies and fails unless the check fails
 on each: a pin left out of the abstract, a pin moved north, two pins swapped, an input's setup

@@ -5,16 +5,17 @@ Integration notes
 accelerator. It is a flat hard macro of 256.068 by 171.450 um on ASAP7, with
 one clock, ``clk_core``, at 909 ps (1.1 GHz), and it sits next to its NoC
 router, which feeds it problems on the ingress stream and takes its results
-from the egress stream. Release 2.0 builds the engine at its planned eight
-lanes on a new outline and signs it off at one level, ``qrd_engine``.
-These notes are written for the owner of the accelerator top, who places
-eight copies and times them flat. They describe release 2.0 and the
-releases before it.
+from the egress stream. Release 2.0 built the engine at its planned eight
+lanes on a new outline and signed it off at one level, ``qrd_engine``.
+Release 2.1 mends two faults of that RTL and lays the block out again on the
+same outline. These notes are written for the owner of the accelerator top,
+who places eight copies and times them flat. They describe release 2.1 and
+the releases before it.
 
 Every figure below names the run it comes from:
 
-* *sign-off*: the release 2.0 run, ``make signoff`` from a clean checkout of
-  commit a501b6c. Its record is in ``runs/`` (Release 2.0).
+* *sign-off*: the release 2.1 run, ``make signoff`` from a clean checkout of
+  commit 1eaa118. Its record is in ``runs/`` (Release 2.1).
 * *hand-off*: the check of the views in that run, which writes its figures
   to ``qrd_engine.check.rpt`` in the hand-off folder, and the views
   themselves.
@@ -23,6 +24,111 @@ Every figure below names the run it comes from:
 The figures in the sections of earlier releases come from those releases'
 runs. Figures that involve an SRAM rest on the macros' typical-only models,
 with a 10% derate in place of 5%, and are estimates.
+
+Release 2.1
+-----------
+
+Release 2.1 mends two faults of the release 2.0 RTL and lays the engine out
+again with the flow, outline, floorplan, settings and constraints of release
+2.0. The v broadcast now compares its row with the step in which its
+command was issued. A four-lane build gave a wrong element in row m - 1 of
+some columns, and eight lanes never did, so every result at eight lanes is
+that of release 2.0. ``s_axis_tready`` now falls one edge earlier when
+``rst_n`` falls, so that no beat is taken at the edge at which the ingress
+resets. The packets, the port budgets and every other cycle rule at the
+ports are those of release 2.0, and the throughput run still takes 13,807
+cycles a problem (own checks).
+
+The top sees these changes:
+
+* ``s_axis_tready`` falls at the third rising edge after ``rst_n`` falls,
+  one edge before the reset reaches the ingress, where release 2.0 dropped
+  it at the fourth. A beat can still be transferred at the first, second and
+  third edges after the fall, and the engine discards it with the rest of
+  its state (interface specification, Reset). ``m_axis_tvalid``,
+  ``sb_done`` and ``sb_error`` still fall at the fourth edge, and
+  ``s_axis_tready`` still rises at the fourth edge after ``rst_n`` rises.
+* Every mask of the block is new, because the flow ran again from synthesis.
+  Release 2.0's mask set cannot be mixed with release 2.1's.
+* The outline, the 299 signal pins with their layer, shape, pitch, places
+  and order, the M9 supply straps, the placement regions and the 98 spare
+  clusters, with their names and places, are those of release 2.0 (hand-off
+  LEF, own checks).
+* Scan: all 16 chains now hold 1,416 flops, 22,656 in all, and every chain
+  keeps the polarity (own checks). The dropped flag's register is still on
+  chain 8, now the 120th flop from ``scan_in[8]``. The chains were stitched
+  again, so the top's test patterns must be written again. See Scan.
+* The reference pin of the port budgets is
+  ``g_lane[7].u_lane.norm_sum[6][8]$_DFFE_PP_/CLK`` in both SDC files, at
+  the registers' mean arrival of 259.7 ps at SS, 1.7 ps earlier than in
+  release 2.0 (hand-off). See Port budgets.
+* The Liberty minimum period at SS is 893.4 ps, against 882.7 ps, and stays
+  below the 909 ps period (hand-off).
+* The netlist holds 22,656 functional flops (22,649 in release 2.0), the same
+  10 unit and 1,515 register clock gates, and 9,376 SLVT cells, 8.24% of the
+  cells (own checks), against 13,657 and 11.93%.
+
+The figures of the new layout, against release 2.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - Release 2.0
+   * - setup slack at SS, hold slack at FF (sign-off)
+     - +22.8 ps, +9.4 ps
+     - +36.2 ps, +11.0 ps
+   * - skew and latest insertion at SS, registers (own checks)
+     - 54.8 ps, 304.3 ps
+     - 55.8 ps, 311.6 ps
+   * - registers' mean arrival at SS, reference pin against it (hand-off)
+     - 259.7 ps, 0.0 ps
+     - 261.4 ps, 0.0 ps
+   * - Liberty minimum period at SS (hand-off)
+     - 893.4 ps
+     - 882.7 ps
+   * - worst input port slack at SS, ``m_axis_tready`` (own checks)
+     - +97.0 ps
+     - +87.1 ps
+   * - worst clock-gate enable slack at SS (own checks)
+     - +72.0 ps
+     - +71.4 ps
+   * - power at full load (sign-off), goal 170.0 mW
+     - 158.32 mW
+     - 158.75 mW
+   * - idle power, standard cells (own checks)
+     - 3.27 mW, 7.06% of full load
+     - 3.32 mW, 7.17% of full load
+   * - static IR drop, VDD and VSS (sign-off)
+     - 1.63% and 2.02%
+     - the same
+   * - SLVT cells (own checks)
+     - 9,376, 8.24%
+     - 13,657, 11.93%
+   * - scan flops, chains (own checks)
+     - 22,656, 16 chains of 1,416, flag register on chain 8
+     - 22,649, chains 0 to 8 of 1,416 and 9 to 15 of 1,415, flag register
+       on chain 8
+
+The worst hold path now starts at an input port (see Hold margin for flat
+timing). The worst enable is at a register gate of the norm unit, fed from
+the result register of its FMA, and the unit gates keep +218.1 ps.
+
+To take this release, the top must:
+
+* read the release 2.1 views (GDS, LEF, netlist, Liberty, SPEF and both SDC
+  files) in place of release 2.0's, and take every mask anew,
+* write the test patterns of every chain again,
+* take the spare neighbourhoods of a planned fix from the release 2.1
+  layout,
+* expect ``s_axis_tready`` low from the third rising edge after ``rst_n``
+  falls, in its own simulation and in any check of the reset,
+* balance its own clock tree against the block's insertion delay, whose mean
+  at the registers is 1.7 ps shorter at SS (see Port budgets and Clock).
+
+The LEF holds the pins and supply straps of release 2.0, so the placement
+of the eight copies, the routing to them and the router's constraints hold.
 
 Release 2.0
 -----------
@@ -671,8 +777,8 @@ are ``clk_core``, which meets the root buffer of the clock tree
 Every signal pin is on the south edge, on M5, 0.024 by 0.48 um, at a pitch
 of 0.096 um. The pins stand in the NoC pin order from west to east, centred
 under the spine. The table gives the west edge of the first pin of each run
-in the release 2.0 LEF (hand-off). Every pin stands 10.512 um east of its
-place in releases 1.3 to 1.7.
+in the release 2.1 LEF (hand-off), where every pin stands as in release 2.0
+and 10.512 um east of its place in releases 1.3 to 1.7.
 
 .. list-table::
    :header-rows: 1
@@ -728,12 +834,12 @@ spacing beyond it on its own layer, where only the pin's own net lies.
 Views
 -----
 
-The release 2.0 views are written by ``make handoff`` from the final
-database of the layout that sign-off judged in the release 2.0 run. The
-layout is new from the base layers up, on a new outline, so every view
-changed. ``make handoff`` writes the same set from the final database of
-any build (``HANDOFF_FINAL`` names another final folder, ``HANDOFF_DIR``
-another output folder).
+The release 2.1 views are written by ``make handoff`` from the final
+database of the layout that sign-off judged in the release 2.1 run. The
+layout is new from the base layers up, so every view changed, while the LEF
+keeps the pins and supply straps of release 2.0. ``make handoff`` writes the
+same set from the final database of any build (``HANDOFF_FINAL`` names
+another final folder, ``HANDOFF_DIR`` another output folder).
 
 .. list-table::
    :header-rows: 1
@@ -759,13 +865,13 @@ another output folder).
        written in a session with only its own corner's libraries loaded,
        from the functional constraints without driving cells. No arc
        depends on the period. The clock pin's minimum period is the
-       layout's own, 882.7 ps at SS and 522.2 ps at FF (hand-off), below
+       layout's own, 893.4 ps at SS and 520.2 ps at FF (hand-off), below
        the 909 ps period.
    * - Netlist
      - ``qrd_engine.v``
      - The final netlist of the layout that sign-off judged, with the 10 unit
        and 1,515 register clock gates, the 1,764 spare cells, none of which
-       is used, and 13,657 SLVT cells.
+       is used, and 9,376 SLVT cells.
    * - SPEF
      - ``qrd_engine_ss.spef``, ``qrd_engine_ff.spef``
      - Parasitics of the routed block. The kit has one set of extraction
@@ -796,17 +902,17 @@ the block. The stream and sideband budgets are absolute, because the
 router's delay does not scale with the clock.
 
 Every SDC file names one register clock pin as the reference of every port
-delay. It is chosen at SS among the clock pins of the 22,649 functional
+delay. It is chosen at SS among the clock pins of the 22,656 functional
 registers, with the 196 spare flops and the memories left out: the one whose
 arrival, midway between early and late, lies nearest the mean of those pins.
 The hand-off reads the database alone and knows a spare flop by its name.
 The check of the views fails on a budget whose reference is a macro pin, a
 spare flop's pin or any pin other than a register's clock pin. On the
-release 2.0 layout the pin is ``g_lane[3].u_lane.stage1_read$_DFF_P_/CLK``
-in the functional and the shift SDC, a flop of lane 3 clocked from the
-lane's unit gate with no register gate between (hand-off). Release 1.7
-named ``g_lane[2].u_lane.norm_sum[5][27]$_DFFE_PP_/CLK``. The table gives
-the arrivals on the release 2.0 layout (hand-off):
+release 2.1 layout the pin is ``g_lane[7].u_lane.norm_sum[6][8]$_DFFE_PP_/CLK``
+in the functional and the shift SDC, a flop of lane 7 behind a register gate
+on the lane's unit gate (hand-off). Release 2.0 named
+``g_lane[3].u_lane.stage1_read$_DFF_P_/CLK``. The table gives the arrivals
+on the release 2.1 layout (hand-off):
 
 .. list-table::
    :header-rows: 1
@@ -814,15 +920,15 @@ the arrivals on the release 2.0 layout (hand-off):
    * - Corner
      - Registers' mean arrival
      - Reference pin against the mean
-     - Release 1.7, mean and reference pin
+     - Release 2.0, mean and reference pin
    * - SS
-     - 261.4 ps
+     - 259.7 ps
      - 0.0 ps
-     - 257.0 ps, 0.0 ps
+     - 261.4 ps, 0.0 ps
    * - FF
-     - 154.0 ps
-     - -0.2 ps
-     - 151.4 ps, +0.4 ps
+     - 152.4 ps
+     - +2.4 ps
+     - 154.0 ps, -0.2 ps
 
 The arrivals count from an ideal edge at the ``clk_core`` pin, without the
 SDC's driving cell, which moves them all alike. Sign-off extracts the layout
@@ -873,13 +979,13 @@ hand-off's Liberty views):
      - ``BUFx4_ASAP7_75t_L`` on every input, ``clk_core`` included
      - 4 fF on every output
    * - Liberty
-     - None. The tables start at an ideal transition and reach about 310 ps
-       on the inputs. Input pins present 0.71 to 2.68 fF at SS and 0.78 to
-       2.75 fF at FF (``scan_en`` 3.14 and 3.59 fF, ``clk_core`` 9.35 and
-       9.58 fF). Release 1.7 gave 0.77 to 2.40 fF and 0.84 to 2.48 fF
-       (``scan_en`` 3.14 and 3.59 fF, ``clk_core`` 9.41 and 9.64 fF).
-     - The load axis counts the output pin's own capacitance (0.17 to
-       1.22 fF, 0.22 to 6.54 fF in release 1.7), as a timer adds it to the
+     - None. The tables start at an ideal transition and reach about 314 ps
+       on the inputs. Input pins present 0.74 to 2.20 fF at SS and 0.82 to
+       2.28 fF at FF (``scan_en`` 2.98 and 3.44 fF, ``clk_core`` 7.08 and
+       7.31 fF). Release 2.0 gave 0.71 to 2.68 fF and 0.78 to 2.75 fF
+       (``scan_en`` 3.14 and 3.59 fF, ``clk_core`` 9.35 and 9.58 fF).
+     - The load axis counts the output pin's own capacitance (0.27 to
+       3.08 fF, 0.17 to 1.22 fF in release 2.0), as a timer adds it to the
        net, and reaches 184 fF.
    * - Netlist and SPEF
      - The top's own cells
@@ -894,102 +1000,102 @@ then gives the block's own timing.
 Timing at the ports
 -------------------
 
-The table gives the worst of each port group in the release 2.0 Liberty
+The table gives the worst of each port group in the release 2.1 Liberty
 views, at an ideal driver and a 4 fF load, counted from the clock edge at
 the ``clk_core`` pin (hand-off). Setup is the latest arrival before the edge
 (a negative figure lies after it), and hold the earliest arrival after the
 edge, that the block accepts. The clock-to-output figures include the 5%
 derate. The check times the routed layout with its parasitics in the same
-way, and the views match it within 1.0 ps at every port and edge.
+way, and the views match it within 0.7 ps at every port and edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
      - Figure
+     - Release 2.1, SS / FF (ps)
      - Release 2.0, SS / FF (ps)
-     - Release 1.7, SS / FF (ps)
    * - ingress (``s_axis_*``)
      - setup
+     - -96.5 / -62.0
      - -85.1 / -62.8
-     - -62.0 / -51.3
-   * -
-     - hold
-     - 190.0 / 122.5
-     - 181.6 / 116.3
-   * -
-     - clock to output, max
-     - 519.8 / 280.4
-     - 486.0 / 261.6
-   * -
-     - clock to output, min
-     - 444.0 / 242.6
-     - 417.2 / 226.6
-   * - egress (``m_axis_*``)
-     - setup
-     - 93.3 / 31.3
-     - 84.0 / 35.2
-   * -
-     - hold
-     - 178.2 / 116.2
-     - 172.8 / 109.3
-   * -
-     - clock to output, max
-     - 623.6 / 351.3
-     - 540.0 / 298.2
-   * -
-     - clock to output, min
-     - 364.0 / 204.4
-     - 361.7 / 201.2
-   * - sideband (``sb_*``)
-     - clock to output, max
-     - 442.7 / 242.8
-     - 449.0 / 243.1
-   * -
-     - clock to output, min
-     - 370.2 / 206.1
-     - 375.0 / 206.7
-   * - scan (``scan_in``, ``scan_out``)
-     - setup
-     - -83.1 / -57.5
-     - -47.8 / -48.5
    * -
      - hold
      - 200.4 / 124.1
-     - 194.1 / 119.7
+     - 190.0 / 122.5
    * -
      - clock to output, max
-     - 530.4 / 293.8
-     - 494.4 / 265.5
+     - 482.3 / 259.5
+     - 519.8 / 280.4
    * -
      - clock to output, min
+     - 416.3 / 225.1
+     - 444.0 / 242.6
+   * - egress (``m_axis_*``)
+     - setup
+     - 83.1 / 37.4
+     - 93.3 / 31.3
+   * -
+     - hold
+     - 190.9 / 117.9
+     - 178.2 / 116.2
+   * -
+     - clock to output, max
+     - 624.1 / 336.1
+     - 623.6 / 351.3
+   * -
+     - clock to output, min
+     - 372.9 / 205.2
+     - 364.0 / 204.4
+   * - sideband (``sb_*``)
+     - clock to output, max
+     - 473.4 / 254.2
+     - 442.7 / 242.8
+   * -
+     - clock to output, min
+     - 384.9 / 210.1
+     - 370.2 / 206.1
+   * - scan (``scan_in``, ``scan_out``)
+     - setup
+     - -103.8 / -68.5
+     - -83.1 / -57.5
+   * -
+     - hold
+     - 216.1 / 124.4
+     - 200.4 / 124.1
+   * -
+     - clock to output, max
+     - 525.6 / 290.3
+     - 530.4 / 293.8
+   * -
+     - clock to output, min
+     - 366.7 / 203.3
      - 376.3 / 210.3
-     - 349.4 / 193.5
 
 The egress setup and hold figures are those of ``m_axis_tready``, which
-passes the egress queue's logic before its first register. Its worst hold
-at SS is now on the falling edge, 178.2 ps. The rising hold arc, which
-release 1.7 listed as 6.0 ps above its layout, reads 155.3 ps in the view
-and in the layout's timing (hand-off).
+passes the egress queue's logic before its first register. Its worst setup
+at SS is on the falling edge. Its worst hold at SS is on the rising edge,
+the arc that release 1.7 listed as 6.0 ps above its layout, and reads
+190.9 ps in the view and in the layout's timing (hand-off).
 
 The queue forms both of its next counts from the push alone, and
-``m_axis_tready`` only selects one. The port's worst path ends at
-``u_stream.u_egress.u_queue.count[3]`` and keeps +87.1 ps at SS within the
-port's 410 ps input delay (own checks). No input port is
-designed to reach the enable of a clock gate (flow note, Enables and the
-broadcast), and in the gate enable report of the release 2.0 layout the
-worst enable path of every one of the 1,525 gates starts at a register (own
-checks).
+``m_axis_tready`` only selects one. The port's worst path ends at the
+egress data register ``u_stream.u_egress.m_axis_tdata[105]`` and keeps
++97.0 ps at SS within the port's 410 ps input delay (own checks). No input
+port is designed to reach the enable of a clock gate (flow note, Enables
+and the broadcast), and in the gate enable report of the release 2.1 layout
+the worst enable path of every one of the 1,525 gates starts at a register
+(own checks).
 
 The latest egress output is a data bit, which passes its AND gate with the
-valid register before the port buffer (``m_axis_tdata[20]`` at SS and at
-FF in the hand-off's timing of the layout). The ingress clock-to-output
-figures are those of ``s_axis_tready``, and the latest sideband output is
-``sb_error``. The worst ingress setup figure is that of
-``s_axis_tdata[120]`` at SS and ``s_axis_tdata[16]`` at FF in the same
-timing. The figures count from the clock pin, so they carry the block's
-insertion delay, whose mean over the registers lies 4.4 ps later at SS than
-in release 1.7 (see Port budgets).
+valid register before the port buffer (``m_axis_tdata[69]`` at SS and
+``m_axis_tdata[103]`` at FF in the hand-off's timing of the layout). The
+ingress clock-to-output figures are those of ``s_axis_tready``, and the
+latest sideband output is ``sb_done``. The worst ingress setup figure is
+that of ``s_axis_tvalid`` at both corners in the same timing. The figures
+count from the clock pin, so they carry the block's insertion delay, whose
+mean over the registers lies 1.7 ps earlier at SS than in release 2.0 (see
+Port budgets).
 
 Two ports have no arc of their own in the Liberty views:
 
@@ -1004,11 +1110,11 @@ Clock
 ``clk_core`` is the only clock, 909 ps in the functional mode and 5 ns in
 scan shift. The top's tree must give the router's registers about the same
 latency as the block's, or the stream budgets no longer hold. The table
-gives the block's tree on the release 2.0 layout, from the ``clk_core`` pin
+gives the block's tree on the release 2.1 layout, from the ``clk_core`` pin
 to the register and memory clock pins, with the extracted parasitics,
 without derates and with the SDC's ``BUFx4_ASAP7_75t_L`` driving the pin
-(own checks). Release 1.7 figures are in parentheses. The register columns
-count the 196 spare flops with the 22,649 functional flops, and the last
+(own checks). Release 2.0 figures are in parentheses. The register columns
+count the 196 spare flops with the 22,656 functional flops, and the last
 column gives the spare flops alone:
 
 .. list-table::
@@ -1021,34 +1127,34 @@ column gives the spare flops alone:
      - Skew, registers (ps)
      - Spare flops, earliest to latest (ps)
    * - SS
-     - 311.6 (306.1)
-     - 311.6 (306.1)
-     - 55.8 (51.3)
-     - 55.8 (51.3)
-     - 266.5 to 311.5
+     - 304.3 (311.6)
+     - 304.3 (311.6)
+     - 54.8 (55.8)
+     - 54.8 (55.8)
+     - 258.0 to 304.0
    * - TT
-     - 227.2 (224.3)
-     - 227.2 (224.3)
-     - 42.7 (37.9)
-     - 42.7 (37.9)
-     - 195.0 to 225.1
+     - 223.5 (227.2)
+     - 223.5 (227.2)
+     - 41.0 (42.7)
+     - 41.0 (42.7)
+     - 188.7 to 223.4
    * - FF
-     - 181.1 (178.0)
-     - 181.1 (178.0)
-     - 37.7 (33.4)
-     - 37.7 (33.4)
-     - 152.4 to 178.9
+     - 177.9 (181.1)
+     - 177.9 (181.1)
+     - 35.5 (37.7)
+     - 35.5 (37.7)
+     - 148.1 to 177.9
 
 The check holds the skew over the registers and memories together to 60 ps
 (design review, AR-1), because the memory clock buffers can clock the
 memories after the latest register. The 19 memory clock pins are driven by
-``BUFx16f`` buffers, as since release 1.4. On the release 2.0 layout the
-latest memory is clocked at 296.5 ps at SS, 15.1 ps before the latest
-register, 10.4 ps before it at TT and 8.0 ps before it at FF, so the
+``BUFx16f`` buffers, as since release 1.4. On the release 2.1 layout the
+latest memory is clocked at 291.5 ps at SS, 12.8 ps before the latest
+register, 8.3 ps before it at TT and 5.7 ps before it at FF, so the
 registers set every figure of the table. The memory figures rest on the
 typical-only models and are estimates.
 
-The skew at SS is 4.2 ps inside the 60 ps limit. The tree has a third more
+The skew at SS is 5.2 ps inside the 60 ps limit. The tree has a third more
 sinks than at four lanes on a wider die, and it is built to 40 ps of slew,
 half the constraints' limit, because a tree built to the limit spread the
 registers past 60 ps at eight lanes (flow note, Clock tree). The spare flops
@@ -1071,30 +1177,29 @@ is built to meet it at SS:
 
    * - Pins
      - Worst slew, SS / TT / FF (ps)
-     - Release 1.7 (ps)
+     - Release 2.0 (ps)
    * - every pin of the tree
-     - 68.1 / 50.8 / 47.0, the worst at a register gate's clock pin
-       (``clockgate$_150``) at SS, at a memory clock buffer's input
-       (``clkbuf_memory_0``) at TT and at lane 0's unit gate's clock pin at
-       FF
-     - 60.6 / 46.1 / 41.1
+     - 61.1 / 50.4 / 47.7, the worst at a buffer's input in lane 2's gated
+       tree (``clkbuf_2_0__f__023815_``) at SS and at lane 7's unit gate's
+       clock pin at TT and FF
+     - 68.1 / 50.8 / 47.0
    * - register clock pins, spare flops included
-     - 45.4 / 31.3 / 25.0, the worst at spare flops of ``lane2``
-     - 53.1 / 35.7 / 26.8
+     - 49.2 / 34.1 / 26.7, the worst at a spare flop of ``band``
+       (``spare_band_3_fastflop_0``)
+     - 45.4 / 31.3 / 25.0
    * - memory clock pins
+     - 25.4 / 19.2 / 16.1 (estimate)
      - 25.3 / 19.0 / 15.9 (estimate)
-     - 32.7 / 27.3 / 24.9 (estimate)
 
 These figures are from the project's clock tree check (own checks) with
 the SDC's driving cell on ``clk_core``. A slower edge from the top's tree
 raises the slew at the block's first buffer, so the top's net to the pin
 should be held to the same limit.
 
-Sign-off reads +36.2 ps of setup at SS on the release 2.0 layout, in lane 0
-from the FMA's ``s2_magnitude[11]`` to ``s3_sticky``, and the hand-off's timing of the register paths reads
-+26.3 ps at SS. Release 1.7 read +102.9 ps at 909 ps, in lane 2 from
-``operand_b[21]`` to the FMA's ``s1_sum[34]``, on a layout closed at
-833 ps.
+Sign-off reads +22.8 ps of setup at SS on the release 2.1 layout, in lane 1
+from the FMA's ``s2_magnitude[49]`` to ``s3_sticky``, and the hand-off's
+timing of the register paths reads +15.6 ps at SS. Release 2.0 read
++36.2 ps, in lane 0 from ``s2_magnitude[11]`` to ``s3_sticky``.
 
 Hold margin for flat timing
 ---------------------------
@@ -1110,11 +1215,12 @@ worst hold slack at FF:
      - Worst hold slack at FF
      - Measured by
    * - every path, functional and scan shift modes
-     - +11.0 ps in both modes, in lane 4 from ``stage0_slot[3]`` to
-       ``stage0_dot``, against +10.7 ps in release 1.7
+     - +9.4 ps in both modes, from the input port ``scan_in[15]`` to the
+       scan input of ``u_reflector.u_square_fma.s1_carry[6]``, the first
+       flop of chain 15, against +11.0 ps in release 2.0
      - sign-off's slack check (sign-off)
    * - register to register
-     - +12.0 ps, as in release 1.7
+     - +11.8 ps, against +12.0 ps in release 2.0
      - the hand-off timing run at 909 ps (FF, extracted parasitics, 5%
        derates, 8 ps uncertainty, ideal edge at the pin)
 
@@ -1123,6 +1229,11 @@ routed database, so that at least 6 ps are left for the 4 to 6 ps that flat
 timing reads worse. The endpoints that it meets are nearly all scan inputs,
 which are driven straight from the previous flop of their chain (flow note,
 Hold ECO).
+
+The two worst paths of release 2.1 start at input ports, whose hold counts
+from the budgets' reference pin with a minimum delay of 0 ps (see Port
+budgets): ``scan_in[15]`` above, and ``s_axis_tdata[121]`` into its ingress
+register at +9.9 ps (sign-off).
 
 Power
 -----
@@ -1140,15 +1251,14 @@ rail:
      - Block drop (sign-off, estimate)
      - Left for the top's grid
    * - VDD
-     - 1.63% (11.43 mV)
+     - 1.63% (11.42 mV)
      - 1.37% (9.6 mV at 0.7 V)
    * - VSS
      - 2.02% (14.13 mV)
      - 0.98% (6.9 mV at 0.7 V)
 
-Release 1.7 read 1.93% (13.48 mV) on VDD and 2.22% (15.54 mV) on VSS at
-1.1 GHz, so the top's grid has 0.30 and 0.20 points more than before. On
-both rails the worst drop lies at the norm store's own supply pins, in the
+Release 2.0 read the same drop on both rails, so the top's grid keeps the
+share that it had. On both rails the worst drop lies at the norm store's own supply pins, in the
 spine, at (115.58, 102.53) um on VDD and (115.58, 102.14) um on VSS
 (sign-off), as it did on the four-lane outline. The store draws its assumed
 power through its M4 supply pins and the M5 straps over it, so the drop
@@ -1163,20 +1273,20 @@ four-lane budget's energy per problem over the same memories (plan, Power):
    :header-rows: 1
 
    * - State
+     - Release 2.1
      - Release 2.0
-     - Release 1.7 at 909 ps
      - Run
    * - full load, whole block
+     - 158.32 mW
      - 158.75 mW
-     - 145.97 mW
      - sign-off
    * - full load, standard cells
      - 46.30 mW
-     - 33.70 mW
+     - 46.30 mW
      - own checks (idle power)
    * - idle (clock running, no problem loaded), standard cells
+     - 3.27 mW, 7.06% of full load
      - 3.32 mW, 7.17% of full load
-     - 3.10 mW, 9.20% of full load
      - own checks (idle power)
 
 The idle check leaves the memories out of both of its figures. By their
@@ -1219,9 +1329,9 @@ never sent.
 Scan
 ----
 
-The block has 16 chains from ``scan_in[c]`` to ``scan_out[c]``, with 22,649
-functional scan flops in all. Chains 0 to 8 hold 1,416 flops and chains 9
-to 15 hold 1,415 (own checks). They shift at up to 200 MHz. During shift
+The block has 16 chains from ``scan_in[c]`` to ``scan_out[c]``, with 22,656
+functional scan flops in all, 1,416 on every chain (own checks). They shift
+at up to 200 MHz. During shift
 the tester holds:
 
 * ``scan_en`` at 1, which makes every scan flop take its scan input and
@@ -1230,24 +1340,26 @@ the tester holds:
 * ``rst_n`` at 1, so that no reset reaches a chain.
 
 The scan flops have only an inverted output and every flop shifts through
-its ``QN``, so chains 9 to 15, of odd length, shift out the complement of
-what they shifted in, and chains 0 to 8 keep the polarity (own checks).
-The chains are stitched by location on each layout, so the tester must take
-the order of the flops along each chain from the release 2.0 netlist. The
+its ``QN``, so a chain of odd length shifts out the complement of what it
+shifted in and one of even length keeps the polarity. Every chain of
+release 2.1 keeps it (own checks). The chains are stitched by location on
+each layout, so the tester must take the order of the flops along each
+chain from the release 2.1 netlist. The
 memories are in no chain, and the chains do not test them.
 
 The dropped flag's register, ``u_stream.u_egress.dropped``
 (``u_stream.u_egress.dropped$_DFFE_PP_`` in the netlist), is on chain 8, the
-83rd flop from ``scan_in[8]``, between ``u_stream.u_egress.assembly[25]``
-and ``u_stream.u_egress.assembly[27]`` (hand-off netlist).
+120th flop from ``scan_in[8]``, between ``u_stream.u_egress.assembly[55]``
+and ``u_stream.u_egress.assembly[54]`` (hand-off netlist).
 
-The 196 spare flops are on no chain, and release 2.0 uses none of them.
+The 196 spare flops are on no chain, and release 2.1 uses none of them.
 Their ``SE`` and ``SI`` are tied low like their ``D``, so ``scan_en`` does
 not reach them, and a test tool that reads the netlist sees them as scan
 flops outside every chain. A later fix that uses a spare flop connects its
 ``SE`` to the ``scan_en`` tree and stitches it into the shortest chain near
-it, so the chains stay within one flop of each other. The tester must then
-take the chain lengths from that release's netlist.
+it, so the chains stay within one flop of each other, and that chain then
+shifts out the complement. The tester must then take the chain lengths from
+that release's netlist.
 
 What the views leave out
 ------------------------
@@ -1256,7 +1368,7 @@ What the views leave out
   model, and the top times it flat from the netlist, the SPEF and the shift
   constraints.
 * The Liberty views are written and checked at 909 ps alone. Their minimum
-  period at SS, 882.7 ps, leaves no room for a faster grade.
+  period at SS, 893.4 ps, leaves no room for a faster grade.
 * The Liberty views hold timing only, no power and no noise. Any figure of
   theirs whose path passes an SRAM is an estimate.
 * The GDS has no layout inside the three memory masters.
@@ -1275,8 +1387,8 @@ What the views leave out
 * The SPEF has no corner of its own for FF, because the kit has one set of
   extraction rules.
 * The SDC's port delays name one reference pin, taken at SS. At FF it lies
-  0.2 ps before the registers' mean on the release 2.0 layout (0.4 ps after
-  it in release 1.7), so the top's check of the ports at FF is that much off
+  2.4 ps after the registers' mean on the release 2.1 layout (0.2 ps before
+  it in release 2.0), so the top's check of the ports at FF is that much off
   one referenced to the mean.
 
 Check of the views
@@ -1309,7 +1421,7 @@ leaves it out of the comparison only while the view stays on the safe side
 of the layout by more than the 5 ps tolerance and no more than 10 ps, and
 gives VIEWS OPEN. A listed arc that the views give right, give on the unsafe
 side or give further out fails, and so does a row that names no arc that the
-check compares. Release 2.0 lists no arc.
+check compares. Release 2.1 lists no arc.
 
 ``make handoff-check-bad`` damages copies of the views and passes only when
 the check fails on each: a pin removed, a pin moved to the north edge, two
@@ -1319,9 +1431,10 @@ functional SDC and a timing run at another period, a pending list that names
 an arc which the views give right, one that names no arc, and the listed arc
 moved 60 ps further.
 
-On the release 2.0 views the check gave VIEWS PASS. Every port arc lies
-within 1.0 ps of the layout's timing at both corners, the largest difference
-being ``scan_out[2]``'s rising clock to output at SS. ``m_axis_tready``'s
-rising hold at SS, the arc that release 1.7 listed, reads 155.3 ps in both. The
-minimum period reads 882.7 ps in the view and in the layout at SS, and
-522.2 against 522.0 ps at FF (hand-off).
+On the release 2.1 views the check gave VIEWS PASS. Every port arc lies
+within 0.7 ps of the layout's timing at SS and within 0.5 ps at FF, the
+largest differences being clock-to-output arcs at SS (``m_axis_tdata[78]``,
+``sb_done`` and ``scan_out[0]``). ``m_axis_tready``'s rising hold at SS, the
+arc that release 1.7 listed, reads 190.9 ps in both. The minimum period
+reads 893.4 ps in the view and in the layout at SS, and 520.2 against
+519.8 ps at FF (hand-off).

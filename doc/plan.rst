@@ -225,9 +225,9 @@ and placed halfway between that leaf and the pin. The eight-lane netlist has
 die 21 um wider, and the limits stay: register skew 60 ps, insertion delay
 380 ps and 80 ps of slew at every pin of the tree, read at SS on the
 extracted layout by the project's clock tree check. The tree is built to
-40 ps of slew, and on the release 2.0 layout the register and memory clock
-pins spread over 55.8 ps at SS, the latest insertion is 311.6 ps and the
-worst slew at a pin of the tree 68.1 ps.
+40 ps of slew, and on the release 2.1 layout the register and memory clock
+pins spread over 54.8 ps at SS, the latest insertion is 304.3 ps and the
+worst slew at a pin of the tree 61.1 ps.
 
 The load never stalls the lanes. An empty ingress cycle is a bubble in the
 lane pipelines, so the row spacing of the initial norm chains counts cycles
@@ -238,8 +238,8 @@ never reaches the lanes.
 Speed grades
 ------------
 
-Release 2.0 has one speed grade, 1.1 GHz (909 ps), at the sign-off level
-``qrd_engine``. The 1.2 GHz grade of release 1.7 (level
+Since release 2.0 the engine has one speed grade, 1.1 GHz (909 ps), at the
+sign-off level ``qrd_engine``. The 1.2 GHz grade of release 1.7 (level
 ``qrd_engine_1200mhz``, 833 ps) is retired with the four-lane configuration,
 because the eight-lane outline and memories do not fit its locked die and
 power. Release 1.7 at four lanes, with both grades, rebuilds from commit
@@ -275,11 +275,11 @@ The goal keeps the four-lane budget's energy per problem:
   average power density falls by about 5%, because the die grows faster
   than the power.
 
-Sign-off gives the release 2.0 layout 158.75 mW at TT on the throughput
+Sign-off gives the release 2.1 layout 158.32 mW at TT on the throughput
 run, against the goal of 170 mW and the estimate of about 164 mW: 112.72 mW
-in the memories and 46.0 mW in the standard cells (11.85 mW in the clock
-network, 19.49 mW sequential and 14.68 mW combinational). Idle, with the
-clock running and no problem loaded, the standard cells draw 7.17% of their
+in the memories and 45.6 mW in the standard cells (11.77 mW in the clock
+network, 19.45 mW sequential and 14.38 mW combinational). Idle, with the
+clock running and no problem loaded, the standard cells draw 7.06% of their
 full-load power (the project's idle check, an estimate).
 
 Floorplan
@@ -354,9 +354,10 @@ Sizes and margins
 * Clock-path slew: 80 ps is 8.8% of the period.
 
 The project's gate enable report gives the setup slack of each kind of
-enable at SS. On the release 2.0 layout the worst register gate's enable
-has +71.4 ps (a norm unit gate, from the argmax's ``best_value``) and the
-worst unit gate's +253.6 ps (lane 5, from the sequencer's ``busy``).
+enable at SS. On the release 2.1 layout the worst register gate's enable
+has +72.0 ps (a norm unit gate, from the result register of the norm unit's
+FMA) and the worst unit gate's +218.1 ps (lane 0, from the sequencer's
+``busy``).
 
 No enable comes from a port. The egress queue's read pointer keeps its
 multiplexer, because an enable is timed against the gate's own clock pin, which the tree
