@@ -387,15 +387,16 @@ Idle power
    both, and the ratio is an estimate because the cells that the memories
    drive see the typical view's output slews. The full-load window is the
    whole throughput run on the netlist after its reset (eight problems,
-   about 168,000 cycles), and the netlist run must pass the testbench. The
+   about 110,000 cycles at eight lanes), and the netlist run must pass the testbench. The
    idle window opens 100 cycles after the release of a 64-cycle reset and
    lasts 2,000 cycles, with the clock running, no problem loaded and the
-   inputs idle. The netlist run of the throughput case takes about 16
-   minutes, most of it spent recording activity.
+   inputs idle. The netlist run of the throughput case is the longest part
+   of the check, most of it spent recording activity.
 
-   Most of the idle power is the clock of the 2,945 registers on the
-   ungated root of the tree (2,622 of them in the stream unit): 3.5 mW in
-   the registers and 1.9 mW in the clock tree.
+   Most of the idle power is the clock of the registers on the ungated
+   root of the tree, most of them in the stream unit. On the release 2.1
+   layout the idle window draws 3.27 mW: 1.59 mW in the registers, 1.57 mW
+   in the clock tree and 0.10 mW in the other cells.
 
 Turnaround
    The count starts at the last norm that a step writes, which is the
