@@ -222,7 +222,8 @@ CI
 
 ``.ci/run`` on a clean clone with an empty ``HOME`` (``make ci``) passed on commit 1eaa118,
 the release commit, in 1,401 s (23.4 minutes) against the 30-minute aim, while the release
-run shared the machine. The two engine unit benches add about 30 s.
+run shared the machine, and on 4b12162, which changes only documents after it, in 1,263 s
+(21.1 minutes) with the machine to itself. The two engine unit benches add about 30 s.
 
 Not run
 -------
